@@ -1,0 +1,468 @@
+#!/usr/bin/env python3
+"""Write the testbench cases in tests/cases from the reference model."""
+
+import argparse
+import filecmp
+import math
+import os
+import random
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import lrp_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+COMMAND = "python3 model/gen_cases.py"
+
+# ENGINE ESTIMATE FOR PACING
+# Pixels are spaced from a deliberately slow estimate of the engine, so that no
+# case without flag bit 0 can run out of timestamp banks.
+CYCLES_PER_WORD = 68
+SLOW_MIN_WORDS = 24
+SLOW_OVERHEAD = 3000
+MAX_GAP = 0xFFFF
+
+# PERIOD SETS
+# Within each set no two multiples of different periods below 65,536 come closer
+# than 184 bins, so an alias of one period never shares a coarse cell with another's.
+PERIODS_NEAR_4000 = (3821, 4026, 4266, 4498)
+PERIODS_NEAR_5000 = (4766, 5056, 5263, 5489)
+PERIODS_LONG = (6950, 7313, 7710, 8191)
+
+
+def slow_cost(stored):
+    return (CYCLES_PER_WORD * max(stored, SLOW_MIN_WORDS) + SLOW_OVERHEAD) * model.CLK_UNITS
+
+
+def gap_clear_of_idle(gap, idle):
+    span = (gap + 1) * model.TS_CLK_UNITS
+    limit = idle * model.CLK_UNITS
+    return 2 * span < limit or span > 2 * limit
+
+
+def pulse_table(signal, background, sigma=2.0, peak=30000, bins=4000):
+    """log(1 + s*h/b) at one-bin spacing, entry 8 on the candidate, scaled to peak."""
+    density = background / bins
+    values = []
+    for entry in range(model.ENTRIES):
+        offset = entry - 8
+        shape = math.exp(-offset * offset / (2 * sigma * sigma)) / (sigma * math.sqrt(2 * math.pi))
+        values.append(math.log(1 + signal * shape / density))
+    scale = peak / max(values)
+    return [min(0xFFFF, int(round(v * scale))) for v in values]
+
+
+def word(start, period_id, arrival):
+    return (start << 15) | (period_id << 13) | (arrival & 0x1FFF)
+
+
+class Case:
+    def __init__(self, name, seed, summary):
+        self.name = name
+        self.summary = summary
+        self.random = random.Random(seed)
+        self.registers = model.Registers()
+        self.setup = []
+        self.stream = []
+        self.pixels = 0
+        self.flags = 0
+        self.time = -model.TS_CLK_UNITS
+        self.starts = []
+        self.stored = []
+        self.finish = []
+
+    # REGISTER WRITES
+
+    def write(self, address, data):
+        self.setup.append((address, data & 0xFFFF))
+        self.registers.write(address, data)
+
+    def configure(self, periods, idle=0x0400, sep=0x0010, background_k=(0x10,) * 4,
+                  thresholds=(0xFFFF,) * 15):
+        for p, period in enumerate(periods):
+            self.write(model.ADDRESS_PERIOD + p, period)
+        self.write(model.ADDRESS_IDLE_CYCLES, idle)
+        self.write(model.ADDRESS_SEP, sep)
+        for p, k in enumerate(background_k):
+            self.write(model.ADDRESS_BG_K + p, k)
+        for i, threshold in enumerate(thresholds):
+            self.write(model.ADDRESS_BG_THR + i, threshold)
+
+    def load_table(self, index, entries):
+        self.write(model.ADDRESS_WT_ADDR, index * model.ENTRIES)
+        for entry in entries:
+            self.write(model.ADDRESS_WT_DATA, entry)
+
+    # TIMESTAMP WORDS
+
+    def target_words(self, targets, background, sigma=2.0, periods=(0, 1, 2, 3)):
+        words = []
+        for target, count in targets:
+            for _ in range(count):
+                p = self.random.choice(periods)
+                offset = int(round(self.random.gauss(0, sigma)))
+                words.append((p, (target + offset) % self.registers.periods[p]))
+        for _ in range(background):
+            p = self.random.choice(periods)
+            words.append((p, self.random.randrange(self.registers.periods[p])))
+        self.random.shuffle(words)
+        return words
+
+    def send(self, gap, value):
+        if not 0 <= gap <= MAX_GAP:
+            raise ValueError("%s: gap %d does not fit 16 bits" % (self.name, gap))
+        if not gap_clear_of_idle(gap, self.registers.idle_cycles):
+            raise ValueError("%s: gap %d is too close to IDLE_CYCLES" % (self.name, gap))
+        self.stream.append((gap, value))
+        self.time += (gap + 1) * model.TS_CLK_UNITS
+
+    def stray(self, words, gap=0):
+        for period_id, arrival in words:
+            self.send(gap, word(0, period_id, arrival))
+            gap = 0
+
+    def pixel(self, words, gap=0, inside=(0, 2), at=None, pace=True):
+        """Send one pixel; `words` is a list of (period, bin), the first carries pixel_start."""
+        earliest = self.time + (gap + 1) * model.TS_CLK_UNITS
+        if at is not None:
+            earliest = max(earliest, at)
+        if pace and len(self.starts) >= 3:
+            earliest = max(earliest, self.settled(len(self.starts) - 3))
+        gap = -(-(earliest - self.time) // model.TS_CLK_UNITS) - 1
+        if not gap_clear_of_idle(gap, self.registers.idle_cycles):
+            gap = 2 * self.registers.idle_cycles * model.CLK_UNITS // model.TS_CLK_UNITS + 1
+
+        self.starts.append(self.time + (gap + 1) * model.TS_CLK_UNITS)
+        periods = self.registers.periods
+        self.stored.append(min(model.MAX_WORDS, sum(1 for p, t in words if t < periods[p])))
+        self.pixels += 1
+
+        for n, (period_id, arrival) in enumerate(words):
+            self.send(gap, word(int(n == 0), period_id, arrival))
+            gap = self.random.randint(*inside)
+
+    def settled(self, pixel):
+        # Serial estimate: a pixel closes at the next start and then takes its slow cost.
+        while len(self.finish) <= pixel:
+            k = len(self.finish)
+            previous = self.finish[-1] if self.finish else 0
+            close = self.starts[k + 1] if k + 1 < len(self.starts) else self.time
+            self.finish.append(max(close, previous) + slow_cost(self.stored[k]))
+        return self.finish[pixel]
+
+    # OUTPUT
+
+    def duration(self):
+        """Rough simulated time of the case in us, from the slow engine estimate."""
+        finish = self.settled(len(self.starts) - 2) if len(self.starts) > 1 else 0
+        finish = max(finish, self.time) + slow_cost(self.stored[-1])
+        return finish / (1000 * model.TS_CLK_UNITS // 10)
+
+    def build(self):
+        chip = model.Chip()
+        records = chip.run(self.setup, self.stream)
+        if len(records) != self.pixels:
+            raise ValueError("%s: %d records for %d pixels" % (self.name, len(records), self.pixels))
+        self.records = records
+        self.counts = (chip.count_range, chip.count_cap)
+        return self
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        meta = [len(self.setup), len(self.stream), self.pixels, self.flags]
+        files = {
+            "meta.hex": ["%04x" % v for v in meta],
+            "setup.hex": ["%02x%04x" % (a, d) for a, d in self.setup],
+            "stream.hex": ["%04x%04x" % (g, w) for g, w in self.stream],
+            "expect.hex": ["%04x" % v for r in self.records for v in r.words()],
+            "counts.hex": ["%04x" % v for v in self.counts],
+        }
+        for name, lines in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+
+
+# CASES
+
+def case_basic():
+    case = Case("basic", 1, "Five pixels of 24 to 40 words: single targets, two targets "
+                "and background only.")
+    case.configure(periods=PERIODS_NEAR_4000)
+    case.load_table(0, pulse_table(signal=30, background=12))
+    case.pixel(case.target_words([(12345, 28)], 10))
+    case.pixel(case.target_words([(40000, 24)], 14))
+    case.pixel(case.target_words([(5000, 18), (30007, 14)], 8))
+    case.pixel(case.target_words([], 24))
+    case.pixel(case.target_words([(777, 16)], 8))
+    return case
+
+
+def case_workload():
+    case = Case("workload", 2, "Six pixels of exactly 256 stored words arriving every "
+                "14,800 CLK cycles, faster than they are processed (steady-state throughput).")
+    case.configure(periods=PERIODS_NEAR_5000)
+    case.load_table(0, pulse_table(signal=100, background=156, bins=5100, peak=0xFFFF))
+    spacing = 14800 * model.CLK_UNITS
+    for k in range(6):
+        target = case.random.randrange(2000, 63000)
+        words = case.target_words([(target, 100)], 156)
+        case.pixel(words, inside=(0, 0), at=k * spacing, pace=False)
+    return case
+
+
+def case_short():
+    case = Case("short", 3, "Twelve pixels of 16 words every 1,000 CLK cycles "
+                "(short-pixel cost). Bank exhaustion can drop pixels.")
+    case.flags = 1
+    case.configure(periods=PERIODS_NEAR_4000, idle=256)
+    case.load_table(0, pulse_table(signal=8, background=8))
+    spacing = 1000 * model.CLK_UNITS
+    for k in range(12):
+        target = case.random.randrange(0, 65536)
+        case.pixel(case.target_words([(target, 8)], 8), inside=(0, 0), at=k * spacing, pace=False)
+    return case
+
+
+def case_sizes():
+    case = Case("sizes", 4, "Pixels of 1, 2, 20, 35, 512 and 600 words. The last one "
+                "is capped at 512 and scores above 2^24.")
+    case.configure(periods=PERIODS_LONG)
+    case.load_table(0, pulse_table(signal=400, background=112, peak=0xFFFF))
+    case.pixel([(2, 1234)])
+    case.pixel([(0, 17), (3, 4000)])
+    case.pixel(case.target_words([(21000, 14)], 6))
+    case.pixel(case.target_words([(33333, 25)], 10))
+    case.pixel(case.target_words([(50505, 400)], 112))
+    case.pixel(case.target_words([(9876, 580)], 20, sigma=0.5), inside=(0, 0))
+    return case
+
+
+def case_range_drop():
+    case = Case("range_drop", 5, "Out-of-range bins, words outside any pixel, PERIOD3 written "
+                "below 1,024, and out-of-range start words between normal pixels.")
+    case.configure(periods=PERIODS_NEAR_4000[:3] + (100,))
+    case.load_table(0, pulse_table(signal=16, background=8))
+    edge = [(0, 3820), (0, 3821), (1, 4025), (1, 4026), (3, 1023), (3, 1024), (2, 8191)]
+
+    case.stray([(0, 10), (1, 20), (2, 8000)])
+    words = case.target_words([(15000, 14)], 4) + edge
+    case.pixel(words)
+    case.pixel([(0, 8191)])
+    case.pixel(case.target_words([(22222, 16)], 6))
+    case.pixel([(1, 4095)] + case.target_words([(3000, 12)], 4))
+    case.pixel([(3, 2000)])
+    case.pixel([(2, 4266)])
+    case.pixel(case.target_words([(60000, 10)], 4) + [(3, 5000)])
+    case.stray([(0, 100), (3, 200)], gap=3 * 0x0400)
+    case.pixel(case.target_words([(100, 12)], 4), gap=0)
+    case.pixel([(3, 1023)])
+    return case
+
+
+def case_offsets():
+    case = Case("offsets", 6, "Targets at offsets 0, 1, 2, 31, 32, 33, 62 and 63 of coarse "
+                "cell 200, in cell 1,009, near range 0 and in the last cell.")
+    case.configure(periods=PERIODS_NEAR_4000)
+    case.load_table(0, pulse_table(signal=32, background=16))
+    targets = [64 * 200 + offset for offset in (0, 1, 2, 31, 32, 33, 62, 63)]
+    targets += [64 * 1009 + 21, 3, 65500]
+    for target in targets:
+        case.pixel(case.target_words([(target, 32)], 16))
+    return case
+
+
+def case_alternate():
+    case = Case("alternate", 7, "Pixels of 64 words and of one word in alternation.")
+    case.configure(periods=PERIODS_LONG)
+    case.load_table(0, pulse_table(signal=40, background=24))
+    for k in range(4):
+        target = case.random.randrange(0, 65536)
+        case.pixel(case.target_words([(target, 40)], 24))
+        case.pixel(case.target_words([(case.random.randrange(0, 65536), 1)], 0))
+    return case
+
+
+def case_separation():
+    case = Case("separation", 8, "Two targets per pixel, 3, 5, 6 and 100 coarse steps "
+                "apart, against SEP = 6.")
+    case.configure(periods=PERIODS_NEAR_4000, sep=6)
+    case.load_table(0, pulse_table(signal=30, background=10))
+    for steps in (3, 5, 6, 100):
+        first = 64 * case.random.randrange(100, 800) + case.random.randrange(64)
+        second = first + 64 * steps
+        case.pixel(case.target_words([(first, 30), (second, 20)], 10))
+    return case
+
+
+def case_separation_wide():
+    case = Case("separation_wide", 9, "SEP = 511 with the best peak near cell 512, at cell 0 "
+                "and at cell 1,023.")
+    case.configure(periods=PERIODS_NEAR_4000, sep=511)
+    case.load_table(0, pulse_table(signal=30, background=10))
+    case.pixel(case.target_words([(64 * 512 + 5, 30), (64 * 1023 + 9, 16)], 10))
+    case.pixel(case.target_words([(64 * 511 + 40, 30), (20, 16)], 10))
+    case.pixel(case.target_words([(10, 30), (64 * 600, 16)], 10))
+    case.pixel(case.target_words([(64 * 1023 + 30, 30)], 10))
+    return case
+
+
+def case_separation_one():
+    case = Case("separation_one", 10, "SEP written as 0, which stores 1.")
+    case.configure(periods=PERIODS_NEAR_4000, sep=0)
+    case.load_table(0, pulse_table(signal=30, background=10))
+    case.pixel(case.target_words([(64 * 300 + 31, 30)], 10))
+    case.pixel(case.target_words([(64 * 700 + 2, 24), (64 * 701 + 2, 20)], 10))
+    return case
+
+
+def case_tables():
+    case = Case("tables", 11, "")
+    thresholds = (1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 22, 24)
+    background_k = (255, 192, 128, 64)
+    case.configure(periods=PERIODS_NEAR_4000, background_k=background_k,
+                   thresholds=thresholds)
+    counts_list = [(0, 1, 0, 1), (1, 1, 1, 1), (3, 2, 1, 4), (5, 5, 4, 4), (8, 6, 8, 7),
+                   (8, 8, 8, 8), (12, 10, 9, 12)]
+    indices = []
+    for counts in counts_list:
+        level = model.background_level(counts, background_k)
+        indices.append(model.table_index(level, thresholds))
+    for index in sorted(set(indices)):
+        background = 4 + 4 * index
+        case.load_table(index, pulse_table(signal=20, background=background,
+                                           peak=4000 + 3000 * index))
+    for counts in counts_list:
+        target = case.random.randrange(0, 65536)
+        words = []
+        for p, n in enumerate(counts):
+            signal = (n + 1) // 2
+            words += case.target_words([(target, signal)], n - signal, periods=(p,))
+        case.random.shuffle(words)
+        case.pixel(words)
+
+    equal = sum(1 for counts in counts_list
+                if model.background_level(counts, background_k) in thresholds)
+    used = [str(i) for i in sorted(set(indices))]
+    case.summary = ("Background levels selecting tables %s and %s. In %d pixels the level "
+                    "equals a threshold." % (", ".join(used[:-1]), used[-1], equal))
+    return case
+
+
+ALL_CASES = [case_basic, case_workload, case_short, case_sizes, case_range_drop, case_offsets,
+             case_alternate, case_separation, case_separation_wide, case_separation_one,
+             case_tables]
+
+
+# README
+
+def readme(cases):
+    lines = [
+        "Testbench cases",
+        "===============",
+        "",
+        "These files are generated by the reference model. Do not edit them by hand;",
+        "regenerate them from the repository root with::",
+        "",
+        "    %s" % COMMAND,
+        "",
+        "and check that the committed files are current with ``%s --check``." % COMMAND,
+        "",
+        "Every case folder holds five files read with ``$readmemh``, one word per line.",
+        "",
+        "============  =====  ==========================================================",
+        "file          bits   contents",
+        "============  =====  ==========================================================",
+        "meta.hex      16     setup words, stream words, pixels, flags (bit 0: pixels may",
+        "                     be dropped for lack of a bank, so records are matched by",
+        "                     pixel number)",
+        "setup.hex     24     register writes in order, {address[7:0], data[15:0]}",
+        "stream.hex    32     {gap[15:0], TS_D[15:0]}, gap in idle TS_CLK cycles before",
+        "                     the word",
+        "expect.hex    16     nine words per pixel: pixel number, range A, score A",
+        "                     [24:16], score A [15:0], range B, score B [24:16],",
+        "                     score B [15:0], background, flags",
+        "counts.hex    16     CNT_RANGE and CNT_CAP after the stream",
+        "============  =====  ==========================================================",
+        "",
+        "Every idle gap is shorter than half of IDLE_CYCLES or longer than twice it, so",
+        "the pixel framing does not depend on the crossing latency. The last pixel of a",
+        "stream is closed by the idle time-out, so the testbench keeps TS_CLK running",
+        "after the last word. Pixels of cases without flag bit 0 are spaced from a slow",
+        "estimate of the engine (%d cycles per word, at least %d words, plus %d cycles)"
+        % (CYCLES_PER_WORD, SLOW_MIN_WORDS, SLOW_OVERHEAD),
+        "so that a timestamp bank is always free.",
+        "",
+        "Cases",
+        "-----",
+        "",
+    ]
+    width = max(len(case.name) for case in cases)
+    rule = "=" * width + "  ======  =====  " + "=" * 60
+    lines += [rule, "case".ljust(width) + "  pixels  words  contents", rule]
+    for case in cases:
+        text = case.summary.split()
+        rows = [""]
+        for piece in text:
+            if len(rows[-1]) + len(piece) + 1 > 60:
+                rows.append("")
+            rows[-1] = (rows[-1] + " " + piece).strip()
+        lines.append("%s  %6d  %5d  %s" % (case.name.ljust(width), case.pixels,
+                                           len(case.stream), rows[0]))
+        for row in rows[1:]:
+            lines.append(" " * (width + 17) + row)
+    lines += [rule, ""]
+    return "\n".join(lines)
+
+
+def generate(folder, names=None):
+    cases = [make().build() for make in ALL_CASES]
+    for case in cases:
+        if names and case.name not in names:
+            continue
+        case.write_files(os.path.join(folder, case.name))
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(readme(cases))
+    return cases
+
+
+def compare(reference, candidate):
+    differences = []
+    for path, folders, files in os.walk(candidate):
+        for name in files:
+            relative = os.path.relpath(os.path.join(path, name), candidate)
+            other = os.path.join(reference, relative)
+            if not os.path.exists(other) or not filecmp.cmp(os.path.join(path, name), other,
+                                                             shallow=False):
+                differences.append(relative)
+    return sorted(differences)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASES, help="case folder (default tests/cases)")
+    parser.add_argument("--check", action="store_true",
+                        help="regenerate into a scratch folder and compare with --out")
+    parser.add_argument("case", nargs="*", help="only these cases")
+    arguments = parser.parse_args()
+
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as scratch:
+            generate(scratch, arguments.case)
+            differences = compare(arguments.out, scratch)
+        for name in differences:
+            print("stale: %s" % name)
+        print("%d passed, %d failed" % (0 if differences else 1, 1 if differences else 0))
+        return 1 if differences else 0
+
+    cases = generate(arguments.out, arguments.case)
+    for case in cases:
+        print("%-16s %3d pixels %5d words  CNT_RANGE %d  CNT_CAP %d  about %d us"
+              % (case.name, case.pixels, len(case.stream), case.counts[0], case.counts[1],
+                 case.duration()))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

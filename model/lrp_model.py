@@ -1,0 +1,290 @@
+"""Bit-exact reference model of the Setebos-LRP range estimator."""
+
+# REGISTER ADDRESSES
+ADDRESS_ID = 0x00
+ADDRESS_CTRL = 0x01
+ADDRESS_IRQ_STATUS = 0x03
+ADDRESS_IRQ_MASK = 0x04
+ADDRESS_PERIOD = 0x08
+ADDRESS_IDLE_CYCLES = 0x0C
+ADDRESS_SEP = 0x0D
+ADDRESS_BG_K = 0x10
+ADDRESS_BG_THR = 0x20
+ADDRESS_WT_ADDR = 0x30
+ADDRESS_WT_DATA = 0x31
+
+# SIZES
+PERIODS = 4
+THRESHOLDS = 15
+TABLES = 16
+ENTRIES = 16
+MAX_WORDS = 512
+COARSE_CANDIDATES = 1024
+COARSE_STEP = 64
+COARSE_SHIFT = 2
+RANGE_LIMIT = 1 << 16
+SCORE_MASK = (1 << 25) - 1
+COUNTER_LIMIT = 0xFFFF
+PERIOD_MIN = 1024
+
+# TIME UNITS
+# One unit is 1/3 ns, so a TS_CLK cycle (10 ns) and a CLK cycle (8.333 ns) are both whole.
+TS_CLK_UNITS = 30
+CLK_UNITS = 25
+
+
+class Registers:
+    def __init__(self):
+        self.periods = [0x1FFF] * PERIODS
+        self.idle_cycles = 0x0400
+        self.sep = 0x0010
+        self.background_k = [0x0010] * PERIODS
+        self.thresholds = [0xFFFF] * THRESHOLDS
+        self.irq_mask = 0
+        self.weight_address = 0
+        self.weight_memory = [None] * (TABLES * ENTRIES)  # contents unknown until written
+
+    def write(self, address, data):
+        data &= 0xFFFF
+        if address == ADDRESS_CTRL:
+            if data & 1:
+                raise NotImplementedError("soft reset is not modelled")
+        elif address == ADDRESS_IRQ_MASK:
+            self.irq_mask = data & 0x7
+        elif ADDRESS_PERIOD <= address < ADDRESS_PERIOD + PERIODS:
+            self.periods[address - ADDRESS_PERIOD] = max(data & 0x1FFF, PERIOD_MIN)
+        elif address == ADDRESS_IDLE_CYCLES:
+            self.idle_cycles = data
+        elif address == ADDRESS_SEP:
+            self.sep = max(data & 0x1FF, 1)
+        elif ADDRESS_BG_K <= address < ADDRESS_BG_K + PERIODS:
+            self.background_k[address - ADDRESS_BG_K] = data & 0xFF
+        elif ADDRESS_BG_THR <= address < ADDRESS_BG_THR + THRESHOLDS:
+            self.thresholds[address - ADDRESS_BG_THR] = data
+        elif address == ADDRESS_WT_ADDR:
+            self.weight_address = data & 0xFF
+        elif address == ADDRESS_WT_DATA:
+            self.weight_memory[self.weight_address] = data
+            self.weight_address = (self.weight_address + 1) & 0xFF
+
+    def table(self, index):
+        entries = self.weight_memory[index * ENTRIES:(index + 1) * ENTRIES]
+        if None in entries:
+            raise ValueError("weight table %d is used but was never written" % index)
+        return entries
+
+
+# BACKGROUND AND TABLE SELECT
+
+def background_level(counts, background_k):
+    total = sum(n * k for n, k in zip(counts, background_k))
+    return min(total >> 8, 0xFFFF)
+
+
+def table_index(level, thresholds):
+    return sum(1 for threshold in thresholds if threshold < level)
+
+
+def flat_table(table):
+    return [max(table)] * ENTRIES
+
+
+# LANE ARITHMETIC
+
+def window_start(candidate, shift, period):
+    return (candidate - (8 << shift)) % period
+
+
+def lane_score(words, candidate, shift, periods, table):
+    score = 0
+    for period_id, arrival in words:
+        period = periods[period_id]
+        residual = (arrival - window_start(candidate, shift, period)) % period
+        if residual < (ENTRIES << shift):
+            score += table[residual >> shift]
+    return score & SCORE_MASK
+
+
+def coarse_scores_direct(words, periods, table):
+    return [lane_score(words, COARSE_STEP * c, COARSE_SHIFT, periods, table)
+            for c in range(COARSE_CANDIDATES)]
+
+
+def coarse_scores(words, periods, table):
+    # Every word falls in the 64-bin window of exactly one grid point per period
+    # alias, so only those candidates are visited.
+    half = 8 << COARSE_SHIFT
+    span = ENTRIES << COARSE_SHIFT
+    scores = [0] * COARSE_CANDIDATES
+    for period_id, arrival in words:
+        period = periods[period_id]
+        for alias in range(-1, RANGE_LIMIT // period + 2):
+            lowest = arrival + half - span + 1 + alias * period
+            c = -(-lowest // COARSE_STEP)
+            if 0 <= c < COARSE_CANDIDATES:
+                residual = (arrival - COARSE_STEP * c + half) % period
+                scores[c] += table[residual >> COARSE_SHIFT]
+    return [score & SCORE_MASK for score in scores]
+
+
+# PEAK SEARCH AND REFINEMENT
+
+def best_index(scores, allowed=None):
+    winner = None
+    for index, score in enumerate(scores):
+        if allowed is not None and not allowed(index):
+            continue
+        if winner is None or score > scores[winner]:
+            winner = index
+    return winner
+
+
+def find_peaks(scores, sep):
+    first = best_index(scores)
+    second = best_index(scores, lambda c: abs(c - first) >= sep)
+    if second is None:
+        second = first
+    return first, second
+
+
+def fine_pass(words, candidates, shift, periods, table):
+    winner = None
+    for candidate in candidates:
+        if not 0 <= candidate < RANGE_LIMIT:
+            continue
+        score = lane_score(words, candidate, shift, periods, table)
+        if winner is None or score > winner[1]:
+            winner = (candidate, score)
+    return winner
+
+
+def refine(words, coarse, periods, table, lanes):
+    step = -(-128 // lanes)
+    half = lanes // 2
+    first = [COARSE_STEP * coarse - step * half + step * lane for lane in range(lanes)]
+    range1, _ = fine_pass(words, first, 1, periods, table)
+    second = [range1 - half + lane for lane in range(lanes)]
+    return fine_pass(words, second, 0, periods, table)
+
+
+# PIXEL RESULT
+
+class Record:
+    def __init__(self, pixel, range_a=0, score_a=0, range_b=0, score_b=0, background=0,
+                 empty=True, cap_overflow=False, index=0, word_count=0):
+        self.pixel = pixel
+        self.range_a = range_a
+        self.score_a = score_a
+        self.range_b = range_b
+        self.score_b = score_b
+        self.background = background
+        self.empty = empty
+        self.cap_overflow = cap_overflow
+        self.index = index
+        self.word_count = word_count
+
+    def flags(self):
+        return ((int(self.empty) << 15) | (int(self.cap_overflow) << 14)
+                | (self.index << 10) | self.word_count)
+
+    def words(self):
+        return [self.pixel, self.range_a, self.score_a >> 16, self.score_a & 0xFFFF,
+                self.range_b, self.score_b >> 16, self.score_b & 0xFFFF,
+                self.background, self.flags()]
+
+    def bytes(self):
+        fields = [(self.pixel, 2), (self.range_a, 2), (self.score_a, 4), (self.range_b, 2),
+                  (self.score_b, 4), (self.background, 2), (self.flags(), 2)]
+        return b"".join(value.to_bytes(size, "big") for value, size in fields)
+
+    def __repr__(self):
+        return ("Record(pixel=%d, A=%d/%d, B=%d/%d, background=%d, flags=0x%04x)"
+                % (self.pixel, self.range_a, self.score_a, self.range_b, self.score_b,
+                   self.background, self.flags()))
+
+
+def estimate(words, periods, table, sep, lanes=16, flat_coarse=True):
+    """Ranges and scores of one pixel's stored words, as (range_a, score_a, range_b, score_b)."""
+    coarse_table = flat_table(table) if flat_coarse else table
+    scores = coarse_scores(words, periods, coarse_table)
+    first, second = find_peaks(scores, sep)
+    range_a, score_a = refine(words, first, periods, table, lanes)
+    range_b, score_b = refine(words, second, periods, table, lanes)
+    return range_a, score_a, range_b, score_b
+
+
+# STREAM FRAMING
+
+class Pixel:
+    def __init__(self, number):
+        self.number = number
+        self.words = []
+        self.counts = [0] * PERIODS
+        self.cap_overflow = False
+
+
+class Chip:
+    def __init__(self, lanes=16, flat_coarse=True):
+        self.lanes = lanes
+        self.flat_coarse = flat_coarse
+        self.registers = Registers()
+        self.pixel_number = 0
+        self.count_range = 0
+        self.count_cap = 0
+        self.pixel = None
+        self.records = []
+
+    def write(self, address, data):
+        self.registers.write(address, data)
+
+    def idle_expired(self, gap):
+        idle = self.registers.idle_cycles
+        return idle != 0 and (gap + 1) * TS_CLK_UNITS > idle * CLK_UNITS
+
+    def word(self, gap, word):
+        if self.pixel is not None and self.idle_expired(gap):
+            self.close()
+
+        start = word >> 15
+        period_id = (word >> 13) & 0x3
+        arrival = word & 0x1FFF
+        if start:
+            self.close()
+            self.pixel = Pixel(self.pixel_number)
+            self.pixel_number = (self.pixel_number + 1) & 0xFFFF
+
+        if self.pixel is None or arrival >= self.registers.periods[period_id]:
+            self.count_range = min(self.count_range + 1, COUNTER_LIMIT)
+        elif len(self.pixel.words) >= MAX_WORDS:
+            self.pixel.cap_overflow = True
+            self.count_cap = min(self.count_cap + 1, COUNTER_LIMIT)
+        else:
+            self.pixel.words.append((period_id, arrival))
+            self.pixel.counts[period_id] += 1
+
+    def close(self):
+        pixel = self.pixel
+        if pixel is None:
+            return
+        self.pixel = None
+
+        registers = self.registers
+        level = background_level(pixel.counts, registers.background_k)
+        index = table_index(level, registers.thresholds)
+        record = Record(pixel.number, background=level, cap_overflow=pixel.cap_overflow,
+                        index=index, word_count=len(pixel.words))
+        if pixel.words:
+            table = registers.table(index)
+            result = estimate(pixel.words, registers.periods, table, registers.sep,
+                              self.lanes, self.flat_coarse)
+            record.range_a, record.score_a, record.range_b, record.score_b = result
+            record.empty = False
+        self.records.append(record)
+
+    def run(self, setup, stream):
+        for address, data in setup:
+            self.write(address, data)
+        for gap, word in stream:
+            self.word(gap, word)
+        self.close()
+        return self.records
