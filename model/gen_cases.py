@@ -37,9 +37,8 @@ def slow_cost(stored):
 
 
 def gap_clear_of_idle(gap, idle):
-    span = (gap + 1) * model.TS_CLK_UNITS
     limit = idle * model.CLK_UNITS
-    return 2 * span < limit or span > 2 * limit
+    return 2 * (gap + 1) * model.TS_CLK_UNITS < limit or gap * model.TS_CLK_UNITS > 2 * limit
 
 
 def pulse_table(signal, background, sigma=2.0, peak=30000, bins=4000):

@@ -238,6 +238,8 @@ class Chip:
         self.registers.write(address, data)
 
     def idle_expired(self, gap):
+        # Compared in time only, because the cases keep every gap a factor of two
+        # away from IDLE_CYCLES and so clear of the crossing latency.
         idle = self.registers.idle_cycles
         return idle != 0 and (gap + 1) * TS_CLK_UNITS > idle * CLK_UNITS
 
@@ -253,6 +255,7 @@ class Chip:
             self.pixel = Pixel(self.pixel_number)
             self.pixel_number = (self.pixel_number + 1) & 0xFFFF
 
+        # The range check comes before the cap, so an out-of-range word is never a cap drop.
         if self.pixel is None or arrival >= self.registers.periods[period_id]:
             self.count_range = min(self.count_range + 1, COUNTER_LIMIT)
         elif len(self.pixel.words) >= MAX_WORDS:

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 import lrp_model as model
 
-CELL = 300
+CELLS = (300, 1009)
 SIGNAL = 100
 BACKGROUND = 156
 SIGMA = 2.0
@@ -28,15 +28,17 @@ def pulse_pixel(rng, periods, target, signal=SIGNAL, background=BACKGROUND, sigm
 
 
 def offset_errors(table, flat_coarse=True):
-    """Range A minus target for a pulse at each of the 64 offsets of one coarse cell."""
+    """Range A minus target for a pulse at each of the 64 offsets of two coarse cells."""
     periods = gen_cases.PERIODS_NEAR_4000
     errors = []
-    for offset in range(model.COARSE_STEP):
-        rng = random.Random(1000 + offset)
-        target = model.COARSE_STEP * CELL + offset
-        words = pulse_pixel(rng, periods, target)
-        range_a, _, _, _ = model.estimate(words, periods, table, sep=16, flat_coarse=flat_coarse)
-        errors.append(range_a - target)
+    for cell in CELLS:
+        for offset in range(model.COARSE_STEP):
+            rng = random.Random(cell * 100 + offset)
+            target = model.COARSE_STEP * cell + offset
+            words = pulse_pixel(rng, periods, target)
+            range_a, _, _, _ = model.estimate(words, periods, table, sep=16,
+                                              flat_coarse=flat_coarse)
+            errors.append(range_a - target)
     return errors
 
 
@@ -84,7 +86,7 @@ class Resolution(unittest.TestCase):
     def test_every_offset_within_one_bin(self):
         errors = offset_errors(resolution_table())
         histogram = {e: errors.count(e) for e in sorted(set(errors))}
-        print("\n  64 offsets, range A minus target: %s" % histogram)
+        print("\n  %d pulses, range A minus target: %s" % (len(errors), histogram))
         self.assertTrue(all(abs(e) <= 1 for e in errors), errors)
 
     def test_coarse_window_from_table_misses(self):
@@ -92,8 +94,8 @@ class Resolution(unittest.TestCase):
         # hardly at all, so some offsets are lost (the failure the flat window fixes).
         errors = offset_errors(resolution_table(), flat_coarse=False)
         misses = sum(1 for e in errors if abs(e) > 1)
-        print("\n  coarse window from the pulse table: %d of 64 offsets off by more than one bin"
-              % misses)
+        print("\n  coarse window from the pulse table: %d of %d pulses off by more than one bin"
+              % (misses, len(errors)))
         self.assertGreater(misses, 0)
 
     def test_shifted_table_misses(self):
