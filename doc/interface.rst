@@ -1,0 +1,525 @@
+Setebos-LRP interface
+=====================
+
+The chip takes timestamps from the receiver on the west edge and sends one
+18-byte result record per pixel on the east edge. A host configures it and
+reads its status through an SPI port on the south edge, and an interrupt line
+reports records and drops. The algorithm behind the records is given in the
+plan. This document gives what is seen at the pins, which is what the testbench
+checks.
+
+Ports
+-----
+
+All digital pads are 3.3 V. Loads are 10 pF. Leads refer to the 80-lead QFN, as
+in the plan's pad list and bond map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 8 10 12 48
+
+   * - pad
+     - dir
+     - side
+     - lead
+     - clock
+     - function
+   * - CLK
+     - in
+     - south
+     - 30
+     - own
+     - 120 MHz core clock; 25 MHz scan clock in the test modes
+   * - RST_N
+     - in
+     - south
+     - 26
+     - none
+     - chip reset, active low, asserts asynchronously
+   * - TS_CLK
+     - in
+     - west
+     - 11
+     - own
+     - 100 MHz timestamp clock, asynchronous to CLK
+   * - TS_VLD
+     - in
+     - west
+     - 1
+     - TS_CLK
+     - a timestamp word is present on TS_D
+   * - TS_D[15:0]
+     - in
+     - west
+     - 2 to 9, 13 to 20
+     - TS_CLK
+     - timestamp word; scan-in of chains 0 to 7 on TS_D[7:0] in the test modes
+   * - RES_CLK
+     - out
+     - east
+     - 48
+     - own
+     - 60 MHz result clock, CLK divided by two
+   * - RES_VLD
+     - out
+     - east
+     - 54
+     - RES_CLK
+     - a record byte is present on RES_D
+   * - RES_D[7:0]
+     - out
+     - east
+     - 43 to 46, 50 to 53
+     - RES_CLK
+     - record byte; scan-out of chains 0 to 7 in the test modes
+   * - IRQ
+     - out
+     - east
+     - 57
+     - CLK
+     - interrupt, active high level
+   * - SCLK
+     - in
+     - south
+     - 36
+     - own
+     - SPI clock, at most 25 MHz, asynchronous to CLK
+   * - SPI_CS_N
+     - in
+     - south
+     - 35
+     - SCLK
+     - SPI select, active low
+   * - SPI_MOSI
+     - in
+     - south
+     - 37
+     - SCLK
+     - SPI data in
+   * - SPI_MISO
+     - out
+     - south
+     - 38
+     - SCLK
+     - SPI data out, 0 outside read data
+   * - TEST_MODE
+     - in
+     - south
+     - 23
+     - static
+     - 1 selects the scan modes
+   * - SCAN_EN
+     - in
+     - south
+     - 24
+     - CLK
+     - 1 shifts the scan chains when TEST_MODE is 1
+   * - MON_A, MON_B
+     - analog
+     - north
+     - 64, 63
+     - none
+     - process and temperature monitor, straight to the monitor block
+
+TEST_MODE must be 0 and SCAN_EN 0 in operation. Supply pads are listed in the
+plan.
+
+Timestamp port
+--------------
+
+A word ``TS_D[15:0] = {pixel_start, period_id[1:0], bin[12:0]}`` is taken on
+every TS_CLK rising edge at which TS_VLD is 1. TS_D and TS_VLD change between
+1.0 ns and 4.5 ns after a TS_CLK rising edge and are sampled on the next one.
+TS_VLD may stay high for any number of cycles, one word per cycle.
+
+Words are framed into pixels as follows:
+
+- A word with ``pixel_start`` set closes the open pixel, if any, and opens a new
+  one. It does so even when its own bin fails the range check.
+- A word whose bin is not below the length of its period (``bin >= PERIODp``)
+  is dropped and counted in CNT_RANGE.
+- A word that arrives when no pixel is open (before the first ``pixel_start``
+  after a reset or a soft reset, or after an idle close) is dropped and counted
+  in CNT_RANGE.
+- The first 512 words of a pixel that pass the range check are stored. Later
+  ones are dropped and counted in CNT_CAP, and the record's ``cap_overflow``
+  flag is set. The range check comes first, so an out-of-range word never
+  counts as a cap drop.
+- An open pixel is closed when ``IDLE_CYCLES`` CLK cycles pass with no word.
+  IDLE_CYCLES = 0 disables the time-out. A gap within a few CLK cycles of the
+  limit may fall on either side of it, because it is measured after the clock
+  crossing.
+- Every dropped word sets IRQ_STATUS.WORD_DROP, also when its counter is
+  saturated.
+
+Every pixel start, including that of a pixel dropped for lack of a bank, takes
+the next 16-bit pixel number. The number is 0 after RST_N or a soft reset,
+counts up by one per pixel start and wraps from 65,535 to 0. Each record
+carries its pixel's number, so a gap in the numbers shows a dropped pixel.
+
+TS_CLK must run for at least 4 cycles after RST_N rises before the first word,
+and for at least 3 cycles after the last word of a burst. A word held back by a
+stopped TS_CLK is taken when the clock runs again.
+
+The port accepts a word every TS_CLK cycle without limit. Pixels, however, must
+not arrive faster on average than the engine processes them (see the plan's
+throughput section), or the timestamp banks fill and whole pixels are dropped.
+
+Result port
+-----------
+
+A record is 18 bytes, sent one byte per RES_CLK cycle, most significant byte
+first within each field.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - bytes
+     - field
+     - contents
+   * - 0, 1
+     - pixel number
+     - 16 bits
+   * - 2, 3
+     - range A
+     - fine pass 2 winner of peak A (from ``c1``), in bins
+   * - 4 to 7
+     - score A
+     - 25 bits, zero-extended to 32
+   * - 8, 9
+     - range B
+     - fine pass 2 winner of peak B (from ``c2``), in bins
+   * - 10 to 13
+     - score B
+     - 25 bits, zero-extended to 32
+   * - 14, 15
+     - background
+     - level ``B`` of the pixel, 16 bits
+   * - 16, 17
+     - flags
+     - ``{empty, cap_overflow, table_index[3:0], word_count[9:0]}``
+
+In the flags word, ``empty`` (bit 15) is 1 when the pixel has no stored word,
+``cap_overflow`` (bit 14) is 1 when words beyond 512 were dropped,
+``table_index`` (bits 13:10) is the weight table used, and ``word_count``
+(bits 9:0) is the number of stored words, 0 to 512. An empty pixel runs no pass
+and gives ranges 0 and scores 0. Its background is 0 and its table index 0.
+
+RES_VLD is 1 for exactly the 18 byte cycles of a record. At least one RES_CLK
+cycle with RES_VLD at 0 separates records, so a record takes at least 19
+RES_CLK cycles (38 CLK cycles). RES_D is 0 while RES_VLD is 0. Records leave in
+pixel-number order, one for every pixel that was not dropped.
+
+RES_D and RES_VLD change on the same internal edge that leaves as RES_CLK
+rising. At the pads they may lead or lag RES_CLK by at most 1.0 ns, and they are
+valid at least 7.5 ns before the next RES_CLK rising edge, at which the board
+samples them.
+
+SPI port
+--------
+
+The SPI port runs in mode 0 (SCLK idles low) at up to 25 MHz. SPI_CS_N falls
+while SCLK is low. The slave samples SPI_MOSI and SPI_CS_N on SCLK rising edges,
+and the master changes SPI_MOSI on falling edges. SPI_MISO changes after SCLK
+rising edges and the master samples it on the next rising edge. Input and
+output delays are 18 ns against SCLK.
+
+Bits are numbered from 1 in the order of the rising edges of a frame and are
+sent most significant first. Every frame starts with a command byte, whose bit
+7 is 1 for a read and 0 for a write and whose bits 6:0 are the register
+address. A frame carries one access.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - frame
+     - bits 1 to 8
+     - bits 9 to 16
+     - bits 17 to 32
+   * - write
+     - ``0, address[6:0]``
+     - data[15:8]
+     - data[7:0] in bits 17 to 24; nothing after
+   * - read
+     - ``1, address[6:0]``
+     - turnaround, SPI_MISO 0
+     - data[15:0] on SPI_MISO
+
+A write takes effect when bit 24 is sampled. The register changes within 11 CLK
+cycles of that rising edge, and a weight SRAM write through WT_DATA completes
+within 35 CLK cycles. A read is requested when bit 8 is sampled. The CLK side
+fetches the value within 21 CLK cycles (weight SRAM waits included), inside the
+turnaround's 8 SCLK cycles (320 ns at 25 MHz). The value returned is the
+register's value at some cycle between bit 8 and bit 16. Data bit 15 is driven
+from the rising edge of bit 16 and sampled by the master at bit 17. SPI_MISO is
+0 outside the read data.
+
+Frames of other lengths:
+
+- A write frame cut before bit 24 (SPI_CS_N rises) writes nothing.
+- Bits after 24 in a write frame and after 32 in a read frame are ignored until
+  SPI_CS_N rises.
+- A read frame cut after bit 8 has made its access. A read of WT_DATA therefore
+  still advances WT_ADDR. A read frame cut before bit 8 does nothing.
+
+SPI_CS_N must stay high for at least 40 ns between frames. A read that follows
+a write returns the written value, because the write completes within 35 CLK
+cycles (292 ns), less than the time from the write's bit 24 to the next frame's
+bit 8.
+
+Registers
+---------
+
+Registers are 16 bits wide at 7-bit addresses. Unused bits read 0 and ignore
+writes. Other addresses read 0 and ignore writes. Reset values are those after
+RST_N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 8 10 56
+
+   * - address
+     - name
+     - access
+     - reset
+     - bits
+   * - 0x00
+     - ID
+     - RO
+     - 0x4C52
+     - constant
+   * - 0x01
+     - CTRL
+     - RW
+     - 0x0000
+     - [0] SOFT_RESET: writing 1 gives one soft reset; reads 0
+   * - 0x02
+     - STATUS
+     - RO
+     - none
+     - [0] busy: a pixel in flight or ``ts_fifo`` not empty; [1] result buffer
+       full; [2] a pixel is open at ingest
+   * - 0x03
+     - IRQ_STATUS
+     - RW1C
+     - 0x0000
+     - [0] RECORD: a record has left the RES port; [1] PIXEL_DROP; [2]
+       WORD_DROP (range check, cap or outside a pixel)
+   * - 0x04
+     - IRQ_MASK
+     - RW
+     - 0x0000
+     - [2:0] enables of the IRQ_STATUS bits
+   * - 0x08 to 0x0B
+     - PERIOD0 to PERIOD3
+     - RW
+     - 0x1FFF
+     - [12:0] period length in bins; writes below 1,024 store 1,024
+   * - 0x0C
+     - IDLE_CYCLES
+     - RW
+     - 0x0400
+     - [15:0] CLK cycles without a word that close a pixel; 0 disables the
+       time-out
+   * - 0x0D
+     - SEP
+     - RW
+     - 0x0010
+     - [8:0] separation of ``c2`` from ``c1`` in coarse steps; writes of 0 store
+       1
+   * - 0x10 to 0x13
+     - BG_K0 to BG_K3
+     - RW
+     - 0x0010
+     - [7:0] background weight ``K[p]`` of each period
+   * - 0x20 to 0x2E
+     - BG_THR0 to BG_THR14
+     - RW
+     - 0xFFFF
+     - [15:0] background thresholds
+   * - 0x30
+     - WT_ADDR
+     - RW
+     - 0x0000
+     - [7:0] weight SRAM address ``{table[3:0], entry[3:0]}``
+   * - 0x31
+     - WT_DATA
+     - RW
+     - none
+     - write: ``SRAM[WT_ADDR] <= data``, then WT_ADDR += 1; read:
+       ``SRAM[WT_ADDR]``, then WT_ADDR += 1
+   * - 0x38
+     - CNT_RANGE
+     - RO
+     - 0
+     - words dropped by the range check or outside a pixel, saturating at
+       0xFFFF
+   * - 0x39
+     - CNT_CAP
+     - RO
+     - 0
+     - words dropped beyond 512 in a pixel, saturating
+   * - 0x3A
+     - CNT_PIXDROP
+     - RO
+     - 0
+     - pixels dropped whole for lack of a bank, saturating
+   * - 0x3B
+     - CNT_RECORD
+     - RO
+     - 0
+     - records sent, wrapping
+
+WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
+and its contents after power-up are unknown, so the host writes every table
+that a pixel can select before sending timestamps.
+
+The background level of a pixel is ``B = (sum of n[p] * K[p]) >> 8``, saturated
+to 16 bits, where ``n[p]`` counts the pixel's stored words of period ``p``. The
+table index is the number of thresholds BG_THRi (``i`` = 0 to 14) with
+``BG_THRi < B``. With the reset thresholds every pixel uses table 0.
+
+Configuration registers (PERIOD, IDLE_CYCLES, SEP, BG_K, BG_THR) should be
+written while STATUS.busy is 0. A write while busy takes effect at once, the
+results of pixels in flight may use the old or the new value, and every such
+pixel still gives exactly one record.
+
+Interrupt
+---------
+
+An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
+leaves it unchanged. RECORD is set when the last byte of a record has left,
+PIXEL_DROP when a pixel is dropped whole, and WORD_DROP when a word is dropped.
+The IRQ pin is ``|(IRQ_STATUS & IRQ_MASK)``, registered in CLK, active high.
+CNT_RECORD counts up at the same time as RECORD is set.
+
+Requests that meet
+------------------
+
+These are all the places where two requests can meet on one address or
+resource, with the outcome of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - resource
+     - outcome
+   * - weight SRAM: table loader and SPI access
+     - The loader wins a request in the same cycle. The SPI access waits at
+       most 16 CLK cycles, and a WT_DATA write completes within 32 CLK cycles
+       of reaching the CLK side. If the host writes an entry of a table that is
+       being loaded, the pass uses the old or the new value of that entry (the
+       order is free). A table that no pixel in flight uses can be written at
+       any time without effect on results.
+   * - WT_ADDR: SPI and table loader
+     - The loader has its own address and never changes WT_ADDR. WT_ADDR
+       changes only by an SPI write to it or by the increment after each WT_DATA
+       access, in frame order.
+   * - timestamp banks
+     - Each bank has one role at a time. A pixel start while no bank is free
+       drops the pixel whole. CNT_PIXDROP counts it and PIXEL_DROP is set. Its
+       words up to the next pixel start or idle close are discarded and are
+       counted in neither CNT_RANGE nor CNT_CAP. Its pixel number is used up,
+       and no record is sent for it. A bank freed while such a pixel is arriving
+       is not given to it.
+   * - score buffers and lane score registers
+     - The drain of one pixel and the peak search of another never use the
+       same buffer, and a pass starts only when its scores cannot overwrite
+       undrained ones (plan, start rule). Nothing is seen at the ports except
+       through the records.
+   * - result buffer (two records)
+     - When both places are full, the engine holds the next record until one is
+       free. No record is lost. STATUS bit 1 shows the full state. In operation
+       the port sends a record in 38 CLK cycles, far faster than pixels are
+       processed, so the buffer does not fill.
+   * - ``ts_fifo`` (16 words)
+     - The CLK side reads one word per CLK cycle, faster than TS_CLK can write
+       one, so the FIFO does not overflow while CLK runs at speed. CLK must not
+       stop while timestamps arrive.
+   * - IRQ_STATUS: write 1 to clear and a new event in the same cycle
+     - The event wins and the bit stays set.
+   * - counters: increment and SPI read in the same cycle
+     - The read returns the value before or after the increment (the order is
+       free).
+   * - CTRL.SOFT_RESET and a running SPI access
+     - The soft reset does not touch the SPI logic, the registers or a pending
+       weight SRAM access. A running access completes normally.
+   * - soft reset and words arriving
+     - Words in ``ts_fifo`` when the soft reset takes effect are discarded
+       uncounted. A word that arrives within 16 CLK cycles of the write's bit
+       24 may be discarded or taken (the order is free). From then on every
+       word is taken.
+
+Resets
+------
+
+There are three resets. Each can act alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - reset
+     - clears
+     - keeps
+   * - RST_N
+     - every register of every domain: configuration to its reset values,
+       counters to 0, IRQ_STATUS and IRQ_MASK to 0, WT_ADDR to 0, pixel number
+       to 0, FIFO pointers, bank roles, passes, result buffer, SPI shift state
+       and request; RES_VLD, RES_D, IRQ and SPI_MISO go to 0
+     - contents of the nine SRAMs
+   * - soft reset (CTRL.SOFT_RESET)
+     - the CLK-domain datapath: open pixel (no record), bank roles, passes in
+       flight, records not yet started on the RES port, background counts,
+       pixel number to 0, contents of ``ts_fifo``
+     - registers and counters, IRQ_STATUS, WT_ADDR, the SPI logic, the TS_CLK
+       capture registers and FIFO write pointer, SRAM contents, and a
+       record whose first byte has left, which completes
+   * - SPI_CS_N high
+     - the SPI shift state (bit count, shift register, SPI_MISO to 0)
+     - a write request already made and its held data, all registers
+
+RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles
+and 4 TS_CLK cycles with both clocks running, 40 ns at the nominal rates. SCLK
+need not run. Every register whose value matters after reset either has an
+asynchronous reset or is loaded from reset values within those cycles. After
+RST_N rises:
+
+- the CLK domain and the lanes leave reset after two CLK rising edges;
+- the TS_CLK domain leaves reset no earlier than the CLK domain, and the first
+  word may be sent on the fifth TS_CLK rising edge after RST_N rises;
+- the SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
+  after RST_N rises, provided SPI_CS_N is high. The first frame may begin
+  (SPI_CS_N falling) once both 8 CLK cycles and 40 ns of SPI_CS_N high have
+  passed. A frame that was in progress when RST_N rose, or that begins
+  earlier, is ignored entirely.
+
+The soft reset is a single-cycle pulse inside the chip, taken within 11 CLK
+cycles of bit 24 of the CTRL write. The datapath is out of reset 16 CLK cycles
+after that bit, and a pixel start may be sent from then on. SPI frames may
+follow at once.
+
+SPI_CS_N high resets the shift state at once and releases it on its falling
+edge. Its minimum length is the 40 ns between frames. In the test modes
+SPI_CS_N does not reset the SPI state.
+
+No port accepts a transfer while the logic behind it, or on the far side of its
+crossing, is in reset:
+
+- the timestamp port ignores TS_VLD while the TS_CLK domain is in reset;
+- the SPI port ignores frames while RST_N is low or ``spi_lock`` is set;
+- the RES port sends nothing while the CLK domain is in reset;
+- the lanes see no pass while the CLK domain is in reset.
+
+Test modes
+----------
+
+With TEST_MODE at 1 the TS_CLK and SCLK domains take CLK, which runs at up to
+25 MHz. SCAN_EN at 1 selects shift and 0 selects capture. Chain ``i`` is
+scanned in on TS_D[i] and out on RES_D[i]. RES_D[i] carries the scan-out in both
+test modes. RES_CLK and RES_VLD keep their function, with RES_CLK_DIV divided
+from CLK. RST_N resets every domain through its test-mode path, and SPI_CS_N
+does not reset the SPI state.
