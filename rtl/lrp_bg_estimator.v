@@ -1,0 +1,68 @@
+// Background level and weight-table index of the pixel being ingested.
+module lrp_bg_estimator (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         clear,            // first word cycle of a new pixel
+  input  wire         add,              // a word is stored
+  input  wire [1:0]   period,
+  input  wire [7:0]   cfg_k0,
+  input  wire [7:0]   cfg_k1,
+  input  wire [7:0]   cfg_k2,
+  input  wire [7:0]   cfg_k3,
+  input  wire [239:0] cfg_thresholds,   // BG_THR14 in the top 16 bits
+  output wire [15:0]  background,
+  output reg  [3:0]   table_index
+);
+
+  reg  [16:0] weighted_count;
+  reg  [14:0] below;
+  reg  [7:0]  weight;
+  wire [8:0]  level;
+  integer     i;
+
+  // Per-period weight
+  always @(*) begin
+    case (period)
+      2'd0: weight = cfg_k0;
+      2'd1: weight = cfg_k1;
+      2'd2: weight = cfg_k2;
+      default: weight = cfg_k3;
+    endcase
+  end
+
+  // Weighted word count
+  // Summing K[p] per stored word gives sum(n[p] * K[p]) without multipliers.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted_count <= 17'd0;
+    end else if (clear) begin
+      weighted_count <= add ? {9'd0, weight} : 17'd0;
+    end else if (add) begin
+      weighted_count <= weighted_count + {9'd0, weight};
+    end
+  end
+
+  // At most 512 words of K <= 255 give B <= 510, so the 16-bit saturation is never reached
+  assign level = weighted_count[16:8];
+  assign background = {7'd0, level};
+
+  // Threshold compare
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      below <= 15'd0;
+    end else begin
+      for (i = 0; i < 15; i = i + 1) begin
+        below[i] <= (cfg_thresholds[16*i +: 16] < {7'd0, level});
+      end
+    end
+  end
+
+  // Table index
+  always @(*) begin
+    table_index = 4'd0;
+    for (i = 0; i < 15; i = i + 1) begin
+      table_index = table_index + {3'd0, below[i]};
+    end
+  end
+
+endmodule

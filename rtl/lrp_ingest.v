@@ -1,0 +1,278 @@
+// Pixel framing, range check and timestamp bank writes.
+module lrp_ingest (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        soft_reset,
+  // FIFO
+  input  wire        fifo_valid,
+  input  wire [15:0] fifo_word,
+  output wire        fifo_read,
+  // CONFIG
+  input  wire [12:0] cfg_period0,
+  input  wire [12:0] cfg_period1,
+  input  wire [12:0] cfg_period2,
+  input  wire [12:0] cfg_period3,
+  input  wire [15:0] cfg_idle_cycles,
+  // BACKGROUND
+  output wire        bg_clear,
+  output wire        bg_add,
+  output wire [1:0]  bg_period,
+  input  wire [15:0] bg_background,
+  input  wire [3:0]  bg_table_index,
+  // ENGINE
+  input  wire [3:0]  bank_free,
+  output reg         ing_claim,
+  output reg         ing_write,
+  output reg  [1:0]  ing_bank,
+  output reg  [8:0]  ing_address,
+  output reg  [15:0] ing_data,
+  output reg         ing_close,
+  output reg  [9:0]  ing_word_count,
+  output reg  [15:0] ing_pixel_number,
+  output reg  [15:0] ing_background,
+  output reg  [3:0]  ing_table_index,
+  output reg         ing_cap_overflow,
+  // STATUS
+  output wire        pixel_active,
+  output wire        busy,
+  output reg         drop_word,
+  output reg         drop_pixel,
+  output reg  [15:0] count_range,
+  output reg  [15:0] count_cap,
+  output reg  [15:0] count_pixel_drop
+);
+
+  reg         in_valid;
+  reg  [15:0] in_word;
+  reg         pixel_open;
+  reg         pixel_dropped;
+  reg         close_pending;
+  reg  [1:0]  bank;
+  reg  [9:0]  word_count;
+  reg         cap_overflow;
+  reg  [15:0] pixel_number;
+  reg  [15:0] next_pixel_number;
+  reg  [15:0] idle_count;
+  reg         idle_expired;
+  reg  [12:0] period_length;
+  reg  [1:0]  free_bank;
+  wire        in_start;
+  wire [1:0]  in_period;
+  wire [12:0] in_bin;
+  wire        in_range;
+  wire        close_trigger;
+  wire        take_word;
+  wire        open_now;
+  wire        drop_now;
+  wire        store_now;
+  wire        range_drop_now;
+  wire        cap_drop_now;
+  wire        any_free;
+
+  // WORD DECODE
+
+  assign in_start = in_word[15];
+  assign in_period = in_word[14:13];
+  assign in_bin = in_word[12:0];
+
+  always @(*) begin
+    case (in_period)
+      2'd0: period_length = cfg_period0;
+      2'd1: period_length = cfg_period1;
+      2'd2: period_length = cfg_period2;
+      default: period_length = cfg_period3;
+    endcase
+  end
+
+  assign in_range = (in_bin < period_length);
+
+  // Lowest free bank
+  always @(*) begin
+    if (bank_free[0]) begin
+      free_bank = 2'd0;
+    end else if (bank_free[1]) begin
+      free_bank = 2'd1;
+    end else if (bank_free[2]) begin
+      free_bank = 2'd2;
+    end else begin
+      free_bank = 2'd3;
+    end
+  end
+
+  assign any_free = |bank_free;
+
+  // FLOW CONTROL
+  // A start word that finds a pixel active waits one cycle while the old pixel is closed, because
+  // the close and the claim both drive ing_bank. The FIFO absorbs the stall.
+  assign pixel_active = pixel_open | pixel_dropped;
+  assign close_trigger = ~close_pending & pixel_active & ((in_valid & in_start) | idle_expired);
+  assign take_word = in_valid & ~close_pending & ~close_trigger;
+  assign fifo_read = fifo_valid & (~in_valid | take_word);
+  assign busy = in_valid | pixel_active;
+
+  // Word actions
+  assign open_now = take_word & in_start & any_free;
+  assign drop_now = take_word & in_start & ~any_free;
+  assign store_now = take_word & in_range & (in_start ? any_free : (pixel_open & ~word_count[9]));
+  // A word outside any pixel is counted as a range drop, whatever its bin
+  assign range_drop_now = take_word & (in_start ? (any_free & ~in_range) : (pixel_open ? ~in_range : ~pixel_dropped));
+  assign cap_drop_now = take_word & ~in_start & pixel_open & in_range & word_count[9];
+
+  assign bg_clear = open_now;
+  assign bg_add = store_now;
+  assign bg_period = in_period;
+
+  // INPUT STAGE
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (soft_reset) begin
+      in_valid <= 1'b0;
+    end else if (fifo_read) begin
+      in_valid <= 1'b1;
+    end else if (take_word) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_word <= 16'h0000;
+    end else if (fifo_read) begin
+      in_word <= fifo_word;
+    end
+  end
+
+  // PIXEL STATE
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_open <= 1'b0;
+      pixel_dropped <= 1'b0;
+      close_pending <= 1'b0;
+      bank <= 2'd0;
+      word_count <= 10'd0;
+      cap_overflow <= 1'b0;
+      pixel_number <= 16'd0;
+      next_pixel_number <= 16'd0;
+    end else if (soft_reset) begin
+      pixel_open <= 1'b0;
+      pixel_dropped <= 1'b0;
+      close_pending <= 1'b0;
+      word_count <= 10'd0;
+      cap_overflow <= 1'b0;
+      pixel_number <= 16'd0;
+      next_pixel_number <= 16'd0;
+    end else begin
+      close_pending <= close_trigger;
+      if (close_pending) begin
+        pixel_open <= 1'b0;
+        pixel_dropped <= 1'b0;
+      end
+      if (take_word & in_start) begin
+        pixel_number <= next_pixel_number;
+        next_pixel_number <= next_pixel_number + 16'd1;
+        pixel_open <= any_free;
+        pixel_dropped <= ~any_free;
+        word_count <= 10'd0;
+        cap_overflow <= 1'b0;
+      end
+      if (open_now) begin
+        bank <= free_bank;
+      end
+      if (store_now) begin
+        word_count <= (in_start ? 10'd0 : word_count) + 10'd1;
+      end
+      if (cap_drop_now) begin
+        cap_overflow <= 1'b1;
+      end
+    end
+  end
+
+  // Idle time-out
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_count <= 16'd0;
+      idle_expired <= 1'b0;
+    end else if (soft_reset | in_valid | ~pixel_active | close_pending) begin
+      idle_count <= 16'd0;
+      idle_expired <= 1'b0;
+    end else begin
+      idle_count <= idle_count + 16'd1;
+      idle_expired <= (cfg_idle_cycles != 16'd0) & (idle_count >= cfg_idle_cycles);
+    end
+  end
+
+  // ENGINE PORT
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_claim <= 1'b0;
+      ing_write <= 1'b0;
+      ing_close <= 1'b0;
+      ing_bank <= 2'd0;
+    end else if (soft_reset) begin
+      ing_claim <= 1'b0;
+      ing_write <= 1'b0;
+      ing_close <= 1'b0;
+    end else begin
+      ing_claim <= open_now;
+      ing_write <= store_now;
+      ing_close <= close_pending & pixel_open;
+      ing_bank <= open_now ? free_bank : bank;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_address <= 9'd0;
+      ing_data <= 16'h0000;
+    end else if (store_now) begin
+      ing_address <= in_start ? 9'd0 : word_count[8:0];
+      ing_data <= {1'b0, in_word[14:0]};
+    end
+  end
+
+  // Pixel summary, loaded with the close
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ing_word_count <= 10'd0;
+      ing_pixel_number <= 16'd0;
+      ing_background <= 16'd0;
+      ing_table_index <= 4'd0;
+      ing_cap_overflow <= 1'b0;
+    end else if (close_pending) begin
+      ing_word_count <= word_count;
+      ing_pixel_number <= pixel_number;
+      ing_background <= bg_background;
+      ing_table_index <= bg_table_index;
+      ing_cap_overflow <= cap_overflow;
+    end
+  end
+
+  // DROP COUNTERS
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_word <= 1'b0;
+      drop_pixel <= 1'b0;
+      count_range <= 16'd0;
+      count_cap <= 16'd0;
+      count_pixel_drop <= 16'd0;
+    end else begin
+      drop_word <= range_drop_now | cap_drop_now;
+      drop_pixel <= drop_now;
+      if (range_drop_now & (count_range != 16'hFFFF)) begin
+        count_range <= count_range + 16'd1;
+      end
+      if (cap_drop_now & (count_cap != 16'hFFFF)) begin
+        count_cap <= count_cap + 16'd1;
+      end
+      if (drop_now & (count_pixel_drop != 16'hFFFF)) begin
+        count_pixel_drop <= count_pixel_drop + 16'd1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,239 @@
+// Host register file in the CLK domain.
+module lrp_reg_file (
+  input  wire         clk,
+  input  wire         rst_n,
+  // HOST ACCESS
+  input  wire         host_valid,
+  input  wire         host_write,
+  input  wire [6:0]   host_address,
+  input  wire [15:0]  host_write_data,
+  output reg          host_done,
+  output reg  [15:0]  host_read_data,
+  // WEIGHT SRAM
+  output reg          host_wt_request,
+  output reg          host_wt_write,
+  output wire [7:0]   host_wt_address,
+  output reg  [15:0]  host_wt_write_data,
+  input  wire         host_wt_done,
+  input  wire [15:0]  host_wt_read_data,
+  // CONFIG
+  output wire [12:0]  cfg_period0,
+  output wire [12:0]  cfg_period1,
+  output wire [12:0]  cfg_period2,
+  output wire [12:0]  cfg_period3,
+  output reg  [15:0]  cfg_idle_cycles,
+  output reg  [8:0]   cfg_sep,
+  output wire [7:0]   cfg_k0,
+  output wire [7:0]   cfg_k1,
+  output wire [7:0]   cfg_k2,
+  output wire [7:0]   cfg_k3,
+  output reg  [239:0] cfg_thresholds,
+  output reg          soft_reset,
+  // STATUS AND EVENTS
+  input  wire         status_busy,
+  input  wire         status_result_full,
+  input  wire         status_pixel_open,
+  input  wire         event_record,
+  input  wire         event_pixel_drop,
+  input  wire         event_word_drop,
+  input  wire [15:0]  count_range,
+  input  wire [15:0]  count_cap,
+  input  wire [15:0]  count_pixel_drop,
+  output reg          irq
+);
+
+  localparam [6:0] ADDR_ID = 7'h00;
+  localparam [6:0] ADDR_CTRL = 7'h01;
+  localparam [6:0] ADDR_STATUS = 7'h02;
+  localparam [6:0] ADDR_IRQ_STATUS = 7'h03;
+  localparam [6:0] ADDR_IRQ_MASK = 7'h04;
+  localparam [6:0] ADDR_IDLE_CYCLES = 7'h0C;
+  localparam [6:0] ADDR_SEP = 7'h0D;
+  localparam [6:0] ADDR_WT_ADDR = 7'h30;
+  localparam [6:0] ADDR_WT_DATA = 7'h31;
+  localparam [6:0] ADDR_CNT_RANGE = 7'h38;
+  localparam [6:0] ADDR_CNT_CAP = 7'h39;
+  localparam [6:0] ADDR_CNT_PIXDROP = 7'h3A;
+  localparam [6:0] ADDR_CNT_RECORD = 7'h3B;
+
+  reg  [12:0] period [0:3];
+  reg  [7:0]  background_weight [0:3];
+  reg  [15:0] threshold [0:14];
+  reg  [7:0]  wt_address;
+  reg  [2:0]  irq_status;
+  reg  [2:0]  irq_mask;
+  reg  [15:0] count_record;
+  reg         wt_pending;
+  reg  [15:0] read_value;
+  wire        write;
+  wire        read;
+  wire        period_select;
+  wire        weight_select;
+  wire        threshold_select;
+  wire        wt_data_select;
+  wire [2:0]  irq_clear;
+  integer     i;
+
+  // DECODE
+
+  assign write = host_valid & host_write;
+  assign read = host_valid & ~host_write;
+  assign period_select = (host_address[6:2] == 5'b00010);
+  assign weight_select = (host_address[6:2] == 5'b00100);
+  assign threshold_select = (host_address[6:4] == 3'b010) & (host_address[3:0] != 4'hF);
+  assign wt_data_select = (host_address == ADDR_WT_DATA);
+
+  // CONFIG REGISTERS
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (i = 0; i < 4; i = i + 1) begin
+        period[i] <= 13'h1FFF;
+        background_weight[i] <= 8'h10;
+      end
+      for (i = 0; i < 15; i = i + 1) begin
+        threshold[i] <= 16'hFFFF;
+      end
+      cfg_idle_cycles <= 16'h0400;
+      cfg_sep <= 9'd16;
+      irq_mask <= 3'd0;
+    end else if (write) begin
+      // Periods below 1024 bins store 1024, a separation of 0 stores 1
+      if (period_select) begin
+        period[host_address[1:0]] <= (host_write_data[12:10] == 3'd0) ? 13'd1024 : host_write_data[12:0];
+      end
+      if (weight_select) begin
+        background_weight[host_address[1:0]] <= host_write_data[7:0];
+      end
+      if (threshold_select) begin
+        threshold[host_address[3:0]] <= host_write_data;
+      end
+      if (host_address == ADDR_IDLE_CYCLES) begin
+        cfg_idle_cycles <= host_write_data;
+      end
+      if (host_address == ADDR_SEP) begin
+        cfg_sep <= (host_write_data[8:0] == 9'd0) ? 9'd1 : host_write_data[8:0];
+      end
+      if (host_address == ADDR_IRQ_MASK) begin
+        irq_mask <= host_write_data[2:0];
+      end
+    end
+  end
+
+  assign cfg_period0 = period[0];
+  assign cfg_period1 = period[1];
+  assign cfg_period2 = period[2];
+  assign cfg_period3 = period[3];
+  assign cfg_k0 = background_weight[0];
+  assign cfg_k1 = background_weight[1];
+  assign cfg_k2 = background_weight[2];
+  assign cfg_k3 = background_weight[3];
+
+  always @(*) begin
+    for (i = 0; i < 15; i = i + 1) begin
+      cfg_thresholds[16*i +: 16] = threshold[i];
+    end
+  end
+
+  // Soft reset, a single-cycle pulse
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset <= 1'b0;
+    end else begin
+      soft_reset <= write & (host_address == ADDR_CTRL) & host_write_data[0];
+    end
+  end
+
+  // INTERRUPTS
+  // An event in the same cycle as a write-1-to-clear of its bit leaves the bit set.
+
+  assign irq_clear = (write & (host_address == ADDR_IRQ_STATUS)) ? host_write_data[2:0] : 3'd0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 3'd0;
+      irq <= 1'b0;
+    end else begin
+      irq_status <= (irq_status & ~irq_clear) | {event_word_drop, event_pixel_drop, event_record};
+      irq <= |(irq_status & irq_mask);
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_record <= 16'd0;
+    end else if (event_record) begin
+      count_record <= count_record + 16'd1;
+    end
+  end
+
+  // WEIGHT SRAM ACCESS
+  // WT_DATA reads and writes go to the weight SRAM at WT_ADDR, which then steps by one.
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wt_address <= 8'd0;
+      wt_pending <= 1'b0;
+      host_wt_request <= 1'b0;
+      host_wt_write <= 1'b0;
+      host_wt_write_data <= 16'h0000;
+    end else begin
+      host_wt_request <= host_valid & wt_data_select;
+      if (host_valid & wt_data_select) begin
+        wt_pending <= 1'b1;
+        host_wt_write <= host_write;
+        host_wt_write_data <= host_write_data;
+      end else if (wt_pending & host_wt_done) begin
+        wt_pending <= 1'b0;
+        wt_address <= wt_address + 8'd1;
+      end else if (write & (host_address == ADDR_WT_ADDR)) begin
+        wt_address <= host_write_data[7:0];
+      end
+    end
+  end
+
+  assign host_wt_address = wt_address;
+
+  // READ DATA
+
+  always @(*) begin
+    read_value = 16'h0000;
+    if (period_select) begin
+      read_value = {3'd0, period[host_address[1:0]]};
+    end else if (weight_select) begin
+      read_value = {8'd0, background_weight[host_address[1:0]]};
+    end else if (threshold_select) begin
+      read_value = threshold[host_address[3:0]];
+    end else begin
+      case (host_address)
+        ADDR_ID: read_value = 16'h4C52;
+        ADDR_STATUS: read_value = {13'd0, status_pixel_open, status_result_full, status_busy};
+        ADDR_IRQ_STATUS: read_value = {13'd0, irq_status};
+        ADDR_IRQ_MASK: read_value = {13'd0, irq_mask};
+        ADDR_IDLE_CYCLES: read_value = cfg_idle_cycles;
+        ADDR_SEP: read_value = {7'd0, cfg_sep};
+        ADDR_WT_ADDR: read_value = {8'd0, wt_address};
+        ADDR_CNT_RANGE: read_value = count_range;
+        ADDR_CNT_CAP: read_value = count_cap;
+        ADDR_CNT_PIXDROP: read_value = count_pixel_drop;
+        ADDR_CNT_RECORD: read_value = count_record;
+        default: read_value = 16'h0000;
+      endcase
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_done <= 1'b0;
+      host_read_data <= 16'h0000;
+    end else begin
+      host_done <= (host_valid & ~wt_data_select) | (wt_pending & host_wt_done);
+      if (wt_pending & host_wt_done) begin
+        host_read_data <= host_wt_read_data;
+      end else if (read) begin
+        host_read_data <= read_value;
+      end
+    end
+  end
+
+endmodule

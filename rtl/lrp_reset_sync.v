@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and a test-mode bypass.
+module lrp_reset_sync (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire test_mode,
+  output wire rst_out_n
+);
+
+  reg stage1;
+  reg stage2;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Test modes take RST_N directly so that shifting never pulses a domain reset
+  assign rst_out_n = test_mode ? rst_n : stage2;
+
+endmodule
