@@ -473,11 +473,11 @@ There are three resets. Each can act alone.
      - contents of the nine SRAMs
    * - soft reset (CTRL.SOFT_RESET)
      - the CLK-domain datapath: open pixel (no record), bank roles, passes in
-       flight, records not yet started on the RES port, background counts,
-       pixel number to 0, contents of ``ts_fifo``
+       flight and their records, background counts, pixel number to 0,
+       contents of ``ts_fifo``
      - registers and counters, IRQ_STATUS, WT_ADDR, the SPI logic, the TS_CLK
-       capture registers and FIFO write pointer, SRAM contents, and a
-       record whose first byte has left, which completes
+       capture registers and FIFO write pointer, SRAM contents, and the
+       result buffer, whose records are still sent whole
    * - SPI_CS_N high
      - the SPI shift state (bit count, shift register, SPI_MISO to 0)
      - a write request already made and its held data, all registers
@@ -489,8 +489,10 @@ asynchronous reset or is loaded from reset values within those cycles. After
 RST_N rises:
 
 - the CLK domain and the lanes leave reset after two CLK rising edges;
-- the TS_CLK domain leaves reset no earlier than the CLK domain, and the first
-  word may be sent on the fifth TS_CLK rising edge after RST_N rises;
+- the TS_CLK domain leaves reset after two TS_CLK rising edges. The first word
+  may be sent on the fifth TS_CLK rising edge after RST_N rises (at least
+  40 ns), when the CLK side of ``ts_fifo`` (out of reset within three CLK
+  edges, 25 ns) is out of reset too. The host sends no word before that;
 - the SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
   after RST_N rises, provided SPI_CS_N is high. The first frame may begin
   (SPI_CS_N falling) once both 8 CLK cycles and 40 ns of SPI_CS_N high have
