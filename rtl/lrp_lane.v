@@ -1,0 +1,133 @@
+// One likelihood lane: residual, window test, weight select and score accumulator.
+module lrp_lane (
+  input  wire         clk,
+  input  wire         rst_n,
+  input  wire         shadow_clk,     // gated, ticks when this lane's pair is written
+  input  wire         active_clk,     // gated, ticks when a pass's first cycle enters S4
+  input  wire         score_clk,      // gated, ticks when a pass's last cycle enters S7
+  input  wire [51:0]  ph_bins,
+  input  wire         ph_enable,
+  input  wire         s4_valid,
+  input  wire [1:0]   s4_shift,
+  input  wire [1:0]   s4_period,
+  input  wire [12:0]  s4_bin,
+  input  wire [12:0]  s4_bin_wrap,    // bin plus the length of its period, modulo 8192
+  input  wire         s6_first,
+  input  wire [255:0] table_active,
+  output wire [24:0]  score
+);
+
+  // PHASE SETS
+  reg [51:0] shadow_bins;
+  reg        shadow_enable;
+  reg [51:0] active_bins;
+  reg        active_enable;
+
+  always @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_bins <= 52'd0;
+      shadow_enable <= 1'b0;
+    end else begin
+      shadow_bins <= ph_bins;
+      shadow_enable <= ph_enable;
+    end
+  end
+
+  always @(posedge active_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_bins <= 52'd0;
+      active_enable <= 1'b0;
+    end else begin
+      active_bins <= shadow_bins;
+      active_enable <= shadow_enable;
+    end
+  end
+
+  // S5 RESIDUAL AND WINDOW
+  reg [12:0] window_start;
+
+  always @(*) begin
+    case (s4_period)
+      2'd0: window_start = active_bins[12:0];
+      2'd1: window_start = active_bins[25:13];
+      2'd2: window_start = active_bins[38:26];
+      default: window_start = active_bins[51:39];
+    endcase
+  end
+
+  // Both differences are formed in parallel and the sign of the first picks one,
+  // which keeps the wrap into the period to a single adder delay.
+  wire [13:0] difference = {1'b0, s4_bin} - {1'b0, window_start};
+  wire [12:0] difference_wrapped = s4_bin_wrap - window_start;
+  wire [12:0] residual = difference[13] ? difference_wrapped : difference[12:0];
+
+  reg       in_window;
+  reg [3:0] entry;
+
+  always @(*) begin
+    case (s4_shift)
+      2'd2: begin
+        in_window = (residual[12:6] == 7'd0);
+        entry = residual[5:2];
+      end
+      2'd1: begin
+        in_window = (residual[12:5] == 8'd0);
+        entry = residual[4:1];
+      end
+      default: begin
+        in_window = (residual[12:4] == 9'd0);
+        entry = residual[3:0];
+      end
+    endcase
+  end
+
+  reg       s5_hit;
+  reg [3:0] s5_entry;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s5_hit <= 1'b0;
+      s5_entry <= 4'd0;
+    end else begin
+      s5_hit <= s4_valid & active_enable & in_window;
+      s5_entry <= entry;
+    end
+  end
+
+  // S6 WEIGHT SELECT
+  reg [15:0] s6_weight;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_weight <= 16'd0;
+    end else if (s5_hit) begin
+      s6_weight <= table_active[s5_entry * 16 +: 16];
+    end else begin
+      s6_weight <= 16'd0;
+    end
+  end
+
+  // S7 ACCUMULATE
+  reg  [24:0] accumulator;
+  reg  [24:0] score_held;
+  wire [24:0] sum = s6_first ? {9'd0, s6_weight} : accumulator + {9'd0, s6_weight};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= 25'd0;
+    end else begin
+      accumulator <= sum;
+    end
+  end
+
+  always @(posedge score_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_held <= 25'd0;
+    end else begin
+      score_held <= sum;
+    end
+  end
+
+  assign score = score_held;
+
+endmodule
