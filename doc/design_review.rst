@@ -112,7 +112,7 @@ the finding and says "open" until that run has passed on the design.
        had 2 ns for the 18 ns input delay, the pad and setup.
      - Capture moved to SCLK falling, then back to rising by S3. The rising
        capture keeps 2.0 ns at the pins and relies on the SCLK pad and tree
-       delay, about +0.5 ns at slow, with the SCLK tree lengthened if needed.
+       delay, about +0.3 ns at slow, with the SCLK tree lengthened if needed.
      - signoff timing, func mode, slow and fast
      - open
    * - S1

@@ -249,12 +249,16 @@ address. A frame carries one access.
 
 A write takes effect when bit 24 is sampled. The register changes within 11 CLK
 cycles of that rising edge, and a weight SRAM write through WT_DATA completes
-within 35 CLK cycles. A read is requested when bit 8 is sampled. The CLK side
-fetches the value within 21 CLK cycles (weight SRAM waits included), inside the
-turnaround's 8 SCLK cycles (320 ns at 25 MHz). The value returned is the
-register's value at some cycle between bit 8 and bit 16. Data bit 15 is driven
-from the rising edge of bit 16 and sampled by the master at bit 17. SPI_MISO is
-0 outside the read data.
+within 35 CLK cycles.
+
+A read is requested when bit 8 is sampled. The CLK side fetches the value
+within 21 CLK cycles (175 ns, weight SRAM waits included). The answer returns
+through a two-flop synchronizer on SCLK and is loaded into the shift register
+at bit 16, so it must arrive before bit 14. At 25 MHz that leaves 6 SCLK
+cycles (240 ns), which is why SCLK must not run faster. The value returned is
+the register's value at some cycle between bit 8 and bit 14. Data bit 15 is
+driven from the rising edge of bit 16 and sampled by the master at bit 17.
+SPI_MISO is 0 outside the read data.
 
 Frames of other lengths:
 

@@ -12,8 +12,7 @@ The chip is built in IHP SG13G2 with a pad ring, at 120 MHz. It has two levels:
 the chip ``lrp_chip`` (pads, core logic, nine SRAMs and the keep-out for the
 process and temperature monitor) and one hardened partition ``lrp_lanes`` (the
 lane array). What is seen at the ports and registers is specified in the
-interface specification. This plan covers the algorithm, the structure, the
-schedule and the physical design.
+interface specification.
 
 Algorithm
 ---------
@@ -82,14 +81,15 @@ Passes
 Every pixel runs the same passes, with ``LANES`` candidates per pass (16
 planned).
 
-- **Coarse.** 1,024 candidates ``r = 64c`` for ``c = 0 .. 1023`` at 64-bin steps
-  (2.4 km of range). This takes ``ceil(1024/LANES)`` passes, 64 at 16 lanes.
+- **Coarse.** 1,024 candidates ``r = 64c`` for ``c = 0 .. 1023``, in 64-bin
+  (2.4 m) steps over 2.46 km. This takes ``ceil(1024/LANES)`` passes, 64 at 16 lanes.
   Lanes past candidate 1,023 in the last pass are disabled. They score nothing
   and are skipped by the drain.
 - **Peak search.** ``c1`` is the candidate with the best coarse score, the lowest
   ``c`` on a tie. ``c2`` is the best candidate with ``|c - c1| >= SEP``, again
   the lowest ``c`` on a tie. SEP is in coarse steps, 1 to 511, so such a
-  candidate always exists. We write ``c2 = c1`` for the case that none exists.
+  candidate always exists among the 1,024. The fallback ``c2 = c1`` for no such
+  candidate is kept in the model and the RTL but cannot occur.
 - **Fine pass 1** for each peak. ``LANES`` candidates at a step of
   ``q = ceil(128/LANES)`` bins (8 at 16 lanes), ``r = 64c - q*(LANES/2) + q*l``
   for lane ``l``. At 16 lanes this covers ``64c - 64`` to ``64c + 56``.
@@ -120,74 +120,68 @@ the pass machinery and all nine SRAM wrappers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 22 16 44
+   :widths: 18 24 14 44
 
-   * - unit
+   * - module
      - instance
      - clock
      - function
-   * - ``ts_capture``
-     - ``u_core``
+   * - ``lrp_ts_capture``
+     - ``u_core/u_ts_capture``
      - TS_CLK
      - input registers for TS_D and TS_VLD, placed at the west pads
-   * - ``ts_fifo``
-     - ``u_core``
+   * - ``lrp_ts_fifo``
+     - ``u_core/u_ts_fifo``
      - TS_CLK, CLK
      - asynchronous FIFO of 16 words, Gray pointers, flop storage
-   * - ``ingest``
-     - ``u_core``
+   * - ``lrp_ingest``
+     - ``u_core/u_ingest``
      - CLK
-     - pixel framing, bank claim, range check, 512-word cap, drop counters,
-       bank writes
-   * - ``bg_estimator``
-     - ``u_core``
+     - pixel framing, bank claim, range check, 512-word cap, drop counters, bank writes
+   * - ``lrp_bg_estimator``
+     - ``u_core/u_bg_estimator``
      - CLK
      - per-period counts, background level and table index
-   * - ``spi_slave``
-     - ``u_core``
-     - SCLK
-     - SPI mode 0 shift logic, request toggle and held data
-   * - ``reg_file``
-     - ``u_core``
+   * - ``lrp_spi_slave``
+     - ``u_core/u_spi_slave``
+     - SCLK, CLK
+     - SPI mode 0 shift logic, request toggle with held data, ``spi_lock``
+   * - ``lrp_reg_file``
+     - ``u_core/u_reg_file``
      - CLK
      - registers, counters, status and IRQ
-   * - ``result_port``
-     - ``u_core``
+   * - ``lrp_result_port``
+     - ``u_core/u_result_port``
      - CLK, RES_CLK_DIV
      - two-record buffer, clock divider, serializer and RES pad registers
-   * - ``sequencer``
+   * - ``lrp_engine``
      - ``u_core/u_engine``
      - CLK
-     - pass schedule, bank roles, timestamp reads, broadcast, table loads,
-       score drain
-   * - ``phase_gen``
-     - ``u_core/u_engine``
-     - CLK
-     - window starts of every lane and period for the next pass, written into
-       the lanes' shadow registers
-   * - ``peak_finder``
-     - ``u_core/u_engine``
-     - CLK
-     - two scans of a pixel's coarse scores for ``c1`` and ``c2``
-   * - ``refine``
-     - ``u_core/u_engine``
-     - CLK
-     - best of the ``LANES`` scores of each fine pass
-   * - ``lrp_lane`` x LANES
-     - ``u_lanes``
-     - CLK
-     - residual, wrap, window test, weight select, 25-bit accumulate, score
-       register
+     - sequencer, ``phase_gen``, ``peak_finder``, ``refine``, weight SRAM arbiter, the nine SRAM wrappers, S1 and S2
    * - ``lrp_lanes``
      - ``u_lanes``
      - CLK
-     - broadcast registers, active and shadow weight table, lane array, drain
-       select
+     - broadcast registers, active and shadow weight table, lane array, drain select
+   * - ``lrp_lane``
+     - ``u_lanes``, ``LANES`` copies
+     - CLK
+     - residual, wrap, window test, weight select, 25-bit accumulate, score register
+   * - ``lrp_ptmon``
+     - ``u_ptmon``
+     - none
+     - process and temperature monitor, black box
 
-Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper
-(``lrp_sram_ts``, ``lrp_sram_score``, ``lrp_sram_weight``, ``lrp_clock_gate``,
-``lrp_clock_mux``, ``lrp_sync``, ``lrp_reset_sync``). Only these instantiate kit
-cells. The SRAM BIST pins are tied off, ``A_BM`` is all ones and ``A_DLY`` is
+Inside the engine, the sequencer runs the pass schedule, the bank roles, the
+timestamp reads and broadcast, the table loads and the score drain.
+``phase_gen`` computes the window starts of every lane and period for the next
+pass and writes them into the lanes' shadow registers. ``peak_finder`` makes
+the two scans of a pixel's coarse scores for ``c1`` and ``c2``, and ``refine``
+picks the best of the ``LANES`` scores of each fine pass.
+
+Every SRAM, clock gate, clock mux, clock buffer and synchronizer sits behind a
+wrapper (``lrp_sram_ts``, ``lrp_sram_score``, ``lrp_sram_weight``,
+``lrp_clock_gate``, ``lrp_clock_mux``, ``lrp_clock_buffer``, ``lrp_sync``,
+``lrp_reset_sync``). Only these instantiate kit cells. The SRAM BIST pins are tied off, ``A_BM`` is all ones and ``A_DLY`` is
 tied to 1.
 
 ``LANES`` is a parameter of ``lrp_lanes`` and ``lrp_engine`` in the range 12 to
@@ -976,10 +970,11 @@ clock's pad and tree delay count against the data's.
 
 - **TS_D, TS_VLD** into registers on TS_CLK rising, 4.5 ns maximum and 1.0 ns
   minimum input delay. Setup has 10 - 0.30 - 4.5 = 5.2 ns for the input pad,
-  the wire and the register, less the TS_CLK pad and tree. We expect about
-  +4.2 ns without counting the clock path. Hold has 1.0 - 0.05 = 0.95 ns, less
-  the TS_CLK latency over the data path at fast, about +0.9 ns with the short
-  tree.
+  the wire and the register. The data pad takes up to 1.1 ns at slow (falling,
+  with the 1.0 ns input transition of the constraints), and the TS_CLK pad and
+  its short tree (about 0.65 ns) come back on the capture side, so we expect
+  about +4.5 ns. Hold has 1.0 - 0.05 = 0.95 ns, less the TS_CLK latency over
+  the data pad at fast (about 0.25 ns), so about +0.7 ns.
 - **RES_D, RES_VLD** from registers on RES_CLK_DIV rising, the edge that leaves
   as RES_CLK, through the same 16 mA pad type with the same load. The board
   samples on the next RES_CLK rising edge, so setup has
@@ -993,14 +988,15 @@ clock's pad and tree delay count against the data's.
   uncertainty with 5% OCV across two 5 ns pads (0.55 ns) makes it about
   -0.2 ns at slow.
 - **SPI_MOSI, SPI_CS_N** into registers on SCLK rising, 18 ns input delay from
-  the master's falling edge. At the pins this leaves 20 - 18 = 2.0 ns, less
-  1.2 ns uncertainty. The SCLK pad's rising delay (about 0.3 ns) and tree
-  (about 0.7 ns) add to the capture side, and the data pad (up to 0.9 ns at
-  slow, on a falling input) and the register's setup subtract. We expect about
-  +0.5 ns at slow. If that is short, the SCLK tree to the capture registers is
-  lengthened, since SPI_MISO has about 14 ns to spare. Hold is about 20 ns,
-  because the launch is half a period after the previous capture edge, so no
-  delay cells are needed.
+  the master's falling edge. At the pins this leaves 20 - 18 = 2.0 ns, and
+  0.8 ns after the 1.2 ns uncertainty. The SCLK pad's rising delay (about
+  0.15 ns) and its tree (about 0.7 ns) add to the capture side. The data pad
+  (up to 1.1 ns at slow, on a falling input with a 1.0 ns transition), the wire,
+  the register's setup and OCV subtract. We expect about +0.3 ns at slow, the
+  smallest port margin of the chip. If it falls short, the SCLK tree to the
+  capture registers is lengthened, since SPI_MISO has about 14 ns to spare.
+  Hold is about 20 ns, because the launch is half a period after the previous
+  capture edge, so no delay cells are needed.
 - **SPI_MISO** from a register on SCLK rising with 18 ns output delay to the
   master's next rising edge. It has 40 - 18 = 22 ns for the SCLK pad and tree,
   the register and a 16 mA pad into 10 pF (about 6 ns at slow together), about
