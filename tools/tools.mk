@@ -1,0 +1,23 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+THREADS ?= 4
+
+# SYNTHESIS
+# tools/synth.tcl reads the design from SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_KEEP, SYNTH_RESET and SYNTH_OUT.
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_NETLIST = $(SYNTH_OUT)/$(SYNTH_TOP).v
+SYNTH_STAGES = $(SYNTH_OUT)/stages
+
+# LAYOUT
+# One session for each stage; the stage's script is the last word.
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# EQUIVALENCE
+# tools/equiv.sh TOP NETLIST FOLDER RTL..: proves the netlist equal to the RTL in functional mode.
+EQUIV_RUN = tools/equiv.sh
+
+# SIMULATION
+SIM_RUN = $(SIM) sim
