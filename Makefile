@@ -1,0 +1,99 @@
+# Builds, checks and hands off the design. The tools and their command lines are in tools/tools.mk.
+
+include tools/tools.mk
+-include flow/lrp_chip/chip.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD ?= openroad
+KLAYOUT ?= klayout
+SIGNOFF ?= signoff
+
+# LANES PARTITION
+LANES := build/lrp_lanes
+LANES_RTL := rtl/lrp_lanes.v rtl/lrp_lane.v rtl/lrp_clock_gate.v
+LANES_SDC := constraints/lrp_lanes.sdc
+LANES_SETTINGS := flow/lrp_lanes/settings.tcl
+FLOW_COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl
+LANES_LOGS := $(LANES)/logs
+
+# Each stage restarts from the previous stage's database. A stage reruns when the sha256 of its inputs
+# changes: the hash file is rewritten only then, and only its date is seen by make.
+lanes_synth_inputs := $(LANES_RTL) $(LANES_SDC) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
+lanes_floorplan_inputs := $(LANES)/1_synth.v $(LANES_SDC) $(FLOW_COMMON) flow/common/tracks.tcl \
+  flow/common/scan_swap.tcl $(LANES_SETTINGS) flow/lrp_lanes/floorplan.tcl flow/lrp_lanes/pdn.tcl
+lanes_place_inputs := $(LANES)/2_floorplan.odb $(LANES_SDC) $(FLOW_COMMON) flow/common/scan_stitch.tcl \
+  $(LANES_SETTINGS) flow/lrp_lanes/place.tcl
+lanes_cts_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/cts.tcl
+lanes_route_inputs := $(LANES)/4_cts.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/route.tcl
+lanes_check_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) flow/lrp_lanes/check.tcl
+lanes_equiv_inputs := $(LANES)/3_place.v $(LANES_RTL) tools/equiv.sh tools/tools.mk
+
+$(LANES)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(lanes_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(LANES)/hash/floorplan: $(LANES)/1_synth.v
+$(LANES)/hash/place: $(LANES)/2_floorplan.odb
+$(LANES)/hash/cts: $(LANES)/3_place.odb
+$(LANES)/hash/route: $(LANES)/4_cts.odb
+$(LANES)/hash/check: $(LANES)/3_place.odb
+$(LANES)/hash/equiv: $(LANES)/3_place.odb
+
+# One layout session: script, database in, name out, and further settings of the environment
+lanes_stage = mkdir -p $(LANES_LOGS) && env $(4) FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
+  FLOW_NETLIST=$(LANES)/1_synth.v $(PNR_RUN) $(1) 2>&1 | tee $(LANES_LOGS)/$(3).log > /dev/null
+
+$(LANES)/1_synth.v: $(LANES)/hash/synth
+	mkdir -p $(LANES_LOGS) $(LANES)/synth
+	SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="" SYNTH_RESET=rst_n \
+	  SYNTH_OUT=$(LANES)/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(LANES_LOGS)/1_synth.log > /dev/null
+	cp $(LANES)/synth/lrp_lanes.v $@
+
+$(LANES)/2_floorplan.odb: $(LANES)/hash/floorplan
+	$(call lanes_stage,flow/lrp_lanes/floorplan.tcl,1_synth,2_floorplan)
+
+$(LANES)/3_place.odb: $(LANES)/hash/place
+	$(call lanes_stage,flow/lrp_lanes/place.tcl,2_floorplan,3_place)
+
+$(LANES)/3_place.v $(LANES)/3_place.def: $(LANES)/3_place.odb
+
+$(LANES)/4_cts.odb: $(LANES)/hash/cts
+	$(call lanes_stage,flow/lrp_lanes/cts.tcl,3_place,4_cts)
+
+$(LANES)/5_route.odb: $(LANES)/hash/route
+	$(call lanes_stage,flow/lrp_lanes/route.tcl,4_cts,5_route)
+
+# CHECKS OF THE PLACED PARTITION
+# every sign-off mode in a session of its own
+$(LANES)/3_place.checked: $(LANES)/hash/check
+	for mode in func shift capture; do \
+	  $(call lanes_stage,flow/lrp_lanes/check.tcl,3_place,3_place_check_$$mode,SIGNOFF_MODE=$$mode) || exit 1; \
+	done
+	touch $@
+
+$(LANES)/3_place.equivalent: $(LANES)/hash/equiv
+	mkdir -p $(LANES_LOGS)
+	THREADS=$(THREADS) $(EQUIV_RUN) lrp_lanes $(LANES)/3_place.v $(LANES)/equiv $(LANES)/synth/stages \
+	  $(LANES_RTL) 2>&1 | tee $(LANES_LOGS)/3_place_equiv.log > /dev/null
+	touch $@
+
+.PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
+synth-lanes: $(LANES)/1_synth.v
+floorplan-lanes: $(LANES)/2_floorplan.odb
+place-lanes: $(LANES)/3_place.odb
+cts-lanes: $(LANES)/4_cts.odb
+route-lanes: $(LANES)/5_route.odb
+check-lanes: $(LANES)/3_place.checked
+equiv-lanes: $(LANES)/3_place.equivalent
+
+# Synthesis, floorplan and placement with their checks, then the placed netlist against the RTL
+ci-lanes: check-lanes equiv-lanes
+
+early-lanes: $(LANES)/3_place.def
+	$(SIGNOFF) run signoff/lrp_lanes.toml --early $(LANES)/3_place.def
+
+FORCE:
