@@ -103,7 +103,8 @@ the finding and says "open" until that run has passed on the design.
      - high
      - A 2.04 mm die left 40 um per side outside the 1.96 mm pad ring, where
        the bond pads and the seal ring need about 140 um.
-     - Die about 2.24 mm, core about 1.54 mm.
+     - Die 2.25 mm, with the bond pads, the seal ring and the fillers beside
+       the supply pads. Core 1.54 mm.
      - floorplan script; DRC of the sealed and filled GDS
      - open
    * - R11

@@ -76,10 +76,10 @@ routing and top metal layer and these pins:
      - place
    * - MON_A
      - analog
-     - north edge, west of MON_B, wired straight to the MON_A pad (lead 64)
+     - north edge, west of MON_B, wired straight to the MON_A pad (lead 69)
    * - MON_B
      - analog
-     - north edge, wired straight to the MON_B pad (lead 63)
+     - north edge, wired straight to the MON_B pad (lead 68)
    * - VDD
      - power
      - TopMetal1 strip along the west edge, reached from the chip's TopMetal2
@@ -88,7 +88,7 @@ routing and top metal layer and these pins:
      - TopMetal1 strip along the west edge, beside VDD
 
 MON_A and MON_B are Metal4 pins at 150 um and 250 um from the keep-out's west
-edge, below the MON_A and MON_B pad sites. A Liberty view per corner with no
+edge. A Liberty view per corner with no
 timing arcs and a stub model with MON_A and MON_B stand in for the monitor in
 timing and simulation. MON_A and MON_B are not timed.
 

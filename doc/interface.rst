@@ -27,97 +27,97 @@ in the plan's pad list and bond map.
    * - CLK
      - in
      - south
-     - 30
+     - 31
      - own
      - 120 MHz core clock; 25 MHz scan clock in the test modes
    * - RST_N
      - in
      - south
-     - 26
+     - 29
      - none
      - chip reset, active low, asserts asynchronously
    * - TS_CLK
      - in
      - west
-     - 11
+     - 10
      - own
      - 100 MHz timestamp clock, asynchronous to CLK
    * - TS_VLD
      - in
      - west
-     - 1
+     - 12
      - TS_CLK
      - a timestamp word is present on TS_D
    * - TS_D[15:0]
      - in
      - west
-     - 2 to 9, 13 to 20
+     - 1 to 8, 13 to 20
      - TS_CLK
      - timestamp word; scan-in of chains 0 to 7 on TS_D[7:0] in the test modes
    * - RES_CLK
      - out
      - east
-     - 48
+     - 50
      - own
      - 60 MHz result clock, CLK divided by two
    * - RES_VLD
      - out
      - east
-     - 54
+     - 56
      - RES_CLK
      - a record byte is present on RES_D
    * - RES_D[7:0]
      - out
      - east
-     - 43 to 46, 50 to 53
+     - 45 to 48, 52 to 55
      - RES_CLK
      - record byte; scan-out of chains 0 to 7 in the test modes
    * - IRQ
      - out
      - east
-     - 57
+     - 42
      - CLK
      - interrupt, active high level
    * - SCLK
      - in
      - south
-     - 36
+     - 33
      - own
      - SPI clock, at most 25 MHz, asynchronous to CLK
    * - SPI_CS_N
      - in
      - south
-     - 35
+     - 34
      - SCLK
      - SPI select, active low
    * - SPI_MOSI
      - in
      - south
-     - 37
+     - 35
      - SCLK
      - SPI data in
    * - SPI_MISO
      - out
      - south
-     - 38
+     - 36
      - SCLK
      - SPI data out, 0 outside read data
    * - TEST_MODE
      - in
      - south
-     - 23
+     - 25
      - static
      - 1 selects the scan modes
    * - SCAN_EN
      - in
      - south
-     - 24
+     - 26
      - CLK
      - 1 shifts the scan chains when TEST_MODE is 1
    * - MON_A, MON_B
      - analog
      - north
-     - 64, 63
+     - 69, 68
      - none
      - process and temperature monitor, straight to the monitor block
 

@@ -565,233 +565,278 @@ The package is an 80-lead QFN with 55 bonded pads and 3.3 V I/O. The I/O cells
 are 80 x 180 um and the corners 180 x 180 um. Leads are numbered
 counter-clockwise from the north end of the west side: 1 to 20 on the west
 (north to south), 21 to 40 on the south (west to east), 41 to 60 on the east
-(south to north) and 61 to 80 on the north (east to west). Each side has 20 pad
-sites of 80 um between its corners, numbered in the lead direction, and site
-``k`` of a side bonds to the lead ``k`` of that side. Sites without a pad hold
-I/O fillers and their leads are not connected.
+(south to north) and 61 to 80 on the north (east to west).
 
-Every clock pad sits between the core supply pair of its side, so its neighbours
-do not switch.
+The pads of a side are placed in the order of the tables below, and they bond
+in that order to consecutive leads centred on the side, so no two bond wires
+cross. The west side uses all 20 leads. The other sides leave their end leads
+unconnected: 21 to 24 and 37 to 40 on the south, 41 and 59 to 60 on the east,
+61 to 67 and 74 to 80 on the north. The pad ring spreads the pads of a side
+between its corners and fills the gaps with I/O fillers.
 
-.. list-table:: West, leads 1 to 20, north to south
+Every clock pad sits between the core supply pair of its side, so its
+neighbours do not switch. The ten RES outputs (16 mA into 10 pF) lie between
+the two east I/O supply pairs, in groups of at most five between supply pads.
+MON_A
+and MON_B sit at the east end of the north side, next to the keep-out, with
+MON_A to the west. A core VDD or I/O VDD pad breaks the contact spacing rule
+(Cnt.b) where it abuts another pad, so each gets a 5 um filler on both sides.
+
+.. list-table:: West, north to south
    :header-rows: 1
-   :widths: 8 8 20 24 40
+   :widths: 10 24 26 40
 
-   * - site
-     - lead
+   * - lead
      - pad
      - cell
      - instance
    * - 1
-     - 1
-     - TS_VLD
+     - TS_D[15]
      - sg13g2_IOPadIn
-     - ``u_pad_TS_VLD``
-   * - 2 to 9
-     - 2 to 9
-     - TS_D[15] to TS_D[8]
+     - ``u_pad_TS_D_15``
+   * - 2
+     - TS_D[14]
      - sg13g2_IOPadIn
-     - ``u_pad_TS_D_15`` to ``u_pad_TS_D_8``
-   * - 10
-     - 10
-     - VDD
-     - sg13g2_IOPadVdd
-     - ``u_pad_vdd_west``
-   * - 11
-     - 11
-     - TS_CLK
+     - ``u_pad_TS_D_14``
+   * - 3
+     - TS_D[13]
      - sg13g2_IOPadIn
-     - ``u_pad_TS_CLK``
-   * - 12
-     - 12
+     - ``u_pad_TS_D_13``
+   * - 4
+     - TS_D[12]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_12``
+   * - 5
+     - TS_D[11]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_11``
+   * - 6
+     - TS_D[10]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_10``
+   * - 7
+     - TS_D[9]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_9``
+   * - 8
+     - TS_D[8]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_8``
+   * - 9
      - VSS
      - sg13g2_IOPadVss
      - ``u_pad_vss_west``
-   * - 13 to 20
-     - 13 to 20
-     - TS_D[7] to TS_D[0]
+   * - 10
+     - TS_CLK
      - sg13g2_IOPadIn
-     - ``u_pad_TS_D_7`` to ``u_pad_TS_D_0``
+     - ``u_pad_TS_CLK``
+   * - 11
+     - VDD
+     - sg13g2_IOPadVdd
+     - ``u_pad_vdd_west``
+   * - 12
+     - TS_VLD
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_VLD``
+   * - 13
+     - TS_D[7]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_7``
+   * - 14
+     - TS_D[6]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_6``
+   * - 15
+     - TS_D[5]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_5``
+   * - 16
+     - TS_D[4]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_4``
+   * - 17
+     - TS_D[3]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_3``
+   * - 18
+     - TS_D[2]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_2``
+   * - 19
+     - TS_D[1]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_1``
+   * - 20
+     - TS_D[0]
+     - sg13g2_IOPadIn
+     - ``u_pad_TS_D_0``
 
-.. list-table:: South, leads 21 to 40, west to east
+.. list-table:: South, west to east
    :header-rows: 1
-   :widths: 8 8 20 24 40
+   :widths: 10 24 26 40
 
-   * - site
-     - lead
+   * - lead
      - pad
      - cell
      - instance
-   * - 3
-     - 23
+   * - 25
      - TEST_MODE
      - sg13g2_IOPadIn
      - ``u_pad_TEST_MODE``
-   * - 4
-     - 24
+   * - 26
      - SCAN_EN
      - sg13g2_IOPadIn
      - ``u_pad_SCAN_EN``
-   * - 6
-     - 26
-     - RST_N
-     - sg13g2_IOPadIn
-     - ``u_pad_RST_N``
-   * - 8
-     - 28
-     - IOVDD
-     - sg13g2_IOPadIOVdd
-     - ``u_pad_iovdd_south``
-   * - 9
-     - 29
-     - VDD
-     - sg13g2_IOPadVdd
-     - ``u_pad_vdd_south``
-   * - 10
-     - 30
-     - CLK
-     - sg13g2_IOPadIn
-     - ``u_pad_CLK``
-   * - 11
-     - 31
-     - VSS
-     - sg13g2_IOPadVss
-     - ``u_pad_vss_south``
-   * - 12
-     - 32
+   * - 27
      - IOVSS
      - sg13g2_IOPadIOVss
      - ``u_pad_iovss_south``
-   * - 15
-     - 35
-     - SPI_CS_N
+   * - 28
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - ``u_pad_iovdd_south``
+   * - 29
+     - RST_N
      - sg13g2_IOPadIn
-     - ``u_pad_SPI_CS_N``
-   * - 16
-     - 36
+     - ``u_pad_RST_N``
+   * - 30
+     - VSS
+     - sg13g2_IOPadVss
+     - ``u_pad_vss_south``
+   * - 31
+     - CLK
+     - sg13g2_IOPadIn
+     - ``u_pad_CLK``
+   * - 32
+     - VDD
+     - sg13g2_IOPadVdd
+     - ``u_pad_vdd_south``
+   * - 33
      - SCLK
      - sg13g2_IOPadIn
      - ``u_pad_SCLK``
-   * - 17
-     - 37
+   * - 34
+     - SPI_CS_N
+     - sg13g2_IOPadIn
+     - ``u_pad_SPI_CS_N``
+   * - 35
      - SPI_MOSI
      - sg13g2_IOPadIn
      - ``u_pad_SPI_MOSI``
-   * - 18
-     - 38
+   * - 36
      - SPI_MISO
      - sg13g2_IOPadOut16mA
      - ``u_pad_SPI_MISO``
 
-.. list-table:: East, leads 41 to 60, south to north
+.. list-table:: East, south to north
    :header-rows: 1
-   :widths: 8 8 20 24 40
+   :widths: 10 24 26 40
 
-   * - site
-     - lead
+   * - lead
      - pad
      - cell
      - instance
-   * - 1
-     - 41
-     - IOVDD
-     - sg13g2_IOPadIOVdd
-     - ``u_pad_iovdd_east_0``
-   * - 2
-     - 42
-     - IOVSS
-     - sg13g2_IOPadIOVss
-     - ``u_pad_iovss_east_0``
-   * - 3 to 6
-     - 43 to 46
-     - RES_D[0] to RES_D[3]
-     - sg13g2_IOPadOut16mA
-     - ``u_pad_RES_D_0`` to ``u_pad_RES_D_3``
-   * - 7
-     - 47
-     - VDD
-     - sg13g2_IOPadVdd
-     - ``u_pad_vdd_east``
-   * - 8
-     - 48
-     - RES_CLK
-     - sg13g2_IOPadOut16mA
-     - ``u_pad_RES_CLK``
-   * - 9
-     - 49
-     - VSS
-     - sg13g2_IOPadVss
-     - ``u_pad_vss_east``
-   * - 10 to 13
-     - 50 to 53
-     - RES_D[4] to RES_D[7]
-     - sg13g2_IOPadOut16mA
-     - ``u_pad_RES_D_4`` to ``u_pad_RES_D_7``
-   * - 14
-     - 54
-     - RES_VLD
-     - sg13g2_IOPadOut16mA
-     - ``u_pad_RES_VLD``
-   * - 15
-     - 55
-     - IOVDD
-     - sg13g2_IOPadIOVdd
-     - ``u_pad_iovdd_east_1``
-   * - 16
-     - 56
-     - IOVSS
-     - sg13g2_IOPadIOVss
-     - ``u_pad_iovss_east_1``
-   * - 17
-     - 57
+   * - 42
      - IRQ
      - sg13g2_IOPadOut16mA
      - ``u_pad_IRQ``
+   * - 43
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - ``u_pad_iovss_east_0``
+   * - 44
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - ``u_pad_iovdd_east_0``
+   * - 45
+     - RES_D[0]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_0``
+   * - 46
+     - RES_D[1]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_1``
+   * - 47
+     - RES_D[2]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_2``
+   * - 48
+     - RES_D[3]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_3``
+   * - 49
+     - VSS
+     - sg13g2_IOPadVss
+     - ``u_pad_vss_east``
+   * - 50
+     - RES_CLK
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_CLK``
+   * - 51
+     - VDD
+     - sg13g2_IOPadVdd
+     - ``u_pad_vdd_east``
+   * - 52
+     - RES_D[4]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_4``
+   * - 53
+     - RES_D[5]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_5``
+   * - 54
+     - RES_D[6]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_6``
+   * - 55
+     - RES_D[7]
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_D_7``
+   * - 56
+     - RES_VLD
+     - sg13g2_IOPadOut16mA
+     - ``u_pad_RES_VLD``
+   * - 57
+     - IOVDD
+     - sg13g2_IOPadIOVdd
+     - ``u_pad_iovdd_east_1``
+   * - 58
+     - IOVSS
+     - sg13g2_IOPadIOVss
+     - ``u_pad_iovss_east_1``
 
-.. list-table:: North, leads 61 to 80, east to west
+.. list-table:: North, east to west
    :header-rows: 1
-   :widths: 8 8 20 24 40
+   :widths: 10 24 26 40
 
-   * - site
-     - lead
+   * - lead
      - pad
      - cell
      - instance
-   * - 3
-     - 63
+   * - 68
      - MON_B
      - sg13g2_IOPadAnalog
      - ``u_pad_MON_B``
-   * - 4
-     - 64
+   * - 69
      - MON_A
      - sg13g2_IOPadAnalog
      - ``u_pad_MON_A``
-   * - 8
-     - 68
-     - VSS
-     - sg13g2_IOPadVss
-     - ``u_pad_vss_north``
-   * - 9
-     - 69
-     - VDD
-     - sg13g2_IOPadVdd
-     - ``u_pad_vdd_north``
-   * - 12
-     - 72
+   * - 70
      - IOVSS
      - sg13g2_IOPadIOVss
      - ``u_pad_iovss_north``
-   * - 13
-     - 73
+   * - 71
      - IOVDD
      - sg13g2_IOPadIOVdd
      - ``u_pad_iovdd_north``
-
-The ten RES outputs (16 mA into 10 pF) lie between the two east I/O supply
-pairs, at most five outputs from a pair. RES_CLK is in the middle of the RES
-group so that its pad and the data pads see the same ring and wire lengths.
-MON_A and MON_B face the north edge of the keep-out, with MON_A to the west.
+   * - 72
+     - VSS
+     - sg13g2_IOPadVss
+     - ``u_pad_vss_north``
+   * - 73
+     - VDD
+     - sg13g2_IOPadVdd
+     - ``u_pad_vdd_north``
 
 Floorplan
 ---------
@@ -801,15 +846,18 @@ Die and core
 
 The west side carries 20 pads, the most of any side, and sets the pad ring:
 
-- pad ring: 20 x 80 um + 2 x 180 um = 1,960 um;
+- pads: 20 x 80 um, plus the two 5 um fillers beside the west VDD pad, is
+  1,610 um;
+- pad ring: 1,610 + 2 x 180 um of corners = 1,970 um;
 - bond pads: the I/O cells carry none, so a 70 x 70 um bond pad sits outside
-  each cell, and the seal ring outside that, about 140 um per side in all;
-- die: 1,960 + 2 x 140 = 2,240 um, so about 2.24 x 2.24 mm, square;
-- core: 1,960 - 2 x 180 = 1,600 um inside the pad cells, less a 30 um band on
-  each side for the core ring, so about 1.54 x 1.54 mm.
+  each cell, and the seal ring outside that, 140 um per side in all;
+- die: 1,970 + 2 x 140 = 2,250 um, so 2.25 x 2.25 mm, square;
+- core: the pad cells take 180 um and the core ring a 35 um gap on each side,
+  so 2,250 - 2 x (140 + 180 + 35) = 1,540 um, 1.54 x 1.54 mm.
 
-The die is close to pad-limited. The outline is fixed at RTL freeze and never
-goes below this size.
+Without the fillers the ring would be 1.96 mm and the die 2.24 mm. The die is
+pad-limited, and the outline is fixed at RTL freeze and never goes below this
+size. In die coordinates the core starts at 355 um.
 
 Utilization
 ~~~~~~~~~~~
@@ -896,7 +944,7 @@ floorplan scripts find the objects by query and hold the final figures.
        ``spi_slave``; the weight SRAM in MX with pins north under the
        partition's south edge
    * - east strip
-     - about 126 um wide, below the keep-out
+     - about 120 um wide, below the keep-out
      - ``result_port`` next to the RES pads
 
 The group sizes come from the kit LEFs. The timestamp group is 2 x 236.8 um
@@ -930,15 +978,28 @@ their drops add. The chip grid from the pads to the partition's pins gets 2.0%
 and the partition's grid 1.0%, that is 24 mV and 12 mV of the nominal 1.20 V.
 
 We estimate the core's power at about 20 mW at 120 MHz, of which about 9 mW is
-the clock to some 5,200 flops, so about 17 mA per rail. This is an estimate,
-and the workload's activity replaces it at sign-off. The current density limits
-of the technology LEF are 1 mA/um on Metal1, 2 mA/um on Metal2 to Metal5,
-15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. A 10 um TopMetal2 feed carries
-160 mA, nine times the whole core current, so even one supply pad carrying all
-of it stays well inside the limit. A Metal1 rail between straps 100 um apart
-carries a few uA against several hundred uA allowed. Straps and supply-pad
-connections are held to these limits at the workload's power by a project
-script.
+the clock to some 5,200 flops, so about 17 mA per rail, about 10 mA of it in
+the lanes. This is an estimate, and the workload's activity replaces it at
+sign-off. The drops below use the planned grid: 5 um straps on TopMetal1 and
+TopMetal2 at a 100 um pitch in the chip, 2.2 um straps on Metal5 and TopMetal1
+at a 75.6 um pitch (20 rows) in the partition, and 0.44 um Metal1 rails.
+
+- **Chip grid.** The TopMetal straps form a mesh of about 0.35 ohm per square
+  (0.0145 and 0.021 ohm per square, times a pitch of 20 widths). A square mesh
+  loaded evenly and fed at its edges drops 0.074 x I x R at its centre, 0.4 mV
+  at 17 mA. The core ring and the pad connections add a few mV, so we expect
+  well under the 24 mV share.
+- **Partition.** A Metal1 rail between two via stacks 75.6 um apart carries
+  about 5 uA and drops about 0.03 mV. The via stacks from Metal1 to TopMetal1
+  add about 0.2 mV, so we expect about 1 mV against the 12 mV share, with room
+  for the lanes' local density to be several times the average.
+
+The current density limits of the technology LEF are 1 mA/um on Metal1,
+2 mA/um on Metal2 to Metal5, 15 mA/um on TopMetal1 and 16 mA/um on TopMetal2. A
+5 um TopMetal2 strap carries 80 mA, nearly five times the whole core current,
+so even one supply pad carrying all of it stays inside the limit. A Metal1 rail
+(0.44 mA allowed) carries a few uA. Straps and supply-pad connections are held
+to these limits at the workload's power by a project script.
 
 Clock tree budget
 -----------------
