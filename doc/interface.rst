@@ -486,18 +486,18 @@ There are three resets. Each can act alone.
      - the SPI shift state (bit count, shift register, SPI_MISO to 0)
      - a write request already made and its held data, all registers
 
-RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles
-and 4 TS_CLK cycles with both clocks running, 40 ns at the nominal rates. SCLK
+RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles and 4 TS_CLK
+cycles with both clocks running, 40 ns at the nominal rates. SCLK
 need not run. Every register whose value matters after reset either has an
 asynchronous reset or is loaded from reset values within those cycles. After
-RST_N rises:
+RST_N rises the domains leave reset as follows.
 
-- the CLK domain and the lanes leave reset after two CLK rising edges;
-- the TS_CLK domain leaves reset after two TS_CLK rising edges. The first word
+- The CLK domain and the lanes leave reset after two CLK rising edges.
+- The TS_CLK domain leaves reset after two TS_CLK rising edges. The first word
   may be sent on the fifth TS_CLK rising edge after RST_N rises (at least
   40 ns), when the CLK side of ``ts_fifo`` (out of reset within three CLK
-  edges, 25 ns) is out of reset too. The host sends no word before that;
-- the SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
+  edges, 25 ns) is out of reset too. The host sends no word before that.
+- The SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
   after RST_N rises, provided SPI_CS_N is high. The first frame may begin
   (SPI_CS_N falling) once both 8 CLK cycles and 40 ns of SPI_CS_N high have
   passed. A frame that was in progress when RST_N rose, or that begins
@@ -513,12 +513,12 @@ edge. Its minimum length is the 40 ns between frames. In the test modes
 SPI_CS_N does not reset the SPI state.
 
 No port accepts a transfer while the logic behind it, or on the far side of its
-crossing, is in reset:
+crossing, is in reset.
 
-- the timestamp port ignores TS_VLD while the TS_CLK domain is in reset;
-- the SPI port ignores frames while RST_N is low or ``spi_lock`` is set;
-- the RES port sends nothing while the CLK domain is in reset;
-- the lanes see no pass while the CLK domain is in reset.
+- The timestamp port ignores TS_VLD while the TS_CLK domain is in reset.
+- The SPI port ignores frames while RST_N is low or ``spi_lock`` is set.
+- The RES port sends nothing while the CLK domain is in reset.
+- The lanes see no pass while the CLK domain is in reset.
 
 Test modes
 ----------

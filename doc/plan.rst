@@ -233,13 +233,13 @@ runs the coarse passes of n+1 while ``peak_finder`` scans the other buffer for
 pixel n, then the four fine passes of n. The rules that keep the banks and
 buffers apart are:
 
-- the peak search of a pixel starts only when the drain of its last coarse pass
-  has been written;
+- The peak search of a pixel starts only when the drain of its last coarse
+  pass has been written.
 - A1 starts only when ``c1`` is known, and B1 only when ``c2`` is known, because
-  their phase sets are computed from them;
+  their phase sets are computed from them.
 - A2 and B2 start only when the A1 and B1 winners are known, for the same
-  reason;
-- the record of a pixel is closed after the drain of B2.
+  reason.
+- The record of a pixel is closed after the drain of B2.
 
 When no pixel waits for coarse passes, the slot runs only the peak search and
 fine passes, so the last pixel of a burst is not held back.
@@ -286,8 +286,8 @@ the same for every lane, because the sequencer ends passes by count.
      - 16:1 weight select
    * - S7
      - lanes
-     - ``acc <= first ? w : acc + w`` on 25 bits; on ``last`` the same sum also
-       loads the score register
+     - ``acc <= first ? w : acc + w`` on 25 bits, and on ``last`` the same sum
+       also loads the score register
 
 The ``first`` and ``last`` markers travel with the first and last cycle of every
 pass, whether or not the cycle carries a word. Every pass is therefore captured
@@ -310,8 +310,8 @@ Start rule
 
 A pass may start only when both of these hold:
 
-- its phase shadow set and its weight shadow table are complete;
-- its last cycle cannot reach S7 before the previous pass's drain has ended.
+- Its phase shadow set and its weight shadow table are complete.
+- Its last cycle cannot reach S7 before the previous pass's drain has ended.
 
 A pass over a pixel with ``T`` stored words lasts ``max(T, MIN_PASS)`` cycles.
 Cycles past the last word carry only the markers. ``MIN_PASS`` is chosen in the
@@ -538,11 +538,11 @@ Modes
    * - shift
      - 1
      - 1
-     - CLK at 40 ns; TS_CLK and SCLK domains clocked from CLK
+     - CLK at 40 ns, TS_CLK and SCLK domains clocked from CLK
    * - capture
      - 1
      - 0
-     - CLK at 40 ns; TS_CLK and SCLK domains clocked from CLK
+     - CLK at 40 ns, TS_CLK and SCLK domains clocked from CLK
 
 In the test modes the TS_CLK and SCLK domains take CLK through
 ``lrp_clock_mux``. Each domain's reset comes from RST_N through a TEST_MODE mux
@@ -846,14 +846,14 @@ Die and core
 
 The west side carries 20 pads, the most of any side, and sets the pad ring:
 
-- pads: 20 x 80 um, plus the two 5 um fillers beside the west VDD pad, is
-  1,610 um;
-- pad ring: 1,610 + 2 x 180 um of corners = 1,970 um;
-- bond pads: the I/O cells carry none, so a 70 x 70 um bond pad sits outside
-  each cell, and the seal ring outside that, 140 um per side in all;
-- die: 1,970 + 2 x 140 = 2,250 um, so 2.25 x 2.25 mm, square;
-- core: the pad cells take 180 um and the core ring a 35 um gap on each side,
-  so 2,250 - 2 x (140 + 180 + 35) = 1,540 um, 1.54 x 1.54 mm.
+- The pads take 20 x 80 um, plus the two 5 um fillers beside the west VDD pad,
+  which is 1,610 um.
+- With the corners the pad ring is 1,610 + 2 x 180 = 1,970 um.
+- The I/O cells carry no bond pad, so a 70 x 70 um bond pad sits outside each
+  cell, and the seal ring outside that, 140 um per side in all.
+- The die is therefore 1,970 + 2 x 140 = 2,250 um, 2.25 x 2.25 mm, square.
+- The pad cells take 180 um and the core ring a 35 um gap on each side, so the
+  core is 2,250 - 2 x (140 + 180 + 35) = 1,540 um, 1.54 x 1.54 mm.
 
 Without the fillers the ring would be 1.96 mm and the die 2.24 mm. The die is
 pad-limited, and the outline is fixed at RTL freeze and never goes below this
@@ -922,7 +922,7 @@ floorplan scripts find the objects by query and hold the final figures.
      - notes
    * - keep-out
      - x 1,140 to 1,540, y 1,140 to 1,540
-     - all layers, holds ``u_ptmon``; MON_A and MON_B pads on the north side
+     - all layers, holds ``u_ptmon``, with MON_A and MON_B pads on the north side
        next to it
    * - west strip
      - x 0 to 120
@@ -941,7 +941,7 @@ floorplan scripts find the objects by query and hold the final figures.
    * - south band
      - y 0 to about 300
      - ``sequencer``, ``phase_gen``, ``bg_estimator``, ``refine``, ``reg_file``,
-       ``spi_slave``; the weight SRAM in MX with pins north under the
+       ``spi_slave``, and the weight SRAM in MX with pins north under the
        partition's south edge
    * - east strip
      - about 120 um wide, below the keep-out
@@ -1006,9 +1006,9 @@ Clock tree budget
 
 Insertion delay from each clock pad is at most 3.5 ns at slow. For CLK we plan:
 
-- CLK pad: 0.4 ns;
-- chip tree to the partition's ``clk`` pin: 1.6 ns;
-- partition tree: 1.3 ns.
+- 0.4 ns in the CLK pad,
+- 1.6 ns in the chip tree to the partition's ``clk`` pin,
+- 1.3 ns in the partition tree.
 
 That is 3.3 ns, or 3.47 ns with the 5% late derate, inside 3.5 ns by 0.03 ns.
 The chip tree balances its own registers and the SRAM clock pins to the
@@ -1120,22 +1120,25 @@ Verification
 ------------
 
 The self-checking testbench of ``lrp_chip`` compares every record with the
-reference model. Its runs are:
+reference model. Its runs are these.
 
-- **workload**: pixels of 256 words arriving faster than they are processed,
-  giving ``FIGURE pixel_cycles`` and the activity for power;
-- **short**: a stream of 16-word pixels, giving the short-pixel cost;
-- **basic**: isolated pixels and bursts, with single and double targets;
-- **sizes**: pixels of 1, 2, 20, 35, 512 and 600 words;
-- **drops**: out-of-range bins and start words, words outside a pixel and bank
-  exhaustion;
-- **alternate**: long and one-word pixels in alternation;
-- **registers**: SPI reads and writes of every register, weight table writes
-  during a table load, IRQ set and clear;
-- **resets**: each reset alone and together, in mid-traffic, at the minimum
-  length, with an access in the first cycle after it ends;
-- **spi_edge**: SPI_CS_N raised right after the last SCLK edge, cut frames and
-  RST_N released during a frame.
+- The workload run sends pixels of 256 words faster than they are processed.
+  It prints ``FIGURE pixel_cycles`` and gives the activity for power.
+- The short run sends a stream of 16-word pixels for the short-pixel cost.
+- The basic run holds isolated pixels and bursts with single and double
+  targets, and targets at chosen offsets within coarse cells.
+- The sizes run sends pixels of 1, 2, 20, 35, 512 and 600 words.
+- The drops run covers out-of-range bins and start words, words outside a
+  pixel and bank exhaustion.
+- The alternate run sends long and one-word pixels in turn.
+- The separation and tables runs cover SEP at its limits and every table
+  index.
+- The registers run reads and writes every register over SPI, writes weight
+  tables during a table load, and sets and clears every IRQ bit.
+- The resets run applies each reset alone and all together, in mid-traffic and
+  at the minimum length, with an access in the first cycle after each.
+- The spi_edge run raises SPI_CS_N right after the last SCLK edge, cuts frames
+  and releases RST_N during a frame.
 
 Project scripts cover the scan shift through every chain, a four-state
 simulation in which no control output is unknown after reset, the RES
