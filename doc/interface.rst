@@ -486,8 +486,8 @@ There are three resets. Each can act alone.
      - the SPI shift state (bit count, shift register, SPI_MISO to 0)
      - a write request already made and its held data, all registers
 
-RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles and 4 TS_CLK
-cycles with both clocks running, 40 ns at the nominal rates. SCLK
+RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles
+and 4 TS_CLK cycles with both clocks running, 40 ns at the nominal rates. SCLK
 need not run. Every register whose value matters after reset either has an
 asynchronous reset or is loaded from reset values within those cycles. After
 RST_N rises the domains leave reset as follows.
