@@ -10,6 +10,8 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LANES PARTITION
 LANES := build/lrp_lanes
@@ -44,8 +46,8 @@ $(LANES)/hash/check: $(LANES)/3_place.odb
 $(LANES)/hash/equiv: $(LANES)/3_place.odb
 
 # One layout session: script, database in, name out, and further settings of the environment
-lanes_stage = mkdir -p $(LANES_LOGS) && env $(4) FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
-  FLOW_NETLIST=$(LANES)/1_synth.v $(PNR_RUN) $(1) 2>&1 | tee $(LANES_LOGS)/$(3).log > /dev/null
+lanes_stage = mkdir -p $(LANES_LOGS) && env FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
+  FLOW_NETLIST=$(LANES)/1_synth.v $(4) $(PNR_RUN) $(1) 2>&1 | tee $(LANES_LOGS)/$(3).log > /dev/null
 
 $(LANES)/1_synth.v: $(LANES)/hash/synth
 	mkdir -p $(LANES_LOGS) $(LANES)/synth
@@ -80,6 +82,44 @@ $(LANES)/3_place.equivalent: $(LANES)/hash/equiv
 	THREADS=$(THREADS) $(EQUIV_RUN) lrp_lanes $(LANES)/3_place.v $(LANES)/equiv $(LANES)/synth/stages \
 	  $(LANES_RTL) 2>&1 | tee $(LANES_LOGS)/3_place_equiv.log > /dev/null
 	touch $@
+
+# VIEWS FOR THE CHIP
+# The abstract and timing views come from the latest stage that the chip may place against. Each corner
+# is written in a session of its own, from constraints without driving cells, which write_timing_model
+# would count into every arc.
+LANES_ABSTRACT_STAGE ?= 5_route
+lanes_views_tree := $(if $(filter 3_place,$(LANES_ABSTRACT_STAGE)),0,1)
+lanes_views_routed := $(if $(filter 5_route,$(LANES_ABSTRACT_STAGE)),1,0)
+LANES_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
+lanes_abstract_inputs := $(LANES)/$(LANES_ABSTRACT_STAGE).odb $(LANES_SDC) $(FLOW_COMMON) flow/lrp_lanes/abstract.tcl
+$(LANES)/hash/abstract: $(LANES)/$(LANES_ABSTRACT_STAGE).odb
+
+$(LANES)/lrp_lanes.lef: $(LANES)/hash/abstract
+	grep -v set_driving_cell $(LANES_SDC) > $(LANES)/abstract.sdc
+	for corner in $(LANES_CORNERS); do \
+	  $(call lanes_stage,flow/lrp_lanes/abstract.tcl,$(LANES_ABSTRACT_STAGE),lrp_lanes,FLOW_CORNER=$${corner#*:} \
+	    FLOW_TREE=$(lanes_views_tree) FLOW_ROUTED=$(lanes_views_routed) FLOW_SDC=$(LANES)/abstract.sdc) || exit 1; \
+	  mv $(LANES_LOGS)/lrp_lanes.log $(LANES_LOGS)/abstract_$${corner%:*}.log; \
+	done
+
+doc/images/lrp_lanes_placed.png: $(LANES)/3_place.def flow/lrp_lanes/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(LANES)/3_place FLOW_OUT=$@ $(OPENROAD) -no_init -exit flow/lrp_lanes/picture.tcl
+
+# GDS
+# The cells' GDS is merged under the routed DEF. The platform's layer file names no LEF, so a copy that
+# names the kit's views by their full paths is made beside the DEF, or the vias would be lost.
+$(LANES)/lrp_lanes.gds: $(LANES)/5_route.odb
+	sed -e "s|<lef-files></lef-files>|<lef-files>$(KIT_CELLS)/lef/sg13g2_tech.lef</lef-files><lef-files>$(KIT_CELLS)/lef/sg13g2_stdcell.lef</lef-files>|" \
+	  -e "s|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM)/sg13g2.map</map-file>|" \
+	  $(PLATFORM)/sg13g2.lyt > $(LANES)/gds.lyt
+	$(KLAYOUT) -zz -rd design_name=lrp_lanes -rd in_def=$(LANES)/5_route.def -rd in_files=$(KIT_CELLS)/gds/sg13g2_stdcell.gds \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANES)/gds.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANES_LOGS)/6_gds.log
+
+.PHONY: abstract-lanes image-lanes gds-lanes
+abstract-lanes: $(LANES)/lrp_lanes.lef
+image-lanes: doc/images/lrp_lanes_placed.png
+gds-lanes: $(LANES)/lrp_lanes.gds
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
 synth-lanes: $(LANES)/1_synth.v

@@ -51,7 +51,7 @@ write_def $::env(FLOW_OUT).def
 write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
-extract_parasitics -ext_model_file $rcx_rules
+extract_parasitics -ext_model_file $rcx_rules -for_timing
 report_design_area
 report_worst_slack -max
 report_tns

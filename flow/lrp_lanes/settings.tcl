@@ -31,8 +31,8 @@ set place_density 0.78
 
 # CLOCK TREE
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_cluster_diameter 120
+set cts_buffer_distance 400
 set hold_margin 0.05
 
 # ROUTING
