@@ -10,7 +10,6 @@ SHELL := /bin/bash
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 SIGNOFF ?= signoff
-KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LANES PARTITION
@@ -107,19 +106,22 @@ doc/images/lrp_lanes_placed.png: $(LANES)/3_place.def flow/lrp_lanes/picture.tcl
 
 # GDS
 # The cells' GDS is merged under the routed DEF. The platform's layer file names no LEF, so a copy that
-# names the kit's views by their full paths is made beside the DEF, or the vias would be lost.
-$(LANES)/lrp_lanes.gds: $(LANES)/5_route.odb
-	sed -e "s|<lef-files></lef-files>|<lef-files>$(KIT_CELLS)/lef/sg13g2_tech.lef</lef-files><lef-files>$(KIT_CELLS)/lef/sg13g2_stdcell.lef</lef-files>|" \
+# names the views by their full paths is made beside the DEF, or the vias would be lost.
+$(LANES)/6_final.def: $(LANES)/5_route.odb
+	cp $(LANES)/5_route.def $@
+
+$(LANES)/6_final.gds: $(LANES)/6_final.def
+	sed -e "s|<lef-files></lef-files>|<lef-files>$(PLATFORM)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM)/lef/sg13g2_stdcell.lef</lef-files>|" \
 	  -e "s|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM)/sg13g2.map</map-file>|" \
 	  $(PLATFORM)/sg13g2.lyt > $(LANES)/gds.lyt
-	$(KLAYOUT) -zz -rd design_name=lrp_lanes -rd in_def=$(LANES)/5_route.def -rd in_files=$(KIT_CELLS)/gds/sg13g2_stdcell.gds \
+	$(KLAYOUT) -zz -rd design_name=lrp_lanes -rd in_def=$(LANES)/6_final.def -rd in_files=$(PLATFORM)/gds/sg13g2_stdcell.gds \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANES)/gds.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANES_LOGS)/6_gds.log
 
 .PHONY: abstract-lanes image-lanes gds-lanes
 abstract-lanes: $(LANES)/lrp_lanes.lef
 image-lanes: doc/images/lrp_lanes_placed.png
-gds-lanes: $(LANES)/lrp_lanes.gds
+gds-lanes: $(LANES)/6_final.gds
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
 synth-lanes: $(LANES)/1_synth.v

@@ -1,25 +1,25 @@
 # Paths and cell choices for IHP SG13G2, shared by synthesis and layout.
 # Only variables are set here, so any tool that reads Tcl can source this file.
 
-set kit_root $::env(PDK_ROOT)/ihp-sg13g2
-set cell_root $kit_root/libs.ref/sg13g2_stdcell
+# The kit's views are taken as the flow platform ships them, which are the ones that sign-off reads.
+# The kit's own copies differ in the TopMetal1 pitch and in via rule names.
 set platform_root $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
 # VIEWS
-set tech_lef $cell_root/lef/sg13g2_tech.lef
-set cell_lef $cell_root/lef/sg13g2_stdcell.lef
-set cell_gds $cell_root/gds/sg13g2_stdcell.gds
+set tech_lef $platform_root/lef/sg13g2_tech.lef
+set cell_lef $platform_root/lef/sg13g2_stdcell.lef
+set cell_gds $platform_root/gds/sg13g2_stdcell.gds
 array set corner_lib [list \
-  slow $cell_root/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  typical $cell_root/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  fast $cell_root/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  slow $platform_root/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typical $platform_root/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $platform_root/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 array set corner_name {
   slow slow_1p08V_125C
   typical typ_1p20V_25C
   fast fast_1p32V_m40C
 }
 set rc_script $platform_root/setRC.tcl
-set rcx_rules $platform_root/IHP_rcx_patterns.rules
+set rcx_rules $platform_root/rcx_patterns.rules
 
 # CELLS
 # Plain flops that lack a scan twin are barred, so every register can be swapped after the floorplan.
