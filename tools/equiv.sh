@@ -11,7 +11,7 @@ folder=$3
 hints=$4
 shift 4
 
-library=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+library=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$folder"
 work=$(realpath "$folder")
 rm -rf "$work/in"
