@@ -1,0 +1,1248 @@
+`timescale 1ns/1ps
+
+module lrp_chip_tb;
+
+  // REGISTER MAP
+  localparam logic [6:0] ADDR_ID          = 7'h00;
+  localparam logic [6:0] ADDR_CTRL        = 7'h01;
+  localparam logic [6:0] ADDR_STATUS      = 7'h02;
+  localparam logic [6:0] ADDR_IRQ_STATUS  = 7'h03;
+  localparam logic [6:0] ADDR_IRQ_MASK    = 7'h04;
+  localparam logic [6:0] ADDR_PERIOD0     = 7'h08;
+  localparam logic [6:0] ADDR_IDLE_CYCLES = 7'h0C;
+  localparam logic [6:0] ADDR_SEP         = 7'h0D;
+  localparam logic [6:0] ADDR_BG_K0       = 7'h10;
+  localparam logic [6:0] ADDR_BG_THR0     = 7'h20;
+  localparam logic [6:0] ADDR_WT_ADDR     = 7'h30;
+  localparam logic [6:0] ADDR_WT_DATA     = 7'h31;
+  localparam logic [6:0] ADDR_CNT_RANGE   = 7'h38;
+  localparam logic [6:0] ADDR_CNT_CAP     = 7'h39;
+  localparam logic [6:0] ADDR_CNT_PIXDROP = 7'h3A;
+  localparam logic [6:0] ADDR_CNT_RECORD  = 7'h3B;
+
+  localparam logic [15:0] CHIP_ID = 16'h4C52;
+
+  localparam int IRQ_RECORD     = 1;
+  localparam int IRQ_PIXEL_DROP = 2;
+  localparam int IRQ_WORD_DROP  = 4;
+
+  // ENGINE CONSTANTS
+  localparam int LANES     = 16;
+  localparam int FINE_STEP = (128 + LANES - 1) / LANES;
+  localparam int MAX_WORDS = 512;
+  localparam int BANKS     = 4;
+
+  // PAD TIMING
+  localparam real TS_PERIOD  = 10.0;
+  localparam real TS_LAUNCH  = 3.0;    // after TS_CLK rising, inside the board's 1.0 to 4.5 ns window
+  localparam real SCLK_HALF  = 20.0;
+  localparam real MOSI_DELAY = 3.0;    // after SCLK falling
+  localparam real CS_HIGH    = 40.0;   // shortest SPI_CS_N high time between frames
+
+  typedef struct packed {
+    logic [15:0] pixel;
+    logic [15:0] range_a;
+    logic [31:0] score_a;
+    logic [15:0] range_b;
+    logic [31:0] score_b;
+    logic [15:0] background;
+    logic [15:0] flags;
+  } record_t;
+
+  // ------------------------------------------------------------------
+  // REFERENCE MODEL
+  // ------------------------------------------------------------------
+
+  // Register file as the host sees it, pixel framing as ingest does it, and the estimator.
+  class lrp_reference;
+    real         clk_period;
+    int          period [4];
+    int          idle;
+    int          sep;
+    int          k [4];
+    int          thr [15];
+    int          mask;
+    int          wt_address;
+    logic [15:0] weight [256];
+    bit          weight_known [256];
+
+    bit          open;
+    bit          dropped;
+    int          number;
+    logic [14:0] words [$];
+    bit          cap;
+    int          n [4];
+    bit          drop_whole [int];
+    int          count_range;
+    int          count_cap;
+    int          count_pixdrop;
+    record_t     records [$];
+    int          coarse [1024];
+
+    function new(real clk);
+      clk_period = clk;
+      foreach (weight_known[i])
+        weight_known[i] = 1'b0;
+      reset_registers();
+    endfunction
+
+    function void reset_registers();
+      foreach (period[p]) begin
+        period[p] = 16'h1FFF;
+        k[p]      = 16'h0010;
+      end
+      foreach (thr[i])
+        thr[i] = 16'hFFFF;
+      idle       = 16'h0400;
+      sep        = 16'h0010;
+      mask       = 0;
+      wt_address = 0;
+      restart();
+    endfunction
+
+    // Pixel framing restarts after RST_N and after a soft reset.
+    function void restart();
+      open          = 1'b0;
+      dropped       = 1'b0;
+      number        = 0;
+      count_range   = 0;
+      count_cap     = 0;
+      count_pixdrop = 0;
+      words.delete();
+      records.delete();
+      drop_whole.delete();
+    endfunction
+
+    function void write(logic [6:0] address, logic [15:0] data);
+      logic [15:0] value;
+      case (address) inside
+        7'h04: mask = data & 16'h0007;
+        [7'h08:7'h0B]: begin
+          value = data & 16'h1FFF;
+          period[address - 7'h08] = value < 1024 ? 1024 : value;
+        end
+        7'h0C: idle = data;
+        7'h0D: sep = (data & 16'h01FF) == 0 ? 1 : (data & 16'h01FF);
+        [7'h10:7'h13]: k[address - 7'h10] = data & 16'h00FF;
+        [7'h20:7'h2E]: thr[address - 7'h20] = data;
+        7'h30: wt_address = data & 16'h00FF;
+        7'h31: begin
+          weight[wt_address]       = data;
+          weight_known[wt_address] = 1'b1;
+          wt_address               = (wt_address + 1) & 8'hFF;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // Read value of a register that holds still without traffic; -1 for STATUS, IRQ_STATUS,
+    // WT_DATA and the counters, which the tests judge themselves.
+    function int read_value(logic [6:0] address);
+      case (address) inside
+        7'h00:          return 16'h4C52;
+        7'h01:          return 0;
+        7'h04:          return mask;
+        [7'h08:7'h0B]:  return period[address - 7'h08];
+        7'h0C:          return idle;
+        7'h0D:          return sep;
+        [7'h10:7'h13]:  return k[address - 7'h10];
+        [7'h20:7'h2E]:  return thr[address - 7'h20];
+        7'h30:          return wt_address;
+        7'h02, 7'h03, 7'h31, [7'h38:7'h3B]:
+                        return -1;
+        default:        return 0;
+      endcase
+    endfunction
+
+    function bit writable(logic [6:0] address);
+      case (address) inside
+        7'h04, [7'h08:7'h0D], [7'h10:7'h13], [7'h20:7'h2E], 7'h30:
+          return 1'b1;
+        default:
+          return 1'b0;
+      endcase
+    endfunction
+
+    function void word(int gap, logic [15:0] value);
+      if (open && idle != 0 && real'(gap + 1) * TS_PERIOD > real'(idle) * clk_period)
+        close();
+      if (value[15]) begin
+        close();
+        open    = 1'b1;
+        dropped = drop_whole.exists(number);
+        if (dropped)
+          count_pixdrop++;
+        number  = (number + 1) & 16'hFFFF;
+        cap     = 1'b0;
+        words.delete();
+        foreach (n[p])
+          n[p] = 0;
+      end
+      if (open && dropped)
+        return;
+      if (!open || int'(value[12:0]) >= period[value[14:13]])
+        count_range++;
+      else if (words.size() == 512) begin
+        count_cap++;
+        cap = 1'b1;
+      end else begin
+        words.push_back(value[14:0]);
+        n[value[14:13]]++;
+      end
+    endfunction
+
+    function void close();
+      if (open && !dropped)
+        records.push_back(evaluate((number - 1) & 16'hFFFF));
+      open = 1'b0;
+    endfunction
+
+    function int wrap(int value, int length);
+      int m;
+      m = value % length;
+      return m < 0 ? m + length : m;
+    endfunction
+
+    function int score(int candidate, int shift, int table_base, bit flat, int flat_weight);
+      int total;
+      int length;
+      int residual;
+      total = 0;
+      foreach (words[i]) begin
+        length   = period[words[i][14:13]];
+        residual = wrap(int'(words[i][12:0]) - wrap(candidate - (8 << shift), length), length);
+        if (residual < (16 << shift))
+          total += flat ? flat_weight : int'(weight[table_base + (residual >> shift)]);
+      end
+      return total;
+    endfunction
+
+    // Fine pass 1 around coarse step c, then fine pass 2 around its winner.
+    function void refine(int c, int table_base, output int range, output int best);
+      int centre;
+      int candidate;
+      int value;
+      centre = 64 * c;
+      for (int pass = 1; pass >= 0; pass--) begin
+        best = -1;
+        for (int l = 0; l < LANES; l++) begin
+          candidate = pass == 1 ? centre - FINE_STEP * (LANES / 2) + FINE_STEP * l : centre - LANES / 2 + l;
+          if (candidate >= 0 && candidate <= 65535) begin
+            value = score(candidate, pass, table_base, 1'b0, 0);
+            if (value > best) begin
+              best  = value;
+              range = candidate;
+            end
+          end
+        end
+        centre = range;
+      end
+    endfunction
+
+    function record_t evaluate(int pixel);
+      record_t record;
+      longint  sum;
+      int      level;
+      int      index;
+      int      table_base;
+      int      flat_weight;
+      int      c1;
+      int      c2;
+      int      best;
+      int      range;
+      int      value;
+
+      sum = 0;
+      foreach (n[p])
+        sum += longint'(n[p]) * longint'(k[p]);
+      level = (sum >> 8) > 65535 ? 65535 : int'(sum >> 8);
+      index = 0;
+      foreach (thr[i])
+        if (thr[i] < level)
+          index++;
+
+      record            = '0;
+      record.pixel      = pixel[15:0];
+      record.background = level[15:0];
+      record.flags      = {words.size() == 0, cap, index[3:0], 10'(words.size())};
+      if (words.size() == 0)
+        return record;
+
+      table_base  = 16 * index;
+      flat_weight = 0;
+      for (int j = 0; j < 16; j++)
+        if (int'(weight[table_base + j]) > flat_weight)
+          flat_weight = weight[table_base + j];
+
+      c1 = 0;
+      for (int c = 0; c < 1024; c++) begin
+        coarse[c] = score(64 * c, 2, table_base, 1'b1, flat_weight);
+        if (coarse[c] > coarse[c1])
+          c1 = c;
+      end
+      c2   = c1;
+      best = -1;
+      for (int c = 0; c < 1024; c++)
+        if ((c - c1 >= sep || c1 - c >= sep) && coarse[c] > best) begin
+          best = coarse[c];
+          c2   = c;
+        end
+
+      refine(c1, table_base, range, value);
+      record.range_a = range[15:0];
+      record.score_a = value;
+      refine(c2, table_base, range, value);
+      record.range_b = range[15:0];
+      record.score_b = value;
+      return record;
+    endfunction
+  endclass
+
+  // PADS
+  logic        CLK       = 1'b0;
+  logic        RST_N     = 1'b0;
+  logic        TS_CLK    = 1'b0;
+  logic        TS_VLD    = 1'b0;
+  logic [15:0] TS_D      = 16'h0000;
+  logic        SCLK      = 1'b0;
+  logic        SPI_CS_N  = 1'b1;
+  logic        SPI_MOSI  = 1'b0;
+  logic        TEST_MODE = 1'b0;
+  logic        SCAN_EN   = 1'b0;
+  wire         SPI_MISO;
+  wire         RES_CLK;
+  wire         RES_VLD;
+  wire  [7:0]  RES_D;
+  wire         IRQ;
+  wire         MON_A;
+  wire         MON_B;
+
+  lrp_chip dut (
+    .CLK       (CLK),
+    .RST_N     (RST_N),
+    .TS_CLK    (TS_CLK),
+    .TS_VLD    (TS_VLD),
+    .TS_D      (TS_D),
+    .SCLK      (SCLK),
+    .SPI_CS_N  (SPI_CS_N),
+    .SPI_MOSI  (SPI_MOSI),
+    .SPI_MISO  (SPI_MISO),
+    .TEST_MODE (TEST_MODE),
+    .SCAN_EN   (SCAN_EN),
+    .RES_CLK   (RES_CLK),
+    .RES_VLD   (RES_VLD),
+    .RES_D     (RES_D),
+    .IRQ       (IRQ),
+    .MON_A     (MON_A),
+    .MON_B     (MON_B)
+  );
+
+  // RUN SETTINGS
+  string        test_name     = "";
+  string        case_root     = "";
+  int unsigned  seed          = 1;
+  int unsigned  random_state  = 1;
+  real          clk_period    = 0.0;
+  real          reset_ns      = 40.0;
+  bit           verbose       = 1'b0;
+  bit           crosscheck    = 1'b0;
+  bit           settings_done = 1'b0;
+  int           errors        = 0;
+  lrp_reference model;
+
+  // RESULTS SEEN AT THE PADS
+  longint       clk_count   = 0;
+  bit           monitor_on  = 1'b0;
+  bit           quiet       = 1'b1;
+  record_t      received [$];
+  longint       received_cycle [$];
+  int           pixels_started = 0;
+  int           flow_waits     = 0;
+  record_t      expected [$];
+
+  // CASE FILES AND DIRECTED STREAMS
+  logic [15:0]  case_meta [0:3];
+  logic [23:0]  setup_word [0:4095];
+  logic [31:0]  stream_word [0:65535];
+  logic [15:0]  expect_word [0:65535];
+  logic [15:0]  count_word [0:1];
+  int           setup_count  = 0;
+  int           stream_count = 0;
+  int           pixel_total  = 0;
+  logic [15:0]  case_flags   = 16'h0000;
+
+  // ------------------------------------------------------------------
+  // REPORTING
+  // ------------------------------------------------------------------
+
+  function automatic void fail(input string reason);
+    errors++;
+    $display("BENCH FAIL %s (at %0t)", reason, $realtime);
+    $error("%s", reason);
+  endfunction
+
+  function automatic void note(input string text);
+    if (verbose)
+      $display("[%0t] %s", $realtime, text);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic string record_text(input record_t r);
+    return $sformatf("pixel %0d range A %0d score A %0d range B %0d score B %0d background %0d flags %h",
+                     r.pixel, r.range_a, r.score_a, r.range_b, r.score_b, r.background, r.flags);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // CLOCKS
+  // ------------------------------------------------------------------
+
+  initial begin
+    wait (settings_done);
+    #(0.731 + 0.001 * real'(seed % 997));
+    forever begin
+      #(clk_period / 2.0);
+      CLK = ~CLK;
+    end
+  end
+
+  always @(posedge CLK)
+    clk_count <= clk_count + 1;
+
+  bit      ts_run   = 1'b1;
+  longint  ts_edges = 0;
+
+  initial begin
+    wait (settings_done);
+    #(2.5 + 0.0037 * real'(seed % 1301));
+    forever begin
+      #(TS_PERIOD / 2.0);
+      if (ts_run || TS_CLK)
+        TS_CLK = ~TS_CLK;
+    end
+  end
+
+  always @(posedge TS_CLK)
+    ts_edges <= ts_edges + 1;
+
+  // ------------------------------------------------------------------
+  // RES RECEIVER AND PAD MONITORS
+  // ------------------------------------------------------------------
+
+  logic [143:0] res_shift      = '0;
+  int           res_bytes      = 0;
+  bit           res_gap_needed = 1'b0;
+  longint       res_first      = 0;
+  realtime      res_last_edge  = 0;
+  int           res_edges      = 0;
+  realtime      record_end     = 0;
+
+  always @(negedge RST_N) begin
+    res_bytes      = 0;
+    res_gap_needed = 1'b0;
+    res_edges      = 0;
+  end
+
+  always @(posedge RES_CLK) begin
+    if (monitor_on && RST_N) begin
+      if (res_edges >= 2 && ($realtime - res_last_edge > 2.0 * clk_period + 0.01 ||
+                             $realtime - res_last_edge < 2.0 * clk_period - 0.01))
+        fail($sformatf("RES_CLK period %0.3f ns, not twice CLK", $realtime - res_last_edge));
+      res_last_edge = $realtime;
+      res_edges++;
+
+      if ($isunknown({RES_VLD, RES_D}))
+        fail("RES_VLD or RES_D unknown");
+      else if (RES_VLD) begin
+        if (res_gap_needed)
+          fail("RES_VLD high for more than 18 cycles");
+        if (res_bytes == 0)
+          res_first = clk_count;
+        res_shift = {res_shift[135:0], RES_D};
+        res_bytes++;
+        if (res_bytes == 18) begin
+          received.push_back(res_shift);
+          received_cycle.push_back(res_first);
+          record_end     = $realtime;
+          res_bytes      = 0;
+          res_gap_needed = 1'b1;
+          note($sformatf("record %s", record_text(res_shift)));
+        end
+      end else begin
+        if (res_bytes != 0)
+          fail($sformatf("record cut after %0d bytes", res_bytes));
+        res_bytes      = 0;
+        res_gap_needed = 1'b0;
+      end
+    end
+  end
+
+  res_d_idle: assert property (@(posedge RES_CLK) disable iff (!monitor_on || !RST_N)
+                               !RES_VLD |-> RES_D == 8'h00)
+    else fail("RES_D not 0 while RES_VLD is low");
+
+  res_frame: assert property (@(posedge RES_CLK) disable iff (!monitor_on || !RST_N)
+                              $fell(RES_VLD) |-> $past(RES_VLD, 18) && !$past(RES_VLD, 19))
+    else fail("RES_VLD high for other than 18 cycles");
+
+  always @(posedge CLK)
+    if (monitor_on && $isunknown({RES_CLK, RES_VLD, IRQ, SPI_MISO}))
+      fail("control output unknown after reset");
+
+  always @(posedge CLK)
+    if (monitor_on && (SPI_CS_N || !RST_N) && SPI_MISO !== 1'b0)
+      fail("SPI_MISO not 0 outside a frame");
+
+  always @(posedge CLK)
+    if (monitor_on && !RST_N && (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0))
+      fail("RES_VLD, RES_D or IRQ not 0 in reset");
+
+  // ------------------------------------------------------------------
+  // SPI MASTER
+  // ------------------------------------------------------------------
+
+  // The master changes MOSI shortly after SCLK falls and samples MISO at each rising edge, before
+  // the chip launches its next bit there. Read data comes at edges 17 to 32.
+  bit           spi_request  = 1'b0;
+  logic [7:0]   spi_command  = 8'h00;
+  logic [15:0]  spi_data_out = 16'h0000;
+  logic [15:0]  spi_data_in  = 16'h0000;
+  int           spi_bits     = 0;
+  real          spi_cs_lag   = SCLK_HALF;
+  real          spi_cs_high  = 60.0;
+  int           spi_edge     = 0;         // rising edges of the frame so far
+  realtime      spi_edge_time [0:40];
+
+  initial begin : spi_master
+    logic [31:0] out;
+    bit          read;
+    forever begin
+      wait (spi_request);
+      read        = spi_command[7];
+      out         = {spi_command, read ? 16'(next_random()) : spi_data_out, 8'(next_random())};
+      spi_data_in = 16'h0000;
+      spi_edge    = 0;
+
+      #(real'(random_below(7)) * 1.37);
+      SPI_CS_N = 1'b0;
+      SPI_MOSI = out[31];
+      #(SCLK_HALF);
+      for (int e = 1; e <= spi_bits; e++) begin
+        if (read && e >= 17 && e <= 32)
+          spi_data_in[32 - e] = SPI_MISO;
+        else if (monitor_on && SPI_MISO !== 1'b0)
+          fail($sformatf("SPI_MISO %b outside read data, edge %0d of command %h", SPI_MISO, e, spi_command));
+        SCLK = 1'b1;
+        spi_edge_time[e < 40 ? e : 40] = $realtime;
+        spi_edge = e;
+        #(SCLK_HALF);
+        SCLK = 1'b0;
+        if (e < spi_bits) begin
+          #(MOSI_DELAY);
+          SPI_MOSI = e < 32 ? out[31 - e] : 1'(next_random());
+          #(SCLK_HALF - MOSI_DELAY);
+        end
+      end
+      #(spi_cs_lag);
+      SPI_CS_N = 1'b1;
+      #(MOSI_DELAY);
+      SPI_MOSI = 1'b0;
+      #(spi_cs_high - MOSI_DELAY);
+      spi_request = 1'b0;
+    end
+  end
+
+  // Host and board procedures. A class keeps the simulator from expanding each task at every
+  // call site.
+  class lrp_board;
+
+    task spi_frame(input logic [7:0] command, input logic [15:0] data, input int bits,
+                   output logic [15:0] data_in);
+      spi_command  = command;
+      spi_data_out = data;
+      spi_bits     = bits;
+      spi_request  = 1'b1;
+      wait (!spi_request);
+      data_in = spi_data_in;
+    endtask
+
+    task spi_write(input logic [6:0] address, input logic [15:0] data);
+      logic [15:0] unused;
+      spi_frame({1'b0, address}, data, 24, unused);
+      model.write(address, data);
+    endtask
+
+    task irq_check(input logic [15:0] status);
+      if ((status & model.mask) != 0 && IRQ !== 1'b1)
+        fail($sformatf("IRQ low with IRQ_STATUS %h and IRQ_MASK %h", status, model.mask));
+      if ((status & model.mask) == 0 && quiet && IRQ !== 1'b0)
+        fail($sformatf("IRQ high with IRQ_STATUS %h and IRQ_MASK %h", status, model.mask));
+    endtask
+
+    task spi_read(input logic [6:0] address, output logic [15:0] data);
+      spi_frame({1'b1, address}, 16'h0000, 32, data);
+      if ($isunknown(data))
+        fail($sformatf("read of %h gave unknown bits %b", address, data));
+      if (address == ADDR_WT_DATA)
+        model.wt_address = (model.wt_address + 1) & 8'hFF;
+      if (address == ADDR_IRQ_STATUS)
+        irq_check(data);
+    endtask
+
+    task expect_read(input logic [6:0] address, input logic [15:0] value, input string what);
+      logic [15:0] data;
+      spi_read(address, data);
+      if (data !== value)
+        fail($sformatf("%s: register %h read %h, expected %h", what, address, data, value));
+    endtask
+
+    // Every address that holds still, against the model's register file.
+    task check_registers(input string what, input bit all_addresses);
+      int value;
+      for (int a = 0; a < 128; a++) begin
+        value = model.read_value(7'(a));
+        if (value >= 0 && (all_addresses || model.writable(7'(a))))
+          expect_read(7'(a), 16'(value), what);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
+    // TIMESTAMP DRIVER
+    // ------------------------------------------------------------------
+
+    // TS_D carries junk while TS_VLD is low, as a board may.
+    task ts_slot(input bit valid, input logic [15:0] word);
+      @(posedge TS_CLK);
+      #(TS_LAUNCH);
+      TS_VLD = valid;
+      TS_D   = valid ? word : 16'(next_random());
+    endtask
+
+    // One word now, framed by the model as well.
+    task send_word(input logic [15:0] word);
+      ts_slot(1'b1, word);
+      model.word(0, word);
+    endtask
+
+    task ts_idle(input int cycles);
+      repeat (cycles)
+        ts_slot(1'b0, 16'h0000);
+    endtask
+
+    // With flow control a pixel start waits while every bank may be held, so no pixel is dropped.
+    // Holding a start back only lengthens the gap before it, which never changes the pixels.
+    task send_stream(input bit flow_control);
+      int          gap;
+      logic [15:0] word;
+      for (int i = 0; i < stream_count; i++) begin
+        gap  = stream_word[i][31:16];
+        word = stream_word[i][15:0];
+        ts_idle(gap);
+        if (word[15] && flow_control)
+          while (pixels_started - received.size() >= BANKS) begin
+            flow_waits++;
+            ts_slot(1'b0, 16'h0000);
+          end
+        ts_slot(1'b1, word);
+        if (word[15])
+          pixels_started++;
+      end
+      ts_slot(1'b0, 16'h0000);
+    endtask
+
+    // ------------------------------------------------------------------
+    // RESETS
+    // ------------------------------------------------------------------
+
+    task clear_results();
+      received.delete();
+      received_cycle.delete();
+      expected.delete();
+      pixels_started = 0;
+    endtask
+
+    task assert_reset();
+      SPI_CS_N = 1'b1;
+      TS_VLD   = 1'b0;
+      RST_N    = 1'b0;
+      model.reset_registers();
+    endtask
+
+    // The first word may go on the fifth TS_CLK edge and the first frame after 8 CLK cycles.
+    task release_reset();
+      RST_N = 1'b1;
+      clear_results();
+      repeat (5)
+        @(posedge TS_CLK);
+      repeat (10)
+        @(posedge CLK);
+      monitor_on = 1'b1;
+    endtask
+
+    task chip_reset();
+      assert_reset();
+      #(reset_ns);
+      release_reset();
+    endtask
+
+    // ------------------------------------------------------------------
+    // CASES
+    // ------------------------------------------------------------------
+
+    task load_case(input string name);
+      string base;
+      base = {case_root, "/", name, "/"};
+      for (int i = 0; i < 4; i++)
+        case_meta[i] = 16'hFFFF;
+      $readmemh({base, "meta.hex"}, case_meta);
+      if (case_meta[0] == 16'hFFFF || case_meta[3] == 16'hFFFF) begin
+        fail($sformatf("case %s: %smeta.hex missing or short", name, base));
+        return;
+      end
+      setup_count  = case_meta[0];
+      stream_count = case_meta[1];
+      pixel_total  = case_meta[2];
+      case_flags   = case_meta[3];
+      if (setup_count > 0)
+        $readmemh({base, "setup.hex"}, setup_word);
+      $readmemh({base, "stream.hex"}, stream_word);
+      $readmemh({base, "expect.hex"}, expect_word);
+      $readmemh({base, "counts.hex"}, count_word);
+    endtask
+
+    function record_t expect_record(input int i);
+      record_t record;
+      record.pixel      = expect_word[9 * i];
+      record.range_a    = expect_word[9 * i + 1];
+      record.score_a    = {7'h00, expect_word[9 * i + 2][8:0], expect_word[9 * i + 3]};
+      record.range_b    = expect_word[9 * i + 4];
+      record.score_b    = {7'h00, expect_word[9 * i + 5][8:0], expect_word[9 * i + 6]};
+      record.background = expect_word[9 * i + 7];
+      record.flags      = expect_word[9 * i + 8];
+      return record;
+    endfunction
+
+    function void compare_record(input record_t got, input record_t want, input string what);
+      if (got !== want) begin
+        fail($sformatf("%s record mismatch", what));
+        $display("  got      %s", record_text(got));
+        $display("  expected %s", record_text(want));
+      end
+    endfunction
+
+    // Waits for every expected pixel's record, or where drops are possible until the chip is idle.
+    task wait_records(input int pixels, input bit drops_possible, input longint limit_cycles);
+      longint      start;
+      logic [15:0] status;
+      int          seen;
+      start = clk_count;
+      if (!drops_possible) begin
+        while (received.size() < pixels && clk_count - start < limit_cycles)
+          @(posedge CLK);
+      end else begin
+        seen = -1;
+        while (clk_count - start < limit_cycles) begin
+          repeat (2000)
+            @(posedge CLK);
+          spi_read(ADDR_STATUS, status);
+          if ((status & 16'h0007) == 0 && res_bytes == 0 && received.size() == seen)
+            break;
+          seen = received.size();
+        end
+      end
+      if (clk_count - start >= limit_cycles)
+        fail($sformatf("%0d of %0d records after %0d CLK cycles", received.size(), pixels, limit_cycles));
+      repeat (60)
+        @(posedge CLK);
+    endtask
+
+    function longint record_budget(input int pixels, input int words);
+      return longint'(pixels) * 3000 + longint'(words) * 80 + 20000;
+    endfunction
+
+    // Matches records to expected ones by pixel number and returns the number of pixels missing.
+    function int check_records(input bit drops_possible, input string what);
+      int j;
+      int missing;
+      j       = 0;
+      missing = 0;
+      foreach (received[i]) begin
+        while (drops_possible && j < expected.size() && expected[j].pixel != received[i].pixel) begin
+          j++;
+          missing++;
+        end
+        if (j >= expected.size()) begin
+          fail($sformatf("%s: record %0d of pixel %0d not expected", what, i, received[i].pixel));
+          return missing;
+        end
+        compare_record(received[i], expected[j], $sformatf("%s pixel %0d", what, expected[j].pixel));
+        j++;
+      end
+      missing += expected.size() - j;
+      if (!drops_possible && missing != 0)
+        fail($sformatf("%s: %0d records missing", what, missing));
+      return missing;
+    endfunction
+
+    task read_counters(output int counts[4]);
+      logic [15:0] data;
+      for (int i = 0; i < 4; i++) begin
+        spi_read(ADDR_CNT_RANGE + 7'(i), data);
+        counts[i] = data;
+      end
+    endtask
+
+    task check_counters(input int baseline[4], input int range, input int cap, input int pixdrop,
+                        input int records, input string what);
+      int    present[4];
+      int    want[4];
+      string names[4];
+      names = '{"CNT_RANGE", "CNT_CAP", "CNT_PIXDROP", "CNT_RECORD"};
+      want  = '{range, cap, pixdrop, records};
+      read_counters(present);
+      for (int i = 0; i < 4; i++)
+        if (((present[i] - baseline[i]) & 16'hFFFF) != want[i])
+          fail($sformatf("%s: %s rose by %0d, expected %0d", what, names[i],
+                         (present[i] - baseline[i]) & 16'hFFFF, want[i]));
+    endtask
+
+    task expect_idle(input string what);
+      logic [15:0] status;
+      spi_read(ADDR_STATUS, status);
+      if (status !== 16'h0000)
+        fail($sformatf("%s: STATUS %h when idle", what, status));
+    endtask
+
+    task expect_irq_status(input int value, input string what);
+      logic [15:0] status;
+      spi_read(ADDR_IRQ_STATUS, status);
+      if (status !== 16'(value))
+        fail($sformatf("%s: IRQ_STATUS %h, expected %h", what, status, value));
+    endtask
+
+    // Steady state: each record but the last was followed by the coarse passes of a later pixel.
+    function int steady_cycles();
+      int n;
+      n = received_cycle.size();
+      if (n < 3)
+        return 0;
+      return int'((received_cycle[n - 2] - received_cycle[0] + (n - 2) / 2) / (n - 2));
+    endfunction
+
+    task apply_setup();
+      for (int i = 0; i < setup_count; i++)
+        spi_write(setup_word[i][22:16], setup_word[i][15:0]);
+    endtask
+
+    function void model_stream();
+      for (int i = 0; i < stream_count; i++)
+        model.word(stream_word[i][31:16], stream_word[i][15:0]);
+      model.close();
+    endfunction
+
+    task cross_check(input string name);
+      model.restart();
+      model_stream();
+      if (model.records.size() != pixel_total)
+        fail($sformatf("case %s: bench model gives %0d records, case %0d", name, model.records.size(), pixel_total));
+      for (int i = 0; i < pixel_total && i < model.records.size(); i++)
+        compare_record(model.records[i], expect_record(i), $sformatf("case %s model", name));
+      if (model.count_range != count_word[0] || model.count_cap != count_word[1])
+        fail($sformatf("case %s: bench model counts %0d %0d, case %0d %0d", name, model.count_range,
+                       model.count_cap, count_word[0], count_word[1]));
+      model.restart();
+    endtask
+
+    // Sends the stream, collects the records and checks them with the counters, IRQ_STATUS and STATUS.
+    // Where a generated case allows drops, the pixels missing must equal the rise of CNT_PIXDROP;
+    // otherwise pixdrop gives that rise and every expected record must come.
+    task run_stream(input string name, input bit drops_possible, input bit flow_control,
+                   input int range, input int cap, input int pixdrop, output int missing);
+      int          baseline[4];
+      int          first;
+      logic [15:0] status;
+      logic [15:0] status_before;
+      read_counters(baseline);
+      spi_read(ADDR_IRQ_STATUS, status_before);
+      first = received.size();
+      quiet = 1'b0;
+      send_stream(flow_control);
+      wait_records(expected.size(), drops_possible, record_budget(expected.size() - first, stream_count));
+      quiet = 1'b1;
+      missing = check_records(drops_possible, name);
+      if (drops_possible)
+        pixdrop = missing;
+      check_counters(baseline, range, cap, pixdrop, received.size() - first, name);
+      expect_idle(name);
+      spi_read(ADDR_IRQ_STATUS, status);
+      if (status !== (status_before | 16'({range + cap != 0, pixdrop != 0, received.size() != first})))
+        fail($sformatf("%s: IRQ_STATUS %h", name, status));
+    endtask
+
+    task run_generated(input string name, output int figure);
+      int missing;
+      load_case(name);
+      chip_reset();
+      apply_setup();
+      if (crosscheck)
+        cross_check(name);
+      expected.delete();
+      for (int i = 0; i < pixel_total; i++)
+        expected.push_back(expect_record(i));
+      $display("case %s: %0d pixels, %0d words", name, pixel_total, stream_count);
+      run_stream(name, case_flags[0], !case_flags[0], count_word[0], count_word[1], 0, missing);
+      figure = steady_cycles();
+      $display("case %s: %0d records, %0d dropped, %0d flow waits, %0d CLK cycles per record",
+               name, received.size(), missing, flow_waits, figure);
+    endtask
+
+    task run_case(input string name);
+      int figure;
+      run_generated(name, figure);
+    endtask
+
+    // ------------------------------------------------------------------
+    // DIRECTED STIMULUS
+    // ------------------------------------------------------------------
+
+    function void stream_clear();
+      stream_count = 0;
+    endfunction
+
+    function void stream_add(input int gap, input logic [15:0] word);
+      stream_word[stream_count] = {16'(gap), word};
+      stream_count++;
+    endfunction
+
+    // A pixel of photons around one range plus uniform background, every word in range.
+    function void add_pixel(input int words, input int gap_before, input int gap_inside);
+      int target;
+      int p;
+      int bin;
+      target = random_below(65536);
+      for (int i = 0; i < words; i++) begin
+        p = random_below(4);
+        if (random_below(8) < 3)
+          bin = (target + random_below(12)) % model.period[p];
+        else
+          bin = random_below(model.period[p]);
+        stream_add(i == 0 ? gap_before : gap_inside, {i == 0, 2'(p), 13'(bin)});
+      end
+    endfunction
+
+    // Pulse-shaped tables, a different height for each table.
+    task write_tables(input int first, input int count);
+      spi_write(ADDR_WT_ADDR, 16'(16 * first));
+      for (int t = first; t < first + count; t++)
+        for (int j = 0; j < 16; j++)
+          spi_write(ADDR_WT_DATA, 16'((t + 3) * (64 - (2 * j - 15) * (2 * j - 15) / 4) + j));
+    endtask
+
+    // Expected records of the directed stream, from the model and the pixel numbers since reset.
+    task expect_stream();
+      model_stream();
+      expected = model.records;
+    endtask
+
+    // Gap that closes a pixel by the idle time-out, and one well inside it.
+    function int long_gap();
+      return int'(3.0 * real'(model.idle) * clk_period / TS_PERIOD) + 20;
+    endfunction
+
+    function int short_gap();
+      return int'(0.3 * real'(model.idle) * clk_period / TS_PERIOD);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // RUNS
+    // ------------------------------------------------------------------
+
+    task test_workload();
+      int figure;
+      run_generated("workload", figure);
+      $display("FIGURE pixel_cycles %0d", figure);
+    endtask
+
+    task test_short();
+      int figure;
+      run_generated("short", figure);
+      $display("FIGURE short_pixel_cycles %0d", figure);
+    endtask
+
+    // Bank exhaustion: pixels 0 to 3 hold every bank while pixel 4 arrives. Pixel 4 is long enough
+    // that a bank frees during it, which must not be given to it, and pixel 5 then finds a bank.
+    task test_drops();
+      int missing;
+      run_case("range_drop");
+
+      chip_reset();
+      write_tables(0, 1);
+      stream_clear();
+      for (int i = 0; i < 4; i++)
+        add_pixel(48, 1, 0);
+      add_pixel(24, 0, 300);
+      add_pixel(12, 300, 0);
+      model.drop_whole[4] = 1'b1;
+      expect_stream();
+      $display("bank exhaustion: %0d pixels, pixel 4 dropped", 6);
+      run_stream("bank exhaustion", 1'b0, 1'b0, 0, 0, model.count_pixdrop, missing);
+    endtask
+
+    task test_registers();
+      logic [15:0] data;
+      logic [15:0] pattern;
+      int          lengths[6];
+      int          missing;
+      realtime     word_time;
+      realtime     clear_time;
+
+      // reset values at every address
+      check_registers("reset value", 1'b1);
+      expect_read(ADDR_STATUS, 16'h0000, "reset value");
+      expect_irq_status(0, "reset value");
+      for (int i = 0; i < 4; i++)
+        expect_read(ADDR_CNT_RANGE + 7'(i), 16'h0000, "reset value");
+
+      // every writable register, two patterns each
+      for (int round = 0; round < 3; round++) begin
+        for (int a = 0; a < 128; a++)
+          if (model.writable(7'(a))) begin
+            pattern = round == 0 ? 16'hFFFF : round == 1 ? 16'h5A5A ^ 16'(a * 16'h0111) : 16'(next_random());
+            spi_write(7'(a), pattern);
+          end
+        check_registers($sformatf("pattern round %0d", round), 1'b0);
+      end
+
+      // stored forms of PERIOD and SEP
+      lengths = '{0, 5, 1023, 1024, 1025, 8191};
+      foreach (model.period[p])
+        foreach (lengths[i]) begin
+          spi_write(ADDR_PERIOD0 + 7'(p), 16'(lengths[i]));
+          expect_read(ADDR_PERIOD0 + 7'(p), 16'(model.period[p]), "PERIOD stored form");
+        end
+      foreach (lengths[i]) begin
+        spi_write(ADDR_SEP, 16'(lengths[i] & 16'h01FF));
+        expect_read(ADDR_SEP, 16'(model.sep), "SEP stored form");
+      end
+
+      // writes to read-only and unused addresses change nothing
+      for (int a = 0; a < 128; a++)
+        if (!model.writable(7'(a)) && a != ADDR_CTRL && a != ADDR_IRQ_STATUS && a != ADDR_WT_DATA)
+          spi_write(7'(a), 16'hFFFF);
+      spi_write(ADDR_IRQ_STATUS, 16'hFFFF);
+      check_registers("after writes to read-only and unused addresses", 1'b1);
+      expect_read(ADDR_STATUS, 16'h0000, "after writes to read-only and unused addresses");
+      expect_irq_status(0, "after writes to read-only and unused addresses");
+      for (int i = 0; i < 4; i++)
+        expect_read(ADDR_CNT_RANGE + 7'(i), 16'h0000, "after writes to read-only and unused addresses");
+
+      // weight SRAM, every entry, and WT_ADDR stepping across the top
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int a = 0; a < 256; a++)
+        spi_write(ADDR_WT_DATA, 16'(a * 16'h0101) ^ 16'h3C96);
+      expect_read(ADDR_WT_ADDR, 16'h0000, "WT_ADDR after 256 writes");
+      for (int a = 0; a < 256; a++)
+        expect_read(ADDR_WT_DATA, 16'(a * 16'h0101) ^ 16'h3C96, $sformatf("weight entry %0d", a));
+      spi_write(ADDR_WT_ADDR, 16'h00FE);
+      for (int i = 0; i < 4; i++)
+        spi_write(ADDR_WT_DATA, 16'hA000 + 16'(i));
+      expect_read(ADDR_WT_ADDR, 16'h0002, "WT_ADDR across the top");
+      spi_write(ADDR_WT_ADDR, 16'h00FE);
+      for (int i = 0; i < 4; i++)
+        expect_read(ADDR_WT_DATA, 16'hA000 + 16'(i), "weight entry across the top");
+      expect_read(ADDR_WT_ADDR, 16'h0002, "WT_ADDR after reads across the top");
+
+      // weight writes while table loads run: pixels use table 0 and the host rewrites table 9
+      chip_reset();
+      write_tables(0, 1);
+      stream_clear();
+      for (int i = 0; i < 3; i++)
+        add_pixel(16, i == 0 ? 1 : long_gap(), 1);
+      expect_stream();
+      quiet = 1'b0;
+      fork
+        send_stream(1'b1);
+        begin
+          repeat (3) begin
+            spi_write(ADDR_WT_ADDR, 16'h0090);
+            for (int j = 0; j < 16; j++)
+              spi_write(ADDR_WT_DATA, 16'(next_random()));
+            spi_write(ADDR_WT_ADDR, 16'h0090);
+            for (int j = 0; j < 16; j++)
+              expect_read(ADDR_WT_DATA, model.weight[16'h0090 + j], "table 9 written during loads");
+          end
+        end
+      join
+      wait_records(expected.size(), 1'b0, record_budget(expected.size(), stream_count));
+      quiet = 1'b1;
+      void'(check_records(1'b0, "weights written during loads"));
+
+      // IRQ: RECORD set, masked, unmasked and cleared
+      expect_irq_status(IRQ_RECORD, "after records");
+      if (IRQ !== 1'b0)
+        fail("IRQ high with IRQ_MASK 0");
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_RECORD));
+      expect_irq_status(IRQ_RECORD, "RECORD unmasked");
+      spi_write(ADDR_IRQ_STATUS, 16'(IRQ_PIXEL_DROP | IRQ_WORD_DROP));
+      expect_irq_status(IRQ_RECORD, "clear of other bits");
+      spi_write(ADDR_IRQ_STATUS, 16'h0000);
+      expect_irq_status(IRQ_RECORD, "write of 0");
+      spi_write(ADDR_IRQ_STATUS, 16'(IRQ_RECORD));
+      expect_irq_status(0, "RECORD cleared");
+      expect_read(ADDR_CNT_RECORD, 16'd3, "CNT_RECORD");
+
+      // WORD_DROP: a word outside any pixel, then an out-of-range word in a pixel
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_WORD_DROP));
+      send_word(16'h0123);
+      ts_idle(4);
+      repeat (20)
+        @(posedge CLK);
+      expect_irq_status(IRQ_WORD_DROP, "word outside a pixel");
+      expect_read(ADDR_CNT_RANGE, 16'd1, "word outside a pixel");
+      spi_write(ADDR_IRQ_STATUS, 16'(IRQ_WORD_DROP));
+      expect_irq_status(0, "WORD_DROP cleared");
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd2000);
+      send_word(16'h8000 | 16'd77);
+      send_word(16'h4000 | 16'd1999);
+      send_word(16'h4000 | 16'd2000);
+      ts_idle(4);
+      repeat (20)
+        @(posedge CLK);
+      expect_irq_status(IRQ_WORD_DROP, "word at the period length");
+      expect_read(ADDR_CNT_RANGE, 16'd2, "word at the period length");
+
+      // A clear and a new WORD_DROP in the same window: the event wins. The sweep moves the word
+      // across the clear's landing. An event after the clear must leave the bit set, and one well
+      // before it must be cleared.
+      for (int step = 0; step < 48; step++) begin
+        fork
+          begin
+            spi_write(ADDR_IRQ_STATUS, 16'(IRQ_WORD_DROP));
+            clear_time = spi_edge_time[24];
+          end
+          begin
+            #(SCLK_HALF + 23.0 * 2.0 * SCLK_HALF - 250.0 + 10.3 * real'(step));
+            send_word(16'h4000 | 16'd4000);
+            word_time = $realtime - TS_LAUNCH + TS_PERIOD;
+            ts_slot(1'b0, 16'h0000);
+          end
+        join
+        spi_read(ADDR_IRQ_STATUS, data);
+        if (word_time > clear_time + 13.0 * clk_period && data !== 16'(IRQ_WORD_DROP))
+          fail($sformatf("WORD_DROP lost: word %0.1f ns after the clear's bit 24", word_time - clear_time));
+        if (word_time + 20.0 * clk_period < clear_time && data !== 16'h0000)
+          fail($sformatf("WORD_DROP not cleared: word %0.1f ns before the clear's bit 24", clear_time - word_time));
+      end
+      expect_read(ADDR_CNT_RANGE, 16'd50, "words of the clear sweep");
+      ts_idle(long_gap());
+      model.close();
+      expected = model.records;
+      wait_records(expected.size(), 1'b0, 20000);
+      void'(check_records(1'b0, "pixel of the clear sweep"));
+      spi_read(ADDR_IRQ_STATUS, data);
+      if (data[0] !== 1'b1)
+        fail($sformatf("IRQ_STATUS %h without RECORD after a record", data));
+      expect_read(ADDR_CNT_RECORD, 16'd4, "CNT_RECORD");
+
+      // PIXEL_DROP: five one-word pixels back to back; the fifth finds no bank
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_PIXEL_DROP));
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      stream_clear();
+      for (int i = 0; i < 5; i++)
+        add_pixel(1, 0, 0);
+      model.drop_whole[model.number + 4] = 1'b1;
+      expect_stream();
+      run_stream("pixel drop", 1'b0, 1'b0, 0, 0, 1, missing);
+      if (IRQ !== 1'b1)
+        fail("IRQ low with PIXEL_DROP set and unmasked");
+      spi_write(ADDR_IRQ_STATUS, 16'(IRQ_PIXEL_DROP));
+      expect_irq_status(IRQ_RECORD, "PIXEL_DROP cleared");
+      if (IRQ !== 1'b0)
+        fail("IRQ high after PIXEL_DROP cleared");
+
+      // STATUS shows an open pixel until the idle time-out
+      send_word(16'h8000 | 16'd500);
+      ts_idle(8);
+      spi_read(ADDR_STATUS, data);
+      if ((data & 16'hFFFA) !== 16'h0000 || data[2] !== 1'b1)
+        fail($sformatf("STATUS %h with a pixel open at ingest", data));
+      ts_idle(long_gap());
+      model.close();
+      expected = model.records;
+      wait_records(expected.size(), 1'b0, 20000);
+      void'(check_records(1'b0, "open pixel"));
+      expect_idle("after the open pixel");
+    endtask
+
+  endclass
+
+  lrp_board board;
+
+  // ------------------------------------------------------------------
+  // MAIN
+  // ------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 3, " ns", 14);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "basic";
+    if (!$value$plusargs("cases=%s", case_root))
+      case_root = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 8.333;
+    reset_ns     = 4.0 * (clk_period > TS_PERIOD ? clk_period : TS_PERIOD);
+    verbose      = $test$plusargs("verbose");
+    crosscheck   = $test$plusargs("crosscheck");
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    model        = new(clk_period);
+    settings_done = 1'b1;
+    $display("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period);
+
+    board = new;
+    board.chip_reset();
+    case (test_name)
+      "workload":   board.test_workload();
+      "short":      board.test_short();
+      "basic": begin
+        board.run_case("basic");
+        board.run_case("offsets");
+      end
+      "sizes":      board.run_case("sizes");
+      "alternate":  board.run_case("alternate");
+      "separation": begin
+        board.run_case("separation");
+        board.run_case("separation_wide");
+        board.run_case("separation_one");
+      end
+      "tables":     board.run_case("tables");
+      "drops":      board.test_drops();
+      "registers":  board.test_registers();
+      default:      fail($sformatf("no run named %s", test_name));
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("watchdog_us=%f", limit_us))
+      limit_us = 8000.0;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog after %0.0f us", limit_us));
+    $finish;
+  end
+
+endmodule
