@@ -5,7 +5,7 @@ SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 HERE := $(ROOT)/tests/unit/engine
 LANES ?= 16
 
-# The four-state simulator's command line is kept with the other tool settings.
+# SIM_RUN, the four-state simulator's command, comes from the tool settings.
 -include $(ROOT)/tools/tools.mk
 
 LANES_RTL := $(addprefix $(ROOT)/rtl/,lrp_lanes.v lrp_lane.v lrp_clock_gate.v)
@@ -37,16 +37,24 @@ lanes: $(BUILD)/lanes.f
 	$(BUILD)/lanes_$(LANES)/lanes_tb
 
 lanes-4state: $(BUILD)/lanes.f
-	$(call sim4_run,$<,lanes_tb)
+	$(SIM_RUN) -f $< --top lanes_tb
 
 # ENGINE WITH LANES AND SRAM MODELS
-engine: $(BUILD)/engine.f
+SUITE ?= mixed
+SEED ?= 1
+PLUSARGS ?=
+VECTORS := $(BUILD)/vectors_$(SUITE)_$(LANES)_$(SEED)
+
+$(VECTORS)/expect.hex: make_vectors.py $(ROOT)/model/lrp_model.py
+	python3 make_vectors.py $(VECTORS) $(SUITE) $(LANES) $(SEED)
+
+engine: $(BUILD)/engine.f $(VECTORS)/expect.hex
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -GLANES=$(LANES) \
 	  --top-module engine_tb -f $< --Mdir $(BUILD)/engine_$(LANES) -o engine_tb
-	$(BUILD)/engine_$(LANES)/engine_tb
+	$(BUILD)/engine_$(LANES)/engine_tb +vectors=$(VECTORS) $(PLUSARGS)
 
-engine-4state: $(BUILD)/engine.f
-	$(call sim4_run,$<,engine_tb)
+engine-4state: $(BUILD)/engine.f $(VECTORS)/expect.hex
+	$(SIM_RUN) -f $< --top engine_tb +vectors=$(VECTORS) $(PLUSARGS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,142 @@
+// Peak search over a pixel's 1,024 coarse scores for the best and the best separated candidate.
+module lrp_peak_finder (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        clear,
+  input  wire        start,
+  input  wire        start_buffer,
+  input  wire [8:0]  cfg_sep,
+  output wire        read_enable,
+  output wire [8:0]  read_address,
+  output reg         buffer,
+  input  wire [24:0] even_score,     // registered bank outputs, candidate 2a
+  input  wire [24:0] odd_score,      // candidate 2a + 1
+  output reg         done,
+  output reg  [9:0]  first,
+  output reg  [9:0]  second
+);
+
+  localparam IDLE = 2'd0;
+  localparam SCAN = 2'd1;
+  localparam DRAIN = 2'd2;
+
+  reg [1:0]  state;
+  reg        second_scan;
+  reg [9:0]  address;
+
+  // READ TAGS
+  reg        read_1;
+  reg [8:0]  address_1;
+  reg        read_2;
+  reg [8:0]  address_2;
+
+  assign read_enable = (state == SCAN) && !address[9];
+  assign read_address = address[8:0];
+
+  // PAIR STAGE
+  wire [9:0]  even_index = {address_2, 1'b0};
+  wire [9:0]  odd_index = {address_2, 1'b1};
+  wire [10:0] even_distance = (even_index >= first) ? {1'b0, even_index - first} : {1'b0, first - even_index};
+  wire [10:0] odd_distance = (odd_index >= first) ? {1'b0, odd_index - first} : {1'b0, first - odd_index};
+  wire        even_allowed = !second_scan || (even_distance >= {2'd0, cfg_sep});
+  wire        odd_allowed = !second_scan || (odd_distance >= {2'd0, cfg_sep});
+
+  reg        pair_valid;
+  reg [24:0] pair_score;
+  reg [9:0]  pair_index;
+
+  // BEST SO FAR
+  reg        best_valid;
+  reg [24:0] best_score;
+  reg [9:0]  best_index;
+
+  wire pipeline_empty = !read_1 && !read_2 && !pair_valid;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      second_scan <= 1'b0;
+      address <= 10'd0;
+      buffer <= 1'b0;
+      read_1 <= 1'b0;
+      address_1 <= 9'd0;
+      read_2 <= 1'b0;
+      address_2 <= 9'd0;
+      pair_valid <= 1'b0;
+      pair_score <= 25'd0;
+      pair_index <= 10'd0;
+      best_valid <= 1'b0;
+      best_score <= 25'd0;
+      best_index <= 10'd0;
+      done <= 1'b0;
+      first <= 10'd0;
+      second <= 10'd0;
+    end else if (clear) begin
+      state <= IDLE;
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+      pair_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+
+      read_1 <= read_enable;
+      address_1 <= read_address;
+      read_2 <= read_1;
+      address_2 <= address_1;
+
+      // Lower index wins a tie, within the pair and against the best so far.
+      pair_valid <= read_2 && (even_allowed || odd_allowed);
+      if (even_allowed && (!odd_allowed || even_score >= odd_score)) begin
+        pair_score <= even_score;
+        pair_index <= even_index;
+      end else begin
+        pair_score <= odd_score;
+        pair_index <= odd_index;
+      end
+
+      if (pair_valid && (!best_valid || pair_score > best_score)) begin
+        best_valid <= 1'b1;
+        best_score <= pair_score;
+        best_index <= pair_index;
+      end
+
+      case (state)
+        IDLE: begin
+          if (start) begin
+            buffer <= start_buffer;
+            second_scan <= 1'b0;
+            address <= 10'd0;
+            best_valid <= 1'b0;
+            state <= SCAN;
+          end
+        end
+
+        SCAN: begin
+          if (!address[9]) begin
+            address <= address + 10'd1;
+          end else begin
+            state <= DRAIN;
+          end
+        end
+
+        default: begin
+          if (pipeline_empty) begin
+            best_valid <= 1'b0;
+            if (!second_scan) begin
+              first <= best_index;
+              second_scan <= 1'b1;
+              address <= 10'd0;
+              state <= SCAN;
+            end else begin
+              second <= best_valid ? best_index : first;
+              done <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

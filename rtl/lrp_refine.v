@@ -1,0 +1,125 @@
+// Winner of each fine pass among the enabled lanes, lowest range on a tie.
+module lrp_refine #(parameter LANES = 16) (
+  input  wire                       clk,
+  input  wire                       rst_n,
+  input  wire                       clear,
+  input  wire                       in_valid,
+  input  wire [$clog2(LANES/2)-1:0] in_pair,
+  input  wire [24:0]                in_even,
+  input  wire [24:0]                in_odd,
+  input  wire [1:0]                 in_pass,    // 0 A1, 1 B1, 2 A2, 3 B2
+  input  wire signed [17:0]         in_base,    // range of lane 0
+  input  wire [6:0]                 in_step,
+  output reg                        done,
+  output reg  [1:0]                 done_pass,
+  output reg  [15:0]                range_a1,
+  output reg  [15:0]                range_b1,
+  output reg  [15:0]                range_a2,
+  output reg  [24:0]                score_a2,
+  output reg  [15:0]                range_b2,
+  output reg  [24:0]                score_b2
+);
+
+  localparam PAIRS = LANES / 2;
+
+  // CANDIDATE RANGES
+  reg signed [17:0] range_next;
+
+  wire signed [17:0] even_range = (in_pair == 0) ? in_base : range_next;
+  wire signed [17:0] odd_range = even_range + $signed({11'd0, in_step});
+  wire even_enabled = (even_range >= 0) && (even_range <= 18'sd65535);
+  wire odd_enabled = (odd_range >= 0) && (odd_range <= 18'sd65535);
+
+  // PAIR STAGE
+  reg        pair_active;
+  reg        pair_first;
+  reg        pair_last;
+  reg [1:0]  pair_pass;
+  reg        pair_valid;
+  reg [24:0] pair_score;
+  reg [15:0] pair_range;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_next <= 18'sd0;
+      pair_active <= 1'b0;
+      pair_first <= 1'b0;
+      pair_last <= 1'b0;
+      pair_pass <= 2'd0;
+      pair_valid <= 1'b0;
+      pair_score <= 25'd0;
+      pair_range <= 16'd0;
+    end else if (clear) begin
+      pair_active <= 1'b0;
+    end else begin
+      pair_active <= in_valid;
+      if (in_valid) begin
+        range_next <= even_range + $signed({10'd0, in_step, 1'b0});
+        pair_first <= (in_pair == 0);
+        pair_last <= (in_pair == PAIRS - 1);
+        pair_pass <= in_pass;
+        pair_valid <= even_enabled || odd_enabled;
+        if (even_enabled && (!odd_enabled || in_even >= in_odd)) begin
+          pair_score <= in_even;
+          pair_range <= even_range[15:0];
+        end else begin
+          pair_score <= in_odd;
+          pair_range <= odd_range[15:0];
+        end
+      end
+    end
+  end
+
+  // BEST OF THE PASS
+  reg        best_valid;
+  reg [24:0] best_score;
+  reg [15:0] best_range;
+
+  wire        kept_valid = pair_first ? 1'b0 : best_valid;
+  wire        take = pair_valid && (!kept_valid || pair_score > best_score);
+  wire [24:0] new_score = take ? pair_score : best_score;
+  wire [15:0] new_range = take ? pair_range : best_range;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_valid <= 1'b0;
+      best_score <= 25'd0;
+      best_range <= 16'd0;
+      done <= 1'b0;
+      done_pass <= 2'd0;
+      range_a1 <= 16'd0;
+      range_b1 <= 16'd0;
+      range_a2 <= 16'd0;
+      score_a2 <= 25'd0;
+      range_b2 <= 16'd0;
+      score_b2 <= 25'd0;
+    end else if (clear) begin
+      best_valid <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      done <= 1'b0;
+      if (pair_active) begin
+        best_valid <= kept_valid || pair_valid;
+        best_score <= new_score;
+        best_range <= new_range;
+        if (pair_last) begin
+          done <= 1'b1;
+          done_pass <= pair_pass;
+          case (pair_pass)
+            2'd0: range_a1 <= new_range;
+            2'd1: range_b1 <= new_range;
+            2'd2: begin
+              range_a2 <= new_range;
+              score_a2 <= new_score;
+            end
+            default: begin
+              range_b2 <= new_range;
+              score_b2 <= new_score;
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+endmodule
