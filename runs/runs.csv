@@ -1,0 +1,8 @@
+run,commit,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,note
+lanes-synth-1,a9703bb,lrp_lanes,synth,-0.237,-1.246,,,,269622,13301,3512 registers; slack by the synthesis wire estimate before any repair
+lanes-floorplan-1,da6780b,lrp_lanes,floorplan,,,,,,,,power grid failed: Metal5 straps over the rails cut off their via stacks (PDN-0179)
+lanes-place-1,a9703bb,lrp_lanes,place,1.046,0.000,0.089,,,336225,15618,ideal clocks; slow for setup and fast for hold; 63.4% utilization before repair
+lanes-cts-1,da6780b,lrp_lanes,cts,1.09,0.000,0.05,,,357861,,tree of 14 levels and 1.99 to 2.10 ns insertion against the 1.3 ns budget
+lanes-cts-2,a9703bb,lrp_lanes,cts,1.32,0.000,0.06,,,352102,16048,tree of 6 to 7 levels and 1.10 to 1.18 ns insertion
+lanes-route-1,a9703bb,lrp_lanes,route,1.41,0.000,0.06,0,0,352972,16048,extracted with the nominal rules; 218 antenna diodes and 16058 fill cells not counted
+lanes-early-1,a9703bb,lrp_lanes,place,,,,,,,,early sign-off: sdc fails on port drivers and loads and on scan port budgets that the configuration does not list
