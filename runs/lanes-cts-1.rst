@@ -39,7 +39,7 @@ The settings now allow leaf clusters of 120 um and 400 um between buffers, and t
      - +0.05
    * - lanes-cts-2
      - 6 to 7
-     - about 670
+     - 694
      - 1.10 to 1.18
      - 76
      - +1.32
@@ -47,5 +47,5 @@ The settings now allow leaf clusters of 120 um and 400 um between buffers, and t
 
 Insertion is the tree builder's figure at the slow corner. With the 5% late derate the registers read
 1.1 to 1.2 ns from the ``clk`` pin. The routed timing views give a clock tree path of 0.98 ns at the
-sharpest input edge and 1.07 ns at 0.1 ns of input slew. A smaller cluster span or a buffer distance
-under 300 um gave 8 levels and 1.25 to 1.34 ns, so the margin to the budget is about 0.15 ns.
+sharpest input edge and 1.07 ns at 0.1 ns of input slew. Buffers 300 um apart with clusters of 100 um gave 8 levels and
+1.25 to 1.34 ns, so the margin to the budget is about 0.15 ns.
