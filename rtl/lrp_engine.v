@@ -72,6 +72,7 @@ module lrp_engine #(parameter LANES = 16) (
   wire signed [17:0] prep_base;
   wire [6:0]         prep_step;
   wire [1:0]         prep_shift;
+  wire               prep_advance;
   wire [3:0]         prep_table;
   wire               prep_flat;
   wire               phase_ready;
@@ -124,6 +125,7 @@ module lrp_engine #(parameter LANES = 16) (
     .prep_base        (prep_base),
     .prep_step        (prep_step),
     .prep_shift       (prep_shift),
+    .prep_advance     (prep_advance),
     .prep_table       (prep_table),
     .prep_flat        (prep_flat),
     .phase_ready      (phase_ready),
@@ -310,6 +312,7 @@ module lrp_engine #(parameter LANES = 16) (
     .start_base     (prep_base),
     .start_step     (prep_step),
     .start_shift    (prep_shift),
+    .start_advance  (prep_advance),
     .cfg_period0    (cfg_period0),
     .cfg_period1    (cfg_period1),
     .cfg_period2    (cfg_period2),

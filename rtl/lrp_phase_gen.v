@@ -7,6 +7,7 @@ module lrp_phase_gen #(parameter LANES = 16) (
   input  wire signed [17:0]         start_base,     // candidate range of lane 0
   input  wire [6:0]                 start_step,     // range step between lanes
   input  wire [1:0]                 start_shift,
+  input  wire                       start_advance,  // next coarse pass: lane 0 moves on by 64 * LANES
   input  wire [12:0]                cfg_period0,
   input  wire [12:0]                cfg_period1,
   input  wire [12:0]                cfg_period2,
@@ -32,6 +33,8 @@ module lrp_phase_gen #(parameter LANES = 16) (
   localparam HOLD = 3'd4;
   localparam WRITE = 3'd5;
   localparam DONE = 3'd6;
+  localparam ADVANCE = 3'd7;
+  localparam [10:0] COARSE_SPAN = 64 * LANES;
 
   reg [2:0]            state;
   reg signed [17:0]    offset;       // candidate range minus half the window
@@ -43,6 +46,7 @@ module lrp_phase_gen #(parameter LANES = 16) (
   reg [67:0]           remainder;    // four periods, 17 bits each
   reg [51:0]           start_even;
   reg [51:0]           start_odd;
+  reg [51:0]           anchor;       // lane 0 window starts of the last pass prepared
 
   wire [51:0] period_all = {cfg_period3, cfg_period2, cfg_period1, cfg_period0};
 
@@ -56,6 +60,8 @@ module lrp_phase_gen #(parameter LANES = 16) (
   reg [13:0] sum_even;
   reg [13:0] sum_odd;
   reg [13:0] sum_first;
+  reg [51:0] advanced;
+  reg [13:0] moved;
   integer p;
 
   always @(*) begin
@@ -80,6 +86,16 @@ module lrp_phase_gen #(parameter LANES = 16) (
       end else begin
         first_odd[p * 13 +: 13] = sum_first[12:0];
       end
+
+      // 64 * LANES is below 2P, so two conditional subtractions bring it back.
+      moved = {1'b0, anchor[p * 13 +: 13]} + {3'd0, COARSE_SPAN};
+      if (moved >= {1'b0, period_all[p * 13 +: 13]}) begin
+        moved = moved - {1'b0, period_all[p * 13 +: 13]};
+      end
+      if (moved >= {1'b0, period_all[p * 13 +: 13]}) begin
+        moved = moved - {1'b0, period_all[p * 13 +: 13]};
+      end
+      advanced[p * 13 +: 13] = moved[12:0];
 
       sum_even = {1'b0, start_even[p * 13 +: 13]} + {6'd0, step, 1'b0};
       if (sum_even >= {1'b0, period_all[p * 13 +: 13]}) begin
@@ -114,6 +130,7 @@ module lrp_phase_gen #(parameter LANES = 16) (
       remainder <= 68'd0;
       start_even <= 52'd0;
       start_odd <= 52'd0;
+      anchor <= 52'd0;
       ph_write <= 1'b0;
       ph_pair <= {PAIR_BITS{1'b0}};
       ph_even <= 52'd0;
@@ -134,8 +151,15 @@ module lrp_phase_gen #(parameter LANES = 16) (
             range_even <= start_base;
             range_odd <= start_base + $signed({11'd0, start_step});
             step <= start_step;
-            state <= FOLD;
+            state <= start_advance ? ADVANCE : FOLD;
           end
+        end
+
+        ADVANCE: begin
+          for (p = 0; p < 4; p = p + 1) begin
+            remainder[p * 17 +: 17] <= {4'd0, advanced[p * 13 +: 13]};
+          end
+          state <= SETUP;
         end
 
         FOLD: begin
@@ -156,6 +180,7 @@ module lrp_phase_gen #(parameter LANES = 16) (
         SETUP: begin
           for (p = 0; p < 4; p = p + 1) begin
             start_even[p * 13 +: 13] <= remainder[p * 17 +: 13];
+            anchor[p * 13 +: 13] <= remainder[p * 17 +: 13];
           end
           start_odd <= first_odd;
           pair <= {PAIR_BITS{1'b0}};
@@ -186,15 +211,11 @@ module lrp_phase_gen #(parameter LANES = 16) (
           end
         end
 
-        DONE: begin
+        default: begin
           if (consume) begin
             ready <= 1'b0;
             state <= IDLE;
           end
-        end
-
-        default: begin
-          state <= IDLE;
         end
       endcase
     end

@@ -18,6 +18,7 @@ module lrp_sequencer #(parameter LANES = 16) (
   output reg  signed [17:0] prep_base,
   output reg  [6:0]         prep_step,
   output reg  [1:0]         prep_shift,
+  output reg                prep_advance,
   output reg  [3:0]         prep_table,
   output reg                prep_flat,
   input  wire               phase_ready,
@@ -258,6 +259,7 @@ module lrp_sequencer #(parameter LANES = 16) (
       prep_base <= 18'sd0;
       prep_step <= 7'd0;
       prep_shift <= 2'd0;
+      prep_advance <= 1'b0;
       prep_table <= 4'd0;
       prep_flat <= 1'b0;
       rd_active <= 1'b0;
@@ -436,6 +438,7 @@ module lrp_sequencer #(parameter LANES = 16) (
         prep_fine_id <= job_pass[1:0];
         prep_table <= bank_table[job_bank * 4 +: 4];
         prep_flat <= !job_fine;
+        prep_advance <= !job_fine && (job_pass != 7'd0);
         if (!job_fine) begin
           prep_base <= $signed({2'b00, job_base});
           prep_step <= 7'd64;

@@ -32,6 +32,8 @@ def suite(name, rng, lanes):
     tables = [pulse_table(1.5 + 0.4 * t, 3000 + 900 * t, 20 * t) for t in range(16)]
     if name == "steady":
         plan = [(256, rng.randrange(65536)) for _ in range(7)]
+    elif name.startswith("fixed"):
+        plan = [(int(name[5:]), rng.randrange(65536)) for _ in range(9)]
     elif name == "short":
         plan = [(count, rng.randrange(65536)) for count in (16, 16, 20, 24, 16, 32, 16, 18)]
     else:
