@@ -30,6 +30,7 @@ lanes_place_inputs := $(LANES)/2_floorplan.odb $(LANES_SDC) $(FLOW_COMMON) flow/
 lanes_cts_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/cts.tcl
 lanes_route_inputs := $(LANES)/4_cts.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/route.tcl
 lanes_check_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) flow/lrp_lanes/check.tcl
+lanes_layout_inputs := $(LANES)/3_place.odb $(FLOW_COMMON) $(LANES_SETTINGS) scripts/check_lanes_floorplan.tcl
 lanes_equiv_inputs := $(LANES)/3_place.v $(LANES_RTL) tools/equiv.sh tools/tools.mk
 
 $(LANES)/hash/%: FORCE
@@ -43,6 +44,7 @@ $(LANES)/hash/cts: $(LANES)/3_place.odb
 $(LANES)/hash/route: $(LANES)/4_cts.odb
 $(LANES)/hash/check: $(LANES)/3_place.odb
 $(LANES)/hash/equiv: $(LANES)/3_place.odb
+$(LANES)/hash/layout: $(LANES)/3_place.odb
 
 # One layout session: script, database in, name out, and further settings of the environment
 lanes_stage = mkdir -p $(LANES_LOGS) && env FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
@@ -74,6 +76,11 @@ $(LANES)/3_place.checked: $(LANES)/hash/check
 	for mode in func shift capture; do \
 	  $(call lanes_stage,flow/lrp_lanes/check.tcl,3_place,3_place_check_$$mode,SIGNOFF_MODE=$$mode) || exit 1; \
 	done
+	touch $@
+
+# outline, utilization, pin edges, scan chains and routing layers against the settings
+$(LANES)/3_place.layout_checked: $(LANES)/hash/layout
+	$(call lanes_stage,scripts/check_lanes_floorplan.tcl,3_place,3_place_layout_check)
 	touch $@
 
 $(LANES)/3_place.equivalent: $(LANES)/hash/equiv
@@ -129,7 +136,7 @@ floorplan-lanes: $(LANES)/2_floorplan.odb
 place-lanes: $(LANES)/3_place.odb
 cts-lanes: $(LANES)/4_cts.odb
 route-lanes: $(LANES)/5_route.odb
-check-lanes: $(LANES)/3_place.checked
+check-lanes: $(LANES)/3_place.checked $(LANES)/3_place.layout_checked
 equiv-lanes: $(LANES)/3_place.equivalent
 
 # Synthesis, floorplan and placement with their checks, then the placed netlist against the RTL

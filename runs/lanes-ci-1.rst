@@ -24,3 +24,19 @@ shape of the net was still connected. The pin-by-pin test in the script caught i
 On the clean database, ``make ci-lanes`` took 14 s on 4 threads from an empty build folder:
 synthesis, floorplan, placement, the checks in three modes and the proof of the placed netlist against
 the RTL (EQUIVALENT, exit 0).
+
+``scripts/check_lanes_floorplan.tcl`` holds the placed database to the floorplan and scan targets. On a
+copy of the routed database with one flop's SCD left open, ``bc_bin[0]`` moved to the north edge and one
+signal wire written on TopMetal1 into its DEF, it failed with:
+
+.. code-block:: text
+
+   floorplan check failed: port bc_bin[0] is on the top edge, not left
+   floorplan check failed: chain 3 forks or stops after 290 flops
+   floorplan check failed: 149 of 3512 scan flops are on no chain
+   floorplan check failed: chain lengths 439 439 439 290 439 439 439 439 differ by more than 10%
+   floorplan check failed: 1 wire segments of signal nets lie above Metal5
+
+Its first version stopped every chain at the first inverter pair that placement had put behind a Q pin
+(``s6_first[2]`` drove only ``rebuffer273``, an inverter). The chains are now followed through buffers
+and inverters, and an odd count of inversions between two flops is reported as a fault.
