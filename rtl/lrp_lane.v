@@ -108,9 +108,14 @@ module lrp_lane (
   end
 
   // S7 ACCUMULATE
+  // Carry select on the upper nine bits: the incremented half is ready while the
+  // low 16-bit sum ripples, so the chain is 16 bits long rather than 25.
   reg  [24:0] accumulator;
   reg  [24:0] score_held;
-  wire [24:0] sum = s6_first ? {9'd0, s6_weight} : accumulator + {9'd0, s6_weight};
+  wire [16:0] low_sum = {1'b0, accumulator[15:0]} + {1'b0, s6_weight};
+  wire [8:0]  high_carried = accumulator[24:16] + 9'd1;
+  wire [24:0] accumulated = {low_sum[16] ? high_carried : accumulator[24:16], low_sum[15:0]};
+  wire [24:0] sum = s6_first ? {9'd0, s6_weight} : accumulated;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -63,6 +63,7 @@ module lrp_phase_gen #(parameter LANES = 16) (
   reg [51:0] advanced;
   reg [13:0] moved;
   integer p;
+  integer q;
 
   always @(*) begin
     for (p = 0; p < 4; p = p + 1) begin
@@ -156,8 +157,8 @@ module lrp_phase_gen #(parameter LANES = 16) (
         end
 
         ADVANCE: begin
-          for (p = 0; p < 4; p = p + 1) begin
-            remainder[p * 17 +: 17] <= {4'd0, advanced[p * 13 +: 13]};
+          for (q = 0; q < 4; q = q + 1) begin
+            remainder[q * 17 +: 17] <= {4'd0, advanced[q * 13 +: 13]};
           end
           state <= SETUP;
         end
@@ -178,9 +179,9 @@ module lrp_phase_gen #(parameter LANES = 16) (
         end
 
         SETUP: begin
-          for (p = 0; p < 4; p = p + 1) begin
-            start_even[p * 13 +: 13] <= remainder[p * 17 +: 13];
-            anchor[p * 13 +: 13] <= remainder[p * 17 +: 13];
+          for (q = 0; q < 4; q = q + 1) begin
+            start_even[q * 13 +: 13] <= remainder[q * 17 +: 13];
+            anchor[q * 13 +: 13] <= remainder[q * 17 +: 13];
           end
           start_odd <= first_odd;
           pair <= {PAIR_BITS{1'b0}};

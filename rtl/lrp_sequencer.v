@@ -87,6 +87,7 @@ module lrp_sequencer #(parameter LANES = 16) (
   localparam FINE = 3'd7;
 
   integer b;
+  integer k;
 
   // BANK TABLE
   reg [11:0] bank_state;
@@ -124,9 +125,9 @@ module lrp_sequencer #(parameter LANES = 16) (
 
   always @(*) begin
     buffers_held = 3'd0;
-    for (b = 0; b < 4; b = b + 1) begin
-      if (bank_words[b * 10 +: 10] != 10'd0) begin
-        if (bank_state[b * 3 +: 3] == COARSE || bank_state[b * 3 +: 3] == SCORED || bank_state[b * 3 +: 3] == SEARCH) begin
+    for (k = 0; k < 4; k = k + 1) begin
+      if (bank_words[k * 10 +: 10] != 10'd0) begin
+        if (bank_state[k * 3 +: 3] == COARSE || bank_state[k * 3 +: 3] == SCORED || bank_state[k * 3 +: 3] == SEARCH) begin
           buffers_held = buffers_held + 3'd1;
         end
       end
