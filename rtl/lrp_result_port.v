@@ -42,9 +42,12 @@ module lrp_result_port (
   wire         res_clk_div;
 
   // RECORD BUFFER (CLK)
+  // The buffer changes only in cycles that end on a falling edge of RES_CLK_DIV, so the serializer
+  // never samples an entry on the edge that writes it. This also keeps zero-delay simulation free of
+  // races between CLK and the divided clock.
 
   assign record_in = {rec_pixel_number, rec_range_a, rec_score_a, rec_range_b, rec_score_b, rec_background, rec_flags};
-  assign rec_ready = ~entry_valid[write_entry];
+  assign rec_ready = divider & ~entry_valid[write_entry];
   assign accept = rec_valid & rec_ready;
   assign buffer_full = &entry_valid;
   assign pending = |entry_valid;
@@ -63,7 +66,7 @@ module lrp_result_port (
   end
 
   // The serializer flips done_toggle as it leaves a record, and that record is the one
-  // before serial_entry
+  // before serial_entry. The toggle is seen in a cycle that ends on a falling edge of the divider.
   assign done_new = done_toggle ^ done_seen;
 
   always @(posedge clk or negedge rst_n) begin
