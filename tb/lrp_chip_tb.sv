@@ -490,7 +490,8 @@ module lrp_chip_tb;
                                !RES_VLD |-> RES_D == 8'h00)
     else fail("RES_D not 0 while RES_VLD is low");
 
-  res_frame: assert property (@(posedge RES_CLK) disable iff (!monitor_on || !RST_N)
+  // The history restarts with each RST_N, which cuts a record short.
+  res_frame: assert property (@(posedge RES_CLK) disable iff (!monitor_on || !RST_N || res_edges < 20)
                               $fell(RES_VLD) |-> $past(RES_VLD, 18) && !$past(RES_VLD, 19))
     else fail("RES_VLD high for other than 18 cycles");
 
@@ -570,9 +571,16 @@ module lrp_chip_tb;
       spi_command  = command;
       spi_data_out = data;
       spi_bits     = bits;
+      spi_edge     = 0;
       spi_request  = 1'b1;
       wait (!spi_request);
       data_in = spi_data_in;
+    endtask
+
+    // For a process forked beside a frame; the frame clears the count when it starts.
+    task wait_edge(input int e);
+      #1;
+      wait (spi_edge == e);
     endtask
 
     task spi_write(input logic [6:0] address, input logic [15:0] data);
@@ -671,9 +679,7 @@ module lrp_chip_tb;
     endtask
 
     task assert_reset();
-      SPI_CS_N = 1'b1;
-      TS_VLD   = 1'b0;
-      RST_N    = 1'b0;
+      RST_N = 1'b0;
       model.reset_registers();
     endtask
 
@@ -1183,6 +1189,372 @@ module lrp_chip_tb;
       expect_idle("after the open pixel");
     endtask
 
+
+    // A write frame that leaves the model alone, for frames the chip must ignore.
+    task raw_write(input logic [6:0] address, input logic [15:0] data, input int bits);
+      logic [15:0] unused;
+      spi_frame({1'b0, address}, data, bits, unused);
+    endtask
+
+    task test_spi_edge();
+      logic [15:0] data;
+      real         lags[7];
+      int          address;
+      lags = '{0.0, 0.5, 1.0, 2.0, 5.0, 10.0, 19.0};
+      spi_cs_high = CS_HIGH;
+      write_tables(0, 1);
+
+      // SPI_CS_N rising soon after the last falling edge: the write has landed at bit 24
+      foreach (lags[i]) begin
+        spi_cs_lag = lags[i];
+        spi_write(ADDR_IRQ_MASK, 16'(i % 7 + 1));
+        spi_write(ADDR_PERIOD0 + 7'(i % 4), 16'(1100 + 37 * i));
+        spi_write(ADDR_BG_THR0 + 7'(i), 16'(next_random()));
+        spi_write(ADDR_WT_ADDR, 16'(16 * i + 5));
+        spi_write(ADDR_WT_DATA, 16'(next_random()));
+        spi_write(ADDR_WT_DATA, 16'(next_random()));
+        spi_cs_lag = SCLK_HALF;
+        check_registers($sformatf("SPI_CS_N %0.1f ns after the last falling edge", lags[i]), 1'b0);
+        spi_write(ADDR_WT_ADDR, 16'(16 * i + 5));
+        expect_read(ADDR_WT_DATA, model.weight[16 * i + 5], "weight written with a short SPI_CS_N lag");
+        expect_read(ADDR_WT_DATA, model.weight[16 * i + 6], "weight written with a short SPI_CS_N lag");
+      end
+
+      // a read right after a write, 40 ns apart, sees the new value
+      for (int i = 0; i < 12; i++) begin
+        address = i % 2 == 0 ? ADDR_IDLE_CYCLES : ADDR_BG_K0 + 7'(i % 4);
+        spi_write(7'(address), 16'(next_random()));
+        expect_read(7'(address), 16'(model.read_value(7'(address))), "read right after a write");
+      end
+
+      // bits after 24 of a write and after 32 of a read are ignored
+      spi_frame({1'b0, ADDR_SEP}, 16'h0123, 40, data);
+      model.write(ADDR_SEP, 16'h0123);
+      expect_read(ADDR_SEP, 16'h0123, "write frame of 40 bits");
+      spi_frame({1'b1, ADDR_SEP}, 16'h0000, 40, data);
+      if (data !== 16'h0123)
+        fail($sformatf("read frame of 40 bits gave %h", data));
+      expect_read(ADDR_SEP, 16'h0123, "after a read frame of 40 bits");
+      expect_read(ADDR_ID, CHIP_ID, "after a read frame of 40 bits");
+      spi_cs_high = 60.0;
+    endtask
+
+    // ------------------------------------------------------------------
+    // RESET RUN
+    // ------------------------------------------------------------------
+
+    task expect_reset_state(input string what);
+      logic [15:0] data;
+      check_registers(what, 1'b0);
+      expect_read(ADDR_STATUS, 16'h0000, what);
+      expect_irq_status(0, what);
+      for (int i = 0; i < 4; i++)
+        expect_read(ADDR_CNT_RANGE + 7'(i), 16'h0000, what);
+    endtask
+
+    task configure();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd6011);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd4099);
+      spi_write(ADDR_SEP, 16'd24);
+      spi_write(ADDR_BG_K0 + 7'd2, 16'd40);
+      spi_write(ADDR_IRQ_MASK, 16'h0005);
+    endtask
+
+    // A pixel of `words` words, one word per TS_CLK from now, with the model following.
+    task send_pixel(input int words);
+      stream_clear();
+      add_pixel(words, 0, 0);
+      for (int i = 0; i < stream_count; i++)
+        send_word(stream_word[i][15:0]);
+      ts_slot(1'b0, 16'h0000);
+    endtask
+
+    // Closes the open pixel by the time-out and checks every record since the last reset.
+    task finish_pixels(input string what);
+      ts_idle(long_gap());
+      model.close();
+      expected = model.records;
+      wait_records(expected.size(), 1'b0, 30000);
+      void'(check_records(1'b0, what));
+    endtask
+
+    task test_resets();
+      logic [15:0] data;
+      int          count;
+      int          missing;
+      longint      bit24_cycle;
+      realtime     bit24_time;
+      realtime     word_time;
+      int          old_records;
+      int          cuts[7];
+
+      // RST_N alone in mid-traffic, landing in the middle of a record: nothing of the old pixels
+      // comes out, every register is back at its reset value and the weight SRAM is kept
+      write_tables(0, 1);
+      for (int round = 0; round < 2; round++) begin
+        configure();
+        stream_clear();
+        for (int i = 0; i < 4; i++)
+          add_pixel(20, i == 0 ? 1 : 2, 0);
+        quiet = 1'b0;
+        send_stream(1'b1);
+        wait (received.size() >= 1 && res_bytes == 9);
+        assert_reset();
+        #(reset_ns);
+        if (round == 0) begin
+          release_reset();
+          repeat (20000)
+            @(posedge CLK);
+          quiet = 1'b1;
+          if (received.size() != 0)
+            fail($sformatf("%0d records after RST_N in mid-traffic", received.size()));
+          expect_reset_state("after RST_N in mid-traffic");
+          spi_write(ADDR_WT_ADDR, 16'h0000);
+          for (int j = 0; j < 16; j++)
+            expect_read(ADDR_WT_DATA, model.weight[j], "weight SRAM kept through RST_N");
+        end else begin
+
+          // the first word goes on the fifth TS_CLK edge and the first frame after 8 CLK cycles
+          fork
+            begin
+              RST_N = 1'b1;
+              clear_results();
+            end
+            begin
+              repeat (3)
+                @(posedge TS_CLK);
+              send_pixel(6);
+            end
+            begin
+              repeat (8)
+                @(posedge CLK);
+              spi_write(ADDR_IRQ_MASK, 16'h0002);
+            end
+          join
+          expect_read(ADDR_IRQ_MASK, 16'h0002, "first frame after RST_N");
+          spi_write(ADDR_IRQ_MASK, 16'h0000);
+          finish_pixels("first pixel after RST_N");
+          quiet = 1'b1;
+          expect_read(ADDR_CNT_RECORD, 16'd1, "CNT_RECORD after RST_N");
+          expect_irq_status(IRQ_RECORD, "first pixel after RST_N");
+        end
+      end
+
+      // words while RST_N is low are ignored
+      assert_reset();
+      repeat (6)
+        ts_slot(1'b1, 16'h8000 | 16'(next_random() & 16'h1FFF));
+      ts_slot(1'b0, 16'h0000);
+      release_reset();
+      expect_reset_state("after words sent in reset");
+
+      // soft reset alone in mid-traffic: records in the result buffer still leave whole, passes
+      // in flight give none, the open pixel is dropped and numbering restarts at 0
+      configure();
+      stream_clear();
+      for (int i = 0; i < 5; i++)
+        add_pixel(20, i == 0 ? 1 : 2, 0);
+      expect_stream();
+      quiet = 1'b0;
+      send_stream(1'b1);
+      wait (received.size() >= 2);
+      send_word(16'h8000 | 16'd333);
+      send_word(16'h0000 | 16'd444);
+      ts_idle(2);
+      repeat (200)
+        @(posedge CLK);
+      fork
+        begin
+          spi_write(ADDR_CTRL, 16'h0001);
+        end
+        begin
+          wait_edge(24);
+          bit24_cycle = clk_count;
+          bit24_time  = $realtime;
+        end
+      join
+      spi_write(ADDR_BG_K0, 16'd17);
+
+      // a stray word just after the datapath comes out of reset falls outside any pixel
+      while ($realtime < bit24_time + 16.0 * clk_period - TS_PERIOD)
+        @(posedge TS_CLK);
+      ts_slot(1'b1, 16'h0000 | 16'd555);
+      ts_slot(1'b0, 16'h0000);
+      repeat (120)
+        @(posedge CLK);
+      old_records = 0;
+      foreach (received[i])
+        if (received_cycle[i] > bit24_cycle && received_cycle[i] <= bit24_cycle + 110)
+          old_records++;
+      if (old_records > 2)
+        fail($sformatf("%0d records left after the soft reset, the result buffer holds 2", old_records));
+      count = received.size();
+      expected.delete();
+      foreach (model.records[i])
+        if (i < count)
+          expected.push_back(model.records[i]);
+      void'(check_records(1'b0, "records before the soft reset"));
+      check_registers("after soft reset", 1'b0);
+      expect_read(ADDR_CNT_RANGE, 16'd1, "stray word after soft reset");
+      expect_read(ADDR_CNT_RECORD, 16'(count), "CNT_RECORD through soft reset");
+      spi_read(ADDR_IRQ_STATUS, data);
+      if (data !== 16'(IRQ_RECORD | IRQ_WORD_DROP))
+        fail($sformatf("IRQ_STATUS %h after soft reset", data));
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+
+      clear_results();
+      model.restart();
+      send_pixel(8);
+      send_pixel(5);
+      finish_pixels("pixels after soft reset");
+      quiet = 1'b1;
+      if (received.size() != 2)
+        fail($sformatf("%0d records after the soft reset, 2 expected", received.size()));
+
+      // the first pixel start may go 16 CLK cycles after bit 24 of the CTRL write
+      fork
+        spi_write(ADDR_CTRL, 16'h0001);
+        begin
+          wait_edge(24);
+          bit24_time = $realtime;
+          while ($realtime < bit24_time + 16.0 * clk_period - TS_PERIOD + TS_LAUNCH)
+            @(posedge TS_CLK);
+          clear_results();
+          model.restart();
+          #(TS_LAUNCH);
+          send_pixel(4);
+        end
+      join
+      spi_write(ADDR_SEP, 16'd30);
+      expect_read(ADDR_SEP, 16'd30, "frame right after the soft reset frame");
+      finish_pixels("first pixel after soft reset");
+
+      // SPI_CS_N high mid-frame: a write cut before bit 24 writes nothing, and the next frame,
+      // 40 ns later, works
+      spi_cs_high = CS_HIGH;
+      cuts = '{1, 7, 8, 9, 16, 17, 23};
+      foreach (cuts[i]) begin
+        raw_write(ADDR_SEP, 16'h00AB, cuts[i]);
+        spi_write(ADDR_IDLE_CYCLES, 16'(2000 + i));
+        check_registers("cut write frame", 1'b0);
+      end
+      spi_write(ADDR_WT_ADDR, 16'h0040);
+      spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 7, data);
+      expect_read(ADDR_WT_ADDR, 16'h0040, "read of WT_DATA cut before bit 8");
+      spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 8, data);
+      model.wt_address++;
+      expect_read(ADDR_WT_ADDR, 16'h0041, "read of WT_DATA cut at bit 8");
+      spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 20, data);
+      model.wt_address++;
+      expect_read(ADDR_WT_ADDR, 16'h0042, "read of WT_DATA cut at bit 20");
+      spi_cs_high = 60.0;
+
+      // RST_N released in the middle of a frame: the frame is ignored
+      foreach (cuts[i]) begin
+        assert_reset();
+        #(reset_ns);
+        fork
+          raw_write(ADDR_IRQ_MASK, 16'h0007, 24);
+          begin
+            wait_edge(cuts[i]);
+            #(SCLK_HALF / 2.0);
+            RST_N = 1'b1;
+          end
+        join
+        clear_results();
+        repeat (10)
+          @(posedge CLK);
+        expect_read(ADDR_IRQ_MASK, 16'h0000, $sformatf("frame with RST_N released after bit %0d", cuts[i]));
+      end
+
+      // RST_N swept over a word crossing into the CLK side
+      for (int step = 0; step < 20; step++) begin
+        fork
+          ts_slot(1'b1, 16'h8000 | 16'd100);
+          begin
+            @(posedge TS_CLK);
+            #(TS_PERIOD - 5.0 + 3.3 * real'(step));
+            assert_reset();
+          end
+        join
+        ts_slot(1'b0, 16'h0000);
+        #(reset_ns);
+        release_reset();
+        expect_read(ADDR_STATUS, 16'h0000, $sformatf("RST_N %0.1f ns after a word", -5.0 + 3.3 * real'(step)));
+        expect_read(ADDR_CNT_RANGE, 16'h0000, "RST_N after a word");
+      end
+      send_pixel(7);
+      finish_pixels("pixel after the crossing sweep");
+
+      // RST_N swept over a write request crossing into the CLK side
+      for (int step = 0; step < 32; step++) begin
+        fork
+          raw_write(ADDR_PERIOD0, 16'h1234, 24);
+          begin
+            wait_edge(23);
+            #(2.0 * SCLK_HALF - 20.0 + 0.5 * clk_period * real'(step));
+            assert_reset();
+            #(reset_ns);
+            RST_N = 1'b1;
+          end
+        join
+        clear_results();
+        repeat (10)
+          @(posedge CLK);
+        expect_read(ADDR_PERIOD0, 16'h1FFF, $sformatf("RST_N %0d half cycles after a write's bit 24", step - 5));
+      end
+
+      // RST_N together with the soft reset, at the shortest length
+      for (int step = 0; step < 8; step++) begin
+        fork
+          spi_write(ADDR_CTRL, 16'h0001);
+          begin
+            wait_edge(24);
+            repeat (2 * step)
+              @(posedge CLK);
+            assert_reset();
+            #(reset_ns);
+            release_reset();
+          end
+        join
+        expect_read(ADDR_IRQ_MASK, 16'h0000, "RST_N with the soft reset");
+        expect_read(ADDR_STATUS, 16'h0000, "RST_N with the soft reset");
+      end
+      send_pixel(9);
+      finish_pixels("pixel after RST_N with the soft reset");
+
+      // TS_CLK stopped 3 cycles after the last word, and a word held by a stopped TS_CLK
+      send_pixel(6);
+      ts_idle(2);
+      @(posedge TS_CLK);
+      ts_run = 1'b0;
+      #(2.0 * real'(model.idle) * clk_period);
+      TS_D   = 16'h8000 | 16'd2222;
+      TS_VLD = 1'b1;
+      model.word(long_gap(), TS_D);
+      #(3000.0 * clk_period);
+      ts_run = 1'b1;
+      ts_slot(1'b0, 16'h0000);
+      ts_idle(3);
+      ts_run = 1'b0;
+      #(2.0 * real'(model.idle) * clk_period);
+      ts_run = 1'b1;
+      finish_pixels("pixels around a stopped TS_CLK");
+      expect_idle("after a stopped TS_CLK");
+      expect_read(ADDR_CNT_RANGE, 16'h0000, "after a stopped TS_CLK");
+
+      // a frame that begins within 8 CLK cycles of RST_N rising is ignored
+      for (int k = 0; k < 7; k++) begin
+        assert_reset();
+        #(reset_ns);
+        RST_N = 1'b1;
+        clear_results();
+        repeat (k)
+          @(posedge CLK);
+        raw_write(ADDR_IRQ_MASK, 16'h0007, 24);
+        check_registers($sformatf("frame begun %0d CLK cycles after RST_N", k), 1'b0);
+      end
+    endtask
   endclass
 
   lrp_board board;
@@ -1228,6 +1600,8 @@ module lrp_chip_tb;
       "tables":     board.run_case("tables");
       "drops":      board.test_drops();
       "registers":  board.test_registers();
+      "resets":     board.test_resets();
+      "spi_edge":   board.test_spi_edge();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
 
