@@ -333,6 +333,7 @@ module lrp_engine #(parameter LANES = 16) (
   wire [7:0]  loader_address;
   wire        loader_grant;
   wire        loader_valid;
+  wire        host_wrote;
   wire [15:0] loader_data;
   wire        weight_enable;
   wire        weight_write;
@@ -349,6 +350,7 @@ module lrp_engine #(parameter LANES = 16) (
     .start_flat   (prep_flat),
     .write_allow  (!table_locked),
     .consume      (pass_start),
+    .invalidate   (host_wrote),
     .ready        (table_ready),
     .read_request (loader_request),
     .read_address (loader_address),
@@ -375,6 +377,7 @@ module lrp_engine #(parameter LANES = 16) (
     .loader_address  (loader_address),
     .loader_grant    (loader_grant),
     .loader_valid    (loader_valid),
+    .host_wrote      (host_wrote),
     .loader_data     (loader_data),
     .sram_enable     (weight_enable),
     .sram_write      (weight_write),

@@ -8,6 +8,7 @@ module lrp_table_loader (
   input  wire        start_flat,       // coarse pass: largest entry in all 16 places
   input  wire        write_allow,      // the running pass has loaded its active table
   input  wire        consume,          // the prepared pass starts
+  input  wire        invalidate,       // the host wrote the weight SRAM
   output reg         ready,
   output wire        read_request,
   output wire [7:0]  read_address,
@@ -32,6 +33,7 @@ module lrp_table_loader (
   reg [4:0]  issued;
   reg [3:0]  received;
   reg [15:0] largest;
+  reg        stale;             // a host write met the load in progress
 
   wire       same_table = shadow_valid && (shadow_index == start_index) && (shadow_flat == start_flat);
   wire [15:0] largest_next = (received == 4'd0 || read_data > largest) ? read_data : largest;
@@ -49,6 +51,7 @@ module lrp_table_loader (
       issued <= 5'd0;
       received <= 4'd0;
       largest <= 16'd0;
+      stale <= 1'b0;
       wt_write <= 1'b0;
       wt_all <= 1'b0;
       wt_entry <= 4'd0;
@@ -62,6 +65,12 @@ module lrp_table_loader (
     end else begin
       wt_write <= 1'b0;
       wt_all <= 1'b0;
+
+      // A copy in the shadow table is only reused while the SRAM is unchanged.
+      if (invalidate) begin
+        shadow_valid <= 1'b0;
+        stale <= 1'b1;
+      end
 
       case (state)
         IDLE: begin
@@ -82,6 +91,7 @@ module lrp_table_loader (
           if (write_allow) begin
             issued <= 5'd0;
             received <= 4'd0;
+            stale <= invalidate;
             state <= LOAD;
           end
         end
@@ -105,7 +115,7 @@ module lrp_table_loader (
                 wt_all <= 1'b1;
                 wt_data <= largest_next;
               end
-              shadow_valid <= 1'b1;
+              shadow_valid <= !stale && !invalidate;
               ready <= 1'b1;
               state <= DONE;
             end

@@ -13,6 +13,7 @@ module lrp_weight_arbiter (
   input  wire [7:0]  loader_address,
   output wire        loader_grant,
   output wire        loader_valid,
+  output wire        host_wrote,          // a host write reaches the SRAM this cycle
   output wire [15:0] loader_data,
   output wire        sram_enable,
   output wire        sram_write,
@@ -35,6 +36,7 @@ module lrp_weight_arbiter (
   assign loader_grant = loader_request && !host_grant;
   assign sram_enable = host_grant || loader_grant;
   assign sram_write = host_grant && pending_write;
+  assign host_wrote = sram_write;
   assign sram_address = host_grant ? pending_address : loader_address;
   assign sram_write_data = pending_data;
 

@@ -90,7 +90,7 @@ module engine_tb;
   );
 
   // VECTORS
-  reg [15:0] config_words [0:260];
+  reg [15:0] config_words [0:277];
   reg [15:0] pixel_words [0:65535];
   reg [31:0] expect_words [0:1023];
   integer pixel_count;
@@ -275,6 +275,7 @@ module engine_tb;
   reg [15:0] result;
   integer run_softreset = 0;
   integer host_during = 0;
+  integer first_pixel = 0;
 
   initial begin
     if (!$value$plusargs("vectors=%s", path)) path = "build/engine/v_mixed";
@@ -337,8 +338,16 @@ module engine_tb;
       last_record_cycle = cycle;
     end
 
+    if (config_words[261] != 16'hffff) begin
+      // Table rewrite between pixels: the shadow table copy must not be reused.
+      send_pixel(0);
+      wait (records == 1);
+      for (k = 0; k < 16; k = k + 1) host_access(1, config_words[261] * 16 + k, config_words[262 + k], result);
+      first_pixel = 1;
+    end
+
     fork
-      for (index = 0; index < pixel_count; index = index + 1) send_pixel(index);
+      for (index = first_pixel; index < pixel_count; index = index + 1) send_pixel(index);
       begin
         while (host_during != 0 && records < pixel_count) begin
           repeat ($urandom_range(50, 400)) @(posedge clk);

@@ -32,6 +32,8 @@ def suite(name, rng, lanes):
     tables = [pulse_table(1.5 + 0.4 * t, 3000 + 900 * t, 20 * t) for t in range(16)]
     if name == "steady":
         plan = [(256, rng.randrange(65536)) for _ in range(7)]
+    elif name == "retable":
+        plan = [(48, 5000), (48, 5000), (48, 30000)]
     elif name.startswith("fixed"):
         plan = [(int(name[5:]), rng.randrange(65536)) for _ in range(9)]
     elif name == "short":
@@ -41,24 +43,34 @@ def suite(name, rng, lanes):
                 (512, 64 * 300 + 17), (256, 5), (0, 0), (64, 65535), (100, 64 * 1023 + 40),
                 (3, 777), (180, 20000)]
     pixels = []
+    retable = None
     for number, (count, target) in enumerate(plan):
         table_index = rng.randrange(16)
+        if name == "retable":
+            # The bench rewrites table 5 after the first record.
+            table_index = 5
+        table = tables[table_index]
+        if name == "retable":
+            if number > 0:
+                table = retable = [min(0xFFFF, 2 * w + 100) if k % 3 else w // 4 for k, w in enumerate(tables[5])]
         words = pixel_words(rng, count, target, periods, 0.6)
         if count:
-            result = lrp_model.estimate(words, periods, tables[table_index], sep, lanes)
-            coarse = lrp_model.coarse_scores(words, periods, lrp_model.flat_table(tables[table_index]))
+            result = lrp_model.estimate(words, periods, table, sep, lanes)
+            coarse = lrp_model.coarse_scores(words, periods, lrp_model.flat_table(table))
             first, second = lrp_model.find_peaks(coarse, sep)
         else:
             result = (0, 0, 0, 0)
             first = second = 0
         pixels.append((number, table_index, words, result, first, second))
-    return periods, sep, tables, pixels
+    return periods, sep, tables, pixels, retable
 
 
-def write(folder, periods, sep, tables, pixels):
+def write(folder, periods, sep, tables, pixels, retable):
     os.makedirs(folder, exist_ok=True)
     with open(os.path.join(folder, "config.hex"), "w") as out:
         for value in periods + [sep] + [w for table in tables for w in table]:
+            out.write("%04x\n" % value)
+        for value in [0xFFFF] * 17 if retable is None else [5] + retable:
             out.write("%04x\n" % value)
     with open(os.path.join(folder, "pixels.hex"), "w") as out:
         out.write("%04x\n" % len(pixels))
