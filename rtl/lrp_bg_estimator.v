@@ -19,6 +19,7 @@ module lrp_bg_estimator (
   reg  [7:0]  weight;
   wire [8:0]  level;
   integer     i;
+  integer     j;
 
   // Per-period weight
   always @(*) begin
@@ -60,8 +61,8 @@ module lrp_bg_estimator (
   // Table index
   always @(*) begin
     table_index = 4'd0;
-    for (i = 0; i < 15; i = i + 1) begin
-      table_index = table_index + {3'd0, below[i]};
+    for (j = 0; j < 15; j = j + 1) begin
+      table_index = table_index + {3'd0, below[j]};
     end
   end
 

@@ -73,6 +73,8 @@ module lrp_reg_file (
   wire        wt_data_select;
   wire [2:0]  irq_clear;
   integer     i;
+  integer     t;
+  integer     r;
 
   // DECODE
 
@@ -105,8 +107,10 @@ module lrp_reg_file (
       if (weight_select) begin
         background_weight[host_address[1:0]] <= host_write_data[7:0];
       end
-      if (threshold_select) begin
-        threshold[host_address[3:0]] <= host_write_data;
+      for (i = 0; i < 15; i = i + 1) begin
+        if (threshold_select & (host_address[3:0] == i)) begin
+          threshold[i] <= host_write_data;
+        end
       end
       if (host_address == ADDR_IDLE_CYCLES) begin
         cfg_idle_cycles <= host_write_data;
@@ -130,8 +134,8 @@ module lrp_reg_file (
   assign cfg_k3 = background_weight[3];
 
   always @(*) begin
-    for (i = 0; i < 15; i = i + 1) begin
-      cfg_thresholds[16*i +: 16] = threshold[i];
+    for (t = 0; t < 15; t = t + 1) begin
+      cfg_thresholds[16*t +: 16] = threshold[t];
     end
   end
 
@@ -203,7 +207,11 @@ module lrp_reg_file (
     end else if (weight_select) begin
       read_value = {8'd0, background_weight[host_address[1:0]]};
     end else if (threshold_select) begin
-      read_value = threshold[host_address[3:0]];
+      for (r = 0; r < 15; r = r + 1) begin
+        if (host_address[3:0] == r) begin
+          read_value = threshold[r];
+        end
+      end
     end else begin
       case (host_address)
         ADDR_ID: read_value = 16'h4C52;
