@@ -73,8 +73,9 @@ module lrp_sequencer #(parameter LANES = 16) (
   localparam PAIRS = LANES / 2;
   localparam COARSE_PASSES = (1024 + LANES - 1) / LANES;
   localparam FINE_STEP = (128 + LANES - 1) / LANES;
-  // Shortest pass: the drain of the previous pass (PAIRS cycles) and the tail
-  // copy (7 cycles to S7) must both be over before this pass's last cycle.
+  // Shortest pass. The previous pass's drain (PAIRS cycles) must be over before
+  // this pass's last cycle reaches S7, and the previous pass's description is
+  // held for 7 cycles after its last read until the drain takes it.
   localparam MIN_PASS = (PAIRS > 8) ? PAIRS : 8;
 
   localparam FREE = 3'd0;
