@@ -1,0 +1,118 @@
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+}
+if {$mode ni {func shift capture}} {
+  error "lrp_chip.sdc: unknown mode $mode"
+}
+set test [expr {$mode ne "func"}]
+
+# MODE PINS
+# Test modes clock every domain from CLK through its clock mux and bypass the reset synchronizers.
+set_case_analysis $test [get_ports TEST_MODE]
+# Scan enable is high only while shifting
+set_case_analysis [expr {$mode eq "shift"}] [get_ports SCAN_EN]
+
+# CLOCKS
+if {$test} {
+  set clk_period 40.0
+} else {
+  set clk_period 8.333
+}
+create_clock -name CLK -period $clk_period [get_ports CLK]
+if {!$test} {
+  create_clock -name TS_CLK -period 10.0 [get_ports TS_CLK]
+  create_clock -name SCLK -period 40.0 [get_ports SCLK]
+}
+
+# The divider register drives a kit buffer, whose output carries the divided clock. A generated clock on
+# the register's own output stops the clock tree builder.
+set divider_out [get_pins u_core/u_result_port/u_clock_buffer/u_cell/X]
+create_generated_clock -name RES_CLK_DIV -source [get_ports CLK] -divide_by 2 $divider_out
+create_generated_clock -name RES_CLK -source $divider_out -master_clock RES_CLK_DIV -divide_by 1 [get_ports RES_CLK]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# UNCERTAINTY AND DERATES
+if {$test} {
+  set_clock_uncertainty -setup 1.2 [all_clocks]
+} else {
+  set_clock_uncertainty -setup 0.25 [get_clocks CLK]
+  set_clock_uncertainty -setup 0.30 [get_clocks TS_CLK]
+  set_clock_uncertainty -setup 1.2 [get_clocks SCLK]
+  set_clock_uncertainty -setup 0.5 [get_clocks {RES_CLK_DIV RES_CLK}]
+}
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set_load 10.0 [all_outputs]
+set_input_transition 0.5 [get_ports {CLK TS_CLK SCLK}]
+set_input_transition 1.0 [get_ports {RST_N TS_VLD TS_D[*] SPI_CS_N SPI_MOSI TEST_MODE SCAN_EN}]
+
+if {$test} {
+  # TEST PORTS
+  set outside [expr {0.4 * $clk_period}]
+  set test_inputs [get_ports {RST_N TS_CLK TS_VLD TS_D[*] SCLK SPI_CS_N SPI_MOSI TEST_MODE SCAN_EN}]
+  set test_outputs [get_ports {RES_D[*] RES_VLD IRQ SPI_MISO}]
+  set_input_delay -clock CLK -max $outside $test_inputs
+  set_input_delay -clock CLK -min 0.0 $test_inputs
+  set_output_delay -clock CLK -max $outside $test_outputs
+  set_output_delay -clock CLK -min 0.0 $test_outputs
+} else {
+  # TIMESTAMP PORT
+  set_input_delay -clock TS_CLK -max 4.5 [get_ports {TS_D[*] TS_VLD}]
+  set_input_delay -clock TS_CLK -min 1.0 [get_ports {TS_D[*] TS_VLD}]
+
+  # RESULT PORT
+  # The board samples on the RES_CLK edge after the launch. The minimum of 1.0 ns lets data lead the
+  # forwarded clock at the pads by 1.0 ns at most.
+  set_output_delay -clock RES_CLK -max 7.5 [get_ports {RES_D[*] RES_VLD}]
+  set_output_delay -clock RES_CLK -min 1.0 [get_ports {RES_D[*] RES_VLD}]
+
+  # SPI PORT
+  # The master changes MOSI and CS_N on SCLK falling and samples MISO on SCLK rising.
+  set_input_delay -clock SCLK -clock_fall -max 18.0 [get_ports {SPI_MOSI SPI_CS_N}]
+  set_input_delay -clock SCLK -clock_fall -min 0.0 [get_ports {SPI_MOSI SPI_CS_N}]
+  set_output_delay -clock SCLK -max 18.0 [get_ports SPI_MISO]
+  set_output_delay -clock SCLK -min 0.0 [get_ports SPI_MISO]
+
+  # RESET
+  # RST_N asserts asynchronously and is released through synchronizers, so only its delay to them is bounded.
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N]
+  set_false_path -hold -from [get_ports RST_N] ;# asynchronous assertion, no hold relation
+
+  # INTERRUPT
+  # The host reads IRQ as a level on a clock of its own, so only the flop-to-pad path into 10 pF is bounded.
+  set_max_delay 10.0 -ignore_clock_latency -to [get_ports IRQ]
+  set_false_path -hold -to [get_ports IRQ] ;# no capture clock on the board side
+
+  # TS_CLK TO CLK
+  # The domains meet only in the timestamp FIFO: Gray pointers, and flop storage read after the pointer has
+  # crossed. One CLK period keeps the pointer bits within a cycle of each other.
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks TS_CLK] -to [get_clocks CLK]
+  set_false_path -hold -from [get_clocks TS_CLK] -to [get_clocks CLK] ;# asynchronous clocks
+  # Read pointer back to the write side, bounded for the same reason
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks TS_CLK]
+  set_false_path -hold -from [get_clocks CLK] -to [get_clocks TS_CLK] ;# asynchronous clocks
+
+  # SCLK TO CLK
+  # Toggle requests whose address and data are held until the toggle has crossed
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
+  set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK] ;# asynchronous clocks
+  # Read data and acknowledge back to the SPI side, held under the same handshake
+  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
+  set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCLK] ;# asynchronous clocks
+  # SPI_CS_N also reaches the CLK synchronizer that clears the SPI lock. Its board delay counts against
+  # SCLK, so the bound is that delay plus one CLK period.
+  set_max_delay 26.333 -ignore_clock_latency -from [get_ports SPI_CS_N] -to [get_clocks CLK]
+}
