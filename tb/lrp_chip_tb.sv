@@ -300,7 +300,7 @@ module lrp_chip_tb;
 
   // PADS
   logic        CLK       = 1'b0;
-  logic        RST_N     = 1'b0;
+  logic        RST_N     = 1'b1;
   logic        TS_CLK    = 1'b0;
   logic        TS_VLD    = 1'b0;
   logic [15:0] TS_D      = 16'h0000;
@@ -1136,13 +1136,14 @@ module lrp_chip_tb;
             clear_time = spi_edge_time[24];
           end
           begin
-            #(SCLK_HALF + 23.0 * 2.0 * SCLK_HALF - 250.0 + 10.3 * real'(step));
+            #(SCLK_HALF + 23.0 * 2.0 * SCLK_HALF - 200.0 + 6.3 * real'(step));
             send_word(16'h4000 | 16'd4000);
             word_time = $realtime - TS_LAUNCH + TS_PERIOD;
             ts_slot(1'b0, 16'h0000);
           end
         join
         spi_read(ADDR_IRQ_STATUS, data);
+        note($sformatf("clear sweep: word %0.1f ns after bit 24, WORD_DROP %b", word_time - clear_time, data[2]));
         if (word_time > clear_time + 13.0 * clk_period && data !== 16'(IRQ_WORD_DROP))
           fail($sformatf("WORD_DROP lost: word %0.1f ns after the clear's bit 24", word_time - clear_time));
         if (word_time + 20.0 * clk_period < clear_time && data !== 16'h0000)
@@ -1289,6 +1290,7 @@ module lrp_chip_tb;
       int          cuts[7];
 
       // RST_N alone in mid-traffic, landing in the middle of a record: nothing of the old pixels
+      $display("resets: RST_N in mid-traffic");
       // comes out, every register is back at its reset value and the weight SRAM is kept
       write_tables(0, 1);
       for (int round = 0; round < 2; round++) begin
@@ -1341,6 +1343,7 @@ module lrp_chip_tb;
       end
 
       // words while RST_N is low are ignored
+      $display("resets: words in reset");
       assert_reset();
       repeat (6)
         ts_slot(1'b1, 16'h8000 | 16'(next_random() & 16'h1FFF));
@@ -1349,6 +1352,7 @@ module lrp_chip_tb;
       expect_reset_state("after words sent in reset");
 
       // soft reset alone in mid-traffic: records in the result buffer still leave whole, passes
+      $display("resets: soft reset in mid-traffic");
       // in flight give none, the open pixel is dropped and numbering restarts at 0
       configure();
       stream_clear();
@@ -1412,6 +1416,7 @@ module lrp_chip_tb;
         fail($sformatf("%0d records after the soft reset, 2 expected", received.size()));
 
       // the first pixel start may go 16 CLK cycles after bit 24 of the CTRL write
+      $display("resets: first pixel after soft reset");
       fork
         spi_write(ADDR_CTRL, 16'h0001);
         begin
@@ -1430,6 +1435,7 @@ module lrp_chip_tb;
       finish_pixels("first pixel after soft reset");
 
       // SPI_CS_N high mid-frame: a write cut before bit 24 writes nothing, and the next frame,
+      $display("resets: cut frames");
       // 40 ns later, works
       spi_cs_high = CS_HIGH;
       cuts = '{1, 7, 8, 9, 16, 17, 23};
@@ -1438,18 +1444,19 @@ module lrp_chip_tb;
         spi_write(ADDR_IDLE_CYCLES, 16'(2000 + i));
         check_registers("cut write frame", 1'b0);
       end
-      spi_write(ADDR_WT_ADDR, 16'h0040);
+      spi_write(ADDR_WT_ADDR, 16'h0004);
       spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 7, data);
-      expect_read(ADDR_WT_ADDR, 16'h0040, "read of WT_DATA cut before bit 8");
+      expect_read(ADDR_WT_ADDR, 16'h0004, "read of WT_DATA cut before bit 8");
       spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 8, data);
       model.wt_address++;
-      expect_read(ADDR_WT_ADDR, 16'h0041, "read of WT_DATA cut at bit 8");
+      expect_read(ADDR_WT_ADDR, 16'h0005, "read of WT_DATA cut at bit 8");
       spi_frame({1'b1, ADDR_WT_DATA}, 16'h0000, 20, data);
       model.wt_address++;
-      expect_read(ADDR_WT_ADDR, 16'h0042, "read of WT_DATA cut at bit 20");
+      expect_read(ADDR_WT_ADDR, 16'h0006, "read of WT_DATA cut at bit 20");
       spi_cs_high = 60.0;
 
       // RST_N released in the middle of a frame: the frame is ignored
+      $display("resets: RST_N released mid-frame");
       foreach (cuts[i]) begin
         assert_reset();
         #(reset_ns);
@@ -1468,6 +1475,7 @@ module lrp_chip_tb;
       end
 
       // RST_N swept over a word crossing into the CLK side
+      $display("resets: RST_N over a word crossing");
       for (int step = 0; step < 20; step++) begin
         fork
           ts_slot(1'b1, 16'h8000 | 16'd100);
@@ -1487,6 +1495,7 @@ module lrp_chip_tb;
       finish_pixels("pixel after the crossing sweep");
 
       // RST_N swept over a write request crossing into the CLK side
+      $display("resets: RST_N over a write request");
       for (int step = 0; step < 32; step++) begin
         fork
           raw_write(ADDR_PERIOD0, 16'h1234, 24);
@@ -1505,6 +1514,7 @@ module lrp_chip_tb;
       end
 
       // RST_N together with the soft reset, at the shortest length
+      $display("resets: RST_N with the soft reset");
       for (int step = 0; step < 8; step++) begin
         fork
           spi_write(ADDR_CTRL, 16'h0001);
@@ -1524,6 +1534,7 @@ module lrp_chip_tb;
       finish_pixels("pixel after RST_N with the soft reset");
 
       // TS_CLK stopped 3 cycles after the last word, and a word held by a stopped TS_CLK
+      $display("resets: stopped TS_CLK");
       send_pixel(6);
       ts_idle(2);
       @(posedge TS_CLK);
@@ -1544,6 +1555,7 @@ module lrp_chip_tb;
       expect_read(ADDR_CNT_RANGE, 16'h0000, "after a stopped TS_CLK");
 
       // a frame that begins within 8 CLK cycles of RST_N rising is ignored
+      $display("resets: early frames");
       for (int k = 0; k < 7; k++) begin
         assert_reset();
         #(reset_ns);
@@ -1554,6 +1566,143 @@ module lrp_chip_tb;
         raw_write(ADDR_IRQ_MASK, 16'h0007, 24);
         check_registers($sformatf("frame begun %0d CLK cycles after RST_N", k), 1'b0);
       end
+    endtask
+
+    // ------------------------------------------------------------------
+    // COUNTER RUN
+    // ------------------------------------------------------------------
+
+    // Pixel numbers wrap, CNT_PIXDROP and CNT_RANGE saturate, IDLE_CYCLES = 0 keeps a pixel open,
+    // and a configuration write while busy still gives one record per pixel.
+    task test_counters();
+      localparam int STARTS = 65620;
+      logic [15:0] word;
+      logic [15:0] data;
+      logic [15:0] previous;
+      record_t     template;
+      int          number;
+      int          last;
+      int          sent;
+
+      write_tables(0, 1);
+      spi_write(ADDR_IRQ_MASK, 16'h0007);
+
+      // one-word pixels back to back: four take a bank, then one each time a bank frees
+      $display("counters: %0d one-word pixels", STARTS);
+      word = 16'hA000 | 16'd4321;
+      model.word(0, word);
+      model.close();
+      template = model.records[0];
+      quiet = 1'b0;
+      for (int i = 0; i < STARTS; i++)
+        ts_slot(1'b1, word);
+      ts_slot(1'b0, 16'h0000);
+      model.restart();
+      model.number = STARTS & 16'hFFFF;
+      wait_records(STARTS, 1'b1, 200000);
+      last = -1;
+      foreach (received[i]) begin
+        number = received[i].pixel;
+        while (number <= last)
+          number += 65536;
+        if (number >= STARTS)
+          fail($sformatf("record %0d of pixel %0d out of order or never started", i, received[i].pixel));
+        last = number;
+        template.pixel = received[i].pixel;
+        compare_record(received[i], template, $sformatf("one-word pixel %0d", received[i].pixel));
+      end
+      $display("counters: %0d records, last pixel %0d", received.size(), last);
+      if (received.size() < 4 || received[0].pixel != 16'd0 || last < 65536)
+        fail("pixel numbers did not wrap");
+      expect_read(ADDR_CNT_PIXDROP, 16'hFFFF, "CNT_PIXDROP saturated");
+      expect_read(ADDR_CNT_RECORD, 16'(received.size()), "CNT_RECORD");
+      expect_read(ADDR_CNT_RANGE, 16'h0000, "CNT_RANGE after one-word pixels");
+      expect_irq_status(IRQ_RECORD | IRQ_PIXEL_DROP, "one-word pixels");
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      if (IRQ !== 1'b0)
+        fail("IRQ high after IRQ_STATUS cleared");
+
+      // words outside any pixel until CNT_RANGE saturates, read while it counts
+      $display("counters: words outside a pixel");
+      sent     = 0;
+      previous = 16'h0000;
+      fork
+        begin
+          for (int i = 0; i < 65540; i++) begin
+            ts_slot(1'b1, 16'h2000 | 16'(i & 16'h0FFF));
+            sent++;
+          end
+          ts_slot(1'b0, 16'h0000);
+        end
+        begin
+          repeat (12) begin
+            repeat (5000)
+              @(posedge CLK);
+            spi_read(ADDR_CNT_RANGE, data);
+            if (data < previous || int'(data) > sent)
+              fail($sformatf("CNT_RANGE read %0d after %0d words, earlier %0d", data, sent, previous));
+            previous = data;
+          end
+        end
+      join
+      repeat (40)
+        @(posedge CLK);
+      expect_read(ADDR_CNT_RANGE, 16'hFFFF, "CNT_RANGE saturated");
+      expect_irq_status(IRQ_WORD_DROP, "words outside a pixel");
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      if (IRQ !== 1'b0)
+        fail("IRQ high after IRQ_STATUS cleared");
+
+      // a pixel after the wrap carries the next number
+      clear_results();
+      send_pixel(9);
+      finish_pixels("pixel after the wrap");
+      quiet = 1'b1;
+
+      // IDLE_CYCLES = 0: the pixel stays open until the next pixel start
+      $display("counters: IDLE_CYCLES 0");
+      clear_results();
+      model.records.delete();
+      spi_write(ADDR_IDLE_CYCLES, 16'h0000);
+      send_pixel(5);
+      repeat (30000)
+        @(posedge CLK);
+      spi_read(ADDR_STATUS, data);
+      if (data[2] !== 1'b1 || received.size() != 0)
+        fail($sformatf("pixel closed with IDLE_CYCLES 0: STATUS %h, %0d records", data, received.size()));
+      spi_write(ADDR_IDLE_CYCLES, 16'h0400);
+      send_pixel(3);
+      finish_pixels("pixels around IDLE_CYCLES 0");
+
+      // configuration written while busy: results may take either value, but every pixel gives
+      // exactly one record
+      $display("counters: configuration written while busy");
+      clear_results();
+      model.records.delete();
+      stream_clear();
+      for (int i = 0; i < 4; i++)
+        add_pixel(30, i == 0 ? 1 : 2, 0);
+      expect_stream();
+      quiet = 1'b0;
+      fork
+        send_stream(1'b1);
+        begin
+          repeat (800)
+            @(posedge CLK);
+          spi_write(ADDR_SEP, 16'd3);
+          spi_write(ADDR_PERIOD0 + 7'd1, 16'd5000);
+          spi_write(ADDR_BG_THR0, 16'd0);
+        end
+      join
+      wait_records(expected.size(), 1'b0, record_budget(expected.size(), stream_count));
+      quiet = 1'b1;
+      foreach (received[i])
+        if (received[i].pixel != expected[i].pixel)
+          fail($sformatf("record %0d of pixel %0d, expected pixel %0d", i, received[i].pixel, expected[i].pixel));
+      if (received.size() != expected.size())
+        fail($sformatf("%0d records for %0d pixels with configuration written while busy",
+                       received.size(), expected.size()));
+      expect_idle("after configuration written while busy");
     endtask
   endclass
 
@@ -1581,7 +1730,10 @@ module lrp_chip_tb;
     settings_done = 1'b1;
     $display("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period);
 
+    // RST_N falls after time 0 so that every asynchronous reset sees an edge, the SCLK domain's
+    // included, whose clock does not run in reset.
     board = new;
+    #1;
     board.chip_reset();
     case (test_name)
       "workload":   board.test_workload();
@@ -1602,6 +1754,7 @@ module lrp_chip_tb;
       "registers":  board.test_registers();
       "resets":     board.test_resets();
       "spi_edge":   board.test_spi_edge();
+      "counters":   board.test_counters();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
 
@@ -1613,7 +1766,7 @@ module lrp_chip_tb;
   initial begin
     real limit_us;
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 8000.0;
+      limit_us = 4000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %0.0f us", limit_us));
     $finish;
