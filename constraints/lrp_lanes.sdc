@@ -33,7 +33,8 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # TEST MODES
-# scan_en is held in each sign-off mode: 0 in func and capture, 1 in shift.
+# scan_en is held as the tester holds it in each mode, so that each mode times only the flop inputs
+# that it uses: 0 in func and capture (D), 1 in shift (SCD).
 if {$mode in {func capture}} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
