@@ -6,3 +6,4 @@ lanes-cts-1,da6780b,lrp_lanes,cts,1.09,0.000,0.05,,,357861,,tree of 14 levels an
 lanes-cts-2,a9703bb,lrp_lanes,cts,1.32,0.000,0.06,,,352102,16048,tree of 6 to 7 levels and 1.10 to 1.18 ns insertion
 lanes-route-1,a9703bb,lrp_lanes,route,1.41,0.000,0.06,0,0,352972,16048,extracted with the nominal rules; 218 antenna diodes and 16058 fill cells not counted
 lanes-early-1,a9703bb,lrp_lanes,place,,,,,,,,early sign-off: sdc fails on port drivers and loads and on scan port budgets that the configuration does not list
+lanes-signoff-1,bfbabcc,lrp_lanes,final,1.540,0.000,0.036,0,0,351640,16048,sign-off --only timing layout logic decks: all pass but sdc (port entries) and power and ir (no bench)
