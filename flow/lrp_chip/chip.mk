@@ -1,0 +1,80 @@
+# CHIP
+# Stages of lrp_chip, each from the previous stage's database. The partition is a macro: its own abstract
+# and timing views once its flow has written them, else an estimated abstract and no timing view.
+CHIP := build/lrp_chip
+CHIP_SDC := constraints/lrp_chip.sdc
+CHIP_LOGS := $(CHIP)/logs
+CHIP_RTL := $(wildcard rtl/*.v)
+CHIP_SCRIPTS := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl \
+  flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/area.tcl
+CHIP_VIEWS := views/lrp_ptmon.lef views/lrp_ptmon_slow.lib views/lrp_ptmon_typ.lib views/lrp_ptmon_fast.lib
+
+CHIP_LANES_LEF := $(firstword $(wildcard build/lrp_lanes/lrp_lanes.lef) $(CHIP)/lrp_lanes_estimate.lef)
+CHIP_LANES_LIB := $(if $(wildcard build/lrp_lanes/lrp_lanes.lef),build/lrp_lanes/lrp_lanes_CORNER.lib)
+CHIP_LANES_DEF := $(if $(wildcard build/lrp_lanes/lrp_lanes.lef),$(firstword $(wildcard build/lrp_lanes/6_final.def build/lrp_lanes/3_place.def)))
+
+# Synthesis keeps the partition and the monitor as instances and maps to the macros' Liberty. The analog
+# pad's Liberty has no usable delays, so it is kept as an instance too.
+CHIP_SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib) \
+  views/lrp_ptmon_slow.lib
+CHIP_SYNTH_BLACKBOX := lrp_lanes lrp_ptmon sg13g2_IOPadAnalog
+
+chip_synth_inputs := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_VIEWS) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
+chip_floorplan_inputs := $(CHIP)/1_synth.v $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_LEF) \
+  flow/lrp_chip/floorplan.tcl flow/lrp_chip/scan.tcl flow/lrp_chip/macros.tcl flow/lrp_chip/pad_ring.tcl \
+  flow/lrp_chip/pdn.tcl
+chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_LEF) \
+  flow/lrp_chip/scan.tcl flow/lrp_chip/place.tcl
+
+$(CHIP)/hash/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(chip_$*_inputs) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHIP)/hash/floorplan: $(CHIP)/1_synth.v
+$(CHIP)/hash/place: $(CHIP)/2_floorplan.odb
+
+chip_stage = mkdir -p $(CHIP_LOGS) && env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/$(2) FLOW_OUT=$(CHIP)/$(3) \
+  FLOW_NETLIST=$(CHIP)/1_synth.v LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+  LANES_DEF=$(CHIP_LANES_DEF) $(4) \
+  $(PNR_RUN) $(1) 2>&1 | tee $(CHIP_LOGS)/$(3).log > /dev/null
+
+$(CHIP)/lrp_lanes_estimate.lef: flow/lrp_chip/lanes_estimate.tcl flow/lrp_lanes/settings.tcl
+	mkdir -p $(@D)
+	tclsh flow/lrp_chip/lanes_estimate.tcl $@
+
+$(CHIP)/1_synth.v: $(CHIP)/hash/synth
+	mkdir -p $(CHIP_LOGS) $(CHIP)/synth
+	SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL)" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
+	  SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" SYNTH_OUT=$(CHIP)/synth \
+	  THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(CHIP_LOGS)/1_synth.log > /dev/null
+	cp $(CHIP)/synth/lrp_chip.v $@
+
+$(CHIP)/2_floorplan.odb: $(CHIP)/hash/floorplan
+	$(call chip_stage,flow/lrp_chip/floorplan.tcl,1_synth,2_floorplan)
+
+$(CHIP)/3_place.odb: $(CHIP)/hash/place
+	$(call chip_stage,flow/lrp_chip/place.tcl,2_floorplan,3_place)
+
+$(CHIP)/3_place.def: $(CHIP)/3_place.odb
+
+# CHECKS OF THE PLACED CHIP
+$(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
+	$(call chip_stage,scripts/check_floorplan.tcl,3_place,3_place_check)
+	touch $@
+
+# The early sign-off reads the placed DEF: constraints in every mode and corner, without parasitics.
+early-chip: $(CHIP)/3_place.def
+	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/3_place.def
+
+doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
+
+.PHONY: synth-chip floorplan-chip place-chip check-chip early-chip image-chip
+synth-chip: $(CHIP)/1_synth.v
+floorplan-chip: $(CHIP)/2_floorplan.odb
+place-chip: $(CHIP)/3_place.odb
+check-chip: $(CHIP)/3_place.checked
+image-chip: doc/images/lrp_chip_placed.png

@@ -1,0 +1,48 @@
+source flow/common/setup.tcl
+source flow/lrp_chip/settings.tcl
+source flow/lrp_chip/views.tcl
+source flow/lrp_chip/scan.tcl
+
+read_db $::env(FLOW_IN).odb
+source flow/common/timing.tcl
+set block [ord::get_db_block]
+
+# PAD NETS
+# Each port joins its pad directly, and the board's 10 pF lies beyond what the output pads' Liberty allows,
+# so repair must not buffer between them.
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 1
+  }
+}
+
+# FIRST PLACEMENT
+global_placement -density $place_density -pad_left 1 -pad_right 1
+
+# SCAN CHAINS
+scan_stitch_chip $scan_chains
+
+# FINAL PLACEMENT
+global_placement -incremental -timing_driven -density $place_density -pad_left 1 -pad_right 1
+write_db $::env(FLOW_OUT)_global.odb
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+write_verilog $::env(FLOW_OUT).v
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,64 @@
+# PAD RING
+# Pads in bond order, west and east from south to north, south and north from west to east. Supply pads
+# carry no port and are named by side.
+set pads_west {
+  TS_D_0 TS_D_1 TS_D_2 TS_D_3 TS_D_4 TS_D_5 TS_D_6 TS_D_7 TS_VLD
+  vdd_west TS_CLK vss_west
+  TS_D_8 TS_D_9 TS_D_10 TS_D_11 TS_D_12 TS_D_13 TS_D_14 TS_D_15
+}
+set pads_east {
+  IRQ iovss_east_0 iovdd_east_0 RES_D_0 RES_D_1 RES_D_2 RES_D_3
+  vss_east RES_CLK vdd_east
+  RES_D_4 RES_D_5 RES_D_6 RES_D_7 RES_VLD iovdd_east_1 iovss_east_1
+}
+set pads_south {
+  TEST_MODE SCAN_EN iovss_south iovdd_south RST_N vss_south CLK vdd_south
+  SCLK SPI_CS_N SPI_MOSI SPI_MISO
+}
+set pads_north {
+  vdd_north vss_north iovdd_north iovss_north MON_A MON_B
+}
+set pad_pitch 80.0
+set corner_side 180.0
+# The bond pad and the seal ring lie outside the I/O cells.
+set pad_ring_offset 140.0
+# Core VDD and I/O VDD pads break contact spacing (Cnt.b) where they abut another pad, so each gets a
+# filler on both sides.
+set spaced_pads {sg13g2_IOPadVdd sg13g2_IOPadIOVdd}
+set spacer_width 5.0
+set spacer_cell sg13g2_Filler1000
+set io_fillers {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set bond_pad bondpad_70x70
+
+# FLOORPLAN
+# The core ring runs in the gap between the pad ring and the core.
+set ring_gap 35.0
+set keepout_side 400.0
+set utilization_target 0.52
+# Repair after the outline is fixed adds buffers, which the placed design may spend.
+set placement_growth 0.02
+set die_side ""
+set channel 40.0
+set west_strip 120.0
+set east_strip 120.0
+# Height of the channel between the two rows of a bank group, which holds the registers at the SRAM pins
+set pin_channel 97.0
+set row_halo 4.0
+
+# POWER
+set ring_width 10.0
+set ring_spacing 5.0
+set ring_offset 5.0
+set rail_width 0.44
+set metal5_width 2.2
+set metal5_pitch 75.6
+set top1_width 5.0
+set top1_pitch 100.0
+set top1_offset 50.0
+set top2_width 5.0
+set top2_pitch 100.0
+set top2_offset 50.0
+
+# PLACEMENT
+set place_density 0.60
+set scan_chains 8
