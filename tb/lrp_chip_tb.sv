@@ -1405,6 +1405,10 @@ module lrp_chip_tb;
       if (data !== 16'(IRQ_RECORD | IRQ_WORD_DROP))
         fail($sformatf("IRQ_STATUS %h after soft reset", data));
       spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      foreach (received[i])
+        if (received_cycle[i] > bit24_cycle + 110)
+          fail($sformatf("record of pixel %0d %0d CLK cycles after the soft reset", received[i].pixel,
+                         received_cycle[i] - bit24_cycle));
 
       clear_results();
       model.restart();
