@@ -28,6 +28,8 @@ The sdc check fails on what the configuration lacks, as in ``lanes-early-1``: th
 of the ports and the func budgets of the scan ports. Power and ir stop because the design's bench
 names a file list that does not exist yet (``RTL_REST``). Neither is a fault of the layout.
 
-Hold is the thinnest figure. The worst ends are the inputs ``bc_*`` and ``ph_*`` into their first
-registers, which the flow repaired to its 0.05 ns margin at the fast corner with 93 delay buffers;
-sign-off reads them 14 ps lower with its minimum RC.
+Hold is the thinnest figure. In the flow's own timing at the fast corner the worst ends are the
+first flop of each scan chain (``scan_in[3]`` into ``lane[11].u_lane.shadow_bins[11]`` at +0.053 ns)
+and the first registers behind ``bc_*`` and ``ph_*`` (``s3_last`` at +0.07 ns). Their inputs have a
+minimum delay of 0 against the mean clock arrival, and the flow repaired them to its 0.05 ns margin
+with 93 delay buffers. Sign-off's minimum RC reads the worst of them 14 ps lower.
