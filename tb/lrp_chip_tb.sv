@@ -182,7 +182,7 @@ module lrp_chip_tb;
         return;
       if (!open || int'(value[12:0]) >= period[value[14:13]])
         count_range++;
-      else if (words.size() == 512) begin
+      else if (words.size() == MAX_WORDS) begin
         count_cap++;
         cap = 1'b1;
       end else begin
@@ -418,8 +418,7 @@ module lrp_chip_tb;
   always @(posedge CLK)
     clk_count <= clk_count + 1;
 
-  bit      ts_run   = 1'b1;
-  longint  ts_edges = 0;
+  bit ts_run = 1'b1;
 
   initial begin
     wait (settings_done);
@@ -431,9 +430,6 @@ module lrp_chip_tb;
     end
   end
 
-  always @(posedge TS_CLK)
-    ts_edges <= ts_edges + 1;
-
   // ------------------------------------------------------------------
   // RES RECEIVER AND PAD MONITORS
   // ------------------------------------------------------------------
@@ -444,7 +440,6 @@ module lrp_chip_tb;
   longint       res_first      = 0;
   realtime      res_last_edge  = 0;
   int           res_edges      = 0;
-  realtime      record_end     = 0;
 
   always @(negedge RST_N) begin
     res_bytes      = 0;
@@ -472,7 +467,6 @@ module lrp_chip_tb;
         if (res_bytes == 18) begin
           received.push_back(res_shift);
           received_cycle.push_back(res_first);
-          record_end     = $realtime;
           res_bytes      = 0;
           res_gap_needed = 1'b1;
           note($sformatf("record %s", record_text(res_shift)));
@@ -959,13 +953,9 @@ module lrp_chip_tb;
       expected = model.records;
     endtask
 
-    // Gap that closes a pixel by the idle time-out, and one well inside it.
+    // Gap that closes a pixel by the idle time-out.
     function int long_gap();
       return int'(3.0 * real'(model.idle) * clk_period / TS_PERIOD) + 20;
-    endfunction
-
-    function int short_gap();
-      return int'(0.3 * real'(model.idle) * clk_period / TS_PERIOD);
     endfunction
 
     // ------------------------------------------------------------------
