@@ -125,10 +125,19 @@ $(LANES)/6_final.gds: $(LANES)/6_final.def
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANES)/gds.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANES_LOGS)/6_gds.log
 
-.PHONY: abstract-lanes image-lanes gds-lanes
+.PHONY: abstract-lanes image-lanes gds-lanes handoff-lanes signoff-lanes signoff
 abstract-lanes: $(LANES)/lrp_lanes.lef
 image-lanes: doc/images/lrp_lanes_placed.png
 gds-lanes: $(LANES)/6_final.gds
+
+# GDS, abstract, Liberty at three corners, routed netlist, nominal SPEF; the constraints are
+# constraints/lrp_lanes.sdc with SIGNOFF_MODE set to the mode
+handoff-lanes: gds-lanes abstract-lanes
+
+# The chip's include adds its own level to the signoff target.
+signoff-lanes: handoff-lanes
+	$(SIGNOFF) run signoff/lrp_lanes.toml
+signoff: signoff-lanes
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
 synth-lanes: $(LANES)/1_synth.v

@@ -19,7 +19,11 @@ set name $corner_name($::env(FLOW_CORNER))
 write_timing_model -corner $::env(FLOW_CORNER) -library_name lrp_lanes_$name -cell_name lrp_lanes \
   $::env(FLOW_OUT)_$name.lib
 
-# ABSTRACT
+# ABSTRACT AND PARASITICS
+# The extraction rules are nominal only, so one SPEF serves every corner.
 if {$::env(FLOW_CORNER) eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(FLOW_OUT).lef
+  if {$::env(FLOW_ROUTED)} {
+    write_spef $::env(FLOW_OUT).spef
+  }
 }
