@@ -53,6 +53,9 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
+# The analog pads' Liberty counts as a typical view only, which takes 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_cells {u_pad_MON_A u_pad_MON_B}]
+set_timing_derate -late 1.10 -cell_delay [get_cells {u_pad_MON_A u_pad_MON_B}]
 
 # BOARD
 set_load 10.0 [all_outputs]
