@@ -6,12 +6,12 @@
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal5 runs along the rails. Each strap lies on a rail of its own net, which it takes over its whole
-# length; a strap over a rail of the other net would cut that rail's via stacks. Rails alternate VSS and
-# VDD from the bottom of the core, so the VDD strap sits on an odd rail and the VSS strap nine rails on.
+# Metal5 runs along the rails, and a strap over a rail would cut that rail's via stacks to TopMetal1, while
+# joining a strap to the rail of its own net would lay via arrays on Metal2 to Metal4 along the whole row.
+# Each strap therefore lies midway between two rails and meets only TopMetal1.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
-set metal5_offset [expr {$row_height * 5}]
-set metal5_spacing [expr {$row_height * 9 - $metal5_width}]
+set metal5_offset [expr {$row_height * 4.5}]
+set metal5_spacing [expr {$row_height * 10 - $metal5_width}]
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths $ring_width -spacings $ring_spacing \
   -core_offsets $ring_offset -connect_to_pads
@@ -22,7 +22,6 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $top1_width -pitch $top1_pitch
   -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset \
   -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
