@@ -200,10 +200,12 @@ def case_basic():
 
 def case_workload():
     case = Case("workload", 2, "Six pixels of exactly 256 stored words arriving every "
-                "14,800 CLK cycles, faster than they are processed (steady-state throughput).")
+                "12,000 CLK cycles, faster than they are processed (steady-state throughput). "
+                "Bank exhaustion can drop pixels.")
+    case.flags = 1
     case.configure(periods=PERIODS_NEAR_5000)
     case.load_table(0, pulse_table(signal=100, background=156, bins=5100, peak=0xFFFF))
-    spacing = 14800 * model.CLK_UNITS
+    spacing = 12000 * model.CLK_UNITS
     for k in range(6):
         target = case.random.randrange(2000, 63000)
         words = case.target_words([(target, 100)], 156)

@@ -14,6 +14,7 @@ ADDRESS_WT_ADDR = 0x30
 ADDRESS_WT_DATA = 0x31
 
 # SIZES
+LANES = 20
 PERIODS = 4
 THRESHOLDS = 15
 TABLES = 16
@@ -203,7 +204,7 @@ class Record:
                    self.background, self.flags()))
 
 
-def estimate(words, periods, table, sep, lanes=16, flat_coarse=True):
+def estimate(words, periods, table, sep, lanes=LANES, flat_coarse=True):
     """Ranges and scores of one pixel's stored words, as (range_a, score_a, range_b, score_b)."""
     coarse_table = flat_table(table) if flat_coarse else table
     scores = coarse_scores(words, periods, coarse_table)
@@ -224,7 +225,7 @@ class Pixel:
 
 
 class Chip:
-    def __init__(self, lanes=16, flat_coarse=True):
+    def __init__(self, lanes=LANES, flat_coarse=True):
         self.lanes = lanes
         self.flat_coarse = flat_coarse
         self.registers = Registers()

@@ -262,6 +262,9 @@ module lrp_chip (
 
   // CORE AND PARTITION
 
+  // equal to the defaults of lrp_core and lrp_lanes
+  localparam LANES = 20;
+
   wire        lanes_rst_n;
   wire        lanes_bc_valid;
   wire        lanes_bc_first;
@@ -270,7 +273,7 @@ module lrp_chip (
   wire [1:0]  lanes_bc_period;
   wire [12:0] lanes_bc_bin;
   wire        lanes_ph_write;
-  wire [2:0]  lanes_ph_pair;
+  wire [$clog2(LANES/2)-1:0] lanes_ph_pair;
   wire [51:0] lanes_ph_even;
   wire [51:0] lanes_ph_odd;
   wire        lanes_ph_even_enable;
@@ -283,15 +286,13 @@ module lrp_chip (
   wire        lanes_wt_all;
   wire [3:0]  lanes_wt_entry;
   wire [15:0] lanes_wt_data;
-  wire [2:0]  lanes_sc_pair;
+  wire [$clog2(LANES/2)-1:0] lanes_sc_pair;
   wire [24:0] lanes_sc_even;
   wire [24:0] lanes_sc_odd;
   wire [7:0]  lanes_scan_in;
   wire [7:0]  lanes_scan_out;
 
-  lrp_core #(
-    .LANES (16)
-  ) u_core (
+  lrp_core u_core (
     .clk                  (clk),
     .rst_n                (rst_n),
     .test_mode            (test_mode),
@@ -335,9 +336,7 @@ module lrp_chip (
     .lanes_scan_out       (lanes_scan_out)
   );
 
-  lrp_lanes #(
-    .LANES (16)
-  ) u_lanes (
+  lrp_lanes u_lanes (
     .clk            (clk),
     .rst_n          (lanes_rst_n),
     .bc_valid       (lanes_bc_valid),

@@ -1,6 +1,6 @@
 // Core logic of the range estimator outside the lane partition.
 module lrp_core #(
-  parameter LANES = 16
+  parameter LANES = 20
 ) (
   // CLOCKS, RESET, TEST
   input  wire                       clk,

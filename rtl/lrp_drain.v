@@ -1,5 +1,5 @@
 // Score drain from the lanes into the score buffer or the fine pass winner search.
-module lrp_drain #(parameter LANES = 16) (
+module lrp_drain #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       clear,

@@ -1,5 +1,5 @@
 // Processing engine: timestamp and score banks, pass sequencing, peak search and refinement.
-module lrp_engine #(parameter LANES = 16) (
+module lrp_engine #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       soft_reset,

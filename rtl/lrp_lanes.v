@@ -1,5 +1,5 @@
 // Lane array partition: broadcast pipeline, weight tables, lanes and score drain.
-module lrp_lanes #(parameter LANES = 16) (
+module lrp_lanes #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       bc_valid,

@@ -1,5 +1,5 @@
 // Window start generator that fills the lanes' shadow phase sets for the next pass.
-module lrp_phase_gen #(parameter LANES = 16) (
+module lrp_phase_gen #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       clear,

@@ -1,5 +1,5 @@
 // Winner of each fine pass among the enabled lanes, lowest range on a tie.
-module lrp_refine #(parameter LANES = 16) (
+module lrp_refine #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       clear,

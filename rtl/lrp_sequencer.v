@@ -1,5 +1,5 @@
 // Pass sequencer: bank roles, job order, pass schedule, timestamp reads and result records.
-module lrp_sequencer #(parameter LANES = 16) (
+module lrp_sequencer #(parameter LANES = 20) (
   input  wire               clk,
   input  wire               rst_n,
   input  wire               clear,
