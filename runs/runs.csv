@@ -7,3 +7,9 @@ lanes-cts-2,a9703bb,lrp_lanes,cts,1.32,0.000,0.06,,,352102,16048,tree of 6 to 7 
 lanes-route-1,a9703bb,lrp_lanes,route,1.41,0.000,0.06,0,0,352972,16048,extracted with the nominal rules; 218 antenna diodes and 16058 fill cells not counted
 lanes-early-1,a9703bb,lrp_lanes,place,,,,,,,,early sign-off: sdc fails on port drivers and loads and on scan port budgets that the configuration does not list
 lanes-signoff-1,bfbabcc,lrp_lanes,final,1.540,0.000,0.036,0,0,351640,16048,sign-off --only timing layout logic decks: all pass but sdc (port entries) and power and ir (no bench)
+chip-floorplan-1,dc0a130,lrp_chip,floorplan,,,,,,,,power grid failed: Metal5 straps over rails of the other net cut their via stacks (PDN-0179); throwaway netlist and scripts before their first commit
+chip-place-1,90af040,lrp_chip,place,-2.269,-107.51,-0.44,0.099,,354481,20300,ideal clocks; slow for setup and fast for hold; Metal5 on own rails with Metal1 to Metal5 via arrays
+chip-early-1,90af040,lrp_chip,place,,,,,,,,early sign-off: sdc fails on the analog pads' 5% derate (typical view only)
+chip-place-2,fb92f05,lrp_chip,place,-1.892,-89.87,-0.50,0.100,,355084,20307,ideal clocks; Metal5 midway between rails; worst paths are the SPI_CS_N recovery and SPI_MOSI setup
+chip-early-2,fb92f05,lrp_chip,place,,,,,,,,early sign-off on 3_place.def: lock sdc constrained exceptions pass (SIGNOFF PARTIAL)
+chip-check-1,fb92f05,lrp_chip,place,,,,,,,,floorplan check passes on 3_place.def and fails on a copy with a score bank turned R90
