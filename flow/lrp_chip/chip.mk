@@ -40,7 +40,7 @@ chip_stage = mkdir -p $(CHIP_LOGS) && env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/$
   LANES_DEF=$(CHIP_LANES_DEF) $(4) \
   $(PNR_RUN) $(1) 2>&1 | tee $(CHIP_LOGS)/$(3).log > /dev/null
 
-$(CHIP)/lrp_lanes_estimate.lef: flow/lrp_chip/lanes_estimate.tcl flow/lrp_lanes/settings.tcl
+$(CHIP)/lrp_lanes_estimate.lef: flow/lrp_chip/lanes_estimate.tcl flow/lrp_lanes/settings.tcl rtl/lrp_lanes.v
 	mkdir -p $(@D)
 	tclsh flow/lrp_chip/lanes_estimate.tcl $@
 

@@ -6,14 +6,19 @@ source flow/lrp_lanes/settings.tcl
 set side 720.0
 set out [open [lindex $argv 0] w]
 
+# the pair selects are as wide as the RTL's lane count needs
+set rtl [open rtl/lrp_lanes.v]
+regexp {parameter LANES = (\d+)} [read $rtl] -> lanes
+close $rtl
+set pair_bits [expr {int(ceil(log($lanes / 2) / log(2)))}]
+
 # PORTS BY EDGE
-set buses {
-  left   {bc_valid 1 bc_first 1 bc_last 1 bc_shift 2 bc_period 2 bc_bin 13}
-  top    {sc_pair 3 sc_even 25 sc_odd 25}
-  bottom {ph_write 1 ph_pair 3 ph_even 52 ph_odd 52 ph_even_enable 1 ph_odd_enable 1
-          cfg_period0 13 cfg_period1 13 cfg_period2 13 cfg_period3 13
-          wt_write 1 wt_all 1 wt_entry 4 wt_data 16 clk 1 rst_n 1 scan_en 1 scan_in 8 scan_out 8}
-}
+set buses [list \
+  left   {bc_valid 1 bc_first 1 bc_last 1 bc_shift 2 bc_period 2 bc_bin 13} \
+  top    [list sc_pair $pair_bits sc_even 25 sc_odd 25] \
+  bottom [list ph_write 1 ph_pair $pair_bits ph_even 52 ph_odd 52 ph_even_enable 1 ph_odd_enable 1 \
+          cfg_period0 13 cfg_period1 13 cfg_period2 13 cfg_period3 13 \
+          wt_write 1 wt_all 1 wt_entry 4 wt_data 16 clk 1 rst_n 1 scan_en 1 scan_in 8 scan_out 8]]
 set outputs {sc_even sc_odd scan_out}
 
 puts $out "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;\n"
