@@ -33,9 +33,15 @@ proc scan_swap_chip {enable_port} {
   set enable [pad_core_net $block $enable_port]
   set skipped [divided_registers]
   set swapped 0
+  set kept 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![info exists scan_twin($name)] || [$inst getName] in $skipped} continue
+    if {![info exists scan_twin($name)]} continue
+    # the database keeps the netlist's escapes, which the timer's names lack
+    if {[string map {\\ {}} [$inst getName]] in $skipped} {
+      incr kept
+      continue
+    }
     set full [$inst getName]
     set nets {}
     foreach term [$inst getITerms] {
@@ -51,29 +57,72 @@ proc scan_swap_chip {enable_port} {
     [$twin findITerm SCE] connect $enable
     incr swapped
   }
-  puts "scan: $swapped flops swapped, [llength $skipped] divided-clock flops left plain"
+  puts "scan: $swapped flops swapped, $kept divided-clock flops left plain"
   return $swapped
 }
 
 # Flops are cut into bands from south to north, one band to a chain in the order of the scan-in pads from
-# south to north. Each band is walked west to east and ends near the partition's south edge.
+# south to north. In a band the TS_CLK flops come first, next to the pad, then SCLK and CLK, each walked
+# west to east, so the chain ends near the partition's south edge. In test modes the domains take CLK
+# through clock muxes of their own, so where a chain changes domain a lockup latch, open while the
+# launching clock is low, holds the bit for half a cycle.
 proc scan_stitch_chip {chains} {
+  set db [ord::get_db]
   set block [ord::get_db_block]
   set lanes [$block findInst u_lanes]
+  set rank {TS_CLK 0 SCLK 1 CLK 2}
+
+  # FLOPS BY DOMAIN AND PLACE
+  set domain {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    dict set domain [get_full_name [get_cells -of_objects $pin]] [lindex $clocks 0]
+  }
   set flops {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [[$inst findITerm SCD] getNet] ne "NULL"} continue
+    set clock [dict get $domain [string map {\\ {}} [$inst getName]]]
+    if {![dict exists $rank $clock]} {
+      error "scan: [$inst getName] is clocked by $clock, which no chain takes"
+    }
     set box [$inst getBBox]
-    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [dict get $rank $clock]]
   }
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
+
+  set latch [$db findMaster sg13g2_dllrq_1]
+  set tie [$db findMaster sg13g2_tiehi]
   set lengths {}
+  set lockups 0
   for {set chain 0} {$chain < $chains} {incr chain} {
     set band [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+    set band [lsort -integer -index 3 [lsort -integer -index 1 $band]]
+
+    # LINKS
     set previous [pad_core_net $block TS_D_$chain]
-    foreach flop [lsort -integer -index 1 $band] {
-      set inst [lindex $flop 0]
+    set previous_rank -1
+    set previous_inst NULL
+    foreach flop $band {
+      lassign $flop inst x y rank
+      if {$previous_rank >= 0 && $rank != $previous_rank} {
+        set name "scan_lockup_${chain}_$lockups"
+        set lockup [odb::dbInst_create $block $latch $name]
+        set high [odb::dbInst_create $block $tie "${name}_tie"]
+        foreach part [list $lockup $high] {
+          $part setLocation {*}[$previous_inst getLocation]
+          $part setPlacementStatus PLACED
+        }
+        set tie_net [odb::dbNet_create $block "${name}_high"]
+        [$high findITerm L_HI] connect $tie_net
+        [$lockup findITerm RESET_B] connect $tie_net
+        [$lockup findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
+        [$lockup findITerm D] connect $previous
+        set previous [odb::dbNet_create $block "${name}_q"]
+        [$lockup findITerm Q] connect $previous
+        incr lockups
+      }
       [$inst findITerm SCD] connect $previous
       set q [$inst findITerm Q]
       set previous [$q getNet]
@@ -81,6 +130,8 @@ proc scan_stitch_chip {chains} {
         set previous [odb::dbNet_create $block "[$inst getName]_scan_q"]
         $q connect $previous
       }
+      set previous_rank $rank
+      set previous_inst $inst
     }
 
     # HAND OVER TO THE PARTITION
@@ -89,14 +140,14 @@ proc scan_stitch_chip {chains} {
     $scan_in disconnect
     $scan_in connect $previous
     if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
-      set tie [[lindex [$old getITerms] 0] getInst]
-      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
+      set driver [[lindex [$old getITerms] 0] getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
         odb::dbNet_destroy $old
       }
     }
     lappend lengths [llength $band]
   }
-  puts "scan: $total flops in $chains chains of [lsort -integer -unique $lengths]"
+  puts "scan: $total flops in $chains chains of [lsort -integer -unique $lengths], $lockups lockup latches"
   return $lengths
 }
