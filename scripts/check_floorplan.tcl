@@ -149,7 +149,7 @@ verdict orientation [expr {$macros > 0 && ![llength $turned]}] "$macros macros, 
 
 # SCAN CHAINS
 # Each chain is followed from its TS_D pad through the scan inputs of the core's flops to the partition's
-# scan_in pin, across the buffers that repair puts on long links.
+# scan_in pin, across lockup latches and the buffers that repair puts on long links.
 proc is_buffer {inst} {
   set inputs 0
   set outputs 0
@@ -169,7 +169,7 @@ proc scan_loads {net} {
     set pin [[$term getMTerm] getName]
     if {$pin eq "SCD" || [[$inst getMaster] isBlock]} {
       lappend found $term
-    } elseif {[is_buffer $inst]} {
+    } elseif {[is_buffer $inst] || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$out getNet]]
