@@ -27,7 +27,7 @@ module lrp_chip_tb;
   localparam int IRQ_WORD_DROP  = 4;
 
   // ENGINE CONSTANTS
-  localparam int LANES     = 16;
+  localparam int LANES     = 20;
   localparam int FINE_STEP = (128 + LANES - 1) / LANES;
   localparam int MAX_WORDS = 512;
   localparam int BANKS     = 4;
@@ -1569,7 +1569,7 @@ module lrp_chip_tb;
     // Pixel numbers wrap, CNT_PIXDROP and CNT_RANGE saturate, IDLE_CYCLES = 0 keeps a pixel open,
     // and a configuration write while busy still gives one record per pixel.
     task test_counters();
-      localparam int STARTS = 65620;
+      localparam int STARTS = 65800;
       logic [15:0] word;
       logic [15:0] data;
       logic [15:0] previous;
