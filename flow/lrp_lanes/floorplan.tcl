@@ -11,10 +11,11 @@ set block [ord::get_db_block]
 scan_swap scan_en
 
 # OUTLINE
+set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
 }
 set derived_side [expr {10 * ceil((sqrt($cell_area * $repair_growth / $utilization) + 2 * $core_margin) / 10)}]
 puts [format "floorplan: scan cell area %.0f um2, derived side %.0f um, frozen side %.0f um" \
@@ -28,7 +29,7 @@ initialize_floorplan -site $site -die_area [list 0 0 $die_side $die_side] \
 source flow/common/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set core [$block getCoreArea]
-set core_area [expr {[$core dx] * [$core dy] / 1e6}]
+set core_area [expr {[$core dx] * [$core dy] / double($micron * $micron)}]
 puts [format "floorplan: die %.2f um square, utilization %.1f%% before repair" \
   $die_side [expr {100 * $cell_area / $core_area}]]
 
