@@ -48,3 +48,14 @@ by clock domain and puts a lockup latch (sg13g2_dllrq_1, reset tied high) at eac
 
 The floorplan check passes on this placement too, with chains of 407 and 408 flops. The lockup latches
 must be listed as allowed latches for the structure check.
+
+Partition views of 20 lanes (chip-place-4)
+------------------------------------------
+
+Once the partition's own views of 20 lanes existed, the chip was placed again against them. The partition
+grew to 800 x 800 um with about 417,000 um2 of cells, and the outline followed it: the area-limited die is
+now 2,340 um (core 1,630 um), above the pad-limited 2,250 um. The macros kept their places relative to the
+partition without a change of script. Worst setup slack at slow is 1.025 ns on CLK (a score bank read),
+-1.214 ns on SCLK (SPI_MOSI) and -1.996 ns on the SPI_CS_N recovery; paths to and from the partition meet
+with more than 1.025 ns. The placed utilization is 52.6%, the floorplan check passes, and the early
+sign-off gives SIGNOFF PARTIAL with lock, sdc, constrained and exceptions passing.

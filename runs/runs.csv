@@ -14,3 +14,4 @@ chip-place-2,fb92f05,lrp_chip,place,-1.892,-89.87,-0.50,0.100,,355084,20307,idea
 chip-early-2,fb92f05,lrp_chip,place,,,,,,,,early sign-off on 3_place.def: lock sdc constrained exceptions pass (SIGNOFF PARTIAL)
 chip-check-1,fb92f05,lrp_chip,place,,,,,,,,floorplan check passes on 3_place.def and fails on a copy with a score bank turned R90
 chip-place-3,500ef53,lrp_chip,place,-2.008,-95.30,-0.48,0.099,,356548,20333,ideal clocks; 20-lane RTL against the estimated partition abstract (no partition timing); 5 lockup latches in the chains
+chip-place-4,142ba8d,lrp_chip,place,-1.996,-95.00,-0.41,0.099,,356490,20282,ideal clocks; 20-lane RTL and the partition's 800 um abstract and Liberty; die 2340 um area-limited; 6 lockup latches; early sign-off and floorplan check pass
