@@ -1,6 +1,3 @@
-# Holds a placed chip (FLOW_IN.def) and the flow's settings to the floorplan and scan targets. Every
-# target prints PASS or FAIL, and any FAIL ends the session with an error.
-
 source flow/common/setup.tcl
 source flow/lrp_chip/settings.tcl
 source flow/lrp_chip/views.tcl

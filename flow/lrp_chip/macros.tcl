@@ -1,7 +1,3 @@
-# Macros are found by master and placed from the data flow: the partition in the middle, the timestamp
-# banks facing its broadcast pins, the score banks above its drain pins, the weight SRAM below its table
-# pins, and the monitor in the keep-out. Positions are in microns from the die origin.
-
 proc masters_like {block pattern} {
   set found {}
   foreach inst [$block getInsts] {

@@ -1,8 +1,3 @@
-# The core ring on TopMetal1 and TopMetal2 takes the supply pads' pins. Metal1 rails, Metal5 straps,
-# TopMetal1 straps up and TopMetal2 straps across make the core grid. SRAMs get Metal5 straps of their
-# own across their upright Metal4 supply pins. The partition and the monitor are joined from TopMetal2
-# to their TopMetal1 pins, and the monitor's obstructions keep every other strap out of the keep-out.
-
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
@@ -27,6 +22,7 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMS
+# Their supply pins run upright on Metal4, so each gets Metal5 straps of its own across them.
 define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch -offset 10.0 \
   -spacing [expr {$metal5_pitch / 2 - $metal5_width}]
@@ -34,6 +30,8 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 # PARTITION AND MONITOR
+# Both are joined from TopMetal2 to their TopMetal1 pins. The monitor's obstructions keep every other
+# strap out of the keep-out.
 define_pdn_grid -name lanes -macro -instances {u_lanes} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name monitor -macro -instances {u_ptmon} -voltage_domains CORE
