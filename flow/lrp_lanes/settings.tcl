@@ -1,11 +1,12 @@
 # FLOORPLAN
 # The outline is square. Its side is derived from the cell area after the scan swap, grown by the
-# tree, port buffers and repair, at 70% utilization, rounded up to 10 um. The chip places against a
-# frozen outline, so die_side holds it and the floorplan fails if the derived side grows beyond it.
+# tree, port buffers and repair (10% measured from placement to routing), at 70% utilization, rounded
+# up to 10 um: 391,537 um2 at 20 lanes gives 800 um. The chip places against a frozen outline, so
+# die_side holds it and the floorplan fails if the derived side grows beyond it.
 set utilization 0.70
 set repair_growth 1.10
 set core_margin 3.78
-set die_side 720
+set die_side 800
 
 # Ports by edge, as name patterns
 set pins_west {bc_*}
