@@ -15,3 +15,9 @@ chip-early-2,fb92f05,lrp_chip,place,,,,,,,,early sign-off on 3_place.def: lock s
 chip-check-1,fb92f05,lrp_chip,place,,,,,,,,floorplan check passes on 3_place.def and fails on a copy with a score bank turned R90
 chip-place-3,500ef53,lrp_chip,place,-2.008,-95.30,-0.48,0.099,,356548,20333,ideal clocks; 20-lane RTL against the estimated partition abstract (no partition timing); 5 lockup latches in the chains
 chip-place-4,142ba8d,lrp_chip,place,-1.996,-95.00,-0.41,0.099,,356490,20282,ideal clocks; 20-lane RTL and the partition's 800 um abstract and Liberty; die 2340 um area-limited; 6 lockup latches; early sign-off and floorplan check pass
+lanes-synth-2,3586e6f,lrp_lanes,synth,-0.331,-6.871,,,,329588,16262,LANES = 20; 4257 registers; slack by the synthesis wire estimate
+lanes-floorplan-2,9c2592d,lrp_lanes,floorplan,,,,,,,,the frozen 720 um outline refused the 20-lane netlist: derived side 800 um
+lanes-place-2,3586e6f,lrp_lanes,place,1.026,0.000,0.09,,,406837,18554,800 um square; 62.6% utilization before repair
+lanes-cts-3,3586e6f,lrp_lanes,cts,0.82,0.000,0.05,,,426821,19282,7 levels; 1.14 to 1.20 ns insertion
+lanes-route-2,3586e6f,lrp_lanes,route,0.88,0.000,0.06,0,0,428019,19282,220 antenna diodes and 20965 fill cells not counted
+lanes-signoff-2,3586e6f,lrp_lanes,final,1.037,0.000,0.057,0,0,428020,19282,timing layout logic decks pass but sdc (port entries) and power and ir (no bench); clock latency 1.194 ns
