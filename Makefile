@@ -15,6 +15,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 # LANES PARTITION
 LANES := build/lrp_lanes
 LANES_RTL := rtl/lrp_lanes.v rtl/lrp_lane.v rtl/lrp_clock_gate.v
+LANES_KEEP ?= lrp_lane
 LANES_SDC := constraints/lrp_lanes.sdc
 LANES_SETTINGS := flow/lrp_lanes/settings.tcl
 FLOW_COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl
@@ -52,7 +53,7 @@ lanes_stage = mkdir -p $(LANES_LOGS) && env FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANE
 
 $(LANES)/1_synth.v: $(LANES)/hash/synth
 	mkdir -p $(LANES_LOGS) $(LANES)/synth
-	SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="" SYNTH_RESET=rst_n \
+	SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="$(LANES_KEEP)" SYNTH_RESET=rst_n \
 	  SYNTH_OUT=$(LANES)/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(LANES_LOGS)/1_synth.log > /dev/null
 	cp $(LANES)/synth/lrp_lanes.v $@
 
