@@ -497,9 +497,14 @@ module lrp_chip_tb;
     if (monitor_on && (SPI_CS_N || !RST_N) && SPI_MISO !== 1'b0)
       fail("SPI_MISO not 0 outside a frame");
 
-  always @(posedge CLK)
-    if (monitor_on && !RST_N && (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0))
+  // Judged from the second CLK edge of a reset, after the asynchronous clear has acted.
+  bit reset_held = 1'b0;
+
+  always @(posedge CLK) begin
+    if (monitor_on && reset_held && !RST_N && (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0))
       fail("RES_VLD, RES_D or IRQ not 0 in reset");
+    reset_held <= !RST_N;
+  end
 
   // ------------------------------------------------------------------
   // SPI MASTER
@@ -692,6 +697,21 @@ module lrp_chip_tb;
       assert_reset();
       #(reset_ns);
       release_reset();
+    endtask
+
+    // Power-up applies RST_N twice with an SPI frame between. From a random start a synchronized
+    // reset, or the SPI frame reset, may already be low when RST_N first falls, and a simulator
+    // then sees no falling edge at the flops behind it. The first release and the frame give each
+    // of them a falling edge before the reset that counts.
+    task power_up();
+      logic [15:0] unused;
+      assert_reset();
+      #(reset_ns);
+      RST_N = 1'b1;
+      repeat (10)
+        @(posedge CLK);
+      spi_frame({1'b1, ADDR_ID}, 16'h0000, 32, unused);
+      chip_reset();
     endtask
 
     // ------------------------------------------------------------------
@@ -1573,7 +1593,7 @@ module lrp_chip_tb;
       logic [15:0] word;
       logic [15:0] data;
       logic [15:0] previous;
-      record_t     template;
+      record_t     one_word;
       int          number;
       int          last;
       int          sent;
@@ -1586,7 +1606,7 @@ module lrp_chip_tb;
       word = 16'hA000 | 16'd4321;
       model.word(0, word);
       model.close();
-      template = model.records[0];
+      one_word = model.records[0];
       quiet = 1'b0;
       for (int i = 0; i < STARTS; i++)
         ts_slot(1'b1, word);
@@ -1602,8 +1622,8 @@ module lrp_chip_tb;
         if (number >= STARTS)
           fail($sformatf("record %0d of pixel %0d out of order or never started", i, received[i].pixel));
         last = number;
-        template.pixel = received[i].pixel;
-        compare_record(received[i], template, $sformatf("one-word pixel %0d", received[i].pixel));
+        one_word.pixel = received[i].pixel;
+        compare_record(received[i], one_word, $sformatf("one-word pixel %0d", received[i].pixel));
       end
       $display("counters: %0d records, last pixel %0d", received.size(), last);
       if (received.size() < 4 || received[0].pixel != 16'd0 || last < 65536)
@@ -1724,11 +1744,9 @@ module lrp_chip_tb;
     settings_done = 1'b1;
     $display("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period);
 
-    // RST_N falls after time 0 so that every asynchronous reset sees an edge, the SCLK domain's
-    // included, whose clock does not run in reset.
     board = new;
     #1;
-    board.chip_reset();
+    board.power_up();
     case (test_name)
       "workload":   board.test_workload();
       "short":      board.test_short();
