@@ -21,9 +21,11 @@ LANES_SETTINGS := flow/lrp_lanes/settings.tcl
 FLOW_COMMON := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl
 LANES_LOGS := $(LANES)/logs
 
-# Each stage restarts from the previous stage's database. A stage reruns when the sha256 of its inputs
-# changes: the hash file is rewritten only then, and only its date is seen by make.
+# Each stage restarts from the previous stage's database. A stage reruns when the sha256 of its inputs,
+# or the make settings that it takes, change: the hash file is rewritten only then, and only its date
+# is seen by make.
 lanes_synth_inputs := $(LANES_RTL) $(LANES_SDC) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
+lanes_synth_values := $(LANES_KEEP)
 lanes_floorplan_inputs := $(LANES)/1_synth.v $(LANES_SDC) $(FLOW_COMMON) flow/common/tracks.tcl \
   flow/common/scan_swap.tcl $(LANES_SETTINGS) flow/lrp_lanes/floorplan.tcl flow/lrp_lanes/pdn.tcl
 lanes_place_inputs := $(LANES)/2_floorplan.odb $(LANES_SDC) $(FLOW_COMMON) flow/common/scan_stitch.tcl \
@@ -36,7 +38,7 @@ lanes_equiv_inputs := $(LANES)/3_place.v $(LANES_RTL) tools/equiv.sh tools/tools
 
 $(LANES)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(lanes_$*_inputs) > $@.new
+	@{ sha256sum $(lanes_$*_inputs); echo '$(lanes_$*_values)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANES)/hash/floorplan: $(LANES)/1_synth.v
@@ -99,6 +101,7 @@ lanes_views_tree := $(if $(filter 3_place,$(LANES_ABSTRACT_STAGE)),0,1)
 lanes_views_routed := $(if $(filter 5_route,$(LANES_ABSTRACT_STAGE)),1,0)
 LANES_CORNERS := slow_1p08V_125C:slow typ_1p20V_25C:typical fast_1p32V_m40C:fast
 lanes_abstract_inputs := $(LANES)/$(LANES_ABSTRACT_STAGE).odb $(LANES_SDC) $(FLOW_COMMON) flow/lrp_lanes/abstract.tcl
+lanes_abstract_values := $(LANES_ABSTRACT_STAGE)
 $(LANES)/hash/abstract: $(LANES)/$(LANES_ABSTRACT_STAGE).odb
 
 $(LANES)/lrp_lanes.lef: $(LANES)/hash/abstract
