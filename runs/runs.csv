@@ -21,3 +21,8 @@ lanes-place-2,3586e6f,lrp_lanes,place,1.026,0.000,0.09,,,406837,18554,800 um squ
 lanes-cts-3,3586e6f,lrp_lanes,cts,0.82,0.000,0.05,,,426821,19282,7 levels; 1.14 to 1.20 ns insertion
 lanes-route-2,3586e6f,lrp_lanes,route,0.88,0.000,0.06,0,0,428019,19282,220 antenna diodes and 20965 fill cells not counted
 lanes-signoff-2,3586e6f,lrp_lanes,final,1.037,0.000,0.057,0,0,428020,19282,timing layout logic decks pass but sdc (port entries) and power and ir (no bench); clock latency 1.194 ns
+lanes-synth-3,0e25f43,lrp_lanes,synth,-0.117,-4.678,,,,324756,16007,lrp_lane kept whole and built once; 4257 registers
+lanes-place-3,0e25f43,lrp_lanes,place,0.923,0.000,0.09,,,404199,18509,800 um square
+lanes-cts-4,0e25f43,lrp_lanes,cts,1.03,0.000,0.07,,,422178,19021,6 levels; 1.07 to 1.13 ns insertion
+lanes-route-3,0e25f43,lrp_lanes,route,1.22,0.000,0.07,0,0,423356,19023,220 antenna diodes and 20777 fill cells not counted
+lanes-signoff-3,0e25f43,lrp_lanes,final,1.203,0.000,0.060,0,0,423356,19023,timing layout logic decks pass but sdc (port entries) and power and ir (no bench); clock latency 1.095 ns
