@@ -1186,12 +1186,10 @@ module lrp_chip_tb;
       if (IRQ !== 1'b0)
         fail("IRQ high after PIXEL_DROP cleared");
 
-      // STATUS shows an open pixel until the idle time-out
+      // STATUS shows an open pixel, which is in flight, until the idle time-out
       send_word(16'h8000 | 16'd500);
       ts_idle(8);
-      spi_read(ADDR_STATUS, data);
-      if ((data & 16'hFFFA) !== 16'h0000 || data[2] !== 1'b1)
-        fail($sformatf("STATUS %h with a pixel open at ingest", data));
+      expect_read(ADDR_STATUS, 16'h0005, "pixel open at ingest");
       ts_idle(long_gap());
       model.close();
       expected = model.records;
@@ -1583,6 +1581,77 @@ module lrp_chip_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // TABLE RUN
+    // ------------------------------------------------------------------
+
+    // A pixel of `photons` words on one range, spread over the periods, and `noise` uniform words.
+    function void add_target(input int range, input int photons, input int noise, input int gap_before);
+      int p;
+      int bin;
+      for (int i = 0; i < photons + noise; i++) begin
+        p = random_below(4);
+        if (i < photons)
+          bin = (range + random_below(2)) % model.period[p];
+        else
+          bin = random_below(model.period[p]);
+        stream_add(i == 0 ? gap_before : 0, {i == 0, 2'(p), 13'(bin)});
+      end
+    endfunction
+
+    task run_directed(input string name);
+      int missing;
+      expect_stream();
+      run_stream(name, 1'b0, 1'b1, model.count_range, model.count_cap, 0, missing);
+    endtask
+
+    task test_tables();
+      int levels[15];
+      run_case("tables");
+
+      // a target at every offset of a coarse step, so every lane wins a fine pass somewhere
+      $display("tables: targets at the 64 offsets of a coarse step");
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      write_tables(0, 1);
+      stream_clear();
+      for (int offset = 0; offset < 64; offset++)
+        add_target(64 * (1 + random_below(1022)) + offset, 10, 2, offset == 0 ? 1 : 2);
+      run_directed("coarse step offsets");
+
+      // thresholds, some just above a bit that decides them, with every table written, and a
+      // table rewritten between pixels that use it
+      $display("tables: thresholds and table rewrites");
+      chip_reset();
+      write_tables(0, 16);
+      for (int p = 0; p < 4; p++)
+        spi_write(ADDR_BG_K0 + 7'(p), 16'(200 + 17 * p));
+      for (int i = 0; i < 15; i++) begin
+        levels[i] = i % 2 == 0 ? random_below(64) : (1 << (5 + i / 2 + random_below(4))) + random_below(16);
+        spi_write(ADDR_BG_THR0 + 7'(i), 16'(levels[i]));
+      end
+      stream_clear();
+      for (int i = 0; i < 12; i++)
+        add_target(random_below(65536), 6 + random_below(40), random_below(20), i == 0 ? 1 : 2);
+      run_directed("thresholds");
+      for (int round = 0; round < 3; round++) begin
+        write_tables(round, 1);
+        for (int i = 0; i < 15; i++)
+          spi_write(ADDR_BG_THR0 + 7'(i), 16'(i < round ? 0 : 16'hFFFF));
+        stream_clear();
+        add_target(random_below(65536), 12, 4, long_gap());
+        run_directed($sformatf("table %0d rewritten", round));
+        spi_write(ADDR_WT_ADDR, 16'(16 * round));
+        for (int j = 0; j < 16; j++)
+          spi_write(ADDR_WT_DATA, 16'(next_random() & 16'h0FFF));
+        stream_clear();
+        add_target(random_below(65536), 12, 4, long_gap());
+        run_directed($sformatf("table %0d after its rewrite", round));
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // COUNTER RUN
     // ------------------------------------------------------------------
 
@@ -1761,7 +1830,7 @@ module lrp_chip_tb;
         board.run_case("separation_wide");
         board.run_case("separation_one");
       end
-      "tables":     board.run_case("tables");
+      "tables":     board.test_tables();
       "drops":      board.test_drops();
       "registers":  board.test_registers();
       "resets":     board.test_resets();
