@@ -76,7 +76,7 @@ if {$mode in {shift capture}} {
   budget in 0.30 [get_ports {bc_*}]
   # shadow writes from the phase generator and the table loader
   budget in 0.40 [get_ports {ph_* wt_*}]
-  # period lengths from the register file, read by the residual logic in S5
+  # period lengths from the register file, added to the S3 bin on the way into S4
   budget in 0.20 [get_ports {cfg_*}]
   # drain select from the sequencer, and the scores to the score store registers
   budget in 0.25 [get_ports {sc_pair*}]
