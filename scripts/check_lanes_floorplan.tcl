@@ -1,6 +1,5 @@
-# Holds a placed or routed lrp_lanes database to its floorplan and scan targets: outline, utilization,
-# pin edges, eight balanced scan chains from scan_in[i] to scan_out[i], and signal wires no higher than
-# Metal5. Reads FLOW_IN (database without suffix); exits 1 on any failure.
+# FLOW_IN names the database without its suffix; a DEF must lie beside it. The session exits 1 after
+# listing every failure.
 
 source flow/common/setup.tcl
 source flow/lrp_lanes/settings.tcl

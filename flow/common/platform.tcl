@@ -1,5 +1,4 @@
-# Paths and cell choices for IHP SG13G2, shared by synthesis and layout.
-# Only variables are set here, so any tool that reads Tcl can source this file.
+# Only variables are set here, since synthesis sources this file too.
 
 # The kit's views are taken as the flow platform ships them, which are the ones that sign-off reads.
 # The kit's own copies differ in the TopMetal1 pitch and in via rule names.

@@ -1,7 +1,7 @@
-# Scan insertion, second half, after a first global placement. The scan flops are cut into as many
-# vertical stripes as there are chains, of equal counts, so lengths differ by one flop at most. Each
-# chain runs up the left half of its stripe and back down the right half, so both of its ends lie at
-# the south edge. Chains are matched to stripes in the order of their scan-in pins along that edge.
+# The scan flops are cut into as many vertical stripes as there are chains, of equal counts, so lengths
+# differ by one flop at most. Each chain runs up the left half of its stripe and back down the right
+# half, so both of its ends lie at the south edge, and chains take the stripes in the order of their
+# scan-in pins along that edge.
 
 proc scan_stitch {in_ports out_ports} {
   set block [[[ord::get_db] getChip] getBlock]

@@ -1,6 +1,5 @@
-# Scan insertion, first half: every flop becomes its scan twin, with SCE on the scan enable and SCD left
-# open for the stitch after placement. Clock gates get the scan enable on SCE too, so that gated
-# registers shift. Tie cells that are left without a load are removed.
+# SCD stays open until the chains are stitched after placement. A clock gate whose SCE is tied gets the
+# scan enable too, or its registers would not shift.
 
 proc scan_swap {enable_port} {
   upvar #0 scan_twin scan_twin

@@ -1,5 +1,5 @@
-# Views, corners and wire values for a layout session. The caller sets ::corners beforehand to load
-# fewer than the two timing corners (a timing view is written with one corner loaded).
+# A caller that needs fewer than the two timing corners sets ::corners first, as a timing view is
+# written with one corner loaded.
 
 source flow/common/platform.tcl
 if {![info exists ::corners]} {

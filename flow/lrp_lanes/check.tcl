@@ -1,6 +1,4 @@
-# Checks of a placed partition for CI: every endpoint constrained and every constraint matched in the
-# mode of SIGNOFF_MODE, no illegal macro, and every supply pin on the grid. The session fails at the
-# end if any of them fails.
+# The constraints are read in the mode of SIGNOFF_MODE. The session exits 1 after listing every failure.
 
 source flow/common/setup.tcl
 source flow/lrp_lanes/settings.tcl

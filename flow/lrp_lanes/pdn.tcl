@@ -1,5 +1,4 @@
-# Metal1 rails under the rows, Metal5 straps across them and TopMetal1 straps up the block. The supply
-# pins are the TopMetal1 straps, which the chip joins from its TopMetal2 straps.
+# The supply pins are the TopMetal1 straps, which the chip joins from its TopMetal2 straps.
 # Metal5 runs parallel to the rails, and a strap over a rail cuts off that rail's via stacks to
 # TopMetal1. Each strap therefore lies midway between two rails (counted in rows from the bottom of the
 # core), clear of the stacks, and meets only TopMetal1.

@@ -1,4 +1,4 @@
-# A picture of a stage's DEF, for the documents. Runs in OpenROAD, which cannot read the layout's .odb.
+# Reads the DEF, since OpenROAD cannot read the layout database.
 source flow/common/platform.tcl
 read_lef $tech_lef
 read_lef $cell_lef
