@@ -32,4 +32,4 @@ Hold is the thinnest figure. In the flow's own timing at the fast corner the wor
 first flop of each scan chain (``scan_in[3]`` into ``lane[11].u_lane.shadow_bins[11]`` at +0.053 ns)
 and the first registers behind ``bc_*`` and ``ph_*`` (``s3_last`` at +0.07 ns). Their inputs have a
 minimum delay of 0 against the mean clock arrival, and the flow repaired them to its 0.05 ns margin
-with 93 delay buffers. Sign-off's minimum RC reads the worst of them 14 ps lower.
+with 93 delay buffers. Sign-off, with its minimum RC, read the worst hold slack 14 ps below the flow's.
