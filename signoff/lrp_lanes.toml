@@ -50,10 +50,22 @@ modes = ["func"]
 output_pct = [0.0, 35.0]
 
 [[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
 name = ["*"]
 modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
+
+# The chip's drivers and loads at the partition's pins
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
 
 [[inserted]]
 hold = { scan_en = 0 }
