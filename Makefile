@@ -158,4 +158,21 @@ ci-lanes: check-lanes equiv-lanes
 early-lanes: $(LANES)/3_place.def
 	$(SIGNOFF) run signoff/lrp_lanes.toml --early $(LANES)/3_place.def
 
+# CONTINUOUS INTEGRATION
+# The model's own tests, the bench and its mutants at both levels, the partition's flow through
+# placement with its checks and proof, and the early sign-off of both levels.
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-lanes ci-early
+
+ci-model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+ci-function:
+	$(SIGNOFF) run signoff/lrp_chip.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_chip_function
+	$(SIGNOFF) run signoff/lrp_lanes.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_lanes_function
+
+ci-early: early-lanes $(CHIP)/1_synth.v
+	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/1_synth.v --out build/signoff/ci_chip_early
+
 FORCE:
