@@ -500,8 +500,10 @@ RST_N rises the domains leave reset as follows.
 - The SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
   after RST_N rises, provided SPI_CS_N is high. The first frame may begin
   (SPI_CS_N falling) once both 8 CLK cycles and 40 ns of SPI_CS_N high have
-  passed. A frame that was in progress when RST_N rose, or that begins
-  earlier, is ignored entirely.
+  passed. A frame that was in progress when RST_N rose is ignored entirely.
+  The host must not begin a frame earlier: the lock's release is timed in the
+  CLK domain against an asynchronous SPI_CS_N, so such a frame may be ignored,
+  taken, or lose its first bits.
 
 The soft reset is a single-cycle pulse inside the chip, taken within 11 CLK
 cycles of bit 24 of the CTRL write. The datapath is out of reset 16 CLK cycles
