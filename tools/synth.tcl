@@ -1,6 +1,8 @@
 # gatesyn script: gatesyn tools/synth.tcl
 # Inputs come from the environment that tools.mk sets: SYNTH_TOP, SYNTH_RTL (sources), SYNTH_SDC,
-# SYNTH_KEEP (modules kept whole), SYNTH_RESET (reset ports), SYNTH_OUT (folder) and THREADS.
+# SYNTH_KEEP (modules kept whole), SYNTH_RESET (reset ports), SYNTH_OUT (folder) and THREADS, and where
+# the design holds macros, SYNTH_LIBS (their Liberty), SYNTH_BLACKBOX (modules kept as instances, each
+# declared by a source) and SYNTH_SEPARATOR (joins the levels of flat names; a dot by default).
 
 source flow/common/platform.tcl
 set top $::env(SYNTH_TOP)
@@ -9,8 +11,19 @@ file mkdir $out
 
 set_thread_count $::env(THREADS)
 
+proc env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
 # LIBRARY
+# The cells' Liberty comes first, since the first file sets the units.
 read_liberty $corner_lib(slow)
+foreach library [env_list SYNTH_LIBS] {
+  read_liberty $library
+}
 set_dont_use -quiet [concat $dont_use_pads $dont_use_cells]
 # Wire load from the LEF: the Liberty's own wire load model more than doubles the area of a large block.
 read_lef -tech $tech_lef
@@ -28,6 +41,12 @@ if {$::env(SYNTH_RESET) ne ""} {
 }
 if {$::env(SYNTH_KEEP) ne ""} {
   set_keep_hierarchy -ports {*}$::env(SYNTH_KEEP)
+}
+if {[info exists ::env(SYNTH_SEPARATOR)]} {
+  set_flatten_separator $::env(SYNTH_SEPARATOR)
+}
+foreach module [env_list SYNTH_BLACKBOX] {
+  read_rtl -blackbox $module
 }
 read_rtl -top $top {*}$::env(SYNTH_RTL)
 link_design $top
