@@ -1,12 +1,7 @@
 # Utilization counts standard cells and macros over the core less the keep-out. The partition counts with
-# its own cells, from its placed DEF, or at its planned utilization until that exists. Pads, bond pads and
-# the monitor in the keep-out are left out.
+# its own cells, from its routed DEF. Pads, bond pads and the monitor in the keep-out are left out.
 proc partition_cell_area {block master} {
   set dbu [$block getDbUnitsPerMicron]
-  if {$::env(LANES_DEF) eq ""} {
-    source flow/lrp_lanes/settings.tcl
-    return [expr {$utilization * [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
-  }
   set db [ord::get_db]
   set area 0.0
   set inside 0

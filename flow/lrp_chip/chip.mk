@@ -1,6 +1,6 @@
 # CHIP
-# Stages of lrp_chip, each from the previous stage's database. The partition is a macro: its own abstract
-# and timing views once its flow has written them, else an estimated abstract and no timing view.
+# Stages of lrp_chip, each from the previous stage's database. The partition is a macro with the abstract,
+# timing views and routed DEF of its own flow.
 CHIP := build/lrp_chip
 CHIP_SDC := constraints/lrp_chip.sdc
 CHIP_LOGS := $(CHIP)/logs
@@ -9,22 +9,26 @@ CHIP_SCRIPTS := flow/common/platform.tcl flow/common/setup.tcl flow/common/timin
   flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/area.tcl
 CHIP_VIEWS := views/lrp_ptmon.lef views/lrp_ptmon_slow.lib views/lrp_ptmon_typ.lib views/lrp_ptmon_fast.lib
 
-CHIP_LANES_LEF := $(firstword $(wildcard build/lrp_lanes/lrp_lanes.lef) $(CHIP)/lrp_lanes_estimate.lef)
-CHIP_LANES_LIB := $(if $(wildcard build/lrp_lanes/lrp_lanes.lef),build/lrp_lanes/lrp_lanes_CORNER.lib)
-CHIP_LANES_DEF := $(if $(wildcard build/lrp_lanes/lrp_lanes.lef),$(firstword $(wildcard build/lrp_lanes/6_final.def build/lrp_lanes/3_place.def)))
+CHIP_LANES_LEF := build/lrp_lanes/lrp_lanes.lef
+CHIP_LANES_LIB := build/lrp_lanes/lrp_lanes_CORNER.lib
+CHIP_LANES_DEF := build/lrp_lanes/6_final.def
+CHIP_LANES_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/lrp_lanes/lrp_lanes_$(corner).lib)
+CHIP_LANES_VIEWS := $(CHIP_LANES_LEF) $(CHIP_LANES_LIBS) $(CHIP_LANES_DEF)
 
 # Synthesis keeps the partition and the monitor as instances and maps to the macros' Liberty. The analog
-# pad's Liberty has no usable delays, so it is kept as an instance too.
+# pad's Liberty has no usable delays, so it is kept as an instance too, declared by a port-only module
+# taken from the kit's pad models at build time.
 CHIP_SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib) \
   views/lrp_ptmon_slow.lib
 CHIP_SYNTH_BLACKBOX := lrp_lanes lrp_ptmon sg13g2_IOPadAnalog
+CHIP_PAD_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 chip_synth_inputs := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_VIEWS) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
-chip_floorplan_inputs := $(CHIP)/1_synth.v $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_LEF) \
+chip_floorplan_inputs := $(CHIP)/1_synth.v $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
   flow/lrp_chip/floorplan.tcl flow/lrp_chip/scan.tcl flow/lrp_chip/macros.tcl flow/lrp_chip/pad_ring.tcl \
   flow/lrp_chip/pdn.tcl
-chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_LEF) \
+chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
   flow/lrp_chip/scan.tcl flow/lrp_chip/place.tcl
 
 $(CHIP)/hash/%: FORCE
@@ -32,22 +36,26 @@ $(CHIP)/hash/%: FORCE
 	@sha256sum $(chip_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(CHIP)/hash/floorplan: $(CHIP)/1_synth.v
-$(CHIP)/hash/place: $(CHIP)/2_floorplan.odb
+$(CHIP)/hash/floorplan: $(CHIP)/1_synth.v $(CHIP_LANES_VIEWS)
+$(CHIP)/hash/place: $(CHIP)/2_floorplan.odb $(CHIP_LANES_VIEWS)
+
+$(CHIP_LANES_LIBS): $(CHIP_LANES_LEF) ;
 
 chip_stage = mkdir -p $(CHIP_LOGS) && env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/$(2) FLOW_OUT=$(CHIP)/$(3) \
   FLOW_NETLIST=$(CHIP)/1_synth.v LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
   LANES_DEF=$(CHIP_LANES_DEF) $(4) \
   $(PNR_RUN) $(1) 2>&1 | tee $(CHIP_LOGS)/$(3).log > /dev/null
 
-$(CHIP)/lrp_lanes_estimate.lef: flow/lrp_chip/lanes_estimate.tcl flow/lrp_lanes/settings.tcl rtl/lrp_lanes.v
+$(CHIP)/analog_pad.v: $(CHIP_PAD_MODELS)
 	mkdir -p $(@D)
-	tclsh flow/lrp_chip/lanes_estimate.tcl $@
+	awk '/^module sg13g2_IOPadAnalog/ {keep = 1} keep && (/^module/ || /^\t*inout/) {print} keep && /^endmodule/ {print; exit}' $< > $@
 
-$(CHIP)/1_synth.v: $(CHIP)/hash/synth
+$(CHIP)/1_synth.v: $(CHIP)/hash/synth $(CHIP)/analog_pad.v
 	mkdir -p $(CHIP_LOGS) $(CHIP)/synth
-	SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL)" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
-	  SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" SYNTH_OUT=$(CHIP)/synth \
+	SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
+	  SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" \
+	  SYNTH_SEPARATOR=/ \
+	  SYNTH_OUT=$(CHIP)/synth \
 	  THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(CHIP_LOGS)/1_synth.log > /dev/null
 	cp $(CHIP)/synth/lrp_chip.v $@
 

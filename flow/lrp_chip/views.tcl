@@ -1,5 +1,5 @@
 # Views of the chip's macros: pads, the bond pad, SRAMs, the lane partition and the monitor. The
-# partition's abstract comes from its own flow, or from the estimate until that exists. The flow platform
+# partition's abstract comes from its own flow. The flow platform
 # lacks the three SRAMs of this design, so they come from the kit.
 
 set io_lef $platform_root/lef/sg13g2_io.lef
