@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/lrp_chip/chip.mk
+-include mk/checks.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
