@@ -906,6 +906,8 @@ module lrp_chip_tb;
       spi_read(ADDR_IRQ_STATUS, status);
       if (status !== (status_before | 16'({range + cap != 0, pixdrop != 0, received.size() != first})))
         fail($sformatf("%s: IRQ_STATUS %h", name, status));
+      if (!drops_possible && received.size() != expected.size())
+        fail($sformatf("%s: %0d records for %0d pixels", name, received.size(), expected.size()));
     endtask
 
     task run_generated(input string name, output int figure);
@@ -982,16 +984,28 @@ module lrp_chip_tb;
     // RUNS
     // ------------------------------------------------------------------
 
+    // A pixel of T words may cost at most (ceil(1024/LANES) + 4) * T + 200 CLK cycles.
+    task check_throughput(input int figure);
+      int words;
+      int bound;
+      words = stream_count / pixel_total;
+      bound = ((1024 + LANES - 1) / LANES + 4) * words + 200;
+      if (figure > bound)
+        fail($sformatf("%0d CLK cycles per pixel of %0d words, at most %0d allowed", figure, words, bound));
+    endtask
+
     task test_workload();
       int figure;
       run_generated("workload", figure);
       $display("FIGURE pixel_cycles %0d", figure);
+      check_throughput(figure);
     endtask
 
     task test_short();
       int figure;
       run_generated("short", figure);
       $display("FIGURE short_pixel_cycles %0d", figure);
+      check_throughput(figure);
     endtask
 
     // Bank exhaustion: pixels 0 to 3 hold every bank while pixel 4 arrives. Pixel 4 is long enough
@@ -1591,7 +1605,7 @@ module lrp_chip_tb;
       for (int i = 0; i < photons + noise; i++) begin
         p = random_below(4);
         if (i < photons)
-          bin = (range + random_below(2)) % model.period[p];
+          bin = model.wrap(range + random_below(2), model.period[p]);
         else
           bin = random_below(model.period[p]);
         stream_add(i == 0 ? gap_before : 0, {i == 0, 2'(p), 13'(bin)});
@@ -1606,6 +1620,8 @@ module lrp_chip_tb;
 
     task test_tables();
       int levels[15];
+      int edges[6];
+      edges = '{-30, -12, -3, 2, 65530, 65535};
       run_case("tables");
 
       // a target at every offset of a coarse step, so every lane wins a fine pass somewhere
@@ -1619,6 +1635,14 @@ module lrp_chip_tb;
       for (int offset = 0; offset < 64; offset++)
         add_target(64 * (1 + random_below(1022)) + offset, 10, 2, offset == 0 ? 1 : 2);
       run_directed("coarse step offsets");
+
+      // targets just below range 0 and near the top, where fine candidates fall outside 0 to
+      // 65535 and their lanes must stay disabled
+      $display("tables: targets at the ends of the range");
+      stream_clear();
+      foreach (edges[i])
+        add_target(edges[i], 12, 0, i == 0 ? 1 : 2);
+      run_directed("ends of the range");
 
       // thresholds, some just above a bit that decides them, with every table written, and a
       // table rewritten between pixels that use it
@@ -1635,6 +1659,16 @@ module lrp_chip_tb;
       for (int i = 0; i < 12; i++)
         add_target(random_below(65536), 6 + random_below(40), random_below(20), i == 0 ? 1 : 2);
       run_directed("thresholds");
+      // each threshold in turn 2^b plus a little, for b = 5 to 15, above the level of every pixel;
+      // a lost bit b would put the threshold below the level and move the table index
+      for (int round = 0; round < 11; round++) begin
+        for (int i = 0; i < 15; i++)
+          spi_write(ADDR_BG_THR0 + 7'(i), 16'((1 << (5 + (i + round) % 11)) + i % 4));
+        stream_clear();
+        add_target(random_below(65536), 20, 0, long_gap());
+        run_directed($sformatf("threshold bits, round %0d", round));
+      end
+
       for (int round = 0; round < 3; round++) begin
         write_tables(round, 1);
         for (int i = 0; i < 15; i++)
