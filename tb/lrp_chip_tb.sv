@@ -16,7 +16,6 @@ module lrp_chip_tb;
   localparam logic [6:0] ADDR_WT_ADDR     = 7'h30;
   localparam logic [6:0] ADDR_WT_DATA     = 7'h31;
   localparam logic [6:0] ADDR_CNT_RANGE   = 7'h38;
-  localparam logic [6:0] ADDR_CNT_CAP     = 7'h39;
   localparam logic [6:0] ADDR_CNT_PIXDROP = 7'h3A;
   localparam logic [6:0] ADDR_CNT_RECORD  = 7'h3B;
 
@@ -64,7 +63,6 @@ module lrp_chip_tb;
     int          mask;
     int          wt_address;
     logic [15:0] weight [256];
-    bit          weight_known [256];
 
     bit          open;
     bit          dropped;
@@ -81,8 +79,6 @@ module lrp_chip_tb;
 
     function new(real clk);
       clk_period = clk;
-      foreach (weight_known[i])
-        weight_known[i] = 1'b0;
       reset_registers();
     endfunction
 
@@ -127,9 +123,8 @@ module lrp_chip_tb;
         [7'h20:7'h2E]: thr[address - 7'h20] = data;
         7'h30: wt_address = data & 16'h00FF;
         7'h31: begin
-          weight[wt_address]       = data;
-          weight_known[wt_address] = 1'b1;
-          wt_address               = (wt_address + 1) & 8'hFF;
+          weight[wt_address] = data;
+          wt_address = (wt_address + 1) & 8'hFF;
         end
         default: ;
       endcase
@@ -1267,7 +1262,6 @@ module lrp_chip_tb;
     // ------------------------------------------------------------------
 
     task expect_reset_state(input string what);
-      logic [15:0] data;
       check_registers(what, 1'b0);
       expect_read(ADDR_STATUS, 16'h0000, what);
       expect_irq_status(0, what);
@@ -1304,10 +1298,8 @@ module lrp_chip_tb;
     task test_resets();
       logic [15:0] data;
       int          count;
-      int          missing;
       longint      bit24_cycle;
       realtime     bit24_time;
-      realtime     word_time;
       int          old_records;
       int          cuts[7];
 
