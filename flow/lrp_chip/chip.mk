@@ -36,8 +36,15 @@ $(CHIP)/hash/%: FORCE
 	@sha256sum $(chip_$*_inputs) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+chip_cts_inputs := $(CHIP)/3_place.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
+  flow/lrp_chip/cts.tcl
+chip_route_inputs := $(CHIP)/4_cts.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
+  flow/lrp_chip/route.tcl
+
 $(CHIP)/hash/floorplan: $(CHIP)/1_synth.v $(CHIP_LANES_VIEWS)
 $(CHIP)/hash/place: $(CHIP)/2_floorplan.odb $(CHIP_LANES_VIEWS)
+$(CHIP)/hash/cts: $(CHIP)/3_place.odb $(CHIP_LANES_VIEWS)
+$(CHIP)/hash/route: $(CHIP)/4_cts.odb $(CHIP_LANES_VIEWS)
 
 $(CHIP_LANES_LIBS): $(CHIP_LANES_LEF) ;
 
@@ -67,6 +74,16 @@ $(CHIP)/3_place.odb: $(CHIP)/hash/place
 
 $(CHIP)/3_place.def: $(CHIP)/3_place.odb
 
+$(CHIP)/4_cts.odb: $(CHIP)/hash/cts
+	$(call chip_stage,flow/lrp_chip/cts.tcl,3_place,4_cts)
+
+$(CHIP)/4_cts.def: $(CHIP)/4_cts.odb
+
+$(CHIP)/5_route.odb: $(CHIP)/hash/route
+	$(call chip_stage,flow/lrp_chip/route.tcl,4_cts,5_route)
+
+$(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb
+
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
 	$(call chip_stage,scripts/check_floorplan.tcl,3_place,3_place_check)
@@ -80,9 +97,11 @@ doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-.PHONY: synth-chip floorplan-chip place-chip check-chip early-chip image-chip
+.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip check-chip early-chip image-chip
 synth-chip: $(CHIP)/1_synth.v
 floorplan-chip: $(CHIP)/2_floorplan.odb
 place-chip: $(CHIP)/3_place.odb
+cts-chip: $(CHIP)/4_cts.odb
+route-chip: $(CHIP)/5_route.odb
 check-chip: $(CHIP)/3_place.checked
 image-chip: doc/images/lrp_chip_placed.png

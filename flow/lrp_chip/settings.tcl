@@ -62,3 +62,15 @@ set top2_offset 50.0
 # PLACEMENT
 set place_density 0.60
 set scan_chains 8
+
+# CLOCK TREE
+set cts_cluster_size 8
+set cts_cluster_diameter 120
+set cts_buffer_distance 400
+# Delay cells at the SCLK root, about 2.0 ns at slow (see the clock tree script)
+set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# Hold into the SRAMs' data and address pins needs this margin at the fast corner.
+set hold_margin 0.1
+
+# ROUTING
+set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}

@@ -1,0 +1,167 @@
+source flow/common/setup.tcl
+source flow/lrp_chip/settings.tcl
+source flow/lrp_chip/views.tcl
+
+read_db $::env(FLOW_IN).odb
+source flow/common/timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# SCLK ROOT DELAY
+# The board changes SPI_MOSI and SPI_CS_N 18 ns after SCLK falls, and they are taken on the next rising
+# edge, so the input pad and the logic would have 2 ns less the setup uncertainty. A chain of delay cells
+# between the SCLK pad and its clock mux moves every SPI register's edge later by that much. MISO, launched
+# on the same tree, has about 14 ns to spare, and the test modes take CLK on the mux's other input.
+set pad [$block findInst u_pad_SCLK]
+set driver_net [[$pad findITerm p2c] getNet]
+set loads {}
+foreach term [$driver_net getITerms] {
+  if {[$term isInputSignal]} {
+    lappend loads $term
+  }
+}
+set pad_box [$pad getBBox]
+set core [$block getCoreArea]
+set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set previous $driver_net
+for {set i 0} {$i < [llength $sclk_delay_cells]} {incr i} {
+  set cell [odb::dbInst_create $block [$db findMaster [lindex $sclk_delay_cells $i]] "sclk_delay_$i"]
+  set output [odb::dbNet_create $block "sclk_delay_$i"]
+  [$cell findITerm A] connect $previous
+  [$cell findITerm X] connect $output
+  $cell setLocation $x [$core yMin]
+  $cell setPlacementStatus PLACED
+  set previous $output
+}
+foreach term $loads {
+  $term disconnect
+  $term connect $previous
+}
+foreach cell [get_cells -quiet sclk_delay_*] {
+  set_dont_touch $cell
+}
+detailed_placement
+
+# RES_CLK_DIV TREE
+# The divided clock has 18 registers and leaves the chip as RES_CLK. The tree builder would delay it to
+# match the CLK tree behind the divider and leave the pad on its root, so the data at the RES pads would
+# trail RES_CLK by that tree as well. It gets one level of buffers by hand instead: one for each group of
+# at most 8 registers, and one for the pad beside the group nearest the pad, so that clock and data leave
+# for the pads from the same place and level.
+
+# groups of {term x y} split at the widest gap along their longer side
+proc split_sinks {sinks size} {
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  concat [split_sinks [lrange $sinks 0 [expr {$cut - 1}]] $size] [split_sinks [lrange $sinks $cut end] $size]
+}
+
+proc centre {group} {
+  set xs [lmap sink $group { lindex $sink 1 }]
+  set ys [lmap sink $group { lindex $sink 2 }]
+  list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+
+set divider_buffer [$block findInst u_core/u_result_port/u_clock_buffer/u_cell]
+$divider_buffer swapMaster [$db findMaster sg13g2_buf_16]
+set divided_net [[$divider_buffer findITerm X] getNet]
+set sinks {}
+foreach term [$divided_net getITerms] {
+  if {![$term isInputSignal]} continue
+  if {[[$term getInst] getName] eq "u_pad_RES_CLK"} {
+    set pad_term $term
+    continue
+  }
+  set box [[$term getInst] getBBox]
+  lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set groups [split_sinks $sinks 8]
+
+set pad_box [[$pad_term getInst] getBBox]
+set nearest ""
+foreach group $groups {
+  lassign [centre $group] x y
+  set distance [expr {abs($x - [$pad_box xMin]) + abs($y - [$pad_box yMin])}]
+  if {$nearest eq "" || $distance < $nearest} {
+    set nearest $distance
+    set pad_place [list $x $y]
+  }
+}
+lappend groups [list [list $pad_term {*}$pad_place]]
+
+set index 0
+foreach group $groups {
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "res_clk_div_leaf_$index"]
+  set net [odb::dbNet_create $block "res_clk_div_leaf_$index"]
+  [$buffer findITerm A] connect $divided_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[centre $group]
+  $buffer setPlacementStatus PLACED
+  foreach sink $group {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $net
+  }
+  set_dont_touch [get_cells "res_clk_div_leaf_$index"]
+  incr index
+}
+puts "cts: RES_CLK_DIV leaves of [lmap group $groups { llength $group }] sinks"
+detailed_placement
+
+# TREES
+# One tree for each net that drives registers: the CLK pad and the TS_CLK and SCLK clock muxes. From the
+# CLK pad alone the builder would take the registers behind the muxes and the divider into the CLK tree.
+# The Liberty fan-out limit of 8 binds the clock nets too, so leaf clusters hold 8 sinks at most. The
+# partition's Liberty gives the latency of its own tree, which the CLK tree ends early to match.
+set roots {}
+foreach pin {u_pad_CLK/p2c u_core/u_ts_clock_mux/u_cell/X u_core/u_spi_clock_mux/u_cell/X} {
+  lappend roots [get_name [get_nets -of_objects [get_pins $pin]]]
+}
+clock_tree_synthesis -clk_nets $roots -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter \
+  -distance_between_buffers $cts_buffer_distance
+set_propagated_clock [all_clocks]
+
+# BUDGETS BEHIND THE TREE
+# The constraints are read again so that the port delays count behind the tree.
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {fanout cap slew} -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
