@@ -25,6 +25,61 @@ check-utilization:
 	mkdir -p $(CHECKS)
 	$(call check_utilization,$(CHECK_CHIP_DEF),$(CHECK_LANES_DEF)) 2>&1 | tee $(CHECKS)/utilization.log
 
+# FLAT TIMING, CLOCK INSERTION AND RES SKEW
+# The chip's netlist with the partition's routed netlist under u_lanes, one corner a session. Before the
+# chip is routed its parasitics are estimated from its placement, and the netlist is written in the same
+# session so that the names agree. The partition's parasitics are those that sign-off extracted.
+CHECK_LANES_NETLIST ?= build/lrp_lanes/5_route.v
+CHECK_LANES_SIGNOFF ?= build/signoff/lrp_lanes
+CHECK_CHIP_SIGNOFF ?= build/signoff/lrp_chip
+CHECK_CHIP_ROUTED := $(filter 5_route 6_final,$(CHECK_CHIP_STAGE))
+CHECK_CHIP_TREE := $(if $(filter 2_floorplan 3_place,$(CHECK_CHIP_STAGE)),0,1)
+check_corner_slow := slow_1p08V_125C
+check_corner_fast := fast_1p32V_m40C
+INSERTION_LIMIT ?= 3.5
+RES_SKEW_LIMIT ?= 1.0
+
+ifeq ($(CHECK_CHIP_ROUTED),)
+check_chip_netlist := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).v
+check_chip_spef = $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef
+else
+check_chip_netlist := build/lrp_chip/$(CHECK_CHIP_STAGE).v
+check_chip_spef = $(CHECK_CHIP_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
+endif
+
+$(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef: $(CHECK_CHIP_DEF) scripts/estimate_chip_parasitics.tcl
+	mkdir -p $(@D)
+	env CHECK_DEF=$(CHECK_CHIP_DEF) CHECK_LANES_LEF=build/lrp_lanes/lrp_lanes.lef CHECK_SPEF=$@ \
+	  CHECK_NETLIST=$(@:.spef=.v) $(PNR_RUN) scripts/estimate_chip_parasitics.tcl > $(@:.spef=.log) 2>&1 || \
+	  { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
+
+# corner, script, limit
+flat_run = env CHECK_CORNER=$(1) CHECK_LIMIT=$(3) CHECK_OUT=$(CHECKS)/flat CHECK_CHIP_TREE=$(CHECK_CHIP_TREE) \
+  CHECK_CHIP_NETLIST=$(check_chip_netlist) CHECK_CHIP_SPEF=$(call check_chip_spef,$(1)) \
+  CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
+
+flat_check = $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $(CHECKS)/flat/$(2)_$(1).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics' $(CHECKS)/flat/$(2)_$(1).log; \
+  test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/flat/$(2)_$(1).log && ! grep -q '^FAIL' $(CHECKS)/flat/$(2)_$(1).log
+
+check_flat_inputs := $(if $(CHECK_CHIP_ROUTED),,$(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef)
+
+.PHONY: check-flat-timing check-clock-insertion check-res-skew
+check-flat-timing: $(check_flat_inputs)
+	status=0; \
+	( $(call flat_check,slow,flat_timing,0) ) || status=1; \
+	( $(call flat_check,fast,flat_timing,0) ) || status=1; \
+	exit $$status
+
+check-clock-insertion: $(check_flat_inputs)
+	$(call flat_check,slow,clock_insertion,$(INSERTION_LIMIT))
+
+check-res-skew: $(check_flat_inputs)
+	status=0; \
+	( $(call flat_check,slow,res_skew,$(RES_SKEW_LIMIT)) ) || status=1; \
+	( $(call flat_check,fast,res_skew,$(RES_SKEW_LIMIT)) ) || status=1; \
+	exit $$status
+
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input. A case passes here when the check exits non-zero and prints FAIL.
 expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
@@ -36,8 +91,19 @@ expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
   fi
 
 .PHONY: test-checks
-test-checks:
+test-checks: $(check_flat_inputs)
 	mkdir -p $(CHECKS)/tests
 	awk '!/^ROW/ || $$5 < 1600000' $(CHECK_CHIP_DEF) > $(CHECKS)/tests/low_core.def
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF)),utilization_low_core)
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/missing.def,$(CHECK_LANES_DEF)),utilization_missing_def)
+	awk '/^\*CAP/ { inside = 1; print; next } /^\*(RES|END)/ { inside = 0 } inside && NF >= 3 { $$NF = $$NF * 30 } { print }' \
+	  $(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_slow).spef > $(CHECKS)/tests/heavy_lanes.spef
+	$(call expect_fail,$(call flat_run,slow,flat_timing,0) CHECK_LANES_SPEF=$(CHECKS)/tests/heavy_lanes.spef \
+	  $(PNR_RUN) scripts/flat_timing.tcl,flat_timing_heavy_lanes)
+	$(call expect_fail,$(call flat_run,slow,clock_insertion,$(INSERTION_LIMIT)) CHECK_LANES_SPEF=$(CHECKS)/tests/heavy_lanes.spef \
+	  $(PNR_RUN) scripts/clock_insertion.tcl,clock_insertion_heavy_lanes)
+	$(call expect_fail,$(call flat_run,slow,flat_timing,0) CHECK_LANES_SPEF=$(CHECKS)/tests/missing.spef \
+	  $(PNR_RUN) scripts/flat_timing.tcl,flat_timing_missing_spef)
+	sed 's/^ sg13g2_IOPadOut16mA u_pad_RES_D_0 / sg13g2_IOPadOut4mA u_pad_RES_D_0 /' $(check_chip_netlist) > $(CHECKS)/tests/weak_res_pad.v
+	$(call expect_fail,$(call flat_run,fast,res_skew,$(RES_SKEW_LIMIT)) CHECK_CHIP_NETLIST=$(CHECKS)/tests/weak_res_pad.v \
+	  $(PNR_RUN) scripts/res_skew.tcl,res_skew_weak_pad)

@@ -1,0 +1,20 @@
+source flow/common/platform.tcl
+set sram_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $platform_root/lef/sg13g2_io.lef
+read_lef $platform_root/lef/bondpad_70x70.lef
+foreach master {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_lef $sram_root/lef/$master.lef
+}
+read_lef views/lrp_ptmon.lef
+read_lef $::env(CHECK_LANES_LEF)
+read_liberty $corner_lib(slow)
+read_def $::env(CHECK_DEF)
+
+# The wire values are the flow's, the same at every corner.
+source $rc_script
+estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
+puts "estimated parasitics of [llength [[ord::get_db_block] getNets]] nets from [file tail $::env(CHECK_DEF)]"
+write_verilog $::env(CHECK_NETLIST)

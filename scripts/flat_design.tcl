@@ -1,0 +1,64 @@
+source flow/common/platform.tcl
+set sram_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+array set io_corner {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C}
+array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+array set monitor_corner {slow slow fast fast}
+
+# One corner a session, since generated clocks mix the latencies of several corners.
+set corner $::env(CHECK_CORNER)
+if {![info exists io_corner($corner)]} {
+  puts "FAIL $::check_name: unknown corner $corner"
+  exit 1
+}
+foreach name {CHECK_CHIP_NETLIST CHECK_LANES_NETLIST CHECK_CHIP_SPEF CHECK_LANES_SPEF} {
+  if {![file readable $::env($name)]} {
+    puts "FAIL $::check_name: cannot read $::env($name)"
+    exit 1
+  }
+}
+
+# VIEWS
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $platform_root/lef/sg13g2_io.lef
+read_lef $platform_root/lef/bondpad_70x70.lef
+foreach master $sram_masters {
+  read_lef $sram_root/lef/$master.lef
+}
+read_lef views/lrp_ptmon.lef
+define_corners $corner
+read_liberty -corner $corner $corner_lib($corner)
+read_liberty -corner $corner $platform_root/lib/sg13g2_io_$io_corner($corner).lib
+foreach master $sram_masters {
+  read_liberty -corner $corner $sram_root/lib/${master}_$sram_corner($corner).lib
+}
+read_liberty -corner $corner views/lrp_ptmon_$monitor_corner($corner).lib
+
+# NETLISTS
+read_verilog $::env(CHECK_CHIP_NETLIST)
+read_verilog $::env(CHECK_LANES_NETLIST)
+link_design -hier lrp_chip
+
+# CONSTRAINTS
+set ::SIGNOFF_MODE func
+set ::clock_tree_built $::env(CHECK_CHIP_TREE)
+read_sdc constraints/lrp_chip.sdc
+
+# PARASITICS
+read_spef -corner $corner $::env(CHECK_CHIP_SPEF)
+read_spef -corner $corner -path u_lanes $::env(CHECK_LANES_SPEF)
+
+puts "flat design: [file tail $::env(CHECK_CHIP_NETLIST)] with u_lanes from [file tail $::env(CHECK_LANES_NETLIST)], $corner corner"
+puts "parasitics: chip [file tail $::env(CHECK_CHIP_SPEF)], partition $::env(CHECK_LANES_SPEF)"
+
+# Every net of the partition must take its parasitics from the partition's file.
+set unannotated_file $::env(CHECK_OUT)/unannotated_$corner.txt
+report_parasitic_annotation -report_unannotated > $unannotated_file
+set file [open $unannotated_file]
+set inside [llength [lsearch -all [split [read $file] \n] { u_lanes/*}]]
+close $file
+if {$inside} {
+  puts "FAIL $::check_name: $inside drivers in u_lanes without parasitics (see $unannotated_file)"
+  exit 1
+}
