@@ -21,3 +21,5 @@ EQUIV_RUN = tools/equiv.sh
 
 # SIMULATION
 SIM_RUN = $(SIM) sim
+# A file list run with the bench's top module named: $(call SIM_LIST_RUN,LIST,TOP)
+SIM_LIST_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
