@@ -15,11 +15,9 @@ module lrp_bg_estimator (
 );
 
   reg  [16:0] weighted_count;
-  reg  [14:0] below;
   reg  [7:0]  weight;
   wire [8:0]  level;
   integer     i;
-  integer     j;
 
   // Per-period weight
   always @(*) begin
@@ -47,22 +45,13 @@ module lrp_bg_estimator (
   assign level = weighted_count[16:8];
   assign background = {7'd0, level};
 
-  // Threshold compare
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      below <= 15'd0;
-    end else begin
-      for (i = 0; i < 15; i = i + 1) begin
-        below[i] <= (cfg_thresholds[16*i +: 16] < {7'd0, level});
-      end
-    end
-  end
-
   // Table index
+  // Counted straight from the level, with no register, so that a close in the cycle after the pixel's
+  // last word already sees that word.
   always @(*) begin
     table_index = 4'd0;
-    for (j = 0; j < 15; j = j + 1) begin
-      table_index = table_index + {3'd0, below[j]};
+    for (i = 0; i < 15; i = i + 1) begin
+      table_index = table_index + {3'd0, (cfg_thresholds[16*i +: 16] < {7'd0, level})};
     end
   end
 

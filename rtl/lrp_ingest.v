@@ -46,7 +46,6 @@ module lrp_ingest (
   reg  [15:0] in_word;
   reg         pixel_open;
   reg         pixel_dropped;
-  reg         close_pending;
   reg  [1:0]  bank;
   reg  [9:0]  word_count;
   reg         cap_overflow;
@@ -58,9 +57,11 @@ module lrp_ingest (
   reg  [1:0]  free_bank;
   wire        in_start;
   wire [1:0]  in_period;
-  wire [12:0] in_bin;
-  wire        in_range;
-  wire        close_trigger;
+  reg         in_range;
+  reg         range_drop;
+  reg         cap_drop;
+  wire        close_now;
+  wire        hold;
   wire        take_word;
   wire        open_now;
   wire        drop_now;
@@ -73,18 +74,16 @@ module lrp_ingest (
 
   assign in_start = in_word[15];
   assign in_period = in_word[14:13];
-  assign in_bin = in_word[12:0];
 
+  // The range check is made on the FIFO's output, so its 13-bit compare is a cycle ahead of the word.
   always @(*) begin
-    case (in_period)
+    case (fifo_word[14:13])
       2'd0: period_length = cfg_period0;
       2'd1: period_length = cfg_period1;
       2'd2: period_length = cfg_period2;
       default: period_length = cfg_period3;
     endcase
   end
-
-  assign in_range = (in_bin < period_length);
 
   // Lowest free bank
   always @(*) begin
@@ -102,12 +101,14 @@ module lrp_ingest (
   assign any_free = |bank_free;
 
   // FLOW CONTROL
-  // A start word that finds a pixel active waits one cycle while the old pixel is closed, because
-  // the close and the claim both drive ing_bank. The FIFO absorbs the stall.
+  // A start word closes the old pixel and claims the new bank in the same cycle. It waits one cycle only
+  // right after a claim, because bank_free offers no bank until the engine has moved on to the next one.
+  // An idle expiry that meets a word gives way to it, because the gap then ended in time.
   assign pixel_active = pixel_open | pixel_dropped;
-  assign close_trigger = ~close_pending & pixel_active & ((in_valid & in_start) | idle_expired);
-  assign take_word = in_valid & ~close_pending & ~close_trigger;
-  assign fifo_read = fifo_valid & (~in_valid | take_word);
+  assign hold = in_valid & in_start & ing_claim;
+  assign take_word = in_valid & ~hold;
+  assign close_now = pixel_active & (in_valid ? take_word & in_start : idle_expired);
+  assign fifo_read = fifo_valid & ~hold;
   assign busy = in_valid | pixel_active;
 
   // Word actions
@@ -129,18 +130,18 @@ module lrp_ingest (
       in_valid <= 1'b0;
     end else if (soft_reset) begin
       in_valid <= 1'b0;
-    end else if (fifo_read) begin
-      in_valid <= 1'b1;
-    end else if (take_word) begin
-      in_valid <= 1'b0;
+    end else begin
+      in_valid <= fifo_read | hold;
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_word <= 16'h0000;
+      in_range <= 1'b0;
     end else if (fifo_read) begin
       in_word <= fifo_word;
+      in_range <= (fifo_word[12:0] < period_length);
     end
   end
 
@@ -150,7 +151,6 @@ module lrp_ingest (
     if (!rst_n) begin
       pixel_open <= 1'b0;
       pixel_dropped <= 1'b0;
-      close_pending <= 1'b0;
       bank <= 2'd0;
       word_count <= 10'd0;
       cap_overflow <= 1'b0;
@@ -159,14 +159,12 @@ module lrp_ingest (
     end else if (soft_reset) begin
       pixel_open <= 1'b0;
       pixel_dropped <= 1'b0;
-      close_pending <= 1'b0;
       word_count <= 10'd0;
       cap_overflow <= 1'b0;
       pixel_number <= 16'd0;
       next_pixel_number <= 16'd0;
     end else begin
-      close_pending <= close_trigger;
-      if (close_pending) begin
+      if (close_now) begin
         pixel_open <= 1'b0;
         pixel_dropped <= 1'b0;
       end
@@ -195,7 +193,7 @@ module lrp_ingest (
     if (!rst_n) begin
       idle_count <= 16'd0;
       idle_expired <= 1'b0;
-    end else if (soft_reset | in_valid | ~pixel_active | close_pending) begin
+    end else if (soft_reset | in_valid | ~pixel_active | close_now) begin
       idle_count <= 16'd0;
       idle_expired <= 1'b0;
     end else begin
@@ -219,7 +217,7 @@ module lrp_ingest (
     end else begin
       ing_claim <= open_now;
       ing_write <= store_now;
-      ing_close <= close_pending & pixel_open;
+      ing_close <= close_now & pixel_open;
       ing_bank <= open_now ? free_bank : bank;
     end
   end
@@ -235,6 +233,7 @@ module lrp_ingest (
   end
 
   // Pixel summary, loaded with the close
+  // The counts still hold the old pixel here, while the estimator already clears for the new one.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ing_word_count <= 10'd0;
@@ -242,7 +241,7 @@ module lrp_ingest (
       ing_background <= 16'd0;
       ing_table_index <= 4'd0;
       ing_cap_overflow <= 1'b0;
-    end else if (close_pending) begin
+    end else if (close_now) begin
       ing_word_count <= word_count;
       ing_pixel_number <= pixel_number;
       ing_background <= bg_background;
@@ -252,24 +251,29 @@ module lrp_ingest (
   end
 
   // DROP COUNTERS
+  // The counters follow the registered drop flags, one cycle after IRQ_STATUS sees the drop.
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_word <= 1'b0;
       drop_pixel <= 1'b0;
+      range_drop <= 1'b0;
+      cap_drop <= 1'b0;
       count_range <= 16'd0;
       count_cap <= 16'd0;
       count_pixel_drop <= 16'd0;
     end else begin
       drop_word <= range_drop_now | cap_drop_now;
       drop_pixel <= drop_now;
-      if (range_drop_now & (count_range != 16'hFFFF)) begin
+      range_drop <= range_drop_now;
+      cap_drop <= cap_drop_now;
+      if (range_drop & (count_range != 16'hFFFF)) begin
         count_range <= count_range + 16'd1;
       end
-      if (cap_drop_now & (count_cap != 16'hFFFF)) begin
+      if (cap_drop & (count_cap != 16'hFFFF)) begin
         count_cap <= count_cap + 16'd1;
       end
-      if (drop_now & (count_pixel_drop != 16'hFFFF)) begin
+      if (drop_pixel & (count_pixel_drop != 16'hFFFF)) begin
         count_pixel_drop <= count_pixel_drop + 16'd1;
       end
     end

@@ -323,7 +323,9 @@ module lrp_sequencer #(parameter LANES = 20) (
             end
           end
           INGEST: begin
-            if (ing_close && ing_bank == b) begin
+            // Only one bank ingests at a time, so the close needs no bank number and ing_bank may
+            // name a bank claimed in the same cycle.
+            if (ing_close) begin
               bank_state[b * 3 +: 3] <= WAITING;
               bank_words[b * 10 +: 10] <= ing_word_count;
               bank_pixel[b * 16 +: 16] <= ing_pixel_number;

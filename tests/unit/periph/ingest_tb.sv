@@ -18,6 +18,7 @@ module ingest_tb;
   wire [15:0]  bg_background;
   wire [3:0]   bg_table_index;
   reg  [3:0]   bank_busy = 4'b0000;
+  wire [3:0]   bank_free;
   wire         ing_claim;
   wire         ing_write;
   wire [1:0]   ing_bank;
@@ -60,7 +61,7 @@ module ingest_tb;
     .bg_period        (bg_period),
     .bg_background    (bg_background),
     .bg_table_index   (bg_table_index),
-    .bank_free        (~bank_busy),
+    .bank_free        (bank_free),
     .ing_claim        (ing_claim),
     .ing_write        (ing_write),
     .ing_bank         (ing_bank),
@@ -185,40 +186,32 @@ module ingest_tb;
 
   // ENGINE MODEL
   // Claims must name a free bank, writes go to the claimed bank in address order, and each close
-  // is compared with the reference. Banks are freed at once unless keep_banks is set.
+  // is compared with the reference. As in the engine, banks are offered in turn, none in the cycle of a
+  // claim, and a close names no bank, since it may come with the claim of the next one. Banks are
+  // freed at once unless keep_banks is set. Ingest may refuse a word only in the cycle of a claim.
 
   reg  [1:0]  open_bank;
+  reg  [1:0]  claim_pointer = 2'd0;
   reg         bank_claimed = 1'b0;
   integer     next_address = 0;
   integer     word_index = 0;
+  integer     claims = 0;
+  integer     refusals = 0;
+
+  assign bank_free = (bank_busy[claim_pointer] || ing_claim) ? 4'b0000 : (4'b0001 << claim_pointer);
 
   always @(posedge clk) begin
     if (rst_n && !soft_reset) begin
-      if (ing_claim) begin
-        if (bank_busy[ing_bank]) begin
-          $error("claim of busy bank %0d", ing_bank);
+      if (fifo_valid && !fifo_read) begin
+        if (!ing_claim) begin
+          $error("word 0x%04h refused outside a claim", fifo_word);
           errors = errors + 1;
         end
-        bank_busy[ing_bank] <= 1'b1;
-        open_bank = ing_bank;
-        bank_claimed = 1'b1;
-        next_address = 0;
-      end
-      if (ing_write) begin
-        if (!bank_claimed || ing_bank != open_bank || ing_address != next_address) begin
-          $error("write to bank %0d address %0d, expected bank %0d address %0d", ing_bank, ing_address, open_bank, next_address);
-          errors = errors + 1;
-        end
-        if (ing_data != expect_word[word_index]) begin
-          $error("bank word 0x%04h, expected 0x%04h", ing_data, expect_word[word_index]);
-          errors = errors + 1;
-        end
-        next_address = next_address + 1;
-        word_index = word_index + 1;
+        refusals = refusals + 1;
       end
       if (ing_close) begin
-        if (!bank_claimed || ing_bank != open_bank) begin
-          $error("close of bank %0d, which is not the open one", ing_bank);
+        if (!bank_claimed) begin
+          $error("close with no bank open");
           errors = errors + 1;
         end
         if (pixels_checked >= pixels_expected) begin
@@ -239,18 +232,63 @@ module ingest_tb;
         pixels_checked = pixels_checked + 1;
         bank_claimed = 1'b0;
         if (!keep_banks) begin
-          bank_busy[ing_bank] <= 1'b0;
+          bank_busy[open_bank] <= 1'b0;
         end
       end
+      if (ing_claim) begin
+        if (bank_busy[ing_bank] || bank_claimed) begin
+          $error("claim of bank %0d while it is busy or bank %0d is open", ing_bank, open_bank);
+          errors = errors + 1;
+        end
+        bank_busy[ing_bank] <= 1'b1;
+        claim_pointer <= ing_bank + 2'd1;
+        claims = claims + 1;
+        open_bank = ing_bank;
+        bank_claimed = 1'b1;
+        next_address = 0;
+      end
+      if (ing_write) begin
+        if (!bank_claimed || ing_bank != open_bank || ing_address != next_address) begin
+          $error("write to bank %0d address %0d, expected bank %0d address %0d", ing_bank, ing_address, open_bank, next_address);
+          errors = errors + 1;
+        end
+        if (ing_data != expect_word[word_index]) begin
+          $error("bank word 0x%04h, expected 0x%04h", ing_data, expect_word[word_index]);
+          errors = errors + 1;
+        end
+        next_address = next_address + 1;
+        word_index = word_index + 1;
+      end
     end
+  end
+
+  // Cases that the directed stimulus must reach
+  integer     start_after_start = 0;
+  integer     close_with_claim = 0;
+  integer     idle_meets_start = 0;
+
+  always @(posedge clk) begin
+    if (ing_close && ing_claim) close_with_claim = close_with_claim + 1;
+    if (u_ingest.in_valid && u_ingest.in_start && u_ingest.pixel_active) begin
+      if (u_ingest.idle_expired) idle_meets_start = idle_meets_start + 1;
+    end
+  end
+
+  reg         start_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (u_ingest.take_word && u_ingest.in_start && start_seen) start_after_start = start_after_start + 1;
+    start_seen <= u_ingest.take_word && u_ingest.in_start;
   end
 
   // STIMULUS
 
   task offer(input [15:0] word, input integer gap);
+    reg taken;
     begin
       fifo_valid = 1'b0;
-      if (gap > 2 * idle_cycles + 4) begin
+      // Before a start word the pixel may close on either side of the gap, with the same summary.
+      if (gap > 2 * idle_cycles + 4 || (word[15] && gap >= idle_cycles / 2)) begin
         ref_close;
       end
       repeat (gap) @(posedge clk);
@@ -258,8 +296,10 @@ module ingest_tb;
       ref_word(word);
       fifo_valid = 1'b1;
       fifo_word = word;
-      @(posedge clk);
-      while (!fifo_read) begin
+      taken = 1'b0;
+      while (!taken) begin
+        @(negedge clk);
+        taken = fifo_read;
         @(posedge clk);
       end
       #0.1;
@@ -326,6 +366,7 @@ module ingest_tb;
 
   integer k;
   integer n;
+  integer w;
   integer word_drops = 0;
   integer pixel_drops = 0;
 
@@ -381,11 +422,50 @@ module ingest_tb;
     settle;
     check_counts;
 
+    // Start words back to back, alone and after long pixels
+    for (k = 0; k < 30; k = k + 1) begin
+      offer(random_word(1'b1, 10), 0);
+    end
+    for (k = 0; k < 20; k = k + 1) begin
+      n = $urandom(seed) % 3;
+      for (w = 0; w < n; w = w + 1) begin
+        offer(random_word(1'b1, 0), 0);
+      end
+      pixel(1 + $urandom(seed) % 300, 2);
+    end
+    settle;
+    check_counts;
+
+    // Last word of a pixel taking the level past a threshold, closed at once by a start word
+    weight[0] = 8'd255;
+    for (k = 0; k < 8; k = k + 1) begin
+      n = thresholds[16*k +: 16] + 2;
+      offer({1'b1, 2'd0, 13'd5}, 0);
+      for (w = 1; w < n; w = w + 1) begin
+        offer({1'b0, 2'd0, 13'd7}, 0);
+      end
+    end
+    settle;
+    check_counts;
+
+    // Idle expiry in the same cycle as a start word, at gaps around the limit
+    for (k = 0; k < 2; k = k + 1) begin
+      for (n = idle_cycles - 3; n <= idle_cycles + 5; n = n + 1) begin
+        pixel(40 + $urandom(seed) % 40, 0);
+        offer(random_word(1'b1, 0), n);
+      end
+    end
+    settle;
+    check_counts;
+
     // No free bank: the first four pixels hold their banks, later ones are dropped whole
     keep_banks = 1'b1;
     claims_expected = 0;
     for (k = 0; k < 8; k = k + 1) begin
       pixel(3 + $urandom(seed) % 5, 20);
+    end
+    for (k = 0; k < 6; k = k + 1) begin
+      offer(random_word(1'b1, 20), 0);
     end
     @(posedge clk);
     #0.1;
@@ -406,6 +486,7 @@ module ingest_tb;
     soft_reset = 1'b0;
     bank_claimed = 1'b0;
     bank_busy = 4'b0000;
+    claim_pointer = 2'd0;
     ref_open = 1'b0;
     ref_dropped = 1'b0;
     ref_number = 16'd0;
@@ -425,10 +506,21 @@ module ingest_tb;
       $error("ingest busy after the stream");
       errors = errors + 1;
     end
+    if (refusals > claims) begin
+      $error("%0d words refused for %0d claims", refusals, claims);
+      errors = errors + 1;
+    end
+    if (start_after_start == 0 || close_with_claim == 0 || idle_meets_start == 0) begin
+      $error("%0d start words after a start, %0d closes with a claim, %0d idle expiries with a start",
+             start_after_start, close_with_claim, idle_meets_start);
+      errors = errors + 1;
+    end
 
     if (errors == 0) begin
       $display("ingest_tb: %0d pixels, %0d words stored, %0d range and %0d cap drops, %0d pixels dropped",
                pixels_checked, words_expected, range_expected, cap_expected, pixdrop_expected);
+      $display("ingest_tb: %0d start words after a start, %0d closes with a claim, %0d idle expiries with a start, %0d words refused for %0d claims",
+               start_after_start, close_with_claim, idle_meets_start, refusals, claims);
       $display("TEST PASS");
     end else begin
       $display("TEST FAIL: %0d errors", errors);
