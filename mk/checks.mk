@@ -80,6 +80,47 @@ check-res-skew: $(check_flat_inputs)
 	( $(call flat_check,fast,res_skew,$(RES_SKEW_LIMIT)) ) || status=1; \
 	exit $$status
 
+# SCAN SHIFT
+# Cell models come from the kit's Liberty, and scripts/scan_cells.v adds the clock gate, the bond pad and
+# SRAM boxes. A chain is traced in the netlist to count its flops, then a random pattern is shifted
+# through all chains in shift mode and must come out after exactly that many cycles.
+SCAN_KIT_CELLS := $(CHECKS)/scan/kit_cells.v
+SCAN_IO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
+SCAN_LANES_NETLIST ?= $(CHECK_LANES_NETLIST)
+SCAN_BALANCE ?= 0.10
+
+$(SCAN_KIT_CELLS): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# level, top, scan-in, scan-out, clock, holds, netlists, models
+scan_prepare = mkdir -p $(CHECKS)/scan/$(1) && python3 scripts/scan_shift.py prepare --top $(2) --scan-in '$(3)' \
+  --scan-out '$(4)' --clock $(5) --hold $(6) --netlist $(7) --models $(SCAN_KIT_CELLS) scripts/scan_cells.v $(8) \
+  --balance $(SCAN_BALANCE) --out $(CHECKS)/scan/$(1)
+scan_simulate = printf '%s\n' $(SCAN_KIT_CELLS) scripts/scan_cells.v $(3) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.v \
+  > $(CHECKS)/scan/$(1)/files.f && $(call SIM_LIST_RUN,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
+  > $(CHECKS)/scan/$(1)/simulation.log 2>&1
+scan_judge = python3 scripts/scan_shift.py judge --top $(2) --scan-in '$(3)' --scan-out '$(4)' --balance $(SCAN_BALANCE) \
+  --out $(CHECKS)/scan/$(1) --log $(CHECKS)/scan/$(1)/simulation.log
+
+scan_lanes = $(call scan_prepare,$(1),lrp_lanes,scan_in[{i}],scan_out[{i}],clk,rst_n=1 scan_en=1,$(2),) && \
+  $(call scan_simulate,$(1),$(2),) && \
+  $(call scan_judge,$(1),lrp_lanes,scan_in[{i}],scan_out[{i}])
+scan_chip_models := $(SCAN_IO_MODELS) views/lrp_ptmon_model.v
+scan_chip = $(call scan_prepare,$(1),lrp_chip,TS_D[{i}],RES_D[{i}],CLK,$(2),$(3),$(scan_chip_models)) && \
+  $(call scan_simulate,$(1),$(3),$(scan_chip_models)) && \
+  $(call scan_judge,$(1),lrp_chip,TS_D[{i}],RES_D[{i}])
+
+.PHONY: check-scan check-scan-lanes check-scan-chip
+check-scan: check-scan-lanes check-scan-chip
+
+check-scan-lanes: $(SCAN_KIT_CELLS)
+	$(call scan_lanes,lrp_lanes,$(SCAN_LANES_NETLIST)) 2>&1 | tee $(CHECKS)/scan_lanes.log
+
+check-scan-chip: $(SCAN_KIT_CELLS) $(check_flat_inputs)
+	$(call scan_chip,lrp_chip,RST_N=1 TEST_MODE=1 SCAN_EN=1 SPI_CS_N=1,$(check_chip_netlist) $(SCAN_LANES_NETLIST)) \
+	  2>&1 | tee $(CHECKS)/scan_chip.log
+
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input. A case passes here when the check exits non-zero and prints FAIL.
 expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
@@ -91,7 +132,7 @@ expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
   fi
 
 .PHONY: test-checks
-test-checks: $(check_flat_inputs)
+test-checks: $(check_flat_inputs) $(SCAN_KIT_CELLS)
 	mkdir -p $(CHECKS)/tests
 	awk '!/^ROW/ || $$5 < 1600000' $(CHECK_CHIP_DEF) > $(CHECKS)/tests/low_core.def
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF)),utilization_low_core)
@@ -107,3 +148,7 @@ test-checks: $(check_flat_inputs)
 	sed 's/^ sg13g2_IOPadOut16mA u_pad_RES_D_0 / sg13g2_IOPadOut4mA u_pad_RES_D_0 /' $(check_chip_netlist) > $(CHECKS)/tests/weak_res_pad.v
 	$(call expect_fail,$(call flat_run,fast,res_skew,$(RES_SKEW_LIMIT)) CHECK_CHIP_NETLIST=$(CHECKS)/tests/weak_res_pad.v \
 	  $(PNR_RUN) scripts/res_skew.tcl,res_skew_weak_pad)
+	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(SCAN_LANES_NETLIST) > $(CHECKS)/tests/flop_in_reset.v
+	$(call expect_fail,$(call scan_lanes,test_flop_in_reset,$(CHECKS)/tests/flop_in_reset.v),scan_flop_in_reset)
+	$(call expect_fail,$(call scan_chip,test_functional_mode,RST_N=1 TEST_MODE=0 SCAN_EN=1 SPI_CS_N=1,\
+	  $(check_chip_netlist) $(SCAN_LANES_NETLIST)),scan_functional_mode)
