@@ -81,8 +81,8 @@ check-res-skew: $(check_flat_inputs)
 	exit $$status
 
 # SCAN SHIFT
-# Cell models come from the kit's Liberty, and scripts/scan_cells.v adds the clock gate, the bond pad and
-# SRAM boxes. A chain is traced in the netlist to count its flops, then a random pattern is shifted
+# Cell models come from the kit's Liberty, scripts/cell_models.v adds the clock gate and the bond pad, and
+# the SRAMs are boxes. A chain is traced in the netlist to count its flops, then a random pattern is shifted
 # through all chains in shift mode and must come out after exactly that many cycles.
 SCAN_KIT_CELLS := $(CHECKS)/scan/kit_cells.v
 SCAN_IO_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
@@ -95,9 +95,9 @@ $(SCAN_KIT_CELLS): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 
 # level, top, scan-in, scan-out, clock, holds, netlists, models
 scan_prepare = mkdir -p $(CHECKS)/scan/$(1) && python3 scripts/scan_shift.py prepare --top $(2) --scan-in '$(3)' \
-  --scan-out '$(4)' --clock $(5) --hold $(6) --netlist $(7) --models $(SCAN_KIT_CELLS) scripts/scan_cells.v $(8) \
+  --scan-out '$(4)' --clock $(5) --hold $(6) --netlist $(7) --models $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(8) \
   --balance $(SCAN_BALANCE) --out $(CHECKS)/scan/$(1)
-scan_simulate = printf '%s\n' $(SCAN_KIT_CELLS) scripts/scan_cells.v $(3) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.v \
+scan_simulate = printf '%s\n' $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(3) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.v \
   > $(CHECKS)/scan/$(1)/files.f && $(call SIM_LIST_RUN,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
   > $(CHECKS)/scan/$(1)/simulation.log 2>&1
 scan_judge = python3 scripts/scan_shift.py judge --top $(2) --scan-in '$(3)' --scan-out '$(4)' --balance $(SCAN_BALANCE) \
@@ -120,6 +120,31 @@ check-scan-lanes: $(SCAN_KIT_CELLS)
 check-scan-chip: $(SCAN_KIT_CELLS) $(check_flat_inputs)
 	$(call scan_chip,lrp_chip,RST_N=1 TEST_MODE=1 SCAN_EN=1 SPI_CS_N=1,$(check_chip_netlist) $(SCAN_LANES_NETLIST)) \
 	  2>&1 | tee $(CHECKS)/scan_chip.log
+
+# OUTPUTS KNOWN AFTER RESET
+# A four-state run from power-up, with every register unknown and RST_N low from the start, on the RTL,
+# the synthesized netlists and the chip's netlist at CHECK_CHIP_STAGE. The SRAMs take the kit's models.
+X_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+X_MODELS := $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(X_SRAM_MODELS)
+X_RTL := $(wildcard rtl/*.v)
+X_SYNTH := build/lrp_chip/1_synth.v build/lrp_lanes/1_synth.v rtl/lrp_ptmon.v
+X_LAYOUT = $(check_chip_netlist) $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v
+
+# level, design files
+x_check = mkdir -p $(CHECKS)/x_check && \
+  printf '%s\n' +define+FUNCTIONAL $(2) $(X_MODELS) scripts/x_check_tb.sv > $(CHECKS)/x_check/$(1).f && \
+  $(call SIM_LIST_RUN,$(CHECKS)/x_check/$(1).f,x_check_tb) +level=$(1) > $(CHECKS)/x_check/$(1).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|unknown)' $(CHECKS)/x_check/$(1).log; \
+  test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/x_check/$(1).log
+
+.PHONY: check-x
+check-x: $(SCAN_KIT_CELLS) $(check_flat_inputs)
+	status=0; \
+	( $(call x_check,rtl,$(X_RTL)) ) || status=1; \
+	( $(call x_check,synth,$(X_SYNTH)) ) || status=1; \
+	( $(call x_check,layout,$(X_LAYOUT)) ) || status=1; \
+	exit $$status
 
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input. A case passes here when the check exits non-zero and prints FAIL.
@@ -150,5 +175,9 @@ test-checks: $(check_flat_inputs) $(SCAN_KIT_CELLS)
 	  $(PNR_RUN) scripts/res_skew.tcl,res_skew_weak_pad)
 	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(SCAN_LANES_NETLIST) > $(CHECKS)/tests/flop_in_reset.v
 	$(call expect_fail,$(call scan_lanes,test_flop_in_reset,$(CHECKS)/tests/flop_in_reset.v),scan_flop_in_reset)
+	mkdir -p $(CHECKS)/tests/x_check
+	sed '/irq <= 1.b0;/d' rtl/lrp_reg_file.v > $(CHECKS)/tests/x_check/lrp_reg_file.v
+	$(call expect_fail,$(call x_check,test_irq_without_reset,$(filter-out rtl/lrp_reg_file.v,$(X_RTL)) \
+	  $(CHECKS)/tests/x_check/lrp_reg_file.v),x_check_irq_without_reset)
 	$(call expect_fail,$(call scan_chip,test_functional_mode,RST_N=1 TEST_MODE=0 SCAN_EN=1 SPI_CS_N=1,\
 	  $(check_chip_netlist) $(SCAN_LANES_NETLIST)),scan_functional_mode)

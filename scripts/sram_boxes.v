@@ -1,27 +1,3 @@
-// Models that the kit's Liberty does not give, for the scan shift simulation.
-
-// CLOCK GATE
-// The enable latch is open while CLK is low, and SCE forces it open.
-module sg13g2_slgcp_1 (GATE, SCE, CLK, GCLK);
-  input GATE;
-  input SCE;
-  input CLK;
-  output GCLK;
-  reg enable;
-
-  always @(CLK or GATE or SCE)
-    if (!CLK)
-      enable = GATE | SCE;
-
-  assign GCLK = CLK & enable;
-endmodule
-
-// BOND PAD
-module bondpad_70x70 (pad);
-  inout pad;
-endmodule
-
-// SRAMS
 // Shifting never reads a macro, so each is a box with ports alone, and its outputs float.
 module RM_IHPSG13_1P_512x16_c2_bm_bist (A_CLK, A_MEN, A_WEN, A_REN, A_ADDR, A_DIN, A_DLY, A_DOUT, A_BM, A_BIST_CLK, A_BIST_EN,
   A_BIST_MEN, A_BIST_WEN, A_BIST_REN, A_BIST_ADDR, A_BIST_DIN, A_BIST_BM);
