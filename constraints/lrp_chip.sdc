@@ -15,6 +15,11 @@ set test [expr {$mode ne "func"}]
 set_case_analysis $test [get_ports TEST_MODE]
 # Scan enable is high only while shifting
 set_case_analysis [expr {$mode eq "shift"}] [get_ports SCAN_EN]
+# The tester holds RST_N released while it shifts and captures, so no test pattern runs through the
+# reset tree and its direct paths are timed in the functional mode alone.
+if {$test} {
+  set_case_analysis 1 [get_ports RST_N]
+}
 
 # CLOCKS
 if {$test} {

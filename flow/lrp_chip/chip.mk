@@ -33,18 +33,22 @@ chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_
 
 $(CHIP)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(chip_$*_inputs) > $@.new
+	@{ sha256sum $(chip_$*_inputs); echo '$(chip_$*_values)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 chip_cts_inputs := $(CHIP)/3_place.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
-  flow/lrp_chip/cts.tcl
+  flow/lrp_chip/cts.tcl flow/lrp_chip/test_hold.tcl
 chip_route_inputs := $(CHIP)/4_cts.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
   flow/lrp_chip/route.tcl
+chip_eco_inputs := $(CHIP)/5_route.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
+  flow/lrp_chip/eco.tcl
+chip_eco_values := $(ECO_PARASITICS)
 
 $(CHIP)/hash/floorplan: $(CHIP)/1_synth.v $(CHIP_LANES_VIEWS)
 $(CHIP)/hash/place: $(CHIP)/2_floorplan.odb $(CHIP_LANES_VIEWS)
 $(CHIP)/hash/cts: $(CHIP)/3_place.odb $(CHIP_LANES_VIEWS)
 $(CHIP)/hash/route: $(CHIP)/4_cts.odb $(CHIP_LANES_VIEWS)
+$(CHIP)/hash/eco: $(CHIP)/5_route.odb $(CHIP_LANES_VIEWS)
 
 $(CHIP_LANES_LIBS): $(CHIP_LANES_LEF) ;
 
@@ -74,8 +78,11 @@ $(CHIP)/3_place.odb: $(CHIP)/hash/place
 
 $(CHIP)/3_place.def: $(CHIP)/3_place.odb
 
+# The tree and functional repair, then hold repair in each test mode
 $(CHIP)/4_cts.odb: $(CHIP)/hash/cts
-	$(call chip_stage,flow/lrp_chip/cts.tcl,3_place,4_cts)
+	$(call chip_stage,flow/lrp_chip/cts.tcl,3_place,4_cts_func)
+	$(call chip_stage,flow/lrp_chip/test_hold.tcl,4_cts_func,4_cts_capture,SIGNOFF_MODE=capture)
+	$(call chip_stage,flow/lrp_chip/test_hold.tcl,4_cts_capture,4_cts,SIGNOFF_MODE=shift)
 
 $(CHIP)/4_cts.def: $(CHIP)/4_cts.odb
 
@@ -83,6 +90,14 @@ $(CHIP)/5_route.odb: $(CHIP)/hash/route
 	$(call chip_stage,flow/lrp_chip/route.tcl,4_cts,5_route)
 
 $(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb
+
+# ECO
+# Timing repair on the routed database, from the flow's extraction or, with ECO_PARASITICS naming the
+# parasitics folder of a sign-off run, from sign-off's own.
+$(CHIP)/6_final.odb: $(CHIP)/hash/eco
+	$(call chip_stage,flow/lrp_chip/eco.tcl,5_route,6_final,$(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)))
+
+$(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
@@ -97,11 +112,12 @@ doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip check-chip early-chip image-chip
+.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip check-chip early-chip image-chip
 synth-chip: $(CHIP)/1_synth.v
 floorplan-chip: $(CHIP)/2_floorplan.odb
 place-chip: $(CHIP)/3_place.odb
 cts-chip: $(CHIP)/4_cts.odb
 route-chip: $(CHIP)/5_route.odb
+eco-chip: $(CHIP)/6_final.odb
 check-chip: $(CHIP)/3_place.checked
 image-chip: doc/images/lrp_chip_placed.png

@@ -139,6 +139,24 @@ clock_tree_synthesis -clk_nets $roots -root_buf sg13g2_buf_16 -buf_list $clock_b
   -distance_between_buffers $cts_buffer_distance
 set_propagated_clock [all_clocks]
 
+# TEST CLOCK FEED
+# In test modes the TS_CLK and SCLK domains take CLK at their muxes. Taken at the leaves of the CLK tree,
+# as the builder leaves them, those registers would be clocked a whole tree later than the CLK pad, and
+# every test input with its minimum delay of 0 would need that much delay. The muxes take CLK from the
+# tree's first level instead.
+set clock_root [[[$block findInst u_pad_CLK] findITerm p2c] getNet]
+set first_level NULL
+foreach term [$clock_root getITerms] {
+  if {[$term isInputSignal]} {
+    set first_level [[[$term getInst] findITerm X] getNet]
+  }
+}
+foreach mux {u_core/u_ts_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
+  set term [[$block findInst $mux] findITerm A1]
+  $term disconnect
+  $term connect $first_level
+}
+
 # BUDGETS BEHIND THE TREE
 # The constraints are read again so that the port delays count behind the tree.
 set ::clock_tree_built 1

@@ -89,8 +89,26 @@ proc scan_stitch_chip {chains} {
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
       [dict get $rank $clock]]
   }
+  # The first flop of chain i is the one that captures TS_D[i] in function, so that the scan-in path is
+  # timed against TS_CLK in every mode, as the functional input is. A CLK flop there would hold a
+  # TS_CLK-to-CLK crossing bound in the functional mode against the hold delay of the test modes.
+  set heads {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set head ""
+    foreach term [[pad_core_net $block TS_D_$chain] getITerms] {
+      if {[[$term getMTerm] getName] eq "D" && [[$term getInst] findITerm SCD] ne "NULL"} {
+        set head [$term getInst]
+      }
+    }
+    if {$head eq "" || [dict get $domain [string map {\\ {}} [$head getName]]] ne "TS_CLK"} {
+      error "scan: no TS_CLK flop captures TS_D\[$chain\]"
+    }
+    lappend heads $head
+  }
+  set flops [lsearch -all -inline -not -regexp $flops [join [lmap head $heads { string cat ^ $head " " }] |]]
   set flops [lsort -integer -index 2 $flops]
   set total [llength $flops]
+  set head_rank [dict get $rank TS_CLK]
 
   set latch [$db findMaster sg13g2_dllrq_1]
   set tie [$db findMaster sg13g2_tiehi]
@@ -104,6 +122,9 @@ proc scan_stitch_chip {chains} {
     set previous [pad_core_net $block TS_D_$chain]
     set previous_rank -1
     set previous_inst NULL
+    set head [lindex $heads $chain]
+    set box [$head getBBox]
+    set band [linsert $band 0 [list $head [$box xMin] [$box yMin] $head_rank]]
     foreach flop $band {
       lassign $flop inst x y rank
       if {$previous_rank >= 0 && $rank != $previous_rank} {
@@ -148,6 +169,6 @@ proc scan_stitch_chip {chains} {
     }
     lappend lengths [llength $band]
   }
-  puts "scan: $total flops in $chains chains of [lsort -integer -unique $lengths], $lockups lockup latches"
+  puts "scan: [expr {$total + $chains}] flops in $chains chains of [lsort -integer -unique $lengths], $lockups lockup latches"
   return $lengths
 }

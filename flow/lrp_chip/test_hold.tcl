@@ -1,0 +1,42 @@
+source flow/common/setup.tcl
+source flow/lrp_chip/settings.tcl
+source flow/lrp_chip/views.tcl
+
+read_db $::env(FLOW_IN).odb
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# HOLD IN A TEST MODE
+# Every register takes CLK here and every input has a minimum delay of 0 at the pin, so the inputs and the
+# paths between the domains need hold repair that the functional constraints do not ask for. The cells
+# that it adds are kept from later functional repair, which would take them out again.
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+estimate_parasitics -placement
+puts [format "test_hold: %s mode, hold %.3f ns before" $::env(SIGNOFF_MODE) [worst_slack -min]]
+repair_timing -hold -hold_margin $hold_margin
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts [format "test_hold: %s mode, hold %.3f ns after, setup %.3f ns, %d cells added" $::env(SIGNOFF_MODE) \
+  [worst_slack -min] [worst_slack -max] $added]
+
+write_db $::env(FLOW_OUT).odb
+write_def $::env(FLOW_OUT).def
+
+# REPORTS
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3
+report_checks -path_delay min -scenes slow -group_path_count 5 -digits 3
