@@ -146,6 +146,35 @@ check-x: $(SCAN_KIT_CELLS) $(check_flat_inputs)
 	( $(call x_check,layout,$(X_LAYOUT)) ) || status=1; \
 	exit $$status
 
+# POWER GRID
+# Sign-off gives each level's static drop. The chip's grid from the pads to the partition's pins and the
+# partition's own grid share the specification's 3%, and straps and pad connections are held to the
+# technology LEF's current density at the workload's power, from sign-off's currents of each segment.
+IR_SHARE_CHIP ?= 2.0
+IR_SHARE_LANES ?= 1.0
+IR_TOTAL ?= 3.0
+CHECK_TECH_LEF := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef
+
+check_ir_split = python3 scripts/check_ir_split.py --level lrp_chip=$(1):$(IR_SHARE_CHIP) \
+  lrp_lanes=$(2):$(IR_SHARE_LANES) --total $(IR_TOTAL)
+# level, sign-off run
+check_current_density = python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level $(1) \
+  --def $(2)/layout/final.def --currents VDD=$(2)/ir/VDD.current.csv VSS=$(2)/ir/VSS.current.csv
+
+.PHONY: check-power check-ir check-current-density
+check-power: check-ir check-current-density
+
+check-ir:
+	mkdir -p $(CHECKS)
+	$(call check_ir_split,$(CHECK_CHIP_SIGNOFF)/report.json,$(CHECK_LANES_SIGNOFF)/report.json) 2>&1 | tee $(CHECKS)/ir.log
+
+check-current-density:
+	mkdir -p $(CHECKS)
+	status=0; \
+	$(call check_current_density,lrp_lanes,$(CHECK_LANES_SIGNOFF)) || status=1; \
+	$(call check_current_density,lrp_chip,$(CHECK_CHIP_SIGNOFF)) || status=1; \
+	exit $$status
+
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input. A case passes here when the check exits non-zero and prints FAIL.
 expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
@@ -155,6 +184,8 @@ expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
   else \
     echo "test $(2): $$(grep '^FAIL' $(CHECKS)/tests/$(2).log | head -1)"; \
   fi
+
+IR_CASES := tests/cases/checks/ir_split
 
 .PHONY: test-checks
 test-checks: $(check_flat_inputs) $(SCAN_KIT_CELLS)
@@ -175,6 +206,14 @@ test-checks: $(check_flat_inputs) $(SCAN_KIT_CELLS)
 	  $(PNR_RUN) scripts/res_skew.tcl,res_skew_weak_pad)
 	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(SCAN_LANES_NETLIST) > $(CHECKS)/tests/flop_in_reset.v
 	$(call expect_fail,$(call scan_lanes,test_flop_in_reset,$(CHECKS)/tests/flop_in_reset.v),scan_flop_in_reset)
+	$(call expect_fail,$(call check_ir_split,$(IR_CASES)/chip.json,$(IR_CASES)/lanes.json),ir_split_lanes_over)
+	$(call expect_fail,python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level test \
+	  --def tests/cases/checks/current_density/strap.def \
+	  --currents VDD=tests/cases/checks/current_density/overload.csv,current_density_overload)
+	python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level test \
+	  --def tests/cases/checks/current_density/strap.def --currents VDD=tests/cases/checks/current_density/within.csv \
+	  > $(CHECKS)/tests/current_density_within.log
+	echo "test current_density_within: $$(grep '^PASS' $(CHECKS)/tests/current_density_within.log)"
 	mkdir -p $(CHECKS)/tests/x_check
 	sed '/irq <= 1.b0;/d' rtl/lrp_reg_file.v > $(CHECKS)/tests/x_check/lrp_reg_file.v
 	$(call expect_fail,$(call x_check,test_irq_without_reset,$(filter-out rtl/lrp_reg_file.v,$(X_RTL)) \
