@@ -2,9 +2,10 @@
 # The chip is checked at the stage that CHECK_CHIP_STAGE names, and the partition at CHECK_LANES_STAGE.
 # Each check writes its log under build/checks and ends with a PASS or FAIL line.
 CHECKS := build/checks
-CHECK_CHIP_STAGE ?= 3_place
+CHECK_CHIP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard build/lrp_chip/$(stage).def),$(stage))))
 CHECK_LANES_STAGE ?= 6_final
 CHECK_CHIP_DEF := build/lrp_chip/$(CHECK_CHIP_STAGE).def
+UTILIZATION_STAGE ?= 3_place
 CHECK_LANES_DEF := build/lrp_lanes/$(CHECK_LANES_STAGE).def
 CHECK_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_SRAM_LEF := $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
@@ -23,38 +24,49 @@ check_utilization = python3 scripts/check_utilization.py --def $(1) --lanes-def 
 .PHONY: check-utilization
 check-utilization:
 	mkdir -p $(CHECKS)
-	$(call check_utilization,$(CHECK_CHIP_DEF),$(CHECK_LANES_DEF)) 2>&1 | tee $(CHECKS)/utilization.log
+	$(call check_utilization,build/lrp_chip/$(UTILIZATION_STAGE).def,$(CHECK_LANES_DEF)) 2>&1 | tee $(CHECKS)/utilization.log
 
 # FLAT TIMING, CLOCK INSERTION AND RES SKEW
-# The chip's netlist with the partition's routed netlist under u_lanes, one corner a session. Before the
-# chip is routed its parasitics are estimated from its placement, and the netlist is written in the same
-# session so that the names agree. The partition's parasitics are those that sign-off extracted.
-CHECK_LANES_NETLIST ?= build/lrp_lanes/5_route.v
+# The chip's netlist with the partition's routed netlist under u_lanes, one corner a session. Once sign-off
+# has extracted the routed chip, its netlist and parasitics are taken. Before that a routed chip is
+# extracted here with the flow's rules, and a placed one estimated, and the netlist is written in the same
+# session so that the names agree.
+# The partition's netlist and parasitics are those of its own sign-off run.
 CHECK_LANES_SIGNOFF ?= build/signoff/lrp_lanes
 CHECK_CHIP_SIGNOFF ?= build/signoff/lrp_chip
-CHECK_CHIP_ROUTED := $(filter 5_route 6_final,$(CHECK_CHIP_STAGE))
-CHECK_CHIP_TREE := $(if $(filter 2_floorplan 3_place,$(CHECK_CHIP_STAGE)),0,1)
+CHECK_LANES_NETLIST ?= $(CHECK_LANES_SIGNOFF)/layout/final.v
 check_corner_slow := slow_1p08V_125C
 check_corner_fast := fast_1p32V_m40C
+CHECK_CHIP_ROUTED := $(filter 5_route 6_final,$(CHECK_CHIP_STAGE))
+CHECK_CHIP_PARASITICS ?= $(if $(CHECK_CHIP_ROUTED),$(if $(wildcard $(CHECK_CHIP_SIGNOFF)/parasitics/*.spef),signoff,extract),estimate)
+CHECK_CHIP_TREE := $(if $(filter 2_floorplan 3_place,$(CHECK_CHIP_STAGE)),0,1)
 INSERTION_LIMIT ?= 3.5
 RES_SKEW_LIMIT ?= 1.0
 
-ifeq ($(CHECK_CHIP_ROUTED),)
-check_chip_netlist := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).v
-check_chip_spef = $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef
-else
-check_chip_netlist := build/lrp_chip/$(CHECK_CHIP_STAGE).v
+# The layout's databases are read, never made here: a check starts no stage of the flow.
+ifeq ($(CHECK_CHIP_PARASITICS),signoff)
+check_chip_netlist := $(CHECK_CHIP_SIGNOFF)/layout/final.v
 check_chip_spef = $(CHECK_CHIP_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
+check_estimate := true
+else
+check_chip_netlist := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).v
+check_chip_spef = $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE)_$(CHECK_CHIP_PARASITICS).spef
+check_estimate_spef := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE)_$(CHECK_CHIP_PARASITICS).spef
+check_estimate_log := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).log
+check_estimate = mkdir -p $(CHECKS)/flat && \
+  if [ ! -s $(check_estimate_spef) ] || [ $(CHECK_CHIP_DEF) -nt $(check_estimate_spef) ] || \
+     [ scripts/chip_parasitics.tcl -nt $(check_estimate_spef) ]; then \
+    test -s $(CHECK_CHIP_DEF) || { echo "FAIL: no $(CHECK_CHIP_DEF)"; exit 1; }; \
+    env CHECK_DEF=$(CHECK_CHIP_DEF) CHECK_LANES_LEF=build/lrp_lanes/lrp_lanes.lef CHECK_SPEF=$(check_estimate_spef) \
+      CHECK_PARASITICS=$(CHECK_CHIP_PARASITICS) CHECK_NETLIST=$(check_chip_netlist) \
+      $(PNR_RUN) scripts/chip_parasitics.tcl > $(check_estimate_log) 2>&1 || \
+      { tail -5 $(check_estimate_log); rm -f $(check_estimate_spef); echo "FAIL: no chip parasitics"; exit 1; }; \
+  fi
 endif
-
-$(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef: $(CHECK_CHIP_DEF) scripts/estimate_chip_parasitics.tcl
-	mkdir -p $(@D)
-	env CHECK_DEF=$(CHECK_CHIP_DEF) CHECK_LANES_LEF=build/lrp_lanes/lrp_lanes.lef CHECK_SPEF=$@ \
-	  CHECK_NETLIST=$(@:.spef=.v) $(PNR_RUN) scripts/estimate_chip_parasitics.tcl > $(@:.spef=.log) 2>&1 || \
-	  { tail -5 $(@:.spef=.log); rm -f $@; exit 1; }
 
 # corner, script, limit
 flat_run = env CHECK_CORNER=$(1) CHECK_LIMIT=$(3) CHECK_OUT=$(CHECKS)/flat CHECK_CHIP_TREE=$(CHECK_CHIP_TREE) \
+  CHECK_CHIP_STAGE=$(CHECK_CHIP_STAGE) CHECK_CHIP_PARASITICS=$(CHECK_CHIP_PARASITICS) \
   CHECK_CHIP_NETLIST=$(check_chip_netlist) CHECK_CHIP_SPEF=$(call check_chip_spef,$(1)) \
   CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
 
@@ -62,19 +74,21 @@ flat_check = $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $(CHECKS)/flat/$(2)_$(1).
   status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics' $(CHECKS)/flat/$(2)_$(1).log; \
   test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/flat/$(2)_$(1).log && ! grep -q '^FAIL' $(CHECKS)/flat/$(2)_$(1).log
 
-check_flat_inputs := $(if $(CHECK_CHIP_ROUTED),,$(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).spef)
 
 .PHONY: check-flat-timing check-clock-insertion check-res-skew
-check-flat-timing: $(check_flat_inputs)
+check-flat-timing:
+	$(check_estimate)
 	status=0; \
 	( $(call flat_check,slow,flat_timing,0) ) || status=1; \
 	( $(call flat_check,fast,flat_timing,0) ) || status=1; \
 	exit $$status
 
-check-clock-insertion: $(check_flat_inputs)
+check-clock-insertion:
+	$(check_estimate)
 	$(call flat_check,slow,clock_insertion,$(INSERTION_LIMIT))
 
-check-res-skew: $(check_flat_inputs)
+check-res-skew:
+	$(check_estimate)
 	status=0; \
 	( $(call flat_check,slow,res_skew,$(RES_SKEW_LIMIT)) ) || status=1; \
 	( $(call flat_check,fast,res_skew,$(RES_SKEW_LIMIT)) ) || status=1; \
@@ -117,7 +131,8 @@ check-scan: check-scan-lanes check-scan-chip
 check-scan-lanes: $(SCAN_KIT_CELLS)
 	$(call scan_lanes,lrp_lanes,$(SCAN_LANES_NETLIST)) 2>&1 | tee $(CHECKS)/scan_lanes.log
 
-check-scan-chip: $(SCAN_KIT_CELLS) $(check_flat_inputs)
+check-scan-chip: $(SCAN_KIT_CELLS)
+	$(check_estimate)
 	$(call scan_chip,lrp_chip,RST_N=1 TEST_MODE=1 SCAN_EN=1 SPI_CS_N=1,$(check_chip_netlist) $(SCAN_LANES_NETLIST)) \
 	  2>&1 | tee $(CHECKS)/scan_chip.log
 
@@ -139,7 +154,8 @@ x_check = mkdir -p $(CHECKS)/x_check && \
   test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/x_check/$(1).log
 
 .PHONY: check-x
-check-x: $(SCAN_KIT_CELLS) $(check_flat_inputs)
+check-x: $(SCAN_KIT_CELLS)
+	$(check_estimate)
 	status=0; \
 	( $(call x_check,rtl,$(X_RTL)) ) || status=1; \
 	( $(call x_check,synth,$(X_SYNTH)) ) || status=1; \
@@ -162,7 +178,11 @@ check_current_density = python3 scripts/check_current_density.py --tech-lef $(CH
   --def $(2)/layout/final.def --currents VDD=$(2)/ir/VDD.current.csv VSS=$(2)/ir/VSS.current.csv
 
 .PHONY: check-power check-ir check-current-density
-check-power: check-ir check-current-density
+check-power:
+	status=0; \
+	$(MAKE) -s check-ir || status=1; \
+	$(MAKE) -s check-current-density || status=1; \
+	exit $$status
 
 check-ir:
 	mkdir -p $(CHECKS)
@@ -174,6 +194,21 @@ check-current-density:
 	$(call check_current_density,lrp_lanes,$(CHECK_LANES_SIGNOFF)) || status=1; \
 	$(call check_current_density,lrp_chip,$(CHECK_CHIP_SIGNOFF)) || status=1; \
 	exit $$status
+
+# ALL CHECKS
+# Every check runs, whatever the others gave, and the summary lists each one's verdict.
+CHECK_TARGETS := check-utilization check-flat-timing check-clock-insertion check-res-skew check-scan check-x check-power
+
+.PHONY: checks
+checks:
+	mkdir -p $(CHECKS)
+	status=0; summary=""; \
+	for target in $(CHECK_TARGETS); do \
+	  if $(MAKE) -s $$target > $(CHECKS)/$$target.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  grep -E '^(PASS|FAIL)' $(CHECKS)/$$target.log; \
+	  summary="$$summary$$verdict $$target\n"; \
+	done; \
+	printf "$$summary"; exit $$status
 
 # TESTS OF THE CHECKS
 # Each check must fail on a bad input. A case passes here when the check exits non-zero and prints FAIL.
@@ -188,7 +223,8 @@ expect_fail = if ( $(1) ) > $(CHECKS)/tests/$(2).log 2>&1; then \
 IR_CASES := tests/cases/checks/ir_split
 
 .PHONY: test-checks
-test-checks: $(check_flat_inputs) $(SCAN_KIT_CELLS)
+test-checks: $(SCAN_KIT_CELLS)
+	$(check_estimate)
 	mkdir -p $(CHECKS)/tests
 	awk '!/^ROW/ || $$5 < 1600000' $(CHECK_CHIP_DEF) > $(CHECKS)/tests/low_core.def
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF)),utilization_low_core)

@@ -49,15 +49,23 @@ read_sdc constraints/lrp_chip.sdc
 read_spef -corner $corner $::env(CHECK_CHIP_SPEF)
 read_spef -corner $corner -path u_lanes $::env(CHECK_LANES_SPEF)
 
-puts "flat design: [file tail $::env(CHECK_CHIP_NETLIST)] with u_lanes from [file tail $::env(CHECK_LANES_NETLIST)], $corner corner"
-puts "parasitics: chip [file tail $::env(CHECK_CHIP_SPEF)], partition $::env(CHECK_LANES_SPEF)"
+puts "flat design: chip at $::env(CHECK_CHIP_STAGE) ([file tail $::env(CHECK_CHIP_NETLIST)]) with u_lanes from [file tail $::env(CHECK_LANES_NETLIST)], $corner corner"
+if {$::env(CHECK_CHIP_PARASITICS) eq "estimate"} {
+  puts "parasitics: chip estimated from its placement ([file tail $::env(CHECK_CHIP_SPEF)]), partition $::env(CHECK_LANES_SPEF)"
+} elseif {$::env(CHECK_CHIP_PARASITICS) eq "extract"} {
+  puts "parasitics: chip extracted with the flow's nominal rules ([file tail $::env(CHECK_CHIP_SPEF)]), partition $::env(CHECK_LANES_SPEF)"
+} else {
+  puts "parasitics: chip $::env(CHECK_CHIP_SPEF), partition $::env(CHECK_LANES_SPEF)"
+}
 
 # Every net of the partition must take its parasitics from the partition's file.
 set unannotated_file $::env(CHECK_OUT)/unannotated_$corner.txt
 report_parasitic_annotation -report_unannotated > $unannotated_file
 set file [open $unannotated_file]
-set inside [llength [lsearch -all [split [read $file] \n] { u_lanes/*}]]
+set lines [split [read $file] \n]
 close $file
+set inside [llength [lsearch -all $lines { u_lanes/*}]]
+puts "drivers without parasitics: [llength [lsearch -all $lines { *}]] (ports, ties and unloaded pins among them)"
 if {$inside} {
   puts "FAIL $::check_name: $inside drivers in u_lanes without parasitics (see $unannotated_file)"
   exit 1

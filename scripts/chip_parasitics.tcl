@@ -13,8 +13,14 @@ read_lef $::env(CHECK_LANES_LEF)
 read_liberty $corner_lib(slow)
 read_def $::env(CHECK_DEF)
 
-# The wire values are the flow's, the same at every corner.
-source $rc_script
-estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
-puts "estimated parasitics of [llength [[ord::get_db_block] getNets]] nets from [file tail $::env(CHECK_DEF)]"
+# A routed layout is extracted, a placed one estimated. The rules and wire values are nominal, so one
+# file serves both corners.
+if {$::env(CHECK_PARASITICS) eq "extract"} {
+  extract_parasitics -ext_model_file $rcx_rules -for_timing
+  write_spef $::env(CHECK_SPEF)
+} else {
+  source $rc_script
+  estimate_parasitics -placement -spef_file $::env(CHECK_SPEF)
+}
 write_verilog $::env(CHECK_NETLIST)
+puts "parasitics of [llength [[ord::get_db_block] getNets]] nets, $::env(CHECK_PARASITICS) from [file tail $::env(CHECK_DEF)]"
