@@ -226,7 +226,7 @@ IR_CASES := tests/cases/checks/ir_split
 test-checks: $(SCAN_KIT_CELLS)
 	$(check_estimate)
 	mkdir -p $(CHECKS)/tests
-	awk '!/^ROW/ || $$5 < 1600000' $(CHECK_CHIP_DEF) > $(CHECKS)/tests/low_core.def
+	awk '!/^ROW/ || $$5 < 1600000' build/lrp_chip/$(UTILIZATION_STAGE).def > $(CHECKS)/tests/low_core.def
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF)),utilization_low_core)
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/missing.def,$(CHECK_LANES_DEF)),utilization_missing_def)
 	awk '/^\*CAP/ { inside = 1; print; next } /^\*(RES|END)/ { inside = 0 } inside && NF >= 3 { $$NF = $$NF * 30 } { print }' \

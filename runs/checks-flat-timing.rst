@@ -1,0 +1,63 @@
+checks-flat-timing: the chip timed flat with the partition's routed netlist
+==========================================================================
+
+``make check-flat-timing`` links the chip's netlist with the partition's routed netlist under ``u_lanes``
+and reads each level's parasitics, the partition's with ``-path u_lanes``, in one session for each corner,
+in func mode with the chip's constraints. It reports the worst setup and hold slack of all paths and of the
+paths through the partition's pins. Sign-off's own parasitics of the partition are read
+(``build/signoff/lrp_lanes/parasitics``). The chip is taken at the latest stage that exists
+(``CHECK_CHIP_STAGE``): sign-off's netlist and parasitics once it has extracted the routed chip, until then
+an extraction with the flow's nominal rules for a routed chip, or estimated parasitics with ideal clocks for
+a placed one. The check fails if any partition net is left without parasitics.
+
+Routed chip (6_final of 3f338ba), extracted with the nominal rules, clocks propagated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS (ns)
+     - hold WNS (ns)
+     - boundary setup (ns)
+     - boundary hold (ns)
+   * - slow
+     - +0.443
+     - +0.366
+     - +1.237
+     - +0.690
+   * - fast
+     - +0.286
+     - +0.114
+     - +5.334
+     - +0.238
+
+.. code-block:: text
+
+   PASS flat_timing setup          slow WNS   0.443 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
+   PASS flat_timing boundary_setup slow WNS   1.237 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[64]$_DFF_PN0_/D
+   PASS flat_timing boundary_hold  fast WNS   0.238 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+
+Earlier runs on the way:
+
+- The placed chip (3_place, estimated parasitics, ideal clocks) failed overall, with -1.838 ns of setup on
+  the SPI_CS_N recovery and -0.527 ns of hold into a score bank at slow, while the boundary met (+1.625 ns
+  setup, +0.904 ns hold).
+- The chip after its clock tree (4_cts, estimated parasitics, propagated clocks) passed at both corners,
+  with +1.437 ns of boundary setup at slow and +0.294 ns of boundary hold at fast.
+
+The chip's own extraction here uses the flow's nominal rules for both corners. Sign-off's corner-scaled
+parasitics of the chip will replace it once the chip's sign-off has run.
+
+Bad input
+---------
+
+``make test-checks`` multiplies every capacitance of the partition's slow SPEF by 30. The check failed at
+every line:
+
+.. code-block:: text
+
+   FAIL flat_timing setup          slow WNS -46.089 ns  u_lanes/s4_period[2]$_DFF_PN0_/Q -> u_lanes/lane[5].u_lane/s5_hit$_DFF_PN0_/D
+   FAIL flat_timing boundary_setup slow WNS -25.340 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[10]$_DFF_PN0_/D
+   FAIL flat_timing boundary_hold  slow WNS  -4.127 ns  u_core/u_engine/bc_last$_DFF_PP0_/Q -> u_lanes/s3_last$_DFF_PN0_/D
+
+A missing partition SPEF also fails (``cannot read build/checks/tests/missing.spef``).

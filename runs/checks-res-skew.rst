@@ -1,0 +1,50 @@
+checks-res-skew: RES data against RES_CLK at the pads
+=====================================================
+
+``make check-res-skew`` times the flat chip with clocks propagated at the slow and the fast corner, one
+corner a session, and compares the arrival of RES_D[7:0] and RES_VLD at the outer pin of their pads with
+that of RES_CLK at its pad. All leave on the same RES_CLK_DIV rising edge. Late arrivals are compared
+with late ones and early with early, on both data edges, so the figure is the largest difference of
+either sign. The limit is 1.0 ns.
+
+Routed chip (6_final of 3f338ba), extracted with the nominal rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - data minus clock (ns)
+     - worst
+     - verdict
+   * - slow
+     - +0.866 to +1.792
+     - RES_D[4], +1.792
+     - fail
+   * - fast
+     - +0.104 to +0.685
+     - RES_D[4], +0.685
+     - pass
+
+.. code-block:: text
+
+   RES_D_4  data minus clock +1.287 to +1.792 ns
+   RES_VLD  data minus clock +1.146 to +1.692 ns
+   FAIL res_skew slow 1.792 ns at RES_D_4 (limit 1.00)
+   PASS res_skew fast 0.685 ns at RES_D_4 (limit 1.00)
+
+The data lags the clock at every bit. RES_CLK leaves the RES_CLK_DIV tree straight for its pad, while the
+data adds the pad registers' clock-to-output and their wires to the pads, about 1.2 to 1.8 ns at slow.
+A delay of about 1 ns at slow (about half of it at fast) ahead of the RES_CLK pad would bring both corners
+within the limit. This is open for
+the physical design. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
+after its tree (4_cts) 1.580 ns and 0.630 ns.
+
+Bad input
+---------
+
+``make test-checks`` puts a 4 mA output pad in place of RES_D[0]'s 16 mA pad in a copy of the chip's
+netlist. The check failed at the fast corner, which passes on the real netlist:
+
+.. code-block:: text
+
+   FAIL res_skew fast 3.040 ns at RES_D_0 (limit 1.00)
