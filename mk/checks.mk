@@ -74,7 +74,6 @@ flat_check = $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $(CHECKS)/flat/$(2)_$(1).
   status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics' $(CHECKS)/flat/$(2)_$(1).log; \
   test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/flat/$(2)_$(1).log && ! grep -q '^FAIL' $(CHECKS)/flat/$(2)_$(1).log
 
-
 .PHONY: check-flat-timing check-clock-insertion check-res-skew
 check-flat-timing:
 	$(check_estimate)
@@ -126,7 +125,11 @@ scan_chip = $(call scan_prepare,$(1),lrp_chip,TS_D[{i}],RES_D[{i}],CLK,$(2),$(3)
   $(call scan_judge,$(1),lrp_chip,TS_D[{i}],RES_D[{i}])
 
 .PHONY: check-scan check-scan-lanes check-scan-chip
-check-scan: check-scan-lanes check-scan-chip
+check-scan:
+	status=0; \
+	$(MAKE) -s check-scan-lanes || status=1; \
+	$(MAKE) -s check-scan-chip || status=1; \
+	exit $$status
 
 check-scan-lanes: $(SCAN_KIT_CELLS)
 	$(call scan_lanes,lrp_lanes,$(SCAN_LANES_NETLIST)) 2>&1 | tee $(CHECKS)/scan_lanes.log
