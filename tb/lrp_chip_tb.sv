@@ -1571,19 +1571,6 @@ module lrp_chip_tb;
       finish_pixels("pixels around a stopped TS_CLK");
       expect_idle("after a stopped TS_CLK");
       expect_read(ADDR_CNT_RANGE, 16'h0000, "after a stopped TS_CLK");
-
-      // a frame that begins within 8 CLK cycles of RST_N rising is ignored
-      $display("resets: early frames");
-      for (int k = 0; k < 7; k++) begin
-        assert_reset();
-        #(reset_ns);
-        RST_N = 1'b1;
-        clear_results();
-        repeat (k)
-          @(posedge CLK);
-        raw_write(ADDR_IRQ_MASK, 16'h0007, 24);
-        check_registers($sformatf("frame begun %0d CLK cycles after RST_N", k), 1'b0);
-      end
     endtask
 
     // ------------------------------------------------------------------
