@@ -99,6 +99,35 @@ $(CHIP)/6_final.odb: $(CHIP)/hash/eco
 
 $(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 
+# GDS
+# The cells', pads', SRAMs' and partition's GDS are merged under the final DEF, the seal ring goes round the
+# die and metal fill inside it. The monitor is a black box without layout. The kit's Activ and GatPoly
+# fill is left out, since on the whole die it runs for far over half an hour.
+CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CHIP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHIP_SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+CHIP_GDS_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef \
+  $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_VIEWS)/lef/$(m).lef) views/lrp_ptmon.lef $(CHIP_LANES_LEF)
+CHIP_GDS_CELLS := $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/sg13g2_io.gds \
+  $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_VIEWS)/gds/$(m).gds)
+CHIP_KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+chip_klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+
+$(CHIP)/6_merged.gds: $(CHIP)/6_final.def flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
+	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
+	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
+	  -rd out_file=$@ 2>&1 | tee $(CHIP_LOGS)/6_merged.log
+
+$(CHIP)/6_sealed.gds: $(CHIP)/6_merged.gds
+	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_final.def); \
+	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(CHIP_LOGS)/6_sealed.log
+
+$(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds
+	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< 2>&1 \
+	  | tee $(CHIP_LOGS)/6_fill.log
+
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
 	$(call chip_stage,scripts/check_floorplan.tcl,3_place,3_place_check)
@@ -112,12 +141,13 @@ doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip check-chip early-chip image-chip
+.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip gds-chip check-chip early-chip image-chip
 synth-chip: $(CHIP)/1_synth.v
 floorplan-chip: $(CHIP)/2_floorplan.odb
 place-chip: $(CHIP)/3_place.odb
 cts-chip: $(CHIP)/4_cts.odb
 route-chip: $(CHIP)/5_route.odb
 eco-chip: $(CHIP)/6_final.odb
+gds-chip: $(CHIP)/6_final.gds
 check-chip: $(CHIP)/3_place.checked
 image-chip: doc/images/lrp_chip_placed.png
