@@ -31,14 +31,25 @@ check-utilization:
 # has extracted the routed chip, its netlist and parasitics are taken. Before that a routed chip is
 # extracted here with the flow's rules, and a placed one estimated, and the netlist is written in the same
 # session so that the names agree.
-# The partition's netlist and parasitics are those of its own sign-off run.
-CHECK_LANES_SIGNOFF ?= build/signoff/lrp_lanes
-CHECK_CHIP_SIGNOFF ?= build/signoff/lrp_chip
+# The partition's netlist and parasitics are those of its own sign-off run. By default each level takes
+# the newest finished sign-off run of its name that holds the files a check reads.
+# level, file
+latest_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
+  if [ -e $${run}$(2) ] && grep -q '"name": "$(1)"' $${run}report.json 2>/dev/null; then echo $${run%/}; break; fi; done)
+ifndef CHECK_LANES_SIGNOFF
+CHECK_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,parasitics/slow_1p08V_125C.spef),build/signoff/lrp_lanes)
+endif
+ifndef CHECK_CHIP_SIGNOFF
+CHECK_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,parasitics/slow_1p08V_125C.spef),build/signoff/lrp_chip)
+endif
 CHECK_LANES_NETLIST ?= $(CHECK_LANES_SIGNOFF)/layout/final.v
 check_corner_slow := slow_1p08V_125C
 check_corner_fast := fast_1p32V_m40C
 CHECK_CHIP_ROUTED := $(filter 5_route 6_final,$(CHECK_CHIP_STAGE))
-CHECK_CHIP_PARASITICS ?= $(if $(CHECK_CHIP_ROUTED),$(if $(wildcard $(CHECK_CHIP_SIGNOFF)/parasitics/*.spef),signoff,extract),estimate)
+# A sign-off run older than the chip's DEF is not taken.
+check_signoff_fresh = $(shell [ -e $(CHECK_CHIP_SIGNOFF)/parasitics/$(check_corner_slow).spef ] && \
+  ! [ $(CHECK_CHIP_DEF) -nt $(CHECK_CHIP_SIGNOFF)/parasitics/$(check_corner_slow).spef ] && echo yes)
+CHECK_CHIP_PARASITICS ?= $(if $(CHECK_CHIP_ROUTED),$(if $(check_signoff_fresh),signoff,extract),estimate)
 CHECK_CHIP_TREE := $(if $(filter 2_floorplan 3_place,$(CHECK_CHIP_STAGE)),0,1)
 INSERTION_LIMIT ?= 3.5
 RES_SKEW_LIMIT ?= 1.0
@@ -169,6 +180,12 @@ check-x: $(SCAN_KIT_CELLS)
 # Sign-off gives each level's static drop. The chip's grid from the pads to the partition's pins and the
 # partition's own grid share the specification's 3%, and straps and pad connections are held to the
 # technology LEF's current density at the workload's power, from sign-off's currents of each segment.
+ifndef IR_LANES_SIGNOFF
+IR_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,ir/VDD.current.csv),build/signoff/lrp_lanes)
+endif
+ifndef IR_CHIP_SIGNOFF
+IR_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,ir/VDD.current.csv),build/signoff/lrp_chip)
+endif
 IR_SHARE_CHIP ?= 2.0
 IR_SHARE_LANES ?= 1.0
 IR_TOTAL ?= 3.0
@@ -189,13 +206,13 @@ check-power:
 
 check-ir:
 	mkdir -p $(CHECKS)
-	$(call check_ir_split,$(CHECK_CHIP_SIGNOFF)/report.json,$(CHECK_LANES_SIGNOFF)/report.json) 2>&1 | tee $(CHECKS)/ir.log
+	$(call check_ir_split,$(IR_CHIP_SIGNOFF)/report.json,$(IR_LANES_SIGNOFF)/report.json) 2>&1 | tee $(CHECKS)/ir.log
 
 check-current-density:
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(call check_current_density,lrp_lanes,$(CHECK_LANES_SIGNOFF)) || status=1; \
-	$(call check_current_density,lrp_chip,$(CHECK_CHIP_SIGNOFF)) || status=1; \
+	$(call check_current_density,lrp_lanes,$(IR_LANES_SIGNOFF)) || status=1; \
+	$(call check_current_density,lrp_chip,$(IR_CHIP_SIGNOFF)) || status=1; \
 	exit $$status
 
 # ALL CHECKS

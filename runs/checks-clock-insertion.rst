@@ -7,7 +7,7 @@ register, latch and SRAM clock pin of each clock, the partition's registers incl
 clock only when that clock alone reaches it, since the test-mode clock muxes would otherwise lend CLK's
 pins to SCLK and TS_CLK. RES_CLK_DIV is measured from the CLK pad through the divider. The limit is 3.5 ns.
 
-Routed chip (6_final of 3f338ba), extracted with the nominal rules:
+Routed chip (6_final of 3f338ba) with the parasitics of sign-off's chip timing run:
 
 .. list-table::
    :header-rows: 1
@@ -17,28 +17,29 @@ Routed chip (6_final of 3f338ba), extracted with the nominal rules:
      - earliest (ns)
      - sinks
    * - CLK
-     - 2.252
-     - 1.506
+     - 2.275
+     - 1.531
      - 2,872 chip registers and latches, 9 SRAMs, 4,257 partition registers
    * - TS_CLK
-     - 1.437
-     - 1.405
+     - 1.449
+     - 1.417
      - 300
    * - SCLK
-     - 3.177
-     - 3.158
+     - 3.206
+     - 3.186
      - 76
    * - RES_CLK_DIV
-     - 2.933
-     - 2.917
+     - 2.980
+     - 2.964
      - 17
 
 .. code-block:: text
 
-   PASS clock_insertion CLK         slow 2.252 ns (limit 3.50, earliest 1.506) at u_lanes/lane[10].u_lane/score_held[18]$_DFF_PN0_/CLK
-   PASS clock_insertion SCLK        slow 3.177 ns (limit 3.50, earliest 3.158) at u_core/u_spi_slave/miso_shift[0]$_DFF_PP0_/CLK
+   PASS clock_insertion CLK         slow 2.275 ns (limit 3.50, earliest 1.531) at u_lanes/lane[10].u_lane/score_held[18]$_DFF_PN0_/CLK
+   PASS clock_insertion SCLK        slow 3.206 ns (limit 3.50, earliest 3.186) at u_core/u_spi_slave/miso_shift[0]$_DFF_PP0_/CLK
 
-SCLK is the latest because the flow delays it at its root for the SPI input budgets. On the placed chip,
+SCLK is the latest because the flow delays it at its root for the SPI input budgets. The chip's own
+extraction with the nominal rules gave 2.252 ns on CLK and 3.177 ns on SCLK. On the placed chip,
 before the tree, the check failed at 31 ns on CLK, which was the unbuffered clock net, and after the
 chip's tree (4_cts, estimated parasitics) it passed with CLK at 2.349 ns and SCLK at 2.951 ns.
 

@@ -10,7 +10,8 @@ paths through the partition's pins. Sign-off's own parasitics of the partition a
 an extraction with the flow's nominal rules for a routed chip, or estimated parasitics with ideal clocks for
 a placed one. The check fails if any partition net is left without parasitics.
 
-Routed chip (6_final of 3f338ba), extracted with the nominal rules, clocks propagated:
+Routed chip (6_final of 3f338ba) with the parasitics of sign-off's chip timing run
+(``CHECK_CHIP_SIGNOFF=build/signoff/chip_timing``), clocks propagated:
 
 .. list-table::
    :header-rows: 1
@@ -21,32 +22,39 @@ Routed chip (6_final of 3f338ba), extracted with the nominal rules, clocks propa
      - boundary setup (ns)
      - boundary hold (ns)
    * - slow
-     - +0.443
-     - +0.366
-     - +1.237
-     - +0.690
+     - +0.470
+     - +0.371
+     - +1.120
+     - +0.708
    * - fast
-     - +0.286
+     - +0.285
      - +0.114
-     - +5.334
-     - +0.238
+     - +5.382
+     - +0.224
 
 .. code-block:: text
 
-   PASS flat_timing setup          slow WNS   0.443 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
-   PASS flat_timing boundary_setup slow WNS   1.237 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[64]$_DFF_PN0_/D
-   PASS flat_timing boundary_hold  fast WNS   0.238 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+   PASS flat_timing setup          slow WNS   0.470 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
+   PASS flat_timing boundary_setup slow WNS   1.120 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[64]$_DFF_PN0_/D
+   PASS flat_timing boundary_hold  fast WNS   0.224 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+
+Sign-off's own chip timing, which reads the partition's Liberty view, finds the same worst path at slow
+with +0.241 ns. The difference is at the SPI_MOSI pad, which sign-off drives from its own port driver
+(1.318 ns through the pad) where the constraints give a 1.0 ns input transition. Paths through the
+partition's pins have more than 1.1 ns of setup and 0.22 ns of hold in the flat chip.
 
 Earlier runs on the way:
 
+- The same routed chip, extracted here with the flow's nominal rules, gave +0.443, +0.366, +1.237 and
+  +0.690 ns at slow and +0.286, +0.114, +5.334 and +0.238 ns at fast.
 - The placed chip (3_place, estimated parasitics, ideal clocks) failed overall, with -1.838 ns of setup on
   the SPI_CS_N recovery and -0.527 ns of hold into a score bank at slow, while the boundary met (+1.625 ns
   setup, +0.904 ns hold).
 - The chip after its clock tree (4_cts, estimated parasitics, propagated clocks) passed at both corners,
   with +1.437 ns of boundary setup at slow and +0.294 ns of boundary hold at fast.
 
-The chip's own extraction here uses the flow's nominal rules for both corners. Sign-off's corner-scaled
-parasitics of the chip will replace it once the chip's sign-off has run.
+By default each level takes its newest finished sign-off run that holds parasitics, and the chip's only
+when it is not older than the chip's DEF. Without one the check extracts the routed chip itself.
 
 Bad input
 ---------

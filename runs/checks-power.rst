@@ -12,7 +12,8 @@ checks-power: static drop per level and current density
   strap's width on routing layers, mA per cut on cut layers. Segments that lie on no drawn wire of the net
   are in cell or macro pins and are counted apart. A via that cannot be found is taken as one cut.
 
-Neither could run yet, so both fail. The partition's sign-off stopped its power check for want of the
+Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read. Neither check could
+run yet, so both fail. The partition's sign-off stopped its power check for want of the
 bench (no ``ir_drop_pct`` and no ``ir`` folder), and the chip has no sign-off run:
 
 .. code-block:: text

@@ -7,7 +7,7 @@ that of RES_CLK at its pad. All leave on the same RES_CLK_DIV rising edge. Late 
 with late ones and early with early, on both data edges, so the figure is the largest difference of
 either sign. The limit is 1.0 ns.
 
-Routed chip (6_final of 3f338ba), extracted with the nominal rules:
+Routed chip (6_final of 3f338ba), extracted here with the flow's nominal rules:
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,8 @@ The data lags the clock at every bit. RES_CLK leaves the RES_CLK_DIV tree straig
 data adds the pad registers' clock-to-output and their wires to the pads, about 1.2 to 1.8 ns at slow.
 A delay of about 1 ns at slow (about half of it at fast) ahead of the RES_CLK pad would bring both corners
 within the limit. This is open for
-the physical design. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
+the physical design. With the parasitics of sign-off's chip timing run the figures are 1.771 ns at slow
+(fail) and 0.647 ns at fast (pass), on RES_D[4] at both. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
 after its tree (4_cts) 1.580 ns and 0.630 ns.
 
 Bad input

@@ -204,7 +204,7 @@ def main():
         ok = ratio <= 1.0
         failures += not ok
         print(f"{'PASS' if ok else 'FAIL'} current_density {arguments.level} {net}: worst {100 * ratio:.1f}% of the "
-              f"limit on {layer} ({current:.3f} of {allowed:.3f} mA), {rows} segments")
+              f"limit on {layer} ({current:.3f} of {allowed:.3f} mA), {rows} segments of {path}")
     sys.exit(1 if failures else 0)
 
 

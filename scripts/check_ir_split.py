@@ -32,7 +32,7 @@ for item in arguments.level:
     ok = drop <= float(share)
     failures += not ok
     total += drop
-    print(f"{'PASS' if ok else 'FAIL'} ir_split {name}: {drop:.2f}% of the supply, share {float(share):g}%")
+    print(f"{'PASS' if ok else 'FAIL'} ir_split {name}: {drop:.2f}% of the supply, share {float(share):g}% ({path})")
 
 ok = total <= arguments.total
 failures += not ok
