@@ -12,19 +12,49 @@ checks-power: static drop per level and current density
   strap's width on routing layers, mA per cut on cut layers. Segments that lie on no drawn wire of the net
   are in cell or macro pins and are counted apart. A via that cannot be found is taken as one cut.
 
-Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read. Neither check could
-run yet, so both fail. The partition's sign-off stopped its power check for want of the
-bench (no ``ir_drop_pct`` and no ``ir`` folder), and the chip has no sign-off run:
+Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read. The partition's full
+sign-off run (``build/signoff/lanes_full``) gave its drop and currents at the workload's 11.9 mW. The chip
+has no sign-off run with a power grid analysis yet, so its share, the sum and its current density fail for
+want of input.
 
 .. code-block:: text
 
-   FAIL ir_split: build/signoff/lrp_chip/report.json ([Errno 2] No such file or directory)
-   FAIL ir_split: build/signoff/lrp_lanes/report.json gives no ir_drop_pct for lrp_lanes (check ir: error, the design's bench: there is no file RTL_REST)
-   FAIL current_density: cannot read build/signoff/lrp_lanes/ir/VDD.current.csv (No such file or directory)
+   FAIL ir_split lrp_chip: cannot read build/signoff/lrp_chip/report.json (No such file or directory)
+   PASS ir_split lrp_lanes: 0.061% of the supply, share 1% (build/signoff/lanes_full/report.json)
+   FAIL ir_split sum: 1 of 2 levels not known
+   PASS current_density lrp_lanes VDD: worst 10.1% of the limit on Metal1 (0.044 of 0.440 mA), 119948 segments
+   PASS current_density lrp_lanes VSS: worst 10.9% of the limit on Metal1 (0.048 of 0.440 mA), 115795 segments
+   FAIL current_density: cannot read build/signoff/lrp_chip/layout/final.def (No such file or directory)
 
-The current check was tried on the routed partition with currents from a grid analysis at no stated
-activity, only to see the file's format and the matching: every strap and via segment found its wire, and
-15,359 Metal1 segments in the cells' supply pins were counted apart. Those currents are not a result.
+.. list-table:: Partition, worst segment of each layer (VDD)
+   :header-rows: 1
+
+   * - layer
+     - current (mA)
+     - limit (mA)
+     - share
+   * - Metal1 rail, 0.44 um
+     - 0.044
+     - 0.440
+     - 10.1%
+   * - Via1 to Via4, 5 cuts
+     - 0.040
+     - 2.000
+     - 2.0%
+   * - TopVia1, 2 cuts
+     - 0.040
+     - 2.800
+     - 1.4%
+   * - Metal5 and TopMetal1 straps
+     - 0.000
+     - 4.400, 33.000
+     - 0%
+
+The partition's TopMetal1 straps are also its supply pins, which sign-off takes as ideal sources along
+their whole length, so neither they nor the Metal5 straps between them carry current in that analysis.
+Their real load comes from the chip's TopMetal2 at the crossings: the partition's 9.9 mA spread over ten
+straps is far below the 33 mA that one strap may carry. 15,359 VDD and 13,605 VSS segments on Metal1 lie
+in the cells' supply pins rather than on a drawn rail and are counted apart (at most 0.034 and 0.039 mA).
 
 Bad input
 ---------
