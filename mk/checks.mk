@@ -83,6 +83,7 @@ flat_run = env CHECK_CORNER=$(1) CHECK_LIMIT=$(3) CHECK_OUT=$(CHECKS)/flat CHECK
 
 flat_check = $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $(CHECKS)/flat/$(2)_$(1).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics' $(CHECKS)/flat/$(2)_$(1).log; \
+  grep -qE '^(PASS|FAIL)' $(CHECKS)/flat/$(2)_$(1).log || echo "FAIL $(2) $(1): no verdict (see $(CHECKS)/flat/$(2)_$(1).log)"; \
   test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/flat/$(2)_$(1).log && ! grep -q '^FAIL' $(CHECKS)/flat/$(2)_$(1).log
 
 .PHONY: check-flat-timing check-clock-insertion check-res-skew
@@ -122,8 +123,8 @@ scan_prepare = mkdir -p $(CHECKS)/scan/$(1) && python3 scripts/scan_shift.py pre
   --scan-out '$(4)' --clock $(5) --hold $(6) --netlist $(7) --models $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(8) \
   --balance $(SCAN_BALANCE) --out $(CHECKS)/scan/$(1)
 scan_simulate = printf '%s\n' $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(3) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.v \
-  > $(CHECKS)/scan/$(1)/files.f && $(call SIM_LIST_RUN,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
-  > $(CHECKS)/scan/$(1)/simulation.log 2>&1
+  > $(CHECKS)/scan/$(1)/files.f && { $(call SIM_LIST_RUN,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
+  > $(CHECKS)/scan/$(1)/simulation.log 2>&1 || { echo "FAIL scan_shift: the simulation stopped (see $(CHECKS)/scan/$(1)/simulation.log)"; false; }; }
 scan_judge = python3 scripts/scan_shift.py judge --top $(2) --scan-in '$(3)' --scan-out '$(4)' --balance $(SCAN_BALANCE) \
   --out $(CHECKS)/scan/$(1) --log $(CHECKS)/scan/$(1)/simulation.log
 
@@ -165,6 +166,7 @@ x_check = mkdir -p $(CHECKS)/x_check && \
   printf '%s\n' +define+FUNCTIONAL $(2) $(X_MODELS) scripts/x_check_tb.sv > $(CHECKS)/x_check/$(1).f && \
   $(call SIM_LIST_RUN,$(CHECKS)/x_check/$(1).f,x_check_tb) +level=$(1) > $(CHECKS)/x_check/$(1).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|unknown)' $(CHECKS)/x_check/$(1).log; \
+  grep -qE '^(PASS|FAIL)' $(CHECKS)/x_check/$(1).log || echo "FAIL x_check $(1): no verdict (see $(CHECKS)/x_check/$(1).log)"; \
   test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/x_check/$(1).log
 
 .PHONY: check-x
