@@ -5,7 +5,6 @@ CHECKS := build/checks
 CHECK_CHIP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard build/lrp_chip/$(stage).def),$(stage))))
 CHECK_LANES_STAGE ?= 6_final
 CHECK_CHIP_DEF := build/lrp_chip/$(CHECK_CHIP_STAGE).def
-UTILIZATION_STAGE ?= 3_place
 CHECK_LANES_DEF := build/lrp_lanes/$(CHECK_LANES_STAGE).def
 CHECK_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 CHECK_SRAM_LEF := $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
@@ -14,17 +13,24 @@ CHECK_LEFS := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef $(CHECK_PLATFORM_LEF)/sg13g2
   views/lrp_ptmon.lef build/lrp_lanes/lrp_lanes.lef
 
 # UTILIZATION
-# Repair and the clock tree add cells after the outline is fixed, which may take up to one point.
+# The floorplan is held to the target itself. Repair and the clock tree add cells after the outline is
+# fixed, so the placed chip may lie up to one point above it.
 UTILIZATION_TARGET ?= 52
 UTILIZATION_MARGIN ?= 1
+UTILIZATION_STAGE ?= 3_place
 
+# DEF, partition DEF, margin, stage name
 check_utilization = python3 scripts/check_utilization.py --def $(1) --lanes-def $(2) --lef $(CHECK_LEFS) \
-  --target $(UTILIZATION_TARGET) --margin $(UTILIZATION_MARGIN)
+  --target $(UTILIZATION_TARGET) --margin $(3) --stage $(4)
 
 .PHONY: check-utilization
 check-utilization:
 	mkdir -p $(CHECKS)
-	$(call check_utilization,build/lrp_chip/$(UTILIZATION_STAGE).def,$(CHECK_LANES_DEF)) 2>&1 | tee $(CHECKS)/utilization.log
+	status=0; \
+	$(call check_utilization,build/lrp_chip/2_floorplan.def,$(CHECK_LANES_DEF),0,floorplan) || status=1; \
+	$(call check_utilization,build/lrp_chip/$(UTILIZATION_STAGE).def,$(CHECK_LANES_DEF),$(UTILIZATION_MARGIN),placed) \
+	  || status=1; \
+	exit $$status
 
 # FLAT TIMING, CLOCK INSERTION AND RES SKEW
 # The chip's netlist with the partition's routed netlist under u_lanes, one corner a session. Once sign-off
@@ -249,8 +255,8 @@ test-checks: $(SCAN_KIT_CELLS)
 	$(check_estimate)
 	mkdir -p $(CHECKS)/tests
 	awk '!/^ROW/ || $$5 < 1600000' build/lrp_chip/$(UTILIZATION_STAGE).def > $(CHECKS)/tests/low_core.def
-	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF)),utilization_low_core)
-	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/missing.def,$(CHECK_LANES_DEF)),utilization_missing_def)
+	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF),1,placed),utilization_low_core)
+	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/missing.def,$(CHECK_LANES_DEF),0,placed),utilization_missing_def)
 	awk '/^\*CAP/ { inside = 1; print; next } /^\*(RES|END)/ { inside = 0 } inside && NF >= 3 { $$NF = $$NF * 30 } { print }' \
 	  $(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_slow).spef > $(CHECKS)/tests/heavy_lanes.spef
 	$(call expect_fail,$(call flat_run,slow,flat_timing,0) CHECK_LANES_SPEF=$(CHECKS)/tests/heavy_lanes.spef \

@@ -1,18 +1,22 @@
 checks-utilization: utilization of the placed chip
 ==================================================
 
-``make check-utilization`` reads the placed chip (``build/lrp_chip/3_place.def``) and counts standard cells
-and SRAMs over the core less the keep-out, as the plan defines utilization. The core is the extent of the
+``make check-utilization`` reads the chip's floorplan and placement (``build/lrp_chip/2_floorplan.def``
+and ``3_place.def``) and counts standard cells and SRAMs over the core less the keep-out, as the plan
+defines utilization. The core is the extent of the
 standard-cell rows, the keep-out is the monitor's 400 x 400 um footprint, and the partition counts with
 its own cells from its routed DEF (``build/lrp_lanes/6_final.def``), not with its outline. Fill and decap
-cells, pads, bond pads and I/O fillers take no area, and the antenna diodes count as cells. The figure may
-lie one point above the 52% target, for the buffers that repair adds after the outline is fixed.
+cells, pads, bond pads and I/O fillers take no area, and the antenna diodes count as cells. The floorplan is held
+to the 52% target itself. The placed chip may lie one point above it, for the buffers that repair adds
+after the outline is fixed.
 
 .. code-block:: text
 
    core 2654912 um2, keep-out 160000 um2, available 2494912 um2
-   chip cells 356836 um2, macros 528244 um2, partition cells 423356 um2
-   PASS utilization 52.4% (target 52%, at most 53% once placed)
+   chip cells 334779 um2, macros 528244 um2, partition cells 423356 um2
+   PASS utilization floorplan 51.6% (target 52%, at most 52%)
+   chip cells 354969 um2, macros 528244 um2, partition cells 423356 um2
+   PASS utilization placed 52.4% (target 52%, at most 53%)
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +24,9 @@ lie one point above the 52% target, for the buffers that repair adds after the o
    * - database
      - utilization
      - verdict
+   * - floorplan (2_floorplan)
+     - 51.6%
+     - pass
    * - placed chip (3_place)
      - 52.4%
      - pass
@@ -38,6 +45,6 @@ core to 2.03 mm2. The check failed as it should:
 
 .. code-block:: text
 
-   FAIL utilization 69.8% (target 52%, at most 53% once placed)
+   FAIL utilization placed 69.8% (target 52%, at most 53%)
 
 A missing DEF also fails (``cannot read build/checks/tests/missing.def``).

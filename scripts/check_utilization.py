@@ -65,6 +65,7 @@ parser.add_argument("--target", type=float, required=True, help="percent")
 parser.add_argument("--margin", type=float, required=True, help="points that placement may add")
 parser.add_argument("--partition", default="lrp_lanes")
 parser.add_argument("--keepout", default="u_ptmon")
+parser.add_argument("--stage", default="placed")
 arguments = parser.parse_args()
 
 masters, sites = read_lefs(arguments.lef)
@@ -114,6 +115,6 @@ utilization = 100 * used / available
 ok = utilization <= arguments.target + arguments.margin
 print(f"core {core_area:.0f} um2, keep-out {keepout_area:.0f} um2, available {available:.0f} um2")
 print(f"chip cells {chip_cells:.0f} um2, macros {macros:.0f} um2, partition cells {lane_cells:.0f} um2")
-print(f"{'PASS' if ok else 'FAIL'} utilization {utilization:.1f}% "
-      f"(target {arguments.target:g}%, at most {arguments.target + arguments.margin:g}% once placed)")
+print(f"{'PASS' if ok else 'FAIL'} utilization {arguments.stage} {utilization:.1f}% "
+      f"(target {arguments.target:g}%, at most {arguments.target + arguments.margin:g}%)")
 sys.exit(0 if ok else 1)
