@@ -52,3 +52,9 @@ partition's own tree. The check failed on CLK:
 .. code-block:: text
 
    FAIL clock_insertion CLK         slow 8.340 ns (limit 3.50, earliest 1.506) at u_lanes/s4_bin_wrap[20]$_DFF_PN0_/CLK
+
+Not run
+-------
+
+The fast corner is not measured, since the limit is stated at slow. The latency is the timer's, from the
+clock port, so the board's own clock skew is not included.

@@ -69,3 +69,9 @@ every line:
    FAIL flat_timing boundary_hold  slow WNS  -4.127 ns  u_core/u_engine/bc_last$_DFF_PP0_/Q -> u_lanes/s3_last$_DFF_PN0_/D
 
 A missing partition SPEF also fails (``cannot read build/checks/tests/missing.spef``).
+
+Not run
+-------
+
+Only func mode is timed flat. The test modes, the typical corner and the partition's other sign-off
+checks are left to sign-off at each level.

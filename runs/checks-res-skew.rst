@@ -49,3 +49,10 @@ netlist. The check failed at the fast corner, which passes on the real netlist:
 .. code-block:: text
 
    FAIL res_skew fast 3.040 ns at RES_D_0 (limit 1.00)
+
+Not run
+-------
+
+The figure compares late arrivals with late ones and early with early at each corner. The bound that
+on-chip variation would add by taking the data late against the clock early is not judged, since
+sign-off's output delays cover it as setup and hold against RES_CLK.

@@ -53,3 +53,9 @@ and the simulation failed on that chain:
 
 It also runs the chip with TEST_MODE at 0, where RES_D carries the function, and every chain failed
 (``came out after 2 cycles, length 937``).
+
+Not run
+-------
+
+The cell models have no delays, so the run shows the chains' order and length but not their timing,
+which sign-off's shift mode covers. Capture mode and pattern generation are not simulated.

@@ -38,3 +38,9 @@ stays unknown until the first CLK edge after the release, and the check failed:
 
    unknown at 12.501 ns: RES_CLK 0 RES_VLD 0 RES_D 00000000 IRQ x SPI_MISO 0
    FAIL x_check test_irq_without_reset: 13 of 1203 samples unknown
+
+Not run
+-------
+
+Only the power-up reset is run. A reset from a random two-state start, and resets in mid-traffic, are
+the top-level bench's.
