@@ -57,14 +57,14 @@ spacing. The table of a pixel is chosen from its background level:
 
 - ``n[p]`` is the number of stored words of period ``p`` (after the range check
   and the cap).
-- ``B = (n[0]*K[0] + n[1]*K[1] + n[2]*K[2] + n[3]*K[3]) >> 8``, saturated to 16
-  bits, with ``K[p]`` from BG_K0 to BG_K3 (8 bits).
+- ``B = (n[0]*K[0] + n[1]*K[1] + n[2]*K[2] + n[3]*K[3]) >> 8``, with ``K[p]``
+  from BG_K0 to BG_K3 (8 bits).
 - The table index is the number of thresholds BG_THR0 to BG_THR14 that are
   strictly below ``B``.
 
 Because at most 512 words are stored and ``K[p]`` is at most 255, ``B`` is at
-most 510 and the saturation is never reached. A threshold above 510 is never
-passed.
+most 512 x 255 >> 8 = 510. It fits 9 bits and the estimator holds no
+saturation logic. A threshold above 510 is never passed.
 
 Coarse passes use a flat window. The table loader reads the pixel's 16 entries
 and writes the largest into all 16 entries of the lanes' shadow table. A coarse
@@ -78,24 +78,24 @@ entries. Fine passes use the table as written, one entry per bin.
 Passes
 ~~~~~~
 
-Every pixel runs the same passes, with ``LANES`` candidates per pass (16
-planned).
+Every pixel runs the same passes, with ``LANES`` candidates per pass. The
+design has 20 lanes (see below).
 
 - **Coarse.** 1,024 candidates ``r = 64c`` for ``c = 0 .. 1023``, in 64-bin
-  (2.4 m) steps over 2.46 km. This takes ``ceil(1024/LANES)`` passes, 64 at 16 lanes.
-  Lanes past candidate 1,023 in the last pass are disabled. They score nothing
-  and are skipped by the drain.
+  (2.4 m) steps over 2.46 km. This takes ``ceil(1024/LANES)`` passes, 52 at 20
+  lanes. The last pass holds candidates 1,020 to 1,039, so lanes 4 to 19 are
+  disabled. They score nothing, and the drain writes none of their pairs.
 - **Peak search.** ``c1`` is the candidate with the best coarse score, the lowest
   ``c`` on a tie. ``c2`` is the best candidate with ``|c - c1| >= SEP``, again
   the lowest ``c`` on a tie. SEP is in coarse steps, 1 to 511, so such a
   candidate always exists among the 1,024. The fallback ``c2 = c1`` for no such
   candidate is kept in the model and the RTL but cannot occur.
 - **Fine pass 1** for each peak. ``LANES`` candidates at a step of
-  ``q = ceil(128/LANES)`` bins (8 at 16 lanes), ``r = 64c - q*(LANES/2) + q*l``
-  for lane ``l``. At 16 lanes this covers ``64c - 64`` to ``64c + 56``.
+  ``q = ceil(128/LANES)`` bins (7 at 20 lanes), ``r = 64c - q*(LANES/2) + q*l``
+  for lane ``l``. At 20 lanes this covers ``64c - 70`` to ``64c + 63``.
 - **Fine pass 2** for each peak. ``LANES`` candidates at 1-bin steps,
-  ``r = r1 - LANES/2 + l``, where ``r1`` is the pass 1 winner. At 16 lanes this
-  covers ``r1 - 8`` to ``r1 + 7``, which includes the 8-bin pass 1 step.
+  ``r = r1 - LANES/2 + l``, where ``r1`` is the pass 1 winner. At 20 lanes this
+  covers ``r1 - 10`` to ``r1 + 9``, which includes the 7-bin pass 1 step.
 
 Candidates outside 0 to 65,535 are disabled and never win. The winner of a fine
 pass is the enabled lane with the best score, the lowest candidate on a tie.
@@ -105,8 +105,11 @@ its fine pass 2 and its score. The fine passes run in the order A1, B1, A2, B2.
 A pixel with no stored word (its start word failed the range check and nothing
 followed) runs no pass and gives a record with zero ranges and scores.
 
-The reference model is bit-exact with these rules. It shows one-bin resolution
-with a pulse placed at each of the 64 offsets of a coarse cell.
+The reference model is bit-exact with these rules. Its own tests place a
+Gaussian pulse (sigma 2 bins, 100 signal and 156 background words) at each of
+the 64 offsets of coarse cells 300 and 1,009. All 128 ranges land within one
+bin, while the coarse window taken from the pulse table instead of the flat
+one misses 31 of them.
 
 Units and levels
 ----------------
@@ -157,7 +160,35 @@ the pass machinery and all nine SRAM wrappers.
    * - ``lrp_engine``
      - ``u_core/u_engine``
      - CLK
-     - sequencer, ``phase_gen``, ``peak_finder``, ``refine``, weight SRAM arbiter, the nine SRAM wrappers, S1 and S2
+     - the units below, the nine SRAM wrappers, S1 and S2
+   * - ``lrp_sequencer``
+     - ``u_core/u_engine/u_sequencer``
+     - CLK
+     - bank roles, job order, pass schedule, timestamp reads, result records
+   * - ``lrp_phase_gen``
+     - ``u_core/u_engine/u_phase_gen``
+     - CLK
+     - window starts of every lane and period for the next pass
+   * - ``lrp_table_loader``
+     - ``u_core/u_engine/u_table_loader``
+     - CLK
+     - the next pass's shadow weight table, flat for coarse passes
+   * - ``lrp_weight_arbiter``
+     - ``u_core/u_engine/u_weight_arbiter``
+     - CLK
+     - weight SRAM shared by the table loader and the host
+   * - ``lrp_drain``
+     - ``u_core/u_engine/u_drain``
+     - CLK
+     - lane scores into the score banks or into ``refine``
+   * - ``lrp_peak_finder``
+     - ``u_core/u_engine/u_peak_finder``
+     - CLK
+     - two scans of a pixel's coarse scores for ``c1`` and ``c2``
+   * - ``lrp_refine``
+     - ``u_core/u_engine/u_refine``
+     - CLK
+     - best of the ``LANES`` scores of each fine pass
    * - ``lrp_lanes``
      - ``u_lanes``
      - CLK
@@ -171,12 +202,10 @@ the pass machinery and all nine SRAM wrappers.
      - none
      - process and temperature monitor, black box
 
-Inside the engine, the sequencer runs the pass schedule, the bank roles, the
-timestamp reads and broadcast, the table loads and the score drain.
-``phase_gen`` computes the window starts of every lane and period for the next
-pass and writes them into the lanes' shadow registers. ``peak_finder`` makes
-the two scans of a pixel's coarse scores for ``c1`` and ``c2``, and ``refine``
-picks the best of the ``LANES`` scores of each fine pass.
+The sequencer describes each pass to ``phase_gen`` and the table loader, which
+fill the lanes' shadow registers, and starts the pass when both are ready. The
+drain moves the lane scores of a finished pass into the score banks (coarse) or
+into ``refine`` (fine).
 
 Every SRAM, clock gate, clock mux, clock buffer and synchronizer sits behind a
 wrapper (``lrp_sram_ts``, ``lrp_sram_score``, ``lrp_sram_weight``,
@@ -184,11 +213,17 @@ wrapper (``lrp_sram_ts``, ``lrp_sram_score``, ``lrp_sram_weight``,
 ``lrp_reset_sync``). Only these instantiate kit cells. The SRAM BIST pins are tied off, ``A_BM`` is all ones and ``A_DLY`` is
 tied to 1.
 
-``LANES`` is a parameter of ``lrp_lanes`` and ``lrp_engine`` in the range 12 to
-24. We plan 16, the only value in the range that divides 1,024. If the first
-synthesis of the partition lands far from 17,000 cells another value is taken.
-The last coarse pass then has disabled lanes and the throughput target becomes
-the formula below with the rounded-up pass count.
+``LANES`` is a parameter of ``lrp_lanes`` and ``lrp_engine``, accepted from 12
+to 24 and even only, because the drain and the phase writes move two lanes per
+cycle. The plan started at 16, the only value in the range that divides 1,024.
+The first synthesis of the partition gave 13,301 cells at 16 lanes
+(lanes-synth-1) against the specification's estimate of 17,000, so we moved to
+20 lanes, which gave 16,262 cells (lanes-synth-2) and 16,007 with ``lrp_lane``
+built once and kept whole (lanes-synth-3). At about 740 cells a lane, 22 lanes
+would give about 17,700 on the flat synthesis (an estimate), slightly farther
+from 17,000 than 20. The RTL sets ``LANES`` = 20 in ``lrp_chip``. The last coarse pass has disabled
+lanes, and the throughput target becomes the formula below with the rounded-up
+pass count.
 
 Pixel pipeline and memories
 ---------------------------
@@ -204,11 +239,12 @@ Pixel pipeline and memories
    * - timestamp banks
      - RM_IHPSG13_1P_512x16_c2_bm_bist
      - 4
-     - one pixel each (``u_ts_bank0`` to ``u_ts_bank3``)
+     - one pixel each (``ts_bank[0].u_bank`` to ``ts_bank[3].u_bank``)
    * - coarse score banks
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - 4
-     - two pixel buffers of two banks (``u_score_bank0`` to ``u_score_bank3``)
+     - two pixel buffers of two banks (``score_bank[0].u_bank`` to
+       ``score_bank[3].u_bank``)
    * - weight tables
      - RM_IHPSG13_1P_256x16_c2_bm_bist
      - 1
@@ -217,7 +253,8 @@ Pixel pipeline and memories
 A timestamp bank moves through the roles free, ingest, waiting, coarse and fine,
 and back to free. ``ingest`` claims a free bank at a pixel start and writes the
 pixel's stored words at addresses 0 to 511. At the close the bank waits for its
-coarse passes. Each bank has exactly one role at a time, so a single-port SRAM
+coarse passes. Banks are claimed in turn, so pixels keep their order through
+every stage. Each bank has exactly one role at a time, so a single-port SRAM
 never sees two requesters. A pixel that starts while no bank is free is dropped
 whole and counted. Its pixel number is still used up.
 
@@ -241,12 +278,21 @@ buffers apart are:
   reason.
 - The record of a pixel is closed after the drain of B2.
 
-When no pixel waits for coarse passes, the slot runs only the peak search and
-fine passes, so the last pixel of a burst is not held back.
+Coarse and fine jobs alternate while both have work. When no pixel waits for
+coarse passes, the slot runs only the peak search and fine passes, so the last
+pixel of a burst is not held back. When one does wait, the fine passes of pixel
+n follow the coarse passes of n+1, so the record of n can be delayed by up to
+52 x 512 = 26,624 CLK cycles behind a 512-word pixel. In the testbench's sizes
+run the record of the first 512-word pixel leaves about 17 us before that of
+the second, after the second's coarse passes.
 
 The weight SRAM is shared by the table loader and the SPI port. The loader wins
-a request in the same cycle. Its longest burst is the 16 reads of one table, so
-an SPI access waits at most 16 CLK cycles.
+a request in the same cycle, but only once: the host access goes first in the
+next cycle, so it waits at most one CLK cycle. The loader fills the shadow table
+for each pass. It keeps the copy for the next pass when that pass uses the same
+table in the same form (the 52 coarse passes of a pixel load their flat table
+once), and a host write to the weight SRAM discards the copy, so the next pass
+loads the table again.
 
 Lane pipeline
 -------------
@@ -298,8 +344,8 @@ enable. The active set is loaded from the shadow on the edge at which the pass's
 first cycle enters S4, so S5 sees the new starts with that cycle. The active
 weight table is loaded from its shadow on the edge at which that cycle enters
 S5. ``phase_gen`` writes the shadow set during the previous pass, all four
-periods at once, two lanes per cycle, so a set takes ``LANES/2`` cycles (8). The
-score registers are drained through two ports, an even and an odd lane per
+periods at once, two lanes per cycle, so a set takes ``LANES/2`` cycles (10).
+The score registers are drained through two ports, an even and an odd lane per
 cycle, so a drain also takes ``LANES/2`` cycles.
 
 Pass schedule and throughput
@@ -315,128 +361,150 @@ A pass may start only when both of these hold:
 
 A pass over a pixel with ``T`` stored words lasts ``max(T, MIN_PASS)`` cycles.
 Cycles past the last word carry only the markers. ``MIN_PASS`` is chosen in the
-engine so that the second condition always holds. It is ``LANES/2`` (8) when the
-drain starts in the cycle after the score registers load, because the
+engine so that the second condition always holds. The sequencer takes the
+larger of ``LANES/2`` and 8, which is 10 at 20 lanes. ``LANES/2`` is enough when
+the drain starts in the cycle after the score registers load, because the
 following pass's ``last`` then reaches S7 on the edge that takes the last pair.
+The floor of 8 comes from the sequencer, which holds a finished pass's
+description for 7 cycles after its last read until the drain takes it.
 
 The second condition was added for a long pass followed by a one-word pass. If
 B2 of a 256-word pixel is followed at once by a coarse pass of a one-word pixel,
-that pass's ``last`` reaches S7 one cycle after B2's and reloads all 16 score
-registers before the drain has read them. A stream of equally short pixels does
-not show the fault, because the phase loads already space such passes by 8
-cycles.
+that pass's ``last`` reaches S7 one cycle after B2's and reloads every score
+register before the drain has read them. A stream of equally short pixels does
+not show the fault, because the phase loads already space such passes by
+``LANES/2`` cycles.
 
 Throughput
 ~~~~~~~~~~
 
-There are ``ceil(1024/LANES) + 4`` passes per pixel and they run back to back,
-one stored word per cycle. A pixel of ``T`` words costs at most
+There are ``ceil(1024/LANES) + 4`` passes per pixel, 56 at 20 lanes, and they
+run back to back, one stored word per cycle. A pixel of ``T`` words costs at
+most
 
     ``(ceil(1024/LANES) + 4) * T + 200`` CLK cycles,
 
-which is 68 x 256 + 200 = 17,608 cycles at 16 lanes and ``T = 256``. The
-testbench measures this as ``FIGURE pixel_cycles N``, the steady-state number of
-CLK cycles between successive result records in the workload run.
+which is 56 x 256 + 200 = 14,536 cycles at ``T = 256``. The specification's
+target of 17,608 cycles, written for 16 lanes, stays the locked goal and is met
+with room. The testbench measures the cost as ``FIGURE pixel_cycles N``, the
+steady-state number of CLK cycles between successive result records in the
+workload run, and fails the run above the bound for its own lane count.
 
-At ``T = 256`` the passes alone take 17,408 cycles. The table load before A1
-(about 17 cycles) and the wait for the pass 1 winner before A2 (about 21 cycles)
-are hidden under passes of 256 cycles, and so is the peak search. The 200
-cycles are therefore left for gaps between passes. A gap of 2 cycles per pass
-costs 136 cycles and fits, while 3 cycles would cost 204 and does not.
+At ``T = 256`` the passes alone take 14,336 cycles. The table load before A1
+(about 17 cycles) and the wait for the pass 1 winner before A2 (about 25
+cycles) are hidden under passes of 256 cycles, and so is the peak search. The
+200 cycles are therefore left for gaps between passes, at most 3 cycles per
+pass (168 cycles). The workload run measures 14,336 cycles, exactly 56 x 256,
+so the passes run with no gap at all (sign-off's bench check).
 
 Short pixels and ``T_min``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Below some length ``T_min`` the formula cannot hold. We derive it from the
-fixed costs of the schedule at 16 lanes. Latencies are counted from the cycle in
+fixed costs of the schedule at 20 lanes. Latencies are counted from the cycle in
 which a pass's last word is at S0.
 
 - **Score writes.** The 1,024 coarse scores are written at two per cycle into
   the two single-port banks of a buffer, 512 cycles per pixel. Each coarse
-  pass drains in ``LANES/2`` = 8 cycles under the following pass, so a coarse
-  pass cannot be shorter than 8 cycles. No design meets the formula at
-  ``T <= 4``, since 68 x 4 + 200 = 472 is below the 512 write cycles.
-- **Phase load.** A shadow set takes ``LANES/2`` = 8 cycles and can only be
+  pass drains in ``LANES/2`` = 10 cycles under the following pass, so a coarse
+  pass cannot be shorter than 10 cycles. No design meets the formula at
+  ``T <= 5``, since 56 x 5 + 200 = 480 is below the 512 write cycles.
+- **Phase load.** A shadow set takes ``LANES/2`` = 10 cycles and can only be
   written after the current pass has moved its set to active, so again a pass
-  lasts at least 8 cycles. We write ``T' = max(T, 8)``.
+  lasts at least 10 cycles. We write ``T' = max(T, 10)``, which is also
+  ``MIN_PASS``.
 - **Fine table.** The fine table (16 entries, one per cycle, after an SRAM read)
   can only be written after the last coarse pass has taken its flat table into
   the active registers. A1 therefore starts at least 17 cycles after the start
   of the last coarse pass, which adds ``max(0, 17 - T')``.
 - **Fine pass 2 waits for the pass 1 winner.** The last word of A1 reaches S7
-  after 7 cycles, the drain takes 8, ``refine`` registers the winner 1 cycle
-  later and ``phase_gen`` writes the A2 set in the next 8. A2's first cycle
-  enters S4 three cycles after it starts, so A2 can start 22 cycles after A1's
-  last cycle. B1 runs in between, which adds ``max(0, 21 - T')``. B2 then
+  after 7 cycles, the drain takes 10, ``refine`` registers the winner 1 cycle
+  later and ``phase_gen`` writes the A2 set in the next 10. A2's first cycle
+  enters S4 three cycles after it starts, so A2 can start 26 cycles after A1's
+  last cycle. B1 runs in between, which adds ``max(0, 25 - T')``. B2 then
   follows A2 without a further wait, since it is one pass behind B1.
 - **Peak search.** The two scans read the 1,024 scores of a buffer at two per
-  cycle, 512 cycles each plus 2 cycles of read latency. The search starts 17
+  cycle, 512 cycles each plus 2 cycles of read latency. The search starts 19
   cycles after the last word of the pixel's last coarse pass, once the drain has
-  been written, so ``c2`` is registered 1,045 cycles after that word. B1's phase
-  set takes 8 more cycles and B1's first cycle enters S4 three cycles after it
-  starts, so B1 can start 1,050 cycles after that word. In the schedule B1 of
+  been written, so ``c2`` is registered 1,047 cycles after that word. B1's phase
+  set takes 10 more cycles and B1's first cycle enters S4 three cycles after it
+  starts, so B1 can start 1,054 cycles after that word. In the schedule B1 of
   that pixel starts one slot plus ``T' + max(0, 17 - T') + 1`` cycles after the
-  word, so the slot must last at least ``1,049 - T' - max(0, 17 - T')`` cycles.
+  word, so the slot must last at least ``1,053 - T' - max(0, 17 - T')`` cycles.
 
 The steady-state cost of one pixel is then the larger of the passes with their
 waits and the peak search floor,
 
-    ``S(T) = max(68 T' + max(0, 17 - T') + max(0, 21 - T'), 1,049 - T' - max(0, 17 - T'))``
+    ``S(T) = max(56 T' + max(0, 17 - T') + max(0, 25 - T'), 1,053 - T' - max(0, 17 - T'))``
 
-plus the gaps between passes. For ``T' <= 17`` the floor is 1,032 cycles.
+plus the gaps between passes. For ``T' <= 17`` the floor is 1,036 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 22 22 22 22
+   :widths: 10 18 18 16 16 22
 
    * - ``T``
      - passes and waits
      - peak search floor
      - ``S(T)``
      - formula
+     - measured (bench)
    * - 256
-     - 17,408
-     - 793
-     - 17,408
-     - 17,608
+     - 14,336
+     - 797
+     - 14,336
+     - 14,536
+     - 14,336 (workload)
+   * - 19
+     - 1,070
+     - 1,034
+     - 1,070
+     - 1,264
+     -
+   * - 18
+     - 1,015
+     - 1,035
+     - 1,035
+     - 1,208
+     -
    * - 16
-     - 1,094
-     - 1,032
-     - 1,094
-     - 1,288
+     - 906
+     - 1,036
+     - 1,036
+     - 1,096
+     - 1,035 (short)
    * - 15
-     - 1,028
-     - 1,032
-     - 1,032
-     - 1,220
-   * - 13
-     - 896
-     - 1,032
-     - 1,032
-     - 1,084
-   * - 12
-     - 830
-     - 1,032
-     - 1,032
-     - 1,016
-   * - 8
-     - 566
-     - 1,032
-     - 1,032
-     - 744
+     - 852
+     - 1,036
+     - 1,036
+     - 1,040
+     -
+   * - 14
+     - 798
+     - 1,036
+     - 1,036
+     - 984
+     -
+   * - 10
+     - 582
+     - 1,036
+     - 1,036
+     - 760
+     -
 
-The peak search is hidden under the passes from ``T = 16`` up, where 64
-coarse passes alone cover its 1,024 read cycles. From 13 to 15 words it
-stretches the slot to about 1,032 cycles, which still fits the 200-cycle
-allowance. At 12 words and below the formula no longer holds, so we take
-``T_min`` = 13 words. Below it a pixel costs about 1,032 CLK cycles whatever
-its length, plus the gaps between passes, because the two scans of the peak
-search are the bound. The score writes (512 cycles) and the phase loads are
-never the bound at 16 lanes.
+The passes are the bound from ``T = 19`` up, where 52 coarse passes cover the
+peak search. From 15 to 18 words the peak search stretches the slot to about
+1,036 cycles, which still fits the 200-cycle allowance, by only 4 cycles at 15
+words. At 14 words and below the formula no longer holds, so we take ``T_min``
+= 15 words. Below it a pixel costs about 1,036 CLK cycles whatever its length,
+because the two scans of the peak search are the bound. The score writes (512
+cycles) and the phase loads are never the bound at 20 lanes.
 
-These figures rest on the latencies listed above, which are the planned ones.
-They are to be confirmed by the testbench's short-pixel run (pixels of 16 words)
-and updated with the latencies of the engine as built.
+The latencies above are the planned ones, taken to 20 lanes. The testbench's
+short run (twelve pixels of 16 words) measures 1,035 CLK cycles per pixel, one
+below the derived floor, and the workload run measures 14,336 (both in
+sign-off's bench check). Pixels of 15 words and fewer have not been measured,
+so ``T_min`` rests on the derivation.
 
 Clocks, resets and modes
 ------------------------
@@ -478,8 +546,13 @@ Crossings
 ~~~~~~~~~
 
 - TS_CLK to CLK through ``ts_fifo``, with Gray pointers and two-flop
-  synchronizers. The CLK side reads one word per cycle and TS_CLK writes at
-  most one word per 10 ns, so the FIFO never fills in operation.
+  synchronizers. TS_CLK writes at most one word per 10 ns. The CLK side reads
+  one word per cycle, because ``ingest`` closes a pixel and claims the next
+  bank in the same cycle. Only a start word that meets a bank claim waits one
+  cycle, and since every claim takes a free bank, at most four such waits come
+  close together. The FIFO therefore never fills in operation. In the
+  testbench's counters run, 65,800 one-word pixels sent back to back use every
+  pixel number.
 - SCLK to CLK by a toggle request with held address and data. Read data goes
   back from CLK to SCLK held under the same handshake, and read frames carry a
   turnaround byte to give the CLK side time.
@@ -499,6 +572,13 @@ a frame on the same falling edge from which the master raises SPI_CS_N with a
 while SCLK still has to pass its tree, so the write can be lost. The register
 write is now requested on the 24th rising edge, and the request toggle and its
 held data are cleared only by RST_N, never by SPI_CS_N.
+
+The rising-edge capture leaves 2 ns at the pins for the 18 ns board delay (see
+the board budgets below). The clock tree stage therefore places a chain of
+delay cells (about 2.0 ns at slow) between the SCLK pad and its clock mux, which
+moves every SPI register's edge later by that much. SPI_MISO, launched from the
+same tree, has time to spare, and the test modes take CLK at the mux's other
+input.
 
 Resets
 ~~~~~~
@@ -555,8 +635,10 @@ into ``u_lanes.scan_in[i]``, through lanes segment ``i``, out of
 ``u_lanes.scan_out[i]`` and through the core's TEST_MODE mux to the RES_D[i]
 pad. The segments of the eight chains are balanced within 10%. Lockup latches
 join domains, and no chain ends on the first stage of a synchronizer. Chains are
-stitched after placement, so the RTL holds no scan flops. We estimate about
-5,200 flops, about 650 per chain, which shift in 26 us at 25 MHz.
+stitched after placement, so the RTL holds no scan flops. The planned
+estimate was about 5,200 flops. The routed chip has chains of 937 to 939 flops
+and lockup latches, of which 532 or 533 lie in the partition (checks-scan), so a
+load shifts in about 38 us at 25 MHz.
 
 Pads and bond map
 -----------------
@@ -851,19 +933,35 @@ The west side carries 20 pads, the most of any side, and sets the pad ring:
 - With the corners the pad ring is 1,610 + 2 x 180 = 1,970 um.
 - The I/O cells carry no bond pad, so a 70 x 70 um bond pad sits outside each
   cell, and the seal ring outside that, 140 um per side in all.
-- The die is therefore 1,970 + 2 x 140 = 2,250 um, 2.25 x 2.25 mm, square.
+- The pad-limited die is therefore 1,970 + 2 x 140 = 2,250 um.
 - The pad cells take 180 um and the core ring a 35 um gap on each side, so the
-  core is 2,250 - 2 x (140 + 180 + 35) = 1,540 um, 1.54 x 1.54 mm.
+  core starts 140 + 180 + 35 = 355 um inside the die.
 
-Without the fillers the ring would be 1.96 mm and the die 2.24 mm. The die is
-pad-limited, and the outline is fixed at RTL freeze and never goes below this
-size. In die coordinates the core starts at 355 um.
+The floorplan takes the larger of the pad-limited die and the die that the
+cells need at the 52% target, rounded up to 10 um. The cell and macro area of
+the chip's netlist after the scan swap, with the partition counted by its own
+cells, is 1,286,378 um². At 52% with the 400 x 400 um keep-out this needs a core
+of sqrt(1,286,378 / 0.52 + 160,000) = 1,623 um, and a die of
+1,623 + 2 x 355 = 2,333 um, rounded up to 2,340 um. The die is therefore area-limited:
+
+- die 2,340 x 2,340 um, 5,475,600 um², square,
+- core 2,340 - 2 x 355 = 1,630 um (1,629.6 um on the site grid), starting at
+  355.2 um in die coordinates.
+
+The outline was set by chip-place-4, the first placement against the
+partition's 20-lane views, and is fixed at RTL freeze. The 16-lane netlist of
+chip-place-2 had needed 2,300 um. Both exceed the pad-limited 2,250 um, because
+the logic outside the partition came out larger than planned (about
+335,000 um² of cells after the scan swap in chip-place-2, against the 273,000
+estimated from 13,000 cells) and the partition grew with its 20 lanes.
 
 Utilization
 ~~~~~~~~~~~
 
 Utilization is standard-cell plus macro area over the core area less the
-keep-out. The partition counts with its own cells, as in the flat chip.
+keep-out. The partition counts with its own cells, as in the flat chip. The
+figures below are those of the utilization check on the placed chip
+(checks-utilization).
 
 .. list-table::
    :header-rows: 1
@@ -873,13 +971,13 @@ keep-out. The partition counts with its own cells, as in the flat chip.
      - area (um²)
      - derivation
    * - core
-     - 2,371,600
-     - 1,540 x 1,540
+     - 2,654,912
+     - extent of the rows, 1,629.4 um square
    * - keep-out
      - 160,000
      - 400 x 400
    * - available
-     - 2,211,600
+     - 2,494,912
      - core less keep-out
    * - timestamp banks
      - 181,237
@@ -890,28 +988,28 @@ keep-out. The partition counts with its own cells, as in the flat chip.
    * - weight SRAM
      - 28,127
      - 236.8 x 118.78
-   * - lane cells (estimate)
-     - 360,000
-     - 17,000 cells at about 21 um²
-   * - other cells (estimate)
-     - 273,000
-     - 13,000 cells at about 21 um²
+   * - partition cells
+     - 423,356
+     - routed partition (lanes-route-3)
+   * - other cells
+     - 356,836
+     - placed chip, pads and fill excluded
    * - total
-     - 1,161,244
-     - 52.5% of the available area
+     - 1,308,436
+     - 52.4% of the available area
 
-The average of about 21 um² per cell is an estimate. About a fifth of the cells
-are scan flops of 63.5 um² (sg13g2_sdfrbpq_1 is 16.8 x 3.78 um), and the rest
-average about 10 um². The target is 52%. Working back from it, 1,161,000 um² at
-52% needs 2,233,000 um² plus the keep-out, a core of 1,547 um, which agrees with
-the pad-limited core. Counted by its outline rather than its cells, the
-partition makes the top-level placer see about 60%.
+The check allows one point above the 52% target for the buffers that repair adds
+after the outline is fixed. The routed chip reads 53.3%, which the check does
+not judge. Counted by its outline rather than its cells, the partition makes the
+top-level placer see about 61%.
 
 Placement
 ~~~~~~~~~
 
-Coordinates are from the core's south-west corner and are approximate. The
-floorplan scripts find the objects by query and hold the final figures.
+Coordinates are from the core's south-west corner, rounded to the micron, as
+placed by the macro script in the routed chip (6_final of 3f338ba). The script
+finds the objects by query and derives every place from the sizes and the
+channel width.
 
 .. list-table::
    :header-rows: 1
@@ -921,45 +1019,52 @@ floorplan scripts find the objects by query and hold the final figures.
      - place and size
      - notes
    * - keep-out
-     - x 1,140 to 1,540, y 1,140 to 1,540
+     - x 1,230 to 1,630, y 1,229 to 1,630
      - all layers, holds ``u_ptmon``, with MON_A and MON_B pads on the north side
        next to it
    * - west strip
      - x 0 to 120
      - ``ts_capture``, ``ts_fifo``, ``ingest`` next to the west pads
    * - timestamp banks
-     - 2 x 2 group, about 514 x 480 um, west of the partition
+     - 2 x 2 group, x 156 to 669, y 424 to 902
      - upper pair R0, lower pair MX, so all pins face a shared horizontal
-       channel of about 97 um holding the S1 registers and bank select
+       channel of 97 um holding the S1 registers and bank select, centred on
+       the partition's ``bc_*`` pins
    * - ``u_lanes``
-     - about 720 x 720 um in the centre, below y 1,020
+     - 800 x 800 um, x 709 to 1,509, y 310 to 1,110
      - ``bc_*`` pins on the west edge facing the timestamp banks, ``sc_*`` on the
-       north edge, ``ph_*``, ``wt_*``, ``cfg_*`` on the south edge
+       north edge, ``ph_*``, ``wt_*``, ``cfg_*``, the clock, reset and scan pins
+       on the south edge
    * - score banks
-     - 2 x 2 group, about 874 x 480 um, north band west of the keep-out
-     - pins face a channel holding the score store and ``peak_finder``
+     - 2 x 2 group, x 316 to 1,190, y 1,149 to 1,630
+     - under the north edge, west of the keep-out, pins facing a channel that
+       holds the score store and ``peak_finder``
+   * - weight SRAM
+     - x 1,198 to 1,435, y 151 to 270
+     - MX with pins north, under the partition's ``wt_*`` pins
    * - south band
      - y 0 to about 300
      - ``sequencer``, ``phase_gen``, ``bg_estimator``, ``refine``, ``reg_file``,
-       ``spi_slave``, and the weight SRAM in MX with pins north under the
-       partition's south edge
+       ``spi_slave`` near the south pads
    * - east strip
-     - about 120 um wide, below the keep-out
+     - x 1,510 to 1,630, below the keep-out
      - ``result_port`` next to the RES pads
 
-The group sizes come from the kit LEFs. The timestamp group is 2 x 236.8 um
-plus a 40 um channel wide (514 um) and 2 x 191.34 um plus the 97 um channel
-high (480 um). The score group is 2 x 416.64 + 40 = 874 um wide and 480 um
-high. The score group's east edge lies about 66 um west of the keep-out and the
-partition's north edge 40 um below the score group. Macros use R0 and MX only,
-so their Metal4 supply pins stay upright and meet the Metal5 straps. Channels
-between macros are at least 40 um, with soft blockages at their mouths.
+The timestamp group is 2 x 236.8 um plus a 40 um channel wide (514 um) and
+2 x 191.34 um plus the 97 um channel high (480 um). The score group is
+2 x 416.64 + 40 = 874 um wide and 480 um high. Its east edge lies one 40 um
+channel west of the keep-out, and the partition's north edge one channel below
+it. Macros use R0 and MX only, so their Metal4 supply pins stay upright and meet
+the Metal5 straps. Channels between macros are at least 40 um, and those up to
+80 um wide get soft blockages.
 
-The partition's size follows from its cells. About 3,200 of its 17,000 cells are
-flops (per lane the 25-bit accumulator and score, two sets of 52 window-start
-bits and the S5 and S6 registers, and 512 flops for the two weight tables), and
-we estimate 360,000 um². At 70% that needs 514,000 um², a square of 717 um, so
-we take 720 x 720 um.
+The partition's outline follows from its cells. Its side is derived from the
+cell area after the scan swap, grown by 10% for the tree, port buffers and
+repair (measured from placement to routing at 16 lanes), at 70% utilization:
+391,537 um² at 20 lanes asks for 792 um with the core margin, which we round up
+to 800 x 800 um (lanes-floorplan-2). The 720 um outline of the 16-lane plan
+refused the 20-lane netlist. The routed partition holds 423,356 um² of cells,
+67.7% of its core (lanes-route-3). It has 4,257 flops (lanes-synth-3).
 
 Power
 -----
@@ -979,10 +1084,11 @@ and the partition's grid 1.0%, that is 24 mV and 12 mV of the nominal 1.20 V.
 
 We estimate the core's power at about 20 mW at 120 MHz, of which about 9 mW is
 the clock to some 5,200 flops, so about 17 mA per rail, about 10 mA of it in
-the lanes. This is an estimate, and the workload's activity replaces it at
-sign-off. The drops below use the planned grid: 5 um straps on TopMetal1 and
-TopMetal2 at a 100 um pitch in the chip, 2.2 um straps on Metal5 and TopMetal1
-at a 75.6 um pitch (20 rows) in the partition, and 0.44 um Metal1 rails.
+the lanes. This is an estimate, made for the 16-lane plan, and the workload's
+activity replaces it at sign-off. The drops below are estimates as well and
+use the grid as built: 5 um straps on TopMetal1 and TopMetal2 at a 100 um pitch
+in the chip, 2.2 um straps on Metal5 and TopMetal1 at a 75.6 um pitch (20 rows)
+in the partition, and 0.44 um Metal1 rails.
 
 - **Chip grid.** The TopMetal straps form a mesh of about 0.35 ohm per square
   (0.0145 and 0.021 ohm per square, times a pitch of 20 widths). A square mesh
@@ -1001,6 +1107,12 @@ so even one supply pad carrying all of it stays inside the limit. A Metal1 rail
 (0.44 mA allowed) carries a few uA. Straps and supply-pad connections are held
 to these limits at the workload's power by a project script.
 
+Neither the static drop nor the current density has been measured yet. The
+power checks read sign-off's grid analysis with the workload's activity, and
+no finished sign-off run of either level held it when they last ran, so both
+failed for want of input (checks-power). The chip's IR drop and the current
+density of both grids are open.
+
 Clock tree budget
 -----------------
 
@@ -1012,8 +1124,40 @@ Insertion delay from each clock pad is at most 3.5 ns at slow. For CLK we plan:
 
 That is 3.3 ns, or 3.47 ns with the 5% late derate, inside 3.5 ns by 0.03 ns.
 The chip tree balances its own registers and the SRAM clock pins to the
-partition's internal sinks. SRAM read paths may take up to 0.3 ns of planned
-early clock. Their input hold (0.85 ns at slow) is then met with delay cells.
+partition's internal sinks, and ends early by the latency that the partition's
+Liberty view gives for its own tree. SRAM read paths may take up to 0.3 ns of
+planned early clock. Their input hold (0.85 ns at slow) is then met with delay
+cells.
+
+The clock insertion check measures the routed chip with the partition's routed
+netlist, at slow with the 5% late derate (checks-clock-insertion):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - clock
+     - latest (ns)
+     - earliest (ns)
+     - note
+   * - CLK
+     - 2.275
+     - 1.531
+     - partition tree 1.095 ns (lanes-signoff-3)
+   * - TS_CLK
+     - 1.449
+     - 1.417
+     - short tree at the capture registers
+   * - SCLK
+     - 3.206
+     - 3.186
+     - includes the root delay for the SPI inputs
+   * - RES_CLK_DIV
+     - 2.980
+     - 2.964
+     - from the CLK pad through the divider
+
+Every clock meets 3.5 ns. SCLK is the latest on purpose and leaves 0.29 ns.
 
 The read from a timestamp bank into S1 has about +1.1 ns at slow: 8.333 ns less
 0.25 ns uncertainty, the 6.4 ns clock to output, 0.32 ns of OCV on it and about
@@ -1042,22 +1186,28 @@ clock's pad and tree delay count against the data's.
   16.667 - 7.5 = 9.17 ns. The minimum output delay of 1.0 ns means that data
   may lead the clock at the pads by at most 1.0 ns. Data and clock leave
   through equal pads (about 4.2 ns at slow into 10 pF), so their difference is
-  the RES registers' clock to output and their short tree, about 0.5 to 0.8 ns
+  the RES registers' clock to output and their wires. We planned 0.5 to 0.8 ns
   of lag at slow. The data-to-clock skew at the pads must stay within 1.0 ns at
-  both corners and is measured by the skew script. A half-period launch on
+  both corners and is measured by the skew check. On the routed chip the data
+  lags by 0.87 to 1.79 ns at slow, which fails, and by 0.10 to 0.69 ns at fast,
+  which passes (checks-res-skew). About 1 ns of delay ahead of the RES_CLK pad
+  at slow would close both corners. This is open. A half-period launch on
   RES_CLK falling was rejected. It leaves 8.333 - 7.5 = 0.83 ns, and 0.5 ns of
   uncertainty with 5% OCV across two 5 ns pads (0.55 ns) makes it about
   -0.2 ns at slow.
 - **SPI_MOSI, SPI_CS_N** into registers on SCLK rising, 18 ns input delay from
   the master's falling edge. At the pins this leaves 20 - 18 = 2.0 ns, and
-  0.8 ns after the 1.2 ns uncertainty. The SCLK pad's rising delay (about
-  0.15 ns) and its tree (about 0.7 ns) add to the capture side. The data pad
-  (up to 1.1 ns at slow, on a falling input with a 1.0 ns transition), the wire,
-  the register's setup and OCV subtract. We expect about +0.3 ns at slow, the
-  smallest port margin of the chip. If it falls short, the SCLK tree to the
-  capture registers is lengthened, since SPI_MISO has about 14 ns to spare.
-  Hold is about 20 ns, because the launch is half a period after the previous
-  capture edge, so no delay cells are needed.
+  0.8 ns after the 1.2 ns uncertainty. The SCLK pad and its tree add to the
+  capture side. The data pad (up to 1.3 ns at slow), the wire, the register's
+  setup, the release of the shift state's reset and OCV subtract. With ideal
+  clocks the placed chip missed by -1.1 ns on SPI_MOSI and -1.9 ns on the
+  SPI_CS_N recovery (chip-place-2), so the SCLK root now carries about 2.0 ns of
+  delay cells. The flat timing check on the routed chip then gives +0.470 ns of
+  setup at slow, on SPI_MOSI into ``request_address``, and sign-off's own timing
+  of the chip gives +0.241 ns on the same path (checks-flat-timing). SPI_MISO
+  has about 14 ns to spare, so the delay costs nothing there. Hold is about
+  20 ns, because the launch is half a period after the previous capture edge,
+  so no delay cells are needed.
 - **SPI_MISO** from a register on SCLK rising with 18 ns output delay to the
   master's next rising edge. It has 40 - 18 = 22 ns for the SCLK pad and tree,
   the register and a 16 mA pad into 10 pF (about 6 ns at slow together), about
@@ -1067,30 +1217,47 @@ clock's pad and tree delay count against the data's.
 In the test modes every port is timed against CLK at 40 ns with 40% of the
 period outside.
 
+The flat timing check of the routed chip (6_final of 3f338ba), with the
+partition's routed netlist and parasitics, meets setup and hold at slow and fast
+in func mode (+0.470 and +0.371 ns at slow, +0.285 and +0.114 ns at fast), and
+paths through the partition's pins keep more than 1.1 ns of setup and 0.22 ns of
+hold (checks-flat-timing). The run table has no sign-off row of the routed chip
+yet, so its final timing in every mode is open.
+
 Size estimates
 --------------
 
+The specification estimates 17,000 cells for the lane array and 13,000 for the
+rest. The locked sign-off limits plan for twice that, 34,000 cells for the
+partition and 26,000 for the chip, and the size check of sign-off holds each
+level to those locked figures, not to the estimates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 34 16 50
 
    * - figure
      - estimate
      - measured
    * - lane array cells (``lrp_lanes``)
      - 17,000
-     - not yet measured
+     - 16,007 synthesized, 4,257 registers (lanes-synth-3); 19,023 placed with
+       the tree and repair (lanes-route-3)
    * - other cells (``lrp_chip`` without the partition)
      - 13,000
-     - not yet measured
-   * - flops, both levels
-     - 5,200
-     - not yet measured
-   * - worst setup slack at slow, func
+     - 20,282 placed cells (chip-place-4)
+   * - lane array cell area
+     - 360,000 um²
+     - 423,356 um² routed (lanes-route-3)
+   * - other cell area
+     - 273,000 um²
+     - 356,836 um² placed (checks-utilization)
+   * - worst setup slack of the partition at slow
      - above 0 ns
-     - not yet measured
-
-The measured figures are entered with the run that produced them.
+     - +1.203 ns in sign-off (lanes-signoff-3)
+   * - worst setup slack of the chip at slow, func
+     - above 0 ns
+     - +0.470 ns flat (checks-flat-timing); sign-off of the chip open
 
 Sign-off levels and names
 -------------------------
@@ -1120,28 +1287,48 @@ Verification
 ------------
 
 The self-checking testbench of ``lrp_chip`` compares every record with the
-reference model. Its runs are these.
+reference model. It has twelve runs, and all of them pass in sign-off's bench
+check at 20 lanes.
 
 - The workload run sends pixels of 256 words faster than they are processed.
-  It prints ``FIGURE pixel_cycles`` and gives the activity for power.
-- The short run sends a stream of 16-word pixels for the short-pixel cost.
-- The basic run holds isolated pixels and bursts with single and double
-  targets, and targets at chosen offsets within coarse cells.
+  It prints ``FIGURE pixel_cycles`` (14,336) and gives the activity for power.
+- The short run sends twelve pixels of 16 words and prints
+  ``FIGURE short_pixel_cycles`` (1,035).
+- The basic run holds single and double targets and background-only pixels,
+  and targets at chosen offsets of coarse cell 200, in cell 1,009, near range 0
+  and in the last cell.
 - The sizes run sends pixels of 1, 2, 20, 35, 512 and 600 words.
-- The drops run covers out-of-range bins and start words, words outside a
-  pixel and bank exhaustion.
-- The alternate run sends long and one-word pixels in turn.
-- The separation and tables runs cover SEP at its limits and every table
-  index.
-- The registers run reads and writes every register over SPI, writes weight
-  tables during a table load, and sets and clears every IRQ bit.
-- The resets run applies each reset alone and all together, in mid-traffic and
-  at the minimum length, with an access in the first cycle after each.
-- The spi_edge run raises SPI_CS_N right after the last SCLK edge, cuts frames
-  and releases RST_N during a frame.
+- The alternate run sends pixels of 64 words and of one word in turn.
+- The separation run covers SEP at 6, at 511 and written as 0.
+- The tables run places targets at the 64 offsets of a coarse step and at the
+  ends of the range, selects tables by thresholds near the deciding bits, and
+  rewrites tables between pixels.
+- The drops run covers out-of-range bins and start words, words outside a pixel
+  and bank exhaustion.
+- The registers run reads and writes every register over SPI, writes a weight
+  table during table loads, and sets and clears every IRQ bit, including a
+  clear that meets a new event.
+- The resets run applies RST_N and the soft reset alone, together and in
+  mid-traffic, cuts frames with SPI_CS_N, releases RST_N during a frame, sweeps
+  RST_N across a word and a write request that cross into CLK, and stops
+  TS_CLK, each with an access right after the reset ends.
+- The spi_edge run raises SPI_CS_N right after the last SCLK edge of a write,
+  reads right after a write and sends bits past the end of a frame.
+- The counters run sends 65,800 one-word pixels back to back, so pixel numbers
+  wrap and the drop counters saturate, and covers IDLE_CYCLES = 0 and
+  configuration written while busy.
 
-Project scripts cover the scan shift through every chain, a four-state
-simulation in which no control output is unknown after reset, the RES
-data-to-clock skew, flat timing across the partition, the floorplan and scan
-targets, and the current density of the grid. The model's own tests place a
-pulse at each of the 64 offsets of a coarse cell.
+The model's own tests (``python3 model/test_model.py``) place a pulse with
+background at each of the 64 offsets of two coarse cells, compare the model
+with a plain recomputation from the definitions, and check framing, the cap,
+the pixel number and the register rules.
+
+Project checks cover the scan shift through every chain (checks-scan), a
+four-state simulation in which no output is unknown from early reset on
+(checks-x), flat timing across the partition (checks-flat-timing), clock
+insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
+(checks-res-skew), utilization (checks-utilization), the floorplan and scan
+targets of both levels (chip-check-1, lanes-ci-1), and the static drop split
+and current density of the grids (checks-power). Each was seen to fail on a bad
+input, as its record shows. The RES skew at slow and both power checks fail on
+the design as it stands.
