@@ -1205,6 +1205,26 @@ module lrp_chip_tb;
       wait_records(expected.size(), 1'b0, 20000);
       void'(check_records(1'b0, "open pixel"));
       expect_idle("after the open pixel");
+
+      // a pixel dropped for lack of a bank is still open at ingest, and so busy, once the banks
+      // have drained, because IDLE_CYCLES = 0 keeps it from closing
+      spi_write(ADDR_IDLE_CYCLES, 16'h0000);
+      stream_clear();
+      for (int i = 0; i < 5; i++)
+        add_pixel(1, 0, 0);
+      model.drop_whole[model.number + 4] = 1'b1;
+      for (int i = 0; i < stream_count; i++)
+        send_word(stream_word[i][15:0]);
+      ts_slot(1'b0, 16'h0000);
+      expected = model.records;
+      wait_records(expected.size(), 1'b0, 30000);
+      expect_read(ADDR_STATUS, 16'h0005, "dropped pixel after the banks drained");
+      void'(check_records(1'b0, "pixels before a dropped one"));
+      spi_write(ADDR_IDLE_CYCLES, 16'h0400);
+      model.close();
+      ts_idle(long_gap());
+      expect_idle("after the dropped pixel");
+      expect_read(ADDR_CNT_PIXDROP, 16'd2, "CNT_PIXDROP after the dropped pixel");
     endtask
 
 
@@ -1571,6 +1591,81 @@ module lrp_chip_tb;
       finish_pixels("pixels around a stopped TS_CLK");
       expect_idle("after a stopped TS_CLK");
       expect_read(ADDR_CNT_RANGE, 16'h0000, "after a stopped TS_CLK");
+
+      $display("resets: a pixel in capture mode");
+      check_capture_mode();
+    endtask
+
+    // In capture mode the TS_CLK and SCLK domains run on CLK, here at 40 ns. RES_D carries the
+    // scan chains, which hold state in a stitched netlist, so only RES_CLK, RES_VLD and IRQ are
+    // judged during the pixel, and the counters once the chip is back in operation.
+    task check_capture_mode();
+      int      baseline[4];
+      int      high;
+      int      records;
+      int      edges;
+      real     functional_period;
+      realtime last_edge;
+      read_counters(baseline);
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_RECORD));
+      spi_write(ADDR_IDLE_CYCLES, 16'd64);
+      expect_idle("before capture mode");
+
+      monitor_on = 1'b0;
+      @(posedge CLK);
+      TEST_MODE         = 1'b1;
+      functional_period = clk_period;
+      clk_period        = 40.0;
+      repeat (20)
+        @(posedge CLK);
+      for (int i = 0; i < 8; i++) begin
+        @(posedge CLK);
+        #(TS_LAUNCH);
+        TS_VLD = 1'b1;
+        TS_D   = {i == 0, 2'(i % 4), 13'(1000 + 37 * i)};
+      end
+      @(posedge CLK);
+      #(TS_LAUNCH);
+      TS_VLD = 1'b0;
+
+      // RES_VLD high for 18 RES_CLK cycles, once
+      high    = 0;
+      records = 0;
+      edges   = 0;
+      while (edges < 6000 && !(records == 1 && high == 0 && IRQ === 1'b1)) begin
+        @(posedge RES_CLK);
+        if (edges > 0 && ($realtime - last_edge > 80.01 || $realtime - last_edge < 79.99))
+          fail($sformatf("RES_CLK period %0.3f ns in capture mode", $realtime - last_edge));
+        last_edge = $realtime;
+        edges++;
+        if (RES_VLD === 1'b1)
+          high++;
+        else if (RES_VLD !== 1'b0)
+          fail("RES_VLD unknown in capture mode");
+        else if (high != 0) begin
+          if (high != 18)
+            fail($sformatf("RES_VLD high for %0d cycles in capture mode", high));
+          records++;
+          high = 0;
+        end
+      end
+      if (records != 1 || IRQ !== 1'b1)
+        fail($sformatf("%0d records and IRQ %b for a pixel in capture mode", records, IRQ));
+
+      @(posedge CLK);
+      TEST_MODE  = 1'b0;
+      clk_period = functional_period;
+      repeat (20)
+        @(posedge CLK);
+      res_edges  = 0;
+      monitor_on = 1'b1;
+      check_counters(baseline, 0, 0, 0, 1, "pixel in capture mode");
+      expect_irq_status(IRQ_RECORD, "pixel in capture mode");
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+      spi_write(ADDR_IRQ_MASK, 16'h0000);
+      spi_write(ADDR_IDLE_CYCLES, 16'h0400);
+      expect_idle("after capture mode");
     endtask
 
     // ------------------------------------------------------------------
@@ -1591,6 +1686,24 @@ module lrp_chip_tb;
       end
     endfunction
 
+    // A cluster of photons on exactly one range, one period after another.
+    function void add_cluster(input int range, input int photons, input int gap_before, input bit start);
+      int p;
+      for (int i = 0; i < photons; i++) begin
+        p = i % 4;
+        stream_add(i == 0 ? gap_before : 0, {start && i == 0, 2'(p), 13'(model.wrap(range, model.period[p]))});
+      end
+    endfunction
+
+    // Table 0 with weight only in entries 7 and 8, so each fine lane sees just four bins (pass 1)
+    // or two (pass 2) around its candidate and a lane that misses its window cannot be covered
+    // by a neighbour.
+    task write_sharp_table(input logic [15:0] weight);
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int j = 0; j < 16; j++)
+        spi_write(ADDR_WT_DATA, j == 7 || j == 8 ? weight : 16'h0000);
+    endtask
+
     task run_directed(input string name);
       int missing;
       expect_stream();
@@ -1600,6 +1713,7 @@ module lrp_chip_tb;
     task test_tables();
       int levels[15];
       int edges[6];
+      int centre;
       edges = '{-30, -12, -3, 2, 65530, 65535};
       run_case("tables");
 
@@ -1622,6 +1736,23 @@ module lrp_chip_tb;
       foreach (edges[i])
         add_target(edges[i], 12, 0, i == 0 ? 1 : 2);
       run_directed("ends of the range");
+
+      // sharp table: a cluster at each offset of a coarse step, seen by at most one lane of fine
+      // pass 1, whose lowest lane wins the tie at 0 when none sees it; then a strong cluster 9
+      // bins above the fine pass 1 winner, which lane 19 takes in fine pass 2 with a score
+      // above 2^23, and a weaker one 10 bins below, which lane 0 takes
+      $display("tables: sharp table");
+      write_sharp_table(16'hFFFF);
+      stream_clear();
+      for (int offset = 0; offset < 64; offset++)
+        add_cluster(64 * (2 + random_below(1018)) + offset, 12, offset == 0 ? 1 : 2, 1'b1);
+      centre = 64 * (2 + random_below(1018));
+      add_cluster(centre, 100, 2, 1'b1);
+      add_cluster(centre + 9, 200, 0, 1'b0);
+      centre = 64 * (2 + random_below(1018));
+      add_cluster(centre, 20, 2, 1'b1);
+      add_cluster(centre - 10, 30, 0, 1'b0);
+      run_directed("sharp table");
 
       // thresholds, some just above a bit that decides them, with every table written, and a
       // table rewritten between pixels that use it
