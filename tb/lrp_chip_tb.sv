@@ -1802,7 +1802,8 @@ module lrp_chip_tb;
     // Pixel numbers wrap, CNT_PIXDROP and CNT_RANGE saturate, IDLE_CYCLES = 0 keeps a pixel open,
     // and a configuration write while busy still gives one record per pixel.
     task test_counters();
-      localparam int STARTS = 65800;
+      localparam int STARTS       = 65800;
+      localparam int EMPTY_PIXELS = 32800;
       logic [15:0] word;
       logic [15:0] data;
       logic [15:0] previous;
@@ -1810,6 +1811,7 @@ module lrp_chip_tb;
       int          number;
       int          last;
       int          sent;
+      int          records;
 
       write_tables(0, 1);
       spi_write(ADDR_IRQ_MASK, 16'h0007);
@@ -1880,8 +1882,30 @@ module lrp_chip_tb;
       if (IRQ !== 1'b0)
         fail("IRQ high after IRQ_STATUS cleared");
 
+      // empty pixels, each a start word that fails the range check, at about the pace of the
+      // RES port, until CNT_RECORD passes 32,768
+      $display("counters: %0d empty pixels", EMPTY_PIXELS);
+      spi_read(ADDR_CNT_RECORD, data);
+      records = data;
+      clear_results();
+      model.records.delete();
+      quiet = 1'b0;
+      for (int i = 0; i < EMPTY_PIXELS; i++) begin
+        ts_idle(32);
+        send_word(16'h9FFF);
+      end
+      finish_pixels("empty pixels");
+      quiet   = 1'b1;
+      records = records + received.size();
+      if (records < 32768 || records > 65535)
+        fail($sformatf("%0d records since reset, which leaves bit 15 of CNT_RECORD unchecked", records));
+      expect_read(ADDR_CNT_RECORD, 16'(records), "CNT_RECORD past 32,768");
+      expect_read(ADDR_CNT_RANGE, 16'hFFFF, "CNT_RANGE held saturated");
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+
       // a pixel after the wrap carries the next number
       clear_results();
+      model.records.delete();
       send_pixel(9);
       finish_pixels("pixel after the wrap");
       quiet = 1'b1;
@@ -1990,8 +2014,9 @@ module lrp_chip_tb;
 
   initial begin
     real limit_us;
+    wait (settings_done);
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 4000.0;
+      limit_us = test_name == "counters" ? 16000.0 : 4000.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %0.0f us", limit_us));
     $finish;
