@@ -58,7 +58,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=basic"
+      "+test=short",
+      "+test=basic",
+      "+test=tables"
     ]
   },
   "spec": "doc/plan.rst",
