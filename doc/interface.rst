@@ -149,8 +149,9 @@ Words are framed into pixels as follows:
   IDLE_CYCLES = 0 disables the time-out. A gap within a few CLK cycles of the
   limit may fall on either side of it, because it is measured after the clock
   crossing.
-- Every dropped word sets IRQ_STATUS.WORD_DROP, also when its counter is
-  saturated.
+- Every word dropped by the range check, by the cap or outside a pixel sets
+  IRQ_STATUS.WORD_DROP, also when its counter is saturated. CNT_RANGE and
+  CNT_CAP change within one CLK cycle of that bit.
 
 Every pixel start, including that of a pixel dropped for lack of a bank, takes
 the next 16-bit pixel number. The number is 0 after RST_N or a soft reset,
@@ -195,7 +196,7 @@ first within each field.
      - 25 bits, zero-extended to 32
    * - 14, 15
      - background
-     - level ``B`` of the pixel, 16 bits
+     - level ``B`` of the pixel, 0 to 510
    * - 16, 17
      - flags
      - ``{empty, cap_overflow, table_index[3:0], word_count[9:0]}``
@@ -208,8 +209,14 @@ and gives ranges 0 and scores 0. Its background is 0 and its table index 0.
 
 RES_VLD is 1 for exactly the 18 byte cycles of a record. At least one RES_CLK
 cycle with RES_VLD at 0 separates records, so a record takes at least 19
-RES_CLK cycles (38 CLK cycles). RES_D is 0 while RES_VLD is 0. Records leave in
-pixel-number order, one for every pixel that was not dropped.
+RES_CLK cycles (38 CLK cycles). RES_D is 0 while RES_VLD is 0.
+
+Records leave in pixel-number order, one for every pixel that was not dropped.
+A record can therefore wait for work on the next pixel. While both have work,
+the engine alternates the coarse passes of one pixel with the fine passes of the
+one before, so when pixel n+1 is already waiting, the fine passes of pixel n,
+and with them its record, follow the 52 coarse passes of n+1. Behind a
+512-word pixel that is up to 26,624 CLK cycles beyond the pixel's own cost.
 
 RES_D and RES_VLD change on the same internal edge that leaves as RES_CLK
 rising. At the pads they may lead or lag RES_CLK by at most 1.0 ns, and they are
@@ -380,10 +387,12 @@ WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
 and its contents after power-up are unknown, so the host writes every table
 that a pixel can select before sending timestamps.
 
-The background level of a pixel is ``B = (sum of n[p] * K[p]) >> 8``, saturated
-to 16 bits, where ``n[p]`` counts the pixel's stored words of period ``p``. The
-table index is the number of thresholds BG_THRi (``i`` = 0 to 14) with
-``BG_THRi < B``. With the reset thresholds every pixel uses table 0.
+The background level of a pixel is ``B = (sum of n[p] * K[p]) >> 8``, where
+``n[p]`` counts the pixel's stored words of period ``p``. Because at most 512
+words are stored and ``K[p]`` is at most 255, ``B`` is at most 510, so no
+saturation is needed and a threshold above 510 is never passed. The table index
+is the number of thresholds BG_THRi (``i`` = 0 to 14) with ``BG_THRi < B``.
+With the reset thresholds every pixel uses table 0.
 
 Configuration registers (PERIOD, IDLE_CYCLES, SEP, BG_K, BG_THR) should be
 written while STATUS.busy is 0. A write while busy takes effect at once, the
@@ -397,7 +406,10 @@ An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
 leaves it unchanged. RECORD is set when the last byte of a record has left,
 PIXEL_DROP when a pixel is dropped whole, and WORD_DROP when a word is dropped.
 The IRQ pin is ``|(IRQ_STATUS & IRQ_MASK)``, registered in CLK, active high.
-CNT_RECORD counts up at the same time as RECORD is set.
+CNT_RECORD counts up in the same cycle as RECORD is set. CNT_RANGE, CNT_CAP and
+CNT_PIXDROP change within one CLK cycle of the matching IRQ_STATUS bit, so a
+host that reads a counter right after seeing the bit over SPI always reads the
+new count.
 
 Requests that meet
 ------------------
@@ -412,12 +424,17 @@ resource, with the outcome of each.
    * - resource
      - outcome
    * - weight SRAM: table loader and SPI access
-     - The loader wins a request in the same cycle. The SPI access waits at
-       most 16 CLK cycles, and a WT_DATA write completes within 32 CLK cycles
-       of reaching the CLK side. If the host writes an entry of a table that is
-       being loaded, the pass uses the old or the new value of that entry (the
-       order is free). A table that no pixel in flight uses can be written at
-       any time without effect on results.
+     - The loader wins a request in the same cycle, once. The SPI access then
+       goes first, so it waits at most one CLK cycle, and a WT_DATA access
+       completes within the frame bounds above.
+   * - weight tables: host write and passes in flight
+     - A host write takes effect from the next table load. The loader fills the
+       shadow table before each pass and keeps its copy for a following pass
+       with the same table, and any host write to the weight SRAM discards that
+       copy. A pixel whose passes have begun may therefore use the old or the
+       new table in each of its later passes (the order is free). Hosts write
+       tables between bursts, while STATUS.busy is 0. A table that no pixel in
+       flight uses can be written at any time without effect on results.
    * - WT_ADDR: SPI and table loader
      - The loader has its own address and never changes WT_ADDR. WT_ADDR
        changes only by an SPI write to it or by the increment after each WT_DATA
@@ -425,8 +442,8 @@ resource, with the outcome of each.
    * - timestamp banks
      - Each bank has one role at a time. A pixel start while no bank is free
        drops the pixel whole. CNT_PIXDROP counts it and PIXEL_DROP is set. Its
-       words up to the next pixel start or idle close are discarded and are
-       counted in neither CNT_RANGE nor CNT_CAP. Its pixel number is used up,
+       words up to the next pixel start or idle close are discarded, are
+       counted in neither CNT_RANGE nor CNT_CAP and set no WORD_DROP. Its pixel number is used up,
        and no record is sent for it. A bank freed while such a pixel is arriving
        is not given to it.
    * - score buffers and lane score registers
@@ -441,13 +458,17 @@ resource, with the outcome of each.
        processed, so the buffer does not fill.
    * - ``ts_fifo`` (16 words)
      - The CLK side reads one word per CLK cycle, faster than TS_CLK can write
-       one, so the FIFO does not overflow while CLK runs at speed. CLK must not
-       stop while timestamps arrive.
+       one. Ingest closes a pixel and claims the next bank in the same cycle.
+       Only a start word that arrives in the cycle of a bank claim waits one
+       CLK cycle, and claims need free banks, so at most four such waits come
+       together. The FIFO does not overflow while CLK runs at speed, even with
+       one-word pixels back to back. CLK must not stop while timestamps
+       arrive.
    * - IRQ_STATUS: write 1 to clear and a new event in the same cycle
      - The event wins and the bit stays set.
    * - counters: increment and SPI read in the same cycle
      - The read returns the value before or after the increment (the order is
-       free).
+       free). A counter and its IRQ_STATUS bit may differ for one CLK cycle.
    * - CTRL.SOFT_RESET and a running SPI access
      - The soft reset does not touch the SPI logic, the registers or a pending
        weight SRAM access. A running access completes normally.
