@@ -4,12 +4,16 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. Findings R1 to R11 come
 from the first review and S1 to S5 from the second. Every fix below is in the
-plan or the interface specification. The last column names the run that covers
-the finding and says "open" until that run has passed on the design.
+plan or the interface specification and in the RTL at 20 lanes.
+
+The cover column names the bench run, the model test, the run (by its name in
+the run table) or the project check that shows the fix. Bench runs are those of
+sign-off's bench check, which passes all twelve. A finding stays open while one
+of its covers fails or has not run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 8 30 30 19 8
+   :widths: 5 8 28 29 22 8
 
    * - id
      - severity
@@ -20,14 +24,14 @@ the finding and says "open" until that run has passed on the design.
    * - R1
      - high
      - The score registers were loaded only when the next pass began, so the
-       last coarse pass of a pixel with no pass after it left candidates 1,008
-       to 1,023 undrained, and B2 of the last pixel of a burst gave no record.
+       last coarse pass of a pixel with no pass after it left its candidates
+       undrained, and B2 of the last pixel of a burst gave no record.
      - The score register loads on ``last`` from the same sum as the
        accumulator. The peak search starts after the last coarse drain is
        written, and the record closes after B2's drain.
-     - bench basic (isolated pixel, burst of two, target at candidate 1,009);
-       assertion that no bank sees two requests in a cycle
-     - open
+     - bench basic (targets in cell 1,009 and in the last cell), sizes
+       (isolated pixels) and workload (bursts)
+     - closed
    * - R2
      - high
      - Fine passes kept the 64-bin coarse window, so a target at bin
@@ -35,26 +39,30 @@ the finding and says "open" until that run has passed on the design.
        bins at best.
      - A window of 16 entries of ``2^s`` bins, ``s`` = 2, 1, 0, centred on the
        candidate, with the start ``(r - 8 * 2^s) mod P`` from ``phase_gen``.
-     - model tests (pulse at each of the 64 offsets of a coarse cell); bench
-       offsets case in basic
-     - open
+     - model test of the 64 offsets of two coarse cells (128 of 128 within one
+       bin); bench tables (64 offsets) and basic
+     - closed
    * - R3
      - medium
      - ``LANES`` other than 16 wrote zero scores over real ones, left the pass
        1 step uncovered by pass 2 and exceeded the throughput allowance.
-     - 16 lanes planned. Other values disable surplus lanes, skip them in the
-       drain, use a pass 1 step of ``ceil(128/LANES)`` and restate the target.
-     - synthesis count at the first netlist; a bench run at the new value if
-       ``LANES`` moves
-     - open
+     - Surplus lanes of the last coarse pass are disabled and not written by
+       the drain, the pass 1 step is ``ceil(128/LANES)`` and the target is
+       restated with the rounded-up pass count. ``LANES`` moved to 20 after the
+       first synthesis (52 coarse passes, step 7, bound 14,536 cycles).
+     - lanes-synth-1 (13,301 cells at 16 lanes), lanes-synth-2 and
+       lanes-synth-3 (16,262 and 16,007 at 20); all bench runs at 20 lanes
+     - closed
    * - R4
      - medium
      - At 16 words a pixel needed about 1,400 cycles against a 1,288 allowance,
        and at 4 words or fewer no design meets the formula.
      - Drain and phase load at two lanes per cycle. The plan derives
-       ``T_min`` = 13 words and a cost of about 1,032 cycles below it.
-     - bench workload and short
-     - open
+       ``T_min`` = 15 words at 20 lanes and a cost of about 1,036 cycles
+       below it.
+     - bench workload (14,336 cycles at 256 words, bound 14,536) and short
+       (1,035 at 16 words, bound 1,096)
+     - closed
    * - R5
      - high
      - With passes stretched only to ``LANES + 4`` cycles, A2 of a 20-word
@@ -62,7 +70,7 @@ the finding and says "open" until that run has passed on the design.
        B1's candidates.
      - A pass starts only when its phase and weight shadow sets are complete.
      - bench sizes (pixels of 1, 2, 20 and 35 words)
-     - open
+     - closed
    * - R6
      - medium
      - A one-word pixel whose start word failed the range check opened no
@@ -70,26 +78,25 @@ the finding and says "open" until that run has passed on the design.
        neighbours' records.
      - A start word opens its pixel even when dropped. An empty pixel gives a
        zero record and runs no pass. ``first`` and ``last`` mark every pass.
-     - bench drops (out-of-range start word between normal pixels)
-     - open
+     - bench drops (out-of-range start words between normal pixels)
+     - closed
    * - R7
      - medium
      - After reset with SCLK idle, the SPI synchronizer released on bit 1 of
-       the first frame and two bits were lost; a stopped TS_CLK held words in
-       the capture registers.
+       the first frame and two bits were lost, and a stopped TS_CLK held words
+       in the capture registers.
      - The SPI shift state is in reset while SPI_CS_N is high and leaves it on
        SPI_CS_N falling. TS_CLK runs 4 cycles after reset and 3 after a burst.
-     - bench resets (SPI write in the first frame after reset, burst right
-       after reset)
-     - open
+     - bench resets (first access after each reset, stopped TS_CLK)
+     - closed
    * - R8
      - medium
      - In shift mode a reset synchronizer on a chain cleared the CLK domain
        every other cycle, and SPI_CS_N high held the SPI flops in reset.
      - In the test modes each reset comes from RST_N through a TEST_MODE mux
        after its synchronizer, and SPI_CS_N does not reset.
-     - scan shift simulation through every chain
-     - open
+     - scan shift check through all eight chains at both levels (checks-scan)
+     - closed
    * - R9
      - high
      - RES_D launched on RES_CLK falling had 0.83 ns for uncertainty and OCV
@@ -97,25 +104,29 @@ the finding and says "open" until that run has passed on the design.
      - RES registers launch on RES_CLK_DIV rising, the edge forwarded as
        RES_CLK, and the board samples on the next rising edge (9.17 ns). Data
        may lead the clock by at most 1.0 ns.
-     - signoff timing at slow and fast; skew script at both corners
+     - flat timing check at slow and fast (checks-flat-timing); RES skew check
+       fails at slow, 1.79 ns against 1.0 ns (checks-res-skew)
      - open
    * - R10
      - high
      - A 2.04 mm die left 40 um per side outside the 1.96 mm pad ring, where
        the bond pads and the seal ring need about 140 um.
-     - Die 2.25 mm, with the bond pads, the seal ring and the fillers beside
-       the supply pads. Core 1.54 mm.
-     - floorplan script; DRC of the sealed and filled GDS
+     - The die allows for the bond pads, the seal ring and the fillers beside
+       the supply pads (2.25 mm pad-limited). The cells need more, so the die
+       is 2,340 um, area-limited, with a 1,630 um core.
+     - floorplan check of the placed chip (chip-check-1, chip-place-4); DRC of
+       the sealed and filled GDS has not run
      - open
    * - R11
      - high
      - SPI_MOSI and SPI_CS_N launched on SCLK falling and captured on rising
        had 2 ns for the 18 ns input delay, the pad and setup.
-     - Capture moved to SCLK falling, then back to rising by S3. The rising
-       capture keeps 2.0 ns at the pins and relies on the SCLK pad and tree
-       delay, about +0.3 ns at slow, with the SCLK tree lengthened if needed.
-     - signoff timing, func mode, slow and fast
-     - open
+     - Capture moved to SCLK falling, then back to rising for finding S3. The
+       SCLK root carries about 2.0 ns of delay cells, which the capture side
+       gains.
+     - flat timing check, +0.470 ns at slow on SPI_MOSI, and sign-off's chip
+       timing, +0.241 ns (checks-flat-timing)
+     - closed
    * - S1
      - high
      - A Gaussian pulse halfway between two coarse candidates scored about 5
@@ -123,17 +134,19 @@ the finding and says "open" until that run has passed on the design.
        so both peaks were noise.
      - Coarse passes use a flat table holding the table's largest weight in
        all 16 entries. Fine passes keep the table as written.
-     - model tests with realistic background; bench offsets case in basic
-     - open
+     - model test of the 64 offsets with 156 background words (the pulse
+       table's coarse window misses 31 of 128); bench tables (64 offsets)
+     - closed
    * - S2
      - high
      - A one-word pass right after B2 of a 256-word pixel reloaded the score
        registers before B2's drain had read them, so pixel n reported a wrong
        range and score.
      - A pass starts only if its ``last`` cannot reach S7 before the previous
-       pass's drain has ended.
+       pass's drain has ended, so a pass lasts at least ``MIN_PASS`` = 10
+       cycles.
      - bench alternate (64-word and one-word pixels in turn)
-     - open
+     - closed
    * - S3
      - high
      - SPI_CS_N raised from the last SCLK falling edge could clear the shift
@@ -142,9 +155,9 @@ the finding and says "open" until that run has passed on the design.
      - MOSI and SPI_CS_N are sampled on SCLK rising and the write is requested
        on the 24th rising edge. The request and its data are cleared only by
        RST_N.
-     - bench spi_edge (SPI_CS_N at 0 ns after the last falling edge); signoff
-       timing
-     - open
+     - bench spi_edge (SPI_CS_N right after the last SCLK edge); flat timing
+       check of the SPI inputs
+     - closed
    * - S4
      - high
      - After a pixel was dropped for lack of a bank, every later record looked
@@ -152,14 +165,21 @@ the finding and says "open" until that run has passed on the design.
        range to the wrong pixel.
      - Each record carries a 16-bit pixel number, taken by every pixel start
        including dropped ones, reset to 0 and wrapping at 65,535.
-     - bench drops (bank exhaustion, gaps in pixel numbers)
-     - open
+     - bench drops (bank exhaustion leaves a gap in the numbers) and counters
+       (65,800 starts, numbers wrap)
+     - closed
    * - S5
      - medium
      - RST_N rising after the first SCLK bit of a frame released the shift
        state in mid-frame, which read another register and returned it as
        valid.
      - The flag ``spi_lock`` holds the SPI state in reset from RST_N low until
-       SPI_CS_N has been seen high, so the interrupted frame is ignored.
-     - bench resets and spi_edge (RST_N released during a frame)
-     - open
+       SPI_CS_N has been seen high, so the interrupted frame is ignored. The
+       host begins no frame within 8 CLK cycles of RST_N rising.
+     - bench resets (RST_N released mid-frame)
+     - closed
+
+Two covers remain to be added: an assertion that no SRAM bank sees two
+requesters in a cycle (R1), which the bank roles rule out by construction but
+no check watches, and pixels shorter than 15 words in a throughput run (R4),
+where the plan's figure is derived only.
