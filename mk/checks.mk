@@ -41,7 +41,7 @@ check-utilization:
 # the newest finished sign-off run of its name that holds the files a check reads.
 # level, file
 latest_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
-  if [ -e $${run}$(2) ] && grep -q '"name": "$(1)"' $${run}report.json 2>/dev/null; then echo $${run%/}; break; fi; done)
+  if [ -e $${run}$(2) ] && grep -q '^ "name": "$(1)"' $${run}report.json 2>/dev/null; then echo $${run%/}; break; fi; done)
 ifndef CHECK_LANES_SIGNOFF
 CHECK_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,parasitics/slow_1p08V_125C.spef),build/signoff/lrp_lanes)
 endif
@@ -189,10 +189,10 @@ check-x: $(SCAN_KIT_CELLS)
 # partition's own grid share the specification's 3%, and straps and pad connections are held to the
 # technology LEF's current density at the workload's power, from sign-off's currents of each segment.
 ifndef IR_LANES_SIGNOFF
-IR_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,ir/VDD.current.csv),build/signoff/lrp_lanes)
+IR_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,ir/VDD.current.csv),$(call latest_signoff,lrp_lanes,layout/final.def),build/signoff/lrp_lanes)
 endif
 ifndef IR_CHIP_SIGNOFF
-IR_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,ir/VDD.current.csv),build/signoff/lrp_chip)
+IR_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,ir/VDD.current.csv),$(call latest_signoff,lrp_chip,layout/final.def),build/signoff/lrp_chip)
 endif
 IR_SHARE_CHIP ?= 2.0
 IR_SHARE_LANES ?= 1.0
