@@ -27,7 +27,7 @@ Levels
        the nine SRAMs
    * - ``lrp_lanes``
      - ``u_lanes``
-     - hardened partition, 720 x 720 um, no SRAM
+     - hardened partition of 20 lanes, 800 x 800 um, no SRAM
 
 Views handed off
 ----------------
@@ -39,8 +39,9 @@ Views handed off
    * - view
      - contents
    * - GDS
-     - ``lrp_chip`` flat with seal ring and metal fill, the SRAM and I/O cells
-       merged from the kit, the monitor's area empty
+     - ``lrp_chip`` flat, 2,340 x 2,340 um, with seal ring and metal fill, the
+       SRAM, I/O and bond pad cells and the partition merged under the final
+       DEF, the monitor's area empty
    * - LEF
      - abstract of ``lrp_lanes`` (pins on its west, north and south edges,
        supply pins on TopMetal1) and of the monitor keep-out
@@ -56,7 +57,10 @@ Views handed off
        CLK, TS_CLK, SCLK, RES_CLK_DIV and RES_CLK at the chip and CLK on
        ``clk`` in the partition
 
-The views are rebuilt from a clean checkout by the Makefile's hand-off target.
+The Makefile rebuilds the partition's GDS and abstract from a clean checkout
+(``make handoff-lanes``) and the chip's sealed and filled GDS (``make
+gds-chip``). A hand-off target for the chip's other views is not in the
+Makefile yet.
 
 Monitor keep-out
 ----------------
@@ -135,7 +139,8 @@ All loads are 10 pF. Delays are at the chip pins, against the clock named.
    * - RST_N
      - none
      - none
-     - asynchronous; low for at least 4 CLK and 4 TS_CLK cycles
+     - asynchronous; low for at least 4 CLK and 4 TS_CLK cycles; no SPI frame
+       may begin within 8 CLK cycles of its release
    * - all ports, test modes
      - CLK
      - 40 ns
@@ -150,21 +155,29 @@ captures. CLK runs at up to 25 MHz in both modes.
 
 There are eight scan chains, with scan-in on TS_D[7:0] and scan-out on
 RES_D[7:0]. Each chain has one segment in the core and one in ``lrp_lanes``,
-balanced within 10%, and is stitched after placement. We estimate about 650
-flops per chain, a shift of about 26 us per load at 25 MHz. RES_CLK and RES_VLD
-keep their function in the test modes.
+balanced within 10%, and is stitched after placement. The routed chip has
+chains of 937 to 939 flops and lockup latches (checks-scan), a shift of about
+38 us per load at 25 MHz. RES_CLK and RES_VLD keep their function in the test
+modes.
 
 Known limitations
 -----------------
 
-- Pixels shorter than 13 words cost about 1,032 CLK cycles each, more than the
+- Pixels shorter than 15 words cost about 1,036 CLK cycles each, more than the
   throughput formula allows, because the two scans of the peak search are the
-  bound.
+  bound. This figure is derived. The bench measures 1,035 cycles at 16 words
+  and 14,336 at 256 (bound 14,536).
+- A record can wait behind the coarse passes of the next pixel, up to 26,624
+  CLK cycles behind a 512-word pixel, because records leave in pixel order.
 - Pixels arriving faster on average than they are processed fill the four
   timestamp banks, and whole pixels are then dropped. The pixel numbers in the
   records show where.
-- Configuration written while pixels are in flight may apply to them or not.
-- The SPI input margin at slow rests on the SCLK pad and tree delay, which the
-  capture registers see later than the data.
-- The plan's cell counts, power and margins are estimates until the first
-  routed run.
+- Configuration or weight tables written while pixels are in flight may apply
+  to them or not, so hosts write them between bursts.
+- RES_D and RES_VLD lag RES_CLK at the pads by up to 1.79 ns at slow, beyond the
+  1.0 ns budget (checks-res-skew). The fast corner passes. This is open.
+- The SPI input margin at slow (+0.24 ns in sign-off's chip timing) rests on
+  the delay cells at the SCLK root.
+- Static IR drop and current density are not measured at either level
+  (checks-power), and the chip's full sign-off, DRC and LVS of its GDS have no
+  record yet. Power figures in the plan are estimates.
