@@ -250,8 +250,8 @@ class Cases(unittest.TestCase):
 
     def test_files_replay(self):
         # Each case is read back from its own files only and run through the model again.
-        names = sorted(n for n in os.listdir(gen_cases.CASES)
-                       if os.path.isdir(os.path.join(gen_cases.CASES, n)))
+        # the generator's own cases; tests/cases also holds the project checks' bad inputs
+        names = [build().name for build in gen_cases.ALL_CASES]
         self.assertGreaterEqual(len(names), 9)
         for name in names:
             folder = os.path.join(gen_cases.CASES, name)
