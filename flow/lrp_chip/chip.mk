@@ -117,7 +117,7 @@ chip_klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/
 $(CHIP)/6_merged.gds: $(CHIP)/6_final.def flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
 	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
-	  -rd out_file=$@ 2>&1 | tee $(CHIP_LOGS)/6_merged.log
+	  -rd bond_pad=bondpad_70x70 -rd bond_offset="5 -70" -rd out_file=$@ 2>&1 | tee $(CHIP_LOGS)/6_merged.log
 
 $(CHIP)/6_sealed.gds: $(CHIP)/6_merged.gds
 	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_final.def); \
@@ -139,6 +139,12 @@ early-chip: $(CHIP)/3_place.def
 
 doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
+	  PICTURE_HIDDEN="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_SCALE=1.0 \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
+
+doc/images/lrp_chip.png: $(CHIP)/6_final.def flow/lrp_chip/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/6_final.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
+	  PICTURE_HIDDEN="" PICTURE_SCALE=3.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
 .PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip gds-chip check-chip early-chip image-chip
@@ -150,4 +156,44 @@ route-chip: $(CHIP)/5_route.odb
 eco-chip: $(CHIP)/6_final.odb
 gds-chip: $(CHIP)/6_final.gds
 check-chip: $(CHIP)/3_place.checked
-image-chip: doc/images/lrp_chip_placed.png
+image-chip: doc/images/lrp_chip_placed.png doc/images/lrp_chip.png
+
+# HAND-OFF
+# The chip's GDS, abstract, netlist and nominal SPEF, its Liberty at three corners from the functional
+# mode, its constraints written out for each mode, and the partition's own views beside them.
+HANDOFF := build/handoff
+CHIP_HANDOFF_CORNERS := slow typical fast
+CHIP_MODES := func shift capture
+chip_handoff = $(PNR_RUN) flow/lrp_chip/handoff.tcl 2>&1 | tee -a $(CHIP_LOGS)/handoff.log > /dev/null
+
+$(HANDOFF)/lrp_chip/lrp_chip.lef: $(CHIP)/6_final.odb $(CHIP)/6_final.gds flow/lrp_chip/handoff.tcl $(CHIP_SDC)
+	mkdir -p $(@D) $(CHIP_LOGS)
+	rm -f $(CHIP_LOGS)/handoff.log
+	for corner in $(CHIP_HANDOFF_CORNERS); do \
+	  env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=$$corner SIGNOFF_MODE=func \
+	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=lib $(chip_handoff) || exit 1; \
+	done
+	for mode in $(CHIP_MODES); do \
+	  env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=slow SIGNOFF_MODE=$$mode \
+	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=sdc $(chip_handoff) || exit 1; \
+	done
+	env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=slow SIGNOFF_MODE=func \
+	  LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=layout $(chip_handoff)
+	cp $(CHIP)/6_final.gds $(@D)/lrp_chip.gds
+
+$(HANDOFF)/lrp_lanes/lrp_lanes.lef: $(CHIP_LANES_VIEWS) build/lrp_lanes/6_final.gds build/lrp_lanes/5_route.v
+	mkdir -p $(@D)
+	cp $(CHIP_LANES_LEF) $(CHIP_LANES_LIBS) build/lrp_lanes/6_final.gds build/lrp_lanes/lrp_lanes.spef $(@D)/
+	cp build/lrp_lanes/5_route.v $(@D)/lrp_lanes.v
+	mv $(@D)/6_final.gds $(@D)/lrp_lanes.gds
+	for mode in $(CHIP_MODES); do \
+	  printf 'set SIGNOFF_MODE %s\n' $$mode | cat - $(LANES_SDC) > $(@D)/lrp_lanes_$$mode.sdc; \
+	done
+
+.PHONY: handoff signoff-chip
+handoff: $(HANDOFF)/lrp_chip/lrp_chip.lef $(HANDOFF)/lrp_lanes/lrp_lanes.lef
+
+# The partition is signed off first, then the chip.
+signoff-chip: signoff-lanes $(CHIP)/1_synth.v $(CHIP)/6_final.def $(CHIP)/6_final.gds
+	$(SIGNOFF) run signoff/lrp_chip.toml -j $(THREADS)
+signoff: signoff-chip

@@ -27,7 +27,7 @@ set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
 set previous $driver_net
 for {set i 0} {$i < [llength $sclk_delay_cells]} {incr i} {
   set cell [odb::dbInst_create $block [$db findMaster [lindex $sclk_delay_cells $i]] "sclk_delay_$i"]
-  set output [odb::dbNet_create $block "sclk_delay_$i"]
+  set output [odb::dbNet_create $block "sclk_delayed_$i"]
   [$cell findITerm A] connect $previous
   [$cell findITerm X] connect $output
   $cell setLocation $x [$core yMin]
@@ -108,7 +108,7 @@ lappend groups [list [list $pad_term {*}$pad_place]]
 set index 0
 foreach group $groups {
   set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "res_clk_div_leaf_$index"]
-  set net [odb::dbNet_create $block "res_clk_div_leaf_$index"]
+  set net [odb::dbNet_create $block "res_clk_div_$index"]
   [$buffer findITerm A] connect $divided_net
   [$buffer findITerm X] connect $net
   $buffer setLocation {*}[centre $group]

@@ -1,5 +1,5 @@
 # klayout -zz -r flow/lrp_chip/gds.py -rd def_file=DEF -rd top=NAME -rd lefs="..." -rd gds_files="..."
-#   -rd partition_gds=GDS -rd out_file=GDS
+#   -rd partition_gds=GDS -rd bond_pad=CELL -rd bond_offset="X Y" -rd out_file=GDS
 import os
 import sys
 
@@ -31,6 +31,16 @@ for name in gds_files.split():
 replace = pya.LoadLayoutOptions()
 replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 layout.read(partition_gds, replace)
+
+# BOND PADS
+# One before each pad, 70 um outside its edge and centred on its pad pin, as the floorplan placed them
+# before it took them out of the database.
+bond = layout.cell(bond_pad)
+offset = pya.DCplxTrans(pya.DVector(float(bond_offset.split()[0]), float(bond_offset.split()[1])))
+pads = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
+for inst in pads:
+    top_cell.insert(pya.DCellInstArray(bond.cell_index(), inst.dcplx_trans * offset))
+print(f"gds: {len(pads)} bond pads")
 
 # CHECKS
 # The top's tree goes to a layout of its own, which leaves out the library cells that nothing places.

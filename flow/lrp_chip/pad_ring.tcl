@@ -61,3 +61,45 @@ connect_by_abutment
 place_bondpad -bond $bond_pad u_pad_* -offset [list [expr {($pad_pitch - 70.0) / 2}] -70.0]
 remove_io_rows
 place_io_terminals u_pad_*/pad -allow_non_top_layer
+
+# BOND PADS AND PORT PINS
+# The bond pads are drawn in the GDS alone, at the same offset from each pad, since they have no
+# function and no timing view. The supply ports keep their pins on the bond pads' TopMetal2. Each signal
+# port gets one pin, on the Metal5 strip of its pad's own pin, as signals stay on Metal5 and below.
+set bond_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $bond_pad} {
+    odb::dbInst_destroy $inst
+    incr bond_count
+  }
+}
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach port [$block getBTerms] {
+  if {[$port getSigType] ne "SIGNAL"} continue
+  set pad_pin ""
+  foreach term [[$port getNet] getITerms] {
+    if {[[$term getMTerm] getName] eq "pad" && [[[$term getInst] getMaster] isPad]} {
+      set pad_pin $term
+    }
+  }
+  if {$pad_pin eq ""} {
+    error "pad ring: port [$port getName] reaches no pad"
+  }
+  foreach pin [$port getBPins] {
+    odb::dbBPin_destroy $pin
+  }
+  set strip ""
+  foreach mpin [[$pad_pin getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $metal5} {
+        set strip [$box getBox]
+      }
+    }
+  }
+  set transform [[$pad_pin getInst] getTransform]
+  $transform apply $strip
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin $metal5 [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
+  $pin setPlacementStatus FIRM
+}
+puts "pad ring: $bond_count bond pads left to the GDS"

@@ -5,9 +5,10 @@ set ::corners {}
 source flow/lrp_chip/views.tcl
 read_def $::env(FLOW_IN)
 
-# Cells, macros and the top supply layers; the lower layers would hide the placement.
+# The placed view shows cells, macros and the top supply layers, since the lower layers would hide the
+# placement. The routed view shows every layer at a coarser scale.
 set options {}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+foreach layer $::env(PICTURE_HIDDEN) {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 1.0 {*}$options $::env(PICTURE)
+save_image -resolution $::env(PICTURE_SCALE) {*}$options $::env(PICTURE)
