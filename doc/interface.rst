@@ -311,7 +311,9 @@ RST_N.
      - RO
      - none
      - [0] busy: a pixel in flight or ``ts_fifo`` not empty; [1] result buffer
-       full; [2] a pixel is open at ingest
+       full; [2] a pixel is open at ingest. A pixel dropped for lack of a bank
+       counts as open, and keeps bits 0 and 2 set, until its next start word or
+       its idle close.
    * - 0x03
      - IRQ_STATUS
      - RW1C
