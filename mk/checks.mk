@@ -203,7 +203,7 @@ check_ir_split = python3 scripts/check_ir_split.py --level lrp_chip=$(1):$(IR_SH
   lrp_lanes=$(2):$(IR_SHARE_LANES) --total $(IR_TOTAL)
 # level, sign-off run
 check_current_density = python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level $(1) \
-  --def $(2)/layout/final.def --currents VDD=$(2)/ir/VDD.current.csv VSS=$(2)/ir/VSS.current.csv
+  --def $(2)/layout/final.def --currents VDD=$(2)/ir/VDD.current.csv VSS=$(2)/ir/VSS.current.csv --lef $(CHECK_LEFS)
 
 .PHONY: check-power check-ir check-current-density
 check-power:

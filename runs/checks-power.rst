@@ -7,54 +7,58 @@ checks-power: static drop per level and current density
   partition to 1.0% of the supply, and their sum to the specification's 3%, since the partition's grid
   hangs from the chip's at its pins.
 - ``check-current-density`` reads sign-off's current of every grid segment (``ir/VDD.current.csv`` and
-  ``ir/VSS.current.csv``, in amperes) with the DEF that sign-off analyzed, finds the drawn strap or via under
-  each segment, and compares the current with the technology LEF's DCCURRENTDENSITY: mA per um of the
-  strap's width on routing layers, mA per cut on cut layers. Segments that lie on no drawn wire of the net
-  are in cell or macro pins and are counted apart. A via that cannot be found is taken as one cut.
+  ``ir/VSS.current.csv``, in amperes) with the DEF that sign-off analyzed, and finds the drawn strap, rail or
+  via of the net under each segment, or else the supply pin of a cell, pad, SRAM or the partition from its
+  LEF. The current is compared with the technology LEF's DCCURRENTDENSITY: mA per um of width on routing
+  layers, mA per cut on cut layers. A via that is not found is taken as one cut, and a segment on no wire or
+  pin is counted apart.
 
-Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read. The partition's full
-sign-off run (``build/signoff/lanes_full``) gave its drop and currents at the workload's 11.9 mW. The chip
-has no sign-off run with a power grid analysis yet, so its share, the sum and its current density fail for
-want of input.
+Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read: ``lanes_full`` for the
+partition, at the workload's 11.9 mW, and ``chip_full`` for the chip, at 47.2 mW.
 
 .. code-block:: text
 
-   FAIL ir_split lrp_chip: cannot read build/signoff/lrp_chip/report.json (No such file or directory)
+   PASS ir_split lrp_chip: 0.359% of the supply, share 2% (build/signoff/chip_full/report.json)
    PASS ir_split lrp_lanes: 0.061% of the supply, share 1% (build/signoff/lanes_full/report.json)
-   FAIL ir_split sum: 1 of 2 levels not known
-   PASS current_density lrp_lanes VDD: worst 10.1% of the limit on Metal1 (0.044 of 0.440 mA), 119948 segments
-   PASS current_density lrp_lanes VSS: worst 10.9% of the limit on Metal1 (0.048 of 0.440 mA), 115795 segments
-   FAIL current_density: cannot read build/signoff/lrp_chip/layout/final.def (No such file or directory)
+   PASS ir_split sum: 0.421% of the supply across 2 levels (limit 3%)
+   PASS current_density lrp_lanes VDD: worst 13.1% of the limit on Metal1 (0.034 of 0.260 mA)
+   PASS current_density lrp_lanes VSS: worst 15.2% of the limit on Metal1 (0.039 of 0.260 mA)
+   PASS current_density lrp_chip VDD: worst 26.4% of the limit on Metal1 (0.069 of 0.260 mA)
+   PASS current_density lrp_chip VSS: worst 22.1% of the limit on Metal1 (0.057 of 0.260 mA)
 
-.. list-table:: Partition, worst segment of each layer (VDD)
+.. list-table:: Worst segment of each kind (VDD, share of its limit)
    :header-rows: 1
 
-   * - layer
-     - current (mA)
-     - limit (mA)
-     - share
-   * - Metal1 rail, 0.44 um
-     - 0.044
-     - 0.440
-     - 10.1%
-   * - Via1 to Via4, 5 cuts
-     - 0.040
-     - 2.000
-     - 2.0%
-   * - TopVia1, 2 cuts
-     - 0.040
-     - 2.800
-     - 1.4%
-   * - Metal5 and TopMetal1 straps
-     - 0.000
-     - 4.400, 33.000
+   * - segment
+     - partition
+     - chip
+   * - Metal1 rail or cell supply pin
+     - 13.1% (0.26 um pin)
+     - 26.4% (0.26 um pin)
+   * - Via1 to Via4
+     - 2.0% (5 cuts)
+     - 6.4% (taken as 1 cut)
+   * - Metal5 strap, or pad ring pin on Metal3 to Metal5
      - 0%
+     - 4.9% (1.76 mA in an 18 um pad ring pin)
+   * - TopMetal1 strap or partition pin
+     - 0%
+     - 2.8% (0.93 mA in a 2.2 um partition strap)
+   * - TopVia2
+     - none
+     - 9.0% (taken as 1 cut)
+   * - TopMetal2 strap or pad connection
+     - none
+     - 1.9% (1.56 mA in a 5 um strap, 2.98 mA in a 13.3 um pad connection)
 
-The partition's TopMetal1 straps are also its supply pins, which sign-off takes as ideal sources along
-their whole length, so neither they nor the Metal5 straps between them carry current in that analysis.
-Their real load comes from the chip's TopMetal2 at the crossings: the partition's 9.9 mA spread over ten
-straps is far below the 33 mA that one strap may carry. 15,359 VDD and 13,605 VSS segments on Metal1 lie
-in the cells' supply pins rather than on a drawn rail and are counted apart (at most 0.034 and 0.039 mA).
+The partition's TopMetal1 straps are also its supply pins, which its own sign-off takes as ideal sources
+along their whole length, so in that run neither they nor its Metal5 straps carry current. At the chip the
+same straps carry up to 0.93 mA (VDD) and 1.10 mA (VSS) of their 33 mA.
+
+Not judged: the segment that feeds each supply pad from sign-off's ideal source, which starts outside the
+pad cell where the bond pad lies (up to 13.7 mA on TopMetal2, beside the pad's own 70 um wide metal), and a
+few thousand segments of under 0.4 mA that lie on no drawn wire or pin. Vias inside the pads are not in
+the DEF and are taken as one cut.
 
 Bad input
 ---------

@@ -65,6 +65,8 @@ def read_def(path, net):
     block = re.search(rf"^\s*-\s+{re.escape(net)}\s(.*?);\s*$", special[1], re.M | re.S)
     if not block:
         fail(f"{path} has no special net {net}")
+    head = re.split(r"\+ ROUTED|\+ USE", block[1])[0]
+    connections = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
     wires = []
     placed = []
     for path_text in re.split(r"\+ ROUTED|\bNEW\b", block[1])[1:]:
@@ -87,7 +89,68 @@ def read_def(path, net):
                 at += 1
         for start, end in zip(points, points[1:]):
             wires.append((layer, width, start, end))
-    return units, vias, wires, placed
+    return units, vias, wires, placed, connections, text
+
+
+# PIN SHAPES
+# Segments inside cells, pads, SRAMs and the partition lie on their supply pins, which the LEF gives.
+def read_pins(paths):
+    pins = defaultdict(dict)
+    sizes = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO\s+(\S+)\s*$(.*?)^END\s+\1\s*$", read(path), re.M | re.S):
+            size = re.search(r"\bSIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size[1]), float(size[2]))
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                rects = []
+                layer = None
+                for line in pin_body.splitlines():
+                    words = line.replace(";", " ").split()
+                    if words[:1] == ["LAYER"]:
+                        layer = words[1]
+                    elif words[:1] == ["RECT"] and layer:
+                        rects.append((layer, *map(float, words[1:5])))
+                if rects:
+                    pins[name][pin] = rects
+    return pins, sizes
+
+
+def place(rect, origin, orient, size):
+    """A rectangle of a master in the layout's coordinates."""
+    layer, x0, y0, x1, y1 = rect
+    w, h = size
+    points = []
+    for px, py in ((x0, y0), (x1, y1)):
+        points.append({
+            "N": (px, py), "S": (w - px, h - py), "W": (h - py, px), "E": (py, w - px),
+            "FN": (w - px, py), "FS": (px, h - py), "FW": (py, px), "FE": (h - py, w - px),
+        }[orient])
+    (ax, ay), (bx, by) = points
+    return layer, origin[0] + min(ax, bx), origin[1] + min(ay, by), origin[0] + max(ax, bx), origin[1] + max(ay, by)
+
+
+def pin_shapes(text, units, connections, pins, sizes):
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    wildcard = {pin for instance, pin in connections if instance == "*"}
+    named = defaultdict(set)
+    for instance, pin in connections:
+        if instance not in ("*", "PIN"):
+            named[instance].add(pin)
+    grid = defaultdict(list)
+    step = 20.0
+    for instance, master, origin_x, origin_y, orient in re.findall(
+            r"^\s*-\s+(\S+)\s+(\S+)[^;]*?\+ (?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)",
+            section[1] if section else "", re.M):
+        wanted = (wildcard | named.get(instance, set())) & pins.get(master, {}).keys()
+        for pin in wanted:
+            for rect in pins[master][pin]:
+                shape = place(rect, (int(origin_x) / units, int(origin_y) / units), orient, sizes[master])
+                layer, x0, y0, x1, y1 = shape
+                for gx in range(int(x0 // step), int(x1 // step) + 1):
+                    for gy in range(int(y0 // step), int(y1 // step) + 1):
+                        grid[(layer, gx, gy)].append((x0, y0, x1, y1, instance))
+    return grid, step
 
 
 def main():
@@ -96,13 +159,31 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--currents", nargs="+", required=True, help="NET=FILE")
     parser.add_argument("--level", required=True)
+    parser.add_argument("--lef", nargs="*", default=[], help="views of the cells and macros, for their pins")
     arguments = parser.parse_args()
 
     layers, limits = read_layers(arguments.tech_lef)
+    pins, sizes = read_pins(arguments.lef)
     failures = 0
     for item in arguments.currents:
         net, path = item.split("=", 1)
-        units, vias, wires, placed = read_def(arguments.layout, net)
+        units, vias, wires, placed, connections, text = read_def(arguments.layout, net)
+        grid, step = pin_shapes(text, units, connections, pins, sizes)
+
+        def pin_width(layer, a, b):
+            x = (a[0] + b[0]) / 2 / units
+            y = (a[1] + b[1]) / 2 / units
+            found = []
+            for x0, y0, x1, y1, instance in grid.get((layer, int(x // step), int(y // step)), []):
+                if x0 <= x <= x1 and y0 <= y <= y1:
+                    if a[1] == b[1]:
+                        width = y1 - y0
+                    elif a[0] == b[0]:
+                        width = x1 - x0
+                    else:
+                        width = min(x1 - x0, y1 - y0)
+                    found.append((width, instance))
+            return min(found) if found else (None, None)
 
         # Straight wires by layer and centre line, so a segment finds the wire it lies on
         lines = defaultdict(list)
@@ -161,8 +242,11 @@ def main():
             if layer0 == layer1:
                 layer = layer0
                 width = width_of(layer, a, b)
-                # Segments on no drawn wire of the net lie in cell or macro pins, which the kit's own
-                # rules cover, so they are counted apart.
+                owner = ""
+                if width is None:
+                    width, instance = pin_width(layer, a, b)
+                    owner = f" in a pin of {instance}"
+                # A segment on no wire and no pin of the net is counted apart.
                 if width is None:
                     unmatched[layer] += 1
                     loose[layer] = max(loose.get(layer, 0.0), current)
@@ -170,7 +254,7 @@ def main():
                 if layer not in limits:
                     fail(f"no current limit for {layer}")
                 allowed = limits[layer] * width
-                where = f"{width:g} um wide at ({a[0] / units:g}, {a[1] / units:g})"
+                where = f"{width:g} um wide at ({a[0] / units:g}, {a[1] / units:g}){owner}"
             else:
                 layer = cut_between(layers, layer0, layer1)
                 if layer is None or layer not in limits:
@@ -193,7 +277,7 @@ def main():
         for layer in sorted(worst, key=names.index):
             ratio, current, allowed, where = worst[layer]
             if layer in loose:
-                note = f", {unmatched[layer]} segments in pins up to {loose[layer]:.3f} mA not judged"
+                note = f", {unmatched[layer]} segments on no wire or pin, up to {loose[layer]:.3f} mA, not judged"
             elif unmatched[layer]:
                 note = f", {unmatched[layer]} vias not found and taken as one cut"
             else:
