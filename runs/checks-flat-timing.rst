@@ -10,8 +10,9 @@ paths through the partition's pins. Sign-off's own parasitics of the partition a
 an extraction with the flow's nominal rules for a routed chip, or estimated parasitics with ideal clocks for
 a placed one. The check fails if any partition net is left without parasitics.
 
-Routed chip (6_final of 3f338ba) with the parasitics of sign-off's chip timing run
-(``CHECK_CHIP_SIGNOFF=build/signoff/chip_timing``), clocks propagated:
+Routed chip (6_final as built at 01:13 from the flow after 388bcd2), extracted with the flow's nominal
+rules since no sign-off run of it exists yet, clocks propagated, partition from its full sign-off run
+(``lanes_full``):
 
 .. list-table::
    :header-rows: 1
@@ -22,30 +23,34 @@ Routed chip (6_final of 3f338ba) with the parasitics of sign-off's chip timing r
      - boundary setup (ns)
      - boundary hold (ns)
    * - slow
-     - +0.470
-     - +0.371
-     - +1.120
-     - +0.708
+     - +0.254
+     - +0.190
+     - +1.229
+     - +0.661
    * - fast
-     - +0.285
-     - +0.114
-     - +5.382
-     - +0.224
+     - +0.088
+     - +0.060
+     - +5.276
+     - +0.247
 
 .. code-block:: text
 
-   PASS flat_timing setup          slow WNS   0.470 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
-   PASS flat_timing boundary_setup slow WNS   1.120 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[64]$_DFF_PN0_/D
-   PASS flat_timing boundary_hold  fast WNS   0.224 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+   PASS flat_timing setup          slow WNS   0.254 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
+   PASS flat_timing boundary_setup slow WNS   1.229 ns  u_core/u_clk_reset_sync/stage2$_DFF_PN0_/Q -> u_lanes/lane[14].u_lane/accumulator[2]$_DFF_PN0_/RESET_B
+   PASS flat_timing boundary_hold  slow WNS   0.661 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+   PASS flat_timing hold           fast WNS   0.060 ns  u_core/u_ingest/ing_data[12]$_DFFE_PP0P_/Q -> u_core/u_engine/ts_bank[0].u_bank/u_sram/A_DIN[12]
 
-Sign-off's own chip timing, which reads the partition's Liberty view, finds the same worst path at slow
-with +0.241 ns. The difference is at the SPI_MOSI pad, which sign-off drives from its own port driver
-(1.318 ns through the pad) where the constraints give a 1.0 ns input transition. Paths through the
-partition's pins have more than 1.1 ns of setup and 0.22 ns of hold in the flat chip.
+Paths through the partition's pins have more than 1.2 ns of setup and 0.24 ns of hold in the flat chip.
+The worst paths overall lie in the chip's own logic (the SPI input and the timestamp bank inputs).
 
 Earlier runs on the way:
 
-- The same routed chip, extracted here with the flow's nominal rules, gave +0.443, +0.366, +1.237 and
+- The routed chip of 3f338ba with the parasitics of sign-off's chip timing run (``chip_timing``) gave
+  +0.470, +0.371, +1.120 and +0.708 ns at slow and +0.285, +0.114, +5.382 and +0.224 ns at fast. Sign-off's
+  own timing of that run, which reads the partition's Liberty view, found the same worst setup path at
+  slow with +0.241 ns. The difference is at the SPI_MOSI pad, which sign-off drives from its own port
+  driver (1.318 ns through the pad) where the constraints give a 1.0 ns input transition.
+- That routed chip, extracted here with the flow's nominal rules, gave +0.443, +0.366, +1.237 and
   +0.690 ns at slow and +0.286, +0.114, +5.334 and +0.238 ns at fast.
 - The placed chip (3_place, estimated parasitics, ideal clocks) failed overall, with -1.838 ns of setup on
   the SPI_CS_N recovery and -0.527 ns of hold into a score bank at slow, while the boundary met (+1.625 ns

@@ -7,7 +7,8 @@ that of RES_CLK at its pad. All leave on the same RES_CLK_DIV rising edge. Late 
 with late ones and early with early, on both data edges, so the figure is the largest difference of
 either sign. The limit is 1.0 ns.
 
-Routed chip (6_final of 3f338ba), extracted here with the flow's nominal rules:
+Routed chip (6_final as built at 01:13 from the flow after 388bcd2), extracted with the flow's nominal
+rules:
 
 .. list-table::
    :header-rows: 1
@@ -17,27 +18,27 @@ Routed chip (6_final of 3f338ba), extracted here with the flow's nominal rules:
      - worst
      - verdict
    * - slow
-     - +0.866 to +1.792
-     - RES_D[4], +1.792
+     - +0.886 to +1.912
+     - RES_D[4], +1.912
      - fail
    * - fast
-     - +0.104 to +0.685
-     - RES_D[4], +0.685
+     - +0.114 to +0.725
+     - RES_D[4], +0.725
      - pass
 
 .. code-block:: text
 
-   RES_D_4  data minus clock +1.287 to +1.792 ns
-   RES_VLD  data minus clock +1.146 to +1.692 ns
-   FAIL res_skew slow 1.792 ns at RES_D_4 (limit 1.00)
-   PASS res_skew fast 0.685 ns at RES_D_4 (limit 1.00)
+   RES_D_4  data minus clock +1.358 to +1.912 ns
+   RES_VLD  data minus clock +1.008 to +1.598 ns
+   FAIL res_skew slow 1.912 ns at RES_D_4 (limit 1.00)
+   PASS res_skew fast 0.725 ns at RES_D_4 (limit 1.00)
 
 The data lags the clock at every bit. RES_CLK leaves the RES_CLK_DIV tree straight for its pad, while the
 data adds the pad registers' clock-to-output and their wires to the pads, about 1.2 to 1.8 ns at slow.
 A delay of about 1 ns at slow (about half of it at fast) ahead of the RES_CLK pad would bring both corners
 within the limit. This is open for
-the physical design. With the parasitics of sign-off's chip timing run the figures are 1.771 ns at slow
-(fail) and 0.647 ns at fast (pass), on RES_D[4] at both. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
+the physical design. The routed chip of 3f338ba read 1.792 ns at slow and 0.685 ns at fast with its own
+extraction, and 1.771 ns and 0.647 ns with the parasitics of sign-off's chip timing run. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
 after its tree (4_cts) 1.580 ns and 0.630 ns.
 
 Bad input

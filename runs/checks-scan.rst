@@ -23,14 +23,14 @@ The pads take the kit's models.
      - lockup latches
      - verdict
    * - lrp_lanes
-     - sign-off's routed netlist
+     - routed netlist of its full sign-off run
      - 532 (7 chains), 533
      - 0
      - pass, all bits right
    * - lrp_chip
-     - 6_final of 3f338ba with the partition
+     - 6_final as built at 01:13, with the partition
      - 937 (4), 938 (3), 939
-     - 0 to 2 a chain
+     - 1 or 2 a chain
      - pass, all bits right
 
 .. code-block:: text
