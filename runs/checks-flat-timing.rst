@@ -4,8 +4,8 @@ checks-flat-timing: the chip timed flat with the partition's routed netlist
 ``make check-flat-timing`` links the chip's netlist with the partition's routed netlist under ``u_lanes``
 and reads each level's parasitics, the partition's with ``-path u_lanes``, in one session for each corner,
 in func mode with the chip's constraints. It reports the worst setup and hold slack of all paths and of the
-paths through the partition's pins. Sign-off's own parasitics of the partition are read
-(``build/signoff/lrp_lanes/parasitics``). The chip is taken at the latest stage that exists
+paths through the partition's pins. The partition's netlist and parasitics come from its newest
+sign-off run. The chip is taken at the latest stage that exists
 (``CHECK_CHIP_STAGE``): sign-off's netlist and parasitics once it has extracted the routed chip, until then
 an extraction with the flow's nominal rules for a routed chip, or estimated parasitics with ideal clocks for
 a placed one. The check fails if any partition net is left without parasitics.
