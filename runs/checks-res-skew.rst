@@ -33,13 +33,25 @@ rules:
    FAIL res_skew slow 1.912 ns at RES_D_4 (limit 1.00)
    PASS res_skew fast 0.725 ns at RES_D_4 (limit 1.00)
 
-The data lags the clock at every bit. RES_CLK leaves the RES_CLK_DIV tree straight for its pad, while the
-data adds the pad registers' clock-to-output and their wires to the pads, about 1.2 to 1.8 ns at slow.
-A delay of about 1 ns at slow (about half of it at fast) ahead of the RES_CLK pad would bring both corners
-within the limit. This is open for
-the physical design. The routed chip of 3f338ba read 1.792 ns at slow and 0.685 ns at fast with its own
-extraction, and 1.771 ns and 0.647 ns with the parasitics of sign-off's chip timing run. The placed chip (3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip
-after its tree (4_cts) 1.580 ns and 0.630 ns.
+The data lags the clock at every bit. At slow, the path of RES_D[4] after the RES_CLK_DIV leaf buffer holds
+the pad register's clock-to-output (0.51 ns), the test-mode multiplexer (0.50 ns) and a hold delay cell that
+repair put in front of the pad (``hold5359``, 0.97 ns), while RES_CLK goes from the same leaf level
+(``res_clk_div_leaf_5``) to its pad without them:
+
+.. code-block:: text
+
+   0.138    2.846 ^ res_clk_div_leaf_3/X (sg13g2_buf_8)
+   0.513    3.361 ^ u_core/u_result_port/res_d[4]$_DFFE_PP0P_/Q (sg13g2_dfrbpq_2)
+   0.503    3.864 ^ _15036_/X (sg13g2_mux2_1)
+   0.974    4.837 ^ hold5359/X (sg13g2_dlygate4sd3_1)
+   4.532    9.369 ^ u_pad_RES_D_4/pad (sg13g2_IOPadOut16mA)
+
+A matching delay ahead of the RES_CLK pad, or data paths without the delay cells, would bring both corners
+within the limit. This is open for the physical design.
+
+The routed chip of 3f338ba read 1.792 ns at slow and 0.685 ns at fast with its own extraction, and
+1.771 ns and 0.647 ns with the parasitics of sign-off's chip timing run. The placed chip (3_place) read
+1.106 ns at slow and 0.801 ns at fast, and the chip after its tree (4_cts) 1.580 ns and 0.630 ns.
 
 Bad input
 ---------
