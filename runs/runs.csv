@@ -26,3 +26,11 @@ lanes-place-3,0e25f43,lrp_lanes,place,0.923,0.000,0.09,,,404199,18509,800 um squ
 lanes-cts-4,0e25f43,lrp_lanes,cts,1.03,0.000,0.07,,,422178,19021,6 levels; 1.07 to 1.13 ns insertion
 lanes-route-3,0e25f43,lrp_lanes,route,1.22,0.000,0.07,0,0,423356,19023,220 antenna diodes and 20777 fill cells not counted
 lanes-signoff-3,0e25f43,lrp_lanes,final,1.203,0.000,0.060,0,0,423356,19023,timing layout logic decks pass but sdc (port entries) and power and ir (no bench); clock latency 1.095 ns
+chip-synth-1,4a7bc6c,lrp_chip,synth,-3.317,-221.17,,,,,17494,make synth-chip from committed files; synthesis estimate with ideal clocks; 3262 registers
+chip-place-5,3f338ba,lrp_chip,place,-1.890,-89.76,-0.54,,,355006,20335,ideal clocks; each scan chain headed by its TS_D capture flop; 11 lockup latches
+chip-cts-1,3afd9fc,lrp_chip,cts,-0.840,-38.68,0.10,,,,,one tree from the CLK pad took every register behind the muxes and divider: depth 20 and 1.86 ns skew
+chip-cts-2,388bcd2,lrp_chip,cts,0.540,0.000,0.10,,,374064,21170,a tree for each clock root; RES_CLK_DIV by hand; SCLK root delay; test-mode hold repair (130 cells)
+chip-route-1,388bcd2,lrp_chip,route,0.230,0.000,0.08,0,0,376991,21626,flow extraction; 277 antenna diodes at the partition; fill cells without decaps
+chip-timing-1,3afd9fc,lrp_chip,final,0.397,,-2.649,,,,,sign-off timing: test-mode removal of RST_N and hold of SPI_MOSI and TS_D fail
+chip-timing-2,3afd9fc,lrp_chip,final,-0.018,,0.055,,,,,sign-off timing: SPI_MOSI setup at slow after test-mode hold cells
+chip-timing-3,388bcd2,lrp_chip,final,0.240,0.000,0.050,,,376991,21626,sign-off timing passes in func shift capture at every corner

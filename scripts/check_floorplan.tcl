@@ -146,7 +146,8 @@ verdict orientation [expr {$macros > 0 && ![llength $turned]}] "$macros macros, 
 
 # SCAN CHAINS
 # Each chain is followed from its TS_D pad through the scan inputs of the core's flops to the partition's
-# scan_in pin, across lockup latches and the buffers that repair puts on long links.
+# scan_in pin, across lockup latches, the buffers that repair puts on long links and the AND with the
+# scan enable in front of the partition.
 proc is_buffer {inst} {
   set inputs 0
   set outputs 0
@@ -166,7 +167,8 @@ proc scan_loads {net} {
     set pin [[$term getMTerm] getName]
     if {$pin eq "SCD" || [[$inst getMaster] isBlock]} {
       lappend found $term
-    } elseif {[is_buffer $inst] || ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
+    } elseif {[is_buffer $inst] || ($pin eq "A" && [string match scan_gate_* [$inst getName]]) ||
+              ($pin eq "D" && [$inst findITerm GATE_N] ne "NULL")} {
       foreach out [$inst getITerms] {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lappend found {*}[scan_loads [$out getNet]]

@@ -101,8 +101,8 @@ $(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 
 # GDS
 # The cells', pads', SRAMs' and partition's GDS are merged under the final DEF, the seal ring goes round the
-# die and metal fill inside it. The monitor is a black box without layout. The kit's Activ and GatPoly
-# fill is left out, since on the whole die it runs for far over half an hour.
+# die and metal fill inside it. The monitor is a black box without layout, and its keep-out gets no fill.
+# The kit's Activ and GatPoly fill is left out, since on the whole die it runs for far over half an hour.
 CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHIP_SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -114,10 +114,11 @@ CHIP_GDS_CELLS := $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/s
 CHIP_KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 chip_klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 
-$(CHIP)/6_merged.gds: $(CHIP)/6_final.def flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
+$(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
 	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
-	  -rd bond_pad=bondpad_70x70 -rd bond_offset="5 -70" -rd out_file=$@ 2>&1 | tee $(CHIP_LOGS)/6_merged.log
+	  -rd keepout_cells=lrp_ptmon -rd out_file=$@ 2>&1 \
+	  | tee $(CHIP_LOGS)/6_merged.log
 
 $(CHIP)/6_sealed.gds: $(CHIP)/6_merged.gds
 	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_final.def); \
@@ -129,7 +130,7 @@ $(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds
 	  | tee $(CHIP_LOGS)/6_fill.log
 
 # CHECKS OF THE PLACED CHIP
-$(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
+$(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
 	$(call chip_stage,scripts/check_floorplan.tcl,3_place,3_place_check)
 	touch $@
 
@@ -137,12 +138,12 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.def scripts/check_floorplan.tcl flow/lr
 early-chip: $(CHIP)/3_place.def
 	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/3_place.def
 
-doc/images/lrp_chip_placed.png: $(CHIP)/3_place.def flow/lrp_chip/picture.tcl
+doc/images/lrp_chip_placed.png: $(CHIP)/3_place.odb flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  PICTURE_HIDDEN="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_SCALE=1.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-doc/images/lrp_chip.png: $(CHIP)/6_final.def flow/lrp_chip/picture.tcl
+doc/images/lrp_chip.png: $(CHIP)/6_final.odb flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/6_final.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  PICTURE_HIDDEN="" PICTURE_SCALE=3.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl

@@ -1,5 +1,5 @@
 # klayout -zz -r flow/lrp_chip/gds.py -rd def_file=DEF -rd top=NAME -rd lefs="..." -rd gds_files="..."
-#   -rd partition_gds=GDS -rd bond_pad=CELL -rd bond_offset="X Y" -rd out_file=GDS
+#   -rd partition_gds=GDS -rd keepout_cells="..." -rd out_file=GDS
 import os
 import sys
 
@@ -19,6 +19,28 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top_cell = layout.cell(top)
 
+# KEEP-OUTS
+# The monitor's area stays empty on every layer, so it is marked as no-fill for each layer that fill
+# reaches (datatype 23). Its outline is the SIZE of its abstract, which has no layout to measure.
+def macro_size(name):
+    for lef in lefs.split():
+        inside = False
+        for line in open(lef):
+            words = line.split()
+            if words[:2] == ["MACRO", name]:
+                inside = True
+            elif inside and words[:1] == ["SIZE"]:
+                return pya.DBox(0, 0, float(words[1]), float(words[3]))
+    raise SystemExit(f"gds: no SIZE for {name} in the LEF files")
+
+no_fill = [1, 5, 8, 10, 30, 50, 67, 126, 134]
+keepouts = [inst.dcplx_trans * macro_size(inst.cell.name) for inst in top_cell.each_inst()
+            if inst.cell.name in keepout_cells.split()]
+for box in keepouts:
+    for layer in no_fill:
+        top_cell.shapes(layout.layer(layer, 23)).insert(box)
+    print(f"gds: no fill in {box}")
+
 # CELL VIEWS
 # Every cell but the top and the vias that the DEF made is emptied and filled from the cells' GDS. The
 # partition's GDS comes last and replaces the cells that it shares with the kit's, so that no shape is
@@ -31,16 +53,6 @@ for name in gds_files.split():
 replace = pya.LoadLayoutOptions()
 replace.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 layout.read(partition_gds, replace)
-
-# BOND PADS
-# One before each pad, 70 um outside its edge and centred on its pad pin, as the floorplan placed them
-# before it took them out of the database.
-bond = layout.cell(bond_pad)
-offset = pya.DCplxTrans(pya.DVector(float(bond_offset.split()[0]), float(bond_offset.split()[1])))
-pads = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sg13g2_IOPad")]
-for inst in pads:
-    top_cell.insert(pya.DCellInstArray(bond.cell_index(), inst.dcplx_trans * offset))
-print(f"gds: {len(pads)} bond pads")
 
 # CHECKS
 # The top's tree goes to a layout of its own, which leaves out the library cells that nothing places.

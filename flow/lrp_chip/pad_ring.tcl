@@ -62,17 +62,9 @@ place_bondpad -bond $bond_pad u_pad_* -offset [list [expr {($pad_pitch - 70.0) /
 remove_io_rows
 place_io_terminals u_pad_*/pad -allow_non_top_layer
 
-# BOND PADS AND PORT PINS
-# The bond pads are drawn in the GDS alone, at the same offset from each pad, since they have no
-# function and no timing view. The supply ports keep their pins on the bond pads' TopMetal2. Each signal
-# port gets one pin, on the Metal5 strip of its pad's own pin, as signals stay on Metal5 and below.
-set bond_count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $bond_pad} {
-    odb::dbInst_destroy $inst
-    incr bond_count
-  }
-}
+# PORT PINS
+# The supply ports keep their pins on the bond pads' TopMetal2. Each signal port gets one pin, on the
+# Metal5 strip of its pad's own pin, as signals stay on Metal5 and below.
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 foreach port [$block getBTerms] {
   if {[$port getSigType] ne "SIGNAL"} continue
@@ -102,4 +94,3 @@ foreach port [$block getBTerms] {
   odb::dbBox_create $pin $metal5 [$strip xMin] [$strip yMin] [$strip xMax] [$strip yMax]
   $pin setPlacementStatus FIRM
 }
-puts "pad ring: $bond_count bond pads left to the GDS"

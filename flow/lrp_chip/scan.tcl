@@ -110,6 +110,7 @@ proc scan_stitch_chip {chains} {
   set total [llength $flops]
   set head_rank [dict get $rank TS_CLK]
 
+  set enable [pad_core_net $block SCAN_EN]
   set latch [$db findMaster sg13g2_dllrq_1]
   set tie [$db findMaster sg13g2_tiehi]
   set lengths {}
@@ -156,10 +157,19 @@ proc scan_stitch_chip {chains} {
     }
 
     # HAND OVER TO THE PARTITION
+    # The chain enters the partition through an AND with the scan enable, so that in function its scan
+    # input stays at 0, as in the RTL, and the netlist compares with it pin for pin.
+    set gate [odb::dbInst_create $block [$db findMaster sg13g2_and2_1] "scan_gate_$chain"]
+    $gate setLocation {*}[$previous_inst getLocation]
+    $gate setPlacementStatus PLACED
+    set gated [odb::dbNet_create $block "scan_gated_$chain"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $enable
+    [$gate findITerm X] connect $gated
     set scan_in [$lanes findITerm "scan_in\[$chain\]"]
     set old [$scan_in getNet]
     $scan_in disconnect
-    $scan_in connect $previous
+    $scan_in connect $gated
     if {$old ne "NULL" && [llength [$old getITerms]] == 1} {
       set driver [[lindex [$old getITerms] 0] getInst]
       if {[string match sg13g2_tie* [[$driver getMaster] getName]]} {
