@@ -80,3 +80,6 @@ Not run
 
 Only func mode is timed flat. The test modes, the typical corner and the partition's other sign-off
 checks are left to sign-off at each level.
+The sessions run in the layout tool through ``PNR_RUN``. In OpenROAD itself the same scripts left the
+partition's output port nets (58 drivers) and most of the chip's nets without parasitics, which the check
+reports as a failure rather than timing them bare.
