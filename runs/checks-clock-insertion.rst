@@ -7,8 +7,8 @@ register, latch and SRAM clock pin of each clock, the partition's registers incl
 clock only when that clock alone reaches it, since the test-mode clock muxes would otherwise lend CLK's
 pins to SCLK and TS_CLK. RES_CLK_DIV is measured from the CLK pad through the divider. The limit is 3.5 ns.
 
-Routed chip (6_final as built at 01:13 from the flow after 388bcd2), extracted with the flow's nominal
-rules, partition from its full sign-off run:
+Routed chip (6_final after f760e77), extracted with the flow's nominal rules, partition from its full
+sign-off run:
 
 .. list-table::
    :header-rows: 1
@@ -18,26 +18,26 @@ rules, partition from its full sign-off run:
      - earliest (ns)
      - sinks
    * - CLK
-     - 2.190
-     - 1.398
+     - 2.185
+     - 1.391
      - 2,875 chip registers and latches, 9 SRAMs, 4,257 partition registers
    * - TS_CLK
      - 1.624
-     - 1.556
+     - 1.558
      - 305
    * - SCLK
-     - 3.202
-     - 3.182
+     - 3.196
+     - 3.177
      - 76
    * - RES_CLK_DIV
-     - 2.848
-     - 2.829
+     - 2.846
+     - 2.827
      - 17
 
 .. code-block:: text
 
-   PASS clock_insertion CLK         slow 2.190 ns (limit 3.50, earliest 1.398) at u_lanes/lane[10].u_lane/score_held[18]$_DFF_PN0_/CLK
-   PASS clock_insertion SCLK        slow 3.202 ns (limit 3.50, earliest 3.182) at u_core/u_spi_slave/request_data[11]$_DFFE_PN0P_/CLK
+   PASS clock_insertion CLK         slow 2.185 ns (limit 3.50, earliest 1.391) at u_lanes/lane[10].u_lane/score_held[18]$_DFF_PN0_/CLK
+   PASS clock_insertion SCLK        slow 3.196 ns (limit 3.50, earliest 3.177) at u_core/u_spi_slave/request_data[11]$_DFFE_PN0P_/CLK
 
 SCLK is the latest because the flow delays it at its root for the SPI input budgets, and it keeps 0.30 ns
 to the limit. The routed chip of 3f338ba read 2.275 ns on CLK and 3.206 ns on SCLK with the parasitics of

@@ -10,8 +10,8 @@ sign-off run. The chip is taken at the latest stage that exists
 an extraction with the flow's nominal rules for a routed chip, or estimated parasitics with ideal clocks for
 a placed one. The check fails if any partition net is left without parasitics.
 
-Routed chip (6_final as built at 01:13 from the flow after 388bcd2), extracted with the flow's nominal
-rules since no sign-off run of it exists yet, clocks propagated, partition from its full sign-off run
+Routed chip (6_final after f760e77), extracted with the flow's nominal rules since no sign-off run of it
+exists yet, clocks propagated, partition from its full sign-off run
 (``lanes_full``):
 
 .. list-table::
@@ -24,23 +24,23 @@ rules since no sign-off run of it exists yet, clocks propagated, partition from 
      - boundary hold (ns)
    * - slow
      - +0.254
-     - +0.190
-     - +1.229
-     - +0.661
+     - +0.215
+     - +1.236
+     - +0.669
    * - fast
-     - +0.088
-     - +0.060
-     - +5.276
-     - +0.247
+     - +0.089
+     - +0.073
+     - +5.302
+     - +0.252
 
 .. code-block:: text
 
    PASS flat_timing setup          slow WNS   0.254 ns  SPI_MOSI -> u_core/u_spi_slave/request_address[0]$_DFFE_PN0P_/D
-   PASS flat_timing boundary_setup slow WNS   1.229 ns  u_core/u_clk_reset_sync/stage2$_DFF_PN0_/Q -> u_lanes/lane[14].u_lane/accumulator[2]$_DFF_PN0_/RESET_B
-   PASS flat_timing boundary_hold  slow WNS   0.661 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
-   PASS flat_timing hold           fast WNS   0.060 ns  u_core/u_ingest/ing_data[12]$_DFFE_PP0P_/Q -> u_core/u_engine/ts_bank[0].u_bank/u_sram/A_DIN[12]
+   PASS flat_timing boundary_setup slow WNS   1.236 ns  u_core/u_reg_file/period[3][1]$_DFFE_PP1P_/Q -> u_lanes/s4_bin_wrap[64]$_DFF_PN0_/D
+   PASS flat_timing boundary_hold  slow WNS   0.669 ns  u_core/u_engine/u_phase_gen/ph_odd[24]$_DFFE_PP0P_/Q -> u_lanes/lane[9].u_lane/shadow_bins[24]$_DFF_PN0_/D
+   PASS flat_timing hold           fast WNS   0.073 ns  u_core/u_ingest/ing_data[15]$_DFFE_PP0P_/Q -> u_core/u_engine/ts_bank[3].u_bank/u_sram/A_DIN[15]
 
-Paths through the partition's pins have more than 1.2 ns of setup and 0.24 ns of hold in the flat chip.
+Paths through the partition's pins have more than 1.2 ns of setup and 0.25 ns of hold in the flat chip.
 The worst paths overall lie in the chip's own logic (the SPI input and the timestamp bank inputs).
 
 Earlier runs on the way:

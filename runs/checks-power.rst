@@ -14,17 +14,17 @@ checks-power: static drop per level and current density
   pin is counted apart.
 
 Each level's newest finished sign-off run that holds ``ir/VDD.current.csv`` is read: ``lanes_full`` for the
-partition, at the workload's 11.9 mW, and ``chip_full`` for the chip, at 47.2 mW.
+partition, at the workload's 11.9 mW, and ``chip_full`` for the chip after f760e77, at 47.3 mW.
 
 .. code-block:: text
 
-   PASS ir_split lrp_chip: 0.359% of the supply, share 2% (build/signoff/chip_full/report.json)
+   PASS ir_split lrp_chip: 0.333% of the supply, share 2% (build/signoff/chip_full/report.json)
    PASS ir_split lrp_lanes: 0.061% of the supply, share 1% (build/signoff/lanes_full/report.json)
-   PASS ir_split sum: 0.421% of the supply across 2 levels (limit 3%)
+   PASS ir_split sum: 0.394% of the supply across 2 levels (limit 3%)
    PASS current_density lrp_lanes VDD: worst 13.1% of the limit on Metal1 (0.034 of 0.260 mA)
    PASS current_density lrp_lanes VSS: worst 15.2% of the limit on Metal1 (0.039 of 0.260 mA)
-   PASS current_density lrp_chip VDD: worst 26.4% of the limit on Metal1 (0.069 of 0.260 mA)
-   PASS current_density lrp_chip VSS: worst 22.1% of the limit on Metal1 (0.057 of 0.260 mA)
+   PASS current_density lrp_chip VDD: worst 22.6% of the limit on Metal1 (0.059 of 0.260 mA)
+   PASS current_density lrp_chip VSS: worst 23.0% of the limit on Metal1 (0.060 of 0.260 mA)
 
 .. list-table:: Worst segment of each kind (VDD, share of its limit)
    :header-rows: 1
@@ -34,13 +34,16 @@ partition, at the workload's 11.9 mW, and ``chip_full`` for the chip, at 47.2 mW
      - chip
    * - Metal1 rail or cell supply pin
      - 13.1% (0.26 um pin)
-     - 26.4% (0.26 um pin)
+     - 22.6% (0.26 um pin)
    * - Via1 to Via4
      - 2.0% (5 cuts)
-     - 6.4% (taken as 1 cut)
-   * - Metal5 strap, or pad ring pin on Metal3 to Metal5
+     - 5.6% (taken as 1 cut)
+   * - bond pad on Metal2
+     - none
+     - 0.3% (0.43 mA in the 70 um pad)
+   * - Metal3 to Metal5 strap, or pad ring pin
      - 0%
-     - 4.9% (1.76 mA in an 18 um pad ring pin)
+     - 4.9% (1.77 mA in an 18 um pad ring pin)
    * - TopMetal1 strap or partition pin
      - 0%
      - 2.8% (0.93 mA in a 2.2 um partition strap)
@@ -49,16 +52,16 @@ partition, at the workload's 11.9 mW, and ``chip_full`` for the chip, at 47.2 mW
      - 9.0% (taken as 1 cut)
    * - TopMetal2 strap or pad connection
      - none
-     - 1.9% (1.56 mA in a 5 um strap, 2.98 mA in a 13.3 um pad connection)
+     - 1.9% (1.56 mA in a 5 um strap)
 
 The partition's TopMetal1 straps are also its supply pins, which its own sign-off takes as ideal sources
 along their whole length, so in that run neither they nor its Metal5 straps carry current. At the chip the
 same straps carry up to 0.93 mA (VDD) and 1.10 mA (VSS) of their 33 mA.
 
-Not judged: the segment that feeds each supply pad from sign-off's ideal source, which starts outside the
-pad cell where the bond pad lies (up to 13.7 mA on TopMetal2, beside the pad's own 70 um wide metal), and a
-few thousand segments of under 0.4 mA that lie on no drawn wire or pin. Vias inside the pads are not in
-the DEF and are taken as one cut.
+Not judged: a few thousand segments of under 0.4 mA that lie on no drawn wire or pin of the net. Vias
+inside the pads are not in the DEF and are taken as one cut. An earlier chip run, before the bond pads
+were kept in the database, left the feed into each supply pad (up to 13.7 mA on TopMetal2) outside any
+shape, and read 0.359% of drop with the same worst segments within 26.4% of their limits.
 
 Bad input
 ---------

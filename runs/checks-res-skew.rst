@@ -7,35 +7,32 @@ that of RES_CLK at its pad. All leave on the same RES_CLK_DIV rising edge. Late 
 with late ones and early with early, on both data edges, so the figure is the largest difference of
 either sign. The limit is 1.0 ns.
 
-Routed chip (6_final as built at 01:13 from the flow after 388bcd2), extracted with the flow's nominal
-rules:
-
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - data minus clock (ns)
-     - worst
+   * - routed chip
+     - slow (ns)
+     - fast (ns)
      - verdict
-   * - slow
-     - +0.886 to +1.912
-     - RES_D[4], +1.912
-     - fail
-   * - fast
+   * - 6_final after 388bcd2, hold delay cells in the data paths
+     - +0.886 to +1.912, worst RES_D[4]
      - +0.114 to +0.725
-     - RES_D[4], +0.725
+     - fail at slow
+   * - 6_final after f760e77, RES_CLK through a matching multiplexer
+     - -0.111 to +0.870, worst RES_VLD
+     - -0.293 to +0.349
      - pass
+
+Both were extracted here with the flow's nominal rules.
 
 .. code-block:: text
 
    RES_D_4  data minus clock +1.358 to +1.912 ns
-   RES_VLD  data minus clock +1.008 to +1.598 ns
    FAIL res_skew slow 1.912 ns at RES_D_4 (limit 1.00)
-   PASS res_skew fast 0.725 ns at RES_D_4 (limit 1.00)
 
-The data lags the clock at every bit. At slow, the path of RES_D[4] after the RES_CLK_DIV leaf buffer holds
+The data lagged the clock at every bit. At slow, the path of RES_D[4] after the RES_CLK_DIV leaf buffer held
 the pad register's clock-to-output (0.51 ns), the test-mode multiplexer (0.50 ns) and a hold delay cell that
-repair put in front of the pad (``hold5359``, 0.97 ns), while RES_CLK goes from the same leaf level
+repair had put in front of the pad (``hold5359``, 0.97 ns), while RES_CLK went from the same leaf level
 (``res_clk_div_leaf_5``) to its pad without them:
 
 .. code-block:: text
@@ -46,12 +43,19 @@ repair put in front of the pad (``hold5359``, 0.97 ns), while RES_CLK goes from 
    0.974    4.837 ^ hold5359/X (sg13g2_dlygate4sd3_1)
    4.532    9.369 ^ u_pad_RES_D_4/pad (sg13g2_IOPadOut16mA)
 
-A matching delay ahead of the RES_CLK pad, or data paths without the delay cells, would bring both corners
-within the limit. This is open for the physical design.
+The next layout drives the RES_CLK pad through a multiplexer like the data's (``res_clk_matched``) and has no
+delay cell in the data paths, and the check passes at both corners:
 
-The routed chip of 3f338ba read 1.792 ns at slow and 0.685 ns at fast with its own extraction, and
-1.771 ns and 0.647 ns with the parasitics of sign-off's chip timing run. The placed chip (3_place) read
-1.106 ns at slow and 0.801 ns at fast, and the chip after its tree (4_cts) 1.580 ns and 0.630 ns.
+.. code-block:: text
+
+   RES_VLD  data minus clock +0.390 to +0.870 ns
+   PASS res_skew slow 0.870 ns at RES_VLD (limit 1.00)
+   PASS res_skew fast 0.349 ns at RES_VLD (limit 1.00)
+
+Earlier figures: the routed chip of 3f338ba read 1.792 ns at slow and 0.685 ns at fast with its own
+extraction, and 1.771 ns and 0.647 ns with the parasitics of sign-off's chip timing run. The placed chip
+(3_place) read 1.106 ns at slow and 0.801 ns at fast, and the chip after its tree (4_cts) 1.580 ns and
+0.630 ns.
 
 Bad input
 ---------

@@ -28,7 +28,7 @@ The pads take the kit's models.
      - 0
      - pass, all bits right
    * - lrp_chip
-     - 6_final as built at 01:13, with the partition
+     - 6_final after f760e77, with the partition
      - 937 (4), 938 (3), 939
      - 1 or 2 a chain
      - pass, all bits right

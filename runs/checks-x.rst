@@ -21,7 +21,7 @@ analog and left out. The SRAMs take the kit's functional models.
      - ``build/lrp_chip/1_synth.v``, ``build/lrp_lanes/1_synth.v``
      - pass, 1,203 samples known
    * - laid out
-     - chip 6_final as built at 01:13, partition from its full sign-off run
+     - chip 6_final after f760e77, partition from its full sign-off run
      - pass, 1,203 samples known
 
 .. code-block:: text
