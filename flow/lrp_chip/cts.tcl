@@ -122,6 +122,67 @@ foreach group $groups {
   incr index
 }
 puts "cts: RES_CLK_DIV leaves of [lmap group $groups { llength $group }] sinks"
+
+# RES PAD PATHS
+# Each RES data bit passes the test multiplexer behind its pad register, so RES_CLK passes a multiplexer
+# of the same kind, with the clock on both inputs, to keep data and clock within 1.0 ns of each other at
+# the pads. Repair is kept off these nets: with both corners loaded it times the forwarded clock at one
+# corner against the data at the other, and padded the data with delay cells.
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# nets from a pad back to its register or the partition, through the cells between
+proc pad_path {net} {
+  set nets [list $net]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [$driver findITerm CLK] ne "NULL" || [[$driver getMaster] isBlock]} {
+    return $nets
+  }
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "S" && [$term getNet] ne "NULL"} {
+      lappend nets {*}[pad_path [$term getNet]]
+    }
+  }
+  return $nets
+}
+
+set held {}
+set data_mux NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_pad_RES_D_*} [$inst getName]] || [$inst getName] eq "u_pad_RES_VLD"} {
+    set pad_net [[$inst findITerm c2p] getNet]
+    lappend held {*}[pad_path $pad_net]
+    set driver [driver_of $pad_net]
+    if {[$driver findITerm S] ne "NULL"} {
+      set data_mux $driver
+    }
+  }
+}
+if {$data_mux eq "NULL"} {
+  error "cts: no test multiplexer in front of a RES data pad"
+}
+set clock_mux [odb::dbInst_create $block [$data_mux getMaster] res_clk_match]
+set clock_leaf [$pad_term getNet]
+set matched [odb::dbNet_create $block res_clk_matched]
+$pad_term disconnect
+$pad_term connect $matched
+[$clock_mux findITerm A0] connect $clock_leaf
+[$clock_mux findITerm A1] connect $clock_leaf
+[$clock_mux findITerm S] connect [[$data_mux findITerm S] getNet]
+[$clock_mux findITerm X] connect $matched
+$clock_mux setLocation {*}[lindex $pad_place 0] [lindex $pad_place 1]
+$clock_mux setPlacementStatus PLACED
+$clock_mux setDoNotTouch 1
+lappend held $clock_leaf $matched
+foreach net $held {
+  $net setDoNotTouch 1
+}
 detailed_placement
 
 # TREES

@@ -21,7 +21,11 @@ proc add_diode {net x y} {
   set instance [odb::dbInst_create $block $diode "lanes_antenna_[incr diodes]"]
   $instance setLocation $x $y
   $instance setPlacementStatus PLACED
+  # nets held from repair take the diode too
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$instance findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 foreach term [$lanes getITerms] {
   set net [$term getNet]
