@@ -1,0 +1,15 @@
+name,figure,value
+lrp_lanes,bench_pixel_cycles,14336
+lrp_lanes,bench_short_pixel_cycles,1035
+lrp_lanes,cell_area_um2,423356
+lrp_lanes,core_area_um2,625696
+lrp_lanes,die_area_um2,640000
+lrp_lanes,excepted_endpoints,0
+lrp_lanes,exceptions,2
+lrp_lanes,hold_slack_ns,0.060401
+lrp_lanes,period_ns,8.333
+lrp_lanes,power_mw,11.9117
+lrp_lanes,setup_slack_ns,1.20299
+lrp_lanes,synth_cells,16007
+lrp_lanes,timed_endpoints,38598
+lrp_lanes,wire_length_um,985656
