@@ -36,6 +36,7 @@ name = "lrp_lanes"
 lef = "build/lrp_lanes/lrp_lanes.lef"
 gds = "build/lrp_lanes/6_final.gds"
 lib = { slow = "build/lrp_lanes/lrp_lanes_slow_1p08V_125C.lib", typical = "build/lrp_lanes/lrp_lanes_typ_1p20V_25C.lib", fast = "build/lrp_lanes/lrp_lanes_fast_1p32V_m40C.lib" }
+report = "build/signoff/lrp_lanes/report.json"
 
 [[macro]]
 name = "lrp_ptmon"
@@ -73,3 +74,71 @@ hold = { SCAN_EN = 0 }
 ports = []
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ts_fifo.write_gray", "u_core.u_ts_fifo.read_gray", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.ack_toggle"]
+reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["RST_N"]
+to = ["u_core.u_clk_reset_sync.stage*", "u_core.u_ts_reset_sync.stage*", "u_core.u_ts_fifo.u_read_reset_sync.stage*"]
+modes = ["func"]
+reason = "the board's reset, asserted asynchronously and released through a two-flop synchronizer in the CLK and TS_CLK domains"
+
+# Synthesis builds each domain's test-mode reset bypass from plain gates, through which the raw reset
+# still reaches the clears structurally although TEST_MODE holds it off in functional mode. The SPI
+# shift state takes RST_N without a synchronizer because SCLK is stopped while it is released.
+[[crossing]]
+scheme = "other"
+from = ["RST_N"]
+modes = ["func"]
+reason = "with TEST_MODE at 0 the CLK and TS_CLK clears and the partition's rst_n follow the synchronizers' last stages, and the SPI shift state is released while SCLK is stopped and SPI_CS_N holds it in reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clk_reset_sync.stage2"]
+reason = "the CLK domain's reset release, synchronized into TS_CLK so the FIFO's write side waits for its read side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["SPI_CS_N"]
+to = ["u_core.u_spi_slave.u_cs_n_sync.stage*"]
+reason = "SPI_CS_N is synchronized into CLK for the lock's release"
+
+[[crossing]]
+scheme = "other"
+from = ["SPI_CS_N"]
+reason = "SPI_CS_N holds the SPI shift state in reset between frames and releases it on its falling edge, which the master makes with SCLK low and which is timed as recovery against SCLK"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ts_fifo.storage"]
+reason = "FIFO words, read only at entries that the synchronized write pointer has passed"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_data", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_write"]
+reason = "held from the request toggle until its acknowledge, and taken on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.read_hold"]
+reason = "read data held until the next request, and loaded into the shift register a turnaround byte after the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_slave.spi_lock"]
+reason = "an asynchronous reset of the SCLK shift state; it is set with RST_N and cleared in CLK only while SPI_CS_N holds that state in reset, so its release never meets an SCLK edge"
+
+# PLATFORM
+# The kit's cells with its I/O cells, whose LEF the pad ring needs, and the flow platform's bond pad
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
