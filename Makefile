@@ -159,8 +159,15 @@ ci-lanes: check-lanes equiv-lanes
 early-lanes: $(LANES)/3_place.def
 	$(SIGNOFF) run signoff/lrp_lanes.toml --early $(LANES)/3_place.def
 
+# SIGN-OFF
+# The project's own checks read the sign-off results of both levels, so they run last.
+.PHONY: signoff-checks
+signoff-checks: signoff-chip
+	$(MAKE) checks test-checks
+signoff: signoff-checks
+
 # CONTINUOUS INTEGRATION
-# The model's own tests, the bench and its mutants at both levels, the partition's flow through
+# The model's own tests, the bench with its coverage and mutants at both levels, the partition's flow through
 # placement with its checks and proof, and the early sign-off of both levels.
 .PHONY: ci ci-model ci-function ci-early
 ci: ci-model ci-function ci-lanes ci-early
@@ -170,8 +177,8 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-function:
-	$(SIGNOFF) run signoff/lrp_chip.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_chip_function
-	$(SIGNOFF) run signoff/lrp_lanes.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci_lanes_function
+	$(SIGNOFF) run signoff/lrp_chip.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_chip_function
+	$(SIGNOFF) run signoff/lrp_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_lanes_function
 
 ci-early: early-lanes $(CHIP)/1_synth.v
 	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/1_synth.v --out build/signoff/ci_chip_early
