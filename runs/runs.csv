@@ -34,3 +34,8 @@ chip-route-1,388bcd2,lrp_chip,route,0.230,0.000,0.08,0,0,376991,21626,flow extra
 chip-timing-1,3afd9fc,lrp_chip,final,0.397,,-2.649,,,,,sign-off timing: test-mode removal of RST_N and hold of SPI_MOSI and TS_D fail
 chip-timing-2,3afd9fc,lrp_chip,final,-0.018,,0.055,,,,,sign-off timing: SPI_MOSI setup at slow after test-mode hold cells
 chip-timing-3,388bcd2,lrp_chip,final,0.240,0.000,0.050,,,376991,21626,sign-off timing passes in func shift capture at every corner
+lanes-synth-20,b429375,lrp_lanes,synth,,,,,,329588,16262,trial synthesis at LANES = 20 against 13235 cells at 16; 16262 is nearest the specification's 17000 among even lane counts
+bench-1,33cc277,lrp_chip,bench,,,,,,,,sign-off bench: 12 runs pass; FIGURE pixel_cycles 14336 (bound 14536 at 20 lanes; goal 17608) and short_pixel_cycles 1035 at 16 words
+ci-1,a6aac97,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: passes in 8 min 22 s on 4 threads
+lanes-signoff-4,6854f40,lrp_lanes,final,1.203,0.000,0.060,0,0,423356,19243,SIGNOFF PASS with --record: mutants 27/30 and 18/20 after the bench's fine-lane and short runs; power 11.9 mW; IR 0.061%
+chip-crossings-1,1890e25,lrp_chip,final,,,,,,,,crossings pass with 11 entries; RST_N to the domain clears and SPI_CS_N to the shift state listed as other with their reasons
