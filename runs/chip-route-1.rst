@@ -62,3 +62,14 @@ A fourth delay cell at the SCLK root (sg13g2_dlygate4sd2_1) closed it. Sign-off 
 
 The ECO stage repairs the routed database when hold falls under 0.05 ns at the flow's extraction. In the
 final build hold was 0.075 ns there, so it changed nothing, and sign-off read 0.050 ns.
+
+RES pad paths
+-------------
+
+The project's RES skew check then read the RES data up to 1.91 ns behind RES_CLK at the pads at slow
+(limit 1.0 ns). Each data bit passes its pad register (0.51 ns), the test multiplexer in front of the pad
+(0.50 ns) and a delay cell (0.97 ns) that repair had put there for a hold miss that only the two-corner
+session sees, where the forwarded clock is timed at one corner and the data at the other. RES_CLK now
+passes a multiplexer of the same kind, with the clock on both inputs, and repair is kept off the nets
+from the RES registers to their pads. Sign-off timing still passes, and the check reads 0.870 ns at
+slow and 0.349 ns at fast (RES_VLD the worst at both).

@@ -39,6 +39,6 @@ bench-1,33cc277,lrp_chip,bench,,,,,,,,sign-off bench: 12 runs pass; FIGURE pixel
 ci-1,a6aac97,both,ci,,,,,,,,.ci/run in a fresh clone with an empty HOME: passes in 8 min 22 s on 4 threads
 lanes-signoff-4,6854f40,lrp_lanes,final,1.203,0.000,0.060,0,0,423356,19243,SIGNOFF PASS with --record: mutants 27/30 and 18/20 after the bench's fine-lane and short runs; power 11.9 mW; IR 0.061%
 chip-crossings-1,1890e25,lrp_chip,final,,,,,,,,crossings pass with 11 entries; RST_N to the domain clears and SPI_CS_N to the shift state listed as other with their reasons
-chip-signoff-1,388bcd2,lrp_chip,final,0.240,0.000,0.048,0,,374560,,whole sign-off: net names equal to cell names and two TopMetal2 pins on every port stop netlist and routing checks; LVS passes
-chip-signoff-2,f760e77,lrp_chip,final,0.278,0.000,0.048,0,,374560,,whole sign-off: 25 pass; bond pads only in the GDS bring Pad.kR and Pad.fR markers; partition scan_in differs from RTL
+chip-signoff-1,3f338ba,lrp_chip,final,0.198,0.000,0.068,0,,377960,,whole sign-off: net names equal to cell names and two TopMetal2 pins on every port stop netlist and routing checks; LVS passes
+chip-signoff-2,f760e77,lrp_chip,final,0.240,0.000,0.050,0,,,,whole sign-off: 25 pass; bond pads only in the GDS bring Pad.kR and Pad.fR markers; partition scan_in differs from RTL
 chip-signoff-4,55a3bcf,lrp_chip,final,0.279,0.000,0.051,0,31,374870,21626,whole sign-off: 28 pass; drc fails on density alone (Activ 31.4% and GatPoly 11.3% global; metal windows); crossings not configured
