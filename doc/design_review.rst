@@ -104,9 +104,10 @@ of its covers fails or has not run.
      - RES registers launch on RES_CLK_DIV rising, the edge forwarded as
        RES_CLK, and the board samples on the next rising edge (9.17 ns). Data
        may lead the clock by at most 1.0 ns.
-     - flat timing check at slow and fast (checks-flat-timing); RES skew check
-       fails at slow, 1.79 ns against 1.0 ns (checks-res-skew)
-     - open
+     - sign-off timing at slow and fast (chip-signoff-4); RES skew check,
+       0.87 ns at slow and 0.35 ns at fast against 1.0 ns, after RES_CLK was
+       sent through a multiplexer like the data's (checks-res-skew)
+     - closed
    * - R10
      - high
      - A 2.04 mm die left 40 um per side outside the 1.96 mm pad ring, where
@@ -115,7 +116,8 @@ of its covers fails or has not run.
        the supply pads (2.25 mm pad-limited). The cells need more, so the die
        is 2,340 um, area-limited, with a 1,630 um core.
      - floorplan check of the placed chip (chip-check-1, chip-place-4); DRC of
-       the sealed and filled GDS has not run
+       the sealed and filled GDS (chip-signoff-4) passes every rule but the
+       density rules, which stay open
      - open
    * - R11
      - high

@@ -174,10 +174,12 @@ Known limitations
   records show where.
 - Configuration or weight tables written while pixels are in flight may apply
   to them or not, so hosts write them between bursts.
-- RES_D and RES_VLD lag RES_CLK at the pads by up to 1.79 ns at slow, beyond the
-  1.0 ns budget (checks-res-skew). The fast corner passes. This is open.
-- The SPI input margin at slow (+0.24 ns in sign-off's chip timing) rests on
-  the delay cells at the SCLK root.
-- Static IR drop and current density are not measured at either level
-  (checks-power), and the chip's full sign-off, DRC and LVS of its GDS have no
-  record yet. Power figures in the plan are estimates.
+- The SPI input margin at slow (+0.46 ns of setup in sign-off's chip timing,
+  chip-signoff-4) rests on the delay cells at the SCLK root.
+- The chip's GDS fails the kit's density rules (31 markers): there is no Activ
+  or GatPoly fill, and the metal fill leaves some 800 um windows below 25% over
+  the partition and around the keep-out. Every other rule and LVS pass
+  (chip-signoff-4). The chip is therefore not signed off.
+- The chip's CLK tree takes about 2.2 ns behind the pad, over the plan's
+  1.6 ns share, because it is balanced to the partition's internal registers.
+  The 3.5 ns insertion target is met.

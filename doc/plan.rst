@@ -1107,11 +1107,11 @@ so even one supply pad carrying all of it stays inside the limit. A Metal1 rail
 (0.44 mA allowed) carries a few uA. Straps and supply-pad connections are held
 to these limits at the workload's power by a project script.
 
-Neither the static drop nor the current density has been measured yet. The
-power checks read sign-off's grid analysis with the workload's activity, and
-no finished sign-off run of either level held it when they last ran, so both
-failed for want of input (checks-power). The chip's IR drop and the current
-density of both grids are open.
+At the workload's power (47.3 mW for the chip, 11.9 mW inside the partition)
+sign-off measured a static drop of 0.333% on the chip grid (chip-signoff-4) and
+0.061% inside the partition (lanes-signoff-4), 0.394% in all against 3%. The
+worst grid segment carries 23% of its DC limit at the chip and 15% in the
+partition (checks-power).
 
 Clock tree budget
 -----------------
@@ -1188,10 +1188,11 @@ clock's pad and tree delay count against the data's.
   through equal pads (about 4.2 ns at slow into 10 pF), so their difference is
   the RES registers' clock to output and their wires. We planned 0.5 to 0.8 ns
   of lag at slow. The data-to-clock skew at the pads must stay within 1.0 ns at
-  both corners and is measured by the skew check. On the routed chip the data
-  lags by 0.87 to 1.79 ns at slow, which fails, and by 0.10 to 0.69 ns at fast,
-  which passes (checks-res-skew). About 1 ns of delay ahead of the RES_CLK pad
-  at slow would close both corners. This is open. A half-period launch on
+  both corners and is measured by the skew check. The first routed chip had
+  the data 1.79 ns behind the clock at slow, from a hold delay cell and the test
+  multiplexer in each data path. RES_CLK now passes through a multiplexer like
+  the data's, and repair leaves the RES pad paths alone, which gives 0.87 ns at
+  slow and 0.35 ns at fast (checks-res-skew). A half-period launch on
   RES_CLK falling was rejected. It leaves 8.333 - 7.5 = 0.83 ns, and 0.5 ns of
   uncertainty with 5% OCV across two 5 ns pads (0.55 ns) makes it about
   -0.2 ns at slow.
@@ -1221,8 +1222,9 @@ The flat timing check of the routed chip (6_final of 3f338ba), with the
 partition's routed netlist and parasitics, meets setup and hold at slow and fast
 in func mode (+0.470 and +0.371 ns at slow, +0.285 and +0.114 ns at fast), and
 paths through the partition's pins keep more than 1.1 ns of setup and 0.22 ns of
-hold (checks-flat-timing). The run table has no sign-off row of the routed chip
-yet, so its final timing in every mode is open.
+hold (checks-flat-timing). Sign-off of the routed chip (chip-signoff-4) meets
+setup and hold in func, shift and capture at every corner: +0.459 ns of setup
+at slow and +0.279 ns at fast in func, and +0.051 ns of hold at fast.
 
 Size estimates
 --------------
@@ -1254,10 +1256,10 @@ level to those locked figures, not to the estimates.
      - 356,836 um² placed (checks-utilization)
    * - worst setup slack of the partition at slow
      - above 0 ns
-     - +1.203 ns in sign-off (lanes-signoff-3)
+     - +1.203 ns in sign-off (lanes-signoff-4)
    * - worst setup slack of the chip at slow, func
      - above 0 ns
-     - +0.470 ns flat (checks-flat-timing); sign-off of the chip open
+     - +0.459 ns in sign-off (chip-signoff-4)
 
 Sign-off levels and names
 -------------------------
