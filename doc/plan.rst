@@ -1230,9 +1230,27 @@ Size estimates
 --------------
 
 The specification estimates 17,000 cells for the lane array and 13,000 for the
-rest. The locked sign-off limits plan for twice that, 34,000 cells for the
-partition and 26,000 for the chip, and the size check of sign-off holds each
-level to those locked figures, not to the estimates.
+rest of the chip. Its planned sizes for sign-off's size check are twice those,
+34,000 cells for ``lrp_lanes`` and 26,000 for ``lrp_chip``, because synthesis
+settings alone move a cell count by half. The size check holds each level's
+synthesized netlist to its planned size, so these figures are the limits and
+the estimates are the expectation.
+
+The partition came out near its estimate (16,007 cells at 20 lanes). The rest
+of the chip came out at 17,467 cells, about a third above its estimate, for
+three reasons.
+
+- It holds 3,262 registers, one cell each. The sequencer (665), the register
+  file (417), the phase generator (405), ``ts_fifo`` (303) and the result port
+  (284) carry most of them, and the phase generator and drain grow with the 20
+  lanes chosen after the estimate was made at 16.
+- 4,387 cells (a quarter) are inverters and buffers. The library's flip-flop
+  used here has a true output only, and synthesis buffers every net above the
+  library's fanout limit of 8.
+- 3,583 cells are two-wide AND-OR-invert gates, which the read multiplexers of
+  the register file, the phase table and the drain are built from.
+
+These counts are from the synthesized chip of chip-synth-1.
 
 .. list-table::
    :header-rows: 1
@@ -1247,7 +1265,8 @@ level to those locked figures, not to the estimates.
        the tree and repair (lanes-route-3)
    * - other cells (``lrp_chip`` without the partition)
      - 13,000
-     - 20,282 placed cells (chip-place-4)
+     - 17,467 synthesized, 3,262 registers (chip-signoff-5); 20,282 placed
+       cells (chip-place-4)
    * - lane array cell area
      - 360,000 um²
      - 423,356 um² routed (lanes-route-3)
