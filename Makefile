@@ -141,7 +141,7 @@ handoff-lanes: gds-lanes abstract-lanes
 
 # The chip's include adds its own level to the signoff target.
 signoff-lanes: handoff-lanes
-	$(SIGNOFF) run signoff/lrp_lanes.toml
+	$(SIGNOFF) run signoff/lrp_lanes.toml -j $(THREADS)
 signoff: signoff-lanes
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
