@@ -135,8 +135,9 @@ abstract-lanes: $(LANES)/lrp_lanes.lef
 image-lanes: doc/images/lrp_lanes_placed.png
 gds-lanes: $(LANES)/6_final.gds
 
-# GDS, abstract, Liberty at three corners, routed netlist, nominal SPEF; the constraints are
-# constraints/lrp_lanes.sdc with SIGNOFF_MODE set to the mode
+# The partition's GDS, abstract and Liberty at three corners, which its sign-off and the chip read. The
+# chip's hand-off target puts them in the hand-off folder with the partition's netlist, constraints and
+# sign-off parasitics.
 handoff-lanes: gds-lanes abstract-lanes
 
 # The chip's include adds its own level to the signoff target.

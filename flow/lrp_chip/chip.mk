@@ -160,39 +160,132 @@ check-chip: $(CHIP)/3_place.checked
 image-chip: doc/images/lrp_chip_placed.png doc/images/lrp_chip.png
 
 # HAND-OFF
-# The chip's GDS, abstract, netlist and nominal SPEF, its Liberty at three corners from the functional
-# mode, its constraints written out for each mode, and the partition's own views beside them.
+# Every view of both levels goes to one folder. Each level's parasitics are those of its sign-off run,
+# which writes a SPEF for every corner, and the chip's Liberty is timed on them. The partition's abstract
+# and Liberty are the views that the chip was built and signed off with. A missing run is made here,
+# and a run that judged other files than the checkout and build now hold stops the manifest.
 HANDOFF := build/handoff
-CHIP_HANDOFF_CORNERS := slow typical fast
-CHIP_MODES := func shift capture
-chip_handoff = $(PNR_RUN) flow/lrp_chip/handoff.tcl 2>&1 | tee -a $(CHIP_LOGS)/handoff.log > /dev/null
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/lrp_chip
+HANDOFF_LANES_SIGNOFF ?= build/signoff/lrp_lanes
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift capture
+handoff_corner_names := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_LANES := build/lrp_lanes
+HANDOFF_LANES_SDC := constraints/lrp_lanes.sdc
 
-$(HANDOFF)/lrp_chip/lrp_chip.lef: $(CHIP)/6_final.odb $(CHIP)/6_final.gds flow/lrp_chip/handoff.tcl $(CHIP_SDC)
+$(HANDOFF_CHIP_SIGNOFF)/report.json:
+	$(MAKE) signoff-chip
+
+$(HANDOFF_LANES_SIGNOFF)/report.json:
+	$(MAKE) signoff-lanes
+
+# level, database, views, further settings
+handoff_session = env HANDOFF_LEVEL=$(1) FLOW_IN=$(2) HANDOFF_VIEWS="$(3)" LANES_LEF=$(CHIP_LANES_LEF) \
+  LANES_LIB=$(CHIP_LANES_LIB) $(4) $(PNR_RUN) flow/lrp_chip/handoff.tcl 2>&1 | tee -a $(CHIP_LOGS)/handoff_$(1).log > /dev/null
+handoff_chip = $(call handoff_session,lrp_chip,$(CHIP)/6_final,$(1),FLOW_SDC=$(CHIP_SDC) FLOW_OUT=$(HANDOFF)/lrp_chip $(2))
+handoff_lanes = $(call handoff_session,lrp_lanes,$(HANDOFF_LANES)/5_route,$(1),FLOW_SDC=$(HANDOFF_LANES_SDC) \
+  FLOW_OUT=$(HANDOFF)/lrp_lanes $(2))
+
+HANDOFF_VIEW_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef views/lrp_ptmon.lef
+die_tables = python3 scripts/die_tables.py --def $(1) --lef $(HANDOFF_VIEW_LEFS) \
+  --tech-lef $(CHIP_PLATFORM)/lef/sg13g2_tech.lef --pads doc/pads_table.rst --monitor doc/monitor_table.rst
+
+$(HANDOFF)/lrp_chip/lrp_chip.lef: $(CHIP)/6_final.odb $(CHIP)/6_final.gds $(HANDOFF_CHIP_SIGNOFF)/report.json \
+    flow/lrp_chip/handoff.tcl scripts/die_tables.py $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS)
+	rm -rf $(@D)
 	mkdir -p $(@D) $(CHIP_LOGS)
-	rm -f $(CHIP_LOGS)/handoff.log
-	for corner in $(CHIP_HANDOFF_CORNERS); do \
-	  env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=$$corner SIGNOFF_MODE=func \
-	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=lib $(chip_handoff) || exit 1; \
+	rm -f $(CHIP_LOGS)/handoff_lrp_chip.log
+	$(call handoff_chip,layout,FLOW_CORNER=slow SIGNOFF_MODE=func)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_chip,lib,FLOW_CORNER=$$corner SIGNOFF_MODE=func \
+	    HANDOFF_PARASITICS=$(HANDOFF_CHIP_SIGNOFF)/parasitics) || exit 1; \
 	done
-	for mode in $(CHIP_MODES); do \
-	  env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=slow SIGNOFF_MODE=$$mode \
-	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=sdc $(chip_handoff) || exit 1; \
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_chip,sdc,FLOW_CORNER=slow SIGNOFF_MODE=$$mode) || exit 1; \
 	done
-	env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/6_final FLOW_OUT=$(@D) FLOW_CORNER=slow SIGNOFF_MODE=func \
-	  LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) HANDOFF_VIEWS=layout $(chip_handoff)
+	for corner in $(handoff_corner_names); do \
+	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(@D)/lrp_chip_$$corner.spef || exit 1; \
+	done
 	cp $(CHIP)/6_final.gds $(@D)/lrp_chip.gds
+	$(call die_tables,$(CHIP)/6_final.def) --check --csv $(@D)/lrp_chip_pads.csv
 
-$(HANDOFF)/lrp_lanes/lrp_lanes.lef: $(CHIP_LANES_VIEWS) build/lrp_lanes/6_final.gds build/lrp_lanes/5_route.v
-	mkdir -p $(@D)
-	cp $(CHIP_LANES_LEF) $(CHIP_LANES_LIBS) build/lrp_lanes/6_final.gds build/lrp_lanes/lrp_lanes.spef $(@D)/
-	cp build/lrp_lanes/5_route.v $(@D)/lrp_lanes.v
-	mv $(@D)/6_final.gds $(@D)/lrp_lanes.gds
-	for mode in $(CHIP_MODES); do \
-	  printf 'set SIGNOFF_MODE %s\n' $$mode | cat - $(LANES_SDC) > $(@D)/lrp_lanes_$$mode.sdc; \
+$(HANDOFF)/lrp_lanes/lrp_lanes.lef: $(CHIP_LANES_VIEWS) $(HANDOFF_LANES)/6_final.gds $(HANDOFF_LANES)/5_route.odb \
+    $(HANDOFF_LANES_SIGNOFF)/report.json flow/lrp_chip/handoff.tcl $(HANDOFF_LANES_SDC) $(CHIP_SCRIPTS)
+	rm -rf $(@D)
+	mkdir -p $(@D) $(CHIP_LOGS)
+	rm -f $(CHIP_LOGS)/handoff_lrp_lanes.log
+	$(call handoff_lanes,sdc layout,FLOW_CORNER=slow SIGNOFF_MODE=func)
+	$(call handoff_lanes,sdc,FLOW_CORNER=slow SIGNOFF_MODE=shift)
+	$(call handoff_lanes,sdc,FLOW_CORNER=slow SIGNOFF_MODE=capture)
+	for corner in $(handoff_corner_names); do \
+	  cp $(HANDOFF_LANES_SIGNOFF)/parasitics/$$corner.spef $(@D)/lrp_lanes_$$corner.spef || exit 1; \
 	done
+	cp $(CHIP_LANES_LIBS) $(@D)/
+	cp $(HANDOFF_LANES)/6_final.gds $(@D)/lrp_lanes.gds
+	cp $(CHIP_LANES_LEF) $@
 
-.PHONY: handoff signoff-chip
-handoff: $(HANDOFF)/lrp_chip/lrp_chip.lef $(HANDOFF)/lrp_lanes/lrp_lanes.lef
+$(HANDOFF)/lrp_ptmon/lrp_ptmon.lef: $(CHIP_VIEWS) views/lrp_ptmon_model.v
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(CHIP_VIEWS) views/lrp_ptmon_model.v $(@D)/
+
+# MANIFEST
+# Each file that a sign-off run judged or wrote is held to that run's copy, and the rest is named by the
+# script that wrote it.
+HANDOFF_LEVELS := $(HANDOFF)/lrp_chip/lrp_chip.lef $(HANDOFF)/lrp_lanes/lrp_lanes.lef $(HANDOFF)/lrp_ptmon/lrp_ptmon.lef
+handoff_sources := lrp_chip/lrp_chip.gds=lrp_chip:$(CHIP)/6_final.gds \
+  $(foreach corner,$(handoff_corner_names),lrp_chip/lrp_chip_$(corner).spef=lrp_chip:parasitics/$(corner).spef) \
+  lrp_lanes/lrp_lanes.gds=lrp_lanes:$(HANDOFF_LANES)/6_final.gds lrp_lanes/lrp_lanes.lef=lrp_chip:$(CHIP_LANES_LEF) \
+  $(foreach corner,$(handoff_corner_names),lrp_lanes/lrp_lanes_$(corner).lib=lrp_chip:$(HANDOFF_LANES)/lrp_lanes_$(corner).lib) \
+  $(foreach corner,$(handoff_corner_names),lrp_lanes/lrp_lanes_$(corner).spef=lrp_lanes:parasitics/$(corner).spef) \
+  $(foreach view,$(CHIP_VIEWS) views/lrp_ptmon_model.v,lrp_ptmon/$(notdir $(view))=lrp_chip:$(view))
+handoff_made := 'lrp_chip/lrp_chip.lef=flow/lrp_chip/handoff.tcl' 'lrp_chip/lrp_chip.v=flow/lrp_chip/handoff.tcl' \
+  'lrp_chip/lrp_chip_*.lib=flow/lrp_chip/handoff.tcl' \
+  'lrp_chip/lrp_chip_*.sdc=flow/lrp_chip/handoff.tcl from $(CHIP_SDC)' \
+  'lrp_chip/lrp_chip_pads.csv=scripts/die_tables.py from $(CHIP)/6_final.def' \
+  'lrp_lanes/lrp_lanes.v=flow/lrp_chip/handoff.tcl' \
+  'lrp_lanes/lrp_lanes_*.sdc=flow/lrp_chip/handoff.tcl from $(HANDOFF_LANES_SDC)'
+handoff_notes := 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF of sign-off run lrp_chip' \
+  'lrp_lanes/lrp_lanes_*.lib=timed by the partition flow on its own nominal extraction at every corner' \
+  'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers' \
+  'lrp_lanes/lrp_lanes.v=routed, without fill cells' \
+  '*.sdc=written out for the mode with the clock tree propagated'
+
+$(HANDOFF)/manifest.tsv: $(HANDOFF_LEVELS) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF) \
+	  --run lrp_chip=$(HANDOFF_CHIP_SIGNOFF) lrp_lanes=$(HANDOFF_LANES_SIGNOFF) --from $(handoff_sources) \
+	  --made $(handoff_made) --uses 'lrp_chip/lrp_chip_*.lib=lrp_chip' --note $(handoff_notes) > $@.new
+	mv $@.new $@
+
+# PAD LIST AND KEEP-OUT TABLES
+# The tables in doc/ are written from the final DEF, and the check fails when they differ from it.
+PADS_DEF ?= $(CHIP)/6_final.def
+
+.PHONY: handoff pads check-pads test-handoff signoff-chip
+handoff: $(HANDOFF)/manifest.tsv
+
+pads: $(PADS_DEF)
+	$(call die_tables,$(PADS_DEF))
+
+check-pads: $(PADS_DEF)
+	$(call die_tables,$(PADS_DEF)) --check
+
+# Each check of the hand-off must fail on a bad input: a pad moved in the DEF, and a GDS that is not
+# the one that sign-off judged.
+HANDOFF_TESTS := build/checks/handoff
+
+test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv
+	mkdir -p $(HANDOFF_TESTS)/run
+	sed 's/^\(    - u_pad_CLK sg13g2_IOPadIn + FIXED ( \)1195000/\11196000/' $(PADS_DEF) > $(HANDOFF_TESTS)/moved_pad.def
+	if $(call die_tables,$(HANDOFF_TESTS)/moved_pad.def) --check > $(HANDOFF_TESTS)/moved_pad.log 2>&1; then \
+	  echo "test moved_pad: the check passed a bad input"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_TESTS)/moved_pad.log
+	sed 's|"$(CHIP)/6_final.gds": "[0-9a-f]*"|"$(CHIP)/6_final.gds": "0000"|' $(HANDOFF_CHIP_SIGNOFF)/report.json \
+	  > $(HANDOFF_TESTS)/run/report.json
+	if python3 scripts/handoff_manifest.py --folder $(HANDOFF)/lrp_chip --run lrp_chip=$(HANDOFF_TESTS)/run \
+	    --from lrp_chip.gds=lrp_chip:$(CHIP)/6_final.gds --made '*=test' > /dev/null 2> $(HANDOFF_TESTS)/other_gds.log; then \
+	  echo "test other_gds: the check passed a bad input"; exit 1; fi
+	grep '^FAIL' $(HANDOFF_TESTS)/other_gds.log
 
 # The partition is signed off first, then the chip.
 signoff-chip: signoff-lanes $(CHIP)/1_synth.v $(CHIP)/6_final.def $(CHIP)/6_final.gds
