@@ -32,76 +32,192 @@ Levels
 Views handed off
 ----------------
 
+``make handoff`` writes every view of both levels into ``build/handoff``, a
+folder for each level and the monitor, with a manifest. The parasitics come
+from each level's sign-off run in ``build/signoff/lrp_chip`` and
+``build/signoff/lrp_lanes``, so the target depends on those runs and starts
+the sign-off of a level whose run is missing. The manifest holds every file
+that a run judged or wrote to that run's copy, and it stops the hand-off when a
+run judged other sources or layouts than the checkout and build hold now. A
+layout is therefore never handed off with the parasitics or verdict of
+another. In the table, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C`` and MODE is func, shift or capture.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 32 40 28
 
-   * - view
-     - contents
-   * - GDS
-     - ``lrp_chip`` flat, 2,340 x 2,340 um, with seal ring and metal fill, the
-       SRAM, I/O and bond pad cells and the partition merged under the final
-       DEF, the monitor's area empty
-   * - LEF
-     - abstract of ``lrp_lanes`` (pins on its west, north and south edges,
-       supply pins on TopMetal1) and of the monitor keep-out
-   * - Liberty
-     - ``lrp_lanes`` at the slow (1.08 V, 125 C), typical and fast (1.32 V,
-       -40 C) corners, written from an SDC without driving cells
-   * - netlist
-     - routed Verilog of both levels
-   * - SPEF
-     - extracted parasitics of both levels at each corner
-   * - SDC
-     - one per mode (func, shift, capture) and level, with the clock names
-       CLK, TS_CLK, SCLK, RES_CLK_DIV and RES_CLK at the chip and CLK on
-       ``clk`` in the partition
+   * - file
+     - what it is
+     - made by
+   * - ``lrp_chip/lrp_chip.gds``
+     - the flat chip, 2,340 x 2,340 um, with seal ring and metal fill, and the
+       SRAM, I/O, bond pad and partition cells merged under the final DEF; the
+       file that sign-off judged
+     - the GDS step of the chip's flow (``build/lrp_chip/6_final.gds``)
+   * - ``lrp_chip/lrp_chip.lef``
+     - abstract of the chip for package and board tools, with each signal pin
+       on the Metal5 of its pad cell and the supply pins on the bond pads'
+       TopMetal2
+     - ``flow/lrp_chip/handoff.tcl``
+   * - ``lrp_chip/lrp_chip.v``
+     - routed netlist, without fill cells and I/O fillers
+     - ``flow/lrp_chip/handoff.tcl``
+   * - ``lrp_chip/lrp_chip_CORNER.spef``
+     - parasitics of the routed chip at the corner
+     - the chip's sign-off run (``parasitics/CORNER.spef``)
+   * - ``lrp_chip/lrp_chip_CORNER.lib``
+     - timing model of the chip in func mode, timed on the corner's SPEF
+     - ``flow/lrp_chip/handoff.tcl``
+   * - ``lrp_chip/lrp_chip_MODE.sdc``
+     - the chip's constraints in the mode, written out with the clock tree
+       propagated
+     - ``flow/lrp_chip/handoff.tcl`` from ``constraints/lrp_chip.sdc``
+   * - ``lrp_chip/lrp_chip_pads.csv``
+     - pad list and bond map, as in the pads and bond map notes
+     - ``scripts/die_tables.py`` from the final DEF
+   * - ``lrp_lanes/lrp_lanes.gds``
+     - the partition, 800 x 800 um
+     - the partition's flow (``build/lrp_lanes/6_final.gds``)
+   * - ``lrp_lanes/lrp_lanes.lef``
+     - abstract of the partition, with pins on its west, north and south
+       edges and supply pins on TopMetal1
+     - the partition's flow
+   * - ``lrp_lanes/lrp_lanes_CORNER.lib``
+     - timing model of the partition at the corner, written from an SDC
+       without driving cells
+     - the partition's flow
+   * - ``lrp_lanes/lrp_lanes.v``
+     - routed netlist, without fill cells
+     - ``flow/lrp_chip/handoff.tcl``
+   * - ``lrp_lanes/lrp_lanes_CORNER.spef``
+     - parasitics of the routed partition at the corner
+     - the partition's sign-off run (``parasitics/CORNER.spef``)
+   * - ``lrp_lanes/lrp_lanes_MODE.sdc``
+     - the partition's constraints in the mode, clock CLK on ``clk``
+     - ``flow/lrp_chip/handoff.tcl`` from ``constraints/lrp_lanes.sdc``
+   * - ``lrp_ptmon/lrp_ptmon.lef``, ``lrp_ptmon_CORNER.lib``,
+       ``lrp_ptmon_model.v``
+     - the monitor's abstract, its Liberty views without timing arcs and its
+       stub model (CORNER is slow, typ or fast here)
+     - committed in ``views/``
+   * - ``manifest.tsv``
+     - every file above with its size, sha256, the commit of the checkout
+       (``git describe``), the sign-off run involved and its source
+     - ``scripts/handoff_manifest.py``
 
-The Makefile rebuilds the partition's GDS and abstract from a clean checkout
-(``make handoff-lanes``) and the chip's sealed and filled GDS (``make
-gds-chip``). A hand-off target for the chip's other views is not in the
-Makefile yet.
+The chip's SDC files carry the clock names CLK, TS_CLK, SCLK, RES_CLK_DIV and
+RES_CLK.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts each level once, with the kit's nominal extraction rules and
+its own via resistances, and writes that extraction for each corner with the
+capacitance unit scaled: 1.12 pF at slow, 1 pF at typical and 0.88 pF at fast.
+The three SPEF files of a level therefore differ only in that unit, and wire
+resistance is nominal at every corner. We hand them off as they are, because
+they are the parasitics that sign-off timed, and the manifest notes the units
+of each file and that the corners share one extraction.
+
+The chip's Liberty views are timed on these files. The partition's Liberty
+views rest on nominal parasitics at every corner: the partition's flow writes
+them from its own extraction with the nominal rules, and the chip was built
+and signed off with these views. A view timed on the partition's corner
+parasitics would be one that no sign-off run has judged, so it is not made.
 
 Monitor keep-out
 ----------------
 
 The process and temperature monitor is designed by the analog team and placed
-in a 400 x 400 um keep-out at the north-east corner of the core. The keep-out
-covers every layer, and no strap or signal crosses it. We deliver its abstract
-(``lrp_ptmon``) as a LEF macro of 400 x 400 um with an obstruction on every
-routing and top metal layer and these pins:
+as ``u_ptmon`` in a 400 x 400 um keep-out at the north-east corner of the
+core. We deliver its abstract ``lrp_ptmon`` as a LEF macro of 400 x 400 um
+with an obstruction on every routing and top metal layer. A Liberty view per
+corner with no timing arcs and a stub model with MON_A and MON_B stand in for
+the monitor in timing and simulation. MON_A and MON_B are not timed.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 16 68
+The tables below are written from the final DEF, with the abstract's pins and
+the technology LEF's current limits, by the same script and check as the pad
+list.
 
-   * - pin
-     - use
-     - place
-   * - MON_A
-     - analog
-     - north edge, west of MON_B, wired straight to the MON_A pad (lead 69)
-   * - MON_B
-     - analog
-     - north edge, wired straight to the MON_B pad (lead 68)
-   * - VDD
-     - power
-     - TopMetal1 strip along the west edge, reached from the chip's TopMetal2
-   * - VSS
-     - ground
-     - TopMetal1 strip along the west edge, beside VDD
+.. include:: monitor_table.rst
 
-MON_A and MON_B are Metal4 pins at 150 um and 250 um from the keep-out's west
-edge. A Liberty view per corner with no
-timing arcs and a stub model with MON_A and MON_B stand in for the monitor in
-timing and simulation. MON_A and MON_B are not timed.
+Pins and supply
+~~~~~~~~~~~~~~~
+
+MON_A and MON_B are 4 x 4 um Metal4 pins on the north edge. Each is wired
+north, about 35 um on Metal4 and a short step on Metal3, to its analog pad
+(leads 69 and 68), which stands over it. VDD and VSS are TopMetal1 bars of
+8 x 360 um along the west edge.
+
+The monitor is fed from the core grid. Four TopMetal2 straps of each net, 5 um
+wide at a 100 um pitch, run east across the core and end on the bars, each joined to its bar by a TopVia2 array. The technology LEF allows
+16 mA per um of TopMetal2, 10 mA per TopVia2 cut and 15 mA per um of
+TopMetal1, which gives the joint limits in the table: 320 mA into VDD and
+280 mA out of VSS, where the southern VSS strap overlaps the bar by 3.3 um
+and its joint has only four cuts. A bar carries 120 mA along its length, so
+the monitor should draw its current from more than one joint when it needs
+more. These limits are DC averages. At the workload's power, sign-off puts at
+most 1.0 mA of the core's own current on any of these eight straps
+(chip-signoff-5), so nearly all of each limit is left for the monitor. The
+chip's static drop of 0.333% in that run does not include the monitor, whose
+views carry no power.
+
+Layers and fill
+~~~~~~~~~~~~~~~
+
+Inside the keep-out the chip draws only the shapes of the last table: the ends
+of the eight TopMetal2 straps and their TopVia2 cuts over the bars, in the west
+30 um where the abstract leaves TopMetal2 open, and the ends of the MON_A and
+MON_B wires inside their Metal4 pins. No cell, wire or via of the chip lies
+anywhere else inside, so Activ, GatPoly, Metal1 to Metal3, Metal5 and
+TopMetal1 are empty there.
+
+The GDS step marks the outline itself as no-fill on every layer that fill
+reaches, so fill keeps 0 um from the keep-out edge on every layer and fill
+shapes can come right up to the outline. The monitor's shapes along its edge
+must therefore keep each layer's spacing to shapes outside the outline on
+their own.
+
+Density
+~~~~~~~
+
+The kit's density rules judge the finished chip with the monitor's layout
+merged in. Activ and Metal1 to Metal5 are checked in windows of 800 x 800 um
+at a 400 um step: Activ between 25% and 65% (AFil.g2, AFil.g3) and each metal
+between 25% and 75% (M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k). A window that
+holds the whole keep-out has 25% of its area inside it. With the monitor at a
+density d on a layer, the rest of that window needs (1 - d) / 3 for 25% in
+all, so an empty monitor needs a third of the rest, and a monitor at 25% lets
+the rest stay at 25%. The monitor's layout must therefore bring between 25%
+and 65% Activ and between 25% and 75% of each of Metal1 to Metal5 over its own
+area. The global rules (Activ 35% to 55%, GatPoly at least 15%, Metal1 to
+Metal5 35% to 60%, TopMetal1 and TopMetal2 25% to 70%) count the monitor's
+2.9% of the die with the rest of the chip.
+
+With the keep-out empty the chip already fails the window rules in the windows
+round it (chip-signoff-5), so a monitor without its own density will not pass
+on the finished chip.
+
+Checks
+~~~~~~
+
+``scripts/check_floorplan.tcl`` holds the keep-out empty on the placed chip,
+run by ``make check-chip``. It fails when the monitor does not fill the
+core's north-east corner, when any other cell overlaps it, when its abstract
+leaves a routing layer open, or when a wire or via of any net touches one of
+its obstructions. It reads the placed database only and is not part of
+``make ci``, which checks the partition's floorplan alone. On the routed chip
+sign-off counts a supply wire or fill in the monitor's obstructions as a
+short. ``make check-pads`` fails when the tables above differ from the final
+DEF.
 
 Pads and bond map
 -----------------
 
-The pad list by side, the pad sites and the bond map to the 80-lead QFN are in
-the plan's section on pads and bond map. The port functions are in the
-interface specification.
+The pad list and bond map, with the rules that place the pads, are in the pads
+and bond map notes (Setebos-LRP pads and bond map), written from the final
+DEF. The port functions are in the interface specification.
 
 Board timing sheet
 ------------------
