@@ -270,22 +270,36 @@ pads: $(PADS_DEF)
 check-pads: $(PADS_DEF)
 	$(call die_tables,$(PADS_DEF)) --check
 
-# Each check of the hand-off must fail on a bad input: a pad moved in the DEF, and a GDS that is not
-# the one that sign-off judged.
+# Each check of the hand-off must fail on a bad input: a pad moved in the DEF, a view that is not the
+# one that sign-off judged, a sign-off run of another GDS, and corner parasitics that miss routed nets.
 HANDOFF_TESTS := build/checks/handoff
 
+# command, name, the line that the failure prints
+handoff_expect_fail = if ( $(1) ) > $(HANDOFF_TESTS)/$(2).log 2>&1; then \
+    echo "test $(2): the check passed a bad input"; exit 1; \
+  elif ! grep -q '$(3)' $(HANDOFF_TESTS)/$(2).log; then \
+    echo "test $(2): the check failed without saying so"; exit 1; \
+  else \
+    echo "test $(2): $$(grep -m 1 '$(3)' $(HANDOFF_TESTS)/$(2).log)"; \
+  fi
+
 test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv
-	mkdir -p $(HANDOFF_TESTS)/run
+	rm -rf $(HANDOFF_TESTS)
+	mkdir -p $(HANDOFF_TESTS)/run $(HANDOFF_TESTS)/views $(HANDOFF_TESTS)/parasitics
 	sed 's/^\(    - u_pad_CLK sg13g2_IOPadIn + FIXED ( \)1195000/\11196000/' $(PADS_DEF) > $(HANDOFF_TESTS)/moved_pad.def
-	if $(call die_tables,$(HANDOFF_TESTS)/moved_pad.def) --check > $(HANDOFF_TESTS)/moved_pad.log 2>&1; then \
-	  echo "test moved_pad: the check passed a bad input"; exit 1; fi
-	grep '^FAIL' $(HANDOFF_TESTS)/moved_pad.log
+	$(call handoff_expect_fail,$(call die_tables,$(HANDOFF_TESTS)/moved_pad.def) --check,moved_pad,^FAIL)
+	sed 's/SIZE 400.000 BY 400.000/SIZE 400.000 BY 399.000/' views/lrp_ptmon.lef > $(HANDOFF_TESTS)/views/lrp_ptmon.lef
+	$(call handoff_expect_fail,python3 scripts/handoff_manifest.py --folder $(HANDOFF_TESTS)/views \
+	  --run lrp_chip=$(HANDOFF_CHIP_SIGNOFF) --from lrp_ptmon.lef=lrp_chip:views/lrp_ptmon.lef,other_view,^FAIL)
 	sed 's|"$(CHIP)/6_final.gds": "[0-9a-f]*"|"$(CHIP)/6_final.gds": "0000"|' $(HANDOFF_CHIP_SIGNOFF)/report.json \
 	  > $(HANDOFF_TESTS)/run/report.json
-	if python3 scripts/handoff_manifest.py --folder $(HANDOFF)/lrp_chip --run lrp_chip=$(HANDOFF_TESTS)/run \
-	    --from lrp_chip.gds=lrp_chip:$(CHIP)/6_final.gds --made '*=test' > /dev/null 2> $(HANDOFF_TESTS)/other_gds.log; then \
-	  echo "test other_gds: the check passed a bad input"; exit 1; fi
-	grep '^FAIL' $(HANDOFF_TESTS)/other_gds.log
+	$(call handoff_expect_fail,python3 scripts/handoff_manifest.py --folder $(HANDOFF)/lrp_chip \
+	  --run lrp_chip=$(HANDOFF_TESTS)/run --from lrp_chip.gds=lrp_chip:$(CHIP)/6_final.gds --made '*=test',other_run,^FAIL)
+	awk '/^\*D_NET/ { nets++ } nets <= 100' $(HANDOFF_CHIP_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  > $(HANDOFF_TESTS)/parasitics/slow_1p08V_125C.spef
+	$(call handoff_expect_fail,env HANDOFF_LEVEL=lrp_chip FLOW_IN=$(CHIP)/6_final HANDOFF_VIEWS=lib FLOW_SDC=$(CHIP_SDC) \
+	  FLOW_OUT=$(HANDOFF_TESTS) FLOW_CORNER=slow SIGNOFF_MODE=func HANDOFF_PARASITICS=$(HANDOFF_TESTS)/parasitics \
+	  LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) $(PNR_RUN) flow/lrp_chip/handoff.tcl,short_spef,misses routed nets)
 
 # The partition is signed off first, then the chip.
 signoff-chip: signoff-lanes $(CHIP)/1_synth.v $(CHIP)/6_final.def $(CHIP)/6_final.gds
