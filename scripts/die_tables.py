@@ -8,9 +8,10 @@ import sys
 from collections import defaultdict
 
 LEADS_PER_SIDE = 20
-# Leads run counter-clockwise from the north end of the west side, so along each side in this direction.
-LEAD_ORDER = (("west", "north to south"), ("south", "west to east"), ("east", "south to north"),
-              ("north", "east to west"))
+# Leads run counter-clockwise from the north end of the west side. Each key sorts a side's pad centres
+# in lead order.
+LEAD_ORDER = (("west", lambda point: -point[1]), ("south", lambda point: point[0]),
+              ("east", lambda point: point[1]), ("north", lambda point: -point[0]))
 SUPPLY_KINDS = {"vdd": ("core", "supply"), "vss": ("core", "ground"),
                 "iovdd": ("I/O", "supply"), "iovss": ("I/O", "ground")}
 MONITOR = "u_ptmon"
@@ -108,7 +109,7 @@ def read_routing(text, units, net):
         if len(words) < 2:
             continue
         layer = words[0]
-        # special wires give their width, and signal wires take the layer's
+        # Signal wires give no width, so they count as lines.
         width, at = (int(words[1]) / units, 2) if words[1].isdigit() else (0.0, 1)
         points = []
         while at < len(words):
@@ -196,10 +197,8 @@ def pad_rows(die, components, sizes, nets):
         by_side[side].append((name, pad_box, bond_box))
 
     rows = []
-    for index, (side, _) in enumerate(LEAD_ORDER):
-        along = {"west": lambda p: -centre(p[1])[1], "south": lambda p: centre(p[1])[0],
-                 "east": lambda p: centre(p[1])[1], "north": lambda p: -centre(p[1])[0]}[side]
-        placed = sorted(by_side[side], key=along)
+    for index, (side, along) in enumerate(LEAD_ORDER):
+        placed = sorted(by_side[side], key=lambda pad: along(centre(pad[1])))
         if len(placed) > LEADS_PER_SIDE:
             fail(f"{len(placed)} pads on the {side} side, which has {LEADS_PER_SIDE} leads")
         first = index * LEADS_PER_SIDE + 1
@@ -316,8 +315,6 @@ def simple_table(caption, header, rows):
     lines.append("   " + "  ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip())
     lines.append("   " + rule)
     for row in cells[1:]:
-        # an empty first cell would continue the row above in a simple table
-        row = [row[0] or "..", *row[1:]]
         lines.append("   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     lines.append("   " + rule)
     lines.append("")

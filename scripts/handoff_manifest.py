@@ -127,6 +127,10 @@ def main():
     if not files:
         fail(f"{arguments.folder} holds no files")
 
+    missing = [pattern for pattern, _ in pairs(arguments.sources) if pattern not in files]
+    if missing:
+        fail(f"{arguments.folder} lacks {', '.join(missing)}")
+
     rows = []
     spef_groups = defaultdict(list)
     for relative in sorted(files):
