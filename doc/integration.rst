@@ -35,8 +35,8 @@ Views handed off
 ``make handoff`` writes every view of both levels into ``build/handoff``, a
 folder for each level and the monitor, with a manifest. The parasitics come
 from each level's sign-off run in ``build/signoff/lrp_chip`` and
-``build/signoff/lrp_lanes``, so the target depends on those runs and starts
-the sign-off of a level whose run is missing. The manifest holds every file
+``build/signoff/lrp_lanes``, so the target depends on those runs. When either
+is missing it starts the chip's sign-off, which signs off the partition first. The manifest holds every file
 that a run judged or wrote to that run's copy, and it stops the hand-off when a
 run judged other sources or layouts than the checkout and build hold now. A
 layout is therefore never handed off with the parasitics or verdict of

@@ -173,11 +173,10 @@ handoff_corner_names := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LANES := build/lrp_lanes
 HANDOFF_LANES_SDC := constraints/lrp_lanes.sdc
 
-$(HANDOFF_CHIP_SIGNOFF)/report.json:
+# The chip's run judges the partition's report too, so a missing run of either level is made by the
+# chip's sign-off target, which signs off the partition first.
+$(HANDOFF_CHIP_SIGNOFF)/report.json $(HANDOFF_LANES_SIGNOFF)/report.json &:
 	$(MAKE) signoff-chip
-
-$(HANDOFF_LANES_SIGNOFF)/report.json:
-	$(MAKE) signoff-lanes
 
 # level, database, views, further settings
 handoff_session = env HANDOFF_LEVEL=$(1) FLOW_IN=$(2) HANDOFF_VIEWS="$(3)" LANES_LEF=$(CHIP_LANES_LEF) \
