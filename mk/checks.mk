@@ -284,3 +284,54 @@ test-checks: $(SCAN_KIT_CELLS)
 	  $(CHECKS)/tests/x_check/lrp_reg_file.v),x_check_irq_without_reset)
 	$(call expect_fail,$(call scan_chip,test_functional_mode,RST_N=1 TEST_MODE=0 SCAN_EN=1 SPI_CS_N=1,\
 	  $(check_chip_netlist) $(SCAN_LANES_NETLIST)),scan_functional_mode)
+
+# EXCEPTIONS, CLOCK TREES AND BOARD TIMING SHEET
+# These read a chip sign-off run, by default the newest one that holds its netlist and parasitics. The
+# exceptions are counted at slow with the partition and the SRAMs as their Liberty views, as sign-off
+# times the chip. Each case analysis is then left out once, to show what it hides.
+TIMING_RUN ?= $(CHECK_CHIP_SIGNOFF)
+TIMING_LANES_VIEWS ?= build/lrp_lanes
+TIMING_OUT := $(CHECKS)/timing
+
+# mode, SDC lines left out
+exception_cover = env CHECK_MODE=$(1) CHECK_WITHOUT="$(2)" CHECK_CORNER=slow \
+  CHECK_CHIP_NETLIST=$(TIMING_RUN)/layout/final.v CHECK_CHIP_SPEF=$(TIMING_RUN)/parasitics/$(check_corner_slow).spef \
+  CHECK_LANES_LEF=$(TIMING_LANES_VIEWS)/lrp_lanes.lef CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_slow).lib \
+  CHECK_OUT=$(TIMING_OUT) $(PNR_RUN) scripts/exception_cover.tcl
+
+.PHONY: exception-cover
+exception-cover:
+	mkdir -p $(TIMING_OUT)
+	status=0; \
+	for mode in func shift capture; do \
+	  log=$(TIMING_OUT)/exceptions_$$mode.log; \
+	  if ! $(call exception_cover,$$mode,) > $$log 2>&1 || ! grep -q '^mode ' $$log; then \
+	    grep '^FAIL' $$log; echo "FAIL exception_cover $$mode: no count (see $$log)"; status=1; continue; \
+	  fi; \
+	  grep -E '^(exception|mode|  )' $$log; \
+	  for site in $$(awk '$$1 == "exception" && $$3 == "set_case_analysis" { print $$2 }' $$log); do \
+	    without=$(TIMING_OUT)/exceptions_$${mode}_without_$${site##*:}.log; \
+	    if $(call exception_cover,$$mode,$$site) > $$without 2>&1 && grep -q '^mode ' $$without; then \
+	      grep -E "^exception $$site |^mode " $$without; \
+	    else \
+	      echo "FAIL exception_cover $$mode without $$site (see $$without)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# corner
+clock_trees = $(call flat_run,$(1),clock_trees,$(INSERTION_LIMIT)) \
+  CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(1)).lib CHECK_OUT=$(TIMING_OUT) \
+  $(PNR_RUN) scripts/clock_trees.tcl > $(TIMING_OUT)/clock_trees_$(1).log 2>&1 && \
+  grep -E '^(CLK|TS_CLK|SCLK|RES_CLK|  sinks|FAIL)' $(TIMING_OUT)/clock_trees_$(1).log || \
+  { grep '^FAIL' $(TIMING_OUT)/clock_trees_$(1).log; echo "FAIL clock_trees $(1) (see $(TIMING_OUT)/clock_trees_$(1).log)"; false; }
+
+.PHONY: clock-trees
+clock-trees:
+	$(check_estimate)
+	mkdir -p $(TIMING_OUT) $(CHECKS)/flat
+	status=0; \
+	( $(call clock_trees,slow) ) || status=1; \
+	( $(call clock_trees,fast) ) || status=1; \
+	exit $$status
