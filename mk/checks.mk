@@ -293,9 +293,9 @@ TIMING_RUN ?= $(CHECK_CHIP_SIGNOFF)
 TIMING_LANES_VIEWS ?= build/lrp_lanes
 TIMING_OUT := $(CHECKS)/timing
 
-# mode, SDC lines left out
-exception_cover = env CHECK_MODE=$(1) CHECK_WITHOUT="$(2)" CHECK_CORNER=slow \
-  CHECK_CHIP_NETLIST=$(TIMING_RUN)/layout/final.v CHECK_CHIP_SPEF=$(TIMING_RUN)/parasitics/$(check_corner_slow).spef \
+# mode, SDC lines left out, parasitics in place of the run's
+exception_cover = env CHECK_MODE=$(1) CHECK_WITHOUT="$(2)" CHECK_CORNER=slow CHECK_CHIP_NETLIST=$(TIMING_RUN)/layout/final.v \
+  CHECK_CHIP_SPEF=$(or $(3),$(TIMING_RUN)/parasitics/$(check_corner_slow).spef) \
   CHECK_LANES_LEF=$(TIMING_LANES_VIEWS)/lrp_lanes.lef CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_slow).lib \
   CHECK_OUT=$(TIMING_OUT) $(PNR_RUN) scripts/exception_cover.tcl
 
@@ -335,3 +335,44 @@ clock-trees:
 	( $(call clock_trees,slow) ) || status=1; \
 	( $(call clock_trees,fast) ) || status=1; \
 	exit $$status
+
+# BOARD TIMING SHEET
+# doc/board_timing.rst is written from a chip sign-off run, by default the newest one with its timing,
+# and from the RES skew timed here on that run's own netlist and parasitics, with the partition's
+# netlist and parasitics from CHECK_LANES_SIGNOFF.
+ifndef BOARD_TIMING_RUN
+BOARD_TIMING_RUN := $(or $(call latest_signoff,lrp_chip,timing/func/$(check_corner_slow)/sta.tsv),build/signoff/lrp_chip)
+endif
+BOARD_TIMING_OUT := $(CHECKS)/board_timing
+
+# corner
+board_res_skew = env CHECK_CORNER=$(1) CHECK_LIMIT=$(RES_SKEW_LIMIT) CHECK_OUT=$(BOARD_TIMING_OUT) CHECK_CHIP_TREE=1 \
+  CHECK_CHIP_STAGE=signoff CHECK_CHIP_PARASITICS=signoff CHECK_CHIP_NETLIST=$(BOARD_TIMING_RUN)/layout/final.v \
+  CHECK_CHIP_SPEF=$(BOARD_TIMING_RUN)/parasitics/$(check_corner_$(1)).spef CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) \
+  CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef \
+  $(PNR_RUN) scripts/res_skew.tcl > $(BOARD_TIMING_OUT)/res_skew_$(1).log 2>&1; \
+  grep -qE '^(PASS|FAIL) res_skew' $(BOARD_TIMING_OUT)/res_skew_$(1).log || \
+  { grep '^FAIL' $(BOARD_TIMING_OUT)/res_skew_$(1).log; echo "FAIL board_timing: no RES skew at $(1)"; exit 1; }
+
+.PHONY: board-timing
+board-timing:
+	mkdir -p $(BOARD_TIMING_OUT)
+	$(call board_res_skew,slow)
+	$(call board_res_skew,fast)
+	python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface doc/interface.rst --sdc constraints/lrp_chip.sdc \
+	  --out doc/board_timing.rst
+
+# TESTS OF THE TIMING RECORDS
+# The sheet must refuse a partition's run and an interface specification that no longer states the
+# reset length, and the counts must refuse a run without parasitics.
+.PHONY: test-timing-records
+test-timing-records:
+	mkdir -p $(CHECKS)/tests
+	sed 's/must stay low for at least/must be low for/' doc/interface.rst > $(CHECKS)/tests/interface_no_reset.rst
+	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface $(CHECKS)/tests/interface_no_reset.rst \
+	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_reset_rule)
+	$(call expect_fail,python3 scripts/board_timing.py --run $(CHECK_LANES_SIGNOFF) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
+	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)
