@@ -95,29 +95,41 @@ if {$test} {
   set_output_delay -clock SCLK -min 0.0 [get_ports SPI_MISO]
 
   # RESET
-  # RST_N asserts asynchronously and is released through synchronizers, so only its delay to them is bounded.
+  # RST_N asserts asynchronously and is released through the synchronizers of CLK and TS_CLK, so only its
+  # delay to them is bounded. The SCLK registers that RST_N clears alone hold their reset value until a
+  # frame reaches bit 24, and the SPI shift state stays in reset under spi_lock, so their release meets no
+  # SCLK edge and takes the same bound. The test-mode bypass after each synchronizer is built from plain
+  # gates, through which RST_N still reaches every clear of its domain and the partition's rst_n in the
+  # functional mode, and the bound covers those paths too.
   set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N]
   set_false_path -hold -from [get_ports RST_N] ;# asynchronous assertion, no hold relation
 
   # INTERRUPT
   # The host reads IRQ as a level on a clock of its own, so only the flop-to-pad path into 10 pF is bounded.
+  # IRQ has no output delay and so no hold check.
   set_max_delay 10.0 -ignore_clock_latency -to [get_ports IRQ]
-  set_false_path -hold -to [get_ports IRQ] ;# no capture clock on the board side
 
   # TS_CLK TO CLK
-  # The domains meet only in the timestamp FIFO: Gray pointers, and flop storage read after the pointer has
-  # crossed. One CLK period keeps the pointer bits within a cycle of each other.
+  # The domains meet in the timestamp FIFO: Gray pointers, and flop storage read after the pointer has
+  # crossed. One CLK period keeps the pointer bits within a cycle of each other. The bound also covers
+  # the scan lockup latches that end the TS_CLK chain segments, whose paths into the next segment's scan
+  # inputs exist in the functional mode but are never selected with SCAN_EN at 0.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks TS_CLK] -to [get_clocks CLK]
   set_false_path -hold -from [get_clocks TS_CLK] -to [get_clocks CLK] ;# asynchronous clocks
-  # Read pointer back to the write side, bounded for the same reason
+  # The read pointer goes back to the write side, bounded for the same reason, and the CLK domain's reset
+  # release is synchronized into TS_CLK so that the write side leaves reset after the read side.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks TS_CLK]
   set_false_path -hold -from [get_clocks CLK] -to [get_clocks TS_CLK] ;# asynchronous clocks
 
   # SCLK TO CLK
-  # Toggle requests whose address and data are held until the toggle has crossed
+  # Toggle requests whose address and data are held until the toggle has crossed. The scan lockup latches
+  # that end the SCLK chain segments reach the next segment's scan inputs here too, unselected with
+  # SCAN_EN at 0. The SPI_CS_N bound below takes precedence at the SPI_CS_N synchronizer.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
   set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK] ;# asynchronous clocks
-  # Read data and acknowledge back to the SPI side, held under the same handshake
+  # Read data and acknowledge go back to the SPI side, held under the same handshake. spi_lock also
+  # reaches the clears of the SPI shift state. It is cleared in CLK only while SPI_CS_N holds that state
+  # in reset, so its release meets no SCLK edge, and one CLK period bounds it.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
   set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCLK] ;# asynchronous clocks
   # SPI_CS_N also reaches the CLK synchronizer that clears the SPI lock. Its board delay counts against
