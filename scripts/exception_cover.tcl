@@ -69,9 +69,13 @@ foreach command {set_false_path set_multicycle_path set_max_delay set_min_delay 
   interp alias {} ::$command {} record $command
 }
 
+set sdc constraints/lrp_chip.sdc
+if {[info exists ::env(CHECK_SDC)]} {
+  set sdc $::env(CHECK_SDC)
+}
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-source constraints/lrp_chip.sdc
+source $sdc
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set ::sta_recovery_removal_checks_enabled 1
@@ -153,12 +157,12 @@ foreach exception $exceptions {
     }
   }
   set pins {}
-  set delays {max 0 min 0}
+  set delays {max {} min {}}
   set groups {}
   foreach delay {max min} {
     foreach path [ends $delay $filter] {
       set end [get_full_name [get_property $path endpoint]]
-      dict incr delays $delay
+      dict set delays $delay $end 1
       set start [get_full_name [get_property $path startpoint]]
       set via [expr {[string first / $start] < 0 ? [via_of $path] : "-"}]
       puts $detail [join [list $mode $site $command $delay $end $start $via] \t]
@@ -176,7 +180,7 @@ foreach exception $exceptions {
   }
   incr counted [dict size $pins]
   puts [format "exception %s %s %s: %d endpoints (%d setup or recovery, %d hold or removal)" $site $command $mode \
-    [dict size $pins] [dict get $delays max] [dict get $delays min]]
+    [dict size $pins] [dict size [dict get $delays max]] [dict size [dict get $delays min]]]
   foreach {key count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
     puts [format "  %5d  %s" $count $key]
   }
