@@ -176,8 +176,22 @@ drop out of the timed endpoints. The pin names must be checked again on the netl
      - 24,072
      - 24,067
 
-The second and third columns are our count on the same database with the changed SDC. The proposal was
-counted on a copy of the SDC in the build folder.
+The second and third columns are our count on the same database, and sign-off gave the same figures
+when it timed the changed SDC and then the proposal in place of it (``--only`` runs, with the layout of
+chip-signoff-5). With the proposal the slack and crossing checks pass unchanged, setup +0.279 ns and
+hold +0.051 ns at fast:
+
+.. code-block:: text
+
+   PASS  constrained  26 of 26 items passed, 149 s
+   PASS  exceptions   3 of 3 items passed, 149 s
+   figures: timed_endpoints=24072 exceptions=15 excepted_endpoints=6278 max_delays_ns=44.666
+
+   PASS  slack        60 of 60 items passed, 117 s
+   PASS  constrained  26 of 26 items passed, 187 s
+   PASS  exceptions   3 of 3 items passed, 187 s
+   figures: period_ns=8.333 setup_slack_ns=0.27897 hold_slack_ns=0.051235 timed_endpoints=24067 exceptions=15 excepted_endpoints=329 max_delays_ns=44.666
+   PASS  crossings    14 of 14 items passed, 13 s
 
 Clock trees
 -----------
@@ -312,8 +326,7 @@ input budgets.
 Not run
 -------
 
-- Sign-off itself was not rerun on the changed SDC beyond the checks named below. The counts of the
-  change come from our script on chip-signoff-5's database.
+- No whole sign-off was run on the changed SDC, only the checks shown above.
 - The RST_N proposal is not applied, and waits for the reset bypass change in the RTL.
 - Exceptions were counted with the partition as its Liberty view, as sign-off does. Under the flat
   netlist the RST_N bound would also reach the partition's clears behind its ``rst_n`` pin.
