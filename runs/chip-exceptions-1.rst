@@ -178,14 +178,18 @@ drop out of the timed endpoints. The pin names must be checked again on the netl
 
 The second and third columns are our count on the same database, and sign-off gave the same figures
 when it timed the changed SDC and then the proposal in place of it (``--only`` runs, with the layout of
-chip-signoff-5). With the proposal the slack and crossing checks pass unchanged, setup +0.279 ns and
-hold +0.051 ns at fast:
+chip-signoff-5). The changed SDC gave:
 
 .. code-block:: text
 
    PASS  constrained  26 of 26 items passed, 149 s
    PASS  exceptions   3 of 3 items passed, 149 s
    figures: timed_endpoints=24072 exceptions=15 excepted_endpoints=6278 max_delays_ns=44.666
+
+With the proposal the slack and crossing checks pass unchanged, setup +0.279 ns and hold +0.051 ns at
+fast:
+
+.. code-block:: text
 
    PASS  slack        60 of 60 items passed, 117 s
    PASS  constrained  26 of 26 items passed, 187 s
