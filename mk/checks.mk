@@ -337,11 +337,15 @@ clock-trees:
 	exit $$status
 
 # BOARD TIMING SHEET
-# doc/board_timing.rst is written from a chip sign-off run, by default the newest one with its timing,
-# and from the RES skew timed here on that run's own netlist and parasitics, with the partition's
-# netlist and parasitics from CHECK_LANES_SIGNOFF.
+# doc/board_timing.rst is written from a chip sign-off run, by default the newest whole one, and from the
+# RES skew timed here on that run's own netlist and parasitics, with the partition's netlist and
+# parasitics from CHECK_LANES_SIGNOFF. A run made with --only is partial and is not taken by default.
+# level, file
+latest_whole_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
+  if [ -e $${run}$(2) ] && grep -q '^ "name": "$(1)"' $${run}report.json 2>/dev/null && \
+     ! grep -q '^ "verdict": "PARTIAL"' $${run}report.json; then echo $${run%/}; break; fi; done)
 ifndef BOARD_TIMING_RUN
-BOARD_TIMING_RUN := $(or $(call latest_signoff,lrp_chip,timing/func/$(check_corner_slow)/sta.tsv),build/signoff/lrp_chip)
+BOARD_TIMING_RUN := $(or $(call latest_whole_signoff,lrp_chip,timing/func/$(check_corner_slow)/sta.tsv),build/signoff/lrp_chip)
 endif
 BOARD_TIMING_OUT := $(CHECKS)/board_timing
 
