@@ -327,16 +327,18 @@ def main():
     cs_bound = next((value for value, start, end in bounds if start == "SPI_CS_N"), None)
     if reset_bound is None or irq_bound is None:
         fail("the run holds no bound on RST_N or on IRQ")
-    bounded = [("max", ("recovery", "setup", "latch setup")), ("min", ("removal", "hold"))]
+    bounded = [("max", ("recovery", "setup", "latch setup"))]
     reset_rows = [
         ["RST_N", f"at most {reset_bound:g} ns from the pin to each register it reaches"] + figures(bounded, starts=["RST_N"]),
         ["SPI_CS_N to CLK", f"at most {cs_bound:g} ns from SCLK falling to the CLK synchronizer"]
         + figures(bounded, starts=["SPI_CS_N"], ends=[r".*u_cs_n_sync.*"]),
         ["IRQ", f"at most {irq_bound:g} ns from the IRQ register's clock pin to the pin"] + figures(bounded, ends=["IRQ"]),
     ]
-    out += table(f"Reset and interrupt, {source}", header, reset_rows, widths)
-    out += paragraph("RST_N asserts asynchronously and IRQ is read as a level, so neither has a hold check. Their "
-                     "bounds count from the pin or the register with no clock latency.")
+    out += table(f"Reset and interrupt, {source}", ["signal", "bound", "slack slow (ns)", "slack fast (ns)"],
+                 reset_rows, [16, 52, 16, 16])
+    out += paragraph("RST_N asserts asynchronously, SPI_CS_N meets CLK through a synchronizer and IRQ is read as a "
+                     "level, so none of them has a hold check. Their bounds count from the pin or the register with "
+                     "no clock latency, and the slack is that of setup or recovery.")
 
     # TEST PORTS
     out += ["Test ports", "----------", ""]
