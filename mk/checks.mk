@@ -369,7 +369,7 @@ board-timing:
 
 # TESTS OF THE TIMING RECORDS
 # The sheet must refuse a partition's run and an interface specification that no longer states the
-# reset length, and the counts must refuse a run without parasitics.
+# reset length, the counts a run without parasitics, and the tree figures a missing partition view.
 .PHONY: test-timing-records
 test-timing-records:
 	mkdir -p $(CHECKS)/tests
@@ -380,3 +380,5 @@ test-timing-records:
 	$(call expect_fail,python3 scripts/board_timing.py --run $(CHECK_LANES_SIGNOFF) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
 	  $(BOARD_TIMING_OUT)/res_skew_fast.log --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
 	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)
+	$(call expect_fail,$(call flat_run,slow,clock_trees,$(INSERTION_LIMIT)) CHECK_LANES_LIB=$(CHECKS)/tests/missing.lib \
+	  CHECK_OUT=$(CHECKS)/tests $(PNR_RUN) scripts/clock_trees.tcl,clock_trees_missing_view)

@@ -16,22 +16,17 @@ proc arrival {pin edge} {
 
 # Earliest and latest sink both take the late derate, so that the spread is the tree's and not the OCV's.
 proc spread {pins} {
-  set latest ""
-  set earliest ""
+  set values {}
   foreach pin $pins {
-    set late [arrival $pin max]
-    set early $late
-    if {$late eq ""} {
-      continue
-    }
-    if {$latest eq "" || $late > $latest} {
-      set latest $late
-    }
-    if {$earliest eq "" || $early < $earliest} {
-      set earliest $early
+    set value [arrival $pin max]
+    if {$value ne ""} {
+      lappend values $value
     }
   }
-  return [list $earliest $latest]
+  if {![llength $values]} {
+    return {"" ""}
+  }
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
 proc figure {value {offset 0.0}} {
@@ -45,12 +40,16 @@ proc figure {value {offset 0.0}} {
 # The partition's clk pin is hierarchical in the flat design, so its arrival is taken at the cells
 # inside that the pin's net reaches first.
 set partition_inputs [get_pins -of_objects [get_nets u_lanes/clk] -filter "direction == input"]
-lassign [spread $partition_inputs] partition_early partition_late
+set partition_late [lindex [spread $partition_inputs] 1]
 
 # LIBERTY VIEW OF THE PARTITION TREE
 # The view's max_clock_tree_path is read from its table at the slew that the chip's tree gives the pin.
 set view_latency ""
-if {[info exists ::env(CHECK_LANES_LIB)] && [file readable $::env(CHECK_LANES_LIB)]} {
+if {[info exists ::env(CHECK_LANES_LIB)]} {
+  if {![file readable $::env(CHECK_LANES_LIB)]} {
+    puts "FAIL clock_trees: cannot read $::env(CHECK_LANES_LIB)"
+    exit 1
+  }
   set file [open $::env(CHECK_LANES_LIB)]
   set text [read $file]
   close $file
