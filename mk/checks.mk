@@ -284,3 +284,101 @@ test-checks: $(SCAN_KIT_CELLS)
 	  $(CHECKS)/tests/x_check/lrp_reg_file.v),x_check_irq_without_reset)
 	$(call expect_fail,$(call scan_chip,test_functional_mode,RST_N=1 TEST_MODE=0 SCAN_EN=1 SPI_CS_N=1,\
 	  $(check_chip_netlist) $(SCAN_LANES_NETLIST)),scan_functional_mode)
+
+# EXCEPTIONS, CLOCK TREES AND BOARD TIMING SHEET
+# These read a chip sign-off run, by default the newest one that holds its netlist and parasitics. The
+# exceptions are counted at slow with the partition and the SRAMs as their Liberty views, as sign-off
+# times the chip. Each case analysis is then left out once, to show what it hides.
+TIMING_RUN ?= $(CHECK_CHIP_SIGNOFF)
+TIMING_LANES_VIEWS ?= build/lrp_lanes
+TIMING_OUT := $(CHECKS)/timing
+
+# mode, SDC lines left out, parasitics in place of the run's
+exception_cover = env CHECK_MODE=$(1) CHECK_WITHOUT="$(2)" CHECK_CORNER=slow CHECK_CHIP_NETLIST=$(TIMING_RUN)/layout/final.v \
+  CHECK_CHIP_SPEF=$(or $(3),$(TIMING_RUN)/parasitics/$(check_corner_slow).spef) \
+  CHECK_LANES_LEF=$(TIMING_LANES_VIEWS)/lrp_lanes.lef CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_slow).lib \
+  CHECK_OUT=$(TIMING_OUT) $(PNR_RUN) scripts/exception_cover.tcl
+
+.PHONY: exception-cover
+exception-cover:
+	mkdir -p $(TIMING_OUT)
+	status=0; \
+	for mode in func shift capture; do \
+	  log=$(TIMING_OUT)/exceptions_$$mode.log; \
+	  if ! $(call exception_cover,$$mode,) > $$log 2>&1 || ! grep -q '^mode ' $$log; then \
+	    grep '^FAIL' $$log; echo "FAIL exception_cover $$mode: no count (see $$log)"; status=1; continue; \
+	  fi; \
+	  grep -E '^(exception|mode|  )' $$log; \
+	  for site in $$(awk '$$1 == "exception" && $$3 == "set_case_analysis" { print $$2 }' $$log); do \
+	    without=$(TIMING_OUT)/exceptions_$${mode}_without_$${site##*:}.log; \
+	    if $(call exception_cover,$$mode,$$site) > $$without 2>&1 && grep -q '^mode ' $$without; then \
+	      grep -E "^exception $$site |^mode " $$without; \
+	    else \
+	      echo "FAIL exception_cover $$mode without $$site (see $$without)"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
+
+# corner
+clock_trees = $(call flat_run,$(1),clock_trees,$(INSERTION_LIMIT)) \
+  CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(1)).lib CHECK_OUT=$(TIMING_OUT) \
+  $(PNR_RUN) scripts/clock_trees.tcl > $(TIMING_OUT)/clock_trees_$(1).log 2>&1 && \
+  grep -E '^(CLK|TS_CLK|SCLK|RES_CLK|  sinks|FAIL)' $(TIMING_OUT)/clock_trees_$(1).log || \
+  { grep '^FAIL' $(TIMING_OUT)/clock_trees_$(1).log; echo "FAIL clock_trees $(1) (see $(TIMING_OUT)/clock_trees_$(1).log)"; false; }
+
+.PHONY: clock-trees
+clock-trees:
+	$(check_estimate)
+	mkdir -p $(TIMING_OUT) $(CHECKS)/flat
+	status=0; \
+	( $(call clock_trees,slow) ) || status=1; \
+	( $(call clock_trees,fast) ) || status=1; \
+	exit $$status
+
+# BOARD TIMING SHEET
+# doc/board_timing.rst is written from a chip sign-off run, by default the newest whole one, and from the
+# RES skew timed here on that run's own netlist and parasitics, with the partition's netlist and
+# parasitics from CHECK_LANES_SIGNOFF. A run made with --only is partial and is not taken by default.
+# level, file
+latest_whole_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
+  if [ -e $${run}$(2) ] && grep -q '^ "name": "$(1)"' $${run}report.json 2>/dev/null && \
+     ! grep -q '^ "verdict": "PARTIAL"' $${run}report.json; then echo $${run%/}; break; fi; done)
+ifndef BOARD_TIMING_RUN
+BOARD_TIMING_RUN := $(or $(call latest_whole_signoff,lrp_chip,timing/func/$(check_corner_slow)/sta.tsv),build/signoff/lrp_chip)
+endif
+BOARD_TIMING_OUT := $(CHECKS)/board_timing
+
+# corner
+board_res_skew = env CHECK_CORNER=$(1) CHECK_LIMIT=$(RES_SKEW_LIMIT) CHECK_OUT=$(BOARD_TIMING_OUT) CHECK_CHIP_TREE=1 \
+  CHECK_CHIP_STAGE=signoff CHECK_CHIP_PARASITICS=signoff CHECK_CHIP_NETLIST=$(BOARD_TIMING_RUN)/layout/final.v \
+  CHECK_CHIP_SPEF=$(BOARD_TIMING_RUN)/parasitics/$(check_corner_$(1)).spef CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) \
+  CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef \
+  $(PNR_RUN) scripts/res_skew.tcl > $(BOARD_TIMING_OUT)/res_skew_$(1).log 2>&1; \
+  grep -qE '^(PASS|FAIL) res_skew' $(BOARD_TIMING_OUT)/res_skew_$(1).log || \
+  { grep '^FAIL' $(BOARD_TIMING_OUT)/res_skew_$(1).log; echo "FAIL board_timing: no RES skew at $(1)"; exit 1; }
+
+.PHONY: board-timing
+board-timing:
+	mkdir -p $(BOARD_TIMING_OUT)
+	$(call board_res_skew,slow)
+	$(call board_res_skew,fast)
+	python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface doc/interface.rst --sdc constraints/lrp_chip.sdc \
+	  --out doc/board_timing.rst
+
+# TESTS OF THE TIMING RECORDS
+# The sheet must refuse a partition's run and an interface specification that no longer states the
+# reset length, the counts a run without parasitics, and the tree figures a missing partition view.
+.PHONY: test-timing-records
+test-timing-records:
+	mkdir -p $(CHECKS)/tests
+	sed 's/must stay low for at least/must be low for/' doc/interface.rst > $(CHECKS)/tests/interface_no_reset.rst
+	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface $(CHECKS)/tests/interface_no_reset.rst \
+	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_reset_rule)
+	$(call expect_fail,python3 scripts/board_timing.py --run $(CHECK_LANES_SIGNOFF) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
+	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)
+	$(call expect_fail,$(call flat_run,slow,clock_trees,$(INSERTION_LIMIT)) CHECK_LANES_LIB=$(CHECKS)/tests/missing.lib \
+	  CHECK_OUT=$(CHECKS)/tests $(PNR_RUN) scripts/clock_trees.tcl,clock_trees_missing_view)
