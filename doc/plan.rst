@@ -1116,48 +1116,62 @@ partition (checks-power).
 Clock tree budget
 -----------------
 
-Insertion delay from each clock pad is at most 3.5 ns at slow. For CLK we plan:
+Insertion delay from each clock pad is at most 3.5 ns at slow. For CLK we
+planned 0.4 ns in the pad, 1.6 ns in the chip tree to the partition's ``clk``
+pin and 1.3 ns in the partition tree, 3.47 ns with the 5% late derate. The chip
+tree balances its own registers and the SRAM clock pins to the partition's
+internal sinks, so it ends at the partition pin early by the latency that the
+partition's Liberty view gives for its own tree. SRAM read paths may take up to
+0.3 ns of early clock, and their input hold (0.85 ns at slow) is then met with
+delay cells.
 
-- 0.4 ns in the CLK pad,
-- 1.6 ns in the chip tree to the partition's ``clk`` pin,
-- 1.3 ns in the partition tree.
-
-That is 3.3 ns, or 3.47 ns with the 5% late derate, inside 3.5 ns by 0.03 ns.
-The chip tree balances its own registers and the SRAM clock pins to the
-partition's internal sinks, and ends early by the latency that the partition's
-Liberty view gives for its own tree. SRAM read paths may take up to 0.3 ns of
-planned early clock. Their input hold (0.85 ns at slow) is then met with delay
-cells.
-
-The clock insertion check measures the routed chip with the partition's routed
-netlist, at slow with the 5% late derate (checks-clock-insertion):
+The measured trees split as follows, at slow with the late derate
+(chip-exceptions-1, on the layout of chip-signoff-5). The chip tree counts from
+the pad's output and the partition tree from its ``clk`` pin, and the latest
+arrival and its margin count from the port. The chip's
+registers and SRAMs are clocked later than the partition pin because they are
+balanced to the partition's own sinks behind it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 40
+   :widths: 16 10 22 22 16 14
 
    * - clock
+     - pad (ns)
+     - chip tree (ns)
+     - partition tree (ns)
      - latest (ns)
-     - earliest (ns)
-     - note
+     - margin to 3.5 ns
    * - CLK
-     - 2.275
-     - 1.531
-     - partition tree 1.095 ns (lanes-signoff-3)
+     - 0.13
+     - 0.93 to the partition pin, 1.88 to 1.96 to registers
+     - 0.99 to 1.07
+     - 2.13
+     - 1.37
    * - TS_CLK
-     - 1.449
-     - 1.417
-     - short tree at the capture registers
+     - 0.12
+     - 1.37 to 1.44
+     - none
+     - 1.56
+     - 1.94
    * - SCLK
-     - 3.206
-     - 3.186
-     - includes the root delay for the SPI inputs
+     - 0.11
+     - 2.18 of root delay cells, then 0.83 to 0.84
+     - none
+     - 3.14
+     - 0.36
    * - RES_CLK_DIV
-     - 2.980
-     - 2.964
-     - from the CLK pad through the divider
+     - 0.13
+     - 2.55 to the divider's output, then 0.12 to 0.14
+     - none
+     - 2.82
+     - 0.68
 
-Every clock meets 3.5 ns. SCLK is the latest on purpose and leaves 0.29 ns.
+Every share of the CLK split holds: the pad takes 0.13 ns of 0.4, the chip tree
+0.93 ns of 1.6 to the partition pin and the partition tree 1.07 ns of 1.3.
+SCLK is the latest on purpose, because its root delay closes the SPI input
+budget below, and it still leaves 0.36 ns. The forwarded RES_CLK is judged by
+its skew to RES_D at the pads, not by this target.
 
 The read from a timestamp bank into S1 has about +1.1 ns at slow: 8.333 ns less
 0.25 ns uncertainty, the 6.4 ns clock to output, 0.32 ns of OCV on it and about
