@@ -73,18 +73,23 @@ module lrp_core #(
     .clock_out (spi_clock)
   );
 
+  // In test modes the CLK domain takes RST_N and the other domains take the CLK domain's reset, which is
+  // then the same. Verilator 5.046 shared the term of two bypass muxes that both select RST_N, and never
+  // updated it after the bench changed TEST_MODE, which held the test modes in reset.
   lrp_reset_sync u_clk_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (clk_rst_n)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (rst_n),
+    .rst_out_n  (clk_rst_n)
   );
 
   lrp_reset_sync u_ts_reset_sync (
-    .clk       (ts_clock),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst_out_n (ts_rst_n)
+    .clk        (ts_clock),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .test_rst_n (clk_rst_n),
+    .rst_out_n  (ts_rst_n)
   );
 
   assign lanes_rst_n = clk_rst_n;

@@ -3,6 +3,7 @@ module lrp_reset_sync (
   input  wire clk,
   input  wire rst_n,
   input  wire test_mode,
+  input  wire test_rst_n,   // taken in the test modes
   output wire rst_out_n
 );
 
@@ -19,7 +20,14 @@ module lrp_reset_sync (
     end
   end
 
-  // Test modes take RST_N directly so that shifting never pulses a domain reset
-  assign rst_out_n = test_mode ? rst_n : stage2;
+  // Test modes take the reset without the synchronizer so that shifting never pulses a domain reset.
+  // The bypass is a kit cell, so that TEST_MODE held at 0 cuts RST_N off the domain's clears in the
+  // netlist too.
+  lrp_reset_mux u_bypass (
+    .reset0_n    (stage2),
+    .reset1_n    (test_rst_n),
+    .select      (test_mode),
+    .reset_out_n (rst_out_n)
+  );
 
 endmodule

@@ -19,14 +19,19 @@ module lrp_spi_slave (
 );
 
   wire        frame_rst_n;
+  wire        functional_frame_rst_n;
   wire        cs_n_clk;
+  wire        unlocked;
   wire        request_clk;
   wire        ack_sclk;
   wire        read_end;
   wire        write_end;
+  wire        read_request;
+  wire        write_request;
   wire        load_read;
   wire        request_new;
   reg         spi_lock;
+  reg         frame_enable;
   reg  [5:0]  bit_count;
   reg  [22:0] shift_in;
   reg         read_frame;
@@ -40,9 +45,22 @@ module lrp_spi_slave (
   reg  [15:0] read_hold;
 
   // FRAME RESET
-  // The shift state stays in reset while SPI_CS_N is high and until the CLK domain has seen SPI_CS_N
-  // high after RST_N, so a frame cut by a reset is ignored whole. Release is timed as recovery on SCLK.
-  assign frame_rst_n = test_mode ? rst_n : (rst_n & ~spi_cs_n & ~spi_lock);
+  // The shift state is in reset while RST_N is low or SPI_CS_N is high, so every frame counts from its
+  // first SCLK edge. Its release is timed as recovery on SCLK. In test modes it follows the CLK
+  // domain's reset, which is RST_N then. The bypass is a kit cell, so that with TEST_MODE held at 0
+  // only the functional path reaches the clears in the netlist.
+  assign functional_frame_rst_n = rst_n & ~spi_cs_n;
+
+  lrp_reset_mux u_frame_reset_mux (
+    .reset0_n    (functional_frame_rst_n),
+    .reset1_n    (clk_rst_n),
+    .select      (test_mode),
+    .reset_out_n (frame_rst_n)
+  );
+
+  // SPI LOCK
+  // Set by RST_N and cleared once the CLK domain has seen SPI_CS_N high, so a frame in progress when
+  // RST_N rises is ignored.
 
   lrp_sync #(.WIDTH(1)) u_cs_n_sync (
     .clk   (clk),
@@ -59,6 +77,23 @@ module lrp_spi_slave (
     end
   end
 
+  // The lock clears at any time against SCLK. It is synchronized afresh in every frame and taken once,
+  // on the 7th edge, so a frame begun while it clears is either taken or ignored whole.
+  lrp_sync #(.WIDTH(1)) u_lock_sync (
+    .clk   (spi_clock),
+    .rst_n (frame_rst_n),
+    .d     (~spi_lock),
+    .q     (unlocked)
+  );
+
+  always @(posedge spi_clock or negedge frame_rst_n) begin
+    if (!frame_rst_n) begin
+      frame_enable <= 1'b0;
+    end else if (bit_count == 6'd6) begin
+      frame_enable <= unlocked;
+    end
+  end
+
   // SHIFT STATE
 
   always @(posedge spi_clock or negedge frame_rst_n) begin
@@ -72,7 +107,7 @@ module lrp_spi_slave (
         bit_count <= bit_count + 6'd1;
       end
       shift_in <= {shift_in[21:0], spi_mosi};
-      if (read_end) begin
+      if (read_request) begin
         read_frame <= 1'b1;
       end
       miso_shift <= load_read ? read_hold : {miso_shift[14:0], 1'b0};
@@ -84,6 +119,8 @@ module lrp_spi_slave (
   // Command byte ends on the 8th rising edge, write data on the 24th
   assign read_end = (bit_count == 6'd7) & shift_in[6];
   assign write_end = (bit_count == 6'd23) & ~shift_in[22];
+  assign read_request = read_end & frame_enable;
+  assign write_request = write_end & frame_enable;
 
   // Read data enters the shift register on the 16th edge if the CLK domain has answered
   assign load_read = (bit_count == 6'd15) & read_frame & (ack_sclk == request_toggle);
@@ -97,11 +134,11 @@ module lrp_spi_slave (
       request_write <= 1'b0;
       request_address <= 7'd0;
       request_data <= 16'h0000;
-    end else if (read_end) begin
+    end else if (read_request) begin
       request_toggle <= ~request_toggle;
       request_write <= 1'b0;
       request_address <= {shift_in[5:0], spi_mosi};
-    end else if (write_end) begin
+    end else if (write_request) begin
       request_toggle <= ~request_toggle;
       request_write <= 1'b1;
       request_address <= shift_in[21:15];

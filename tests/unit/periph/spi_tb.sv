@@ -51,7 +51,7 @@ module spi_tb;
 
   always #4.1665 clk = ~clk;
 
-  lrp_reset_sync u_clk_reset (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rst_out_n(clk_rst_n));
+  lrp_reset_sync u_clk_reset (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .test_rst_n(rst_n), .rst_out_n(clk_rst_n));
 
   lrp_spi_slave u_spi (
     .spi_clock       (sclk),

@@ -28,8 +28,8 @@ module ts_fifo_tb;
   always #4.1665 clk = ~clk;
   always #(ts_half) ts_clk = ~ts_clk;
 
-  lrp_reset_sync u_clk_reset (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .rst_out_n(clk_rst_n));
-  lrp_reset_sync u_ts_reset (.clk(ts_clk), .rst_n(rst_n), .test_mode(1'b0), .rst_out_n(ts_rst_n));
+  lrp_reset_sync u_clk_reset (.clk(clk), .rst_n(rst_n), .test_mode(1'b0), .test_rst_n(rst_n), .rst_out_n(clk_rst_n));
+  lrp_reset_sync u_ts_reset (.clk(ts_clk), .rst_n(rst_n), .test_mode(1'b0), .test_rst_n(clk_rst_n), .rst_out_n(ts_rst_n));
 
   lrp_ts_capture u_capture (
     .ts_clk     (ts_clk),
