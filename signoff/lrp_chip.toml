@@ -82,20 +82,26 @@ from = ["u_core.u_ts_fifo.write_gray", "u_core.u_ts_fifo.read_gray", "u_core.u_s
 reason = "Gray-coded FIFO pointers and the SPI request and acknowledge toggles, each bit through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.spi_lock"]
+to = ["u_core.u_spi_slave.u_lock_sync.stage*"]
+reason = "the SPI lock, set by RST_N and cleared in CLK, through a two-flop synchronizer on SCLK that every frame resets; its output is taken once a frame, on the 7th edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["RST_N"]
-to = ["u_core.u_clk_reset_sync.stage*", "u_core.u_ts_reset_sync.stage*", "u_core.u_ts_fifo.u_read_reset_sync.stage*"]
+to = ["u_core.u_clk_reset_sync.stage*", "u_core.u_ts_reset_sync.stage*", "u_core.u_spi_slave.u_ack_sync.stage*", "u_core.u_spi_slave.u_lock_sync.stage*"]
 modes = ["func"]
-reason = "the board's reset, asserted asynchronously and released through a two-flop synchronizer in the CLK and TS_CLK domains"
+reason = "the board's reset, asserted asynchronously and released through a two-flop synchronizer in the CLK and TS_CLK domains, whose test-mode bypass is a kit multiplexer that TEST_MODE holds off. It also clears the acknowledge and lock synchronizers on SCLK"
 
-# Synthesis builds each domain's test-mode reset bypass from plain gates, through which the raw reset
-# still reaches the clears structurally although TEST_MODE holds it off in functional mode. The SPI
-# shift state takes RST_N without a synchronizer because SCLK is stopped while it is released.
+# SCLK runs only during frames, so no synchronizer can release the SPI registers. RST_N clears them
+# directly, and SPI_CS_N clears the shift state between frames.
 [[crossing]]
 scheme = "other"
 from = ["RST_N"]
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.read_frame", "u_core.u_spi_slave.miso_shift", "u_core.u_spi_slave.frame_enable", "u_core.u_spi_slave.request_toggle", "u_core.u_spi_slave.request_write", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
 modes = ["func"]
-reason = "with TEST_MODE at 0 the CLK and TS_CLK clears and the partition's rst_n follow the synchronizers' last stages, and the SPI shift state is released while SCLK is stopped and SPI_CS_N holds it in reset"
+reason = "RST_N asserts asynchronously, and its release meets an SCLK edge only in a frame in progress. spi_lock is then set until SPI_CS_N has been high, so frame_enable and the held request have their reset value at D, and the shift state reaches the request and SPI_MISO only through frame_enable. The bench checks such frames in the runs resets (RST_N released mid-frame) and spi_lock_window (frames in progress when RST_N rises)"
 
 [[crossing]]
 scheme = "reset"
@@ -109,9 +115,18 @@ to = ["u_core.u_spi_slave.u_cs_n_sync.stage*"]
 reason = "SPI_CS_N is synchronized into CLK for the lock's release"
 
 [[crossing]]
+scheme = "reset"
+from = ["SPI_CS_N"]
+to = ["u_core.u_spi_slave.u_lock_sync.stage*"]
+modes = ["func"]
+reason = "SPI_CS_N clears the lock synchronizer between frames, so that every frame takes spi_lock afresh"
+
+[[crossing]]
 scheme = "other"
 from = ["SPI_CS_N"]
-reason = "SPI_CS_N holds the SPI shift state in reset between frames and releases it on its falling edge, which the master makes with SCLK low and which is timed as recovery against SCLK"
+to = ["u_core.u_spi_slave.bit_count", "u_core.u_spi_slave.shift_in", "u_core.u_spi_slave.read_frame", "u_core.u_spi_slave.miso_shift", "u_core.u_spi_slave.frame_enable"]
+modes = ["func"]
+reason = "SPI_CS_N holds the SPI shift state in reset between frames. The master makes its falling edge with SCLK low, and the release is timed as recovery against the next SCLK rising edge from the port's input delay. Its rising edge follows the last SCLK falling edge, which the bench's spi_edge run sweeps from 0 to 19 ns"
 
 [[crossing]]
 scheme = "qualified"
@@ -127,11 +142,6 @@ reason = "held from the request toggle until its acknowledge, and taken on the s
 scheme = "qualified"
 from = ["u_core.u_spi_slave.read_hold"]
 reason = "read data held until the next request, and loaded into the shift register a turnaround byte after the acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_spi_slave.spi_lock"]
-reason = "an asynchronous reset of the SCLK shift state; it is set with RST_N and cleared in CLK only while SPI_CS_N holds that state in reset, so its release never meets an SCLK edge"
 
 # PLATFORM
 # The kit's cells with its I/O cells, whose LEF the pad ring needs, and the flow platform's bond pad

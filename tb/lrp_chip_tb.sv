@@ -1278,6 +1278,174 @@ module lrp_chip_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // SPI LOCK WINDOW RUN
+    // ------------------------------------------------------------------
+
+    // A frame driven here rather than by the master, so that SPI_CS_N falls at an exact time and the
+    // first SCLK edge may follow it by as little as 2 ns, which the 18 ns input delay allows.
+    task window_frame(input logic [7:0] command, input logic [15:0] data, input real lead,
+                      output logic [15:0] data_in);
+      logic [31:0] out;
+      out      = {command, data, 8'(next_random())};
+      data_in  = 16'h0000;
+      SPI_CS_N = 1'b0;
+      SPI_MOSI = out[31];
+      #(lead);
+      for (int e = 1; e <= 32; e++) begin
+        if (command[7] && e >= 17)
+          data_in[32 - e] = SPI_MISO;
+        else if (SPI_MISO !== 1'b0)
+          fail($sformatf("SPI_MISO %b outside read data, edge %0d of command %h in the lock window",
+                         SPI_MISO, e, command));
+        SCLK = 1'b1;
+        #(SCLK_HALF);
+        SCLK = 1'b0;
+        #(MOSI_DELAY);
+        SPI_MOSI = e < 32 ? out[31 - e] : 1'b0;
+        #(SCLK_HALF - MOSI_DELAY);
+      end
+      SPI_CS_N = 1'b1;
+      #(CS_HIGH);
+    endtask
+
+    // RST_N released shortly after a CLK edge, then a frame after `offset` ns, or with `cut` > 0 a
+    // frame that RST_N joins after its edge `cut`.
+    task window_access(input logic [7:0] command, input logic [15:0] data, input real offset,
+                       input int cut, input real lead, output logic [15:0] data_in);
+      assert_reset();
+      #(reset_ns);
+      @(posedge CLK);
+      #(1.0);
+      if (cut == 0) begin
+        RST_N = 1'b1;
+        #(offset);
+        window_frame(command, data, lead, data_in);
+      end else
+        fork
+          window_frame(command, data, lead, data_in);
+          begin
+            #(lead + 2.0 * SCLK_HALF * real'(cut - 1) + SCLK_HALF / 2.0);
+            RST_N = 1'b1;
+          end
+        join
+      clear_results();
+    endtask
+
+    // A write of 32 bits: one that lost its first bits would still end, to a shifted address. It must
+    // change exactly its own register or nothing.
+    task window_write(input logic [6:0] address, input real offset, input int cut, input real lead,
+                      input string what, output bit taken);
+      lrp_reference fresh;
+      logic [15:0]  data;
+      logic [15:0]  value;
+      logic [15:0]  unused;
+      int           old_value;
+      int           new_value;
+      fresh  = new(clk_period);
+      old_value = fresh.read_value(address);
+      do begin
+        data = 16'(next_random());
+        fresh.write(address, data);
+        new_value = fresh.read_value(address);
+      end while (new_value == old_value);
+
+      window_access({1'b0, address}, data, offset, cut, lead, unused);
+      spi_read(address, value);
+      taken = value == 16'(new_value);
+      if (taken)
+        model.write(address, data);
+      else if (value != 16'(old_value))
+        fail($sformatf("%s: write of %h to %h left %h", what, data, address, value));
+      check_registers(what, 1'b0);
+    endtask
+
+    // A read returns its register or all zeros. A read of WT_DATA that was taken has stepped WT_ADDR.
+    task window_read(input logic [6:0] address, input real offset, input int cut, input real lead,
+                     input string what, output bit taken);
+      logic [15:0] data;
+      logic [15:0] value;
+      if (address == ADDR_WT_DATA)
+        value = model.weight[0];
+      else
+        value = 16'(model.read_value(address));
+      window_access({1'b1, address}, 16'(next_random()), offset, cut, lead, data);
+      taken = data === value;
+      if (!taken && data !== 16'h0000)
+        fail($sformatf("%s: read of %h gave %h, expected %h or 0", what, address, data, value));
+      if (address == ADDR_WT_DATA) begin
+        if (taken)
+          model.wt_address = 1;
+        expect_read(ADDR_WT_ADDR, taken ? 16'h0001 : 16'h0000, what);
+      end
+    endtask
+
+    task test_spi_lock_window();
+      logic [6:0] writes[$];
+      logic [6:0] reads[$];
+      real        write_phases[3];
+      real        read_phases[3];
+      real        leads[4];
+      int         cuts[4];
+      int         taken_writes[11];
+      int         taken_reads[11];
+      int         frames;
+      real        offset;
+      bit         taken;
+      string      what;
+
+      writes = '{ADDR_IRQ_MASK, ADDR_PERIOD0, ADDR_IDLE_CYCLES, ADDR_SEP, ADDR_BG_K0 + 7'd1,
+                 ADDR_BG_THR0 + 7'd4, ADDR_WT_ADDR, ADDR_PERIOD0 + 7'd3, ADDR_BG_THR0 + 7'd14};
+      reads  = '{ADDR_ID, ADDR_PERIOD0 + 7'd2, ADDR_IDLE_CYCLES, ADDR_WT_DATA, ADDR_SEP, ADDR_BG_K0 + 7'd3,
+                 ADDR_BG_THR0 + 7'd9};
+      write_phases = '{0.1, 0.45, 0.8};
+      read_phases  = '{0.25, 0.6, 0.95};
+      leads        = '{2.0, 7.0, 12.0, 20.0};
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      spi_write(ADDR_WT_DATA, 16'hA5C3);
+
+      // frames in progress when RST_N rises are ignored
+      $display("spi_lock_window: frames in progress when RST_N rises");
+      cuts = '{1, 3, 6, 8};
+      foreach (cuts[i]) begin
+        what = $sformatf("frame with RST_N released after edge %0d", cuts[i]);
+        window_write(writes[i], 0.0, cuts[i], leads[i], what, taken);
+        if (taken)
+          fail($sformatf("%s: the write was taken", what));
+        window_read(reads[i], 0.0, cuts[i] + 6, leads[i], what, taken);
+        if (taken)
+          fail($sformatf("%s: the read was taken", what));
+      end
+
+      // frames begun in each CLK cycle after RST_N rises, at three phases each for writes and reads
+      $display("spi_lock_window: frames begun after RST_N rises");
+      frames = 0;
+      for (int cycle = 0; cycle < 11; cycle++) begin
+        taken_writes[cycle] = 0;
+        taken_reads[cycle]  = 0;
+        for (int p = 0; p < 3; p++) begin
+          offset = (real'(cycle) + write_phases[p]) * clk_period;
+          what   = $sformatf("write begun %0.2f ns after RST_N rose", offset);
+          window_write(writes[frames % writes.size()], offset, 0, leads[frames % 4], what, taken);
+          if (taken)
+            taken_writes[cycle]++;
+          else if (cycle >= 8)
+            fail($sformatf("%s: ignored", what));
+
+          offset = (real'(cycle) + read_phases[p]) * clk_period;
+          what   = $sformatf("read begun %0.2f ns after RST_N rose", offset);
+          window_read(reads[frames % reads.size()], offset, 0, leads[(frames + 1) % 4], what, taken);
+          if (taken)
+            taken_reads[cycle]++;
+          else if (cycle >= 8)
+            fail($sformatf("%s: ignored", what));
+          frames++;
+        end
+        $display("spi_lock_window: CLK cycle %0d after RST_N: %0d of 3 writes and %0d of 3 reads taken",
+                 cycle, taken_writes[cycle], taken_reads[cycle]);
+      end
+    endtask
+
+    // ------------------------------------------------------------------
     // RESET RUN
     // ------------------------------------------------------------------
 
@@ -2002,7 +2170,11 @@ module lrp_chip_tb;
       "drops":      board.test_drops();
       "registers":  board.test_registers();
       "resets":     board.test_resets();
-      "spi_edge":   board.test_spi_edge();
+      "spi_edge": begin
+        board.test_spi_edge();
+        board.test_spi_lock_window();
+      end
+      "spi_lock_window": board.test_spi_lock_window();
       "counters":   board.test_counters();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
