@@ -7,7 +7,7 @@ export PDK_ROOT ?= /opt/pdk
 # The four-state simulator's command line is kept with the other tool settings.
 -include $(ROOT)/tools/tools.mk
 
-BENCHES := ts_fifo spi ingest result_port
+BENCHES := ts_fifo spi reset_sync ingest result_port
 VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
 
 .PHONY: all all-4state clean $(BENCHES) $(addsuffix -4state,$(BENCHES))
@@ -30,4 +30,4 @@ $(addsuffix -4state,$(BENCHES)):
 	cd $(ROOT) && $(call sim4_run,$(HERE)/$(@:-4state=).f,$(@:-4state=)_tb)
 
 clean:
-	rm -rf $(BUILD)/ts_fifo $(BUILD)/spi $(BUILD)/ingest $(BUILD)/result_port
+	rm -rf $(BUILD)/ts_fifo $(BUILD)/spi $(BUILD)/reset_sync $(BUILD)/ingest $(BUILD)/result_port

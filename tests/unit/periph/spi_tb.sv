@@ -173,16 +173,28 @@ module spi_tb;
   reg        miso_nonzero;
 
   task frame(input [31:0] bits, input integer length);
+    begin
+      #7;
+      frame_now(bits, length, 20.0);
+    end
+  endtask
+
+  // SPI_CS_N falls at once, and the first SCLK edge follows after `lead` ns
+  task frame_now(input [31:0] bits, input integer length, input real lead);
     integer n;
     begin
       miso_data = 16'h0000;
       miso_nonzero = 1'b0;
-      #7;
       spi_cs_n = 1'b0;
       for (n = 0; n < length; n = n + 1) begin
-        #2;
-        spi_mosi = bits[31 - n];
-        #18;
+        if (n == 0) begin
+          spi_mosi = bits[31];
+          #(lead);
+        end else begin
+          #2;
+          spi_mosi = bits[31 - n];
+          #18;
+        end
         sclk = 1'b1;
         if (n >= 16 && n < 32) begin
           miso_data = {miso_data[14:0], spi_miso};
@@ -218,6 +230,22 @@ module spi_tb;
       end
     end
   endtask
+
+  // REQUESTS INTO THE CLK DOMAIN
+
+  integer    requests = 0;
+  reg        request_write_seen = 1'b0;
+  reg [6:0]  request_address_seen = 7'd0;
+  reg [15:0] request_data_seen = 16'h0000;
+
+  always @(posedge clk) begin
+    if (host_valid) begin
+      requests = requests + 1;
+      request_write_seen = host_write;
+      request_address_seen = host_address;
+      request_data_seen = host_write_data;
+    end
+  end
 
   // REGISTER MODEL
 
@@ -334,6 +362,12 @@ module spi_tb;
   integer    a;
   integer    k;
   integer    record_count;
+  integer    requests_before;
+  integer    taken_frames;
+  reg        read_frame;
+  reg        taken;
+  real       offset;
+  real       lead;
   reg [15:0] value;
   reg [15:0] data;
 
@@ -544,6 +578,53 @@ module spi_tb;
     spi_cs_n = 1'b1;
     #100;
     check_read(7'h0C, 16'h0400);
+
+    // Frames begun while spi_lock clears after RST_N, 0 to 12 CLK cycles after its release. Each makes
+    // its own request whole or none, and from 8 CLK cycles on it always makes it.
+    taken_frames = 0;
+    for (k = 0; k < 48; k = k + 1) begin
+      rst_n = 1'b0;
+      #40;
+      @(posedge clk);
+      #1;
+      rst_n = 1'b1;
+      model_reset;
+      offset = 2.1 * k;
+      lead = (k % 4 == 0) ? 2.0 : 5.0 * (k % 4);
+      read_frame = k % 2;
+      data = $urandom(seed);
+      requests_before = requests;
+      #(offset);
+      frame_now({read_frame, 7'h0C, data, 8'hA5}, 32, lead);
+      repeat (30) @(posedge clk);
+      taken = requests != requests_before;
+      if (requests > requests_before + 1) begin
+        $error("frame begun %0.1f ns after RST_N made %0d requests", offset, requests - requests_before);
+        errors = errors + 1;
+      end
+      if (taken && (request_address_seen != 7'h0C || request_write_seen != !read_frame ||
+                    (!read_frame && request_data_seen != data))) begin
+        $error("frame begun %0.1f ns after RST_N requested %b %02h %04h", offset, request_write_seen,
+               request_address_seen, request_data_seen);
+        errors = errors + 1;
+      end
+      if (read_frame && (miso_nonzero || miso_data != (taken ? 16'h0400 : 16'h0000))) begin
+        $error("read begun %0.1f ns after RST_N returned 0x%04h", offset, miso_data);
+        errors = errors + 1;
+      end
+      if (!taken && offset >= 8.0 * 8.333) begin
+        $error("frame begun %0.1f ns after RST_N was ignored", offset);
+        errors = errors + 1;
+      end
+      if (taken) begin
+        taken_frames = taken_frames + 1;
+      end
+    end
+    $display("spi_tb: %0d of 48 frames in the lock window taken", taken_frames);
+    if (taken_frames == 0 || taken_frames == 48) begin
+      $error("the lock window gave one outcome only");
+      errors = errors + 1;
+    end
 
     if (errors == 0) begin
       $display("spi_tb: %0d weight SRAM requests", wt_requests);
