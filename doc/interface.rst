@@ -520,13 +520,20 @@ RST_N rises the domains leave reset as follows.
   may be sent on the fifth TS_CLK rising edge after RST_N rises (at least
   40 ns), when the CLK side of ``ts_fifo`` (out of reset within three CLK
   edges, 25 ns) is out of reset too. The host sends no word before that.
-- The SPI logic stays in reset until ``spi_lock`` clears, at most 8 CLK cycles
-  after RST_N rises, provided SPI_CS_N is high. The first frame may begin
-  (SPI_CS_N falling) once both 8 CLK cycles and 40 ns of SPI_CS_N high have
-  passed. A frame that was in progress when RST_N rose is ignored entirely.
-  The host must not begin a frame earlier: the lock's release is timed in the
-  CLK domain against an asynchronous SPI_CS_N, so such a frame may be ignored,
-  taken, or lose its first bits.
+- The SPI port ignores frames until ``spi_lock`` clears. The lock clears once
+  the CLK domain has seen SPI_CS_N high after RST_N rises, at most 8 CLK
+  cycles after RST_N rises. A frame that was in progress when RST_N rose is
+  therefore ignored entirely.
+- A frame that begins (SPI_CS_N falling) at least 8 CLK cycles after RST_N
+  rises, with SPI_CS_N high for at least 40 ns before it, is taken. A host
+  that needs its first frame must wait that long.
+- A frame begun earlier is either taken whole or ignored whole (the order is
+  free). An ignored write changes no register. An ignored read returns 0 on
+  SPI_MISO for all its bits and makes no access, so a read of WT_DATA does not
+  step WT_ADDR. The frame samples the lock once, at its 7th SCLK rising edge,
+  through a synchronizer on SCLK, so the outcome never depends on where in
+  the frame the lock clears. Its bits are counted from the first SCLK rising
+  edge in either case.
 
 The soft reset is a single-cycle pulse inside the chip, taken within 11 CLK
 cycles of bit 24 of the CTRL write. The datapath is out of reset 16 CLK cycles
@@ -541,7 +548,8 @@ No port accepts a transfer while the logic behind it, or on the far side of its
 crossing, is in reset.
 
 - The timestamp port ignores TS_VLD while the TS_CLK domain is in reset.
-- The SPI port ignores frames while RST_N is low or ``spi_lock`` is set.
+- The SPI port ignores a frame that RST_N low has cut, and a frame that finds
+  ``spi_lock`` set at its 7th SCLK rising edge.
 - The RES port sends nothing while the CLK domain is in reset.
 - The lanes see no pass while the CLK domain is in reset.
 
