@@ -34,6 +34,7 @@
       "rtl/lrp_ptmon.v",
       "rtl/lrp_refine.v",
       "rtl/lrp_reg_file.v",
+      "rtl/lrp_reset_mux.v",
       "rtl/lrp_reset_sync.v",
       "rtl/lrp_result_port.v",
       "rtl/lrp_sequencer.v",
