@@ -96,13 +96,14 @@ if {$test} {
 
   # RESET
   # RST_N asserts asynchronously and is released through the synchronizers of CLK and TS_CLK, so only its
-  # delay to them is bounded. The SCLK registers that RST_N clears alone hold their reset value until a
-  # frame reaches bit 24, and the SPI shift state stays in reset under spi_lock, so their release meets no
-  # SCLK edge and takes the same bound. The test-mode bypass after each synchronizer is built from plain
-  # gates, through which RST_N still reaches every clear of its domain and the partition's rst_n in the
-  # functional mode, and the bound covers those paths too.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N]
-  set_false_path -hold -from [get_ports RST_N] ;# asynchronous assertion, no hold relation
+  # delay to their stages is bounded. The test-mode bypass behind each synchronizer is a kit multiplexer,
+  # which TEST_MODE at 0 closes to RST_N. The SCLK registers that RST_N clears directly hold their reset
+  # value until a frame reaches its 7th SCLK edge, and the shift state stays in reset while SPI_CS_N is
+  # high, so their release meets no SCLK edge. They take the same bound. RST_N has no input delay, so
+  # there is no hold relation to cut.
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N] \
+    -to [get_pins {u_core/u_clk_reset_sync/stage*/RESET_B u_core/u_ts_reset_sync/stage*/RESET_B}]
+  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N] -to [get_clocks SCLK]
 
   # INTERRUPT
   # The host reads IRQ as a level on a clock of its own, so only the flop-to-pad path into 10 pF is bounded.
@@ -127,9 +128,8 @@ if {$test} {
   # SCAN_EN at 0. The SPI_CS_N bound below takes precedence at the SPI_CS_N synchronizer.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
   set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK] ;# asynchronous clocks
-  # Read data and acknowledge go back to the SPI side, held under the same handshake. spi_lock also
-  # reaches the clears of the SPI shift state. It is cleared in CLK only while SPI_CS_N holds that state
-  # in reset, so its release meets no SCLK edge, and one CLK period bounds it.
+  # Read data and acknowledge go back to the SPI side, held under the same handshake. The release of
+  # spi_lock crosses into SCLK through a two-flop synchronizer that the frame's enable samples once.
   set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
   set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCLK] ;# asynchronous clocks
   # SPI_CS_N also reaches the CLK synchronizer that clears the SPI lock. Its board delay counts against
