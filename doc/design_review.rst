@@ -175,10 +175,13 @@ of its covers fails or has not run.
      - RST_N rising after the first SCLK bit of a frame released the shift
        state in mid-frame, which read another register and returned it as
        valid.
-     - The flag ``spi_lock`` holds the SPI state in reset from RST_N low until
-       SPI_CS_N has been seen high, so the interrupted frame is ignored. The
-       host begins no frame within 8 CLK cycles of RST_N rising.
-     - bench resets (RST_N released mid-frame)
+     - The flag ``spi_lock`` is set from RST_N low until SPI_CS_N has been
+       seen high, and each frame samples it once through a synchronizer on
+       SCLK, so the interrupted frame is ignored whole. A frame begun at least
+       8 CLK cycles after RST_N rises is taken, and an earlier one is taken or
+       ignored whole.
+     - bench resets (RST_N released mid-frame) and spi_edge (frames begun in
+       each CLK cycle of the lock window)
      - closed
 
 Two covers remain to be added: an assertion that no SRAM bank sees two

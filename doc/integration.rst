@@ -255,8 +255,9 @@ All loads are 10 pF. Delays are at the chip pins, against the clock named.
    * - RST_N
      - none
      - none
-     - asynchronous; low for at least 4 CLK and 4 TS_CLK cycles; no SPI frame
-       may begin within 8 CLK cycles of its release
+     - asynchronous; low for at least 4 CLK and 4 TS_CLK cycles; an SPI frame
+       begun 8 CLK cycles or more after its release is taken, an earlier one
+       is taken or ignored whole
    * - all ports, test modes
      - CLK
      - 40 ns

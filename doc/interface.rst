@@ -527,8 +527,7 @@ RST_N rises the domains leave reset as follows.
 - A frame that begins (SPI_CS_N falling) at least 8 CLK cycles after RST_N
   rises, with SPI_CS_N high for at least 40 ns before it, is taken. A host
   that needs its first frame must wait that long.
-- A frame begun earlier is either taken whole or ignored whole (the order is
-  free). An ignored write changes no register. An ignored read returns 0 on
+- A frame begun earlier is either taken whole or ignored whole. An ignored write changes no register. An ignored read returns 0 on
   SPI_MISO for all its bits and makes no access, so a read of WT_DATA does not
   step WT_ADDR. The frame samples the lock once, at its 7th SCLK rising edge,
   through a synchronizer on SCLK, so the outcome never depends on where in

@@ -587,13 +587,21 @@ RST_N asserts asynchronously in every domain. It is released through
 ``lrp_reset_sync`` in CLK and in TS_CLK. The lanes get the synchronized CLK
 reset from the core.
 
-The SPI shift state is held in reset while RST_N is low, while SPI_CS_N is high
-and while the flag ``spi_lock`` is set. ``spi_lock`` is set asynchronously by
-RST_N low and cleared in the CLK domain once RST_N is released and the
-synchronized SPI_CS_N has been seen high. A frame in progress when RST_N rises
-is therefore ignored entirely, and the shift state always leaves reset on an
-SPI_CS_N falling edge with SCLK low. Timing checks that release as recovery
-against SCLK rising.
+The SPI shift state is held in reset while RST_N is low and while SPI_CS_N is
+high, so every frame counts its bits from its first SCLK edge. The flag
+``spi_lock`` is set asynchronously by RST_N low and cleared in the CLK domain
+once RST_N is released and the synchronized SPI_CS_N has been seen high. Its
+release crosses into SCLK through a two-flop synchronizer, which each frame
+samples once, at its 7th SCLK rising edge, into an enable that gates the
+frame's request and read data. A frame is therefore taken or ignored whole, and
+a frame in progress when RST_N rises always finds the lock set. The shift
+state leaves reset on an SPI_CS_N falling edge with SCLK low, and timing checks
+that release as recovery against SCLK rising.
+
+The test-mode bypass of each reset, behind the CLK and TS_CLK synchronizers
+and for the SPI frame reset, is a kit multiplexer cell. With TEST_MODE held at
+0 it closes RST_N off the domain's clears in the netlist, so sign-off's reset
+crossing check follows RST_N only into the synchronizers.
 
 A soft reset (CTRL.SOFT_RESET) clears the CLK-domain datapath only. It flushes
 ``ts_fifo`` by moving the read pointer to the synchronized write pointer and
