@@ -169,9 +169,12 @@ signoff: signoff-checks
 
 # CONTINUOUS INTEGRATION
 # The model's own tests, the bench with its coverage and mutants at both levels, the partition's flow through
-# placement with its checks and proof, and the early sign-off of both levels.
-.PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-lanes ci-early
+# placement with its checks and proof, the early sign-off of both levels, and the chip's floorplan check on
+# the placed chip, which holds the keep-out empty.
+.PHONY: ci ci-model ci-function ci-early ci-chip
+ci: ci-model ci-function ci-lanes ci-early ci-chip
+
+ci-chip: check-chip
 
 ci-model:
 	python3 model/test_model.py
