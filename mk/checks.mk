@@ -64,7 +64,7 @@ RES_SKEW_LIMIT ?= 1.0
 ifeq ($(CHECK_CHIP_PARASITICS),signoff)
 check_chip_netlist := $(CHECK_CHIP_SIGNOFF)/layout/final.v
 check_chip_spef = $(CHECK_CHIP_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
-check_estimate := true
+check_estimate := mkdir -p $(CHECKS)/flat
 else
 check_chip_netlist := $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE).v
 check_chip_spef = $(CHECKS)/flat/lrp_chip_$(CHECK_CHIP_STAGE)_$(CHECK_CHIP_PARASITICS).spef
