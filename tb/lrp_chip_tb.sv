@@ -401,12 +401,15 @@ module lrp_chip_tb;
   // CLOCKS
   // ------------------------------------------------------------------
 
+  bit clk_run = 1'b1;
+
   initial begin
     wait (settings_done);
     #(0.731 + 0.001 * real'(seed % 997));
     forever begin
       #(clk_period / 2.0);
-      CLK = ~CLK;
+      if (clk_run || CLK)
+        CLK = ~CLK;
     end
   end
 
@@ -1669,6 +1672,97 @@ module lrp_chip_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // STOPPED CLOCKS
+    // ------------------------------------------------------------------
+
+    // Both clocks stop low, each after a falling edge.
+    task stop_clocks();
+      clk_run = 1'b0;
+      ts_run  = 1'b0;
+      wait (CLK === 1'b0 && TS_CLK === 1'b0);
+    endtask
+
+    // The clocks run again with RST_N still low, for the shortest reset of 4 cycles of each.
+    task start_clocks_in_reset();
+      clk_run = 1'b1;
+      ts_run  = 1'b1;
+      fork
+        repeat (5)
+          @(posedge CLK);
+        repeat (5)
+          @(posedge TS_CLK);
+      join
+    endtask
+
+    task expect_outputs_cleared(input string what);
+      if (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0 || SPI_MISO !== 1'b0)
+        fail($sformatf("%s: RES_VLD %b RES_D %h IRQ %b SPI_MISO %b", what, RES_VLD, RES_D, IRQ, SPI_MISO));
+    endtask
+
+    // RST_N asserted while CLK and TS_CLK are stopped, once in the middle of a record with IRQ
+    // high and once in the data of a read frame. The outputs must clear with no clock edge, and
+    // the clocks then run for the shortest reset before RST_N rises.
+    task test_stopped_clocks();
+      logic [15:0] data;
+
+      $display("resets: RST_N with the clocks stopped in a record");
+      write_tables(0, 1);
+      configure();
+      clear_results();
+      stream_clear();
+      for (int i = 0; i < 3; i++)
+        add_pixel(20, i == 0 ? 1 : 2, 0);
+      quiet = 1'b0;
+      send_stream(1'b1);
+      wait (received.size() >= 1 && res_bytes == 9);
+      stop_clocks();
+      if (RES_VLD !== 1'b1 || IRQ !== 1'b1)
+        fail($sformatf("clocks stopped with RES_VLD %b and IRQ %b, not in a record with IRQ high", RES_VLD, IRQ));
+      assert_reset();
+      #(0.5);
+      expect_outputs_cleared("RST_N with the clocks stopped in a record");
+      #(20.0 * clk_period);
+      expect_outputs_cleared("clocks stopped in reset");
+      start_clocks_in_reset();
+      release_reset();
+      repeat (3000)
+        @(posedge CLK);
+      if (received.size() != 0)
+        fail($sformatf("%0d records after RST_N with the clocks stopped", received.size()));
+      quiet = 1'b1;
+      expect_reset_state("after RST_N with the clocks stopped");
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int j = 0; j < 16; j++)
+        expect_read(ADDR_WT_DATA, model.weight[j], "weight SRAM kept through RST_N with the clocks stopped");
+      send_pixel(9);
+      finish_pixels("first pixel after RST_N with the clocks stopped");
+      expect_read(ADDR_CNT_RECORD, 16'd1, "CNT_RECORD after RST_N with the clocks stopped");
+
+      // bit 14 of ID is 1 and is on SPI_MISO between edges 17 and 18
+      $display("resets: RST_N with the clocks stopped in a read frame");
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_RECORD));
+      fork
+        spi_frame({1'b1, ADDR_ID}, 16'h0000, 32, data);
+        begin
+          wait_edge(17);
+          #(SCLK_HALF / 2.0);
+          stop_clocks();
+          if (SPI_MISO !== 1'b1 || IRQ !== 1'b1)
+            fail($sformatf("clocks stopped with SPI_MISO %b and IRQ %b, not in read data with IRQ high", SPI_MISO, IRQ));
+          assert_reset();
+          #(0.5);
+          expect_outputs_cleared("RST_N with the clocks stopped in a read frame");
+          #(4.0 * SCLK_HALF);
+          expect_outputs_cleared("read frame in reset");
+        end
+      join
+      start_clocks_in_reset();
+      release_reset();
+      expect_reset_state("after RST_N with the clocks stopped in a read frame");
+      expect_read(ADDR_ID, CHIP_ID, "after RST_N with the clocks stopped in a read frame");
+    endtask
+
+    // ------------------------------------------------------------------
     // TABLE RUN
     // ------------------------------------------------------------------
 
@@ -2001,7 +2095,10 @@ module lrp_chip_tb;
       "tables":     board.test_tables();
       "drops":      board.test_drops();
       "registers":  board.test_registers();
-      "resets":     board.test_resets();
+      "resets": begin
+        board.test_resets();
+        board.test_stopped_clocks();
+      end
       "spi_edge":   board.test_spi_edge();
       "counters":   board.test_counters();
       default:      fail($sformatf("no run named %s", test_name));
