@@ -1889,6 +1889,30 @@ module lrp_chip_tb;
       end
     endtask
 
+    // Every lane takes the coarse cells c with c mod LANES equal to its number. For each lane a
+    // pixel holds a strong cluster at one end of one such cell's window and a weaker one at the
+    // other end of another, the first bin (64c - 32) and the last (64c + 31), and nothing else.
+    // A lane that misses either end of its window loses c1 or c2 to a cell without photons.
+    task test_lane_windows();
+      int cells[2];
+      int brighter;
+      $display("lane windows: both ends of every lane's coarse window");
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      write_tables(0, 1);
+      stream_clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        cells[0] = lane + LANES * (1 + random_below(24));
+        cells[1] = lane + LANES * (26 + random_below(24));
+        brighter = random_below(2);
+        add_cluster(64 * cells[brighter] + (lane % 2 == 0 ? -32 : 31), 12, lane == 0 ? 1 : 2, 1'b1);
+        add_cluster(64 * cells[1 - brighter] + (lane % 2 == 0 ? 31 : -32), 8, 0, 1'b0);
+      end
+      run_directed("lane windows");
+    endtask
+
     // ------------------------------------------------------------------
     // COUNTER RUN
     // ------------------------------------------------------------------
@@ -2084,6 +2108,7 @@ module lrp_chip_tb;
       "basic": begin
         board.run_case("basic");
         board.run_case("offsets");
+        board.test_lane_windows();
       end
       "sizes":      board.run_case("sizes");
       "alternate":  board.run_case("alternate");
