@@ -1230,6 +1230,153 @@ module lrp_chip_tb;
       expect_read(ADDR_CNT_PIXDROP, 16'd2, "CNT_PIXDROP after the dropped pixel");
     endtask
 
+    // ------------------------------------------------------------------
+    // WEIGHT WRITES RACING THE LOADER
+    // ------------------------------------------------------------------
+
+    localparam int RACE_PIXELS = 3;
+    localparam int RACE_ENTRY  = 7;
+
+    int race_range_a [RACE_PIXELS][4];
+    int race_score_a [RACE_PIXELS][4];
+    int race_range_b [RACE_PIXELS][4];
+    int race_score_b [RACE_PIXELS][4];
+
+    // Fine pass 1 around coarse step c with table 0 as `first`, then fine pass 2 around its
+    // winner with table 0 as `second`.
+    function void refine_tables(input int c, input logic [15:0] first[16], input logic [15:0] second[16],
+                                output int range, output int best);
+      int centre;
+      int candidate;
+      int value;
+      centre = 64 * c;
+      for (int pass = 1; pass >= 0; pass--) begin
+        for (int j = 0; j < 16; j++)
+          model.weight[j] = pass == 1 ? first[j] : second[j];
+        best = -1;
+        for (int l = 0; l < LANES; l++) begin
+          candidate = pass == 1 ? centre - FINE_STEP * (LANES / 2) + FINE_STEP * l : centre - LANES / 2 + l;
+          if (candidate >= 0 && candidate <= 65535) begin
+            value = model.score(candidate, pass, 0, 1'b0, 0);
+            if (value > best) begin
+              best  = value;
+              range = candidate;
+            end
+          end
+        end
+        centre = range;
+      end
+    endfunction
+
+    // Peaks of the open pixel, and the four results of each peak's two fine passes with the old
+    // or the new table.
+    function void race_outcomes(input int pixel, input logic [15:0] old_table[16], input logic [15:0] new_table[16]);
+      record_t         unused;
+      int              c1;
+      int              c2;
+      int              best;
+      logic [15:0]     tables[2][16];
+      tables[0] = old_table;
+      tables[1] = new_table;
+      unused = model.evaluate(pixel);
+      c1 = 0;
+      for (int c = 0; c < 1024; c++)
+        if (model.coarse[c] > model.coarse[c1])
+          c1 = c;
+      c2   = c1;
+      best = -1;
+      for (int c = 0; c < 1024; c++)
+        if ((c - c1 >= model.sep || c1 - c >= model.sep) && model.coarse[c] > best) begin
+          best = model.coarse[c];
+          c2   = c;
+        end
+      for (int k = 0; k < 4; k++) begin
+        refine_tables(c1, tables[k % 2], tables[k / 2], race_range_a[pixel][k], race_score_a[pixel][k]);
+        refine_tables(c2, tables[k % 2], tables[k / 2], race_range_b[pixel][k], race_score_b[pixel][k]);
+      end
+      model.weight[0:15] = old_table;
+    endfunction
+
+    // The host clears the entry beside the largest of table 0 and writes it back, over and over,
+    // while pixels that use the table are in their passes. Each fine pass may use the old or the
+    // new table, so each peak has four allowed results. The largest entry is left alone because
+    // the coarse passes use it as their flat weight, and a coarse pass with a smaller one could
+    // lose a tie that it wins with the old table.
+    task test_weight_race();
+      logic [15:0] old_table[16];
+      logic [15:0] new_table[16];
+      bit          found_a;
+      bit          found_b;
+      int          writes;
+      logic [15:0] word;
+
+      $display("registers: weight writes racing the table loader");
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      write_tables(0, 1);
+      for (int j = 0; j < 16; j++)
+        old_table[j] = model.weight[j];
+      new_table             = old_table;
+      new_table[RACE_ENTRY] = 16'h0000;
+
+      stream_clear();
+      for (int i = 0; i < RACE_PIXELS; i++)
+        add_target(random_below(65536), 24, 16, i == 0 ? 1 : 2);
+      for (int i = 0; i < stream_count; i++) begin
+        word = stream_word[i][15:0];
+        if (word[15] && model.open)
+          race_outcomes(model.number - 1, old_table, new_table);
+        model.word(stream_word[i][31:16], word);
+      end
+      race_outcomes(model.number - 1, old_table, new_table);
+      model.close();
+      expected = model.records;
+
+      quiet  = 1'b0;
+      writes = 0;
+      fork
+        send_stream(1'b1);
+        while (received.size() < RACE_PIXELS) begin
+          spi_write(ADDR_WT_ADDR, 16'(RACE_ENTRY));
+          spi_write(ADDR_WT_DATA, writes % 2 == 0 ? new_table[RACE_ENTRY] : old_table[RACE_ENTRY]);
+          writes++;
+        end
+      join
+      wait_records(RACE_PIXELS, 1'b0, record_budget(RACE_PIXELS, stream_count));
+      quiet = 1'b1;
+      spi_write(ADDR_WT_ADDR, 16'(RACE_ENTRY));
+      spi_write(ADDR_WT_DATA, old_table[RACE_ENTRY]);
+      $display("registers: %0d weight writes during %0d pixels", writes, RACE_PIXELS);
+
+      if (received.size() != RACE_PIXELS)
+        fail($sformatf("%0d records for %0d pixels with weight writes racing the loader", received.size(), RACE_PIXELS));
+      foreach (received[i]) begin
+        if (i >= RACE_PIXELS)
+          break;
+        found_a = 1'b0;
+        found_b = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (received[i].range_a == race_range_a[i][k] && received[i].score_a == race_score_a[i][k])
+            found_a = 1'b1;
+          if (received[i].range_b == race_range_b[i][k] && received[i].score_b == race_score_b[i][k])
+            found_b = 1'b1;
+        end
+        if (received[i].pixel !== expected[i].pixel || received[i].background !== expected[i].background ||
+            received[i].flags !== expected[i].flags || !found_a || !found_b) begin
+          fail($sformatf("pixel %0d with weight writes racing the loader", i));
+          $display("  got      %s", record_text(received[i]));
+          for (int k = 0; k < 4; k++)
+            $display("  allowed  range A %0d score A %0d range B %0d score B %0d", race_range_a[i][k],
+                     race_score_a[i][k], race_range_b[i][k], race_score_b[i][k]);
+        end
+      end
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int j = 0; j < 16; j++)
+        expect_read(ADDR_WT_DATA, old_table[j], "table 0 after the race");
+    endtask
+
 
     // A write frame that leaves the model alone, for frames the chip must ignore.
     task raw_write(input logic [6:0] address, input logic [15:0] data, input int bits);
@@ -2119,7 +2266,10 @@ module lrp_chip_tb;
       end
       "tables":     board.test_tables();
       "drops":      board.test_drops();
-      "registers":  board.test_registers();
+      "registers": begin
+        board.test_registers();
+        board.test_weight_race();
+      end
       "resets": begin
         board.test_resets();
         board.test_stopped_clocks();
