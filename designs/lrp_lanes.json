@@ -60,7 +60,9 @@
       "+test=workload",
       "+test=short",
       "+test=basic",
-      "+test=tables"
+      "+test=tables",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",
