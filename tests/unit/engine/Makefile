@@ -16,9 +16,9 @@ SRAM_RTL := $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(addprefix $(SRAM_MODELS)/,RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   RM_IHPSG13_1P_256x16_c2_bm_bist.v)
 
-.PHONY: all lanes engine lanes-4state engine-4state clean
+.PHONY: all lanes ports engine lanes-4state engine-4state clean
 
-all: lanes engine
+all: lanes ports engine
 
 $(BUILD):
 	mkdir -p $@
@@ -38,6 +38,15 @@ lanes: $(BUILD)/lanes.f
 
 lanes-4state: $(BUILD)/lanes.f
 	$(SIM_RUN) -f $< --top lanes_tb
+
+# LANE PARTITION AT ITS DEFAULT SIZE, SCORES READ AT ITS PORTS
+$(BUILD)/ports.f: | $(BUILD)
+	printf '%s\n' $(HERE)/cell_models.v $(LANES_RTL) $(HERE)/lanes_ports_tb.sv > $@
+
+ports: $(BUILD)/ports.f
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module lanes_ports_tb -f $< --Mdir $(BUILD)/ports -o lanes_ports_tb
+	$(BUILD)/ports/lanes_ports_tb $(PLUSARGS)
 
 # ENGINE WITH LANES AND SRAM MODELS
 SUITE ?= mixed
