@@ -61,7 +61,9 @@
       "+test=workload",
       "+test=short",
       "+test=basic",
-      "+test=tables"
+      "+test=tables",
+      "+test=registers",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

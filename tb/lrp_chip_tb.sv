@@ -401,12 +401,15 @@ module lrp_chip_tb;
   // CLOCKS
   // ------------------------------------------------------------------
 
+  bit clk_run = 1'b1;
+
   initial begin
     wait (settings_done);
     #(0.731 + 0.001 * real'(seed % 997));
     forever begin
       #(clk_period / 2.0);
-      CLK = ~CLK;
+      if (clk_run || CLK)
+        CLK = ~CLK;
     end
   end
 
@@ -1227,6 +1230,153 @@ module lrp_chip_tb;
       expect_read(ADDR_CNT_PIXDROP, 16'd2, "CNT_PIXDROP after the dropped pixel");
     endtask
 
+    // ------------------------------------------------------------------
+    // WEIGHT WRITES RACING THE LOADER
+    // ------------------------------------------------------------------
+
+    localparam int RACE_PIXELS = 3;
+    localparam int RACE_ENTRY  = 7;
+
+    int race_range_a [RACE_PIXELS][4];
+    int race_score_a [RACE_PIXELS][4];
+    int race_range_b [RACE_PIXELS][4];
+    int race_score_b [RACE_PIXELS][4];
+
+    // Fine pass 1 around coarse step c with table 0 as `first`, then fine pass 2 around its
+    // winner with table 0 as `second`.
+    function void refine_tables(input int c, input logic [15:0] first[16], input logic [15:0] second[16],
+                                output int range, output int best);
+      int centre;
+      int candidate;
+      int value;
+      centre = 64 * c;
+      for (int pass = 1; pass >= 0; pass--) begin
+        for (int j = 0; j < 16; j++)
+          model.weight[j] = pass == 1 ? first[j] : second[j];
+        best = -1;
+        for (int l = 0; l < LANES; l++) begin
+          candidate = pass == 1 ? centre - FINE_STEP * (LANES / 2) + FINE_STEP * l : centre - LANES / 2 + l;
+          if (candidate >= 0 && candidate <= 65535) begin
+            value = model.score(candidate, pass, 0, 1'b0, 0);
+            if (value > best) begin
+              best  = value;
+              range = candidate;
+            end
+          end
+        end
+        centre = range;
+      end
+    endfunction
+
+    // Peaks of the open pixel, and the four results of each peak's two fine passes with the old
+    // or the new table.
+    function void race_outcomes(input int pixel, input logic [15:0] old_table[16], input logic [15:0] new_table[16]);
+      record_t         unused;
+      int              c1;
+      int              c2;
+      int              best;
+      logic [15:0]     tables[2][16];
+      tables[0] = old_table;
+      tables[1] = new_table;
+      unused = model.evaluate(pixel);
+      c1 = 0;
+      for (int c = 0; c < 1024; c++)
+        if (model.coarse[c] > model.coarse[c1])
+          c1 = c;
+      c2   = c1;
+      best = -1;
+      for (int c = 0; c < 1024; c++)
+        if ((c - c1 >= model.sep || c1 - c >= model.sep) && model.coarse[c] > best) begin
+          best = model.coarse[c];
+          c2   = c;
+        end
+      for (int k = 0; k < 4; k++) begin
+        refine_tables(c1, tables[k % 2], tables[k / 2], race_range_a[pixel][k], race_score_a[pixel][k]);
+        refine_tables(c2, tables[k % 2], tables[k / 2], race_range_b[pixel][k], race_score_b[pixel][k]);
+      end
+      model.weight[0:15] = old_table;
+    endfunction
+
+    // The host clears the entry beside the largest of table 0 and writes it back, over and over,
+    // while pixels that use the table are in their passes. Each fine pass may use the old or the
+    // new table, so each peak has four allowed results. The largest entry is left alone because
+    // the coarse passes use it as their flat weight, and a coarse pass with a smaller one could
+    // lose a tie that it wins with the old table.
+    task test_weight_race();
+      logic [15:0] old_table[16];
+      logic [15:0] new_table[16];
+      bit          found_a;
+      bit          found_b;
+      int          writes;
+      logic [15:0] word;
+
+      $display("registers: weight writes racing the table loader");
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      write_tables(0, 1);
+      for (int j = 0; j < 16; j++)
+        old_table[j] = model.weight[j];
+      new_table             = old_table;
+      new_table[RACE_ENTRY] = 16'h0000;
+
+      stream_clear();
+      for (int i = 0; i < RACE_PIXELS; i++)
+        add_target(random_below(65536), 24, 16, i == 0 ? 1 : 2);
+      for (int i = 0; i < stream_count; i++) begin
+        word = stream_word[i][15:0];
+        if (word[15] && model.open)
+          race_outcomes(model.number - 1, old_table, new_table);
+        model.word(stream_word[i][31:16], word);
+      end
+      race_outcomes(model.number - 1, old_table, new_table);
+      model.close();
+      expected = model.records;
+
+      quiet  = 1'b0;
+      writes = 0;
+      fork
+        send_stream(1'b1);
+        while (received.size() < RACE_PIXELS) begin
+          spi_write(ADDR_WT_ADDR, 16'(RACE_ENTRY));
+          spi_write(ADDR_WT_DATA, writes % 2 == 0 ? new_table[RACE_ENTRY] : old_table[RACE_ENTRY]);
+          writes++;
+        end
+      join
+      wait_records(RACE_PIXELS, 1'b0, record_budget(RACE_PIXELS, stream_count));
+      quiet = 1'b1;
+      spi_write(ADDR_WT_ADDR, 16'(RACE_ENTRY));
+      spi_write(ADDR_WT_DATA, old_table[RACE_ENTRY]);
+      $display("registers: %0d weight writes during %0d pixels", writes, RACE_PIXELS);
+
+      if (received.size() != RACE_PIXELS)
+        fail($sformatf("%0d records for %0d pixels with weight writes racing the loader", received.size(), RACE_PIXELS));
+      foreach (received[i]) begin
+        if (i >= RACE_PIXELS)
+          break;
+        found_a = 1'b0;
+        found_b = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          if (received[i].range_a == race_range_a[i][k] && received[i].score_a == race_score_a[i][k])
+            found_a = 1'b1;
+          if (received[i].range_b == race_range_b[i][k] && received[i].score_b == race_score_b[i][k])
+            found_b = 1'b1;
+        end
+        if (received[i].pixel !== expected[i].pixel || received[i].background !== expected[i].background ||
+            received[i].flags !== expected[i].flags || !found_a || !found_b) begin
+          fail($sformatf("pixel %0d with weight writes racing the loader", i));
+          $display("  got      %s", record_text(received[i]));
+          for (int k = 0; k < 4; k++)
+            $display("  allowed  range A %0d score A %0d range B %0d score B %0d", race_range_a[i][k],
+                     race_score_a[i][k], race_range_b[i][k], race_score_b[i][k]);
+        end
+      end
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int j = 0; j < 16; j++)
+        expect_read(ADDR_WT_DATA, old_table[j], "table 0 after the race");
+    endtask
+
 
     // A write frame that leaves the model alone, for frames the chip must ignore.
     task raw_write(input logic [6:0] address, input logic [15:0] data, input int bits);
@@ -1837,6 +1987,97 @@ module lrp_chip_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // STOPPED CLOCKS
+    // ------------------------------------------------------------------
+
+    // Both clocks stop low, each after a falling edge.
+    task stop_clocks();
+      clk_run = 1'b0;
+      ts_run  = 1'b0;
+      wait (CLK === 1'b0 && TS_CLK === 1'b0);
+    endtask
+
+    // The clocks run again with RST_N still low, for the shortest reset of 4 cycles of each.
+    task start_clocks_in_reset();
+      clk_run = 1'b1;
+      ts_run  = 1'b1;
+      fork
+        repeat (5)
+          @(posedge CLK);
+        repeat (5)
+          @(posedge TS_CLK);
+      join
+    endtask
+
+    task expect_outputs_cleared(input string what);
+      if (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0 || SPI_MISO !== 1'b0)
+        fail($sformatf("%s: RES_VLD %b RES_D %h IRQ %b SPI_MISO %b", what, RES_VLD, RES_D, IRQ, SPI_MISO));
+    endtask
+
+    // RST_N asserted while CLK and TS_CLK are stopped, once in the middle of a record with IRQ
+    // high and once in the data of a read frame. The outputs must clear with no clock edge, and
+    // the clocks then run for the shortest reset before RST_N rises.
+    task test_stopped_clocks();
+      logic [15:0] data;
+
+      $display("resets: RST_N with the clocks stopped in a record");
+      write_tables(0, 1);
+      configure();
+      clear_results();
+      stream_clear();
+      for (int i = 0; i < 3; i++)
+        add_pixel(20, i == 0 ? 1 : 2, 0);
+      quiet = 1'b0;
+      send_stream(1'b1);
+      wait (received.size() >= 1 && res_bytes == 9);
+      stop_clocks();
+      if (RES_VLD !== 1'b1 || IRQ !== 1'b1)
+        fail($sformatf("clocks stopped with RES_VLD %b and IRQ %b, not in a record with IRQ high", RES_VLD, IRQ));
+      assert_reset();
+      #(0.5);
+      expect_outputs_cleared("RST_N with the clocks stopped in a record");
+      #(20.0 * clk_period);
+      expect_outputs_cleared("clocks stopped in reset");
+      start_clocks_in_reset();
+      release_reset();
+      repeat (3000)
+        @(posedge CLK);
+      if (received.size() != 0)
+        fail($sformatf("%0d records after RST_N with the clocks stopped", received.size()));
+      quiet = 1'b1;
+      expect_reset_state("after RST_N with the clocks stopped");
+      spi_write(ADDR_WT_ADDR, 16'h0000);
+      for (int j = 0; j < 16; j++)
+        expect_read(ADDR_WT_DATA, model.weight[j], "weight SRAM kept through RST_N with the clocks stopped");
+      send_pixel(9);
+      finish_pixels("first pixel after RST_N with the clocks stopped");
+      expect_read(ADDR_CNT_RECORD, 16'd1, "CNT_RECORD after RST_N with the clocks stopped");
+
+      // bit 14 of ID is 1 and is on SPI_MISO between edges 17 and 18
+      $display("resets: RST_N with the clocks stopped in a read frame");
+      spi_write(ADDR_IRQ_MASK, 16'(IRQ_RECORD));
+      fork
+        spi_frame({1'b1, ADDR_ID}, 16'h0000, 32, data);
+        begin
+          wait_edge(17);
+          #(SCLK_HALF / 2.0);
+          stop_clocks();
+          if (SPI_MISO !== 1'b1 || IRQ !== 1'b1)
+            fail($sformatf("clocks stopped with SPI_MISO %b and IRQ %b, not in read data with IRQ high", SPI_MISO, IRQ));
+          assert_reset();
+          #(0.5);
+          expect_outputs_cleared("RST_N with the clocks stopped in a read frame");
+          #(4.0 * SCLK_HALF);
+          expect_outputs_cleared("read frame in reset");
+        end
+      join
+      start_clocks_in_reset();
+      release_reset();
+      expect_reset_state("after RST_N with the clocks stopped in a read frame");
+      expect_read(ADDR_ID, CHIP_ID, "after RST_N with the clocks stopped in a read frame");
+    endtask
+
+    // ------------------------------------------------------------------
     // TABLE RUN
     // ------------------------------------------------------------------
 
@@ -1961,6 +2202,30 @@ module lrp_chip_tb;
         add_target(random_below(65536), 12, 4, long_gap());
         run_directed($sformatf("table %0d after its rewrite", round));
       end
+    endtask
+
+    // Every lane takes the coarse cells c with c mod LANES equal to its number. For each lane a
+    // pixel holds a strong cluster at one end of one such cell's window and a weaker one at the
+    // other end of another, the first bin (64c - 32) and the last (64c + 31), and nothing else.
+    // A lane that misses either end of its window loses c1 or c2 to a cell without photons.
+    task test_lane_windows();
+      int cells[2];
+      int brighter;
+      $display("lane windows: both ends of every lane's coarse window");
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      write_tables(0, 1);
+      stream_clear();
+      for (int lane = 0; lane < LANES; lane++) begin
+        cells[0] = lane + LANES * (1 + random_below(24));
+        cells[1] = lane + LANES * (26 + random_below(24));
+        brighter = random_below(2);
+        add_cluster(64 * cells[brighter] + (lane % 2 == 0 ? -32 : 31), 12, lane == 0 ? 1 : 2, 1'b1);
+        add_cluster(64 * cells[1 - brighter] + (lane % 2 == 0 ? 31 : -32), 8, 0, 1'b0);
+      end
+      run_directed("lane windows");
     endtask
 
     // ------------------------------------------------------------------
@@ -2158,6 +2423,7 @@ module lrp_chip_tb;
       "basic": begin
         board.run_case("basic");
         board.run_case("offsets");
+        board.test_lane_windows();
       end
       "sizes":      board.run_case("sizes");
       "alternate":  board.run_case("alternate");
@@ -2168,13 +2434,18 @@ module lrp_chip_tb;
       end
       "tables":     board.test_tables();
       "drops":      board.test_drops();
-      "registers":  board.test_registers();
-      "resets":     board.test_resets();
+      "registers": begin
+        board.test_registers();
+        board.test_weight_race();
+      end
+      "resets": begin
+        board.test_resets();
+        board.test_stopped_clocks();
+      end
       "spi_edge": begin
         board.test_spi_edge();
         board.test_spi_lock_window();
       end
-      "spi_lock_window": board.test_spi_lock_window();
       "counters":   board.test_counters();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
