@@ -100,3 +100,11 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 name = "lrp_ptmon"
 lef = "views/lrp_ptmon.lef"
 model = ["views/lrp_ptmon_model.v"]
+
+# BENCH AT THE PARTITION'S PORTS
+# The chip's bench reaches the partition only through the core, which never drives some port patterns
+# that a mutant changes, so a bench of the partition alone reads every score register too.
+[[extra_bench]]
+top = "lanes_ports_tb"
+files = ["tests/unit/engine/lanes_ports_tb.sv"]
+plusargs = ["+seed=1"]
