@@ -94,8 +94,13 @@ $(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb
 # ECO
 # Timing repair on the routed database, from the flow's extraction or, with ECO_PARASITICS naming the
 # parasitics folder of a sign-off run, from sign-off's own.
+# Each mode is repaired in a session of its own, the functional one first. The test modes' hold misses
+# come from the TS_CLK and SCLK registers, which take CLK there through short trees.
 $(CHIP)/6_final.odb: $(CHIP)/hash/eco
-	$(call chip_stage,flow/lrp_chip/eco.tcl,5_route,6_final,$(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)))
+	$(call chip_stage,flow/lrp_chip/eco.tcl,5_route,6_eco_func,SIGNOFF_MODE=func \
+	  $(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)))
+	$(call chip_stage,flow/lrp_chip/eco.tcl,6_eco_func,6_eco_capture,SIGNOFF_MODE=capture)
+	$(call chip_stage,flow/lrp_chip/eco.tcl,6_eco_capture,6_final,SIGNOFF_MODE=shift)
 
 $(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 

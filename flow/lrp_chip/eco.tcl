@@ -26,9 +26,13 @@ proc annotate {} {
   }
 }
 annotate
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns" $setup_before $hold_before]
+puts [format "eco: %s mode before, setup %.3f ns, hold %.3f ns" $mode $setup_before $hold_before]
 
 # REPAIR
 # Only cells that repair adds or resizes move. Each net whose pins changed or moved loses its wires and
@@ -45,7 +49,12 @@ if {$setup_before < 0 || $hold_before < $eco_hold_target} {
       $inst setPlacementStatus LOCKED
     }
   }
-  repair_timing -setup -hold -hold_margin $eco_hold_margin
+  # The test modes run at 40 ns, so only their hold is repaired.
+  if {$mode eq "func"} {
+    repair_timing -setup -hold -hold_margin $eco_hold_margin
+  } else {
+    repair_timing -hold -hold_margin $eco_hold_margin
+  }
   detailed_placement
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -85,7 +94,8 @@ write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
 extract_parasitics -ext_model_file $rcx_rules -for_timing
-puts [format "eco: after, setup %.3f ns, hold %.3f ns (flow extraction)" [worst_slack -max] [worst_slack -min]]
+puts [format "eco: %s mode after, setup %.3f ns, hold %.3f ns (flow extraction)" $mode [worst_slack -max] \
+  [worst_slack -min]]
 report_design_area
 report_worst_slack -max
 report_tns
