@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. Findings R1 to R11 come
 from the first review and S1 to S5 from the second. Every fix below is in the
-plan or the interface specification and in the RTL at 20 lanes.
+plan or the interface specification and in the RTL at 20 lanes. Findings L1 to L6 were found since, in the layout, the
+constraints and the interface.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -183,6 +184,69 @@ of its covers fails or has not run.
      - bench resets (RST_N released mid-frame) and spi_edge (frames begun in
        each CLK cycle of the lock window)
      - closed
+   * - L1
+     - high
+     - The chip's GDS had no Activ or GatPoly fill and its metal fill did not
+       reach into the partition, so sign-off's density rules failed: Activ
+       31.4% and GatPoly 11.3% against 35% and 15%, and Metal1 to Metal5
+       windows below 25% over the partition and round the keep-out
+       (chip-signoff-5).
+     - A fill stage of the GDS build at both levels: metal fill in the final
+       databases, Activ and GatPoly tiles in the free area of each top cell,
+       the partition filled in its own GDS, denser fill round the keep-out,
+       and filler cells taken out of long empty runs of the rows.
+     - chip sign-off drc, lvs and timing on the filled chip (chip-fill-1)
+     - open
+   * - L2
+     - medium
+     - Each domain's test-mode reset bypass was built from plain gates, so
+       RST_N reached every clear of its domain in the netlist and three
+       crossing entries rested on written reasons.
+     - Each bypass is a wrapper around one kit multiplexer cell, which
+       TEST_MODE at 0 closes. RST_N is judged by the reset scheme into the
+       synchronizers, and only the SCLK registers that it clears directly
+       keep a reasoned entry.
+     - sign-off crossings (chip-crossings-2), equivalence, scan shift and the
+       unknown-output check
+     - closed
+   * - L3
+     - medium
+     - A frame begun while ``spi_lock`` cleared could be released mid-frame
+       and taken with its address shifted, so it wrote another register.
+     - The shift state counts from every frame's first SCLK edge, and the
+       frame samples the lock's release once, through a synchronizer on SCLK,
+       into an enable for its request and read data.
+     - bench spi_edge (frames begun in each CLK cycle of the window and at
+       several offsets within it) and the SPI unit testbench
+     - closed
+   * - L4
+     - low
+     - The chip's RST_N bound covered 2,931 endpoints behind the reset bypass
+       that its reason did not name, and a hold false path on IRQ cut
+       nothing.
+     - The RST_N bound reaches only the synchronizers' stages and the SCLK
+       registers that RST_N clears, its hold false path and IRQ's are gone,
+       and every reason names the endpoints that it covers.
+     - chip-exceptions-1, with the counts of the release sign-off run
+     - closed
+   * - L5
+     - low
+     - After the reset bypass change the routed chip missed hold in shift
+       and capture at fast by 9 ps, on a FIFO read path that the test modes
+       clock from CLK through a short tree.
+     - The routed repair runs in every mode, the test modes on paths between
+       registers only, so that no delay lands on the SPI or RES pins.
+     - sign-off slack in every mode and corner
+     - closed
+   * - L6
+     - low
+     - The chip's mutants were caught at exactly the bar (26 of 30).
+     - New bench checks (resets with the clocks stopped, both ends of every
+       lane's window, host table writes racing the loader) and a bench of the
+       partition at its own ports. The chip's seven survivors are masked
+       before any pad or change only an order that the interface leaves free.
+     - sign-off mutants at both levels (chip-mutants-1)
+     - accepted
 
 Two covers remain to be added: an assertion that no SRAM bank sees two
 requesters in a cycle (R1), which the bank roles rule out by construction but
