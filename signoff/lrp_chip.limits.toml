@@ -102,4 +102,8 @@ load_ff = 10000
 
 [[goal]]
 figure = "bench_pixel_cycles"
-max = 17608
+max = 14536
+
+[[goal]]
+figure = "die_area_um2"
+max = 5475600
