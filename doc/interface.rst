@@ -527,12 +527,12 @@ RST_N rises the domains leave reset as follows.
 - A frame that begins (SPI_CS_N falling) at least 8 CLK cycles after RST_N
   rises, with SPI_CS_N high for at least 40 ns before it, is taken. A host
   that needs its first frame must wait that long.
-- A frame begun earlier is either taken whole or ignored whole. An ignored write changes no register. An ignored read returns 0 on
-  SPI_MISO for all its bits and makes no access, so a read of WT_DATA does not
-  step WT_ADDR. The frame samples the lock once, at its 7th SCLK rising edge,
-  through a synchronizer on SCLK, so the outcome never depends on where in
-  the frame the lock clears. Its bits are counted from the first SCLK rising
-  edge in either case.
+- A frame begun earlier is either taken whole or ignored whole. An ignored write
+  changes no register. An ignored read returns 0 on SPI_MISO for all its bits
+  and makes no access, so a read of WT_DATA does not step WT_ADDR. The frame
+  samples the lock once, at its 7th SCLK rising edge, through a synchronizer
+  on SCLK, so the outcome never depends on where in the frame the lock clears.
+  Its bits are counted from the first SCLK rising edge in either case.
 
 The soft reset is a single-cycle pulse inside the chip, taken within 11 CLK
 cycles of bit 24 of the CTRL write. The datapath is out of reset 16 CLK cycles
