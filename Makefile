@@ -117,22 +117,41 @@ doc/images/lrp_lanes_placed.png: $(LANES)/3_place.def flow/lrp_lanes/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(LANES)/3_place FLOW_OUT=$@ $(OPENROAD) -no_init -exit flow/lrp_lanes/picture.tcl
 
 # GDS
-# The cells' GDS is merged under the routed DEF. The platform's layer file names no LEF, so a copy that
-# names the views by their full paths is made beside the DEF, or the vias would be lost.
+# Metal fill covers the partition's own area, so that the chip's density windows over it pass. It goes
+# into a copy of the routed database, whose DEF the GDS is streamed from. The partition's DEF for
+# sign-off stays the routed one, since the chip's stages count the partition's cells from it and rerun
+# when it changes; the extraction reads no fill, so sign-off sees the same parasitics either way. Activ
+# and GatPoly fill then goes into what the cells leave free. The platform's layer file names no LEF, so
+# a copy that names the views by their full paths is made beside the DEF, or the vias would be lost.
 $(LANES)/6_final.def: $(LANES)/5_route.odb
 	cp $(LANES)/5_route.def $@
 
-$(LANES)/6_final.gds: $(LANES)/6_final.def
+FILL_RULES := flow/common/fill_metal.json
+lanes_fill_inputs := $(LANES)/5_route.odb $(FILL_RULES) flow/common/fill_metal.tcl
+$(LANES)/hash/fill: $(LANES)/5_route.odb
+
+$(LANES)/6_fill.odb: $(LANES)/hash/fill
+	$(call lanes_stage,flow/common/fill_metal.tcl,5_route,6_fill,FILL_RULES=$(FILL_RULES) FILL_MARGIN=1.0 \
+	  FILL_HOLES= FILL_GAP=3.0)
+
+$(LANES)/6_fill.def: $(LANES)/6_fill.odb
+
+$(LANES)/6_merged.gds: $(LANES)/6_fill.def
 	sed -e "s|<lef-files></lef-files>|<lef-files>$(PLATFORM)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM)/lef/sg13g2_stdcell.lef</lef-files>|" \
 	  -e "s|<map-file>sg13g2.map</map-file>|<map-file>$(PLATFORM)/sg13g2.map</map-file>|" \
 	  $(PLATFORM)/sg13g2.lyt > $(LANES)/gds.lyt
-	$(KLAYOUT) -zz -rd design_name=lrp_lanes -rd in_def=$(LANES)/6_final.def -rd in_files=$(PLATFORM)/gds/sg13g2_stdcell.gds \
+	$(KLAYOUT) -zz -rd design_name=lrp_lanes -rd in_def=$(LANES)/6_fill.def -rd in_files=$(PLATFORM)/gds/sg13g2_stdcell.gds \
 	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(LANES)/gds.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LANES_LOGS)/6_gds.log
 
-.PHONY: abstract-lanes image-lanes gds-lanes handoff-lanes signoff-lanes signoff
+$(LANES)/6_final.gds: $(LANES)/6_merged.gds flow/common/fill_feol.py
+	$(KLAYOUT) -zz -r flow/common/fill_feol.py -rd input=$< -rd top=lrp_lanes -rd output=$@ 2>&1 \
+	  | tee $(LANES_LOGS)/6_feol.log
+
+.PHONY: abstract-lanes image-lanes fill-lanes gds-lanes handoff-lanes signoff-lanes signoff
 abstract-lanes: $(LANES)/lrp_lanes.lef
 image-lanes: doc/images/lrp_lanes_placed.png
+fill-lanes: $(LANES)/6_fill.odb
 gds-lanes: $(LANES)/6_final.gds
 
 # GDS, abstract, Liberty at three corners, routed netlist, nominal SPEF; the constraints are

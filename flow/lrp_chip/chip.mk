@@ -94,15 +94,15 @@ $(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb
 # ECO
 # Timing repair on the routed database, from the flow's extraction or, with ECO_PARASITICS naming the
 # parasitics folder of a sign-off run, from sign-off's own.
-$(CHIP)/6_final.odb: $(CHIP)/hash/eco
-	$(call chip_stage,flow/lrp_chip/eco.tcl,5_route,6_final,$(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)))
+$(CHIP)/6_eco.odb: $(CHIP)/hash/eco
+	$(call chip_stage,flow/lrp_chip/eco.tcl,5_route,6_eco,$(if $(ECO_PARASITICS),ECO_PARASITICS=$(ECO_PARASITICS)))
 
-$(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
+$(CHIP)/6_eco.def $(CHIP)/6_eco.v: $(CHIP)/6_eco.odb
 
 # GDS
 # The cells', pads', SRAMs' and partition's GDS are merged under the final DEF, the seal ring goes round the
-# die and metal fill inside it. The monitor is a black box without layout, and its keep-out gets no fill.
-# The kit's Activ and GatPoly fill is left out, since on the whole die it runs for far over half an hour.
+# die, and Activ and GatPoly fill goes into the free area of the top cell. The monitor is a black box
+# without layout, and its keep-out gets no fill.
 CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 CHIP_SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -113,6 +113,30 @@ CHIP_GDS_CELLS := $(CHIP_PLATFORM)/gds/sg13g2_stdcell.gds $(CHIP_PLATFORM)/gds/s
   $(CHIP_PLATFORM)/gds/bondpad_70x70.gds $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_VIEWS)/gds/$(m).gds)
 CHIP_KLAYOUT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 chip_klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+chip_die_side = $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_eco.def)
+
+# METAL FILL
+# Metal1 to Metal5 fill goes into the database, so that the DEF that sign-off extracts and the GDS hold
+# the same shapes. It keeps 5 um inside the seal ring, which is drawn alone first to be measured, and out
+# of the partition, which has its own, and the keep-out. TopMetal1 and TopMetal2 reach their global
+# minimum without fill.
+FILL_RING_TILES := Metal2 2.0 5.0 0.6
+CHIP_FILL_HOLES := u_lanes u_ptmon
+chip_fill_inputs = $(CHIP)/6_eco.odb $(CHIP)/sealring.gds $(FILL_RULES) flow/common/fill_metal.tcl \
+  flow/common/fill_seal.py
+chip_fill_values := $(CHIP_FILL_HOLES) $(FILL_RING_TILES)
+$(CHIP)/hash/fill: $(CHIP)/6_eco.odb $(CHIP)/sealring.gds
+
+$(CHIP)/sealring.gds: $(CHIP)/6_eco.def
+	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/sealring.py -rd width=$(chip_die_side) -rd height=$(chip_die_side) \
+	  -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(CHIP_LOGS)/6_sealring.log
+
+$(CHIP)/6_final.odb: $(CHIP)/hash/fill
+	margin=$$($(KLAYOUT) -zz -r flow/common/fill_seal.py -rd input=$(CHIP)/sealring.gds -rd clearance=5.0) && \
+	$(call chip_stage,flow/common/fill_metal.tcl,6_eco,6_final,FILL_RULES=$(FILL_RULES) FILL_MARGIN=$$margin \
+	  FILL_HOLES="$(CHIP_FILL_HOLES)" FILL_GAP=3.0 FILL_RING_TILES="$(FILL_RING_TILES)")
+
+$(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 
 $(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
@@ -121,13 +145,13 @@ $(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py build/lrp_lanes/6
 	  | tee $(CHIP_LOGS)/6_merged.log
 
 $(CHIP)/6_sealed.gds: $(CHIP)/6_merged.gds
-	side=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_final.def); \
-	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/sealring.py -rd width=$$side -rd height=$$side \
+	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/sealring.py -rd width=$(chip_die_side) -rd height=$(chip_die_side) \
 	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(CHIP_LOGS)/6_sealed.log
 
-$(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds
-	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $< 2>&1 \
-	  | tee $(CHIP_LOGS)/6_fill.log
+# ACTIV AND GATPOLY FILL
+$(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds flow/common/fill_feol.py
+	$(KLAYOUT) -zz -r flow/common/fill_feol.py -rd input=$< -rd top=lrp_chip -rd output=$@ 2>&1 \
+	  | tee $(CHIP_LOGS)/6_feol.log
 
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
@@ -148,13 +172,14 @@ doc/images/lrp_chip.png: $(CHIP)/6_final.odb flow/lrp_chip/picture.tcl
 	  PICTURE_HIDDEN="" PICTURE_SCALE=3.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip gds-chip check-chip early-chip image-chip
+.PHONY: synth-chip floorplan-chip place-chip cts-chip route-chip eco-chip fill-chip gds-chip check-chip early-chip image-chip
 synth-chip: $(CHIP)/1_synth.v
 floorplan-chip: $(CHIP)/2_floorplan.odb
 place-chip: $(CHIP)/3_place.odb
 cts-chip: $(CHIP)/4_cts.odb
 route-chip: $(CHIP)/5_route.odb
-eco-chip: $(CHIP)/6_final.odb
+eco-chip: $(CHIP)/6_eco.odb
+fill-chip: $(CHIP)/6_final.odb
 gds-chip: $(CHIP)/6_final.gds
 check-chip: $(CHIP)/3_place.checked
 image-chip: doc/images/lrp_chip_placed.png doc/images/lrp_chip.png

@@ -41,6 +41,16 @@ for box in keepouts:
         top_cell.shapes(layout.layer(layer, 23)).insert(box)
     print(f"gds: no fill in {box}")
 
+# METAL FILL
+# The DEF reader puts the database's fill into a cell of its own, which sign-off does not allow, so its
+# shapes move into the top cell.
+for inst in list(top_cell.each_inst()):
+    if inst.cell.name == f"{top}_DEF_FILL":
+        fill_cell = inst.cell_index
+        inst.flatten()
+        layout.delete_cell(fill_cell)
+        print("gds: metal fill moved into the top cell")
+
 # CELL VIEWS
 # Every cell but the top and the vias that the DEF made is emptied and filled from the cells' GDS. The
 # partition's GDS comes last and replaces the cells that it shares with the kit's, so that no shape is
