@@ -132,7 +132,7 @@ $(LANES)/hash/fill: $(LANES)/5_route.odb
 
 $(LANES)/6_fill.odb: $(LANES)/hash/fill
 	$(call lanes_stage,flow/common/fill_metal.tcl,5_route,6_fill,FILL_RULES=$(FILL_RULES) FILL_MARGIN=1.0 \
-	  FILL_HOLES= FILL_GAP=3.0)
+	  FILL_CORNER=0 FILL_HOLES= FILL_GAP=3.0)
 
 $(LANES)/6_fill.def: $(LANES)/6_fill.odb
 

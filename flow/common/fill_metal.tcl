@@ -5,13 +5,22 @@ set rules $::env(FILL_RULES)
 
 # FILL AREA
 # The die less FILL_MARGIN at its edge, where the seal ring lies, and less the boxes that hold metal of
-# their own or none: the instances named in FILL_HOLES and each side of the pad ring.
+# their own or none: squares of FILL_CORNER at the corners, where the seal ring is bevelled, the
+# instances named in FILL_HOLES and each side of the pad ring.
 set die [$block getDieArea]
 set margin [expr {round($::env(FILL_MARGIN) * $dbu)}]
-set area [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
-  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+lassign [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+  [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]] x1 y1 x2 y2
+set area [list $x1 $y1 $x2 $y2]
 
 set holes {}
+set corner [expr {round($::env(FILL_CORNER) * $dbu)}]
+if {$corner > 0} {
+  lappend holes [list $x1 $y1 [expr {$x1 + $corner}] [expr {$y1 + $corner}]] \
+    [list [expr {$x2 - $corner}] $y1 $x2 [expr {$y1 + $corner}]] \
+    [list $x1 [expr {$y2 - $corner}] [expr {$x1 + $corner}] $y2] \
+    [list [expr {$x2 - $corner}] [expr {$y2 - $corner}] $x2 $y2]
+}
 foreach name $::env(FILL_HOLES) {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
@@ -92,8 +101,10 @@ proc free_rectangles {area holes gap} {
 set started [clock milliseconds]
 set gap [expr {round($::env(FILL_GAP) * $dbu)}]
 set pieces [free_rectangles $area $holes $gap]
-foreach piece $pieces {
-  density_fill -rules $::env(FILL_RULES) -area [lmap value $piece { expr {double($value) / $dbu} }]
+foreach rules $::env(FILL_RULES) {
+  foreach piece $pieces {
+    density_fill -rules $rules -area [lmap value $piece { expr {double($value) / $dbu} }]
+  }
 }
 
 # PAD RING

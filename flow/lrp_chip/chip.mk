@@ -116,13 +116,14 @@ chip_klayout_kit = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/
 chip_die_side = $$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(CHIP)/6_eco.def)
 
 # METAL FILL
-# Metal1 to Metal5 fill goes into the database, so that the DEF that sign-off extracts and the GDS hold
-# the same shapes. It keeps 5 um inside the seal ring, which is drawn alone first to be measured, and out
-# of the partition, which has its own, and the keep-out. TopMetal1 and TopMetal2 reach their global
-# minimum without fill.
+# Metal fill goes into the database, so that the DEF that sign-off reads and the GDS hold the same shapes.
+# It keeps 5 um inside the seal ring and its bevelled corners, which is drawn alone first to be measured,
+# and out of the partition, which has its own, and the keep-out. TopMetal2 lies at 25.8% against its
+# global minimum of 25% without fill, so both top metals get a coarse fill of their own.
 FILL_RING_TILES := Metal2 2.0 5.0 0.6
 CHIP_FILL_HOLES := u_lanes u_ptmon
-chip_fill_inputs = $(CHIP)/6_eco.odb $(CHIP)/sealring.gds $(FILL_RULES) flow/common/fill_metal.tcl \
+CHIP_FILL_RULES = $(FILL_RULES) flow/common/fill_topmetal.json
+chip_fill_inputs = $(CHIP)/6_eco.odb $(CHIP)/sealring.gds $(CHIP_FILL_RULES) flow/common/fill_metal.tcl \
   flow/common/fill_seal.py
 chip_fill_values := $(CHIP_FILL_HOLES) $(FILL_RING_TILES)
 $(CHIP)/hash/fill: $(CHIP)/6_eco.odb $(CHIP)/sealring.gds
@@ -132,9 +133,9 @@ $(CHIP)/sealring.gds: $(CHIP)/6_eco.def
 	  -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(CHIP_LOGS)/6_sealring.log
 
 $(CHIP)/6_final.odb: $(CHIP)/hash/fill
-	margin=$$($(KLAYOUT) -zz -r flow/common/fill_seal.py -rd input=$(CHIP)/sealring.gds -rd clearance=5.0) && \
-	$(call chip_stage,flow/common/fill_metal.tcl,6_eco,6_final,FILL_RULES=$(FILL_RULES) FILL_MARGIN=$$margin \
-	  FILL_HOLES="$(CHIP_FILL_HOLES)" FILL_GAP=3.0 FILL_RING_TILES="$(FILL_RING_TILES)")
+	read margin corner <<< "$$($(KLAYOUT) -zz -r flow/common/fill_seal.py -rd input=$(CHIP)/sealring.gds -rd clearance=5.0)" && \
+	$(call chip_stage,flow/common/fill_metal.tcl,6_eco,6_final,FILL_RULES="$(CHIP_FILL_RULES)" FILL_MARGIN=$$margin \
+	  FILL_CORNER=$$corner FILL_HOLES="$(CHIP_FILL_HOLES)" FILL_GAP=3.0 FILL_RING_TILES="$(FILL_RING_TILES)")
 
 $(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
 
@@ -152,6 +153,11 @@ $(CHIP)/6_sealed.gds: $(CHIP)/6_merged.gds
 $(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds flow/common/fill_feol.py
 	$(KLAYOUT) -zz -r flow/common/fill_feol.py -rd input=$< -rd top=lrp_chip -rd output=$@ 2>&1 \
 	  | tee $(CHIP_LOGS)/6_feol.log
+
+# The north-east corner of the filled chip: keep-out, ring gap, pad ring, bond pads and seal ring
+doc/images/lrp_chip_fill_corner.png: $(CHIP)/6_final.gds flow/common/fill_picture.py
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/fill_picture.py -rd input=$< -rd top=lrp_chip \
+	  -rd box="1900 1900 2340 2340" -rd output=$@
 
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
