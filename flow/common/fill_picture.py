@@ -5,7 +5,7 @@ import pya
 
 view = pya.LayoutView()
 view.load_layout(input, 0)
-view.max_hier_levels = 3
+view.max_hier_levels = 20
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")

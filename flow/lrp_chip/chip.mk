@@ -154,10 +154,10 @@ $(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds flow/common/fill_feol.py
 	$(KLAYOUT) -zz -r flow/common/fill_feol.py -rd input=$< -rd top=lrp_chip -rd output=$@ 2>&1 \
 	  | tee $(CHIP_LOGS)/6_feol.log
 
-# The north-east corner of the filled chip: keep-out, ring gap, pad ring, bond pads and seal ring
+# The south-west corner of the filled chip: Activ and GatPoly stripes, pad ring, bond pads and seal ring
 doc/images/lrp_chip_fill_corner.png: $(CHIP)/6_final.gds flow/common/fill_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/fill_picture.py -rd input=$< -rd top=lrp_chip \
-	  -rd box="1900 1900 2340 2340" -rd output=$@
+	  -rd box="0 0 440 440" -rd output=$@
 
 # CHECKS OF THE PLACED CHIP
 $(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lrp_chip/settings.tcl
