@@ -1,0 +1,238 @@
+chip-fill-1: density fill of the chip and the partition
+=======================================================
+
+chip-signoff-5 left the chip open on the kit's density rules alone. This run
+fills both levels with the project's own fill stage and checks the result with
+the kit's density deck and with sign-off, on the routed databases of
+chip-signoff-5 and lanes-signoff-4.
+
+Fill
+----
+
+Metal fill goes into the routed databases, where the router's density fill
+places it from rules of our own (``flow/common/fill_metal.json`` and, at the
+chip only, ``fill_topmetal.json``). The tile sizes and spacings follow the
+kit's MFil and TMxFil values: widths of 1 to 5 um, at least 0.6 um between
+tiles and 0.5 to 1.0 um to other metal on Metal1 to Metal5, and 5 x 10 um
+tiles 4.9 um off other shapes on the top metals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - tiles (um)
+     - to fill (um)
+     - to other metal (um)
+   * - Metal1
+     - 5 x 2, 2 x 2, 1 x 1
+     - 0.6
+     - 0.5
+   * - Metal2
+     - 2 x 5, 2 x 2, 1 x 2, 1 x 1
+     - 0.6
+     - 0.5
+   * - Metal3
+     - 5 x 2, 2 x 2, 2 x 1, 1 x 1
+     - 0.6
+     - 0.65
+   * - Metal4
+     - 2 x 5, 2 x 2
+     - 0.6
+     - 0.8
+   * - Metal5
+     - 5 x 2, 2 x 2
+     - 0.8
+     - 1.0
+   * - TopMetal1, TopMetal2
+     - 5 x 10
+     - 3.0
+     - 4.9
+
+Metal2 lies furthest under its minimum, so it takes the smallest tiles and the
+closest spacing. Metal3 to Metal5 start higher and get less, to stay under 55%.
+
+- The chip's fill keeps 5 um inside the seal ring. The ring is drawn alone
+  first and measured, which gives 41.4 um from the die edge and 19 um legs at
+  its bevelled corners.
+- The chip's fill stays out of the partition, the keep-out and the pad ring.
+  The router's fill leaves the pad ring empty, so the I/O fillers, which have no
+  Metal2, get plain 2 x 5 um Metal2 tiles 3 um inside their edges.
+- The partition fills its own 800 um square in a copy of its routed database
+  (``6_fill``), whose DEF its GDS is streamed from. Its sign-off DEF stays the
+  routed one, because the chip's stages count the partition's cells from it and
+  rerun from the floorplan when it changes.
+
+Activ and GatPoly fill goes into each top cell after the seal ring
+(``flow/common/fill_feol.py``). The free area is the die inside the seal ring
+less 5 um, less every instance box (vias excepted) grown by 1.2 um, which
+covers AFil.c, AFil.d, GFil.d and GFil.e. Tiles of 5, 2 and 1 um are laid in
+horizontal stripes, one Activ stripe to two GatPoly stripes, at least 1.1 um
+apart, so GatPoly never lies over Activ fill. The four 800 um windows that hold
+the whole keep-out take Activ alone, since there only the Activ window minimum
+binds. The DEF reader puts the database's metal fill into a cell of its own,
+which sign-off does not allow, so both scripts move it into the top cell.
+
+The partition has almost no free area for Activ and GatPoly (0.010 mm2 in
+strips too narrow for a tile), and none is placed there.
+
+.. image:: ../doc/images/lrp_chip_fill_corner.png
+   :width: 480
+   :alt: south-west corner of the filled chip
+
+The picture (``make doc/images/lrp_chip_fill_corner.png``) shows the chip's
+south-west 440 um: Activ tiles in green and GatPoly tiles in red between the
+seal ring and the bond pads and in the ring gap, Metal2 fill in blue over the
+corner cell and the I/O fillers, and Metal5 fill in violet over the core.
+
+Results
+-------
+
+Global figures are those of the kit's density deck in sign-off. The lowest
+window is our own sum over the deck's 800 um windows at 400 um steps, which
+gives the deck's figures wherever the deck reports a window.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - rule (global, window)
+     - chip-signoff-5
+     - chip-fill-1
+     - lowest window, before
+     - lowest window, after
+   * - Activ
+     - 35 to 55%, 25 to 65%
+     - 31.39%
+     - 36.18%
+     - 20.4%
+     - 26.8%
+   * - GatPoly
+     - 15% or more
+     - 11.30%
+     - 16.02%
+     - (no rule)
+     - (no rule)
+   * - Metal1
+     - 35 to 60%, 25 to 75%
+     - 40.26%
+     - 46.87%
+     - 22.5%
+     - 33.1%
+   * - Metal2
+     - 35 to 60%, 25 to 75%
+     - 35.04%
+     - 41.53%
+     - 16.4%
+     - 32.3%
+   * - Metal3
+     - 35 to 60%, 25 to 75%
+     - 42.79%
+     - 52.60%
+     - 18.7%
+     - 31.7%
+   * - Metal4
+     - 35 to 60%, 25 to 75%
+     - 42.99%
+     - 52.69%
+     - 17.3%
+     - 32.1%
+   * - Metal5
+     - 35 to 60%, 25 to 75%
+     - 44.02%
+     - 53.33%
+     - 21.3%
+     - 33.4%
+   * - TopMetal1
+     - 25 to 70%
+     - 48.52%
+     - 45.86%
+     - (no rule)
+     - (no rule)
+   * - TopMetal2
+     - 25 to 70%
+     - 43.01%
+     - 40.69%
+     - (no rule)
+     - (no rule)
+
+The highest windows are 40.7% for Activ and 61.3% for metal. The deck found
+no marker, against 31 before. Sign-off on the filled GDS and DEF, the
+partition first (``--only drc,lvs,routing``), then the chip (``--only
+drc,lvs,routing,slack``) with the partition's report taken from that run:
+
+.. code-block:: text
+
+   lrp_lanes
+   PASS  lvs          9 of 9 items passed, 134 s
+   PASS  routing      6 of 6 items passed, 259 s
+   PASS  drc          3 of 3 items passed, 435 s
+   lrp_chip
+   PASS  slack        60 of 60 items passed, 99 s
+   PASS  routing      6 of 6 items passed, 334 s
+   PASS  lvs          28 of 28 items passed, 582 s
+   FAIL  drc          3 of 4 items passed, 1061 s
+           fail pending/rule/*Fil*: nothing fails under the pending row lrp_chip:drc:rule/*Fil*: remove the row
+           note: not counted: 692 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+The chip's drc fails only because the density row in ``signoff/pending`` has
+nothing left to cover. The deck, the GDS's wires and its cells pass, and the
+692 Pad.fR markers are the same count as before. Slack is unchanged: setup
++0.279 ns and hold +0.051 ns at the worst corner.
+
+The fill takes about 26 s on the chip: 2.6 s for the metal fill session,
+9 s for the merge, 4.7 s for the seal ring and 7.6 s for the Activ and
+GatPoly tiles. The partition's metal fill, streaming and tiles take about 7 s.
+
+Filler cells and the margin
+---------------------------
+
+The chip's free area after the clearances is 0.868 mm2, and the tiles cover
+0.262 mm2 with Activ and 0.258 mm2 with GatPoly, which sets the global
+figures. We measured the rows' filler cells as a source of more room: inside
+the 0.45 mm2 of the chip where only filler cells stand, Activ covers 28.8% and
+GatPoly 36.0%, because the kit's filler cells carry both. Our stripes reach
+about 35% of each in open area, so taking filler cells out of long runs and
+tiling the gap would trade GatPoly for Activ at best and add nothing in all. It
+was not done, and the filler cells stay as the router placed them.
+
+So the aims of 38 to 40% Activ, 17 to 18% GatPoly and 28% in every Activ
+window are not met. Each rule is met, with 1.2, 1.0 and 1.8 points to spare.
+More Activ and GatPoly needs more cell-free area in the floorplan, or cells
+that carry more of both.
+
+Extraction
+----------
+
+The extraction that sign-off runs (OpenRCX with the kit's rules) does not read
+fill. SPEF files of the same DEF with and without fill are equal apart from
+their date: 148.232 pF in all for the partition's signal nets, 203.975 pF for
+the chip's. Sign-off's timing therefore does not see the fill.
+
+To bound what it leaves out, we turned the fill into a grounded special net and
+extracted again. That adds 6.7% to the partition's net capacitance and 11.7%
+to the chip's. Timed in the flow with the nominal rules, the partition's setup
+slack moved from +1.223 to +1.205 ns and its hold from +0.058 to +0.060 ns,
+and the chip's from +0.285 to +0.296 ns and +0.069 to +0.077 ns. Real fill
+floats and couples less than grounded fill.
+
+Checks and what was not run
+---------------------------
+
+- The metal fill stage stops when a fill shape lies in the partition, the
+  keep-out, the seal ring's corners, or over the pad ring on a layer other than
+  Metal2. It failed as it should on a database given a Metal3 tile inside
+  ``u_ptmon`` ("1 fill shapes in the boxes that must stay free").
+- The Activ and GatPoly stage stops on a tile over a cell, outside the fill
+  area, or Activ and GatPoly fill closer than 1.1 um. It failed on a GDS given a
+  1 um Activ tile over an ``sg13g2_inv_2`` ("1 1/22 tiles over a cell").
+- The floorplan check passes on the placed chip, as before. On a routed DEF it
+  stops in its wire loop and counts filler cells into utilization, with or
+  without fill, so it was not run on the filled database.
+- The kit's full deck was run on four clips of the chip (a seal ring corner,
+  the pad ring, the partition's edge, the north-east quarter). It found fill
+  too close to the seal ring's bevelled corners, mended since, and otherwise
+  only Pad.fR markers and markers on shapes cut by the clip, which a clip of
+  chip-signoff-5's GDS shows alike.
+- Magic's DRC, the strict antenna deck and the partition's timing with fill were
+  not run. The partition's abstract and timing views were not written again,
+  since its routed database is unchanged.
