@@ -1,4 +1,4 @@
-# klayout -zz -r flow/common/fill_feol.py -rd input=GDS -rd top=NAME -rd output=GDS [-rd stripes=AP]
+# klayout -zz -r flow/common/fill_feol.py -rd input=GDS -rd top=NAME -rd output=GDS [-rd stripes=APP]
 import sys
 import time
 
@@ -91,8 +91,8 @@ print(f"fill: Activ alone in {activ_zone.bbox().to_dtype(dbu) if not activ_zone.
 # STRIPES
 # Horizontal stripes, one tile row high, take Activ (A) or GatPoly (P) in the order of the pattern, so the
 # two never overlap and keep at least 1.1 um apart. GatPoly takes two stripes in three by default, because
-# the keep-out windows below take Activ alone and GatPoly lies furthest under its global minimum. Each stripe of the pattern is tiled on its own
-# lattice, large tiles first and small ones in what they leave.
+# the keep-out windows take Activ alone and GatPoly lies furthest under its global minimum. Each stripe
+# of the pattern is tiled on its own lattice, large tiles first and smaller ones in what they leave.
 rules = {"A": (1, activ_size, activ_small, activ_space), "P": (5, poly_size, poly_small, poly_space)}
 heights = {"A": um(activ_size + activ_space), "P": um(poly_size + 2 * 0.6)}
 period = sum(heights[letter] for letter in pattern)
@@ -101,7 +101,8 @@ tiles = {}
 for letter, (number, size, small, space) in rules.items():
     for name, side in (("large", size), ("small", small[0]), ("tiny", small[1])):
         cell = layout.create_cell(f"fill_{letter}_{name}")
-        cell.shapes(layer(number, 22)).insert(pya.Box(um(space / 2), um(space / 2), um(space / 2 + side), um(space / 2 + side)))
+        half = um(space / 2)
+        cell.shapes(layer(number, 22)).insert(pya.Box(half, half, half + um(side), half + um(side)))
         tiles[letter, name] = (cell, um(side + space))
 
 # Every tier keeps its tiles within the rows of the large tiles, whose edges hold the distance between
@@ -114,9 +115,8 @@ for letter in pattern:
         stripes.insert(pya.Box(die.left, y, die.right, y + heights[letter]))
     rest = (free - activ_zone) & stripes
     bottom = die.bottom + offset + (heights[letter] - um(size)) // 2
-    for name, side in (("large", size), ("small", small[0]), ("tiny", small[1])):
+    for name in ("large", "small", "tiny"):
         cell, pitch = tiles[letter, name]
-        left = pya.Region()
         for row in range((um(size) + um(space)) // pitch):
             origin = pya.Point(die.left, bottom - um(space / 2) + row * pitch)
             part = pya.Region()
@@ -126,7 +126,6 @@ for letter in pattern:
     offset += heights[letter]
 
 # The keep-out windows take Activ on a plain lattice of its own.
-number, size, small, space = rules["A"]
 rest = free & activ_zone
 for name in ("large", "small", "tiny"):
     cell, pitch = tiles["A", name]
@@ -146,11 +145,12 @@ for number in (1, 5):
 layout.delete_cell(holder.cell_index())
 
 # CHECK
-# A tile over a cell, in the seal ring's clearance or over the other kind of fill is an error.
+# A tile over a cell or a no-fill mark, in the seal ring's clearance or near the other kind of fill is an
+# error.
 placed = {number: pya.Region(top_cell.shapes(layer(number, 22))) for number in (1, 5)}
 errors = 0
 for number, region in placed.items():
-    for name, count in (("over a cell", (region & blocked).count()),
+    for name, count in (("over a cell or a no-fill mark", (region & blocked).count()),
                         ("outside the fill area", (region - inside).count())):
         if count:
             print(f"fill: {count} {number}/22 tiles {name}")

@@ -1,7 +1,6 @@
 read_db $::env(FLOW_IN).odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set rules $::env(FILL_RULES)
 
 # FILL AREA
 # The die less FILL_MARGIN at its edge, where the seal ring lies, and less the boxes that hold metal of
@@ -38,9 +37,9 @@ foreach inst [$block getInsts] {
     south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
   set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
   if {[dict exists $sides $side]} {
-    lassign [dict get $sides $side] x1 y1 x2 y2
-    dict set sides $side [list [expr {min($x1, [$box xMin])}] [expr {min($y1, [$box yMin])}] \
-      [expr {max($x2, [$box xMax])}] [expr {max($y2, [$box yMax])}]]
+    lassign [dict get $sides $side] left bottom right top
+    dict set sides $side [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
   } else {
     dict set sides $side [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
@@ -136,7 +135,7 @@ puts [format "fill: %d rectangles and %d tiles over the I/O fillers in %.1f s" [
 
 # CHECK
 # Fill in a named hole is an error, above all in the keep-out, and so is fill over the pad ring on any
-# layer but those in FILL_RING_LAYERS.
+# layer but those in FILL_RING_TILES.
 set named [lrange $holes 0 end-[dict size $sides]]
 set total [expr {double([$die dx]) * [$die dy]}]
 set filled {}
