@@ -43,3 +43,4 @@ chip-signoff-1,3f338ba,lrp_chip,final,0.198,0.000,0.068,0,,377960,,whole sign-of
 chip-signoff-2,f760e77,lrp_chip,final,0.240,0.000,0.050,0,,,,whole sign-off: 25 pass; bond pads only in the GDS bring Pad.kR and Pad.fR markers; partition scan_in differs from RTL
 chip-signoff-4,55a3bcf,lrp_chip,final,0.279,0.000,0.051,0,31,374870,21626,whole sign-off: 28 pass; drc fails on density alone (Activ 31.4% and GatPoly 11.3% global; metal windows); crossings not configured
 chip-signoff-5,4bf7e1e,lrp_chip,final,0.279,0.000,0.051,0,31,374870,21626,SIGNOFF OPEN with --record on the committed configuration: 29 pass; drc open on density alone (signoff/pending)
+chip-antenna-1,9992b87,lrp_chip,final,,,,,0,,,stricter copy of the kit's antenna deck (own diode only) on the routed chip's GDS: 0 markers in 16 min 35 s; not run on a faulty GDS
