@@ -44,3 +44,7 @@ chip-signoff-2,f760e77,lrp_chip,final,0.240,0.000,0.050,0,,,,whole sign-off: 25 
 chip-signoff-4,55a3bcf,lrp_chip,final,0.279,0.000,0.051,0,31,374870,21626,whole sign-off: 28 pass; drc fails on density alone (Activ 31.4% and GatPoly 11.3% global; metal windows); crossings not configured
 chip-signoff-5,4bf7e1e,lrp_chip,final,0.279,0.000,0.051,0,31,374870,21626,SIGNOFF OPEN with --record on the committed configuration: 29 pass; drc open on density alone (signoff/pending)
 chip-antenna-1,9992b87,lrp_chip,final,,,,,0,,,stricter copy of the kit's antenna deck (own diode only) on the routed chip's GDS: 0 markers in 16 min 35 s; not run on a faulty GDS
+chip-crossings-2,8c51adc,lrp_chip,final,0.365,0.000,0.029,,,,,crossings pass with 11 entries: RST_N under the reset scheme into the synchronizers (8) and spi_lock as a synchroniser; other only for SCLK registers (RST_N 72, SPI_CS_N 47); rtl and equiv pass; SPI_CS_N recovery 0.758 ns at slow
+chip-exceptions-1,b20ad68,lrp_chip,final,,,,,,,,exceptions of chip-signoff-5 counted by endpoint: 6279 under 16 (3092 distinct); RST_N bound narrowed after the reset bypass change; clock trees measured per clock
+chip-mutants-1,4b682c9,both,bench,,,,,,,,survivors read one by one; new resets (clocks stopped), basic (lane window ends) and registers (table race) checks and a partition port bench; chip 26/30 and 17/20, partition 29/30 and 19/20 with the port bench
+chip-fill-1,7c73c09,both,final,0.279,0.000,0.051,,0,,,fill stage at both levels: Activ 36.18%, GatPoly 16.02%, metals 41.5 to 53.3% global, lowest windows 26.8% Activ and 31.7% metal; drc, lvs, routing and slack pass; extraction does not read fill
