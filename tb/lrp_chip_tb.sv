@@ -1377,6 +1377,66 @@ module lrp_chip_tb;
         expect_read(ADDR_WT_DATA, old_table[j], "table 0 after the race");
     endtask
 
+    // ------------------------------------------------------------------
+    // WRITES WITH A SLOW CLK
+    // ------------------------------------------------------------------
+
+    localparam real SLOW_CLK_PERIOD = 20.0;
+    localparam int  SLOW_WRITES     = 10;
+    localparam int  SLOW_WT_ADDRESS = 8'hB3;
+
+    // At 50 MHz the CLK side takes a write request up to 60 ns after bit 24, so after the 25th SCLK
+    // edge of a 32-bit frame, and the held request must not move while the frame runs on. The
+    // reads wait until CLK is back at 120 MHz, because at 50 MHz a read's answer would come after
+    // bit 14.
+    task test_slow_clock();
+      logic [6:0]  addresses[SLOW_WRITES];
+      logic [15:0] values[SLOW_WRITES];
+      logic [15:0] unused;
+      logic [15:0] irq_before;
+      int          baseline[4];
+      real         functional_period;
+
+      $display("registers: write frames of 32 bits with CLK at %0.1f ns", SLOW_CLK_PERIOD);
+      addresses = '{ADDR_PERIOD0, ADDR_IDLE_CYCLES, ADDR_SEP, ADDR_BG_K0 + 7'd2, ADDR_BG_THR0 + 7'd9,
+                    ADDR_IRQ_MASK, ADDR_WT_ADDR, ADDR_WT_DATA, ADDR_WT_DATA, ADDR_WT_DATA};
+      values    = '{16'd4099, 16'd1500, 16'd37, 16'd201, 16'd12345,
+                    16'h0006, 16'(SLOW_WT_ADDRESS), 16'h1D2B, 16'hE470, 16'h0F5C};
+      expect_idle("before the slow CLK");
+      read_counters(baseline);
+      spi_read(ADDR_IRQ_STATUS, irq_before);
+
+      // CLK slows at a rising edge with no pixel in flight and TS_VLD low
+      @(posedge CLK);
+      functional_period = clk_period;
+      clk_period        = SLOW_CLK_PERIOD;
+      res_edges         = 0;
+      repeat (4)
+        @(posedge CLK);
+
+      foreach (addresses[i]) begin
+        spi_frame({1'b0, addresses[i]}, values[i], 32, unused);
+        model.write(addresses[i], values[i]);
+      end
+
+      // the last weight write completes within 35 CLK cycles
+      repeat (35)
+        @(posedge CLK);
+      clk_period = functional_period;
+      res_edges  = 0;
+      repeat (4)
+        @(posedge CLK);
+
+      // written values, and every other register unchanged
+      check_registers("written with CLK at 50 MHz", 1'b1);
+      spi_write(ADDR_WT_ADDR, 16'(SLOW_WT_ADDRESS - 1));
+      for (int a = SLOW_WT_ADDRESS - 1; a <= SLOW_WT_ADDRESS + 3; a++)
+        expect_read(ADDR_WT_DATA, model.weight[a], $sformatf("weight entry %0d with CLK at 50 MHz", a));
+      expect_idle("after the slow CLK");
+      expect_irq_status(irq_before, "after the slow CLK");
+      check_counters(baseline, 0, 0, 0, 0, "writes with CLK at 50 MHz");
+    endtask
+
 
     // A write frame that leaves the model alone, for frames the chip must ignore.
     task raw_write(input logic [6:0] address, input logic [15:0] data, input int bits);
@@ -2437,6 +2497,7 @@ module lrp_chip_tb;
       "registers": begin
         board.test_registers();
         board.test_weight_race();
+        board.test_slow_clock();
       end
       "resets": begin
         board.test_resets();
