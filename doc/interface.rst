@@ -280,6 +280,15 @@ a write returns the written value, because the write completes within 35 CLK
 cycles (292 ns), less than the time from the write's bit 24 to the next frame's
 bit 8.
 
+Every CLK cycle count above also holds when CLK runs below 120 MHz (at
+bring-up, for example). SCLK must then be slow enough that a read's answer (21
+CLK cycles after bit 8) arrives before bit 14, which takes an SCLK period of at
+least 3.5 CLK periods (70 ns at 50 MHz), and a frame that follows a write must
+leave the write its completion time (11 CLK cycles after bit 24, or 35 for
+WT_DATA) before its own bit 8. Writes alone need no other relation between SCLK
+and CLK, because the held request does not change after bit 24, however long
+the frame runs on.
+
 Registers
 ---------
 
