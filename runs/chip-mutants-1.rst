@@ -207,3 +207,81 @@ Not run
   mutant 24. It is not part of the bench.
 - The configuration of the partition was not changed, so the last column of
   the table is not yet what sign-off reports for ``lrp_lanes``.
+
+SPI write request at a lower CLK rate
+-------------------------------------
+
+Once the SPI slave took ``spi_lock`` once per frame (``frame_enable``), the
+chip's draw changed and gave 25 of 30 in the draw of all modules. Survivors 28
+and 30 are the former 27 and 29 above under new numbers. The new survivor is
+mutant 15, which inverts ``request_write`` in its hold branch, so the held bit
+toggles at every SCLK rising edge that carries no request:
+
+.. code-block:: text
+
+   15 rtl/lrp_spi_slave.v:141: u_core.u_spi_slave.request_write inverted in
+      'end else if (write_request) begin' (in the logic of request_write)
+
+The CLK side copies ``request_write`` into ``host_write`` when the
+synchronized request toggle arrives, at most 3 CLK cycles after the request
+edge. At 120 MHz that is 25 ns, and the next SCLK rising edge comes 40 ns after
+it at 25 MHz, so every run took the right value before the first toggle.
+
+CLK may run below 120 MHz, and at 50 MHz the copy is made 40 to 60 ns after
+bit 24, at or after bit 25. The registers run now ends with such a part:
+
+- With no pixel in flight and TS_VLD low, CLK is changed to 20 ns at a rising
+  edge. The generator takes the new period at its next half cycle, so no
+  short pulse is made, and the RES_CLK period monitor restarts.
+- Ten write frames of 32 SCLK edges at 25 MHz write PERIOD0, IDLE_CYCLES, SEP,
+  BG_K2, BG_THR9 and IRQ_MASK with distinct values, then WT_ADDR to 0xB3 and
+  three WT_DATA entries. No read is made at 50 MHz, because its answer would
+  come after bit 14.
+- After 35 CLK cycles CLK returns to 8.333 ns. Every address that holds a
+  known value is read back against the bench model, the weight entries 0xB2 to
+  0xB6 are read, and STATUS, IRQ_STATUS and the four counters must not have
+  changed.
+
+With the mutant the write frames become reads, and the run fails at the first
+register that it reads back:
+
+.. code-block:: text
+
+   BENCH FAIL written with CLK at 50 MHz: register 04 read 0000, expected 0006 (at 1969994.889 ns)
+
+The same mutant in the mutated build of the bench before this change passes
+the registers run. We reran the mutant checks with ``signoff run
+signoff/lrp_chip.toml --only lock,design,bench,coverage,mutants -j 3``:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 443 s
+   all: 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent, 1 set aside)
+   control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent)
+   15,all,caught,test=registers,"rtl/lrp_spi_slave.v:141: ..."
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip draw
+     - before
+     - after
+   * - all
+     - 25 of 30
+     - 26 of 30
+   * - control
+     - 17 of 20
+     - 17 of 20
+
+All twelve runs pass without a mutant. Line and branch coverage stayed at 100%
+and 99.8%, and the bench takes 12.9 s of simulation over its runs. The
+remaining survivors are 4, 24, 28 and 30 in the draw of all modules and 97,
+104 and 108 in control logic, each explained in the table above.
+
+Not run:
+
+- Sign-off's gatesim check. The registers run was repeated by hand, from all
+  ones and from three random starts, on the synthesized and final netlists of
+  the last sign-off run of the chip. Those netlists come from the RTL before
+  ``frame_enable``, whose held request behaves the same. All eight passed.
+- No run at a CLK rate other than 50 MHz, and no read frame at the lower rate.
