@@ -1338,8 +1338,9 @@ check at 20 lanes.
 - The short run sends twelve pixels of 16 words and prints
   ``FIGURE short_pixel_cycles`` (1,035).
 - The basic run holds single and double targets and background-only pixels,
-  and targets at chosen offsets of coarse cell 200, in cell 1,009, near range 0
-  and in the last cell.
+  targets at chosen offsets of coarse cell 200, in cell 1,009, near range 0
+  and in the last cell, and for every lane a pair of clusters on both ends of
+  the coarse windows that this lane alone serves.
 - The sizes run sends pixels of 1, 2, 20, 35, 512 and 600 words.
 - The alternate run sends pixels of 64 words and of one word in turn.
 - The separation run covers SEP at 6, at 511 and written as 0.
@@ -1349,17 +1350,28 @@ check at 20 lanes.
 - The drops run covers out-of-range bins and start words, words outside a pixel
   and bank exhaustion.
 - The registers run reads and writes every register over SPI, writes a weight
-  table during table loads, and sets and clears every IRQ bit, including a
-  clear that meets a new event.
+  table during table loads, races host writes to the table in use against
+  its loads, sets and clears every IRQ bit, including a clear that meets a new
+  event, and sends write frames of 32 SCLK edges with CLK at 50 MHz.
 - The resets run applies RST_N and the soft reset alone, together and in
   mid-traffic, cuts frames with SPI_CS_N, releases RST_N during a frame, sweeps
   RST_N across a word and a write request that cross into CLK, and stops
-  TS_CLK, each with an access right after the reset ends.
+  TS_CLK, each with an access right after the reset ends. It also asserts
+  RST_N with CLK and TS_CLK stopped, in a record and in a read frame, and
+  needs the outputs cleared before any clock edge.
 - The spi_edge run raises SPI_CS_N right after the last SCLK edge of a write,
-  reads right after a write and sends bits past the end of a frame.
+  reads right after a write and sends bits past the end of a frame. It then
+  begins frames in each CLK cycle of the ``spi_lock`` window after RST_N and
+  at several offsets within a cycle, and checks that each frame is taken or
+  ignored whole and that frames from 8 CLK cycles on are taken.
 - The counters run sends 65,800 one-word pixels back to back, so pixel numbers
   wrap and the drop counters saturate, and covers IDLE_CYCLES = 0 and
   configuration written while busy.
+
+The partition runs the workload, short, basic, tables, registers and resets
+runs as ``lrp_lanes``, and a bench of its own at its ports
+(``tests/unit/engine/lanes_ports_tb.sv``) reads every score register after
+each pass and in and after reset, which the core never does.
 
 The model's own tests (``python3 model/test_model.py``) place a pulse with
 background at each of the 64 offsets of two coarse cells, compare the model
@@ -1371,7 +1383,7 @@ four-state simulation in which no output is unknown from early reset on
 (checks-x), flat timing across the partition (checks-flat-timing), clock
 insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 (checks-res-skew), utilization (checks-utilization), the floorplan and scan
-targets of both levels (chip-check-1, lanes-ci-1), and the static drop split
-and current density of the grids (checks-power). Each was seen to fail on a bad
-input, as its record shows. The RES skew at slow and both power checks fail on
-the design as it stands.
+targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
+current density of the grids (checks-power), the pad table against the final
+DEF, and the exceptions' endpoint counts (chip-exceptions-1). Each was seen to
+fail on a bad input, as its record shows.
