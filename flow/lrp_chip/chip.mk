@@ -178,8 +178,9 @@ doc/images/lrp_chip_placed.png: $(CHIP)/3_place.odb flow/lrp_chip/picture.tcl
 	  PICTURE_HIDDEN="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_SCALE=1.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
-doc/images/lrp_chip.png: $(CHIP)/6_final.odb flow/lrp_chip/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/6_final.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
+# The routed chip is drawn before its fill, which would hide the wires, and the fill in a corner of its own.
+doc/images/lrp_chip.png: $(CHIP)/6_eco.odb flow/lrp_chip/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/6_eco.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  PICTURE_HIDDEN="" PICTURE_SCALE=3.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
