@@ -225,7 +225,8 @@ check-current-density:
 
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
-CHECK_TARGETS := check-utilization check-flat-timing check-clock-insertion check-res-skew check-scan check-x check-power
+CHECK_TARGETS := check-utilization check-flat-timing check-clock-insertion check-res-skew check-scan check-x check-power \
+  check-pads
 
 .PHONY: checks
 checks:
