@@ -218,6 +218,22 @@ foreach mux {u_core/u_ts_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
   $term connect $first_level
 }
 
+# The SPI registers' own tree is short, so taken from the first level they would be clocked 1.25 ns ahead
+# of CLK's mean arrival at slow, over sign-off's port skew limit of 1.2 ns in the test modes. One delay
+# cell in front of the mux's CLK input moves them about 0.5 ns later there and leaves SCLK alone.
+set spi_feed [[$block findInst u_core/u_spi_clock_mux/u_cell] findITerm A1]
+set cell [odb::dbInst_create $block [$db findMaster $spi_test_delay_cell] spi_test_delay]
+set output [odb::dbNet_create $block spi_test_clock]
+$spi_feed disconnect
+[$cell findITerm A] connect $first_level
+[$cell findITerm X] connect $output
+$spi_feed connect $output
+set mux_place [[$block findInst u_core/u_spi_clock_mux/u_cell] getLocation]
+$cell setLocation {*}$mux_place
+$cell setPlacementStatus PLACED
+set_dont_touch $cell
+detailed_placement
+
 # BUDGETS BEHIND THE TREE
 # The constraints are read again so that the port delays count behind the tree.
 set ::clock_tree_built 1
