@@ -218,9 +218,10 @@ foreach mux {u_core/u_ts_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
   $term connect $first_level
 }
 
-# The SPI registers' own tree is short, so taken from the first level they would be clocked 1.25 ns ahead
-# of CLK's mean arrival at slow, over sign-off's port skew limit of 1.2 ns in the test modes. One delay
-# cell in front of the mux's CLK input moves them about 0.5 ns later there and leaves SCLK alone.
+# The SPI registers' own tree is short, so taken from the first level they would be clocked 1.25 ns
+# ahead of CLK's mean arrival at slow, over sign-off's port skew limit of 1.2 ns in the test modes. The
+# shortest delay cell in front of the mux's CLK input moves them about 0.2 ns later there and leaves SCLK
+# alone. A longer one needs as much more test-mode hold delay on SPI_MOSI, which its functional setup pays.
 set spi_feed [[$block findInst u_core/u_spi_clock_mux/u_cell] findITerm A1]
 set cell [odb::dbInst_create $block [$db findMaster $spi_test_delay_cell] spi_test_delay]
 set output [odb::dbNet_create $block spi_test_clock]

@@ -69,7 +69,7 @@ set cts_cluster_diameter 120
 set cts_buffer_distance 400
 # Delay cells at the SCLK root, about 2.0 ns at slow (see the clock tree script)
 set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
-set spi_test_delay_cell sg13g2_dlygate4sd3_1
+set spi_test_delay_cell sg13g2_dlygate4sd1_1
 # Hold into the SRAMs' data and address pins needs this margin at the fast corner.
 set hold_margin 0.1
 
