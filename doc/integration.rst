@@ -173,11 +173,13 @@ MON_B wires inside their Metal4 pins. No cell, wire or via of the chip lies
 anywhere else inside, so Activ, GatPoly, Metal1 to Metal3, Metal5 and
 TopMetal1 are empty there.
 
-The GDS step marks the outline itself as no-fill on every layer that fill
-reaches, so fill keeps 0 um from the keep-out edge on every layer and fill
-shapes can come right up to the outline. The monitor's shapes along its edge
-must therefore keep each layer's spacing to shapes outside the outline on
-their own.
+The fill stage keeps every fill shape out of the outline. Metal fill on
+Metal1 to Metal5 stops at least 1.5 um from it, TopMetal1 fill at 5.5 um and
+TopMetal2 fill at 1.7 um, and Activ fill at 1.7 um. The four 800 um windows
+that hold the whole keep-out take Activ fill alone, so no GatPoly fill lies
+within 20 um of it. These distances were measured on the filled GDS of
+chip-signoff-6. The monitor's shapes along its edge must keep each layer's
+spacing to those fill shapes and to the chip's straps on their own.
 
 Density
 ~~~~~~~
@@ -188,16 +190,17 @@ at a 400 um step: Activ between 25% and 65% (AFil.g2, AFil.g3) and each metal
 between 25% and 75% (M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k). A window that
 holds the whole keep-out has 25% of its area inside it. With the monitor at a
 density d on a layer, the rest of that window needs (1 - d) / 3 for 25% in
-all, so an empty monitor needs a third of the rest, and a monitor at 25% lets
-the rest stay at 25%. The monitor's layout must therefore bring between 25%
-and 65% Activ and between 25% and 75% of each of Metal1 to Metal5 over its own
-area. The global rules (Activ 35% to 55%, GatPoly at least 15%, Metal1 to
-Metal5 35% to 60%, TopMetal1 and TopMetal2 25% to 70%) count the monitor's
-2.9% of the die with the rest of the chip.
+all, so an empty monitor needs a third of the rest.
 
-With the keep-out empty the chip already fails the window rules in the windows
-round it (chip-signoff-5), so a monitor without its own density will not pass
-on the finished chip.
+The fill round the keep-out is made that dense, so the chip passes every
+window rule with the keep-out empty (chip-fill-1): the lowest Activ window
+holding it is at 26.8% and the lowest metal window at 31.7%. The monitor's own
+layout then only has to stay under the maximum rules, 65% Activ and 75% of
+each metal over its area. The global rules (Activ 35% to 55%, GatPoly at least
+15%, Metal1 to Metal5 35% to 60%, TopMetal1 and TopMetal2 25% to 70%) count
+the monitor's 2.9% of the die with the rest of the chip. The chip's Activ
+(36.2%) and GatPoly (16.0%) leave little margin, so Activ and GatPoly in the
+monitor are welcome.
 
 Checks
 ~~~~~~
@@ -206,8 +209,8 @@ Checks
 run by ``make check-chip``. It fails when the monitor does not fill the
 core's north-east corner, when any other cell overlaps it, when its abstract
 leaves a routing layer open, or when a wire or via of any net touches one of
-its obstructions. It reads the placed database only and is not part of
-``make ci``, which checks the partition's floorplan alone. On the routed chip
+its obstructions. It reads the placed database only, and ``make ci`` runs it
+on the chip placed from a clean checkout. On the routed chip
 sign-off counts a supply wire or fill in the monitor's obstructions as a
 short. ``make check-pads`` fails when the tables above differ from the final
 DEF.
