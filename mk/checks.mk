@@ -382,3 +382,49 @@ test-timing-records:
 	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)
 	$(call expect_fail,$(call flat_run,slow,clock_trees,$(INSERTION_LIMIT)) CHECK_LANES_LIB=$(CHECKS)/tests/missing.lib \
 	  CHECK_OUT=$(CHECKS)/tests $(PNR_RUN) scripts/clock_trees.tcl,clock_trees_missing_view)
+
+# METAL FILL IN THE PARASITICS
+# Sign-off's extraction reads no fill, so its timing leaves the metal fill out. Each level's filled
+# database is extracted here with the kit's rules, once as it stands and once with every fill shape in a
+# grounded net, and timed with the fill in every mode at both corners. The chip's macros, the partition
+# among them, are their Liberty views. Each session writes the same two SPEF files of its level.
+FILL_TIMING_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_TIMING_CHIP_DB ?= build/lrp_chip/6_final.odb
+FILL_TIMING_LANES_DB ?= build/lrp_lanes/6_fill.odb
+FILL_TIMING_MODES ?= func shift capture
+FILL_TIMING_OUT := $(CHECKS)/fill
+CHECK_TARGETS += check-fill-timing
+
+# level, database, mode, corner
+fill_timing = env CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_RULES=$(FILL_TIMING_RULES) \
+  CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(4)).lib CHECK_OUT=$(FILL_TIMING_OUT)
+
+fill_check = log=$(FILL_TIMING_OUT)/$(1)_$(3)_$(4).log; \
+  $(call fill_timing,$(1),$(2),$(3),$(4)) $(PNR_RUN) scripts/fill_timing.tcl > $$log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL|parasitics)' $$log; \
+  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL fill_timing $(1) $(3) $(4): no verdict (see $$log)"; \
+  test $$status -eq 0 && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log
+
+.PHONY: check-fill-timing
+check-fill-timing:
+	mkdir -p $(FILL_TIMING_OUT)
+	status=0; \
+	$(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,slow fast, \
+	  ( $(call fill_check,lrp_chip,$(FILL_TIMING_CHIP_DB),$(mode),$(corner)) ) || status=1; \
+	  ( $(call fill_check,lrp_lanes,$(FILL_TIMING_LANES_DB),$(mode),$(corner)) ) || status=1;)) \
+	exit $$status
+
+# A database without fill, a missing one, and rules that give every wire thirty times its capacitance
+.PHONY: test-fill-timing
+test-checks: test-fill-timing
+test-fill-timing:
+	mkdir -p $(CHECKS)/tests $(CHECKS)/tests/fill
+	$(call expect_fail,$(call fill_timing,lrp_chip,build/lrp_chip/6_eco.odb,func,slow) \
+	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_unfilled)
+	$(call expect_fail,$(call fill_timing,lrp_chip,$(CHECKS)/tests/missing.odb,func,slow) \
+	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_missing_db)
+	awk 'NF == 4 && $$1 ~ /^[0-9.]+$$/ { $$2 *= 30; $$3 *= 30 } { print }' $(FILL_TIMING_RULES) \
+	  > $(CHECKS)/tests/fill/heavy.rules
+	$(call expect_fail,$(call fill_timing,lrp_chip,$(FILL_TIMING_CHIP_DB),func,slow) \
+	  CHECK_RULES=$(CHECKS)/tests/fill/heavy.rules CHECK_OUT=$(CHECKS)/tests/fill \
+	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_heavy_rules)
