@@ -236,3 +236,105 @@ Checks and what was not run
 - Magic's DRC, the strict antenna deck and the partition's timing with fill were
   not run. The partition's abstract and timing views were not written again,
   since its routed database is unchanged.
+
+Timing with the fill extracted
+------------------------------
+
+The grounded-fill measurement above is now a project check, ``make
+check-fill-timing`` (``scripts/fill_timing.tcl``). It reads the filled
+database of each level, ``6_final`` of the chip and ``6_fill`` of the
+partition, and extracts it twice with the kit's rules, once as it stands and
+once with every fill shape on one grounded net. Both extractions are timed in
+func, shift and capture at slow and fast, the chip's macros and the partition
+by their Liberty views. The net lives in the session only and the database is
+never written. The check fails when a slack with fill is negative, when the
+database holds no fill, or when the fill adds no capacitance.
+
+Two things in the extraction needed care:
+
+- The database carries the flow's via resistance, a tenth of the technology
+  LEF's. The check sets every cut layer to the LEF's value, as sign-off's
+  extraction has it.
+- Once a macro's Liberty is loaded, the router's extraction also counts that
+  macro's pin metal. The bond pads then add 63 pF to the pad nets (65.8 pF
+  against 2.6 pF), which sign-off's extraction leaves out. Both extractions
+  therefore run before any Liberty is read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal nets without fill
+     - with fill
+   * - lrp_chip
+     - 231.412 pF
+     - 242.046 pF (+4.6%)
+   * - lrp_lanes
+     - 159.907 pF
+     - 164.498 pF (+2.9%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, corner
+     - setup without, with fill (ns)
+     - hold without, with fill (ns)
+   * - lrp_chip func slow
+     - +0.517, +0.521
+     - +0.271, +0.215
+   * - lrp_chip func fast
+     - +0.280, +0.281
+     - +0.096, +0.100
+   * - lrp_chip shift and capture slow
+     - +12.655, +12.459
+     - +0.268, +0.262
+   * - lrp_chip shift and capture fast
+     - +17.609, +17.585
+     - +0.075, +0.073
+   * - lrp_lanes func slow
+     - +1.193, +1.184
+     - +0.235, +0.234
+   * - lrp_lanes func fast
+     - +2.282, +2.278
+     - +0.064, +0.067
+
+.. code-block:: text
+
+   PASS fill_timing lrp_chip func slow hold  WNS   0.215 ns,   0.271 ns without fill  u_core/u_result_port/res_d[5]$_DFFE_PN0P_/Q -> RES_D[5]
+   PASS fill_timing lrp_chip shift fast hold  WNS   0.073 ns,   0.075 ns without fill  SPI_MOSI -> u_core/u_spi_slave/request_data[0]$_DFFE_PN0P_/D
+   PASS fill_timing lrp_lanes func fast hold  WNS   0.067 ns,   0.064 ns without fill  bc_period[0] -> s3_period[0]$_DFF_PN0_/D
+
+The largest change is the hold of the RES port at slow. The fill delays the
+forwarded clock more than the data, 9.214 to 9.389 ns at the RES_CLK pad
+against 8.236 to 8.347 ns at RES_D[5], so the data leads the clock by 56 ps
+more. The RES skew check runs on sign-off's parasitics and does not see this.
+The partition's test modes give the same figures as its func mode, apart from
+setup (+4.900 ns at slow and +5.995 ns at fast, with fill).
+
+The router's extraction sees less of the fill than sign-off's extraction in the
+measurement above (+4.6% against +11.7% at the chip, +2.9% against +6.7% in
+the partition), and more capacitance without fill (231.4 against 204.0 pF).
+Which of the two is closer to the silicon is not known. Every slack stays
+positive with either.
+
+The check failed as it should on three bad inputs (``make test-fill-timing``,
+a prerequisite of ``test-checks``):
+
+.. code-block:: text
+
+   test fill_timing_unfilled: FAIL fill_timing lrp_chip func slow: 6_eco.odb holds no fill
+   test fill_timing_missing_db: FAIL fill_timing lrp_chip func slow: cannot read build/checks/tests/missing.odb
+   test fill_timing_heavy_rules: FAIL fill_timing lrp_chip func slow setup WNS -183.438 ns, -169.264 ns without fill  u_core/u_reg_file/cfg_sep[1]$_DFFE_PN0P_/Q -> u_core/u_engine/u_peak_finder/pair_score[11]$_DFFE_PN0P_/D
+
+The heavy rules are the kit's with every coupling and fringe value thirty
+times larger. All twelve sessions take about a minute.
+
+Not covered by the check:
+
+- Fill is grounded here, while on the die it floats. That is the pessimistic
+  side for total capacitance.
+- The chip times the partition by its Liberty view, which was written from
+  the partition's routed database without fill. The partition's own fill is
+  seen only by the partition's sessions.
+- Sign-off's own timing still leaves the fill out, and no setting of it
+  changes that.
