@@ -48,3 +48,4 @@ chip-crossings-2,8c51adc,lrp_chip,final,0.365,0.000,0.029,,,,,crossings pass wit
 chip-exceptions-1,b20ad68,lrp_chip,final,,,,,,,,exceptions of chip-signoff-5 counted by endpoint: 6279 under 16 (3092 distinct); RST_N bound narrowed after the reset bypass change; clock trees measured per clock
 chip-mutants-1,4b682c9,both,bench,,,,,,,,survivors read one by one; new resets (clocks stopped), basic (lane window ends) and registers (table race) checks and a partition port bench; chip 26/30 and 17/20, partition 29/30 and 19/20 with the port bench
 chip-fill-1,7c73c09,both,final,0.279,0.000,0.051,,0,,,fill stage at both levels: Activ 36.18%, GatPoly 16.02%, metals 41.5 to 53.3% global, lowest windows 26.8% Activ and 31.7% metal; drc, lvs, routing and slack pass; extraction does not read fill
+chip-signoff-6,c993000,lrp_chip,final,0.228,0.000,0.080,0,0,378177,,SIGNOFF PASS with --record on the filled chip: 30 pass; setup +0.367 ns slow, +0.228 ns worst; hold +0.080 ns; mutants 26/30 and 17/20; 242 endpoints under 15 exceptions
