@@ -327,10 +327,74 @@ which was meant for the run to the partition's pin. The latest CLK sink is 2.13 
 the latest clock (3.14 ns, 0.36 ns margin) because its root carries 2.18 ns of delay cells for the SPI
 input budgets.
 
+After the reset bypass change
+----------------------------
+
+With the reset bypasses behind kit multiplexers (chip-crossings-2) the RST_N
+proposal above was applied, and ``make exception-cover`` was run again on the
+filled chip of chip-signoff-6, which sign-off passed with 242 excepted of
+24,082 timed endpoints under 15 exceptions:
+
+.. code-block:: text
+
+   mode func slow: 12 path exceptions, 242 endpoints counted once under each, 161 distinct; 10032 timed endpoints
+   mode shift slow: 0 path exceptions, 0 endpoints counted once under each, 0 distinct; 7029 timed endpoints
+   mode capture slow: 0 path exceptions, 0 endpoints counted once under each, 0 distinct; 7021 timed endpoints
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 10 40
+
+   * - line
+     - exception
+     - endpoints
+     - what it covers
+   * - 104
+     - max delay from RST_N to the reset synchronizers' stages
+     - 4
+     - the two stages of each of the CLK and TS_CLK synchronizers
+   * - 105
+     - max delay from RST_N to SCLK
+     - 76
+     - the SCLK registers that RST_N clears directly: the held request, the
+       acknowledge synchronizer, and through the frame reset the shift state,
+       the lock synchronizer and the frame's enable
+   * - 110
+     - max delay to IRQ
+     - 1
+     - the IRQ pad path
+   * - 117, 118
+     - TS_CLK to CLK, max delay and hold false path
+     - 29 each
+     - FIFO data, the write pointer's synchronizer and the scan lockup paths
+   * - 121, 122
+     - CLK to TS_CLK
+     - 6 each
+     - the read pointer's synchronizer and the CLK reset release into TS_CLK
+   * - 128, 129
+     - SCLK to CLK
+     - 27 each
+     - the request handshake and the scan lockup paths
+   * - 132, 133
+     - CLK to SCLK
+     - 18 each
+     - read data, the acknowledge, and the lock's release into its
+       synchronizer
+   * - 136
+     - max delay from SPI_CS_N to CLK
+     - 1
+     - the SPI_CS_N synchronizer
+
+Against chip-signoff-5 the RST_N bound falls from 3,013 endpoints to 80, its
+hold false path and the IRQ hold false path are gone, and no endpoint is
+covered that its reason does not name. The case analyses hide the same
+endpoints as before (2,988 from TEST_MODE, 3,256 from SCAN_EN and 3,011 from
+RST_N in each test mode).
+
 Not run
 -------
 
-- No whole sign-off was run on the changed SDC, only the checks shown above.
-- The RST_N proposal is not applied, and waits for the reset bypass change in the RTL.
+- The counts before the reset bypass change were made on chip-signoff-5, those after it on
+  chip-signoff-6, whose whole sign-off passed.
 - Exceptions were counted with the partition as its Liberty view, as sign-off does. Under the flat
   netlist the RST_N bound would also reach the partition's clears behind its ``rst_n`` pin.
