@@ -43,6 +43,43 @@ foreach cell [get_cells -quiet sclk_delay_*] {
 }
 detailed_placement
 
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return NULL
+}
+
+# RES PAD BUFFERS
+# Placement's repair can buffer a RES pad net before it is held here, and a small buffer in front of
+# the pad cell puts the bit up to 1 ns behind RES_CLK. Each such buffer is taken out again.
+set res_pads {}
+foreach inst [$block getInsts] {
+  if {[string match {u_pad_RES_D_*} [$inst getName]] || [$inst getName] eq "u_pad_RES_VLD"} {
+    lappend res_pads $inst
+  }
+}
+set unbuffered 0
+foreach inst $res_pads {
+  set data_term [$inst findITerm c2p]
+  set driver [driver_of [$data_term getNet]]
+  while {$driver ne "NULL" && [string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+    set buffered [$data_term getNet]
+    set source [[$driver findITerm A] getNet]
+    $data_term disconnect
+    $data_term connect $source
+    if {[llength [$buffered getITerms]] == 1} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $buffered
+    }
+    incr unbuffered
+    set driver [driver_of $source]
+  }
+}
+puts "cts: $unbuffered buffers taken out of the RES pad paths"
+
 # RES_CLK_DIV TREE
 # The divided clock has 18 registers and leaves the chip as RES_CLK. The tree builder would delay it to
 # match the CLK tree behind the divider and leave the pad on its root, so the data at the RES pads would
@@ -128,14 +165,6 @@ puts "cts: RES_CLK_DIV leaves of [lmap group $groups { llength $group }] sinks"
 # of the same kind, with the clock on both inputs, to keep data and clock within 1.0 ns of each other at
 # the pads. Repair is kept off these nets: with both corners loaded it times the forwarded clock at one
 # corner against the data at the other, and padded the data with delay cells.
-proc driver_of {net} {
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [$term getInst]
-    }
-  }
-  return NULL
-}
 
 # nets from a pad back to its register or the partition, through the cells between
 proc pad_path {net} {
@@ -152,34 +181,111 @@ proc pad_path {net} {
   return $nets
 }
 
-set held {}
+
+# Every data multiplexer gets the clock's cell, so that no bit is driven into its pad by a weaker one,
+# and RES_VLD, which has no test multiplexer, gets one of its own with its register on both inputs.
+set res_mux_cell [$db findMaster sg13g2_mux2_2]
 set data_mux NULL
-foreach inst [$block getInsts] {
-  if {[string match {u_pad_RES_D_*} [$inst getName]] || [$inst getName] eq "u_pad_RES_VLD"} {
-    set pad_net [[$inst findITerm c2p] getNet]
-    lappend held {*}[pad_path $pad_net]
-    set driver [driver_of $pad_net]
-    if {[$driver findITerm S] ne "NULL"} {
-      set data_mux $driver
+foreach inst $res_pads {
+  set driver [driver_of [[$inst findITerm c2p] getNet]]
+  if {[$driver findITerm S] ne "NULL"} {
+    $driver swapMaster $res_mux_cell
+    $driver setDoNotTouch 1
+    set data_mux $driver
+  }
+}
+
+# The pad registers also feed their own hold logic in the core, and placement's repair may have put a
+# small buffer between a register and its multiplexer. Both get stronger cells, so that no bit trails
+# RES_CLK by its register's load.
+set register_cell [$db findMaster sg13g2_dfrbpq_2]
+set buffer_cell [$db findMaster sg13g2_buf_8]
+proc strengthen {stage buffer_cell register_cell} {
+  while {$stage ne "NULL" && [string match {sg13g2_buf_*} [[$stage getMaster] getName]]} {
+    $stage swapMaster $buffer_cell
+    $stage setDoNotTouch 1
+    set stage [driver_of [[$stage findITerm A] getNet]]
+  }
+  if {$stage ne "NULL" && [string match {sg13g2_dfrbpq_*} [[$stage getMaster] getName]]} {
+    $stage swapMaster $register_cell
+    $stage setDoNotTouch 1
+  }
+}
+foreach inst $res_pads {
+  set stage [driver_of [[$inst findITerm c2p] getNet]]
+  if {[$stage findITerm S] ne "NULL"} {
+    foreach pin {A0 A1} {
+      set source [driver_of [[$stage findITerm $pin] getNet]]
+      if {$source ne "NULL" && ![[$source getMaster] isBlock]} {
+        strengthen $source $buffer_cell $register_cell
+      }
     }
+  } else {
+    strengthen $stage $buffer_cell $register_cell
   }
 }
 if {$data_mux eq "NULL"} {
   error "cts: no test multiplexer in front of a RES data pad"
+}
+# Each data multiplexer stands beside its pad, as the clock's does, so that data and clock both run
+# their long way to the pads' column from strong drivers.
+set core_box [$block getCoreArea]
+set edge_x [expr {[$core_box xMax] - 10 * [[$db getTech] getDbUnitsPerMicron]}]
+proc beside_pad {inst pad edge_x} {
+  set box [$pad getBBox]
+  $inst setLocation $edge_x [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+foreach inst $res_pads {
+  set driver [driver_of [[$inst findITerm c2p] getNet]]
+  if {[$driver findITerm S] ne "NULL"} {
+    beside_pad $driver $inst $edge_x
+  }
+}
+
+foreach inst $res_pads {
+  set data_term [$inst findITerm c2p]
+  set source [$data_term getNet]
+  set driver [driver_of $source]
+  if {[$driver findITerm S] ne "NULL"} continue
+  set match [odb::dbInst_create $block $res_mux_cell "[$inst getName]_match"]
+  set matched [odb::dbNet_create $block "[$inst getName]_matched"]
+  $data_term disconnect
+  $data_term connect $matched
+  [$match findITerm A0] connect $source
+  [$match findITerm A1] connect $source
+  [$match findITerm S] connect [[$data_mux findITerm S] getNet]
+  [$match findITerm X] connect $matched
+  beside_pad $match $inst $edge_x
+  $match setPlacementStatus PLACED
+  $match setDoNotTouch 1
+}
+
+set held {}
+foreach inst $res_pads {
+  lappend held {*}[pad_path [[$inst findITerm c2p] getNet]]
 }
 set clock_mux [odb::dbInst_create $block [$data_mux getMaster] res_clk_match]
 set clock_leaf [$pad_term getNet]
 set matched [odb::dbNet_create $block res_clk_matched]
 $pad_term disconnect
 $pad_term connect $matched
-[$clock_mux findITerm A0] connect $clock_leaf
-[$clock_mux findITerm A1] connect $clock_leaf
+# The data also pass their registers, so the clock takes the shortest delay cell ahead of its
+# multiplexer, which centres the bits on RES_CLK at both corners.
+set clock_delay [odb::dbInst_create $block [$db findMaster $res_clk_delay_cell] res_clk_delay]
+set delayed [odb::dbNet_create $block res_clk_delayed]
+[$clock_delay findITerm A] connect $clock_leaf
+[$clock_delay findITerm X] connect $delayed
+beside_pad $clock_delay [$pad_term getInst] $edge_x
+$clock_delay setPlacementStatus PLACED
+$clock_delay setDoNotTouch 1
+[$clock_mux findITerm A0] connect $delayed
+[$clock_mux findITerm A1] connect $delayed
 [$clock_mux findITerm S] connect [[$data_mux findITerm S] getNet]
 [$clock_mux findITerm X] connect $matched
-$clock_mux setLocation {*}[lindex $pad_place 0] [lindex $pad_place 1]
+beside_pad $clock_mux [$pad_term getInst] $edge_x
 $clock_mux setPlacementStatus PLACED
 $clock_mux setDoNotTouch 1
-lappend held $clock_leaf $matched
+lappend held $clock_leaf $delayed $matched
 foreach net $held {
   $net setDoNotTouch 1
 }

@@ -70,6 +70,7 @@ set cts_buffer_distance 400
 # Delay cells at the SCLK root, about 2.0 ns at slow (see the clock tree script)
 set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
 set spi_test_delay_cell sg13g2_dlygate4sd1_1
+set res_clk_delay_cell sg13g2_dlygate4sd1_1
 # Hold into the SRAMs' data and address pins needs this margin at the fast corner.
 set hold_margin 0.1
 
@@ -78,5 +79,5 @@ set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 
 # ECO
 # The routed database is repaired again when hold falls under the target at either corner's extraction.
-set eco_hold_target 0.05
+set eco_hold_target 0.08
 set eco_hold_margin 0.1
