@@ -30,15 +30,16 @@ def layer(number, datatype):
 
 
 # RULES
-# Values of the kit's rule tables (AFil, GFil, Seal). Each tile sits in a footprint that adds half its
-# own spacing on every side, so footprints may touch.
-activ_size, activ_space = 5.0, 1.0            # AFil.a max width, AFil.b
-activ_small = (2.0, 1.0)                      # AFil.a1 min width
+# Values of the kit's rule tables (AFil, GFil, Seal).
+activ_size, activ_space = 5.0, 0.42           # AFil.a max width, AFil.b
 poly_size, poly_space = 5.0, 0.8              # GFil.a max width, GFil.c
-poly_small = (2.0, 1.0)                       # GFil.b min width 0.7
+small_sizes = (2.0, 1.0)                      # AFil.a1 and GFil.b min width 1.0 and 0.7
+# The kit's layout deck takes fill as Activ and GatPoly, so GatPoly fill over Activ fill would make a
+# device. The two kinds keep the distance that AFil.c and GFil.d ask of fill to drawn shapes.
+kind_space = 1.1
 cell_clearance = 1.2                          # AFil.c, AFil.d, GFil.d, GFil.e are 1.0 to 1.1
 seal_clearance = 5.0                          # Seal.b is 4.9 for drawn Activ
-pattern = globals().get("stripes", "APP")
+pattern = globals().get("stripes", "APPAPPP")
 window, window_step = 800.0, 400.0            # AFil.g2 window and its step
 
 # FILL AREA
@@ -89,50 +90,55 @@ activ_zone.merge()
 print(f"fill: Activ alone in {activ_zone.bbox().to_dtype(dbu) if not activ_zone.is_empty() else 'no window'}")
 
 # STRIPES
-# Horizontal stripes, one tile row high, take Activ (A) or GatPoly (P) in the order of the pattern, so the
-# two never overlap and keep at least 1.1 um apart. GatPoly takes two stripes in three by default, because
-# the keep-out windows take Activ alone and GatPoly lies furthest under its global minimum. Each stripe
-# of the pattern is tiled on its own lattice, large tiles first and smaller ones in what they leave.
-rules = {"A": (1, activ_size, activ_small, activ_space), "P": (5, poly_size, poly_small, poly_space)}
-heights = {"A": um(activ_size + activ_space), "P": um(poly_size + 2 * 0.6)}
-period = sum(heights[letter] for letter in pattern)
+# Horizontal stripes, one large tile high, take Activ (A) or GatPoly (P) in the order of the pattern, so
+# the two never overlap. Each stripe is one tile and its own spacing high, with the tile centred, and
+# stripes of different kinds are moved apart to kind_space. Every tier keeps its tiles within its
+# stripes, large tiles first and smaller ones in what they leave, so that the distance between stripes
+# holds for all of them. The keep-out windows take Activ stripes alone, so elsewhere GatPoly takes five
+# stripes in seven by default.
+rules = {"A": (1, activ_size, activ_space), "P": (5, poly_size, poly_space)}
 holder = layout.create_cell("fill_holder")
 tiles = {}
-for letter, (number, size, small, space) in rules.items():
-    for name, side in (("large", size), ("small", small[0]), ("tiny", small[1])):
+for letter, (number, size, space) in rules.items():
+    for name, side in (("large", size), ("small", small_sizes[0]), ("tiny", small_sizes[1])):
         cell = layout.create_cell(f"fill_{letter}_{name}")
         half = um(space / 2)
         cell.shapes(layer(number, 22)).insert(pya.Box(half, half, half + um(side), half + um(side)))
         tiles[letter, name] = (cell, um(side + space))
 
-# Every tier keeps its tiles within the rows of the large tiles, whose edges hold the distance between
-# the stripes.
-offset = 0
-for letter in pattern:
-    number, size, small, space = rules[letter]
-    stripes = pya.Region()
-    for y in range(die.bottom + offset, die.top, period):
-        stripes.insert(pya.Box(die.left, y, die.right, y + heights[letter]))
-    rest = (free - activ_zone) & stripes
-    bottom = die.bottom + offset + (heights[letter] - um(size)) // 2
-    for name in ("large", "small", "tiny"):
-        cell, pitch = tiles[letter, name]
-        for row in range((um(size) + um(space)) // pitch):
-            origin = pya.Point(die.left, bottom - um(space / 2) + row * pitch)
+
+# offset and height of each stripe of a pattern, and the pattern's period, in database units
+def stripes(letters):
+    placed = []
+    offset = 0
+    for letter, following in zip(letters, letters[1:] + letters[0]):
+        size, space = rules[letter][1:]
+        placed.append((letter, offset, um(size + space)))
+        offset += um(size + space)
+        if following != letter:
+            offset += um(kind_space - (space + rules[following][2]) / 2)
+    return placed, offset
+
+
+def tile(area, letters):
+    placed, period = stripes(letters)
+    for letter, offset, height in placed:
+        space = rules[letter][2]
+        band = pya.Region()
+        for y in range(die.bottom + offset, die.top, period):
+            band.insert(pya.Box(die.left, y, die.right, y + height))
+        # The footprints hold half the spacing on each side, so the area grows by as much.
+        rest = area.sized(um(space / 2)) & band
+        for name in ("large", "small", "tiny"):
+            cell, pitch = tiles[letter, name]
             part = pya.Region()
             holder.fill_region(rest, cell.cell_index(), pya.Box(0, 0, pitch, pitch), pya.Vector(pitch, 0),
-                               pya.Vector(0, period), origin, part, pya.Vector(0, 0), None)
+                               pya.Vector(0, pitch), None, part, pya.Vector(0, 0), None)
             rest = part
-    offset += heights[letter]
 
-# The keep-out windows take Activ on a plain lattice of its own.
-rest = free & activ_zone
-for name in ("large", "small", "tiny"):
-    cell, pitch = tiles["A", name]
-    part = pya.Region()
-    holder.fill_region(rest, cell.cell_index(), pya.Box(0, 0, pitch, pitch), pya.Vector(pitch, 0),
-                       pya.Vector(0, pitch), pya.Point(die.left, die.bottom), part, pya.Vector(0, 0), None)
-    rest = part
+
+tile(free - activ_zone.sized(um(kind_space)), pattern)
+tile(free & activ_zone, "A")
 
 # The tiles go into the top cell as plain shapes, since sign-off allows fill there only.
 holder.flatten(True)
@@ -145,19 +151,22 @@ for number in (1, 5):
 layout.delete_cell(holder.cell_index())
 
 # CHECK
-# A tile over a cell or a no-fill mark, in the seal ring's clearance or near the other kind of fill is an
-# error.
+# A tile over a cell or a no-fill mark, in the seal ring's clearance, near the other kind of fill, or
+# closer to its own kind than that kind's spacing is an error.
 placed = {number: pya.Region(top_cell.shapes(layer(number, 22))) for number in (1, 5)}
 errors = 0
-for number, region in placed.items():
+for number, space in ((1, activ_space), (5, poly_space)):
+    region = placed[number]
+    crowded = region.space_check(um(space)).count() + region.count() - region.merged().count()
     for name, count in (("over a cell or a no-fill mark", (region & blocked).count()),
-                        ("outside the fill area", (region - inside).count())):
+                        ("outside the fill area", (region - inside).count()),
+                        (f"closer than {space} um to another", crowded)):
         if count:
             print(f"fill: {count} {number}/22 tiles {name}")
             errors += count
-close = placed[1].separation_check(placed[5], um(1.1)).count() + (placed[1] & placed[5]).count()
+close = placed[1].separation_check(placed[5], um(kind_space)).count() + (placed[1] & placed[5]).count()
 if close:
-    print(f"fill: {close} places where Activ and GatPoly fill come closer than 1.1 um")
+    print(f"fill: {close} places where Activ and GatPoly fill come closer than {kind_space} um")
     errors += close
 if errors:
     sys.exit(1)
