@@ -338,3 +338,114 @@ Not covered by the check:
   seen only by the partition's sessions.
 - Sign-off's own timing still leaves the fill out, and no setting of it
   changes that.
+
+More Activ and GatPoly margin
+-----------------------------
+
+The first tiling kept 1.0 um between Activ tiles, where AFil.b asks 0.42 um,
+and laid one Activ stripe to two GatPoly stripes. The stage now keeps each kind
+at its own minimum spacing (0.42 um for Activ, 0.8 um for GatPoly) and the
+two kinds 1.1 um apart. The drawn-layer rules give no distance between Activ
+fill and GatPoly fill, but the kit's layout deck merges fill into Activ and
+GatPoly, so the two must never overlap, and we keep the 1.1 um that AFil.c and
+GFil.d ask of fill against drawn shapes. Outside the keep-out windows five
+stripes in seven are GatPoly (``APPAPPP``). In open area that covers 22% with
+Activ and 52% with GatPoly, against 23% and 47% before, and the keep-out
+windows now take 85% Activ instead of 69%. Small tiles are still placed in
+what the large ones leave, each on its own lattice inside its stripe.
+
+The free area is unchanged at 0.868 mm2, and the tiles now cover 0.312 mm2
+with Activ and 0.308 mm2 with GatPoly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - limit
+     - before
+     - after
+   * - Activ, global
+     - 35 to 55%
+     - 36.18%
+     - 37.09%
+   * - GatPoly, global
+     - 15% or more
+     - 16.02%
+     - 16.92%
+   * - Activ, lowest window
+     - 25% or more
+     - 26.8%
+     - 28.7%
+   * - Activ, highest window
+     - 65% or less
+     - 40.7%
+     - 42.4%
+
+The margins grow from 1.2, 1.0 and 1.8 points to 2.1, 1.9 and 3.7. The lowest
+window is the one at (1200, 1200) um. The global figures are those of the
+kit's density deck, which found no marker, and the windows are our own sum as
+before. Metal fill was not changed, and the metal figures of this build lie
+within 0.2 points of those in the first table.
+
+Trials with the same stage, on the same sealed GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stripes outside the keep-out windows, inside
+     - Activ
+     - GatPoly
+     - lowest Activ window
+   * - APP, A
+     - 37.42%
+     - 16.57%
+     - 28.7%
+   * - APPAPPP, A (taken)
+     - 37.09%
+     - 16.92%
+     - 28.7%
+   * - APPP, A
+     - 36.75%
+     - 17.28%
+     - 28.7%
+   * - APP, AAAAP
+     - 36.63%
+     - 17.11%
+     - 26.9%
+   * - AAPP, A
+     - 38.93%
+     - 15.15%
+     - 28.7%
+
+The sum of the two global figures is close to fixed by the free area, so the
+pattern only shares it out. GatPoly in the keep-out windows costs the lowest
+window more than it gains. Two more ideas were dropped:
+
+- A cell clearance of 1.1 um instead of 1.2 um adds 0.005 mm2 of free area and
+  0.03 points.
+- AFil.a and GFil.a only bound the width, so bars of any length would pass.
+  The kit's own fill uses small squares, and we keep tiles of at most 5 um.
+
+Checks:
+
+- The stage also stops on fill closer to its own kind than AFil.b or GFil.c.
+  It failed as it should on a sealed GDS given two 2 um Activ tiles 0.3 um
+  apart ("1 1/22 tiles closer than 0.42 um to another").
+- The kit's fill tables (``activfiller`` and ``gatpolyfiller``) found no
+  marker on the chip.
+- Sign-off's drc on the chip (``--only drc``, 1169 s), with the partition's
+  report taken from a passing run on the same GDS:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1169 s
+           note: not counted: 692 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   Rule AFil.b: 0 error(s)
+   Rule GFil.c: 0 error(s)
+   Rule GFil.j: 0 error(s)
+
+The partition still gets no tile, and its GDS is the same shape for shape, so
+its drc was not run again. The fill timing check is not affected, since
+extraction sees no Activ or GatPoly. The picture of the south-west corner was
+not drawn again and still shows the first tiling. LVS and the other sign-off
+checks were not run on the new GDS.
