@@ -4,8 +4,9 @@ Design review
 The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. Findings R1 to R11 come
 from the first review and S1 to S5 from the second. Every fix below is in the
-plan or the interface specification and in the RTL at 20 lanes. Findings L1 to L6 were found since, in the layout, the
-constraints and the interface.
+plan or the interface specification and in the RTL at 20 lanes. Findings L1 to
+L8 were found later, in the layout, the constraints, the interface and the
+bench.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -195,8 +196,9 @@ of its covers fails or has not run.
        databases, Activ and GatPoly tiles in the free area of each top cell,
        the partition filled in its own GDS, denser fill round the keep-out,
        and filler cells taken out of long empty runs of the rows.
-     - chip sign-off drc, lvs and timing on the filled chip (chip-fill-1)
-     - open
+     - chip sign-off drc, lvs and timing on the filled chip (chip-fill-1,
+       release-1), and the fill timing check with the fill extracted
+     - closed
    * - L2
      - medium
      - Each domain's test-mode reset bypass was built from plain gates, so
@@ -247,6 +249,28 @@ of its covers fails or has not run.
        before any pad or change only an order that the interface leaves free.
      - sign-off mutants at both levels (chip-mutants-1)
      - accepted
+   * - L7
+     - medium
+     - After the RTL change the SPI registers' test-mode clock, taken from
+       the first level of the CLK tree, came 1.25 ns ahead of CLK's mean
+       arrival at slow, over sign-off's 1.2 ns port skew limit in shift and
+       capture.
+     - The shortest delay cell in front of the SPI clock multiplexer's CLK
+       input. A longer one needed as much more test-mode hold delay on
+       SPI_MOSI, which took its functional setup below zero.
+     - sign-off clocks and slack in every mode (release-1)
+     - closed
+   * - L8
+     - medium
+     - On the same layout the RES bits spread up to 2.1 ns behind RES_CLK at
+       slow: placement's repair had put small buffers in front of some pads
+       before the clock tree stage held the RES paths, and weak
+       multiplexers drove the pads.
+     - The clock tree stage takes those buffers out, gives the multiplexers
+       and pad registers strong cells, places every multiplexer beside its
+       pad, matches RES_VLD, and delays RES_CLK by one short cell.
+     - the RES skew check (release-1)
+     - closed
 
 Two covers remain to be added: an assertion that no SRAM bank sees two
 requesters in a cycle (R1), which the bank roles rule out by construction but

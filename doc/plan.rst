@@ -1213,8 +1213,14 @@ clock's pad and tree delay count against the data's.
   both corners and is measured by the skew check. The first routed chip had
   the data 1.79 ns behind the clock at slow, from a hold delay cell and the test
   multiplexer in each data path. RES_CLK now passes through a multiplexer like
-  the data's, and repair leaves the RES pad paths alone, which gives 0.87 ns at
-  slow and 0.35 ns at fast (checks-res-skew). A half-period launch on
+  the data's, and repair leaves the RES pad paths alone. Placement's repair
+  can still buffer a RES net before the clock tree stage holds it, and with
+  the registers wherever placement puts them the bits spread by up to 1.7 ns.
+  The clock tree stage therefore takes those buffers out, gives the data
+  multiplexers and the pad registers strong cells, puts every multiplexer
+  beside its pad, gives RES_VLD a multiplexer of its own, and passes RES_CLK
+  through one short delay cell, so that the bits sit around the clock. The
+  skew is 0.94 ns at slow and 0.34 ns at fast (release-1). A half-period launch on
   RES_CLK falling was rejected. It leaves 8.333 - 7.5 = 0.83 ns, and 0.5 ns of
   uncertainty with 5% OCV across two 5 ns pads (0.55 ns) makes it about
   -0.2 ns at slow.
