@@ -152,7 +152,7 @@ $(LANES)/6_final.gds: $(LANES)/6_merged.gds flow/common/fill_feol.py
 abstract-lanes: $(LANES)/lrp_lanes.lef
 image-lanes: doc/images/lrp_lanes_placed.png
 fill-lanes: $(LANES)/6_fill.odb
-gds-lanes: $(LANES)/6_final.gds
+gds-lanes: $(LANES)/6_final.gds $(LANES)/6_final.def
 
 # The partition's GDS, abstract and Liberty at three corners, which its sign-off and the chip read. The
 # chip's hand-off target puts them in the hand-off folder with the partition's netlist, constraints and
