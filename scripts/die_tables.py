@@ -178,7 +178,8 @@ def pad_rows(die, components, sizes, nets):
         for instance, pin in net["connections"]:
             if instance.startswith("IO_BOND_"):
                 bond_net[instance[len("IO_BOND_"):]] = name
-    pads = [name for name in components if name.startswith("u_pad_")]
+    pads = [name for name in components
+            if name.startswith("u_pad_") and components[name][0].startswith("sg13g2_IOPad")]
     if not pads:
         fail("no u_pad_ instances in the DEF")
 

@@ -247,8 +247,8 @@ foreach inst $res_pads {
   set source [$data_term getNet]
   set driver [driver_of $source]
   if {[$driver findITerm S] ne "NULL"} continue
-  set match [odb::dbInst_create $block $res_mux_cell "[$inst getName]_match"]
-  set matched [odb::dbNet_create $block "[$inst getName]_matched"]
+  set match [odb::dbInst_create $block $res_mux_cell res_vld_match]
+  set matched [odb::dbNet_create $block res_vld_matched]
   $data_term disconnect
   $data_term connect $matched
   [$match findITerm A0] connect $source
