@@ -118,9 +118,10 @@ RULES = [
     ("TS_CLK around a burst", r"TS_CLK must run for at least (\d+) cycles after RST_N rises before the first word, "
                               r"and for at least (\d+) cycles after the last word of a burst",
      "runs at least {0} cycles after RST_N rises and {1} cycles after the last word of a burst"),
-    ("first SPI frame after RST_N", r"The first frame may begin \(SPI_CS_N falling\) once both (\d+) CLK cycles "
-                                    r"and (\d+) ns of SPI_CS_N high have passed",
-     "SPI_CS_N falls no earlier than {0} CLK cycles after RST_N rises and after {1} ns of SPI_CS_N high"),
+    ("first SPI frame after RST_N", r"A frame that begins \(SPI_CS_N falling\) at least (\d+) CLK cycles after "
+                                    r"RST_N rises, with SPI_CS_N high for at least (\d+) ns before it, is taken",
+     "a frame begun {0} CLK cycles or more after RST_N rises, after {1} ns of SPI_CS_N high, is taken; an earlier "
+     "one is taken or ignored whole"),
     ("SPI_CS_N between frames", r"SPI_CS_N must stay high for at least (\d+) ns between frames",
      "high for at least {0} ns"),
     ("SCLK", r"runs in mode 0 \(SCLK idles low\) at up to (\d+) MHz", "mode 0, at most {0} MHz"),
