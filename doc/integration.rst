@@ -294,12 +294,14 @@ Known limitations
   records show where.
 - Configuration or weight tables written while pixels are in flight may apply
   to them or not, so hosts write them between bursts.
-- The SPI input margin at slow (+0.46 ns of setup in sign-off's chip timing,
-  chip-signoff-4) rests on the delay cells at the SCLK root.
-- The chip's GDS fails the kit's density rules (31 markers): there is no Activ
-  or GatPoly fill, and the metal fill leaves some 800 um windows below 25% over
-  the partition and around the keep-out. Every other rule and LVS pass
-  (chip-signoff-4). The chip is therefore not signed off.
-- The chip's CLK tree takes about 2.2 ns behind the pad, over the plan's
-  1.6 ns share, because it is balanced to the partition's internal registers.
-  The 3.5 ns insertion target is met.
+- The SPI input margin at slow (+0.355 ns of setup on SPI_MOSI in the
+  release sign-off, release-1) rests on the delay cells at the SCLK root, and
+  the test-mode hold delay on SPI_MOSI comes out of it.
+- The RES data-to-clock skew is 0.94 ns at slow against its 1.0 ns limit
+  (release-1), because the bits leave their registers at different places.
+- The chip's Activ and GatPoly densities lie 2.1 and 1.9 points above the
+  kit's global minimums (chip-fill-1). A monitor layout without Activ or
+  GatPoly leaves them as they are.
+- Sign-off's extraction does not read the metal fill, so its timing leaves the
+  fill out. The project's fill timing check times both levels with the fill
+  extracted as a grounded net, and every slack stays positive (chip-fill-1).

@@ -1116,10 +1116,9 @@ so even one supply pad carrying all of it stays inside the limit. A Metal1 rail
 to these limits at the workload's power by a project script.
 
 At the workload's power (47.3 mW for the chip, 11.9 mW inside the partition)
-sign-off measured a static drop of 0.333% on the chip grid (chip-signoff-4) and
-0.061% inside the partition (lanes-signoff-4), 0.394% in all against 3%. The
-worst grid segment carries 23% of its DC limit at the chip and 15% in the
-partition (checks-power).
+sign-off measured a static drop of 0.327% on the chip grid and 0.061% inside
+the partition, 0.388% in all against 3%. The worst grid segment carries 25% of
+its DC limit at the chip and 15% in the partition (release-1).
 
 Clock tree budget
 -----------------
@@ -1133,12 +1132,12 @@ partition's Liberty view gives for its own tree. SRAM read paths may take up to
 0.3 ns of early clock, and their input hold (0.85 ns at slow) is then met with
 delay cells.
 
-The measured trees split as follows, at slow with the late derate
-(chip-exceptions-1, on the layout of chip-signoff-5). The chip tree counts from
+The measured trees split as follows, at slow with the late derate, on the
+released chip (``make clock-trees`` on release-1). The chip tree counts from
 the pad's output and the partition tree from its ``clk`` pin, and the latest
-arrival and its margin count from the port. The chip's
-registers and SRAMs are clocked later than the partition pin because they are
-balanced to the partition's own sinks behind it.
+arrival and its margin count from the port. The chip's registers and SRAMs are
+clocked later than the partition pin because they are balanced to the
+partition's own sinks behind it.
 
 .. list-table::
    :header-rows: 1
@@ -1152,33 +1151,34 @@ balanced to the partition's own sinks behind it.
      - margin to 3.5 ns
    * - CLK
      - 0.13
-     - 0.93 to the partition pin, 1.88 to 1.96 to registers
-     - 0.99 to 1.07
-     - 2.13
-     - 1.37
+     - 1.36 to the partition pin, 2.31 to 2.43 to registers
+     - 1.00 to 1.08
+     - 2.58
+     - 0.92
    * - TS_CLK
-     - 0.12
-     - 1.37 to 1.44
+     - 0.13
+     - 1.06 to 1.10
      - none
-     - 1.56
-     - 1.94
+     - 1.23
+     - 2.27
    * - SCLK
      - 0.11
-     - 2.18 of root delay cells, then 0.83 to 0.84
+     - 2.21 of root delay cells, then 0.80 to 0.81
      - none
-     - 3.14
-     - 0.36
+     - 3.13
+     - 0.37
    * - RES_CLK_DIV
      - 0.13
-     - 2.55 to the divider's output, then 0.12 to 0.14
+     - 2.96 to the divider's output, then 0.12 to 0.14
      - none
-     - 2.82
-     - 0.68
+     - 3.23
+     - 0.27
 
 Every share of the CLK split holds: the pad takes 0.13 ns of 0.4, the chip tree
-0.93 ns of 1.6 to the partition pin and the partition tree 1.07 ns of 1.3.
-SCLK is the latest on purpose, because its root delay closes the SPI input
-budget below, and it still leaves 0.36 ns. The forwarded RES_CLK is judged by
+1.36 ns of 1.6 to the partition pin and the partition tree 1.08 ns of 1.3.
+SCLK is late on purpose, because its root delay closes the SPI input budget
+below. RES_CLK_DIV is the latest, 0.27 ns inside the target, because the
+divider hangs from the end of the CLK tree. The forwarded RES_CLK is judged by
 its skew to RES_D at the pads, not by this target.
 
 The read from a timestamp bank into S1 has about +1.1 ns at slow: 8.333 ns less
@@ -1231,9 +1231,9 @@ clock's pad and tree delay count against the data's.
   setup, the release of the shift state's reset and OCV subtract. With ideal
   clocks the placed chip missed by -1.1 ns on SPI_MOSI and -1.9 ns on the
   SPI_CS_N recovery (chip-place-2), so the SCLK root now carries about 2.0 ns of
-  delay cells. The flat timing check on the routed chip then gives +0.470 ns of
-  setup at slow, on SPI_MOSI into ``request_address``, and sign-off's own timing
-  of the chip gives +0.241 ns on the same path (checks-flat-timing). SPI_MISO
+  delay cells. Sign-off and the flat timing check then give +0.355 ns of setup
+  at slow on SPI_MOSI into ``request_address`` (release-1), less the test-mode
+  hold delay that SPI_MOSI also carries. SPI_MISO
   has about 14 ns to spare, so the delay costs nothing there. Hold is about
   20 ns, because the launch is half a period after the previous capture edge,
   so no delay cells are needed.
@@ -1246,13 +1246,14 @@ clock's pad and tree delay count against the data's.
 In the test modes every port is timed against CLK at 40 ns with 40% of the
 period outside.
 
-The flat timing check of the routed chip (6_final of 3f338ba), with the
-partition's routed netlist and parasitics, meets setup and hold at slow and fast
-in func mode (+0.470 and +0.371 ns at slow, +0.285 and +0.114 ns at fast), and
-paths through the partition's pins keep more than 1.1 ns of setup and 0.22 ns of
-hold (checks-flat-timing). Sign-off of the routed chip (chip-signoff-4) meets
-setup and hold in func, shift and capture at every corner: +0.459 ns of setup
-at slow and +0.279 ns at fast in func, and +0.051 ns of hold at fast.
+The flat timing check of the released chip, with the partition's routed
+netlist and parasitics, meets setup and hold at slow and fast in func mode
+(+0.355 and +0.344 ns at slow, +0.224 and +0.114 ns at fast), and paths
+through the partition's pins keep more than 1.1 ns of setup and 0.19 ns of
+hold. Sign-off of the released chip meets setup and hold in func, shift and
+capture at every corner: +0.355 ns of setup at slow and +0.224 ns at fast in
+func, and +0.082 ns of hold (release-1). The SPI_MOSI input is the worst setup
+path at both corners.
 
 Size estimates
 --------------
@@ -1265,8 +1266,8 @@ synthesized netlist to its planned size, so these figures are the limits and
 the estimates are the expectation.
 
 The partition came out near its estimate (16,007 cells at 20 lanes). The rest
-of the chip came out at 17,467 cells, about a third above its estimate, for
-three reasons.
+of the chip came out at 17,441 cells (release-1), about a third above its
+estimate, for three reasons.
 
 - It holds 3,262 registers, one cell each. The sequencer (665), the register
   file (417), the phase generator (405), ``ts_fifo`` (303) and the result port
@@ -1293,8 +1294,8 @@ These counts are from the synthesized chip of chip-synth-1.
        the tree and repair (lanes-route-3)
    * - other cells (``lrp_chip`` without the partition)
      - 13,000
-     - 17,467 synthesized, 3,262 registers (chip-signoff-5); 20,282 placed
-       cells (chip-place-4)
+     - 17,441 synthesized (release-1), 3,262 registers (chip-synth-1);
+       21,842 placed with the tree and repair (release-1)
    * - lane array cell area
      - 360,000 um²
      - 423,356 um² routed (lanes-route-3)
@@ -1303,10 +1304,10 @@ These counts are from the synthesized chip of chip-synth-1.
      - 356,836 um² placed (checks-utilization)
    * - worst setup slack of the partition at slow
      - above 0 ns
-     - +1.203 ns in sign-off (lanes-signoff-4)
+     - +1.203 ns in sign-off (release-1)
    * - worst setup slack of the chip at slow, func
      - above 0 ns
-     - +0.459 ns in sign-off (chip-signoff-4)
+     - +0.355 ns in sign-off (release-1)
 
 Sign-off levels and names
 -------------------------
