@@ -49,3 +49,5 @@ chip-exceptions-1,b20ad68,lrp_chip,final,,,,,,,,exceptions of chip-signoff-5 cou
 chip-mutants-1,4b682c9,both,bench,,,,,,,,survivors read one by one; new resets (clocks stopped), basic (lane window ends) and registers (table race) checks and a partition port bench; chip 26/30 and 17/20, partition 29/30 and 19/20 with the port bench
 chip-fill-1,7c73c09,both,final,0.279,0.000,0.051,,0,,,fill stage at both levels: Activ 36.18%, GatPoly 16.02%, metals 41.5 to 53.3% global, lowest windows 26.8% Activ and 31.7% metal; drc, lvs, routing and slack pass; extraction does not read fill
 chip-signoff-6,c993000,lrp_chip,final,0.228,0.000,0.080,0,0,378177,,SIGNOFF PASS with --record on the filled chip: 30 pass; setup +0.367 ns slow, +0.228 ns worst; hold +0.080 ns; mutants 26/30 and 17/20; 242 endpoints under 15 exceptions
+release-1,9cd7989,both,final,0.224,0.000,0.082,0,0,378409,21842,release 1.0: make signoff on a clean checkout at 4 threads in 34 min 46 s; SIGNOFF PASS lrp_lanes (28) and lrp_chip (31); all 9 project checks and 15 tests of them pass; setup +0.355 ns slow +0.224 ns fast; RES skew 0.94/0.34 ns
+release-1-views,c6dd0ac,both,handoff,,,,,,,,make handoff and test-handoff from the release-1 checkout; board timing sheet, clock trees and exception counts from its sign-off runs
