@@ -106,9 +106,8 @@ of its covers fails or has not run.
      - RES registers launch on RES_CLK_DIV rising, the edge forwarded as
        RES_CLK, and the board samples on the next rising edge (9.17 ns). Data
        may lead the clock by at most 1.0 ns.
-     - sign-off timing at slow and fast (chip-signoff-4); RES skew check,
-       0.87 ns at slow and 0.35 ns at fast against 1.0 ns, after RES_CLK was
-       sent through a multiplexer like the data's (checks-res-skew)
+     - sign-off timing at slow and fast; RES skew check, 0.94 ns at slow and
+       0.34 ns at fast against 1.0 ns (release-1, see L8)
      - closed
    * - R10
      - high
@@ -118,9 +117,8 @@ of its covers fails or has not run.
        the supply pads (2.25 mm pad-limited). The cells need more, so the die
        is 2,340 um, area-limited, with a 1,630 um core.
      - floorplan check of the placed chip (chip-check-1, chip-place-4); DRC of
-       the sealed and filled GDS (chip-signoff-4) passes every rule but the
-       density rules, which stay open
-     - open
+       the sealed and filled GDS, density rules included (release-1)
+     - closed
    * - R11
      - high
      - SPI_MOSI and SPI_CS_N launched on SCLK falling and captured on rising

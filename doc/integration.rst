@@ -160,8 +160,8 @@ the monitor should draw its current from more than one joint when it needs
 more. These limits are DC averages. At the workload's power, sign-off puts at
 most 1.0 mA of the core's own current on any of these eight straps
 (chip-signoff-5), so nearly all of each limit is left for the monitor. The
-chip's static drop of 0.333% in that run does not include the monitor, whose
-views carry no power.
+chip's static drop of 0.327% in the release run (release-1) does not include
+the monitor, whose views carry no power.
 
 Layers and fill
 ~~~~~~~~~~~~~~~
