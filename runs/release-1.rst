@@ -6,7 +6,10 @@ Release 1.0 is commit 9cd7989. We cloned it into an empty folder, made
 THREADS=4``: both levels from synthesis to the filled GDS, the sign-off of
 ``lrp_lanes`` and of ``lrp_chip``, then ``make checks test-checks``. The run
 took 34 min 46 s of wall time on 4 threads, in at most 6.1 GB, and ended with
-exit 0. The chip's lock check compared the locked limits and passed.
+exit 0. The time is that of the machine that ran it (15 cores, 48 GB) and
+varies between machines of that size. A second clean run, of 41283ea, which
+differs from 9cd7989 in documents only, took 1 h 10 min 35 s on another
+machine and gave every figure of the README's table again. The chip's lock check compared the locked limits and passed.
 
 The partition:
 
