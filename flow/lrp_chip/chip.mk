@@ -280,18 +280,80 @@ handoff_made := 'lrp_chip/lrp_chip.lef=flow/lrp_chip/handoff.tcl' 'lrp_chip/lrp_
   'lrp_chip/lrp_chip_*.sdc=flow/lrp_chip/handoff.tcl from $(CHIP_SDC)' \
   'lrp_chip/lrp_chip_pads.csv=scripts/die_tables.py from $(CHIP)/6_final.def' \
   'lrp_lanes/lrp_lanes.v=flow/lrp_chip/handoff.tcl' \
-  'lrp_lanes/lrp_lanes_*.sdc=flow/lrp_chip/handoff.tcl from $(HANDOFF_LANES_SDC)'
+  'lrp_lanes/lrp_lanes_*.sdc=flow/lrp_chip/handoff.tcl from $(HANDOFF_LANES_SDC)' \
+  'lrp_chip/lrp_chip_spares.csv=scripts/spare_tables.py from $(SPARE_CHIP_DEF)' \
+  'lrp_chip/lrp_chip_revision_ties.csv=scripts/spare_tables.py from $(SPARE_CHIP_DEF)' \
+  'lrp_lanes/lrp_lanes_spares.csv=scripts/spare_tables.py from $(SPARE_LANES_DEF)' \
+  'lrp_lanes/lrp_lanes_revision_ties.csv=scripts/spare_tables.py from $(SPARE_LANES_DEF)'
 handoff_notes := 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF of sign-off run lrp_chip' \
   'lrp_lanes/lrp_lanes_*.lib=timed by the partition flow on its own nominal extraction at every corner' \
   'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers' \
   'lrp_lanes/lrp_lanes.v=routed, without fill cells' \
-  '*.sdc=written out for the mode with the clock tree propagated'
+  '*.sdc=written out for the mode with the clock tree propagated' \
+  '*_spares.csv=coordinates of the level, lower left corner in um' \
+  '*_revision_ties.csv=coordinates of the level, bits 4 to 7 from the partition'
 
-$(HANDOFF)/manifest.tsv: $(HANDOFF_LEVELS) scripts/handoff_manifest.py FORCE
+$(HANDOFF)/manifest.tsv: $(HANDOFF_LEVELS) $(HANDOFF)/lrp_chip/lrp_chip_spares.csv scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) \
 	  --run lrp_chip=$(HANDOFF_CHIP_SIGNOFF) lrp_lanes=$(HANDOFF_LANES_SIGNOFF) --from $(handoff_sources) \
 	  --made $(handoff_made) --uses 'lrp_chip/lrp_chip_*.lib=lrp_chip' --note $(handoff_notes) > $@.new
 	mv $@.new $@
+
+# SPARE CELLS AND REVISION TIES
+# Both levels' spare-cell lists and revision tie cells go to their hand-off folders, and the tables in
+# doc/ must agree with the same DEFs. The partition's cells are named and placed in its own frame, and
+# in doc/ under u_lanes in die coordinates.
+SPARE_CHIP_DEF ?= $(CHIP)/6_final.def
+SPARE_LANES_DEF ?= $(HANDOFF_LANES)/6_final.def
+SPARE_TABLES ?= --spare-table doc/spares_table.rst --tie-table doc/revision_ties_table.rst
+spare_tables = python3 scripts/spare_tables.py --chip-def $(1) --lanes-def $(2) \
+  --lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(SPARE_TABLES)
+
+$(HANDOFF)/lrp_chip/lrp_chip_spares.csv: $(HANDOFF)/lrp_chip/lrp_chip.lef $(HANDOFF)/lrp_lanes/lrp_lanes.lef \
+    $(SPARE_CHIP_DEF) $(SPARE_LANES_DEF) scripts/spare_tables.py
+	$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_LANES_DEF)) --check \
+	  --csv lrp_chip=$(HANDOFF)/lrp_chip lrp_lanes=$(HANDOFF)/lrp_lanes
+
+.PHONY: spare-tables check-spare-tables
+spare-tables: $(SPARE_CHIP_DEF) $(SPARE_LANES_DEF)
+	$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_LANES_DEF))
+
+check-spare-tables: $(SPARE_CHIP_DEF) $(SPARE_LANES_DEF)
+	$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_LANES_DEF)) --check
+
+# The tables must fail on a tie cell moved, a revision bit moved to its other tie by metal, a spare of
+# the wrong master and a wrapper without its tie-high cell.
+SPARE_TESTS := build/checks/spare_tables
+spare_bit_zero := u_metal_bit_0\\\/u_tie_
+
+# command, name, the line that the failure prints
+spare_expect_fail = if ( $(1) ) > $(SPARE_TESTS)/$(2).log 2>&1; then \
+    echo "test $(2): the check passed a bad input"; exit 1; \
+  elif ! grep -q '$(3)' $(SPARE_TESTS)/$(2).log; then \
+    echo "test $(2): the check failed without saying so"; exit 1; \
+  else \
+    echo "test $(2): $$(grep -m 1 '$(3)' $(SPARE_TESTS)/$(2).log)"; \
+  fi
+
+.PHONY: test-spare-tables
+test-spare-tables: $(SPARE_CHIP_DEF) $(SPARE_LANES_DEF)
+	rm -rf $(SPARE_TESTS)
+	mkdir -p $(SPARE_TESTS)
+	$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_LANES_DEF)) --check
+	sed 's/^\(    - u_core\\\/u_reg_file\\\/$(spare_bit_zero)high sg13g2_tiehi + [A-Z]* ( \)\([0-9]*\)/\11\2/' \
+	  $(SPARE_CHIP_DEF) > $(SPARE_TESTS)/moved_tie.def
+	! cmp -s $(SPARE_CHIP_DEF) $(SPARE_TESTS)/moved_tie.def
+	$(call spare_expect_fail,$(call spare_tables,$(SPARE_TESTS)/moved_tie.def,$(SPARE_LANES_DEF)) --check,moved_tie,differs from the layout)
+	sed -e 's/\($(spare_bit_zero)\)low L_LO )/\1swapped )/' -e 's/\($(spare_bit_zero)\)high L_HI )/\1low L_LO )/' \
+	  -e 's/\($(spare_bit_zero)\)swapped )/\1high L_HI )/' $(SPARE_CHIP_DEF) > $(SPARE_TESTS)/other_tie.def
+	! cmp -s $(SPARE_CHIP_DEF) $(SPARE_TESTS)/other_tie.def
+	$(call spare_expect_fail,$(call spare_tables,$(SPARE_TESTS)/other_tie.def,$(SPARE_LANES_DEF)) --check,other_tie,differs from the layout)
+	sed 's/^\(    - spare_000_nand \)sg13g2_nand2_1 /\1sg13g2_nand2_2 /' $(SPARE_LANES_DEF) > $(SPARE_TESTS)/wrong_spare.def
+	! cmp -s $(SPARE_LANES_DEF) $(SPARE_TESTS)/wrong_spare.def
+	$(call spare_expect_fail,$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_TESTS)/wrong_spare.def) --check,wrong_spare,not a sg13g2_nand2_1)
+	grep -v -E 'u_metal_bit_3(\\/|\.)u_tie_high sg13g2_tiehi' $(SPARE_LANES_DEF) > $(SPARE_TESTS)/no_tie_high.def
+	! cmp -s $(SPARE_LANES_DEF) $(SPARE_TESTS)/no_tie_high.def
+	$(call spare_expect_fail,$(call spare_tables,$(SPARE_CHIP_DEF),$(SPARE_TESTS)/no_tie_high.def) --check,no_tie_high,has no u_tie_high)
 
 # PAD LIST AND KEEP-OUT TABLES
 # The tables in doc/ are written from the final DEF, and the check fails when they differ from it.
@@ -319,7 +381,7 @@ handoff_expect_fail = if ( $(1) ) > $(HANDOFF_TESTS)/$(2).log 2>&1; then \
     echo "test $(2): $$(grep -m 1 '$(3)' $(HANDOFF_TESTS)/$(2).log)"; \
   fi
 
-test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv
+test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv test-spare-tables
 	rm -rf $(HANDOFF_TESTS)
 	mkdir -p $(HANDOFF_TESTS)/run $(HANDOFF_TESTS)/views $(HANDOFF_TESTS)/parasitics
 	sed 's/^\(    - u_pad_CLK sg13g2_IOPadIn + FIXED ( \)1195000/\11196000/' $(PADS_DEF) > $(HANDOFF_TESTS)/moved_pad.def
