@@ -209,6 +209,8 @@ HANDOFF_MODES := func shift capture
 handoff_corner_names := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LANES := build/lrp_lanes
 HANDOFF_LANES_SDC := constraints/lrp_lanes.sdc
+SPARE_CHIP_DEF ?= $(CHIP)/6_final.def
+SPARE_LANES_DEF ?= $(HANDOFF_LANES)/6_final.def
 
 # The chip's run judges the partition's report too, so a missing run of either level is made by the
 # chip's sign-off target, which signs off the partition first.
@@ -290,8 +292,9 @@ handoff_notes := 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF 
   'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers' \
   'lrp_lanes/lrp_lanes.v=routed, without fill cells' \
   '*.sdc=written out for the mode with the clock tree propagated' \
-  '*_spares.csv=coordinates of the level, lower left corner in um' \
-  '*_revision_ties.csv=coordinates of the level, bits 4 to 7 from the partition'
+  '*_spares.csv=lower left corners in um, in the coordinates of the level' \
+  'lrp_chip/lrp_chip_revision_ties.csv=METAL_REVISION[3:0], in die coordinates' \
+  'lrp_lanes/lrp_lanes_revision_ties.csv=METAL_REVISION[7:4], in the coordinates of the partition'
 
 $(HANDOFF)/manifest.tsv: $(HANDOFF_LEVELS) $(HANDOFF)/lrp_chip/lrp_chip_spares.csv scripts/handoff_manifest.py FORCE
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF) \
@@ -303,8 +306,6 @@ $(HANDOFF)/manifest.tsv: $(HANDOFF_LEVELS) $(HANDOFF)/lrp_chip/lrp_chip_spares.c
 # Both levels' spare-cell lists and revision tie cells go to their hand-off folders, and the tables in
 # doc/ must agree with the same DEFs. The partition's cells are named and placed in its own frame, and
 # in doc/ under u_lanes in die coordinates.
-SPARE_CHIP_DEF ?= $(CHIP)/6_final.def
-SPARE_LANES_DEF ?= $(HANDOFF_LANES)/6_final.def
 SPARE_TABLES ?= --spare-table doc/spares_table.rst --tie-table doc/revision_ties_table.rst
 spare_tables = python3 scripts/spare_tables.py --chip-def $(1) --lanes-def $(2) \
   --lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef $(SPARE_TABLES)
