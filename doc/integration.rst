@@ -280,6 +280,74 @@ chains of 937 to 939 flops and lockup latches (checks-scan), a shift of about
 38 us per load at 25 MHz. RES_CLK and RES_VLD keep their function in the test
 modes.
 
+Spare cells and metal revision
+------------------------------
+
+Both levels carry islands of spare cells, so that a late fix can be made in
+metal alone. An island is one row of abutted cells, one of each kind in the
+table below, and the islands are spread over the standard-cell area of each
+level, in the chip round the SRAMs and in the channels too. The cells are
+named ``spare_NNN_KIND`` at the level that owns them, which is
+``u_lanes/spare_NNN_KIND`` in the flat chip. NNN numbers the islands of a level
+row by row from the south-west, starting at 000.
+
+- Every input, the flop's clock and reset included, is on the island's own
+  tie-low net ``spare_NNN_low``, and every output is open. The flop is held in
+  reset, so its Q is a known 0, and it is on no scan chain.
+- The islands are placed as fixed cells before global placement. Their gates
+  and nets are dont_touch, so no repair, clock tree or fill stage moves or uses
+  them. The flops are left free of dont_touch, which the clock tree builder
+  refuses on a clock sink.
+- A spare is counted as in use once one of its nets reaches beyond its
+  island.
+
+.. include:: spares_table.rst
+
+The hand-off holds the full list of each level, with every cell's name,
+master, lower left corner, orientation, island and whether it is in use
+(``lrp_chip/lrp_chip_spares.csv`` and ``lrp_lanes/lrp_lanes_spares.csv``). The
+partition's list is in its own coordinates, to which the origin of
+``u_lanes`` in the chip's DEF is added (it is placed N).
+
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+A late fix is made by ``make eco-NAME`` on the routed and filled database, as
+the ECO notes describe. The fix is a patch of the RTL in ``eco/NAME/``, which
+make applies to a copy of ``rtl/`` and synthesizes. Each gate that the new
+netlist adds or changes is mapped to the nearest free spare of its kind, and
+each changed constant to a tie cell. The cells that it replaces are
+disconnected but stay where they are, only the changed nets are routed again
+on Metal1 to Metal5, and the metal fill is redone where wires moved. The stage
+proves the changed netlist equal to the changed RTL, and a comparison of the
+two GDS files holds every layer below Metal1 unchanged, so a fix needs new
+metal and via masks only. After a fix the spare list is written again from
+the changed DEF, and the cells that it took show as in use.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The read-only REVISION register (address 0x05) holds BASE_REVISION in
+[15:8] and METAL_REVISION in [7:0]. METAL_REVISION[3:0] belongs to the chip
+and [7:4] to the partition, so a metal-only fix of either level shows. Each
+bit comes from a wrapper ``u_metal_bit_N`` that holds one tie-high cell
+(``u_tie_high``) and one tie-low cell (``u_tie_low``), and the bit's net is
+joined to one of their outputs by metal. To change a bit, an ECO moves that
+net from one cell's output to the other's, which changes only metal and vias
+beside the wrapper. The table gives both cells of every bit and the one that
+drives it in the layout that is handed off.
+
+.. include:: revision_ties_table.rst
+
+Each level's own table is handed off as ``lrp_chip/lrp_chip_revision_ties.csv``
+and ``lrp_lanes/lrp_lanes_revision_ties.csv``, in the coordinates of the level.
+
+Both tables here are written by ``make spare-tables`` from the final DEFs of
+both levels. ``make handoff`` and ``make check-spare-tables`` fail when they
+differ from those DEFs, when a spare is not fixed or not of its kind's master,
+or when a wrapper lacks a tie cell or has other than one of them driving its
+bit. ``make test-spare-tables`` shows each of these failing on a changed DEF.
+
 Known limitations
 -----------------
 
