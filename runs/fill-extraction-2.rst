@@ -25,11 +25,10 @@ the committed ones that differ only in ``files.def``.
    signoff run build/fill2/lrp_lanes_filled.toml --only parasitics -j 2 --out build/signoff/fill2_lanes_filled
    signoff run signoff/lrp_lanes.toml --only parasitics -j 2 --out build/signoff/fill2_lanes_unfilled
 
-Each run passed the group in 71 to 78 s:
+Each run passed the group in 71 to 78 s. The filled chip's run:
 
 .. code-block:: text
 
-   signoff 1.6d: lrp_chip (block, ihp-sg13g2); logs in /var/cache/lrp/wt-tgroup/signoff/fill2_filled
    PASS  parasitics   3 of 3 items passed, 71 s
    SIGNOFF PARTIAL lrp_chip (not signed off): 1 passed; not run: lock, design, ...
 
