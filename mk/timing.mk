@@ -66,3 +66,5 @@ test-timing-groups:
 	! cmp -s constraints/lrp_chip.sdc $(TIMING_TESTS)/virtual_ts_clk.sdc
 	$(call timing_expect_fail,empty_group,$(TIMING_TESTS)/virtual_ts_clk.sdc,$(TIMING_SIGNOFF)/parasitics,matches no)
 	$(call timing_expect_fail,missing_parasitics,constraints/lrp_chip.sdc,$(TIMING_TESTS)/none,cannot read)
+
+test-checks: test-timing-groups
