@@ -5,6 +5,7 @@ ADDRESS_ID = 0x00
 ADDRESS_CTRL = 0x01
 ADDRESS_IRQ_STATUS = 0x03
 ADDRESS_IRQ_MASK = 0x04
+ADDRESS_REVISION = 0x05
 ADDRESS_PERIOD = 0x08
 ADDRESS_IDLE_CYCLES = 0x0C
 ADDRESS_SEP = 0x0D
@@ -27,6 +28,11 @@ RANGE_LIMIT = 1 << 16
 SCORE_MASK = (1 << 25) - 1
 COUNTER_LIMIT = 0xFFFF
 PERIOD_MIN = 1024
+
+# REVISION OF 1.1
+BASE_REVISION = 0x01
+CHIP_METAL_REVISION = 0x0
+LANES_METAL_REVISION = 0x0
 
 # TIME UNITS
 # One unit is 1/3 ns, so a TS_CLK cycle (10 ns) and a CLK cycle (8.333 ns) are both whole.
@@ -67,6 +73,9 @@ class Registers:
         elif address == ADDRESS_WT_DATA:
             self.weight_memory[self.weight_address] = data
             self.weight_address = (self.weight_address + 1) & 0xFF
+
+    def revision(self, chip_metal=CHIP_METAL_REVISION, lanes_metal=LANES_METAL_REVISION):
+        return (BASE_REVISION << 8) | ((lanes_metal & 0xF) << 4) | (chip_metal & 0xF)
 
     def table(self, index):
         entries = self.weight_memory[index * ENTRIES:(index + 1) * ENTRIES]

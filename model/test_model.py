@@ -218,6 +218,15 @@ class Registers(unittest.TestCase):
         self.assertEqual(registers.weight_memory[0], 8)
         self.assertRaises(ValueError, registers.table, 0)
 
+    def test_revision(self):
+        registers = model.Registers()
+        self.assertEqual(registers.revision(), 0x0100)
+        self.assertEqual(registers.revision(chip_metal=1), 0x0101)
+        self.assertEqual(registers.revision(lanes_metal=0xA, chip_metal=3), 0x01A3)
+        before = vars(registers).copy()
+        registers.write(model.ADDRESS_REVISION, 0xFFFF)
+        self.assertEqual(vars(registers), before)
+
     def test_background_and_index(self):
         self.assertEqual(model.background_level([100, 0, 0, 0], [255, 0, 0, 0]), 99)
         self.assertEqual(model.background_level([512] * 4, [0xFFFF] * 4), 0xFFFF)

@@ -289,6 +289,7 @@ module lrp_chip (
   wire [$clog2(LANES/2)-1:0] lanes_sc_pair;
   wire [24:0] lanes_sc_even;
   wire [24:0] lanes_sc_odd;
+  wire [3:0]  lanes_metal_revision;
   wire [7:0]  lanes_scan_in;
   wire [7:0]  lanes_scan_out;
 
@@ -333,7 +334,8 @@ module lrp_chip (
     .lanes_sc_even        (lanes_sc_even),
     .lanes_sc_odd         (lanes_sc_odd),
     .lanes_scan_in        (lanes_scan_in),
-    .lanes_scan_out       (lanes_scan_out)
+    .lanes_scan_out       (lanes_scan_out),
+    .lanes_metal_revision (lanes_metal_revision)
   );
 
   lrp_lanes u_lanes (
@@ -362,6 +364,7 @@ module lrp_chip (
     .sc_pair        (lanes_sc_pair),
     .sc_even        (lanes_sc_even),
     .sc_odd         (lanes_sc_odd),
+    .metal_revision (lanes_metal_revision),
     .scan_en        (scan_en),
     .scan_in        (lanes_scan_in),
     .scan_out       (lanes_scan_out)

@@ -1,5 +1,8 @@
 // Lane array partition: broadcast pipeline, weight tables, lanes and score drain.
-module lrp_lanes #(parameter LANES = 20) (
+module lrp_lanes #(
+  parameter LANES = 20,
+  parameter [3:0] METAL_REVISION = 4'h0
+) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       bc_valid,
@@ -25,6 +28,7 @@ module lrp_lanes #(parameter LANES = 20) (
   input  wire [$clog2(LANES/2)-1:0] sc_pair,
   output wire [24:0]                sc_even,
   output wire [24:0]                sc_odd,
+  output wire [3:0]                 metal_revision,
   input  wire                       scan_en,
   input  wire [7:0]                 scan_in,
   output wire [7:0]                 scan_out
@@ -237,6 +241,23 @@ module lrp_lanes #(parameter LANES = 20) (
   // SCORE DRAIN
   assign sc_even = pair_scores[sc_pair * 50 +: 25];
   assign sc_odd = pair_scores[sc_pair * 50 + 25 +: 25];
+
+  // METAL REVISION
+  lrp_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_bit_0 (
+    .value (metal_revision[0])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[1])) u_metal_bit_1 (
+    .value (metal_revision[1])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[2])) u_metal_bit_2 (
+    .value (metal_revision[2])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[3])) u_metal_bit_3 (
+    .value (metal_revision[3])
+  );
 
   // SCAN
   assign scan_out = 8'd0;

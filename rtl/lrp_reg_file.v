@@ -1,5 +1,8 @@
 // Host register file in the CLK domain.
-module lrp_reg_file (
+module lrp_reg_file #(
+  parameter [7:0] BASE_REVISION = 8'h01,
+  parameter [3:0] METAL_REVISION = 4'h0
+) (
   input  wire         clk,
   input  wire         rst_n,
   // HOST ACCESS
@@ -39,7 +42,9 @@ module lrp_reg_file (
   input  wire [15:0]  count_range,
   input  wire [15:0]  count_cap,
   input  wire [15:0]  count_pixel_drop,
-  output reg          irq
+  output reg          irq,
+  // REVISION
+  input  wire [3:0]   lanes_metal_revision
 );
 
   localparam [6:0] ADDR_ID = 7'h00;
@@ -47,6 +52,7 @@ module lrp_reg_file (
   localparam [6:0] ADDR_STATUS = 7'h02;
   localparam [6:0] ADDR_IRQ_STATUS = 7'h03;
   localparam [6:0] ADDR_IRQ_MASK = 7'h04;
+  localparam [6:0] ADDR_REVISION = 7'h05;
   localparam [6:0] ADDR_IDLE_CYCLES = 7'h0C;
   localparam [6:0] ADDR_SEP = 7'h0D;
   localparam [6:0] ADDR_WT_ADDR = 7'h30;
@@ -72,6 +78,7 @@ module lrp_reg_file (
   wire        threshold_select;
   wire        wt_data_select;
   wire [2:0]  irq_clear;
+  wire [3:0]  metal_revision;
   integer     i;
   integer     t;
   integer     r;
@@ -198,6 +205,24 @@ module lrp_reg_file (
 
   assign host_wt_address = wt_address;
 
+  // METAL REVISION
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_bit_0 (
+    .value (metal_revision[0])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[1])) u_metal_bit_1 (
+    .value (metal_revision[1])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[2])) u_metal_bit_2 (
+    .value (metal_revision[2])
+  );
+
+  lrp_metal_bit #(.VALUE(METAL_REVISION[3])) u_metal_bit_3 (
+    .value (metal_revision[3])
+  );
+
   // READ DATA
 
   always @(*) begin
@@ -218,6 +243,7 @@ module lrp_reg_file (
         ADDR_STATUS: read_value = {13'd0, status_pixel_open, status_result_full, status_busy};
         ADDR_IRQ_STATUS: read_value = {13'd0, irq_status};
         ADDR_IRQ_MASK: read_value = {13'd0, irq_mask};
+        ADDR_REVISION: read_value = {BASE_REVISION, lanes_metal_revision, metal_revision};
         ADDR_IDLE_CYCLES: read_value = cfg_idle_cycles;
         ADDR_SEP: read_value = {7'd0, cfg_sep};
         ADDR_WT_ADDR: read_value = {8'd0, wt_address};

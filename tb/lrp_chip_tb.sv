@@ -8,6 +8,7 @@ module lrp_chip_tb;
   localparam logic [6:0] ADDR_STATUS      = 7'h02;
   localparam logic [6:0] ADDR_IRQ_STATUS  = 7'h03;
   localparam logic [6:0] ADDR_IRQ_MASK    = 7'h04;
+  localparam logic [6:0] ADDR_REVISION    = 7'h05;
   localparam logic [6:0] ADDR_PERIOD0     = 7'h08;
   localparam logic [6:0] ADDR_IDLE_CYCLES = 7'h0C;
   localparam logic [6:0] ADDR_SEP         = 7'h0D;
@@ -63,6 +64,7 @@ module lrp_chip_tb;
     int          mask;
     int          wt_address;
     logic [15:0] weight [256];
+    logic [15:0] revision;
 
     bit          open;
     bit          dropped;
@@ -137,6 +139,7 @@ module lrp_chip_tb;
         7'h00:          return 16'h4C52;
         7'h01:          return 0;
         7'h04:          return mask;
+        7'h05:          return revision;
         [7'h08:7'h0B]:  return period[address - 7'h08];
         7'h0C:          return idle;
         7'h0D:          return sep;
@@ -339,6 +342,7 @@ module lrp_chip_tb;
   int unsigned  random_state  = 1;
   real          clk_period    = 0.0;
   real          reset_ns      = 40.0;
+  logic [15:0]  revision      = 16'h0100;  // REVISION as built, from +revision= in hexadecimal
   bit           verbose       = 1'b0;
   bit           crosscheck    = 1'b0;
   bit           settings_done = 1'b0;
@@ -1034,6 +1038,7 @@ module lrp_chip_tb;
       realtime     clear_time;
 
       // reset values at every address
+      expect_read(ADDR_REVISION, revision, "REVISION after reset");
       check_registers("reset value", 1'b1);
       expect_read(ADDR_STATUS, 16'h0000, "reset value");
       expect_irq_status(0, "reset value");
@@ -1068,6 +1073,9 @@ module lrp_chip_tb;
           spi_write(7'(a), 16'hFFFF);
       spi_write(ADDR_IRQ_STATUS, 16'hFFFF);
       check_registers("after writes to read-only and unused addresses", 1'b1);
+      spi_write(ADDR_REVISION, ~revision);
+      spi_write(ADDR_REVISION, 16'h0000);
+      expect_read(ADDR_REVISION, revision, "REVISION after writes of its complement and of zero");
       expect_read(ADDR_STATUS, 16'h0000, "after writes to read-only and unused addresses");
       expect_irq_status(0, "after writes to read-only and unused addresses");
       for (int i = 0; i < 4; i++)
@@ -2466,13 +2474,16 @@ module lrp_chip_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.333;
+    if (!$value$plusargs("revision=%h", revision))
+      revision = 16'h0100;
     reset_ns     = 4.0 * (clk_period > TS_PERIOD ? clk_period : TS_PERIOD);
     verbose      = $test$plusargs("verbose");
     crosscheck   = $test$plusargs("crosscheck");
     random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
     model        = new(clk_period);
+    model.revision = revision;
     settings_done = 1'b1;
-    $display("test %s, seed %0d, CLK %0.3f ns", test_name, seed, clk_period);
+    $display("test %s, seed %0d, CLK %0.3f ns, REVISION %h", test_name, seed, clk_period, revision);
 
     board = new;
     #1;

@@ -8,7 +8,7 @@ LANES ?= 16
 # SIM_RUN, the four-state simulator's command, comes from the tool settings.
 -include $(ROOT)/tools/tools.mk
 
-LANES_RTL := $(addprefix $(ROOT)/rtl/,lrp_lanes.v lrp_lane.v lrp_clock_gate.v)
+LANES_RTL := $(addprefix $(ROOT)/rtl/,lrp_lanes.v lrp_lane.v lrp_clock_gate.v lrp_metal_bit.v)
 ENGINE_RTL := $(addprefix $(ROOT)/rtl/,lrp_engine.v lrp_sequencer.v lrp_phase_gen.v \
   lrp_table_loader.v lrp_weight_arbiter.v lrp_peak_finder.v lrp_refine.v lrp_drain.v \
   lrp_sram_ts.v lrp_sram_score.v lrp_sram_weight.v)

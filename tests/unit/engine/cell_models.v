@@ -1,4 +1,4 @@
-// Zero-delay model of the kit's gating cell for the unit benches.
+// Zero-delay models of the kit's gating and tie cells for the unit benches.
 `timescale 1ns/1ps
 module sg13g2_slgcp_1 (
   output wire GCLK,
@@ -17,5 +17,21 @@ module sg13g2_slgcp_1 (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module sg13g2_tiehi (
+  output wire L_HI
+);
+
+  assign L_HI = 1'b1;
+
+endmodule
+
+module sg13g2_tielo (
+  output wire L_LO
+);
+
+  assign L_LO = 1'b0;
 
 endmodule

@@ -17,6 +17,7 @@ module lanes_ports_tb;
 
   real         clk_period = 8.333;
   int unsigned seed       = 1;
+  logic [3:0]  revision   = 4'h0;   // the partition's metal revision, from +metal_revision= in hexadecimal
 
   logic                 clk            = 1'b0;
   logic                 rst_n          = 1'b0;
@@ -40,6 +41,7 @@ module lanes_ports_tb;
   logic [PAIR_BITS-1:0] sc_pair        = '0;
   wire  [24:0]          sc_even;
   wire  [24:0]          sc_odd;
+  wire  [3:0]           metal_revision;
   wire  [7:0]           scan_out;
 
   lrp_lanes dut (
@@ -68,6 +70,7 @@ module lanes_ports_tb;
     .sc_pair        (sc_pair),
     .sc_even        (sc_even),
     .sc_odd         (sc_odd),
+    .metal_revision (metal_revision),
     .scan_en        (1'b0),
     .scan_in        (8'd0),
     .scan_out       (scan_out)
@@ -80,6 +83,19 @@ module lanes_ports_tb;
     forever begin
       #(clk_period / 2.0);
       clk = ~clk;
+    end
+  end
+
+  // METAL REVISION
+  // The revision is a constant of the layout, so it must hold in reset and in every cycle after.
+  int revision_checks = 0;
+  bit revision_failed = 1'b0;
+
+  always @(negedge clk) begin
+    revision_checks++;
+    if (metal_revision !== revision && !revision_failed) begin
+      revision_failed = 1'b1;
+      fail($sformatf("metal_revision %b, expected %b", metal_revision, revision));
     end
   end
 
@@ -292,6 +308,8 @@ module lanes_ports_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.333;
+    if (!$value$plusargs("metal_revision=%h", revision))
+      revision = 4'h0;
     void'($urandom(seed));
     period[0] = 13'd1024;
     period[1] = 13'd8191;
@@ -314,6 +332,8 @@ module lanes_ports_tb;
       pass_of(FINE_TWO, $sformatf("first pass after reset, round %0d", round));
     end
 
+    if (revision_checks == 0)
+      fail("metal_revision never checked");
     if (errors == 0 && checked == 2 * PAIRS * (ROUNDS * (KINDS + 3) + 1))
       $display("BENCH PASS");
     else if (errors == 0)
