@@ -24,13 +24,34 @@ set monitor [$block findInst u_ptmon]
 set lanes [$block findInst u_lanes]
 
 # UTILIZATION
+# Spare cells of both levels are taken out of the used area and reported apart.
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr spare_cells
+  }
+}
+set file [open $::env(LANES_DEF)]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*-\s+spare_\S+\s+(\w+)\s+\+} $line -> name]} {
+    set master [[ord::get_db] findMaster $name]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr spare_cells
+  }
+}
+close $file
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set available [expr {$core_area - $keepout_side * $keepout_side}]
-set used [placeable_area $block]
+set used [expr {[placeable_area $block] - $spare_area}]
 set utilization [expr {$used / $available}]
 verdict utilization [expr {$utilization <= $utilization_target + $placement_growth}] \
   [format "%.1f%% of %.0f um2 (outline set for %.0f%%, placement may add %.0f points)" [expr {100 * $utilization}] \
     $available [expr {100 * $utilization_target}] [expr {100 * $placement_growth}]]
+puts [format "     spares                 %d cells of %.0f um2 in both levels, %.2f%% of the core" $spare_cells \
+  $spare_area [expr {100 * $spare_area / $available}]]
 
 # KEEP-OUT
 # The monitor fills the core's north-east corner, and nothing else reaches into it: no cell, and no wire

@@ -16,12 +16,21 @@ if {$width != $die_side || $height != $die_side} {
   lappend failures "die is $width x $height um, not $die_side um square"
 }
 set core [$block getCoreArea]
+# Spare cells are counted apart, so that the utilization is that of the design's own cells.
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW CORE_ANTENNACELL}} continue
   if {[string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
+  if {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
 }
 set utilization [expr {$cell_area / ([$core dx] * [$core dy] / double($micron * $micron))}]
 if {$utilization > 0.75} {
@@ -82,9 +91,10 @@ proc scan_loads {net {inverted 0}} {
   return $found
 }
 
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} { incr scan_flops }
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} { incr scan_flops }
 }
 set lengths {}
 set seen [dict create]
@@ -157,6 +167,8 @@ if {$high} {
 # VERDICT
 puts [format "floorplan check: die %.0f um, utilization %.1f%%, %d flops in chains of %s" \
   $width [expr {100 * $utilization}] [dict size $seen] [lsort -integer -unique $lengths]]
+puts [format "floorplan check: %d spare cells of %.0f um2, %.2f%% of the core" $spare_cells $spare_area \
+  [expr {100 * $spare_area / ([$core dx] * [$core dy] / double($micron * $micron))}]]
 foreach failure $failures {
   puts "floorplan check failed: $failure"
 }

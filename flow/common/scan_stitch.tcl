@@ -10,7 +10,7 @@ proc scan_stitch {in_ports out_ports} {
   # FLOPS BY PLACE
   set flops {}
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }

@@ -2,10 +2,17 @@ source flow/common/setup.tcl
 source flow/lrp_chip/settings.tcl
 source flow/lrp_chip/views.tcl
 source flow/lrp_chip/scan.tcl
+source flow/common/spares.tcl
 
 read_db $::env(FLOW_IN).odb
 source flow/common/timing.tcl
 set block [ord::get_db_block]
+
+# SPARE CELLS
+set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
+set islands [spare_islands $spare_pitch $spare_offset $spare_stagger $spare_clearance $strips $spare_reach]
+global_connect
+puts "place: $islands spare islands"
 
 # PAD NETS
 # Each port joins its pad directly, and the board's 10 pF lies beyond what the output pads' Liberty allows,
@@ -38,6 +45,8 @@ write_def $::env(FLOW_OUT).def
 write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
+lassign [spare_distances] cells worst nearest
+puts [format "place: %d logic cells, worst distance to a spare island %.1f um (%s)" $cells $worst $nearest]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

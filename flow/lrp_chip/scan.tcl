@@ -81,6 +81,7 @@ proc scan_stitch_chip {chains} {
   set flops {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL" || [[$inst findITerm SCD] getNet] ne "NULL"} continue
+    if {[string match spare_* [$inst getName]]} continue
     set clock [dict get $domain [string map {\\ {}} [$inst getName]]]
     if {![dict exists $rank $clock]} {
       error "scan: [$inst getName] is clocked by $clock, which no chain takes"

@@ -63,6 +63,18 @@ set top2_offset 50.0
 set place_density 0.60
 set scan_chains 8
 
+# SPARE CELLS
+# A staggered grid of islands in microns from the core's south-west corner. Row points farther than the
+# reach from every grid island get one more. The strip in front of the RES pads stays free for the pad
+# multiplexers, delay cells and pad registers that the clock tree script sets there.
+set spare_pitch {180 160}
+set spare_offset {90 80}
+set spare_stagger 1
+set spare_reach 140
+set spare_clearance $row_halo
+set spare_pad_patterns {u_pad_RES_*}
+set spare_pad_depth 40
+
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_cluster_diameter 120

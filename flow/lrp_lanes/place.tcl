@@ -1,10 +1,16 @@
 source flow/common/setup.tcl
 source flow/lrp_lanes/settings.tcl
 source flow/common/scan_stitch.tcl
+source flow/common/spares.tcl
 
 read_db $::env(FLOW_IN).odb
 source flow/common/timing.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# SPARE CELLS
+set islands [spare_islands $spare_pitch $spare_offset $spare_stagger $spare_clearance {} $spare_reach]
+global_connect
+puts "place: $islands spare islands"
 
 # FIRST PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -36,6 +42,8 @@ write_def $::env(FLOW_OUT).def
 write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
+lassign [spare_distances] cells worst nearest
+puts [format "place: %d logic cells, worst distance to a spare island %.1f um (%s)" $cells $worst $nearest]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -30,6 +30,15 @@ set top1_offset 18.9
 # PLACEMENT
 set place_density 0.78
 
+# SPARE CELLS
+# A square grid of islands in microns from the core's south-west corner, whose diagonal half-pitch is
+# 93 um
+set spare_pitch {132 132}
+set spare_offset {66 66}
+set spare_stagger 0
+set spare_reach 100
+set spare_clearance 4.0
+
 # CLOCK TREE
 set cts_cluster_size 8
 set cts_cluster_diameter 120
