@@ -94,27 +94,38 @@ available = core_area - keepout_area
 
 # CELLS AND MACROS
 # Fill and decap cells, pads, bond pads and pad fillers take no placement area. The partition counts
-# with its own cells, and the monitor stands in the keep-out.
+# with its own cells, and the monitor stands in the keep-out. Spare cells of both levels are counted
+# apart, so that the utilization is that of the design's own cells.
 skip = {("CORE", "SPACER"), "PAD", "COVER", "ENDCAP"}
 missing = sorted({c[1] for c in components if c[1] not in masters})
 if missing:
     fail(f"no LEF for {' '.join(missing[:5])}")
-own = [c for c in components if c[1] != arguments.partition and c[0] != arguments.keepout]
+own = [c for c in components if c[1] != arguments.partition and c[0] != arguments.keepout
+       and not c[0].startswith("spare_")]
 partitions = [c for c in components if c[1] == arguments.partition]
 if len(partitions) != 1:
     fail(f"{len(partitions)} instances of {arguments.partition} in {arguments.chip_def}")
 chip_cells = cell_area([c for c in own if masters[c[1]][2] == "CORE"], masters, skip)
 macros = cell_area([c for c in own if masters[c[1]][2] == "BLOCK"], masters, skip)
 _, _, lane_components = read_def(arguments.lanes_def)
-lane_cells = cell_area(lane_components, masters, skip)
+lane_missing = sorted({c[1] for c in lane_components if c[1] not in masters})
+if lane_missing:
+    fail(f"no LEF for {' '.join(lane_missing[:5])}")
+lane_cells = cell_area([c for c in lane_components if not c[0].startswith("spare_")], masters, skip)
 if lane_cells == 0:
     fail(f"no cells in {arguments.lanes_def}")
+spares = [c for c in components if c[0].startswith("spare_")]
+lane_spares = [c for c in lane_components if c[0].startswith("spare_")]
+spare_area = cell_area(spares, masters, skip)
+lane_spare_area = cell_area(lane_spares, masters, skip)
 
 used = chip_cells + macros + lane_cells
 utilization = 100 * used / available
 ok = utilization <= arguments.target + arguments.margin
 print(f"core {core_area:.0f} um2, keep-out {keepout_area:.0f} um2, available {available:.0f} um2")
 print(f"chip cells {chip_cells:.0f} um2, macros {macros:.0f} um2, partition cells {lane_cells:.0f} um2")
+print(f"spares apart: chip {len(spares)} cells of {spare_area:.0f} um2, partition {len(lane_spares)} cells of "
+      f"{lane_spare_area:.0f} um2, {100 * (spare_area + lane_spare_area) / available:.2f}% of the available core")
 print(f"{'PASS' if ok else 'FAIL'} utilization {arguments.stage} {utilization:.1f}% "
       f"(target {arguments.target:g}%, at most {arguments.target + arguments.margin:g}%)")
 sys.exit(0 if ok else 1)
