@@ -18,7 +18,7 @@ PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LANES PARTITION
 LANES := build/lrp_lanes
-LANES_RTL := rtl/lrp_lanes.v rtl/lrp_lane.v rtl/lrp_clock_gate.v
+LANES_RTL := rtl/lrp_lanes.v rtl/lrp_lane.v rtl/lrp_clock_gate.v rtl/lrp_metal_bit.v
 LANES_KEEP ?= lrp_lane
 LANES_SDC := constraints/lrp_lanes.sdc
 LANES_SETTINGS := flow/lrp_lanes/settings.tcl

@@ -3,7 +3,8 @@
   "files": [
     "rtl/lrp_lanes.v",
     "rtl/lrp_lane.v",
-    "rtl/lrp_clock_gate.v"
+    "rtl/lrp_clock_gate.v",
+    "rtl/lrp_metal_bit.v"
   ],
   "inc": [],
   "clocks": [
