@@ -1,0 +1,105 @@
+# METAL-ONLY ECO
+# make eco-NAME takes the folder eco/NAME: its RTL patch, an optional bench patch and its mapping. The
+# patched RTL is synthesized as the chip is, the mapping is applied to the routed and filled chip, the
+# changed nets are routed while every other net is held, the metal is refilled round the new wires, and
+# the ECO'd DEF, netlist and GDS are written to build/eco/NAME. The stage then proves both netlists
+# equal to the patched RTL and holds the GDS to the base on every layer below Metal1.
+ECO := build/eco
+ECO_BASE := $(CHIP)/6_final
+ECO_NAMES := $(patsubst eco/%/mapping,%,$(wildcard eco/*/mapping))
+ECO_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+ECO_FILL_WINDOW ?= 5.0
+ECO_FILL_GAP ?= 1.5
+
+# name, script, stage out, further settings
+eco_stage = mkdir -p $(ECO)/$(1)/logs && env FLOW_SDC=$(CHIP_SDC) LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+  FLOW_OUT=$(ECO)/$(1)/$(3) $(4) $(PNR_RUN) $(2) 2>&1 | tee $(ECO)/$(1)/logs/$(3).log > /dev/null
+
+# PATCHED COPIES
+# The patch names its files from the checkout's top, as git diff writes them.
+$(ECO)/%/rtl.patched: eco/%/rtl.patch $(CHIP_RTL)
+	rm -rf $(ECO)/$*/rtl $(ECO)/$*/tb
+	mkdir -p $(ECO)/$*
+	cp -r rtl $(ECO)/$*/rtl
+	cp -r tb $(ECO)/$*/tb
+	patch -d $(ECO)/$* -p1 --no-backup-if-mismatch -i $(CURDIR)/eco/$*/rtl.patch
+	if [ -f eco/$*/bench.patch ]; then patch -d $(ECO)/$* -p1 --no-backup-if-mismatch -i $(CURDIR)/eco/$*/bench.patch; fi
+	touch $@
+
+# SYNTHESIS OF THE CHANGE
+# The same recipe and settings as the chip's own netlist, on the patched copy
+$(ECO)/%/1_synth.v: $(ECO)/%/rtl.patched $(CHIP)/analog_pad.v $(CHIP_SDC) $(CHIP_VIEWS) tools/synth.tcl
+	mkdir -p $(ECO)/$*/logs $(ECO)/$*/synth
+	SYNTH_TOP=lrp_chip SYNTH_RTL="$$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" \
+	  SYNTH_RESET=RST_N SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" SYNTH_SEPARATOR=/ \
+	  SYNTH_OUT=$(ECO)/$*/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(ECO)/$*/logs/1_synth.log > /dev/null
+	cp $(ECO)/$*/synth/lrp_chip.v $@
+	python3 flow/common/eco_netlist.py diff $(CHIP)/1_synth.v $@ | tee $(ECO)/$*/netlist_diff.txt
+
+# MAPPING AND ROUTE
+$(ECO)/%/6_1_edit.def: $(ECO)/%/1_synth.v eco/%/mapping $(ECO_BASE).odb flow/lrp_chip/eco_metal.tcl flow/common/eco_netlist.py
+	$(call eco_stage,$*,flow/lrp_chip/eco_metal.tcl,6_1_edit,FLOW_IN=$(ECO_BASE) ECO_MAPPING=eco/$*/mapping \
+	  ECO_NETLIST=$(ECO)/$*/1_synth.v ECO_BASE_NETLIST=$(CHIP)/1_synth.v ECO_PREFIX=eco_$*)
+	grep '^eco:' $(ECO)/$*/logs/6_1_edit.log
+
+$(ECO)/%/6_2_route.def: $(ECO)/%/6_1_edit.def flow/common/eco_route.tcl
+	$(call eco_stage,$*,flow/common/eco_route.tcl,6_2_route,FLOW_IN=$(ECO)/$*/6_1_edit ECO_NETS=$(ECO)/$*/6_1_edit.nets \
+	  ECO_SETTINGS=flow/lrp_chip/settings.tcl ECO_VIEWS=flow/lrp_chip/views.tcl)
+	grep '^eco_route:' $(ECO)/$*/logs/6_2_route.log
+
+$(ECO)/%/6_3_spliced.def: $(ECO)/%/6_2_route.def flow/common/eco_def.py
+	python3 flow/common/eco_def.py splice --edited $(ECO)/$*/6_1_edit.def --routed $(ECO)/$*/6_2_route.def \
+	  --nets $(ECO)/$*/6_1_edit.nets --out $@
+
+# METAL FILL
+$(ECO)/%/6_final.def: $(ECO)/%/6_3_spliced.def flow/common/eco_refill.tcl $(FILL_RULES) flow/common/eco_def.py
+	$(call eco_stage,$*,flow/common/eco_refill.tcl,6_final,FLOW_IN=$(ECO)/$*/6_3_spliced ECO_NETS=$(ECO)/$*/6_1_edit.nets \
+	  ECO_VIEWS=flow/lrp_chip/views.tcl FILL_RULES=$(FILL_RULES) FILL_WINDOW=$(ECO_FILL_WINDOW) FILL_GAP=$(ECO_FILL_GAP))
+	grep '^eco_refill:' $(ECO)/$*/logs/6_final.log
+	python3 flow/common/eco_def.py compare --base $(ECO_BASE).def --changed $@ --nets $(ECO)/$*/6_1_edit.nets \
+	  | tee $(ECO)/$*/held_nets.log
+
+$(ECO)/%/6_final.v $(ECO)/%/6_final.odb: $(ECO)/%/6_final.def ;
+
+# GDS
+# The chip's own merge, seal ring and Activ and GatPoly fill, on the ECO'd DEF
+$(ECO)/%/6_merged.gds: $(ECO)/%/6_final.def flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
+	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$< -rd top=lrp_chip \
+	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
+	  -rd keepout_cells=lrp_ptmon -rd out_file=$@ 2>&1 | tee $(ECO)/$*/logs/6_merged.log
+
+$(ECO)/%/6_sealed.gds: $(ECO)/%/6_merged.gds
+	$(chip_klayout_kit) -r $(CHIP_KLAYOUT_SCRIPTS)/sealring.py -rd width=$(chip_die_side) -rd height=$(chip_die_side) \
+	  -rd input=$< -rd output=$@ 2>&1 | grep -v 'already destroyed' | tee $(ECO)/$*/logs/6_sealed.log
+
+$(ECO)/%/6_final.gds: $(ECO)/%/6_sealed.gds flow/common/fill_feol.py
+	$(KLAYOUT) -zz -r flow/common/fill_feol.py -rd input=$< -rd top=lrp_chip -rd output=$@ 2>&1 \
+	  | tee $(ECO)/$*/logs/6_feol.log
+
+# BASE LAYERS
+# Cells never move in a metal-only change, so every layer below Metal1, fill included, equals the base.
+check_base_layers = python3 scripts/check_base_layers.py --layer-map $(ECO_LAYER_MAP) --top lrp_chip --threads $(THREADS) $(1) $(2)
+
+$(ECO)/%/base_layers.log: $(ECO)/%/6_final.gds scripts/check_base_layers.py $(CHIP)/6_final.gds
+	$(call check_base_layers,$(CHIP)/6_final.gds,$<) > $@.new; status=$$?; grep -v 'equal$$' $@.new; mv $@.new $@; exit $$status
+
+.PHONY: $(addprefix eco-,$(ECO_NAMES))
+$(addprefix eco-,$(ECO_NAMES)): eco-%: $(ECO)/%/base_layers.log $(ECO)/%/6_final.v
+
+# TESTS OF THE BASE-LAYER CHECK
+# A copy of the base GDS with one standard cell moved by a site, and one with one Activ fill tile removed
+ECO_TESTS := $(CHECKS)/tests/base_layers
+
+.PHONY: test-base-layers
+test-checks: test-base-layers
+test-base-layers: $(CHIP)/6_final.gds
+	mkdir -p $(ECO_TESTS)
+	for fault in moved_cell removed_fill; do \
+	  $(KLAYOUT) -zz -r flow/common/eco_plant.py -rd input=$(CHIP)/6_final.gds -rd top=lrp_chip -rd fault=$$fault \
+	    -rd output=$(ECO_TESTS)/$$fault.gds || exit 1; \
+	done
+	$(call expect_fail,$(call check_base_layers,$(CHIP)/6_final.gds,$(ECO_TESTS)/moved_cell.gds),base_layers_moved_cell)
+	$(call expect_fail,$(call check_base_layers,$(CHIP)/6_final.gds,$(ECO_TESTS)/removed_fill.gds),base_layers_removed_fill)
+
+.PRECIOUS: $(ECO)/%/rtl.patched $(ECO)/%/1_synth.v $(ECO)/%/6_1_edit.def $(ECO)/%/6_2_route.def $(ECO)/%/6_3_spliced.def \
+  $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds
