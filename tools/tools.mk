@@ -18,6 +18,8 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 # EQUIVALENCE
 # tools/equiv.sh TOP NETLIST FOLDER RTL..: proves the netlist equal to the RTL in functional mode.
 EQUIV_RUN = tools/equiv.sh
+# tools/equiv_chip.sh NETLIST FOLDER RTL..: the same for a netlist of the whole chip, from RST_N low.
+EQUIV_CHIP_RUN = tools/equiv_chip.sh
 
 # SIMULATION
 SIM_RUN = $(SIM) sim
