@@ -83,8 +83,40 @@ check_base_layers = python3 scripts/check_base_layers.py --layer-map $(ECO_LAYER
 $(ECO)/%/base_layers.log: $(ECO)/%/6_final.gds scripts/check_base_layers.py $(CHIP)/6_final.gds
 	$(call check_base_layers,$(CHIP)/6_final.gds,$<) > $@.new; status=$$?; grep -v 'equal$$' $@.new; mv $@.new $@; exit $$status
 
+# EQUIVALENCE
+# The netlist of the change and the ECO'd netlist are each proved equal to the patched RTL. A proof that
+# fails or gives no answer stops the stage.
+$(ECO)/%/equiv_synth.passed: $(ECO)/%/1_synth.v tools/equiv_chip.sh
+	THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $< $(ECO)/$*/equiv_synth $$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v \
+	  > $(ECO)/$*/logs/equiv_synth.log 2>&1 || { tail -3 $(ECO)/$*/logs/equiv_synth.log; exit 1; }
+	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO)/$*/logs/equiv_synth.log
+	touch $@
+
+$(ECO)/%/equiv_final.passed: $(ECO)/%/6_final.def tools/equiv_chip.sh
+	THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$*/6_final.v $(ECO)/$*/equiv_final $$(ls $(ECO)/$*/rtl/*.v) \
+	  $(CHIP)/analog_pad.v > $(ECO)/$*/logs/equiv_final.log 2>&1 || { tail -3 $(ECO)/$*/logs/equiv_final.log; exit 1; }
+	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO)/$*/logs/equiv_final.log
+	touch $@
+
 .PHONY: $(addprefix eco-,$(ECO_NAMES))
-$(addprefix eco-,$(ECO_NAMES)): eco-%: $(ECO)/%/base_layers.log $(ECO)/%/6_final.v
+$(addprefix eco-,$(ECO_NAMES)): eco-%: $(ECO)/%/base_layers.log $(ECO)/%/equiv_synth.passed $(ECO)/%/equiv_final.passed
+
+# DESIGN FOR SIGN-OFF
+# design.json with the patched RTL and bench, and with each bench run given the folder's bench.args
+$(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
+	python3 -c 'import json, sys; \
+	  folder, extra = sys.argv[1], open(sys.argv[2]).read().split() if len(sys.argv) > 2 else []; \
+	  design = json.load(open("design.json")); \
+	  design["files"] = [name.replace("rtl/", folder + "/rtl/", 1) for name in design["files"]]; \
+	  bench = design["bench"]; \
+	  bench["files"] = [folder + "/" + name for name in bench["files"]]; \
+	  bench["inc"] = [folder + "/" + name for name in bench["inc"]]; \
+	  bench["plusargs"] = [" ".join([run] + extra) for run in bench["plusargs"]]; \
+	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
+
+.PHONY: $(addprefix signoff-eco-,$(ECO_NAMES))
+$(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json
+	$(SIGNOFF) run signoff/lrp_chip_$*.toml -j $(THREADS) --out build/signoff/eco_$*
 
 # TESTS OF THE BASE-LAYER CHECK
 # A copy of the base GDS with one standard cell moved by a site, and one with one Activ fill tile removed
