@@ -108,3 +108,9 @@ model = ["views/lrp_ptmon_model.v"]
 top = "lanes_ports_tb"
 files = ["tests/unit/engine/lanes_ports_tb.sv"]
 plusargs = ["+seed=1"]
+
+# REVISION
+[[allow]]
+what = "constant_output"
+names = ["metal_revision"]
+reason = "the partition's metal revision, each bit driven by one of its wrapper's two tie cells so that a metal-only change can move it to the other"
