@@ -967,9 +967,10 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization is standard-cell plus macro area over the core area less the
-keep-out. The partition counts with its own cells, as in the flat chip. The
-figures below are those of the utilization check on the placed chip
-(checks-utilization).
+keep-out. The partition counts with its own cells, as in the flat chip. Spare
+cells of both levels are left out and reported apart, so the figure stays that
+of the design's own cells. The figures below are those of the utilization check
+on the placed chip (checks-utilization, chip-spares-1).
 
 .. list-table::
    :header-rows: 1
@@ -997,14 +998,17 @@ figures below are those of the utilization check on the placed chip
      - 28,127
      - 236.8 x 118.78
    * - partition cells
-     - 423,356
-     - routed partition (lanes-route-3)
+     - 425,669
+     - routed partition, spares excluded
    * - other cells
-     - 356,836
-     - placed chip, pads and fill excluded
+     - 356,513
+     - placed chip, pads, fill and spares excluded
    * - total
-     - 1,308,436
-     - 52.4% of the available area
+     - 1,310,426
+     - 52.5% of the available area
+   * - spare cells, apart
+     - 15,771
+     - 700 at the chip and 360 in the partition, 0.63% of the available area
 
 The check allows one point above the 52% target for the buffers that repair adds
 after the outline is fixed. The routed chip reads 53.3%, which the check does
@@ -1073,6 +1077,131 @@ repair (measured from placement to routing at 16 lanes), at 70% utilization:
 to 800 x 800 um (lanes-floorplan-2). The 720 um outline of the 16-lane plan
 refused the 20-lane netlist. The routed partition holds 423,356 um² of cells,
 67.7% of its core (lanes-route-3). It has 4,257 flops (lanes-synth-3).
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells, so that a late fix can be made in
+metal alone. An island is one row of ten abutted cells, chosen for the fixes
+that this design is likely to need: a changed condition, an inverted or
+gated enable, a selected source, a stronger drive and one more register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - kind
+     - master
+     - use
+   * - ``nand``, ``nor``
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - two-input gates of both polarities
+   * - ``inverter_a``, ``inverter_b``
+     - sg13g2_inv_1
+     - polarity changes, two to an island
+   * - ``mux``
+     - sg13g2_mux2_1
+     - a new select between two sources
+   * - ``and_or``
+     - sg13g2_a21o_1
+     - an added term in an enable or a clear
+   * - ``buffer``
+     - sg13g2_buf_4
+     - a strong driver for a longer or heavier net
+   * - ``flop``
+     - sg13g2_sdfrbpq_1
+     - the scan flop with asynchronous reset that the scan swap uses
+   * - ``tie_low``, ``tie_high``
+     - sg13g2_tielo, sg13g2_tiehi
+     - constants for the island's own inputs and for a fix
+
+An island is 39.36 x 3.78 um (148.8 um²). Its cells are named
+``spare_<NNN>_<kind>``, with the island number ``NNN`` counted from 000 row by
+row from the south-west, and its tie nets are ``spare_<NNN>_low`` and
+``spare_<NNN>_high``. At the chip the partition's own islands appear as
+``u_lanes/spare_...``. The ECO stage finds the spares by this prefix, and
+``make check-spares`` lists them with master, place and orientation in
+``build/lrp_chip/spares.csv`` and ``build/lrp_lanes/spares.csv``.
+
+Every input of an island, the flop's CLK and RESET_B included, is on its
+``spare_<NNN>_low`` net, so the flop is held in reset and its Q is a known 0.
+Every other output is open, and no spare flop is on a scan chain (the scan
+stitch skips the ``spare_`` names). The tie_high cell drives only its own net.
+
+The islands are placed by ``flow/common/spares.tcl`` right after the placement
+stage reads its database, ahead of the first global placement. They are
+FIXED, and cells and tie nets are dont_touch, flops included: their clock pin
+is on a tie net, so the tree builder never sees them. Repair, the tree, the
+test-mode hold repair, routing, the ECO stage and fill leave them where they
+are. ``make check-spares`` holds each level's final DEF to the spares of its
+placed database (master, place, orientation, FIXED, tie nets, open outputs, no
+scan chain) and fails on a moved or rewired spare.
+
+Grid
+~~~~
+
+The islands stand on a grid over the standard-cell area, in microns from the
+core's south-west corner, set per level in its settings. A grid point takes
+the nearest legal place within half a pitch, off macros, their 4 um halo,
+placement blockages and the pad strips below. Then every point of the rows
+that is still farther from an island than the level's reach gets one more,
+inside a soft-blocked channel only where nothing outside reaches.
+
+- ``lrp_lanes``: a square grid of 132 um from 66 um. The half-diagonal,
+  93 um, bounds the distance, and no island needs adding.
+- ``lrp_chip``: a staggered grid of 180 x 160 um from 90, 80 um, with a reach
+  of 140 um. A 100 um reach over every row asked for about 120 islands
+  (5.5% of the cells), because the macros and channels cut the rows into
+  many pieces. The 40 um strip in front of the RES pads is left free for the
+  pad multiplexers, the RES_CLK delay cell and the pad registers, whose data-to-clock
+  skew at the pads has the least margin of the chip's budgets.
+
+The distance is measured on the final DEF, from the centre of each logic cell
+(fill, antenna cells and the spares themselves excluded) to the centre of the
+nearest island.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - figure
+     - ``lrp_lanes``
+     - ``lrp_chip`` (own cells)
+   * - islands
+     - 36 (36 on the grid)
+     - 70 (61 on the grid, 9 added)
+   * - spare cells
+     - 360
+     - 700
+   * - spare area
+     - 5,356 um²
+     - 10,415 um²
+   * - share of placed cells
+     - 1.83% of 19,717
+     - 3.15% of 22,248
+   * - worst distance
+     - 92.1 um
+     - 118.6 um
+
+The chip's worst cells lie in the bottom rows next to the south pads and at
+the core's west edge. The utilization check and the floorplan checks count the
+spares apart (Utilization above).
+
+Sign-off judges the spares like any other cell (chip-spares-1):
+
+- Structure, equivalence and the RTL comparison pass with no entry for them.
+  Their open outputs and tied inputs are not reported.
+- The electrical check passes, although each tie_low net has 18 pins against
+  the library's fanout limit of 8, which repair leaves alone (RSZ-9918).
+- No timed endpoint is added, since every pin of a spare flop is constant.
+- The partition's DRC and LVS pass with its islands.
+- Their open outputs carry no parasitics, so the flat checks must leave
+  ``u_lanes/spare_*`` out of their count of unannotated partition drivers.
+
+The spares cost the chip 0.070 ns of setup at slow (+0.285 ns on the SPI_MOSI
+input, against +0.355 ns in 1.0) and 0.007 ns of hold, and the partition
+0.050 ns of setup. The RES skew at slow is 0.948 ns against 0.939 ns. None of
+these paths passes through an island. They come from the changed placement.
 
 Power
 -----
