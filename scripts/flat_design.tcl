@@ -58,13 +58,16 @@ if {$::env(CHECK_CHIP_PARASITICS) eq "estimate"} {
   puts "parasitics: chip $::env(CHECK_CHIP_SPEF), partition $::env(CHECK_LANES_SPEF)"
 }
 
-# Every net of the partition must take its parasitics from the partition's file.
+# Every net of the partition must take its parasitics from the partition's file. The open outputs of
+# the spares and of the revision wrappers' idle tie cells have no wire, so they carry none.
 set unannotated_file $::env(CHECK_OUT)/unannotated_$corner.txt
 report_parasitic_annotation -report_unannotated > $unannotated_file
 set file [open $unannotated_file]
 set lines [split [read $file] \n]
 close $file
-set inside [llength [lsearch -all $lines { u_lanes/*}]]
+set inside [lsearch -all -inline $lines { u_lanes/*}]
+set inside [lsearch -all -inline -not $inside { u_lanes/spare_*}]
+set inside [llength [lsearch -all -inline -not $inside { u_lanes/u_metal_bit_*}]]
 puts "drivers without parasitics: [llength [lsearch -all $lines { *}]] (ports, ties and unloaded pins among them)"
 if {$inside} {
   puts "FAIL $::check_name: $inside drivers in u_lanes without parasitics (see $unannotated_file)"
