@@ -143,6 +143,12 @@ scheme = "qualified"
 from = ["u_core.u_spi_slave.read_hold"]
 reason = "read data held until the next request, and loaded into the shift register a turnaround byte after the acknowledge"
 
+[[crossing]]
+scheme = "static"
+from = ["u_lanes.metal_revision"]
+to = ["u_core.u_reg_file.host_read_data"]
+reason = "the partition's metal revision, driven inside it by tie cells, so it never changes while the chip runs"
+
 # PLATFORM
 # The kit's cells with its I/O cells, whose LEF the pad ring needs, and the flow platform's bond pad
 [platform]
