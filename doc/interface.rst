@@ -334,6 +334,12 @@ RST_N.
      - RW
      - 0x0000
      - [2:0] enables of the IRQ_STATUS bits
+   * - 0x05
+     - REVISION
+     - RO
+     - 0x0100
+     - [15:8] BASE_REVISION; [7:4] metal revision of ``lrp_lanes``; [3:0]
+       metal revision of the chip
    * - 0x08 to 0x0B
      - PERIOD0 to PERIOD3
      - RW
@@ -409,6 +415,36 @@ Configuration registers (PERIOD, IDLE_CYCLES, SEP, BG_K, BG_THR) should be
 written while STATUS.busy is 0. A write while busy takes effect at once, the
 results of pixels in flight may use the old or the new value, and every such
 pixel still gives exactly one record.
+
+Revision
+--------
+
+REVISION tells the host which masks the part was made with. BASE_REVISION is a
+constant of the RTL and changes with a revision that changes every layer. The
+metal revision changes with a revision that changes metal and via layers only.
+Each of its eight bits is driven by one cell of its own pair of tie cells (one
+high, one low), and a metal-only change moves the bit's net to the other cell.
+Bits [3:0] are the chip's own (``u_core/u_reg_file/u_metal_bit_0`` to ``_3``),
+and bits [7:4] come from the partition (``u_lanes/u_metal_bit_0`` to ``_3``, on
+its ``metal_revision[3:0]`` port), so a metal-only change of either level
+shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 22 24
+
+   * - release
+     - BASE_REVISION
+     - partition metal revision
+     - chip metal revision
+     - REVISION reads
+   * - 1.1
+     - 0x01
+     - 0x0
+     - 0x0
+     - 0x0100
+
+REVISION holds its value through every reset, and writes to it are ignored.
 
 Interrupt
 ---------
