@@ -202,7 +202,14 @@ while {[llength $waiting]} {
   set y [expr {([tcl::mathop::+ {*}[lmap point $best_points {lindex $point 1}]]) / [llength $best_points]}]
   set choice ""
   set distance 0
-  foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+  # an inverter may be either of an island's two
+  set candidates {}
+  dict for {island_kind insts} $free {
+    if {$island_kind eq $kind || [string match ${kind}_? $island_kind]} {
+      lappend candidates {*}$insts
+    }
+  }
+  foreach inst $candidates {
     if {$inst in $used} continue
     lassign [term_point [lindex [$inst getITerms] 0]] spare_x spare_y
     set length [expr {hypot($spare_x - $x, $spare_y - $y)}]
