@@ -118,13 +118,16 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json
 	$(SIGNOFF) run signoff/lrp_chip_$*.toml -j $(THREADS) --out build/signoff/eco_$*
 
-# TESTS OF THE BASE-LAYER CHECK
-# A copy of the base GDS with one standard cell moved by a site, and one with one Activ fill tile removed
-ECO_TESTS := $(CHECKS)/tests/base_layers
+# TESTS OF THE STAGE'S CHECKS
+# The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
+# one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
+# held net's first wire moved by a track; and the proof of that ECO'd netlist against the unpatched RTL.
+ECO_TESTS := $(CHECKS)/tests/eco
+ECO_TEST_NAME := metal_revision_1
 
-.PHONY: test-base-layers
-test-checks: test-base-layers
-test-base-layers: $(CHIP)/6_final.gds
+.PHONY: test-eco
+test-checks: test-eco
+test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def
 	mkdir -p $(ECO_TESTS)
 	for fault in moved_cell removed_fill; do \
 	  $(KLAYOUT) -zz -r flow/common/eco_plant.py -rd input=$(CHIP)/6_final.gds -rd top=lrp_chip -rd fault=$$fault \
@@ -132,6 +135,13 @@ test-base-layers: $(CHIP)/6_final.gds
 	done
 	$(call expect_fail,$(call check_base_layers,$(CHIP)/6_final.gds,$(ECO_TESTS)/moved_cell.gds),base_layers_moved_cell)
 	$(call expect_fail,$(call check_base_layers,$(CHIP)/6_final.gds,$(ECO_TESTS)/removed_fill.gds),base_layers_removed_fill)
+	awk '!moved && /^    - _00001_ / { net = 1 } net && /\+ ROUTED Metal/ { $$4 += 480; moved = 1; net = 0 } { print }' \
+	  $(ECO)/$(ECO_TEST_NAME)/6_final.def > $(ECO_TESTS)/held_net_moved.def
+	$(call expect_fail,python3 flow/common/eco_def.py compare --base $(ECO_BASE).def --changed $(ECO_TESTS)/held_net_moved.def \
+	  --nets $(ECO)/$(ECO_TEST_NAME)/6_1_edit.nets,eco_held_net_moved)
+	$(call expect_fail,THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$(ECO_TEST_NAME)/6_final.v $(ECO_TESTS)/equiv_unpatched \
+	  $(CHIP_RTL) $(CHIP)/analog_pad.v > $(ECO_TESTS)/equiv_unpatched.log 2>&1 || \
+	  { grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_TESTS)/equiv_unpatched.log | sed 's/^/FAIL equivalence: /'; false; },eco_equiv_unpatched_rtl)
 
 .PRECIOUS: $(ECO)/%/rtl.patched $(ECO)/%/1_synth.v $(ECO)/%/6_1_edit.def $(ECO)/%/6_2_route.def $(ECO)/%/6_3_spliced.def \
   $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds
