@@ -114,6 +114,21 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	  bench["plusargs"] = [" ".join([run] + extra) for run in bench["plusargs"]]; \
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
 
+# A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence and timing
+# are judged by a copy of metal revision 1's, made for its files, without the goals and with the clock
+# tree left out of the frozen table, since a spare flop joins a tree.
+ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack
+$(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read().replace("metal_revision_1", sys.argv[2]); \
+	  text = re.sub(r"\n\[\[goal\]\]\nfigure = \"[a-z_]*\"\nmax = [0-9]+\n", "\n", text); \
+	  text = text.replace("\"clock_tree\", ", ""); \
+	  text = re.sub(r"reason = \"metal revision 1 [^\n]*", "reason = \"a trial of the stage\"", text); \
+	  open(sys.argv[3], "w").write(text)' $< $* $@
+
+.PHONY: $(addprefix check-eco-,$(ECO_NAMES))
+$(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/signoff.toml
+	$(SIGNOFF) run $(ECO)/$*/signoff.toml --only $(ECO_TRIAL_CHECKS) -j $(THREADS) --out build/signoff/eco_$*
+
 .PHONY: $(addprefix signoff-eco-,$(ECO_NAMES))
 $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json
 	$(SIGNOFF) run signoff/lrp_chip_$*.toml -j $(THREADS) --out build/signoff/eco_$*

@@ -1,0 +1,157 @@
+Metal-only ECO stage
+====================
+
+A late fix to a released chip is made in metal alone. The stage takes the routed and filled chip of
+the release (``build/lrp_chip/6_final``), rewires spare cells and revision tie cells by a mapping that
+is written for the fix, routes only the nets whose pins changed and writes the ECO'd DEF, netlist and
+GDS. Cells never move and none is added or removed, so every layer below Metal1 stays as it was and
+only the Metal1 to Metal5 wiring, its vias and its fill differ. The frozen design's RTL and scripts stay
+as they are, so make still rebuilds the release's database from the checkout.
+
+Each fix has a folder of its own in ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``rtl.patch``
+     - the RTL change, as ``git diff`` writes it from the checkout's top
+   * - ``bench.patch``
+     - the bench change, where the fix changes what the bench must see (optional)
+   * - ``bench.args``
+     - plusargs added to every bench run in sign-off, such as ``+revision=0101`` (optional)
+   * - ``mapping``
+     - the gates and constants of the fix, by the rule below
+
+Steps
+-----
+
+``make eco-NAME THREADS=4`` runs these steps into ``build/eco/NAME``:
+
+#. ``rtl/`` and ``tb/`` are copied and patched.
+#. The patched RTL is synthesized with the chip's own synthesis recipe and settings into
+   ``1_synth.v``. ``netlist_diff.txt`` counts its cells by master against the release's
+   ``1_synth.v`` and lists registers added or removed and the loads of every revision tie cell.
+#. The mapping is applied to the release's database (``flow/lrp_chip/eco_metal.tcl``). The wires of
+   every net that gained or lost a pin are destroyed, and the nets are listed in ``6_1_edit.nets``.
+#. The changed nets are routed in a scratch session (``flow/common/eco_route.tcl``). Every other net
+   becomes a special net there, its wires and vias turned into special shapes of exactly its metal,
+   and the metal fill is set aside. The router then routes the changed nets around shapes that it
+   cannot move. The router's own incremental mode moves neighbouring wires and clock trunks to make
+   way, which a metal-only change must not do. The route must end with no violation in the router's
+   check, which reads the held shapes too.
+#. The changed nets' wiring is spliced into the edited DEF (``flow/common/eco_def.py``).
+#. The metal fill is refilled round the new wires (``flow/common/eco_refill.tcl``). Each wire and via
+   grown by 5 um on its own layer is a window, and windows that come within 1.5 um of each other are
+   joined. Every fill shape that touches a window is removed, and the window less 1.5 um at its edge
+   is filled again with the rules of the fill stage (``flow/common/fill_metal.json``), so new tiles
+   keep 1.5 um from the fill that stays. TopMetal fill is not touched.
+#. ``eco_def.py compare`` holds the ECO'd DEF to the release's: every component and pin line is
+   unchanged, and every net that the stage did not name keeps its pins and its wiring as written.
+#. The GDS is made with the chip's own merge, seal ring and Activ and GatPoly fill scripts.
+#. ``scripts/check_base_layers.py`` compares the ECO'd GDS with the release's on every base layer.
+#. The netlist of the change and the ECO'd netlist are each proved equal to the patched RTL in
+   functional mode (``$(EQUIV_CHIP_RUN)``, see ``tools/README.rst``). A proof that fails or gives no
+   answer stops the stage.
+
+Mapping
+-------
+
+The mapping names the gates of the fix as spare kinds and joins their pins to nets of the routed
+database. A fix is written by hand from the netlist of the change, because no tool computes a
+functional patch, and the proof of the ECO'd netlist against the patched RTL shows that it is
+complete. One statement stands on each line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Statement
+     - Effect
+   * - ``gate NAME KIND PIN=TARGET ..``
+     - the nearest free spare of the kind takes the gate, with each pin named joined to its target
+   * - ``move INSTANCE/PIN TARGET``
+     - a load of the routed database leaves its net for the target
+   * - ``open INSTANCE/PIN``
+     - an output of a replaced cell is disconnected, and the cell stays where it is
+   * - ``tie WRAPPER high|low``
+     - a revision bit's loads move to the wrapper's other tie cell
+
+A target is ``net:NAME`` (a net of the routed database), ``pin:INSTANCE/PIN`` (the net on that pin
+now) or ``new:NAME`` (a net of the fix, created with the prefix ``eco_NAME_``). Registers keep their
+names through synthesis and layout, so boundary nets are best found by a register's pin, such as
+``pin:u_core/u_reg_file/irq$_DFF_PN0_/D``. Cell and net names of synthesis also survive in the
+layout, and a net such as ``net:_03415_`` may be named where no register pin reaches it.
+
+The rules for spares:
+
+* A kind is the suffix of the spare's name (``nand``, ``nor``, ``inverter``, ``mux``, ``and_or``,
+  ``buffer``, ``flop``). ``inverter`` takes either of an island's two.
+* A spare is free while every input is on its own island's ``spare_NNN_low`` net and its output is
+  open. Spares inside the partition are not used by the chip's stage.
+* Gates are taken one at a time, the one with the most pins already placed first. Each takes the free
+  spare of its kind whose centre lies nearest the centre of the pins that it joins.
+* Pins that the mapping does not name stay on the island's tie-low net. A spare flop therefore keeps
+  SCE and SCD low, and its CLK and RESET_B must be named, on a clock tree leaf net and on the reset of
+  its domain.
+
+A revision bit is a pair of tie cells (``WRAPPER/u_tie_high``, ``WRAPPER/u_tie_low``). The bit's loads
+are the pins that the other tie cell drives in the release's ``1_synth.v``, and the fix's netlist must
+give the new tie cell as many. The pins are moved by name, never the whole net, because placement's
+repair can leave one tie cell serving the loads of several wrappers.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fails on
+   * - route check of ``eco_route.tcl``
+     - any violation of the router's rules after the changed nets are routed
+   * - ``eco_def.py compare``
+     - a component or pin line that differs, a net outside the changed ones with other pins or wiring,
+       or a net added or removed without being named
+   * - ``check_base_layers.py``
+     - any difference between two GDS files, flattened and compared by XOR, on a layer below Metal1
+   * - equivalence
+     - a netlist that is not proved equal to the patched RTL, or a proof with no answer
+
+``check_base_layers.py`` takes its layers from the kit's layer properties at run time. Every layer
+and datatype is compared but those of Metal1 to Metal5, Via1 to Via4, TopMetal1, TopMetal2, TopVia1
+and TopVia2, which the script names when it runs. Wells, implants, Activ, GatPoly, Cont and their fill
+and no-fill datatypes are among the 257 compared, and so is any layer that either file holds and the
+map lacks. The XOR runs cell by cell over the flattened geometry (about 40 s for the chip), and
+``--flat`` makes it a plain flat XOR.
+
+``make test-eco``, which ``make test-checks`` runs, shows each of the last three failing on a bad
+input: a copy of the release's GDS with one standard cell moved by a site, one with one Activ fill
+tile removed, the ECO'd DEF of metal revision 1 with one held wire moved by a track, and that ECO's
+netlist proved against the unpatched RTL.
+
+Sign-off
+--------
+
+A released fix has its own sign-off configuration, ``signoff/lrp_chip_NAME.toml``. It includes the
+chip's locked limits, judges the ECO'd files and the patched design (``build/eco/NAME/design.json``,
+made by make), and holds the layout to the release's final DEF by a ``[frozen]`` table. Its goals
+allow no cell added, removed or moved and bound the nets rerouted. ``make signoff-eco-NAME`` runs it
+into ``build/signoff/eco_NAME``.
+
+A trial is not released and has no configuration of its own. ``make check-eco-NAME`` judges its
+bench, gate-level runs, equivalence, frozen layout and timing with a copy of metal revision 1's, made
+for its files.
+
+Use
+---
+
+#. Write the RTL change and, where needed, the bench change, and save each as a patch in
+   ``eco/NAME/``.
+#. Synthesize it (``make build/eco/NAME/1_synth.v``) and read ``netlist_diff.txt`` and the changed
+   cone in ``1_synth.v``.
+#. Write the mapping in spare kinds and run ``make eco-NAME``. The log ``6_1_edit.log`` names the
+   spares taken and every changed net.
+#. Run the fix's sign-off, and record the run in ``runs/``.
+
+The stage's runs are recorded in ``runs/eco-metal-revision-1.rst`` and ``runs/eco-trial-1.rst``.
