@@ -9,11 +9,12 @@ gds = "build/eco/metal_revision_1/6_final.gds"
 
 # METAL-ONLY CHANGE
 # Against the released chip's final DEF: the same cells in the same places, fill included, the same
-# ports, pins, outline and clock tree, and only wires, vias and fill on the signal metals changed.
+# ports, pins, outline and clock tree, and the top metals of the supply grid untouched. Only wires,
+# vias and fill on Metal1 to Metal5 may change.
 [frozen]
 start = "build/lrp_chip/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal revision 1 moves one revision bit from its tie-low cell to its tie-high cell, in metal alone"
 
 [[goal]]
@@ -28,9 +29,10 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# the bit's two nets, and the metal fill round their new wires, which counts as one
 [[goal]]
 figure = "nets_rerouted"
-max = 2
+max = 3
 
 # CORNERS
 # The pad cells' Liberty at the supplies that match each core corner
@@ -167,6 +169,12 @@ reason = "held from the request toggle until its acknowledge, and taken on the s
 scheme = "qualified"
 from = ["u_core.u_spi_slave.read_hold"]
 reason = "read data held until the next request, and loaded into the shift register a turnaround byte after the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_lanes.metal_revision"]
+to = ["u_core.u_reg_file.host_read_data"]
+reason = "the partition's metal revision, driven inside it by tie cells, so it never changes while the chip runs"
 
 # PLATFORM
 # The kit's cells with its I/O cells, whose LEF the pad ring needs, and the flow platform's bond pad
