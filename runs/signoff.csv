@@ -1,7 +1,7 @@
 name,figure,value
 lrp_chip,bench_pixel_cycles,14336
 lrp_chip,bench_short_pixel_cycles,1035
-lrp_chip,cell_area_um2,378177
+lrp_chip,cell_area_um2,389022
 lrp_chip,core_area_um2,2.65491e+06
 lrp_chip,die_area_um2,5.4756e+06
 lrp_chip,excepted_endpoints,242
@@ -13,7 +13,7 @@ lrp_chip,power_mw,47.2404
 lrp_chip,setup_slack_ns,0.227672
 lrp_chip,synth_cells,17441
 lrp_chip,timed_endpoints,24082
-lrp_chip,wire_length_um,1.44207e+06
+lrp_chip,wire_length_um,1.50296e+06
 lrp_lanes,bench_pixel_cycles,14336
 lrp_lanes,bench_short_pixel_cycles,1035
 lrp_lanes,cell_area_um2,423356
