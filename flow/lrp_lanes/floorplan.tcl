@@ -41,6 +41,9 @@ set_io_pin_constraint -pin_names [port_names $pins_west] -region left:*
 set_io_pin_constraint -pin_names [port_names $pins_north] -region top:*
 set_io_pin_constraint -pin_names [port_names $pins_south] -region bottom:*
 
+# the metal revision bits at the west end of the south edge, nearest the chip's register file
+set_io_pin_constraint -pin_names [port_names {metal_revision*}] -region bottom:0-100
+
 # clock and reset at the middle of their edge, where the chip's tree and reset buffers arrive
 set middle [expr {$die_side / 2}]
 set_io_pin_constraint -pin_names $pins_clock -region $pins_clock_edge:[expr {$middle - 10}]-[expr {$middle + 10}]
