@@ -136,3 +136,9 @@ if {$test} {
   # SCLK, so the bound is that delay plus one CLK period.
   set_max_delay 26.333 -ignore_clock_latency -from [get_ports SPI_CS_N] -to [get_clocks CLK]
 }
+
+# REVISION TIE CELLS
+# Each metal revision bit keeps both cells of its tie pair, one of them unloaded, so that a metal-only
+# change can move the bit's net to the other cell. Repair would otherwise merge tie cells that lie near
+# one another and drop the unloaded ones.
+set_dont_touch [get_cells u_core/u_reg_file/u_metal_bit_*/u_tie_*]
