@@ -33,7 +33,7 @@ lanes_synth_values := $(LANES_KEEP)
 lanes_floorplan_inputs := $(LANES)/1_synth.v $(LANES_SDC) $(FLOW_COMMON) flow/common/tracks.tcl \
   flow/common/scan_swap.tcl $(LANES_SETTINGS) flow/lrp_lanes/floorplan.tcl flow/lrp_lanes/pdn.tcl
 lanes_place_inputs := $(LANES)/2_floorplan.odb $(LANES_SDC) $(FLOW_COMMON) flow/common/scan_stitch.tcl \
-  flow/common/spares.tcl $(LANES_SETTINGS) flow/lrp_lanes/place.tcl
+  flow/common/spares.tcl flow/common/revision_ties.tcl $(LANES_SETTINGS) flow/lrp_lanes/place.tcl
 lanes_cts_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/cts.tcl
 lanes_route_inputs := $(LANES)/4_cts.odb $(LANES_SDC) $(FLOW_COMMON) $(LANES_SETTINGS) flow/lrp_lanes/route.tcl
 lanes_check_inputs := $(LANES)/3_place.odb $(LANES_SDC) $(FLOW_COMMON) flow/lrp_lanes/check.tcl

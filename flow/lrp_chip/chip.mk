@@ -29,7 +29,7 @@ chip_floorplan_inputs := $(CHIP)/1_synth.v $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VI
   flow/lrp_chip/floorplan.tcl flow/lrp_chip/scan.tcl flow/lrp_chip/macros.tcl flow/lrp_chip/pad_ring.tcl \
   flow/lrp_chip/pdn.tcl
 chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
-  flow/lrp_chip/scan.tcl flow/common/spares.tcl flow/lrp_chip/place.tcl
+  flow/lrp_chip/scan.tcl flow/common/spares.tcl flow/common/revision_ties.tcl flow/lrp_chip/place.tcl
 
 $(CHIP)/hash/%: FORCE
 	@mkdir -p $(@D)

@@ -3,6 +3,7 @@ source flow/lrp_chip/settings.tcl
 source flow/lrp_chip/views.tcl
 source flow/lrp_chip/scan.tcl
 source flow/common/spares.tcl
+source flow/common/revision_ties.tcl
 
 read_db $::env(FLOW_IN).odb
 source flow/common/timing.tcl
@@ -36,6 +37,7 @@ write_db $::env(FLOW_OUT)_global.odb
 
 estimate_parasitics -placement
 repair_design
+pair_revision_ties
 detailed_placement
 optimize_mirroring
 check_placement -verbose

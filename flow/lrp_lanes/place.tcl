@@ -2,6 +2,7 @@ source flow/common/setup.tcl
 source flow/lrp_lanes/settings.tcl
 source flow/common/scan_stitch.tcl
 source flow/common/spares.tcl
+source flow/common/revision_ties.tcl
 
 read_db $::env(FLOW_IN).odb
 source flow/common/timing.tcl
@@ -33,6 +34,7 @@ write_db $::env(FLOW_OUT)_global.odb
 
 estimate_parasitics -placement
 repair_design
+pair_revision_ties
 detailed_placement
 optimize_mirroring
 check_placement -verbose
