@@ -1046,7 +1046,8 @@ channel width.
      - 800 x 800 um, x 709 to 1,509, y 310 to 1,110
      - ``bc_*`` pins on the west edge facing the timestamp banks, ``sc_*`` on the
        north edge, ``ph_*``, ``wt_*``, ``cfg_*``, the clock, reset and scan pins
-       on the south edge
+       on the south edge, and ``metal_revision`` at the south edge's west end,
+       nearest the register file
    * - score banks
      - 2 x 2 group, x 316 to 1,190, y 1,149 to 1,630
      - under the north edge, west of the keep-out, pins facing a channel that
