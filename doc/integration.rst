@@ -294,10 +294,11 @@ row by row from the south-west, starting at 000.
 - Every input, the flop's clock and reset included, is on the island's own
   tie-low net ``spare_NNN_low``, and every output is open. The flop is held in
   reset, so its Q is a known 0, and it is on no scan chain.
-- The islands are placed as fixed cells before global placement. Their gates
-  and nets are dont_touch, so no repair, clock tree or fill stage moves or uses
-  them. The flops are left free of dont_touch, which the clock tree builder
-  refuses on a clock sink.
+- The islands are placed as fixed cells before global placement. Their cells,
+  flops included, and their tie nets are dont_touch, so no repair, clock tree or
+  fill stage moves or uses them. The flops' clock pins are on a tie net, so the
+  clock tree builder never takes them for sinks. An ECO clears dont_touch on
+  the cells that it takes.
 - A spare is counted as in use once one of its nets reaches beyond its
   island.
 
@@ -334,8 +335,10 @@ bit comes from a wrapper ``u_metal_bit_N`` that holds one tie-high cell
 (``u_tie_high``) and one tie-low cell (``u_tie_low``), and the bit's net is
 joined to one of their outputs by metal. To change a bit, an ECO moves that
 net from one cell's output to the other's, which changes only metal and vias
-beside the wrapper. The table gives both cells of every bit and the one that
-drives it in the layout that is handed off.
+beside the wrapper. The two cells of a pair are placed side by side, and both
+are dont_touch, so that repair keeps each bit on its own pair. The table gives
+both cells of every bit and the one that drives it in the layout that is
+handed off.
 
 .. include:: revision_ties_table.rst
 
