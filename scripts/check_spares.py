@@ -165,14 +165,20 @@ for island in islands:
              for n in spares if n.startswith(f"spare_{island}_") and spares[n][0] in masters]
     centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
                     (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
+# The reach is judged in a straight line, and the wire that an ECO routes runs along x and y, so
+# that distance is given too.
 worst, worst_name = 0.0, ""
+worst_routed, worst_routed_name = 0.0, ""
 beyond = 0
 for name, x, y in logic:
     distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
+    routed = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
     if distance > arguments.reach:
         beyond += 1
     if distance > worst:
         worst, worst_name = distance, name
+    if routed > worst_routed:
+        worst_routed, worst_routed_name = routed, name
 if beyond:
     failures.append(f"{beyond} logic cells lie farther than {arguments.reach:g} um from an island")
 
@@ -187,6 +193,7 @@ if arguments.csv:
 print(f"{arguments.level}: {len(islands)} islands, {len(spares)} spare cells of {area:.0f} um2, "
       f"{100 * len(spares) / (len(spares) + len(logic)):.2f}% of {len(spares) + len(logic)} placed cells")
 print(f"{arguments.level}: worst distance {worst:.1f} um ({worst_name}), centre of a logic cell to the centre of an island")
+print(f"{arguments.level}: worst distance along x and y {worst_routed:.1f} um ({worst_routed_name})")
 for failure in failures[:20]:
     print(f"  {failure}")
 if len(failures) > 20:
