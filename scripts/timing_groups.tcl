@@ -31,9 +31,13 @@ if {$::env(TIMING_STEP) eq "paths"} {
     if {$pin eq ""} {
       set pin [get_ports -quiet $name]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [[sta::sta_to_db_net $net] getWire] ne "NULL"} {
-      lappend routed_missing $name
+    # An open output, such as a spare's, yields a net object that maps to no database net, and no wire.
+    foreach net [get_nets -quiet -of_objects $pin] {
+      if {[catch {sta::sta_to_db_net $net} db_net] || $db_net eq "NULL"} continue
+      if {[$db_net getWire] ne "NULL"} {
+        lappend routed_missing $name
+        break
+      }
     }
   }
   if {[llength $routed_missing]} {
