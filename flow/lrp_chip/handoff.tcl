@@ -31,11 +31,13 @@ if {"lib" in $views} {
     if {$pin eq ""} {
       set pin [get_ports -quiet $name]
     }
-    set sta_net [get_nets -quiet -of_objects $pin]
-    if {$sta_net eq ""} continue
-    set net [sta::sta_to_db_net $sta_net]
-    if {[$net getWire] ne "NULL"} {
-      lappend routed_missing $name
+    # An open output, such as a spare's, yields a net object that maps to no database net, and no wire.
+    foreach sta_net [get_nets -quiet -of_objects $pin] {
+      if {[catch {sta::sta_to_db_net $sta_net} net] || $net eq "NULL"} continue
+      if {[$net getWire] ne "NULL"} {
+        lappend routed_missing $name
+        break
+      }
     }
   }
   puts "[lindex [split $annotation "\n"] 0], of which [llength $routed_missing] on routed nets"
