@@ -1159,7 +1159,8 @@ inside a soft-blocked channel only where nothing outside reaches.
 
 The distance is measured on the final DEF, from the centre of each logic cell
 (fill, antenna cells and the spares themselves excluded) to the centre of the
-nearest island.
+nearest island, in a straight line and along x and y, which is the way an
+ECO's wire runs. The figures are those of the release run release-2.
 
 .. list-table::
    :header-rows: 1
@@ -1170,39 +1171,60 @@ nearest island.
      - ``lrp_chip`` (own cells)
    * - islands
      - 36 (36 on the grid)
-     - 70 (61 on the grid, 9 added)
+     - 67 (58 on the grid, 9 added)
    * - spare cells
      - 360
-     - 700
+     - 670
    * - spare area
      - 5,356 um²
-     - 10,415 um²
+     - 9,968 um²
    * - share of placed cells
-     - 1.83% of 19,717
-     - 3.15% of 22,248
-   * - worst distance
+     - 1.85% of 19,470
+     - 3.03% of 22,122
+   * - worst distance, straight
      - 92.1 um
-     - 118.6 um
+     - 120.0 um
+   * - worst distance, along x and y
+     - 130.3 um
+     - 169.4 um
 
 The chip's worst cells lie in the bottom rows next to the south pads and at
-the core's west edge. The utilization check and the floorplan checks count the
-spares apart (Utilization above).
+the core's west edge, where the macros leave short pieces of row. The chip's
+share is at the top of the 1.5 to 3% that we aimed at, and its reach is 20%
+over the 100 um aim in a straight line, which is what the 140 um reach of the
+grid gives. The utilization check and the floorplan checks count the spares
+apart (Utilization above).
 
-Sign-off judges the spares like any other cell (chip-spares-1):
+Sign-off judges the spares like any other cell (chip-spares-1, release-2):
 
 - Structure, equivalence and the RTL comparison pass with no entry for them.
   Their open outputs and tied inputs are not reported.
 - The electrical check passes, although each tie_low net has 18 pins against
   the library's fanout limit of 8, which repair leaves alone (RSZ-9918).
 - No timed endpoint is added, since every pin of a spare flop is constant.
-- The partition's DRC and LVS pass with its islands.
-- Their open outputs carry no parasitics, so the flat checks must leave
-  ``u_lanes/spare_*`` out of their count of unannotated partition drivers.
+- DRC and LVS of both levels pass with the islands.
+- Their open outputs carry no parasitics, so the flat checks, the hand-off and
+  the timing page leave them out of their search for routed nets without
+  parasitics, as they do the idle tie cells of the revision.
 
-The spares cost the chip 0.070 ns of setup at slow (+0.285 ns on the SPI_MOSI
-input, against +0.355 ns in 1.0) and 0.007 ns of hold, and the partition
-0.050 ns of setup. The RES skew at slow is 0.948 ns against 0.939 ns. None of
-these paths passes through an island. They come from the changed placement.
+Against release-1, the spares and the new register cost the chip 0.069 ns of
+setup at slow (+0.286 ns on the SPI_MOSI input, against +0.355 ns) and 0.019 ns
+of hold (+0.063 ns against +0.082 ns, in shift at fast), and the partition
+0.008 ns of hold. None of these paths passes through an island. They come from
+the changed placement. The RES skew at slow improved to 0.850 ns, and every
+insertion delay stayed below 3.1 ns.
+
+Revision ties
+~~~~~~~~~~~~~
+
+Each bit of the metal revision is a pair of tie cells in a wrapper
+(``u_metal_bit_N``), one tie-high and one tie-low, of which one drives the bit.
+The pair is dont_touch, since placement repair otherwise merges nearby tie
+cells and drops the idle ones, and the idle cell is placed beside its partner
+after repair (``flow/common/revision_ties.tcl``), so that flipping a bit takes a
+wire of a few microns. The chip's four pairs lie next to the register file and
+the partition's four at the west end of its south edge, beside its
+``metal_revision`` pins (integration notes, Revision ties).
 
 Power
 -----
