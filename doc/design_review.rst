@@ -5,8 +5,9 @@ The plan was reviewed twice against the requirements by reviewers who had no
 part in it, each working concrete cases through it. Findings R1 to R11 come
 from the first review and S1 to S5 from the second. Every fix below is in the
 plan or the interface specification and in the RTL at 20 lanes. Findings L1 to
-L8 were found later, in the layout, the constraints, the interface and the
-bench.
+L10 were found later, in the layout, the constraints, the interface and the
+bench. P1 to P7 come from a review of the release 1.1 plan (spare cells, the
+revision register and the metal-only ECO) by a reviewer who had no part in it.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -268,6 +269,81 @@ of its covers fails or has not run.
        and pad registers strong cells, places every multiplexer beside its
        pad, matches RES_VLD, and delays RES_CLK by one short cell.
      - the RES skew check (release-1)
+     - closed
+
+   * - P1
+     - high
+     - Release 1.1: placement repair merged three of the chip's revision
+       tie-low cells into one, so one tie cell drove the bits of four
+       wrappers, and the idle tie-high cells lay 1.6 mm away. Flipping bit 0
+       by metal would have taken 1.7 mm of new wire across the core.
+     - The register file's tie cells are dont_touch in the constraints, and
+       each idle tie cell is placed beside its partner after repair.
+     - revision tie table (release-2), where each pair lies 2 to 8 um apart
+     - closed
+   * - P2
+     - high
+     - The interface specification listed no register at 0x05 and said that
+       other addresses read 0, so a bench written from it expects 0x0000
+       where 1.1 reads 0x0100.
+     - REVISION is in the register table and has its own section.
+     - bench run registers (release-2)
+     - closed
+   * - P3
+     - medium
+     - The plan's spare figures (70 islands, 118.6 um) were of an earlier
+       build than the one handed off (66 islands, 119.6 um).
+     - Every spare figure in the plan is taken from the release run.
+     - plan, Spare cells (release-2)
+     - closed
+   * - P4
+     - medium
+     - Three quarters of the gates that synthesis makes are kinds that no
+       island holds (a22oi, o21ai, xor2, nand3 and more), so a change to the
+       register read mux gives cells with no spare of their kind.
+     - The mapping names only spare kinds and the stage refuses any other, so
+       a fix is written in those kinds, and its proof against the patched RTL
+       shows that it is complete. An island holds one gate of each kind, so a
+       wider fix takes several islands.
+     - ECO notes, Mapping; eco-trial-1
+     - accepted
+   * - P5
+     - low
+     - The spare reach was stated in a straight line, but an ECO's wire runs
+       along x and y: 130.3 um in the partition and 169.4 um in the chip.
+     - The plan and the spare check give both distances.
+     - checks: spares (release-2 figures)
+     - closed
+   * - P6
+     - low
+     - The integration notes said the spare flops are free of dont_touch,
+       while the flow sets it on every spare.
+     - The notes now follow the flow.
+     - integration notes, Spare cells
+     - closed
+   * - P7
+     - low
+     - The integration notes included two generated tables that were not in
+       the repository.
+     - Both tables are generated from the release DEFs and committed, and the
+       hand-off fails when they differ from the final DEFs.
+     - make spare-tables (release-2)
+     - closed
+   * - L9
+     - low
+     - The partition's metal revision outputs are constants, which the
+       partition's structure check and the chip's crossing search reported.
+     - Listed as constant outputs and as a static crossing, each with its
+       reason.
+     - chip-signoff-7, release-2
+     - closed
+   * - L10
+     - low
+     - The open outputs of spares and of the idle revision tie cells carry no
+       parasitics, and flat timing, the timing page and the hand-off took them
+       for routed nets without parasitics.
+     - Those scripts pass over pins without a database net.
+     - release-2
      - closed
 
 Two covers remain to be added: an assertion that no SRAM bank sees two
