@@ -39,7 +39,11 @@ Steps
    becomes a special net there, its wires and vias turned into special shapes of exactly its metal,
    and the metal fill is set aside. The router then routes the changed nets around shapes that it
    cannot move. The router's own incremental mode moves neighbouring wires and clock trunks to make
-   way, which a metal-only change must not do. The route must end with no violation in the router's
+   way, which a metal-only change must not do. The changed nets may use Metal1 to Metal5, one layer
+   more than the chip's own route (Metal2 to Metal5): an idle tie cell or spare was never given a way
+   into its pin, and a held Metal2 wire can cover it, so the new wire may leave the pin on Metal1 to a
+   free via site. In metal revision 1 the wire leaves the tie-high cell's pin on Metal1 for 0.5 um,
+   because a held Metal2 wire runs over the pin. The route must end with no violation in the router's
    check, which reads the held shapes too.
 #. The changed nets' wiring is spliced into the edited DEF (``flow/common/eco_def.py``).
 #. The metal fill is refilled round the new wires (``flow/common/eco_refill.tcl``). Each wire and via

@@ -63,12 +63,15 @@ foreach net [$block getNets] {
 puts "eco_route: $held nets held as $shapes special shapes, [dict size $changed] to route, $fills fill shapes set aside"
 
 # ROUTE
-set_routing_layers -signal $signal_layers -clock $clock_layers
+# The changed nets may use Metal1 too: a spare's or an idle tie cell's pin that a held wire on Metal2
+# covers can then be left on Metal1 to a free via site.
+set eco_layers [expr {[info exists ::env(ECO_LAYERS)] ? $::env(ECO_LAYERS) : "Metal1-Metal5"}]
+set_routing_layers -signal $eco_layers -clock $eco_layers
 foreach {layer adjustment} $layer_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $::env(FLOW_OUT)_congestion.rpt
-detailed_route -output_drc $::env(FLOW_OUT)_drc.rpt -no_timing
+detailed_route -output_drc $::env(FLOW_OUT)_drc.rpt -no_timing -bottom_routing_layer [lindex [split $eco_layers -] 0]
 
 # The check reads the held shapes too, so it covers the new wires against their neighbours.
 detailed_route -check_only -output_drc $::env(FLOW_OUT)_check.rpt
