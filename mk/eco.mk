@@ -101,6 +101,35 @@ $(ECO)/%/equiv_final.passed: $(ECO)/%/6_final.def tools/equiv_chip.sh
 .PHONY: $(addprefix eco-,$(ECO_NAMES))
 $(addprefix eco-,$(ECO_NAMES)): eco-%: $(ECO)/%/base_layers.log $(ECO)/%/equiv_synth.passed $(ECO)/%/equiv_final.passed
 
+# BENCH OF THE CHANGE
+# The patched bench, with the folder's bench.args, runs ECO_BENCH_TESTS on the patched RTL and on the
+# ECO'd netlist, where it must pass, and on the release's RTL, where it must fail: that run shows the
+# bench seeing the change. The netlist runs are functional (no delays), with the kit's models.
+ECO_BENCH_TESTS ?= registers
+ECO_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+ECO_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(ECO_SRAM_MODELS)
+
+# name, run, design files, expected verdict (PASS or FAIL)
+eco_bench = mkdir -p $(ECO)/$(1)/bench && \
+  printf '%s\n' +define+FUNCTIONAL $(3) $(ECO_MODELS) $(ECO)/$(1)/tb/lrp_chip_tb.sv > $(ECO)/$(1)/bench/$(2).f && \
+  for test in $(ECO_BENCH_TESTS); do \
+    $(call SIM_LIST_RUN,$(ECO)/$(1)/bench/$(2).f,lrp_chip_tb) +test=$$test $$(cat eco/$(1)/bench.args 2>/dev/null) \
+      > $(ECO)/$(1)/bench/$(2)_$$test.log 2>&1; status=$$?; \
+    verdict=$$(grep -m1 -oE '^BENCH (PASS|FAIL)' $(ECO)/$(1)/bench/$(2)_$$test.log | cut -d' ' -f2); \
+    first=$$(grep -m1 '^BENCH' $(ECO)/$(1)/bench/$(2)_$$test.log); \
+    if [ -z "$$verdict" ]; then echo "FAIL eco bench $(1) $(2) $$test: no verdict"; exit 1; fi; \
+    if [ $$verdict = PASS ] && [ $$status -ne 0 ]; then echo "FAIL eco bench $(1) $(2) $$test: exit $$status"; exit 1; fi; \
+    if [ $$verdict != $(4) ]; then echo "FAIL eco bench $(1) $(2) $$test: $$first, expected $(4)"; exit 1; fi; \
+    echo "PASS eco bench $(1) $(2) $$test: $$first, as expected"; \
+  done
+
+.PHONY: $(addprefix bench-eco-,$(ECO_NAMES))
+$(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%/6_final.def $(SCAN_KIT_CELLS)
+	$(call eco_bench,$*,patched_rtl,$$(ls $(ECO)/$*/rtl/*.v),PASS)
+	$(call eco_bench,$*,eco_netlist,$(ECO)/$*/6_final.v $(LANES)/6_fill.v rtl/lrp_ptmon.v,PASS)
+	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL)
+
 # DESIGN FOR SIGN-OFF
 # design.json with the patched RTL and bench, and with each bench run given the folder's bench.args
 $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
@@ -136,13 +165,15 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 # TESTS OF THE STAGE'S CHECKS
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
 # one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
-# held net's first wire moved by a track; and the proof of that ECO'd netlist against the unpatched RTL.
+# held net's first wire moved by a track; the trial's bench check run on the release's RTL as if it held
+# the fix; the timing of changed nets given a net that the database lacks; and the proof of that ECO'd
+# netlist against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
 ECO_TEST_NAME := metal_revision_1
 
 .PHONY: test-eco
 test-checks: test-eco
-test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def
+test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_irq_disable/rtl.patched $(SCAN_KIT_CELLS)
 	mkdir -p $(ECO_TESTS)
 	for fault in moved_cell removed_fill; do \
 	  $(KLAYOUT) -zz -r flow/common/eco_plant.py -rd input=$(CHIP)/6_final.gds -rd top=lrp_chip -rd fault=$$fault \
@@ -154,9 +185,33 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def
 	  $(ECO)/$(ECO_TEST_NAME)/6_final.def > $(ECO_TESTS)/held_net_moved.def
 	$(call expect_fail,python3 flow/common/eco_def.py compare --base $(ECO_BASE).def --changed $(ECO_TESTS)/held_net_moved.def \
 	  --nets $(ECO)/$(ECO_TEST_NAME)/6_1_edit.nets,eco_held_net_moved)
+	$(call expect_fail,$(call eco_bench,trial_irq_disable,release_rtl_as_fixed,$(CHIP_RTL),PASS),eco_bench_release_rtl)
+	echo 'no_such_net' > $(ECO_TESTS)/missing_net.nets
+	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \
+	  ECO_NETS=$(ECO_TESTS)/missing_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+	  TIMING_PARASITICS=build/signoff/lrp_chip/parasitics TIMING_OUT=$(ECO_TESTS)/missing_net.tsv \
+	  $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_missing_net)
 	$(call expect_fail,THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$(ECO_TEST_NAME)/6_final.v $(ECO_TESTS)/equiv_unpatched \
 	  $(CHIP_RTL) $(CHIP)/analog_pad.v > $(ECO_TESTS)/equiv_unpatched.log 2>&1 || \
 	  { grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_TESTS)/equiv_unpatched.log | sed 's/^/FAIL equivalence: /'; false; },eco_equiv_unpatched_rtl)
 
 .PRECIOUS: $(ECO)/%/rtl.patched $(ECO)/%/1_synth.v $(ECO)/%/6_1_edit.def $(ECO)/%/6_2_route.def $(ECO)/%/6_3_spliced.def \
   $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds
+
+# TIMING OF THE CHANGED NETS
+# The worst setup and hold path through each changed net, in function mode at slow and fast, on the
+# ECO'd database with the parasitics of the ECO's sign-off run (build/signoff/eco_NAME), which must
+# have judged the same DEF.
+ECO_TIMING_CORNERS := slow fast
+
+.PHONY: $(addprefix eco-timing-,$(ECO_NAMES))
+$(addprefix eco-timing-,$(ECO_NAMES)): eco-timing-%: $(ECO)/%/6_final.def
+	grep -q "\"$(ECO)/$*/6_final.def\": \"$$(sha256sum $(ECO)/$*/6_final.def | cut -d ' ' -f 1)\"" \
+	  build/signoff/eco_$*/report.json || { echo "FAIL eco_timing: build/signoff/eco_$* holds no sign-off run of $(ECO)/$*/6_final.def"; exit 1; }
+	status=0; for corner in $(ECO_TIMING_CORNERS); do \
+	  env SIGNOFF_MODE=func FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO)/$*/6_final ECO_NETS=$(ECO)/$*/6_1_edit.nets \
+	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) TIMING_PARASITICS=build/signoff/eco_$*/parasitics \
+	    TIMING_OUT=$(ECO)/$*/timing_$$corner.tsv $(PNR_RUN) scripts/eco_timing.tcl > $(ECO)/$*/logs/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(eco_timing|PASS|FAIL)' $(ECO)/$*/logs/timing_$$corner.log; \
+	  grep -qE '^PASS' $(ECO)/$*/logs/timing_$$corner.log || status=1; \
+	done; exit $$status

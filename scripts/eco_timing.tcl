@@ -1,0 +1,93 @@
+# Timing of the nets that a metal-only ECO changed: the worst setup and hold path through each changed
+# net, in one mode at one corner, on the ECO'd chip database with the corner parasitics of the ECO's own
+# sign-off run. A net held constant by a tie cell carries no path, and is listed as such.
+#
+# Settings of the environment: SIGNOFF_MODE, FLOW_CORNER (slow or fast), FLOW_SDC, FLOW_IN (the ECO'd
+# database, without .odb), ECO_NETS (the list of changed nets), TIMING_PARASITICS (the sign-off run's
+# parasitics folder), TIMING_OUT (a table of tab-separated lines). Lines that start with PASS or FAIL
+# give the verdict; a net that is missing, or a changed net that is neither timed nor constant, fails.
+set mode $::env(SIGNOFF_MODE)
+set corner $::env(FLOW_CORNER)
+set ::corners [list $corner]
+source flow/common/setup.tcl
+source flow/lrp_chip/settings.tcl
+source flow/lrp_chip/views.tcl
+set spef $::env(TIMING_PARASITICS)/$corner_name($corner).spef
+foreach file [list $::env(FLOW_IN).odb $spef $::env(FLOW_SDC) $::env(ECO_NETS)] {
+  if {![file readable $file]} {
+    puts "FAIL eco_timing $mode $corner: cannot read $file"
+    exit 1
+  }
+}
+read_db $::env(FLOW_IN).odb
+set ::clock_tree_built 1
+source flow/common/timing.tcl
+read_spef $spef
+
+set names {}
+set list [open $::env(ECO_NETS)]
+while {[gets $list name] >= 0} {
+  if {$name ne ""} {
+    lappend names $name
+  }
+}
+close $list
+if {![llength $names]} {
+  puts "FAIL eco_timing $mode $corner: no changed net in $::env(ECO_NETS)"
+  exit 1
+}
+
+set table [open $::env(TIMING_OUT) w]
+set failed 0
+set timed 0
+foreach name $names {
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    puts "FAIL eco_timing $mode $corner: no net $name"
+    set failed 1
+    continue
+  }
+  set pins [get_pins -quiet -of_objects $net]
+  if {![llength $pins]} {
+    puts "FAIL eco_timing $mode $corner: net $name has no pin"
+    set failed 1
+    continue
+  }
+  # A net whose every pin holds a constant, such as a tie cell's or a spare island's tie-low net
+  set constant 1
+  foreach pin $pins {
+    if {[sta::pin_sim_logic_value $pin] ni {0 1}} {
+      set constant 0
+    }
+  }
+  foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $table [join [list $mode $corner $name $check [format %.3f $slack] $start $end] \t]
+      puts [format "eco_timing %s %s %s %s %+.3f ns %s -> %s" $mode $corner $name $check $slack $start $end]
+      incr timed
+      if {$slack < 0} {
+        set failed 1
+      }
+    } elseif {$constant} {
+      puts $table [join [list $mode $corner $name $check constant - -] \t]
+      puts "eco_timing $mode $corner $name $check: constant, no path"
+    } else {
+      # A changed net that carries a signal but no constrained path would pass untimed
+      puts $table [join [list $mode $corner $name $check none - -] \t]
+      puts "FAIL eco_timing $mode $corner $name $check: no constrained path and not constant"
+      set failed 1
+    }
+  }
+}
+close $table
+if {$failed} {
+  puts "FAIL eco_timing $mode $corner: see $::env(TIMING_OUT)"
+  exit 1
+}
+puts "PASS eco_timing $mode $corner: [llength $names] changed nets, $timed paths timed, none negative"
