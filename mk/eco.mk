@@ -147,11 +147,12 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 # are judged by a copy of metal revision 1's, made for its files, without the goals and with the clock
 # tree left out of the frozen table, since a spare flop joins a tree.
 ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack
-$(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml
+$(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml mk/eco.mk
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read().replace("metal_revision_1", sys.argv[2]); \
 	  text = re.sub(r"\n\[\[goal\]\]\nfigure = \"[a-z_]*\"\nmax = [0-9]+\n", "\n", text); \
 	  text = text.replace("\"clock_tree\", ", ""); \
 	  text = re.sub(r"reason = \"metal revision 1 [^\n]*", "reason = \"a trial of the stage\"", text); \
+	  text = text.replace("\ndesign = ", "\nname = \"lrp_chip_" + sys.argv[2] + "\"\ndesign = ", 1); \
 	  open(sys.argv[3], "w").write(text)' $< $* $@
 
 .PHONY: $(addprefix check-eco-,$(ECO_NAMES))
@@ -170,6 +171,8 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 # netlist against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
 ECO_TEST_NAME := metal_revision_1
+# the chip's sign-off run, which make signoff gives before the tests
+ECO_TEST_PARASITICS ?= build/signoff/lrp_chip/parasitics
 
 .PHONY: test-eco
 test-checks: test-eco
@@ -186,10 +189,11 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	$(call expect_fail,python3 flow/common/eco_def.py compare --base $(ECO_BASE).def --changed $(ECO_TESTS)/held_net_moved.def \
 	  --nets $(ECO)/$(ECO_TEST_NAME)/6_1_edit.nets,eco_held_net_moved)
 	$(call expect_fail,$(call eco_bench,trial_irq_disable,release_rtl_as_fixed,$(CHIP_RTL),PASS),eco_bench_release_rtl)
+	test -s $(ECO_TEST_PARASITICS)/slow_1p08V_125C.spef || { echo "test-eco: no parasitics in $(ECO_TEST_PARASITICS)"; exit 1; }
 	echo 'no_such_net' > $(ECO_TESTS)/missing_net.nets
 	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \
 	  ECO_NETS=$(ECO_TESTS)/missing_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
-	  TIMING_PARASITICS=build/signoff/lrp_chip/parasitics TIMING_OUT=$(ECO_TESTS)/missing_net.tsv \
+	  TIMING_PARASITICS=$(ECO_TEST_PARASITICS) TIMING_OUT=$(ECO_TESTS)/missing_net.tsv \
 	  $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_missing_net)
 	$(call expect_fail,THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$(ECO_TEST_NAME)/6_final.v $(ECO_TESTS)/equiv_unpatched \
 	  $(CHIP_RTL) $(CHIP)/analog_pad.v > $(ECO_TESTS)/equiv_unpatched.log 2>&1 || \

@@ -1,6 +1,7 @@
 # Timing of the nets that a metal-only ECO changed: the worst setup and hold path through each changed
 # net, in one mode at one corner, on the ECO'd chip database with the corner parasitics of the ECO's own
-# sign-off run. A net held constant by a tie cell carries no path, and is listed as such.
+# sign-off run. A net held constant by a tie cell carries no path, and is listed as such. For a clock
+# net the worst paths launched by the registers that it clocks are given.
 #
 # Settings of the environment: SIGNOFF_MODE, FLOW_CORNER (slow or fast), FLOW_SDC, FLOW_IN (the ECO'd
 # database, without .odb), ECO_NETS (the list of changed nets), TIMING_PARASITICS (the sign-off run's
@@ -60,9 +61,22 @@ foreach name $names {
       set constant 0
     }
   }
+  # A clock net carries no data path through it: its paths are those launched by the registers it
+  # clocks, and its latency is in their slack.
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_clock] && [sta::pin_direction $pin] eq "input"} {
+      lappend clock_pins $pin
+    }
+  }
   foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
-    set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $clock_pins]} {
+      set paths [find_timing_paths -from $clock_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+      set check clock_$check
+    } else {
+      set paths [find_timing_paths -through $net -path_delay $delay -group_path_count 1 -sort_by_slack]
+    }
     if {[llength $paths]} {
       set path [lindex $paths 0]
       set slack [get_property $path slack]
