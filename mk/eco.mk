@@ -143,10 +143,10 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	  bench["plusargs"] = [" ".join([run] + extra) for run in bench["plusargs"]]; \
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
 
-# A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence and timing
-# are judged by a copy of metal revision 1's, made for its files, without the goals and with the clock
-# tree left out of the frozen table, since a spare flop joins a tree.
-ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack
+# A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence, frozen
+# layout, timing, routing, DRC and LVS are judged by a copy of metal revision 1's, made for its files,
+# without the goals and with the clock tree left out of the frozen table, since a spare flop joins a tree.
+ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack,routing,drc,lvs
 $(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml mk/eco.mk
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read().replace("metal_revision_1", sys.argv[2]); \
 	  text = re.sub(r"\n\[\[goal\]\]\nfigure = \"[a-z_]*\"\nmax = [0-9]+\n", "\n", text); \
