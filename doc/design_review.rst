@@ -1,13 +1,14 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no
-part in it, each working concrete cases through it. Findings R1 to R11 come
+The plan was reviewed twice against the requirements, apart from the work on
+it, each review working concrete cases through it. Findings R1 to R11 come
 from the first review and S1 to S5 from the second. Every fix below is in the
 plan or the interface specification and in the RTL at 20 lanes. Findings L1 to
 L10 were found later, in the layout, the constraints, the interface and the
 bench. P1 to P7 come from a review of the release 1.1 plan (spare cells, the
-revision register and the metal-only ECO) by a reviewer who had no part in it.
+revision register and the metal-only ECO), made apart from the work on it, and
+P8 and P9 from the ECO stage's first runs.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -305,7 +306,7 @@ of its covers fails or has not run.
        a fix is written in those kinds, and its proof against the patched RTL
        shows that it is complete. An island holds one gate of each kind, so a
        wider fix takes several islands.
-     - ECO notes, Mapping; eco-trial-1
+     - Metal-only ECO stage, Mapping; eco-trial-1
      - accepted
    * - P5
      - low
@@ -329,6 +330,23 @@ of its covers fails or has not run.
        hand-off fails when they differ from the final DEFs.
      - make spare-tables (release-2)
      - closed
+   * - P8
+     - medium
+     - An idle tie cell's pin was never given a way in by the chip's route,
+       and a held Metal2 wire lay over the pin of metal revision 1's tie-high
+       cell, so the ECO route found no access to it.
+     - The ECO's changed nets may use Metal1 as well as Metal2 to Metal5; the
+       new wire leaves the pin on Metal1 to a free via site.
+     - eco-metal-revision-1
+     - closed
+   * - P9
+     - low
+     - A register made from a spare flop keeps its scan pins tied low, so it
+       is on no scan chain and its faults are not tested by scan.
+     - Accepted for a metal fix; a fix that must be tested by scan would
+       stitch the flop into a chain in its mapping, which no ECO here does.
+     - eco-trial-1
+     - accepted
    * - L9
      - low
      - The partition's metal revision outputs are constants, which the

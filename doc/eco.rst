@@ -129,10 +129,31 @@ and no-fill datatypes are among the 257 compared, and so is any layer that eithe
 map lacks. The XOR runs cell by cell over the flattened geometry (about 40 s for the chip), and
 ``--flat`` makes it a plain flat XOR.
 
-``make test-eco``, which ``make test-checks`` runs, shows each of the last three failing on a bad
-input: a copy of the release's GDS with one standard cell moved by a site, one with one Activ fill
-tile removed, the ECO'd DEF of metal revision 1 with one held wire moved by a track, and that ECO's
-netlist proved against the unpatched RTL.
+Two more make targets judge a fix after its stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs, and fails on
+   * - ``make bench-eco-NAME``
+     - the patched bench's tests in ``ECO_BENCH_TESTS`` (default ``registers``) with the folder's
+       ``bench.args``, on the patched RTL and on the ECO'd netlist (with the partition's netlist and
+       the kit's models, no delays), each of which must pass, and on the release's RTL, which must
+       fail, so that the bench is seen to tell the two apart; a run with no verdict fails
+   * - ``make eco-timing-NAME``
+     - the worst setup and hold path through each changed net at slow and fast in mode func, on the
+       ECO'd database with the parasitics of the fix's own sign-off run, which must have judged the
+       same DEF (``scripts/eco_timing.tcl``); a net that the database lacks, a negative slack, or a
+       net with a signal and no constrained path fails. A constant net is listed as constant, and a
+       clock net by the paths that its registers launch
+
+``make test-eco``, which ``make test-checks`` runs, shows the checks failing on bad inputs: a copy of
+the release's GDS with one standard cell moved by a site and one with one Activ fill tile removed
+(base layers), the ECO'd DEF of metal revision 1 with one held wire moved by a track (held nets), the
+trial's bench check on the release's RTL as if it held the fix (bench), a list of changed nets that
+names a net the database lacks (timing), and metal revision 1's netlist proved against the unpatched
+RTL (equivalence).
 
 Sign-off
 --------
@@ -144,8 +165,9 @@ allow no cell added, removed or moved and bound the nets rerouted. ``make signof
 into ``build/signoff/eco_NAME``.
 
 A trial is not released and has no configuration of its own. ``make check-eco-NAME`` judges its
-bench, gate-level runs, equivalence, frozen layout and timing with a copy of metal revision 1's, made
-for its files.
+bench, gate-level runs, equivalence, frozen layout (the clock tree left out, since a spare flop joins
+a tree), timing, routing, DRC and LVS with a copy of metal revision 1's, made for its files. Its
+verdict is PARTIAL, never a sign-off.
 
 Use
 ---
@@ -156,6 +178,7 @@ Use
    cone in ``1_synth.v``.
 #. Write the mapping in spare kinds and run ``make eco-NAME``. The log ``6_1_edit.log`` names the
    spares taken and every changed net.
-#. Run the fix's sign-off, and record the run in ``runs/``.
+#. Run ``make bench-eco-NAME`` and the fix's sign-off (``make signoff-eco-NAME``, or ``make
+   check-eco-NAME`` for a trial), then ``make eco-timing-NAME``, and record the runs in ``runs/``.
 
 The stage's runs are recorded in ``runs/eco-metal-revision-1.rst`` and ``runs/eco-trial-1.rst``.
