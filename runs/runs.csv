@@ -51,3 +51,9 @@ chip-fill-1,7c73c09,both,final,0.279,0.000,0.051,,0,,,fill stage at both levels:
 chip-signoff-6,c993000,lrp_chip,final,0.228,0.000,0.080,0,0,378177,,SIGNOFF PASS with --record on the filled chip: 30 pass; setup +0.367 ns slow, +0.228 ns worst; hold +0.080 ns; mutants 26/30 and 17/20; 242 endpoints under 15 exceptions
 release-1,9cd7989,both,final,0.224,0.000,0.082,0,0,378409,21842,release 1.0: make signoff on a clean checkout at 4 threads in 34 min 46 s; SIGNOFF PASS lrp_lanes (28) and lrp_chip (31); all 9 project checks and 15 tests of them pass; setup +0.355 ns slow +0.224 ns fast; RES skew 0.94/0.34 ns
 release-1-views,c6dd0ac,both,handoff,,,,,,,,make handoff and test-handoff from the release-1 checkout; board timing sheet, clock trees and exception counts from its sign-off runs
+chip-spares-1,3ebd6af,both,final,0.202,0.000,0.075,,,,,spare islands at both levels: chip 70 islands 700 cells 3.15% worst 118.6 um; partition 36 islands 360 cells 1.83% worst 92.1 um; setup +0.285 ns slow +0.202 ns fast; partition setup +1.153 ns
+fill-extraction-2,9cd7989,both,parasitics,,,,,,,,signoff 1.6d's extraction on the release-1 DEFs: SPEFs with and without fill equal at every corner and both levels; the tool row fill-parasitics stays
+chip-signoff-7,550f031,both,final,0.237,0.000,0.085,,,,17267,first sign-off with spares and the revision register: partition constant outputs metal_revision allowed; chip static crossing added and record re-recorded; partition mutants 27/30 18/20
+release-2,616209c,both,final,0.217,0.000,0.063,0,0,389022,17267,release 1.1 candidate: make signoff on a clean checkout at 8 threads in 27 min 48 s; SIGNOFF PASS lrp_lanes (28) and lrp_chip (31); test-checks stopped on the timing page script (mended in e94d10d and 533c1f6) and passed on rerun
+eco-metal-revision-1,a0d2cf6,lrp_chip,eco,0.217,0.000,0.063,,0,389129,,metal revision 0 to 1 by the ECO stage: 2 nets rerouted with Metal1 allowed; 0 cells added removed or moved; base layers equal; both netlists proved; SIGNOFF PASS (31) with --record
+eco-trial-1,a0d2cf6,lrp_chip,eco,0.217,0.000,0.063,,0,,,trial not released: IRQ_DISABLE on spare_013 flop mux nor inverter; 10 nets rerouted; base layers equal; both netlists proved; bench shows the change; sign-off in part (bench gatesim equiv frozen slack routing drc lvs)
