@@ -1160,7 +1160,7 @@ inside a soft-blocked channel only where nothing outside reaches.
 The distance is measured on the final DEF, from the centre of each logic cell
 (fill, antenna cells and the spares themselves excluded) to the centre of the
 nearest island, in a straight line and along x and y, which is the way an
-ECO's wire runs. The figures are those of the release run release-2.
+ECO's wire runs. The figures are those of the release run release-2, which release-3 repeats.
 
 .. list-table::
    :header-rows: 1
