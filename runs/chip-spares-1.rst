@@ -199,6 +199,8 @@ Sign-off
      - both pass
    * - ``lrp_chip --only logic``
      - size, structure, crossings, equiv and rtl pass
+   * - ``lrp_chip --only drc,lvs`` on the rebuilt GDS
+     - DRC passes (863 rules with density), LVS passes 28 of 29 items
 
 Structure reports nothing for the spares: their open outputs, tied inputs and
 the flops held in reset are not listed as constant outputs, unread inputs or
@@ -230,11 +232,24 @@ all ten checks, check-spares included. That change to the flat design script
 is still to land, and until it does those three checks fail on any layout with
 spares.
 
+The chip's LVS compared 93,238 instances, 22,584 nets and 43 ports with no
+open, short or port fault, and stopped on one item only:
+
+.. code-block:: text
+
+   error inside/lrp_lanes: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+The chip's configuration takes the partition's standing from its whole run in
+``build/signoff/lrp_lanes``, whose LVS had failed on the stale GDS. The
+partition's LVS on the rebuilt GDS passed in a run of its own, which that item
+does not read. A whole partition run on the rebuilt GDS, ahead of the chip's,
+settles it, as ``make signoff`` orders them.
+
 Not run
 -------
 
-The chip's DRC and LVS on the rebuilt GDS and a whole chip sign-off were not
-run, so the chip's GDS with its spares is unchecked by the kit's decks.
+A whole sign-off of either level on the final GDS, and a clean-checkout
+``make signoff``, were not run.
 
 ``make test-checks`` ran with the same change to the flat design script, and
 every case failed its bad input as it should. The spare cases printed:
