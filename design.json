@@ -47,18 +47,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=short",
-      "+test=basic",
-      "+test=sizes",
-      "+test=alternate",
-      "+test=separation",
-      "+test=tables",
-      "+test=drops",
-      "+test=registers",
-      "+test=resets",
-      "+test=spi_edge",
-      "+test=counters"
+      "+test=workload +revision=0200",
+      "+test=short +revision=0200",
+      "+test=basic +revision=0200",
+      "+test=sizes +revision=0200",
+      "+test=alternate +revision=0200",
+      "+test=separation +revision=0200",
+      "+test=tables +revision=0200",
+      "+test=drops +revision=0200",
+      "+test=registers +revision=0200",
+      "+test=resets +revision=0200",
+      "+test=spi_edge +revision=0200",
+      "+test=counters +revision=0200"
     ]
   },
   "spec": "doc/plan.rst",

@@ -59,12 +59,12 @@
     "instance": "dut.u_lanes",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=short",
-      "+test=basic",
-      "+test=tables",
-      "+test=registers",
-      "+test=resets"
+      "+test=workload +revision=0200",
+      "+test=short +revision=0200",
+      "+test=basic +revision=0200",
+      "+test=tables +revision=0200",
+      "+test=registers +revision=0200",
+      "+test=resets +revision=0200"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,6 +2,7 @@
 module lrp_bg_estimator (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         clear,            // first word cycle of a new pixel
   input  wire         add,              // a word is stored
   input  wire [1:0]   period,

@@ -116,6 +116,7 @@ module lrp_core #(
   lrp_ts_fifo u_ts_fifo (
     .ts_clk      (ts_clock),
     .ts_rst_n    (ts_rst_n),
+    .scan_en     (scan_en),
     .write_valid (capture_valid),
     .write_word  (capture_word),
     .clk         (clk),
@@ -167,6 +168,7 @@ module lrp_core #(
   lrp_ingest u_ingest (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .soft_reset       (soft_reset),
     .fifo_valid       (fifo_valid),
     .fifo_word        (fifo_word),
@@ -205,6 +207,7 @@ module lrp_core #(
   lrp_bg_estimator u_bg_estimator (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
     .clear          (bg_clear),
     .add            (bg_add),
     .period         (bg_period),
@@ -242,6 +245,7 @@ module lrp_core #(
   lrp_spi_slave u_spi_slave (
     .spi_clock       (spi_clock),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .test_mode       (test_mode),
     .spi_cs_n        (spi_cs_n),
     .spi_mosi        (spi_mosi),
@@ -259,6 +263,7 @@ module lrp_core #(
   lrp_reg_file u_reg_file (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .scan_en              (scan_en),
     .host_valid           (host_valid),
     .host_write           (host_write),
     .host_address         (host_address),
@@ -318,6 +323,7 @@ module lrp_core #(
   ) u_engine (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .scan_en            (scan_en),
     .soft_reset         (soft_reset),
     .bank_free          (bank_free),
     .ing_claim          (ing_claim),
@@ -381,6 +387,7 @@ module lrp_core #(
   lrp_result_port u_result_port (
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .rec_valid        (rec_valid),
     .rec_ready        (rec_ready),
     .rec_pixel_number (rec_pixel_number),

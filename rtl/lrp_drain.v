@@ -2,6 +2,7 @@
 module lrp_drain #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       scan_en,
   input  wire                       clear,
   input  wire                       trigger,         // last cycle of a pass enters S7 at this edge
   input  wire                       pass_fine,

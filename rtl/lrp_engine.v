@@ -2,6 +2,7 @@
 module lrp_engine #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       scan_en,
   input  wire                       soft_reset,
   // INGEST
   output wire [3:0]                 bank_free,
@@ -111,6 +112,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_sequencer #(.LANES(LANES)) u_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clear            (clear),
     .bank_free        (bank_free),
     .ing_claim        (ing_claim),
@@ -307,6 +309,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_phase_gen #(.LANES(LANES)) u_phase_gen (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .start          (prep_start),
     .start_base     (prep_base),
@@ -344,6 +347,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_table_loader u_table_loader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (clear),
     .start        (prep_start),
     .start_index  (prep_table),
@@ -366,6 +370,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_weight_arbiter u_weight_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .clear           (clear),
     .host_request    (host_wt_request),
     .host_write      (host_wt_write),
@@ -410,6 +415,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_drain #(.LANES(LANES)) u_drain (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .clear         (clear),
     .trigger       (s6_last),
     .pass_fine     (tail_fine),
@@ -473,6 +479,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_peak_finder u_peak_finder (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear        (clear),
     .start        (peak_start),
     .start_buffer (peak_start_buffer),
@@ -491,6 +498,7 @@ module lrp_engine #(parameter LANES = 20) (
   lrp_refine #(.LANES(LANES)) u_refine (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (refine_valid),
     .in_pair   (refine_pair),

@@ -2,6 +2,7 @@
 module lrp_ingest (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        soft_reset,
   // FIFO
   input  wire        fifo_valid,

@@ -2,6 +2,7 @@
 module lrp_peak_finder (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,
   input  wire        start,
   input  wire        start_buffer,

@@ -2,6 +2,7 @@
 module lrp_phase_gen #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       scan_en,
   input  wire                       clear,
   input  wire                       start,          // pass parameters below are valid
   input  wire signed [17:0]         start_base,     // candidate range of lane 0

@@ -2,6 +2,7 @@
 module lrp_refine #(parameter LANES = 20) (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       scan_en,
   input  wire                       clear,
   input  wire                       in_valid,
   input  wire [$clog2(LANES/2)-1:0] in_pair,

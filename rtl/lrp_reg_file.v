@@ -1,10 +1,11 @@
 // Host register file in the CLK domain.
 module lrp_reg_file #(
-  parameter [7:0] BASE_REVISION = 8'h01,
+  parameter [7:0] BASE_REVISION = 8'h02,
   parameter [3:0] METAL_REVISION = 4'h0
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   // HOST ACCESS
   input  wire         host_valid,
   input  wire         host_write,

@@ -2,6 +2,7 @@
 module lrp_result_port (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   // RECORD
   input  wire        rec_valid,
   output wire        rec_ready,

@@ -2,6 +2,7 @@
 module lrp_sequencer #(parameter LANES = 20) (
   input  wire               clk,
   input  wire               rst_n,
+  input  wire               scan_en,
   input  wire               clear,
   // INGEST
   output wire [3:0]         bank_free,

@@ -10,6 +10,7 @@ module lrp_spi_slave (
   // CLK SIDE
   input  wire        clk,
   input  wire        clk_rst_n,
+  input  wire        scan_en,
   output reg         host_valid,
   output reg         host_write,
   output reg  [6:0]  host_address,

@@ -2,6 +2,7 @@
 module lrp_table_loader (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,
   input  wire        start,            // table request below is valid
   input  wire [3:0]  start_index,

@@ -8,6 +8,7 @@ module lrp_ts_fifo (
   // READ SIDE
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        soft_reset,
   input  wire        read,
   output wire        read_valid,

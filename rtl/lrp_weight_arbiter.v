@@ -2,6 +2,7 @@
 module lrp_weight_arbiter (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,               // drops loader reads in flight, never a host access
   input  wire        host_request,
   input  wire        host_write,

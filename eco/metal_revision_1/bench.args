@@ -1,1 +1,1 @@
-+revision=0101
++revision=0201

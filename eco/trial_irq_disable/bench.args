@@ -1,1 +1,1 @@
-+revision=0100
++revision=0200
