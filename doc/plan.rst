@@ -1272,6 +1272,92 @@ sign-off measured a static drop of 0.327% on the chip grid and 0.061% inside
 the partition, 0.388% in all against 3%. The worst grid segment carries 25% of
 its DC limit at the chip and 15% in the partition (release-1).
 
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.2 lowers the power at the workload from 47.2 mW to at most 40 mW at
+typical, with the function, the pins' behaviour, the clock and the throughput
+of release 1.1. The breakdown of release 1.1 (run power-1) shows where the
+power goes. The chip's own 3,310 flops draw 14.9 mW and its clock tree 9.4 mW,
+although its registers change in fewer than 1% of cycles on average: they are
+enable registers, built as a flip-flop with a feedback multiplexer, so each of
+them and every leaf buffer toggles in every CLK cycle. The pads draw 7.5 mW and
+the nine SRAMs 3.2 mW. The partition draws 12.0 mW, of which 6.4 mW is
+sequential and 3.2 mW its clock tree, and its 500 accumulator and 320 weight
+flops are clocked every cycle while a lane hits in about 3% of them.
+
+We take the following measures, each in a commit of its own with its measured
+saving. The expected savings are estimates from the breakdown, at about 4.4 uW
+for each flop clocked every cycle and 37 fJ for each clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 54 20 20
+
+   * - id
+     - measure
+     - flops affected
+     - expected saving
+   * - M1
+     - Clock gating of the chip's register banks from their load enables.
+       Registers that load together share one ``lrp_clock_gate`` (the kit's
+       latch-based gate with a test enable), whose enable is exactly the
+       bank's load condition, clear and soft reset included, and whose test
+       enable is ``scan_en``. The bank's own load condition is then dropped
+       from its register code, so the enable is functional. Banks of fewer
+       than four bits, and registers that load in most cycles, stay on the
+       free clock.
+     - about 2,900 of 3,310
+     - 12 to 16 mW (flops and the leaf buffers behind the gates), less
+       about 0.5 mW for the gates
+   * - M2
+     - Pipeline registers that hold data only for a valid word load only then:
+       the timestamp words after the bank read (``ts_held``) on the read's
+       valid, the score words (``score_held``) on the peak search's read, and
+       the partition's broadcast registers on a valid timestamp, so that the
+       lanes' operands stand still between passes and pixels.
+     - about 250 (chip), 150 (partition)
+     - about 1 mW
+   * - M3
+     - In each lane, the accumulator loads only on a hit or the first word of
+       a pass (it adds zero otherwise), the weight register only on a hit or
+       the cycle after one (when it clears), and the window entry only with a
+       hit.
+     - 900 of the partition's 4,100
+     - 3 to 4 mW
+   * - M4
+     - The SRAMs' read enable follows their memory enable, so an idle bank
+       draws no read-enable power. Every SRAM is already enabled only in a
+       cycle that reads a used word or writes one.
+     - 9 SRAMs
+     - about 0.3 mW
+   * - M5
+     - The clock trees are rebuilt for the gated sinks and shaped from their
+       reports (levels, buffers and their share of the power). The gates sit
+       at the root of their bank's subtree, so the buffers behind a gate stop
+       with it. RES_CLK_DIV, whose insertion is 3.07 of 3.5 ns, gets no gate.
+     - trees of both levels
+     - included in M1 to M3
+   * - --
+     - The pads' 7.5 mW is reported and not recovered, since RES_CLK runs at
+       60 MHz with or without a record, and RES_D is 0 between records.
+     - 10 output pads
+     - none
+
+Test and reset hold through the gates as follows.
+
+- In scan shift, ``scan_en`` opens every gate, so each flop of a gated bank
+  shifts on every edge. In capture, the gates follow their functional enables,
+  as the flops' own multiplexers did before.
+- Reset is asynchronous at every flop and needs no clock. After its release a
+  closed gate keeps its bank at the reset value until the bank loads, which is
+  exactly what the enable register did.
+- The gate's latch is open while the clock is low, so an enable must settle
+  before the rising edge at the gate, which is earlier than at the bank's flops.
+  The enables come from registers through a few gates and have most of a cycle.
+- SPI reads take the register file's outputs, which do not need a clock, and
+  the read data is held by its own register, loaded on the request.
+
 Clock tree budget
 -----------------
 
