@@ -429,3 +429,73 @@ test-fill-timing:
 	$(call expect_fail,$(call fill_timing,lrp_chip,$(FILL_TIMING_CHIP_DB),func,slow) \
 	  CHECK_RULES=$(CHECKS)/tests/fill/heavy.rules CHECK_OUT=$(CHECKS)/tests/fill \
 	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_heavy_rules)
+
+# SRAM REQUESTERS
+# Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine
+# and the weight arbiter. Sign-off's bench check refuses a bind into the design, so the checker is not
+# among the bench's files in design.json and runs only here.
+BANK_OUT := $(CHECKS)/bank_requesters
+BANK_CHECKER := tb/lrp_bank_requesters.sv
+BANK_MESSAGES := two requesters on|host requester
+# the bench runs of design.json, with a comma for each space inside a run
+BANK_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
+  for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+CHECK_TARGETS += check-bank-requesters
+
+# list file, further bench files
+bank_list = mkdir -p $(dir $(1)) && \
+  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) $(BANK_CHECKER) $(2) tb/lrp_chip_tb.sv > $(1)
+
+# run name, log, exit status
+bank_judge = message=$$(grep -m1 -E '$(BANK_MESSAGES)' $(2)); \
+  if [ -n "$$message" ]; then echo "FAIL bank_requesters $(1): $$message"; false; \
+  elif [ $(3) -ne 0 ] || [ "$$(tail -1 $(2))" != "BENCH PASS" ]; then \
+    echo "FAIL bank_requesters $(1): the run failed (exit $(3), see $(2))"; false; \
+  else echo "PASS bank_requesters $(1)"; fi
+
+.PHONY: check-bank-requesters
+check-bank-requesters: $(SCAN_KIT_CELLS)
+	$(call bank_list,$(BANK_OUT)/bench.f,)
+	status=0; count=0; failed=0; \
+	for run in $(BANK_RUNS); do \
+	  name=$${run//+/}; log=$(BANK_OUT)/$${name//[=,]/_}.log; count=$$((count + 1)); \
+	  $(call SIM_LIST_RUN,$(BANK_OUT)/bench.f,lrp_chip_tb) $${run//,/ } > $$log 2>&1; code=$$?; \
+	  ( $(call bank_judge,$$name,$$log,$$code) ) || { status=1; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$count -eq 0 ]; then echo "FAIL bank_requesters: no bench run in design.json"; exit 1; fi; \
+	if [ $$status -eq 0 ]; then echo "PASS check-bank-requesters: $$count bench runs, no bank with two requesters"; \
+	else echo "FAIL check-bank-requesters: $$failed of $$count bench runs failed"; fi; \
+	exit $$status
+
+# Each fault of tests/cases/checks/bank_requesters puts a second requester on a busy bank or on the
+# weight SRAM in the short run, and the check must fail with the matching message. The same run with
+# the fault module and no fault chosen must pass.
+BANK_FAULT_MODULE := tests/cases/checks/bank_requesters/lrp_bank_fault.sv
+BANK_FAULT_RUN ?= +test=short
+bank_fault_timestamp := two requesters on timestamp bank
+bank_fault_score := two requesters on score bank
+bank_fault_weight_shared := two requesters on the weight SRAM
+bank_fault_weight_unrequested := with no request waiting
+bank_fault_weight_starved := host requester on the weight SRAM passed by the loader twice
+BANK_FAULTS := timestamp score weight_shared weight_unrequested weight_starved
+
+# fault
+bank_fault_run = log=$(BANK_OUT)/tests/$(1).log; \
+  $(call SIM_LIST_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) +fault=$(1) > $$log 2>&1; code=$$?; \
+  verdict=$$( $(call bank_judge,$(1),$$log,$$code) ); \
+  if [ $$code -ne 0 ] && echo "$$verdict" | grep -q '^FAIL.*$(bank_fault_$(1))'; then \
+    echo "test bank_requesters_$(1): $$verdict"; \
+  else echo "test bank_requesters_$(1): no '$(bank_fault_$(1))' from the check ($$verdict)"; false; fi
+
+.PHONY: test-bank-requesters
+test-checks: test-bank-requesters
+test-bank-requesters: $(SCAN_KIT_CELLS)
+	$(call bank_list,$(BANK_OUT)/tests/bench.f,$(BANK_FAULT_MODULE))
+	status=0; \
+	log=$(BANK_OUT)/tests/no_fault.log; \
+	$(call SIM_LIST_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) > $$log 2>&1; code=$$?; \
+	verdict=$$( $(call bank_judge,no_fault,$$log,$$code) ); \
+	echo "test bank_requesters_no_fault: $$verdict"; \
+	case "$$verdict" in PASS*) ;; *) status=1;; esac; \
+	$(foreach fault,$(BANK_FAULTS),( $(call bank_fault_run,$(fault)) ) || status=1;) \
+	exit $$status
