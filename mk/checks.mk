@@ -499,3 +499,37 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 	case "$$verdict" in PASS*) ;; *) status=1;; esac; \
 	$(foreach fault,$(BANK_FAULTS),( $(call bank_fault_run,$(fault)) ) || status=1;) \
 	exit $$status
+
+# SHORT PIXELS
+# Bursts of pixels of each length in SHORT_PIXEL_LENGTHS through the chip, with the steady-state CLK cycles
+# between records held to a bound. From T_min (15 words at 20 lanes) up the bound is the throughput
+# formula, as in the bench's short and workload runs. Below T_min the plan derives a floor of 1,036 cycles
+# whatever the length, and SHORT_PIXEL_BOUND adds the 60 cycles that the formula leaves above that floor
+# at 16 words, where the bench's short run is held to 1,096.
+SHORT_PIXEL_OUT := $(CHECKS)/short_pixels
+SHORT_PIXEL_BOUND ?= 1096
+SHORT_PIXEL_LENGTHS ?= 1,2,4,8,14,15,16
+CHECK_TARGETS += check-short-pixels
+
+# bound below T_min, log
+short_pixels = mkdir -p $(SHORT_PIXEL_OUT) $(dir $(2)) && \
+  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) tb/lrp_short_pixels_tb.sv > $(SHORT_PIXEL_OUT)/bench.f && \
+  $(call SIM_LIST_RUN,$(SHORT_PIXEL_OUT)/bench.f,lrp_short_pixels_tb) +lengths=$(SHORT_PIXEL_LENGTHS) +bound=$(1) \
+    > $(2) 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL) short_pixels' $(2); \
+  grep -qE '^(PASS|FAIL) short_pixels:' $(2) || echo "FAIL short_pixels: no verdict (see $(2))"; \
+  lengths=$$(echo $(SHORT_PIXEL_LENGTHS) | tr ',' '\n' | wc -l); \
+  measured=$$(grep -cE '^(PASS|FAIL) short_pixels [0-9]+ words' $(2)); \
+  test $$measured -eq $$lengths || echo "FAIL short_pixels: $$measured of $$lengths lengths measured (see $(2))"; \
+  test $$status -eq 0 && grep -q '^PASS short_pixels:' $(2) && ! grep -q '^FAIL' $(2) && test $$measured -eq $$lengths
+
+.PHONY: check-short-pixels
+check-short-pixels: $(SCAN_KIT_CELLS)
+	$(call short_pixels,$(SHORT_PIXEL_BOUND),$(SHORT_PIXEL_OUT)/short_pixels.log)
+
+# The check with the bound below T_min at 1,000 cycles, under the measured cost
+.PHONY: test-short-pixels
+test-checks: test-short-pixels
+test-short-pixels: $(SCAN_KIT_CELLS)
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call short_pixels,1000,$(CHECKS)/tests/short_pixels_tight.run.log),short_pixels_tight_bound)
