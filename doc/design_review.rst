@@ -34,7 +34,9 @@ of its covers fails or has not run.
        accumulator. The peak search starts after the last coarse drain is
        written, and the record closes after B2's drain.
      - bench basic (targets in cell 1,009 and in the last cell), sizes
-       (isolated pixels) and workload (bursts)
+       (isolated pixels) and workload (bursts); the bank requester check, no
+       SRAM bank with two requesters in a cycle in any bench run
+       (check-bank-requesters)
      - closed
    * - R2
      - high
@@ -65,7 +67,9 @@ of its covers fails or has not run.
        ``T_min`` = 15 words at 20 lanes and a cost of about 1,036 cycles
        below it.
      - bench workload (14,336 cycles at 256 words, bound 14,536) and short
-       (1,035 at 16 words, bound 1,096)
+       (1,035 at 16 words, bound 1,096); the short-pixel check, 1,035 at 1, 2,
+       4, 8 and 14 words against 1,096 and at 15 words against 1,040
+       (checks-short-pixels)
      - closed
    * - R5
      - high
@@ -364,7 +368,21 @@ of its covers fails or has not run.
      - release-2
      - closed
 
-Two covers remain to be added: an assertion that no SRAM bank sees two
-requesters in a cycle (R1), which the bank roles rule out by construction but
-no check watches, and pixels shorter than 15 words in a throughput run (R4),
-where the plan's figure is derived only.
+The last two covers of the first review are now in place.
+
+- R1: a checker bound into the engine and the weight arbiter
+  (``tb/lrp_bank_requesters.sv``) asserts that no timestamp bank sees an
+  ingest write and a pass read in one cycle, that no score buffer sees a drain
+  write and a peak read in one cycle, and that a weight SRAM cycle granted to
+  the loader is the loader's read alone, with every other cycle answering a
+  waiting host request and the loader passing that request at most once.
+  ``make check-bank-requesters`` runs all twelve bench runs in the simulator
+  with it, and all pass. Sign-off's design check refuses a bind into the
+  design, so the checker is not among the bench's files and sign-off's bench
+  runs without it. ``make test-bank-requesters`` forces five second
+  requesters in the short run, and the check fails on each with its message.
+- R4: ``make check-short-pixels`` sends bursts of pixels of 1, 2, 4, 8, 14,
+  15 and 16 words through the chip and measures 1,035 CLK cycles per pixel at
+  every length. Below ``T_min`` the bound is the plan's floor of 1,036 plus
+  the 60 cycles that the formula leaves above it at 16 words (1,096), and from
+  ``T_min`` on it is the formula, 1,040 at 15 words.

@@ -478,13 +478,13 @@ plus the gaps between passes. For ``T' <= 17`` the floor is 1,036 cycles.
      - 1,036
      - 1,036
      - 1,040
-     -
+     - 1,035 (short-pixel check)
    * - 14
      - 798
      - 1,036
      - 1,036
      - 984
-     -
+     - 1,035 (short-pixel check)
    * - 10
      - 582
      - 1,036
@@ -503,8 +503,11 @@ cycles) and the phase loads are never the bound at 20 lanes.
 The latencies above are the planned ones, taken to 20 lanes. The testbench's
 short run (twelve pixels of 16 words) measures 1,035 CLK cycles per pixel, one
 below the derived floor, and the workload run measures 14,336 (both in
-sign-off's bench check). Pixels of 15 words and fewer have not been measured,
-so ``T_min`` rests on the derivation.
+sign-off's bench check). The short-pixel check (checks-short-pixels) measures
+1,035 cycles at 1, 2, 4, 8, 14 and 15 words as well, so the floor holds at
+every length measured and the formula holds at 15 words with 5 cycles to spare.
+It holds lengths below ``T_min`` to 1,096 cycles, the floor plus the 60 cycles
+that the formula leaves above it at 16 words.
 
 Clocks, resets and modes
 ------------------------
@@ -1544,5 +1547,7 @@ insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 (checks-res-skew), utilization (checks-utilization), the floorplan and scan
 targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
 current density of the grids (checks-power), the pad table against the final
-DEF, and the exceptions' endpoint counts (chip-exceptions-1). Each was seen to
-fail on a bad input, as its record shows.
+DEF, the exceptions' endpoint counts (chip-exceptions-1), one requester a
+cycle on every SRAM bank in all bench runs (``make check-bank-requesters``)
+and the cost of pixels shorter than ``T_min`` (checks-short-pixels). Each was
+seen to fail on a bad input, as its record or its failure test shows.
