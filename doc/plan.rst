@@ -1308,25 +1308,29 @@ for each flop clocked every cycle and 37 fJ for each clock edge.
        bank's load condition, clear and soft reset included, and whose test
        enable is ``scan_en``. The bank's own load condition is then dropped
        from its register code, so the enable is functional. Banks of fewer
-       than four bits, and registers that load in most cycles, stay on the
-       free clock.
+       than four bits, registers that load in most cycles, and the SCLK
+       domain (which runs only in frames) stay on the free clock.
      - about 2,900 of 3,310
      - 12 to 16 mW (flops and the leaf buffers behind the gates), less
        about 0.5 mW for the gates
    * - M2
      - Pipeline registers that hold data only for a valid word load only then:
        the timestamp words after the bank read (``ts_held``) on the read's
-       valid, the score words (``score_held``) on the peak search's read, and
-       the partition's broadcast registers on a valid timestamp, so that the
-       lanes' operands stand still between passes and pixels.
+       S1 valid (``p1_read``), the score words (``score_held``) on the peak
+       search's read one cycle earlier, and the partition's S4 operand
+       replicas (bin, wrapped bin, period and shift) on ``s3_valid``. The
+       valid, first and last markers stay on the free clock, since a pass
+       of a one-word pixel carries its last marker without a valid word.
      - about 250 (chip), 150 (partition)
-     - about 1 mW
+     - about 0.5 mW, since passes read in 88% of the workload's cycles
    * - M3
-     - In each lane, the accumulator loads only on a hit or the first word of
-       a pass (it adds zero otherwise), the weight register only on a hit or
-       the cycle after one (when it clears), and the window entry only with a
-       hit.
-     - 900 of the partition's 4,100
+     - In each lane, the weight register loads only on an S5 hit
+       (``s5_hit``) or in the cycle after one (``s6_hit``, a new register),
+       when it clears. The accumulator loads only on ``s6_hit`` or on a
+       pass's first word (``s6_first``), since it adds zero otherwise. The
+       window entry is left on the free clock, because its enable would be
+       the S5 window test itself, the partition's slowest path.
+     - 820 of the partition's 4,100
      - 3 to 4 mW
    * - M4
      - The SRAMs' read enable follows their memory enable, so an idle bank
@@ -1338,7 +1342,10 @@ for each flop clocked every cycle and 37 fJ for each clock edge.
      - The clock trees are rebuilt for the gated sinks and shaped from their
        reports (levels, buffers and their share of the power). The gates sit
        at the root of their bank's subtree, so the buffers behind a gate stop
-       with it. RES_CLK_DIV, whose insertion is 3.07 of 3.5 ns, gets no gate.
+       with it. A gated net of more than eight sinks gets a buffer, since the
+       gate cell has the Liberty fan-out limit of 8 and reaches the clock slew
+       limit near 35 fF. RES_CLK_DIV, whose insertion is 3.07 of 3.5 ns in
+       release-3, gets no gate.
      - trees of both levels
      - included in M1 to M3
    * - --
