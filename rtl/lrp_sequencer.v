@@ -219,14 +219,7 @@ module lrp_sequencer #(parameter LANES = 20) (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_state <= 12'd0;
-      bank_words <= 40'd0;
-      bank_pixel <= 64'd0;
-      bank_background <= 64'd0;
-      bank_table <= 16'd0;
-      bank_overflow <= 4'd0;
       bank_buffer <= 4'd0;
-      bank_first <= 40'd0;
-      bank_second <= 40'd0;
       claim_pointer <= 2'd0;
       coarse_pointer <= 2'd0;
       peak_pointer <= 2'd0;
@@ -235,9 +228,6 @@ module lrp_sequencer #(parameter LANES = 20) (
       job_active <= 1'b0;
       job_fine <= 1'b0;
       job_bank <= 2'd0;
-      job_pass <= 7'd0;
-      job_base <= 16'd0;
-      job_word <= 10'd0;
       last_job_fine <= 1'b0;
       fine_busy <= 1'b0;
       fine_bank <= 2'd0;
@@ -251,50 +241,9 @@ module lrp_sequencer #(parameter LANES = 20) (
       peak_buffer <= 1'b0;
       prep_valid <= 1'b0;
       prep_start <= 1'b0;
-      prep_fine <= 1'b0;
-      prep_bank <= 2'd0;
-      prep_words <= 10'd0;
-      prep_end <= 10'd0;
-      prep_job_end <= 1'b0;
-      prep_buffer <= 1'b0;
-      prep_fine_id <= 2'd0;
-      prep_word <= 10'd0;
-      prep_base <= 18'sd0;
-      prep_step <= 7'd0;
-      prep_shift <= 2'd0;
-      prep_advance <= 1'b0;
-      prep_table <= 4'd0;
-      prep_flat <= 1'b0;
       rd_active <= 1'b0;
       rd_count <= 10'd0;
-      rd_words <= 10'd0;
-      rd_end <= 10'd0;
-      rd_bank <= 2'd0;
-      rd_shift <= 2'd0;
-      run_fine <= 1'b0;
-      run_bank <= 2'd0;
-      run_buffer <= 1'b0;
-      run_word <= 10'd0;
-      run_job_end <= 1'b0;
-      run_fine_id <= 2'd0;
-      run_base <= 18'sd0;
-      run_step <= 7'd0;
-      tail_fine <= 1'b0;
-      tail_buffer <= 1'b0;
-      tail_word <= 10'd0;
-      tail_job_end <= 1'b0;
-      tail_bank <= 2'd0;
-      tail_fine_id <= 2'd0;
-      tail_base <= 18'sd0;
-      tail_step <= 7'd0;
       rec_valid <= 1'b0;
-      rec_pixel_number <= 16'd0;
-      rec_range_a <= 16'd0;
-      rec_score_a <= 25'd0;
-      rec_range_b <= 16'd0;
-      rec_score_b <= 25'd0;
-      rec_background <= 16'd0;
-      rec_flags <= 16'd0;
     end else if (clear) begin
       bank_state <= 12'd0;
       claim_pointer <= 2'd0;
@@ -328,11 +277,6 @@ module lrp_sequencer #(parameter LANES = 20) (
             // name a bank claimed in the same cycle.
             if (ing_close) begin
               bank_state[b * 3 +: 3] <= WAITING;
-              bank_words[b * 10 +: 10] <= ing_word_count;
-              bank_pixel[b * 16 +: 16] <= ing_pixel_number;
-              bank_background[b * 16 +: 16] <= ing_background;
-              bank_table[b * 4 +: 4] <= ing_table_index;
-              bank_overflow[b] <= ing_cap_overflow;
             end
           end
           WAITING: begin
@@ -354,8 +298,6 @@ module lrp_sequencer #(parameter LANES = 20) (
           SEARCH: begin
             if (peak_done && peak_bank == b) begin
               bank_state[b * 3 +: 3] <= PEAKED;
-              bank_first[b * 10 +: 10] <= peak_first;
-              bank_second[b * 10 +: 10] <= peak_second;
             end
           end
           PEAKED: begin
@@ -420,46 +362,15 @@ module lrp_sequencer #(parameter LANES = 20) (
         job_active <= 1'b1;
         job_fine <= 1'b0;
         job_bank <= coarse_pointer;
-        job_pass <= 7'd0;
-        job_base <= 16'd0;
-        job_word <= 10'd0;
         last_job_fine <= 1'b0;
       end else if (take_fine) begin
         job_active <= 1'b1;
         job_fine <= 1'b1;
         job_bank <= fine_pointer;
-        job_pass <= 7'd0;
         last_job_fine <= 1'b1;
       end else if (describe) begin
         prep_valid <= 1'b1;
         prep_start <= 1'b1;
-        prep_fine <= job_fine;
-        prep_bank <= job_bank;
-        prep_words <= job_words;
-        prep_end <= job_length - 10'd1;
-        prep_job_end <= job_last;
-        prep_buffer <= bank_buffer[job_bank];
-        prep_word <= job_word;
-        prep_fine_id <= job_pass[1:0];
-        prep_table <= bank_table[job_bank * 4 +: 4];
-        prep_flat <= !job_fine;
-        prep_advance <= !job_fine && (job_pass != 7'd0);
-        if (!job_fine) begin
-          prep_base <= $signed({2'b00, job_base});
-          prep_step <= 7'd64;
-          prep_shift <= 2'd2;
-        end else if (job_pass < 7'd2) begin
-          prep_base <= fine_base1;
-          prep_step <= FINE_STEP;
-          prep_shift <= 2'd1;
-        end else begin
-          prep_base <= fine_base2;
-          prep_step <= 7'd1;
-          prep_shift <= 2'd0;
-        end
-        job_pass <= job_pass + 7'd1;
-        job_base <= job_base + 64 * LANES;
-        job_word <= job_word + PAIRS;
         if (job_last) begin
           job_active <= 1'b0;
         end
@@ -470,33 +381,10 @@ module lrp_sequencer #(parameter LANES = 20) (
         prep_valid <= 1'b0;
         rd_active <= 1'b1;
         rd_count <= 10'd0;
-        rd_words <= prep_words;
-        rd_end <= prep_end;
-        rd_bank <= prep_bank;
-        rd_shift <= prep_shift;
-        run_fine <= prep_fine;
-        run_bank <= prep_bank;
-        run_buffer <= prep_buffer;
-        run_word <= prep_word;
-        run_job_end <= prep_job_end;
-        run_fine_id <= prep_fine_id;
-        run_base <= prep_base;
-        run_step <= prep_step;
       end else if (rd_last) begin
         rd_active <= 1'b0;
       end else if (rd_active) begin
         rd_count <= rd_count + 10'd1;
-      end
-
-      if (rd_last) begin
-        tail_fine <= run_fine;
-        tail_buffer <= run_buffer;
-        tail_word <= run_word;
-        tail_job_end <= run_job_end;
-        tail_bank <= run_bank;
-        tail_fine_id <= run_fine_id;
-        tail_base <= run_base;
-        tail_step <= run_step;
       end
 
       // RECORD
@@ -505,15 +393,261 @@ module lrp_sequencer #(parameter LANES = 20) (
       end
       if (record_load) begin
         rec_valid <= 1'b1;
-        rec_pixel_number <= bank_pixel[fine_bank * 16 +: 16];
-        rec_background <= bank_background[fine_bank * 16 +: 16];
-        rec_flags <= {fine_is_empty, bank_overflow[fine_bank], bank_table[fine_bank * 4 +: 4], bank_words[fine_bank * 10 +: 10]};
-        rec_range_a <= fine_is_empty ? 16'd0 : range_a2;
-        rec_score_a <= fine_is_empty ? 25'd0 : score_a2;
-        rec_range_b <= fine_is_empty ? 16'd0 : range_b2;
-        rec_score_b <= fine_is_empty ? 25'd0 : score_b2;
         fine_busy <= 1'b0;
       end
+    end
+  end
+
+  // GATED BANK TABLE
+  // One gate for each bank's pixel summary, loaded at its close, and one for its two peaks.
+  genvar i;
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : bank_entry
+      wire ingest_load = ing_close && (bank_state[i * 3 +: 3] == INGEST) && !clear;
+      wire search_load = peak_done && (peak_bank == i) && (bank_state[i * 3 +: 3] == SEARCH) && !clear;
+      wire ingest_clk;
+      wire search_clk;
+
+      lrp_clock_gate u_ingest_gate (
+        .clk         (clk),
+        .enable      (ingest_load),
+        .test_enable (scan_en),
+        .gated_clk   (ingest_clk)
+      );
+
+      lrp_clock_gate u_search_gate (
+        .clk         (clk),
+        .enable      (search_load),
+        .test_enable (scan_en),
+        .gated_clk   (search_clk)
+      );
+
+      always @(posedge ingest_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bank_words[i * 10 +: 10] <= 10'd0;
+          bank_pixel[i * 16 +: 16] <= 16'd0;
+          bank_background[i * 16 +: 16] <= 16'd0;
+          bank_table[i * 4 +: 4] <= 4'd0;
+          bank_overflow[i] <= 1'b0;
+        end else begin
+          bank_words[i * 10 +: 10] <= ing_word_count;
+          bank_pixel[i * 16 +: 16] <= ing_pixel_number;
+          bank_background[i * 16 +: 16] <= ing_background;
+          bank_table[i * 4 +: 4] <= ing_table_index;
+          bank_overflow[i] <= ing_cap_overflow;
+        end
+      end
+
+      always @(posedge search_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          bank_first[i * 10 +: 10] <= 10'd0;
+          bank_second[i * 10 +: 10] <= 10'd0;
+        end else begin
+          bank_first[i * 10 +: 10] <= peak_first;
+          bank_second[i * 10 +: 10] <= peak_second;
+        end
+      end
+    end
+  endgenerate
+
+  // GATED JOB COUNTERS
+  // take_coarse and take_fine need an idle job and describe a running one, so they never meet.
+  wire job_pass_load = (take_coarse || take_fine || describe) && !clear;
+  wire job_offset_load = (take_coarse || describe) && !clear;
+  wire job_pass_clk;
+  wire job_offset_clk;
+
+  lrp_clock_gate u_job_pass_gate (
+    .clk         (clk),
+    .enable      (job_pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_pass_clk)
+  );
+
+  lrp_clock_gate u_job_offset_gate (
+    .clk         (clk),
+    .enable      (job_offset_load),
+    .test_enable (scan_en),
+    .gated_clk   (job_offset_clk)
+  );
+
+  always @(posedge job_pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_pass <= 7'd0;
+    end else if (take_coarse || take_fine) begin
+      job_pass <= 7'd0;
+    end else begin
+      job_pass <= job_pass + 7'd1;
+    end
+  end
+
+  always @(posedge job_offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_base <= 16'd0;
+      job_word <= 10'd0;
+    end else if (take_coarse) begin
+      job_base <= 16'd0;
+      job_word <= 10'd0;
+    end else begin
+      job_base <= job_base + 64 * LANES;
+      job_word <= job_word + PAIRS;
+    end
+  end
+
+  // GATED PASS DESCRIPTIONS
+  wire prep_load = describe && !clear;
+  wire run_load = pass_start && !clear;
+  wire tail_load = rd_last && !clear;
+  wire prep_clk;
+  wire run_clk;
+  wire tail_clk;
+
+  lrp_clock_gate u_prep_gate (
+    .clk         (clk),
+    .enable      (prep_load),
+    .test_enable (scan_en),
+    .gated_clk   (prep_clk)
+  );
+
+  lrp_clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run_load),
+    .test_enable (scan_en),
+    .gated_clk   (run_clk)
+  );
+
+  lrp_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clk)
+  );
+
+  always @(posedge prep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prep_fine <= 1'b0;
+      prep_bank <= 2'd0;
+      prep_words <= 10'd0;
+      prep_end <= 10'd0;
+      prep_job_end <= 1'b0;
+      prep_buffer <= 1'b0;
+      prep_fine_id <= 2'd0;
+      prep_word <= 10'd0;
+      prep_base <= 18'sd0;
+      prep_step <= 7'd0;
+      prep_shift <= 2'd0;
+      prep_advance <= 1'b0;
+      prep_table <= 4'd0;
+      prep_flat <= 1'b0;
+    end else begin
+      prep_fine <= job_fine;
+      prep_bank <= job_bank;
+      prep_words <= job_words;
+      prep_end <= job_length - 10'd1;
+      prep_job_end <= job_last;
+      prep_buffer <= bank_buffer[job_bank];
+      prep_word <= job_word;
+      prep_fine_id <= job_pass[1:0];
+      prep_table <= bank_table[job_bank * 4 +: 4];
+      prep_flat <= !job_fine;
+      prep_advance <= !job_fine && (job_pass != 7'd0);
+      if (!job_fine) begin
+        prep_base <= $signed({2'b00, job_base});
+        prep_step <= 7'd64;
+        prep_shift <= 2'd2;
+      end else if (job_pass < 7'd2) begin
+        prep_base <= fine_base1;
+        prep_step <= FINE_STEP;
+        prep_shift <= 2'd1;
+      end else begin
+        prep_base <= fine_base2;
+        prep_step <= 7'd1;
+        prep_shift <= 2'd0;
+      end
+    end
+  end
+
+  always @(posedge run_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_words <= 10'd0;
+      rd_end <= 10'd0;
+      rd_bank <= 2'd0;
+      rd_shift <= 2'd0;
+      run_fine <= 1'b0;
+      run_bank <= 2'd0;
+      run_buffer <= 1'b0;
+      run_word <= 10'd0;
+      run_job_end <= 1'b0;
+      run_fine_id <= 2'd0;
+      run_base <= 18'sd0;
+      run_step <= 7'd0;
+    end else begin
+      rd_words <= prep_words;
+      rd_end <= prep_end;
+      rd_bank <= prep_bank;
+      rd_shift <= prep_shift;
+      run_fine <= prep_fine;
+      run_bank <= prep_bank;
+      run_buffer <= prep_buffer;
+      run_word <= prep_word;
+      run_job_end <= prep_job_end;
+      run_fine_id <= prep_fine_id;
+      run_base <= prep_base;
+      run_step <= prep_step;
+    end
+  end
+
+  always @(posedge tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tail_fine <= 1'b0;
+      tail_buffer <= 1'b0;
+      tail_word <= 10'd0;
+      tail_job_end <= 1'b0;
+      tail_bank <= 2'd0;
+      tail_fine_id <= 2'd0;
+      tail_base <= 18'sd0;
+      tail_step <= 7'd0;
+    end else begin
+      tail_fine <= run_fine;
+      tail_buffer <= run_buffer;
+      tail_word <= run_word;
+      tail_job_end <= run_job_end;
+      tail_bank <= run_bank;
+      tail_fine_id <= run_fine_id;
+      tail_base <= run_base;
+      tail_step <= run_step;
+    end
+  end
+
+  // GATED RESULT RECORD
+  wire result_load = record_load && !clear;
+  wire result_clk;
+
+  lrp_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_pixel_number <= 16'd0;
+      rec_range_a <= 16'd0;
+      rec_score_a <= 25'd0;
+      rec_range_b <= 16'd0;
+      rec_score_b <= 25'd0;
+      rec_background <= 16'd0;
+      rec_flags <= 16'd0;
+    end else begin
+      rec_pixel_number <= bank_pixel[fine_bank * 16 +: 16];
+      rec_background <= bank_background[fine_bank * 16 +: 16];
+      rec_flags <= {fine_is_empty, bank_overflow[fine_bank], bank_table[fine_bank * 4 +: 4], bank_words[fine_bank * 10 +: 10]};
+      rec_range_a <= fine_is_empty ? 16'd0 : range_a2;
+      rec_score_a <= fine_is_empty ? 25'd0 : score_a2;
+      rec_range_b <= fine_is_empty ? 16'd0 : range_b2;
+      rec_score_b <= fine_is_empty ? 25'd0 : score_b2;
     end
   end
 
