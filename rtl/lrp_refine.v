@@ -42,31 +42,45 @@ module lrp_refine #(parameter LANES = 20) (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      range_next <= 18'sd0;
       pair_active <= 1'b0;
+    end else if (clear) begin
+      pair_active <= 1'b0;
+    end else begin
+      pair_active <= in_valid;
+    end
+  end
+
+  wire pair_load = in_valid && !clear;
+  wire pair_clk;
+
+  lrp_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_next <= 18'sd0;
       pair_first <= 1'b0;
       pair_last <= 1'b0;
       pair_pass <= 2'd0;
       pair_valid <= 1'b0;
       pair_score <= 25'd0;
       pair_range <= 16'd0;
-    end else if (clear) begin
-      pair_active <= 1'b0;
     end else begin
-      pair_active <= in_valid;
-      if (in_valid) begin
-        range_next <= even_range + $signed({10'd0, in_step, 1'b0});
-        pair_first <= (in_pair == 0);
-        pair_last <= (in_pair == PAIRS - 1);
-        pair_pass <= in_pass;
-        pair_valid <= even_enabled || odd_enabled;
-        if (even_enabled && (!odd_enabled || in_even >= in_odd)) begin
-          pair_score <= in_even;
-          pair_range <= even_range[15:0];
-        end else begin
-          pair_score <= in_odd;
-          pair_range <= odd_range[15:0];
-        end
+      range_next <= even_range + $signed({10'd0, in_step, 1'b0});
+      pair_first <= (in_pair == 0);
+      pair_last <= (in_pair == PAIRS - 1);
+      pair_pass <= in_pass;
+      pair_valid <= even_enabled || odd_enabled;
+      if (even_enabled && (!odd_enabled || in_even >= in_odd)) begin
+        pair_score <= in_even;
+        pair_range <= even_range[15:0];
+      end else begin
+        pair_score <= in_odd;
+        pair_range <= odd_range[15:0];
       end
     end
   end
@@ -84,16 +98,8 @@ module lrp_refine #(parameter LANES = 20) (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
-      best_score <= 25'd0;
-      best_range <= 16'd0;
       done <= 1'b0;
       done_pass <= 2'd0;
-      range_a1 <= 16'd0;
-      range_b1 <= 16'd0;
-      range_a2 <= 16'd0;
-      score_a2 <= 25'd0;
-      range_b2 <= 16'd0;
-      score_b2 <= 25'd0;
     end else if (clear) begin
       best_valid <= 1'b0;
       done <= 1'b0;
@@ -101,25 +107,106 @@ module lrp_refine #(parameter LANES = 20) (
       done <= 1'b0;
       if (pair_active) begin
         best_valid <= kept_valid || pair_valid;
-        best_score <= new_score;
-        best_range <= new_range;
         if (pair_last) begin
           done <= 1'b1;
           done_pass <= pair_pass;
-          case (pair_pass)
-            2'd0: range_a1 <= new_range;
-            2'd1: range_b1 <= new_range;
-            2'd2: begin
-              range_a2 <= new_range;
-              score_a2 <= new_score;
-            end
-            default: begin
-              range_b2 <= new_range;
-              score_b2 <= new_score;
-            end
-          endcase
         end
       end
+    end
+  end
+
+  wire best_load = pair_active && !clear;
+  wire best_clk;
+
+  lrp_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  always @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_score <= 25'd0;
+      best_range <= 16'd0;
+    end else begin
+      best_score <= new_score;
+      best_range <= new_range;
+    end
+  end
+
+  // PASS WINNERS
+  wire pass_end = pair_active && pair_last && !clear;
+  wire a1_load = pass_end && (pair_pass == 2'd0);
+  wire b1_load = pass_end && (pair_pass == 2'd1);
+  wire a2_load = pass_end && (pair_pass == 2'd2);
+  wire b2_load = pass_end && (pair_pass == 2'd3);
+  wire a1_clk;
+  wire b1_clk;
+  wire a2_clk;
+  wire b2_clk;
+
+  lrp_clock_gate u_a1_gate (
+    .clk         (clk),
+    .enable      (a1_load),
+    .test_enable (scan_en),
+    .gated_clk   (a1_clk)
+  );
+
+  lrp_clock_gate u_b1_gate (
+    .clk         (clk),
+    .enable      (b1_load),
+    .test_enable (scan_en),
+    .gated_clk   (b1_clk)
+  );
+
+  lrp_clock_gate u_a2_gate (
+    .clk         (clk),
+    .enable      (a2_load),
+    .test_enable (scan_en),
+    .gated_clk   (a2_clk)
+  );
+
+  lrp_clock_gate u_b2_gate (
+    .clk         (clk),
+    .enable      (b2_load),
+    .test_enable (scan_en),
+    .gated_clk   (b2_clk)
+  );
+
+  always @(posedge a1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_a1 <= 16'd0;
+    end else begin
+      range_a1 <= new_range;
+    end
+  end
+
+  always @(posedge b1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_b1 <= 16'd0;
+    end else begin
+      range_b1 <= new_range;
+    end
+  end
+
+  always @(posedge a2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_a2 <= 16'd0;
+      score_a2 <= 25'd0;
+    end else begin
+      range_a2 <= new_range;
+      score_a2 <= new_score;
+    end
+  end
+
+  always @(posedge b2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_b2 <= 16'd0;
+      score_b2 <= 25'd0;
+    end else begin
+      range_b2 <= new_range;
+      score_b2 <= new_score;
     end
   end
 
