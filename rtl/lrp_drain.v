@@ -47,37 +47,80 @@ module lrp_drain #(parameter LANES = 20) (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      sc_pair <= {PAIR_BITS{1'b0}};
+    end else if (clear) begin
+      active <= 1'b0;
+    end else if (trigger) begin
+      active <= 1'b1;
+    end else if (active && sc_pair == PAIRS - 1) begin
+      active <= 1'b0;
+    end
+  end
+
+  wire pass_load = trigger && !clear;
+  wire word_load = (trigger || active) && !clear;
+  wire pair_load = clear || trigger || active;
+  wire pass_clk;
+  wire word_clk;
+  wire pair_clk;
+
+  lrp_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  lrp_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (word_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  lrp_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_load),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fine <= 1'b0;
       buffer <= 1'b0;
-      word <= 10'd0;
       job_end <= 1'b0;
       bank <= 2'd0;
       fine_id <= 2'd0;
       base <= 18'sd0;
       step <= 7'd0;
-    end else if (clear) begin
-      active <= 1'b0;
-      sc_pair <= {PAIR_BITS{1'b0}};
-    end else if (trigger) begin
-      active <= 1'b1;
-      sc_pair <= {PAIR_BITS{1'b0}};
+    end else begin
       fine <= pass_fine;
       buffer <= pass_buffer;
-      word <= pass_word;
       job_end <= pass_job_end;
       bank <= pass_bank;
       fine_id <= pass_fine_id;
       base <= pass_base;
       step <= pass_step;
-    end else if (active) begin
+    end
+  end
+
+  always @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= 10'd0;
+    end else if (trigger) begin
+      word <= pass_word;
+    end else begin
       word <= word + 10'd1;
-      if (sc_pair == PAIRS - 1) begin
-        active <= 1'b0;
-        sc_pair <= {PAIR_BITS{1'b0}};
-      end else begin
-        sc_pair <= sc_pair + 1'b1;
-      end
+    end
+  end
+
+  always @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sc_pair <= {PAIR_BITS{1'b0}};
+    end else if (clear || trigger || sc_pair == PAIRS - 1) begin
+      sc_pair <= {PAIR_BITS{1'b0}};
+    end else begin
+      sc_pair <= sc_pair + 1'b1;
     end
   end
 
@@ -91,6 +134,25 @@ module lrp_drain #(parameter LANES = 20) (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= 1'b0;
+    end else if (clear) begin
+      captured <= 1'b0;
+    end else begin
+      captured <= active;
+    end
+  end
+
+  wire capture_load = active && !clear;
+  wire capture_clk;
+
+  lrp_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture_load),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
       captured_fine <= 1'b0;
       captured_last <= 1'b0;
       captured_job_end <= 1'b0;
@@ -103,24 +165,19 @@ module lrp_drain #(parameter LANES = 20) (
       refine_base <= 18'sd0;
       refine_step <= 7'd0;
       coarse_bank <= 2'd0;
-    end else if (clear) begin
-      captured <= 1'b0;
     end else begin
-      captured <= active;
-      if (active) begin
-        captured_fine <= fine;
-        captured_last <= (sc_pair == PAIRS - 1);
-        captured_job_end <= job_end;
-        captured_word <= word;
-        score_buffer <= buffer;
-        score_even <= sc_even;
-        score_odd <= sc_odd;
-        refine_pair <= sc_pair;
-        refine_pass <= fine_id;
-        refine_base <= base;
-        refine_step <= step;
-        coarse_bank <= bank;
-      end
+      captured_fine <= fine;
+      captured_last <= (sc_pair == PAIRS - 1);
+      captured_job_end <= job_end;
+      captured_word <= word;
+      score_buffer <= buffer;
+      score_even <= sc_even;
+      score_odd <= sc_odd;
+      refine_pair <= sc_pair;
+      refine_pass <= fine_id;
+      refine_base <= base;
+      refine_step <= step;
+      coarse_bank <= bank;
     end
   end
 
