@@ -51,13 +51,13 @@ module lrp_peak_finder (
   reg [24:0] best_score;
   reg [9:0]  best_index;
 
+  wire pair_better = pair_valid && (!best_valid || pair_score > best_score);
   wire pipeline_empty = !read_1 && !read_2 && !pair_valid;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       second_scan <= 1'b0;
-      address <= 10'd0;
       buffer <= 1'b0;
       read_1 <= 1'b0;
       address_1 <= 9'd0;
@@ -67,11 +67,7 @@ module lrp_peak_finder (
       pair_score <= 25'd0;
       pair_index <= 10'd0;
       best_valid <= 1'b0;
-      best_score <= 25'd0;
-      best_index <= 10'd0;
       done <= 1'b0;
-      first <= 10'd0;
-      second <= 10'd0;
     end else if (clear) begin
       state <= IDLE;
       read_1 <= 1'b0;
@@ -96,10 +92,8 @@ module lrp_peak_finder (
         pair_index <= odd_index;
       end
 
-      if (pair_valid && (!best_valid || pair_score > best_score)) begin
+      if (pair_better) begin
         best_valid <= 1'b1;
-        best_score <= pair_score;
-        best_index <= pair_index;
       end
 
       case (state)
@@ -107,16 +101,13 @@ module lrp_peak_finder (
           if (start) begin
             buffer <= start_buffer;
             second_scan <= 1'b0;
-            address <= 10'd0;
             best_valid <= 1'b0;
             state <= SCAN;
           end
         end
 
         SCAN: begin
-          if (!address[9]) begin
-            address <= address + 10'd1;
-          end else begin
+          if (address[9]) begin
             state <= DRAIN;
           end
         end
@@ -125,18 +116,93 @@ module lrp_peak_finder (
           if (pipeline_empty) begin
             best_valid <= 1'b0;
             if (!second_scan) begin
-              first <= best_index;
               second_scan <= 1'b1;
-              address <= 10'd0;
               state <= SCAN;
             end else begin
-              second <= best_valid ? best_index : first;
               done <= 1'b1;
               state <= IDLE;
             end
           end
         end
       endcase
+    end
+  end
+
+  // GATED REGISTERS
+  wire scan_start = (state == IDLE) && start;
+  wire scan_step = (state == SCAN) && !address[9];
+  wire scan_end = (state != IDLE) && (state != SCAN) && pipeline_empty;
+  wire address_load = (scan_start || scan_step || (scan_end && !second_scan)) && !clear;
+  wire best_load = pair_better && !clear;
+  wire first_load = scan_end && !second_scan && !clear;
+  wire second_load = scan_end && second_scan && !clear;
+  wire address_clk;
+  wire best_clk;
+  wire first_clk;
+  wire second_clk;
+
+  lrp_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_load),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  lrp_clock_gate u_best_gate (
+    .clk         (clk),
+    .enable      (best_load),
+    .test_enable (scan_en),
+    .gated_clk   (best_clk)
+  );
+
+  lrp_clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
+  lrp_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  // The gate opens at the start of each scan, which clears the address, and for each read.
+  always @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= 10'd0;
+    end else if (state == SCAN) begin
+      address <= address + 10'd1;
+    end else begin
+      address <= 10'd0;
+    end
+  end
+
+  always @(posedge best_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_score <= 25'd0;
+      best_index <= 10'd0;
+    end else begin
+      best_score <= pair_score;
+      best_index <= pair_index;
+    end
+  end
+
+  always @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first <= 10'd0;
+    end else begin
+      first <= best_index;
+    end
+  end
+
+  always @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second <= 10'd0;
+    end else begin
+      second <= best_valid ? best_index : first;
     end
   end
 
