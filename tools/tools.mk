@@ -25,3 +25,5 @@ EQUIV_CHIP_RUN = tools/equiv_chip.sh
 SIM_RUN = $(SIM) sim
 # A file list run with the bench's top module named: $(call SIM_LIST_RUN,LIST,TOP)
 SIM_LIST_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
+# The same, dumping every signal and array of the run to a VCD: $(call SIM_LIST_VCD_RUN,LIST,TOP,VCD)
+SIM_LIST_VCD_RUN = $(call SIM_LIST_RUN,$(1),$(2)) -vcd $(3) +vcd_arrays
