@@ -6,6 +6,7 @@ include tools/tools.mk
 -include mk/spares.mk
 -include mk/eco.mk
 -include mk/timing.mk
+-include mk/power.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
