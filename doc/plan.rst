@@ -1272,6 +1272,49 @@ sign-off measured a static drop of 0.327% on the chip grid and 0.061% inside
 the partition, 0.388% in all against 3%. The worst grid segment carries 25% of
 its DC limit at the chip and 15% in the partition (release-1).
 
+Workload power of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 draws 47.2 mW on the workload at the typical corner, 35.26 mW in
+the chip's own cells and 11.95 mW in the partition. The split below is from run
+power-1 (``make power-breakdown`` on the sign-off power checks of release-3's
+layouts). The SRAMs take 3.23 mW of it, and the pads are almost all the
+forwarded RES_CLK driving its 10 pF board load.
+
+.. table:: Workload power by component (mW, power-1)
+
+   =============  ======  =========  ======
+   component      chip    partition  total
+   =============  ======  =========  ======
+   clock          9.414   3.202      12.615
+   sequential     14.852  6.391      21.244
+   combinational  0.286   2.361      2.647
+   SRAMs          3.228   0.000      3.228
+   pads           7.482   0.000      7.482
+   total          35.262  11.954     47.216
+   =============  ======  =========  ======
+
+.. table:: The largest units (mW, power-1)
+
+   =================================  =========  =====  ================
+   unit                               level      power  flops (gated)
+   =================================  =========  =====  ================
+   clock tree                         chip       9.41   \-
+   RES output pads                    chip       7.45   \-
+   lanes (20)                         partition  6.72   3540 (2620)
+   nine SRAMs                         chip       3.23   \-
+   clock tree and 37 clock gates      partition  3.20   \-
+   sequencer                          chip       3.17   665 (0)
+   register file                      chip       2.16   417 (0)
+   broadcast pipeline (S3 to S6)      partition  1.92   205 (0)
+   phase generator                    chip       1.76   405 (0)
+   =================================  =========  =====  ================
+
+The chip has no clock gate, and each of its 3,265 working flops takes about 4
+to 5 uW at its clock pin whether it loads or not. Most of its units change state
+in fewer than 9% of their cycles, the register file in 0.18% and the result
+port in 0.02%. The partition gates 3,132 of its 4,293 flops.
+
 Clock tree budget
 -----------------
 

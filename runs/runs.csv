@@ -59,3 +59,4 @@ eco-metal-revision-1,a0d2cf6,lrp_chip,eco,0.217,0.000,0.063,,0,389129,,metal rev
 eco-trial-1,a0d2cf6,lrp_chip,eco,0.217,0.000,0.063,,0,,,trial not released: IRQ_DISABLE on spare_013 flop mux nor inverter; 10 nets rerouted; base layers equal; both netlists proved; bench shows the change; sign-off in part (bench gatesim equiv frozen slack routing drc lvs)
 release-3,2a3f279,both,final,0.217,0.000,0.063,0,0,389129,17267,release 1.1: make signoff on a clean checkout at 8 threads in 31 min 45 s; SIGNOFF PASS lrp_lanes (27) and lrp_chip (30) with lock N/A in the clone and passed apart; 10 project checks and 27 failure tests pass incl. the ECO stage's six; figures equal release-2's
 release-3-views,2a3f279,both,handoff,,,,,,,,make handoff test-handoff and make timing-groups in the release-3 checkout; manifest of a clean checkout; 8 hand-off failure tests pass
+power-1,f9e10e5,both,power,,,,,,,,workload power of the release-3 layouts by level unit and component: chip own 35.26 mW and partition 11.95 mW (47.22); SRAMs 3.23 mW; RES_CLK pad 7.42 mW; chip flops 0 of 3332 gated; partition 3132 of 4293 gated; classes equal the power checks' figures
