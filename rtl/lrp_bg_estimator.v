@@ -32,12 +32,22 @@ module lrp_bg_estimator (
 
   // Weighted word count
   // Summing K[p] per stored word gives sum(n[p] * K[p]) without multipliers.
-  always @(posedge clk or negedge rst_n) begin
+  wire count_load = clear | add;
+  wire count_clk;
+
+  lrp_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       weighted_count <= 17'd0;
     end else if (clear) begin
       weighted_count <= add ? {9'd0, weight} : 17'd0;
-    end else if (add) begin
+    end else begin
       weighted_count <= weighted_count + {9'd0, weight};
     end
   end

@@ -54,6 +54,7 @@ module lrp_phase_gen #(parameter LANES = 20) (
   // PER-PERIOD ARITHMETIC
   reg [67:0] folded;
   reg [67:0] reduced;
+  reg [51:0] first_even;
   reg [51:0] first_odd;
   reg [51:0] next_even;
   reg [51:0] next_odd;
@@ -61,10 +62,9 @@ module lrp_phase_gen #(parameter LANES = 20) (
   reg [13:0] sum_even;
   reg [13:0] sum_odd;
   reg [13:0] sum_first;
-  reg [51:0] advanced;
+  reg [67:0] advanced;
   reg [13:0] moved;
   integer p;
-  integer q;
 
   always @(*) begin
     for (p = 0; p < 4; p = p + 1) begin
@@ -82,6 +82,8 @@ module lrp_phase_gen #(parameter LANES = 20) (
         reduced[p * 17 +: 17] = remainder[p * 17 +: 17];
       end
 
+      first_even[p * 13 +: 13] = remainder[p * 17 +: 13];
+
       sum_first = {1'b0, remainder[p * 17 +: 13]} + {7'd0, step};
       if (sum_first >= {1'b0, period_all[p * 13 +: 13]}) begin
         first_odd[p * 13 +: 13] = sum_first[12:0] - period_all[p * 13 +: 13];
@@ -97,7 +99,7 @@ module lrp_phase_gen #(parameter LANES = 20) (
       if (moved >= {1'b0, period_all[p * 13 +: 13]}) begin
         moved = moved - {1'b0, period_all[p * 13 +: 13]};
       end
-      advanced[p * 13 +: 13] = moved[12:0];
+      advanced[p * 17 +: 17] = {4'd0, moved[12:0]};
 
       sum_even = {1'b0, start_even[p * 13 +: 13]} + {6'd0, step, 1'b0};
       if (sum_even >= {1'b0, period_all[p * 13 +: 13]}) begin
@@ -123,22 +125,8 @@ module lrp_phase_gen #(parameter LANES = 20) (
     if (!rst_n) begin
       state <= IDLE;
       ready <= 1'b0;
-      offset <= 18'sd0;
-      range_even <= 18'sd0;
-      range_odd <= 18'sd0;
-      step <= 7'd0;
       reduce_step <= 3'd0;
-      pair <= {PAIR_BITS{1'b0}};
-      remainder <= 68'd0;
-      start_even <= 52'd0;
-      start_odd <= 52'd0;
-      anchor <= 52'd0;
       ph_write <= 1'b0;
-      ph_pair <= {PAIR_BITS{1'b0}};
-      ph_even <= 52'd0;
-      ph_odd <= 52'd0;
-      ph_even_enable <= 1'b0;
-      ph_odd_enable <= 1'b0;
     end else if (clear) begin
       state <= IDLE;
       ready <= 1'b0;
@@ -149,30 +137,20 @@ module lrp_phase_gen #(parameter LANES = 20) (
       case (state)
         IDLE: begin
           if (start) begin
-            offset <= start_base - (18'sd8 <<< start_shift);
-            range_even <= start_base;
-            range_odd <= start_base + $signed({11'd0, start_step});
-            step <= start_step;
             state <= start_advance ? ADVANCE : FOLD;
           end
         end
 
         ADVANCE: begin
-          for (q = 0; q < 4; q = q + 1) begin
-            remainder[q * 17 +: 17] <= {4'd0, advanced[q * 13 +: 13]};
-          end
           state <= SETUP;
         end
 
         FOLD: begin
-          remainder <= folded;
           reduce_step <= 3'd6;
           state <= REDUCE;
         end
 
-        // Restoring reduction by P * 64 down to P, enough for offsets below 2^17.
         REDUCE: begin
-          remainder <= reduced;
           reduce_step <= reduce_step - 3'd1;
           if (reduce_step == 3'd0) begin
             state <= SETUP;
@@ -180,12 +158,6 @@ module lrp_phase_gen #(parameter LANES = 20) (
         end
 
         SETUP: begin
-          for (q = 0; q < 4; q = q + 1) begin
-            start_even[q * 13 +: 13] <= remainder[q * 17 +: 13];
-            anchor[q * 13 +: 13] <= remainder[q * 17 +: 13];
-          end
-          start_odd <= first_odd;
-          pair <= {PAIR_BITS{1'b0}};
           state <= HOLD;
         end
 
@@ -197,16 +169,6 @@ module lrp_phase_gen #(parameter LANES = 20) (
 
         WRITE: begin
           ph_write <= 1'b1;
-          ph_pair <= pair;
-          ph_even <= start_even;
-          ph_odd <= start_odd;
-          ph_even_enable <= even_in_range;
-          ph_odd_enable <= odd_in_range;
-          start_even <= next_even;
-          start_odd <= next_odd;
-          range_even <= range_even + $signed({10'd0, step, 1'b0});
-          range_odd <= range_odd + $signed({10'd0, step, 1'b0});
-          pair <= pair + 1'b1;
           if (pair == PAIRS - 1) begin
             state <= DONE;
             ready <= 1'b1;
@@ -220,6 +182,147 @@ module lrp_phase_gen #(parameter LANES = 20) (
           end
         end
       endcase
+    end
+  end
+
+  // PASS PARAMETERS
+  wire pass_load = !clear && (state == IDLE) && start;
+  wire pass_clk;
+
+  lrp_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_load),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always @(posedge pass_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= 18'sd0;
+      step <= 7'd0;
+    end else begin
+      offset <= start_base - (18'sd8 <<< start_shift);
+      step <= start_step;
+    end
+  end
+
+  wire range_load = pass_load || (!clear && (state == WRITE));
+  wire range_clk;
+
+  lrp_clock_gate u_range_gate (
+    .clk         (clk),
+    .enable      (range_load),
+    .test_enable (scan_en),
+    .gated_clk   (range_clk)
+  );
+
+  always @(posedge range_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      range_even <= 18'sd0;
+      range_odd <= 18'sd0;
+    end else if (state == WRITE) begin
+      range_even <= range_even + $signed({10'd0, step, 1'b0});
+      range_odd <= range_odd + $signed({10'd0, step, 1'b0});
+    end else begin
+      range_even <= start_base;
+      range_odd <= start_base + $signed({11'd0, start_step});
+    end
+  end
+
+  // REDUCTION
+  // Restoring reduction by P * 64 down to P, enough for offsets below 2^17.
+  wire remainder_load = !clear && ((state == ADVANCE) || (state == FOLD) || (state == REDUCE));
+  wire remainder_clk;
+
+  lrp_clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (remainder_load),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  always @(posedge remainder_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= 68'd0;
+    end else if (state == ADVANCE) begin
+      remainder <= advanced;
+    end else if (state == FOLD) begin
+      remainder <= folded;
+    end else begin
+      remainder <= reduced;
+    end
+  end
+
+  // LANE 0 WINDOW STARTS
+  wire anchor_load = !clear && (state == SETUP);
+  wire anchor_clk;
+
+  lrp_clock_gate u_anchor_gate (
+    .clk         (clk),
+    .enable      (anchor_load),
+    .test_enable (scan_en),
+    .gated_clk   (anchor_clk)
+  );
+
+  always @(posedge anchor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      anchor <= 52'd0;
+    end else begin
+      anchor <= first_even;
+    end
+  end
+
+  // PAIR SWEEP
+  wire sweep_load = !clear && ((state == SETUP) || (state == WRITE));
+  wire sweep_clk;
+
+  lrp_clock_gate u_sweep_gate (
+    .clk         (clk),
+    .enable      (sweep_load),
+    .test_enable (scan_en),
+    .gated_clk   (sweep_clk)
+  );
+
+  always @(posedge sweep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair <= {PAIR_BITS{1'b0}};
+      start_even <= 52'd0;
+      start_odd <= 52'd0;
+    end else if (state == SETUP) begin
+      pair <= {PAIR_BITS{1'b0}};
+      start_even <= first_even;
+      start_odd <= first_odd;
+    end else begin
+      pair <= pair + 1'b1;
+      start_even <= next_even;
+      start_odd <= next_odd;
+    end
+  end
+
+  // SHADOW SET WRITE
+  wire ph_load = !clear && (state == WRITE);
+  wire ph_clk;
+
+  lrp_clock_gate u_ph_gate (
+    .clk         (clk),
+    .enable      (ph_load),
+    .test_enable (scan_en),
+    .gated_clk   (ph_clk)
+  );
+
+  always @(posedge ph_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ph_pair <= {PAIR_BITS{1'b0}};
+      ph_even <= 52'd0;
+      ph_odd <= 52'd0;
+      ph_even_enable <= 1'b0;
+      ph_odd_enable <= 1'b0;
+    end else begin
+      ph_pair <= pair;
+      ph_even <= start_even;
+      ph_odd <= start_odd;
+      ph_even_enable <= even_in_range;
+      ph_odd_enable <= odd_in_range;
     end
   end
 

@@ -42,21 +42,15 @@ module lrp_table_loader (
   assign read_request = (state == LOAD) && !issued[4];
   assign read_address = {shadow_index, issued[3:0]};
 
+  // CONTROL
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       ready <= 1'b0;
       shadow_valid <= 1'b0;
-      shadow_index <= 4'd0;
-      shadow_flat <= 1'b0;
-      issued <= 5'd0;
-      received <= 4'd0;
-      largest <= 16'd0;
       stale <= 1'b0;
       wt_write <= 1'b0;
       wt_all <= 1'b0;
-      wt_entry <= 4'd0;
-      wt_data <= 16'd0;
     end else if (clear) begin
       state <= IDLE;
       ready <= 1'b0;
@@ -81,8 +75,6 @@ module lrp_table_loader (
               state <= DONE;
             end else begin
               shadow_valid <= 1'b0;
-              shadow_index <= start_index;
-              shadow_flat <= start_flat;
               state <= HOLD;
             end
           end
@@ -90,8 +82,6 @@ module lrp_table_loader (
 
         HOLD: begin
           if (write_allow) begin
-            issued <= 5'd0;
-            received <= 4'd0;
             stale <= invalidate;
             state <= LOAD;
           end
@@ -99,22 +89,14 @@ module lrp_table_loader (
 
         // Reads are issued as the arbiter grants them; the words come back in order.
         LOAD: begin
-          if (read_request && read_grant) begin
-            issued <= issued + 5'd1;
-          end
           if (read_valid) begin
-            received <= received + 4'd1;
-            largest <= largest_next;
             if (!shadow_flat) begin
               wt_write <= 1'b1;
-              wt_entry <= received;
-              wt_data <= read_data;
             end
             if (received == 4'd15) begin
               if (shadow_flat) begin
                 wt_write <= 1'b1;
                 wt_all <= 1'b1;
-                wt_data <= largest_next;
               end
               shadow_valid <= !stale && !invalidate;
               ready <= 1'b1;
@@ -130,6 +112,130 @@ module lrp_table_loader (
           end
         end
       endcase
+    end
+  end
+
+  // TABLE SELECTION
+  wire shadow_load = !clear && (state == IDLE) && start && !same_table;
+  wire shadow_clk;
+
+  lrp_clock_gate u_shadow_gate (
+    .clk         (clk),
+    .enable      (shadow_load),
+    .test_enable (scan_en),
+    .gated_clk   (shadow_clk)
+  );
+
+  always @(posedge shadow_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shadow_index <= 4'd0;
+      shadow_flat <= 1'b0;
+    end else begin
+      shadow_index <= start_index;
+      shadow_flat <= start_flat;
+    end
+  end
+
+  // READ COUNTERS
+  wire load_begin = (state == HOLD) && write_allow;
+  wire word_arrives = (state == LOAD) && read_valid;
+
+  wire issued_load = !clear && (load_begin || (read_request && read_grant));
+  wire issued_clk;
+
+  lrp_clock_gate u_issued_gate (
+    .clk         (clk),
+    .enable      (issued_load),
+    .test_enable (scan_en),
+    .gated_clk   (issued_clk)
+  );
+
+  always @(posedge issued_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issued <= 5'd0;
+    end else if (state == HOLD) begin
+      issued <= 5'd0;
+    end else begin
+      issued <= issued + 5'd1;
+    end
+  end
+
+  wire received_load = !clear && (load_begin || word_arrives);
+  wire received_clk;
+
+  lrp_clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (received_load),
+    .test_enable (scan_en),
+    .gated_clk   (received_clk)
+  );
+
+  always @(posedge received_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= 4'd0;
+    end else if (state == HOLD) begin
+      received <= 4'd0;
+    end else begin
+      received <= received + 4'd1;
+    end
+  end
+
+  // LARGEST ENTRY
+  wire largest_load = !clear && word_arrives;
+  wire largest_clk;
+
+  lrp_clock_gate u_largest_gate (
+    .clk         (clk),
+    .enable      (largest_load),
+    .test_enable (scan_en),
+    .gated_clk   (largest_clk)
+  );
+
+  always @(posedge largest_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      largest <= 16'd0;
+    end else begin
+      largest <= largest_next;
+    end
+  end
+
+  // SHADOW TABLE WRITE
+  wire wt_entry_load = !clear && word_arrives && !shadow_flat;
+  wire wt_entry_clk;
+
+  lrp_clock_gate u_wt_entry_gate (
+    .clk         (clk),
+    .enable      (wt_entry_load),
+    .test_enable (scan_en),
+    .gated_clk   (wt_entry_clk)
+  );
+
+  always @(posedge wt_entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wt_entry <= 4'd0;
+    end else begin
+      wt_entry <= received;
+    end
+  end
+
+  // A flat table is written once, with the largest entry, after its 16th word.
+  wire wt_data_load = !clear && word_arrives && (!shadow_flat || (received == 4'd15));
+  wire wt_data_clk;
+
+  lrp_clock_gate u_wt_data_gate (
+    .clk         (clk),
+    .enable      (wt_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (wt_data_clk)
+  );
+
+  always @(posedge wt_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wt_data <= 16'd0;
+    end else if (shadow_flat) begin
+      wt_data <= largest_next;
+    end else begin
+      wt_data <= read_data;
     end
   end
 

@@ -44,20 +44,36 @@ module lrp_weight_arbiter (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
-      pending_write <= 1'b0;
-      pending_address <= 8'd0;
-      pending_data <= 16'd0;
       waited <= 1'b0;
     end else begin
       if (host_request) begin
         pending <= 1'b1;
-        pending_write <= host_write;
-        pending_address <= host_address;
-        pending_data <= host_write_data;
       end else if (host_grant) begin
         pending <= 1'b0;
       end
       waited <= pending && !host_grant;
+    end
+  end
+
+  wire request_load = host_request;
+  wire request_clk;
+
+  lrp_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_write <= 1'b0;
+      pending_address <= 8'd0;
+      pending_data <= 16'd0;
+    end else begin
+      pending_write <= host_write;
+      pending_address <= host_address;
+      pending_data <= host_write_data;
     end
   end
 
@@ -81,7 +97,6 @@ module lrp_weight_arbiter (
       host_read_2 <= 1'b0;
       read_register <= 16'd0;
       host_done <= 1'b0;
-      host_read_data <= 16'd0;
     end else begin
       loader_read_1 <= loader_grant && !clear;
       loader_read_2 <= loader_read_1 && !clear;
@@ -91,9 +106,24 @@ module lrp_weight_arbiter (
       host_read_2 <= host_read_1;
       read_register <= sram_read_data;
       host_done <= host_access_2;
-      if (host_read_2) begin
-        host_read_data <= read_register;
-      end
+    end
+  end
+
+  wire host_read_data_load = host_read_2;
+  wire host_read_data_clk;
+
+  lrp_clock_gate u_host_read_data_gate (
+    .clk         (clk),
+    .enable      (host_read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_read_data_clk)
+  );
+
+  always @(posedge host_read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_read_data <= 16'd0;
+    end else begin
+      host_read_data <= read_register;
     end
   end
 
