@@ -208,13 +208,28 @@ module lrp_engine #(parameter LANES = 20) (
 
   wire [14:0] p2_word = ts_held[p2_bank * 15 +: 15];
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ts_held <= 60'd0;
-    end else begin
-      ts_held <= {ts_read_data[62:48], ts_read_data[46:32], ts_read_data[30:16], ts_read_data[14:0]};
+  // Each bank's word is taken only in the cycle after a pass read of that bank.
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : ts_hold
+      wire ts_held_load = p1_read && (p1_bank == i);
+      wire ts_held_clk;
+
+      lrp_clock_gate u_ts_held_gate (
+        .clk         (clk),
+        .enable      (ts_held_load),
+        .test_enable (scan_en),
+        .gated_clk   (ts_held_clk)
+      );
+
+      always @(posedge ts_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          ts_held[i * 15 +: 15] <= 15'd0;
+        end else begin
+          ts_held[i * 15 +: 15] <= ts_read_data[i * 16 +: 15];
+        end
+      end
     end
-  end
+  endgenerate
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -467,13 +482,38 @@ module lrp_engine #(parameter LANES = 20) (
     end
   endgenerate
 
+  // Both banks of a buffer are read together, so they share one gate.
+  reg [1:0] score_read;         // peak search read of each buffer, one cycle late
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      score_held <= 100'd0;
+      score_read <= 2'd0;
     end else begin
-      score_held <= {score_read_data[120:96], score_read_data[88:64], score_read_data[56:32], score_read_data[24:0]};
+      score_read <= {peak_read && peak_buffer, peak_read && !peak_buffer};
     end
   end
+
+  generate
+    for (i = 0; i < 2; i = i + 1) begin : score_hold
+      wire score_held_load = score_read[i];
+      wire score_held_clk;
+
+      lrp_clock_gate u_score_held_gate (
+        .clk         (clk),
+        .enable      (score_held_load),
+        .test_enable (scan_en),
+        .gated_clk   (score_held_clk)
+      );
+
+      always @(posedge score_held_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          score_held[i * 50 +: 50] <= 50'd0;
+        end else begin
+          score_held[i * 50 +: 50] <= {score_read_data[i * 64 + 32 +: 25], score_read_data[i * 64 +: 25]};
+        end
+      end
+    end
+  endgenerate
 
   // PEAK SEARCH
   lrp_peak_finder u_peak_finder (
