@@ -82,33 +82,64 @@ module lrp_lanes #(
   // S4 GROUP REPLICAS
   // One copy per four lanes to limit the fan-out of the broadcast. The copies are
   // equal by design and must be kept apart by synthesis.
-  reg [GROUPS-1:0]    s4_valid;
-  reg [GROUPS-1:0]    s4_first;
-  reg [GROUPS-1:0]    s4_last;
-  reg [GROUPS*2-1:0]  s4_shift;
-  reg [GROUPS*2-1:0]  s4_period;
-  reg [GROUPS*13-1:0] s4_bin;
-  reg [GROUPS*13-1:0] s4_bin_wrap;
+  reg  [GROUPS-1:0]    s4_valid;
+  reg  [GROUPS-1:0]    s4_first;
+  reg  [GROUPS-1:0]    s4_last;
+  wire [GROUPS*2-1:0]  s4_shift;
+  wire [GROUPS*2-1:0]  s4_period;
+  wire [GROUPS*13-1:0] s4_bin;
+  wire [GROUPS*13-1:0] s4_bin_wrap;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_valid <= {GROUPS{1'b0}};
       s4_first <= {GROUPS{1'b0}};
       s4_last <= {GROUPS{1'b0}};
-      s4_shift <= {GROUPS{2'd0}};
-      s4_period <= {GROUPS{2'd0}};
-      s4_bin <= {GROUPS{13'd0}};
-      s4_bin_wrap <= {GROUPS{13'd0}};
     end else begin
       s4_valid <= {GROUPS{s3_valid}};
       s4_first <= {GROUPS{s3_first}};
       s4_last <= {GROUPS{s3_last}};
-      s4_shift <= {GROUPS{s3_shift}};
-      s4_period <= {GROUPS{s3_period}};
-      s4_bin <= {GROUPS{s3_bin}};
-      s4_bin_wrap <= {GROUPS{s3_bin_wrap}};
     end
   end
+
+  // The lanes read the operands only with s4_valid, so they hold between words.
+  wire [GROUPS-1:0] operand_clk;
+
+  genvar i;
+  generate
+    for (i = 0; i < GROUPS; i = i + 1) begin : operand
+      reg [1:0]  shift;
+      reg [1:0]  period;
+      reg [12:0] bin;
+      reg [12:0] bin_wrap;
+
+      lrp_clock_gate u_operand_gate (
+        .clk         (clk),
+        .enable      (s3_valid),
+        .test_enable (scan_en),
+        .gated_clk   (operand_clk[i])
+      );
+
+      always @(posedge operand_clk[i] or negedge rst_n) begin
+        if (!rst_n) begin
+          shift <= 2'd0;
+          period <= 2'd0;
+          bin <= 13'd0;
+          bin_wrap <= 13'd0;
+        end else begin
+          shift <= s3_shift;
+          period <= s3_period;
+          bin <= s3_bin;
+          bin_wrap <= s3_bin_wrap;
+        end
+      end
+
+      assign s4_shift[i * 2 +: 2] = shift;
+      assign s4_period[i * 2 +: 2] = period;
+      assign s4_bin[i * 13 +: 13] = bin;
+      assign s4_bin_wrap[i * 13 +: 13] = bin_wrap;
+    end
+  endgenerate
 
   // S5 AND S6 PASS MARKERS
   reg [GROUPS-1:0] s5_first;
@@ -136,7 +167,6 @@ module lrp_lanes #(
   wire [255:0] table_shadow;
   reg  [255:0] table_active;
 
-  genvar i;
   generate
     for (i = 0; i < 16; i = i + 1) begin : entry
       lrp_clock_gate u_shadow_gate (
