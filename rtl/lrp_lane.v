@@ -2,6 +2,7 @@
 module lrp_lane (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
   input  wire         shadow_clk,     // gated, ticks when this lane's pair is written
   input  wire         active_clk,     // gated, ticks when a pass's first cycle enters S4
   input  wire         score_clk,      // gated, ticks when a pass's last cycle enters S7
@@ -95,9 +96,28 @@ module lrp_lane (
   end
 
   // S6 WEIGHT SELECT
-  reg [15:0] s6_weight;
+  // The weight loads on a hit and clears in the cycle after one, so it is zero
+  // whenever s6_hit is low.
+  reg         s6_hit;
+  reg  [15:0] s6_weight;
+  wire        weight_clk;
 
   always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s6_hit <= 1'b0;
+    end else begin
+      s6_hit <= s5_hit;
+    end
+  end
+
+  lrp_clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (s5_hit | s6_hit),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always @(posedge weight_clk or negedge rst_n) begin
     if (!rst_n) begin
       s6_weight <= 16'd0;
     end else if (s5_hit) begin
@@ -110,14 +130,24 @@ module lrp_lane (
   // S7 ACCUMULATE
   // Carry select on the upper nine bits: the incremented half is ready while the
   // low 16-bit sum ripples, so the chain is 16 bits long rather than 25.
+  // Without a hit the weight is zero and the sum equals the accumulator, so the
+  // accumulator is clocked only on a hit or on a pass's first cycle.
   reg  [24:0] accumulator;
   reg  [24:0] score_held;
+  wire        accumulator_clk;
   wire [16:0] low_sum = {1'b0, accumulator[15:0]} + {1'b0, s6_weight};
   wire [8:0]  high_carried = accumulator[24:16] + 9'd1;
   wire [24:0] accumulated = {low_sum[16] ? high_carried : accumulator[24:16], low_sum[15:0]};
   wire [24:0] sum = s6_first ? {9'd0, s6_weight} : accumulated;
 
-  always @(posedge clk or negedge rst_n) begin
+  lrp_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (s6_hit | s6_first),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= 25'd0;
     end else begin

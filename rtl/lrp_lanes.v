@@ -247,6 +247,7 @@ module lrp_lanes #(
       lrp_lane u_lane (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .shadow_clk   (shadow_clk[i / 2]),
         .active_clk   (active_clk[i / 4]),
         .score_clk    (score_clk[i / 4]),
