@@ -300,6 +300,29 @@ set roots {}
 foreach pin {u_pad_CLK/p2c u_core/u_ts_clock_mux/u_cell/X u_core/u_spi_clock_mux/u_cell/X} {
   lappend roots [get_name [get_nets -of_objects [get_pins $pin]]]
 }
+
+# GATED BRANCHES
+# Given a list of roots, the builder buffers a net behind a clock gate only when the list names it, and
+# balances a tree against the branches behind its gates only when those stand already. The gates'
+# branches are therefore built first, and the trees from the roots then end early at each gate by the
+# time behind it.
+set gated_roots {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net ne "NULL"} {
+      lappend gated_roots [$net getName]
+    }
+  }
+}
+puts "cts: [llength $gated_roots] gated clock nets"
+if {[llength $gated_roots] > 0} {
+  clock_tree_synthesis -clk_nets $gated_roots -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -distance_between_buffers $cts_buffer_distance
+}
+
 clock_tree_synthesis -clk_nets $roots -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
