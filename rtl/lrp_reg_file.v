@@ -80,7 +80,6 @@ module lrp_reg_file #(
   wire        wt_data_select;
   wire [2:0]  irq_clear;
   wire [3:0]  metal_revision;
-  integer     i;
   integer     t;
   integer     r;
 
@@ -94,41 +93,116 @@ module lrp_reg_file #(
   assign wt_data_select = (host_address == ADDR_WT_DATA);
 
   // CONFIG REGISTERS
+  // One gate for each register, opened by a write to its address
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (i = 0; i < 4; i = i + 1) begin
-        period[i] <= 13'h1FFF;
-        background_weight[i] <= 8'h10;
-      end
-      for (i = 0; i < 15; i = i + 1) begin
-        threshold[i] <= 16'hFFFF;
-      end
-      cfg_idle_cycles <= 16'h0400;
-      cfg_sep <= 9'd16;
-      irq_mask <= 3'd0;
-    end else if (write) begin
-      // Periods below 1024 bins store 1024, a separation of 0 stores 1
-      if (period_select) begin
-        period[host_address[1:0]] <= (host_write_data[12:10] == 3'd0) ? 13'd1024 : host_write_data[12:0];
-      end
-      if (weight_select) begin
-        background_weight[host_address[1:0]] <= host_write_data[7:0];
-      end
-      for (i = 0; i < 15; i = i + 1) begin
-        if (threshold_select & (host_address[3:0] == i)) begin
-          threshold[i] <= host_write_data;
+  genvar k;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : period_bank
+      wire period_load = write & period_select & (host_address[1:0] == k);
+      wire period_clk;
+
+      lrp_clock_gate u_period_gate (
+        .clk         (clk),
+        .enable      (period_load),
+        .test_enable (scan_en),
+        .gated_clk   (period_clk)
+      );
+
+      // Periods below 1024 bins store 1024
+      always @(posedge period_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          period[k] <= 13'h1FFF;
+        end else begin
+          period[k] <= (host_write_data[12:10] == 3'd0) ? 13'd1024 : host_write_data[12:0];
         end
       end
-      if (host_address == ADDR_IDLE_CYCLES) begin
-        cfg_idle_cycles <= host_write_data;
+    end
+
+    for (k = 0; k < 4; k = k + 1) begin : background_weight_bank
+      wire background_weight_load = write & weight_select & (host_address[1:0] == k);
+      wire background_weight_clk;
+
+      lrp_clock_gate u_background_weight_gate (
+        .clk         (clk),
+        .enable      (background_weight_load),
+        .test_enable (scan_en),
+        .gated_clk   (background_weight_clk)
+      );
+
+      always @(posedge background_weight_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          background_weight[k] <= 8'h10;
+        end else begin
+          background_weight[k] <= host_write_data[7:0];
+        end
       end
-      if (host_address == ADDR_SEP) begin
-        cfg_sep <= (host_write_data[8:0] == 9'd0) ? 9'd1 : host_write_data[8:0];
+    end
+
+    for (k = 0; k < 15; k = k + 1) begin : threshold_bank
+      wire threshold_load = write & threshold_select & (host_address[3:0] == k);
+      wire threshold_clk;
+
+      lrp_clock_gate u_threshold_gate (
+        .clk         (clk),
+        .enable      (threshold_load),
+        .test_enable (scan_en),
+        .gated_clk   (threshold_clk)
+      );
+
+      always @(posedge threshold_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          threshold[k] <= 16'hFFFF;
+        end else begin
+          threshold[k] <= host_write_data;
+        end
       end
-      if (host_address == ADDR_IRQ_MASK) begin
-        irq_mask <= host_write_data[2:0];
-      end
+    end
+  endgenerate
+
+  wire idle_cycles_load = write & (host_address == ADDR_IDLE_CYCLES);
+  wire idle_cycles_clk;
+
+  lrp_clock_gate u_idle_cycles_gate (
+    .clk         (clk),
+    .enable      (idle_cycles_load),
+    .test_enable (scan_en),
+    .gated_clk   (idle_cycles_clk)
+  );
+
+  always @(posedge idle_cycles_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_idle_cycles <= 16'h0400;
+    end else begin
+      cfg_idle_cycles <= host_write_data;
+    end
+  end
+
+  wire sep_load = write & (host_address == ADDR_SEP);
+  wire sep_clk;
+
+  lrp_clock_gate u_sep_gate (
+    .clk         (clk),
+    .enable      (sep_load),
+    .test_enable (scan_en),
+    .gated_clk   (sep_clk)
+  );
+
+  // A separation of 0 stores 1
+  always @(posedge sep_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_sep <= 9'd16;
+    end else begin
+      cfg_sep <= (host_write_data[8:0] == 9'd0) ? 9'd1 : host_write_data[8:0];
+    end
+  end
+
+  // Three bits, left on the free clock
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_mask <= 3'd0;
+    end else if (write & (host_address == ADDR_IRQ_MASK)) begin
+      irq_mask <= host_write_data[2:0];
     end
   end
 
@@ -171,10 +245,20 @@ module lrp_reg_file #(
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire count_record_load = event_record;
+  wire count_record_clk;
+
+  lrp_clock_gate u_count_record_gate (
+    .clk         (clk),
+    .enable      (count_record_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_record_clk)
+  );
+
+  always @(posedge count_record_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_record <= 16'd0;
-    end else if (event_record) begin
+    end else begin
       count_record <= count_record + 16'd1;
     end
   end
@@ -184,23 +268,56 @@ module lrp_reg_file #(
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      wt_address <= 8'd0;
       wt_pending <= 1'b0;
       host_wt_request <= 1'b0;
-      host_wt_write <= 1'b0;
-      host_wt_write_data <= 16'h0000;
     end else begin
       host_wt_request <= host_valid & wt_data_select;
       if (host_valid & wt_data_select) begin
         wt_pending <= 1'b1;
-        host_wt_write <= host_write;
-        host_wt_write_data <= host_write_data;
       end else if (wt_pending & host_wt_done) begin
         wt_pending <= 1'b0;
-        wt_address <= wt_address + 8'd1;
-      end else if (write & (host_address == ADDR_WT_ADDR)) begin
-        wt_address <= host_write_data[7:0];
       end
+    end
+  end
+
+  wire wt_data_load = host_valid & wt_data_select;
+  wire wt_data_clk;
+
+  lrp_clock_gate u_wt_data_gate (
+    .clk         (clk),
+    .enable      (wt_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (wt_data_clk)
+  );
+
+  always @(posedge wt_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wt_write <= 1'b0;
+      host_wt_write_data <= 16'h0000;
+    end else begin
+      host_wt_write <= host_write;
+      host_wt_write_data <= host_write_data;
+    end
+  end
+
+  // A WT_DATA request in the cycle of the step leaves the address unchanged
+  wire wt_address_load = (wt_pending & host_wt_done & ~(host_valid & wt_data_select)) | (write & (host_address == ADDR_WT_ADDR));
+  wire wt_address_clk;
+
+  lrp_clock_gate u_wt_address_gate (
+    .clk         (clk),
+    .enable      (wt_address_load),
+    .test_enable (scan_en),
+    .gated_clk   (wt_address_clk)
+  );
+
+  always @(posedge wt_address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wt_address <= 8'd0;
+    end else if (wt_pending & host_wt_done) begin
+      wt_address <= wt_address + 8'd1;
+    end else begin
+      wt_address <= host_write_data[7:0];
     end
   end
 
@@ -260,14 +377,28 @@ module lrp_reg_file #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_done <= 1'b0;
-      host_read_data <= 16'h0000;
     end else begin
       host_done <= (host_valid & ~wt_data_select) | (wt_pending & host_wt_done);
-      if (wt_pending & host_wt_done) begin
-        host_read_data <= host_wt_read_data;
-      end else if (read) begin
-        host_read_data <= read_value;
-      end
+    end
+  end
+
+  wire read_data_load = (wt_pending & host_wt_done) | read;
+  wire read_data_clk;
+
+  lrp_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_read_data <= 16'h0000;
+    end else if (wt_pending & host_wt_done) begin
+      host_read_data <= host_wt_read_data;
+    end else begin
+      host_read_data <= read_value;
     end
   end
 
