@@ -53,16 +53,39 @@ module lrp_result_port (
   assign buffer_full = &entry_valid;
   assign pending = |entry_valid;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire entry0_load = accept & ~write_entry;
+  wire entry0_clk;
+
+  lrp_clock_gate u_entry0_gate (
+    .clk         (clk),
+    .enable      (entry0_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry0_clk)
+  );
+
+  always @(posedge entry0_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry0 <= 130'd0;
+    end else begin
+      entry0 <= record_in;
+    end
+  end
+
+  wire entry1_load = accept & write_entry;
+  wire entry1_clk;
+
+  lrp_clock_gate u_entry1_gate (
+    .clk         (clk),
+    .enable      (entry1_load),
+    .test_enable (scan_en),
+    .gated_clk   (entry1_clk)
+  );
+
+  always @(posedge entry1_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry1 <= 130'd0;
-    end else if (accept) begin
-      if (write_entry) begin
-        entry1 <= record_in;
-      end else begin
-        entry0 <= record_in;
-      end
+    end else begin
+      entry1 <= record_in;
     end
   end
 
