@@ -15,7 +15,7 @@ module lrp_ts_fifo (
   output wire [15:0] read_word
 );
 
-  reg  [15:0] storage [0:15];
+  reg  [255:0] storage;            // entry e in bits 16e + 15 to 16e
   reg  [4:0]  write_pointer;
   reg  [4:0]  write_gray;
   wire [4:0]  read_gray_ts;
@@ -52,11 +52,27 @@ module lrp_ts_fifo (
   assign write = write_valid & read_reset_done_ts & ~full;
   assign write_pointer_next = write_pointer + 5'd1;
 
-  always @(posedge ts_clk) begin
-    if (write) begin
-      storage[write_pointer[3:0]] <= write_word;
+  // One gate for each entry, on TS_CLK. The storage is one vector, not an array, because an array
+  // written on sixteen clocks reads as a memory with sixteen write clocks rather than as registers.
+  genvar e;
+
+  generate
+    for (e = 0; e < 16; e = e + 1) begin : storage_bank
+      wire storage_load = write & (write_pointer[3:0] == e);
+      wire storage_clk;
+
+      lrp_clock_gate u_storage_gate (
+        .clk         (ts_clk),
+        .enable      (storage_load),
+        .test_enable (scan_en),
+        .gated_clk   (storage_clk)
+      );
+
+      always @(posedge storage_clk) begin
+        storage[e * 16 +: 16] <= write_word;
+      end
     end
-  end
+  endgenerate
 
   always @(posedge ts_clk or negedge ts_rst_n) begin
     if (!ts_rst_n) begin
@@ -93,7 +109,7 @@ module lrp_ts_fifo (
   end
 
   assign read_valid = (read_pointer != write_pointer_clk);
-  assign read_word = storage[read_pointer[3:0]];
+  assign read_word = storage[read_pointer[3:0] * 16 +: 16];
   assign read_pointer_next = read_pointer + 5'd1;
 
   // Soft reset empties the FIFO by moving the read pointer up to the synchronized write pointer
