@@ -136,11 +136,21 @@ module lrp_ingest (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire in_word_load = fifo_read;
+  wire in_word_clk;
+
+  lrp_clock_gate u_in_word_gate (
+    .clk         (clk),
+    .enable      (in_word_load),
+    .test_enable (scan_en),
+    .gated_clk   (in_word_clk)
+  );
+
+  always @(posedge in_word_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_word <= 16'h0000;
       in_range <= 1'b0;
-    end else if (fifo_read) begin
+    end else begin
       in_word <= fifo_word;
       in_range <= (fifo_word[12:0] < period_length);
     end
@@ -153,39 +163,73 @@ module lrp_ingest (
       pixel_open <= 1'b0;
       pixel_dropped <= 1'b0;
       bank <= 2'd0;
-      word_count <= 10'd0;
       cap_overflow <= 1'b0;
-      pixel_number <= 16'd0;
-      next_pixel_number <= 16'd0;
     end else if (soft_reset) begin
       pixel_open <= 1'b0;
       pixel_dropped <= 1'b0;
-      word_count <= 10'd0;
       cap_overflow <= 1'b0;
-      pixel_number <= 16'd0;
-      next_pixel_number <= 16'd0;
     end else begin
       if (close_now) begin
         pixel_open <= 1'b0;
         pixel_dropped <= 1'b0;
       end
       if (take_word & in_start) begin
-        pixel_number <= next_pixel_number;
-        next_pixel_number <= next_pixel_number + 16'd1;
         pixel_open <= any_free;
         pixel_dropped <= ~any_free;
-        word_count <= 10'd0;
         cap_overflow <= 1'b0;
       end
       if (open_now) begin
         bank <= free_bank;
       end
-      if (store_now) begin
-        word_count <= (in_start ? 10'd0 : word_count) + 10'd1;
-      end
       if (cap_drop_now) begin
         cap_overflow <= 1'b1;
       end
+    end
+  end
+
+  wire pixel_number_load = soft_reset | (take_word & in_start);
+  wire pixel_number_clk;
+
+  lrp_clock_gate u_pixel_number_gate (
+    .clk         (clk),
+    .enable      (pixel_number_load),
+    .test_enable (scan_en),
+    .gated_clk   (pixel_number_clk)
+  );
+
+  always @(posedge pixel_number_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_number <= 16'd0;
+      next_pixel_number <= 16'd0;
+    end else if (soft_reset) begin
+      pixel_number <= 16'd0;
+      next_pixel_number <= 16'd0;
+    end else begin
+      pixel_number <= next_pixel_number;
+      next_pixel_number <= next_pixel_number + 16'd1;
+    end
+  end
+
+  // A start word restarts the count, from 1 if it is stored
+  wire word_count_load = soft_reset | (take_word & in_start) | store_now;
+  wire word_count_clk;
+
+  lrp_clock_gate u_word_count_gate (
+    .clk         (clk),
+    .enable      (word_count_load),
+    .test_enable (scan_en),
+    .gated_clk   (word_count_clk)
+  );
+
+  always @(posedge word_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_count <= 10'd0;
+    end else if (soft_reset) begin
+      word_count <= 10'd0;
+    end else if (store_now) begin
+      word_count <= (in_start ? 10'd0 : word_count) + 10'd1;
+    end else begin
+      word_count <= 10'd0;
     end
   end
 
@@ -223,11 +267,21 @@ module lrp_ingest (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire ing_data_load = store_now;
+  wire ing_data_clk;
+
+  lrp_clock_gate u_ing_data_gate (
+    .clk         (clk),
+    .enable      (ing_data_load),
+    .test_enable (scan_en),
+    .gated_clk   (ing_data_clk)
+  );
+
+  always @(posedge ing_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       ing_address <= 9'd0;
       ing_data <= 16'h0000;
-    end else if (store_now) begin
+    end else begin
       ing_address <= in_start ? 9'd0 : word_count[8:0];
       ing_data <= {1'b0, in_word[14:0]};
     end
@@ -235,14 +289,24 @@ module lrp_ingest (
 
   // Pixel summary, loaded with the close
   // The counts still hold the old pixel here, while the estimator already clears for the new one.
-  always @(posedge clk or negedge rst_n) begin
+  wire summary_load = close_now;
+  wire summary_clk;
+
+  lrp_clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (summary_load),
+    .test_enable (scan_en),
+    .gated_clk   (summary_clk)
+  );
+
+  always @(posedge summary_clk or negedge rst_n) begin
     if (!rst_n) begin
       ing_word_count <= 10'd0;
       ing_pixel_number <= 16'd0;
       ing_background <= 16'd0;
       ing_table_index <= 4'd0;
       ing_cap_overflow <= 1'b0;
-    end else if (close_now) begin
+    end else begin
       ing_word_count <= word_count;
       ing_pixel_number <= pixel_number;
       ing_background <= bg_background;
@@ -260,23 +324,66 @@ module lrp_ingest (
       drop_pixel <= 1'b0;
       range_drop <= 1'b0;
       cap_drop <= 1'b0;
-      count_range <= 16'd0;
-      count_cap <= 16'd0;
-      count_pixel_drop <= 16'd0;
     end else begin
       drop_word <= range_drop_now | cap_drop_now;
       drop_pixel <= drop_now;
       range_drop <= range_drop_now;
       cap_drop <= cap_drop_now;
-      if (range_drop & (count_range != 16'hFFFF)) begin
-        count_range <= count_range + 16'd1;
-      end
-      if (cap_drop & (count_cap != 16'hFFFF)) begin
-        count_cap <= count_cap + 16'd1;
-      end
-      if (drop_pixel & (count_pixel_drop != 16'hFFFF)) begin
-        count_pixel_drop <= count_pixel_drop + 16'd1;
-      end
+    end
+  end
+
+  // Each counter stops at 0xFFFF
+  wire count_range_load = range_drop & (count_range != 16'hFFFF);
+  wire count_range_clk;
+
+  lrp_clock_gate u_count_range_gate (
+    .clk         (clk),
+    .enable      (count_range_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_range_clk)
+  );
+
+  always @(posedge count_range_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_range <= 16'd0;
+    end else begin
+      count_range <= count_range + 16'd1;
+    end
+  end
+
+  wire count_cap_load = cap_drop & (count_cap != 16'hFFFF);
+  wire count_cap_clk;
+
+  lrp_clock_gate u_count_cap_gate (
+    .clk         (clk),
+    .enable      (count_cap_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_cap_clk)
+  );
+
+  always @(posedge count_cap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_cap <= 16'd0;
+    end else begin
+      count_cap <= count_cap + 16'd1;
+    end
+  end
+
+  wire count_pixel_drop_load = drop_pixel & (count_pixel_drop != 16'hFFFF);
+  wire count_pixel_drop_clk;
+
+  lrp_clock_gate u_count_pixel_drop_gate (
+    .clk         (clk),
+    .enable      (count_pixel_drop_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_pixel_drop_clk)
+  );
+
+  always @(posedge count_pixel_drop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_pixel_drop <= 16'd0;
+    end else begin
+      count_pixel_drop <= count_pixel_drop + 16'd1;
     end
   end
 
