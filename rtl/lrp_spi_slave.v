@@ -176,12 +176,22 @@ module lrp_spi_slave (
   end
 
   // The held request has been stable for at least one CLK cycle when its toggle is seen
-  always @(posedge clk or negedge clk_rst_n) begin
+  wire host_request_load = request_new;
+  wire host_request_clk;
+
+  lrp_clock_gate u_host_request_gate (
+    .clk         (clk),
+    .enable      (host_request_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_request_clk)
+  );
+
+  always @(posedge host_request_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       host_write <= 1'b0;
       host_address <= 7'd0;
       host_write_data <= 16'h0000;
-    end else if (request_new) begin
+    end else begin
       host_write <= request_write;
       host_address <= request_address;
       host_write_data <= request_data;
@@ -189,11 +199,21 @@ module lrp_spi_slave (
   end
 
   // Answer, held for the SCLK domain
-  always @(posedge clk or negedge clk_rst_n) begin
+  wire answer_load = host_done;
+  wire answer_clk;
+
+  lrp_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (answer_load),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always @(posedge answer_clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       ack_toggle <= 1'b0;
       read_hold <= 16'h0000;
-    end else if (host_done) begin
+    end else begin
       ack_toggle <= ~ack_toggle;
       read_hold <= host_read_data;
     end
