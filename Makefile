@@ -3,6 +3,7 @@
 include tools/tools.mk
 -include flow/lrp_chip/chip.mk
 -include mk/checks.mk
+-include mk/antenna.mk
 -include mk/spares.mk
 -include mk/eco.mk
 -include mk/timing.mk

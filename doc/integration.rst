@@ -373,6 +373,12 @@ Known limitations
 - The chip's Activ and GatPoly densities lie 2.1 and 1.9 points above the
   kit's global minimums (chip-fill-1). A monitor layout without Activ or
   GatPoly leaves them as they are.
+- The partition's abstract carries no antenna values, so a router's antenna
+  check at the chip cannot see the gates behind the partition's inputs. The
+  chip places a diode beside each input pin of the partition and beside each
+  gate that the partition drives, and ``make antenna-strict`` runs both
+  levels' GDS through a stricter copy of the kit's antenna deck
+  (antenna-strict-1).
 - Sign-off's extraction does not read the metal fill, so its timing leaves the
   fill out. The project's fill timing check times both levels with the fill
   extracted as a grounded net, and every slack stays positive (chip-fill-1).

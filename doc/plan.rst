@@ -1544,5 +1544,6 @@ insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 (checks-res-skew), utilization (checks-utilization), the floorplan and scan
 targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
 current density of the grids (checks-power), the pad table against the final
-DEF, and the exceptions' endpoint counts (chip-exceptions-1). Each was seen to
-fail on a bad input, as its record shows.
+DEF, the exceptions' endpoint counts (chip-exceptions-1), and the antenna rules
+of both levels' GDS under a stricter copy of the kit's antenna deck
+(antenna-strict-1). Each was seen to fail on a bad input, as its record shows.

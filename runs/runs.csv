@@ -60,3 +60,4 @@ eco-trial-1,a0d2cf6,lrp_chip,eco,0.217,0.000,0.063,,0,,,trial not released: IRQ_
 release-3,2a3f279,both,final,0.217,0.000,0.063,0,0,389129,17267,release 1.1: make signoff on a clean checkout at 8 threads in 31 min 45 s; SIGNOFF PASS lrp_lanes (27) and lrp_chip (30) with lock N/A in the clone and passed apart; 10 project checks and 27 failure tests pass incl. the ECO stage's six; figures equal release-2's
 release-3-views,2a3f279,both,handoff,,,,,,,,make handoff test-handoff and make timing-groups in the release-3 checkout; manifest of a clean checkout; 8 hand-off failure tests pass
 fill-extraction-3,2a3f279,lrp_lanes,parasitics,,,,,,,,signoff 1.6d on the release 1.1 partition with and without its fill: SPEFs equal at every corner (150.600 pF at typical both); the tool row fill-parasitics stays
+antenna-strict-1,2a3f279,both,final,,,,,0,,,make antenna-strict on the release 1.1 GDS: 0 markers in the partition (3 min 34 s) and the chip (19 min 34 s); worst ratios 192.6 and 198.6 against 200 from a run at a limit of 50; its failure test fails on a 400 um Metal2 wire that the kit deck passes
