@@ -1684,6 +1684,8 @@ insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
 current density of the grids (checks-power), the pad table against the final
 DEF, the exceptions' endpoint counts (chip-exceptions-1), one requester a
-cycle on every SRAM bank in all bench runs (``make check-bank-requesters``)
-and the cost of pixels shorter than ``T_min`` (checks-short-pixels). Each was
+cycle on every SRAM bank in all bench runs (``make check-bank-requesters``),
+the cost of pixels shorter than ``T_min`` (checks-short-pixels), and the
+antenna rules of both levels' GDS under a stricter copy of the kit's antenna
+deck (antenna-strict-1). Each was
 seen to fail on a bad input, as its record or its failure test shows.
