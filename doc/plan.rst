@@ -1687,5 +1687,5 @@ DEF, the exceptions' endpoint counts (chip-exceptions-1), one requester a
 cycle on every SRAM bank in all bench runs (``make check-bank-requesters``),
 the cost of pixels shorter than ``T_min`` (checks-short-pixels), and the
 antenna rules of both levels' GDS under a stricter copy of the kit's antenna
-deck (antenna-strict-1). Each was
-seen to fail on a bad input, as its record or its failure test shows.
+deck (antenna-strict-1). Each was seen to fail on a bad input, as its record
+or its failure test shows.
