@@ -8,7 +8,9 @@ plan or the interface specification and in the RTL at 20 lanes. Findings L1 to
 L10 were found later, in the layout, the constraints, the interface and the
 bench. P1 to P7 come from a review of the release 1.1 plan (spare cells, the
 revision register and the metal-only ECO), made apart from the work on it, and
-P8 and P9 from the ECO stage's first runs.
+P8 and P9 from the ECO stage's first runs. G1 to G8 come from a review of the
+release 1.2 power plan (plan, Power recovery), made apart from the work on it
+before the RTL changed, and G9 and G10 from the first runs of its measures.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -367,6 +369,103 @@ of its covers fails or has not run.
      - Those scripts pass over pins without a database net.
      - release-2
      - closed
+   * - G1
+     - medium
+     - Measure M2 gated the partition's S3 and S4 registers on a valid word,
+       markers included. A one-word pixel's pass has ``bc_valid`` only in its
+       first cycle and ``bc_last`` in its tenth, so ``s3_valid`` would stay
+       high and ``s3_last`` never load: every lane would add the word nine
+       more times and the scores would not be taken.
+     - Only the operand fields (bin, wrapped bin, period, shift) of the S4
+       replicas are gated, on ``s3_valid``. Valid, first and last stay on the
+       free clock.
+     - bench sizes and alternate (one-word pixels), lanes-power-1
+     - closed
+   * - G2
+     - medium
+     - Nothing showed that each gate's enable equals the release 1.1 load
+       condition. A soft reset during a table load, a flat table's last word
+       and a start word that closes one pixel and claims the next bank in one
+       cycle each lose a load when registers with different conditions share a
+       gate, and the bench reaches them rarely.
+     - One gate for each distinct load condition. Release 1.1's synthesized
+       netlists of both levels are proved equal to the 1.2 RTL (base revision
+       set back to 1), with the gates modelled as the kit's cell.
+     - equiv-1p1 (EQUIVALENT at both levels)
+     - closed
+   * - G3
+     - medium
+     - The gate cell's Liberty fan-out limit is 8 and it reaches the clock
+       slew limit near 35 fF, so a gated bank of nine or more flops left
+       without a tree fails sign-off's electrical and clock checks. The chip's
+       tree step built trees only from its listed roots.
+     - The chip's tree step builds every gated branch first and then the
+       trees from the roots, which end early at each gate by the time behind
+       it.
+     - power-2 (49 gated nets buffered), release-4 (clocks, electrical)
+     - closed
+   * - G4
+     - medium
+     - The 40 mW target was checked by nothing, so a build at 45 mW, or one
+       whose gates never close, passed every check.
+     - ``make check-power-target`` reads both levels' power figures and fails
+       above 40 mW. Its failure tests use a 1 mW limit and a missing run.
+     - check-power-target, test-checks
+     - closed
+   * - G5
+     - low
+     - The plan did not name the enables by stage. The accumulator's hit is
+       one stage after the weight register's, ``ts_held`` must load on the S1
+       read valid, and the window entry's enable would be the S5 window test,
+       the partition's slowest path.
+     - The plan names ``s5_hit``, ``s6_hit`` (a new register), ``s6_first``,
+       ``p1_read`` and the peak search's registered read. The window entry
+       stays on the free clock.
+     - equiv-1p1, bench (all twelve runs)
+     - closed
+   * - G6
+     - low
+     - Passes read in 88% of the workload's cycles, so M2 saves about half of
+       the plan's 1 mW, and the SCLK domain, which runs only in frames, saves
+       nothing.
+     - The plan's figure is restated and the SCLK side is left on its clock.
+     - power-2
+     - closed
+   * - G7
+     - low
+     - A stuck-at-1 mutant of a gate whose bank keeps a value that the
+       enable only saves power on (accumulator, operands, ``ts_held``) is
+       invisible to any bench.
+     - Accepted. Such mutants survive when drawn (survivor 91 of the
+       partition's first run after M3).
+     - lanes-power-1 (mutants 27 of 30, control 16 of 20)
+     - accepted
+   * - G8
+     - low
+     - The plan's figures could not be traced to a run, and its RES_CLK_DIV
+       insertion came from two releases.
+     - Run power-1 records the breakdown, and the plan names the release of
+       each figure.
+     - power-1
+     - closed
+   * - G9
+     - medium
+     - Sign-off's power check takes each pin's state as independent of the
+       others. With an SRAM's A_REN following A_MEN (planned measure M4), it
+       multiplies the chance of a read by that of A_REN a second time and
+       drops the SRAMs from 3.23 to 0.62 mW, where the real saving is the
+       idle read-enable energy of about 0.3 mW.
+     - M4 is not taken, so that the power figure keeps the SRAMs' reads.
+     - m4-trial (chip 32.59 mW against 35.26 mW)
+     - closed
+   * - G10
+     - low
+     - Each gated clock costs the simulator time, and with every gate in place
+       the bench runs slower than in release 1.1 against its 40-second budget
+       for all runs.
+     - Measured in the release run's bench check.
+     - release-4
+     - open
 
 The last two covers of the first review are now in place.
 

@@ -1376,11 +1376,14 @@ for each flop clocked every cycle and 37 fJ for each clock edge.
      - 820 of the partition's 4,100
      - 3 to 4 mW
    * - M4
-     - The SRAMs' read enable follows their memory enable, so an idle bank
-       draws no read-enable power. Every SRAM is already enabled only in a
-       cycle that reads a used word or writes one.
+     - Not taken. The SRAMs' read enable would follow their memory enable, so
+       that an idle bank draws no read-enable power (about 0.3 mW). Sign-off's
+       power check takes the pins' states as independent and would then count
+       a fraction of the reads, 2.7 mW less in all (design review, G9). Every
+       SRAM is already enabled only in a cycle that reads a used word or
+       writes one.
      - 9 SRAMs
-     - about 0.3 mW
+     - none
    * - M5
      - The clock trees are rebuilt for the gated sinks and shaped from their
        reports (levels, buffers and their share of the power). The gates sit
