@@ -62,7 +62,7 @@ release-3-views,2a3f279,both,handoff,,,,,,,,make handoff test-handoff and make t
 power-1,f9e10e5,both,power,,,,,,,,workload power of the release-3 layouts by level unit and component: chip own 35.26 mW and partition 11.95 mW (47.22); SRAMs 3.23 mW; RES_CLK pad 7.42 mW; chip flops 0 of 3332 gated; partition 3132 of 4293 gated; classes equal the power checks' figures
 fill-extraction-3,2a3f279,lrp_lanes,parasitics,,,,,,,,signoff 1.6d on the release 1.1 partition with and without its fill: SPEFs equal at every corner (150.600 pF at typical both); the tool row fill-parasitics stays
 antenna-strict-1,2a3f279,both,final,,,,,0,,,make antenna-strict on the release 1.1 GDS: 0 markers in the partition (3 min 34 s) and the chip (19 min 34 s); worst ratios 192.6 and 198.6 against 200 from a run at a limit of 50; its failure test fails on a 400 um Metal2 wire that the kit deck passes
-lanes-power-1,644b1f7,lrp_lanes,power,0.058,,,,,,,partition with power measures M2 and M3 routed: 7.03 mW at the workload against 11.95 (clock 1.94 sequential 2.77); mutants 27 of 30 and control 16 of 20; slack from the route stage's report
+lanes-power-1,644b1f7,lrp_lanes,power,1.16,0.00,0.06,,,,,partition with power measures M2 and M3 routed: 7.03 mW at the workload against 11.95 (clock 1.94 sequential 2.77); mutants 27 of 30 and control 16 of 20; slack from the route stage's report
 m4-trial,f6914e9,lrp_chip,power,,,,,,,,SRAM A_REN following A_MEN: chip own 32.59 mW against 35.26 with the SRAMs at 0.62 mW against 3.23; the power check takes pin states as independent so the figure is not physical; measure M4 not taken
-power-2,ffa1656,both,power,0.19,,0.04,,,,,measures M1 to M3 routed in three steps: 47.22 to 42.29 to 31.37 to 24.01 mW (chip own 16.99 and partition 7.03); slack from the route stage's estimate
+power-2,ffa1656,both,power,0.19,0.00,0.04,,,,,measures M1 to M3 routed in three steps: 47.22 to 42.29 to 31.37 to 24.01 mW (chip own 16.99 and partition 7.03); slack from the route stage's estimate
 equiv-1p1,ffa1656,both,equivalence,,,,,,,,release 1.1 netlists against the 1.2 RTL with base revision 1 from reset: EQUIVALENT at the chip (synthesized netlist) and the partition (final netlist)
