@@ -71,7 +71,9 @@ $(LANES)/2_floorplan.odb: $(LANES)/hash/floorplan
 $(LANES)/3_place.odb: $(LANES)/hash/place
 	$(call lanes_stage,flow/lrp_lanes/place.tcl,2_floorplan,3_place)
 
-$(LANES)/3_place.v $(LANES)/3_place.def: $(LANES)/3_place.odb
+# Files that a stage writes beside its database have an empty recipe, so that make reads their dates
+# again once the stage has run and remakes what depends on them.
+$(LANES)/3_place.v $(LANES)/3_place.def: $(LANES)/3_place.odb ;
 
 $(LANES)/4_cts.odb: $(LANES)/hash/cts
 	$(call lanes_stage,flow/lrp_lanes/cts.tcl,3_place,4_cts)
@@ -139,7 +141,7 @@ $(LANES)/6_fill.odb: $(LANES)/hash/fill
 	$(call lanes_stage,flow/common/fill_metal.tcl,5_route,6_fill,FILL_RULES=$(FILL_RULES) FILL_MARGIN=1.0 \
 	  FILL_CORNER=0 FILL_HOLES= FILL_GAP=3.0)
 
-$(LANES)/6_fill.def: $(LANES)/6_fill.odb
+$(LANES)/6_fill.def: $(LANES)/6_fill.odb ;
 
 $(LANES)/6_merged.gds: $(LANES)/6_fill.def
 	sed -e "s|<lef-files></lef-files>|<lef-files>$(PLATFORM)/lef/sg13g2_tech.lef</lef-files><lef-files>$(PLATFORM)/lef/sg13g2_stdcell.lef</lef-files>|" \

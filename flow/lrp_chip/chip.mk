@@ -76,7 +76,7 @@ $(CHIP)/2_floorplan.odb: $(CHIP)/hash/floorplan
 $(CHIP)/3_place.odb: $(CHIP)/hash/place
 	$(call chip_stage,flow/lrp_chip/place.tcl,2_floorplan,3_place)
 
-$(CHIP)/3_place.def: $(CHIP)/3_place.odb
+$(CHIP)/3_place.def: $(CHIP)/3_place.odb ;
 
 # The tree and functional repair, then hold repair in each test mode
 $(CHIP)/4_cts.odb: $(CHIP)/hash/cts
@@ -84,12 +84,12 @@ $(CHIP)/4_cts.odb: $(CHIP)/hash/cts
 	$(call chip_stage,flow/lrp_chip/test_hold.tcl,4_cts_func,4_cts_capture,SIGNOFF_MODE=capture)
 	$(call chip_stage,flow/lrp_chip/test_hold.tcl,4_cts_capture,4_cts,SIGNOFF_MODE=shift)
 
-$(CHIP)/4_cts.def: $(CHIP)/4_cts.odb
+$(CHIP)/4_cts.def: $(CHIP)/4_cts.odb ;
 
 $(CHIP)/5_route.odb: $(CHIP)/hash/route
 	$(call chip_stage,flow/lrp_chip/route.tcl,4_cts,5_route)
 
-$(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb
+$(CHIP)/5_route.def $(CHIP)/5_route.v: $(CHIP)/5_route.odb ;
 
 # ECO
 # Timing repair on the routed database, from the flow's extraction or, with ECO_PARASITICS naming the
@@ -102,7 +102,7 @@ $(CHIP)/6_eco.odb: $(CHIP)/hash/eco
 	$(call chip_stage,flow/lrp_chip/eco.tcl,6_eco_func,6_eco_capture,SIGNOFF_MODE=capture)
 	$(call chip_stage,flow/lrp_chip/eco.tcl,6_eco_capture,6_eco,SIGNOFF_MODE=shift)
 
-$(CHIP)/6_eco.def $(CHIP)/6_eco.v: $(CHIP)/6_eco.odb
+$(CHIP)/6_eco.def $(CHIP)/6_eco.v: $(CHIP)/6_eco.odb ;
 
 # GDS
 # The cells', pads', SRAMs' and partition's GDS are merged under the final DEF, the seal ring goes round the
@@ -142,7 +142,7 @@ $(CHIP)/6_final.odb: $(CHIP)/hash/fill
 	$(call chip_stage,flow/common/fill_metal.tcl,6_eco,6_final,FILL_RULES="$(CHIP_FILL_RULES)" FILL_MARGIN=$$margin \
 	  FILL_CORNER=$$corner FILL_HOLES="$(CHIP_FILL_HOLES)" FILL_GAP=3.0 FILL_RING_TILES="$(FILL_RING_TILES)")
 
-$(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb
+$(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb ;
 
 $(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
