@@ -291,6 +291,69 @@ foreach net $held {
 }
 detailed_placement
 
+# GATE COPIES
+# Placement puts a clock gate near the logic of its enable, up to some hundreds of microns from its flops,
+# and the flops of one bank can lie across the die. The long branch behind such a gate makes every other
+# branch of the tree wait for it. Each gate therefore moves to the middle of its flops, and where they
+# span more than gate_copy_span um (half perimeter) it is copied, one copy in the middle of each group
+# of flops that lie within that span.
+proc split_span {sinks span} {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] < 2 || $width + $height <= $span} {
+    return [list $sinks]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sinks]} {incr i} {
+    set gap [expr {[lindex $sinks $i $axis] - [lindex $sinks [expr {$i - 1}] $axis]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  concat [split_span [lrange $sinks 0 [expr {$cut - 1}]] $span] [split_span [lrange $sinks $cut end] $span]
+}
+
+set dbu [[$db getTech] getDbUnitsPerMicron]
+set copies 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated_net [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated_net getITerms] {
+    if {[$term getInst] eq $inst || ![$term isInputSignal]} continue
+    set box [[$term getInst] getBBox]
+    lappend sinks [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] == 0} continue
+  set groups [split_span $sinks [expr {$gate_copy_span * $dbu}]]
+  $inst setLocation {*}[centre [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set copy [odb::dbInst_create $block [$inst getMaster] "gate_copy_$copies"]
+    set net [odb::dbNet_create $block "gate_copy_${copies}_clk"]
+    foreach pin {GATE SCE CLK} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $net
+    }
+    $copy setLocation {*}[centre $group]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+}
+global_connect
+detailed_placement
+puts "cts: $copies gate copies"
+
 # TREES
 # One tree for each net that drives registers: the CLK pad and the TS_CLK and SCLK clock muxes. From the
 # CLK pad alone the builder would take the registers behind the muxes and the divider into the CLK tree.

@@ -79,6 +79,7 @@ set spare_pad_depth 40
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 400
+set gate_copy_span 400
 # Delay cells at the SCLK root, about 2.0 ns at slow (see the clock tree script)
 set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
 set spi_test_delay_cell sg13g2_dlygate4sd1_1
