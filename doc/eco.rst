@@ -181,4 +181,8 @@ Use
 #. Run ``make bench-eco-NAME`` and the fix's sign-off (``make signoff-eco-NAME``, or ``make
    check-eco-NAME`` for a trial), then ``make eco-timing-NAME``, and record the runs in ``runs/``.
 
-The stage's runs are recorded in ``runs/eco-metal-revision-1.rst`` and ``runs/eco-trial-1.rst``.
+The stage's runs on release 1.1 are recorded in ``runs/eco-metal-revision-1.rst`` and
+``runs/eco-trial-1.rst``, and its run on release 1.2 (metal revision 0 to 1, not released) in
+``runs/eco-metal-revision-2.rst``. The trial's mapping names nets of release 1.1's netlist and is
+kept as its record. Its RTL and bench patches apply to release 1.2 and serve the stage's failure
+tests.
