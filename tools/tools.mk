@@ -27,3 +27,5 @@ SIM_RUN = $(SIM) sim
 SIM_LIST_RUN = $(SIM) sim --threads $(THREADS) -f $(1) --top $(2)
 # The same, dumping every signal and array of the run to a VCD: $(call SIM_LIST_VCD_RUN,LIST,TOP,VCD)
 SIM_LIST_VCD_RUN = $(call SIM_LIST_RUN,$(1),$(2)) -vcd $(3) +vcd_arrays
+# The same, with every register and memory starting at 0, as in a two-state simulator
+SIM_LIST_ZERO_RUN = $(call SIM_LIST_RUN,$(1),$(2)) --x-initial 0
