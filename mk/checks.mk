@@ -452,7 +452,10 @@ test-fill-timing:
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine
 # and the weight arbiter. Sign-off's bench check refuses a bind into the design, so the checker is not
-# among the bench's files in design.json and runs only here.
+# among the bench's files in design.json and runs only here. The runs start from zeros, as sign-off's
+# two-state bench does: the weight SRAM is unknown until the host writes it, and the counters run selects
+# a table that it never wrote, whose unknown weights a four-state run carries through the clock gates to
+# RES_D.
 BANK_OUT := $(CHECKS)/bank_requesters
 BANK_CHECKER := tb/lrp_bank_requesters.sv
 BANK_MESSAGES := two requesters on|host requester
@@ -478,7 +481,7 @@ check-bank-requesters: $(SCAN_KIT_CELLS)
 	status=0; count=0; failed=0; \
 	for run in $(BANK_RUNS); do \
 	  name=$${run//+/}; log=$(BANK_OUT)/$${name//[=,]/_}.log; count=$$((count + 1)); \
-	  $(call SIM_LIST_RUN,$(BANK_OUT)/bench.f,lrp_chip_tb) $${run//,/ } > $$log 2>&1; code=$$?; \
+	  $(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/bench.f,lrp_chip_tb) $${run//,/ } > $$log 2>&1; code=$$?; \
 	  ( $(call bank_judge,$$name,$$log,$$code) ) || { status=1; failed=$$((failed + 1)); }; \
 	done; \
 	if [ $$count -eq 0 ]; then echo "FAIL bank_requesters: no bench run in design.json"; exit 1; fi; \
@@ -500,7 +503,7 @@ BANK_FAULTS := timestamp score weight_shared weight_unrequested weight_starved
 
 # fault
 bank_fault_run = log=$(BANK_OUT)/tests/$(1).log; \
-  $(call SIM_LIST_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) +fault=$(1) > $$log 2>&1; code=$$?; \
+  $(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) +fault=$(1) > $$log 2>&1; code=$$?; \
   verdict=$$( $(call bank_judge,$(1),$$log,$$code) ); \
   if [ $$code -ne 0 ] && echo "$$verdict" | grep -q '^FAIL.*$(bank_fault_$(1))'; then \
     echo "test bank_requesters_$(1): $$verdict"; \
@@ -512,7 +515,7 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 	$(call bank_list,$(BANK_OUT)/tests/bench.f,$(BANK_FAULT_MODULE))
 	status=0; \
 	log=$(BANK_OUT)/tests/no_fault.log; \
-	$(call SIM_LIST_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) > $$log 2>&1; code=$$?; \
+	$(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) > $$log 2>&1; code=$$?; \
 	verdict=$$( $(call bank_judge,no_fault,$$log,$$code) ); \
 	echo "test bank_requesters_no_fault: $$verdict"; \
 	case "$$verdict" in PASS*) ;; *) status=1;; esac; \
