@@ -12,19 +12,19 @@ def figure(report, name):
     return float(value)
 
 
-def partition_watts(table, instance):
+def macro_watts(table):
+    total = 0.0
     with open(table, newline="") as handle:
         for row in csv.DictReader(handle, delimiter="\t"):
-            if row["instance"] == instance:
-                return float(row["total_w"])
-    raise ValueError(f"no instance {instance} in {table}")
+            if row["cell"].startswith("RM_") or row["cell"] == "lrp_lanes":
+                total += float(row["total_w"])
+    return total
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--chip", required=True, help="the chip's sign-off run folder")
     parser.add_argument("--lanes", required=True, help="the partition's sign-off run folder")
-    parser.add_argument("--instance", default="u_lanes")
     parser.add_argument("--limit", type=float, required=True, help="mW")
     args = parser.parse_args()
 
@@ -33,20 +33,23 @@ def main():
         lanes = json.load(open(f"{args.lanes}/report.json"))
         chip_mw = figure(chip, "power_mw")
         lanes_mw = figure(lanes, "power_mw")
-        counted_mw = 1000.0 * partition_watts(f"{args.chip}/power/instances.tsv", args.instance)
+        table_mw = 1000.0 * macro_watts(f"{args.chip}/power/instances.tsv")
+        macro_mw = figure(chip, "macro_power_mw")
     except (OSError, ValueError, KeyError) as error:
         print(f"FAIL power_target: {error}")
         return 1
 
-    # A run of the power check alone leaves the partition at zero, and a whole run counts its own figure.
-    if counted_mw == 0.0:
+    # A whole sign-off adds the partition's own figure to the chip's macro class, beyond what the
+    # chip's power table gives the partition; a run of the power check alone adds nothing.
+    extra_mw = macro_mw - table_mw
+    if abs(extra_mw) <= 0.01:
         total = chip_mw + lanes_mw
         how = f"chip {chip_mw:.2f} mW without the partition, plus the partition's {lanes_mw:.2f} mW"
-    elif abs(counted_mw - lanes_mw) <= 0.01 * lanes_mw:
+    elif abs(extra_mw - lanes_mw) <= 0.01 * lanes_mw:
         total = chip_mw
-        how = f"chip {chip_mw:.2f} mW with the partition's {counted_mw:.2f} mW inside"
+        how = f"chip {chip_mw:.2f} mW with the partition's {extra_mw:.2f} mW inside"
     else:
-        print(f"FAIL power_target: the chip counts {counted_mw:.2f} mW for {args.instance}, "
+        print(f"FAIL power_target: the chip's macro class is {macro_mw:.2f} mW, its table {table_mw:.2f} mW, "
               f"and the partition's run gives {lanes_mw:.2f} mW")
         return 1
 
