@@ -37,7 +37,8 @@ set keepout_side 400.0
 set utilization_target 0.52
 # Repair after the outline is fixed adds buffers, which the placed design may spend.
 set placement_growth 0.02
-set die_side ""
+# The outline of release 1.0, fixed at RTL freeze, so that the pads and the bond map stay where they are
+set die_side 2340
 set channel 40.0
 set west_strip 120.0
 set east_strip 120.0
