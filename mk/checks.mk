@@ -227,18 +227,18 @@ check-current-density:
 # The workload power at typical, partition included, from each level's newest sign-off run that holds
 # its power table. The release's target is 40.0 mW.
 POWER_TARGET ?= 40.0
-ifndef POWER_CHIP_SIGNOFF
-POWER_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,power/instances.tsv),build/signoff/lrp_chip)
+ifndef POWER_TARGET_CHIP
+POWER_TARGET_CHIP := $(or $(call latest_signoff,lrp_chip,power/instances.tsv),build/signoff/lrp_chip)
 endif
-ifndef POWER_LANES_SIGNOFF
-POWER_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,power/instances.tsv),build/signoff/lrp_lanes)
+ifndef POWER_TARGET_LANES
+POWER_TARGET_LANES := $(or $(call latest_signoff,lrp_lanes,power/instances.tsv),build/signoff/lrp_lanes)
 endif
 check_power_target = python3 scripts/check_power_target.py --chip $(1) --lanes $(2) --limit $(3)
 
 .PHONY: check-power-target
 check-power-target:
 	mkdir -p $(CHECKS)
-	$(call check_power_target,$(POWER_CHIP_SIGNOFF),$(POWER_LANES_SIGNOFF),$(POWER_TARGET)) 2>&1 | tee $(CHECKS)/power_target.log
+	$(call check_power_target,$(POWER_TARGET_CHIP),$(POWER_TARGET_LANES),$(POWER_TARGET)) 2>&1 | tee $(CHECKS)/power_target.log
 
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
@@ -289,8 +289,8 @@ test-checks: $(SCAN_KIT_CELLS)
 	sed "0,/\.RESET_B([^)]*)/s//.RESET_B(1'b0)/" $(SCAN_LANES_NETLIST) > $(CHECKS)/tests/flop_in_reset.v
 	$(call expect_fail,$(call scan_lanes,test_flop_in_reset,$(CHECKS)/tests/flop_in_reset.v),scan_flop_in_reset)
 	$(call expect_fail,$(call check_ir_split,$(IR_CASES)/chip.json,$(IR_CASES)/lanes.json),ir_split_lanes_over)
-	$(call expect_fail,$(call check_power_target,$(POWER_CHIP_SIGNOFF),$(POWER_LANES_SIGNOFF),1.0),power_target_over)
-	$(call expect_fail,$(call check_power_target,$(POWER_CHIP_SIGNOFF),$(CHECKS)/tests/missing,$(POWER_TARGET)),power_target_missing_run)
+	$(call expect_fail,$(call check_power_target,$(POWER_TARGET_CHIP),$(POWER_TARGET_LANES),1.0),power_target_over)
+	$(call expect_fail,$(call check_power_target,$(POWER_TARGET_CHIP),$(CHECKS)/tests/missing,$(POWER_TARGET)),power_target_missing_run)
 	$(call expect_fail,python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level test \
 	  --def tests/cases/checks/current_density/strap.def \
 	  --currents VDD=tests/cases/checks/current_density/overload.csv,current_density_overload)
