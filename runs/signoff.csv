@@ -1,19 +1,19 @@
 name,figure,value
 lrp_chip,bench_pixel_cycles,14336
 lrp_chip,bench_short_pixel_cycles,1035
-lrp_chip,cell_area_um2,369724
-lrp_chip,core_area_um2,2.58557e+06
-lrp_chip,die_area_um2,5.3824e+06
+lrp_chip,cell_area_um2,376470
+lrp_chip,core_area_um2,2.65491e+06
+lrp_chip,die_area_um2,5.4756e+06
 lrp_chip,excepted_endpoints,242
 lrp_chip,exceptions,15
-lrp_chip,hold_slack_ns,0.041261
+lrp_chip,hold_slack_ns,0.075598
 lrp_chip,max_delays_ns,44.666
 lrp_chip,period_ns,8.333
-lrp_chip,power_mw,24.353
-lrp_chip,setup_slack_ns,0.215103
+lrp_chip,power_mw,24.4454
+lrp_chip,setup_slack_ns,0.250843
 lrp_chip,synth_cells,12231
-lrp_chip,timed_endpoints,24588
-lrp_chip,wire_length_um,1.3317e+06
+lrp_chip,timed_endpoints,24606
+lrp_chip,wire_length_um,1.30409e+06
 lrp_chip_metal_revision_1,bench_pixel_cycles,14336
 lrp_chip_metal_revision_1,bench_short_pixel_cycles,1035
 lrp_chip_metal_revision_1,cell_area_um2,389129
