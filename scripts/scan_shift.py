@@ -275,7 +275,10 @@ def next_element(graph, net, target, depth_limit):
     return []
 
 
-def trace(graph, start, target, depth_limit=8, step_limit=100000):
+# Placement's repair can put a few buffers and inverter pairs between one element of a chain and the
+# next, and more lie between a chain's last chip flop and the partition's first, so the search goes 16
+# cells deep. The shift through the chains then shows that every traced chain works.
+def trace(graph, start, target, depth_limit=16, step_limit=100000):
     net = graph.find(start)
     target = graph.find(target)
     flops = 0
