@@ -44,6 +44,21 @@ partition out of the chip's figure, so the total is the sum of the two levels.
      - 24.014
      - 7.36
 
+   * - M5: each clock gate moved to the middle of its flops and copied
+       where they span more than 400 um (68 copies)
+     - 12a62e2
+     - 17.325
+     - 7.028
+     - 24.353
+     - -0.34
+   * - the outline held at 2,340 um (the layouts above had followed the
+       smaller cell area down to 2,320 um)
+     - 1364f92
+     - 17.417
+     - 7.028
+     - 24.445
+     - -0.09
+
 The partition's step was measured at 644b1f7 on the partition alone; its
 layout did not change after it. The chip's two steps were measured on
 layouts built from their commits with the partition of 644b1f7. M2's chip part
@@ -109,5 +124,11 @@ comes from the power check taking the pins' states as independent: it weighs
 the read energy by the chance of A_MEN and A_REN both being high, and with
 A_REN now equal to A_MEN that counts the chance twice (design review, G9).
 
-These figures come from runs of the power check alone while working. The
-release run's figures are in the release record.
+M5 costs 0.34 mW: the 68 gate copies and the longer branches to the moved
+gates add to the clock tree (3.64 to 3.98 mW), and in return CLK's latest
+arrival at slow falls from 2.62 to 2.29 ns and RES_CLK_DIV's from 3.32 to
+2.94 ns, so that the tree that balances the gated branches no longer pushes the
+test-mode port skew of CLK over its limit (1.27 against 1.2 ns before, 0.99
+after). The last row comes from the chip's whole sign-off run, the
+others from runs of the power check alone. The release run's figures are in
+the release record.
