@@ -10,7 +10,7 @@ bench. P1 to P7 come from a review of the release 1.1 plan (spare cells, the
 revision register and the metal-only ECO), made apart from the work on it, and
 P8 and P9 from the ECO stage's first runs. G1 to G8 come from a review of the
 release 1.2 power plan (plan, Power recovery), made apart from the work on it
-before the RTL changed, and G9 and G10 from the first runs of its measures.
+before the RTL changed, and G9 to G14 from the runs of its measures.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -402,7 +402,7 @@ of its covers fails or has not run.
      - The chip's tree step builds every gated branch first and then the
        trees from the roots, which end early at each gate by the time behind
        it.
-     - power-2 (49 gated nets buffered), release-4 (clocks, electrical)
+     - chip-signoff-9 and release-4 (clocks, electrical)
      - closed
    * - G4
      - medium
@@ -460,13 +460,51 @@ of its covers fails or has not run.
      - closed
    * - G10
      - low
-     - Each gated clock costs the simulator time, and with every gate in place
-       the bench runs slower than in release 1.1 against its 40-second budget
-       for all runs.
-     - Measured in the release run's bench check.
-     - release-4
+     - Each gated clock costs the simulator time. Sign-off's bench runs take
+       48 s in all against the 40 s that its help advises, which slows its
+       gate-level and mutant checks.
+     - Accepted. The runs are the locked bench's.
+     - chip-signoff-9 (bench note)
+     - accepted
+   * - G11
+     - low
+     - In a four-state run of the counters test, the host selects a weight
+       table it never wrote. Its unknown weights, which the old enable
+       multiplexers held back, now pass the clock gates and reach RES_D, and
+       the project's bank requester check failed there.
+     - The check's runs start from zeros, as sign-off's two-state bench does.
+       In silicon the table holds old values and the records hold garbage,
+       which that test allows.
+     - check-bank-requesters (twelve runs), release-4
+     - closed
+   * - G12
+     - medium
+     - The chip's outline followed its cell area, and with the gating's
+       fewer cells the die fell from 2,340 to 2,320 um, which moved every pad
+       and the bond map.
+     - The outline is set to release 1.0's 2,340 um.
+     - chip-signoff-9, check-pads, release-4
+     - closed
+   * - G13
+     - low
+     - The new placement put four repair cells between chain 3's last chip
+       flop and the partition's scan input, and the scan check's trace, which
+       searched 8 cells deep, reported the chain broken.
+     - The trace searches 16 cells deep, and the shift then passes on all
+       eight chains.
+     - check-scan, release-4
+     - closed
+   * - G14
+     - medium
+     - The gating changed the RTL text, so sign-off drew other mutants, and
+       the chip's bench caught 25 of 30 against 26. Survivor 2 (bit 4 of the
+       coarse job base) and survivor 14 (the drain's pass bank loading in a
+       clear cycle) change no output, and the check's proof left them
+       unsettled. The bench is locked and holds its twelve runs.
+     - None that keeps the design and the bench; listed in
+       ``signoff/pending``.
+     - chip-signoff-9, release-4
      - open
-
 The last two covers of the first review are now in place.
 
 - R1: a checker bound into the engine and the weight arbiter
