@@ -505,6 +505,7 @@ of its covers fails or has not run.
        ``signoff/pending``.
      - chip-signoff-9, release-4
      - open
+
 The last two covers of the first review are now in place.
 
 - R1: a checker bound into the engine and the weight arbiter
