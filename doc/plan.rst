@@ -1404,9 +1404,8 @@ The measures took the workload's power from 47.2 to 24.4 mW at typical
 (runs power-2 and release-4), against the release's target of 40.0 mW. The
 partition's measures saved 4.9 mW and the chip's gating 18.3 mW, and shaping
 the tree round the gates and holding the outline cost 0.4 mW. Of the 24.4 mW,
-the pads take 7.5 mW,
-the partition 7.0 mW, the clock tree of the chip 4.1 mW, the SRAMs 3.2 mW and
-the chip's flops 2.4 mW.
+the pads take 7.5 mW, the partition 7.0 mW, the clock tree of the chip
+4.1 mW, the SRAMs 3.2 mW and the chip's flops 2.4 mW.
 
 Test and reset hold through the gates as follows.
 
