@@ -71,3 +71,4 @@ chip-signoff-8,ffa1656,lrp_chip,signoff,0.221,0.00,0.101,,0,368530,12231,first w
 chip-m5-1,12a62e2,lrp_chip,cts,0.215,0.00,0.041,,,,,gates moved to their flops and 68 copies: CLK latest arrival 2.62 to 2.29 ns and RES_CLK_DIV 3.32 to 2.94 ns at slow; CLK test-mode port skew 0.99 ns; 17.33 mW chip own (clocks slack electrical rtl equiv structure crossings placement power only)
 lanes-signoff-5,12a62e2,lrp_lanes,signoff,1.236,0.00,0.053,,0,435278,16148,SIGNOFF PASS with measures M2 and M3 (27 checks); 7.03 mW; figures recorded
 chip-signoff-9,6b4a6ad,lrp_chip,signoff,0.251,0.00,0.076,,0,376470,12231,SIGNOFF OPEN on mutants alone (25 of 30 against 26; listed in signoff/pending); outline back to 2,340 um; 24.45 mW with the partition; figures recorded
+release-4,5cbea10,both,signoff,0.251,0.00,0.076,,0,376470,12231,release 1.2 from a clean checkout with the locked files beside it: make signoff THREADS=8 in 57 min 5 s; lrp_lanes SIGNOFF PASS (28) and lrp_chip OPEN on mutants alone (25 of 30); 14 project checks and 43 failure tests pass; 24.45 mW at the workload

@@ -823,6 +823,11 @@ class Activity:
             names = self.by_scope.get(candidate, {})
             if clock in names and names[clock].width == 1:
                 return names[clock]
+        # A register of the module that one of its generate blocks clocks from a gate of its own: every
+        # such gate gates the same clock, so the first block's serves.
+        for candidate in sorted(self.generate):
+            if candidate[:len(instance)] == instance and clock in self.by_scope.get(candidate, {}):
+                return self.by_scope[candidate][clock]
         # A bit of a vector: take the output of the instance that drives it, in the same block.
         if clock in module.connections:
             child, port = module.connections[clock]
