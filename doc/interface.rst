@@ -611,3 +611,9 @@ scanned in on TS_D[i] and out on RES_D[i]. RES_D[i] carries the scan-out in both
 test modes. RES_CLK and RES_VLD keep their function, with RES_CLK_DIV divided
 from CLK. RST_N resets every domain through its test-mode path, and SPI_CS_N
 does not reset the SPI state.
+
+In the test modes RST_N clears every register at once and needs no clock edge,
+so a tester may pulse it between capture clocks with CLK stopped. Only the
+words stored in ``ts_fifo`` and the SRAM contents are kept, and no word, record,
+count or FIFO pointer acts after such a pulse. The 4-cycle minimum of the
+Resets section applies in operation.

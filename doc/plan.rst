@@ -1666,7 +1666,9 @@ check at 20 lanes.
   RST_N across a word and a write request that cross into CLK, and stops
   TS_CLK, each with an access right after the reset ends. It also asserts
   RST_N with CLK and TS_CLK stopped, in a record and in a read frame, and
-  needs the outputs cleared before any clock edge.
+  needs the outputs cleared before any clock edge. Last, it pulses RST_N in
+  capture mode with CLK stopped after words have passed the FIFO, and needs
+  the reset state with no record and no word taken afterwards.
 - The spi_edge run raises SPI_CS_N right after the last SCLK edge of a write,
   reads right after a write and sends bits past the end of a frame. It then
   begins frames in each CLK cycle of the ``spi_lock`` window after RST_N and
@@ -1675,6 +1677,15 @@ check at 20 lanes.
 - The counters run sends 65,800 one-word pixels back to back, so pixel numbers
   wrap and the drop counters saturate, and covers IDLE_CYCLES = 0 and
   configuration written while busy.
+
+Every run also checks the outputs in every cycle. RES_D is 0 and RES_VLD
+frames exactly 18 bytes, SPI_MISO is 0 outside read data, and IRQ follows
+IRQ_MASK and the events. IRQ is 0 while IRQ_MASK is 0, falls only after a
+write to IRQ_STATUS or IRQ_MASK, rises only near the end of a record or after
+a word that can set an unmasked bit, and is high from 16 CLK cycles after a
+record with RECORD unmasked until the next such write. Each of these IRQ
+rules, and the capture-mode reset, fails on a fault patch of its own
+(``make test-bench-faults``).
 
 The partition runs the workload, short, basic, tables, registers and resets
 runs as ``lrp_lanes``, and a bench of its own at its ports

@@ -523,6 +523,52 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 	exit $$status
 
 # SHORT PIXELS
+# BENCH FAULTS
+# Each fault is a patch on a copy of the RTL, and the bench run named beside it must fail with the
+# message of the bench check that it aims at. The capture-mode reset fault is survivor 24 of the chip's
+# mutant draw, which only an event-driven simulator shows (runs/mutant-survivors-1.rst).
+BENCH_FAULT_OUT := $(CHECKS)/bench_faults
+BENCH_FAULTS := irq_mask_ignored irq_toggles irq_record_early irq_stuck_low capture_reset
+
+bench_fault_patch_irq_mask_ignored := tests/cases/checks/bench/irq_mask_ignored.patch
+bench_fault_test_irq_mask_ignored := short
+bench_fault_message_irq_mask_ignored := IRQ high with IRQ_MASK 0
+
+bench_fault_patch_irq_toggles := tests/cases/checks/bench/irq_toggles.patch
+bench_fault_test_irq_toggles := resets
+bench_fault_message_irq_toggles := IRQ fell with no write to IRQ_STATUS or IRQ_MASK
+
+bench_fault_patch_irq_record_early := tests/cases/checks/bench/irq_record_early.patch
+bench_fault_test_irq_record_early := resets
+bench_fault_message_irq_record_early := IRQ rose with no unmasked event
+
+bench_fault_patch_irq_stuck_low := tests/cases/checks/bench/irq_stuck_low.patch
+bench_fault_test_irq_stuck_low := resets
+bench_fault_message_irq_stuck_low := IRQ low after a record with RECORD unmasked
+
+bench_fault_patch_capture_reset := tests/cases/mutants/24_write_gray_sync.patch
+bench_fault_test_capture_reset := resets
+bench_fault_message_capture_reset := after RST_N pulsed in capture mode
+
+# the design.json run whose test is $(1)
+bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] \
+  if run.split()[0] == "+test=" + sys.argv[1]))' $(1))
+
+# fault
+bench_fault = folder=$(BENCH_FAULT_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+  patch -s -p1 -d $$folder < $(bench_fault_patch_$(1)) && \
+  printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,$(bench_fault_test_$(1))) > $$folder/run.log 2>&1; \
+    code=$$?; }; \
+  if [ $$code -ne 0 ] && grep -q 'BENCH FAIL $(bench_fault_message_$(1))' $$folder/run.log; then \
+    echo "test bench_$(1): BENCH FAIL $(bench_fault_message_$(1))"; \
+  else echo "test bench_$(1): no '$(bench_fault_message_$(1))' from the bench (exit $$code, see $$folder/run.log)"; false; fi
+
+.PHONY: test-bench-faults
+test-checks: test-bench-faults
+test-bench-faults: $(SCAN_KIT_CELLS)
+	status=0; $(foreach fault,$(BENCH_FAULTS),( $(call bench_fault,$(fault)) ) || status=1;) exit $$status
+
 # Bursts of pixels of each length in SHORT_PIXEL_LENGTHS through the chip, with the steady-state CLK cycles
 # between records held to a bound. From T_min (15 words at 20 lanes) up the bound is the throughput
 # formula, as in the bench's short and workload runs. Below T_min the plan derives a floor of 1,036 cycles

@@ -442,6 +442,7 @@ module lrp_chip_tb;
   longint       res_first      = 0;
   realtime      res_last_edge  = 0;
   int           res_edges      = 0;
+  longint       res_record_end = -1000;
 
   always @(negedge RST_N) begin
     res_bytes      = 0;
@@ -467,6 +468,7 @@ module lrp_chip_tb;
         res_shift = {res_shift[135:0], RES_D};
         res_bytes++;
         if (res_bytes == 18) begin
+          res_record_end = clk_count;
           received.push_back(res_shift);
           received_cycle.push_back(res_first);
           res_bytes      = 0;
@@ -506,6 +508,63 @@ module lrp_chip_tb;
     if (monitor_on && reset_held && !RST_N && (RES_VLD !== 1'b0 || RES_D !== 8'h00 || IRQ !== 1'b0))
       fail("RES_VLD, RES_D or IRQ not 0 in reset");
     reset_held <= !RST_N;
+  end
+
+  // IRQ AT EVERY CLK EDGE
+  // Frames that write IRQ_STATUS or IRQ_MASK are found at the pins, so that the frames of the lock
+  // window and of the edge sweeps count too. Such a write acts within 11 CLK cycles of bit 24, and
+  // IRQ follows one cycle later, so IRQ may change until 16 cycles after the frame ends.
+  localparam int IRQ_SETTLE = 16;
+
+  bit     irq_frame     = 1'b0;
+  int     irq_bits      = 0;
+  logic [7:0] irq_command = 8'h00;
+  longint irq_write_end = -1000;
+  longint ts_word_cycle = -1000;
+  logic   irq_last      = 1'b0;
+
+  always @(negedge SPI_CS_N) begin
+    irq_bits    = 0;
+    irq_command = 8'h00;
+  end
+
+  always @(posedge SCLK) begin
+    if (!SPI_CS_N && irq_bits < 8) begin
+      irq_command = {irq_command[6:0], SPI_MOSI};
+      irq_bits++;
+      if (irq_bits == 8 && !irq_command[7] && (irq_command[6:0] == ADDR_IRQ_STATUS || irq_command[6:0] == ADDR_IRQ_MASK))
+        irq_frame = 1'b1;
+    end
+  end
+
+  always @(posedge SPI_CS_N) begin
+    if (irq_frame)
+      irq_write_end = clk_count;
+    irq_frame = 1'b0;
+  end
+
+  always @(posedge TS_CLK)
+    if (TS_VLD)
+      ts_word_cycle = clk_count;
+
+  // IRQ is 0 while IRQ_MASK is 0, falls only after a write to IRQ_STATUS or IRQ_MASK, rises only
+  // after a record has ended or a word has arrived that can set an unmasked bit, and is high from
+  // 16 cycles after a record ends with RECORD unmasked until the next such write.
+  always @(posedge CLK) begin
+    if (monitor_on && RST_N && !irq_frame && clk_count - irq_write_end > IRQ_SETTLE && IRQ !== 1'bx) begin
+      if (model.mask == 0 && IRQ !== 1'b0)
+        fail("IRQ high with IRQ_MASK 0");
+      if (irq_last && !IRQ)
+        fail("IRQ fell with no write to IRQ_STATUS or IRQ_MASK");
+      if (!irq_last && IRQ &&
+          !((model.mask & IRQ_RECORD) != 0 && (res_bytes >= 17 || clk_count - res_record_end <= IRQ_SETTLE)) &&
+          !((model.mask & (IRQ_PIXEL_DROP | IRQ_WORD_DROP)) != 0 && clk_count - ts_word_cycle <= 4 * IRQ_SETTLE))
+        fail($sformatf("IRQ rose with no unmasked event, IRQ_MASK %h", model.mask));
+      if ((model.mask & IRQ_RECORD) != 0 && res_record_end > irq_write_end + IRQ_SETTLE &&
+          clk_count - res_record_end > IRQ_SETTLE && IRQ !== 1'b1)
+        fail("IRQ low after a record with RECORD unmasked");
+    end
+    irq_last <= RST_N ? IRQ : 1'b0;
   end
 
   // ------------------------------------------------------------------
@@ -2146,6 +2205,73 @@ module lrp_chip_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // RESET IN CAPTURE MODE
+    // ------------------------------------------------------------------
+
+    // A scan tester pulses RST_N between capture clocks with CLK stopped. Words taken in capture
+    // mode move both FIFO pointers and the synchronized write pointer, and the pulse must bring
+    // all of them back to 0, so no word, record or count survives it. Verilator 5.046 updates the
+    // test-mode reset multiplexers only at a CLK rising edge or an RST_N falling edge, so there the
+    // release acts one CLK edge late and a register that the pulse misses is cleared by that edge.
+    // An event-driven simulator shows such a register.
+    task test_capture_reset();
+      real functional_period;
+      int  high;
+
+      $display("resets: RST_N pulsed in capture mode with CLK stopped");
+      chip_reset();
+      monitor_on = 1'b0;
+      @(posedge CLK);
+      TEST_MODE         = 1'b1;
+      functional_period = clk_period;
+      clk_period        = 40.0;
+      repeat (20)
+        @(posedge CLK);
+      for (int i = 0; i < 12; i++) begin
+        @(posedge CLK);
+        #(TS_LAUNCH);
+        TS_VLD = 1'b1;
+        TS_D   = {i % 4 == 0, 2'(i % 4), 13'(300 + 11 * i)};
+      end
+      @(posedge CLK);
+      #(TS_LAUNCH);
+      TS_VLD = 1'b0;
+      repeat (10)
+        @(posedge CLK);
+
+      stop_clocks();
+      RST_N = 1'b0;
+      model.reset_registers();
+      #(20.0);
+      RST_N = 1'b1;
+      #(20.0);
+      clk_run = 1'b1;
+      ts_run  = 1'b1;
+
+      high = 0;
+      repeat (3000) begin
+        @(posedge CLK);
+        if (RES_VLD !== 1'b0)
+          high++;
+      end
+      if (high != 0)
+        fail($sformatf("RES_VLD high for %0d cycles after RST_N pulsed in capture mode", high));
+
+      @(posedge CLK);
+      TEST_MODE  = 1'b0;
+      clk_period = functional_period;
+      repeat (20)
+        @(posedge CLK);
+      res_edges  = 0;
+      clear_results();
+      monitor_on = 1'b1;
+      expect_reset_state("after RST_N pulsed in capture mode");
+      send_pixel(9);
+      finish_pixels("first pixel after RST_N pulsed in capture mode");
+      expect_read(ADDR_CNT_RECORD, 16'd1, "CNT_RECORD after RST_N pulsed in capture mode");
+    endtask
+
+    // ------------------------------------------------------------------
     // TABLE RUN
     // ------------------------------------------------------------------
 
@@ -2513,6 +2639,7 @@ module lrp_chip_tb;
       "resets": begin
         board.test_resets();
         board.test_stopped_clocks();
+        board.test_capture_reset();
       end
       "spi_edge": begin
         board.test_spi_edge();
