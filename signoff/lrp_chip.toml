@@ -1,5 +1,7 @@
 include = "signoff/lrp_chip.limits.toml"
 design = "design.json"
+# Every time-out at four times its default, for the flat chip with its pad ring and partition. The
+# mutant proofs keep their own 20 s limit at any patience (tried at 30 in runs/mutant-survivors-1.rst).
 patience = 4
 
 [files]
