@@ -75,3 +75,4 @@ release-4,5cbea10,both,signoff,0.251,0.00,0.076,,0,376470,12231,release 1.2 from
 chip-mutants-2,4d038c2,lrp_chip,mutants,,,,,,,,patience 30 in a copy of the configuration (--only mutants): 25 of 30 as before; the proofs keep a 20 s CPU limit
 chip-mutants-3,8a55060,lrp_chip,mutants,,,,,,,,IRQ checks and the capture-mode reset test in the bench (--only design bench coverage mutants): bench 48 s; 25 of 30; survivor 24 passes in sign-off's simulator
 release-5,1888f11,both,signoff,0.251,0.00,0.076,,0,376470,12231,release 1.2.1 from a clean checkout with the locked files beside it: make signoff THREADS=8 in 63 min 55 s; lrp_lanes SIGNOFF PASS (28) and lrp_chip OPEN on mutants alone (25 of 30); every figure equal to release-4's; 14 project checks pass and 44 failure tests fail as they must
+fill-extraction-4,1888f11,lrp_lanes,parasitics,,,,,,,,the tool row tried again on release 1.2.1 with signoff 1.6d: SPEFs with and without the fill equal line for line at all three corners
