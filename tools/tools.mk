@@ -20,6 +20,9 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 EQUIV_RUN = tools/equiv.sh
 # tools/equiv_chip.sh NETLIST FOLDER RTL..: the same for a netlist of the whole chip, from RST_N low.
 EQUIV_CHIP_RUN = tools/equiv_chip.sh
+# tools/equiv_mutant.sh PATCH FOLDER RTL..: proves the whole chip with the patch applied to a copy of its RTL
+# equal to the chip, partition included, from RST_N low.
+EQUIV_MUTANT_RUN = tools/equiv_mutant.sh
 
 # SIMULATION
 SIM_RUN = $(SIM) sim
