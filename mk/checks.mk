@@ -555,3 +555,41 @@ test-checks: test-short-pixels
 test-short-pixels: $(SCAN_KIT_CELLS)
 	mkdir -p $(CHECKS)/tests
 	$(call expect_fail,$(call short_pixels,1000,$(CHECKS)/tests/short_pixels_tight.run.log),short_pixels_tight_bound)
+
+# MUTANT PROOFS
+# Each patch in tests/cases/mutants puts one survivor of sign-off's mutants check into a copy of the RTL.
+# The survivors in MUTANT_EQUAL are proved to change no output of the chip from reset in functional mode,
+# with the partition built in, since survivor 28 lies in a lane and is hidden only by the use that the
+# chip makes of its scores. Survivor 4 changes an output, so its proof must fail.
+MUTANT_CASES := tests/cases/mutants
+MUTANT_EQUAL ?= 02_job_base 14_pass_load 24_write_gray_sync 28_shadow_enable 95_waited
+MUTANT_DIFFERENT := 04_host_grant
+
+# patch name, folder
+mutant_proof = mkdir -p $(2) && start=$$(date +%s); \
+  THREADS=$(THREADS) $(EQUIV_MUTANT_RUN) $(MUTANT_CASES)/$(1).patch $(2)/$(1) $(CHIP_RTL) > $(2)/$(1).log 2>&1; \
+  status=$$?; seconds=$$(( $$(date +%s) - start )); \
+  grep '^equiv_mutant:' $(2)/$(1).log; \
+  if [ $$status -eq 0 ]; then echo "PASS mutant_proof $(1): equal to the design from reset, $$seconds s"; \
+  else echo "FAIL mutant_proof $(1): exit $$status after $$seconds s (see $(2)/$(1).log)"; false; fi
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	status=0; count=0; failed=0; \
+	for mutant in $(MUTANT_EQUAL); do \
+	  count=$$((count + 1)); \
+	  ( $(call mutant_proof,$$mutant,$(CHECKS)/mutants) ) || { status=1; failed=$$((failed + 1)); }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "PASS mutant-proofs: $$count survivors proved to change no output"; \
+	else echo "FAIL mutant-proofs: $$failed of $$count survivors not proved"; fi; \
+	exit $$status
+
+# The proof on survivor 4, which must end without a pass, from the proof itself and not from an earlier step
+.PHONY: test-mutant-proofs
+test-checks: test-mutant-proofs
+test-mutant-proofs:
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call mutant_proof,$(MUTANT_DIFFERENT),$(CHECKS)/tests/mutants),mutant_proof_different)
+	grep -q '^equiv_mutant: netlist of the patched RTL against the design RTL' \
+	  $(CHECKS)/tests/mutants/$(MUTANT_DIFFERENT).log || \
+	  { echo "test mutant_proof_different: the proof against the design did not run"; exit 1; }
