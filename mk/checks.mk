@@ -558,9 +558,10 @@ test-short-pixels: $(SCAN_KIT_CELLS)
 
 # MUTANT PROOFS
 # Each patch in tests/cases/mutants puts one survivor of sign-off's mutants check into a copy of the RTL.
-# The survivors in MUTANT_EQUAL are proved to change no output of the chip from reset in functional mode,
-# with the partition built in, since survivor 28 lies in a lane and is hidden only by the use that the
-# chip makes of its scores. Survivor 4 changes an output, so its proof must fail.
+# The survivors in MUTANT_EQUAL are expected to change no output of the chip, and each must be proved equal
+# to the chip from reset in functional mode, with the SRAMs compared at their pins. The partition is built
+# in, since survivor 28 lies in a lane and is hidden only by the use that the chip makes of its scores.
+# Survivor 4 changes the order of SRAM accesses, so its proof must fail.
 MUTANT_CASES := tests/cases/mutants
 MUTANT_EQUAL ?= 02_job_base 14_pass_load 24_write_gray_sync 28_shadow_enable 95_waited
 MUTANT_DIFFERENT := 04_host_grant

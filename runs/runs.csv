@@ -72,3 +72,13 @@ chip-m5-1,12a62e2,lrp_chip,cts,0.215,0.00,0.041,,,,,gates moved to their flops a
 lanes-signoff-5,12a62e2,lrp_lanes,signoff,1.236,0.00,0.053,,0,435278,16148,SIGNOFF PASS with measures M2 and M3 (27 checks); 7.03 mW; figures recorded
 chip-signoff-9,6b4a6ad,lrp_chip,signoff,0.251,0.00,0.076,,0,376470,12231,SIGNOFF OPEN on mutants alone (25 of 30 against 26; listed in signoff/pending); outline back to 2,340 um; 24.45 mW with the partition; figures recorded
 release-4,5cbea10,both,signoff,0.251,0.00,0.076,,0,376470,12231,release 1.2 from a clean checkout with the locked files beside it: make signoff THREADS=8 in 57 min 5 s; lrp_lanes SIGNOFF PASS (28) and lrp_chip OPEN on mutants alone (25 of 30); 14 project checks and 43 failure tests pass; 24.45 mW at the workload
+mutant-proofs-1-02,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 2 (bit 4 of the coarse job base) against the chip from reset with the partition built in: INCONCLUSIVE (exit 2) in 1362 s at 4 threads and a 1800 s budget
+mutant-proofs-1-04,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 4 (host always wins the weight SRAM) by make test-mutant-proofs: NOT-EQUIVALENT (exit 1) in 103 s at the weight SRAM address pins after 55 frames; no chip output differs in a replay of the trace
+mutant-proofs-1-14,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 14 (drain pass registers load in a clear cycle): INCONCLUSIVE (exit 2) in 1357 s at a 1800 s budget
+mutant-proofs-1-24,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 (write pointer synchronizer stage 2 without reset): INCONCLUSIVE (exit 2) in 1336 s at a 1800 s budget
+mutant-proofs-1-28,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 28 (lane 4 always enabled): NOT-EQUIVALENT (exit 1) in 166 s at the data pins of an idle score bank after 1856 frames; no chip output differs in a replay of the trace
+mutant-proofs-1-95,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 (waited without reset): INCONCLUSIVE (exit 2) in 1341 s at a 1800 s budget
+mutant-proofs-1-02-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 2 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2508 s
+mutant-proofs-1-14-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 14 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2477 s
+mutant-proofs-1-24-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2474 s
+mutant-proofs-1-95-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2473 s
