@@ -27,10 +27,10 @@ test-mutant-proofs`` runs it on survivor 4. For each patch the script:
   chip, with ``lrp_lanes`` built in from its RTL, the monitor and the analog
   pads as black boxes, the digital pads as wires, and the nine SRAMs as macros
   compared at their pins in every cycle;
-- synthesizes the patched RTL, because the equivalence checker refuses a
-  reference as the second design (``candidate-unparsable``, parameters on an
-  instance), and proves that netlist equal to the patched RTL first, with the
-  synthesis stages as hints;
+- synthesizes the patched RTL, because the equivalence checker takes such a
+  reference only as the first design and refuses it as the second, and proves
+  that netlist equal to the patched RTL first, with the synthesis stages as
+  hints;
 - proves the netlist of the patched RTL against the unpatched RTL.
 
 Both proofs start from RST_N low for four ticks of every clock, hold SCAN_EN
@@ -116,10 +116,11 @@ four undecided proofs each held 2.1 to 2.3 GB.
        no-proof no relation between the registers was found; the reset leaves registers unset,
        so it may hold with unset_registers: chosen_after_reset
 
-The registers that the reset leaves unset are the 256 bits of the ``ts_fifo``
+Each undecided verdict suggests letting the registers that the reset leaves
+unset take their values after it. Those are the 256 bits of the ``ts_fifo``
 storage, alike in both designs. The same job on the unpatched RTL against its
-own netlist, run by hand before the patches, passed in 24 s without
-``unset_registers: chosen_after_reset``, so we did not take that option.
+own netlist, run by hand before the patches, passed in 24 s without that
+option, so we did not take it.
 
 Survivor 4
 ----------
