@@ -76,3 +76,13 @@ chip-mutants-2,4d038c2,lrp_chip,mutants,,,,,,,,patience 30 in a copy of the conf
 chip-mutants-3,8a55060,lrp_chip,mutants,,,,,,,,IRQ checks and the capture-mode reset test in the bench (--only design bench coverage mutants): bench 48 s; 25 of 30; survivor 24 passes in sign-off's simulator
 release-5,1888f11,both,signoff,0.251,0.00,0.076,,0,376470,12231,release 1.2.1 from a clean checkout with the locked files beside it: make signoff THREADS=8 in 63 min 55 s; lrp_lanes SIGNOFF PASS (28) and lrp_chip OPEN on mutants alone (25 of 30); every figure equal to release-4's; 14 project checks pass and 44 failure tests fail as they must
 fill-extraction-4,1888f11,lrp_lanes,parasitics,,,,,,,,the tool row tried again on release 1.2.1 with signoff 1.6d: SPEFs with and without the fill equal line for line at all three corners
+mutant-proofs-1-02,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 2 (bit 4 of the coarse job base) against the chip from reset with the partition built in: INCONCLUSIVE (exit 2) in 1362 s at 4 threads and a 1800 s budget
+mutant-proofs-1-04,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 4 (host always wins the weight SRAM) by make test-mutant-proofs: NOT-EQUIVALENT (exit 1) in 103 s at the weight SRAM address pins after 55 frames; no chip output differs in a replay of the trace
+mutant-proofs-1-14,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 14 (drain pass registers load in a clear cycle): INCONCLUSIVE (exit 2) in 1357 s at a 1800 s budget
+mutant-proofs-1-24,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 (write pointer synchronizer stage 2 without reset): INCONCLUSIVE (exit 2) in 1336 s at a 1800 s budget
+mutant-proofs-1-28,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 28 (lane 4 always enabled): NOT-EQUIVALENT (exit 1) in 166 s at the data pins of an idle score bank after 1856 frames; no chip output differs in a replay of the trace
+mutant-proofs-1-95,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 (waited without reset): INCONCLUSIVE (exit 2) in 1341 s at a 1800 s budget
+mutant-proofs-1-02-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 2 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2508 s
+mutant-proofs-1-14-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 14 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2477 s
+mutant-proofs-1-24-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2474 s
+mutant-proofs-1-95-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2473 s
