@@ -1,6 +1,9 @@
 #!/bin/sh
 # usage: tools/equiv_mutant.sh PATCH FOLDER RTL..
-# The RTL files are named from the checkout's top, as the patch names them.
+# The RTL files are named from the checkout's top, as the patch names them. EQUIV_TOP names a unit to
+# prove in place of the chip: a mutant that changes none of the unit's outputs under any inputs changes
+# none of the chip's. A unit's clocks are its clk and ts_clk, its resets rst_n and ts_rst_n, and its
+# scan_en is held at 0.
 set -e
 patch_file=$(realpath "$1")
 folder=$2
@@ -17,6 +20,7 @@ for library in $libraries; do
   library_flags="$library_flags --lib $library"
 done
 threads=${THREADS:-4}
+top=${EQUIV_TOP:-lrp_chip}
 
 mkdir -p "$folder"
 work=$(realpath "$folder")
@@ -76,19 +80,36 @@ done
 
 # REFERENCES
 boxes="--blackbox lrp_ptmon --blackbox sg13g2_IOPadAnalog"
-gatesyn ref --top lrp_chip $library_flags --three-state $boxes --findings "$work/in/design_findings.txt" \
+gatesyn ref --top $top $library_flags --three-state $boxes --findings "$work/in/design_findings.txt" \
   -o "$work/in/design.v" $design_sources "$work/in/boxes.v" "$work/in/pads.v" > "$work/design_ref.log" 2>&1 \
   || { tail -5 "$work/design_ref.log"; exit 5; }
-gatesyn ref --top lrp_chip $library_flags --three-state $boxes --findings "$work/in/patched_findings.txt" \
+gatesyn ref --top $top $library_flags --three-state $boxes --findings "$work/in/patched_findings.txt" \
   -o "$work/in/patched.v" $patched_sources "$work/in/boxes.v" "$work/in/pads.v" > "$work/patched_ref.log" 2>&1 \
   || { tail -5 "$work/patched_ref.log"; exit 5; }
 
 # NETLIST OF THE PATCHED RTL
 # eqcheck takes a reference only as the golden design (a second one is refused as candidate-unparsable), so
 # the patched RTL is synthesized, and that netlist is first proved equal to its own reference.
-gatesyn --top lrp_chip $library_flags $boxes --same-polarity --provable --period 8333 --threads "$threads" \
+gatesyn --top $top $library_flags $boxes --same-polarity --provable --period 8333 --threads "$threads" \
   --stages "$work/in/stages" -o "$work/in/patched_net.v" $patched_sources "$work/in/boxes.v" "$work/in/pads.v" \
   > "$work/synthesis.log" 2>&1 || { tail -5 "$work/synthesis.log"; exit 5; }
+
+# CLOCKS, RESETS AND HELD INPUTS
+if [ "$top" = lrp_chip ]; then
+  clocks="['CLK', 'TS_CLK', 'SCLK']"
+  constants="{SCAN_EN: 0, TEST_MODE: 0}"
+  resets="{RST_N: 0}"
+else
+  ports=$(sed -n "/^module $top\b/,/);/p" $patched_sources | grep -o 'input *wire *[a-z_]*' | awk '{print $NF}')
+  clocks=$(printf '%s\n' $ports | grep -x 'clk\|ts_clk' | sed "s/.*/'&'/" | paste -sd, | sed 's/,/, /g; s/.*/[&]/')
+  resets=$(printf '%s\n' $ports | grep -x 'rst_n\|ts_rst_n' | sed 's/.*/&: 0/' | paste -sd, | sed 's/,/, /g; s/.*/{&}/')
+  constants=$(printf '%s\n' $ports | grep -x 'scan_en' | sed 's/.*/&: 0/' | paste -sd, | sed 's/.*/{&}/')
+  if [ "$clocks" = "[]" ] || [ -z "$clocks" ] || [ -z "$resets" ]; then
+    echo "equiv_mutant: no clock or reset port found on $top"
+    exit 5
+  fi
+  [ -n "$constants" ] || constants="{}"
+fi
 
 # JOBS
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done)
@@ -98,17 +119,17 @@ write_job() {
 input_paths:
   - ['in/$2.v', 'in/design.v.boxes']
   - ['in/patched_net.v', 'in/design.v.boxes']
-verilog_design1_top: 'lrp_chip'
-verilog_design2_top: 'lrp_chip'
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
 three_state: logic
-clock: ['CLK', 'TS_CLK', 'SCLK']
+clock: $clocks
 control_rule: off
-constants: {SCAN_EN: 0, TEST_MODE: 0}
-reset: {RST_N: 0}
+constants: $constants
+reset: $resets
 reset_cycles: ${EQUIV_RESET_CYCLES:-4}
 $3
 budget_wall_s: ${EQUIV_BUDGET:-1800}
