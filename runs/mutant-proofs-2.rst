@@ -43,8 +43,9 @@ Survivor 24's difference at the FIFO's ``read_valid`` in frame 19 follows an ``r
 rising edge of ``clk`` while it is low, and a ``ts_rst_n`` of its own, as the checker allows after the
 first reset. That is the capture-mode reset of the resets run, in which the mutant does show. Survivor 2
 needs the sequencer, the phase generator, the drain and the refine unit together, and the engine that
-holds them is the smallest unit. Its run was made with the same script by hand, before the make target
-existed, and is not repeated by ``make mutant-proofs``. Survivor 28 needs the partition and the chip's
+holds them is the smallest unit. Its run was made by hand with a working copy of the script that set the
+same clocks, reset and held input, before the committed script took a unit, and ``make mutant-proofs``
+does not repeat it. Survivor 28 needs the partition and the chip's
 drain together, and the whole-chip proof compares the idle score bank's data pins (mutant-proofs-1), so
 no unit proof was tried for it.
 
