@@ -463,8 +463,9 @@ of its covers fails or has not run.
      - Each gated clock costs the simulator time. Sign-off's bench runs take
        48 s in all against the 40 s that its help advises, which slows its
        gate-level and mutant checks.
-     - Accepted. The runs are the locked bench's.
-     - chip-signoff-9 (bench note)
+     - Accepted. The twelve runs are the handed-off bench's, and release
+       1.2.1's added checks keep them at 48 s.
+     - chip-signoff-9, chip-mutants-3 (bench note)
      - accepted
    * - G11
      - low
@@ -497,13 +498,22 @@ of its covers fails or has not run.
    * - G14
      - medium
      - The gating changed the RTL text, so sign-off drew other mutants, and
-       the chip's bench caught 25 of 30 against 26. Survivor 2 (bit 4 of the
-       coarse job base) and survivor 14 (the drain's pass bank loading in a
-       clear cycle) change no output, and the check's proof left them
-       unsettled. The bench is locked and holds its twelve runs.
-     - None that keeps the design and the bench; listed in
+       the chip's bench caught 25 of 30 against 26. Survivors 2, 14 and 28
+       change no output, and the check's proof stops undecided at a 20 s
+       limit that patience does not raise. Survivor 24 (the FIFO's
+       synchronized write pointer without its reset) shows only after an
+       RST_N pulse in capture mode with CLK stopped. Survivor 4 changes only
+       an outcome that the interface leaves free.
+     - The resets run pulses RST_N in capture mode with CLK stopped, and the
+       interface states that a test-mode reset needs no clock edge. The test
+       fails on survivor 24 in an event-driven simulator, but sign-off's
+       simulator releases that reset one CLK edge late and passes it.
+       Survivor 14 is proved equal at the drain and control survivor 95 at
+       the weight arbiter. The proofs give no answer for 2, and stop at an
+       idle SRAM's pins for 28. Still 25 of 30, listed in
        ``signoff/pending``.
-     - chip-signoff-9, release-4
+     - mutant-survivors-1, mutant-proofs-1, mutant-proofs-2, chip-mutants-3,
+       release-5, ``make test-bench-faults``, ``make mutant-proofs``
      - open
 
 The last two covers of the first review are now in place.

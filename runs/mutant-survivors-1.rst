@@ -6,7 +6,8 @@ Sign-off's mutants check caught 25 of the chip's 30 mutants of the draw
 We read each survivor's line in ``mutants/mutants.csv`` and repeated its runs
 from the ``.cmd`` beside its log. Every bench run passes on each of them. The
 draw is the one that the 1.2 RTL gives, and neither the RTL nor the draw
-changed here.
+changed here. The proofs are in ``runs/mutant-proofs-1.rst`` (the whole chip)
+and ``runs/mutant-proofs-2.rst`` (the units).
 
 .. list-table::
    :header-rows: 1
@@ -20,17 +21,19 @@ changed here.
      - ``lrp_sequencer.v:489``, bit 4 of ``job_base + 64 * LANES`` stuck at
        1 (the else branch of the ``take_coarse`` load)
      - never (worked case below)
-     - proof, ``runs/mutant-proofs-1.rst``
+     - the worked case; the proofs at the chip and at the engine gave no
+       answer
    * - 4
      - ``lrp_weight_arbiter.v:35``, ``!loader_request || waited`` stuck at
        1, so a host access never waits for the loader
      - only when a host write meets the loader's read of the same entry in
        the same cycle, and the interface leaves that outcome free
-     - none possible; the proof gives the counterexample
+     - none possible; the chip proof ends not equal at the weight SRAM's
+       address pins
    * - 14
      - ``lrp_drain.v:59``, ``!clear`` stuck at 1 in ``pass_load``
      - never
-     - proof
+     - proved equal at ``lrp_drain``
    * - 24
      - ``lrp_sync.v:14``, ``u_ts_fifo.u_write_gray_sync.stage2`` never reset
      - by RST_N pulsed in capture mode with CLK stopped
@@ -39,11 +42,12 @@ changed here.
    * - 28
      - ``lrp_lane.v:27``, ``lane[4].shadow_enable`` stuck at 1
      - never
-     - proof
+     - the chip proof ends not equal at an idle score bank's data pins,
+       which no output reads
    * - 95 (control)
      - ``lrp_weight_arbiter.v:44``, ``waited`` never reset
      - never
-     - proof
+     - proved equal at ``lrp_weight_arbiter``
 
 Survivor 2, step by step
 ------------------------
