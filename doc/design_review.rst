@@ -464,8 +464,8 @@ of its covers fails or has not run.
        48 s in all against the 40 s that its help advises, which slows its
        gate-level and mutant checks.
      - Accepted. The twelve runs are the handed-off bench's, and release
-       1.2.1's added checks keep them at 48 s.
-     - chip-signoff-9, chip-mutants-3 (bench note)
+       1.2.1's added checks keep them at 46 to 48 s.
+     - chip-signoff-9, chip-mutants-3, release-5 (bench note)
      - accepted
    * - G11
      - low
