@@ -18,7 +18,7 @@ at 4 threads, up to four at a time. Times are of these runs only.
 The proof
 ---------
 
-``make mutant-proofs`` runs ``tools/equiv_mutant.sh`` on each patch in
+``make mutant-proofs`` (``make mutant-proofs-chip`` from 328aa2c on) runs ``tools/equiv_mutant.sh`` on each patch in
 ``tests/cases/mutants`` named in ``MUTANT_EQUAL``, and ``make
 test-mutant-proofs`` runs it on survivor 4. For each patch the script:
 
@@ -238,7 +238,7 @@ only under a condition, and the checker found no relation at all.
 Times
 -----
 
-The five proofs of ``make mutant-proofs`` took about 94 min together at 4
+The five proofs of ``make mutant-proofs`` (now ``mutant-proofs-chip``) took about 94 min together at 4
 threads (the undecided ones about 23 min each, with up to four running at
 once), and the four retries about 42 min each. That is far above the five
 minutes that would let the target join ``make checks``, so it stays out of
