@@ -1,6 +1,14 @@
 # Builds, checks and hands off the design. The tools and their command lines are in tools/tools.mk.
 
 include tools/tools.mk
+
+# SPEED GRADE OF THE LAYOUT
+# One layout of each level serves both speed grades, closed at the faster one's CLK period. The
+# constraints read it from CLK_PERIOD, whose default there is the specification's 8.333 ns; sign-off
+# sets it for each grade in its configuration. Every stage's hash holds it, so that a new period reruns
+# the flow from synthesis.
+LAYOUT_PERIOD ?= 6.667
+LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)
 -include flow/lrp_chip/chip.mk
 -include mk/checks.mk
 -include mk/antenna.mk
@@ -44,7 +52,7 @@ lanes_equiv_inputs := $(LANES)/3_place.v $(LANES_RTL) tools/equiv.sh tools/tools
 
 $(LANES)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(lanes_$*_inputs); echo '$(lanes_$*_values)'; } > $@.new
+	@{ sha256sum $(lanes_$*_inputs); echo '$(lanes_$*_values)'; echo 'period $(LAYOUT_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(LANES)/hash/floorplan: $(LANES)/1_synth.v
@@ -56,12 +64,12 @@ $(LANES)/hash/equiv: $(LANES)/3_place.odb
 $(LANES)/hash/layout: $(LANES)/3_place.odb
 
 # One layout session: script, database in, name out, and further settings of the environment
-lanes_stage = mkdir -p $(LANES_LOGS) && env FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
+lanes_stage = mkdir -p $(LANES_LOGS) && env $(LAYOUT_ENV) FLOW_SDC=$(LANES_SDC) FLOW_IN=$(LANES)/$(2) FLOW_OUT=$(LANES)/$(3) \
   FLOW_NETLIST=$(LANES)/1_synth.v $(4) $(PNR_RUN) $(1) 2>&1 | tee $(LANES_LOGS)/$(3).log > /dev/null
 
 $(LANES)/1_synth.v: $(LANES)/hash/synth
 	mkdir -p $(LANES_LOGS) $(LANES)/synth
-	SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="$(LANES_KEEP)" SYNTH_RESET=rst_n \
+	$(LAYOUT_ENV) SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="$(LANES_KEEP)" SYNTH_RESET=rst_n \
 	  SYNTH_OUT=$(LANES)/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(LANES_LOGS)/1_synth.log > /dev/null
 	cp $(LANES)/synth/lrp_lanes.v $@
 

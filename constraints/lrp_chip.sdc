@@ -22,10 +22,23 @@ if {$test} {
 }
 
 # CLOCKS
+# CLK_PERIOD (a Tcl or environment variable) sets the functional CLK period of a speed grade: 8.333 ns,
+# the specification's 120 MHz, unless it is given. Every functional bound below follows it. The test
+# modes run at 25 MHz in every grade.
+set func_period 8.333
+if {[info exists ::env(CLK_PERIOD)]} {
+  set func_period $::env(CLK_PERIOD)
+}
+if {[info exists ::CLK_PERIOD]} {
+  set func_period $::CLK_PERIOD
+}
+if {![string is double -strict $func_period] || $func_period <= 0.0 || $func_period > 8.333} {
+  error "lrp_chip.sdc: CLK_PERIOD $func_period is no period of 8.333 ns or shorter"
+}
 if {$test} {
   set clk_period 40.0
 } else {
-  set clk_period 8.333
+  set clk_period $func_period
 }
 create_clock -name CLK -period $clk_period [get_ports CLK]
 if {!$test} {
@@ -101,9 +114,9 @@ if {$test} {
   # value until a frame reaches its 7th SCLK edge, and the shift state stays in reset while SPI_CS_N is
   # high, so their release meets no SCLK edge. They take the same bound. RST_N has no input delay, so
   # there is no hold relation to cut.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N] \
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports RST_N] \
     -to [get_pins {u_core/u_clk_reset_sync/stage*/RESET_B u_core/u_ts_reset_sync/stage*/RESET_B}]
-  set_max_delay 8.333 -ignore_clock_latency -from [get_ports RST_N] -to [get_clocks SCLK]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports RST_N] -to [get_clocks SCLK]
 
   # INTERRUPT
   # The host reads IRQ as a level on a clock of its own, so only the flop-to-pad path into 10 pF is bounded.
@@ -115,26 +128,26 @@ if {$test} {
   # crossed. One CLK period keeps the pointer bits within a cycle of each other. The bound also covers
   # the scan lockup latches that end the TS_CLK chain segments, whose paths into the next segment's scan
   # inputs exist in the functional mode but are never selected with SCAN_EN at 0.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks TS_CLK] -to [get_clocks CLK]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks TS_CLK] -to [get_clocks CLK]
   set_false_path -hold -from [get_clocks TS_CLK] -to [get_clocks CLK] ;# asynchronous clocks
   # The read pointer goes back to the write side, bounded for the same reason, and the CLK domain's reset
   # release is synchronized into TS_CLK so that the write side leaves reset after the read side.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks TS_CLK]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks TS_CLK]
   set_false_path -hold -from [get_clocks CLK] -to [get_clocks TS_CLK] ;# asynchronous clocks
 
   # SCLK TO CLK
   # Toggle requests whose address and data are held until the toggle has crossed. The scan lockup latches
   # that end the SCLK chain segments reach the next segment's scan inputs here too, unselected with
   # SCAN_EN at 0. The SPI_CS_N bound below takes precedence at the SPI_CS_N synchronizer.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks SCLK] -to [get_clocks CLK]
   set_false_path -hold -from [get_clocks SCLK] -to [get_clocks CLK] ;# asynchronous clocks
   # Read data and acknowledge go back to the SPI side, held under the same handshake. The release of
   # spi_lock crosses into SCLK through a two-flop synchronizer that the frame's enable samples once.
-  set_max_delay 8.333 -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
+  set_max_delay $clk_period -ignore_clock_latency -from [get_clocks CLK] -to [get_clocks SCLK]
   set_false_path -hold -from [get_clocks CLK] -to [get_clocks SCLK] ;# asynchronous clocks
   # SPI_CS_N also reaches the CLK synchronizer that clears the SPI lock. Its board delay counts against
   # SCLK, so the bound is that delay plus one CLK period.
-  set_max_delay 26.333 -ignore_clock_latency -from [get_ports SPI_CS_N] -to [get_clocks CLK]
+  set_max_delay [expr {18.0 + $clk_period}] -ignore_clock_latency -from [get_ports SPI_CS_N] -to [get_clocks CLK]
 }
 
 # REVISION TIE CELLS

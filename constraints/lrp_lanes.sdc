@@ -12,11 +12,23 @@ if {$mode ni {func shift capture layout}} {
 }
 
 # CLOCK
+# CLK_PERIOD (a Tcl or environment variable) sets the functional period of a speed grade: 8.333 ns, the
+# specification's 120 MHz, unless it is given. The port budgets below are shares of it.
+set func_period 8.333
+if {[info exists ::env(CLK_PERIOD)]} {
+  set func_period $::env(CLK_PERIOD)
+}
+if {[info exists ::CLK_PERIOD]} {
+  set func_period $::CLK_PERIOD
+}
+if {![string is double -strict $func_period] || $func_period <= 0.0 || $func_period > 8.333} {
+  error "lrp_lanes.sdc: CLK_PERIOD $func_period is no period of 8.333 ns or shorter"
+}
 if {$mode in {shift capture}} {
   set period 40.0
   set setup_uncertainty 1.2
 } else {
-  set period 8.333
+  set period $func_period
   set setup_uncertainty 0.25
 }
 create_clock -name CLK -period $period [get_ports clk]

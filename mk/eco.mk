@@ -12,7 +12,7 @@ ECO_FILL_WINDOW ?= 5.0
 ECO_FILL_GAP ?= 1.5
 
 # name, script, stage out, further settings
-eco_stage = mkdir -p $(ECO)/$(1)/logs && env FLOW_SDC=$(CHIP_SDC) LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+eco_stage = mkdir -p $(ECO)/$(1)/logs && env $(LAYOUT_ENV) FLOW_SDC=$(CHIP_SDC) LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
   FLOW_OUT=$(ECO)/$(1)/$(3) $(4) $(PNR_RUN) $(2) 2>&1 | tee $(ECO)/$(1)/logs/$(3).log > /dev/null
 
 # PATCHED COPIES
@@ -30,7 +30,7 @@ $(ECO)/%/rtl.patched: eco/%/rtl.patch $(CHIP_RTL)
 # The same recipe and settings as the chip's own netlist, on the patched copy
 $(ECO)/%/1_synth.v: $(ECO)/%/rtl.patched $(CHIP)/analog_pad.v $(CHIP_SDC) $(CHIP_VIEWS) tools/synth.tcl
 	mkdir -p $(ECO)/$*/logs $(ECO)/$*/synth
-	SYNTH_TOP=lrp_chip SYNTH_RTL="$$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" \
+	$(LAYOUT_ENV) SYNTH_TOP=lrp_chip SYNTH_RTL="$$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" \
 	  SYNTH_RESET=RST_N SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" SYNTH_SEPARATOR=/ \
 	  SYNTH_OUT=$(ECO)/$*/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(ECO)/$*/logs/1_synth.log > /dev/null
 	cp $(ECO)/$*/synth/lrp_chip.v $@

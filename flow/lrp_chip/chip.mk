@@ -33,7 +33,7 @@ chip_place_inputs := $(CHIP)/2_floorplan.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_
 
 $(CHIP)/hash/%: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(chip_$*_inputs); echo '$(chip_$*_values)'; } > $@.new
+	@{ sha256sum $(chip_$*_inputs); echo '$(chip_$*_values)'; echo 'period $(LAYOUT_PERIOD)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 chip_cts_inputs := $(CHIP)/3_place.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
@@ -52,7 +52,7 @@ $(CHIP)/hash/eco: $(CHIP)/5_route.odb $(CHIP_LANES_VIEWS)
 
 $(CHIP_LANES_LIBS): $(CHIP_LANES_LEF) ;
 
-chip_stage = mkdir -p $(CHIP_LOGS) && env FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/$(2) FLOW_OUT=$(CHIP)/$(3) \
+chip_stage = mkdir -p $(CHIP_LOGS) && env $(LAYOUT_ENV) FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(CHIP)/$(2) FLOW_OUT=$(CHIP)/$(3) \
   FLOW_NETLIST=$(CHIP)/1_synth.v LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
   LANES_DEF=$(CHIP_LANES_DEF) $(4) \
   $(PNR_RUN) $(1) 2>&1 | tee $(CHIP_LOGS)/$(3).log > /dev/null
@@ -63,7 +63,7 @@ $(CHIP)/analog_pad.v: $(CHIP_PAD_MODELS)
 
 $(CHIP)/1_synth.v: $(CHIP)/hash/synth $(CHIP)/analog_pad.v
 	mkdir -p $(CHIP_LOGS) $(CHIP)/synth
-	SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
+	$(LAYOUT_ENV) SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
 	  SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" \
 	  SYNTH_SEPARATOR=/ \
 	  SYNTH_OUT=$(CHIP)/synth \
