@@ -53,8 +53,19 @@ proc driver_of {net} {
 }
 
 # RES PAD BUFFERS
-# Placement's repair can buffer a RES pad net before it is held here, and a small buffer in front of
-# the pad cell puts the bit up to 1 ns behind RES_CLK. Each such buffer is taken out again.
+# Placement's repair can buffer a RES pad net before it is held here, with buffers or with pairs of
+# inverters, and a small buffer in front of the pad cell puts the bit up to 1 ns behind RES_CLK. Each such
+# buffer or pair is taken out again.
+proc inverter_pair {driver} {
+  if {$driver eq "NULL" || ![string match {sg13g2_inv_*} [[$driver getMaster] getName]]} {
+    return {}
+  }
+  set first [driver_of [[$driver findITerm A] getNet]]
+  if {$first eq "NULL" || ![string match {sg13g2_inv_*} [[$first getMaster] getName]]} {
+    return {}
+  }
+  list $driver $first
+}
 set res_pads {}
 foreach inst [$block getInsts] {
   if {[string match {u_pad_RES_D_*} [$inst getName]] || [$inst getName] eq "u_pad_RES_VLD"} {
@@ -65,14 +76,34 @@ set unbuffered 0
 foreach inst $res_pads {
   set data_term [$inst findITerm c2p]
   set driver [driver_of [$data_term getNet]]
-  while {$driver ne "NULL" && [string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+  while {$driver ne "NULL"} {
+    if {[string match {sg13g2_buf_*} [[$driver getMaster] getName]]} {
+      set stages [list $driver]
+    } else {
+      set stages [inverter_pair $driver]
+      if {[llength $stages] == 0} break
+    }
+    set source [[[lindex $stages end] findITerm A] getNet]
     set buffered [$data_term getNet]
-    set source [[$driver findITerm A] getNet]
     $data_term disconnect
     $data_term connect $source
-    if {[llength [$buffered getITerms]] == 1} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $buffered
+    # each stage goes once nothing else reads its output
+    foreach stage $stages {
+      set pin [$stage findITerm X]
+      if {$pin eq "NULL"} {
+        set pin [$stage findITerm Y]
+      }
+      set out [$pin getNet]
+      set readers 0
+      foreach term [$out getITerms] {
+        if {[$term isInputSignal]} {
+          incr readers
+        }
+      }
+      if {$readers == 0} {
+        odb::dbInst_destroy $stage
+        odb::dbNet_destroy $out
+      }
     }
     incr unbuffered
     set driver [driver_of $source]
@@ -354,6 +385,42 @@ global_connect
 detailed_placement
 puts "cts: $copies gate copies"
 
+# SRAM CLOCK TREE
+# An SRAM's read data reaches its capturing registers about 6.7 ns after its clock at slow, more than a
+# CLK period of the fast grade with the setup time and uncertainty, while its address, data and control
+# inputs have some nanoseconds to spare. The SRAMs therefore take their clock from a tree of their own,
+# rooted at the CLK pad beside the registers' tree, which reaches them earlier than the registers' tree
+# reaches their capturing registers (useful skew, the plan's speed-grade section). The root buffer's
+# input is cut while the registers' trees are built, so that the builder neither balances the SRAM tree
+# against them nor counts it among their sinks.
+set clk_pad_net [[[$block findInst u_pad_CLK] findITerm p2c] getNet]
+set sram_root [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] sram_clk_root]
+set sram_net [odb::dbNet_create $block sram_clk]
+$sram_net setSigType CLOCK
+[$sram_root findITerm A] connect $clk_pad_net
+[$sram_root findITerm X] connect $sram_net
+set sram_sinks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] < 0} continue
+  set term [$inst findITerm A_CLK]
+  $term disconnect
+  $term connect $sram_net
+  lappend sram_sinks $inst
+}
+# The root is a small buffer at the core's edge in front of the CLK pad, so that the pad's own net, which
+# also feeds the registers' tree, takes little more load.
+set pad_box [[$block findInst u_pad_CLK] getBBox]
+set core_box [$block getCoreArea]
+set root_x [expr {min(max(([$pad_box xMin] + [$pad_box xMax]) / 2, [$core_box xMin]), [$core_box xMax])}]
+set root_y [expr {min(max(([$pad_box yMin] + [$pad_box yMax]) / 2, [$core_box yMin]), [$core_box yMax])}]
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+detailed_placement
+puts "cts: [llength $sram_sinks] SRAM clock pins on a tree of their own"
+clock_tree_synthesis -clk_nets [list [$sram_net getName]] -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+  -distance_between_buffers $cts_buffer_distance
+[$sram_root findITerm A] disconnect
+
 # TREES
 # One tree for each net that drives registers: the CLK pad and the TS_CLK and SCLK clock muxes. From the
 # CLK pad alone the builder would take the registers behind the muxes and the divider into the CLK tree.
@@ -426,6 +493,10 @@ $cell setLocation {*}$mux_place
 $cell setPlacementStatus PLACED
 set_dont_touch $cell
 detailed_placement
+
+# The SRAM tree's root takes the CLK pad again, once the test clock feed has found the registers' first
+# level there.
+[$sram_root findITerm A] connect $clk_pad_net
 
 # BUDGETS BEHIND THE TREE
 # The constraints are read again so that the port delays count behind the tree.
