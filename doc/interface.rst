@@ -337,7 +337,7 @@ RST_N.
    * - 0x05
      - REVISION
      - RO
-     - 0x0200
+     - 0x0300
      - [15:8] BASE_REVISION; [7:4] metal revision of ``lrp_lanes``; [3:0]
        metal revision of the chip
    * - 0x08 to 0x0B
@@ -448,6 +448,11 @@ shows.
      - 0x0
      - 0x0
      - 0x0200
+   * - 1.3 (both speed grades)
+     - 0x03
+     - 0x0
+     - 0x0
+     - 0x0300
 
 REVISION holds its value through every reset, and writes to it are ignored.
 

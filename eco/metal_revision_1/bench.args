@@ -1,1 +1,1 @@
-+revision=0201
++revision=0301
