@@ -59,12 +59,12 @@
     "instance": "dut.u_lanes",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=0200",
-      "+test=short +revision=0200",
-      "+test=basic +revision=0200",
-      "+test=tables +revision=0200",
-      "+test=registers +revision=0200",
-      "+test=resets +revision=0200"
+      "+test=workload +revision=0300",
+      "+test=short +revision=0300",
+      "+test=basic +revision=0300",
+      "+test=tables +revision=0300",
+      "+test=registers +revision=0300",
+      "+test=resets +revision=0300"
     ]
   },
   "spec": "doc/plan.rst",
