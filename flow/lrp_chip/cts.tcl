@@ -498,6 +498,44 @@ detailed_placement
 # level there.
 [$sram_root findITerm A] connect $clk_pad_net
 
+# SRAM CAPTURE DELAY
+# The SRAM tree reaches the score banks at the top of the core little earlier than the registers' tree
+# reaches the registers beside them. The clock gates of the registers that take the read data get a
+# delay cell at their clock input, which their next stages have the time to pay.
+set delayed_gates 0
+foreach {pattern cell} $sram_capture_delays {
+  # each gate with its copies, which share its enable
+  set gates {}
+  foreach gate [get_cells -quiet $pattern] {
+    set original [sta::sta_to_db_inst $gate]
+    foreach term [[[$original findITerm GATE] getNet] getITerms] {
+      if {[[$term getMTerm] getName] eq "GATE" && [[[$term getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gates [$term getInst]
+      }
+    }
+  }
+  foreach inst [lsort -unique $gates] {
+    set clock_term [$inst findITerm CLK]
+    set feed [$clock_term getNet]
+    set delay [odb::dbInst_create $block [$db findMaster $cell] "sram_capture_delay_$delayed_gates"]
+    set delayed [odb::dbNet_create $block "sram_capture_clock_$delayed_gates"]
+    [$delay findITerm A] connect $feed
+    [$delay findITerm X] connect $delayed
+    $clock_term disconnect
+    $clock_term connect $delayed
+    $delay setLocation {*}[$inst getLocation]
+    $delay setPlacementStatus PLACED
+    set_dont_touch [get_cells "sram_capture_delay_$delayed_gates"]
+    incr delayed_gates
+  }
+}
+if {$delayed_gates < 6} {
+  error "cts: $delayed_gates clock gates of SRAM capture registers found, fewer than 6"
+}
+puts "cts: $delayed_gates clock gates of SRAM capture registers delayed"
+
+detailed_placement
+
 # BUDGETS BEHIND THE TREE
 # The constraints are read again so that the port delays count behind the tree.
 set ::clock_tree_built 1

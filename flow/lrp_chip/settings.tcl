@@ -85,6 +85,12 @@ set gate_copy_span 400
 set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
 set spi_test_delay_cell sg13g2_dlygate4sd1_1
 set res_clk_delay_cell sg13g2_dlygate4sd1_1
+# Delay cells in front of the clock gates of the registers that take the SRAMs' read data, about 0.54
+# and 0.28 ns at slow, which widen the SRAM tree's lead (see the clock tree script)
+set sram_capture_delays {
+  u_core/u_engine/score_hold*.u_score_held_gate/u_cell sg13g2_dlygate4sd3_1
+  u_core/u_engine/ts_hold*.u_ts_held_gate/u_cell       sg13g2_dlygate4sd2_1
+}
 # Hold into the SRAMs' data and address pins needs this margin at the fast corner.
 set hold_margin 0.1
 
