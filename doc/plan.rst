@@ -1490,6 +1490,161 @@ included, fit one cycle each.
 The TS_CLK tree to the capture registers is kept short (about 0.5 ns), because
 every extra ns of it there moves 1 ns from the TS input hold margin to setup.
 
+Speed grades
+------------
+
+The chip is sold in two speed grades, 120 MHz and 150 MHz. Both are the same
+die, with the same pads, bond map, keep-out, function and throughput in cycles.
+One layout of each level serves both: it is closed at the faster grade's CLK
+period of 6.667 ns and signed off at both periods. The constraints take CLK's
+period from ``CLK_PERIOD``, whose default is the specification's 8.333 ns, the
+flow lays both levels out with ``LAYOUT_PERIOD = 6.667``, and each level has a
+sign-off configuration for each grade (``lrp_chip``, ``lrp_chip-150mhz``,
+``lrp_lanes``, ``lrp_lanes-150mhz``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - item
+     - 120 MHz
+     - 150 MHz
+     - follows
+   * - CLK period
+     - 8.333 ns
+     - 6.667 ns
+     - ``CLK_PERIOD``
+   * - RES_CLK_DIV and RES_CLK
+     - 16.667 ns
+     - 13.333 ns
+     - CLK / 2
+   * - CLK setup uncertainty
+     - 0.25 ns
+     - 0.25 ns
+     - the specification's 0.25 ns binds over 3% (0.20 ns)
+   * - TS_CLK, SCLK, shift and capture
+     - 10, 40, 40 ns
+     - 10, 40, 40 ns
+     - unchanged
+   * - TS_CLK and SCLK crossings, RST_N
+     - 8.333 ns
+     - 6.667 ns
+     - one period of CLK, the faster clock that each meets
+   * - SPI_CS_N into CLK
+     - 26.333 ns
+     - 24.667 ns
+     - 18 ns of board delay plus one CLK period
+   * - RES pad budget
+     - 7.5 ns output delay, skew 1.0 ns
+     - the same
+     - the board's budget
+
+The board budgets of TS, SPI and RES stay as they are, so the TS and SPI
+paths keep their slack and the RES pads lose 3.333 ns of their 16.667 ns
+cycle.
+
+Timing at 6.667 ns before the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the released 1.2.1 layout (commit 1888f11, run release-5) at
+6.667 ns on its own sign-off parasitics, with ``make timing-groups`` and
+``CLK_PERIOD=6.667``. The table gives the worst setup slack of each path group
+in func at slow, and the fix that each deficit took. Hold does not depend on
+the period and had +0.120 ns or more in every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 12 56
+
+   * - group
+     - 8.333 ns
+     - 6.667 ns
+     - worst path at 6.667 ns and its fix
+   * - CLK register to register
+     - +0.800
+     - -0.866
+     - ``u_drain/score_odd`` to ``u_refine/pair_range``, and the phase
+       generator's ``reduce_step`` to ``remainder`` (-0.848). Both are logic
+       that synthesis mapped for 8.333 ns: the pair compare of refine is a
+       25-bit ripple comparator of 3.2 ns and its select drives 41 bits.
+       Synthesized and repaired against 6.667 ns, the same RTL maps to faster
+       structures. No RTL change was needed.
+   * - SRAM outputs to registers
+     - +1.176
+     - -0.490
+     - ``score_bank[2]`` read data to ``score_held``. The SRAMs' clock to
+       output is 6.40 to 6.69 ns at slow and 6.73 ns with the 5% derate, so
+       with the register's 0.33 ns setup and 0.25 ns of uncertainty no read
+       fits a 6.667 ns cycle on a common clock arrival. Fixed by useful skew
+       (below).
+   * - registers to SRAM inputs
+     - +3.097
+     - +1.431
+     - ``u_sequencer/rd_count`` to ``ts_bank[1]`` A_MEN. This slack pays for
+       the SRAM clocks' lead.
+   * - into the partition
+     - +0.784
+     - -0.882
+     - The CLK domain's synchronized reset to ``u_lanes/rst_n``, with the
+       partition's own 2.70 ns of reset tree behind the pin. At 8.333 ns
+       repair had strung the reset net through chains of small buffers, 17
+       to the partition pin and 29 to the farthest core register (6 ns).
+       Repaired against 6.667 ns, the partition pin is five buffers from the
+       synchronizer, and the recovery paths into the core's registers, which
+       missed by up to 0.377 ns, run through stronger buffers.
+   * - inside the partition
+     - +1.236
+     - about -0.43
+     - The partition's own paths, at its own period. Laid out at 6.667 ns.
+   * - out of the partition
+     - +3.886
+     - +2.220
+     - no change needed
+   * - SCLK, TS_CLK, RES pads
+     - +0.406, +2.265, +7.406
+     - +0.406, +1.949, +4.074
+     - no change needed. SCLK keeps its board budget, and its SPI_MOSI path
+       pays the test-mode hold delay that the same pin needs in shift.
+
+SRAM clock skew
+~~~~~~~~~~~~~~~
+
+The SRAMs take their clock from a tree of their own, rooted at a small buffer
+in front of the CLK pad and built by the tree builder beside the registers'
+trees. It reaches all nine SRAMs at about the same time, 1.25 ns after the
+pad at slow. The registers' tree reaches the capture registers of the score
+and timestamp banks later, because it balances them to the partition's
+internal sinks, and each clock gate of those capture registers takes a delay
+cell at its clock input (``sram_capture_delays`` in the chip's settings).
+The lead of an SRAM's clock over its capture registers is then paid by its
+input paths, whose slack comes from the address, data and enable registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - bank
+     - read at 6.667 ns, no lead
+     - lead target at slow
+     - built by
+   * - score banks (4 x 512x32)
+     - -0.49 ns
+     - 1.0 ns or more
+     - SRAM tree, and 0.54 ns delay cell at the capture gates
+   * - timestamp banks (4 x 512x16)
+     - -0.45 ns
+     - 0.7 ns or more
+     - SRAM tree, and 0.28 ns delay cell at the capture gates
+   * - weight SRAM (256x16)
+     - +0.73 ns
+     - none needed
+     - SRAM tree alone
+
+The lead is at most what the SRAM's input paths leave, 1.4 ns at 6.667 ns on
+the release-5 layout. Hold into the SRAMs gains what the lead takes, and hold
+from their read data loses it, which has more than 3 ns at slow and 1 ns at
+fast. The test modes run at 40 ns, so the lead costs them nothing.
+
 Board timing budgets
 --------------------
 
