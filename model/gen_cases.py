@@ -24,6 +24,11 @@ SLOW_MIN_WORDS = 24
 SLOW_OVERHEAD = 3000
 MAX_GAP = 0xFFFF
 
+# FASTEST GRADE
+# A CLK cycle of the 150 MHz grade (6.667 ns) in the model's units. Cases that must keep the engine busy
+# space their pixels by it, so that the pixels come faster than the engine takes them at either grade.
+FAST_CLK_UNITS = 20
+
 # PERIOD SETS
 # Within each set no two multiples of different periods below 65,536 come closer
 # than 184 bins, so an alias of one period never shares a coarse cell with another's.
@@ -200,12 +205,12 @@ def case_basic():
 
 def case_workload():
     case = Case("workload", 2, "Six pixels of exactly 256 stored words arriving every "
-                "12,000 CLK cycles, faster than they are processed (steady-state throughput). "
-                "Bank exhaustion can drop pixels.")
+                "12,000 CLK cycles of the 150 MHz grade (9,600 at 120 MHz), faster than they are "
+                "processed at either grade (steady-state throughput). Bank exhaustion can drop pixels.")
     case.flags = 1
     case.configure(periods=PERIODS_NEAR_5000)
     case.load_table(0, pulse_table(signal=100, background=156, bins=5100, peak=0xFFFF))
-    spacing = 12000 * model.CLK_UNITS
+    spacing = 12000 * FAST_CLK_UNITS
     for k in range(6):
         target = case.random.randrange(2000, 63000)
         words = case.target_words([(target, 100)], 156)
@@ -214,12 +219,13 @@ def case_workload():
 
 
 def case_short():
-    case = Case("short", 3, "Twelve pixels of 16 words every 1,000 CLK cycles "
-                "(short-pixel cost). Bank exhaustion can drop pixels.")
+    case = Case("short", 3, "Twelve pixels of 16 words every 1,000 CLK cycles of the 150 MHz "
+                "grade (800 at 120 MHz), faster than they are processed (short-pixel cost). Bank "
+                "exhaustion can drop pixels.")
     case.flags = 1
     case.configure(periods=PERIODS_NEAR_4000, idle=256)
     case.load_table(0, pulse_table(signal=8, background=8))
-    spacing = 1000 * model.CLK_UNITS
+    spacing = 1000 * FAST_CLK_UNITS
     for k in range(12):
         target = case.random.randrange(0, 65536)
         case.pixel(case.target_words([(target, 8)], 8), inside=(0, 0), at=k * spacing, pace=False)
