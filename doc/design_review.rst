@@ -10,7 +10,9 @@ bench. P1 to P7 come from a review of the release 1.1 plan (spare cells, the
 revision register and the metal-only ECO), made apart from the work on it, and
 P8 and P9 from the ECO stage's first runs. G1 to G8 come from a review of the
 release 1.2 power plan (plan, Power recovery), made apart from the work on it
-before the RTL changed, and G9 to G14 from the runs of its measures.
+before the RTL changed, and G9 to G14 from the runs of its measures. F1 to F5
+come from a review of the release 1.3 plan (the speed grades), made apart from
+the work on it.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -514,6 +516,82 @@ of its covers fails or has not run.
        ``signoff/pending``.
      - mutant-survivors-1, mutant-proofs-1, mutant-proofs-2, chip-mutants-3,
        release-5, ``make test-bench-faults``, ``make mutant-proofs``
+     - open
+   * - F1
+     - high
+     - The flat timing check reads the chip's constraints without CLK_PERIOD
+       and takes the newest runs named lrp_chip and lrp_lanes, so it times
+       8.333 ns alone. Sign-off times the chip with the partition's Liberty,
+       so a path across the partition's pins that misses only at 6.667 ns
+       passes every check. Flat at 6.667 ns the reset into the partition's
+       accumulators keeps +0.223 ns at slow (trial extraction chip150_a).
+     - ``mk/checks.mk`` takes a grade, which sets CLK_PERIOD for the flat
+       scripts and picks the runs lrp_chip-150mhz and lrp_lanes-150mhz.
+       ``make checks`` runs flat timing at both grades, and a failure test
+       times a run at a period that it misses.
+     - check-flat-timing at 6.667 ns on the 150 MHz runs; test-checks
+     - open
+   * - F2
+     - medium
+     - The power target, the IR split and the current density check read the
+       120 MHz runs, and the short-pixel check runs at 8.333 ns. At 150 MHz
+       the partition draws 8.81 mW against 7.12 mW (lrp_lanes-150mhz,
+       lrp_lanes), and the chip's 24.4 mW (release-4) scales to about 30.5 mW,
+       an estimate that no check holds to 40 mW. The currents behind the drop
+       and the current density are 25% above those checked.
+     - check-power-target, check-ir and check-current-density read the 150 MHz
+       runs, whose currents are the larger, and check-short-pixels runs with
+       ``+period_ns=6.667`` as well. The plan's power section gives the
+       150 MHz figure.
+     - check-power-target, check-power and check-short-pixels on the 150 MHz
+       runs, with their existing failure tests
+     - open
+   * - F3
+     - medium
+     - The chip's spares are 3.87% of 18,095 placed cells (70 islands) on the
+       first routed chip at 6.667 ns, and were 3.74% in release-5, against
+       1.5 to 3%. The farthest logic cell lies 119.4 um from an island
+       (163.0 um along x and y) against about 100 um. The plan still quotes
+       release-2 (3.03%), and check-spares judges neither figure.
+     - With ten-cell islands the two targets conflict, since a 100 um reach
+       asked for about 120 islands. The plan takes smaller islands at the chip
+       on a grid of about 100 um reach within 3%, or gives a written
+       deviation. check-spares fails on a share outside 1.5 to 3% and on a
+       distance over the level's reach.
+     - check-spares on both levels' final DEFs, and test-spares with a share
+       and a reach over the bounds
+     - open
+   * - F4
+     - medium
+     - The interface specification gives CLK as 120 MHz and RES_CLK as 60 MHz
+       only, and IDLE_CYCLES counts CLK cycles. Its reset value of 1,024
+       closes a pixel after 8.53 us at 120 MHz but 6.83 us at 150 MHz, so a
+       pixel whose words pause for 7.5 us gives one record at 120 MHz, while
+       at 150 MHz its later words are dropped outside a pixel (CNT_RANGE,
+       WORD_DROP) and the record has fewer words. REVISION reads 0x0300 at
+       both grades, and the board timing sheet covers 120 MHz alone.
+     - The interface specification gives CLK and RES_CLK for each grade
+       (75 MHz, a record of at least 253 ns), states that IDLE_CYCLES and the
+       other CLK counts follow the grade, so the host writes the time-out
+       times the CLK frequency (at most 437 us at 150 MHz), and that the grade
+       cannot be read from the chip. The board timing sheet gets the 150 MHz
+       run's figures.
+     - bench drops and counters at both grades, which close pixels by
+       IDLE_CYCLES in CLK cycles; make board-timing from both runs
+     - open
+   * - F5
+     - low
+     - The plan's CLK budget (pad 0.4 ns, chip tree 1.6 ns, partition 1.3 ns,
+       3.47 ns derated) leaves out the SRAM capture delay cells. Balanced to
+       the partition's sinks as planned, the score capture registers behind
+       their 0.54 ns cell would be clocked at 3.47 + 0.57 = 4.04 ns, over
+       3.5 ns. RES_CLK_DIV already reaches 3.147 ns on the trial extraction
+       chip150_a, against 2.803 ns in release-5.
+     - The budget gives the delayed gates their share and holds the tree in
+       front of them to 3.5 / 1.05 - 0.4 - 0.54 = 2.39 ns at slow, and quotes
+       the trees of the 1.3 layout.
+     - check-clock-insertion on the 1.3 layout, which counts every register
+       behind a delayed gate
      - open
 
 The last two covers of the first review are now in place.
