@@ -1,11 +1,13 @@
 # SPARE CELLS
-# Each level's final DEF against the spares of its placed database. The reach is the level's own setting,
-# and the list of spares goes into the level's build folder for the hand-off.
-spare_reach = $(shell awk '/^set spare_reach / {print $$3}' flow/$(1)/settings.tcl)
+# Each level's final DEF against the spares of its placed database, their share of the placed cells and
+# their reach, which are the release's targets. The list of spares goes into the level's build folder for
+# the hand-off.
+SPARE_SHARE ?= 1.5 3.0
+SPARE_REACH ?= 100
 
 # level, placed DEF, final DEF, further arguments
 check_spares = python3 scripts/check_spares.py --level $(1) --placed $(2) --def $(3) --lef $(CHECK_LEFS) \
-  --reach $(call spare_reach,$(1)) $(4)
+  --reach $(SPARE_REACH) --share $(SPARE_SHARE) $(4)
 
 CHECK_TARGETS += check-spares
 
@@ -20,7 +22,8 @@ check-spares:
 	  || status=1; \
 	exit $$status
 
-# One spare moved by a site, one spare input moved to the next island's tie net, and a missing DEF
+# One spare moved by a site, one spare input moved to the next island's tie net (with the targets opened,
+# since the chip misses them), a missing DEF, and the partition held to a higher share and a shorter reach
 .PHONY: test-spares
 test-checks: test-spares
 test-spares:
@@ -29,5 +32,8 @@ test-spares:
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECKS)/tests/spare_moved.def),spares_moved)
 	sed -e 's/ ( spare_000_nand A )//' -e 's/^\( *- spare_001_low \)/\1( spare_000_nand A ) /' $(CHECK_CHIP_DEF) \
 	  > $(CHECKS)/tests/spare_rewired.def
-	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECKS)/tests/spare_rewired.def),spares_rewired)
+	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECKS)/tests/spare_rewired.def) \
+	  --share 0 100 --reach 1000,spares_rewired)
 	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECKS)/tests/missing.def),spares_missing_def)
+	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
+	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)

@@ -78,6 +78,8 @@ parser.add_argument("--placed", required=True, help="DEF of the placed database,
 parser.add_argument("--def", dest="final", required=True, help="final DEF")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--reach", type=float, required=True, help="microns from a logic cell to the nearest island")
+parser.add_argument("--share", type=float, nargs=2, metavar=("LOW", "HIGH"),
+                    help="percent of the placed cells that the spares must lie within")
 parser.add_argument("--csv", help="list of the spares for the hand-off")
 arguments = parser.parse_args()
 
@@ -182,6 +184,11 @@ for name, x, y in logic:
 if beyond:
     failures.append(f"{beyond} logic cells lie farther than {arguments.reach:g} um from an island")
 
+share = 100 * len(spares) / (len(spares) + len(logic))
+if arguments.share and not arguments.share[0] <= share <= arguments.share[1]:
+    failures.append(f"the spares are {share:.2f}% of the placed cells, outside {arguments.share[0]:g}% to "
+                    f"{arguments.share[1]:g}%")
+
 if arguments.csv:
     with open(arguments.csv, "w", newline="") as handle:
         table = csv.writer(handle)
@@ -191,7 +198,7 @@ if arguments.csv:
             table.writerow([arguments.level, name, master, f"{x:g}", f"{y:g}", orient])
 
 print(f"{arguments.level}: {len(islands)} islands, {len(spares)} spare cells of {area:.0f} um2, "
-      f"{100 * len(spares) / (len(spares) + len(logic)):.2f}% of {len(spares) + len(logic)} placed cells")
+      f"{share:.2f}% of {len(spares) + len(logic)} placed cells")
 print(f"{arguments.level}: worst distance {worst:.1f} um ({worst_name}), centre of a logic cell to the centre of an island")
 print(f"{arguments.level}: worst distance along x and y {worst_routed:.1f} um ({worst_routed_name})")
 for failure in failures[:20]:
