@@ -8,6 +8,50 @@ reports records and drops. The algorithm behind the records is given in the
 plan. This document gives what is seen at the pins, which is what the testbench
 checks.
 
+Speed grades
+------------
+
+The chip comes in two speed grades, 120 MHz and 150 MHz, made from the same die
+with the same pads, function and registers. Only CLK, and RES_CLK with it,
+run faster in the 150 MHz grade. Every delay below that is given in CLK cycles
+holds at both grades, so it is shorter in time at 150 MHz. REVISION reads the
+same in both grades, so the board must be built for the grade it holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - item
+     - 120 MHz grade
+     - 150 MHz grade
+   * - CLK period
+     - 8.333 ns
+     - 6.667 ns
+   * - RES_CLK period, one record byte
+     - 16.667 ns
+     - 13.333 ns
+   * - shortest record with its gap (19 RES_CLK cycles)
+     - 317 ns
+     - 253 ns
+   * - idle time-out at the reset IDLE_CYCLES of 1,024
+     - 8.53 us
+     - 6.83 us
+   * - longest idle time-out (IDLE_CYCLES = 65,535)
+     - 546 us
+     - 437 us
+   * - SPI read fetch (21 CLK cycles) and WT_DATA write (35 CLK cycles)
+     - 175 ns and 292 ns
+     - 140 ns and 233 ns
+   * - TS_CLK, SCLK, scan clock
+     - 100, 25, 25 MHz at most
+     - the same
+
+A host that keeps one idle time-out in time across grades scales IDLE_CYCLES
+with the CLK frequency, for example 1,280 at 150 MHz for the 8.53 us of the
+reset value at 120 MHz. The board budgets of the RES port (7.5 ns before the
+next RES_CLK rising edge, 1.0 ns between data and clock at the pads) are the
+same at both grades.
+
 Ports
 -----
 
@@ -29,7 +73,8 @@ in the plan's pad list and bond map.
      - south
      - 31
      - own
-     - 120 MHz core clock; 25 MHz scan clock in the test modes
+     - core clock, 120 or 150 MHz by speed grade; 25 MHz scan clock in the
+       test modes
    * - RST_N
      - in
      - south
@@ -59,7 +104,7 @@ in the plan's pad list and bond map.
      - east
      - 50
      - own
-     - 60 MHz result clock, CLK divided by two
+     - result clock, CLK divided by two (60 or 75 MHz)
    * - RES_VLD
      - out
      - east
