@@ -16,6 +16,7 @@ LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)
 -include mk/eco.mk
 -include mk/timing.mk
 -include mk/power.mk
+-include mk/skew.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -174,9 +175,24 @@ gds-lanes: $(LANES)/6_final.gds $(LANES)/6_final.def
 # sign-off parasitics.
 handoff-lanes: gds-lanes abstract-lanes
 
+# SPEED GRADES
+# Each level is signed off at both grades, the 120 MHz configuration and the 150 MHz one side by side,
+# each with THREADS cores. Their outputs are printed once both have ended.
+SIGNOFF_GRADES := signoff/NAME.toml signoff/NAME_150mhz.toml
+
+# level, logs folder
+signoff_grades = status=0; pids=""; \
+  for config in $(subst NAME,$(1),$(SIGNOFF_GRADES)); do \
+    $(SIGNOFF) run $$config -j $(THREADS) > $(2)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+  done; \
+  for pid in $$pids; do wait $$pid || status=1; done; \
+  for config in $(subst NAME,$(1),$(SIGNOFF_GRADES)); do cat $(2)/signoff_$$(basename $$config .toml).log; done; \
+  exit $$status
+
 # The chip's include adds its own level to the signoff target.
 signoff-lanes: handoff-lanes
-	$(SIGNOFF) run signoff/lrp_lanes.toml -j $(THREADS)
+	mkdir -p $(LANES_LOGS)
+	$(call signoff_grades,lrp_lanes,$(LANES_LOGS))
 signoff: signoff-lanes
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
@@ -215,8 +231,10 @@ ci-model:
 	python3 model/gen_cases.py --check
 
 ci-function:
+	python3 scripts/grade_designs.py check
 	$(SIGNOFF) run signoff/lrp_chip.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_chip_function
 	$(SIGNOFF) run signoff/lrp_lanes.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_lanes_function
+	$(SIGNOFF) run signoff/lrp_chip_150mhz.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_chip_150mhz_function
 
 ci-early: early-lanes $(CHIP)/1_synth.v
 	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/1_synth.v --out build/signoff/ci_chip_early

@@ -87,3 +87,4 @@ mutant-proofs-1-14-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 14 at a 36
 mutant-proofs-1-24-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2474 s
 mutant-proofs-1-95-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2473 s
 mutant-proofs-2,328aa2c,lrp_chip,equivalence,,,,,,,,survivors at their units: 14 at lrp_drain and 95 at lrp_weight_arbiter EQUIVALENT in under 1 s; 24 at lrp_ts_fifo NOT-EQUIVALENT (failure test); 2 at lrp_engine INCONCLUSIVE after 1085 s
+fill-extraction-5,4f3f613,lrp_lanes,parasitics,,,,,,,,the filled DEF extracted by sign-off 1.6d gives SPEFs equal to those without fill at all three corners; the tool row stays

@@ -209,6 +209,8 @@ HANDOFF_MODES := func shift capture
 handoff_corner_names := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_LANES := build/lrp_lanes
 HANDOFF_LANES_SDC := constraints/lrp_lanes.sdc
+# The 150 MHz grade's constraints, written beside the 120 MHz ones
+HANDOFF_FAST_GRADE := CLK_PERIOD=6.667 HANDOFF_GRADE=150mhz
 SPARE_CHIP_DEF ?= $(CHIP)/6_final.def
 SPARE_LANES_DEF ?= $(HANDOFF_LANES)/6_final.def
 
@@ -240,6 +242,7 @@ $(HANDOFF)/lrp_chip/lrp_chip.lef: $(CHIP)/6_final.odb $(CHIP)/6_final.gds $(HAND
 	done
 	for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_chip,sdc,FLOW_CORNER=slow SIGNOFF_MODE=$$mode) || exit 1; \
+	  $(call handoff_chip,sdc,FLOW_CORNER=slow SIGNOFF_MODE=$$mode $(HANDOFF_FAST_GRADE)) || exit 1; \
 	done
 	for corner in $(handoff_corner_names); do \
 	  cp $(HANDOFF_CHIP_SIGNOFF)/parasitics/$$corner.spef $(@D)/lrp_chip_$$corner.spef || exit 1; \
@@ -255,6 +258,9 @@ $(HANDOFF)/lrp_lanes/lrp_lanes.lef: $(CHIP_LANES_VIEWS) $(HANDOFF_LANES)/6_final
 	$(call handoff_lanes,sdc layout,FLOW_CORNER=slow SIGNOFF_MODE=func)
 	$(call handoff_lanes,sdc,FLOW_CORNER=slow SIGNOFF_MODE=shift)
 	$(call handoff_lanes,sdc,FLOW_CORNER=slow SIGNOFF_MODE=capture)
+	for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_lanes,sdc,FLOW_CORNER=slow SIGNOFF_MODE=$$mode $(HANDOFF_FAST_GRADE)) || exit 1; \
+	done
 	for corner in $(handoff_corner_names); do \
 	  cp $(HANDOFF_LANES_SIGNOFF)/parasitics/$$corner.spef $(@D)/lrp_lanes_$$corner.spef || exit 1; \
 	done
@@ -291,7 +297,7 @@ handoff_notes := 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF 
   'lrp_lanes/lrp_lanes_*.lib=timed by the partition flow on its own nominal extraction at every corner' \
   'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers' \
   'lrp_lanes/lrp_lanes.v=routed, without fill cells' \
-  '*.sdc=written out for the mode with the clock tree propagated' \
+  '*.sdc=written out for the mode with the clock tree propagated, at 120 MHz, or at 150 MHz where named _150mhz' \
   '*_spares.csv=lower left corners in um, in the coordinates of the level' \
   'lrp_chip/lrp_chip_revision_ties.csv=METAL_REVISION[3:0], in die coordinates' \
   'lrp_lanes/lrp_lanes_revision_ties.csv=METAL_REVISION[7:4], in the coordinates of the partition'
@@ -402,5 +408,6 @@ test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv test-spare-tables
 
 # The partition is signed off first, then the chip.
 signoff-chip: signoff-lanes $(CHIP)/1_synth.v $(CHIP)/6_final.def $(CHIP)/6_final.gds
-	$(SIGNOFF) run signoff/lrp_chip.toml -j $(THREADS)
+	mkdir -p $(CHIP_LOGS)
+	$(call signoff_grades,lrp_chip,$(CHIP_LOGS))
 signoff: signoff-chip

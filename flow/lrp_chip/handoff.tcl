@@ -49,8 +49,13 @@ if {"lib" in $views} {
 }
 
 # CONSTRAINTS OF THE MODE
+# The 150 MHz grade's constraints take the grade's name after the mode's.
 if {"sdc" in $views} {
-  write_sdc -no_timestamp $out/${level}_$::env(SIGNOFF_MODE).sdc
+  set grade ""
+  if {[info exists ::env(HANDOFF_GRADE)] && $::env(HANDOFF_GRADE) ne ""} {
+    set grade _$::env(HANDOFF_GRADE)
+  }
+  write_sdc -no_timestamp $out/${level}_$::env(SIGNOFF_MODE)$grade.sdc
 }
 
 # ABSTRACT AND NETLIST
