@@ -10,6 +10,14 @@ synth = "build/lrp_chip/1_synth.v"
 def = "build/lrp_chip/6_final.def"
 gds = "build/lrp_chip/6_final.gds"
 
+# BENCHES
+# The chip's own bench is locked, so checks of the chip added since stand in a bench of their own.
+[[extra_bench]]
+top = "lrp_capture_reset_tb"
+files = ["tb/lrp_capture_reset_tb.sv"]
+plusargs = ["+clock_stop=low", "+clock_stop=high"]
+timescale = "1ns/1ps"
+
 # CORNERS
 # The pad cells' Liberty at the supplies that match each core corner
 [[corner]]
