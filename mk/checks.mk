@@ -526,7 +526,8 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 # BENCH FAULTS
 # Each fault is a patch on a copy of the RTL, and the bench run named beside it must fail with the
 # message of the bench check that it aims at. The capture-mode reset fault is survivor 24 of the chip's
-# mutant draw, which only an event-driven simulator shows (runs/mutant-survivors-1.rst).
+# mutant draw, which the chip's bench shows only in an event-driven simulator (runs/mutant-survivors-1.rst).
+# The capture-mode reset bench below shows it in sign-off's simulator too.
 BENCH_FAULT_OUT := $(CHECKS)/bench_faults
 BENCH_FAULTS := irq_mask_ignored irq_toggles irq_record_early irq_stuck_low capture_reset
 
@@ -659,3 +660,39 @@ test-mutant-proofs:
 	grep -q '^equiv_mutant: netlist of the patched RTL against the design RTL' \
 	  $(CHECKS)/tests/mutants_unit/$(firstword $(subst :, ,$(MUTANT_DIFFERENT_UNIT))).log || \
 	  { echo "test mutant_proof_different_unit: the proof against the design did not run"; exit 1; }
+
+# CAPTURE-MODE RESET BENCH
+# The chip's extra bench, which sign-off's bench and mutants checks run beside the chip's own. It must
+# pass on the design at both speed grades' CLK periods, and fail with the message named below on each
+# mutant patch of tests/cases/mutants that it answers.
+RESET_BENCH := tb/lrp_capture_reset_tb.sv
+RESET_BENCH_OUT := $(CHECKS)/capture_reset_bench
+RESET_BENCH_PERIODS := 8.333 6.667
+RESET_BENCH_MUTANTS := 24_write_gray_sync
+reset_bench_message_24_write_gray_sync := RES_VLD high for
+
+# run name, CLK period, patch name (none for the design)
+reset_bench_run = folder=$(RESET_BENCH_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+  $(if $(3),patch -s -p1 -d $$folder < $(MUTANT_CASES)/$(3).patch &&) \
+  printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(X_MODELS) $(RESET_BENCH) > $$folder/bench.f && \
+  { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_capture_reset_tb) +period_ns=$(2) > $$folder/run.log 2>&1; code=$$?; }
+
+# CLK period
+reset_bench_design = $(call reset_bench_run,design_$(1),$(1),); \
+  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+    echo "test capture_reset_bench_design_$(1): BENCH PASS"; \
+  else echo "test capture_reset_bench_design_$(1): the bench failed on the design (exit $$code, see $$folder/run.log)"; false; fi
+
+# patch name
+reset_bench_mutant = $(call reset_bench_run,$(1),8.333,$(1)); \
+  if [ $$code -ne 0 ] && grep -q 'BENCH FAIL.*$(reset_bench_message_$(1))' $$folder/run.log; then \
+    echo "test capture_reset_bench_$(1): $$(grep -m1 'BENCH FAIL' $$folder/run.log)"; \
+  else echo "test capture_reset_bench_$(1): no '$(reset_bench_message_$(1))' from the bench (exit $$code, see $$folder/run.log)"; false; fi
+
+.PHONY: test-capture-reset-bench
+test-checks: test-capture-reset-bench
+test-capture-reset-bench: $(SCAN_KIT_CELLS)
+	status=0; \
+	$(foreach period,$(RESET_BENCH_PERIODS),( $(call reset_bench_design,$(period)) ) || status=1;) \
+	$(foreach mutant,$(RESET_BENCH_MUTANTS),( $(call reset_bench_mutant,$(mutant)) ) || status=1;) \
+	exit $$status
