@@ -88,3 +88,8 @@ mutant-proofs-1-24-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 24 at a 36
 mutant-proofs-1-95-retry,0bc8276,lrp_chip,equivalence,,,,,,,,survivor 95 at a 3600 s budget: INCONCLUSIVE (exit 2) in 2473 s
 mutant-proofs-2,328aa2c,lrp_chip,equivalence,,,,,,,,survivors at their units: 14 at lrp_drain and 95 at lrp_weight_arbiter EQUIVALENT in under 1 s; 24 at lrp_ts_fifo NOT-EQUIVALENT (failure test); 2 at lrp_engine INCONCLUSIVE after 1085 s
 fill-extraction-5,4f3f613,lrp_lanes,parasitics,,,,,,,,the filled DEF extracted by sign-off 1.6d gives SPEFs equal to those without fill at all three corners; the tool row stays
+chip-mutants-4,4f3f613,lrp_chip,mutants,,,,,,,,release 1.3 RTL (BASE_REVISION 3) with --only mutants: release-5's draw and verdicts; 25 of 30 OPEN; control 20 of 20 with 95 set aside by rule
+chip-mutants-5,acd0949,lrp_chip,mutants,,,,,,,,capture-mode reset bench as an extra bench of the chip (the branch before its rebase onto 8f94e78): 26 of 30 PASS; survivor 24 caught by clock_stop=low; 83.3% by the chip's own bench
+chip-mutants-6,a425d0f,lrp_chip,mutants,,,,,,,,as chip-mutants-5 after the rebase: 26 of 30 and 20 of 20 PASS; survivors 2 4 14 28
+chip-mutants-7,a425d0f,lrp_chip,mutants,,,,,,,,150 MHz configuration (CLK 6.667 ns in the benches): 26 of 30 and 20 of 20 PASS; the same verdicts as chip-mutants-6
+chip-coverage-5,a425d0f,lrp_chip,coverage,,,,,,,,--only coverage with the capture-mode reset bench as an extra bench: PASS; lines 1438 of 1438 and branches 553 of 554 (the same by the chip's own bench)
