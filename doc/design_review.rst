@@ -512,11 +512,17 @@ of its covers fails or has not run.
        simulator releases that reset one CLK edge late and passes it.
        Survivor 14 is proved equal at the drain and control survivor 95 at
        the weight arbiter. The proofs give no answer for 2, and stop at an
-       idle SRAM's pins for 28. Still 25 of 30, listed in
-       ``signoff/pending``.
-     - mutant-survivors-1, mutant-proofs-1, mutant-proofs-2, chip-mutants-3,
-       release-5, ``make test-bench-faults``, ``make mutant-proofs``
-     - open
+       idle SRAM's pins for 28. In release 1.3 a second bench of the chip,
+       ``tb/lrp_capture_reset_tb.sv``, pulses RST_N in capture mode with CLK
+       stopped low and high, and sign-off's mutants check counts it at both
+       grades: 26 of 30, survivor 24 caught in sign-off's own simulator.
+       A run with sign-off's release bars counts the chip's own bench alone,
+       which still catches 25.
+     - mutant-survivors-1, mutant-survivors-2, mutant-proofs-1,
+       mutant-proofs-2, chip-mutants-6, chip-mutants-7, release-6,
+       ``make test-bench-faults``, ``make test-capture-reset-bench``,
+       ``make mutant-proofs``
+     - closed
    * - F1
      - high
      - The flat timing check reads the chip's constraints without CLK_PERIOD

@@ -1482,6 +1482,16 @@ below. RES_CLK_DIV is the latest, 0.27 ns inside the target, because the
 divider hangs from the end of the CLK tree. The forwarded RES_CLK is judged by
 its skew to RES_D at the pads, not by this target.
 
+Release 1.3 adds two branches to the CLK tree (Speed grades, SRAM clock skew).
+The SRAM tree ends at the nine SRAMs about 1.3 ns after the CLK port at slow,
+the earliest CLK sinks. The capture registers of the score and timestamp banks
+end latest, because their gates take 0.54 and 0.28 ns delay cells in front of
+the 1.9 to 2.1 ns that the registers' tree gives them, so the CLK tree's share
+behind the pad is 2.5 ns there, with 0.9 ns to the 3.5 ns limit on the
+6.667 ns layout (2.62 ns at ``score_held``, ``make check-clock-insertion`` on
+its 120 MHz sign-off run). The figures of the table above are those of
+release 1.
+
 The read from a timestamp bank into S1 has about +1.1 ns at slow: 8.333 ns less
 0.25 ns uncertainty, the 6.4 ns clock to output, 0.32 ns of OCV on it and about
 0.25 ns for setup and wire. The S5 to S7 stages, the 25-bit add with its clear
