@@ -5,12 +5,12 @@
    =================  ===============================  ===============  ===============  =============
    bit                wrapper                          u_tie_high       u_tie_low        value now
    =================  ===============================  ===============  ===============  =============
-   METAL_REVISION[0]  u_core/u_reg_file/u_metal_bit_0  1007.04, 604.8   1008.96, 604.8   0 (u_tie_low)
-   METAL_REVISION[1]  u_core/u_reg_file/u_metal_bit_1  1030.08, 582.12  1032, 582.12     0 (u_tie_low)
-   METAL_REVISION[2]  u_core/u_reg_file/u_metal_bit_2  1017.12, 619.92  1019.04, 619.92  0 (u_tie_low)
-   METAL_REVISION[3]  u_core/u_reg_file/u_metal_bit_3  1022.88, 619.92  1024.8, 619.92   0 (u_tie_low)
-   METAL_REVISION[4]  u_lanes/u_metal_bit_0            1068.48, 672.84  1068.48, 669.06  0 (u_tie_low)
-   METAL_REVISION[5]  u_lanes/u_metal_bit_1            1072.32, 672.84  1072.32, 669.06  0 (u_tie_low)
-   METAL_REVISION[6]  u_lanes/u_metal_bit_2            1070.4, 672.84   1070.4, 669.06   0 (u_tie_low)
-   METAL_REVISION[7]  u_lanes/u_metal_bit_3            1074.24, 672.84  1074.24, 669.06  0 (u_tie_low)
+   METAL_REVISION[0]  u_core/u_reg_file/u_metal_bit_0  1471.2, 521.64   1473.12, 521.64  0 (u_tie_low)
+   METAL_REVISION[1]  u_core/u_reg_file/u_metal_bit_1  1462.08, 525.42  1461.6, 521.64   0 (u_tie_low)
+   METAL_REVISION[2]  u_core/u_reg_file/u_metal_bit_2  1549.92, 514.08  1551.84, 514.08  0 (u_tie_low)
+   METAL_REVISION[3]  u_core/u_reg_file/u_metal_bit_3  1470.72, 525.42  1472.64, 525.42  0 (u_tie_low)
+   METAL_REVISION[4]  u_lanes/u_metal_bit_0            1068.48, 676.62  1068.48, 669.06  0 (u_tie_low)
+   METAL_REVISION[5]  u_lanes/u_metal_bit_1            1070.4, 676.62   1070.4, 669.06   0 (u_tie_low)
+   METAL_REVISION[6]  u_lanes/u_metal_bit_2            1068.48, 672.84  1073.76, 669.06  0 (u_tie_low)
+   METAL_REVISION[7]  u_lanes/u_metal_bit_3            1070.4, 672.84   1078.56, 669.06  0 (u_tie_low)
    =================  ===============================  ===============  ===============  =============
