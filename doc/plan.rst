@@ -1421,6 +1421,47 @@ Test and reset hold through the gates as follows.
 - SPI reads take the register file's outputs, which do not need a clock, and
   the read data is held by its own register, loaded on the request.
 
+Timing of the 6.667 ns layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same groups, on the layout closed at 6.667 ns and timed at that period
+(run grades-1-chip-150mhz, func, slow). Every CLK group keeps 0.19 ns or more.
+The smallest slack of all is the SPI_MOSI path, which SCLK's board budget sets
+and the test modes' hold delay on the same pin takes from, at both grades.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - group
+     - setup at slow
+     - worst path
+   * - CLK register to register
+     - +0.189
+     - phase generator ``reduce_step`` to ``remainder``
+   * - SRAM outputs to registers
+     - +0.216
+     - ``ts_bank[1]`` read data to ``ts_held``
+   * - registers to SRAM inputs
+     - +1.096
+     - ``u_sequencer/rd_count`` to ``ts_bank[2]`` A_MEN
+   * - into the partition
+     - +0.557
+     - ``u_reg_file/period`` to ``u_lanes/cfg_period3``
+   * - inside the partition
+     - +0.627
+     - the partition's own run at 6.667 ns (grades-1-lanes-150mhz)
+   * - out of the partition
+     - +3.313
+     - ``u_drain/sc_pair`` through the partition to ``score_odd``
+   * - TS_CLK, SCLK, RES_CLK_DIV, RES pads
+     - +2.236, +0.055, +1.045, +4.633
+     - SCLK: SPI_MOSI to ``request_address``
+
+Hold is +0.128 ns or more at fast in func and +0.069 ns in every mode. The
+workload draws 30.2 mW at 150 MHz, typical, against 24.4 mW at 120 MHz and the
+40.0 mW target, of which the partition takes 8.8 mW.
+
 Clock tree budget
 -----------------
 
@@ -1651,7 +1692,11 @@ input paths, whose slack comes from the address, data and enable registers.
      - SRAM tree alone
 
 The lead is at most what the SRAM's input paths leave, 1.4 ns at 6.667 ns on
-the release-5 layout. Hold into the SRAMs gains what the lead takes, and hold
+the release-5 layout. ``make check-sram-skew`` holds each bank to its target
+on the final chip. On the 6.667 ns layout the SRAMs are clocked 1.30 to 1.31 ns
+after the CLK port at slow, and the score banks lead by 1.26 to 1.31 ns, the
+timestamp banks by 0.92 to 0.96 ns and the weight SRAM by 0.72 ns. At fast the
+leads are 0.30 to 0.55 ns (run grades-1-chip-150mhz). Hold into the SRAMs gains what the lead takes, and hold
 from their read data loses it, which has more than 3 ns at slow and 1 ns at
 fast. The test modes run at 40 ns, so the lead costs them nothing.
 

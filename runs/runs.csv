@@ -93,3 +93,7 @@ chip-mutants-5,acd0949,lrp_chip,mutants,,,,,,,,capture-mode reset bench as an ex
 chip-mutants-6,a425d0f,lrp_chip,mutants,,,,,,,,as chip-mutants-5 after the rebase: 26 of 30 and 20 of 20 PASS; survivors 2 4 14 28
 chip-mutants-7,a425d0f,lrp_chip,mutants,,,,,,,,150 MHz configuration (CLK 6.667 ns in the benches): 26 of 30 and 20 of 20 PASS; the same verdicts as chip-mutants-6
 chip-coverage-5,a425d0f,lrp_chip,coverage,,,,,,,,--only coverage with the capture-mode reset bench as an extra bench: PASS; lines 1438 of 1438 and branches 553 of 554 (the same by the chip's own bench)
+grades-1-lanes,a311a91,lrp_lanes,signoff,1.332,,0.059,,0,439810,16129,120 MHz grade of the 6.667 ns layout: SIGNOFF PASS (27 checks); 7.12 mW
+grades-1-lanes-150mhz,f358b96,lrp_lanes,signoff,0.627,,0.059,,0,439810,16129,150 MHz grade with the cases spaced for it: SIGNOFF PASS (27 checks); 8.81 mW
+grades-1-chip,a311a91,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz grade: OPEN on mutants alone (25 of 30 before the capture-mode reset bench); 24.45 mW; setup is the SPI_MOSI path
+grades-1-chip-150mhz,f358b96,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade: every check but mutants passes (25 of 30 before the capture-mode reset bench); 30.19 mW; CLK groups +0.189 ns and more at slow
