@@ -240,10 +240,18 @@ check-power-target:
 	mkdir -p $(CHECKS)
 	$(call check_power_target,$(POWER_TARGET_CHIP),$(POWER_TARGET_LANES),$(POWER_TARGET)) 2>&1 | tee $(CHECKS)/power_target.log
 
+# GRADE DESIGN FILES
+# The 150 MHz grade's design files are written from the 120 MHz ones by scripts/grade_designs.py and must
+# still be what it would write.
+.PHONY: check-grade-designs
+check-grade-designs:
+	mkdir -p $(CHECKS)
+	python3 scripts/grade_designs.py check 2>&1 | tee $(CHECKS)/grade_designs.log
+
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
 CHECK_TARGETS := check-utilization check-flat-timing check-clock-insertion check-res-skew check-scan check-x check-power \
-  check-power-target check-pads
+  check-power-target check-pads check-grade-designs
 
 .PHONY: checks
 checks:
@@ -448,6 +456,21 @@ test-fill-timing:
 	$(call expect_fail,$(call fill_timing,lrp_chip,$(FILL_TIMING_CHIP_DB),func,slow) \
 	  CHECK_RULES=$(CHECKS)/tests/fill/heavy.rules CHECK_OUT=$(CHECKS)/tests/fill \
 	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_heavy_rules)
+
+# TESTS OF THE GRADES
+# A copy of the 150 MHz design files with the chip's bench at an older revision must fail the design
+# file check.
+GRADE_DESIGN_TESTS := $(CHECKS)/tests/grade_designs
+
+.PHONY: test-grade-designs
+test-checks: test-grade-designs
+test-grade-designs:
+	rm -rf $(GRADE_DESIGN_TESTS)
+	mkdir -p $(GRADE_DESIGN_TESTS)
+	cp designs/lrp_chip_150mhz.json designs/lrp_lanes_150mhz.json $(GRADE_DESIGN_TESTS)/
+	sed -i 's/+revision=0300/+revision=0200/' $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
+	! cmp -s designs/lrp_chip_150mhz.json $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
+	$(call expect_fail,python3 scripts/grade_designs.py check --folder $(GRADE_DESIGN_TESTS),grade_designs_stale)
 
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine

@@ -3,12 +3,15 @@
 
     grade_designs.py write    writes designs/lrp_chip_150mhz.json and designs/lrp_lanes_150mhz.json
     grade_designs.py check    fails where a committed file differs from what write would give
+    grade_designs.py check --folder DIR
+                              the same for the files of those names in DIR
 
 Each grade's file is its 120 MHz file with CLK's period and target at the grade's period, and the
 bench run at that period (+period_ns). Everything else, the bench's runs and their order included,
 stays the same, so that both grades run one function.
 """
 import json
+import os
 import sys
 
 PERIOD_NS = 6.667
@@ -34,12 +37,19 @@ def grade(source, port):
 
 
 def main():
-    if len(sys.argv) != 2 or sys.argv[1] not in ("write", "check"):
+    arguments = sys.argv[1:]
+    folder = None
+    if arguments[:1] == ["check"] and len(arguments) == 3 and arguments[1] == "--folder":
+        folder = arguments.pop()
+        arguments.pop()
+    if len(arguments) != 1 or arguments[0] not in ("write", "check"):
         raise SystemExit(__doc__)
     stale = []
     for source, target, port in GRADES:
         text = grade(source, port)
-        if sys.argv[1] == "write":
+        if folder:
+            target = os.path.join(folder, os.path.basename(target))
+        if arguments[0] == "write":
             with open(target, "w") as handle:
                 handle.write(text)
             print(f"grade_designs: wrote {target}")
@@ -55,8 +65,8 @@ def main():
         print(f"FAIL grade_designs: {', '.join(stale)} differ from their 120 MHz files at {PERIOD_NS} ns; "
               "run scripts/grade_designs.py write")
         sys.exit(1)
-    if sys.argv[1] == "check":
-        print("PASS grade_designs: the 150 MHz design files follow the 120 MHz ones")
+    if arguments[0] == "check":
+        print(f"PASS grade_designs: the 150 MHz design files{' in ' + folder if folder else ''} follow the 120 MHz ones")
 
 
 if __name__ == "__main__":
