@@ -12,6 +12,39 @@ CHECK_LEFS := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef $(CHECK_PLATFORM_LEF)/sg13g2
   $(CHECK_PLATFORM_LEF)/sg13g2_io.lef $(CHECK_PLATFORM_LEF)/bondpad_70x70.lef $(CHECK_SRAM_LEF) \
   views/lrp_ptmon.lef build/lrp_lanes/lrp_lanes.lef
 
+# SPEED GRADES
+# One layout serves every grade. Each entry gives the grade's name, its CLK period in ns and the names of
+# the chip's and the partition's sign-off runs at that period. The checks whose result depends on the
+# period read GRADE, which is the first grade unless it is given, and check-NAME-GRADE runs one of them
+# at another grade. The first grade's checks keep their target and log names, and the others add the
+# grade's name to both.
+SPEED_GRADES := 120mhz:8.333:lrp_chip:lrp_lanes 150mhz:6.667:lrp_chip-150mhz:lrp_lanes-150mhz
+GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target
+grade_names := $(foreach entry,$(SPEED_GRADES),$(firstword $(subst :, ,$(entry))))
+other_grades := $(wordlist 2,$(words $(grade_names)),$(grade_names))
+GRADE ?= $(firstword $(grade_names))
+ifeq ($(filter $(GRADE),$(grade_names)),)
+$(error GRADE $(GRADE) is none of the speed grades $(grade_names))
+endif
+
+# grade, field (2 the period, 3 the chip's run, 4 the partition's run)
+grade_field = $(word $(2),$(subst :, ,$(filter $(1):%,$(SPEED_GRADES))))
+grade_file = $(if $(filter $(1),$(firstword $(grade_names))),,_$(1))
+GRADE_PERIOD := $(call grade_field,$(GRADE),2)
+GRADE_CHIP_RUN := $(call grade_field,$(GRADE),3)
+GRADE_LANES_RUN := $(call grade_field,$(GRADE),4)
+GRADE_FILE := $(call grade_file,$(GRADE))
+# The constraints take CLK_PERIOD, and a session fails unless its CLK has the period in CHECK_PERIOD.
+GRADE_ENV := CLK_PERIOD=$(GRADE_PERIOD) CHECK_PERIOD=$(GRADE_PERIOD) CHECK_GRADE=$(GRADE) CHECK_SUFFIX=$(GRADE_FILE)
+
+# a check target, at every grade
+all_grades = $(1) $(addprefix $(1)-,$(other_grades))
+graded_targets := $(foreach check,$(GRADED_CHECKS),$(addprefix $(check)-,$(other_grades)))
+
+.PHONY: $(graded_targets)
+$(graded_targets):
+	$(MAKE) -s $(patsubst %-$(lastword $(subst -, ,$@)),%,$@) GRADE=$(lastword $(subst -, ,$@))
+
 # UTILIZATION
 # The floorplan is held to the target itself. Repair and the clock tree add cells after the outline is
 # fixed, so the placed chip may lie up to one point above it.
@@ -38,15 +71,15 @@ check-utilization:
 # extracted here with the flow's rules, and a placed one estimated, and the netlist is written in the same
 # session so that the names agree.
 # The partition's netlist and parasitics are those of its own sign-off run. By default each level takes
-# the newest finished sign-off run of its name that holds the files a check reads.
+# the newest finished sign-off run of the grade's name for it that holds the files a check reads.
 # level, file
 latest_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
   if [ -e $${run}$(2) ] && grep -q '^ "name": "$(1)"' $${run}report.json 2>/dev/null; then echo $${run%/}; break; fi; done)
 ifndef CHECK_LANES_SIGNOFF
-CHECK_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,parasitics/slow_1p08V_125C.spef),build/signoff/lrp_lanes)
+CHECK_LANES_SIGNOFF := $(or $(call latest_signoff,$(GRADE_LANES_RUN),parasitics/slow_1p08V_125C.spef),build/signoff/$(GRADE_LANES_RUN))
 endif
 ifndef CHECK_CHIP_SIGNOFF
-CHECK_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,parasitics/slow_1p08V_125C.spef),build/signoff/lrp_chip)
+CHECK_CHIP_SIGNOFF := $(or $(call latest_signoff,$(GRADE_CHIP_RUN),parasitics/slow_1p08V_125C.spef),build/signoff/$(GRADE_CHIP_RUN))
 endif
 CHECK_LANES_NETLIST ?= $(CHECK_LANES_SIGNOFF)/layout/final.v
 check_corner_slow := slow_1p08V_125C
@@ -82,15 +115,16 @@ check_estimate = mkdir -p $(CHECKS)/flat && \
 endif
 
 # corner, script, limit
-flat_run = env CHECK_CORNER=$(1) CHECK_LIMIT=$(3) CHECK_OUT=$(CHECKS)/flat CHECK_CHIP_TREE=$(CHECK_CHIP_TREE) \
+flat_run = env $(GRADE_ENV) CHECK_CORNER=$(1) CHECK_LIMIT=$(3) CHECK_OUT=$(CHECKS)/flat CHECK_CHIP_TREE=$(CHECK_CHIP_TREE) \
   CHECK_CHIP_STAGE=$(CHECK_CHIP_STAGE) CHECK_CHIP_PARASITICS=$(CHECK_CHIP_PARASITICS) \
   CHECK_CHIP_NETLIST=$(check_chip_netlist) CHECK_CHIP_SPEF=$(call check_chip_spef,$(1)) \
   CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef
 
-flat_check = $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $(CHECKS)/flat/$(2)_$(1).log 2>&1; \
-  status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics' $(CHECKS)/flat/$(2)_$(1).log; \
-  grep -qE '^(PASS|FAIL)' $(CHECKS)/flat/$(2)_$(1).log || echo "FAIL $(2) $(1): no verdict (see $(CHECKS)/flat/$(2)_$(1).log)"; \
-  test $$status -eq 0 && grep -q '^PASS' $(CHECKS)/flat/$(2)_$(1).log && ! grep -q '^FAIL' $(CHECKS)/flat/$(2)_$(1).log
+flat_check = log=$(CHECKS)/flat/$(2)_$(1)$(GRADE_FILE).log; \
+  $(flat_run) $(PNR_RUN) scripts/$(2).tcl > $$log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL)|^  |^the chip|^flat design|^parasitics|^constraints' $$log; \
+  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL $(2) $(GRADE) $(1): no verdict (see $$log)"; \
+  test $$status -eq 0 && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log
 
 .PHONY: check-flat-timing check-clock-insertion check-res-skew
 check-flat-timing:
@@ -224,21 +258,24 @@ check-current-density:
 	exit $$status
 
 # POWER TARGET
-# The workload power at typical, partition included, from each level's newest sign-off run that holds
-# its power table. The release's target is 40.0 mW.
+# The workload power at typical, partition included, from each level's newest sign-off run of the grade
+# that holds its power table. The bench of each grade's run clocks CLK at the grade's period, so both
+# runs must give that period. The release's target is 40.0 mW at every grade.
 POWER_TARGET ?= 40.0
 ifndef POWER_TARGET_CHIP
-POWER_TARGET_CHIP := $(or $(call latest_signoff,lrp_chip,power/instances.tsv),build/signoff/lrp_chip)
+POWER_TARGET_CHIP := $(or $(call latest_signoff,$(GRADE_CHIP_RUN),power/instances.tsv),build/signoff/$(GRADE_CHIP_RUN))
 endif
 ifndef POWER_TARGET_LANES
-POWER_TARGET_LANES := $(or $(call latest_signoff,lrp_lanes,power/instances.tsv),build/signoff/lrp_lanes)
+POWER_TARGET_LANES := $(or $(call latest_signoff,$(GRADE_LANES_RUN),power/instances.tsv),build/signoff/$(GRADE_LANES_RUN))
 endif
-check_power_target = python3 scripts/check_power_target.py --chip $(1) --lanes $(2) --limit $(3)
+check_power_target = python3 scripts/check_power_target.py --chip $(1) --lanes $(2) --limit $(3) \
+  --period $(GRADE_PERIOD) --grade $(GRADE)
 
 .PHONY: check-power-target
 check-power-target:
 	mkdir -p $(CHECKS)
-	$(call check_power_target,$(POWER_TARGET_CHIP),$(POWER_TARGET_LANES),$(POWER_TARGET)) 2>&1 | tee $(CHECKS)/power_target.log
+	$(call check_power_target,$(POWER_TARGET_CHIP),$(POWER_TARGET_LANES),$(POWER_TARGET)) 2>&1 \
+	  | tee $(CHECKS)/power_target$(GRADE_FILE).log
 
 # GRADE DESIGN FILES
 # The 150 MHz grade's design files are written from the 120 MHz ones by scripts/grade_designs.py and must
@@ -250,8 +287,9 @@ check-grade-designs:
 
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
-CHECK_TARGETS := check-utilization check-flat-timing check-clock-insertion check-res-skew check-scan check-x check-power \
-  check-power-target check-pads check-grade-designs
+CHECK_TARGETS := check-utilization $(call all_grades,check-flat-timing) $(call all_grades,check-clock-insertion) \
+  $(call all_grades,check-res-skew) check-scan check-x check-power $(call all_grades,check-power-target) check-pads \
+  check-grade-designs
 
 .PHONY: checks
 checks:
@@ -378,7 +416,7 @@ endif
 BOARD_TIMING_OUT := $(CHECKS)/board_timing
 
 # corner
-board_res_skew = env CHECK_CORNER=$(1) CHECK_LIMIT=$(RES_SKEW_LIMIT) CHECK_OUT=$(BOARD_TIMING_OUT) CHECK_CHIP_TREE=1 \
+board_res_skew = env $(GRADE_ENV) CHECK_CORNER=$(1) CHECK_LIMIT=$(RES_SKEW_LIMIT) CHECK_OUT=$(BOARD_TIMING_OUT) CHECK_CHIP_TREE=1 \
   CHECK_CHIP_STAGE=signoff CHECK_CHIP_PARASITICS=signoff CHECK_CHIP_NETLIST=$(BOARD_TIMING_RUN)/layout/final.v \
   CHECK_CHIP_SPEF=$(BOARD_TIMING_RUN)/parasitics/$(check_corner_$(1)).spef CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) \
   CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef \
@@ -421,16 +459,16 @@ FILL_TIMING_CHIP_DB ?= build/lrp_chip/6_final.odb
 FILL_TIMING_LANES_DB ?= build/lrp_lanes/6_fill.odb
 FILL_TIMING_MODES ?= func shift capture
 FILL_TIMING_OUT := $(CHECKS)/fill
-CHECK_TARGETS += check-fill-timing
+CHECK_TARGETS += $(call all_grades,check-fill-timing)
 
 # level, database, mode, corner
-fill_timing = env CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_RULES=$(FILL_TIMING_RULES) \
+fill_timing = env $(GRADE_ENV) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_RULES=$(FILL_TIMING_RULES) \
   CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(4)).lib CHECK_OUT=$(FILL_TIMING_OUT)
 
-fill_check = log=$(FILL_TIMING_OUT)/$(1)_$(3)_$(4).log; \
+fill_check = log=$(FILL_TIMING_OUT)/$(1)_$(3)_$(4)$(GRADE_FILE).log; \
   $(call fill_timing,$(1),$(2),$(3),$(4)) $(PNR_RUN) scripts/fill_timing.tcl > $$log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|parasitics)' $$log; \
-  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL fill_timing $(1) $(3) $(4): no verdict (see $$log)"; \
+  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL fill_timing $(GRADE) $(1) $(3) $(4): no verdict (see $$log)"; \
   test $$status -eq 0 && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log
 
 .PHONY: check-fill-timing
@@ -471,6 +509,37 @@ test-grade-designs:
 	sed -i 's/+revision=0300/+revision=0200/' $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
 	! cmp -s designs/lrp_chip_150mhz.json $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
 	$(call expect_fail,python3 scripts/grade_designs.py check --folder $(GRADE_DESIGN_TESTS),grade_designs_stale)
+
+# Every grade beyond the first runs each check that depends on the period once on a bad input of its
+# own: CLK at 5.0 ns, which the layout misses, in flat and fill timing, a session whose constraints keep
+# the first grade's period, a weak RES pad, and the first grade's runs given to the power target.
+first_grade := $(firstword $(grade_names))
+FIRST_GRADE_CHIP := build/signoff/$(call grade_field,$(first_grade),3)
+FIRST_GRADE_LANES := build/signoff/$(call grade_field,$(first_grade),4)
+GRADE_TESTS := $(CHECKS)/tests/grade$(GRADE_FILE)
+
+.PHONY: test-grades test-grade
+test-checks: test-grades
+test-grades:
+	status=0; \
+	$(foreach grade,$(other_grades),$(MAKE) -s test-grade GRADE=$(grade) || status=1;) \
+	exit $$status
+
+test-grade:
+	$(check_estimate)
+	rm -rf $(GRADE_TESTS)
+	mkdir -p $(GRADE_TESTS)/fill
+	$(call expect_fail,$(call flat_run,slow,flat_timing,0) CLK_PERIOD=5.0 CHECK_PERIOD=5.0 \
+	  $(PNR_RUN) scripts/flat_timing.tcl,flat_timing_$(GRADE)_short_period)
+	$(call expect_fail,$(call flat_run,slow,clock_insertion,$(INSERTION_LIMIT)) \
+	  CLK_PERIOD=$(call grade_field,$(first_grade),2) $(PNR_RUN) scripts/clock_insertion.tcl,clock_insertion_$(GRADE)_first_period)
+	sed 's/^ sg13g2_IOPadOut16mA u_pad_RES_D_0 / sg13g2_IOPadOut4mA u_pad_RES_D_0 /' $(check_chip_netlist) \
+	  > $(GRADE_TESTS)/weak_res_pad.v
+	$(call expect_fail,$(call flat_run,fast,res_skew,$(RES_SKEW_LIMIT)) CHECK_CHIP_NETLIST=$(GRADE_TESTS)/weak_res_pad.v \
+	  $(PNR_RUN) scripts/res_skew.tcl,res_skew_$(GRADE)_weak_pad)
+	$(call expect_fail,$(call fill_timing,lrp_chip,$(FILL_TIMING_CHIP_DB),func,slow) CLK_PERIOD=5.0 CHECK_PERIOD=5.0 \
+	  CHECK_OUT=$(GRADE_TESTS)/fill $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_$(GRADE)_short_period)
+	$(call expect_fail,$(call check_power_target,$(FIRST_GRADE_CHIP),$(FIRST_GRADE_LANES),$(POWER_TARGET)),power_target_$(GRADE)_first_runs)
 
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine

@@ -153,13 +153,13 @@ def skew(path, run):
     files = re.search(r"^parasitics: chip (\S+), partition (\S+)", text, re.M)
     if not files or not os.path.realpath(files.group(1)).startswith(os.path.realpath(run) + os.sep):
         fail(f"{path} was not timed with the parasitics of {run}")
-    verdict = re.search(r"^(PASS|FAIL) res_skew (\S+) (-?[\d.]+) ns at (\S+)", text, re.M)
+    verdict = re.search(r"^(PASS|FAIL) res_skew (\S+) (\S+) (-?[\d.]+) ns at (\S+)", text, re.M)
     pads = re.findall(r"^\s+(\S+)\s+data minus clock ([+-][\d.]+) to ([+-][\d.]+) ns", text, re.M)
     if not verdict or not pads:
         fail(f"{path} holds no RES skew figure")
-    at = re.sub(r"_(\d+)$", r"[\1]", verdict.group(4))
+    at = re.sub(r"_(\d+)$", r"[\1]", verdict.group(5))
     return {"lead": min(float(low) for _, low, _ in pads), "lag": max(float(high) for _, _, high in pads),
-            "worst": float(verdict.group(3)), "at": at, "lanes": os.path.dirname(os.path.dirname(files.group(2)))}
+            "worst": float(verdict.group(4)), "at": at, "lanes": os.path.dirname(os.path.dirname(files.group(2)))}
 
 
 # FIGURES

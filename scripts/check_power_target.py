@@ -26,7 +26,10 @@ def main():
     parser.add_argument("--chip", required=True, help="the chip's sign-off run folder")
     parser.add_argument("--lanes", required=True, help="the partition's sign-off run folder")
     parser.add_argument("--limit", type=float, required=True, help="mW")
+    parser.add_argument("--period", type=float, required=True, help="the grade's CLK period in ns")
+    parser.add_argument("--grade", required=True)
     args = parser.parse_args()
+    name = f"power_target {args.grade}"
 
     try:
         chip = json.load(open(f"{args.chip}/report.json"))
@@ -35,9 +38,16 @@ def main():
         lanes_mw = figure(lanes, "power_mw")
         table_mw = 1000.0 * macro_watts(f"{args.chip}/power/instances.tsv")
         macro_mw = figure(chip, "macro_power_mw")
+        periods = {args.chip: figure(chip, "period_ns"), args.lanes: figure(lanes, "period_ns")}
     except (OSError, ValueError, KeyError) as error:
-        print(f"FAIL power_target: {error}")
+        print(f"FAIL {name}: {error}")
         return 1
+
+    # The workload's power follows the bench's clock, which each run sets from its design file.
+    for run, period in periods.items():
+        if abs(period - args.period) > 0.0005:
+            print(f"FAIL {name}: {run} ran its bench with CLK at {period:.3f} ns, not the grade's {args.period:.3f} ns")
+            return 1
 
     # A whole sign-off adds the partition's own figure to the chip's macro class, beyond what the
     # chip's power table gives the partition; a run of the power check alone adds nothing.
@@ -49,12 +59,13 @@ def main():
         total = chip_mw
         how = f"chip {chip_mw:.2f} mW with the partition's {extra_mw:.2f} mW inside"
     else:
-        print(f"FAIL power_target: the chip's macro class is {macro_mw:.2f} mW, its table {table_mw:.2f} mW, "
+        print(f"FAIL {name}: the chip's macro class is {macro_mw:.2f} mW, its table {table_mw:.2f} mW, "
               f"and the partition's run gives {lanes_mw:.2f} mW")
         return 1
 
     verdict = "PASS" if total <= args.limit else "FAIL"
-    print(f"{verdict} power_target: {total:.2f} mW at the workload ({how}), limit {args.limit:.1f} mW")
+    print(f"{verdict} {name}: {total:.2f} mW at the workload with CLK at {args.period:.3f} ns ({how}), "
+          f"limit {args.limit:.1f} mW")
     return 0 if verdict == "PASS" else 1
 
 

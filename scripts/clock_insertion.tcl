@@ -17,12 +17,12 @@ foreach clock {CLK TS_CLK SCLK RES_CLK_DIV} {
     if {$clocks eq [list $clock]} {
       lappend pins $pin
     } elseif {$clock in $clocks} {
-      puts "FAIL clock_insertion $clock: [get_full_name $pin] also takes [lsearch -all -inline -not $clocks $clock]"
+      puts "FAIL clock_insertion $grade $clock: [get_full_name $pin] also takes [lsearch -all -inline -not $clocks $clock]"
       incr failures
     }
   }
   if {![llength $pins]} {
-    puts "FAIL clock_insertion $clock: no clock pins found"
+    puts "FAIL clock_insertion $grade $clock: no clock pins found"
     incr failures
     continue
   }
@@ -33,7 +33,7 @@ foreach clock {CLK TS_CLK SCLK RES_CLK_DIV} {
     set name [get_full_name $pin]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
-      puts "FAIL clock_insertion $clock: no arrival at $name"
+      puts "FAIL clock_insertion $grade $clock: no arrival at $name"
       incr failures
       continue
     }
@@ -56,7 +56,7 @@ foreach clock {CLK TS_CLK SCLK RES_CLK_DIV} {
   if {$latest > $limit} {
     incr failures
   }
-  puts [format "%s clock_insertion %-11s %s %.3f ns (limit %.2f, earliest %.3f) at %s" $verdict $clock $corner \
+  puts [format "%s clock_insertion %s %-11s %s %.3f ns (limit %.2f, earliest %.3f) at %s" $verdict $grade $clock $corner \
     $latest $limit $earliest $latest_pin]
   puts "  sinks: [dict get $counts registers] chip registers and latches, [dict get $counts sram] SRAM clock pins,\
     [dict get $counts partition] partition registers"

@@ -7,7 +7,7 @@ array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set name "fill_timing $level $mode $corner"
+set name "fill_timing $::env(CHECK_GRADE) $level $mode $corner"
 if {![info exists io_corner($corner)] || $level ni {lrp_chip lrp_lanes}} {
   puts "FAIL $name: unknown level or corner"
   exit 1
@@ -93,6 +93,15 @@ if {$level eq "lrp_chip"} {
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
+
+# The functional mode must take the grade's period, or the check would time another grade under its name.
+if {$mode eq "func"} {
+  set clk_period [get_property [get_clocks CLK] period]
+  if {abs($clk_period - $::env(CHECK_PERIOD)) > 0.0005} {
+    puts [format "FAIL %s: the constraints give CLK %.3f ns, not the grade's %s ns" $name $clk_period $::env(CHECK_PERIOD)]
+    exit 1
+  }
+}
 
 # TIMING
 # total capacitance of the signal nets in pF

@@ -7,6 +7,7 @@ array set monitor_corner {slow slow fast fast}
 
 # One corner a session, since generated clocks mix the latencies of several corners.
 set corner $::env(CHECK_CORNER)
+set grade $::env(CHECK_GRADE)
 if {![info exists io_corner($corner)]} {
   puts "FAIL $::check_name: unknown corner $corner"
   exit 1
@@ -45,6 +46,15 @@ set ::SIGNOFF_MODE func
 set ::clock_tree_built $::env(CHECK_CHIP_TREE)
 read_sdc constraints/lrp_chip.sdc
 
+# The constraints must take the grade's period, or the check would time another grade under its name.
+set clk_period [get_property [get_clocks CLK] period]
+puts [format "constraints: CLK at %.3f ns for the %s grade" $clk_period $grade]
+if {abs($clk_period - $::env(CHECK_PERIOD)) > 0.0005} {
+  puts [format "FAIL %s %s: the constraints give CLK %.3f ns, not the grade's %s ns" $::check_name $grade \
+    $clk_period $::env(CHECK_PERIOD)]
+  exit 1
+}
+
 # PARASITICS
 read_spef -corner $corner $::env(CHECK_CHIP_SPEF)
 read_spef -corner $corner -path u_lanes $::env(CHECK_LANES_SPEF)
@@ -60,7 +70,7 @@ if {$::env(CHECK_CHIP_PARASITICS) eq "estimate"} {
 
 # Every net of the partition must take its parasitics from the partition's file. The open outputs of
 # the spares and of the revision wrappers' idle tie cells have no wire, so they carry none.
-set unannotated_file $::env(CHECK_OUT)/unannotated_$corner.txt
+set unannotated_file $::env(CHECK_OUT)/unannotated_$corner$::env(CHECK_SUFFIX).txt
 report_parasitic_annotation -report_unannotated > $unannotated_file
 set file [open $unannotated_file]
 set lines [split [read $file] \n]
@@ -70,6 +80,6 @@ set inside [lsearch -all -inline -not $inside { u_lanes/spare_*}]
 set inside [llength [lsearch -all -inline -not $inside { u_lanes/u_metal_bit_*}]]
 puts "drivers without parasitics: [llength [lsearch -all $lines { *}]] (ports, ties and unloaded pins among them)"
 if {$inside} {
-  puts "FAIL $::check_name: $inside drivers in u_lanes without parasitics (see $unannotated_file)"
+  puts "FAIL $::check_name $grade: $inside drivers in u_lanes without parasitics (see $unannotated_file)"
   exit 1
 }

@@ -28,7 +28,7 @@ foreach {name delay through} [list setup max {} hold min {} boundary_setup max $
   }
   set slack [worst_slack $delay {*}$options]
   if {$slack eq ""} {
-    puts "FAIL flat_timing $name $corner: no path found"
+    puts "FAIL flat_timing $grade $name $corner: no path found"
     incr failures
     continue
   }
@@ -36,6 +36,7 @@ foreach {name delay through} [list setup max {} hold min {} boundary_setup max $
   if {$slack < 0} {
     incr failures
   }
-  puts [format "%s flat_timing %-14s %-4s WNS %7.3f ns  %s" $verdict $name $corner $slack $::worst_path($delay)]
+  puts [format "%s flat_timing %s %-14s %-4s WNS %7.3f ns  %s" $verdict $grade $name $corner $slack \
+    $::worst_path($delay)]
 }
 exit [expr {$failures > 0}]

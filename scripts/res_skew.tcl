@@ -11,7 +11,7 @@ if {!$::clock_tree_built} {
 proc arrival {pad edge} {
   set value [get_property [get_pins u_pad_$pad/pad] arrival_${edge}]
   if {![string is double -strict $value]} {
-    puts "FAIL res_skew: no $edge arrival at u_pad_$pad/pad"
+    puts "FAIL res_skew $::grade: no $edge arrival at u_pad_$pad/pad"
     exit 1
   }
   return $value
@@ -38,5 +38,5 @@ foreach pad {RES_D_0 RES_D_1 RES_D_2 RES_D_3 RES_D_4 RES_D_5 RES_D_6 RES_D_7 RES
   }
 }
 set verdict [expr {abs($worst) <= $limit ? "PASS" : "FAIL"}]
-puts [format "%s res_skew %s %.3f ns at %s (limit %.2f)" $verdict $corner $worst $worst_text $limit]
+puts [format "%s res_skew %s %s %.3f ns at %s (limit %.2f)" $verdict $grade $corner $worst $worst_text $limit]
 exit [expr {abs($worst) > $limit}]
