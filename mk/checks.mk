@@ -512,7 +512,8 @@ test-grade-designs:
 
 # Every grade beyond the first runs each check that depends on the period once on a bad input of its
 # own: CLK at 5.0 ns, which the layout misses, in flat and fill timing, a session whose constraints keep
-# the first grade's period, a weak RES pad, and the first grade's runs given to the power target.
+# the first grade's period, a weak RES pad, and the first grade's runs given to the power target and the
+# timing page.
 first_grade := $(firstword $(grade_names))
 FIRST_GRADE_CHIP := build/signoff/$(call grade_field,$(first_grade),3)
 FIRST_GRADE_LANES := build/signoff/$(call grade_field,$(first_grade),4)
@@ -540,6 +541,7 @@ test-grade:
 	$(call expect_fail,$(call fill_timing,lrp_chip,$(FILL_TIMING_CHIP_DB),func,slow) CLK_PERIOD=5.0 CHECK_PERIOD=5.0 \
 	  CHECK_OUT=$(GRADE_TESTS)/fill $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_$(GRADE)_short_period)
 	$(call expect_fail,$(call check_power_target,$(FIRST_GRADE_CHIP),$(FIRST_GRADE_LANES),$(POWER_TARGET)),power_target_$(GRADE)_first_runs)
+	$(call expect_fail,$(call timing_document,$(FIRST_GRADE_CHIP),$(GRADE_TESTS)/none,$(GRADE_TESTS)/page.rst),timing_groups_$(GRADE)_first_run)
 
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine

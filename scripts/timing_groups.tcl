@@ -3,6 +3,7 @@ if {$::env(TIMING_STEP) eq "paths"} {
   # One corner a session, since generated clocks mix the latencies of several corners.
   set mode $::env(SIGNOFF_MODE)
   set corner $::env(FLOW_CORNER)
+  set grade $::env(TIMING_GRADE)
   set ::corners [list $corner]
   source flow/common/setup.tcl
   source flow/lrp_chip/settings.tcl
@@ -10,13 +11,21 @@ if {$::env(TIMING_STEP) eq "paths"} {
   set spef $::env(TIMING_PARASITICS)/$corner_name($corner).spef
   foreach file [list $::env(FLOW_IN).odb $spef $::env(FLOW_SDC)] {
     if {![file readable $file]} {
-      puts "FAIL timing_groups $mode $corner: cannot read $file"
+      puts "FAIL timing_groups $grade $mode $corner: cannot read $file"
       exit 1
     }
   }
   read_db $::env(FLOW_IN).odb
   set ::clock_tree_built 1
   source flow/common/timing.tcl
+
+  # The functional mode must take the grade's period, or the page would time another grade under its name.
+  set clk_period [get_property [get_clocks CLK] period]
+  if {$mode eq "func" && abs($clk_period - $::env(TIMING_PERIOD)) > 0.0005} {
+    puts [format "FAIL timing_groups %s %s %s: the constraints give CLK %.3f ns, not the grade's %s ns" \
+      $grade $mode $corner $clk_period $::env(TIMING_PERIOD)]
+    exit 1
+  }
   read_spef $spef
 
   # A routed net that the file misses would be timed without wires, as from another layout.
@@ -41,7 +50,7 @@ if {$::env(TIMING_STEP) eq "paths"} {
     }
   }
   if {[llength $routed_missing]} {
-    puts "FAIL timing_groups $mode $corner: [llength $routed_missing] routed nets without parasitics in $spef,\
+    puts "FAIL timing_groups $grade $mode $corner: [llength $routed_missing] routed nets without parasitics in $spef,\
       such as [lrange $routed_missing 0 2]"
     exit 1
   }
@@ -80,7 +89,8 @@ if {$::env(TIMING_STEP) eq "paths"} {
   }
   set res_outputs [get_ports -quiet -filter "direction == output" RES_*]
   puts "timing_groups $mode $corner: [llength $registers] CLK registers, [llength $srams] SRAMs,\
-    [llength $partition_inputs] partition inputs and [llength $partition_outputs] outputs, [llength $res_outputs] RES outputs"
+    [llength $partition_inputs] partition inputs and [llength $partition_outputs] outputs, [llength $res_outputs] RES outputs,\
+    CLK at [format %.3f $clk_period] ns"
 
   # GROUPS
   # name, modes, path queries whose union is the group, and whether a path may touch a macro pin
@@ -104,7 +114,6 @@ if {$::env(TIMING_STEP) eq "paths"} {
       lappend core_clocks [get_name $clock]
     }
   }
-  set clk_period [get_property [get_clocks CLK] period]
 
   # WORST PATH OF EACH GROUP
   # The register group leaves out paths through a macro pin, such as the score drain, which passes the
@@ -141,7 +150,7 @@ if {$::env(TIMING_STEP) eq "paths"} {
         }
       }
       if {$worst eq ""} {
-        puts "FAIL timing_groups $mode $corner: group $group matches no [expr {$delay eq "max" ? "setup" : "hold"}] path"
+        puts "FAIL timing_groups $grade $mode $corner: group $group matches no [expr {$delay eq "max" ? "setup" : "hold"}] path"
         incr failures
         continue
       }
@@ -172,7 +181,7 @@ if {$::env(TIMING_STEP) eq "paths"} {
     file delete $::env(TIMING_OUT)
     exit 1
   }
-  puts "PASS timing_groups $mode $corner: every group has its worst setup and hold path"
+  puts "PASS timing_groups $grade $mode $corner: every group has its worst setup and hold path"
   exit 0
 }
 
@@ -184,13 +193,42 @@ if {$::env(TIMING_STEP) ne "document"} {
 # DOCUMENT
 # The tables of every mode and corner go into one page, with the run and the commit that they come from.
 package require json
+proc report {folder} {
+  if {[catch {open $folder/report.json} file]} {
+    puts "FAIL timing_groups $::env(TIMING_GRADE): cannot read $folder/report.json"
+    exit 1
+  }
+  set report [json::json2dict [read $file]]
+  close $file
+  return $report
+}
+
+# Both runs must give their period, and the chip's run must be of the grade.
+set run $::env(TIMING_SIGNOFF)
+set chip_report [report $run]
+set lanes_report [report $::env(TIMING_LANES_SIGNOFF)]
+foreach {folder figures} [list $run [dict get $chip_report figures] $::env(TIMING_LANES_SIGNOFF) \
+    [dict get $lanes_report figures]] {
+  if {![dict exists $figures period_ns]} {
+    puts "FAIL timing_groups $::env(TIMING_GRADE): $folder/report.json gives no period_ns"
+    exit 1
+  }
+}
+set chip_period [dict get $chip_report figures period_ns]
+set lanes_period [dict get $lanes_report figures period_ns]
+if {abs($chip_period - $::env(TIMING_PERIOD)) > 0.0005} {
+  puts [format "FAIL timing_groups %s: sign-off run %s timed CLK at %.3f ns, not the grade's %s ns" \
+    $::env(TIMING_GRADE) $run $chip_period $::env(TIMING_PERIOD)]
+  exit 1
+}
+
 set tables $::env(TIMING_TABLES)
 array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
 foreach mode {func shift capture} {
   foreach corner {slow fast} {
     set name $tables/${mode}_$corner.tsv
     if {![file readable $name]} {
-      puts "FAIL timing_groups: no table $name"
+      puts "FAIL timing_groups $::env(TIMING_GRADE): no table $name"
       exit 1
     }
     set file [open $name]
@@ -202,15 +240,6 @@ foreach mode {func shift capture} {
   }
 }
 
-proc report {folder} {
-  set file [open $folder/report.json]
-  set report [json::json2dict [read $file]]
-  close $file
-  return $report
-}
-set run $::env(TIMING_SIGNOFF)
-set chip_report [report $run]
-set lanes_report [report $::env(TIMING_LANES_SIGNOFF)]
 set run_text "``$run``"
 if {$::env(TIMING_RUN_NAME) ne ""} {
   set run_text "$::env(TIMING_RUN_NAME) (``$run``)"
@@ -265,14 +294,16 @@ proc path_text {start end} {
   return "``$start`` to ``$end``"
 }
 
+set title "Timing by path group at [format %.0f [expr {1000.0 / $chip_period}]] MHz"
 set doc [open $::env(TIMING_DOC) w]
-puts $doc "Timing by path group
-====================
+puts $doc "$title
+[string repeat = [string length $title]]
 
 This page is generated by ``scripts/timing_groups.tcl`` (``make timing-groups``) and is not edited by
 hand. It times the final chip database ``$::env(TIMING_DATABASE)`` of commit
 $::env(TIMING_COMMIT) on the corner parasitics of sign-off run $run_text, signoff
 [dict get $chip_report version] with verdict [dict get $chip_report verdict], which judged the same DEF.
+In the functional mode CLK has the [format %.3f $chip_period] ns of this speed grade.
 
 Each mode and corner is timed in a session of its own, with the mode's constraints, propagated clocks, and
 the partition by its Liberty view, as sign-off times the chip. Setup includes recovery and hold includes
@@ -369,7 +400,7 @@ foreach corner {slow fast} {
   }
 }
 if {$first eq ""} {
-  puts "FAIL timing_groups: no setup path in func runs between CLK and the clocks divided from it"
+  puts "FAIL timing_groups $::env(TIMING_GRADE): no setup path in func runs between CLK and the clocks divided from it"
   exit 1
 }
 lassign $smallest slack group corner launch capture cycles
@@ -392,10 +423,11 @@ foreach corner {slow_1p08V_125C fast_1p32V_m40C} {
     set lanes_slack $value
   }
 }
-set lanes_zero [expr {$period - $lanes_slack / (1.0 - $uncertainty_share)}]
+# The partition's slack was measured at its own run's period, which need not be the chip's.
+set lanes_zero [expr {$lanes_period - $lanes_slack / (1.0 - $uncertainty_share)}]
 append text " The partition's own paths, which the chip sees only through its Liberty view, have\
-  [slack_text $lanes_slack] ns in the partition's sign-off run (``$::env(TIMING_LANES_SIGNOFF)``). As paths of\
-  one period they reach zero at [format %.3f $lanes_zero] ns."
+  [slack_text $lanes_slack] ns at a CLK period of [format %.3f $lanes_period] ns in the partition's sign-off run\
+  (``$::env(TIMING_LANES_SIGNOFF)``). As paths of one period they reach zero at [format %.3f $lanes_zero] ns."
 puts $doc "
 Faster parts
 ------------
@@ -443,4 +475,4 @@ foreach mode {func shift capture} {
   }
 }
 close $doc
-puts "PASS timing_groups: wrote $::env(TIMING_DOC)"
+puts "PASS timing_groups $::env(TIMING_GRADE): wrote $::env(TIMING_DOC)"
