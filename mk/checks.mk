@@ -403,15 +403,16 @@ clock-trees:
 	exit $$status
 
 # BOARD TIMING SHEET
-# doc/board_timing.rst is written from a chip sign-off run, by default the newest whole one, and from the
-# RES skew timed here on that run's own netlist and parasitics, with the partition's netlist and
-# parasitics from CHECK_LANES_SIGNOFF. A run made with --only is partial and is not taken by default.
+# Each grade has its sheet, doc/board_timing.rst for the first and doc/board_timing_GRADE.rst for the
+# others. A sheet is written from a chip sign-off run of its grade, by default the newest whole one, and
+# from the RES skew timed here on that run's own netlist and parasitics, with the partition's netlist
+# and parasitics from CHECK_LANES_SIGNOFF. A run made with --only is partial and is not taken by default.
 # level, file
 latest_whole_signoff = $(shell for run in $$(ls -td build/signoff/*/ 2>/dev/null); do \
   if [ -e $${run}$(2) ] && grep -q '^ "name": "$(1)"' $${run}report.json 2>/dev/null && \
      ! grep -q '^ "verdict": "PARTIAL"' $${run}report.json; then echo $${run%/}; break; fi; done)
 ifndef BOARD_TIMING_RUN
-BOARD_TIMING_RUN := $(or $(call latest_whole_signoff,lrp_chip,timing/func/$(check_corner_slow)/sta.tsv),build/signoff/lrp_chip)
+BOARD_TIMING_RUN := $(or $(call latest_whole_signoff,$(GRADE_CHIP_RUN),timing/func/$(check_corner_slow)/sta.tsv),build/signoff/$(GRADE_CHIP_RUN))
 endif
 BOARD_TIMING_OUT := $(CHECKS)/board_timing
 
@@ -420,18 +421,23 @@ board_res_skew = env $(GRADE_ENV) CHECK_CORNER=$(1) CHECK_LIMIT=$(RES_SKEW_LIMIT
   CHECK_CHIP_STAGE=signoff CHECK_CHIP_PARASITICS=signoff CHECK_CHIP_NETLIST=$(BOARD_TIMING_RUN)/layout/final.v \
   CHECK_CHIP_SPEF=$(BOARD_TIMING_RUN)/parasitics/$(check_corner_$(1)).spef CHECK_LANES_NETLIST=$(CHECK_LANES_NETLIST) \
   CHECK_LANES_SPEF=$(CHECK_LANES_SIGNOFF)/parasitics/$(check_corner_$(1)).spef \
-  $(PNR_RUN) scripts/res_skew.tcl > $(BOARD_TIMING_OUT)/res_skew_$(1).log 2>&1; \
-  grep -qE '^(PASS|FAIL) res_skew' $(BOARD_TIMING_OUT)/res_skew_$(1).log || \
-  { grep '^FAIL' $(BOARD_TIMING_OUT)/res_skew_$(1).log; echo "FAIL board_timing: no RES skew at $(1)"; exit 1; }
+  $(PNR_RUN) scripts/res_skew.tcl > $(BOARD_TIMING_OUT)/res_skew_$(1)$(GRADE_FILE).log 2>&1; \
+  grep -qE '^(PASS|FAIL) res_skew' $(BOARD_TIMING_OUT)/res_skew_$(1)$(GRADE_FILE).log || \
+  { grep '^FAIL' $(BOARD_TIMING_OUT)/res_skew_$(1)$(GRADE_FILE).log; echo "FAIL board_timing $(GRADE): no RES skew at $(1)"; exit 1; }
 
-.PHONY: board-timing
+.PHONY: board-timing board-timing-grade
 board-timing:
+	status=0; \
+	for grade in $(grade_names); do $(MAKE) --no-print-directory board-timing-grade GRADE=$$grade || status=1; done; \
+	exit $$status
+
+board-timing-grade:
 	mkdir -p $(BOARD_TIMING_OUT)
 	$(call board_res_skew,slow)
 	$(call board_res_skew,fast)
-	python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
-	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface doc/interface.rst --sdc constraints/lrp_chip.sdc \
-	  --out doc/board_timing.rst
+	python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow$(GRADE_FILE).log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast$(GRADE_FILE).log --period $(GRADE_PERIOD) --interface doc/interface.rst \
+	  --sdc constraints/lrp_chip.sdc --out doc/board_timing$(GRADE_FILE).rst
 
 # TESTS OF THE TIMING RECORDS
 # The sheet must refuse a partition's run and an interface specification that no longer states the
@@ -441,10 +447,10 @@ test-timing-records:
 	mkdir -p $(CHECKS)/tests
 	sed 's/must stay low for at least/must be low for/' doc/interface.rst > $(CHECKS)/tests/interface_no_reset.rst
 	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
-	  $(BOARD_TIMING_OUT)/res_skew_fast.log --interface $(CHECKS)/tests/interface_no_reset.rst \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --interface $(CHECKS)/tests/interface_no_reset.rst \
 	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_reset_rule)
 	$(call expect_fail,python3 scripts/board_timing.py --run $(CHECK_LANES_SIGNOFF) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
-	  $(BOARD_TIMING_OUT)/res_skew_fast.log --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
 	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)
 	$(call expect_fail,$(call flat_run,slow,clock_trees,$(INSERTION_LIMIT)) CHECK_LANES_LIB=$(CHECKS)/tests/missing.lib \
 	  CHECK_OUT=$(CHECKS)/tests $(PNR_RUN) scripts/clock_trees.tcl,clock_trees_missing_view)
@@ -512,8 +518,8 @@ test-grade-designs:
 
 # Every grade beyond the first runs each check that depends on the period once on a bad input of its
 # own: CLK at 5.0 ns, which the layout misses, in flat and fill timing, a session whose constraints keep
-# the first grade's period, a weak RES pad, and the first grade's runs given to the power target and the
-# timing page.
+# the first grade's period, a weak RES pad, and the first grade's runs given to the power target, the
+# timing page and the board sheet.
 first_grade := $(firstword $(grade_names))
 FIRST_GRADE_CHIP := build/signoff/$(call grade_field,$(first_grade),3)
 FIRST_GRADE_LANES := build/signoff/$(call grade_field,$(first_grade),4)
@@ -542,6 +548,8 @@ test-grade:
 	  CHECK_OUT=$(GRADE_TESTS)/fill $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_$(GRADE)_short_period)
 	$(call expect_fail,$(call check_power_target,$(FIRST_GRADE_CHIP),$(FIRST_GRADE_LANES),$(POWER_TARGET)),power_target_$(GRADE)_first_runs)
 	$(call expect_fail,$(call timing_document,$(FIRST_GRADE_CHIP),$(GRADE_TESTS)/none,$(GRADE_TESTS)/page.rst),timing_groups_$(GRADE)_first_run)
+	$(call expect_fail,python3 scripts/board_timing.py --run $(FIRST_GRADE_CHIP) --skew $(GRADE_TESTS)/missing.log \
+	  $(GRADE_TESTS)/missing.log --period $(GRADE_PERIOD) --out $(GRADE_TESTS)/board_timing.rst,board_timing_$(GRADE)_first_run)
 
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine

@@ -2,6 +2,7 @@
 import argparse
 import hashlib
 import json
+import math
 import os
 import re
 import sys
@@ -106,12 +107,13 @@ def cases(lines):
 
 # INTERFACE SPECIFICATION
 # Each rule is read from the interface specification, so that the sheet follows it. A rule that is no
-# longer found stops the generator, since its wording or its figure has changed.
+# longer found stops the generator, since its wording or its figure has changed. The specification gives
+# the reset's length in ns at 120 MHz, so the sheet gives it at the run's own CLK and TS_CLK periods.
 
 RULES = [
     ("RST_N low", r"must stay low for at least (\d+) CLK cycles and (\d+) TS_CLK cycles with both clocks running, "
                   r"(\d+) ns at the nominal rates",
-     "at least {0} CLK and {1} TS_CLK cycles with both clocks running ({2} ns at the nominal rates)"),
+     "at least {0} CLK and {1} TS_CLK cycles with both clocks running ({reset_ns:g} ns at this grade's clocks)"),
     ("first word after RST_N", r"The first word may be sent on the (\w+) TS_CLK rising edge after RST_N rises "
                                r"\(at least (\d+) ns\)",
      "on the {0} TS_CLK rising edge after RST_N rises or later (at least {1} ns)"),
@@ -131,14 +133,18 @@ RULES = [
 ]
 
 
-def rules(path):
+def rules(path, periods):
     text = re.sub(r"\s+", " ", read(path).replace("``", ""))
     found = []
     for name, pattern, phrase in RULES:
         match = re.search(pattern, text)
         if not match:
             fail(f"{path} no longer states the rule for {name}")
-        found.append((name, phrase.format(*match.groups())))
+        reset_ns = None
+        if name == "RST_N low":
+            longest = max(int(match.group(1)) * periods["CLK"], int(match.group(2)) * periods["TS_CLK"])
+            reset_ns = math.ceil(round(longest, 3))
+        found.append((name, phrase.format(*match.groups(), reset_ns=reset_ns)))
     skew = re.search(r"At the pads they may lead or lag RES_CLK by at most ([\d.]+) ns", text)
     if not skew:
         fail(f"{path} no longer states the RES data-to-clock skew limit")
@@ -148,11 +154,14 @@ def rules(path):
 # RES SKEW
 # scripts/res_skew.tcl times the flat chip on the run's own netlist and parasitics.
 
-def skew(path, run):
+def skew(path, run, period):
     text = read(path)
     files = re.search(r"^parasitics: chip (\S+), partition (\S+)", text, re.M)
     if not files or not os.path.realpath(files.group(1)).startswith(os.path.realpath(run) + os.sep):
         fail(f"{path} was not timed with the parasitics of {run}")
+    timed = re.search(r"^constraints: CLK at ([\d.]+) ns", text, re.M)
+    if not timed or abs(float(timed.group(1)) - period) > 0.0005:
+        fail(f"{path} was not timed with CLK at {period:.3f} ns")
     verdict = re.search(r"^(PASS|FAIL) res_skew (\S+) (\S+) (-?[\d.]+) ns at (\S+)", text, re.M)
     pads = re.findall(r"^\s+(\S+)\s+data minus clock ([+-][\d.]+) to ([+-][\d.]+) ns", text, re.M)
     if not verdict or not pads:
@@ -218,6 +227,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
     parser.add_argument("--skew", nargs=2, metavar=("SLOW_LOG", "FAST_LOG"), required=True)
+    parser.add_argument("--period", type=float, required=True, help="the speed grade's CLK period in ns")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--sdc", default="constraints/lrp_chip.sdc")
     parser.add_argument("--out", default="doc/board_timing.rst")
@@ -228,6 +238,10 @@ def main():
     if report.get("top") != "lrp_chip":
         fail(f"{run} is a sign-off run of {report.get('top')}, not of the chip")
     name = report["name"]
+    period = report.get("figures", {}).get("period_ns")
+    if period is None or abs(period - args.period) > 0.0005:
+        fail(f"sign-off run {name} ({run}) timed CLK at {period} ns, not the grade's {args.period:.3f} ns")
+    grade = f"{1000.0 / args.period:.0f} MHz"
     shown = os.path.relpath(run) if not os.path.relpath(run).startswith("..") else run
     source = f"sign-off run {name} ({shown})"
 
@@ -236,8 +250,9 @@ def main():
     held = {mode: constraints(run, mode, found["slow"]) for mode, found in corners.items()}
     inputs = port_delays(held["func"], "input")
     outputs = port_delays(held["func"], "output")
-    spec_rules, skew_limit = rules(args.interface)
-    skews = {"slow": skew(args.skew[0], run), "fast": skew(args.skew[1], run)}
+    found = clocks(run, "func", corners["func"]["slow"], held["func"])
+    spec_rules, skew_limit = rules(args.interface, {clock: found[clock]["period"] for clock in ("CLK", "TS_CLK")})
+    skews = {"slow": skew(args.skew[0], run, args.period), "fast": skew(args.skew[1], run, args.period)}
 
     timed = report.get("inputs", {}).get(args.sdc)
     checkout = hashlib.sha256(read(args.sdc).encode()).hexdigest()
@@ -256,10 +271,12 @@ def main():
     header = ["signal", "budget at the pins", "setup slow (ns)", "setup fast (ns)", "hold slow (ns)", "hold fast (ns)"]
     widths = [16, 36, 12, 12, 12, 12]
 
-    out = ["Board timing sheet", "==================", ""]
+    title = f"Board timing sheet at {grade}"
+    out = [title, "=" * len(title), ""]
     out += paragraph(f"This sheet is generated by ``scripts/board_timing.py`` (``make board-timing``) from the chip's "
                      f"{source}, signoff {report.get('version', '?')}, verdict {report.get('verdict', '?')}. It is "
-                     "regenerated from each release run and is not edited by hand.")
+                     "regenerated from each release run and is not edited by hand. It holds for the speed grade "
+                     f"with CLK at {args.period:.3f} ns ({grade}), and RES_CLK at half that rate.")
     if timed and timed != checkout:
         out += paragraph(f"Note that the run timed a version of ``{args.sdc}`` other than the one in this checkout "
                          f"(sha256 {timed[:12]} against {checkout[:12]}), and the budgets below are those of the run.")
@@ -270,7 +287,6 @@ def main():
 
     # CLOCKS
     clock_rows = []
-    found = clocks(run, "func", corners["func"]["slow"], held["func"])
     for clock in ("CLK", "TS_CLK", "SCLK", "RES_CLK"):
         one = found[clock]
         arrival = []
