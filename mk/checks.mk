@@ -19,7 +19,8 @@ CHECK_LEFS := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef $(CHECK_PLATFORM_LEF)/sg13g2
 # at another grade. The first grade's checks keep their target and log names, and the others add the
 # grade's name to both.
 SPEED_GRADES := 120mhz:8.333:lrp_chip:lrp_lanes 150mhz:6.667:lrp_chip-150mhz:lrp_lanes-150mhz
-GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target
+GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target check-power \
+  check-short-pixels
 grade_names := $(foreach entry,$(SPEED_GRADES),$(firstword $(subst :, ,$(entry))))
 other_grades := $(wordlist 2,$(words $(grade_names)),$(grade_names))
 GRADE ?= $(firstword $(grade_names))
@@ -222,11 +223,12 @@ check-x: $(SCAN_KIT_CELLS)
 # Sign-off gives each level's static drop. The chip's grid from the pads to the partition's pins and the
 # partition's own grid share the specification's 3%, and straps and pad connections are held to the
 # technology LEF's current density at the workload's power, from sign-off's currents of each segment.
+# Each grade's runs draw the currents of the workload at its own clock.
 ifndef IR_LANES_SIGNOFF
-IR_LANES_SIGNOFF := $(or $(call latest_signoff,lrp_lanes,ir/VDD.current.csv),$(call latest_signoff,lrp_lanes,layout/final.def),build/signoff/lrp_lanes)
+IR_LANES_SIGNOFF := $(or $(call latest_signoff,$(GRADE_LANES_RUN),ir/VDD.current.csv),$(call latest_signoff,$(GRADE_LANES_RUN),layout/final.def),build/signoff/$(GRADE_LANES_RUN))
 endif
 ifndef IR_CHIP_SIGNOFF
-IR_CHIP_SIGNOFF := $(or $(call latest_signoff,lrp_chip,ir/VDD.current.csv),$(call latest_signoff,lrp_chip,layout/final.def),build/signoff/lrp_chip)
+IR_CHIP_SIGNOFF := $(or $(call latest_signoff,$(GRADE_CHIP_RUN),ir/VDD.current.csv),$(call latest_signoff,$(GRADE_CHIP_RUN),layout/final.def),build/signoff/$(GRADE_CHIP_RUN))
 endif
 IR_SHARE_CHIP ?= 2.0
 IR_SHARE_LANES ?= 1.0
@@ -248,7 +250,7 @@ check-power:
 
 check-ir:
 	mkdir -p $(CHECKS)
-	$(call check_ir_split,$(IR_CHIP_SIGNOFF)/report.json,$(IR_LANES_SIGNOFF)/report.json) 2>&1 | tee $(CHECKS)/ir.log
+	$(call check_ir_split,$(IR_CHIP_SIGNOFF)/report.json,$(IR_LANES_SIGNOFF)/report.json) 2>&1 | tee $(CHECKS)/ir$(GRADE_FILE).log
 
 check-current-density:
 	mkdir -p $(CHECKS)
@@ -288,7 +290,8 @@ check-grade-designs:
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
 CHECK_TARGETS := check-utilization $(call all_grades,check-flat-timing) $(call all_grades,check-clock-insertion) \
-  $(call all_grades,check-res-skew) check-scan check-x check-power $(call all_grades,check-power-target) check-pads \
+  $(call all_grades,check-res-skew) check-scan check-x $(call all_grades,check-power) \
+  $(call all_grades,check-power-target) check-pads \
   check-grade-designs
 
 .PHONY: checks
@@ -680,12 +683,13 @@ test-bench-faults: $(SCAN_KIT_CELLS)
 SHORT_PIXEL_OUT := $(CHECKS)/short_pixels
 SHORT_PIXEL_BOUND ?= 1096
 SHORT_PIXEL_LENGTHS ?= 1,2,4,8,14,15,16
-CHECK_TARGETS += check-short-pixels
+CHECK_TARGETS += $(call all_grades,check-short-pixels)
 
 # bound below T_min, log
 short_pixels = mkdir -p $(SHORT_PIXEL_OUT) $(dir $(2)) && \
   printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) tb/lrp_short_pixels_tb.sv > $(SHORT_PIXEL_OUT)/bench.f && \
   $(call SIM_LIST_RUN,$(SHORT_PIXEL_OUT)/bench.f,lrp_short_pixels_tb) +lengths=$(SHORT_PIXEL_LENGTHS) +bound=$(1) \
+    +period_ns=$(GRADE_PERIOD) \
     > $(2) 2>&1; status=$$?; \
   grep -E '^(PASS|FAIL) short_pixels' $(2); \
   grep -qE '^(PASS|FAIL) short_pixels:' $(2) || echo "FAIL short_pixels: no verdict (see $(2))"; \
@@ -696,7 +700,7 @@ short_pixels = mkdir -p $(SHORT_PIXEL_OUT) $(dir $(2)) && \
 
 .PHONY: check-short-pixels
 check-short-pixels: $(SCAN_KIT_CELLS)
-	$(call short_pixels,$(SHORT_PIXEL_BOUND),$(SHORT_PIXEL_OUT)/short_pixels.log)
+	$(call short_pixels,$(SHORT_PIXEL_BOUND),$(SHORT_PIXEL_OUT)/short_pixels$(GRADE_FILE).log)
 
 # The check with the bound below T_min at 1,000 cycles, under the measured cost
 .PHONY: test-short-pixels
