@@ -536,7 +536,7 @@ of its covers fails or has not run.
        ``make checks`` runs flat timing at both grades, and a failure test
        times a run at a period that it misses.
      - check-flat-timing at 6.667 ns on the 150 MHz runs; test-checks
-     - open
+     - closed
    * - F2
      - medium
      - The power target, the IR split and the current density check read the
@@ -551,7 +551,7 @@ of its covers fails or has not run.
        150 MHz figure.
      - check-power-target, check-power and check-short-pixels on the 150 MHz
        runs, with their existing failure tests
-     - open
+     - closed
    * - F3
      - medium
      - The chip's spares are 3.87% of 18,095 placed cells (70 islands) on the
@@ -565,7 +565,9 @@ of its covers fails or has not run.
        deviation. check-spares fails on a share outside 1.5 to 3% and on a
        distance over the level's reach.
      - check-spares on both levels' final DEFs, and test-spares with a share
-       and a reach over the bounds
+       and a reach over the bounds. Placement with eight-cell islands at a
+       100 um reach took 113 islands, over 5%, so the chip keeps its ten-cell
+       islands and misses both targets, listed in ``signoff/pending``
      - open
    * - F4
      - medium
@@ -584,7 +586,7 @@ of its covers fails or has not run.
        run's figures.
      - bench drops and counters at both grades, which close pixels by
        IDLE_CYCLES in CLK cycles; make board-timing from both runs
-     - open
+     - closed
    * - F5
      - low
      - The plan's CLK budget (pad 0.4 ns, chip tree 1.6 ns, partition 1.3 ns,
@@ -598,7 +600,7 @@ of its covers fails or has not run.
        the trees of the 1.3 layout.
      - check-clock-insertion on the 1.3 layout, which counts every register
        behind a delayed gate
-     - open
+     - closed
 
 The last two covers of the first review are now in place.
 
