@@ -69,9 +69,9 @@ another. In the table, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
    * - ``lrp_chip/lrp_chip_CORNER.lib``
      - timing model of the chip in func mode, timed on the corner's SPEF
      - ``flow/lrp_chip/handoff.tcl``
-   * - ``lrp_chip/lrp_chip_MODE.sdc``
-     - the chip's constraints in the mode, written out with the clock tree
-       propagated
+   * - ``lrp_chip/lrp_chip_MODE.sdc``, ``lrp_chip_MODE_150mhz.sdc``
+     - the chip's constraints in the mode at the 120 MHz and at the 150 MHz
+       grade, written out with the clock tree propagated
      - ``flow/lrp_chip/handoff.tcl`` from ``constraints/lrp_chip.sdc``
    * - ``lrp_chip/lrp_chip_pads.csv``
      - pad list and bond map, as in the pads and bond map notes
@@ -93,8 +93,9 @@ another. In the table, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
    * - ``lrp_lanes/lrp_lanes_CORNER.spef``
      - parasitics of the routed partition at the corner
      - the partition's sign-off run (``parasitics/CORNER.spef``)
-   * - ``lrp_lanes/lrp_lanes_MODE.sdc``
-     - the partition's constraints in the mode, clock CLK on ``clk``
+   * - ``lrp_lanes/lrp_lanes_MODE.sdc``, ``lrp_lanes_MODE_150mhz.sdc``
+     - the partition's constraints in the mode at each grade, clock CLK on
+       ``clk``
      - ``flow/lrp_chip/handoff.tcl`` from ``constraints/lrp_lanes.sdc``
    * - ``lrp_ptmon/lrp_ptmon.lef``, ``lrp_ptmon_CORNER.lib``,
        ``lrp_ptmon_model.v``
@@ -107,7 +108,9 @@ another. In the table, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
      - ``scripts/handoff_manifest.py``
 
 The chip's SDC files carry the clock names CLK, TS_CLK, SCLK, RES_CLK_DIV and
-RES_CLK.
+RES_CLK. Both grades share every other view, since they share the layout. The
+chip's Liberty views are timed at 120 MHz, and their arcs do not depend on the
+period.
 
 Parasitics
 ~~~~~~~~~~

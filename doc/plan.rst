@@ -1839,6 +1839,16 @@ Sign-off levels and names
      - ``signoff/lrp_chip.toml``
      - top, flat chip with pad ring
      - core logic, nine SRAMs, ``u_lanes``, ``u_ptmon``, pads
+   * - ``lrp_lanes-150mhz``, ``lrp_chip-150mhz``
+     - ``signoff/lrp_lanes_150mhz.toml``, ``signoff/lrp_chip_150mhz.toml``
+     - the same levels at the 150 MHz grade
+     - the same layouts, with ``CLK_PERIOD`` at 6.667 ns
+
+Both grades' configurations of a level include the specification's limits
+and a common part (``signoff/lrp_lanes_common.toml``,
+``signoff/lrp_chip_common.toml``), and differ in their modes' period and their
+design files. The 150 MHz design files are written from the 120 MHz ones by
+``scripts/grade_designs.py``, which runs the bench with CLK at 6.667 ns.
 
 The SDC clock names are CLK, TS_CLK, SCLK, RES_CLK_DIV and RES_CLK at the chip,
 and CLK on port ``clk`` in the partition. The mode names are func, shift and
