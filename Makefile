@@ -211,10 +211,11 @@ early-lanes: $(LANES)/3_place.def
 	$(SIGNOFF) run signoff/lrp_lanes.toml --early $(LANES)/3_place.def
 
 # SIGN-OFF
-# The project's own checks read the sign-off results of both levels, so they run last.
+# The project's own checks read the sign-off results of both levels, so they run last. Their failure
+# tests run whatever the checks gave.
 .PHONY: signoff-checks
 signoff-checks: signoff-chip
-	$(MAKE) checks test-checks
+	status=0; $(MAKE) checks || status=1; $(MAKE) test-checks || status=1; exit $$status
 signoff: signoff-checks
 
 # CONTINUOUS INTEGRATION
