@@ -1,1 +1,1 @@
-+revision=0200
++revision=0300
