@@ -161,7 +161,8 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a fresh clone of b27cb38 (this commit with later plan and
-integration notes) passed in 13 min 49 s, with the chip's bench at 150 MHz in it.
+integration notes) passed in 13 min 49 s, with the chip's bench at 150 MHz in it, and again on
+fee220c, which records this release, in 15 min 18 s.
 
 Not done
 --------
