@@ -47,18 +47,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=0300",
-      "+test=short +revision=0300",
-      "+test=basic +revision=0300",
-      "+test=sizes +revision=0300",
-      "+test=alternate +revision=0300",
-      "+test=separation +revision=0300",
-      "+test=tables +revision=0300",
-      "+test=drops +revision=0300",
-      "+test=registers +revision=0300",
-      "+test=resets +revision=0300",
-      "+test=spi_edge +revision=0300",
-      "+test=counters +revision=0300"
+      "+test=workload +revision=0400",
+      "+test=short +revision=0400",
+      "+test=basic +revision=0400",
+      "+test=sizes +revision=0400",
+      "+test=alternate +revision=0400",
+      "+test=separation +revision=0400",
+      "+test=tables +revision=0400",
+      "+test=drops +revision=0400",
+      "+test=registers +revision=0400",
+      "+test=resets +revision=0400",
+      "+test=spi_edge +revision=0400",
+      "+test=counters +revision=0400"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,18 +47,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=0300 +period_ns=6.667",
-      "+test=short +revision=0300 +period_ns=6.667",
-      "+test=basic +revision=0300 +period_ns=6.667",
-      "+test=sizes +revision=0300 +period_ns=6.667",
-      "+test=alternate +revision=0300 +period_ns=6.667",
-      "+test=separation +revision=0300 +period_ns=6.667",
-      "+test=tables +revision=0300 +period_ns=6.667",
-      "+test=drops +revision=0300 +period_ns=6.667",
-      "+test=registers +revision=0300 +period_ns=6.667",
-      "+test=resets +revision=0300 +period_ns=6.667",
-      "+test=spi_edge +revision=0300 +period_ns=6.667",
-      "+test=counters +revision=0300 +period_ns=6.667"
+      "+test=workload +revision=0400 +period_ns=6.667",
+      "+test=short +revision=0400 +period_ns=6.667",
+      "+test=basic +revision=0400 +period_ns=6.667",
+      "+test=sizes +revision=0400 +period_ns=6.667",
+      "+test=alternate +revision=0400 +period_ns=6.667",
+      "+test=separation +revision=0400 +period_ns=6.667",
+      "+test=tables +revision=0400 +period_ns=6.667",
+      "+test=drops +revision=0400 +period_ns=6.667",
+      "+test=registers +revision=0400 +period_ns=6.667",
+      "+test=resets +revision=0400 +period_ns=6.667",
+      "+test=spi_edge +revision=0400 +period_ns=6.667",
+      "+test=counters +revision=0400 +period_ns=6.667"
     ]
   },
   "spec": "doc/plan.rst",

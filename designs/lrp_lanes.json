@@ -59,12 +59,12 @@
     "instance": "dut.u_lanes",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=0300",
-      "+test=short +revision=0300",
-      "+test=basic +revision=0300",
-      "+test=tables +revision=0300",
-      "+test=registers +revision=0300",
-      "+test=resets +revision=0300"
+      "+test=workload +revision=0400",
+      "+test=short +revision=0400",
+      "+test=basic +revision=0400",
+      "+test=tables +revision=0400",
+      "+test=registers +revision=0400",
+      "+test=resets +revision=0400"
     ]
   },
   "spec": "doc/plan.rst",

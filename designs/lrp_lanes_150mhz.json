@@ -59,12 +59,12 @@
     "instance": "dut.u_lanes",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +revision=0300 +period_ns=6.667",
-      "+test=short +revision=0300 +period_ns=6.667",
-      "+test=basic +revision=0300 +period_ns=6.667",
-      "+test=tables +revision=0300 +period_ns=6.667",
-      "+test=registers +revision=0300 +period_ns=6.667",
-      "+test=resets +revision=0300 +period_ns=6.667"
+      "+test=workload +revision=0400 +period_ns=6.667",
+      "+test=short +revision=0400 +period_ns=6.667",
+      "+test=basic +revision=0400 +period_ns=6.667",
+      "+test=tables +revision=0400 +period_ns=6.667",
+      "+test=registers +revision=0400 +period_ns=6.667",
+      "+test=resets +revision=0400 +period_ns=6.667"
     ]
   },
   "spec": "doc/plan.rst",

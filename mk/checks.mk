@@ -515,7 +515,7 @@ test-grade-designs:
 	rm -rf $(GRADE_DESIGN_TESTS)
 	mkdir -p $(GRADE_DESIGN_TESTS)
 	cp designs/lrp_chip_150mhz.json designs/lrp_lanes_150mhz.json $(GRADE_DESIGN_TESTS)/
-	sed -i 's/+revision=0300/+revision=0200/' $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
+	sed -i 's/+revision=0400/+revision=0200/' $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
 	! cmp -s designs/lrp_chip_150mhz.json $(GRADE_DESIGN_TESTS)/lrp_chip_150mhz.json
 	$(call expect_fail,python3 scripts/grade_designs.py check --folder $(GRADE_DESIGN_TESTS),grade_designs_stale)
 

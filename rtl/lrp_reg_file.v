@@ -1,6 +1,6 @@
 // Host register file in the CLK domain.
 module lrp_reg_file #(
-  parameter [7:0] BASE_REVISION = 8'h03,
+  parameter [7:0] BASE_REVISION = 8'h04,
   parameter [3:0] METAL_REVISION = 4'h0
 ) (
   input  wire         clk,

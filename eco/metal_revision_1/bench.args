@@ -1,1 +1,1 @@
-+revision=0301
++revision=0401

@@ -1,1 +1,1 @@
-+revision=0300
++revision=0400
