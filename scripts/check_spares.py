@@ -77,7 +77,7 @@ parser.add_argument("--level", required=True)
 parser.add_argument("--placed", required=True, help="DEF of the placed database, which holds the spares as made")
 parser.add_argument("--def", dest="final", required=True, help="final DEF")
 parser.add_argument("--lef", nargs="+", required=True)
-parser.add_argument("--reach", type=float, required=True, help="microns from a logic cell to the nearest island")
+parser.add_argument("--reach", type=float, required=True, help="microns from a logic cell to the nearest spare of each kind")
 parser.add_argument("--share", type=float, nargs=2, metavar=("LOW", "HIGH"),
                     help="percent of the placed cells that the spares must lie within")
 parser.add_argument("--csv", help="list of the spares for the hand-off")
@@ -160,21 +160,28 @@ if not logic:
     fail(f"no placed logic cell in {arguments.final}")
 
 # DISTANCE
-# Centre of each logic cell to the centre of the nearest island's bounding box
-centres = []
-for island in islands:
-    boxes = [(spares[n][2], spares[n][3], spares[n][2] + masters[spares[n][0]][0], spares[n][3] + masters[spares[n][0]][1])
-             for n in spares if n.startswith(f"spare_{island}_") and spares[n][0] in masters]
-    centres.append(((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
-                    (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2))
-# The reach is judged in a straight line, and the wire that an ECO routes runs along x and y, so
-# that distance is given too.
+# Centre of each logic cell to the centre of the nearest spare of each reach kind, the farthest kind
+# counting. The reach is judged in a straight line, and the wire that an ECO routes runs along x and y,
+# so that distance is given too.
+REACH_KINDS = {"flop": ("flop",), "mux": ("mux",), "nand": ("nand",), "nor": ("nor",),
+               "inverter": ("inverter_a", "inverter_b")}
+points = {}
+for name, (master, status, x, y, orient) in spares.items():
+    match = NAME.match(name)
+    if not match or master not in masters:
+        continue
+    for kind, names in REACH_KINDS.items():
+        if match[2] in names:
+            points.setdefault(kind, []).append((x + masters[master][0] / 2, y + masters[master][1] / 2))
+for kind in REACH_KINDS:
+    if kind not in points:
+        failures.append(f"no spare of kind {kind}")
 worst, worst_name = 0.0, ""
 worst_routed, worst_routed_name = 0.0, ""
 beyond = 0
 for name, x, y in logic:
-    distance = min(math.hypot(x - cx, y - cy) for cx, cy in centres)
-    routed = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+    distance = max(min(math.hypot(x - px, y - py) for px, py in kind_points) for kind_points in points.values())
+    routed = max(min(abs(x - px) + abs(y - py) for px, py in kind_points) for kind_points in points.values())
     if distance > arguments.reach:
         beyond += 1
     if distance > worst:
@@ -182,7 +189,7 @@ for name, x, y in logic:
     if routed > worst_routed:
         worst_routed, worst_routed_name = routed, name
 if beyond:
-    failures.append(f"{beyond} logic cells lie farther than {arguments.reach:g} um from an island")
+    failures.append(f"{beyond} logic cells lie farther than {arguments.reach:g} um from a spare of some kind")
 
 share = 100 * len(spares) / (len(spares) + len(logic))
 if arguments.share and not arguments.share[0] <= share <= arguments.share[1]:
@@ -199,7 +206,8 @@ if arguments.csv:
 
 print(f"{arguments.level}: {len(islands)} islands, {len(spares)} spare cells of {area:.0f} um2, "
       f"{share:.2f}% of {len(spares) + len(logic)} placed cells")
-print(f"{arguments.level}: worst distance {worst:.1f} um ({worst_name}), centre of a logic cell to the centre of an island")
+print(f"{arguments.level}: worst distance {worst:.1f} um ({worst_name}), centre of a logic cell to the centre of "
+      f"the nearest spare of each kind")
 print(f"{arguments.level}: worst distance along x and y {worst_routed:.1f} um ({worst_routed_name})")
 for failure in failures[:20]:
     print(f"  {failure}")

@@ -9,12 +9,6 @@ read_db $::env(FLOW_IN).odb
 source flow/common/timing.tcl
 set block [ord::get_db_block]
 
-# SPARE CELLS
-set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
-set islands [spare_islands $spare_pitch $spare_offset $spare_stagger $spare_clearance $strips $spare_reach]
-global_connect
-puts "place: $islands spare islands"
-
 # PAD NETS
 # Each port joins its pad directly, and the board's 10 pF lies beyond what the output pads' Liberty allows,
 # so repair must not buffer between them.
@@ -39,6 +33,19 @@ estimate_parasitics -placement
 repair_design
 pair_revision_ties
 detailed_placement
+
+# SPARE CELLS
+# The islands go where the legal logic stands, with some reach in hand, and a second legalization moves
+# the logic off them. Cells that it moves out of reach get islands of their own.
+set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
+spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds [expr {$spare_budget - $spare_reserve}] \
+  $spare_plan_reach $spare_step $spare_clearance $strips
+detailed_placement
+set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_budget $spare_reach \
+  $spare_step $spare_clearance $strips]
+global_connect
+puts "place: $islands spare islands"
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -48,7 +55,7 @@ write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
 lassign [spare_distances] cells worst nearest
-puts [format "place: %d logic cells, worst distance to a spare island %.1f um (%s)" $cells $worst $nearest]
+puts [format "place: %d logic cells, worst distance to a spare of each kind %.1f um (%s)" $cells $worst $nearest]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max

@@ -45,7 +45,7 @@ write_verilog $::env(FLOW_OUT).v
 
 # REPORTS
 lassign [spare_distances] cells worst nearest
-puts [format "place: %d logic cells, worst distance to a spare island %.1f um (%s)" $cells $worst $nearest]
+puts [format "place: %d logic cells, worst distance to a spare of each kind %.1f um (%s)" $cells $worst $nearest]
 estimate_parasitics -placement
 report_design_area
 report_worst_slack -max
