@@ -180,10 +180,15 @@ handoff-lanes: gds-lanes abstract-lanes
 # each with THREADS cores. Their outputs are printed once both have ended.
 SIGNOFF_GRADES := signoff/NAME.toml signoff/NAME_150mhz.toml
 
+# RELEASE=1 applies sign-off's release bars to every level's runs: only the chip's own bench counts for
+# mutants, and no item may stand pending.
+RELEASE ?=
+SIGNOFF_BARS := $(if $(filter 1 yes,$(RELEASE)),--release)
+
 # level, logs folder
 signoff_grades = status=0; pids=""; \
   for config in $(subst NAME,$(1),$(SIGNOFF_GRADES)); do \
-    $(SIGNOFF) run $$config -j $(THREADS) > $(2)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
+    $(SIGNOFF) run $$config $(SIGNOFF_BARS) -j $(THREADS) > $(2)/signoff_$$(basename $$config .toml).log 2>&1 & pids="$$pids $$!"; \
   done; \
   for pid in $$pids; do wait $$pid || status=1; done; \
   for config in $(subst NAME,$(1),$(SIGNOFF_GRADES)); do cat $(2)/signoff_$$(basename $$config .toml).log; done; \

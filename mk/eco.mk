@@ -161,7 +161,7 @@ $(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(
 
 .PHONY: $(addprefix signoff-eco-,$(ECO_NAMES))
 $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json
-	$(SIGNOFF) run signoff/lrp_chip_$*.toml -j $(THREADS) --out build/signoff/eco_$*
+	$(SIGNOFF) run signoff/lrp_chip_$*.toml $(SIGNOFF_BARS) -j $(THREADS) --out build/signoff/eco_$*
 
 # TESTS OF THE STAGE'S CHECKS
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
