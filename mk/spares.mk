@@ -18,7 +18,7 @@ check-spares:
 	$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF),--csv build/lrp_lanes/spares.csv) \
 	  || status=1; \
 	$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,build/lrp_lanes/6_fill.def) || status=1; \
-	$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECK_CHIP_DEF),--csv build/lrp_chip/spares.csv) \
+	$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECK_CHIP_DEF),--csv build/lrp_chip/spares.csv) \
 	  || status=1; \
 	exit $$status
 
@@ -32,8 +32,8 @@ test-spares:
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECKS)/tests/spare_moved.def),spares_moved)
 	sed -e 's/ ( spare_000_nand A )//' -e 's/^\( *- spare_001_low \)/\1( spare_000_nand A ) /' $(CHECK_CHIP_DEF) \
 	  > $(CHECKS)/tests/spare_rewired.def
-	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECKS)/tests/spare_rewired.def) \
+	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/spare_rewired.def) \
 	  --share 0 100 --reach 1000,spares_rewired)
-	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/3_place.def,$(CHECKS)/tests/missing.def),spares_missing_def)
+	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/missing.def),spares_missing_def)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)

@@ -336,17 +336,54 @@ proc spare_logic_names {} {
   return $names
 }
 
+# Points that the islands must reach beside the placed logic, in database units: the core's edge in front
+# of each pad whose name matches, where the clock tree script later sets cells
+proc spare_later_points {patterns depth} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {round($depth * $dbu / 2)}]
+  set points {}
+  foreach inst [$block getInsts] {
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x >= [$core xMax]} {
+      lappend points [expr {[$core xMax] - $inset}] $y
+    } elseif {$x <= [$core xMin]} {
+      lappend points [expr {[$core xMin] + $inset}] $y
+    } elseif {$y >= [$core yMax]} {
+      lappend points $x [expr {[$core yMax] - $inset}]
+    } else {
+      lappend points $x [expr {[$core yMin] + $inset}]
+    }
+  }
+  if {![llength $points]} {
+    error "spares: no pad matches $patterns"
+  }
+  return $points
+}
+
 # ISLANDS FROM THE PLACED LOGIC
 # Islands are chosen from the legally placed logic, so that every logic cell lies within reach microns of
 # a spare of each reach kind. The candidates are places in every row, step microns apart, where the small
 # island keeps the clearance from macros and blockages, stays off fixed cells and other islands and out
-# of the given boxes. Cells that the block's islands already reach count as reached, so a second call
+# of the given boxes. The later points count as cells. Cells that the block's islands already reach count
+# as reached, so a second call
 # adds islands only where the first ones fall short, numbered after them and within the same budget.
 # A greedy cover takes, in turn, the candidate that reaches the most cells not yet reached, and an island
 # whose cells all lie within reach of another island is dropped again. The islands that serve the most
 # cells, each counting the cells to which it is nearest, become large where the room allows, until the
-# budget of spare cells is spent. Returns the number of islands.
-proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearance clear_boxes} {
+# budget of spare cells is spent. Islands added to those in place stay small. Returns the number of
+# islands.
+proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearance clear_boxes later_points} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -395,7 +432,7 @@ proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearanc
   }
 
   # LOGIC IN BINS
-  set cells [spare_logic_centres]
+  set cells [concat [spare_logic_centres] $later_points]
   set count [expr {[llength $cells] / 2}]
   if {!$count} {
     error "spares: no placed logic cell to reach"
@@ -628,7 +665,7 @@ proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearanc
   }}} $kept]
   set large_islands {}
   foreach number $ranked {
-    if {$spares + $large_count - $small_count > $budget} break
+    if {$existing || $spares + $large_count - $small_count > $budget} break
     if {![lindex $candidates $number 8]} continue
     lappend large_islands $number
     incr spares [expr {$large_count - $small_count}]

@@ -37,7 +37,7 @@ $(CHIP)/hash/%: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 chip_cts_inputs := $(CHIP)/3_place.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
-  flow/lrp_chip/cts.tcl flow/lrp_chip/test_hold.tcl
+  flow/lrp_chip/cts.tcl flow/lrp_chip/test_hold.tcl flow/common/spares.tcl
 chip_route_inputs := $(CHIP)/4_cts.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
   flow/lrp_chip/route.tcl
 chip_eco_inputs := $(CHIP)/5_route.odb $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \

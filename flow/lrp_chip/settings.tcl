@@ -67,17 +67,18 @@ set scan_chains 8
 # SPARE CELLS
 # Islands are chosen once the logic is placed, with every logic cell within the plan's reach of a spare
 # of each kind, which leaves room for legalization. Cells that legalization then moves beyond the reach
-# get islands from the reserve. The tree and repair add cells later, mostly beside those that they serve.
-# The budget is 2.8% of release-6's 17,395 final logic cells. The strip in front of the RES pads stays
+# get islands from the reserve, as do those that the tree and the test-mode hold repair add out of reach.
+# The budget is 2.85% of release-6's 17,395 final logic cells. The strip in front of the RES pads stays
 # free for the pad multiplexers, delay cells and pad registers that the clock tree script sets there.
-set spare_budget 500
-set spare_reserve 12
-set spare_plan_reach 96
-set spare_reach 99
+set spare_budget 510
+set spare_reserve 18
+set spare_plan_reach 95
+set spare_reach 98
 set spare_step 20
 set spare_clearance $row_halo
 set spare_pad_patterns {u_pad_RES_*}
 set spare_pad_depth 40
+set spare_later_pads {u_pad_RES_CLK}
 
 # CLOCK TREE
 set cts_cluster_size 8

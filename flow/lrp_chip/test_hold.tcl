@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/lrp_chip/settings.tcl
 source flow/lrp_chip/views.tcl
+source flow/common/spares.tcl
 
 read_db $::env(FLOW_IN).odb
 set ::clock_tree_built 1
@@ -31,6 +32,18 @@ check_placement -verbose
 estimate_parasitics -placement
 puts [format "test_hold: %s mode, hold %.3f ns after, setup %.3f ns, %d cells added" $::env(SIGNOFF_MODE) \
   [worst_slack -min] [worst_slack -max] $added]
+
+# SPARE CELLS
+# The tree and the repairs add cells, some in channels that no island reaches. They get islands from what
+# is left of the budget.
+set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
+set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_budget $spare_reach \
+  $spare_step $spare_clearance $strips {}]
+global_connect
+detailed_placement
+lassign [spare_distances] cells worst nearest
+puts [format "test_hold: %d spare islands, %d logic cells, worst distance to a spare of each kind %.1f um (%s)" \
+  $islands $cells $worst $nearest]
 
 write_db $::env(FLOW_OUT).odb
 write_def $::env(FLOW_OUT).def
