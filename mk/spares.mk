@@ -23,7 +23,7 @@ check-spares:
 	exit $$status
 
 # One spare moved by a site, one spare input moved to the next island's tie net (with the targets opened,
-# since the chip misses them), a missing DEF, and the partition held to a higher share and a shorter reach
+# so that only the wiring is judged), a missing DEF, and the partition held to a higher share and a shorter reach
 .PHONY: test-spares
 test-checks: test-spares
 test-spares:

@@ -179,11 +179,13 @@ for kind in REACH_KINDS:
 worst, worst_name = 0.0, ""
 worst_routed, worst_routed_name = 0.0, ""
 beyond = 0
+far = []
 for name, x, y in logic:
     distance = max(min(math.hypot(x - px, y - py) for px, py in kind_points) for kind_points in points.values())
     routed = max(min(abs(x - px) + abs(y - py) for px, py in kind_points) for kind_points in points.values())
     if distance > arguments.reach:
         beyond += 1
+        far.append((distance, name, x, y))
     if distance > worst:
         worst, worst_name = distance, name
     if routed > worst_routed:
@@ -209,6 +211,8 @@ print(f"{arguments.level}: {len(islands)} islands, {len(spares)} spare cells of 
 print(f"{arguments.level}: worst distance {worst:.1f} um ({worst_name}), centre of a logic cell to the centre of "
       f"the nearest spare of each kind")
 print(f"{arguments.level}: worst distance along x and y {worst_routed:.1f} um ({worst_routed_name})")
+for distance, name, x, y in sorted(far, reverse=True)[:20]:
+    print(f"  beyond the reach: {name} at {x:.1f} {y:.1f}, {distance:.1f} um")
 for failure in failures[:20]:
     print(f"  {failure}")
 if len(failures) > 20:
