@@ -90,7 +90,8 @@ layout, and a net such as ``net:_03415_`` may be named where no register pin rea
 The rules for spares:
 
 * A kind is the suffix of the spare's name (``nand``, ``nor``, ``inverter``, ``mux``, ``and_or``,
-  ``buffer``, ``flop``). ``inverter`` takes either of an island's two.
+  ``buffer``, ``flop``). ``inverter`` takes either of a large island's two. At the chip, ``and_or`` and
+  ``buffer`` stand only in the three large islands, so a fix that needs them may reach farther.
 * A spare is free while every input is on its own island's ``spare_NNN_low`` net and its output is
   open. Spares inside the partition are not used by the chip's stage.
 * Gates are taken one at a time, the one with the most pins already placed first. Each takes the free

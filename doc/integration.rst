@@ -287,9 +287,11 @@ Spare cells and metal revision
 ------------------------------
 
 Both levels carry islands of spare cells, so that a late fix can be made in
-metal alone. An island is one row of abutted cells, one of each kind in the
-table below, and the islands are spread over the standard-cell area of each
-level, in the chip round the SRAMs and in the channels too. The cells are
+metal alone. An island is one row of abutted cells. The partition's islands
+hold ten cells each on a grid. The chip's were chosen from its placed logic,
+so that every logic cell lies within about 100 um of a spare flop, mux, NAND,
+NOR and inverter. Most hold those five and a tie-low cell, and a few in the
+densest logic hold ten (table below). The cells are
 named ``spare_NNN_KIND`` at the level that owns them, which is
 ``u_lanes/spare_NNN_KIND`` in the flat chip. NNN numbers the islands of a level
 row by row from the south-west, starting at 000.
@@ -297,7 +299,8 @@ row by row from the south-west, starting at 000.
 - Every input, the flop's clock and reset included, is on the island's own
   tie-low net ``spare_NNN_low``, and every output is open. The flop is held in
   reset, so its Q is a known 0, and it is on no scan chain.
-- The islands are placed as fixed cells before global placement. Their cells,
+- The islands are placed as fixed cells during placement, before the clock
+  tree (the chip adds a few after its test-mode hold repair). Their cells,
   flops included, and their tie nets are dont_touch, so no repair, clock tree or
   fill stage moves or uses them. The flops' clock pins are on a tie net, so the
   clock tree builder never takes them for sinks. An ECO clears dont_touch on

@@ -1086,136 +1086,172 @@ Spare cells
 -----------
 
 Both levels carry islands of spare cells, so that a late fix can be made in
-metal alone. An island is one row of ten abutted cells, chosen for the fixes
-that this design is likely to need: a changed condition, an inverted or
-gated enable, a selected source, a stronger drive and one more register.
+metal alone. Every logic cell must lie within about 100 um of a spare flop,
+mux, NAND, NOR and inverter, and the spares must be 1.5 to 3% of the placed
+cells of each level. The reach is measured from the centre of each logic cell
+(fill, decap, antenna cells and the spares excluded) to the centre of the
+nearest spare of each of those five kinds, the farthest kind counting.
+
+Island content
+~~~~~~~~~~~~~~
+
+The kinds come from the fixes that this design has needed so far and the ones
+it is likely to need. Metal revision 1 moved a revision bit to the other cell of
+its tie pair and took no spare. The IRQ_DISABLE trial took a flop, a mux, a NOR
+and an inverter of one island (eco-trial-1). A NAND gives the other polarity of
+a two-input gate, and a tie-low cell holds the island's own inputs. These six
+cells form the small island, 28.8 um long. The large island adds an and-or
+gate, a tie-high cell, a second inverter and a 4x buffer, two cells at each
+end, so that the six kinds stand at the same places in both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 26 52
+   :widths: 22 26 14 38
 
    * - kind
      - master
+     - islands
      - use
-   * - ``nand``, ``nor``
-     - sg13g2_nand2_1, sg13g2_nor2_1
-     - two-input gates of both polarities
-   * - ``inverter_a``, ``inverter_b``
-     - sg13g2_inv_1
-     - polarity changes, two to an island
    * - ``mux``
      - sg13g2_mux2_1
+     - all
      - a new select between two sources
-   * - ``and_or``
-     - sg13g2_a21o_1
-     - an added term in an enable or a clear
-   * - ``buffer``
-     - sg13g2_buf_4
-     - a strong driver for a longer or heavier net
+   * - ``nand``, ``nor``
+     - sg13g2_nand2_1, sg13g2_nor2_1
+     - all
+     - two-input gates of both polarities
    * - ``flop``
      - sg13g2_sdfrbpq_1
+     - all
      - the scan flop with asynchronous reset that the scan swap uses
-   * - ``tie_low``, ``tie_high``
-     - sg13g2_tielo, sg13g2_tiehi
-     - constants for the island's own inputs and for a fix
+   * - ``inverter_a``
+     - sg13g2_inv_1
+     - all
+     - a polarity change
+   * - ``tie_low``
+     - sg13g2_tielo
+     - all
+     - the constant on the island's own inputs
+   * - ``and_or``, ``tie_high``, ``inverter_b``, ``buffer``
+     - sg13g2_a21o_1, sg13g2_tiehi, sg13g2_inv_1, sg13g2_buf_4
+     - large
+     - an added term, a constant 1, a second inversion and a strong driver
 
-An island is 39.36 x 3.78 um (148.8 um²). Its cells are named
-``spare_<NNN>_<kind>``, with the island number ``NNN`` counted from 000 row by
-row from the south-west, and its tie nets are ``spare_<NNN>_low`` and
-``spare_<NNN>_high``. At the chip the partition's own islands appear as
+``lrp_lanes`` keeps its ten-cell islands in the order of release-6 (nand, nor,
+inverter, ties, inverter, mux, and-or, buffer after the flop), 39.36 um long.
+
+Cells are named ``spare_<NNN>_<kind>`` and their tie nets ``spare_<NNN>_low``
+and ``spare_<NNN>_high``, with the island number ``NNN`` counted from 000 row by
+row from the south-west. Islands added by a later pass (below) are numbered
+after the first ones. At the chip the partition's own islands appear as
 ``u_lanes/spare_...``. The ECO stage finds the spares by this prefix, and
 ``make check-spares`` lists them with master, place and orientation in
 ``build/lrp_chip/spares.csv`` and ``build/lrp_lanes/spares.csv``.
 
 Every input of an island, the flop's CLK and RESET_B included, is on its
 ``spare_<NNN>_low`` net, so the flop is held in reset and its Q is a known 0.
-Every other output is open, and no spare flop is on a scan chain (the scan
-stitch skips the ``spare_`` names). The tie_high cell drives only its own net.
+Every other output is open, and no spare flop is on a scan chain. The
+tie_high cell of a large island drives only its own net. The islands are
+FIXED, and cells and tie nets are dont_touch. Their clock pin is on a tie
+net, so the tree builder never sees them. Repair, the tree, routing, the ECO
+stage and fill leave them where they are. ``make check-spares`` holds each
+level's final DEF to the spares of the database where they were completed
+(master, place, orientation, FIXED, tie nets, open outputs, no scan chain),
+and fails on a moved or rewired spare.
 
-The islands are placed by ``flow/common/spares.tcl`` right after the placement
-stage reads its database, ahead of the first global placement. They are
-FIXED, and cells and tie nets are dont_touch, flops included: their clock pin
-is on a tie net, so the tree builder never sees them. Repair, the tree, the
-test-mode hold repair, routing, the ECO stage and fill leave them where they
-are. ``make check-spares`` holds each level's final DEF to the spares of its
-placed database (master, place, orientation, FIXED, tie nets, open outputs, no
-scan chain) and fails on a moved or rewired spare.
+Chip islands from the placed logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Grid
-~~~~
+Release-6 put ten-cell islands on a grid of 180 x 160 um with a reach of
+140 um, and missed both targets (70 islands, 3.87% of the placed cells, worst
+reach 119.4 um). The chip's logic does not fill its core. It lies in the rows
+between the SRAMs, the partition and the pad ring, in bands of very different
+density, so a grid puts islands where there is no logic and leaves gaps where
+the macros cut the rows short. A 100 um reach over every row asked for about
+120 islands.
 
-The islands stand on a grid over the standard-cell area, in microns from the
-core's south-west corner, set per level in its settings. A grid point takes
-the nearest legal place within half a pitch, off macros, their 4 um halo,
-placement blockages and the pad strips below. Then every point of the rows
-that is still farther from an island than the level's reach gets one more,
-inside a soft-blocked channel only where nothing outside reaches.
+We therefore choose the islands from the placed logic
+(``spare_cover`` in ``flow/common/spares.tcl``). After the placement stage's
+repair and legalization, every row offers a candidate place every 20 um, off
+the macros with their 4 um halo and out of the 40 um strip in front of the
+RES pads, which is kept for the pad multiplexers, the RES_CLK delay cell and
+the pad registers. A greedy cover takes, in turn, the candidate that reaches
+the most logic cells not yet reached within 95 um of each of its five kinds,
+first outside the soft-blocked channels between the macros and then inside
+them. An island whose cells all lie within reach of others is dropped. The
+place in front of the RES_CLK pad counts as a cell, since the clock tree
+script sets its delay cells there later.
 
-- ``lrp_lanes``: a square grid of 132 um from 66 um. The half-diagonal,
-  93 um, bounds the distance, and no island needs adding.
-- ``lrp_chip``: a staggered grid of 180 x 160 um from 90, 80 um, with a reach
-  of 140 um. A 100 um reach over every row asked for about 120 islands
-  (5.5% of the cells), because the macros and channels cut the rows into
-  many pieces. The 40 um strip in front of the RES pads is left free for the
-  pad multiplexers, the RES_CLK delay cell and the pad registers, whose data-to-clock
-  skew at the pads has the least margin of the chip's budgets.
+Legalization then moves the logic off the islands. A second pass adds small
+islands for cells that it moved beyond 98 um, and the same pass runs again
+after each test-mode hold repair, for the tree's and the repair's cells. The
+budget is 510 spare cells, 2.85% of release-6's 17,395 final logic cells. The
+islands that serve the most logic cells (each cell counted at its nearest
+island) become large while the budget allows and the row has room.
 
-The distance is measured on the final DEF, from the centre of each logic cell
-(fill, antenna cells and the spares themselves excluded) to the centre of the
-nearest island, in a straight line and along x and y, which is the way an
-ECO's wire runs. The figures are those of the release run release-2, which release-3 repeats.
+The layout of chip-spares-2 gives this distribution, where the bands are
+bounded by the macros (west of the timestamp SRAMs, south of them and of the
+partition, the middle between them, north of the partition and east of it):
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 40 30 30
+
+   * - band
+     - logic cells
+     - islands
+   * - south (pad registers, sequencer, phase generator, register file)
+     - 8,702
+     - 32
+   * - middle (between the SRAM columns and the partition)
+     - 4,505
+     - 23
+   * - north (score SRAMs, drain and refine)
+     - 2,542
+     - 16
+   * - west (timestamp capture and FIFO)
+     - 1,021
+     - 6
+   * - east (RES pad strip and the weight SRAM)
+     - 87
+     - 5
+
+The sparse east band takes five islands for 87 cells, which is why most
+islands are small. The greedy cover found 80 islands, and the passes after
+legalization and hold repair added 2. Three islands are large.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - figure
      - ``lrp_lanes``
      - ``lrp_chip`` (own cells)
    * - islands
-     - 36 (36 on the grid)
-     - 67 (58 on the grid, 9 added)
+     - 36 on a 132 um grid
+     - 82 (3 large, 79 small)
    * - spare cells
      - 360
-     - 670
-   * - spare area
-     - 5,356 um²
-     - 9,968 um²
+     - 504
    * - share of placed cells
-     - 1.85% of 19,470
-     - 3.03% of 22,122
+     - 1.79% of 20,073
+     - 2.88% of 17,504
    * - worst distance, straight
-     - 92.1 um
-     - 120.0 um
-   * - worst distance, along x and y
-     - 130.3 um
-     - 169.4 um
+     - 99.0 um
+     - 97.8 um
 
-The chip's worst cells lie in the bottom rows next to the south pads and at
-the core's west edge, where the macros leave short pieces of row. The chip's
-share is at the top of the 1.5 to 3% that we aimed at, and its reach is 20%
-over the 100 um aim in a straight line, which is what the 140 um reach of the
-grid gives. The utilization check and the floorplan checks count the spares
-apart (Utilization above).
+The figures are those of chip-spares-2. The partition keeps its grid, whose
+half-diagonal of 93 um bounds the distance to an island's centre, and whose
+worst cell lies 99.0 um from the farthest of its five kinds.
+``doc/images/lrp_chip_spares.png`` and ``doc/images/lrp_lanes_spares.png``
+show each level's islands with their reach.
 
-Sign-off judges the spares like any other cell (chip-spares-1, release-2):
-
-- Structure, equivalence and the RTL comparison pass with no entry for them.
-  Their open outputs and tied inputs are not reported.
-- The electrical check passes, although each tie_low net has 18 pins against
-  the library's fanout limit of 8, which repair leaves alone (RSZ-9918).
-- No timed endpoint is added, since every pin of a spare flop is constant.
-- DRC and LVS of both levels pass with the islands.
-- Their open outputs carry no parasitics, so the flat checks, the hand-off and
-  the timing page leave them out of their search for routed nets without
-  parasitics, as they do the idle tie cells of the revision.
-
-Against release-1, the spares and the new register cost the chip 0.069 ns of
-setup at slow (+0.286 ns on the SPI_MOSI input, against +0.355 ns) and 0.019 ns
-of hold (+0.063 ns against +0.082 ns, in shift at fast), and the partition
-0.008 ns of hold. None of these paths passes through an island. They come from
-the changed placement. The RES skew at slow improved to 0.850 ns, and every
-insertion delay stayed below 3.1 ns.
+Sign-off judges the spares like any other cell. Structure, equivalence and
+the RTL comparison pass with no entry for them, and their open outputs and
+tied inputs are not reported. No timed endpoint is added, since every pin of
+a spare flop is constant. Their open outputs carry no parasitics, so the flat
+checks, the hand-off and the timing page leave them out of their search for
+routed nets without parasitics, as they do the idle tie cells of the revision.
 
 Revision ties
 ~~~~~~~~~~~~~
