@@ -37,3 +37,26 @@ test-spares:
 	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/missing.def),spares_missing_def)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)
+
+# SPARE MAPS
+# Each level's final DEF drawn with its spare islands, a circle of the reach round each island and every
+# logic cell that lies beyond it. The same distance rule as check-spares gives the count printed.
+PYTHON_EXE ?= python3
+
+# level, DEF, picture
+spare_map = $(PYTHON_EXE) scripts/spare_map.py --level $(1) --def $(2) --lef $(CHECK_LEFS) --reach $(SPARE_REACH) \
+  --output $(3)
+
+.PHONY: spare-maps
+spare-maps:
+	$(call spare_map,lrp_chip,build/lrp_chip/6_final.def,doc/images/lrp_chip_spares.png)
+	$(call spare_map,lrp_lanes,build/lrp_lanes/6_final.def,doc/images/lrp_lanes_spares.png)
+
+# A missing DEF, and the partition with its spares renamed, so that it holds none
+.PHONY: test-spare-maps
+test-checks: test-spare-maps
+test-spare-maps:
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call spare_map,lrp_chip,$(CHECKS)/tests/missing.def,$(CHECKS)/tests/spare_map.png),spare_map_missing_def)
+	sed 's/^\( *- \)spare_/\1unused_/' $(CHECK_LANES_DEF) > $(CHECKS)/tests/no_spares.def
+	$(call expect_fail,$(call spare_map,lrp_lanes,$(CHECKS)/tests/no_spares.def,$(CHECKS)/tests/spare_map.png),spare_map_no_spares)
