@@ -1243,8 +1243,14 @@ legalization and hold repair added 2. Three islands are large.
 The figures are those of chip-spares-2. The partition keeps its grid, whose
 half-diagonal of 93 um bounds the distance to an island's centre, and whose
 worst cell lies 99.0 um from the farthest of its five kinds.
-``doc/images/lrp_chip_spares.png`` and ``doc/images/lrp_lanes_spares.png``
-show each level's islands with their reach.
+The spare maps ``doc/images/lrp_chip_spares.png`` and
+``doc/images/lrp_lanes_spares.png`` show each level's islands with a circle of
+the reach round each, and would mark any cell beyond it in red. They are
+generated from the final DEFs by ``scripts/spare_map.py`` (``make
+spare-maps``).
+
+.. image:: images/lrp_chip_spares.png
+   :width: 100%
 
 Sign-off judges the spares like any other cell. Structure, equivalence and
 the RTL comparison pass with no entry for them, and their open outputs and
