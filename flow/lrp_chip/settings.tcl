@@ -92,6 +92,8 @@ set sram_capture_delays {
 }
 # Hold into the SRAMs' data and address pins needs this margin at the fast corner.
 set hold_margin 0.1
+# Extra test-mode hold margin on the timestamp inputs, in ns (see the test-mode hold script)
+set timestamp_hold_extra 0.05
 
 # ROUTING
 set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}

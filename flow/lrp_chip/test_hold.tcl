@@ -16,6 +16,13 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
+
+# The timestamp inputs are repaired against a minimum input delay below their budget. Routing and the
+# metal fill slow their capture registers' clock, which passes about ten levels of the TS_CLK tree, more
+# than their data, and took 0.08 ns of the repair's margin on the 6.667 ns layout. Their functional
+# setup against TS_CLK has over 2 ns to spare.
+set_input_delay -clock CLK -min [expr {-$timestamp_hold_extra}] [get_ports {TS_D[*] TS_VLD}]
+
 estimate_parasitics -placement
 puts [format "test_hold: %s mode, hold %.3f ns before" $::env(SIGNOFF_MODE) [worst_slack -min]]
 repair_timing -hold -hold_margin $hold_margin
