@@ -667,3 +667,14 @@ so a tester may pulse it between capture clocks with CLK stopped. Only the
 words stored in ``ts_fifo`` and the SRAM contents are kept, and no word, record,
 count or FIFO pointer acts after such a pulse. The 4-cycle minimum of the
 Resets section applies in operation.
+
+A tester applies each input at a programmed time in the cycle, to within its
+edge placement accuracy, and strobes each output at a programmed time. The
+window for each data pin, taken from the constraints of the test modes, is
+given in the board timing sheet of each grade (section Test ports). TEST_MODE
+stays at 1 for the whole test. SCAN_EN and RST_N are constant within shift
+and within capture, so the timing of those modes does not cover their changes.
+They may change only while CLK is stopped, or from 2 ns to 16 ns after a CLK
+rising edge at the pins. A change at the edge itself reaches some scan flops
+and reset pins before their clock edge does, by up to 1.14 ns at slow on the
+layout of release 1.3 (run chip-margins-1).

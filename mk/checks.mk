@@ -444,14 +444,21 @@ board-timing-grade:
 
 # TESTS OF THE TIMING RECORDS
 # The sheet must refuse a partition's run and an interface specification that no longer states the
-# reset length, the counts a run without parasitics, and the tree figures a missing partition view.
+# reset length or when SCAN_EN and RST_N may change in the test modes, the counts a run without
+# parasitics, and the tree figures a missing partition view.
 .PHONY: test-timing-records
+test-checks: test-timing-records
 test-timing-records:
 	mkdir -p $(CHECKS)/tests
 	sed 's/must stay low for at least/must be low for/' doc/interface.rst > $(CHECKS)/tests/interface_no_reset.rst
 	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
 	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --interface $(CHECKS)/tests/interface_no_reset.rst \
 	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_reset_rule)
+	sed 's/They may change only while/They may change while/' doc/interface.rst > $(CHECKS)/tests/interface_no_test_pins.rst
+	! cmp -s doc/interface.rst $(CHECKS)/tests/interface_no_test_pins.rst
+	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
+	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --interface $(CHECKS)/tests/interface_no_test_pins.rst \
+	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_test_pin_rule)
 	$(call expect_fail,python3 scripts/board_timing.py --run $(CHECK_LANES_SIGNOFF) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
 	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --out $(CHECKS)/tests/board_timing.rst,board_timing_partition_run)
 	$(call expect_fail,$(call exception_cover,func,,$(CHECKS)/tests/missing.spef),exception_cover_missing_spef)

@@ -151,6 +151,16 @@ def rules(path, periods):
     return found, float(skew.group(1))
 
 
+def held_pin_rule(path):
+    """When the tester may change the pins that the test modes hold constant."""
+    text = re.sub(r"\s+", " ", read(path).replace("``", ""))
+    match = re.search(r"SCAN_EN and RST_N are constant within shift and within capture.*? They may change only while "
+                      r"CLK is stopped, or from ([\d.]+) ns to ([\d.]+) ns after a CLK rising edge at the pins", text)
+    if not match:
+        fail(f"{path} no longer states when SCAN_EN and RST_N may change in the test modes")
+    return float(match.group(1)), float(match.group(2))
+
+
 # RES SKEW
 # scripts/res_skew.tcl times the flat chip on the run's own netlist and parasitics.
 
@@ -223,6 +233,19 @@ def budget(delays, port_patterns, kind):
     return f"output delay max {high:g}, min {low:g} ns against {clock} {edge}"
 
 
+def tester_window(delays, mode):
+    """The one window (min, max) in ns after CLK rising that every port's budget gives in a test mode."""
+    windows = set()
+    for port, values in delays.items():
+        sides = {side: (value, clock, edge) for side, value, clock, edge in values}
+        if set(sides) != {"min", "max"} or {found[1:] for found in sides.values()} != {("CLK", "rising")}:
+            fail(f"{port} has no budget against CLK rising in the {mode} mode")
+        windows.add((sides["min"][0], sides["max"][0]))
+    if len(windows) != 1:
+        fail(f"the ports' budgets differ in the {mode} mode, so no one tester window can be given")
+    return windows.pop()
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
@@ -252,6 +275,7 @@ def main():
     outputs = port_delays(held["func"], "output")
     found = clocks(run, "func", corners["func"]["slow"], held["func"])
     spec_rules, skew_limit = rules(args.interface, {clock: found[clock]["period"] for clock in ("CLK", "TS_CLK")})
+    held_window = held_pin_rule(args.interface)
     skews = {"slow": skew(args.skew[0], run, args.period), "fast": skew(args.skew[1], run, args.period)}
 
     timed = report.get("inputs", {}).get(args.sdc)
@@ -380,6 +404,23 @@ def main():
                      "constraints hold some pins constant in each mode, so no path from them is timed ("
                      + "; ".join(phrases) + "). The scan-out paths start inside the partition, whose Liberty view "
                      "stands in for it in the run.")
+    windows = {mode: (tester_window(port_delays(held[mode], "input"), mode),
+                      tester_window(port_delays(held[mode], "output"), mode)) for mode in ("shift", "capture")}
+    if windows["shift"] != windows["capture"]:
+        fail("the budgets of shift and capture differ, so no one tester window can be given")
+    (in_min, in_max), (out_min, out_max) = windows["shift"]
+    strobe_end = f"{period + out_min:g} ns after it" + (", the next rising edge" if out_min == 0 else "")
+    out += paragraph("A tester applies each input at a programmed time in the cycle, to within its edge placement "
+                     "accuracy, and strobes each output at a programmed time. These budgets hold for a test program "
+                     f"that changes every input from {in_min:g} ns to {in_max:g} ns after a CLK rising edge at the "
+                     f"pins ({100 * in_max / period:g}% of the cycle), its edge placement accuracy included, and "
+                     f"strobes every output from {period - out_max:g} ns after a rising edge to {strobe_end}. A "
+                     "program that places an input edge at the rising edge itself must keep its placement error "
+                     "after that edge.")
+    out += paragraph(f"TEST_MODE stays at 1 for the whole test. SCAN_EN and RST_N may change only while CLK is "
+                     f"stopped, or from {held_window[0]:g} ns to {held_window[1]:g} ns after a CLK rising edge at the "
+                     "pins, as the interface specification states (section Test modes), because the constraints "
+                     "time neither of them in the modes that hold them.")
 
     # RESET AND FIRST ACCESS
     out += ["Reset and first access", "----------------------", ""]
