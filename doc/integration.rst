@@ -267,7 +267,10 @@ All loads are 10 pF. Delays are at the chip pins, against the clock named.
    * - all ports, test modes
      - CLK
      - 40 ns
-     - 40% of the period outside the chip, in and out
+     - 40% of the period outside the chip, in and out. The tester's window
+       for each pin is in the board timing sheets (section Test ports), and
+       the one for SCAN_EN and RST_N in the interface specification (section
+       Test modes)
 
 Test mode and scan
 ------------------
@@ -368,9 +371,10 @@ Known limitations
   records show where.
 - Configuration or weight tables written while pixels are in flight may apply
   to them or not, so hosts write them between bursts.
-- The SPI input margin at slow (+0.355 ns of setup on SPI_MOSI in the
-  release sign-off, release-1) rests on the delay cells at the SCLK root, and
-  the test-mode hold delay on SPI_MOSI comes out of it.
+- The SPI input margin at slow rests on the delay cells at the SCLK root, and
+  the test-mode hold delay on SPI_MOSI comes out of it. Release 1.3 keeps
+  +0.055 ns of setup on SPI_MOSI (release-6), and the same placement with the
+  SPI registers' test clock shortened keeps +0.343 ns (chip-margins-1).
 - The RES data-to-clock skew is 0.94 ns at slow against its 1.0 ns limit
   (release-1), because the bits leave their registers at different places.
 - The chip's Activ and GatPoly densities lie 2.1 and 1.9 points above the

@@ -1427,7 +1427,10 @@ Timing of the 6.667 ns layout
 The same groups, on the layout closed at 6.667 ns and timed at that period
 (run grades-1-chip-150mhz, func, slow). Every CLK group keeps 0.19 ns or more.
 The smallest slack of all is the SPI_MOSI path, which SCLK's board budget sets
-and the test modes' hold delay on the same pin takes from, at both grades.
+and the test modes' hold delay on the same pin takes from, at both grades. With
+no delay cell in front of the SCLK mux's test input it keeps +0.343 ns on the
+same placement, and the CLK groups are then the smallest at 150 MHz
+(chip-margins-1).
 
 .. list-table::
    :header-rows: 1
@@ -1655,7 +1658,7 @@ the period and had +0.120 ns or more in every group.
      - +0.406, +2.265, +7.406
      - +0.406, +1.949, +4.074
      - no change needed. SCLK keeps its board budget, and its SPI_MOSI path
-       pays the test-mode hold delay that the same pin needs in shift.
+       pays the hold delay that the same pin needs in the test modes.
 
 SRAM clock skew
 ~~~~~~~~~~~~~~~
@@ -1744,7 +1747,10 @@ clock's pad and tree delay count against the data's.
   SPI_CS_N recovery (chip-place-2), so the SCLK root now carries about 2.0 ns of
   delay cells. Sign-off and the flat timing check then give +0.355 ns of setup
   at slow on SPI_MOSI into ``request_address`` (release-1), less the test-mode
-  hold delay that SPI_MOSI also carries. SPI_MISO
+  hold delay that SPI_MOSI also carries. That delay grows with the SPI
+  registers' test clock, which takes CLK from the first level of the CLK tree
+  with no delay cell in front of the SCLK mux. It costs about 1.4 ns at slow,
+  and +0.343 ns is left on the release-6 placement (chip-margins-1). SPI_MISO
   has about 14 ns to spare, so the delay costs nothing there. Hold is about
   20 ns, because the launch is half a period after the previous capture edge,
   so no delay cells are needed.
@@ -1755,7 +1761,11 @@ clock's pad and tree delay count against the data's.
   2 ns and cannot close.
 
 In the test modes every port is timed against CLK at 40 ns with 40% of the
-period outside.
+period outside. An input may change from CLK's rising edge at its pin to 16 ns
+after it, so every test input needs hold delay for as long as its register's
+test clock takes. The board timing sheets give what this takes of a tester,
+and the interface specification gives when SCAN_EN and RST_N, which no test
+mode times, may change.
 
 The flat timing check of the released chip, with the partition's routed
 netlist and parasitics, meets setup and hold at slow and fast in func mode
