@@ -179,6 +179,23 @@ On the same layout the sign-off groups parasitics, slack, electrical, clocks, sd
 exceptions passed at both grades. The same stages with the scripts of release-6 gave its 4_cts and
 6_eco DEF files byte for byte.
 
+On the new placement
+--------------------
+
+The release 1.4 layout places the chip again, with the planned spares (chip-spares-2). From that
+placement, without ``spi_test_delay``, the SPI registers came 1.207 ns ahead of the mean at slow,
+over the 1.2 ns limit, and sign-off's clocks group failed in shift and capture:
+
+.. code-block:: text
+
+   fail port_skew/shift/slow_1p08V_125C/CLK: 1.2072 ns (at most 1.2), u_core/u_spi_slave/miso_shift[15]$_DFF_PN0_/CLK at 1.051, mean 2.258; 4 of 23 port registers over
+
+The feed therefore takes a buffer (``sg13g2_buf_1``) in place of the former delay cell, about half of
+its delay. On that layout the skew is 1.098 ns, and SPI_MOSI carries two ``sg13g2_dlygate4sd3_1``
+and one ``sg13g2_buf_1`` hold cells, with +0.250 ns of functional setup at slow and +0.196 ns at
+typical, where it is the chip's worst setup (``--only timing`` of lrp_chip-150mhz, hold +0.099 ns).
+The release record gives the figures of the released layout.
+
 Not run
 -------
 

@@ -463,10 +463,7 @@ set_propagated_clock [all_clocks]
 # In test modes the TS_CLK and SCLK domains take CLK at their muxes. Taken at the leaves of the CLK tree,
 # as the builder leaves them, those registers would be clocked a whole tree later than the CLK pad, and
 # every test input with its minimum delay of 0 would need that much delay. The muxes take CLK from the
-# tree's first level instead. No delay goes in front of the SCLK mux: SPI_MOSI carries the test modes'
-# hold delay for as long as the SPI registers' test clock takes, and that delay comes out of its
-# functional setup against SCLK. The SPI registers are then clocked about 0.8 ns ahead of the mean
-# arrival at CLK's port registers at slow, inside sign-off's port skew limit of 1.2 ns in the test modes.
+# tree's first level instead.
 set clock_root [[[$block findInst u_pad_CLK] findITerm p2c] getNet]
 set first_level NULL
 foreach term [$clock_root getITerms] {
@@ -479,6 +476,22 @@ foreach mux {u_core/u_ts_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
   $term disconnect
   $term connect $first_level
 }
+
+# The SPI registers' own tree is short, so taken from the first level they are clocked up to 1.21 ns
+# ahead of CLK's mean arrival at slow, at sign-off's port skew limit of 1.2 ns in the test modes. A buffer
+# in front of the mux's CLK input moves them about 0.1 ns later there and leaves SCLK alone. Anything
+# longer needs as much more test-mode hold delay on SPI_MOSI, which its functional setup pays.
+set spi_feed [[$block findInst u_core/u_spi_clock_mux/u_cell] findITerm A1]
+set cell [odb::dbInst_create $block [$db findMaster $spi_test_delay_cell] spi_test_delay]
+set output [odb::dbNet_create $block spi_test_clock]
+$spi_feed disconnect
+[$cell findITerm A] connect $first_level
+[$cell findITerm X] connect $output
+$spi_feed connect $output
+set mux_place [[$block findInst u_core/u_spi_clock_mux/u_cell] getLocation]
+$cell setLocation {*}$mux_place
+$cell setPlacementStatus PLACED
+set_dont_touch $cell
 detailed_placement
 
 # The SRAM tree's root takes the CLK pad again, once the test clock feed has found the registers' first

@@ -87,6 +87,7 @@ set cts_buffer_distance 400
 set gate_copy_span 400
 # Delay cells at the SCLK root, about 2.0 ns at slow (see the clock tree script)
 set sclk_delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1}
+set spi_test_delay_cell sg13g2_buf_1
 set res_clk_delay_cell sg13g2_dlygate4sd1_1
 # Delay cells in front of the clock gates of the registers that take the SRAMs' read data, about 0.54
 # and 0.28 ns at slow, which widen the SRAM tree's lead (see the clock tree script)
