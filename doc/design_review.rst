@@ -265,9 +265,9 @@ of its covers fails or has not run.
        capture.
      - The shortest delay cell in front of the SPI clock multiplexer's CLK
        input. A longer one needed as much more test-mode hold delay on
-       SPI_MOSI, which took its functional setup below zero. On the trees of
-       release 1.3 the registers are 0.79 ns ahead without the cell, which
-       was then taken out to shorten that delay.
+       SPI_MOSI, which took its functional setup below zero. For release 1.4
+       the cell became a buffer, about half its delay, which keeps the
+       registers 1.098 ns ahead (1.207 ns without it).
      - sign-off clocks and slack in every mode (release-1, chip-margins-1)
      - closed
    * - L8

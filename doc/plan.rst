@@ -1470,9 +1470,8 @@ The same groups, on the layout closed at 6.667 ns and timed at that period
 (run grades-1-chip-150mhz, func, slow). Every CLK group keeps 0.19 ns or more.
 The smallest slack of all is the SPI_MOSI path, which SCLK's board budget sets
 and the test modes' hold delay on the same pin takes from, at both grades. With
-no delay cell in front of the SCLK mux's test input it keeps +0.343 ns on the
-same placement, and the CLK groups are then the smallest at 150 MHz
-(chip-margins-1).
+a buffer in place of the delay cell in front of the SCLK mux's test input it
+keeps +0.250 ns at slow on the release 1.4 layout (chip-margins-1).
 
 .. list-table::
    :header-rows: 1
@@ -1791,8 +1790,9 @@ clock's pad and tree delay count against the data's.
   at slow on SPI_MOSI into ``request_address`` (release-1), less the test-mode
   hold delay that SPI_MOSI also carries. That delay grows with the SPI
   registers' test clock, which takes CLK from the first level of the CLK tree
-  with no delay cell in front of the SCLK mux. It costs about 1.4 ns at slow,
-  and +0.343 ns is left on the release-6 placement (chip-margins-1). SPI_MISO
+  through one buffer in front of the SCLK mux, kept as short as the test
+  modes' port skew limit of 1.2 ns allows. It costs about 1.4 ns at slow, and
+  +0.250 ns is left on the release 1.4 layout (chip-margins-1). SPI_MISO
   has about 14 ns to spare, so the delay costs nothing there. Hold is about
   20 ns, because the launch is half a period after the previous capture edge,
   so no delay cells are needed.
