@@ -1201,10 +1201,10 @@ partition, the middle between them, north of the partition and east of it):
      - logic cells
      - islands
    * - south (pad registers, sequencer, phase generator, register file)
-     - 8,702
+     - 8,721
      - 32
    * - middle (between the SRAM columns and the partition)
-     - 4,505
+     - 4,510
      - 23
    * - north (score SRAMs, drain and refine)
      - 2,542
@@ -1235,10 +1235,10 @@ legalization and hold repair added 2. Three islands are large.
      - 504
    * - share of placed cells
      - 1.79% of 20,073
-     - 2.88% of 17,504
+     - 2.76% of 18,237
    * - worst distance, straight
      - 99.0 um
-     - 97.8 um
+     - 98.1 um
 
 The figures are those of chip-spares-2. The partition keeps its grid, whose
 half-diagonal of 93 um bounds the distance to an island's centre, and whose

@@ -99,3 +99,4 @@ grades-1-chip,a311a91,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz grad
 grades-1-chip-150mhz,f358b96,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade: every check but mutants passes (25 of 30 before the capture-mode reset bench); 30.19 mW; CLK groups +0.189 ns and more at slow
 release-6,a2dafc4,lrp_chip,release,0.055,,0.069,,0,379224,12707,release 1.3: SIGNOFF PASS for lrp_lanes and lrp_chip at 120 and 150 MHz (26 of 30 chip mutants with the capture-mode reset bench); every project check passes at both grades but check-spares (3.87% and 119.4 um at the chip); 50 min 7 s at 8 threads
 chip-margins-1,35c060c,lrp_chip,final,0.343,,0.107,,,,,clock tree to fill stages again from release-6's placement with the SPI test clock off its delay cell and 0.05 ns more test-mode hold margin on TS_D and TS_VLD: SPI_MOSI setup +0.343 ns at slow (from +0.055) with two hold cells; 150 MHz setup +0.227 ns (SRAM read); fill-check test-mode hold +0.072 ns (from +0.016); sign-off timing groups only
+chip-spares-2,c4d4540,lrp_chip,final,0.196,,0.099,,,,,spares planned from the placed logic: 82 islands (79 of six cells; 3 of ten); 504 cells; 2.76% of placed cells; worst reach 98.1 um to each of five kinds (release-6: 3.87% and 119.4 um); sign-off timing groups of lrp_chip-150mhz only
