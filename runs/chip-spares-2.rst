@@ -105,5 +105,5 @@ Not checked here
 Only the chip's sign-off timing groups ran on this layout (lrp_chip-150mhz: setup +0.196 ns, hold
 +0.099 ns). The release record gives the full sign-off. An ``and_or`` or ``buffer`` spare stands only
 in the three large islands, so a fix that needs one may reach farther than 100 um. The cover is
-greedy, so fewer islands may serve, and its result moves with the placement: between two builds of
-this flow it chose 80 and 82 islands.
+greedy, so fewer islands may serve, and its result moves with the placement: two builds of
+this flow ended with 82 and 83 islands.
