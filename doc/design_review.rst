@@ -12,7 +12,9 @@ P8 and P9 from the ECO stage's first runs. G1 to G8 come from a review of the
 release 1.2 power plan (plan, Power recovery), made apart from the work on it
 before the RTL changed, and G9 to G14 from the runs of its measures. F1 to F5
 come from a review of the release 1.3 plan (the speed grades), made apart from
-the work on it.
+the work on it, and F6 to F8 from a review of two release 1.4 changes, the
+chip's spare islands chosen from its placed logic and the test-mode timing of
+its ports, made apart from the work on them.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -603,6 +605,65 @@ of its covers fails or has not run.
      - check-clock-insertion on the 1.3 layout, which counts every register
        behind a delayed gate
      - closed
+   * - F6
+     - medium
+     - A spare flop takes its clock and reset from nets of the routed chip,
+       and many of those already drive the kit's fan-out limit of 8 pins. The
+       IRQ_DISABLE trial on the layout of chip-spares-2 puts
+       ``spare_013_flop/RESET_B`` on the reset net of ``irq_mask[0]``
+       (``net3315``), which ``rebuffer3315`` drove into 8 pins, so the ECO'd
+       chip drives 9 there (the timer's fan-out check on the trial's final
+       DEF). Sign-off's electrical group holds that limit, but the ECO stage
+       counts no loads and the trial's checks leave the group out. On that
+       layout 199 of the chip's 644 reset nets (1,441 of its 3,277 flops) and
+       76 of its 648 flop clock nets (608 flops) drive 8 pins.
+     - The ECO stage fails a mapping that takes a net over its Liberty fan-out
+       limit and names the net. The ECO notes tell a spare flop to take a
+       clock leaf and a reset net with 7 loads or fewer near its island, or to
+       move one load of a full net behind spare inverters, and
+       ``make check-eco-NAME`` runs the electrical group.
+     - none yet. The trial's ECO'd DEF serves as the failure test of the new
+       check.
+     - open
+   * - F7
+     - low
+     - The large islands get what the first spare pass leaves of its budget.
+       On the layout of chip-spares-2 that pass spent 492 of its 492 cells on
+       80 islands, 3 of them large. A placement that needs two more islands in
+       that pass leaves no large island, and the chip then has no ``and_or``,
+       ``buffer``, ``tie_high`` or ``inverter_b`` spare, which the island
+       content and the ECO notes offer. ``check-spares`` measures the five
+       reach kinds alone and would pass. With three large islands a logic cell
+       already lies up to 1,301 um from an ``and_or`` or ``buffer`` on that
+       layout.
+     - The cover makes the islands that serve the most cells large before it
+       spends the rest of the budget on small ones, and ``check-spares`` fails
+       when a level holds no spare of a kind in the island content table.
+     - none yet
+     - open
+   * - F8
+     - medium
+     - The interface specification lets SCAN_EN and RST_N change at any time
+       while CLK is stopped, with no distance to the edges before and after
+       the stop. Timed with both pins left free on the database and parasitics
+       of chip-spares-2's sign-off timing run (shift and capture, slow), a
+       SCAN_EN change reaches the partition's ``scan_en`` pin 8.3 ns after the
+       change at its pin and must come 10.2 ns before the next CLK rising
+       edge, and an RST_N release 4.9 ns before it (recovery at
+       ``u_ingest/ing_address[2]``). A tester that stops CLK low after the
+       last shift, lowers SCAN_EN and restarts CLK 5 ns later therefore shifts
+       the flops on the slow SCAN_EN branches, the partition's among them,
+       instead of capturing. After an edge SCAN_EN needs 1.21 ns and RST_N
+       1.50 ns (removal at ``u_clk_reset_sync/stage2``), not the 1.14 ns that
+       the specification quotes from release 1.3, so a change 1 ns after an
+       edge at which CLK then stops misses hold, and the 2 ns rule keeps
+       0.5 ns in hand.
+     - The specification and both board timing sheets give one window whether
+       or not CLK stops. A change lies at least 2 ns after the last CLK rising
+       edge at the pins and at least 24 ns before the next. The release record
+       times each layout with SCAN_EN and RST_N free and quotes its figures.
+     - none yet
+     - open
 
 The last two covers of the first review are now in place.
 
