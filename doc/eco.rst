@@ -99,6 +99,10 @@ The rules for spares:
 * Pins that the mapping does not name stay on the island's tie-low net. A spare flop therefore keeps
   SCE and SCD low, and its CLK and RESET_B must be named, on a clock tree leaf net and on the reset of
   its domain.
+* A net may not drive more pins than the kit's Liberty allows (8), and many clock leaf and reset nets of
+  the routed chip are already there. The stage stops with the net named when a change would pass the
+  limit. A spare flop's CLK and RESET_B are therefore best taken from a register nearby whose nets drive
+  7 pins or fewer (the IRQ_DISABLE trial takes those of ``irq_status[1]``).
 
 A revision bit is a pair of tie cells (``WRAPPER/u_tie_high``, ``WRAPPER/u_tie_low``). The bit's loads
 are the pins that the other tie cell drives in the release's ``1_synth.v``, and the fix's netlist must
@@ -167,7 +171,7 @@ into ``build/signoff/eco_NAME``.
 
 A trial is not released and has no configuration of its own. ``make check-eco-NAME`` judges its
 bench, gate-level runs, equivalence, frozen layout (the clock tree left out, since a spare flop joins
-a tree), timing, routing, DRC and LVS with a copy of metal revision 1's, made for its files. Its
+a tree), timing, electrical limits (fan-out among them), routing, DRC and LVS with a copy of metal revision 1's, made for its files. Its
 verdict is PARTIAL, never a sign-off.
 
 Use

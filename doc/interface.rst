@@ -674,7 +674,9 @@ window for each data pin, taken from the constraints of the test modes, is
 given in the board timing sheet of each grade (section Test ports). TEST_MODE
 stays at 1 for the whole test. SCAN_EN and RST_N are constant within shift
 and within capture, so the timing of those modes does not cover their changes.
-They may change only while CLK is stopped, or from 2 ns to 16 ns after a CLK
-rising edge at the pins. A change at the edge itself reaches some scan flops
-and reset pins before their clock edge does, by up to 1.14 ns at slow on the
-layout of release 1.3 (run chip-margins-1).
+They may change only from 2 ns after a CLK rising edge at the pins to 24 ns
+before the next one, whether or not CLK stops between them. On the layout of
+release 1.4 at slow, a SCAN_EN change reaches some scan flops 1.21 ns before
+the edge that it follows does and must come 10.2 ns ahead of the next, and an
+RST_N release needs 1.50 ns after an edge (removal) and 4.9 ns before the next
+(recovery), timed with both pins left free (design review F8).

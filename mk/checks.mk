@@ -454,7 +454,7 @@ test-timing-records:
 	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
 	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --interface $(CHECKS)/tests/interface_no_reset.rst \
 	  --out $(CHECKS)/tests/board_timing.rst,board_timing_no_reset_rule)
-	sed 's/They may change only while/They may change while/' doc/interface.rst > $(CHECKS)/tests/interface_no_test_pins.rst
+	sed 's/They may change only from/They may change from/' doc/interface.rst > $(CHECKS)/tests/interface_no_test_pins.rst
 	! cmp -s doc/interface.rst $(CHECKS)/tests/interface_no_test_pins.rst
 	$(call expect_fail,python3 scripts/board_timing.py --run $(BOARD_TIMING_RUN) --skew $(BOARD_TIMING_OUT)/res_skew_slow.log \
 	  $(BOARD_TIMING_OUT)/res_skew_fast.log --period $(GRADE_PERIOD) --interface $(CHECKS)/tests/interface_no_test_pins.rst \

@@ -144,9 +144,10 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
 
 # A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence, frozen
-# layout, timing, routing, DRC and LVS are judged by a copy of metal revision 1's, made for its files,
-# without the goals and with the clock tree left out of the frozen table, since a spare flop joins a tree.
-ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack,routing,drc,lvs
+# layout, timing, electrical limits, routing, DRC and LVS are judged by a copy of metal revision 1's,
+# made for its files, without the goals and with the clock tree left out of the frozen table, since a
+# spare flop joins a tree.
+ECO_TRIAL_CHECKS ?= bench,gatesim,equiv,frozen,slack,electrical,routing,drc,lvs
 $(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml mk/eco.mk
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read().replace("metal_revision_1", sys.argv[2]); \
 	  text = re.sub(r"\n\[\[goal\]\]\nfigure = \"[a-z_]*\"\nmax = [0-9]+\n", "\n", text); \
@@ -167,7 +168,7 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
 # one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
 # held net's first wire moved by a track; the trial's bench check run on the release's RTL as if it held
-# the fix; the timing of changed nets given a net that the database lacks; and the proof of that ECO'd
+# the fix; the trial's mapping with its spare flop's reset on a net that already drives 8 pins; the timing of changed nets given a net that the database lacks; and the proof of that ECO'd
 # netlist against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
 ECO_TEST_NAME := metal_revision_1
@@ -176,7 +177,8 @@ ECO_TEST_PARASITICS ?= build/signoff/lrp_chip/parasitics
 
 .PHONY: test-eco
 test-checks: test-eco
-test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_irq_disable/rtl.patched $(SCAN_KIT_CELLS)
+test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_irq_disable/rtl.patched \
+  $(ECO)/trial_irq_disable/1_synth.v $(SCAN_KIT_CELLS)
 	mkdir -p $(ECO_TESTS)
 	for fault in moved_cell removed_fill; do \
 	  $(KLAYOUT) -zz -r flow/common/eco_plant.py -rd input=$(CHIP)/6_final.gds -rd top=lrp_chip -rd fault=$$fault \
@@ -189,6 +191,13 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	$(call expect_fail,python3 flow/common/eco_def.py compare --base $(ECO_BASE).def --changed $(ECO_TESTS)/held_net_moved.def \
 	  --nets $(ECO)/$(ECO_TEST_NAME)/6_1_edit.nets,eco_held_net_moved)
 	$(call expect_fail,$(call eco_bench,trial_irq_disable,release_rtl_as_fixed,$(CHIP_RTL),PASS),eco_bench_release_rtl)
+	sed 's|irq_status\[1\]\$$_DFF_PN0_/RESET_B|irq_mask[0]$$_DFFE_PN0P_/RESET_B|' eco/trial_irq_disable/mapping \
+	  > $(ECO_TESTS)/full_reset.mapping
+	$(call expect_fail,$(call eco_stage,tests_full_reset,flow/lrp_chip/eco_metal.tcl,6_1_edit,FLOW_IN=$(ECO_BASE) \
+	  ECO_MAPPING=$(ECO_TESTS)/full_reset.mapping ECO_NETLIST=$(ECO)/trial_irq_disable/1_synth.v \
+	  ECO_BASE_NETLIST=$(CHIP)/1_synth.v ECO_PREFIX=eco_test) || true; \
+	  grep -q 'past its fan-out limit' $(ECO)/tests_full_reset/logs/6_1_edit.log && \
+	  { echo "FAIL eco: $$(grep -o 'eco: the change takes a net past its fan-out limit' $(ECO)/tests_full_reset/logs/6_1_edit.log)"; false; },eco_fanout_full_reset)
 	test -s $(ECO_TEST_PARASITICS)/slow_1p08V_125C.spef || { echo "test-eco: no parasitics in $(ECO_TEST_PARASITICS)"; exit 1; }
 	echo 'no_such_net' > $(ECO_TESTS)/missing_net.nets
 	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \

@@ -23,7 +23,8 @@ check-spares:
 	exit $$status
 
 # One spare moved by a site, one spare input moved to the next island's tie net (with the targets opened,
-# so that only the wiring is judged), a missing DEF, and the partition held to a higher share and a shorter reach
+# so that only the wiring is judged), a missing DEF, the partition held to a higher share and a shorter
+# reach, and the chip without its and-or spares
 .PHONY: test-spares
 test-checks: test-spares
 test-spares:
@@ -37,6 +38,9 @@ test-spares:
 	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/missing.def),spares_missing_def)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
 	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)
+	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_and_or$$/ { skip = 1 } !skip { print } /;/ { skip = 0 }' $(CHECK_CHIP_DEF) \
+	  > $(CHECKS)/tests/spare_no_and_or.def
+	$(call expect_fail,$(call check_spares,lrp_chip,$(CHECKS)/tests/spare_no_and_or.def,$(CHECKS)/tests/spare_no_and_or.def),spares_kind_missing)
 
 # SPARE MAPS
 # Each level's final DEF drawn with its spare islands, a circle of the reach round each island and every

@@ -154,8 +154,9 @@ def rules(path, periods):
 def held_pin_rule(path):
     """When the tester may change the pins that the test modes hold constant."""
     text = re.sub(r"\s+", " ", read(path).replace("``", ""))
-    match = re.search(r"SCAN_EN and RST_N are constant within shift and within capture.*? They may change only while "
-                      r"CLK is stopped, or from ([\d.]+) ns to ([\d.]+) ns after a CLK rising edge at the pins", text)
+    match = re.search(r"SCAN_EN and RST_N are constant within shift and within capture.*? They may change only from "
+                      r"([\d.]+) ns after a CLK rising edge at the pins to ([\d.]+) ns before the next one, whether "
+                      r"or not CLK stops between them", text)
     if not match:
         fail(f"{path} no longer states when SCAN_EN and RST_N may change in the test modes")
     return float(match.group(1)), float(match.group(2))
@@ -417,10 +418,11 @@ def main():
                      f"strobes every output from {period - out_max:g} ns after a rising edge to {strobe_end}. A "
                      "program that places an input edge at the rising edge itself must keep its placement error "
                      "after that edge.")
-    out += paragraph(f"TEST_MODE stays at 1 for the whole test. SCAN_EN and RST_N may change only while CLK is "
-                     f"stopped, or from {held_window[0]:g} ns to {held_window[1]:g} ns after a CLK rising edge at the "
-                     "pins, as the interface specification states (section Test modes), because the constraints "
-                     "time neither of them in the modes that hold them.")
+    out += paragraph(f"TEST_MODE stays at 1 for the whole test. SCAN_EN and RST_N may change only from "
+                     f"{held_window[0]:g} ns after a CLK rising edge at the pins to {held_window[1]:g} ns before the "
+                     "next one, whether or not CLK stops between them, as the interface specification states "
+                     "(section Test modes), because the constraints time neither of them in the modes that hold "
+                     "them.")
 
     # RESET AND FIRST ACCESS
     out += ["Reset and first access", "----------------------", ""]

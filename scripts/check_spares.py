@@ -109,6 +109,9 @@ for name, (master, status, x, y, orient) in sorted(spares.items()):
 for name in sorted(set(final) - set(spares)):
     if name.startswith("spare_"):
         failures.append(f"{name} is not in the placed database")
+present = {NAME.match(name)[2] for name in spares if NAME.match(name)}
+for kind in sorted(set(KINDS) - present):
+    failures.append(f"the level holds no spare of kind {kind}")
 
 # CONNECTIONS
 # Every input is on the island's own tie_low net, the tie cells drive the island's two tie nets, and every

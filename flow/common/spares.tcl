@@ -380,10 +380,10 @@ proc spare_later_points {patterns depth} {
 # adds islands only where the first ones fall short, numbered after them and within the same budget.
 # A greedy cover takes, in turn, the candidate that reaches the most cells not yet reached, and an island
 # whose cells all lie within reach of another island is dropped again. The islands that serve the most
-# cells, each counting the cells to which it is nearest, become large where the room allows, until the
-# budget of spare cells is spent. Islands added to those in place stay small. Returns the number of
-# islands.
-proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearance clear_boxes later_points} {
+# cells, each counting the cells to which it is nearest, become large where the room allows: at least
+# large_least of them, and more while the budget of spare cells allows. Islands added to those in place
+# stay small. Returns the number of islands.
+proc spare_cover {large_kinds small_kinds reach_kinds large_least budget reach step clearance clear_boxes later_points} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set dbu [$block getDbUnitsPerMicron]
@@ -665,7 +665,8 @@ proc spare_cover {large_kinds small_kinds reach_kinds budget reach step clearanc
   }}} $kept]
   set large_islands {}
   foreach number $ranked {
-    if {$existing || $spares + $large_count - $small_count > $budget} break
+    if {$existing} break
+    if {[llength $large_islands] >= $large_least && $spares + $large_count - $small_count > $budget} break
     if {![lindex $candidates $number 8]} continue
     lappend large_islands $number
     incr spares [expr {$large_count - $small_count}]

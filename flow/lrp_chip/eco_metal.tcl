@@ -290,6 +290,18 @@ foreach tie $ties {
   puts "eco: $wrapper now $value, [llength $loads] loads ([join $loads {, }]) on [plain [$net getName]]"
 }
 
+# FAN-OUT
+# A spare flop's clock and reset come from nets of the routed chip, many of which already drive the
+# kit's limit of 8 pins. Sign-off's electrical group holds that limit, so a change that takes a net past
+# it stops here with the net named.
+sta::redirect_string_begin
+report_check_types -max_fanout -violators
+set fanout [sta::redirect_string_end]
+if {[string match *VIOLATED* $fanout]} {
+  puts $fanout
+  error "eco: the change takes a net past its fan-out limit"
+}
+
 # CHANGED NETS
 # Their wiring is destroyed here, and the router gives them new wires while every other net is held.
 set names [lsort [dict keys $changed]]

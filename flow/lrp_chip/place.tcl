@@ -40,10 +40,10 @@ detailed_placement
 # the RES_CLK cells that the clock tree script sets in front of the pad.
 set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
 set later [spare_later_points $spare_later_pads $spare_pad_depth]
-spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds [expr {$spare_budget - $spare_reserve}] \
+spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_large_least [expr {$spare_budget - $spare_reserve}] \
   $spare_plan_reach $spare_step $spare_clearance $strips $later
 detailed_placement
-set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_budget $spare_reach \
+set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_large_least $spare_budget $spare_reach \
   $spare_step $spare_clearance $strips $later]
 global_connect
 puts "place: $islands spare islands"

@@ -71,6 +71,9 @@ set scan_chains 8
 # The budget is 2.85% of release-6's 17,395 final logic cells. The strip in front of the RES pads stays
 # free for the pad multiplexers, delay cells and pad registers that the clock tree script sets there.
 set spare_budget 510
+# The large islands, which alone hold the and-or, tie-high, second inverter and buffer, are made before
+# the budget runs out, so that every kind stands somewhere on the chip.
+set spare_large_least 3
 set spare_reserve 18
 set spare_plan_reach 95
 set spare_reach 98

@@ -44,7 +44,7 @@ puts [format "test_hold: %s mode, hold %.3f ns after, setup %.3f ns, %d cells ad
 # The tree and the repairs add cells, some in channels that no island reaches. They get islands from what
 # is left of the budget.
 set strips [spare_pad_strips $spare_pad_patterns $spare_pad_depth]
-set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_budget $spare_reach \
+set islands [spare_cover $spare_large_kinds $spare_small_kinds $spare_reach_kinds $spare_large_least $spare_budget $spare_reach \
   $spare_step $spare_clearance $strips {}]
 global_connect
 detailed_placement
