@@ -51,7 +51,6 @@
       "+test=short +revision=0300",
       "+test=basic +revision=0300",
       "+test=sizes +revision=0300",
-      "+test=alternate +revision=0300",
       "+test=separation +revision=0300",
       "+test=tables +revision=0300",
       "+test=drops +revision=0300",

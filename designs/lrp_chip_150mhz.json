@@ -51,7 +51,6 @@
       "+test=short +revision=0300 +period_ns=6.667",
       "+test=basic +revision=0300 +period_ns=6.667",
       "+test=sizes +revision=0300 +period_ns=6.667",
-      "+test=alternate +revision=0300 +period_ns=6.667",
       "+test=separation +revision=0300 +period_ns=6.667",
       "+test=tables +revision=0300 +period_ns=6.667",
       "+test=drops +revision=0300 +period_ns=6.667",

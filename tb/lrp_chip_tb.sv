@@ -2622,8 +2622,10 @@ module lrp_chip_tb;
         board.run_case("offsets");
         board.test_lane_windows();
       end
-      "sizes":      board.run_case("sizes");
-      "alternate":  board.run_case("alternate");
+      "sizes": begin
+        board.run_case("sizes");
+        board.run_case("alternate");
+      end
       "separation": begin
         board.run_case("separation");
         board.run_case("separation_wide");
