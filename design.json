@@ -56,6 +56,7 @@
       "+test=drops +revision=0300",
       "+test=registers +revision=0300",
       "+test=resets +revision=0300",
+      "+test=capture_reset +revision=0300",
       "+test=spi_edge +revision=0300",
       "+test=counters +revision=0300"
     ]

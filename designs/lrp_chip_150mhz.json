@@ -56,6 +56,7 @@
       "+test=drops +revision=0300 +period_ns=6.667",
       "+test=registers +revision=0300 +period_ns=6.667",
       "+test=resets +revision=0300 +period_ns=6.667",
+      "+test=capture_reset +revision=0300 +period_ns=6.667",
       "+test=spi_edge +revision=0300 +period_ns=6.667",
       "+test=counters +revision=0300 +period_ns=6.667"
     ]

@@ -405,14 +405,15 @@ module lrp_chip_tb;
   // CLOCKS
   // ------------------------------------------------------------------
 
-  bit clk_run = 1'b1;
+  bit   clk_run        = 1'b1;
+  logic clk_stop_level = 1'b0;     // level at which CLK stops
 
   initial begin
     wait (settings_done);
     #(0.731 + 0.001 * real'(seed % 997));
     forever begin
       #(clk_period / 2.0);
-      if (clk_run || CLK)
+      if (clk_run || CLK !== clk_stop_level)
         CLK = ~CLK;
     end
   end
@@ -430,6 +431,22 @@ module lrp_chip_tb;
       if (ts_run || TS_CLK)
         TS_CLK = ~TS_CLK;
     end
+  end
+
+  // RESET PULSE
+  // The capture-mode pulse of RST_N is driven from a module process. With RST_N written only from
+  // class methods, Verilator 5.046 recomputed the test-mode reset multiplexers only at a CLK rising
+  // edge or an RST_N falling edge, so the release reached the flops one CLK edge late and hid a
+  // register that the pulse misses.
+  bit  pulse_request = 1'b0;
+  real pulse_ns      = 20.0;
+
+  initial forever begin
+    wait (pulse_request);
+    RST_N = 1'b0;
+    #(pulse_ns);
+    RST_N = 1'b1;
+    pulse_request = 1'b0;
   end
 
   // ------------------------------------------------------------------
@@ -2210,10 +2227,7 @@ module lrp_chip_tb;
 
     // A scan tester pulses RST_N between capture clocks with CLK stopped. Words taken in capture
     // mode move both FIFO pointers and the synchronized write pointer, and the pulse must bring
-    // all of them back to 0, so no word, record or count survives it. Verilator 5.046 updates the
-    // test-mode reset multiplexers only at a CLK rising edge or an RST_N falling edge, so there the
-    // release acts one CLK edge late and a register that the pulse misses is cleared by that edge.
-    // An event-driven simulator shows such a register.
+    // all of them back to 0, so no word, record or count survives it.
     task test_capture_reset();
       real functional_period;
       int  high;
@@ -2269,6 +2283,103 @@ module lrp_chip_tb;
       send_pixel(9);
       finish_pixels("first pixel after RST_N pulsed in capture mode");
       expect_read(ADDR_CNT_RECORD, 16'd1, "CNT_RECORD after RST_N pulsed in capture mode");
+    endtask
+
+    // ------------------------------------------------------------------
+    // CAPTURE RESET RUN
+    // ------------------------------------------------------------------
+
+    // RST_N pulsed between capture clocks with CLK stopped low or high, after registers were moved
+    // from their reset values and words taken in capture mode moved the FIFO pointers. The pulse
+    // alone must bring back the reset state: no record, IRQ or count comes of the old words, and
+    // the first pixel afterwards is pixel 0 with one record.
+    task capture_pulse(input int words, input logic stop_level, input bit ts_stopped);
+      string what;
+      real   functional_period;
+      int    valid_high;
+      int    irq_high;
+
+      if (stop_level)
+        what = "RST_N pulsed in capture mode with CLK stopped high";
+      else
+        what = "RST_N pulsed in capture mode with CLK stopped low";
+      $display("capture_reset: %s, %0d words before", what, words);
+      spi_write(ADDR_IRQ_MASK, 16'h0007);
+      spi_write(ADDR_IDLE_CYCLES, 16'd64);
+      spi_write(ADDR_WT_ADDR, 16'h0055);
+      check_registers({what, ", before the pulse"}, 1'b0);
+
+      monitor_on = 1'b0;
+      @(posedge CLK);
+      TEST_MODE         = 1'b1;
+      functional_period = clk_period;
+      clk_period        = 40.0;
+      repeat (20)
+        @(posedge CLK);
+      for (int i = 0; i < words; i++) begin
+        @(posedge CLK);
+        #(TS_LAUNCH);
+        TS_VLD = 1'b1;
+        TS_D   = {i % 4 == 0, 2'(i % 4), 13'(300 + 11 * i)};
+      end
+      @(posedge CLK);
+      #(TS_LAUNCH);
+      TS_VLD = 1'b0;
+      repeat (10)
+        @(posedge CLK);
+
+      clk_stop_level = stop_level;
+      clk_run        = 1'b0;
+      ts_run         = !ts_stopped;
+      wait (CLK === stop_level);
+      #(10.0);
+      model.reset_registers();
+      pulse_request = 1'b1;
+      wait (!pulse_request);
+      #(20.0);
+      clk_run        = 1'b1;
+      ts_run         = 1'b1;
+      clk_stop_level = 1'b0;
+
+      valid_high = 0;
+      irq_high   = 0;
+      repeat (3000) begin
+        @(posedge CLK);
+        if (RES_VLD !== 1'b0)
+          valid_high++;
+        if (IRQ !== 1'b0)
+          irq_high++;
+      end
+      if (valid_high != 0)
+        fail($sformatf("RES_VLD high for %0d cycles after %s", valid_high, what));
+      if (irq_high != 0)
+        fail($sformatf("IRQ high for %0d cycles after %s", irq_high, what));
+
+      @(posedge CLK);
+      TEST_MODE  = 1'b0;
+      clk_period = functional_period;
+      repeat (20)
+        @(posedge CLK);
+      res_edges  = 0;
+      clear_results();
+      monitor_on = 1'b1;
+      expect_reset_state({"after ", what});
+      send_pixel(9);
+      finish_pixels({"first pixel after ", what});
+      expect_read(ADDR_CNT_RECORD, 16'd1, {"CNT_RECORD after ", what});
+      spi_write(ADDR_IRQ_STATUS, 16'h0007);
+    endtask
+
+    // +clock_stop=low or +clock_stop=high runs one case alone
+    task test_capture_pulses();
+      string clock_stop;
+      if (!$value$plusargs("clock_stop=%s", clock_stop))
+        clock_stop = "";
+      write_tables(0, 1);
+      if (clock_stop != "high")
+        capture_pulse(12, 1'b0, 1'b1);
+      if (clock_stop != "low")
+        capture_pulse(7, 1'b1, 1'b0);
     endtask
 
     // ------------------------------------------------------------------
@@ -2643,6 +2754,7 @@ module lrp_chip_tb;
         board.test_stopped_clocks();
         board.test_capture_reset();
       end
+      "capture_reset": board.test_capture_pulses();
       "spi_edge": begin
         board.test_spi_edge();
         board.test_spi_lock_window();
