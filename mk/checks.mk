@@ -629,12 +629,13 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 
 # SHORT PIXELS
 # BENCH FAULTS
-# Each fault is a patch on a copy of the RTL, and the bench run named beside it must fail with the
-# message of the bench check that it aims at. The capture-mode reset fault is survivor 24 of the chip's
-# mutant draw, which the chip's bench shows only in an event-driven simulator (runs/mutant-survivors-1.rst).
-# The capture-mode reset bench below shows it in sign-off's simulator too.
+# Each fault is a patch on a copy of the RTL, and the bench run named beside it, with any arguments
+# given for it, must fail with the message of the bench check that it aims at. The capture-mode reset
+# faults are survivor 24 of the chip's mutant draw, which the resets run and both cases of the
+# capture_reset run must show.
 BENCH_FAULT_OUT := $(CHECKS)/bench_faults
-BENCH_FAULTS := irq_mask_ignored irq_toggles irq_record_early irq_stuck_low capture_reset
+BENCH_FAULTS := irq_mask_ignored irq_toggles irq_record_early irq_stuck_low capture_reset \
+  capture_stop_low capture_stop_high
 
 bench_fault_patch_irq_mask_ignored := tests/cases/checks/bench/irq_mask_ignored.patch
 bench_fault_test_irq_mask_ignored := short
@@ -656,6 +657,16 @@ bench_fault_patch_capture_reset := tests/cases/mutants/24_write_gray_sync.patch
 bench_fault_test_capture_reset := resets
 bench_fault_message_capture_reset := after RST_N pulsed in capture mode
 
+bench_fault_patch_capture_stop_low := tests/cases/mutants/24_write_gray_sync.patch
+bench_fault_test_capture_stop_low := capture_reset
+bench_fault_args_capture_stop_low := +clock_stop=low
+bench_fault_message_capture_stop_low := RES_VLD high for [0-9]* cycles after RST_N pulsed in capture mode with CLK stopped low
+
+bench_fault_patch_capture_stop_high := tests/cases/mutants/24_write_gray_sync.patch
+bench_fault_test_capture_stop_high := capture_reset
+bench_fault_args_capture_stop_high := +clock_stop=high
+bench_fault_message_capture_stop_high := RES_VLD high for [0-9]* cycles after RST_N pulsed in capture mode with CLK stopped high
+
 # the design.json run whose test is $(1)
 bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] \
   if run.split()[0] == "+test=" + sys.argv[1]))' $(1))
@@ -664,16 +675,35 @@ bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json
 bench_fault = folder=$(BENCH_FAULT_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
   patch -s -p1 -d $$folder < $(bench_fault_patch_$(1)) && \
   printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
-  { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,$(bench_fault_test_$(1))) > $$folder/run.log 2>&1; \
+  { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,$(bench_fault_test_$(1))) \
+    $(bench_fault_args_$(1)) > $$folder/run.log 2>&1; \
     code=$$?; }; \
   if [ $$code -ne 0 ] && grep -q 'BENCH FAIL $(bench_fault_message_$(1))' $$folder/run.log; then \
-    echo "test bench_$(1): BENCH FAIL $(bench_fault_message_$(1))"; \
+    echo "test bench_$(1): $$(grep -m1 'BENCH FAIL $(bench_fault_message_$(1))' $$folder/run.log)"; \
   else echo "test bench_$(1): no '$(bench_fault_message_$(1))' from the bench (exit $$code, see $$folder/run.log)"; false; fi
 
 .PHONY: test-bench-faults
 test-checks: test-bench-faults
 test-bench-faults: $(SCAN_KIT_CELLS)
 	status=0; $(foreach fault,$(BENCH_FAULTS),( $(call bench_fault,$(fault)) ) || status=1;) exit $$status
+
+# The capture_reset run on the design, at both speed grades' CLK periods, where it must pass
+CAPTURE_RUN_OUT := $(CHECKS)/capture_reset_run
+CAPTURE_RUN_PERIODS := 8.333 6.667
+
+# CLK period
+capture_run_design = folder=$(CAPTURE_RUN_OUT)/design_$(1); rm -rf $$folder && mkdir -p $$folder && \
+  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,capture_reset) +period_ns=$(1) \
+    > $$folder/run.log 2>&1; code=$$?; }; \
+  if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log; then \
+    echo "test capture_reset_run_design_$(1): BENCH PASS"; \
+  else echo "test capture_reset_run_design_$(1): the run failed on the design (exit $$code, see $$folder/run.log)"; false; fi
+
+.PHONY: test-capture-reset-run
+test-checks: test-capture-reset-run
+test-capture-reset-run: $(SCAN_KIT_CELLS)
+	status=0; $(foreach period,$(CAPTURE_RUN_PERIODS),( $(call capture_run_design,$(period)) ) || status=1;) exit $$status
 
 # Bursts of pixels of each length in SHORT_PIXEL_LENGTHS through the chip, with the steady-state CLK cycles
 # between records held to a bound. From T_min (15 words at 20 lanes) up the bound is the throughput
