@@ -157,7 +157,7 @@ of its covers fails or has not run.
      - A pass starts only if its ``last`` cannot reach S7 before the previous
        pass's drain has ended, so a pass lasts at least ``MIN_PASS`` = 10
        cycles.
-     - bench alternate (64-word and one-word pixels in turn)
+     - bench sizes run (64-word and one-word pixels in turn)
      - closed
    * - S3
      - high
@@ -381,7 +381,7 @@ of its covers fails or has not run.
      - Only the operand fields (bin, wrapped bin, period, shift) of the S4
        replicas are gated, on ``s3_valid``. Valid, first and last stay on the
        free clock.
-     - bench sizes and alternate (one-word pixels), lanes-power-1
+     - bench sizes run (one-word pixels), lanes-power-1
      - closed
    * - G2
      - medium
@@ -466,8 +466,10 @@ of its covers fails or has not run.
        48 s in all against the 40 s that its help advises, which slows its
        gate-level and mutant checks.
      - Accepted. The twelve runs are the handed-off bench's, and release
-       1.2.1's added checks keep them at 46 to 48 s.
-     - chip-signoff-9, chip-mutants-3, release-5 (bench note)
+       1.2.1's added checks keep them at 46 to 48 s. Release 1.4's
+       capture_reset run adds under 1 s, and the alternate case runs within
+       the sizes run to keep twelve runs.
+     - chip-signoff-9, chip-mutants-3, release-5 (bench note), chip-mutants-8
      - accepted
    * - G11
      - low
@@ -517,10 +519,15 @@ of its covers fails or has not run.
        stopped low and high, and sign-off's mutants check counts it at both
        grades: 26 of 30, survivor 24 caught in sign-off's own simulator.
        A run with sign-off's release bars counts the chip's own bench alone,
-       which still catches 25.
+       which still catches 25. Release 1.4 moves the check into the chip's
+       bench as its capture_reset run, whose pulse is driven from a module
+       process so that sign-off's simulator releases the reset at once. With
+       the release bars the chip's bench alone catches 26 of 30 and 20 of 20
+       at both grades.
      - mutant-survivors-1, mutant-survivors-2, mutant-proofs-1,
        mutant-proofs-2, chip-mutants-6, chip-mutants-7, release-6,
-       ``make test-bench-faults``, ``make test-capture-reset-bench``,
+       chip-mutants-8, chip-mutants-8-150mhz, ``make test-bench-faults``,
+       ``make test-capture-reset-run``, ``make test-capture-reset-bench``,
        ``make mutant-proofs``
      - closed
    * - F1

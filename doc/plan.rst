@@ -1869,8 +1869,8 @@ check at 20 lanes.
   targets at chosen offsets of coarse cell 200, in cell 1,009, near range 0
   and in the last cell, and for every lane a pair of clusters on both ends of
   the coarse windows that this lane alone serves.
-- The sizes run sends pixels of 1, 2, 20, 35, 512 and 600 words.
-- The alternate run sends pixels of 64 words and of one word in turn.
+- The sizes run sends pixels of 1, 2, 20, 35, 512 and 600 words, then pixels
+  of 64 words and of one word in turn.
 - The separation run covers SEP at 6, at 511 and written as 0.
 - The tables run places targets at the 64 offsets of a coarse step and at the
   ends of the range, selects tables by thresholds near the deciding bits, and
@@ -1889,6 +1889,12 @@ check at 20 lanes.
   needs the outputs cleared before any clock edge. Last, it pulses RST_N in
   capture mode with CLK stopped after words have passed the FIFO, and needs
   the reset state with no record and no word taken afterwards.
+- The capture_reset run pulses RST_N for 20 ns in capture mode with CLK
+  stopped, once low with TS_CLK stopped and once high with TS_CLK running.
+  Before each pulse IRQ_MASK, IDLE_CYCLES and WT_ADDR are written and words
+  are taken in capture mode. RES_VLD and IRQ must then stay 0 for 3,000 CLK
+  cycles, every register and counter must read its reset value, and the first
+  pixel afterwards must give one record, of pixel 0, equal to the model's.
 - The spi_edge run raises SPI_CS_N right after the last SCLK edge of a write,
   reads right after a write and sends bits past the end of a frame. It then
   begins frames in each CLK cycle of the ``spi_lock`` window after RST_N and
@@ -1904,7 +1910,8 @@ IRQ_MASK and the events. IRQ is 0 while IRQ_MASK is 0, falls only after a
 write to IRQ_STATUS or IRQ_MASK, rises only near the end of a record or after
 a word that can set an unmasked bit, and is high from 16 CLK cycles after a
 record with RECORD unmasked until the next such write. Each of these IRQ
-rules, and the capture-mode reset, fails on a fault patch of its own
+rules, and the capture-mode reset of the resets run and of each case of the
+capture_reset run, fails on a fault patch of its own
 (``make test-bench-faults``).
 
 The partition runs the workload, short, basic, tables, registers and resets
