@@ -98,3 +98,5 @@ grades-1-lanes-150mhz,f358b96,lrp_lanes,signoff,0.627,,0.059,,0,439810,16129,150
 grades-1-chip,a311a91,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz grade: OPEN on mutants alone (25 of 30 before the capture-mode reset bench); 24.45 mW; setup is the SPI_MOSI path
 grades-1-chip-150mhz,f358b96,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade: every check but mutants passes (25 of 30 before the capture-mode reset bench); 30.19 mW; CLK groups +0.189 ns and more at slow
 release-6,a2dafc4,lrp_chip,release,0.055,,0.069,,0,379224,12707,release 1.3: SIGNOFF PASS for lrp_lanes and lrp_chip at 120 and 150 MHz (26 of 30 chip mutants with the capture-mode reset bench); every project check passes at both grades but check-spares (3.87% and 119.4 um at the chip); 50 min 7 s at 8 threads
+chip-mutants-8,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz grade with --release on release-6's layout: SIGNOFF PASS (31 checks); mutants 26 of 30 and 20 of 20 by the chip's own bench alone with survivor 24 caught by the new capture_reset run; 24.45 mW; bench 54.2 s of simulation
+chip-mutants-8-150mhz,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade with --release: SIGNOFF PASS (31 checks); mutants 26 of 30 and 20 of 20 by the chip's own bench alone; 30.19 mW; bench 67.4 s of simulation beside the 120 MHz run
