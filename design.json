@@ -51,12 +51,12 @@
       "+test=short +revision=0400",
       "+test=basic +revision=0400",
       "+test=sizes +revision=0400",
-      "+test=alternate +revision=0400",
       "+test=separation +revision=0400",
       "+test=tables +revision=0400",
       "+test=drops +revision=0400",
       "+test=registers +revision=0400",
       "+test=resets +revision=0400",
+      "+test=capture_reset +revision=0400",
       "+test=spi_edge +revision=0400",
       "+test=counters +revision=0400"
     ]

@@ -51,12 +51,12 @@
       "+test=short +revision=0400 +period_ns=6.667",
       "+test=basic +revision=0400 +period_ns=6.667",
       "+test=sizes +revision=0400 +period_ns=6.667",
-      "+test=alternate +revision=0400 +period_ns=6.667",
       "+test=separation +revision=0400 +period_ns=6.667",
       "+test=tables +revision=0400 +period_ns=6.667",
       "+test=drops +revision=0400 +period_ns=6.667",
       "+test=registers +revision=0400 +period_ns=6.667",
       "+test=resets +revision=0400 +period_ns=6.667",
+      "+test=capture_reset +revision=0400 +period_ns=6.667",
       "+test=spi_edge +revision=0400 +period_ns=6.667",
       "+test=counters +revision=0400 +period_ns=6.667"
     ]
