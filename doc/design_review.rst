@@ -629,9 +629,11 @@ of its covers fails or has not run.
        clock leaf and a reset net with 7 loads or fewer near its island, or to
        move one load of a full net behind spare inverters, and
        ``make check-eco-NAME`` runs the electrical group.
-     - none yet. The trial's ECO'd DEF serves as the failure test of the new
-       check.
-     - open
+     - ``make test-eco`` (eco_fanout_full_reset: the trial's mapping with
+       the flop on ``irq_mask[0]``'s reset net stops the stage); the trial
+       now takes ``irq_status[1]``'s nets (5 pins each), and ``make
+       check-eco-NAME`` runs the electrical group
+     - closed
    * - F7
      - low
      - The large islands get what the first spare pass leaves of its budget.
@@ -646,8 +648,12 @@ of its covers fails or has not run.
      - The cover makes the islands that serve the most cells large before it
        spends the rest of the budget on small ones, and ``check-spares`` fails
        when a level holds no spare of a kind in the island content table.
-     - none yet
-     - open
+       At least three islands are made large (``spare_large_least``). The
+       reach of ``and_or`` and ``buffer`` stays long and is stated in the
+       ECO notes.
+     - ``make test-spares`` (spares_kind_missing: the chip without its
+       and-or spares); the release run's check-spares
+     - closed
    * - F8
      - medium
      - The interface specification lets SCAN_EN and RST_N change at any time
@@ -669,8 +675,11 @@ of its covers fails or has not run.
        or not CLK stops. A change lies at least 2 ns after the last CLK rising
        edge at the pins and at least 24 ns before the next. The release record
        times each layout with SCAN_EN and RST_N free and quotes its figures.
-     - none yet
-     - open
+     - interface specification, Test modes, and both board timing sheets
+       (the sheet generator fails without the rule, test-timing-records);
+       figures of the release 1.4 layout, whose DEF equals that of
+       chip-spares-2
+     - closed
 
 The last two covers of the first review are now in place.
 

@@ -197,7 +197,7 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	  ECO_MAPPING=$(ECO_TESTS)/full_reset.mapping ECO_NETLIST=$(ECO)/trial_irq_disable/1_synth.v \
 	  ECO_BASE_NETLIST=$(CHIP)/1_synth.v ECO_PREFIX=eco_test) || true; \
 	  grep -q 'past its fan-out limit' $(ECO)/tests_full_reset/logs/6_1_edit.log && \
-	  { echo "FAIL eco: $$(grep -o 'eco: the change takes a net past its fan-out limit' $(ECO)/tests_full_reset/logs/6_1_edit.log)"; false; },eco_fanout_full_reset)
+	  { echo "FAIL $$(grep -o 'eco: the change takes a net past its fan-out limit' $(ECO)/tests_full_reset/logs/6_1_edit.log)"; false; },eco_fanout_full_reset)
 	test -s $(ECO_TEST_PARASITICS)/slow_1p08V_125C.spef || { echo "test-eco: no parasitics in $(ECO_TEST_PARASITICS)"; exit 1; }
 	echo 'no_such_net' > $(ECO_TESTS)/missing_net.nets
 	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \
