@@ -102,3 +102,4 @@ chip-margins-1,35c060c,lrp_chip,final,0.343,,0.107,,,,,clock tree to fill stages
 chip-spares-2,c4d4540,lrp_chip,final,0.196,,0.099,,,,,spares planned from the placed logic: 82 islands (79 of six cells; 3 of ten); 504 cells; 2.76% of placed cells; worst reach 98.1 um to each of five kinds (release-6: 3.87% and 119.4 um); sign-off timing groups of lrp_chip-150mhz only
 chip-mutants-8,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz grade with --release on release-6's layout: SIGNOFF PASS (31 checks); mutants 26 of 30 and 20 of 20 by the chip's own bench alone with survivor 24 caught by the new capture_reset run; 24.45 mW; bench 54.2 s of simulation
 chip-mutants-8-150mhz,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade with --release: SIGNOFF PASS (31 checks); mutants 26 of 30 and 20 of 20 by the chip's own bench alone; 30.19 mW; bench 67.4 s of simulation beside the 120 MHz run
+fill-extraction-6,7a0344c,lrp_lanes,parasitics,,,,,,,,signoff 1.6d: the SPEF of the filled partition DEF equals the one without fill at every corner; the fill-parasitics row stays
