@@ -17,7 +17,7 @@ eco_stage = mkdir -p $(ECO)/$(1)/logs && env $(LAYOUT_ENV) FLOW_SDC=$(CHIP_SDC) 
 
 # PATCHED COPIES
 # The patch names its files from the checkout's top, as git diff writes them.
-$(ECO)/%/rtl.patched: eco/%/rtl.patch $(CHIP_RTL)
+$(ECO)/%/rtl.patched: eco/%/rtl.patch $(CHIP_RTL) $(wildcard tb/*.sv) $(wildcard eco/*/bench.patch)
 	rm -rf $(ECO)/$*/rtl $(ECO)/$*/tb
 	mkdir -p $(ECO)/$*
 	cp -r rtl $(ECO)/$*/rtl
@@ -131,7 +131,8 @@ $(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%
 	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL)
 
 # DESIGN FOR SIGN-OFF
-# design.json with the patched RTL and bench, and with each bench run given the folder's bench.args
+# design.json with the patched RTL and bench, and with each bench run given the folder's bench.args,
+# which replace the run's own plusargs of the same name
 $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	python3 -c 'import json, sys; \
 	  folder, extra = sys.argv[1], open(sys.argv[2]).read().split() if len(sys.argv) > 2 else []; \
@@ -140,7 +141,9 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	  bench = design["bench"]; \
 	  bench["files"] = [folder + "/" + name for name in bench["files"]]; \
 	  bench["inc"] = [folder + "/" + name for name in bench["inc"]]; \
-	  bench["plusargs"] = [" ".join([run] + extra) for run in bench["plusargs"]]; \
+	  names = {word.split("=")[0] for word in extra}; \
+	  bench["plusargs"] = [" ".join([word for word in run.split() if word.split("=")[0] not in names] + extra) \
+	    for run in bench["plusargs"]]; \
 	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
 
 # A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence, frozen
@@ -168,8 +171,9 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
 # one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
 # held net's first wire moved by a track; the trial's bench check run on the release's RTL as if it held
-# the fix; the trial's mapping with its spare flop's reset on a net that already drives 8 pins; the timing of changed nets given a net that the database lacks; and the proof of that ECO'd
-# netlist against the unpatched RTL.
+# the fix; the trial's mapping with its spare flop's reset on a net that already drives 8 pins; the
+# timing of changed nets given a net that the database lacks; and the proof of that ECO'd netlist
+# against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
 ECO_TEST_NAME := metal_revision_1
 # the chip's sign-off run, which make signoff gives before the tests
