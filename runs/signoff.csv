@@ -1,34 +1,34 @@
 name,figure,value
 lrp_chip,bench_pixel_cycles,14336
 lrp_chip,bench_short_pixel_cycles,1035
-lrp_chip,cell_area_um2,379224
+lrp_chip,cell_area_um2,369934
 lrp_chip,core_area_um2,2.65491e+06
 lrp_chip,die_area_um2,5.4756e+06
 lrp_chip,excepted_endpoints,242
 lrp_chip,exceptions,15
-lrp_chip,hold_slack_ns,0.068875
+lrp_chip,hold_slack_ns,0.099479
 lrp_chip,max_delays_ns,44.666
 lrp_chip,period_ns,8.333
-lrp_chip,power_mw,24.447
-lrp_chip,setup_slack_ns,0.054932
-lrp_chip,synth_cells,12707
-lrp_chip,timed_endpoints,24600
-lrp_chip,wire_length_um,1.3244e+06
+lrp_chip,power_mw,24.5414
+lrp_chip,setup_slack_ns,0.19627
+lrp_chip,synth_cells,12535
+lrp_chip,timed_endpoints,24585
+lrp_chip,wire_length_um,1.33165e+06
 lrp_chip-150mhz,bench_pixel_cycles,14336
 lrp_chip-150mhz,bench_short_pixel_cycles,1035
-lrp_chip-150mhz,cell_area_um2,379224
+lrp_chip-150mhz,cell_area_um2,369934
 lrp_chip-150mhz,core_area_um2,2.65491e+06
 lrp_chip-150mhz,die_area_um2,5.4756e+06
 lrp_chip-150mhz,excepted_endpoints,242
 lrp_chip-150mhz,exceptions,15
-lrp_chip-150mhz,hold_slack_ns,0.068875
+lrp_chip-150mhz,hold_slack_ns,0.099479
 lrp_chip-150mhz,max_delays_ns,41.334
 lrp_chip-150mhz,period_ns,6.667
-lrp_chip-150mhz,power_mw,30.192
-lrp_chip-150mhz,setup_slack_ns,0.054932
-lrp_chip-150mhz,synth_cells,12707
-lrp_chip-150mhz,timed_endpoints,24600
-lrp_chip-150mhz,wire_length_um,1.3244e+06
+lrp_chip-150mhz,power_mw,30.2848
+lrp_chip-150mhz,setup_slack_ns,0.19627
+lrp_chip-150mhz,synth_cells,12535
+lrp_chip-150mhz,timed_endpoints,24585
+lrp_chip-150mhz,wire_length_um,1.33165e+06
 lrp_chip_metal_revision_1,bench_pixel_cycles,14336
 lrp_chip_metal_revision_1,bench_short_pixel_cycles,1035
 lrp_chip_metal_revision_1,cell_area_um2,389129
