@@ -375,9 +375,9 @@ Known limitations
 - Configuration or weight tables written while pixels are in flight may apply
   to them or not, so hosts write them between bursts.
 - The SPI input margin at slow rests on the delay cells at the SCLK root, and
-  the test-mode hold delay on SPI_MOSI comes out of it. Release 1.3 keeps
-  +0.055 ns of setup on SPI_MOSI (release-6), and the same placement with the
-  SPI registers' test clock shortened keeps +0.343 ns (chip-margins-1).
+  the test-mode hold delay on SPI_MOSI comes out of it. Release 1.4 keeps
+  +0.250 ns of setup on SPI_MOSI at slow and +0.196 ns at typical, against
+  +0.055 ns in release 1.3 (chip-margins-1).
 - The RES data-to-clock skew is 0.94 ns at slow against its 1.0 ns limit
   (release-1), because the bits leave their registers at different places.
 - The chip's Activ and GatPoly densities lie 2.1 and 1.9 points above the

@@ -11,7 +11,8 @@ def = "build/lrp_chip/6_final.def"
 gds = "build/lrp_chip/6_final.gds"
 
 # BENCHES
-# The chip's own bench is locked, so checks of the chip added since stand in a bench of their own.
+# The capture-mode reset bench came first, while the chip's own bench was locked. The own bench now
+# holds the same checks as its capture_reset run, and the release bars count it alone.
 [[extra_bench]]
 top = "lrp_capture_reset_tb"
 files = ["tb/lrp_capture_reset_tb.sv"]
