@@ -31,19 +31,19 @@ lrp_chip-150mhz,timed_endpoints,24585
 lrp_chip-150mhz,wire_length_um,1.33165e+06
 lrp_chip_metal_revision_1,bench_pixel_cycles,14336
 lrp_chip_metal_revision_1,bench_short_pixel_cycles,1035
-lrp_chip_metal_revision_1,cell_area_um2,389129
+lrp_chip_metal_revision_1,cell_area_um2,369934
 lrp_chip_metal_revision_1,core_area_um2,2.65491e+06
 lrp_chip_metal_revision_1,die_area_um2,5.4756e+06
 lrp_chip_metal_revision_1,excepted_endpoints,242
 lrp_chip_metal_revision_1,exceptions,15
-lrp_chip_metal_revision_1,hold_slack_ns,0.063039
+lrp_chip_metal_revision_1,hold_slack_ns,0.099479
 lrp_chip_metal_revision_1,max_delays_ns,44.666
 lrp_chip_metal_revision_1,period_ns,8.333
-lrp_chip_metal_revision_1,power_mw,47.2163
-lrp_chip_metal_revision_1,setup_slack_ns,0.216719
-lrp_chip_metal_revision_1,synth_cells,17305
-lrp_chip_metal_revision_1,timed_endpoints,24082
-lrp_chip_metal_revision_1,wire_length_um,1.48524e+06
+lrp_chip_metal_revision_1,power_mw,24.5414
+lrp_chip_metal_revision_1,setup_slack_ns,0.19627
+lrp_chip_metal_revision_1,synth_cells,12556
+lrp_chip_metal_revision_1,timed_endpoints,24585
+lrp_chip_metal_revision_1,wire_length_um,1.33164e+06
 lrp_lanes,bench_pixel_cycles,14336
 lrp_lanes,bench_short_pixel_cycles,1035
 lrp_lanes,cell_area_um2,439805
