@@ -205,7 +205,8 @@ CI
 --
 
 ``.ci/run`` with an empty HOME on a fresh clone of 606d0dc (the release commit with the ECO record)
-passed in 17 min 14 s. The later commits change documents and records only.
+passed in 17 min 14 s, and again on d2ad339, which records this release, in 16 min 57 s. The later
+commits change documents and records only.
 
 Not done
 --------
