@@ -132,11 +132,11 @@ $(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%
 
 # DESIGN FOR SIGN-OFF
 # design.json with the patched RTL and bench, and with each bench run given the folder's bench.args,
-# which replace the run's own plusargs of the same name
-$(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
-	python3 -c 'import json, sys; \
-	  folder, extra = sys.argv[1], open(sys.argv[2]).read().split() if len(sys.argv) > 2 else []; \
-	  design = json.load(open("design.json")); \
+# which replace the run's own plusargs of the same name; design_150mhz.json the same from the 150 MHz
+# grade's design file
+eco_design = python3 -c 'import json, sys; \
+	  source, folder, out, extra = sys.argv[1], sys.argv[2], sys.argv[3], open(sys.argv[4]).read().split() if len(sys.argv) > 4 else []; \
+	  design = json.load(open(source)); \
 	  design["files"] = [name.replace("rtl/", folder + "/rtl/", 1) for name in design["files"]]; \
 	  bench = design["bench"]; \
 	  bench["files"] = [folder + "/" + name for name in bench["files"]]; \
@@ -144,7 +144,13 @@ $(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
 	  names = {word.split("=")[0] for word in extra}; \
 	  bench["plusargs"] = [" ".join([word for word in run.split() if word.split("=")[0] not in names] + extra) \
 	    for run in bench["plusargs"]]; \
-	  json.dump(design, open(folder + "/design.json", "w"), indent=2)' $(ECO)/$* $(wildcard eco/$*/bench.args)
+	  json.dump(design, open(out, "w"), indent=2)' $(1) $(ECO)/$(2) $(3) $(wildcard eco/$(2)/bench.args)
+
+$(ECO)/%/design.json: design.json $(ECO)/%/rtl.patched
+	$(call eco_design,design.json,$*,$@)
+
+$(ECO)/%/design_150mhz.json: designs/lrp_chip_150mhz.json $(ECO)/%/rtl.patched
+	$(call eco_design,designs/lrp_chip_150mhz.json,$*,$@)
 
 # A trial has no sign-off configuration of its own. Its bench, gate-level runs, equivalence, frozen
 # layout, timing, electrical limits, routing, DRC and LVS are judged by a copy of metal revision 1's,
@@ -163,9 +169,22 @@ $(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml mk/eco.mk
 $(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/signoff.toml
 	$(SIGNOFF) run $(ECO)/$*/signoff.toml --only $(ECO_TRIAL_CHECKS) -j $(THREADS) --out build/signoff/eco_$*
 
+# An ECO with a 150 MHz configuration (signoff/lrp_chip_NAME_150mhz.toml) is signed off at both grades,
+# side by side, each with THREADS cores; the 150 MHz run writes build/signoff/eco_NAME-150mhz.
+eco_grades = signoff/lrp_chip_$(1).toml $(wildcard signoff/lrp_chip_$(1)_150mhz.toml)
+
 .PHONY: $(addprefix signoff-eco-,$(ECO_NAMES))
-$(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json
-	$(SIGNOFF) run signoff/lrp_chip_$*.toml $(SIGNOFF_BARS) -j $(THREADS) --out build/signoff/eco_$*
+$(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/design_150mhz.json
+	mkdir -p $(ECO)/$*/logs
+	status=0; pids=""; \
+	for config in $(call eco_grades,$*); do \
+	  log=$(ECO)/$*/logs/signoff_$$(basename $$config .toml).log; \
+	  case $$config in *_150mhz.toml) out=build/signoff/eco_$*-150mhz;; *) out=build/signoff/eco_$*;; esac; \
+	  $(SIGNOFF) run $$config $(SIGNOFF_BARS) -j $(THREADS) --out $$out > $$log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(call eco_grades,$*); do cat $(ECO)/$*/logs/signoff_$$(basename $$config .toml).log; done; \
+	exit $$status
 
 # TESTS OF THE STAGE'S CHECKS
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with

@@ -64,7 +64,8 @@ proc term_point {term} {
 # MAPPING
 # One statement a line. A target is net:NAME (a net of the routed database), pin:INSTANCE/PIN (the net
 # on that pin now) or new:NAME (a net of the change, made here with the ECO's prefix).
-#   gate NAME KIND PIN=TARGET ..   a gate of the change, taken by the nearest free spare of its kind
+#   gate NAME KIND PIN=TARGET ..   a gate of the change, taken by the nearest free spare of its kind;
+#                                  KIND@ISLAND takes that island's spare, as a plan from the spare map
 #   move INSTANCE/PIN TARGET       a load of the routed database goes to the target
 #   open INSTANCE/PIN              an output of a replaced cell is disconnected
 #   tie WRAPPER high|low           a revision bit's loads go to the wrapper's other tie cell
@@ -198,6 +199,8 @@ while {[llength $waiting]} {
     error "eco: gates [lmap gate $waiting {lindex $gate 0}] reach no pin of the routed database"
   }
   lassign $best name kind
+  set island ""
+  regexp {^(\w+)@(\d+)$} $kind -> kind island
   set x [expr {([tcl::mathop::+ {*}[lmap point $best_points {lindex $point 0}]]) / [llength $best_points]}]
   set y [expr {([tcl::mathop::+ {*}[lmap point $best_points {lindex $point 1}]]) / [llength $best_points]}]
   set choice ""
@@ -211,6 +214,7 @@ while {[llength $waiting]} {
   }
   foreach inst $candidates {
     if {$inst in $used} continue
+    if {$island ne "" && ![string match spare_${island}_* [$inst getName]]} continue
     lassign [term_point [lindex [$inst getITerms] 0]] spare_x spare_y
     set length [expr {hypot($spare_x - $x, $spare_y - $y)}]
     if {$choice eq "" || $length < $distance} {
@@ -219,7 +223,7 @@ while {[llength $waiting]} {
     }
   }
   if {$choice eq ""} {
-    error "eco: no free spare of kind $kind for gate $name"
+    error "eco: no free spare of kind $kind[expr {$island ne "" ? " on island $island" : ""}] for gate $name"
   }
   lappend used $choice
   lappend placed [list $best] $choice
