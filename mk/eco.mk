@@ -169,6 +169,17 @@ $(ECO)/%/signoff.toml: signoff/lrp_chip_metal_revision_1.toml mk/eco.mk
 $(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/signoff.toml
 	$(SIGNOFF) run $(ECO)/$*/signoff.toml --only $(ECO_TRIAL_CHECKS) -j $(THREADS) --out build/signoff/eco_$*
 
+# METAL REVISIONS IN THE RELEASE
+# make signoff signs off every metal revision that has a configuration of its own, after the chip, and
+# the project's checks then read their runs too.
+SIGNOFF_ECOS := $(sort $(patsubst signoff/lrp_chip_%.toml,%,$(filter-out %_150mhz.toml %_common.toml,\
+  $(wildcard signoff/lrp_chip_metal_revision_*.toml))))
+
+.PHONY: signoff-ecos
+signoff-ecos: signoff-chip
+	status=0; for name in $(SIGNOFF_ECOS); do $(MAKE) signoff-eco-$$name || status=1; done; exit $$status
+signoff-checks: signoff-ecos
+
 # An ECO with a 150 MHz configuration (signoff/lrp_chip_NAME_150mhz.toml) is signed off at both grades,
 # side by side, each with THREADS cores; the 150 MHz run writes build/signoff/eco_NAME-150mhz.
 eco_grades = signoff/lrp_chip_$(1).toml $(wildcard signoff/lrp_chip_$(1)_150mhz.toml)
@@ -185,6 +196,47 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(call eco_grades,$*); do cat $(ECO)/$*/logs/signoff_$$(basename $$config .toml).log; done; \
 	exit $$status
+
+# METAL REVISION HAND-OFF
+# A metal revision with its own sign-off gets a second hand-off set, named by the REVISION that its parts
+# read: its GDS, routed netlist and abstract, the corner parasitics of its 120 MHz sign-off run and the
+# Liberty timed on them. Pads, constraints and the partition's views are those of the base set.
+HANDOFF_ECO := metal_revision_2
+HANDOFF_ECO_REVISION := 0x0402
+HANDOFF_ECO_SET := $(HANDOFF)_$(HANDOFF_ECO_REVISION)
+HANDOFF_ECO_SIGNOFF ?= build/signoff/eco_$(HANDOFF_ECO)
+handoff: $(HANDOFF_ECO_SET)/manifest.tsv
+
+handoff_eco = env HANDOFF_LEVEL=lrp_chip FLOW_IN=$(ECO)/$(HANDOFF_ECO)/6_final HANDOFF_VIEWS="$(1)" FLOW_SDC=$(CHIP_SDC) \
+  FLOW_OUT=$(HANDOFF_ECO_SET)/lrp_chip LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) $(2) \
+  $(PNR_RUN) flow/lrp_chip/handoff.tcl 2>&1 | tee -a $(CHIP_LOGS)/handoff_lrp_chip_$(HANDOFF_ECO_REVISION).log > /dev/null
+
+$(HANDOFF_ECO_SIGNOFF)/report.json:
+	$(MAKE) signoff-eco-$(HANDOFF_ECO)
+
+$(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v: $(ECO)/$(HANDOFF_ECO)/6_final.def $(ECO)/$(HANDOFF_ECO)/6_final.gds \
+    $(HANDOFF_ECO_SIGNOFF)/report.json flow/lrp_chip/handoff.tcl $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS)
+	rm -rf $(@D)
+	mkdir -p $(@D) $(CHIP_LOGS)
+	rm -f $(CHIP_LOGS)/handoff_lrp_chip_$(HANDOFF_ECO_REVISION).log
+	$(call handoff_eco,layout,FLOW_CORNER=slow SIGNOFF_MODE=func)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_eco,lib,FLOW_CORNER=$$corner SIGNOFF_MODE=func HANDOFF_PARASITICS=$(HANDOFF_ECO_SIGNOFF)/parasitics) || exit 1; \
+	done
+	for corner in $(handoff_corner_names); do \
+	  cp $(HANDOFF_ECO_SIGNOFF)/parasitics/$$corner.spef $(@D)/lrp_chip_$$corner.spef || exit 1; \
+	done
+	cp $(ECO)/$(HANDOFF_ECO)/6_final.gds $(@D)/lrp_chip.gds
+
+$(HANDOFF_ECO_SET)/manifest.tsv: $(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_ECO_SET) --run lrp_chip=$(HANDOFF_ECO_SIGNOFF) \
+	  --from lrp_chip/lrp_chip.gds=lrp_chip:$(ECO)/$(HANDOFF_ECO)/6_final.gds \
+	  $(foreach corner,$(handoff_corner_names),lrp_chip/lrp_chip_$(corner).spef=lrp_chip:parasitics/$(corner).spef) \
+	  --made 'lrp_chip/lrp_chip.lef=flow/lrp_chip/handoff.tcl' 'lrp_chip/lrp_chip.v=flow/lrp_chip/handoff.tcl' \
+	  'lrp_chip/lrp_chip_*.lib=flow/lrp_chip/handoff.tcl' --uses 'lrp_chip/lrp_chip_*.lib=lrp_chip' \
+	  --note 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF of sign-off run lrp_chip_$(HANDOFF_ECO)' \
+	  'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers; REVISION reads $(HANDOFF_ECO_REVISION)' > $@.new
+	mv $@.new $@
 
 # TESTS OF THE STAGE'S CHECKS
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
@@ -235,19 +287,28 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
   $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds
 
 # TIMING OF THE CHANGED NETS
-# The worst setup and hold path through each changed net, in function mode at slow and fast, on the
-# ECO'd database with the parasitics of the ECO's sign-off run (build/signoff/eco_NAME), which must
-# have judged the same DEF.
+# The worst setup and hold path through each changed net, in every mode at slow and fast, on the ECO'd
+# database with the parasitics of the ECO's sign-off run at each grade (build/signoff/eco_NAME and
+# eco_NAME-150mhz), which must have judged the same DEF. A grade without a run of its own is left out
+# only where the ECO has no configuration for it.
 ECO_TIMING_CORNERS := slow fast
+ECO_TIMING_MODES := func shift capture
+
+# name, run folder, grade, period
+eco_timing_grade = grep -q "\"$(ECO)/$(1)/6_final.def\": \"$$(sha256sum $(ECO)/$(1)/6_final.def | cut -d ' ' -f 1)\"" \
+	  $(2)/report.json || { echo "FAIL eco_timing: $(2) holds no sign-off run of $(ECO)/$(1)/6_final.def"; exit 1; }; \
+	for mode in $(ECO_TIMING_MODES); do for corner in $(ECO_TIMING_CORNERS); do \
+	  out=$(ECO)/$(1)/timing_$(3)_$${mode}_$$corner; \
+	  env CLK_PERIOD=$(4) SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO)/$(1)/6_final \
+	    ECO_NETS=$(ECO)/$(1)/6_1_edit.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+	    TIMING_PARASITICS=$(2)/parasitics TIMING_OUT=$$out.tsv $(PNR_RUN) scripts/eco_timing.tcl > $$out.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL)' $$out.log | sed 's/^\([A-Z]*\) eco_timing/\1 eco_timing $(3)/'; \
+	  grep -qE '^PASS' $$out.log || status=1; \
+	done; done
 
 .PHONY: $(addprefix eco-timing-,$(ECO_NAMES))
 $(addprefix eco-timing-,$(ECO_NAMES)): eco-timing-%: $(ECO)/%/6_final.def
-	grep -q "\"$(ECO)/$*/6_final.def\": \"$$(sha256sum $(ECO)/$*/6_final.def | cut -d ' ' -f 1)\"" \
-	  build/signoff/eco_$*/report.json || { echo "FAIL eco_timing: build/signoff/eco_$* holds no sign-off run of $(ECO)/$*/6_final.def"; exit 1; }
-	status=0; for corner in $(ECO_TIMING_CORNERS); do \
-	  env SIGNOFF_MODE=func FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO)/$*/6_final ECO_NETS=$(ECO)/$*/6_1_edit.nets \
-	    LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) TIMING_PARASITICS=build/signoff/eco_$*/parasitics \
-	    TIMING_OUT=$(ECO)/$*/timing_$$corner.tsv $(PNR_RUN) scripts/eco_timing.tcl > $(ECO)/$*/logs/timing_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(eco_timing|PASS|FAIL)' $(ECO)/$*/logs/timing_$$corner.log; \
-	  grep -qE '^PASS' $(ECO)/$*/logs/timing_$$corner.log || status=1; \
-	done; exit $$status
+	status=0; \
+	$(call eco_timing_grade,$*,build/signoff/eco_$*,120mhz,8.333); \
+	if [ -f signoff/lrp_chip_$*_150mhz.toml ]; then $(call eco_timing_grade,$*,build/signoff/eco_$*-150mhz,150mhz,6.667); fi; \
+	exit $$status

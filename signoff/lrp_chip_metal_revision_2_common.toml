@@ -14,13 +14,14 @@ gds = "build/eco/metal_revision_2/6_final.gds"
 # METAL-ONLY CHANGE
 # Against the released chip's final DEF: the same cells in the same places, fill included, the same
 # ports, pins and outline, and the top metals of the supply grid untouched. Only wires, vias and fill on
-# Metal1 to Metal5 may change. The clock tree keeps its cells and places; its one new sink is the spare
-# flop of island 009, which the change clocks from a leaf that drove no sink.
+# Metal1 to Metal5 may change. The clock tree keeps its cells and places. Its one new sink is the spare
+# flop of island 009, clocked from the leaf buffer clkbuf_leaf_78__00571_, which drove no sink in release
+# 1.4 and so joins the traced tree with it.
 [frozen]
 start = "build/lrp_chip/6_final.def"
 keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_009_flop"]
+except = ["spare_009_flop", "clkbuf_leaf_78__00571_"]
 reason = "metal revision 2 adds the counters' clear on 17 spare cells and sets chip metal revision bit 1, in metal alone; the clear's spare flop joins the CLK tree as a sink"
 
 [[goal]]
