@@ -359,7 +359,9 @@ RST_N.
      - CTRL
      - RW
      - 0x0000
-     - [0] SOFT_RESET: writing 1 gives one soft reset; reads 0
+     - [0] SOFT_RESET: writing 1 gives one soft reset; [1] CLEAR_COUNTERS:
+       writing 1 clears CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD, from
+       REVISION 0x0402 on; both read 0
    * - 0x02
      - STATUS
      - RO
@@ -382,9 +384,11 @@ RST_N.
    * - 0x05
      - REVISION
      - RO
-     - 0x0300
+     - 0x0400
      - [15:8] BASE_REVISION; [7:4] metal revision of ``lrp_lanes``; [3:0]
-       metal revision of the chip
+       metal revision of the chip. The value depends on the part's masks.
+       Release 1.4's masks give 0x0400, and the revision table gives the
+       others.
    * - 0x08 to 0x0B
      - PERIOD0 to PERIOD3
      - RW
@@ -428,22 +432,29 @@ RST_N.
      - RO
      - 0
      - words dropped by the range check or outside a pixel, saturating at
-       0xFFFF
+       0xFFFF; cleared by RST_N and CLEAR_COUNTERS
    * - 0x39
      - CNT_CAP
      - RO
      - 0
-     - words dropped beyond 512 in a pixel, saturating
+     - words dropped beyond 512 in a pixel, saturating; cleared by RST_N and
+       CLEAR_COUNTERS
    * - 0x3A
      - CNT_PIXDROP
      - RO
      - 0
-     - pixels dropped whole for lack of a bank, saturating
+     - pixels dropped whole for lack of a bank, saturating; cleared by RST_N
+       and CLEAR_COUNTERS
    * - 0x3B
      - CNT_RECORD
      - RO
      - 0
-     - records sent, wrapping
+     - records sent, wrapping; cleared by RST_N and CLEAR_COUNTERS
+
+CLEAR_COUNTERS exists from REVISION 0x0402 (chip metal revision 2) on. Parts
+that read 0x0400 or 0x0401, like those of earlier releases, ignore CTRL bit 1 as
+they ignore every unused bit, so a host reads REVISION before it relies on the
+clear.
 
 WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
 and its contents after power-up are unknown, so the host writes every table
@@ -498,6 +509,27 @@ shows.
      - 0x0
      - 0x0
      - 0x0300
+   * - 1.4 (both speed grades)
+     - 0x04
+     - 0x0
+     - 0x0
+     - 0x0400
+   * - 1.4, metal revision 1
+     - 0x04
+     - 0x0
+     - 0x1
+     - 0x0401
+   * - 1.5, which is 1.4 with metal revision 2 (both speed grades)
+     - 0x04
+     - 0x0
+     - 0x2
+     - 0x0402
+
+Metal revisions 1 and 2 are each made from the masks of release 1.4, so
+metal revision 2 does not contain metal revision 1. Metal revision 1 changes
+REVISION alone, and metal revision 2 adds CLEAR_COUNTERS. A metal revision is
+therefore a number and not a set of changes, and a host compares the whole
+REVISION value rather than single bits.
 
 REVISION holds its value through every reset, and writes to it are ignored.
 
@@ -512,6 +544,18 @@ CNT_RECORD counts up in the same cycle as RECORD is set. CNT_RANGE, CNT_CAP and
 CNT_PIXDROP change within one CLK cycle of the matching IRQ_STATUS bit, so a
 host that reads a counter right after seeing the bit over SPI always reads the
 new count.
+
+A write of 1 to CTRL bit 1 (CLEAR_COUNTERS) clears the four counters. The
+register file takes the write in one CLK cycle and clears the counters in the
+next, the clear cycle, which therefore begins on the edge at which a register
+written by the same frame would change, within 11 CLK cycles of bit 24. The
+counters are forced to 0 just after the edge that begins the clear cycle and
+held there until just after the edge that ends it. A count on either of these
+two edges is lost, and the first count kept is on the edge one cycle after the
+clear cycle. Seen from the pins, every count made before bit 24 of the write
+is cleared, and every count made more than 12 CLK cycles after it (100 ns at
+120 MHz, 80 ns at 150 MHz) is kept. The clear does not touch IRQ_STATUS, so an
+event whose count is lost still sets its bit.
 
 Requests that meet
 ------------------
@@ -579,11 +623,51 @@ resource, with the outcome of each.
        uncounted. A word that arrives within 16 CLK cycles of the write's bit
        24 may be discarded or taken (the order is free). From then on every
        word is taken.
+   * - CLEAR_COUNTERS and counter events
+     - A count on the edge that begins or ends the clear cycle is lost
+       (Interrupt). CNT_RECORD counts on the edge that sets RECORD, so a
+       record whose RECORD bit is set on either of these edges is left out of
+       the count after the clear, and one set on a later edge is counted.
+       CNT_RANGE, CNT_CAP and CNT_PIXDROP count within one CLK cycle of their
+       bit. A drop whose WORD_DROP or PIXEL_DROP is set on or before the edge
+       that begins the clear cycle is left out, one set on the edge that ends
+       it or on the next edge may be counted or not (the order is free), and
+       one set later is counted. Every IRQ_STATUS bit is set as usual.
+   * - CTRL = 0x0003: soft reset and CLEAR_COUNTERS together
+     - Both come from the one write in the same CLK cycle, and each acts as it
+       would alone. The datapath is reset as by SOFT_RESET and the counters
+       are cleared. Words that the soft reset discards from ``ts_fifo`` are
+       never counted, and a drop after the clear cycle (a word before the next
+       pixel start, for example) is counted.
+   * - CLEAR_COUNTERS and an SPI read of a counter in the next frame
+     - The read returns 0 plus the counts made after the clear cycle. Its bit 8
+       comes at least 320 ns after the write's bit 24 (SPI_CS_N high for 40 ns,
+       then 7 SCLK periods at 25 MHz), and the clear cycle begins within 11 CLK
+       cycles of bit 24 (91.7 ns at 120 MHz, 73.3 ns at 150 MHz), which leaves
+       at least 228 ns and 246 ns. With CLK below 120 MHz the rule of the SPI
+       port section for a frame that follows a write covers the clear as well.
+   * - CLEAR_COUNTERS and a saturated or zero counter
+     - A counter at 0xFFFF clears to 0 and counts again from the edge one cycle
+       after the clear cycle. A counter at 0 is not changed. CNT_RECORD clears
+       from any value and wraps as before.
+   * - CLEAR_COUNTERS after RST_N or a soft reset
+     - A CTRL write in the first frame after RST_N clears the counters if the
+       SPI port takes the frame, and does nothing if it ignores it (Resets).
+       The counters are 0 after RST_N either way, apart from counts made since.
+       A soft reset leaves the counters as they are, so a clear in the frame
+       that follows it acts as usual, and drops after the clear cycle, such as
+       words before the next pixel start, are counted.
+   * - CLEAR_COUNTERS and the test modes
+     - While TEST_MODE is 1 no clear reaches the counters, whether from a CTRL
+       write or from the scan data, in shift and in capture. The counters shift
+       and capture like every other flop, and RST_N clears them. The register
+       that holds the clear pulse is on no scan chain, so its value in the test
+       modes is unknown, and TEST_MODE keeps it off the counters.
 
 Resets
 ------
 
-There are three resets. Each can act alone.
+There are four resets. Each can act alone.
 
 .. list-table::
    :header-rows: 1
@@ -608,6 +692,10 @@ There are three resets. Each can act alone.
    * - SPI_CS_N high
      - the SPI shift state (bit count, shift register, SPI_MISO to 0)
      - a write request already made and its held data, all registers
+   * - CLEAR_COUNTERS (CTRL bit 1)
+     - CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD to 0
+     - every other register, IRQ_STATUS included, the SPI logic, and all that
+       a soft reset clears (open pixel, pixel number, passes, ``ts_fifo``)
 
 RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles
 and 4 TS_CLK cycles with both clocks running, 40 ns at the nominal rates. SCLK
@@ -639,6 +727,11 @@ cycles of bit 24 of the CTRL write. The datapath is out of reset 16 CLK cycles
 after that bit, and a pixel start may be sent from then on. SPI frames may
 follow at once.
 
+The counter clear is a single-cycle pulse as well, made in the same cycle as a
+soft reset by the same write would be. It resets the counters' flops alone,
+with no pipeline or handshake behind them, so one CLK cycle is long enough.
+SPI frames may follow at once.
+
 SPI_CS_N high resets the shift state at once and releases it on its falling
 edge. Its minimum length is the 40 ns between frames. In the test modes
 SPI_CS_N does not reset the SPI state.
@@ -660,7 +753,7 @@ With TEST_MODE at 1 the TS_CLK and SCLK domains take CLK, which runs at up to
 scanned in on TS_D[i] and out on RES_D[i]. RES_D[i] carries the scan-out in both
 test modes. RES_CLK and RES_VLD keep their function, with RES_CLK_DIV divided
 from CLK. RST_N resets every domain through its test-mode path, and SPI_CS_N
-does not reset the SPI state.
+does not reset the SPI state. CLEAR_COUNTERS is held off while TEST_MODE is 1.
 
 In the test modes RST_N clears every register at once and needs no clock edge,
 so a tester may pulse it between capture clocks with CLK stopped. Only the
