@@ -73,7 +73,8 @@ complete. One statement stands on each line, and ``#`` starts a comment.
    * - Statement
      - Effect
    * - ``gate NAME KIND PIN=TARGET ..``
-     - the nearest free spare of the kind takes the gate, with each pin named joined to its target
+     - the nearest free spare of the kind takes the gate, with each pin named joined to its target;
+       ``KIND@NNN`` takes the spare of that kind on island ``NNN``
    * - ``move INSTANCE/PIN TARGET``
      - a load of the routed database leaves its net for the target
    * - ``open INSTANCE/PIN``
@@ -95,7 +96,8 @@ The rules for spares:
 * A spare is free while every input is on its own island's ``spare_NNN_low`` net and its output is
   open. Spares inside the partition are not used by the chip's stage.
 * Gates are taken one at a time, the one with the most pins already placed first. Each takes the free
-  spare of its kind whose centre lies nearest the centre of the pins that it joins.
+  spare of its kind whose centre lies nearest the centre of the pins that it joins. A gate that names
+  its island takes that island's spare, so that a fix planned on the spare map keeps its plan.
 * Pins that the mapping does not name stay on the island's tie-low net. A spare flop therefore keeps
   SCE and SCD low, and its CLK and RESET_B must be named, on a clock tree leaf net and on the reset of
   its domain.
@@ -167,7 +169,9 @@ A released fix has its own sign-off configuration, ``signoff/lrp_chip_NAME.toml`
 chip's locked limits, judges the ECO'd files and the patched design (``build/eco/NAME/design.json``,
 made by make), and holds the layout to the release's final DEF by a ``[frozen]`` table. Its goals
 allow no cell added, removed or moved and bound the nets rerouted. ``make signoff-eco-NAME`` runs it
-into ``build/signoff/eco_NAME``.
+into ``build/signoff/eco_NAME``. A fix released at both speed grades also has
+``signoff/lrp_chip_NAME_150mhz.toml``, judged with ``build/eco/NAME/design_150mhz.json``, and make
+runs the two side by side, the second into ``build/signoff/eco_NAME-150mhz``.
 
 A trial is not released and has no configuration of its own. ``make check-eco-NAME`` judges its
 bench, gate-level runs, equivalence, frozen layout (the clock tree left out, since a spare flop joins
@@ -191,3 +195,341 @@ The stage's runs on release 1.1 are recorded in ``runs/eco-metal-revision-1.rst`
 ``runs/eco-metal-revision-2.rst``. The trial's mapping names nets of release 1.1's netlist and is
 kept as its record. Its RTL and bench patches apply to release 1.2 and serve the stage's failure
 tests.
+
+Metal revision 2
+----------------
+
+Metal revision 2 is release 1.5. A write of 1 to CTRL bit 1 (CLEAR_COUNTERS) clears CNT_RANGE,
+CNT_CAP, CNT_PIXDROP and CNT_RECORD, and REVISION reads 0x0402. The interface specification gives
+what the host sees (Registers, Interrupt, Requests that meet). Like metal revision 1, the fix is made
+on release 1.4's routed chip, so it does not contain metal revision 1. The partition is not changed.
+
+Function
+~~~~~~~~
+
+The RTL patch (``eco/metal_revision_2/rtl.patch``) makes two changes:
+
+* ``lrp_reg_file`` registers ``clear_counters <= write & (host_address == CTRL) &
+  host_write_data[1]``, reset by RST_N. This is a single-cycle pulse in the same CLK cycle as the soft
+  reset pulse that the same write gives (the clear cycle), and CTRL still reads 0.
+* ``lrp_core`` makes ``count_rst_n = clk_rst_n & ~(clear_counters & ~test_mode)``. It is the
+  asynchronous reset of the 64 counter flops (``count_range``, ``count_cap`` and ``count_pixel_drop``
+  in ``lrp_ingest``, ``count_record`` in ``lrp_reg_file``) and of nothing else. IRQ_STATUS, IRQ_MASK,
+  the configuration registers, the datapath and the soft reset are not touched.
+
+Chip metal revision bit 1 moves to its tie-high cell, and ``bench.args`` gives the bench
+``+revision=0402``.
+
+We clear the counters through their asynchronous reset and not synchronously. A synchronous clear
+needs a gate in front of the D pin of each of the 64 flops. It must also open each counter's clock
+gate, which the event enable and the "not saturated" term keep closed, or an idle or saturated
+counter would never see the clear. The four islands near the counters hold four muxes and four
+NORs between them, not 64 gates. Through the reset the 64 flops need 8 new reset nets, each made by a
+mux or by an inverter and a NOR, which is 12 spares on those four islands. The pulse takes 5 more on
+a fifth island.
+
+Hazards
+~~~~~~~
+
+* Clock gates. The reset needs no clock, so the four clock gates, their enables and the saturation
+  terms stay as they are. A counter whose gate is closed, a saturated one included, clears like any
+  other.
+* Reset path. Every counter's reset pin sees a registered pulse from the spare flop, never a decode.
+  Behind the flop stand the and-or gate, whose other input is the static TEST_MODE, the buffer, and
+  on each reset net one mux (its other data input tied low) or NOR that joins the clear to the CLK
+  domain's synchronized reset. The clear rises only from a write taken after the domain has left
+  reset, so it never meets the reset's release. Such a gate can pulse its reset net high only if the
+  clear falls just as RST_N asserts, and RST_N then holds the counters in reset. The clear is
+  released by the CLK edge that ends the clear cycle, so removal at that edge is what makes a count
+  on it lost, and recovery must be met before the next edge. Sign-off times both against the
+  counters' gated clocks at every corner and mode, at both grades. In shift and capture TEST_MODE
+  holds the clear off, so only the RST_N paths are timed there.
+* Test mode. The and-or gate ANDs the pulse with TEST_MODE inverted (``_00946_``, from an inverter
+  on the TEST_MODE pad's output), so in shift and capture the counters see only RST_N, through the
+  domain's test-mode path, whatever the spare flop holds. The flop is on no scan chain (design
+  review, P9). Its SCD stays on the island's tie-low and its SCE carries part of the decode, so scan
+  neither loads nor observes it, and it may hold any value in shift and capture. When TEST_MODE
+  returns to 0, a 1 left in it can clear the counters once before the next CLK edge loads it from
+  its D. The counters hold test data at that point anyway, and RST_N clears both. As for P9, scan
+  tests neither the flop nor the gates of the clear, since TEST_MODE holds them off.
+* Fan-out. The stage stops on a net past the kit's limit of 8 loads. Each of the 8 new reset nets
+  drives exactly 8 counter flops, and the clear net drives the 8 reset gates. The spare flop takes
+  its clock from the CLK tree leaf ``clknet_leaf_78__00571_``, which drove no sink, and its reset
+  from ``net3281``, a CLK-domain reset net of 5 pins. Every reset net of the release that now feeds
+  a reset gate lost at least as many counter flops to the new nets as it gained inputs, so none
+  drives more pins than before. The 64 flops were split between the 8 gates by a least-wire
+  assignment.
+* Reach. The 64 counter flops lie together at x 1318 to 1425 um and y 386 to 592 um in release
+  1.4's final DEF (release-7), although CNT_RECORD sits in ``lrp_reg_file`` and the other three in
+  ``lrp_ingest``. Islands 013, 004, 006 and 018 lie among and beside them, and every counter flop is
+  within about 110 um of the island that drives its reset. Island 009 makes the pulse. It is the
+  large island nearest the CTRL decode, about 40 um from the soft reset's decode gate, and the pulse
+  needs its ``and_or`` and ``buffer``, which only the chip's three large islands hold. The clear net
+  runs from there to islands 006 and 018, about 300 um to the west, which is why the island's 4x
+  buffer drives it. The islands are drawn on the chip's spare map (``doc/images/lrp_chip_spares.png``,
+  plan, Spare cells) and counted in the spare table of the integration notes (Spare cells and metal
+  revision). The map does not number them, and their places come from the spare list that ``make
+  check-spares`` writes.
+
+Spares taken
+~~~~~~~~~~~~
+
+The distance is that of the spare's centre from the centre of the pins that it joins, as the stage's
+run below printed it in ``6_1_edit.log``. New nets carry the prefix ``eco_metal_revision_2_`` in the
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 9 22 35 10
+
+   * - gate
+     - island
+     - kind
+     - cell
+     - function
+     - distance
+   * - ``clear_decode``
+     - 009
+     - nor
+     - ``spare_009_nor``
+     - NOR of two terms of the CTRL write decode (``net2509``, ``_02081_``)
+     - 76.5 um
+   * - ``clear_hold``
+     - 009
+     - nand
+     - ``spare_009_nand``
+     - NAND of the decode with ``host_write_data[1]``, to the flop's SCE
+     - 112.7 um
+   * - ``clear_flop``
+     - 009
+     - flop
+     - ``spare_009_flop``
+     - holds the pulse. D is the third decode term (``net2372``), SCE low selects it and high loads
+       the tied-low SCD, so the scan multiplexer makes the AND.
+     - 21.1 um
+   * - ``clear_test``
+     - 009
+     - and_or
+     - ``spare_009_and_or``
+     - pulse AND TEST_MODE inverted, B1 tied low
+     - 39.8 um
+   * - ``clear_drive``
+     - 009
+     - buffer
+     - ``spare_009_buffer``
+     - drives the clear net to the 8 reset gates
+     - 222.9 um
+   * - ``count_reset_0``
+     - 013
+     - mux
+     - ``spare_013_mux``
+     - ``count_rst_n_0 = clear ? 0 : net5541``
+     - 32.0 um
+   * - ``count_reset_1_invert``
+     - 013
+     - inverter
+     - ``spare_013_inverter_a``
+     - inverts ``net3047``
+     - 31.9 um
+   * - ``count_reset_1``
+     - 013
+     - nor
+     - ``spare_013_nor``
+     - ``count_rst_n_1 = ~(~net3047 | clear)``
+     - 42.6 um
+   * - ``count_reset_2``
+     - 004
+     - mux
+     - ``spare_004_mux``
+     - ``count_rst_n_2 = clear ? 0 : net3301``
+     - 49.1 um
+   * - ``count_reset_3_invert``
+     - 004
+     - inverter
+     - ``spare_004_inverter_a``
+     - inverts ``net3301``
+     - 27.2 um
+   * - ``count_reset_3``
+     - 004
+     - nor
+     - ``spare_004_nor``
+     - ``count_rst_n_3 = ~(~net3301 | clear)``
+     - 84.5 um
+   * - ``count_reset_4``
+     - 006
+     - mux
+     - ``spare_006_mux``
+     - ``count_rst_n_4 = clear ? 0 : net3178``
+     - 95.3 um
+   * - ``count_reset_5_invert``
+     - 006
+     - inverter
+     - ``spare_006_inverter_a``
+     - inverts ``net3181``
+     - 39.8 um
+   * - ``count_reset_5``
+     - 006
+     - nor
+     - ``spare_006_nor``
+     - ``count_rst_n_5 = ~(~net3181 | clear)``
+     - 71.5 um
+   * - ``count_reset_6``
+     - 018
+     - mux
+     - ``spare_018_mux``
+     - ``count_rst_n_6 = clear ? 0 : net3157``
+     - 104.8 um
+   * - ``count_reset_7_invert``
+     - 018
+     - inverter
+     - ``spare_018_inverter_a``
+     - inverts ``net2904``
+     - 25.0 um
+   * - ``count_reset_7``
+     - 018
+     - nor
+     - ``spare_018_nor``
+     - ``count_rst_n_7 = ~(~net2904 | clear)``
+     - 91.5 um
+
+Each new reset net drives these counter flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - net
+     - flops (bits)
+   * - ``count_rst_n_0``
+     - CNT_PIXDROP 6, 7, 9, 10, 11; CNT_RANGE 5, 9; CNT_RECORD 2
+   * - ``count_rst_n_1``
+     - CNT_PIXDROP 12, 13; CNT_RANGE 10 to 15
+   * - ``count_rst_n_2``
+     - CNT_PIXDROP 0 to 5, 14, 15
+   * - ``count_rst_n_3``
+     - CNT_RECORD 4, 5, 9, 10, 12 to 15
+   * - ``count_rst_n_4``
+     - CNT_CAP 1; CNT_RECORD 0, 1, 3, 6, 7, 8, 11
+   * - ``count_rst_n_5``
+     - CNT_CAP 2, 3, 10 to 15
+   * - ``count_rst_n_6``
+     - CNT_CAP 4, 5; CNT_PIXDROP 8; CNT_RANGE 3, 4, 6, 7, 8
+   * - ``count_rst_n_7``
+     - CNT_CAP 0, 6 to 9; CNT_RANGE 0, 1, 2
+
+Stage and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The stage's run of this mapping on the release 1.4 chip (``make eco-metal_revision_2``, into
+``build/eco/metal_revision_2``) ran clean:
+
+.. code-block:: text
+
+   eco: 17 gates, 64 moved loads, 0 opened outputs, 1 revision bits
+   eco: u_core/u_reg_file/u_metal_bit_1 now high, 1 loads (_18140_/A1) on _09818_
+   eco: 50 changed nets, 17 of them new
+   eco_route: no violations after routing
+   eco_refill: 36 windows on 50 nets, 10216 of 655771 fill shapes removed, 9706 added, 0.7 s
+   PASS eco_def: build/eco/metal_revision_2/6_final.def differs from build/lrp_chip/6_final.def only in the 50 named nets
+   PASS base_layers: build/eco/metal_revision_2/6_final.gds equals build/lrp_chip/6_final.gds on 257 base layers, 28953269 shapes (40 s)
+   equiv_synth: Verdict: EQUIVALENT (exit 0)
+   equiv_final: Verdict: EQUIVALENT (exit 0)
+
+The fix has a sign-off configuration for each grade, ``signoff/lrp_chip_metal_revision_2.toml``
+and ``signoff/lrp_chip_metal_revision_2_150mhz.toml``, which share
+``signoff/lrp_chip_metal_revision_2_common.toml``. Their ``[frozen]`` table lets the CLK tree gain
+``spare_009_flop`` as a sink, and their goals allow 51 rerouted nets, the mapping's 50 and the fill
+round their wires.
+
+The figures below are placeholders. They are to be taken from the fix's sign-off runs
+(``build/signoff/eco_metal_revision_2`` and ``eco_metal_revision_2-150mhz``) and from ``make
+eco-timing-metal_revision_2``, and none has been filled in yet.
+
+.. list-table:: Recovery and removal slack of the 64 counter flops, ns (PLACEHOLDER, not yet measured)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - check and corner
+     - func, 120 MHz
+     - func, 150 MHz
+     - shift and capture
+   * - recovery, slow
+     - pending
+     - pending
+     - pending
+   * - recovery, typical
+     - pending
+     - pending
+     - pending
+   * - recovery, fast
+     - pending
+     - pending
+     - pending
+   * - removal, slow
+     - pending
+     - pending
+     - pending
+   * - removal, typical
+     - pending
+     - pending
+     - pending
+   * - removal, fast
+     - pending
+     - pending
+     - pending
+
+.. list-table:: Wire length and worst slack of each new net (PLACEHOLDER, not yet measured)
+   :header-rows: 1
+   :widths: 28 24 8 14 13 13
+
+   * - net
+     - driver
+     - loads
+     - wire length
+     - slack, slow
+     - slack, fast
+   * - ``clear_decode``
+     - ``spare_009_nor``
+     - 1
+     - pending
+     - pending
+     - pending
+   * - ``clear_hold_n``
+     - ``spare_009_nand``
+     - 1
+     - pending
+     - pending
+     - pending
+   * - ``clear_pulse``
+     - ``spare_009_flop``
+     - 1
+     - pending
+     - pending
+     - pending
+   * - ``clear_raw``
+     - ``spare_009_and_or``
+     - 1
+     - pending
+     - pending
+     - pending
+   * - ``clear``
+     - ``spare_009_buffer``
+     - 8
+     - pending
+     - pending
+     - pending
+   * - ``count_rst_1``, ``_3``, ``_5``, ``_7``
+     - the four inverters
+     - 1 each
+     - pending
+     - pending
+     - pending
+   * - ``count_rst_n_0`` to ``count_rst_n_7``, each
+     - the mux or NOR of its island
+     - 8 each
+     - pending
+     - pending
+     - pending
+
+The other 33 changed nets are release nets that gained a pin of the fix or lost counter flops to the
+new reset nets, the two revision tie nets and the five islands' tie-low nets among them.
