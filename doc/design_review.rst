@@ -570,16 +570,19 @@ of its covers fails or has not run.
        1.5 to 3%. The farthest logic cell lies 119.4 um from an island
        (163.0 um along x and y) against about 100 um. The plan still quotes
        release-2 (3.03%), and check-spares judges neither figure.
-     - With ten-cell islands the two targets conflict, since a 100 um reach
-       asked for about 120 islands. The plan takes smaller islands at the chip
-       on a grid of about 100 um reach within 3%, or gives a written
-       deviation. check-spares fails on a share outside 1.5 to 3% and on a
-       distance over the level's reach.
-     - check-spares on both levels' final DEFs, and test-spares with a share
-       and a reach over the bounds. Placement with eight-cell islands at a
-       100 um reach took 113 islands, over 5%, so the chip keeps its ten-cell
-       islands and misses both targets, listed in ``signoff/pending``
-     - open
+     - With ten-cell islands on a grid the two targets conflict, since a
+       100 um reach asked for about 120 islands (eight-cell islands took 113,
+       over 5%). The chip's islands are chosen from its placed logic instead,
+       most of them of six cells (plan, Spare cells). check-spares fails on a
+       share outside 1.5 to 3% and on a distance over the level's reach to
+       any of the five kinds. The plan quotes the figures of that layout
+       (chip-spares-2, whose final DEF is release 1.4's).
+     - check-spares on both levels' final DEFs in release-7: the chip has 82
+       islands of 504 cells, 2.76% of its 18,237 placed cells, with every
+       logic cell within 98.1 um of each kind, and the partition 36 islands,
+       1.79%, within 99.0 um; test-spares with a share and a reach over the
+       bounds
+     - closed
    * - F4
      - medium
      - The interface specification gives CLK as 120 MHz and RES_CLK as 60 MHz
