@@ -192,9 +192,9 @@ Use
 
 The stage's runs on release 1.1 are recorded in ``runs/eco-metal-revision-1.rst`` and
 ``runs/eco-trial-1.rst``, and its run on release 1.2 (metal revision 0 to 1, not released) in
-``runs/eco-metal-revision-2.rst``. The trial's mapping names nets of release 1.1's netlist and is
-kept as its record. Its RTL and bench patches apply to release 1.2 and serve the stage's failure
-tests.
+``runs/eco-rebase-1p2.rst``, a record named eco-metal-revision-2 until metal revision 2 took
+that name. The trial's mapping names nets of release 1.4's netlist, and its RTL and bench patches
+serve the stage's failure tests.
 
 Metal revision 2
 ----------------

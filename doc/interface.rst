@@ -360,8 +360,8 @@ RST_N.
      - RW
      - 0x0000
      - [0] SOFT_RESET: writing 1 gives one soft reset; [1] CLEAR_COUNTERS:
-       writing 1 clears CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD, from
-       REVISION 0x0402 on; both read 0
+       writing 1 clears CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD, in
+       parts that read REVISION 0x0402; both read 0
    * - 0x02
      - STATUS
      - RO
@@ -451,10 +451,11 @@ RST_N.
      - 0
      - records sent, wrapping; cleared by RST_N and CLEAR_COUNTERS
 
-CLEAR_COUNTERS exists from REVISION 0x0402 (chip metal revision 2) on. Parts
-that read 0x0400 or 0x0401, like those of earlier releases, ignore CTRL bit 1 as
-they ignore every unused bit, so a host reads REVISION before it relies on the
-clear.
+CLEAR_COUNTERS exists in parts that read REVISION 0x0402 (release 1.5, chip
+metal revision 2). Parts that read 0x0400 or 0x0401, like those of earlier
+releases, ignore CTRL bit 1 as they ignore every unused bit, so a host reads
+REVISION before it relies on the clear. The revision table says which parts
+have it.
 
 WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
 and its contents after power-up are unknown, so the host writes every table
@@ -765,7 +766,9 @@ A tester applies each input at a programmed time in the cycle, to within its
 edge placement accuracy, and strobes each output at a programmed time. The
 window for each data pin, taken from the constraints of the test modes, is
 given in the board timing sheet of each grade (section Test ports). TEST_MODE
-stays at 1 for the whole test. SCAN_EN and RST_N are constant within shift
+stays at 1 for the whole test, and RST_N is asserted after it, before the part
+is used: every register then holds scan data, and the register that makes the
+counter clear is on no chain and may hold a clear when TEST_MODE falls. SCAN_EN and RST_N are constant within shift
 and within capture, so the timing of those modes does not cover their changes.
 They may change only from 2 ns after a CLK rising edge at the pins to 24 ns
 before the next one, whether or not CLK stops between them. On the layout of

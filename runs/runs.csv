@@ -66,7 +66,7 @@ lanes-power-1,644b1f7,lrp_lanes,power,1.16,0.00,0.06,,,,,partition with power me
 m4-trial,f6914e9,lrp_chip,power,,,,,,,,SRAM A_REN following A_MEN: chip own 32.59 mW against 35.26 with the SRAMs at 0.62 mW against 3.23; the power check takes pin states as independent so the figure is not physical; measure M4 not taken
 power-2,ffa1656,both,power,0.19,0.00,0.04,,,,,measures M1 to M3 routed in three steps: 47.22 to 42.29 to 31.37 to 24.01 mW (chip own 16.99 and partition 7.03); slack from the route stage's estimate
 equiv-1p1,ffa1656,both,equivalence,,,,,,,,release 1.1 netlists against the 1.2 RTL with base revision 1 from reset: EQUIVALENT at the chip (synthesized netlist) and the partition (final netlist)
-eco-metal-revision-2,1364f92,lrp_chip,eco,,,,,0,,,metal revision 0 to 1 on the 1.2 base: 2 nets rerouted; 0 cells added removed or moved; base layers equal on 257 layers; both netlists EQUIVALENT to the patched RTL; not released and not signed off
+eco-rebase-1p2,1364f92,lrp_chip,eco,,,,,0,,,metal revision 0 to 1 on the 1.2 base: 2 nets rerouted; 0 cells added removed or moved; base layers equal on 257 layers; both netlists EQUIVALENT to the patched RTL; not released and not signed off
 chip-signoff-8,ffa1656,lrp_chip,signoff,0.221,0.00,0.101,,0,368530,12231,first whole sign-off with every gate: FAIL on CLK port skew in the test modes (1.27 ns against 1.2 at slow; the tree that balances the gated branches ended later) and on mutants (25 of 30); the partition's GDS was stale until the fill stage's DEF got an empty recipe
 chip-m5-1,12a62e2,lrp_chip,cts,0.215,0.00,0.041,,,,,gates moved to their flops and 68 copies: CLK latest arrival 2.62 to 2.29 ns and RES_CLK_DIV 3.32 to 2.94 ns at slow; CLK test-mode port skew 0.99 ns; 17.33 mW chip own (clocks slack electrical rtl equiv structure crossings placement power only)
 lanes-signoff-5,12a62e2,lrp_lanes,signoff,1.236,0.00,0.053,,0,435278,16148,SIGNOFF PASS with measures M2 and M3 (27 checks); 7.03 mW; figures recorded

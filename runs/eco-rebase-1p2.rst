@@ -1,5 +1,5 @@
-eco-metal-revision-2: metal revision 0 to 1 on release 1.2
-==========================================================
+eco-rebase-1p2: metal revision 0 to 1 on release 1.2
+====================================================
 
 The metal-only ECO stage (``doc/eco.rst``) run again on the new base, to show
 that it works on the gated, reshaped layout of release 1.2. Bit 0 of the chip's
