@@ -175,9 +175,20 @@ $(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(
 SIGNOFF_ECOS := $(sort $(patsubst signoff/lrp_chip_%.toml,%,$(filter-out %_150mhz.toml %_common.toml,\
   $(wildcard signoff/lrp_chip_metal_revision_*.toml))))
 
+# Their stages are built one after another, and then every configuration runs side by side, each with
+# THREADS cores.
+eco_config_out = build/signoff/eco_$(subst _150mhz,-150mhz,$(patsubst signoff/lrp_chip_%.toml,%,$(1)))
+signoff_eco_configs = $(foreach name,$(SIGNOFF_ECOS),$(call eco_grades,$(name)))
+
 .PHONY: signoff-ecos
-signoff-ecos: signoff-chip
-	status=0; for name in $(SIGNOFF_ECOS); do $(MAKE) signoff-eco-$$name || status=1; done; exit $$status
+signoff-ecos: signoff-chip $(foreach name,$(SIGNOFF_ECOS),eco-$(name) $(ECO)/$(name)/design.json $(ECO)/$(name)/design_150mhz.json)
+	mkdir -p $(ECO)/logs
+	status=0; pids=""; \
+	$(foreach config,$(signoff_eco_configs),$(SIGNOFF) run $(config) $(SIGNOFF_BARS) -j $(THREADS) --out $(call eco_config_out,$(config)) \
+	  > $(ECO)/logs/signoff_$(basename $(notdir $(config))).log 2>&1 & pids="$$pids $$!"; ) \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	$(foreach config,$(signoff_eco_configs),cat $(ECO)/logs/signoff_$(basename $(notdir $(config))).log; ) \
+	exit $$status
 signoff-checks: signoff-ecos
 
 # An ECO with a 150 MHz configuration (signoff/lrp_chip_NAME_150mhz.toml) is signed off at both grades,
