@@ -160,6 +160,18 @@ trial's bench check on the release's RTL as if it held the fix (bench), a list o
 names a net the database lacks (timing), and metal revision 1's netlist proved against the unpatched
 RTL (equivalence).
 
+``make eco-map-NAME`` draws the fix's ECO'd DEF twice, whole (``doc/images/lrp_chip_NAME.png``) and
+zoomed to the changed nets with a 25 um margin (``doc/images/lrp_chip_NAME_zoom.png``), with the
+spares taken named by their gates and the changed nets' wires by layer. It also writes
+``build/eco/NAME/spares_taken.csv``, which gives each spare taken with its island, kind and cell, and
+the Manhattan and straight distance from its output pin to the farthest pin that the output drives,
+then each changed net with its pins and its routed length in the ECO'd DEF and in the release's,
+marking the longest. A spare counts as taken when one of its pins is on a net other than its island's
+tie nets, or when its output drives a net. The script (``scripts/eco_map.py``) fails on a missing or
+unreadable input, a changed net that the DEF lacks, a gate of the mapping that no taken spare
+matches, or no spare taken. ``make test-eco-map``, also run by ``make test-checks``, shows it failing
+on a missing DEF and on a list of changed nets that names a net the DEF lacks.
+
 Sign-off
 --------
 

@@ -251,3 +251,29 @@ $(addprefix eco-timing-,$(ECO_NAMES)): eco-timing-%: $(ECO)/%/6_final.def
 	  grep -E '^(eco_timing|PASS|FAIL)' $(ECO)/$*/logs/timing_$$corner.log; \
 	  grep -qE '^PASS' $(ECO)/$*/logs/timing_$$corner.log || status=1; \
 	done; exit $$status
+
+# MAP OF THE CHANGE
+# The ECO'd DEF drawn whole and zoomed to the changed nets, with the spares that the change took named
+# by their gates and the changed nets' wires by layer, and a table of the spares taken, their reach to
+# the pins that they drive and the changed nets' wire lengths against the base.
+ECO_MAP_TEST_NAME := metal_revision_2
+
+# name, DEF, changed nets, chip picture, zoomed picture, table
+eco_map = $(PYTHON_EXE) scripts/eco_map.py --eco $(1) --def $(2) --nets $(3) --mapping eco/$(1)/mapping --prefix eco_$(1) \
+  --base $(ECO_BASE).def --lef $(CHECK_LEFS) --output $(4) --zoom-output $(5) --csv $(6)
+
+.PHONY: $(addprefix eco-map-,$(ECO_NAMES))
+$(addprefix eco-map-,$(ECO_NAMES)): eco-map-%: $(ECO)/%/6_final.def
+	$(call eco_map,$*,$<,$(ECO)/$*/6_1_edit.nets,doc/images/lrp_chip_$*.png,doc/images/lrp_chip_$*_zoom.png,$(ECO)/$*/spares_taken.csv)
+
+# A missing DEF, and a list of changed nets that names a net the DEF lacks
+.PHONY: test-eco-map
+test-checks: test-eco-map
+test-eco-map: $(ECO)/$(ECO_MAP_TEST_NAME)/6_final.def
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call eco_map,$(ECO_MAP_TEST_NAME),$(CHECKS)/tests/missing.def,$(ECO)/$(ECO_MAP_TEST_NAME)/6_1_edit.nets,\
+	  $(CHECKS)/tests/eco_map.png,$(CHECKS)/tests/eco_map_zoom.png,$(CHECKS)/tests/eco_map.csv),eco_map_missing_def)
+	{ cat $(ECO)/$(ECO_MAP_TEST_NAME)/6_1_edit.nets; echo no_such_net; } > $(CHECKS)/tests/eco_map_missing_net.nets
+	$(call expect_fail,$(call eco_map,$(ECO_MAP_TEST_NAME),$<,$(CHECKS)/tests/eco_map_missing_net.nets,\
+	  $(CHECKS)/tests/eco_map.png,$(CHECKS)/tests/eco_map_zoom.png,$(CHECKS)/tests/eco_map.csv),eco_map_missing_net)
+	grep -q 'no_such_net' $(CHECKS)/tests/eco_map_missing_net.log
