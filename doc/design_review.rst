@@ -14,7 +14,9 @@ before the RTL changed, and G9 to G14 from the runs of its measures. F1 to F5
 come from a review of the release 1.3 plan (the speed grades), made apart from
 the work on it, and F6 to F8 from a review of two release 1.4 changes, the
 chip's spare islands chosen from its placed logic and the test-mode timing of
-its ports, made apart from the work on them.
+its ports, made apart from the work on them. F9 to F20 come from a review of
+metal revision 2 (release 1.5, the counter clear), made apart from the work on
+it.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -680,6 +682,193 @@ of its covers fails or has not run.
        figures of the release 1.4 layout, whose DEF equals that of
        chip-spares-2
      - closed
+   * - F9
+     - high
+     - Metal revision 2 has no bench patch, and no bench run writes CTRL
+       bit 1. The bench writes CTRL only for soft resets, and its register
+       test leaves CTRL out of the writes of all ones. The bench, gate-level,
+       coverage and mutant checks of the fix's first sign-off runs passed at
+       both grades with the clear untested, and ``make bench-eco-NAME`` tells
+       the release's RTL apart only by REVISION (0x0400 against 0x0402). A
+       copy of the patched bench with one run added, which raises the
+       counters, writes CTRL = 0x0002 and reads all four, fails on the
+       release's RTL (CNT_RANGE 5, CNT_PIXDROP 1 and CNT_RECORD 4 after the
+       write) and passes on the patched RTL and on the ECO'd netlist.
+     - A bench patch for the fix. Counters raised from 0 are cleared by
+       CTRL = 0x0002 with IRQ_STATUS unchanged, CTRL = 0x0003 clears them
+       beside a soft reset, a word outside a pixel is swept across the clear
+       as the WORD_DROP sweep does, saturated CNT_RANGE and CNT_PIXDROP and
+       CNT_RECORD past 32,768 are cleared at the end of the counters run, and
+       RST_N is asserted in the clear cycle. The bench's model clears its
+       counts on CTRL bit 1.
+     - ``make bench-eco-metal_revision_2``, whose run on the release's RTL
+       must then fail on a counter and not on REVISION; sign-off's bench and
+       gate-level checks at both grades
+     - open
+   * - F10
+     - high
+     - Both grades' first sign-off runs of the fix fail frozen with
+       ``fail clock_tree: 1 changes: clkbuf_leaf_78__00571_ (added)`` and
+       ``note: clock_tree: frozen.except allows 1 changes``, although the
+       ``[frozen]`` table's exceptions name that buffer. It drove no sink in
+       release 1.4, so the release's tree as the check traces it does not
+       hold it, and the spare flop adds it. ``make signoff`` runs this
+       configuration, so release 1.5 cannot reach SIGNOFF PASS as configured.
+     - The exception is written in the form that the check accepts for a
+       buffer that joins the traced tree. Failing that, ``clock_tree`` leaves
+       ``keep`` with a written reason, as in the trial's copy, and the tree is
+       held by placement, base layers and the stage's comparison of every net
+       that the mapping does not name.
+     - frozen in both grades' sign-off runs of the fix
+     - open
+   * - F11
+     - medium
+     - ``scripts/eco_timing.tcl`` on a copy of the ECO'd database with the
+       parasitics of the first 150 MHz sign-off run passes in func at slow and
+       fast (50 nets, 84 paths, none negative) but fails in shift at slow and
+       in capture at fast. The spare flop's output net and the clock leaf that
+       now clocks it carry no timed path and are not constant, because
+       TEST_MODE holds the and-or gate behind the flop at 0 in both test
+       modes. ``make eco-timing-metal_revision_2`` runs all three modes, so it
+       cannot pass.
+     - The script lists a changed net whose loads lead only into logic that
+       the mode's case analysis holds constant as blocked in that mode, and
+       still fails a net that is neither timed, constant nor blocked. A
+       failure test with such a net joins ``make test-eco``.
+     - ``make eco-timing-metal_revision_2`` at both grades; ``make test-eco``
+     - open
+   * - F12
+     - medium
+     - The stage's two proofs hold TEST_MODE and SCAN_EN at 0 and do not look
+       for glitches, and ``check-scan`` and ``check-x`` read the chip's own
+       netlist, so no project check simulates the ECO'd netlist in shift or
+       from an unknown start, while a level is signed off only when both
+       scripts pass. A wrong net on the and-or gate's TEST_MODE input would
+       pass the stage and clear counters in shift whenever the unscanned spare
+       flop holds 1. Synthesis of the patched RTL also gives four new warnings
+       that two CLK registers meet in the reset of a counter, one for each
+       counter, which no document answers. Run once in this review on
+       ``build/eco/metal_revision_2/6_final.v`` with the partition's filled
+       netlist, the scan shift passed on all eight chains (940 to 942 flops)
+       and the four-state run passed, and ``_00946_`` was traced to the one
+       inverter on the TEST_MODE pad's output.
+     - ``make checks`` runs the scan shift and four-state checks on each
+       signed-off metal revision's netlist as well. The ECO notes answer the
+       warnings. The clear rises only after a write taken once the domain has
+       left reset, so the one opposing change is RST_N asserted in the clear
+       cycle, which can release a counter's reset briefly before RST_N holds
+       it.
+     - check-scan and check-x on the fix's netlist in a release run; the
+       bench step of F9 with RST_N asserted in the clear cycle
+     - open
+   * - F13
+     - low
+     - The clear also reaches logic through the counters' reset-to-output
+       arcs, into each counter's saturation term and clock gate enable and
+       into the register read multiplexer. The timer leaves such arcs out by
+       default and ``scripts/eco_timing.tcl`` does not turn them on, so these
+       paths, new with the fix, are timed by no project script. With the arcs
+       on (func, slow, 6.667 ns, the first 150 MHz run's parasitics) the worst
+       are +1.490 ns into ``u_count_range_gate`` and +1.684 ns into
+       ``host_read_data[2]``. Whether sign-off's timing follows these arcs was
+       not looked into.
+     - ``scripts/eco_timing.tcl`` turns preset and clear arcs on, so that
+       every path of a changed reset net through its flops is timed.
+     - ``make eco-timing-metal_revision_2`` at both grades
+     - open
+   * - F14
+     - low
+     - The ECO notes' draft for the fix (51bd5f1) says that in shift and
+       capture only the RST_N paths are timed, and its recovery and removal
+       table has a shift and capture column. The constraints hold RST_N at 1
+       in both test modes, so no reset path is timed there (none to the 64
+       counters in this review's runs) and the column cannot be filled from
+       sign-off. Timed with RST_N free as for F8 (capture, slow, the first
+       150 MHz run's parasitics), the counters need a release 3.52 ns before
+       the next CLK edge against 2.82 ns on release 1.4. The chip's worst
+       stays 4.87 ns at ``u_ingest/ing_address[2]`` and the removal 1.50 ns at
+       ``u_clk_reset_sync/stage2``, so the test window of F8 still holds.
+     - The notes say that no reset path is timed in the test modes and quote
+       the figures with RST_N free for the ECO'd layout in place of the
+       column.
+     - ECO notes, Metal revision 2; the release 1.5 record with RST_N free
+     - open
+   * - F15
+     - low
+     - TEST_MODE holds the clear at 0 in shift and capture, so scan neither
+       sets nor observes the and-or gate, the buffer, the clear net (630 um of
+       wire) or the clear inputs of the eight reset gates, beyond the spare
+       flop of P9. A part whose clear net is stuck at 0, or whose pin on one
+       gate is open so that 8 counter bits are never cleared, passes the scan
+       test.
+     - The tester program adds a functional step that raises the counters,
+       writes CTRL = 0x0002 and reads them, or the gap is accepted beside P9
+       and stated in the integration notes.
+     - the tester program's functional step, or the integration notes
+     - open
+   * - F16
+     - low
+     - In shift and capture the spare flop loads the decode of scan data, so
+       it can hold 1 when TEST_MODE falls. The counters are then cleared until
+       the next CLK edge reloads it, and for as long as CLK stays stopped. The
+       interface specification gives no rule for leaving the test modes.
+     - Test modes: RST_N is asserted after TEST_MODE returns to 0 and before
+       operation, which the scan data left in every flop needs as well.
+     - interface specification, Test modes
+     - open
+   * - F17
+     - low
+     - The interface draft (2c5315e) says that, seen from the pins, every
+       count made before bit 24 of the write is cleared and every count made
+       more than 12 CLK cycles after it is kept, but a count is not seen at
+       the pins. In this review's sweep at 120 MHz, on the patched RTL and the
+       ECO'd netlist alike, a word outside a pixel taken at TS_D 10.5 ns
+       before bit 24 was still counted after the clear and one 14.4 ns before
+       it was cleared. On the ECO'd netlist at 150 MHz the boundary lay 0.4 ns
+       after bit 24. A bench written from the text cannot
+       bound the window in which a word may go either way.
+     - The interface gives the delay from a word's TS_CLK edge at the pins to
+       its count (the ``ts_fifo`` crossing and ingest, in CLK cycles) and
+       states the window in which a word may be counted or not, as the soft
+       reset's row does for discarded words.
+     - the sweep of F9, with its bounds taken from that text
+     - open
+   * - F18
+     - low
+     - The interface draft says that CLEAR_COUNTERS exists from REVISION
+       0x0402 on, and also that a metal revision is a number and not a set of
+       changes, since metal revision 2 does not contain metal revision 1. A
+       later metal revision made from release 1.4's masks without the clear
+       would read 0x0403, and a host that follows the first rule would rely on
+       a clear that the part lacks.
+     - The register table says that the clear exists in the REVISION values
+       that the revision table marks, and the revision table gains that
+       column.
+     - interface specification, Registers and Revision
+     - open
+   * - F19
+     - low
+     - ``make signoff-eco-NAME`` depends on the stage and the patched design
+       files but not on the partition's sign-off runs that its configurations
+       name, as ``signoff-chip`` does. The fix's first runs started while the
+       partition's runs of the same build were being redone. The 150 MHz run
+       gave errors in power, ir, drc, lvs and levels for want of the
+       partition's 150 MHz report, and the 120 MHz run an lvs error and a
+       levels failure on the partition.
+     - The target depends on the partition's sign-off at both grades, as
+       ``signoff-chip`` depends on ``signoff-lanes``.
+     - ``make -n signoff-eco-metal_revision_2`` listing the partition's runs
+     - open
+   * - F20
+     - low
+     - ``runs/eco-metal-revision-2.rst`` records the stage's run on release
+       1.2 (metal revision 0 to 1, REVISION 0x0201), and the ECO notes cite
+       it as such. A reader who looks up the run of metal revision 2, the
+       counter clear of release 1.5, finds a run of another change.
+     - The records of the fix take names that say release 1.5 or the counter
+       clear, and the ECO notes cite them beside the older run.
+     - the run table and the ECO notes, Metal revision 2
+     - open
 
 The last two covers of the first review are now in place.
 
@@ -699,3 +888,28 @@ The last two covers of the first review are now in place.
   every length. Below ``T_min`` the bound is the plan's floor of 1,036 plus
   the 60 cycles that the formula leaves above it at 16 words (1,096), and from
   ``T_min`` on it is the formula, 1,040 at 15 words.
+
+The review of metal revision 2 read the RTL patch, the mapping, both grades'
+sign-off configurations and the ECO part of the make files at f912deb, the
+stage's run in the main build and its log of every connection made, and the
+drafts of the interface specification (2c5315e) and the ECO notes (51bd5f1).
+Its figures come from these runs, none of which is in the run table.
+
+- The first sign-off runs of the fix at both grades, which ended SIGNOFF FAIL.
+  They are the runs that F9, F10 and F19 quote.
+- The timing of F11, F13 and F14, on a copy of the ECO'd database with the
+  parasitics of the first 150 MHz run at 6.667 ns. Func was timed at slow and
+  fast, shift at slow and capture at fast. The recovery and removal of the
+  new reset nets all passed, the worst being +2.378 ns recovery at
+  ``count_cap[3]`` at slow and +0.480 ns removal at ``count_record[2]`` at
+  fast, and the spare flop's inputs kept +0.348 ns of hold at fast. The
+  clear net drives 0.139 pF at a slew of 0.24 ns at slow.
+- A copy of the patched bench with the run of F9, on the release's RTL, the
+  patched RTL and the ECO'd netlist without delays, at 8.333 ns and, for the
+  ECO'd netlist, at 6.667 ns. CNT_CAP was 0 before its clear in that run, so
+  its clear was not seen.
+- The scan shift and four-state checks of F12 on the ECO'd netlist.
+
+This review did not run ``make bench-eco-metal_revision_2``, ``make
+eco-timing-metal_revision_2`` or the fix's sign-off, and timed neither the
+typical corner nor the 120 MHz grade. No run of the clear had cell delays. The glitch of F12 was reasoned from the gates and not measured.
