@@ -488,43 +488,50 @@ shows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 22 22 24
+   :widths: 14 14 20 20 16 16
 
    * - release
      - BASE_REVISION
      - partition metal revision
      - chip metal revision
      - REVISION reads
+     - CLEAR_COUNTERS
    * - 1.1
      - 0x01
      - 0x0
      - 0x0
      - 0x0100
+     - no
    * - 1.2
      - 0x02
      - 0x0
      - 0x0
      - 0x0200
+     - no
    * - 1.3 (both speed grades)
      - 0x03
      - 0x0
      - 0x0
      - 0x0300
+     - no
    * - 1.4 (both speed grades)
      - 0x04
      - 0x0
      - 0x0
      - 0x0400
+     - no
    * - 1.4, metal revision 1
      - 0x04
      - 0x0
      - 0x1
      - 0x0401
+     - no
    * - 1.5, which is 1.4 with metal revision 2 (both speed grades)
      - 0x04
      - 0x0
      - 0x2
      - 0x0402
+     - yes
 
 Metal revisions 1 and 2 are each made from the masks of release 1.4, so
 metal revision 2 does not contain metal revision 1. Metal revision 1 changes
@@ -553,9 +560,11 @@ written by the same frame would change, within 11 CLK cycles of bit 24. The
 counters are forced to 0 just after the edge that begins the clear cycle and
 held there until just after the edge that ends it. A count on either of these
 two edges is lost, and the first count kept is on the edge one cycle after the
-clear cycle. Seen from the pins, every count made before bit 24 of the write
-is cleared, and every count made more than 12 CLK cycles after it (100 ns at
-120 MHz, 80 ns at 150 MHz) is kept. The clear does not touch IRQ_STATUS, so an
+clear cycle. Seen from the pins, a drop caused by a word that arrives at TS_D more than 16
+CLK cycles before bit 24 of the write is cleared, one caused by a word that
+arrives more than 16 CLK cycles after it is counted, and one in between may go
+either way (the order is free). The same holds for a record by the CLK edge on
+which its last byte leaves the RES port. The clear does not touch IRQ_STATUS, so an
 event whose count is lost still sets its bit.
 
 Requests that meet

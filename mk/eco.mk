@@ -191,12 +191,17 @@ signoff-ecos: signoff-chip $(foreach name,$(SIGNOFF_ECOS),eco-$(name) $(ECO)/$(n
 	exit $$status
 signoff-checks: signoff-ecos
 
+# The configurations name the partition's runs at both grades, which a missing report makes first.
+ECO_LANES_RUNS := build/signoff/lrp_lanes/report.json build/signoff/lrp_lanes-150mhz/report.json
+build/signoff/lrp_lanes-150mhz/report.json:
+	$(MAKE) signoff-lanes
+
 # An ECO with a 150 MHz configuration (signoff/lrp_chip_NAME_150mhz.toml) is signed off at both grades,
 # side by side, each with THREADS cores; the 150 MHz run writes build/signoff/eco_NAME-150mhz.
 eco_grades = signoff/lrp_chip_$(1).toml $(wildcard signoff/lrp_chip_$(1)_150mhz.toml)
 
 .PHONY: $(addprefix signoff-eco-,$(ECO_NAMES))
-$(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/design_150mhz.json
+$(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.json $(ECO)/%/design_150mhz.json $(ECO_LANES_RUNS)
 	mkdir -p $(ECO)/$*/logs
 	status=0; pids=""; \
 	for config in $(call eco_grades,$*); do \
@@ -254,12 +259,16 @@ $(HANDOFF_ECO_SET)/manifest.tsv: $(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v scripts/
 # one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
 # held net's first wire moved by a track; the trial's bench check run on the release's RTL as if it held
 # the fix; the trial's mapping with its spare flop's reset on a net that already drives 8 pins; the
-# timing of changed nets given a net that the database lacks; and the proof of that ECO'd netlist
+# timing of changed nets given a net that the database lacks and one that is neither timed, constant nor
+# held by the mode; and the proof of that ECO'd netlist
 # against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
 ECO_TEST_NAME := metal_revision_1
 # the chip's sign-off run, which make signoff gives before the tests
 ECO_TEST_PARASITICS ?= build/signoff/lrp_chip/parasitics
+# the monitor's analog input between its pad and the keep-out: never timed, never constant, and read by
+# no logic that a mode holds
+ECO_TEST_UNTIMED_NET := _00705_
 
 .PHONY: test-eco
 test-checks: test-eco
@@ -290,6 +299,11 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	  ECO_NETS=$(ECO_TESTS)/missing_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
 	  TIMING_PARASITICS=$(ECO_TEST_PARASITICS) TIMING_OUT=$(ECO_TESTS)/missing_net.tsv \
 	  $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_missing_net)
+	echo '$(ECO_TEST_UNTIMED_NET)' > $(ECO_TESTS)/untimed_net.nets
+	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \
+	  ECO_NETS=$(ECO_TESTS)/untimed_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+	  TIMING_PARASITICS=$(ECO_TEST_PARASITICS) TIMING_OUT=$(ECO_TESTS)/untimed_net.tsv \
+	  $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_untimed_net)
 	$(call expect_fail,THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$(ECO_TEST_NAME)/6_final.v $(ECO_TESTS)/equiv_unpatched \
 	  $(CHIP_RTL) $(CHIP)/analog_pad.v > $(ECO_TESTS)/equiv_unpatched.log 2>&1 || \
 	  { grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_TESTS)/equiv_unpatched.log | sed 's/^/FAIL equivalence: /'; false; },eco_equiv_unpatched_rtl)

@@ -1,7 +1,8 @@
 # Timing of the nets that a metal-only ECO changed: the worst setup and hold path through each changed
 # net, in one mode at one corner, on the ECO'd chip database with the corner parasitics of the ECO's own
-# sign-off run. A net held constant by a tie cell carries no path, and is listed as such. For a clock
-# net the worst paths launched by the registers that it clocks are given.
+# sign-off run. A net held constant by a tie cell carries no path, and is listed as such, as is one whose
+# loads the mode holds constant. For a clock net the worst paths launched by the registers that it clocks
+# are given.
 #
 # Settings of the environment: SIGNOFF_MODE, FLOW_CORNER (slow or fast), FLOW_SDC, FLOW_IN (the ECO'd
 # database, without .odb), ECO_NETS (the list of changed nets), TIMING_PARASITICS (the sign-off run's
@@ -25,6 +26,10 @@ set ::clock_tree_built 1
 source flow/common/timing.tcl
 read_spef $spef
 
+# A changed reset net also reaches logic through its flops' reset-to-output arcs, which the timer leaves
+# out unless asked.
+set ::sta_preset_clear_arcs_enabled 1
+
 set names {}
 set list [open $::env(ECO_NETS)]
 while {[gets $list name] >= 0} {
@@ -36,6 +41,35 @@ close $list
 if {![llength $names]} {
   puts "FAIL eco_timing $mode $corner: no changed net in $::env(ECO_NETS)"
   exit 1
+}
+
+# A net whose loads all have constant outputs in this mode, such as the logic behind a gate that the
+# mode's case analysis holds, carries no path and no hazard. For a clock net, the registers that it clocks
+# must drive only such nets.
+proc blocked {net} {
+  set outputs 0
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[sta::pin_direction $pin] ne "input"} continue
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      if {[sta::pin_sim_logic_value $output] ni {0 1}} {
+        return 0
+      }
+      incr outputs
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc clock_blocked {clock_pins} {
+  foreach pin $clock_pins {
+    foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {[sta::pin_sim_logic_value $output] ni {0 1} && ($net eq "" || ![blocked $net])} {
+        return 0
+      }
+    }
+  }
+  return 1
 }
 
 set table [open $::env(TIMING_OUT) w]
@@ -91,6 +125,9 @@ foreach name $names {
     } elseif {$constant} {
       puts $table [join [list $mode $corner $name $check constant - -] \t]
       puts "eco_timing $mode $corner $name $check: constant, no path"
+    } elseif {[llength $clock_pins] ? [clock_blocked $clock_pins] : [blocked $net]} {
+      puts $table [join [list $mode $corner $name $check blocked - -] \t]
+      puts "eco_timing $mode $corner $name $check: every load held constant in this mode, no path"
     } else {
       # A changed net that carries a signal but no constrained path would pass untimed
       puts $table [join [list $mode $corner $name $check none - -] \t]
