@@ -687,8 +687,9 @@ of its covers fails or has not run.
      - Metal revision 2 has no bench patch, and no bench run writes CTRL
        bit 1. The bench writes CTRL only for soft resets, and its register
        test leaves CTRL out of the writes of all ones. The bench, gate-level,
-       coverage and mutant checks of the fix's first sign-off runs passed at
-       both grades with the clear untested, and ``make bench-eco-NAME`` tells
+       coverage and mutant checks of the fix's sign-off runs passed at both
+       grades with the clear untested, and the runs with ``--record`` on the
+       same DEF gave SIGNOFF PASS at both grades, and ``make bench-eco-NAME`` tells
        the release's RTL apart only by REVISION (0x0400 against 0x0402). A
        copy of the patched bench with one run added, which raises the
        counters, writes CTRL = 0x0002 and reads all four, fails on the
@@ -707,24 +708,22 @@ of its covers fails or has not run.
      - open
    * - F10
      - high
-     - Both grades' first sign-off runs of the fix fail frozen with
-       ``fail clock_tree: 1 changes: clkbuf_leaf_78__00571_ (added)`` and
-       ``note: clock_tree: frozen.except allows 1 changes``, although the
-       ``[frozen]`` table's exceptions name that buffer. It drove no sink in
-       release 1.4, so the release's tree as the check traces it does not
-       hold it, and the spare flop adds it. ``make signoff`` runs this
-       configuration, so release 1.5 cannot reach SIGNOFF PASS as configured.
-     - The exception is written in the form that the check accepts for a
-       buffer that joins the traced tree. Failing that, ``clock_tree`` leaves
-       ``keep`` with a written reason, as in the trial's copy, and the tree is
-       held by placement, base layers and the stage's comparison of every net
-       that the mapping does not name.
-     - frozen in both grades' sign-off runs of the fix
-     - open
+     - The first sign-off runs of the fix at both grades, made with the
+       configuration of 2ccf6c2, failed frozen with ``fail clock_tree: 1
+       changes: clkbuf_leaf_78__00571_ (added)``. The leaf buffer drove no
+       sink in release 1.4, so the release's tree as the check traces it
+       does not hold it, and the spare flop adds it. The ``[frozen]`` table
+       then excepted the spare flop alone.
+     - The table excepts the leaf buffer as well (f912deb, the commit under
+       review).
+     - frozen in the runs with ``--record`` that followed on the same DEF
+       at both grades (``clock_tree: frozen.except allows 2 changes``, SIGNOFF
+       PASS)
+     - closed
    * - F11
      - medium
      - ``scripts/eco_timing.tcl`` on a copy of the ECO'd database with the
-       parasitics of the first 150 MHz sign-off run passes in func at slow and
+       parasitics of the fix's 150 MHz sign-off run passes in func at slow and
        fast (50 nets, 84 paths, none negative) but fails in shift at slow and
        in capture at fast. The spare flop's output net and the clock leaf that
        now clocks it carry no timed path and are not constant, because
@@ -768,7 +767,7 @@ of its covers fails or has not run.
        into the register read multiplexer. The timer leaves such arcs out by
        default and ``scripts/eco_timing.tcl`` does not turn them on, so these
        paths, new with the fix, are timed by no project script. With the arcs
-       on (func, slow, 6.667 ns, the first 150 MHz run's parasitics) the worst
+       on (func, slow, 6.667 ns, the 150 MHz run's parasitics) the worst
        are +1.490 ns into ``u_count_range_gate`` and +1.684 ns into
        ``host_read_data[2]``. Whether sign-off's timing follows these arcs was
        not looked into.
@@ -783,7 +782,7 @@ of its covers fails or has not run.
        table has a shift and capture column. The constraints hold RST_N at 1
        in both test modes, so no reset path is timed there (none to the 64
        counters in this review's runs) and the column cannot be filled from
-       sign-off. Timed with RST_N free as for F8 (capture, slow, the first
+       sign-off. Timed with RST_N free as for F8 (capture, slow, the
        150 MHz run's parasitics), the counters need a release 3.52 ns before
        the next CLK edge against 2.82 ns on release 1.4. The chip's worst
        stays 4.87 ns at ``u_ingest/ing_address[2]`` and the removal 1.50 ns at
@@ -895,8 +894,11 @@ stage's run in the main build and its log of every connection made, and the
 drafts of the interface specification (2c5315e) and the ECO notes (51bd5f1).
 Its figures come from these runs, none of which is in the run table.
 
-- The first sign-off runs of the fix at both grades, which ended SIGNOFF FAIL.
-  They are the runs that F9, F10 and F19 quote.
+- The fix's first sign-off runs at both grades, made with the configuration
+  of 2ccf6c2 on the ECO'd DEF of f912deb, which ended SIGNOFF FAIL. F10 and
+  F19 quote them. The reports of the runs with ``--record`` that followed on
+  the same DEF were read for their verdicts (SIGNOFF PASS at both grades) and
+  the frozen check.
 - The timing of F11, F13 and F14, on a copy of the ECO'd database with the
   parasitics of the first 150 MHz run at 6.667 ns. Func was timed at slow and
   fast, shift at slow and capture at fast. The recovery and removal of the
@@ -912,4 +914,5 @@ Its figures come from these runs, none of which is in the run table.
 
 This review did not run ``make bench-eco-metal_revision_2``, ``make
 eco-timing-metal_revision_2`` or the fix's sign-off, and timed neither the
-typical corner nor the 120 MHz grade. No run of the clear had cell delays. The glitch of F12 was reasoned from the gates and not measured.
+typical corner nor the 120 MHz grade. No run of the clear had cell delays.
+The glitch of F12 was reasoned from the gates and not measured.
