@@ -44,6 +44,36 @@ lrp_chip_metal_revision_1,setup_slack_ns,0.19627
 lrp_chip_metal_revision_1,synth_cells,12556
 lrp_chip_metal_revision_1,timed_endpoints,24585
 lrp_chip_metal_revision_1,wire_length_um,1.33164e+06
+lrp_chip_metal_revision_2,bench_pixel_cycles,14336
+lrp_chip_metal_revision_2,bench_short_pixel_cycles,1035
+lrp_chip_metal_revision_2,cell_area_um2,369934
+lrp_chip_metal_revision_2,core_area_um2,2.65491e+06
+lrp_chip_metal_revision_2,die_area_um2,5.4756e+06
+lrp_chip_metal_revision_2,excepted_endpoints,242
+lrp_chip_metal_revision_2,exceptions,15
+lrp_chip_metal_revision_2,hold_slack_ns,0.09947
+lrp_chip_metal_revision_2,max_delays_ns,44.666
+lrp_chip_metal_revision_2,period_ns,8.333
+lrp_chip_metal_revision_2,power_mw,24.5505
+lrp_chip_metal_revision_2,setup_slack_ns,0.19627
+lrp_chip_metal_revision_2,synth_cells,12549
+lrp_chip_metal_revision_2,timed_endpoints,24592
+lrp_chip_metal_revision_2,wire_length_um,1.33411e+06
+lrp_chip_metal_revision_2-150mhz,bench_pixel_cycles,14336
+lrp_chip_metal_revision_2-150mhz,bench_short_pixel_cycles,1035
+lrp_chip_metal_revision_2-150mhz,cell_area_um2,369934
+lrp_chip_metal_revision_2-150mhz,core_area_um2,2.65491e+06
+lrp_chip_metal_revision_2-150mhz,die_area_um2,5.4756e+06
+lrp_chip_metal_revision_2-150mhz,excepted_endpoints,242
+lrp_chip_metal_revision_2-150mhz,exceptions,15
+lrp_chip_metal_revision_2-150mhz,hold_slack_ns,0.09947
+lrp_chip_metal_revision_2-150mhz,max_delays_ns,41.334
+lrp_chip_metal_revision_2-150mhz,period_ns,6.667
+lrp_chip_metal_revision_2-150mhz,power_mw,30.2963
+lrp_chip_metal_revision_2-150mhz,setup_slack_ns,0.19627
+lrp_chip_metal_revision_2-150mhz,synth_cells,12549
+lrp_chip_metal_revision_2-150mhz,timed_endpoints,24592
+lrp_chip_metal_revision_2-150mhz,wire_length_um,1.33411e+06
 lrp_lanes,bench_pixel_cycles,14336
 lrp_lanes,bench_short_pixel_cycles,1035
 lrp_lanes,cell_area_um2,439805
