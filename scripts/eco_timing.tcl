@@ -136,6 +136,44 @@ foreach name $names {
     }
   }
 }
+# RECOVERY AND REMOVAL
+# The asynchronous reset pins that the changed nets reach, those on the change's own nets (named eco_*)
+# and all of them, each group checked together
+proc reset_pins {names} {
+  set pins {}
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+      if {[sta::pin_direction $pin] eq "input" && [get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+foreach {group group_names} [list new_reset_pins [lsearch -all -inline $names eco_*] reset_pins $names] {
+  set pins [reset_pins $group_names]
+  if {![llength $pins]} continue
+  foreach delay {max min} {
+    set check [dict get {max recovery min removal} $delay]
+    set paths [find_timing_paths -to $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $table [join [list $mode $corner $group $check [format %.3f $slack] $start $end] \t]
+      puts [format "eco_timing %s %s %s (%d) %s %+.3f ns %s -> %s" $mode $corner $group [llength $pins] $check \
+        $slack $start $end]
+      if {$slack < 0} {
+        set failed 1
+      }
+    } else {
+      puts $table [join [list $mode $corner $group $check none - -] \t]
+      puts "eco_timing $mode $corner $group ([llength $pins]) $check: no path (the mode holds the reset)"
+    }
+  }
+}
 close $table
 if {$failed} {
   puts "FAIL eco_timing $mode $corner: see $::env(TIMING_OUT)"
