@@ -26,10 +26,6 @@ set ::clock_tree_built 1
 source flow/common/timing.tcl
 read_spef $spef
 
-# A changed reset net also reaches logic through its flops' reset-to-output arcs, which the timer leaves
-# out unless asked.
-set ::sta_preset_clear_arcs_enabled 1
-
 set names {}
 set list [open $::env(ECO_NETS)]
 while {[gets $list name] >= 0} {
@@ -174,6 +170,43 @@ foreach {group group_names} [list new_reset_pins [lsearch -all -inline $names ec
     }
   }
 }
+# THROUGH RESET ARCS
+# A changed reset net also reaches logic through its flops' reset-to-output arcs, which the timer leaves
+# out unless asked. With them on, the paths launched by the change's own registers (those that drive a
+# net named eco_*) are timed through them. Paths from the reset synchronizer are left out: its release
+# never drives a reset-to-output arc, which acts only as the reset asserts.
+set launch_pins {}
+foreach name [lsearch -all -inline $names eco_*] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+    if {[sta::pin_direction $pin] ne "output"} continue
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
+      lappend launch_pins $clock_pin
+    }
+  }
+}
+if {[llength $launch_pins]} {
+  set ::sta_preset_clear_arcs_enabled 1
+  foreach delay {max min} {
+    set check [dict get {max setup min hold} $delay]
+    set paths [find_timing_paths -from $launch_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end [get_full_name [get_property $path endpoint]]
+      puts $table [join [list $mode $corner reset_arcs $check [format %.3f $slack] $start $end] \t]
+      puts [format "eco_timing %s %s reset_arcs %s %+.3f ns %s -> %s" $mode $corner $check $slack $start $end]
+      if {$slack < 0} {
+        set failed 1
+      }
+    } else {
+      puts $table [join [list $mode $corner reset_arcs $check none - -] \t]
+      puts "eco_timing $mode $corner reset_arcs $check: no path from the change's registers"
+    }
+  }
+  set ::sta_preset_clear_arcs_enabled 0
+}
+
 close $table
 if {$failed} {
   puts "FAIL eco_timing $mode $corner: see $::env(TIMING_OUT)"
