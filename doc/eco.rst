@@ -255,7 +255,8 @@ Hazards
   released by the CLK edge that ends the clear cycle, so removal at that edge is what makes a count
   on it lost, and recovery must be met before the next edge. Sign-off times both against the
   counters' gated clocks at every corner and mode, at both grades. In shift and capture TEST_MODE
-  holds the clear off, so only the RST_N paths are timed there.
+  holds the clear off and the constraints hold RST_N, so no reset path is timed there (Stage and
+  sign-off, below).
 * Test mode. The and-or gate ANDs the pulse with TEST_MODE inverted (``_00946_``, from an inverter
   on the TEST_MODE pad's output), so in shift and capture the counters see only RST_N, through the
   domain's test-mode path, whatever the spare flop holds. The flop is on no scan chain (design
@@ -453,95 +454,112 @@ and ``signoff/lrp_chip_metal_revision_2_150mhz.toml``, which share
 ``spare_009_flop`` as a sink, and their goals allow 51 rerouted nets, the mapping's 50 and the fill
 round their wires.
 
-The figures below are placeholders. They are to be taken from the fix's sign-off runs
-(``build/signoff/eco_metal_revision_2`` and ``eco_metal_revision_2-150mhz``) and from ``make
-eco-timing-metal_revision_2``, and none has been filled in yet.
+Both configurations gave SIGNOFF PASS (31 passed) in the runs that recorded the fix's figures
+(``--record``, committed in 4185503). Their parasitics time the changed nets in ``make
+eco-timing-metal_revision_2`` (run at 5a557b1), which passes in every mode at slow and fast at both
+grades. The tables below come from that run. Typical is timed by sign-off's slack check alone.
 
-.. list-table:: Recovery and removal slack of the 64 counter flops, ns (PLACEHOLDER, not yet measured)
+.. list-table:: Recovery and removal at the 64 counter flops' reset pins, worst in func mode, ns
    :header-rows: 1
-   :widths: 28 24 24 24
+   :widths: 28 18 18 18 18
 
-   * - check and corner
-     - func, 120 MHz
-     - func, 150 MHz
-     - shift and capture
-   * - recovery, slow
-     - pending
-     - pending
-     - pending
-   * - recovery, typical
-     - pending
-     - pending
-     - pending
-   * - recovery, fast
-     - pending
-     - pending
-     - pending
-   * - removal, slow
-     - pending
-     - pending
-     - pending
-   * - removal, typical
-     - pending
-     - pending
-     - pending
-   * - removal, fast
-     - pending
-     - pending
-     - pending
+   * - check
+     - 120 MHz, slow
+     - 120 MHz, fast
+     - 150 MHz, slow
+     - 150 MHz, fast
+   * - recovery
+     - +4.044
+     - +6.554
+     - +2.378
+     - +4.888
+   * - removal
+     - +1.378
+     - +0.480
+     - +1.378
+     - +0.480
+   * - setup through the counters' reset-to-output arcs
+     - +3.156
+     - +6.189
+     - +1.490
+     - +4.523
 
-.. list-table:: Wire length and worst slack of each new net (PLACEHOLDER, not yet measured)
+The worst recovery runs from the reset synchronizer to ``count_cap[3]``, and the worst removal and
+hold from the spare flop to ``count_record[2]``. The worst path through the reset-to-output arcs ends
+at ``u_count_range_gate``'s enable, ahead of the read path into ``host_read_data``. The timer leaves
+such arcs out unless asked, so ``scripts/eco_timing.tcl`` turns them on for the paths that the fix's
+own flop launches. The constraints hold RST_N at 1 in shift and capture, so no reset path is timed
+in the test modes, and the clear is held at 0 there. With RST_N left free, as for design review F8
+(capture, slow, 6.667 ns), the counters need a release 3.52 ns ahead of the next CLK edge, against
+2.82 ns on release 1.4, and the chip's worst stays 4.87 ns at ``u_ingest/ing_address[2]`` with a
+removal of 1.50 ns at ``u_clk_reset_sync/stage2``, so the test window of the interface
+specification holds (design review F14).
+
+.. list-table:: Routed length and worst slack of each new net, ns
    :header-rows: 1
-   :widths: 28 24 8 14 13 13
+   :widths: 22 12 8 16 16 14
 
    * - net
-     - driver
-     - loads
-     - wire length
-     - slack, slow
-     - slack, fast
-   * - ``clear_decode``
-     - ``spare_009_nor``
-     - 1
-     - pending
-     - pending
-     - pending
-   * - ``clear_hold_n``
-     - ``spare_009_nand``
-     - 1
-     - pending
-     - pending
-     - pending
-   * - ``clear_pulse``
-     - ``spare_009_flop``
-     - 1
-     - pending
-     - pending
-     - pending
-   * - ``clear_raw``
-     - ``spare_009_and_or``
-     - 1
-     - pending
-     - pending
-     - pending
+     - wire, um
+     - pins
+     - setup, 120 MHz slow
+     - setup, 150 MHz slow
+     - hold, fast
    * - ``clear``
-     - ``spare_009_buffer``
-     - 8
-     - pending
-     - pending
-     - pending
+     - 629.9
+     - 9
+     - +5.633
+     - +3.967
+     - +0.480
+   * - ``clear_decode``
+     - 20.0
+     - 2
+     - +5.239
+     - +3.573
+     - +0.611
+   * - ``clear_hold_n``
+     - 4.8
+     - 2
+     - +5.239
+     - +3.573
+     - +0.348
+   * - ``clear_pulse``
+     - 28.0
+     - 2
+     - +5.633
+     - +3.967
+     - +0.480
+   * - ``clear_raw``
+     - 38.1
+     - 2
+     - +5.633
+     - +3.967
+     - +0.480
    * - ``count_rst_1``, ``_3``, ``_5``, ``_7``
-     - the four inverters
-     - 1 each
-     - pending
-     - pending
-     - pending
-   * - ``count_rst_n_0`` to ``count_rst_n_7``, each
-     - the mux or NOR of its island
-     - 8 each
-     - pending
-     - pending
-     - pending
+     - 2.4 each
+     - 2
+     - +4.044 to +4.976
+     - +2.378 to +3.310
+     - +0.903 to +1.265
+   * - ``count_rst_n_0`` to ``count_rst_n_7``
+     - 123.2 to 241.3
+     - 9
+     - +4.044 to +5.492
+     - +2.378 to +3.826
+     - +0.480 to +0.688
+
+The lengths come from ``scripts/eco_map.py`` on the ECO'd DEF (``make eco-map-metal_revision_2``),
+which also draws the change (``doc/images/lrp_chip_metal_revision_2.png`` and its zoomed copy). The
+clear net is the longest new wire, at 630 um, and drives 0.139 pF with a slew of 0.24 ns at slow.
+Of the release nets, ``host_write_data[1]`` grew from 439 to 473 um and ``_00946_`` from 1.4 to
+223 um.
+
+Synthesis of the patched RTL warns, once for each counter, that two CLK registers meet in the
+counter's reset (the synchronized RST_N and the clear). The clear rises only from a write taken
+after the domain has left reset, so the one opposing change is RST_N asserting in the clear cycle:
+the spare flop's reset then drops the clear, and a counter's reset may rise for a gate delay before
+RST_N holds it. No clock edge is needed to clear the counters again, and RST_N keeps them at 0
+(design review F12).
 
 The other 33 changed nets are release nets that gained a pin of the fix or lost counter flops to the
 new reset nets, the two revision tie nets and the five islands' tie-low nets among them.
