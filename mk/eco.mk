@@ -245,11 +245,11 @@ $(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v: $(ECO)/$(HANDOFF_ECO)/6_final.def $(ECO)
 	cp $(ECO)/$(HANDOFF_ECO)/6_final.gds $(@D)/lrp_chip.gds
 
 $(HANDOFF_ECO_SET)/manifest.tsv: $(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v scripts/handoff_manifest.py FORCE
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF_ECO_SET) --run lrp_chip=$(HANDOFF_ECO_SIGNOFF) \
-	  --from lrp_chip/lrp_chip.gds=lrp_chip:$(ECO)/$(HANDOFF_ECO)/6_final.gds \
-	  $(foreach corner,$(handoff_corner_names),lrp_chip/lrp_chip_$(corner).spef=lrp_chip:parasitics/$(corner).spef) \
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_ECO_SET) --run lrp_chip_$(HANDOFF_ECO)=$(HANDOFF_ECO_SIGNOFF) \
+	  --from lrp_chip/lrp_chip.gds=lrp_chip_$(HANDOFF_ECO):$(ECO)/$(HANDOFF_ECO)/6_final.gds \
+	  $(foreach corner,$(handoff_corner_names),lrp_chip/lrp_chip_$(corner).spef=lrp_chip_$(HANDOFF_ECO):parasitics/$(corner).spef) \
 	  --made 'lrp_chip/lrp_chip.lef=flow/lrp_chip/handoff.tcl' 'lrp_chip/lrp_chip.v=flow/lrp_chip/handoff.tcl' \
-	  'lrp_chip/lrp_chip_*.lib=flow/lrp_chip/handoff.tcl' --uses 'lrp_chip/lrp_chip_*.lib=lrp_chip' \
+	  'lrp_chip/lrp_chip_*.lib=flow/lrp_chip/handoff.tcl' --uses 'lrp_chip/lrp_chip_*.lib=lrp_chip_$(HANDOFF_ECO)' \
 	  --note 'lrp_chip/lrp_chip_*.lib=timed in mode func on the corner SPEF of sign-off run lrp_chip_$(HANDOFF_ECO)' \
 	  'lrp_chip/lrp_chip.v=routed, without fill cells and I/O fillers; REVISION reads $(HANDOFF_ECO_REVISION)' > $@.new
 	mv $@.new $@
