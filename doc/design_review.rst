@@ -737,8 +737,12 @@ of its covers fails or has not run.
        the mode's case analysis holds constant as blocked in that mode, and
        still fails a net that is neither timed, constant nor blocked. A
        failure test with such a net joins ``make test-eco``.
-     - ``make eco-timing-metal_revision_2`` at both grades; ``make test-eco``
-     - open
+     - ``make eco-timing-metal_revision_2`` passes in every mode at slow and
+       fast at both grades, with the spare flop's output and clock leaf
+       listed as held in shift and capture; ``make test-eco``
+       (eco_timing_untimed_net: the monitor's analog net, neither timed,
+       constant nor held, fails)
+     - closed
    * - F12
      - medium
      - The stage's two proofs hold TEST_MODE and SCAN_EN at 0 and do not look
@@ -776,8 +780,11 @@ of its covers fails or has not run.
        not looked into.
      - ``scripts/eco_timing.tcl`` turns preset and clear arcs on, so that
        every path of a changed reset net through its flops is timed.
-     - ``make eco-timing-metal_revision_2`` at both grades
-     - open
+     - ``make eco-timing-metal_revision_2`` times the paths that the fix's
+       own flop launches with the arcs on: worst +1.490 ns at 150 MHz slow
+       (into ``u_count_range_gate``), +3.156 ns at 120 MHz; the reset
+       synchronizer's release is left out, since it drives no such arc
+     - closed
    * - F14
      - low
      - The ECO notes' draft for the fix (51bd5f1) says that in shift and
@@ -793,8 +800,9 @@ of its covers fails or has not run.
      - The notes say that no reset path is timed in the test modes and quote
        the figures with RST_N free for the ECO'd layout in place of the
        column.
-     - ECO notes, Metal revision 2; the release 1.5 record with RST_N free
-     - open
+     - ECO notes, Metal revision 2 (Stage and sign-off): no reset path is
+       timed in the test modes, and the figures with RST_N free are quoted
+     - closed
    * - F15
      - low
      - TEST_MODE holds the clear at 0 in shift and capture, so scan neither
@@ -806,8 +814,10 @@ of its covers fails or has not run.
      - The tester program adds a functional step that raises the counters,
        writes CTRL = 0x0002 and reads them, or the gap is accepted beside P9
        and stated in the integration notes.
-     - the tester program's functional step, or the integration notes
-     - open
+     - integration notes, Test mode and scan: the test program's
+       functional step (words outside a pixel, CTRL = 0x0002, four reads of
+       0); the step is not part of any run here
+     - closed
    * - F16
      - low
      - In shift and capture the spare flop loads the decode of scan data, so
@@ -816,8 +826,9 @@ of its covers fails or has not run.
        interface specification gives no rule for leaving the test modes.
      - Test modes: RST_N is asserted after TEST_MODE returns to 0 and before
        operation, which the scan data left in every flop needs as well.
-     - interface specification, Test modes
-     - open
+     - interface specification, Test modes: RST_N is asserted after the
+       test and before use
+     - closed
    * - F17
      - low
      - The interface draft (2c5315e) says that, seen from the pins, every
@@ -846,8 +857,9 @@ of its covers fails or has not run.
      - The register table says that the clear exists in the REVISION values
        that the revision table marks, and the revision table gains that
        column.
-     - interface specification, Registers and Revision
-     - open
+     - interface specification: the CTRL row and the revision table's
+       CLEAR_COUNTERS column name the parts that have the clear
+     - closed
    * - F19
      - low
      - ``make signoff-eco-NAME`` depends on the stage and the patched design
@@ -859,8 +871,9 @@ of its covers fails or has not run.
        levels failure on the partition.
      - The target depends on the partition's sign-off at both grades, as
        ``signoff-chip`` depends on ``signoff-lanes``.
-     - ``make -n signoff-eco-metal_revision_2`` listing the partition's runs
-     - open
+     - ``signoff-eco-NAME`` depends on both grades' partition reports
+       (``make -n`` lists them when they are missing)
+     - closed
    * - F20
      - low
      - ``runs/eco-metal-revision-2.rst`` records the stage's run on release
@@ -869,8 +882,9 @@ of its covers fails or has not run.
        counter clear of release 1.5, finds a run of another change.
      - The records of the fix take names that say release 1.5 or the counter
        clear, and the ECO notes cite them beside the older run.
-     - the run table and the ECO notes, Metal revision 2
-     - open
+     - the release 1.2 record is now ``runs/eco-rebase-1p2.rst``;
+       metal revision 2's is ``runs/eco-metal-revision-2.rst``
+     - closed
 
 The last two covers of the first review are now in place.
 

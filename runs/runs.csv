@@ -105,3 +105,4 @@ chip-mutants-8-150mhz,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 
 fill-extraction-6,7a0344c,lrp_lanes,parasitics,,,,,,,,signoff 1.6d: the SPEF of the filled partition DEF equals the one without fill at every corner; the fill-parasitics row stays
 release-7,e5cc997,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.4: SIGNOFF PASS under --release for lrp_lanes and lrp_chip at 120 and 150 MHz (chip 26 of 30 and 19 of 20 mutants by its own bench); every project check and 78 failure tests pass; spares 2.76% and 98.1 um; metal revision 1 SIGNOFF PASS under --release; 61 min 33 s at 8 threads
 fill-extraction-7,5fe2db6,lrp_lanes,parasitics,,,,,,,,sign-off's extraction tried again on the filled partition DEF: SPEFs equal to those without fill at slow typical and fast; the tool row stays
+eco-metal-revision-2,4185503,lrp_chip,eco,0.196,0.000,0.099,,0,369934,,metal revision 2 (CTRL bit 1 clears the counters) on release 1.4: 17 spares on islands 009 013 004 006 018; 50 nets rerouted; 0 cells added removed or moved; base layers equal; both netlists EQUIVALENT; SIGNOFF PASS (31) at 120 and 150 MHz with --record; changed nets timed in every mode (worst recovery +2.378 removal +0.480 ns)
