@@ -7,7 +7,11 @@ array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 set level $::env(CHECK_LEVEL)
 set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
-set name "fill_timing $::env(CHECK_GRADE) $level $mode $corner"
+set design $level
+if {[info exists ::env(CHECK_NAME)]} {
+  set design $::env(CHECK_NAME)
+}
+set name "fill_timing $::env(CHECK_GRADE) $design $mode $corner"
 if {![info exists io_corner($corner)] || $level ni {lrp_chip lrp_lanes}} {
   puts "FAIL $name: unknown level or corner"
   exit 1

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -182,6 +183,7 @@ class Graph:
         self.parent = {}
         self.loads = defaultdict(list)   # net -> [(instance, pin)]
         self.cells = {}                  # instance -> (type, {pin: net}, {pin: direction})
+        self.scopes = {}                 # instance -> instance names from the top down
 
     def find(self, net):
         while self.parent.get(net, net) != net:
@@ -199,7 +201,7 @@ def flatten(modules, top):
     graph = Graph()
     leaves = []
 
-    def walk(module, prefix):
+    def walk(module, prefix, scope):
         for a, b in module.aliases:
             graph.join(prefix + a, prefix + b)
         for kind, name, pins in module.instances:
@@ -220,11 +222,12 @@ def flatten(modules, top):
             if child.instances:
                 for pin_bit, (net, _) in connections.items():
                     graph.join(f"{path}/{pin_bit}", net)
-                walk(child, f"{path}/")
+                walk(child, f"{path}/", scope + [name])
             else:
                 leaves.append((path, kind, connections))
+                graph.scopes[path] = scope + [name]
 
-    walk(modules[top], "")
+    walk(modules[top], "", [])
     for path, kind, connections in leaves:
         nets = {pin: graph.find(net) for pin, (net, _) in connections.items()}
         directions = {pin: direction for pin, (_, direction) in connections.items()}
@@ -275,6 +278,10 @@ def next_element(graph, net, target, depth_limit):
     return []
 
 
+def is_register(nets):
+    return any("CLK" in pin or pin.startswith("GATE") for pin in nets)
+
+
 # Placement's repair can put a few buffers and inverter pairs between one element of a chain and the
 # next, and more lie between a chain's last chip flop and the partition's first, so the search goes 16
 # cells deep. The shift through the chains then shows that every traced chain works.
@@ -292,7 +299,7 @@ def trace(graph, start, target, depth_limit=16, step_limit=100000):
             return None, f"branches after {flops} flops at net {net}: " + ", ".join(item[1] or "out" for item in found[:3])
         kind, instance, net = found[0]
         if kind == "out":
-            return (flops, latches), None
+            return (flops, latches, visited), None
         if instance in visited:
             return None, f"loops back at {instance}"
         visited.add(instance)
@@ -303,9 +310,68 @@ def trace(graph, start, target, depth_limit=16, step_limit=100000):
     return None, "too long"
 
 
+# UNKNOWN SOURCES
+# A flop on no chain keeps whatever state it starts with until its own inputs settle, so the pins that
+# its output reaches through logic are watched during the shift and must never be unknown.
+
+def fan_out(graph, net):
+    """The register pins that a net reaches through logic alone, as (instance, pin)."""
+    frontier = [net]
+    seen = {net}
+    pins = []
+    while frontier:
+        current = frontier.pop()
+        for instance, pin in graph.loads[current]:
+            kind, nets, directions = graph.cells[instance]
+            if is_register(nets):
+                pins.append((instance, pin))
+                continue
+            for out_pin, out_net in nets.items():
+                if directions[out_pin] in ("output", "inout") and out_pin != pin and out_net not in seen:
+                    seen.add(out_net)
+                    frontier.append(out_net)
+    return sorted(pins)
+
+
+def unknown_sources(arguments, graph, chained):
+    sources = []
+    for instance in sorted(graph.cells):
+        kind, nets, _ = graph.cells[instance]
+        if not fnmatch.fnmatchcase(instance, arguments.unknown_sources) or "Q" not in nets or "CLK" not in nets:
+            continue
+        if instance in chained or not graph.loads[nets["Q"]]:
+            continue
+        sources.append(instance)
+    if arguments.expect_sources is not None and len(sources) != arguments.expect_sources:
+        fail(f"{len(sources)} flops on no chain drive logic and match {arguments.unknown_sources} "
+             f"({', '.join(sources) or 'none'}), not {arguments.expect_sources}")
+    guards = []
+    for source in sources:
+        kind, nets, _ = graph.cells[source]
+        reached = fan_out(graph, nets["Q"])
+        if not reached:
+            fail(f"{source}/Q reaches no register")
+        counts = defaultdict(int)
+        for _, pin in reached:
+            counts[pin] += 1
+        print(f"unknown source {source}: on no chain, Q reaches {len(reached)} pins of "
+              f"{len({instance for instance, _ in reached})} registers "
+              f"({', '.join(f'{count} {pin}' for pin, count in sorted(counts.items()))})")
+        guards += [item for item in reached if item not in guards]
+    return sources, guards
+
+
+def reference(graph, instance, pin=None):
+    """A hierarchical name in the bench for an instance of the netlist, or one of its pins."""
+    parts = ["dut"]
+    for name in graph.scopes[instance]:
+        parts.append(name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} ")
+    return ".".join(parts + ([pin] if pin else []))
+
+
 # BENCH
 
-def write_bench(arguments, modules, chains, cycles):
+def write_bench(arguments, modules, chains, cycles, graph=None, sources=(), guards=()):
     top = modules[arguments.top]
     holds = dict(item.split("=") for item in arguments.hold)
     connections = []
@@ -334,6 +400,27 @@ def write_bench(arguments, modules, chains, cycles):
     half = arguments.period / 2
     quarter = arguments.period / 4
     scan_out = ", ".join(reversed(arguments.scan_out_bits))
+    watch = []
+    watch_sample = []
+    if sources:
+        source_bits = ",\n    ".join(reference(graph, source, "Q") for source in sources)
+        guard_bits = ",\n    ".join(reference(graph, instance, pin) for instance, pin in guards)
+        watch = [
+            "",
+            "  // UNKNOWN SOURCES",
+            "  // Their fan-out is watched wherever it changes from the first sample on.",
+            f"  wire [{len(sources) - 1}:0] sources = {{\n    {source_bits}}};",
+            f"  wire [{len(guards) - 1}:0] guarded = {{\n    {guard_bits}}};",
+            "  reg watching = 1'b0;",
+            "",
+            "  always @(guarded)",
+            "    if (watching && (^guarded) === 1'bx)",
+            "      $display(\"UNKNOWN %0t %b\", $time, guarded);",
+        ]
+        watch_sample = [
+            "      watching = 1'b1;",
+            "      $display(\"WATCH %0d %b %b\", cycle, sources, guarded);",
+        ]
     lines = [
         "`timescale 1ns/1ps",
         "",
@@ -347,6 +434,7 @@ def write_bench(arguments, modules, chains, cycles):
         f"  {arguments.top} dut (",
         ",\n".join(connections),
         "  );",
+        *watch,
         "",
         f"  always #{half} clock = ~clock;",
         "",
@@ -356,6 +444,7 @@ def write_bench(arguments, modules, chains, cycles):
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         f"      #{quarter};",
         f"      $display(\"SHIFT %0d %b\", cycle, {{{scan_out}}});",
+        *watch_sample,
         "      scan_in = pattern[cycle];",
         f"      #{arguments.period - quarter};",
         "    end",
@@ -372,20 +461,25 @@ def prepare(arguments):
         fail(f"no module {arguments.top}")
     graph = flatten(modules, arguments.top)
     lengths = []
+    chained = set()
     for chain, (start, end) in enumerate(zip(arguments.scan_in_bits, arguments.scan_out_bits)):
         counts, problem = trace(graph, start, end)
         if problem:
             fail(f"chain {chain} from {start}: {problem}")
         lengths.append(counts[0])
+        chained |= counts[2]
         print(f"chain {chain}: {start} to {end}, {counts[0]} flops, {counts[1]} lockup latches")
+    sources, guards = unknown_sources(arguments, graph, chained) if arguments.unknown_sources else ([], [])
     cycles = 2 * max(lengths) + arguments.extra
     generator = random.Random(arguments.seed)
     pattern = [[generator.randint(0, 1) for _ in lengths] for _ in range(cycles)]
     with open(f"{arguments.out}/pattern.mem", "w") as stream:
         for row in pattern:
             stream.write("".join(str(bit) for bit in reversed(row)) + "\n")
-    json.dump({"lengths": lengths, "pattern": pattern}, open(f"{arguments.out}/chains.json", "w"))
-    write_bench(arguments, modules, arguments.scan_in_bits, cycles)
+    json.dump({"lengths": lengths, "pattern": pattern, "sources": sources,
+               "guards": [f"{instance}/{pin}" for instance, pin in guards]},
+              open(f"{arguments.out}/chains.json", "w"))
+    write_bench(arguments, modules, arguments.scan_in_bits, cycles, graph, sources, guards)
 
 
 def judge(arguments):
@@ -419,7 +513,48 @@ def judge(arguments):
     failures += not balanced
     print(f"{'PASS' if balanced else 'FAIL'} scan_shift balance: {min(lengths)} to {max(lengths)} flops, "
           f"{100 * spread:.1f}% apart (limit {100 * arguments.balance:g}%)")
+    if expected.get("sources"):
+        failures += judge_sources(expected, log, len(pattern))
     sys.exit(1 if failures else 0)
+
+
+def judge_sources(expected, log, cycles):
+    """The number of failed verdicts on the unknown sources and their fan-out."""
+    sources, guards = expected["sources"], expected["guards"]
+    watched = {}
+    for cycle, source_bits, guard_bits in re.findall(r"^WATCH (\d+) ([01xXzZ]+) ([01xXzZ]+)$", log, re.M):
+        watched[int(cycle)] = (source_bits.lower(), guard_bits.lower())
+    if len(watched) != cycles or any(len(s) != len(sources) or len(g) != len(guards) for s, g in watched.values()):
+        print(f"FAIL scan_shift unknown sources: the simulation watched {len(watched)} of {cycles} cycles")
+        return 1
+    failures = 0
+
+    # Each source must start unknown, or the run shows nothing of what its unknown state reaches.
+    for index, source in enumerate(sources):
+        unknown = [cycle for cycle in range(cycles) if watched[cycle][0][index] not in "01"]
+        if 0 not in unknown:
+            print(f"FAIL scan_shift unknown source {source}: Q known from the first cycle, so the run cannot show "
+                  f"that its unknown state stays out of its fan-out")
+            failures += 1
+        else:
+            known = next((cycle for cycle in range(cycles) if cycle not in unknown), None)
+            print(f"scan_shift unknown source {source}: Q unknown in {len(unknown)} of {cycles} cycles, "
+                  f"{'first known in cycle ' + str(known) if known is not None else 'never known'}")
+
+    sampled = [cycle for cycle in range(cycles) if set(watched[cycle][1]) - set("01")]
+    events = re.findall(r"^UNKNOWN (\d+) ([01xXzZ]+)$", log, re.M)
+    if sampled or events:
+        bits = watched[sampled[0]][1] if sampled else events[0][1].lower()
+        names = [guards[index] for index, bit in enumerate(bits) if bit not in "01"]
+        where = f"cycle {sampled[0]}" if sampled else f"time {events[0][0]}"
+        print(f"FAIL scan_shift unknown sources: {len(names)} pins of their fan-out unknown at {where} "
+              f"({', '.join(names[:4])}{', ...' if len(names) > 4 else ''}), in {len(sampled)} sampled cycles "
+              f"and {len(events)} changes")
+        failures += 1
+    elif not failures:
+        print(f"PASS scan_shift unknown sources: {', '.join(sources)} unknown from the start, "
+              f"and none of the {len(guards)} pins of their fan-out unknown in {cycles} cycles")
+    return failures
 
 
 def bits_of(text, count):
@@ -440,6 +575,8 @@ parser.add_argument("--period", type=float, default=40.0)
 parser.add_argument("--extra", type=int, default=16, help="cycles beyond twice the longest chain")
 parser.add_argument("--balance", type=float, default=0.10)
 parser.add_argument("--seed", type=int, default=1)
+parser.add_argument("--unknown-sources", help="flops on no chain whose fan-out must stay known, as a pattern of names")
+parser.add_argument("--expect-sources", type=int, help="how many flops the pattern must find")
 parser.add_argument("--out", required=True)
 parser.add_argument("--log")
 arguments = parser.parse_args()
