@@ -53,6 +53,11 @@ antenna-strict-chip: $(ANTENNA_DECK)
 
 CHECK_TARGETS += antenna-strict
 
+# Each metal revision's GDS, whose new wires may run into the partition's inputs as any chip wire can
+.PHONY: $(addprefix antenna-strict-eco-,$(ECO_LAYOUT_NAMES))
+$(addprefix antenna-strict-eco-,$(ECO_LAYOUT_NAMES)): antenna-strict-eco-%: $(ANTENNA_DECK)
+	$(call antenna_check,eco_$*,$(ECO_LAYOUTS)/$*/6_final.gds,lrp_chip,$(ANTENNA_OUT)) 2>&1 | tee $(ANTENNA_OUT)/eco_$*_check.log
+
 # A 400 um Metal2 wire on an inverter's input, driven through Metal3 only, which the kit's deck passes.
 # The same report with every ratio set to 210 must pass, and fail again once the ratios are taken out.
 # A kit deck whose diode flag reads otherwise must stop the strict copy.

@@ -159,10 +159,10 @@ $(SCAN_KIT_CELLS): $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20
 	mkdir -p $(@D)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
 
-# level, top, scan-in, scan-out, clock, holds, netlists, models
+# level, top, scan-in, scan-out, clock, holds, netlists, models, further options
 scan_prepare = mkdir -p $(CHECKS)/scan/$(1) && python3 scripts/scan_shift.py prepare --top $(2) --scan-in '$(3)' \
   --scan-out '$(4)' --clock $(5) --hold $(6) --netlist $(7) --models $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(8) \
-  --balance $(SCAN_BALANCE) --out $(CHECKS)/scan/$(1)
+  --balance $(SCAN_BALANCE) --out $(CHECKS)/scan/$(1) $(9)
 scan_simulate = printf '%s\n' $(SCAN_KIT_CELLS) scripts/cell_models.v scripts/sram_boxes.v $(3) $(2) $(CHECKS)/scan/$(1)/scan_shift_tb.v \
   > $(CHECKS)/scan/$(1)/files.f && { $(call SIM_LIST_RUN,$(CHECKS)/scan/$(1)/files.f,scan_shift_tb) \
   > $(CHECKS)/scan/$(1)/simulation.log 2>&1 || { echo "FAIL scan_shift: the simulation stopped (see $(CHECKS)/scan/$(1)/simulation.log)"; false; }; }
@@ -173,7 +173,8 @@ scan_lanes = $(call scan_prepare,$(1),lrp_lanes,scan_in[{i}],scan_out[{i}],clk,r
   $(call scan_simulate,$(1),$(2),) && \
   $(call scan_judge,$(1),lrp_lanes,scan_in[{i}],scan_out[{i}])
 scan_chip_models := $(SCAN_IO_MODELS) views/lrp_ptmon_model.v
-scan_chip = $(call scan_prepare,$(1),lrp_chip,TS_D[{i}],RES_D[{i}],CLK,$(2),$(3),$(scan_chip_models)) && \
+# level, holds, netlists, further options
+scan_chip = $(call scan_prepare,$(1),lrp_chip,TS_D[{i}],RES_D[{i}],CLK,$(2),$(3),$(scan_chip_models),$(4)) && \
   $(call scan_simulate,$(1),$(3),$(scan_chip_models)) && \
   $(call scan_judge,$(1),lrp_chip,TS_D[{i}],RES_D[{i}])
 
@@ -235,7 +236,8 @@ IR_SHARE_LANES ?= 1.0
 IR_TOTAL ?= 3.0
 CHECK_TECH_LEF := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef
 
-check_ir_split = python3 scripts/check_ir_split.py --level lrp_chip=$(1):$(IR_SHARE_CHIP) \
+# chip report, partition report, and a name for the chip in place of lrp_chip
+check_ir_split = python3 scripts/check_ir_split.py --level $(or $(3),lrp_chip)=$(1):$(IR_SHARE_CHIP) \
   lrp_lanes=$(2):$(IR_SHARE_LANES) --total $(IR_TOTAL)
 # level, sign-off run
 check_current_density = python3 scripts/check_current_density.py --tech-lef $(CHECK_TECH_LEF) --level $(1) \
@@ -477,14 +479,15 @@ FILL_TIMING_MODES ?= func shift capture
 FILL_TIMING_OUT := $(CHECKS)/fill
 CHECK_TARGETS += $(call all_grades,check-fill-timing)
 
-# level, database, mode, corner
+# level, database, mode, corner, and for another database of the level its output folder and name
 fill_timing = env $(GRADE_ENV) CHECK_LEVEL=$(1) CHECK_DB=$(2) CHECK_MODE=$(3) CHECK_CORNER=$(4) CHECK_RULES=$(FILL_TIMING_RULES) \
-  CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(4)).lib CHECK_OUT=$(FILL_TIMING_OUT)
+  CHECK_LANES_LIB=$(TIMING_LANES_VIEWS)/lrp_lanes_$(check_corner_$(4)).lib CHECK_OUT=$(or $(strip $(5)),$(FILL_TIMING_OUT)) \
+  $(if $(strip $(6)),CHECK_NAME=$(strip $(6)))
 
-fill_check = log=$(FILL_TIMING_OUT)/$(1)_$(3)_$(4)$(GRADE_FILE).log; \
-  $(call fill_timing,$(1),$(2),$(3),$(4)) $(PNR_RUN) scripts/fill_timing.tcl > $$log 2>&1; \
+fill_check = log=$(or $(strip $(5)),$(FILL_TIMING_OUT))/$(1)_$(3)_$(4)$(GRADE_FILE).log; \
+  $(call fill_timing,$(1),$(2),$(3),$(4),$(5),$(6)) $(PNR_RUN) scripts/fill_timing.tcl > $$log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|parasitics)' $$log; \
-  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL fill_timing $(GRADE) $(1) $(3) $(4): no verdict (see $$log)"; \
+  grep -qE '^(PASS|FAIL)' $$log || echo "FAIL fill_timing $(GRADE) $(or $(strip $(6)),$(1)) $(3) $(4): no verdict (see $$log)"; \
   test $$status -eq 0 && grep -q '^PASS' $$log && ! grep -q '^FAIL' $$log
 
 .PHONY: check-fill-timing
@@ -839,3 +842,165 @@ test-capture-reset-bench: $(SCAN_KIT_CELLS)
 	$(foreach period,$(RESET_BENCH_PERIODS),( $(call reset_bench_design,$(period)) ) || status=1;) \
 	$(foreach mutant,$(RESET_BENCH_MUTANTS),( $(call reset_bench_mutant,$(mutant)) ) || status=1;) \
 	exit $$status
+
+# METAL REVISIONS
+# The checks that read the chip's layout also run on each metal revision's ECO'd database in
+# build/eco/NAME, the graded ones at every grade that the revision has a sign-off configuration for.
+# The partition is the release's, so its netlist, views and sign-off runs are the base's. Nothing here
+# makes a database, and a missing one fails the check.
+ECO_LAYOUTS := build/eco
+ECO_LAYOUT_NAMES := $(patsubst eco/%/mapping,%,$(wildcard eco/*/mapping))
+ECO_LAYOUT_OUT := $(CHECKS)/eco
+ECO_GRADED_CHECKS := check-fill-timing-eco check-power-eco
+
+# name
+eco_grades_signed = $(firstword $(grade_names)) \
+  $(foreach grade,$(other_grades),$(if $(wildcard signoff/lrp_chip_$(1)_$(grade).toml),$(grade)))
+eco_layout_targets = check-scan-eco-$(1) check-x-eco-$(1) antenna-strict-eco-$(1) \
+  $(foreach grade,$(call eco_grades_signed,$(1)),$(foreach check,$(ECO_GRADED_CHECKS),$(check)-$(1)$(call grade_suffix,$(grade))))
+grade_suffix = $(if $(filter $(1),$(firstword $(grade_names))),,-$(1))
+
+eco_graded_targets := $(foreach name,$(ECO_LAYOUT_NAMES),$(foreach check,$(ECO_GRADED_CHECKS),\
+  $(addprefix $(check)-$(name)-,$(other_grades))))
+
+.PHONY: $(eco_graded_targets)
+$(eco_graded_targets):
+	$(MAKE) -s $(patsubst %-$(lastword $(subst -, ,$@)),%,$@) GRADE=$(lastword $(subst -, ,$@))
+
+# Every check of the revision runs, whatever the others gave, and the summary lists each one's verdict.
+.PHONY: $(addprefix check-eco-layout-,$(ECO_LAYOUT_NAMES))
+$(addprefix check-eco-layout-,$(ECO_LAYOUT_NAMES)): check-eco-layout-%:
+	mkdir -p $(ECO_LAYOUT_OUT)/$*
+	status=0; summary=""; \
+	for target in $(call eco_layout_targets,$*); do \
+	  if $(MAKE) -s $$target > $(ECO_LAYOUT_OUT)/$*/$$target.log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
+	  grep -E '^(PASS|FAIL)' $(ECO_LAYOUT_OUT)/$*/$$target.log; \
+	  summary="$$summary$$verdict $$target\n"; \
+	done; \
+	printf "$$summary"; exit $$status
+
+# SCAN SHIFT OF A REVISION
+# The ECO'd netlist with the partition's, as check-scan-chip runs the chip. A spare flop that the
+# revision takes is on no chain and starts unknown in the simulator's four states, since shift mode
+# holds its reset off. Every register pin that its output reaches through logic is watched from the
+# first cycle on, and must never be unknown. The number of such flops must equal the mapping's flop
+# gates, so that a renamed or lost spare cannot leave the watch empty.
+scan_chip_shift := RST_N=1 TEST_MODE=1 SCAN_EN=1 SPI_CS_N=1
+
+# name
+eco_spare_flops = $(shell grep -cE '^gate [^ ]+ flop(@[0-9]+)? ' eco/$(1)/mapping)
+
+# level, ECO'd netlist, spare flops in use
+scan_eco = $(call scan_chip,$(1),$(scan_chip_shift),$(2) $(SCAN_LANES_NETLIST),--unknown-sources 'spare_*_flop' \
+  --expect-sources $(3))
+
+.PHONY: $(addprefix check-scan-eco-,$(ECO_LAYOUT_NAMES))
+$(addprefix check-scan-eco-,$(ECO_LAYOUT_NAMES)): check-scan-eco-%: $(SCAN_KIT_CELLS)
+	mkdir -p $(ECO_LAYOUT_OUT)/$*
+	$(call scan_eco,eco_$*,$(ECO_LAYOUTS)/$*/6_final.v,$(call eco_spare_flops,$*)) 2>&1 | tee $(ECO_LAYOUT_OUT)/$*/scan.log
+
+# OUTPUTS KNOWN AFTER RESET, IN A REVISION
+# The patched RTL, its synthesized netlist with the partition's, and the ECO'd netlist with the
+# partition's routed one
+.PHONY: $(addprefix check-x-eco-,$(ECO_LAYOUT_NAMES))
+$(addprefix check-x-eco-,$(ECO_LAYOUT_NAMES)): check-x-eco-%: $(SCAN_KIT_CELLS)
+	status=0; \
+	( $(call x_check,eco_$*_rtl,$(wildcard $(ECO_LAYOUTS)/$*/rtl/*.v)) ) || status=1; \
+	( $(call x_check,eco_$*_synth,$(ECO_LAYOUTS)/$*/1_synth.v build/lrp_lanes/1_synth.v rtl/lrp_ptmon.v) ) || status=1; \
+	( $(call x_check,eco_$*_layout,$(ECO_LAYOUTS)/$*/6_final.v $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v) ) || status=1; \
+	exit $$status
+
+# FILL TIMING OF A REVISION
+# The ECO'd and refilled chip in every mode at both corners, as check-fill-timing times the base
+.PHONY: $(addprefix check-fill-timing-eco-,$(ECO_LAYOUT_NAMES))
+$(addprefix check-fill-timing-eco-,$(ECO_LAYOUT_NAMES)): check-fill-timing-eco-%:
+	mkdir -p $(ECO_LAYOUT_OUT)/$*/fill
+	status=0; \
+	$(foreach mode,$(FILL_TIMING_MODES),$(foreach corner,slow fast, \
+	  ( $(call fill_check,lrp_chip,$(ECO_LAYOUTS)/$*/6_final.odb,$(mode),$(corner),$(ECO_LAYOUT_OUT)/$*/fill,eco_$*) ) \
+	  || status=1;)) \
+	exit $$status
+
+# POWER GRID OF A REVISION
+# The revision's sign-off run at the grade (build/signoff/eco_NAME, eco_NAME-150mhz) must be of that grade
+# and must have judged the ECO'd DEF as it now stands. Its drop then shares the specification's 3% with
+# the partition's, and its straps and pad connections are held to the current density.
+ECO_LAYOUT_RUNS ?= build/signoff
+
+# name
+eco_layout_run = $(ECO_LAYOUT_RUNS)/eco_$(1)$(call grade_suffix,$(GRADE))
+eco_layout_run_name = lrp_chip_$(1)$(call grade_suffix,$(GRADE))
+
+# name, sign-off run, ECO'd DEF
+eco_run_judged = if ! test -s $(2)/report.json; then \
+    echo "FAIL eco_run $(1) $(GRADE): no sign-off report in $(2)"; false; \
+  elif ! grep -q '^ "name": "$(call eco_layout_run_name,$(1))"' $(2)/report.json; then \
+    echo "FAIL eco_run $(1) $(GRADE): $(2) is no run of $(call eco_layout_run_name,$(1))"; false; \
+  elif ! test -s $(3); then \
+    echo "FAIL eco_run $(1) $(GRADE): no $(3)"; false; \
+  elif ! grep -qE "\"[^\"]*/6_final.def\": \"$$(sha256sum $(3) | cut -d ' ' -f 1)\"" $(2)/report.json; then \
+    echo "FAIL eco_run $(1) $(GRADE): $(2) judged no DEF equal to $(3)"; false; \
+  else echo "eco_run $(1) $(GRADE): $(2) judged $(3)"; fi
+
+# name, sign-off run
+eco_power = $(call eco_run_judged,$(1),$(2),$(ECO_LAYOUTS)/$(1)/6_final.def) && \
+  status=0 && \
+  { $(call check_ir_split,$(2)/report.json,$(IR_LANES_SIGNOFF)/report.json,eco_$(1)) || status=1; } && \
+  { $(call check_current_density,eco_$(1),$(2)) || status=1; } && \
+  test $$status -eq 0
+
+.PHONY: $(addprefix check-power-eco-,$(ECO_LAYOUT_NAMES))
+$(addprefix check-power-eco-,$(ECO_LAYOUT_NAMES)): check-power-eco-%:
+	mkdir -p $(ECO_LAYOUT_OUT)/$*
+	( $(call eco_power,$*,$(call eco_layout_run,$*)) ) 2>&1 | tee $(ECO_LAYOUT_OUT)/$*/power$(GRADE_FILE).log
+
+# TESTS OF THE REVISION CHECKS
+# On metal revision 2: its netlist with the clear no longer held off by TEST_MODE, so that the spare
+# flop's unknown state reaches the counters' resets in shift; the release's netlist in its place, which
+# takes no spare flop; the patched RTL without the IRQ register's reset; a database and a GDS that are
+# missing; and for the power grid, the release chip's run, a copy of it under the revision's name, and
+# no run at all.
+ECO_LAYOUT_TEST := metal_revision_2
+ECO_LAYOUT_TESTS := $(CHECKS)/tests/eco_layout
+eco_test_folder := $(ECO_LAYOUTS)/$(ECO_LAYOUT_TEST)
+
+# name, command, the words that the failure must print
+eco_expect_fail = if ( $(2) ) > $(CHECKS)/tests/$(1).log 2>&1; then \
+    echo "test $(1): the check passed a bad input"; exit 1; \
+  elif ! grep -q '^FAIL.*$(strip $(3))' $(CHECKS)/tests/$(1).log; then \
+    echo "test $(1): the check failed without '$(strip $(3))'"; exit 1; \
+  else \
+    echo "test $(1): $$(grep -m1 '^FAIL.*$(strip $(3))' $(CHECKS)/tests/$(1).log)"; \
+  fi
+
+.PHONY: test-eco-layout
+test-checks: test-eco-layout
+test-eco-layout: $(SCAN_KIT_CELLS) $(eco_test_folder)/6_final.def
+	rm -rf $(ECO_LAYOUT_TESTS)
+	mkdir -p $(ECO_LAYOUT_TESTS)/x_check
+	sed -E 's/^( sg13g2_a21o_1 spare_009_and_or \(\.A2\()[^)]*\)/\1spare_009_high)/' $(eco_test_folder)/6_final.v \
+	  > $(ECO_LAYOUT_TESTS)/clear_ungated.v
+	! cmp -s $(eco_test_folder)/6_final.v $(ECO_LAYOUT_TESTS)/clear_ungated.v
+	$(call eco_expect_fail,eco_scan_clear_ungated,$(call scan_eco,test_eco_clear_ungated,$(ECO_LAYOUT_TESTS)/clear_ungated.v,1),\
+	  scan_shift unknown sources: [0-9]* pins of their fan-out unknown)
+	$(call eco_expect_fail,eco_scan_release_netlist,$(call scan_eco,test_eco_release_netlist,build/lrp_chip/6_final.v,1),\
+	  0 flops on no chain drive logic)
+	sed '/irq <= 1.b0;/d' $(eco_test_folder)/rtl/lrp_reg_file.v > $(ECO_LAYOUT_TESTS)/x_check/lrp_reg_file.v
+	! cmp -s $(eco_test_folder)/rtl/lrp_reg_file.v $(ECO_LAYOUT_TESTS)/x_check/lrp_reg_file.v
+	$(call eco_expect_fail,eco_x_irq_without_reset,$(call x_check,test_eco_irq_without_reset,\
+	  $(filter-out %/lrp_reg_file.v,$(wildcard $(eco_test_folder)/rtl/*.v)) $(ECO_LAYOUT_TESTS)/x_check/lrp_reg_file.v),\
+	  x_check test_eco_irq_without_reset: [0-9]* of [0-9]* samples unknown)
+	$(call eco_expect_fail,eco_x_missing_netlist,$(call x_check,test_eco_missing_netlist,\
+	  $(ECO_LAYOUT_TESTS)/missing.v $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v),x_check test_eco_missing_netlist: no verdict)
+	$(call eco_expect_fail,eco_fill_timing_missing_db,\
+	  $(call fill_check,lrp_chip,$(ECO_LAYOUT_TESTS)/missing.odb,func,slow,$(ECO_LAYOUT_TESTS),eco_test),\
+	  fill_timing $(GRADE) eco_test func slow: cannot read)
+	$(call eco_expect_fail,eco_antenna_missing_gds,\
+	  $(call antenna_check,eco_test,$(ECO_LAYOUT_TESTS)/missing.gds,lrp_chip,$(ECO_LAYOUT_TESTS)),antenna_strict eco_test: no)
+	$(call eco_expect_fail,eco_power_release_run,$(call eco_power,$(ECO_LAYOUT_TEST),$(CHECK_CHIP_SIGNOFF)),is no run of)
+	mkdir -p $(ECO_LAYOUT_TESTS)/renamed_run
+	sed 's/^ "name": "[^"]*"/ "name": "$(call eco_layout_run_name,$(ECO_LAYOUT_TEST))"/' $(CHECK_CHIP_SIGNOFF)/report.json \
+	  > $(ECO_LAYOUT_TESTS)/renamed_run/report.json
+	$(call eco_expect_fail,eco_power_other_def,$(call eco_power,$(ECO_LAYOUT_TEST),$(ECO_LAYOUT_TESTS)/renamed_run),judged no DEF equal)
+	$(call eco_expect_fail,eco_power_missing_run,$(call eco_power,$(ECO_LAYOUT_TEST),$(ECO_LAYOUT_TESTS)/missing_run),\
+	  no sign-off report)
