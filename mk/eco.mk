@@ -130,6 +130,38 @@ $(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%
 	$(call eco_bench,$*,eco_netlist,$(ECO)/$*/6_final.v $(LANES)/6_fill.v rtl/lrp_ptmon.v,PASS)
 	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL)
 
+# FAULTS IN THE COUNTER CLEAR
+# Each fault is a patch on a copy of metal revision 2's patched RTL, and the patched bench's run named
+# beside it must fail with the message of the check that it aims at: the clear not held off in the test
+# modes, the clear one cycle late, which only CNT_RECORD's exact edge shows, and CNT_RECORD left on
+# RST_N alone.
+ECO_CLEAR := $(ECO)/metal_revision_2
+ECO_CLEAR_FAULTS := clear_test_mode clear_late clear_record
+
+eco_clear_test_clear_test_mode := capture_reset
+eco_clear_message_clear_test_mode := CTRL bit 1 written in capture mode between two words: CNT_RANGE read 1, expected 2
+
+eco_clear_test_clear_late := drops
+eco_clear_message_clear_late := clear timing: CNT_RECORD lost events up to offset 2 and kept them from 3
+
+eco_clear_test_clear_record := registers
+eco_clear_message_clear_record := after the clear: CNT_RECORD read 4, expected 0
+
+# fault
+eco_clear_fault = folder=$(ECO)/tests_clear/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_CLEAR)/rtl $$folder/rtl && \
+  patch -s -p1 -d $$folder < tests/cases/checks/eco/$(1).patch && \
+  printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(ECO_MODELS) $(ECO_CLEAR)/tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_chip_tb) +test=$(eco_clear_test_$(1)) $$(cat eco/metal_revision_2/bench.args) \
+    > $$folder/run.log 2>&1; code=$$?; }; \
+  if [ $$code -ne 0 ] && grep -q 'BENCH FAIL $(eco_clear_message_$(1))' $$folder/run.log; then \
+    echo "test eco_$(1): $$(grep -m1 'BENCH FAIL $(eco_clear_message_$(1))' $$folder/run.log)"; \
+  else echo "test eco_$(1): no '$(eco_clear_message_$(1))' from the bench (exit $$code, see $$folder/run.log)"; false; fi
+
+.PHONY: test-eco-clear
+test-checks: test-eco-clear
+test-eco-clear: $(ECO_CLEAR)/rtl.patched $(SCAN_KIT_CELLS)
+	status=0; $(foreach fault,$(ECO_CLEAR_FAULTS),( $(call eco_clear_fault,$(fault)) ) || status=1;) exit $$status
+
 # DESIGN FOR SIGN-OFF
 # design.json with the patched RTL and bench, and with each bench run given the folder's bench.args,
 # which replace the run's own plusargs of the same name; design_150mhz.json the same from the 150 MHz
