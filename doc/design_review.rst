@@ -705,10 +705,17 @@ of its covers fails or has not run.
        CNT_RECORD past 32,768 are cleared at the end of the counters run, and
        RST_N is asserted in the clear cycle. The bench's model clears its
        counts on CTRL bit 1.
-     - ``make bench-eco-metal_revision_2``, whose run on the release's RTL
-       must then fail on a counter and not on REVISION; sign-off's bench and
-       gate-level checks at both grades
-     - open
+     - ``eco/metal_revision_2/bench.patch`` checks the clear from the ports in
+       the registers, resets, drops, counters and capture_reset runs (each
+       counter from nonzero, at saturation and at 0, CTRL = 0x0003, the read
+       in the next frame, the first frames after RST_N and a soft reset, a
+       write in capture mode, each counter's event swept across the clear);
+       ``make bench-eco-metal_revision_2`` runs the release's RTL with its
+       own REVISION and fails on a counter (CNT_CAP read 0025 in the frame
+       after the clear); ``make test-eco-clear`` (three faults in the patched
+       RTL); sign-off's bench, gate-level and mutant checks at both grades in
+       the release run
+     - closed
    * - F10
      - high
      - The first sign-off runs of the fix at both grades, made with the
@@ -764,9 +771,14 @@ of its covers fails or has not run.
        left reset, so the one opposing change is RST_N asserted in the clear
        cycle, which can release a counter's reset briefly before RST_N holds
        it.
-     - check-scan and check-x on the fix's netlist in a release run; the
-       bench step of F9 with RST_N asserted in the clear cycle
-     - open
+     - ``make checks`` runs ``check-eco-layout-metal_revision_2``: the scan
+       shift on the ECO'd netlist watches the spare flop's 64 loads, which
+       stay known in every cycle while the flop starts unknown, and the
+       four-state run covers the patched RTL, its synthesis and the ECO'd
+       netlist; failure tests in ``make test-eco-layout``
+       (eco_scan_clear_ungated among them); the ECO notes answer the
+       synthesis warnings
+     - closed
    * - F13
      - low
      - The clear also reaches logic through the counters' reset-to-output
@@ -844,8 +856,11 @@ of its covers fails or has not run.
        its count (the ``ts_fifo`` crossing and ingest, in CLK cycles) and
        states the window in which a word may be counted or not, as the soft
        reset's row does for discarded words.
-     - the sweep of F9, with its bounds taken from that text
-     - open
+     - interface specification, Interrupt: a word within 16 CLK cycles of
+       bit 24 may go either way, and outside that window the outcome is
+       fixed; the drops run's sweep checks the clear against the write's
+       cycle, one CLK cycle at a time, for each counter
+     - closed
    * - F18
      - low
      - The interface draft says that CLEAR_COUNTERS exists from REVISION

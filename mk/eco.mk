@@ -110,11 +110,17 @@ ECO_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/veril
   RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
 ECO_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(ECO_SRAM_MODELS)
 
-# name, run, design files, expected verdict (PASS or FAIL)
+# A fix whose change shows in more than REVISION runs the release's RTL with the release's REVISION, so
+# that the run fails on the change itself.
+ECO_RELEASE_REVISION := $(firstword $(shell grep -o '+revision=[0-9A-Fa-f]*' design.json))
+eco_release_args_metal_revision_2 := $(ECO_RELEASE_REVISION)
+
+# name, run, design files, expected verdict (PASS or FAIL), bench arguments (the folder's bench.args
+# if empty)
 eco_bench = mkdir -p $(ECO)/$(1)/bench && \
   printf '%s\n' +define+FUNCTIONAL $(3) $(ECO_MODELS) $(ECO)/$(1)/tb/lrp_chip_tb.sv > $(ECO)/$(1)/bench/$(2).f && \
   for test in $(ECO_BENCH_TESTS); do \
-    $(call SIM_LIST_RUN,$(ECO)/$(1)/bench/$(2).f,lrp_chip_tb) +test=$$test $$(cat eco/$(1)/bench.args 2>/dev/null) \
+    $(call SIM_LIST_RUN,$(ECO)/$(1)/bench/$(2).f,lrp_chip_tb) +test=$$test $(if $(5),$(5),$$(cat eco/$(1)/bench.args 2>/dev/null)) \
       > $(ECO)/$(1)/bench/$(2)_$$test.log 2>&1; status=$$?; \
     verdict=$$(grep -m1 -oE '^BENCH (PASS|FAIL)' $(ECO)/$(1)/bench/$(2)_$$test.log | cut -d' ' -f2); \
     first=$$(grep -m1 '^BENCH' $(ECO)/$(1)/bench/$(2)_$$test.log); \
@@ -128,7 +134,7 @@ eco_bench = mkdir -p $(ECO)/$(1)/bench && \
 $(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%/6_final.def $(SCAN_KIT_CELLS)
 	$(call eco_bench,$*,patched_rtl,$$(ls $(ECO)/$*/rtl/*.v),PASS)
 	$(call eco_bench,$*,eco_netlist,$(ECO)/$*/6_final.v $(LANES)/6_fill.v rtl/lrp_ptmon.v,PASS)
-	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL)
+	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL,$(eco_release_args_$*))
 
 # FAULTS IN THE COUNTER CLEAR
 # Each fault is a patch on a copy of metal revision 2's patched RTL, and the patched bench's run named
