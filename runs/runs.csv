@@ -104,3 +104,4 @@ chip-mutants-8,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,120 MHz gra
 chip-mutants-8-150mhz,437d051,lrp_chip,signoff,0.055,,0.069,,0,379224,12707,150 MHz grade with --release: SIGNOFF PASS (31 checks); mutants 26 of 30 and 20 of 20 by the chip's own bench alone; 30.19 mW; bench 67.4 s of simulation beside the 120 MHz run
 fill-extraction-6,7a0344c,lrp_lanes,parasitics,,,,,,,,signoff 1.6d: the SPEF of the filled partition DEF equals the one without fill at every corner; the fill-parasitics row stays
 release-7,e5cc997,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.4: SIGNOFF PASS under --release for lrp_lanes and lrp_chip at 120 and 150 MHz (chip 26 of 30 and 19 of 20 mutants by its own bench); every project check and 78 failure tests pass; spares 2.76% and 98.1 um; metal revision 1 SIGNOFF PASS under --release; 61 min 33 s at 8 threads
+eco-clear-bench-1,81dddb4,lrp_chip,bench,,,,,,,,metal revision 2's bench patch: the twelve runs pass on the patched RTL at 120 and 150 MHz and fail on release 1.4's RTL; mutants 26 of 30 and 19 of 20 at both grades by the chip's own bench alone; 44.6 and 48.5 s of simulation from 43.8 and 47.6 s by instruction counts
