@@ -434,7 +434,8 @@ Stage and sign-off
 ~~~~~~~~~~~~~~~~~~
 
 The stage's run of this mapping on the release 1.4 chip (``make eco-metal_revision_2``, into
-``build/eco/metal_revision_2``) ran clean:
+``build/eco/metal_revision_2``, recorded in ``runs/eco-metal-revision-2.rst``) ran clean, and the
+release run (release-8) gave the same DEF:
 
 .. code-block:: text
 
