@@ -177,6 +177,12 @@ POWER_RUN_NAME=release-8`` then wrote the timing pages and board timing sheets o
 the power breakdown from this run's sign-off of the chip. They show release-7's figures, as the
 layout is the same.
 
+CI
+--
+
+``.ci/run`` with an empty HOME passed on 742a1ac (the release commit with the bench's run record) in
+15 min 57 s and on 0b2ed9e (which records this run) in 14 min 10 s.
+
 What was not run
 ----------------
 
