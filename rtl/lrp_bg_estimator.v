@@ -1,5 +1,7 @@
 // Background level and weight-table index of the pixel being ingested.
-module lrp_bg_estimator (
+module lrp_bg_estimator #(
+  parameter WORDS = 512
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -15,9 +17,11 @@ module lrp_bg_estimator (
   output reg  [3:0]   table_index
 );
 
-  reg  [16:0] weighted_count;
+  localparam LEVEL_BITS = $clog2(WORDS);
+
+  reg  [LEVEL_BITS+7:0] weighted_count;
   reg  [7:0]  weight;
-  wire [8:0]  level;
+  wire [LEVEL_BITS-1:0] level;
   integer     i;
 
   // Per-period weight
@@ -44,17 +48,18 @@ module lrp_bg_estimator (
 
   always @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted_count <= 17'd0;
+      weighted_count <= '0;
     end else if (clear) begin
-      weighted_count <= add ? {9'd0, weight} : 17'd0;
+      weighted_count <= add ? {{LEVEL_BITS{1'b0}}, weight} : '0;
     end else begin
-      weighted_count <= weighted_count + {9'd0, weight};
+      weighted_count <= weighted_count + {{LEVEL_BITS{1'b0}}, weight};
     end
   end
 
-  // At most 512 words of K <= 255 give B <= 510, so the 16-bit saturation is never reached
-  assign level = weighted_count[16:8];
-  assign background = {7'd0, level};
+  // At most WORDS words of K <= 255 give B <= 2 * WORDS - 2 (510 or 1,020), so the 16-bit saturation
+  // is never reached
+  assign level = weighted_count[LEVEL_BITS+7:8];
+  assign background = {{(16 - LEVEL_BITS){1'b0}}, level};
 
   // Table index
   // Counted straight from the level, with no register, so that a close in the cycle after the pixel's
@@ -62,7 +67,7 @@ module lrp_bg_estimator (
   always @(*) begin
     table_index = 4'd0;
     for (i = 0; i < 15; i = i + 1) begin
-      table_index = table_index + {3'd0, (cfg_thresholds[16*i +: 16] < {7'd0, level})};
+      table_index = table_index + {3'd0, (cfg_thresholds[16*i +: 16] < {{(16 - LEVEL_BITS){1'b0}}, level})};
     end
   end
 

@@ -1,5 +1,15 @@
 // Setebos-LRP chip: pad ring, core logic, lane partition and the monitor keep-out.
-module lrp_chip (
+module lrp_chip #(
+`ifdef LRP_1K
+  parameter WORDS = 1024,
+  parameter COUNTER_CLEAR = 1,
+  parameter [7:0] BASE_REVISION = 8'h05
+`else
+  parameter WORDS = 512,
+  parameter COUNTER_CLEAR = 0,
+  parameter [7:0] BASE_REVISION = 8'h04
+`endif
+) (
   input  wire        CLK,
   input  wire        RST_N,
   input  wire        TEST_MODE,
@@ -262,7 +272,8 @@ module lrp_chip (
 
   // CORE AND PARTITION
 
-  // equal to the defaults of lrp_core and lrp_lanes
+  // Equal to the defaults of lrp_core and lrp_lanes. The partition takes WORDS from LRP_1K as the
+  // chip does, since a parameter on its instance would change the released netlist.
   localparam LANES = 20;
 
   wire        lanes_rst_n;
@@ -287,13 +298,17 @@ module lrp_chip (
   wire [3:0]  lanes_wt_entry;
   wire [15:0] lanes_wt_data;
   wire [$clog2(LANES/2)-1:0] lanes_sc_pair;
-  wire [24:0] lanes_sc_even;
-  wire [24:0] lanes_sc_odd;
+  wire [15+$clog2(WORDS):0] lanes_sc_even;
+  wire [15+$clog2(WORDS):0] lanes_sc_odd;
   wire [3:0]  lanes_metal_revision;
   wire [7:0]  lanes_scan_in;
   wire [7:0]  lanes_scan_out;
 
-  lrp_core u_core (
+  lrp_core #(
+    .WORDS         (WORDS),
+    .COUNTER_CLEAR (COUNTER_CLEAR),
+    .BASE_REVISION (BASE_REVISION)
+  ) u_core (
     .clk                  (clk),
     .rst_n                (rst_n),
     .test_mode            (test_mode),

@@ -1,6 +1,9 @@
 // Core logic of the range estimator outside the lane partition.
 module lrp_core #(
-  parameter LANES = 20
+  parameter LANES = 20,
+  parameter WORDS = 512,
+  parameter COUNTER_CLEAR = 0,
+  parameter [7:0] BASE_REVISION = 8'h04
 ) (
   // CLOCKS, RESET, TEST
   input  wire                       clk,
@@ -44,8 +47,8 @@ module lrp_core #(
   output wire [3:0]                 lanes_wt_entry,
   output wire [15:0]                lanes_wt_data,
   output wire [$clog2(LANES/2)-1:0] lanes_sc_pair,
-  input  wire [24:0]                lanes_sc_even,
-  input  wire [24:0]                lanes_sc_odd,
+  input  wire [15+$clog2(WORDS):0]  lanes_sc_even,
+  input  wire [15+$clog2(WORDS):0]  lanes_sc_odd,
   input  wire [3:0]                 lanes_metal_revision,
   // SCAN
   output wire [7:0]                 lanes_scan_in,
@@ -103,6 +106,7 @@ module lrp_core #(
   wire [15:0] fifo_word;
   wire        fifo_read;
   wire        soft_reset;
+  wire        clear_counters;
 
   lrp_ts_capture u_ts_capture (
     .ts_clk     (ts_clock),
@@ -149,10 +153,10 @@ module lrp_core #(
   wire         ing_claim;
   wire         ing_write;
   wire [1:0]   ing_bank;
-  wire [8:0]   ing_address;
+  wire [$clog2(WORDS)-1:0] ing_address;
   wire [15:0]  ing_data;
   wire         ing_close;
-  wire [9:0]   ing_word_count;
+  wire [$clog2(WORDS):0] ing_word_count;
   wire [15:0]  ing_pixel_number;
   wire [15:0]  ing_background;
   wire [3:0]   ing_table_index;
@@ -165,11 +169,14 @@ module lrp_core #(
   wire [15:0]  count_cap;
   wire [15:0]  count_pixel_drop;
 
-  lrp_ingest u_ingest (
+  lrp_ingest #(
+    .WORDS (WORDS)
+  ) u_ingest (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
     .soft_reset       (soft_reset),
+    .clear_counters   (clear_counters),
     .fifo_valid       (fifo_valid),
     .fifo_word        (fifo_word),
     .fifo_read        (fifo_read),
@@ -204,7 +211,9 @@ module lrp_core #(
     .count_pixel_drop (count_pixel_drop)
   );
 
-  lrp_bg_estimator u_bg_estimator (
+  lrp_bg_estimator #(
+    .WORDS (WORDS)
+  ) u_bg_estimator (
     .clk            (clk),
     .rst_n          (clk_rst_n),
     .scan_en        (scan_en),
@@ -260,7 +269,10 @@ module lrp_core #(
     .host_read_data  (host_read_data)
   );
 
-  lrp_reg_file u_reg_file (
+  lrp_reg_file #(
+    .BASE_REVISION (BASE_REVISION),
+    .COUNTER_CLEAR (COUNTER_CLEAR)
+  ) u_reg_file (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
     .scan_en              (scan_en),
@@ -288,6 +300,7 @@ module lrp_core #(
     .cfg_k3               (cfg_k3),
     .cfg_thresholds       (cfg_thresholds),
     .soft_reset           (soft_reset),
+    .clear_counters       (clear_counters),
     .status_busy          (status_busy),
     .status_result_full   (result_full),
     .status_pixel_open    (ingest_pixel_active),
@@ -312,14 +325,15 @@ module lrp_core #(
   wire        rec_ready;
   wire [15:0] rec_pixel_number;
   wire [15:0] rec_range_a;
-  wire [24:0] rec_score_a;
+  wire [15+$clog2(WORDS):0] rec_score_a;
   wire [15:0] rec_range_b;
-  wire [24:0] rec_score_b;
+  wire [15+$clog2(WORDS):0] rec_score_b;
   wire [15:0] rec_background;
   wire [15:0] rec_flags;
 
   lrp_engine #(
-    .LANES (LANES)
+    .LANES (LANES),
+    .WORDS (WORDS)
   ) u_engine (
     .clk                (clk),
     .rst_n              (clk_rst_n),
@@ -384,7 +398,9 @@ module lrp_core #(
   wire       result_vld;
   wire [7:0] result_d;
 
-  lrp_result_port u_result_port (
+  lrp_result_port #(
+    .WORDS (WORDS)
+  ) u_result_port (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),

@@ -1,5 +1,8 @@
 // Score drain from the lanes into the score buffer or the fine pass winner search.
-module lrp_drain #(parameter LANES = 20) (
+module lrp_drain #(
+  parameter LANES = 20,
+  parameter WORDS = 512
+) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       scan_en,
@@ -14,13 +17,13 @@ module lrp_drain #(parameter LANES = 20) (
   input  wire signed [17:0]         pass_base,
   input  wire [6:0]                 pass_step,
   output reg  [$clog2(LANES/2)-1:0] sc_pair,
-  input  wire [24:0]                sc_even,
-  input  wire [24:0]                sc_odd,
+  input  wire [15+$clog2(WORDS):0]  sc_even,
+  input  wire [15+$clog2(WORDS):0]  sc_odd,
   output wire                       score_write,
   output reg                        score_buffer,
   output wire [8:0]                 score_address,
-  output reg  [24:0]                score_even,
-  output reg  [24:0]                score_odd,
+  output reg  [15+$clog2(WORDS):0]  score_even,
+  output reg  [15+$clog2(WORDS):0]  score_odd,
   output wire                       refine_valid,
   output reg  [$clog2(LANES/2)-1:0] refine_pair,
   output reg  [1:0]                 refine_pass,
@@ -158,8 +161,8 @@ module lrp_drain #(parameter LANES = 20) (
       captured_job_end <= 1'b0;
       captured_word <= 10'd0;
       score_buffer <= 1'b0;
-      score_even <= 25'd0;
-      score_odd <= 25'd0;
+      score_even <= '0;
+      score_odd <= '0;
       refine_pair <= {PAIR_BITS{1'b0}};
       refine_pass <= 2'd0;
       refine_base <= 18'sd0;

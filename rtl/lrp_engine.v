@@ -1,5 +1,8 @@
 // Processing engine: timestamp and score banks, pass sequencing, peak search and refinement.
-module lrp_engine #(parameter LANES = 20) (
+module lrp_engine #(
+  parameter LANES = 20,
+  parameter WORDS = 512
+) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       scan_en,
@@ -9,10 +12,10 @@ module lrp_engine #(parameter LANES = 20) (
   input  wire                       ing_claim,
   input  wire                       ing_write,
   input  wire [1:0]                 ing_bank,
-  input  wire [8:0]                 ing_address,
+  input  wire [$clog2(WORDS)-1:0]   ing_address,
   input  wire [15:0]                ing_data,
   input  wire                       ing_close,
-  input  wire [9:0]                 ing_word_count,
+  input  wire [$clog2(WORDS):0]     ing_word_count,
   input  wire [15:0]                ing_pixel_number,
   input  wire [15:0]                ing_background,
   input  wire [3:0]                 ing_table_index,
@@ -35,9 +38,9 @@ module lrp_engine #(parameter LANES = 20) (
   input  wire                       rec_ready,
   output wire [15:0]                rec_pixel_number,
   output wire [15:0]                rec_range_a,
-  output wire [24:0]                rec_score_a,
+  output wire [15+$clog2(WORDS):0]  rec_score_a,
   output wire [15:0]                rec_range_b,
-  output wire [24:0]                rec_score_b,
+  output wire [15+$clog2(WORDS):0]  rec_score_b,
   output wire [15:0]                rec_background,
   output wire [15:0]                rec_flags,
   output wire                       busy,
@@ -59,11 +62,13 @@ module lrp_engine #(parameter LANES = 20) (
   output wire [3:0]                 wt_entry,
   output wire [15:0]                wt_data,
   output wire [$clog2(LANES/2)-1:0] sc_pair,
-  input  wire [24:0]                sc_even,
-  input  wire [24:0]                sc_odd
+  input  wire [15+$clog2(WORDS):0]  sc_even,
+  input  wire [15+$clog2(WORDS):0]  sc_odd
 );
 
   localparam PAIR_BITS = $clog2(LANES / 2);
+  localparam WORD_BITS = $clog2(WORDS);
+  localparam SCORE_BITS = 16 + WORD_BITS;
 
   wire clear = soft_reset;
   genvar i;
@@ -81,7 +86,7 @@ module lrp_engine #(parameter LANES = 20) (
   wire               pass_start;
   wire               rd_read;
   wire [1:0]         rd_bank;
-  wire [8:0]         rd_address;
+  wire [WORD_BITS-1:0] rd_address;
   wire               rd_first;
   wire               rd_last;
   wire [1:0]         rd_shift;
@@ -105,11 +110,14 @@ module lrp_engine #(parameter LANES = 20) (
   wire [15:0]        range_a1;
   wire [15:0]        range_b1;
   wire [15:0]        range_a2;
-  wire [24:0]        score_a2;
+  wire [SCORE_BITS-1:0] score_a2;
   wire [15:0]        range_b2;
-  wire [24:0]        score_b2;
+  wire [SCORE_BITS-1:0] score_b2;
 
-  lrp_sequencer #(.LANES(LANES)) u_sequencer (
+  lrp_sequencer #(
+    .LANES (LANES),
+    .WORDS (WORDS)
+  ) u_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
@@ -183,7 +191,9 @@ module lrp_engine #(parameter LANES = 20) (
       wire ingest_access = ing_write && (ing_bank == i);
       wire pass_access = rd_read && (rd_bank == i);
 
-      lrp_sram_ts u_bank (
+      lrp_sram_ts #(
+        .WORDS (WORDS)
+      ) u_bank (
         .clk        (clk),
         .enable     (ingest_access || pass_access),
         .write      (ingest_access),
@@ -419,15 +429,18 @@ module lrp_engine #(parameter LANES = 20) (
   wire                 score_write;
   wire                 score_buffer;
   wire [8:0]           score_address;
-  wire [24:0]          score_even;
-  wire [24:0]          score_odd;
+  wire [SCORE_BITS-1:0] score_even;
+  wire [SCORE_BITS-1:0] score_odd;
   wire                 refine_valid;
   wire [PAIR_BITS-1:0] refine_pair;
   wire [1:0]           refine_pass;
   wire signed [17:0]   refine_base;
   wire [6:0]           refine_step;
 
-  lrp_drain #(.LANES(LANES)) u_drain (
+  lrp_drain #(
+    .LANES (LANES),
+    .WORDS (WORDS)
+  ) u_drain (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
@@ -463,7 +476,7 @@ module lrp_engine #(parameter LANES = 20) (
   wire [8:0]  peak_address;
   wire        peak_buffer;
   wire [127:0] score_read_data;
-  reg  [99:0]  score_held;      // S1, bits 24:0 of each bank
+  reg  [4*SCORE_BITS-1:0] score_held;   // S1, the score bits of each bank
 
   generate
     for (i = 0; i < 4; i = i + 1) begin : score_bank
@@ -476,7 +489,7 @@ module lrp_engine #(parameter LANES = 20) (
         .enable     (drain_access || peak_access),
         .write      (drain_access),
         .address    (drain_access ? score_address : peak_address),
-        .write_data ({7'd0, (i % 2 == 0) ? score_even : score_odd}),
+        .write_data ({{(32 - SCORE_BITS){1'b0}}, (i % 2 == 0) ? score_even : score_odd}),
         .read_data  (score_read_data[i * 32 +: 32])
       );
     end
@@ -507,16 +520,18 @@ module lrp_engine #(parameter LANES = 20) (
 
       always @(posedge score_held_clk or negedge rst_n) begin
         if (!rst_n) begin
-          score_held[i * 50 +: 50] <= 50'd0;
+          score_held[i * 2 * SCORE_BITS +: 2 * SCORE_BITS] <= '0;
         end else begin
-          score_held[i * 50 +: 50] <= {score_read_data[i * 64 + 32 +: 25], score_read_data[i * 64 +: 25]};
+          score_held[i * 2 * SCORE_BITS +: 2 * SCORE_BITS] <= {score_read_data[i * 64 + 32 +: SCORE_BITS], score_read_data[i * 64 +: SCORE_BITS]};
         end
       end
     end
   endgenerate
 
   // PEAK SEARCH
-  lrp_peak_finder u_peak_finder (
+  lrp_peak_finder #(
+    .WORDS (WORDS)
+  ) u_peak_finder (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
@@ -527,15 +542,18 @@ module lrp_engine #(parameter LANES = 20) (
     .read_enable  (peak_read),
     .read_address (peak_address),
     .buffer       (peak_buffer),
-    .even_score   (score_held[peak_buffer * 50 +: 25]),
-    .odd_score    (score_held[peak_buffer * 50 + 25 +: 25]),
+    .even_score   (score_held[peak_buffer * 2 * SCORE_BITS +: SCORE_BITS]),
+    .odd_score    (score_held[peak_buffer * 2 * SCORE_BITS + SCORE_BITS +: SCORE_BITS]),
     .done         (peak_done),
     .first        (peak_first),
     .second       (peak_second)
   );
 
   // FINE PASS WINNERS
-  lrp_refine #(.LANES(LANES)) u_refine (
+  lrp_refine #(
+    .LANES (LANES),
+    .WORDS (WORDS)
+  ) u_refine (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),

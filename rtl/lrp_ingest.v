@@ -1,9 +1,12 @@
 // Pixel framing, range check and timestamp bank writes.
-module lrp_ingest (
+module lrp_ingest #(
+  parameter WORDS = 512
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
   input  wire        soft_reset,
+  input  wire        clear_counters,
   // FIFO
   input  wire        fifo_valid,
   input  wire [15:0] fifo_word,
@@ -25,10 +28,10 @@ module lrp_ingest (
   output reg         ing_claim,
   output reg         ing_write,
   output reg  [1:0]  ing_bank,
-  output reg  [8:0]  ing_address,
+  output reg  [$clog2(WORDS)-1:0] ing_address,
   output reg  [15:0] ing_data,
   output reg         ing_close,
-  output reg  [9:0]  ing_word_count,
+  output reg  [$clog2(WORDS):0] ing_word_count,
   output reg  [15:0] ing_pixel_number,
   output reg  [15:0] ing_background,
   output reg  [3:0]  ing_table_index,
@@ -48,7 +51,9 @@ module lrp_ingest (
   reg         pixel_open;
   reg         pixel_dropped;
   reg  [1:0]  bank;
-  reg  [9:0]  word_count;
+  localparam WORD_BITS = $clog2(WORDS);
+
+  reg  [WORD_BITS:0] word_count;
   reg         cap_overflow;
   reg  [15:0] pixel_number;
   reg  [15:0] next_pixel_number;
@@ -115,10 +120,10 @@ module lrp_ingest (
   // Word actions
   assign open_now = take_word & in_start & any_free;
   assign drop_now = take_word & in_start & ~any_free;
-  assign store_now = take_word & in_range & (in_start ? any_free : (pixel_open & ~word_count[9]));
+  assign store_now = take_word & in_range & (in_start ? any_free : (pixel_open & ~word_count[WORD_BITS]));
   // A word outside any pixel is counted as a range drop, whatever its bin
   assign range_drop_now = take_word & (in_start ? (any_free & ~in_range) : (pixel_open ? ~in_range : ~pixel_dropped));
-  assign cap_drop_now = take_word & ~in_start & pixel_open & in_range & word_count[9];
+  assign cap_drop_now = take_word & ~in_start & pixel_open & in_range & word_count[WORD_BITS];
 
   assign bg_clear = open_now;
   assign bg_add = store_now;
@@ -223,13 +228,13 @@ module lrp_ingest (
 
   always @(posedge word_count_clk or negedge rst_n) begin
     if (!rst_n) begin
-      word_count <= 10'd0;
+      word_count <= '0;
     end else if (soft_reset) begin
-      word_count <= 10'd0;
+      word_count <= '0;
     end else if (store_now) begin
-      word_count <= (in_start ? 10'd0 : word_count) + 10'd1;
+      word_count <= (in_start ? '0 : word_count) + 1'b1;
     end else begin
-      word_count <= 10'd0;
+      word_count <= '0;
     end
   end
 
@@ -279,10 +284,10 @@ module lrp_ingest (
 
   always @(posedge ing_data_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ing_address <= 9'd0;
+      ing_address <= '0;
       ing_data <= 16'h0000;
     end else begin
-      ing_address <= in_start ? 9'd0 : word_count[8:0];
+      ing_address <= in_start ? '0 : word_count[WORD_BITS-1:0];
       ing_data <= {1'b0, in_word[14:0]};
     end
   end
@@ -301,7 +306,7 @@ module lrp_ingest (
 
   always @(posedge summary_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ing_word_count <= 10'd0;
+      ing_word_count <= '0;
       ing_pixel_number <= 16'd0;
       ing_background <= 16'd0;
       ing_table_index <= 4'd0;
@@ -332,8 +337,8 @@ module lrp_ingest (
     end
   end
 
-  // Each counter stops at 0xFFFF
-  wire count_range_load = range_drop & (count_range != 16'hFFFF);
+  // Each counter stops at 0xFFFF. A counter clear opens every gate and loads 0.
+  wire count_range_load = range_drop & (count_range != 16'hFFFF) | clear_counters;
   wire count_range_clk;
 
   lrp_clock_gate u_count_range_gate (
@@ -346,12 +351,14 @@ module lrp_ingest (
   always @(posedge count_range_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_range <= 16'd0;
+    end else if (clear_counters) begin
+      count_range <= 16'd0;
     end else begin
       count_range <= count_range + 16'd1;
     end
   end
 
-  wire count_cap_load = cap_drop & (count_cap != 16'hFFFF);
+  wire count_cap_load = cap_drop & (count_cap != 16'hFFFF) | clear_counters;
   wire count_cap_clk;
 
   lrp_clock_gate u_count_cap_gate (
@@ -364,12 +371,14 @@ module lrp_ingest (
   always @(posedge count_cap_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_cap <= 16'd0;
+    end else if (clear_counters) begin
+      count_cap <= 16'd0;
     end else begin
       count_cap <= count_cap + 16'd1;
     end
   end
 
-  wire count_pixel_drop_load = drop_pixel & (count_pixel_drop != 16'hFFFF);
+  wire count_pixel_drop_load = drop_pixel & (count_pixel_drop != 16'hFFFF) | clear_counters;
   wire count_pixel_drop_clk;
 
   lrp_clock_gate u_count_pixel_drop_gate (
@@ -381,6 +390,8 @@ module lrp_ingest (
 
   always @(posedge count_pixel_drop_clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_pixel_drop <= 16'd0;
+    end else if (clear_counters) begin
       count_pixel_drop <= 16'd0;
     end else begin
       count_pixel_drop <= count_pixel_drop + 16'd1;

@@ -1,5 +1,7 @@
 // One likelihood lane: residual, window test, weight select and score accumulator.
-module lrp_lane (
+module lrp_lane #(
+  parameter WORDS = 512
+) (
   input  wire         clk,
   input  wire         rst_n,
   input  wire         scan_en,
@@ -15,7 +17,7 @@ module lrp_lane (
   input  wire [12:0]  s4_bin_wrap,    // bin plus the length of its period, modulo 8192
   input  wire         s6_first,
   input  wire [255:0] table_active,
-  output wire [24:0]  score
+  output wire [15+$clog2(WORDS):0] score
 );
 
   // PHASE SETS
@@ -128,17 +130,19 @@ module lrp_lane (
   end
 
   // S7 ACCUMULATE
-  // Carry select on the upper nine bits: the incremented half is ready while the
-  // low 16-bit sum ripples, so the chain is 16 bits long rather than 25.
+  // Carry select on the upper bits (nine, or ten at 1,024 words): the incremented half is ready while
+  // the low 16-bit sum ripples, so the chain is 16 bits long rather than the whole score.
   // Without a hit the weight is zero and the sum equals the accumulator, so the
   // accumulator is clocked only on a hit or on a pass's first cycle.
-  reg  [24:0] accumulator;
-  reg  [24:0] score_held;
+  localparam HIGH_BITS = $clog2(WORDS);
+
+  reg  [HIGH_BITS+15:0] accumulator;
+  reg  [HIGH_BITS+15:0] score_held;
   wire        accumulator_clk;
   wire [16:0] low_sum = {1'b0, accumulator[15:0]} + {1'b0, s6_weight};
-  wire [8:0]  high_carried = accumulator[24:16] + 9'd1;
-  wire [24:0] accumulated = {low_sum[16] ? high_carried : accumulator[24:16], low_sum[15:0]};
-  wire [24:0] sum = s6_first ? {9'd0, s6_weight} : accumulated;
+  wire [HIGH_BITS-1:0] high_carried = accumulator[HIGH_BITS+15:16] + 1'b1;
+  wire [HIGH_BITS+15:0] accumulated = {low_sum[16] ? high_carried : accumulator[HIGH_BITS+15:16], low_sum[15:0]};
+  wire [HIGH_BITS+15:0] sum = s6_first ? {{HIGH_BITS{1'b0}}, s6_weight} : accumulated;
 
   lrp_clock_gate u_accumulator_gate (
     .clk         (clk),
@@ -149,7 +153,7 @@ module lrp_lane (
 
   always @(posedge accumulator_clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= 25'd0;
+      accumulator <= '0;
     end else begin
       accumulator <= sum;
     end
@@ -157,7 +161,7 @@ module lrp_lane (
 
   always @(posedge score_clk or negedge rst_n) begin
     if (!rst_n) begin
-      score_held <= 25'd0;
+      score_held <= '0;
     end else begin
       score_held <= sum;
     end

@@ -1,6 +1,11 @@
 // Lane array partition: broadcast pipeline, weight tables, lanes and score drain.
 module lrp_lanes #(
   parameter LANES = 20,
+`ifdef LRP_1K
+  parameter WORDS = 1024,
+`else
+  parameter WORDS = 512,
+`endif
   parameter [3:0] METAL_REVISION = 4'h0
 ) (
   input  wire                       clk,
@@ -26,8 +31,8 @@ module lrp_lanes #(
   input  wire [3:0]                 wt_entry,
   input  wire [15:0]                wt_data,
   input  wire [$clog2(LANES/2)-1:0] sc_pair,
-  output wire [24:0]                sc_even,
-  output wire [24:0]                sc_odd,
+  output wire [15+$clog2(WORDS):0]  sc_even,
+  output wire [15+$clog2(WORDS):0]  sc_odd,
   output wire [3:0]                 metal_revision,
   input  wire                       scan_en,
   input  wire [7:0]                 scan_in,
@@ -38,6 +43,7 @@ module lrp_lanes #(
   localparam PAIRS = LANES / 2;
   localparam PAIR_BITS = $clog2(LANES / 2);
   localparam SLOTS = 1 << PAIR_BITS;
+  localparam SCORE_BITS = 16 + $clog2(WORDS);
 
   // S3 PARTITION INPUT REGISTER
   reg        s3_valid;
@@ -240,11 +246,13 @@ module lrp_lanes #(
   endgenerate
 
   // LANE ARRAY
-  wire [SLOTS*50-1:0] pair_scores;
+  wire [SLOTS*2*SCORE_BITS-1:0] pair_scores;
 
   generate
     for (i = 0; i < LANES; i = i + 1) begin : lane
-      lrp_lane u_lane (
+      lrp_lane #(
+        .WORDS (WORDS)
+      ) u_lane (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
@@ -260,18 +268,18 @@ module lrp_lanes #(
         .s4_bin_wrap  (s4_bin_wrap[(i / 4) * 13 +: 13]),
         .s6_first     (s6_first[i / 4]),
         .table_active (table_active),
-        .score        (pair_scores[i * 25 +: 25])
+        .score        (pair_scores[i * SCORE_BITS +: SCORE_BITS])
       );
     end
 
     for (i = LANES; i < SLOTS * 2; i = i + 1) begin : unused_slot
-      assign pair_scores[i * 25 +: 25] = 25'd0;
+      assign pair_scores[i * SCORE_BITS +: SCORE_BITS] = '0;
     end
   endgenerate
 
   // SCORE DRAIN
-  assign sc_even = pair_scores[sc_pair * 50 +: 25];
-  assign sc_odd = pair_scores[sc_pair * 50 + 25 +: 25];
+  assign sc_even = pair_scores[sc_pair * 2 * SCORE_BITS +: SCORE_BITS];
+  assign sc_odd = pair_scores[sc_pair * 2 * SCORE_BITS + SCORE_BITS +: SCORE_BITS];
 
   // METAL REVISION
   lrp_metal_bit #(.VALUE(METAL_REVISION[0])) u_metal_bit_0 (

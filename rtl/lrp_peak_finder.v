@@ -1,5 +1,7 @@
 // Peak search over a pixel's 1,024 coarse scores for the best and the best separated candidate.
-module lrp_peak_finder (
+module lrp_peak_finder #(
+  parameter WORDS = 512
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -10,8 +12,8 @@ module lrp_peak_finder (
   output wire        read_enable,
   output wire [8:0]  read_address,
   output reg         buffer,
-  input  wire [24:0] even_score,     // registered bank outputs, candidate 2a
-  input  wire [24:0] odd_score,      // candidate 2a + 1
+  input  wire [15+$clog2(WORDS):0] even_score,   // registered bank outputs, candidate 2a
+  input  wire [15+$clog2(WORDS):0] odd_score,    // candidate 2a + 1
   output reg         done,
   output reg  [9:0]  first,
   output reg  [9:0]  second
@@ -43,12 +45,12 @@ module lrp_peak_finder (
   wire        odd_allowed = !second_scan || (odd_distance >= {2'd0, cfg_sep});
 
   reg        pair_valid;
-  reg [24:0] pair_score;
+  reg [15+$clog2(WORDS):0] pair_score;
   reg [9:0]  pair_index;
 
   // BEST SO FAR
   reg        best_valid;
-  reg [24:0] best_score;
+  reg [15+$clog2(WORDS):0] best_score;
   reg [9:0]  best_index;
 
   wire pair_better = pair_valid && (!best_valid || pair_score > best_score);
@@ -64,7 +66,7 @@ module lrp_peak_finder (
       read_2 <= 1'b0;
       address_2 <= 9'd0;
       pair_valid <= 1'b0;
-      pair_score <= 25'd0;
+      pair_score <= '0;
       pair_index <= 10'd0;
       best_valid <= 1'b0;
       done <= 1'b0;
@@ -182,7 +184,7 @@ module lrp_peak_finder (
 
   always @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_score <= 25'd0;
+      best_score <= '0;
       best_index <= 10'd0;
     end else begin
       best_score <= pair_score;

@@ -1,13 +1,16 @@
 // Winner of each fine pass among the enabled lanes, lowest range on a tie.
-module lrp_refine #(parameter LANES = 20) (
+module lrp_refine #(
+  parameter LANES = 20,
+  parameter WORDS = 512
+) (
   input  wire                       clk,
   input  wire                       rst_n,
   input  wire                       scan_en,
   input  wire                       clear,
   input  wire                       in_valid,
   input  wire [$clog2(LANES/2)-1:0] in_pair,
-  input  wire [24:0]                in_even,
-  input  wire [24:0]                in_odd,
+  input  wire [15+$clog2(WORDS):0]  in_even,
+  input  wire [15+$clog2(WORDS):0]  in_odd,
   input  wire [1:0]                 in_pass,    // 0 A1, 1 B1, 2 A2, 3 B2
   input  wire signed [17:0]         in_base,    // range of lane 0
   input  wire [6:0]                 in_step,
@@ -16,12 +19,13 @@ module lrp_refine #(parameter LANES = 20) (
   output reg  [15:0]                range_a1,
   output reg  [15:0]                range_b1,
   output reg  [15:0]                range_a2,
-  output reg  [24:0]                score_a2,
+  output reg  [15+$clog2(WORDS):0]  score_a2,
   output reg  [15:0]                range_b2,
-  output reg  [24:0]                score_b2
+  output reg  [15+$clog2(WORDS):0]  score_b2
 );
 
   localparam PAIRS = LANES / 2;
+  localparam SCORE_BITS = 16 + $clog2(WORDS);
 
   // CANDIDATE RANGES
   reg signed [17:0] range_next;
@@ -37,7 +41,7 @@ module lrp_refine #(parameter LANES = 20) (
   reg        pair_last;
   reg [1:0]  pair_pass;
   reg        pair_valid;
-  reg [24:0] pair_score;
+  reg [SCORE_BITS-1:0] pair_score;
   reg [15:0] pair_range;
 
   always @(posedge clk or negedge rst_n) begin
@@ -67,7 +71,7 @@ module lrp_refine #(parameter LANES = 20) (
       pair_last <= 1'b0;
       pair_pass <= 2'd0;
       pair_valid <= 1'b0;
-      pair_score <= 25'd0;
+      pair_score <= '0;
       pair_range <= 16'd0;
     end else begin
       range_next <= even_range + $signed({10'd0, in_step, 1'b0});
@@ -87,12 +91,12 @@ module lrp_refine #(parameter LANES = 20) (
 
   // BEST OF THE PASS
   reg        best_valid;
-  reg [24:0] best_score;
+  reg [SCORE_BITS-1:0] best_score;
   reg [15:0] best_range;
 
   wire        kept_valid = pair_first ? 1'b0 : best_valid;
   wire        take = pair_valid && (!kept_valid || pair_score > best_score);
-  wire [24:0] new_score = take ? pair_score : best_score;
+  wire [SCORE_BITS-1:0] new_score = take ? pair_score : best_score;
   wire [15:0] new_range = take ? pair_range : best_range;
 
   always @(posedge clk or negedge rst_n) begin
@@ -127,7 +131,7 @@ module lrp_refine #(parameter LANES = 20) (
 
   always @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_score <= 25'd0;
+      best_score <= '0;
       best_range <= 16'd0;
     end else begin
       best_score <= new_score;
@@ -193,7 +197,7 @@ module lrp_refine #(parameter LANES = 20) (
   always @(posedge a2_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_a2 <= 16'd0;
-      score_a2 <= 25'd0;
+      score_a2 <= '0;
     end else begin
       range_a2 <= new_range;
       score_a2 <= new_score;
@@ -203,7 +207,7 @@ module lrp_refine #(parameter LANES = 20) (
   always @(posedge b2_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_b2 <= 16'd0;
-      score_b2 <= 25'd0;
+      score_b2 <= '0;
     end else begin
       range_b2 <= new_range;
       score_b2 <= new_score;

@@ -1,7 +1,8 @@
 // Host register file in the CLK domain.
 module lrp_reg_file #(
   parameter [7:0] BASE_REVISION = 8'h04,
-  parameter [3:0] METAL_REVISION = 4'h0
+  parameter [3:0] METAL_REVISION = 4'h0,
+  parameter COUNTER_CLEAR = 0
 ) (
   input  wire         clk,
   input  wire         rst_n,
@@ -33,6 +34,7 @@ module lrp_reg_file #(
   output wire [7:0]   cfg_k3,
   output reg  [239:0] cfg_thresholds,
   output reg          soft_reset,
+  output wire         clear_counters,
   // STATUS AND EVENTS
   input  wire         status_busy,
   input  wire         status_result_full,
@@ -230,6 +232,25 @@ module lrp_reg_file #(
     end
   end
 
+  // Counter clear, a single-cycle pulse in the cycle of the soft reset from the same write
+  generate
+    if (COUNTER_CLEAR != 0) begin : counter_clear
+      reg clear_pulse;
+
+      always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          clear_pulse <= 1'b0;
+        end else begin
+          clear_pulse <= write & (host_address == ADDR_CTRL) & host_write_data[1];
+        end
+      end
+
+      assign clear_counters = clear_pulse;
+    end else begin : no_counter_clear
+      assign clear_counters = 1'b0;
+    end
+  endgenerate
+
   // INTERRUPTS
   // An event in the same cycle as a write-1-to-clear of its bit leaves the bit set.
 
@@ -245,7 +266,7 @@ module lrp_reg_file #(
     end
   end
 
-  wire count_record_load = event_record;
+  wire count_record_load = event_record | clear_counters;
   wire count_record_clk;
 
   lrp_clock_gate u_count_record_gate (
@@ -257,6 +278,8 @@ module lrp_reg_file #(
 
   always @(posedge count_record_clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_record <= 16'd0;
+    end else if (clear_counters) begin
       count_record <= 16'd0;
     end else begin
       count_record <= count_record + 16'd1;

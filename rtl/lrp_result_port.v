@@ -1,5 +1,7 @@
 // Result record buffer and byte serializer for the RES port.
-module lrp_result_port (
+module lrp_result_port #(
+  parameter WORDS = 512
+) (
   input  wire        clk,
   input  wire        rst_n,
   input  wire        scan_en,
@@ -8,9 +10,9 @@ module lrp_result_port (
   output wire        rec_ready,
   input  wire [15:0] rec_pixel_number,
   input  wire [15:0] rec_range_a,
-  input  wire [24:0] rec_score_a,
+  input  wire [15+$clog2(WORDS):0] rec_score_a,
   input  wire [15:0] rec_range_b,
-  input  wire [24:0] rec_score_b,
+  input  wire [15+$clog2(WORDS):0] rec_score_b,
   input  wire [15:0] rec_background,
   input  wire [15:0] rec_flags,
   // STATUS
@@ -23,8 +25,14 @@ module lrp_result_port (
   output reg  [7:0]  res_d
 );
 
-  reg  [129:0] entry0;
-  reg  [129:0] entry1;
+  localparam SCORE_BITS = 16 + $clog2(WORDS);
+  localparam ENTRY_BITS = 80 + 2 * SCORE_BITS;
+  localparam SCORE_PAD = 32 - SCORE_BITS;
+  localparam SCORE_A_LOW = ENTRY_BITS - 32 - SCORE_BITS;
+  localparam RANGE_B_LOW = SCORE_A_LOW - 16;
+
+  reg  [ENTRY_BITS-1:0] entry0;
+  reg  [ENTRY_BITS-1:0] entry1;
   reg  [1:0]   entry_valid;
   reg          write_entry;
   reg          done_seen;
@@ -34,8 +42,8 @@ module lrp_result_port (
   reg          serial_entry;
   reg          done_toggle;
   reg  [7:0]   next_byte;
-  wire [129:0] record_in;
-  wire [129:0] record_out;
+  wire [ENTRY_BITS-1:0] record_in;
+  wire [ENTRY_BITS-1:0] record_out;
   wire [143:0] record_bytes;
   wire         accept;
   wire         done_new;
@@ -65,7 +73,7 @@ module lrp_result_port (
 
   always @(posedge entry0_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry0 <= 130'd0;
+      entry0 <= '0;
     end else begin
       entry0 <= record_in;
     end
@@ -83,7 +91,7 @@ module lrp_result_port (
 
   always @(posedge entry1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry1 <= 130'd0;
+      entry1 <= '0;
     end else begin
       entry1 <= record_in;
     end
@@ -140,7 +148,8 @@ module lrp_result_port (
   // SERIALIZER (RES_CLK_DIV)
 
   assign record_out = serial_entry ? entry1 : entry0;
-  assign record_bytes = {record_out[129:98], 7'd0, record_out[97:73], record_out[72:57], 7'd0, record_out[56:0]};
+  assign record_bytes = {record_out[ENTRY_BITS-1:ENTRY_BITS-32], {SCORE_PAD{1'b0}}, record_out[ENTRY_BITS-33:SCORE_A_LOW],
+    record_out[SCORE_A_LOW-1:RANGE_B_LOW], {SCORE_PAD{1'b0}}, record_out[RANGE_B_LOW-1:0]};
   assign start = ~sending & entry_valid[serial_entry];
 
   always @(*) begin

@@ -1,5 +1,8 @@
 // Pass sequencer: bank roles, job order, pass schedule, timestamp reads and result records.
-module lrp_sequencer #(parameter LANES = 20) (
+module lrp_sequencer #(
+  parameter LANES = 20,
+  parameter WORDS = 512
+) (
   input  wire               clk,
   input  wire               rst_n,
   input  wire               scan_en,
@@ -9,7 +12,7 @@ module lrp_sequencer #(parameter LANES = 20) (
   input  wire               ing_claim,
   input  wire [1:0]         ing_bank,
   input  wire               ing_close,
-  input  wire [9:0]         ing_word_count,
+  input  wire [$clog2(WORDS):0] ing_word_count,
   input  wire [15:0]        ing_pixel_number,
   input  wire [15:0]        ing_background,
   input  wire [3:0]         ing_table_index,
@@ -28,7 +31,7 @@ module lrp_sequencer #(parameter LANES = 20) (
   // TIMESTAMP READS (S0)
   output wire               rd_read,
   output reg  [1:0]         rd_bank,
-  output wire [8:0]         rd_address,
+  output wire [$clog2(WORDS)-1:0] rd_address,
   output wire               rd_first,
   output wire               rd_last,
   output reg  [1:0]         rd_shift,
@@ -55,23 +58,25 @@ module lrp_sequencer #(parameter LANES = 20) (
   input  wire [15:0]        range_a1,
   input  wire [15:0]        range_b1,
   input  wire [15:0]        range_a2,
-  input  wire [24:0]        score_a2,
+  input  wire [15+$clog2(WORDS):0] score_a2,
   input  wire [15:0]        range_b2,
-  input  wire [24:0]        score_b2,
+  input  wire [15+$clog2(WORDS):0] score_b2,
   // RESULT RECORD
   output reg                rec_valid,
   input  wire               rec_ready,
   output reg  [15:0]        rec_pixel_number,
   output reg  [15:0]        rec_range_a,
-  output reg  [24:0]        rec_score_a,
+  output reg  [15+$clog2(WORDS):0] rec_score_a,
   output reg  [15:0]        rec_range_b,
-  output reg  [24:0]        rec_score_b,
+  output reg  [15+$clog2(WORDS):0] rec_score_b,
   output reg  [15:0]        rec_background,
   output reg  [15:0]        rec_flags,
   output wire               busy
 );
 
   localparam PAIRS = LANES / 2;
+  localparam WORD_BITS = $clog2(WORDS);
+  localparam COUNT_BITS = WORD_BITS + 1;
   localparam COARSE_PASSES = (1024 + LANES - 1) / LANES;
   localparam FINE_STEP = (128 + LANES - 1) / LANES;
   // Shortest pass. The previous pass's drain (PAIRS cycles) must be over before
@@ -93,7 +98,7 @@ module lrp_sequencer #(parameter LANES = 20) (
 
   // BANK TABLE
   reg [11:0] bank_state;
-  reg [39:0] bank_words;
+  reg [4*COUNT_BITS-1:0] bank_words;
   reg [63:0] bank_pixel;
   reg [63:0] bank_background;
   reg [15:0] bank_table;
@@ -112,9 +117,9 @@ module lrp_sequencer #(parameter LANES = 20) (
   wire [2:0] coarse_state = bank_state[coarse_pointer * 3 +: 3];
   wire [2:0] peak_state = bank_state[peak_pointer * 3 +: 3];
   wire [2:0] fine_state = bank_state[fine_pointer * 3 +: 3];
-  wire       coarse_empty = (bank_words[coarse_pointer * 10 +: 10] == 10'd0);
-  wire       peak_empty = (bank_words[peak_pointer * 10 +: 10] == 10'd0);
-  wire       fine_empty = (bank_words[fine_pointer * 10 +: 10] == 10'd0);
+  wire       coarse_empty = (bank_words[coarse_pointer * COUNT_BITS +: COUNT_BITS] == '0);
+  wire       peak_empty = (bank_words[peak_pointer * COUNT_BITS +: COUNT_BITS] == '0);
+  wire       fine_empty = (bank_words[fine_pointer * COUNT_BITS +: COUNT_BITS] == '0);
 
   // Banks are claimed in turn, so pixels keep their order through every stage.
   wire [3:0] claim_onehot = 4'b0001 << claim_pointer;
@@ -128,7 +133,7 @@ module lrp_sequencer #(parameter LANES = 20) (
   always @(*) begin
     buffers_held = 3'd0;
     for (k = 0; k < 4; k = k + 1) begin
-      if (bank_words[k * 10 +: 10] != 10'd0) begin
+      if (bank_words[k * COUNT_BITS +: COUNT_BITS] != '0) begin
         if (bank_state[k * 3 +: 3] == COARSE || bank_state[k * 3 +: 3] == SCORED || bank_state[k * 3 +: 3] == SEARCH) begin
           buffers_held = buffers_held + 3'd1;
         end
@@ -173,20 +178,20 @@ module lrp_sequencer #(parameter LANES = 20) (
 
   // PASS READS
   reg        rd_active;
-  reg [9:0]  rd_count;
-  reg [9:0]  rd_words;
-  reg [9:0]  rd_end;
+  reg [WORD_BITS:0] rd_count;
+  reg [WORD_BITS:0] rd_words;
+  reg [WORD_BITS:0] rd_end;
 
-  assign rd_first = rd_active && (rd_count == 10'd0);
+  assign rd_first = rd_active && (rd_count == '0);
   assign rd_last = rd_active && (rd_count == rd_end);
   assign rd_read = rd_active && (rd_count < rd_words);
-  assign rd_address = rd_count[8:0];
+  assign rd_address = rd_count[WORD_BITS-1:0];
 
   // PREPARED PASS
   reg        prep_fine;
   reg [1:0]  prep_bank;
-  reg [9:0]  prep_words;
-  reg [9:0]  prep_end;
+  reg [WORD_BITS:0] prep_words;
+  reg [WORD_BITS:0] prep_end;
   reg        prep_job_end;
   reg        prep_buffer;
   reg [1:0]  prep_fine_id;
@@ -205,8 +210,8 @@ module lrp_sequencer #(parameter LANES = 20) (
   reg [6:0]         run_step;
 
   // NEXT PASS OF THE JOB
-  wire [9:0]         job_words = bank_words[job_bank * 10 +: 10];
-  wire [9:0]         job_length = (job_words < MIN_PASS) ? MIN_PASS[9:0] : job_words;
+  wire [WORD_BITS:0] job_words = bank_words[job_bank * COUNT_BITS +: COUNT_BITS];
+  wire [WORD_BITS:0] job_length = (job_words < MIN_PASS) ? MIN_PASS[WORD_BITS:0] : job_words;
   wire [9:0]         job_first = bank_first[job_bank * 10 +: 10];
   wire [9:0]         job_second = bank_second[job_bank * 10 +: 10];
   wire               job_last = job_fine ? (job_pass == 7'd3) : (job_pass == COARSE_PASSES - 1);
@@ -242,7 +247,7 @@ module lrp_sequencer #(parameter LANES = 20) (
       prep_valid <= 1'b0;
       prep_start <= 1'b0;
       rd_active <= 1'b0;
-      rd_count <= 10'd0;
+      rd_count <= '0;
       rec_valid <= 1'b0;
     end else if (clear) begin
       bank_state <= 12'd0;
@@ -380,11 +385,11 @@ module lrp_sequencer #(parameter LANES = 20) (
       if (pass_start) begin
         prep_valid <= 1'b0;
         rd_active <= 1'b1;
-        rd_count <= 10'd0;
+        rd_count <= '0;
       end else if (rd_last) begin
         rd_active <= 1'b0;
       end else if (rd_active) begin
-        rd_count <= rd_count + 10'd1;
+        rd_count <= rd_count + 1'b1;
       end
 
       // RECORD
@@ -425,13 +430,13 @@ module lrp_sequencer #(parameter LANES = 20) (
 
       always @(posedge ingest_clk or negedge rst_n) begin
         if (!rst_n) begin
-          bank_words[i * 10 +: 10] <= 10'd0;
+          bank_words[i * COUNT_BITS +: COUNT_BITS] <= '0;
           bank_pixel[i * 16 +: 16] <= 16'd0;
           bank_background[i * 16 +: 16] <= 16'd0;
           bank_table[i * 4 +: 4] <= 4'd0;
           bank_overflow[i] <= 1'b0;
         end else begin
-          bank_words[i * 10 +: 10] <= ing_word_count;
+          bank_words[i * COUNT_BITS +: COUNT_BITS] <= ing_word_count;
           bank_pixel[i * 16 +: 16] <= ing_pixel_number;
           bank_background[i * 16 +: 16] <= ing_background;
           bank_table[i * 4 +: 4] <= ing_table_index;
@@ -528,8 +533,8 @@ module lrp_sequencer #(parameter LANES = 20) (
     if (!rst_n) begin
       prep_fine <= 1'b0;
       prep_bank <= 2'd0;
-      prep_words <= 10'd0;
-      prep_end <= 10'd0;
+      prep_words <= '0;
+      prep_end <= '0;
       prep_job_end <= 1'b0;
       prep_buffer <= 1'b0;
       prep_fine_id <= 2'd0;
@@ -544,7 +549,7 @@ module lrp_sequencer #(parameter LANES = 20) (
       prep_fine <= job_fine;
       prep_bank <= job_bank;
       prep_words <= job_words;
-      prep_end <= job_length - 10'd1;
+      prep_end <= job_length - 1'b1;
       prep_job_end <= job_last;
       prep_buffer <= bank_buffer[job_bank];
       prep_word <= job_word;
@@ -570,8 +575,8 @@ module lrp_sequencer #(parameter LANES = 20) (
 
   always @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rd_words <= 10'd0;
-      rd_end <= 10'd0;
+      rd_words <= '0;
+      rd_end <= '0;
       rd_bank <= 2'd0;
       rd_shift <= 2'd0;
       run_fine <= 1'b0;
@@ -624,6 +629,18 @@ module lrp_sequencer #(parameter LANES = 20) (
   wire result_load = record_load && !clear;
   wire result_clk;
 
+  // With 1,024 words the count takes 11 bits and the empty bit gives way, since an empty pixel
+  // then shows as a count of 0.
+  wire [15:0] result_flags;
+
+  generate
+    if (COUNT_BITS > 10) begin : flags_long_count
+      assign result_flags = {bank_overflow[fine_bank], bank_table[fine_bank * 4 +: 4], bank_words[fine_bank * COUNT_BITS +: COUNT_BITS]};
+    end else begin : flags_empty_bit
+      assign result_flags = {fine_is_empty, bank_overflow[fine_bank], bank_table[fine_bank * 4 +: 4], bank_words[fine_bank * COUNT_BITS +: COUNT_BITS]};
+    end
+  endgenerate
+
   lrp_clock_gate u_result_gate (
     .clk         (clk),
     .enable      (result_load),
@@ -635,19 +652,19 @@ module lrp_sequencer #(parameter LANES = 20) (
     if (!rst_n) begin
       rec_pixel_number <= 16'd0;
       rec_range_a <= 16'd0;
-      rec_score_a <= 25'd0;
+      rec_score_a <= '0;
       rec_range_b <= 16'd0;
-      rec_score_b <= 25'd0;
+      rec_score_b <= '0;
       rec_background <= 16'd0;
       rec_flags <= 16'd0;
     end else begin
       rec_pixel_number <= bank_pixel[fine_bank * 16 +: 16];
       rec_background <= bank_background[fine_bank * 16 +: 16];
-      rec_flags <= {fine_is_empty, bank_overflow[fine_bank], bank_table[fine_bank * 4 +: 4], bank_words[fine_bank * 10 +: 10]};
+      rec_flags <= result_flags;
       rec_range_a <= fine_is_empty ? 16'd0 : range_a2;
-      rec_score_a <= fine_is_empty ? 25'd0 : score_a2;
+      rec_score_a <= fine_is_empty ? '0 : score_a2;
       rec_range_b <= fine_is_empty ? 16'd0 : range_b2;
-      rec_score_b <= fine_is_empty ? 25'd0 : score_b2;
+      rec_score_b <= fine_is_empty ? '0 : score_b2;
     end
   end
 
