@@ -280,6 +280,204 @@ class Cases(unittest.TestCase):
                 self.assertEqual(stream[0][1] >> 15, 1, name)
 
 
+# DERIVATIVE OF 1,024 WORDS
+
+def offset_pixels(signal=SIGNAL, background=BACKGROUND):
+    """The pulses of offset_errors as (target, words), with the word counts given."""
+    periods = gen_cases.PERIODS_NEAR_4000
+    pixels = []
+    for cell in CELLS:
+        for offset in range(model.COARSE_STEP):
+            rng = random.Random(cell * 100 + offset)
+            target = model.COARSE_STEP * cell + offset
+            pixels.append((target, pulse_pixel(rng, periods, target, signal, background)))
+    return pixels
+
+
+def stream_of(pixels):
+    stream = []
+    for words in pixels:
+        for n, (period_id, arrival) in enumerate(words):
+            stream.append((0, gen_cases.word(int(n == 0), period_id, arrival)))
+    return stream
+
+
+class Words1024(unittest.TestCase):
+    design = model.WORDS_1024
+
+    def chip(self, periods=gen_cases.PERIODS_NEAR_4000, tables=None, background_k=None,
+             thresholds=None):
+        chip = model.Chip(design=self.design)
+        for p, period in enumerate(periods):
+            chip.write(model.ADDRESS_PERIOD + p, period)
+        for p, k in enumerate(background_k or ()):
+            chip.write(model.ADDRESS_BG_K + p, k)
+        for i, threshold in enumerate(thresholds or ()):
+            chip.write(model.ADDRESS_BG_THR + i, threshold)
+        chip.write(model.ADDRESS_WT_ADDR, 0)
+        for table in tables or [resolution_table()]:
+            for entry in table:
+                chip.write(model.ADDRESS_WT_DATA, entry)
+        return chip
+
+    def test_released_pulses_same_ranges(self):
+        periods = gen_cases.PERIODS_NEAR_4000
+        table = resolution_table()
+        for target, words in offset_pixels():
+            released = model.estimate(words, periods, table, sep=16)
+            result = model.estimate(words, periods, table, sep=16,
+                                    score_bits=self.design.score_bits)
+            self.assertEqual(result, released, target)
+            self.assertLessEqual(abs(result[0] - target), 1, target)
+
+        rng = random.Random(11)
+        for target in (0, 3, 40, 65535, 65500, 64 * 1009 + 21):
+            periods = [rng.randrange(1024, 8192) for _ in range(4)]
+            table = gen_cases.pulse_table(10, 10, peak=rng.randrange(1000, 65536))
+            words = pulse_pixel(rng, periods, target, signal=8, background=rng.randrange(0, 6))
+            self.assertEqual(model.estimate(words, periods, table, 16,
+                                            score_bits=self.design.score_bits),
+                             brute_estimate(words, periods, table, 16, model.LANES), target)
+
+    def test_pulse_placements_in_full_pixels(self):
+        # The same 128 placements with four times the signal and background, so
+        # every pixel fills the 1,024 words.
+        pixels = offset_pixels(4 * SIGNAL, 4 * BACKGROUND)
+        chip = self.chip()
+        records = chip.run([], stream_of([words for _, words in pixels]))
+        self.assertEqual(len(records), len(pixels))
+        self.assertEqual({record.word_count for record in records}, {1024})
+        self.assertFalse(any(record.cap_overflow for record in records))
+        self.assertEqual(chip.count_cap, 0)
+
+        errors = [record.range_a - target for record, (target, _) in zip(records, pixels)]
+        print("\n  %d pixels of 1,024 words, range A minus target: %s"
+              % (len(errors), {e: errors.count(e) for e in sorted(set(errors))}))
+        self.assertTrue(all(abs(e) <= 1 for e in errors), errors)
+
+    def test_full_weight(self):
+        # Every entry at 65,535, so each word scores the largest weight in every lane's window.
+        table = [0xFFFF] * model.ENTRIES
+        periods = [4001] * 4
+        words = [(p % 4, 1000) for p in range(1024)]
+        self.assertEqual(model.lane_score(words, 1000, 0, periods, table,
+                                          self.design.score_bits), 67107840)
+
+        chip = self.chip(periods=periods, tables=[table])
+        record, = chip.run([], stream_of([words]))
+        self.assertEqual(record.score_a, 1024 * 65535)
+        self.assertEqual(record.score_a, 67107840)
+        self.assertLess(record.score_a, 1 << 26)
+        self.assertEqual(record.words()[2:4], [0x03FF, 0xFC00])
+        self.assertEqual(record.bytes()[4:8].hex(), "03fffc00")
+        self.assertEqual((record.range_a, record.score_a, record.range_b, record.score_b),
+                         brute_estimate(words, periods, table, 16, model.LANES))
+
+    def test_background_above_510(self):
+        thresholds = (64, 128, 256, 384, 509, 510, 511, 512, 600, 768, 900, 1000, 1018, 1019,
+                      1020)
+        tables = [gen_cases.pulse_table(20, 40, peak=1000 + 1000 * t) for t in range(16)]
+        chip = self.chip(tables=tables, background_k=(255,) * 4, thresholds=thresholds)
+        rng = random.Random(5)
+        sizes = (1024, 1023, 513, 514)
+        pixels = [pulse_pixel(rng, chip.registers.periods, 30000, size // 4, size - size // 4)
+                  for size in sizes]
+        records = chip.run([], stream_of(pixels))
+        self.assertEqual([r.word_count for r in records], list(sizes))
+        self.assertEqual([r.background for r in records], [1020, 1019, 510, 511])
+        self.assertEqual([r.index for r in records], [14, 13, 5, 6])
+        self.assertEqual(records[0].flags(), (14 << 11) | 1024)
+
+    def test_word_1025_dropped(self):
+        rng = random.Random(6)
+        periods = gen_cases.PERIODS_NEAR_4000
+        pixels = [pulse_pixel(rng, periods, 12345, 300, 725),
+                  pulse_pixel(rng, periods, 54321, 300, 800),
+                  pulse_pixel(rng, periods, 23456, 300, 724)]
+        chip = self.chip()
+        records = chip.run([], stream_of(pixels))
+        self.assertEqual([r.word_count for r in records], [1024, 1024, 1024])
+        self.assertEqual([r.cap_overflow for r in records], [True, True, False])
+        self.assertEqual(chip.count_cap, 1 + 76)
+        self.assertEqual([r.flags() for r in records], [0x8400, 0x8400, 0x0400])
+
+        # The stored words are the first 1,024, so the capped pixels score as if cut there.
+        cut = self.chip().run([], stream_of([words[:1024] for words in pixels]))
+        for record, reference in zip(records, cut):
+            self.assertEqual(record.words()[:8], reference.words()[:8])
+
+    def test_record_layout(self):
+        record = model.Record(0x1234, 0x2345, 0x3FFFC00, 0x3456, 0x2ABCDEF, 0x03FC,
+                              empty=False, cap_overflow=True, index=9, word_count=1024,
+                              design=self.design)
+        self.assertEqual(record.flags(), 0x8000 | (9 << 11) | 1024)
+        self.assertEqual(record.bytes().hex(),
+                         "1234" "2345" "03fffc00" "3456" "02abcdef" "03fc" "cc00")
+
+        chip = self.chip()
+        record, = chip.run([], [(0, gen_cases.word(1, 0, 4000))])
+        self.assertEqual(record.words(), [0] * 9)
+
+    def test_revision(self):
+        registers = model.Registers(self.design)
+        self.assertEqual(registers.revision(), 0x0500)
+        self.assertEqual(registers.revision(lanes_metal=0xA, chip_metal=3), 0x05A3)
+
+    def test_counter_clear(self):
+        chip = self.chip()
+        words = self.design.max_words + 6
+        stream = [(0, gen_cases.word(int(n == 0), 0, n)) for n in range(words)]
+        stream += [(0, gen_cases.word(0, 1, 4095))] * 3
+        chip.run([], stream)
+        self.assertEqual([chip.count_range, chip.count_cap, chip.count_record], [3, 6, 1])
+
+        registers = vars(chip.registers).copy()
+        chip.write(model.ADDRESS_CTRL, 0x0002)
+        self.assertEqual([chip.count_range, chip.count_cap, chip.count_pixdrop,
+                          chip.count_record], [0, 0, 0, 0])
+        self.assertEqual(vars(chip.registers), registers)
+
+        # A saturated counter clears to 0 and counts again.
+        chip.count_range = model.COUNTER_LIMIT
+        chip.word(0, gen_cases.word(1, 0, 4000))
+        self.assertEqual(chip.count_range, model.COUNTER_LIMIT)
+        chip.write(model.ADDRESS_CTRL, 0x0002)
+        chip.word(0, gen_cases.word(0, 0, 4000))
+        self.assertEqual(chip.count_range, 1)
+
+
+
+class Designs(unittest.TestCase):
+    def test_parameters(self):
+        released = model.RELEASED
+        self.assertEqual((released.max_words, released.score_bits, released.count_bits),
+                         (512, 25, 10))
+        derivative = model.WORDS_1024
+        self.assertEqual((derivative.max_words, derivative.score_bits, derivative.count_bits),
+                         (1024, 26, 11))
+        self.assertRaises(ValueError, model.Design, max_words=1024, score_bits=25)
+        self.assertRaises(ValueError, model.Design, max_words=1000, score_bits=26)
+        self.assertRaises(ValueError, model.Design, max_words=1024, score_bits=26)
+
+    def test_released_ignores_counter_clear(self):
+        chip = model.Chip()
+        chip.run([], [(0, gen_cases.word(0, 0, 5))])
+        chip.write(model.ADDRESS_CTRL, 0x0002)
+        self.assertEqual(chip.count_range, 1)
+
+    def test_derivative_tests_fail_on_released_design(self):
+        # The released pulses give the same ranges in both designs, so that test passes on either.
+        class OnReleased(Words1024):
+            design = model.RELEASED
+
+        result = unittest.TestResult()
+        unittest.defaultTestLoader.loadTestsFromTestCase(OnReleased).run(result)
+        failed = sorted(test._testMethodName for test, _ in result.failures + result.errors)
+        expected = sorted(name for name in unittest.defaultTestLoader.getTestCaseNames(Words1024)
+                          if name != "test_released_pulses_same_ranges")
+        self.assertEqual(failed, expected)
+
+
 def main():
     suite = unittest.defaultTestLoader.loadTestsFromModule(sys.modules[__name__])
     result = unittest.TextTestRunner(verbosity=2).run(suite)
