@@ -8,6 +8,7 @@ import os
 import random
 import sys
 import tempfile
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import lrp_model as model
@@ -63,11 +64,12 @@ def word(start, period_id, arrival):
 
 
 class Case:
-    def __init__(self, name, seed, summary):
+    def __init__(self, name, seed, summary, design=model.RELEASED):
         self.name = name
         self.summary = summary
+        self.design = design
         self.random = random.Random(seed)
-        self.registers = model.Registers()
+        self.registers = model.Registers(design)
         self.setup = []
         self.stream = []
         self.pixels = 0
@@ -140,7 +142,7 @@ class Case:
 
         self.starts.append(self.time + (gap + 1) * model.TS_CLK_UNITS)
         periods = self.registers.periods
-        self.stored.append(min(model.MAX_WORDS, sum(1 for p, t in words if t < periods[p])))
+        self.stored.append(min(self.design.max_words, sum(1 for p, t in words if t < periods[p])))
         self.pixels += 1
 
         for n, (period_id, arrival) in enumerate(words):
@@ -165,7 +167,7 @@ class Case:
         return finish / (1000 * model.TS_CLK_UNITS // 10)
 
     def build(self):
-        chip = model.Chip()
+        chip = model.Chip(design=self.design)
         records = chip.run(self.setup, self.stream)
         if len(records) != self.pixels:
             raise ValueError("%s: %d records for %d pixels" % (self.name, len(records), self.pixels))
@@ -173,26 +175,31 @@ class Case:
         self.counts = (chip.count_range, chip.count_cap)
         return self
 
-    def write_files(self, folder):
-        os.makedirs(folder, exist_ok=True)
+    def files(self):
         meta = [len(self.setup), len(self.stream), self.pixels, self.flags]
-        files = {
+        return {
             "meta.hex": ["%04x" % v for v in meta],
             "setup.hex": ["%02x%04x" % (a, d) for a, d in self.setup],
             "stream.hex": ["%04x%04x" % (g, w) for g, w in self.stream],
             "expect.hex": ["%04x" % v for r in self.records for v in r.words()],
             "counts.hex": ["%04x" % v for v in self.counts],
         }
-        for name, lines in files.items():
+
+    def same_files(self, other):
+        return self.files() == other.files()
+
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        for name, lines in self.files().items():
             with open(os.path.join(folder, name), "w") as handle:
                 handle.write("\n".join(lines) + "\n")
 
 
 # CASES
 
-def case_basic():
+def case_basic(design=model.RELEASED):
     case = Case("basic", 1, "Five pixels of 24 to 40 words: single targets, two targets "
-                "and background only.")
+                "and background only.", design)
     case.configure(periods=PERIODS_NEAR_4000)
     case.load_table(0, pulse_table(signal=30, background=12))
     case.pixel(case.target_words([(12345, 28)], 10))
@@ -203,10 +210,11 @@ def case_basic():
     return case
 
 
-def case_workload():
+def case_workload(design=model.RELEASED):
     case = Case("workload", 2, "Six pixels of exactly 256 stored words arriving every "
                 "12,000 CLK cycles of the 150 MHz grade (9,600 at 120 MHz), faster than they are "
-                "processed at either grade (steady-state throughput). Bank exhaustion can drop pixels.")
+                "processed at either grade (steady-state throughput). Bank exhaustion can drop pixels.",
+                design)
     case.flags = 1
     case.configure(periods=PERIODS_NEAR_5000)
     case.load_table(0, pulse_table(signal=100, background=156, bins=5100, peak=0xFFFF))
@@ -218,10 +226,10 @@ def case_workload():
     return case
 
 
-def case_short():
+def case_short(design=model.RELEASED):
     case = Case("short", 3, "Twelve pixels of 16 words every 1,000 CLK cycles of the 150 MHz "
                 "grade (800 at 120 MHz), faster than they are processed (short-pixel cost). Bank "
-                "exhaustion can drop pixels.")
+                "exhaustion can drop pixels.", design)
     case.flags = 1
     case.configure(periods=PERIODS_NEAR_4000, idle=256)
     case.load_table(0, pulse_table(signal=8, background=8))
@@ -232,9 +240,13 @@ def case_short():
     return case
 
 
-def case_sizes():
-    case = Case("sizes", 4, "Pixels of 1, 2, 20, 35, 512 and 600 words. The last one "
-                "is capped at 512 and scores above 2^24.")
+def case_sizes(design=model.RELEASED):
+    if design.max_words < 600:
+        last = "is capped at %d and scores above 2^24." % design.max_words
+    else:
+        last = "is stored whole and scores above 2^25."
+    case = Case("sizes", 4, "Pixels of 1, 2, 20, 35, 512 and 600 words. The last one " + last,
+                design)
     case.configure(periods=PERIODS_LONG)
     case.load_table(0, pulse_table(signal=400, background=112, peak=0xFFFF))
     case.pixel([(2, 1234)])
@@ -246,9 +258,9 @@ def case_sizes():
     return case
 
 
-def case_range_drop():
+def case_range_drop(design=model.RELEASED):
     case = Case("range_drop", 5, "Out-of-range bins, words outside any pixel, PERIOD3 written "
-                "below 1,024, and out-of-range start words between normal pixels.")
+                "below 1,024, and out-of-range start words between normal pixels.", design)
     case.configure(periods=PERIODS_NEAR_4000[:3] + (100,))
     case.load_table(0, pulse_table(signal=16, background=8))
     edge = [(0, 3820), (0, 3821), (1, 4025), (1, 4026), (3, 1023), (3, 1024), (2, 8191)]
@@ -268,9 +280,9 @@ def case_range_drop():
     return case
 
 
-def case_offsets():
+def case_offsets(design=model.RELEASED):
     case = Case("offsets", 6, "Targets at offsets 0, 1, 2, 31, 32, 33, 62 and 63 of coarse "
-                "cell 200, in cell 1,009, near range 0 and in the last cell.")
+                "cell 200, in cell 1,009, near range 0 and in the last cell.", design)
     case.configure(periods=PERIODS_NEAR_4000)
     case.load_table(0, pulse_table(signal=32, background=16))
     targets = [64 * 200 + offset for offset in (0, 1, 2, 31, 32, 33, 62, 63)]
@@ -280,8 +292,8 @@ def case_offsets():
     return case
 
 
-def case_alternate():
-    case = Case("alternate", 7, "Pixels of 64 words and of one word in alternation.")
+def case_alternate(design=model.RELEASED):
+    case = Case("alternate", 7, "Pixels of 64 words and of one word in alternation.", design)
     case.configure(periods=PERIODS_LONG)
     case.load_table(0, pulse_table(signal=40, background=24))
     for k in range(4):
@@ -291,9 +303,9 @@ def case_alternate():
     return case
 
 
-def case_separation():
+def case_separation(design=model.RELEASED):
     case = Case("separation", 8, "Two targets per pixel, 3, 5, 6 and 100 coarse steps "
-                "apart, against SEP = 6.")
+                "apart, against SEP = 6.", design)
     case.configure(periods=PERIODS_NEAR_4000, sep=6)
     case.load_table(0, pulse_table(signal=30, background=10))
     for steps in (3, 5, 6, 100):
@@ -303,9 +315,9 @@ def case_separation():
     return case
 
 
-def case_separation_wide():
+def case_separation_wide(design=model.RELEASED):
     case = Case("separation_wide", 9, "SEP = 511 with the best peak near cell 512, at cell 0 "
-                "and at cell 1,023.")
+                "and at cell 1,023.", design)
     case.configure(periods=PERIODS_NEAR_4000, sep=511)
     case.load_table(0, pulse_table(signal=30, background=10))
     case.pixel(case.target_words([(64 * 512 + 5, 30), (64 * 1023 + 9, 16)], 10))
@@ -315,8 +327,8 @@ def case_separation_wide():
     return case
 
 
-def case_separation_one():
-    case = Case("separation_one", 10, "SEP written as 0, which stores 1.")
+def case_separation_one(design=model.RELEASED):
+    case = Case("separation_one", 10, "SEP written as 0, which stores 1.", design)
     case.configure(periods=PERIODS_NEAR_4000, sep=0)
     case.load_table(0, pulse_table(signal=30, background=10))
     case.pixel(case.target_words([(64 * 300 + 31, 30)], 10))
@@ -324,8 +336,8 @@ def case_separation_one():
     return case
 
 
-def case_tables():
-    case = Case("tables", 11, "")
+def case_tables(design=model.RELEASED):
+    case = Case("tables", 11, "", design)
     thresholds = (1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 22, 24)
     background_k = (255, 192, 128, 64)
     case.configure(periods=PERIODS_NEAR_4000, background_k=background_k,
@@ -357,9 +369,78 @@ def case_tables():
     return case
 
 
+# CASES OF THE 1,024-WORD DERIVATIVE
+
+def case_cap(design=model.WORDS_1024):
+    case = Case("cap", 21, "A pixel of 1,100 words in range, whose last 76 are dropped at the cap, "
+                "with two out-of-range words among them, then a pixel of exactly 1,024 words.",
+                design)
+    case.configure(periods=PERIODS_NEAR_4000)
+    case.load_table(0, pulse_table(signal=300, background=724, peak=20000))
+
+    # The dropped words form a narrow pulse of their own, so a design that stores
+    # any of them reports another range B.
+    kept = case.target_words([(23456, 300)], design.max_words - 300)
+    dropped = case.target_words([(50000, 76)], 0, sigma=0)
+    dropped[10:10] = [(1, 4026)]
+    dropped[60:60] = [(3, 8191)]
+    case.pixel(kept + dropped)
+
+    case.pixel(case.target_words([(40404, 200)], design.max_words - 200))
+    return case
+
+
+def case_full_weight(design=model.WORDS_1024):
+    case = Case("full_weight", 22, "Two pixels of 1,024 words at the largest weight. In the first "
+                "every word lies on the target, so score A is 1,024 x 65,535 = 67,107,840, "
+                "just below 2^26.", design)
+    case.configure(periods=PERIODS_LONG)
+    case.load_table(0, pulse_table(signal=400, background=112, peak=0xFFFF))
+    case.pixel(case.target_words([(31337, design.max_words)], 0, sigma=0), inside=(0, 0))
+    case.pixel(case.target_words([(777, 1000)], design.max_words - 1000, sigma=0),
+               inside=(0, 0))
+    return case
+
+
+def case_background(design=model.WORDS_1024):
+    case = Case("background", 23, "Every BG_K at 255 and pixels of 1,024, 1,023 and 514 words, "
+                "so B is 1,020, 1,019 and 511 against thresholds from 16 to 1,019. The pixels "
+                "select tables 15, 14 and 8.", design)
+    thresholds = (16, 64, 128, 256, 384, 500, 509, 510, 511, 512, 700, 900, 1000, 1018, 1019)
+    case.configure(periods=PERIODS_NEAR_5000, background_k=(255,) * 4, thresholds=thresholds)
+    sizes = (design.max_words, design.max_words - 1, 514)
+    for size in sizes:
+        level = model.background_level([size, 0, 0, 0], case.registers.background_k)
+        index = model.table_index(level, thresholds)
+        case.load_table(index, pulse_table(signal=size // 4, background=size - size // 4,
+                                           bins=5100, peak=2000 + 4000 * index))
+    for size in sizes:
+        target = case.random.randrange(0, 65536)
+        case.pixel(case.target_words([(target, size // 4)], size - size // 4))
+    return case
+
+
+def case_workload_1024(design=model.WORDS_1024):
+    case = Case("workload_1024", 24, "Three pixels of exactly 1,024 stored words arriving every "
+                "48,000 CLK cycles at 120 MHz, faster than they are processed (steady-state "
+                "throughput of full pixels).", design)
+    case.configure(periods=PERIODS_NEAR_5000)
+    case.load_table(0, pulse_table(signal=400, background=624, bins=5100, peak=0xFFFF))
+    spacing = 48000 * model.CLK_UNITS
+    for k in range(3):
+        target = case.random.randrange(2000, 63000)
+        words = case.target_words([(target, 400)], design.max_words - 400)
+        case.pixel(words, inside=(0, 0), at=k * spacing, pace=False)
+    return case
+
+
 ALL_CASES = [case_basic, case_workload, case_short, case_sizes, case_range_drop, case_offsets,
              case_alternate, case_separation, case_separation_wide, case_separation_one,
              case_tables]
+
+# The derivative runs every released case again, with its own cap and record layout.
+WORDS_1024_FOLDER = "words1024"
+WORDS_1024_CASES = ALL_CASES + [case_cap, case_full_weight, case_background, case_workload_1024]
 
 
 # README
@@ -413,6 +494,12 @@ def readme(cases):
         "-----",
         "",
     ]
+    lines += case_table(cases)
+    return "\n".join(lines)
+
+
+def case_table(cases):
+    lines = []
     width = max(len(case.name) for case in cases)
     rule = "=" * width + "  ======  =====  " + "=" * 60
     lines += [rule, "case".ljust(width) + "  pixels  words  contents", rule]
@@ -428,18 +515,76 @@ def readme(cases):
         for row in rows[1:]:
             lines.append(" " * (width + 17) + row)
     lines += [rule, ""]
+    return lines
+
+
+def readme_words1024(cases, released):
+    same = [case.name for case in cases
+            if case.name in released and case.same_files(released[case.name])]
+    changed = [case.name for case in cases
+               if case.name in released and case.name not in same]
+    paragraphs = [
+        "These cases are generated by the reference model for the derivative lrp_chip_1k, "
+        "which stores up to 1,024 words per pixel. They are written and checked by the same "
+        "commands as the released cases in the folder above, and have the same five files.",
+        "Every released case is generated here again under its own name, from the same "
+        "register writes and stream, so the testbench runs its tests on the derivative by "
+        "reading its cases from this folder (``+cases=tests/cases/%s``). The expected records "
+        "or counts of %s differ from those of the released cases, and those of %s are the same."
+        % (WORDS_1024_FOLDER, join_names(changed), join_names(same)),
+        "The derivative's records differ from the released design's in two fields:",
+    ]
+    lines = ["Testbench cases of the 1,024-word derivative",
+             "============================================", ""]
+    for paragraph in paragraphs:
+        lines += textwrap.wrap(paragraph, 79) + [""]
+    lines += [
+        "- Score A and score B are 26 bits wide, so the upper words of expect.hex hold",
+        "  bits [25:16].",
+        "- The flags word is {cap_overflow, table index [3:0], word count [10:0]}. It has",
+        "  no empty bit, and an empty pixel has a word count of 0.",
+        "",
+    ]
+    lines += textwrap.wrap(
+        "A pixel of 1,024 words takes up to 56 x 1,024 + 200 = 57,544 CLK cycles, so the "
+        "cases of full pixels hold three of them or fewer. The testbench measures the cycles "
+        "per pixel of full pixels (pixel_cycles_1024) on workload_1024.", 79)
+    lines += [
+        "",
+        "Cases",
+        "-----",
+        "",
+    ]
+    lines += case_table(cases)
     return "\n".join(lines)
+
+
+def join_names(names):
+    if len(names) == 1:
+        return names[0]
+    return ", ".join(names[:-1]) + " and " + names[-1]
 
 
 def generate(folder, names=None):
     cases = [make().build() for make in ALL_CASES]
+    derivative = [make(model.WORDS_1024).build() for make in WORDS_1024_CASES]
     for case in cases:
-        if names and case.name not in names:
+        case.path = case.name
+    for case in derivative:
+        case.path = os.path.join(WORDS_1024_FOLDER, case.name)
+
+    for case in cases + derivative:
+        if names and case.path not in names:
             continue
-        case.write_files(os.path.join(folder, case.name))
+        case.write_files(os.path.join(folder, case.path))
+
     with open(os.path.join(folder, "README.rst"), "w") as handle:
         handle.write(readme(cases))
-    return cases
+    released = {case.name: case for case in cases}
+    os.makedirs(os.path.join(folder, WORDS_1024_FOLDER), exist_ok=True)
+    with open(os.path.join(folder, WORDS_1024_FOLDER, "README.rst"), "w") as handle:
+        handle.write(readme_words1024(derivative, released))
+    return cases + derivative
 
 
 def compare(reference, candidate):
@@ -473,8 +618,8 @@ def main():
 
     cases = generate(arguments.out, arguments.case)
     for case in cases:
-        print("%-16s %3d pixels %5d words  CNT_RANGE %d  CNT_CAP %d  about %d us"
-              % (case.name, case.pixels, len(case.stream), case.counts[0], case.counts[1],
+        print("%-26s %3d pixels %5d words  CNT_RANGE %d  CNT_CAP %d  about %d us"
+              % (case.path, case.pixels, len(case.stream), case.counts[0], case.counts[1],
                  case.duration()))
     return 0
 

@@ -251,6 +251,16 @@ class Cases(unittest.TestCase):
         with open(os.path.join(folder, name)) as handle:
             return [int(line, 16) for line in handle if line.strip()]
 
+    @staticmethod
+    def load(folder):
+        case = {}
+        for name in ("meta", "setup", "stream", "expect", "counts"):
+            with open(os.path.join(folder, name + ".hex")) as handle:
+                case[name] = [int(line, 16) for line in handle if line.strip()]
+        case["setup"] = [(v >> 16, v & 0xFFFF) for v in case["setup"]]
+        case["stream"] = [(v >> 16, v & 0xFFFF) for v in case["stream"]]
+        return case
+
     def test_files_current(self):
         self.assertTrue(os.path.isdir(gen_cases.CASES), "tests/cases is missing")
         with tempfile.TemporaryDirectory() as scratch:
@@ -445,6 +455,30 @@ class Words1024(unittest.TestCase):
         chip.word(0, gen_cases.word(0, 0, 4000))
         self.assertEqual(chip.count_range, 1)
 
+    def test_case_files_replay(self):
+        folder = os.path.join(gen_cases.CASES, gen_cases.WORDS_1024_FOLDER)
+        names = [build().name for build in gen_cases.WORDS_1024_CASES]
+        self.assertGreaterEqual(len(names), 15)
+        for name in names:
+            case = Cases.load(os.path.join(folder, name))
+            chip = model.Chip(design=self.design)
+            records = chip.run(case["setup"], case["stream"])
+            self.assertEqual([w for r in records for w in r.words()], case["expect"], name)
+            self.assertEqual([chip.count_range, chip.count_cap], case["counts"], name)
+
+        cap = Cases.load(os.path.join(folder, "cap"))
+        self.assertEqual(cap["counts"], [2, 76])
+        self.assertEqual([cap["expect"][9 * i + 8] for i in range(2)], [0x8400, 0x0400])
+
+        full = Cases.load(os.path.join(folder, "full_weight"))
+        self.assertEqual(full["expect"][2:4], [0x03FF, 0xFC00])
+
+        background = Cases.load(os.path.join(folder, "background"))
+        self.assertEqual([background["expect"][9 * i + 7] for i in range(3)], [1020, 1019, 511])
+
+        workload = Cases.load(os.path.join(folder, "workload_1024"))
+        self.assertEqual(workload["meta"], [len(workload["setup"]), 3072, 3, 0])
+        self.assertEqual([workload["expect"][9 * i + 8] for i in range(3)], [0x0400] * 3)
 
 
 class Designs(unittest.TestCase):
@@ -464,6 +498,11 @@ class Designs(unittest.TestCase):
         chip.run([], [(0, gen_cases.word(0, 0, 5))])
         chip.write(model.ADDRESS_CTRL, 0x0002)
         self.assertEqual(chip.count_range, 1)
+
+    def test_released_workload_reused(self):
+        released = gen_cases.case_workload().build()
+        derivative = gen_cases.case_workload(model.WORDS_1024).build()
+        self.assertTrue(derivative.same_files(released))
 
     def test_derivative_tests_fail_on_released_design(self):
         # The released pulses give the same ranges in both designs, so that test passes on either.
