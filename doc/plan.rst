@@ -14,6 +14,10 @@ process and temperature monitor) and one hardened partition ``lrp_lanes`` (the
 lane array). What is seen at the ports and registers is specified in the
 interface specification.
 
+A derivative, ``lrp_chip_1k``, stores 1,024 timestamp words per pixel instead of
+512. It is built from the same sources with other parameters and memories, and
+its section at the end of this plan gives every difference.
+
 Algorithm
 ---------
 
@@ -1989,3 +1993,161 @@ the cost of pixels shorter than ``T_min`` (checks-short-pixels), and the
 antenna rules of both levels' GDS under a stricter copy of the kit's antenna
 deck (antenna-strict-1). Each was seen to fail on a bad input, as its record
 or its failure test shows.
+
+Derivative with 1,024 words per pixel
+-------------------------------------
+
+``lrp_chip_1k`` is a second design built from the same RTL, constraints and
+flow scripts as the released chip. It stores up to 1,024 timestamp words per
+pixel in four larger timestamp banks, and it carries the counter clear in its
+RTL. Its levels are ``lrp_lanes_1k`` and ``lrp_chip_1k``. The released design
+keeps its parameters as the defaults and still builds release 1.5 byte for
+byte. Whatever this section does not mention is as in the rest of the plan.
+
+Nothing of the derivative had been built or run when this section was
+written. Its figures are derived from the released runs named with them and
+from the kit's SRAM views, and they stand as estimates until the derivative's
+own runs replace them.
+
+Why 1,024 words
+~~~~~~~~~~~~~~~
+
+In daylight and on pixels with a high background, a pixel brings more than
+512 words. The released chip stores the first 512 and drops every later word,
+signal words among them, so the estimate works from part of the pixel's
+returns, and CNT_CAP counts hundreds of words a pixel until it saturates.
+Storing 1,024 words keeps those words for the passes. The pass count does not
+change, so the cost is time per pixel, which grows with the words stored.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - item
+     - released design
+     - derivative
+   * - words stored per pixel
+     - 512
+     - 1,024, the excess counted in CNT_CAP as before
+   * - timestamp banks
+     - 4 x RM_IHPSG13_1P_512x16_c2_bm_bist, 236.8 x 191.34 um
+     - 4 x RM_IHPSG13_1P_1024x16_c2_bm_bist, 236.8 x 336.46 um
+   * - timestamp bank clock to output at slow
+     - 6.25 to 6.39 ns
+     - 7.12 to 7.25 ns, 0.87 ns later
+   * - counter clear
+     - metal revision 2 only, through the counters' asynchronous resets
+     - CTRL bit 1 in the RTL, a synchronous clear that scan tests
+   * - REVISION
+     - 0x0400, 0x0401, 0x0402
+     - 0x0500
+   * - sign-off grades
+     - 120 and 150 MHz
+     - 120 MHz only
+   * - layout closed at
+     - 6.667 ns
+     - 8.333 ns
+
+The bank timing is that of the kit's SRAM views (slow Liberty, read data after
+the clock at the smallest clock transition, over the table's loads). The
+record's layout changes with the word count and is given in the interface
+specification (Derivative lrp_chip_1k).
+
+Unchanged are the pads and bond map, the clocks, modes and port budgets, the
+20 lanes and their passes (52 coarse and 4 fine), the 7-cycle path from a bank
+read to the accumulators, the score banks, the weight SRAM, the keep-out, the
+IR drop split and the clock insertion budget.
+
+Widths and ranges
+~~~~~~~~~~~~~~~~~
+
+The top parameter ``WORDS`` sets every width that follows from the word count.
+The derived widths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - quantity
+     - width
+     - released
+     - derivative
+     - range in the derivative
+   * - timestamp bank address
+     - log2(WORDS)
+     - 9
+     - 10
+     - 0 to 1,023
+   * - word count
+     - log2(WORDS) + 1
+     - 10
+     - 11
+     - 0 to 1,024
+   * - score and accumulator
+     - 16 + log2(WORDS)
+     - 25
+     - 26
+     - 0 to 67,107,840
+   * - weighted count ``sum(n[p]*K[p])``
+     - log2(WORDS) + 8
+     - 17
+     - 18
+     - 0 to 261,120
+   * - background level ``B``
+     - log2(WORDS)
+     - 9
+     - 10
+     - 0 to 1,020
+
+The largest score is 1,024 x 65,535 = 67,107,840, which is below
+2^26 = 67,108,864, so 26 bits hold every score without overflow. With at most
+1,024 stored words and ``K[p]`` at most 255, ``B`` is at most
+1,024 x 255 >> 8 = 1,020. As in the released design, neither needs saturation
+logic. Thresholds from 510 to 1,019 can now be passed, and one of 1,020 or more
+never is.
+
+These stay as they are:
+
+- The candidate index is 10 bits, since the coarse grid keeps its 1,024
+  candidates whatever the word count.
+- A score bank keeps its 9-bit address and 32-bit word, which holds the 26-bit
+  score.
+- The weight SRAM, its 16 tables and their 16-bit entries are unchanged.
+- Of the partition's ports only ``sc_even`` and ``sc_odd`` change, to 26 bits.
+
+Throughput
+~~~~~~~~~~
+
+The pass count stays at 56, so a pixel of ``T`` words still costs at most
+``56 * T + 200`` CLK cycles. The derivative's limits hold two figures of the
+bench to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - ``T``
+     - bound (CLK cycles)
+     - goal
+     - measured from
+   * - 256
+     - 56 x 256 + 200 = 14,536
+     - ``bench_pixel_cycles``
+     - ``FIGURE pixel_cycles N`` of the workload run
+   * - 1,024
+     - 56 x 1,024 + 200 = 57,544
+     - ``bench_pixel_cycles_1024``
+     - ``FIGURE pixel_cycles_1024 N`` of a sustained workload of 1,024-word
+       pixels
+
+At 120 MHz a 1,024-word pixel takes about 480 us. The fixed costs of the
+schedule do not depend on the word count, so ``T_min`` and the cost of short
+pixels are those derived above.
+
+A record can wait longer. When the next pixel waits for its coarse passes, the
+fine passes of pixel n, and with them its record, follow the 52 coarse passes
+of n+1. Behind a 1,024-word pixel that is up to 52 x 1,024 = 53,248 CLK cycles
+beyond the pixel's own cost.
