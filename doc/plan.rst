@@ -2151,3 +2151,118 @@ A record can wait longer. When the next pixel waits for its coarse passes, the
 fine passes of pixel n, and with them its record, follow the 52 coarse passes
 of n+1. Behind a 1,024-word pixel that is up to 52 x 1,024 = 53,248 CLK cycles
 beyond the pixel's own cost.
+
+Outline
+~~~~~~~
+
+The derivative's outline follows the released chip's rule. The die is the
+larger of the pad-limited die and the die that 52% utilization needs with the
+keep-out, rounded up to 10 um, from the cell and macro area of the chip's
+netlist after the scan swap. We expect it near 2.42 mm, from the released
+derivation with the four taller banks in place of the released ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - released (chip-place-4)
+     - derivative, expected
+   * - timestamp banks
+     - 4 x 236.8 x 191.34 = 181,237 um²
+     - 4 x 236.8 x 336.46 = 318,695 um²
+   * - cell and macro area after the scan swap
+     - 1,286,378 um²
+     - 1,286,378 + 137,458 = 1,423,836 um²
+   * - core, ``sqrt(area / 0.52 + 160,000)``
+     - 1,623 um
+     - 1,702 um
+   * - die, core + 2 x 355 um
+     - 2,333 um, rounded up to 2,340 um
+     - 2,412 um, rounded up to 2,420 um
+   * - core in the outline
+     - 1,629.6 um
+     - 1,709.8 um on the site grid
+   * - pad-limited die
+     - 2,250 um
+     - 2,250 um
+
+The expected figure keeps every other cell of the released derivation. The
+26-bit accumulators and score registers of the 20 lanes and the wider counts
+add an estimated few thousand um², which does not move it, since a die of
+2,420 um serves cell and macro areas from 1,419,600 to 1,437,332 um². The logic
+has changed since the netlist of chip-place-4, so the derivative's own
+synthesis can move the figure by a step of 10 um either way, and the
+pad-limited 2,250 um stays the floor. The figure is fixed at the derivative's
+RTL freeze from its first synthesis after the scan swap, and its die-area goal
+then joins the derivative's locked limits.
+
+The pads keep their order and bond map. The pad ring spreads each side's pads
+with equal gaps, so on the larger die the gaps grow and no pad changes side.
+
+Floorplan
+~~~~~~~~~
+
+The macro script (``flow/lrp_chip/macros.tcl``) finds every macro by query and
+derives each place from the macro sizes, the core and the channel widths, so
+the derivative's floorplan is the same script given the taller banks. The
+timestamp group becomes 2 x 236.8 + 40 = 514 um wide and
+2 x 336.46 + 97 = 770 um high, with the 97 um pin channel between its rows.
+The upper pair stays R0 and the lower pair MX, so all bank pins face the shared
+channel that holds the S1 registers and the bank select, and the group stays
+centred on the partition's ``bc_*`` pins. The kit's LEF puts the signal pins of
+the 1024x16 bank along its lower edge over the same span as the 512x16's, so
+the channel's layout does not change. The score group, the partition, the
+weight SRAM and the bands keep their relations to the pads and to the data
+flow.
+
+The places below are worked from the script's rules by hand with the kit's LEF
+sizes, on a 2,420 um die (core 1,709.8 um from 355.2 um). The same working
+gives the released places of the routed chip to the micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - block
+     - released (6_final of 3f338ba)
+     - derivative, worked
+   * - keep-out
+     - x 1,230 to 1,630, y 1,229 to 1,630
+     - x 1,310 to 1,710, y 1,309 to 1,709
+   * - score banks
+     - x 316 to 1,190, y 1,149 to 1,630
+     - x 396 to 1,270, y 1,229 to 1,709
+   * - ``u_lanes``
+     - x 709 to 1,509, y 310 to 1,110
+     - x 790 to 1,590, y 389 to 1,189
+   * - timestamp banks
+     - x 156 to 669, y 424 to 902
+     - x 236 to 750, y 359 to 1,129
+   * - weight SRAM
+     - x 1,198 to 1,435, y 151 to 270
+     - x 1,278 to 1,515, y 231 to 349
+
+We checked that the taller group fits between the south core edge and the
+score banks as follows. The ``bc_*`` pins lie about 354 um above the
+partition's south edge (the released group's centre, 424 + 240 um, less the
+partition's 310 um). The partition sits one channel under the score banks, at
+y 389, so the group's centre is at y 743 and its 770 um run from y 359 to
+1,129. That leaves 100 um under the score banks, the 40 um channel with 60 um to
+spare, and 359 um above the south core edge for the south band. The group could
+grow to banks of about 397 um before the channel under the score banks closes.
+To the west the group starts 116 um east of the 120 um west strip, and the
+script stops if it ever reaches into that strip. The derivative's floorplan
+has not been run, and its picture will show the result.
+
+The middle band between the timestamp banks, the partition and the score banks
+loses area to the taller group. The channel above the group shrinks from about
+247 um to 100 um, and the group's bottom falls from y 424 to 359, while the
+larger core adds 80 um to every row.
+
+The partition's outline stays at 800 um as long as its cell area after the scan
+swap stays below about 399,600 um², which the 10% growth and 70% utilization of
+its own rule allow. That is about 8,000 um² above the 391,537 um² of
+lanes-floorplan-2, and the lanes' wider accumulators, score registers and drain
+take an estimated few thousand. The partition's floorplan fails if its derived
+side passes the frozen 800 um, so a larger netlist cannot go unseen.
