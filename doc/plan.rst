@@ -2266,3 +2266,102 @@ its own rule allow. That is about 8,000 um² above the 391,537 um² of
 lanes-floorplan-2, and the lanes' wider accumulators, score registers and drain
 take an estimated few thousand. The partition's floorplan fails if its derived
 side passes the frozen 800 um, so a larger netlist cannot go unseen.
+
+Power grid
+~~~~~~~~~~
+
+The grid script (``flow/lrp_chip/pdn.tcl``) needs no change. It finds the
+SRAMs by their master name, which the 1024x16 bank shares with the others, and
+lays Metal5 strap pairs across each one at the 75.6 um pitch, joined to its
+upright Metal4 supply pins and up to TopMetal1. The kit's LEF runs those pins
+over the bank's whole height, so a taller bank meets more straps: about five
+VDD and four VSS straps across a 1024x16 bank, where a 512x16 bank gets three
+and two. The chip's TopMetal1 straps (vertical) cross each bank over 336 um
+instead of 191 um, and one or two more TopMetal2 straps (horizontal) cross it.
+The bank's supply connections therefore grow with its height, which is where
+its extra current is drawn.
+
+The larger die changes the static drop only a little.
+
+- The drop of an evenly loaded TopMetal mesh fed at its edges depends on the
+  total current and the sheet resistance, not on the mesh's size (Power), so
+  the 80 um larger core adds nothing by itself. The core ring grows by about
+  5% in length with the die.
+- The current grows slightly. A read of a 1024x16 bank takes 26.5 pJ at
+  typical against 19.6 pJ for a 512x16 (the kit's SRAM views), and a timestamp
+  bank reads in about 88% of the workload's cycles, so the derivative draws
+  about 0.7 mW more (an estimate), against the 24.54 mW of release 1.5 at
+  120 MHz (release-8). The lanes' extra bits add a little to the partition.
+- The partition keeps its outline and grid.
+
+The split of the 3% limit stays as it is, 2.0% for the chip grid and 1.0%
+inside the partition, and the derivative's locked limits hold both levels to
+it. The released chip's drop lies far inside its shares, so we expect the
+derivative's to stay there too. Current density is held to the technology
+LEF's limits by the same project script, on the derivative's own workload.
+
+Clock tree
+~~~~~~~~~~
+
+The budget stays at 3.5 ns of insertion from each clock pad at slow, split for
+CLK into 0.4 ns in the pad, 1.6 ns in the chip tree to the partition's ``clk``
+pin and 1.3 ns in the partition tree. The partition keeps its outline, so its
+tree (1.00 to 1.08 ns, release-1) stays within its share.
+
+The chip tree's trunk grows with the die. The CLK pad keeps its place in the
+south side's order, and with the wider gaps its centre moves from about
+x 1,235 to 1,277 um in die coordinates. The partition's ``clk`` pin, in the
+middle of its south edge, moves from about (1,465, 665) to (1,545, 744) um, so
+the path from the pad's inner edge to the pin grows from about 575 to 692 um,
+about 120 um. For the cost of that length we take the SRAM tree, a long trunk
+with few sinks, which reaches the score banks 1.4 to 2.0 mm from the pad
+1.25 ns after it at slow (Speed grades, SRAM clock skew). That is at most about
+0.09 ns per 100 um, so we expect the chip tree to the partition pin to take
+about 0.1 ns more, about 1.46 ns against the 1.36 ns of release-1 and the
+1.6 ns share.
+
+The chip tree balances its registers and SRAMs to the partition's internal
+sinks, so every CLK sink moves later by about the same amount. The branches to
+the score banks and to the result port lengthen by about as much as the trunk,
+since both move with the core's north-east corner. The SRAMs' clock lead over
+their capture registers is a difference between two trees that both lengthen,
+so it should hold.
+
+RES_CLK_DIV is the clock to watch. Its divider hangs from the end of the CLK
+tree, and it had the least margin of all clocks: 3.23 ns in release-1, on a
+layout closed at 8.333 ns, and 3.332 ns on the 6.667 ns layout of release 1.4
+(release-7). Another 0.1 ns leaves it 0.07 to 0.17 ns. The derivative's layout
+is closed at 8.333 ns, and the insertion check measures it on the routed chip.
+
+Timestamp read path
+~~~~~~~~~~~~~~~~~~~
+
+The read from a timestamp bank into S1 is the path that the taller banks slow
+down. At slow the 1024x16 bank gives its read data 7.12 to 7.25 ns after the
+clock, 0.87 ns later than the 512x16 (6.25 to 6.39 ns, the kit's SRAM views),
+which costs about 0.91 ns with the 5% late derate. The input pins' setup and
+hold are the same in both views, so the paths into the banks do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - read into ``ts_held`` at slow
+     - 8.333 ns
+     - 6.667 ns
+   * - release 1.5 (release-8 at 8.333 ns, release-7 at 6.667 ns)
+     - +2.321 ns
+     - +0.655 ns
+   * - derivative with the same clock lead, estimate
+     - about +1.4 ns
+     - about -0.26 ns
+
+The timestamp banks' clock leads their capture registers by 1.40 to 1.46 ns at
+slow on that layout (release-7), and each nanosecond of lead is a nanosecond of
+this slack. The derivative therefore keeps the SRAM tree and the delay cells at
+the capture gates, and the SRAM skew check's target of 0.7 ns for the
+timestamp banks, at which the read would still keep about +0.7 ns. Without a
+lead the read would have about 0 ns. A 150 MHz grade would need a lead of about
+1.7 ns, more than the 1.4 ns that the banks' input paths leave at 6.667 ns
+(SRAM clock skew), so the derivative has no 150 MHz grade. Hold from the read
+data gains the 0.87 ns.
