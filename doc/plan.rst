@@ -1910,6 +1910,9 @@ The SDC clock names are CLK, TS_CLK, SCLK, RES_CLK_DIV and RES_CLK at the chip,
 and CLK on port ``clk`` in the partition. The mode names are func, shift and
 capture at both levels.
 
+The derivative's levels, ``lrp_lanes_1k`` and ``lrp_chip_1k``, are listed with
+the derivative (Levels and builds).
+
 Verification
 ------------
 
@@ -2365,3 +2368,98 @@ lead the read would have about 0 ns. A 150 MHz grade would need a lead of about
 1.7 ns, more than the 1.4 ns that the banks' input paths leave at 6.667 ns
 (SRAM clock skew), so the derivative has no 150 MHz grade. Hold from the read
 data gains the 0.87 ns.
+
+Levels and builds
+~~~~~~~~~~~~~~~~~
+
+Three top parameters set the derivative apart. Their defaults are the released
+design's values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 16 44
+
+   * - parameter
+     - released
+     - derivative
+     - define, taken as the parameter's default
+   * - ``WORDS``
+     - 512
+     - 1,024
+     - ``LRP_WORDS=1024``, in ``lrp_chip`` and ``lrp_lanes``
+   * - ``COUNTER_CLEAR``
+     - 0
+     - 1
+     - ``LRP_COUNTER_CLEAR=1``, in ``lrp_chip``
+   * - ``BASE_REVISION``
+     - 0x04
+     - 0x05
+     - ``LRP_BASE_REVISION=5``, in ``lrp_chip``
+
+Sign-off takes a hardened partition's RTL as the chip instantiates it, with no
+parameter override, so the derivative sets its parameters by Verilog defines,
+which the top files take as their parameters' defaults. Each level's design
+file carries its defines. ``lrp_lanes`` takes ``WORDS`` alone, for the width of
+its accumulators and score ports. The timestamp SRAM wrapper chooses its macro
+by depth, RM_IHPSG13_1P_512x16_c2_bm_bist for 512 words and
+RM_IHPSG13_1P_1024x16_c2_bm_bist for 1,024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - level
+     - configuration and limits
+     - design file
+     - build and sign-off folders
+   * - ``lrp_lanes_1k``
+     - ``signoff/lrp_lanes_1k.toml``, including
+       ``signoff/lrp_lanes_1k.limits.toml``
+     - ``designs/lrp_lanes_1k.json``
+     - ``build/lrp_lanes_1k``, ``build/signoff/lrp_lanes_1k``
+   * - ``lrp_chip_1k``
+     - ``signoff/lrp_chip_1k.toml``, including
+       ``signoff/lrp_chip_1k.limits.toml``
+     - ``designs/lrp_chip_1k.json``
+     - ``build/lrp_chip_1k``, ``build/signoff/lrp_chip_1k``
+
+The derivative is signed off at 120 MHz only, with CLK at 8.333 ns, and both of
+its levels are laid out at that period. The released layout is closed at
+6.667 ns because it serves two grades, and the derivative has only the one.
+SDC clock names, mode names and port prefixes are those of the released
+levels. REVISION reads 0x0500, from ``BASE_REVISION`` 5 and metal revision 0 at
+both levels.
+
+Built with the defaults, the released levels must keep their final DEFs and
+both metal revisions' ECO'd DEFs exactly as in release 1.5 (release-8: sha256
+6e2d4f78 for the chip, 510264b9 for the partition, 73980786 and 59c075a4 for
+metal revisions 1 and 2).
+
+Counter clear
+~~~~~~~~~~~~~
+
+With ``COUNTER_CLEAR`` = 1 the register file builds the clear that metal
+revision 2 added to release 1.4 in metal. A CTRL write with data bit 1 set loads
+a one-cycle pulse into a register of the register file, in the cycle in which
+the same write gives its soft reset pulse when bit 0 is set. On the CLK edge that ends that cycle,
+CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD load 0 synchronously. The
+counters are clock-gated banks (Power recovery, M1), so the pulse is part of
+each counter gate's enable, which opens the gate for the load.
+
+The metal revision could only reach the counters through their asynchronous
+reset pins, from spare cells. It had to keep TEST_MODE off that path, so that
+scan data could not reset the counters, and it left the pulse register off the
+scan chains. In the RTL the clear is an ordinary synchronous load. It is timed
+like any register path, it crosses no reset domain, and its pulse register is
+stitched into a chain like every other flop.
+
+- In scan shift, ``scan_en`` opens every gate and the counters and the pulse
+  register shift with their chains. The clear does not act.
+- In capture, the counters load 0 when the pulse register holds a 1 from the
+  scan load, so scan tests the clear and its gate enables.
+- RST_N clears the pulse register and a soft reset does not.
+
+Seen at the pins, the clear has the outcomes of metal revision 2, except that
+scan can now exercise it. The interface specification states them
+(Derivative lrp_chip_1k). With ``COUNTER_CLEAR`` = 0 the clear's logic is not
+built, so the released netlists do not change.
