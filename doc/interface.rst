@@ -8,6 +8,10 @@ reports records and drops. The algorithm behind the records is given in the
 plan. This document gives what is seen at the pins, which is what the testbench
 checks.
 
+The derivative ``lrp_chip_1k`` stores 1,024 words per pixel. It differs from the
+released chip at the pins only as its own section at the end of this document
+states.
+
 Speed grades
 ------------
 
@@ -532,6 +536,12 @@ shows.
      - 0x2
      - 0x0402
      - yes
+   * - derivative ``lrp_chip_1k`` (120 MHz)
+     - 0x05
+     - 0x0
+     - 0x0
+     - 0x0500
+     - yes
 
 Metal revisions 1 and 2 are each made from the masks of release 1.4, so
 metal revision 2 does not contain metal revision 1. Metal revision 1 changes
@@ -785,3 +795,216 @@ release 1.4 at slow, a SCAN_EN change reaches some scan flops 1.21 ns before
 the edge that it follows does and must come 10.2 ns ahead of the next, and an
 RST_N release needs 1.50 ns after an edge (removal) and 4.9 ns before the next
 (recovery), timed with both pins left free (design review F8).
+
+Derivative lrp_chip_1k
+----------------------
+
+``lrp_chip_1k`` stores up to 1,024 timestamp words per pixel where the released
+chip stores 512, and it has the counter clear in every part. Its pads and bond
+map, ports and port timing, clocks, SPI frames, register map and reset values,
+interrupt, resets and test modes are those of the released chip. Every rule of
+this specification holds for it, except where this section gives another. It
+is made in one speed grade, 120 MHz, so the 120 MHz column of the Speed grades
+table applies.
+
+Words and pixels
+~~~~~~~~~~~~~~~~
+
+The first 1,024 words of a pixel that pass the range check are stored. Word
+1,025 and every later word of the pixel are dropped, counted in CNT_CAP and set
+WORD_DROP, and they set ``cap_overflow`` in the pixel's record, as word 513
+does in the released chip.
+
+Result record
+~~~~~~~~~~~~~
+
+The record keeps its 18 bytes and its field order. The scores, the background
+and the flags word change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - bytes
+     - field
+     - contents in ``lrp_chip_1k``
+   * - 0, 1
+     - pixel number
+     - as in the released record
+   * - 2, 3
+     - range A
+     - as in the released record
+   * - 4 to 7
+     - score A
+     - 26 bits, zero-extended to 32, at most 67,107,840
+   * - 8, 9
+     - range B
+     - as in the released record
+   * - 10 to 13
+     - score B
+     - 26 bits, zero-extended to 32, at most 67,107,840
+   * - 14, 15
+     - background
+     - level ``B`` of the pixel, 0 to 1,020
+   * - 16, 17
+     - flags
+     - ``{cap_overflow, table_index[3:0], word_count[10:0]}``
+
+.. list-table:: Flags word of ``lrp_chip_1k``
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - bits
+     - field
+     - meaning
+   * - 15
+     - ``cap_overflow``
+     - 1 when words beyond 1,024 were dropped
+   * - 14:11
+     - ``table_index``
+     - the weight table used
+   * - 10:0
+     - ``word_count``
+     - number of stored words, 0 to 1,024
+
+The released flags word has an ``empty`` bit at bit 15, which ``lrp_chip_1k``
+does not have, since ``word_count`` needs 11 bits. A pixel with no stored word
+gives ``word_count`` = 0. It runs no pass, and its record has ranges 0, scores
+0, background 0 and table index 0, as in the released chip. A host that serves
+both chips reads REVISION to choose the layout of the flags word.
+
+Background and tables
+~~~~~~~~~~~~~~~~~~~~~
+
+``B`` is formed as in the released chip from up to 1,024 stored words, so it
+ranges from 0 to 1,020. The table index is the number of thresholds BG_THRi
+with ``BG_THRi < B``, compared on 16 bits with ``B`` zero-extended. A threshold
+from 510 to 1,019 can therefore be passed, and one of 1,020 or more never is.
+
+Throughput
+~~~~~~~~~~
+
+A pixel of ``T`` words costs at most ``56 * T + 200`` CLK cycles, as in the
+released chip, which is 57,544 cycles for 1,024 words (the plan's section on
+the derivative). A record can wait behind the next pixel's 52 coarse passes,
+as the Result port section describes, and behind a 1,024-word pixel that wait
+is up to 52 x 1,024 = 53,248 CLK cycles beyond the pixel's own cost.
+
+Registers
+~~~~~~~~~
+
+The register map is the released one. These registers read or act otherwise:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - address
+     - name
+     - in ``lrp_chip_1k``
+   * - 0x01
+     - CTRL
+     - [1] CLEAR_COUNTERS is present in every part and reads 0, with the
+       outcomes below
+   * - 0x05
+     - REVISION
+     - 0x0500: BASE_REVISION 0x05, partition and chip metal revisions 0
+   * - 0x20 to 0x2E
+     - BG_THR0 to BG_THR14
+     - compared with ``B`` up to 1,020
+   * - 0x39
+     - CNT_CAP
+     - words dropped beyond 1,024 in a pixel, saturating; cleared by RST_N
+       and CLEAR_COUNTERS
+
+No part of the released chip reads REVISION 0x0500, so a host tells the two
+chips apart by it.
+
+Counter clear
+~~~~~~~~~~~~~
+
+A CTRL write with data bit 1 set gives one clear cycle, in which a register of
+the register file holds the clear pulse. The clear cycle is the cycle in which
+the same write gives its soft reset when bit 0 is set. It begins on the edge at
+which a register written by the same frame changes, within 11 CLK cycles of
+bit 24. On the CLK edge that ends the clear cycle, CNT_RANGE, CNT_CAP,
+CNT_PIXDROP and CNT_RECORD load 0. The clear touches no other register,
+IRQ_STATUS included, and neither WT_ADDR nor the datapath.
+
+Inside the chip the counters keep counting through the clear cycle and load 0
+at its end, where metal revision 2 holds them at 0 through it. Seen at the pins
+the outcome is the same, and the windows of the Interrupt section around bit 24
+of the write hold for ``lrp_chip_1k`` unchanged. In the test modes, however,
+the clear of ``lrp_chip_1k`` acts in capture, where that of metal revision 2 is
+held off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - the clear meets
+     - outcome in ``lrp_chip_1k``
+   * - a record, for CNT_RECORD
+     - CNT_RECORD counts on the edge that sets RECORD. A record whose RECORD
+       bit is set on the edge that begins the clear cycle or on the edge that
+       ends it is left out of the count after the clear, and one set on the
+       next edge counts 1.
+   * - a dropped word or pixel, for CNT_RANGE, CNT_CAP and CNT_PIXDROP
+     - Each of these counts within one CLK cycle of its IRQ_STATUS bit,
+       WORD_DROP for a word that fails the range check or arrives outside a
+       pixel (CNT_RANGE) and for word 1,025 or later (CNT_CAP), PIXEL_DROP for
+       a pixel dropped whole (CNT_PIXDROP). A drop whose bit is set on or
+       before the edge that begins the clear cycle is left out, one whose bit
+       is set on the edge that ends it or on the next edge may be counted or
+       not (the order is free), and one whose bit is set later is counted.
+   * - every event
+     - IRQ_STATUS bits are set as usual, also for an event whose count the
+       clear removes.
+   * - CTRL = 0x0003
+     - The one write gives the soft reset and the clear in the same cycle, and
+       each acts as it would alone. The soft reset leaves the counters as they
+       are, and the clear loads 0 at the end of the cycle. Words that the soft
+       reset discards from ``ts_fifo`` are never counted, and a drop after the
+       clear cycle (a word before the next pixel start, for example) is
+       counted.
+   * - an SPI read of a counter
+     - A read returns the counter's value at some cycle between its bit 8 and
+       its bit 14 (SPI port), so a read whose fetch meets the clear cycle
+       returns the value before the clear or after it (the order is free). At
+       120 MHz a read in the frame that follows the clearing write cannot meet
+       it. That frame's bit 8 comes after the clear cycle (Requests that meet),
+       so the read returns 0 plus the counts made since. With CLK slower, the
+       SPI port section's rule for a frame that follows a write covers the
+       clear.
+   * - a saturated counter or a counter at 0
+     - A counter at 0xFFFF loads 0 and counts again from the edge after the
+       clear cycle. A counter at 0 stays 0. CNT_RECORD loads 0 from any value
+       and wraps as before.
+   * - the first cycle after RST_N
+     - RST_N clears the pulse register, so no clear is pending when the CLK
+       domain leaves reset. A CTRL write in the first frame that the SPI port
+       takes after RST_N (Resets) clears the counters as usual, also when its
+       clear cycle is the first CLK cycle out of reset. The counters are 0
+       after RST_N either way, apart from counts made since.
+   * - the first cycle after a soft reset
+     - A soft reset clears neither the counters nor the pulse register. A
+       clear cycle in the first CLK cycle after a soft reset, or in any later
+       one, clears as usual, and drops after the clear cycle, such as words
+       before the next pixel start, are counted.
+   * - scan shift
+     - The counters and the pulse register shift with their chains. No clear
+       acts.
+   * - capture
+     - A capture edge loads 0 into the four counters whenever the pulse
+       register holds 1. A scan load can put the 1 there, so scan tests the
+       clear. With the pulse register at 0 the counters capture as in
+       operation.
+   * - the end of a test
+     - Every register holds scan data when TEST_MODE falls, the pulse register
+       included, and RST_N is applied before the part is used (Test modes).
+
+The Resets table's row for CLEAR_COUNTERS holds for ``lrp_chip_1k``, with the
+counters loaded 0 synchronously rather than reset through their flops' reset
+pins. One CLK cycle is long enough, and SPI frames may follow at once. In the
+Test modes section, CLEAR_COUNTERS is not held off in ``lrp_chip_1k``, and the
+register that makes the clear is on a scan chain.
