@@ -2221,7 +2221,7 @@ flow.
 
 The places below are worked from the script's rules by hand with the kit's LEF
 sizes, on a 2,420 um die (core 1,709.8 um from 355.2 um). The same working
-gives the released places of the routed chip to the micron.
+gives the released places of the routed chip within a micron.
 
 .. list-table::
    :header-rows: 1
