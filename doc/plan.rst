@@ -2373,36 +2373,37 @@ Levels and builds
 ~~~~~~~~~~~~~~~~~
 
 Three top parameters set the derivative apart. Their defaults are the released
-design's values.
+design's values unless the Verilog define ``LRP_1K`` is set.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 18 16 44
+   :widths: 22 18 18 42
 
    * - parameter
      - released
-     - derivative
-     - define, taken as the parameter's default
+     - with ``LRP_1K``
+     - tops that take it
    * - ``WORDS``
      - 512
      - 1,024
-     - ``LRP_WORDS=1024``, in ``lrp_chip`` and ``lrp_lanes``
+     - ``lrp_chip`` and ``lrp_lanes``
    * - ``COUNTER_CLEAR``
      - 0
      - 1
-     - ``LRP_COUNTER_CLEAR=1``, in ``lrp_chip``
+     - ``lrp_chip``
    * - ``BASE_REVISION``
      - 0x04
      - 0x05
-     - ``LRP_BASE_REVISION=5``, in ``lrp_chip``
+     - ``lrp_chip``
 
-Sign-off takes a hardened partition's RTL as the chip instantiates it, with no
-parameter override, so the derivative sets its parameters by Verilog defines,
-which the top files take as their parameters' defaults. Each level's design
-file carries its defines. ``lrp_lanes`` takes ``WORDS`` alone, for the width of
-its accumulators and score ports. The timestamp SRAM wrapper chooses its macro
-by depth, RM_IHPSG13_1P_512x16_c2_bm_bist for 512 words and
-RM_IHPSG13_1P_1024x16_c2_bm_bist for 1,024.
+Sign-off takes a hardened partition's RTL as the chip instantiates it, and a
+parameter on the partition's instance would change the released netlist, so
+the derivative is selected by the define and not by overrides. Each level's
+design file carries it. ``lrp_lanes`` takes ``WORDS`` alone, for the width of
+its accumulators and score ports. The define also makes the timestamp SRAM
+wrapper instantiate RM_IHPSG13_1P_1024x16_c2_bm_bist in place of
+RM_IHPSG13_1P_512x16_c2_bm_bist. The preprocessor picks the macro, rather than
+a generate branch, so that the instance keeps its name in both designs.
 
 .. list-table::
    :header-rows: 1
