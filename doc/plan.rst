@@ -2208,7 +2208,8 @@ Floorplan
 
 The macro script (``flow/lrp_chip/macros.tcl``) finds every macro by query and
 derives each place from the macro sizes, the core and the channel widths, so
-the derivative's floorplan is the same script given the taller banks. The
+the derivative's floorplan is the same script with the 1024x16 banks in place
+of the 512x16 banks. The
 timestamp group becomes 2 x 236.8 + 40 = 514 um wide and
 2 x 336.46 + 97 = 770 um high, with the 97 um pin channel between its rows.
 The upper pair stays R0 and the lower pair MX, so all bank pins face the shared
