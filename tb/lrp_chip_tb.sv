@@ -32,6 +32,11 @@ module lrp_chip_tb;
   localparam int MAX_WORDS = 512;
   localparam int BANKS     = 4;
 
+  // DESIGN UNDER TEST
+  // +words=1024 selects the derivative's cap, record layout and counter clear.
+  int max_words  = MAX_WORDS;
+  bit derivative = 1'b0;
+
   // PAD TIMING
   localparam real TS_PERIOD  = 10.0;
   localparam real TS_LAUNCH  = 3.0;    // after TS_CLK rising, inside the board's 1.0 to 4.5 ns window
@@ -180,7 +185,7 @@ module lrp_chip_tb;
         return;
       if (!open || int'(value[12:0]) >= period[value[14:13]])
         count_range++;
-      else if (words.size() == MAX_WORDS) begin
+      else if (words.size() == max_words) begin
         count_cap++;
         cap = 1'b1;
       end else begin
@@ -262,7 +267,10 @@ module lrp_chip_tb;
       record            = '0;
       record.pixel      = pixel[15:0];
       record.background = level[15:0];
-      record.flags      = {words.size() == 0, cap, index[3:0], 10'(words.size())};
+      if (derivative)
+        record.flags = {cap, index[3:0], 11'(words.size())};
+      else
+        record.flags = {words.size() == 0, cap, index[3:0], 10'(words.size())};
       if (words.size() == 0)
         return record;
 
@@ -527,6 +535,21 @@ module lrp_chip_tb;
     reset_held <= !RST_N;
   end
 
+  // IRQ EDGES
+  // Sampled before the edge acts and before clk_count steps, so each holds the number of the CLK
+  // rising edge at which IRQ changed.
+  longint irq_rose_at = -1;
+  longint irq_fell_at = -1;
+  logic   irq_seen    = 1'b0;
+
+  always @(posedge CLK) begin
+    if (IRQ === 1'b1 && irq_seen !== 1'b1)
+      irq_rose_at = clk_count;
+    if (IRQ === 1'b0 && irq_seen === 1'b1)
+      irq_fell_at = clk_count;
+    irq_seen = IRQ;
+  end
+
   // IRQ AT EVERY CLK EDGE
   // Frames that write IRQ_STATUS or IRQ_MASK are found at the pins, so that the frames of the lock
   // window and of the edge sweeps count too. Such a write acts within 11 CLK cycles of bit 24, and
@@ -642,6 +665,8 @@ module lrp_chip_tb;
   // Host and board procedures. A class keeps the simulator from expanding each task at every
   // call site.
   class lrp_board;
+
+`include "lrp_chip_1k_checks.svh"
 
     task spi_frame(input logic [7:0] command, input logic [15:0] data, input int bits,
                    output logic [15:0] data_in);
@@ -822,8 +847,12 @@ module lrp_chip_tb;
       record.pixel      = expect_word[9 * i];
       record.range_a    = expect_word[9 * i + 1];
       record.score_a    = {7'h00, expect_word[9 * i + 2][8:0], expect_word[9 * i + 3]};
+      if (derivative)
+        record.score_a[25] = expect_word[9 * i + 2][9];
       record.range_b    = expect_word[9 * i + 4];
       record.score_b    = {7'h00, expect_word[9 * i + 5][8:0], expect_word[9 * i + 6]};
+      if (derivative)
+        record.score_b[25] = expect_word[9 * i + 5][9];
       record.background = expect_word[9 * i + 7];
       record.flags      = expect_word[9 * i + 8];
       return record;
@@ -2705,14 +2734,18 @@ module lrp_chip_tb;
     $timeformat(-9, 3, " ns", 14);
     if (!$value$plusargs("test=%s", test_name))
       test_name = "basic";
+    if ($value$plusargs("words=%d", max_words))
+      derivative = max_words == 1024;
+    if (max_words != MAX_WORDS && !derivative)
+      fail($sformatf("no design stores %0d words per pixel", max_words));
     if (!$value$plusargs("cases=%s", case_root))
-      case_root = "tests/cases";
+      case_root = derivative ? "tests/cases/words1024" : "tests/cases";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", clk_period))
       clk_period = 8.333;
     if (!$value$plusargs("revision=%h", revision))
-      revision = 16'h0100;
+      revision = derivative ? 16'h0500 : 16'h0100;
     reset_ns     = 4.0 * (clk_period > TS_PERIOD ? clk_period : TS_PERIOD);
     verbose      = $test$plusargs("verbose");
     crosscheck   = $test$plusargs("crosscheck");
@@ -2762,6 +2795,8 @@ module lrp_chip_tb;
       "counters":   board.test_counters();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
+    if (derivative)
+      board.derivative_checks(test_name);
 
     if (errors == 0)
       $display("BENCH PASS");
@@ -2773,6 +2808,8 @@ module lrp_chip_tb;
     wait (settings_done);
     if (!$value$plusargs("watchdog_us=%f", limit_us))
       limit_us = test_name == "counters" ? 16000.0 : 4000.0;
+    if (derivative)
+      limit_us *= 2.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %0.0f us", limit_us));
     $finish;
