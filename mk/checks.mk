@@ -697,6 +697,59 @@ test-checks: test-bench-faults
 test-bench-faults: $(SCAN_KIT_CELLS)
 	status=0; $(foreach fault,$(BENCH_FAULTS),( $(call bench_fault,$(fault)) ) || status=1;) exit $$status
 
+# DERIVATIVE BENCH FAULTS
+# The derivative's runs on the released RTL, where each must fail, and faults in the counter clear, each a
+# patch on a copy of the RTL whose derivative run named beside it must fail with the message of the check
+# aimed at: CNT_RANGE's clock gate not opened by the clear, the clear one cycle late, CNT_RECORD left
+# out of the clear, a saturated CNT_CAP that the clear cannot load, and the clear held off in capture.
+BENCH_1K_OUT := $(CHECKS)/bench_1k_faults
+BENCH_1K_ARGS := +words=1024 +revision=0500
+BENCH_1K_MODELS := $(X_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+BENCH_1K_RUNS := workload short basic sizes separation tables drops registers resets capture_reset spi_edge counters
+BENCH_1K_FAULTS := clear_gate_closed clear_late clear_record clear_saturated clear_test_mode
+
+bench_1k_test_clear_gate_closed := registers
+bench_1k_message_clear_gate_closed := after the clear: CNT_RANGE read 6, expected 0
+
+bench_1k_test_clear_late := drops
+bench_1k_message_clear_late := clear edges: CNT_RECORD lost events up to offset 2 and kept them from 3
+
+bench_1k_test_clear_record := registers
+bench_1k_message_clear_record := after the clear: CNT_RECORD read 4, expected 0
+
+bench_1k_test_clear_saturated := counters
+bench_1k_message_clear_saturated := clear from saturation: CNT_CAP read 65535, expected 0
+
+bench_1k_test_clear_test_mode := capture_reset
+bench_1k_message_clear_test_mode := CTRL bit 1 written in capture mode between two words: CNT_RANGE read 2, expected 1
+
+# run
+bench_1k_released = folder=$(BENCH_1K_OUT)/released; mkdir -p $$folder && \
+  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(BENCH_1K_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) +test=$(1) $(BENCH_1K_ARGS) > $$folder/$(1).log 2>&1; code=$$?; }; \
+  if [ $$code -ne 0 ] && grep -q '^BENCH FAIL' $$folder/$(1).log; then \
+    echo "test bench_1k_released_$(1): $$(grep -m1 '^BENCH FAIL' $$folder/$(1).log)"; \
+  else echo "test bench_1k_released_$(1): the derivative's run passed on the released RTL (exit $$code)"; false; fi
+
+# fault
+bench_1k_fault = folder=$(BENCH_1K_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
+  patch -s -p1 -d $$folder < tests/cases/checks/bench_1k/$(1).patch && \
+  printf '%s\n' +define+FUNCTIONAL +define+LRP_1K=1 $$folder/rtl/*.v $(BENCH_1K_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) +test=$(bench_1k_test_$(1)) $(BENCH_1K_ARGS) \
+    > $$folder/run.log 2>&1; code=$$?; }; \
+  if [ $$code -ne 0 ] && grep -q 'BENCH FAIL $(bench_1k_message_$(1))' $$folder/run.log; then \
+    echo "test bench_1k_$(1): $$(grep -m1 'BENCH FAIL $(bench_1k_message_$(1))' $$folder/run.log)"; \
+  else echo "test bench_1k_$(1): no '$(bench_1k_message_$(1))' from the bench (exit $$code, see $$folder/run.log)"; false; fi
+
+.PHONY: test-bench-1k-faults
+test-checks: test-bench-1k-faults
+test-bench-1k-faults: $(SCAN_KIT_CELLS)
+	rm -rf $(BENCH_1K_OUT)
+	status=0; \
+	$(foreach run,$(BENCH_1K_RUNS),( $(call bench_1k_released,$(run)) ) || status=1;) \
+	$(foreach fault,$(BENCH_1K_FAULTS),( $(call bench_1k_fault,$(fault)) ) || status=1;) \
+	exit $$status
+
 # The capture_reset run on the design, at both speed grades' CLK periods, where it must pass
 CAPTURE_RUN_OUT := $(CHECKS)/capture_reset_run
 CAPTURE_RUN_PERIODS := 8.333 6.667
