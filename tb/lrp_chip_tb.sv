@@ -2807,9 +2807,7 @@ module lrp_chip_tb;
     real limit_us;
     wait (settings_done);
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = test_name == "counters" ? 16000.0 : 4000.0;
-    if (derivative)
-      limit_us *= 2.0;
+      limit_us = (test_name == "counters" ? 16000.0 : 4000.0) * (derivative ? 2.0 : 1.0);
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %0.0f us", limit_us));
     $finish;
