@@ -4,6 +4,7 @@
 # The scan outputs, which the RTL ties low and the stitch rewires, are taken off both designs.
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real
 # folder with its inputs one folder below. Only exit status 0 is a pass.
+# EQUIV_DEFINES holds NAME=VALUE words that the RTL is read with, as in synthesis.
 set -e
 top=$1
 netlist=$2
@@ -11,13 +12,18 @@ folder=$3
 hints=$4
 shift 4
 
+defines=""
+for define in ${EQUIV_DEFINES:-}; do
+  defines="$defines -D $define"
+done
+
 library=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 mkdir -p "$folder"
 work=$(realpath "$folder")
 rm -rf "$work/in"
 mkdir -p "$work/in"
 
-gatesyn ref --top "$top" --lib "$library" --remove-port scan_out \
+gatesyn ref --top "$top" --lib "$library" $defines --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 touch "$work/in/ref.v.boxes"
 

@@ -7,6 +7,8 @@
 # Digital pads become wires, so that the held inputs reach the logic behind them, and the supply pads,
 # bond pads, I/O fillers, corners, fill cells and antenna diodes, which carry no logic, are taken out of
 # a copy of the netlist. Only exit status 0 is a pass.
+# EQUIV_DEFINES holds NAME=VALUE words that the RTL is read with, as in synthesis, and EQUIV_SRAMS the
+# SRAM masters of the design, the released ones by default.
 set -e
 netlist=$1
 folder=$2
@@ -15,8 +17,13 @@ shift 2
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 libraries="$platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-for size in 512x16 512x32 256x16; do
-  libraries="$libraries $sram/RM_IHPSG13_1P_${size}_c2_bm_bist_slow_1p08V_125C.lib"
+srams=${EQUIV_SRAMS:-RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+for master in $srams; do
+  libraries="$libraries $sram/${master}_slow_1p08V_125C.lib"
+done
+defines=""
+for define in ${EQUIV_DEFINES:-}; do
+  defines="$defines -D $define"
 done
 
 mkdir -p "$folder"
@@ -62,7 +69,7 @@ library_flags=""
 for library in $libraries; do
   library_flags="$library_flags --lib $library"
 done
-gatesyn ref --top lrp_chip $library_flags --three-state --blackbox lrp_lanes --blackbox lrp_ptmon \
+gatesyn ref --top lrp_chip $library_flags $defines --three-state --blackbox lrp_lanes --blackbox lrp_ptmon \
   --blackbox sg13g2_IOPadAnalog --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
   $sources "$work/in/boxes.v" "$work/in/pads.v"
 

@@ -3,6 +3,7 @@
 # SYNTH_KEEP (modules kept whole), SYNTH_RESET (reset ports), SYNTH_OUT (folder) and THREADS, and where
 # the design holds macros, SYNTH_LIBS (their Liberty), SYNTH_BLACKBOX (modules kept as instances, each
 # declared by a source) and SYNTH_SEPARATOR (joins the levels of flat names; a dot by default).
+# SYNTH_DEFINES holds NAME=VALUE words that the RTL is read with, for a derivative of the design.
 
 source flow/common/platform.tcl
 set top $::env(SYNTH_TOP)
@@ -48,7 +49,11 @@ if {[info exists ::env(SYNTH_SEPARATOR)]} {
 foreach module [env_list SYNTH_BLACKBOX] {
   read_rtl -blackbox $module
 }
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+set defines {}
+foreach define [env_list SYNTH_DEFINES] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

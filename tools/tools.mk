@@ -6,7 +6,8 @@ EQUIV := eqcheck
 THREADS ?= 4
 
 # SYNTHESIS
-# tools/synth.tcl reads the design from SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_KEEP, SYNTH_RESET and SYNTH_OUT.
+# tools/synth.tcl reads the design from SYNTH_TOP, SYNTH_RTL, SYNTH_SDC, SYNTH_KEEP, SYNTH_RESET and SYNTH_OUT,
+# and the RTL's defines, where there are any, from SYNTH_DEFINES.
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 SYNTH_NETLIST = $(SYNTH_OUT)/$(SYNTH_TOP).v
 SYNTH_STAGES = $(SYNTH_OUT)/stages
@@ -16,7 +17,9 @@ SYNTH_STAGES = $(SYNTH_OUT)/stages
 PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 
 # EQUIVALENCE
-# tools/equiv.sh TOP NETLIST FOLDER RTL..: proves the netlist equal to the RTL in functional mode.
+# tools/equiv.sh TOP NETLIST FOLDER RTL..: proves the netlist equal to the RTL in functional mode. Both
+# equivalence scripts read the RTL's defines from EQUIV_DEFINES, and equiv_chip.sh the SRAM masters from
+# EQUIV_SRAMS.
 EQUIV_RUN = tools/equiv.sh
 # tools/equiv_chip.sh NETLIST FOLDER RTL..: the same for a netlist of the whole chip, from RST_N low.
 EQUIV_CHIP_RUN = tools/equiv_chip.sh
