@@ -2,18 +2,46 @@
 
 include tools/tools.mk
 
+# DESIGN
+# DERIVATIVE selects the design: empty for the released lrp_chip, 1k for lrp_chip_1k, which stores 1,024
+# timestamp words per pixel. The derivative is built from the same RTL with other defines and memories,
+# in build and sign-off folders of its own, so that both designs can be built side by side. Its layout is
+# closed at its only grade, 120 MHz, and its die is derived by the floorplan until its RTL freeze.
+DERIVATIVE ?=
+ifeq ($(DERIVATIVE),)
+LEVEL_SUFFIX :=
+RTL_DEFINES :=
+TIMESTAMP_SRAM := RM_IHPSG13_1P_512x16_c2_bm_bist
+else ifeq ($(DERIVATIVE),1k)
+LEVEL_SUFFIX := _1k
+RTL_DEFINES := LRP_WORDS=1024 LRP_COUNTER_CLEAR=1 LRP_BASE_REVISION=5
+TIMESTAMP_SRAM := RM_IHPSG13_1P_1024x16_c2_bm_bist
+LAYOUT_PERIOD ?= 8.333
+else
+$(error DERIVATIVE=$(DERIVATIVE) names no design; leave it empty or give 1k)
+endif
+LANES_LEVEL := lrp_lanes$(LEVEL_SUFFIX)
+CHIP_LEVEL := lrp_chip$(LEVEL_SUFFIX)
+LANES := build/$(LANES_LEVEL)
+CHIP := build/$(CHIP_LEVEL)
+# The chip's layout sessions of a derivative read its settings after the released ones.
+DERIVATIVE_SETTINGS := $(if $(DERIVATIVE),flow/lrp_chip/settings_$(DERIVATIVE).tcl)
+
 # SPEED GRADE OF THE LAYOUT
 # One layout of each level serves both speed grades, closed at the faster one's CLK period. The
 # constraints read it from CLK_PERIOD, whose default there is the specification's 8.333 ns; sign-off
 # sets it for each grade in its configuration. Every stage's hash holds it, so that a new period reruns
 # the flow from synthesis.
 LAYOUT_PERIOD ?= 6.667
-LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)
+LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)$(if $(DERIVATIVE_SETTINGS), FLOW_DERIVATIVE_SETTINGS=$(DERIVATIVE_SETTINGS))
 -include flow/lrp_chip/chip.mk
 -include mk/checks.mk
 -include mk/antenna.mk
 -include mk/spares.mk
+# Metal revisions are ECOs on the released chip's database and do not apply to a derivative.
+ifeq ($(DERIVATIVE),)
 -include mk/eco.mk
+endif
 -include mk/timing.mk
 -include mk/power.mk
 -include mk/skew.mk
@@ -28,7 +56,6 @@ SIGNOFF ?= signoff
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 
 # LANES PARTITION
-LANES := build/lrp_lanes
 LANES_RTL := rtl/lrp_lanes.v rtl/lrp_lane.v rtl/lrp_clock_gate.v rtl/lrp_metal_bit.v
 LANES_KEEP ?= lrp_lane
 LANES_SDC := constraints/lrp_lanes.sdc
@@ -40,7 +67,7 @@ LANES_LOGS := $(LANES)/logs
 # or the make settings that it takes, change: the hash file is rewritten only then, and only its date
 # is seen by make.
 lanes_synth_inputs := $(LANES_RTL) $(LANES_SDC) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
-lanes_synth_values := $(LANES_KEEP)
+lanes_synth_values := $(LANES_KEEP)$(if $(RTL_DEFINES), $(RTL_DEFINES))
 lanes_floorplan_inputs := $(LANES)/1_synth.v $(LANES_SDC) $(FLOW_COMMON) flow/common/tracks.tcl \
   flow/common/scan_swap.tcl $(LANES_SETTINGS) flow/lrp_lanes/floorplan.tcl flow/lrp_lanes/pdn.tcl
 lanes_place_inputs := $(LANES)/2_floorplan.odb $(LANES_SDC) $(FLOW_COMMON) flow/common/scan_stitch.tcl \
@@ -71,7 +98,7 @@ lanes_stage = mkdir -p $(LANES_LOGS) && env $(LAYOUT_ENV) FLOW_SDC=$(LANES_SDC) 
 $(LANES)/1_synth.v: $(LANES)/hash/synth
 	mkdir -p $(LANES_LOGS) $(LANES)/synth
 	$(LAYOUT_ENV) SYNTH_TOP=lrp_lanes SYNTH_RTL="$(LANES_RTL)" SYNTH_SDC=$(LANES_SDC) SYNTH_KEEP="$(LANES_KEEP)" SYNTH_RESET=rst_n \
-	  SYNTH_OUT=$(LANES)/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(LANES_LOGS)/1_synth.log > /dev/null
+	  $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)" )SYNTH_OUT=$(LANES)/synth THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(LANES_LOGS)/1_synth.log > /dev/null
 	cp $(LANES)/synth/lrp_lanes.v $@
 
 $(LANES)/2_floorplan.odb: $(LANES)/hash/floorplan
@@ -105,7 +132,7 @@ $(LANES)/3_place.layout_checked: $(LANES)/hash/layout
 
 $(LANES)/3_place.equivalent: $(LANES)/hash/equiv
 	mkdir -p $(LANES_LOGS)
-	THREADS=$(THREADS) $(EQUIV_RUN) lrp_lanes $(LANES)/3_place.v $(LANES)/equiv $(LANES)/synth/stages \
+	$(if $(RTL_DEFINES),EQUIV_DEFINES="$(RTL_DEFINES)" )THREADS=$(THREADS) $(EQUIV_RUN) lrp_lanes $(LANES)/3_place.v $(LANES)/equiv $(LANES)/synth/stages \
 	  $(LANES_RTL) 2>&1 | tee $(LANES_LOGS)/3_place_equiv.log > /dev/null
 	touch $@
 
@@ -177,8 +204,9 @@ handoff-lanes: gds-lanes abstract-lanes
 
 # SPEED GRADES
 # Each level is signed off at both grades, the 120 MHz configuration and the 150 MHz one side by side,
-# each with THREADS cores. Their outputs are printed once both have ended.
-SIGNOFF_GRADES := signoff/NAME.toml signoff/NAME_150mhz.toml
+# each with THREADS cores. Their outputs are printed once both have ended. The derivative has only the
+# 120 MHz grade.
+SIGNOFF_GRADES := signoff/NAME.toml$(if $(DERIVATIVE),, signoff/NAME_150mhz.toml)
 
 # RELEASE=1 applies sign-off's release bars to every level's runs: only the chip's own bench counts for
 # mutants, and no item may stand pending.
@@ -197,7 +225,7 @@ signoff_grades = status=0; pids=""; \
 # The chip's include adds its own level to the signoff target.
 signoff-lanes: handoff-lanes
 	mkdir -p $(LANES_LOGS)
-	$(call signoff_grades,lrp_lanes,$(LANES_LOGS))
+	$(call signoff_grades,$(LANES_LEVEL),$(LANES_LOGS))
 signoff: signoff-lanes
 
 .PHONY: synth-lanes floorplan-lanes place-lanes cts-lanes route-lanes check-lanes equiv-lanes ci-lanes early-lanes
@@ -213,7 +241,7 @@ equiv-lanes: $(LANES)/3_place.equivalent
 ci-lanes: check-lanes equiv-lanes
 
 early-lanes: $(LANES)/3_place.def
-	$(SIGNOFF) run signoff/lrp_lanes.toml --early $(LANES)/3_place.def
+	$(SIGNOFF) run signoff/$(LANES_LEVEL).toml --early $(LANES)/3_place.def
 
 # SIGN-OFF
 # The project's own checks read the sign-off results of both levels, so they run last. Their failure

@@ -8,8 +8,8 @@
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_OUT := $(CHECKS)/antenna
 ANTENNA_DECK := $(ANTENNA_OUT)/antenna_strict.drc
-ANTENNA_CHIP_GDS ?= build/lrp_chip/6_final.gds
-ANTENNA_LANES_GDS ?= build/lrp_lanes/6_final.gds
+ANTENNA_CHIP_GDS ?= $(CHIP)/6_final.gds
+ANTENNA_LANES_GDS ?= $(LANES)/6_final.gds
 ANTENNA_LIMIT ?= 220
 ANTENNA_THREADS ?= $(THREADS)
 

@@ -1,24 +1,29 @@
 # PROJECT CHECKS
 # The chip is checked at the stage that CHECK_CHIP_STAGE names, and the partition at CHECK_LANES_STAGE.
-# Each check writes its log under build/checks and ends with a PASS or FAIL line.
-CHECKS := build/checks
-CHECK_CHIP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard build/lrp_chip/$(stage).def),$(stage))))
+# Each check writes its log under build/checks (build/checks_1k for the derivative) and ends with a PASS
+# or FAIL line.
+CHECKS := build/checks$(LEVEL_SUFFIX)
+CHECK_CHIP_STAGE ?= $(lastword $(foreach stage,3_place 4_cts 5_route 6_final,$(if $(wildcard $(CHIP)/$(stage).def),$(stage))))
 CHECK_LANES_STAGE ?= 6_final
-CHECK_CHIP_DEF := build/lrp_chip/$(CHECK_CHIP_STAGE).def
-CHECK_LANES_DEF := build/lrp_lanes/$(CHECK_LANES_STAGE).def
+CHECK_CHIP_DEF := $(CHIP)/$(CHECK_CHIP_STAGE).def
+CHECK_LANES_DEF := $(LANES)/$(CHECK_LANES_STAGE).def
 CHECK_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
-CHECK_SRAM_LEF := $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+CHECK_SRAM_LEF := $(foreach m,$(CHIP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
 CHECK_LEFS := $(CHECK_PLATFORM_LEF)/sg13g2_tech.lef $(CHECK_PLATFORM_LEF)/sg13g2_stdcell.lef \
   $(CHECK_PLATFORM_LEF)/sg13g2_io.lef $(CHECK_PLATFORM_LEF)/bondpad_70x70.lef $(CHECK_SRAM_LEF) \
-  views/lrp_ptmon.lef build/lrp_lanes/lrp_lanes.lef
+  views/lrp_ptmon.lef $(LANES)/lrp_lanes.lef
 
 # SPEED GRADES
 # One layout serves every grade. Each entry gives the grade's name, its CLK period in ns and the names of
 # the chip's and the partition's sign-off runs at that period. The checks whose result depends on the
 # period read GRADE, which is the first grade unless it is given, and check-NAME-GRADE runs one of them
 # at another grade. The first grade's checks keep their target and log names, and the others add the
-# grade's name to both.
+# grade's name to both. The derivative has only the 120 MHz grade.
+ifeq ($(DERIVATIVE),)
 SPEED_GRADES := 120mhz:8.333:lrp_chip:lrp_lanes 150mhz:6.667:lrp_chip-150mhz:lrp_lanes-150mhz
+else
+SPEED_GRADES := 120mhz:8.333:$(CHIP_LEVEL):$(LANES_LEVEL)
+endif
 GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target check-power \
   check-short-pixels
 grade_names := $(foreach entry,$(SPEED_GRADES),$(firstword $(subst :, ,$(entry))))
@@ -61,8 +66,8 @@ check_utilization = python3 scripts/check_utilization.py --def $(1) --lanes-def 
 check-utilization:
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(call check_utilization,build/lrp_chip/2_floorplan.def,$(CHECK_LANES_DEF),0,floorplan) || status=1; \
-	$(call check_utilization,build/lrp_chip/$(UTILIZATION_STAGE).def,$(CHECK_LANES_DEF),$(UTILIZATION_MARGIN),placed) \
+	$(call check_utilization,$(CHIP)/2_floorplan.def,$(CHECK_LANES_DEF),0,floorplan) || status=1; \
+	$(call check_utilization,$(CHIP)/$(UTILIZATION_STAGE).def,$(CHECK_LANES_DEF),$(UTILIZATION_MARGIN),placed) \
 	  || status=1; \
 	exit $$status
 
@@ -108,7 +113,7 @@ check_estimate = mkdir -p $(CHECKS)/flat && \
   if [ ! -s $(check_estimate_spef) ] || [ $(CHECK_CHIP_DEF) -nt $(check_estimate_spef) ] || \
      [ scripts/chip_parasitics.tcl -nt $(check_estimate_spef) ]; then \
     test -s $(CHECK_CHIP_DEF) || { echo "FAIL: no $(CHECK_CHIP_DEF)"; exit 1; }; \
-    env CHECK_DEF=$(CHECK_CHIP_DEF) CHECK_LANES_LEF=build/lrp_lanes/lrp_lanes.lef CHECK_SPEF=$(check_estimate_spef) \
+    env CHECK_DEF=$(CHECK_CHIP_DEF) CHECK_LANES_LEF=$(LANES)/lrp_lanes.lef CHECK_SPEF=$(check_estimate_spef) \
       CHECK_PARASITICS=$(CHECK_CHIP_PARASITICS) CHECK_NETLIST=$(check_chip_netlist) \
       $(PNR_RUN) scripts/chip_parasitics.tcl > $(check_estimate_log) 2>&1 || \
       { tail -5 $(check_estimate_log); rm -f $(check_estimate_spef); echo "FAIL: no chip parasitics"; exit 1; }; \
@@ -197,10 +202,10 @@ check-scan-chip: $(SCAN_KIT_CELLS)
 # A four-state run from power-up, with every register unknown and RST_N low from the start, on the RTL,
 # the synthesized netlists and the chip's netlist at CHECK_CHIP_STAGE. The SRAMs take the kit's models.
 X_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+  $(addsuffix .v,$(CHIP_SRAMS)))
 X_MODELS := $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(X_SRAM_MODELS)
 X_RTL := $(wildcard rtl/*.v)
-X_SYNTH := build/lrp_chip/1_synth.v build/lrp_lanes/1_synth.v rtl/lrp_ptmon.v
+X_SYNTH := $(CHIP)/1_synth.v $(LANES)/1_synth.v rtl/lrp_ptmon.v
 X_LAYOUT = $(check_chip_netlist) $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v
 
 # level, design files
@@ -323,7 +328,7 @@ IR_CASES := tests/cases/checks/ir_split
 test-checks: $(SCAN_KIT_CELLS)
 	$(check_estimate)
 	mkdir -p $(CHECKS)/tests
-	awk '!/^ROW/ || $$5 < 1600000' build/lrp_chip/$(UTILIZATION_STAGE).def > $(CHECKS)/tests/low_core.def
+	awk '!/^ROW/ || $$5 < 1600000' $(CHIP)/$(UTILIZATION_STAGE).def > $(CHECKS)/tests/low_core.def
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/low_core.def,$(CHECK_LANES_DEF),1,placed),utilization_low_core)
 	$(call expect_fail,$(call check_utilization,$(CHECKS)/tests/missing.def,$(CHECK_LANES_DEF),0,placed),utilization_missing_def)
 	awk '/^\*CAP/ { inside = 1; print; next } /^\*(RES|END)/ { inside = 0 } inside && NF >= 3 { $$NF = $$NF * 30 } { print }' \
@@ -361,7 +366,7 @@ test-checks: $(SCAN_KIT_CELLS)
 # exceptions are counted at slow with the partition and the SRAMs as their Liberty views, as sign-off
 # times the chip. Each case analysis is then left out once, to show what it hides.
 TIMING_RUN ?= $(CHECK_CHIP_SIGNOFF)
-TIMING_LANES_VIEWS ?= build/lrp_lanes
+TIMING_LANES_VIEWS ?= $(LANES)
 TIMING_OUT := $(CHECKS)/timing
 
 # mode, SDC lines left out, parasitics in place of the run's
@@ -473,8 +478,8 @@ test-timing-records:
 # grounded net, and timed with the fill in every mode at both corners. The chip's macros, the partition
 # among them, are their Liberty views. Each session writes the same two SPEF files of its level.
 FILL_TIMING_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-FILL_TIMING_CHIP_DB ?= build/lrp_chip/6_final.odb
-FILL_TIMING_LANES_DB ?= build/lrp_lanes/6_fill.odb
+FILL_TIMING_CHIP_DB ?= $(CHIP)/6_final.odb
+FILL_TIMING_LANES_DB ?= $(LANES)/6_fill.odb
 FILL_TIMING_MODES ?= func shift capture
 FILL_TIMING_OUT := $(CHECKS)/fill
 CHECK_TARGETS += $(call all_grades,check-fill-timing)
@@ -504,7 +509,7 @@ check-fill-timing:
 test-checks: test-fill-timing
 test-fill-timing:
 	mkdir -p $(CHECKS)/tests $(CHECKS)/tests/fill
-	$(call expect_fail,$(call fill_timing,lrp_chip,build/lrp_chip/6_eco.odb,func,slow) \
+	$(call expect_fail,$(call fill_timing,lrp_chip,$(CHIP)/6_eco.odb,func,slow) \
 	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_unfilled)
 	$(call expect_fail,$(call fill_timing,lrp_chip,$(CHECKS)/tests/missing.odb,func,slow) \
 	  $(PNR_RUN) scripts/fill_timing.tcl,fill_timing_missing_db)
@@ -906,7 +911,7 @@ $(addprefix check-scan-eco-,$(ECO_LAYOUT_NAMES)): check-scan-eco-%: $(SCAN_KIT_C
 $(addprefix check-x-eco-,$(ECO_LAYOUT_NAMES)): check-x-eco-%: $(SCAN_KIT_CELLS)
 	status=0; \
 	( $(call x_check,eco_$*_rtl,$(wildcard $(ECO_LAYOUTS)/$*/rtl/*.v)) ) || status=1; \
-	( $(call x_check,eco_$*_synth,$(ECO_LAYOUTS)/$*/1_synth.v build/lrp_lanes/1_synth.v rtl/lrp_ptmon.v) ) || status=1; \
+	( $(call x_check,eco_$*_synth,$(ECO_LAYOUTS)/$*/1_synth.v $(LANES)/1_synth.v rtl/lrp_ptmon.v) ) || status=1; \
 	( $(call x_check,eco_$*_layout,$(ECO_LAYOUTS)/$*/6_final.v $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v) ) || status=1; \
 	exit $$status
 
@@ -974,7 +979,9 @@ eco_expect_fail = if ( $(2) ) > $(CHECKS)/tests/$(1).log 2>&1; then \
   fi
 
 .PHONY: test-eco-layout
+ifeq ($(DERIVATIVE),)
 test-checks: test-eco-layout
+endif
 test-eco-layout: $(SCAN_KIT_CELLS) $(eco_test_folder)/6_final.def
 	rm -rf $(ECO_LAYOUT_TESTS)
 	mkdir -p $(ECO_LAYOUT_TESTS)/x_check
@@ -983,7 +990,7 @@ test-eco-layout: $(SCAN_KIT_CELLS) $(eco_test_folder)/6_final.def
 	! cmp -s $(eco_test_folder)/6_final.v $(ECO_LAYOUT_TESTS)/clear_ungated.v
 	$(call eco_expect_fail,eco_scan_clear_ungated,$(call scan_eco,test_eco_clear_ungated,$(ECO_LAYOUT_TESTS)/clear_ungated.v,1),\
 	  scan_shift unknown sources: [0-9]* pins of their fan-out unknown)
-	$(call eco_expect_fail,eco_scan_release_netlist,$(call scan_eco,test_eco_release_netlist,build/lrp_chip/6_final.v,1),\
+	$(call eco_expect_fail,eco_scan_release_netlist,$(call scan_eco,test_eco_release_netlist,$(CHIP)/6_final.v,1),\
 	  0 flops on no chain drive logic)
 	sed '/irq <= 1.b0;/d' $(eco_test_folder)/rtl/lrp_reg_file.v > $(ECO_LAYOUT_TESTS)/x_check/lrp_reg_file.v
 	! cmp -s $(eco_test_folder)/rtl/lrp_reg_file.v $(ECO_LAYOUT_TESTS)/x_check/lrp_reg_file.v

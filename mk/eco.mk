@@ -63,9 +63,9 @@ $(ECO)/%/6_final.v $(ECO)/%/6_final.odb: $(ECO)/%/6_final.def ;
 
 # GDS
 # The chip's own merge, seal ring and Activ and GatPoly fill, on the ECO'd DEF
-$(ECO)/%/6_merged.gds: $(ECO)/%/6_final.def flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
+$(ECO)/%/6_merged.gds: $(ECO)/%/6_final.def flow/lrp_chip/gds.py $(LANES)/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$< -rd top=lrp_chip \
-	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
+	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=$(LANES)/6_final.gds \
 	  -rd keepout_cells=lrp_ptmon -rd out_file=$@ 2>&1 | tee $(ECO)/$*/logs/6_merged.log
 
 $(ECO)/%/6_sealed.gds: $(ECO)/%/6_merged.gds
@@ -107,7 +107,7 @@ $(addprefix eco-,$(ECO_NAMES)): eco-%: $(ECO)/%/base_layers.log $(ECO)/%/equiv_s
 # bench seeing the change. The netlist runs are functional (no delays), with the kit's models.
 ECO_BENCH_TESTS ?= registers
 ECO_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+  $(addsuffix .v,$(CHIP_SRAMS)))
 ECO_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(ECO_SRAM_MODELS)
 
 # A fix whose change shows in more than REVISION runs the release's RTL with the release's REVISION, so

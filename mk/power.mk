@@ -1,11 +1,11 @@
 # WORKLOAD POWER BY LEVEL, UNIT AND COMPONENT
 # Reads each level's sign-off run with its power check, the final netlists and a VCD of the workload on
 # the RTL. Point the variables at a later release's runs to redo it.
-POWER := build/power
-POWER_CHIP_SIGNOFF ?= build/signoff/lrp_chip
-POWER_LANES_SIGNOFF ?= build/signoff/lrp_lanes
-POWER_CHIP_NETLIST ?= build/lrp_chip/6_final.v
-POWER_LANES_NETLIST ?= build/lrp_lanes/6_fill.v
+POWER := build/power$(LEVEL_SUFFIX)
+POWER_CHIP_SIGNOFF ?= build/signoff/$(CHIP_LEVEL)
+POWER_LANES_SIGNOFF ?= build/signoff/$(LANES_LEVEL)
+POWER_CHIP_NETLIST ?= $(CHIP)/6_final.v
+POWER_LANES_NETLIST ?= $(LANES)/6_fill.v
 POWER_VCD ?= $(POWER)/workload.vcd
 POWER_TEST ?= workload
 POWER_RUN_NAME ?= the sign-off power runs in $(POWER_CHIP_SIGNOFF) and $(POWER_LANES_SIGNOFF)
@@ -14,7 +14,7 @@ POWER_FRAGMENT ?= $(POWER)/breakdown.rst
 POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 POWER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-  RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_512x32_c2_bm_bist.v RM_IHPSG13_1P_256x16_c2_bm_bist.v)
+  $(addsuffix .v,$(CHIP_SRAMS)))
 POWER_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(POWER_SRAM_MODELS) $(SCAN_IO_MODELS)
 
 # WORKLOAD ACTIVITY

@@ -5,14 +5,14 @@
 # (Speed grades).
 SKEW_SIGNOFF ?= build/signoff/lrp_chip-150mhz
 SKEW_PERIOD ?= 6.667
-SKEW_DATABASE ?= build/lrp_chip/6_final
+SKEW_DATABASE ?= $(CHIP)/6_final
 SKEW_LEADS ?= *score_bank* 1.0 *ts_bank* 0.7 *u_weight* 0.0
-SKEW_OUT := build/checks/sram_skew
+SKEW_OUT := $(CHECKS)/sram_skew
 CHECK_TARGETS += check-sram-skew
 
 # corner, parasitics folder, targets, log
 sram_skew = env CLK_PERIOD=$(SKEW_PERIOD) SIGNOFF_MODE=func FLOW_CORNER=$(1) FLOW_SDC=constraints/lrp_chip.sdc FLOW_IN=$(SKEW_DATABASE) \
-  LANES_LEF=build/lrp_lanes/lrp_lanes.lef LANES_LIB=build/lrp_lanes/lrp_lanes_CORNER.lib CHECK_PARASITICS=$(2) \
+  LANES_LEF=$(LANES)/lrp_lanes.lef LANES_LIB=$(LANES)/lrp_lanes_CORNER.lib CHECK_PARASITICS=$(2) \
   CHECK_LEADS="$(3)" $(PNR_RUN) scripts/sram_skew.tcl > $(4) 2>&1; \
   status=$$?; grep -v '^\[\|^read \|^generated' $(4) | grep -E '^(PASS|FAIL|bank|u_core)'; \
   grep -qE '^(PASS|FAIL)' $(4) || echo "FAIL sram_skew $(1): no verdict (see $(4))"; \

@@ -15,10 +15,10 @@ CHECK_TARGETS += check-spares
 check-spares:
 	mkdir -p $(CHECKS)
 	status=0; \
-	$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF),--csv build/lrp_lanes/spares.csv) \
+	$(call check_spares,lrp_lanes,$(LANES)/3_place.def,$(CHECK_LANES_DEF),--csv $(LANES)/spares.csv) \
 	  || status=1; \
-	$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,build/lrp_lanes/6_fill.def) || status=1; \
-	$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECK_CHIP_DEF),--csv build/lrp_chip/spares.csv) \
+	$(call check_spares,lrp_lanes,$(LANES)/3_place.def,$(LANES)/6_fill.def) || status=1; \
+	$(call check_spares,lrp_chip,$(CHIP)/4_cts.def,$(CHECK_CHIP_DEF),--csv $(CHIP)/spares.csv) \
 	  || status=1; \
 	exit $$status
 
@@ -30,14 +30,14 @@ test-checks: test-spares
 test-spares:
 	mkdir -p $(CHECKS)/tests
 	awk '$$2 == "spare_000_nand" { $$7 += 480 } { print }' $(CHECK_LANES_DEF) > $(CHECKS)/tests/spare_moved.def
-	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECKS)/tests/spare_moved.def),spares_moved)
+	$(call expect_fail,$(call check_spares,lrp_lanes,$(LANES)/3_place.def,$(CHECKS)/tests/spare_moved.def),spares_moved)
 	sed -e 's/ ( spare_000_nand A )//' -e 's/^\( *- spare_001_low \)/\1( spare_000_nand A ) /' $(CHECK_CHIP_DEF) \
 	  > $(CHECKS)/tests/spare_rewired.def
-	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/spare_rewired.def) \
+	$(call expect_fail,$(call check_spares,lrp_chip,$(CHIP)/4_cts.def,$(CHECKS)/tests/spare_rewired.def) \
 	  --share 0 100 --reach 1000,spares_rewired)
-	$(call expect_fail,$(call check_spares,lrp_chip,build/lrp_chip/4_cts.def,$(CHECKS)/tests/missing.def),spares_missing_def)
-	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
-	$(call expect_fail,$(call check_spares,lrp_lanes,build/lrp_lanes/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)
+	$(call expect_fail,$(call check_spares,lrp_chip,$(CHIP)/4_cts.def,$(CHECKS)/tests/missing.def),spares_missing_def)
+	$(call expect_fail,$(call check_spares,lrp_lanes,$(LANES)/3_place.def,$(CHECK_LANES_DEF)) --share 2.0 3.0,spares_share_low)
+	$(call expect_fail,$(call check_spares,lrp_lanes,$(LANES)/3_place.def,$(CHECK_LANES_DEF)) --reach 80,spares_reach_short)
 	awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_and_or$$/ { skip = 1 } !skip { print } /;/ { skip = 0 }' $(CHECK_CHIP_DEF) \
 	  > $(CHECKS)/tests/spare_no_and_or.def
 	$(call expect_fail,$(call check_spares,lrp_chip,$(CHECKS)/tests/spare_no_and_or.def,$(CHECKS)/tests/spare_no_and_or.def),spares_kind_missing)
@@ -53,8 +53,8 @@ spare_map = $(PYTHON_EXE) scripts/spare_map.py --level $(1) --def $(2) --lef $(C
 
 .PHONY: spare-maps
 spare-maps:
-	$(call spare_map,lrp_chip,build/lrp_chip/6_final.def,doc/images/lrp_chip_spares.png)
-	$(call spare_map,lrp_lanes,build/lrp_lanes/6_final.def,doc/images/lrp_lanes_spares.png)
+	$(call spare_map,lrp_chip,$(CHIP)/6_final.def,doc/images/lrp_chip_spares.png)
+	$(call spare_map,lrp_lanes,$(LANES)/6_final.def,doc/images/lrp_lanes_spares.png)
 
 # A missing DEF, and the partition with its spares renamed, so that it holds none
 .PHONY: test-spare-maps

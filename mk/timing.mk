@@ -7,16 +7,16 @@ TIMING_SIGNOFF ?= build/signoff/$(GRADE_CHIP_RUN)
 TIMING_LANES_SIGNOFF ?= build/signoff/$(GRADE_LANES_RUN)
 TIMING_RUN_NAME ?=
 TIMING_COMMIT ?= $(shell git rev-parse --short HEAD)
-TIMING_DATABASE ?= build/lrp_chip/6_final
+TIMING_DATABASE ?= $(CHIP)/6_final
 TIMING_DOC ?= doc/timing_groups$(GRADE_FILE).rst
-TIMING_TABLES := build/timing_groups$(GRADE_FILE)
+TIMING_TABLES := build/timing_groups$(LEVEL_SUFFIX)$(GRADE_FILE)
 TIMING_MODES := func shift capture
 TIMING_CORNERS := slow fast
 
 # mode, corner, constraints, folder, parasitics
 timing_session = env CLK_PERIOD=$(GRADE_PERIOD) TIMING_PERIOD=$(GRADE_PERIOD) TIMING_GRADE=$(GRADE) \
   TIMING_STEP=paths SIGNOFF_MODE=$(1) FLOW_CORNER=$(2) FLOW_SDC=$(3) FLOW_IN=$(TIMING_DATABASE) \
-  LANES_LEF=build/lrp_lanes/lrp_lanes.lef LANES_LIB=build/lrp_lanes/lrp_lanes_CORNER.lib \
+  LANES_LEF=$(LANES)/lrp_lanes.lef LANES_LIB=$(LANES)/lrp_lanes_CORNER.lib \
   TIMING_PARASITICS=$(5) TIMING_OUT=$(4)/$(1)_$(2).tsv \
   $(PNR_RUN) scripts/timing_groups.tcl > $(4)/$(1)_$(2).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL)' $(4)/$(1)_$(2).log; \
@@ -55,7 +55,7 @@ timing-groups-grade:
 
 # The script must fail where a group has no path: TS_CLK made a virtual clock leaves its group empty,
 # and a folder without parasitics leaves nothing to time.
-TIMING_TESTS := build/checks/timing_groups
+TIMING_TESTS := $(CHECKS)/timing_groups
 
 # name, constraints, parasitics folder, the line that the failure prints
 timing_expect_fail = if ( $(call timing_session,func,slow,$(2),$(TIMING_TESTS)/$(1),$(3)) ) \

@@ -1,30 +1,31 @@
 # CHIP
 # Stages of lrp_chip, each from the previous stage's database. The partition is a macro with the abstract,
 # timing views and routed DEF of its own flow.
-CHIP := build/lrp_chip
 CHIP_SDC := constraints/lrp_chip.sdc
 CHIP_LOGS := $(CHIP)/logs
 CHIP_RTL := $(wildcard rtl/*.v)
 CHIP_SCRIPTS := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl \
-  flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/area.tcl
+  flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/area.tcl$(if $(DERIVATIVE_SETTINGS), $(DERIVATIVE_SETTINGS))
 CHIP_VIEWS := views/lrp_ptmon.lef views/lrp_ptmon_slow.lib views/lrp_ptmon_typ.lib views/lrp_ptmon_fast.lib
 
-CHIP_LANES_LEF := build/lrp_lanes/lrp_lanes.lef
-CHIP_LANES_LIB := build/lrp_lanes/lrp_lanes_CORNER.lib
-CHIP_LANES_DEF := build/lrp_lanes/6_final.def
-CHIP_LANES_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,build/lrp_lanes/lrp_lanes_$(corner).lib)
+CHIP_LANES_LEF := $(LANES)/lrp_lanes.lef
+CHIP_LANES_LIB := $(LANES)/lrp_lanes_CORNER.lib
+CHIP_LANES_DEF := $(LANES)/6_final.def
+CHIP_LANES_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(LANES)/lrp_lanes_$(corner).lib)
 CHIP_LANES_VIEWS := $(CHIP_LANES_LEF) $(CHIP_LANES_LIBS) $(CHIP_LANES_DEF)
 
 # Synthesis keeps the partition and the monitor as instances and maps to the macros' Liberty. The analog
 # pad's Liberty has no usable delays, so it is kept as an instance too, declared by a port-only module
 # taken from the kit's pad models at build time.
+CHIP_SRAMS := $(TIMESTAMP_SRAM) RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 CHIP_SYNTH_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-  $(foreach m,512x16 512x32 256x16,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(m)_c2_bm_bist_slow_1p08V_125C.lib) \
+  $(foreach m,$(CHIP_SRAMS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib) \
   views/lrp_ptmon_slow.lib
 CHIP_SYNTH_BLACKBOX := lrp_lanes lrp_ptmon sg13g2_IOPadAnalog
 CHIP_PAD_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v
 
 chip_synth_inputs := $(CHIP_RTL) $(CHIP_SDC) $(CHIP_VIEWS) flow/common/platform.tcl tools/synth.tcl tools/tools.mk
+chip_synth_values := $(RTL_DEFINES)
 chip_floorplan_inputs := $(CHIP)/1_synth.v $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS) \
   flow/lrp_chip/floorplan.tcl flow/lrp_chip/scan.tcl flow/lrp_chip/macros.tcl flow/lrp_chip/pad_ring.tcl \
   flow/lrp_chip/pdn.tcl
@@ -65,7 +66,7 @@ $(CHIP)/1_synth.v: $(CHIP)/hash/synth $(CHIP)/analog_pad.v
 	mkdir -p $(CHIP_LOGS) $(CHIP)/synth
 	$(LAYOUT_ENV) SYNTH_TOP=lrp_chip SYNTH_RTL="$(CHIP_RTL) $(CHIP)/analog_pad.v" SYNTH_SDC=$(CHIP_SDC) SYNTH_KEEP="" SYNTH_RESET=RST_N \
 	  SYNTH_LIBS="$(CHIP_SYNTH_LIBS)" SYNTH_BLACKBOX="$(CHIP_SYNTH_BLACKBOX)" \
-	  SYNTH_SEPARATOR=/ \
+	  SYNTH_SEPARATOR=/ $(if $(RTL_DEFINES),SYNTH_DEFINES="$(RTL_DEFINES)" )\
 	  SYNTH_OUT=$(CHIP)/synth \
 	  THREADS=$(THREADS) $(SYNTH_RUN) 2>&1 | tee $(CHIP_LOGS)/1_synth.log > /dev/null
 	cp $(CHIP)/synth/lrp_chip.v $@
@@ -110,7 +111,6 @@ $(CHIP)/6_eco.def $(CHIP)/6_eco.v: $(CHIP)/6_eco.odb ;
 # without layout, and its keep-out gets no fill.
 CHIP_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 CHIP_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-CHIP_SRAMS := RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 CHIP_GDS_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_tech.lef $(CHIP_PLATFORM)/lef/sg13g2_stdcell.lef \
   $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef \
   $(foreach m,$(CHIP_SRAMS),$(CHIP_SRAM_VIEWS)/lef/$(m).lef) views/lrp_ptmon.lef $(CHIP_LANES_LEF)
@@ -144,9 +144,9 @@ $(CHIP)/6_final.odb: $(CHIP)/hash/fill
 
 $(CHIP)/6_final.def $(CHIP)/6_final.v: $(CHIP)/6_final.odb ;
 
-$(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py build/lrp_lanes/6_final.gds
+$(CHIP)/6_merged.gds: $(CHIP)/6_final.odb flow/lrp_chip/gds.py $(LANES)/6_final.gds
 	GDS_EMPTY_CELLS=lrp_ptmon $(KLAYOUT) -zz -r flow/lrp_chip/gds.py -rd def_file=$(CHIP)/6_final.def -rd top=lrp_chip \
-	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=build/lrp_lanes/6_final.gds \
+	  -rd lefs="$(CHIP_GDS_LEFS)" -rd gds_files="$(CHIP_GDS_CELLS)" -rd partition_gds=$(LANES)/6_final.gds \
 	  -rd keepout_cells=lrp_ptmon -rd out_file=$@ 2>&1 \
 	  | tee $(CHIP_LOGS)/6_merged.log
 
@@ -171,7 +171,7 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lr
 
 # The early sign-off reads the placed DEF: constraints in every mode and corner, without parasitics.
 early-chip: $(CHIP)/3_place.def
-	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/3_place.def
+	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --early $(CHIP)/3_place.def
 
 doc/images/lrp_chip_placed.png: $(CHIP)/3_place.odb flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
@@ -201,13 +201,13 @@ image-chip: doc/images/lrp_chip_placed.png doc/images/lrp_chip.png
 # which writes a SPEF for every corner, and the chip's Liberty is timed on them. The partition's abstract
 # and Liberty are the views that the chip was built and signed off with. A missing run is made here,
 # and a run that judged other files than the checkout and build now hold stops the manifest.
-HANDOFF := build/handoff
-HANDOFF_CHIP_SIGNOFF ?= build/signoff/lrp_chip
-HANDOFF_LANES_SIGNOFF ?= build/signoff/lrp_lanes
+HANDOFF := build/handoff$(LEVEL_SUFFIX)
+HANDOFF_CHIP_SIGNOFF ?= build/signoff/$(CHIP_LEVEL)
+HANDOFF_LANES_SIGNOFF ?= build/signoff/$(LANES_LEVEL)
 HANDOFF_CORNERS := slow typical fast
 HANDOFF_MODES := func shift capture
 handoff_corner_names := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-HANDOFF_LANES := build/lrp_lanes
+HANDOFF_LANES := $(LANES)
 HANDOFF_LANES_SDC := constraints/lrp_lanes.sdc
 # The 150 MHz grade's constraints, written beside the 120 MHz ones
 HANDOFF_FAST_GRADE := CLK_PERIOD=6.667 HANDOFF_GRADE=150mhz
@@ -330,7 +330,7 @@ check-spare-tables: $(SPARE_CHIP_DEF) $(SPARE_LANES_DEF)
 
 # The tables must fail on a tie cell moved, a revision bit moved to its other tie by metal, a spare of
 # the wrong master and a wrapper without its tie-high cell.
-SPARE_TESTS := build/checks/spare_tables
+SPARE_TESTS := build/checks$(LEVEL_SUFFIX)/spare_tables
 spare_bit_zero := u_metal_bit_0\\\/u_tie_
 
 # command, name, the line that the failure prints
@@ -377,7 +377,7 @@ check-pads: $(PADS_DEF)
 
 # Each check of the hand-off must fail on a bad input: a pad moved in the DEF, a view that is not the
 # one that sign-off judged, a sign-off run of another GDS, and corner parasitics that miss routed nets.
-HANDOFF_TESTS := build/checks/handoff
+HANDOFF_TESTS := build/checks$(LEVEL_SUFFIX)/handoff
 
 # command, name, the line that the failure prints
 handoff_expect_fail = if ( $(1) ) > $(HANDOFF_TESTS)/$(2).log 2>&1; then \
@@ -409,5 +409,5 @@ test-handoff: $(PADS_DEF) $(HANDOFF)/manifest.tsv test-spare-tables
 # The partition is signed off first, then the chip.
 signoff-chip: signoff-lanes $(CHIP)/1_synth.v $(CHIP)/6_final.def $(CHIP)/6_final.gds
 	mkdir -p $(CHIP_LOGS)
-	$(call signoff_grades,lrp_chip,$(CHIP_LOGS))
+	$(call signoff_grades,$(CHIP_LEVEL),$(CHIP_LOGS))
 signoff: signoff-chip

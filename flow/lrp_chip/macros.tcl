@@ -88,7 +88,7 @@ lassign [place_at $lanes $lanes_x $lanes_y R0] lanes_x lanes_y
 # TIMESTAMP BANKS
 # A 2 x 2 group west of the partition, centred on its broadcast pins, with pins facing the channel that
 # holds the bank output registers and the broadcast select.
-set banks [masters_like $block RM_IHPSG13_1P_512x16*]
+set banks [masters_like $block $timestamp_sram]
 lassign [size_of [lindex $banks 0]] bank_w bank_h
 lassign [pin_centre $lanes bc_*] - broadcast_y
 set group_x [expr {$lanes_x - $channel - 2 * $bank_w - $channel}]

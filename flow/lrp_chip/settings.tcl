@@ -110,3 +110,9 @@ set layer_adjustment {Metal2 0.5 Metal3 0.4 Metal4 0.15 Metal5 0.15}
 # The routed database is repaired again when hold falls under the target at either corner's extraction.
 set eco_hold_target 0.08
 set eco_hold_margin 0.1
+
+# DERIVATIVE
+# A derivative's own values replace those above.
+if {[info exists ::env(FLOW_DERIVATIVE_SETTINGS)]} {
+  source $::env(FLOW_DERIVATIVE_SETTINGS)
+}
