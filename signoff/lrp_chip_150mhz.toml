@@ -6,6 +6,14 @@ include = ["signoff/lrp_chip.limits.toml", "signoff/lrp_chip_common.toml"]
 name = "lrp_chip-150mhz"
 design = "designs/lrp_chip_150mhz.json"
 
+[files]
+synth = "build/lrp_chip/1_synth.v"
+def = "build/lrp_chip/6_final.def"
+gds = "build/lrp_chip/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 [[macro]]
 name = "lrp_lanes"
 lef = "build/lrp_lanes/lrp_lanes.lef"

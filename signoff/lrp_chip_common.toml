@@ -1,14 +1,10 @@
-# The part of the chip's sign-off configuration that both speed grades share: the layout, corners,
-# macros, pads, crossings and structure. Each grade's configuration includes it beside the
-# specification's limits and adds its bench design, the partition's run of the same grade and its modes.
+# The part of the chip's sign-off configuration that both speed grades and the derivative share: the
+# corners, macros, pads, crossings and structure. Each configuration includes it beside the
+# specification's limits and adds its build files, its bench design, its timestamp SRAM, the
+# partition's run of the same grade and its modes.
 # Every time-out at four times its default, for the flat chip with its pad ring and partition. The
 # mutant proofs keep their own 20 s limit at any patience (tried at 30 in runs/mutant-survivors-1.rst).
 patience = 4
-
-[files]
-synth = "build/lrp_chip/1_synth.v"
-def = "build/lrp_chip/6_final.def"
-gds = "build/lrp_chip/6_final.gds"
 
 # BENCHES
 # The capture-mode reset bench came first, while the chip's own bench was locked. The own bench now
@@ -34,9 +30,6 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -5,6 +5,14 @@ include = ["signoff/lrp_lanes.limits.toml", "signoff/lrp_lanes_common.toml"]
 name = "lrp_lanes-150mhz"
 design = "designs/lrp_lanes_150mhz.json"
 
+[files]
+synth = "build/lrp_lanes/1_synth.v"
+def = "build/lrp_lanes/6_final.def"
+gds = "build/lrp_lanes/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lrp_lanes.sdc"]

@@ -1,11 +1,7 @@
-# The part of the partition's sign-off configuration that both speed grades share. Each grade's
-# configuration includes it beside the specification's limits and adds its modes.
+# The part of the partition's sign-off configuration that both speed grades and the derivative share.
+# Each configuration includes it beside the specification's limits and adds its build files, its
+# timestamp SRAM and its modes.
 patience = 2
-
-[files]
-synth = "build/lrp_lanes/1_synth.v"
-def = "build/lrp_lanes/6_final.def"
-gds = "build/lrp_lanes/6_final.gds"
 
 # PORT BUDGETS
 # Shares of the period outside the partition, from the chip's paths to and from its pins.
@@ -71,9 +67,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 [[corner]]
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
