@@ -273,4 +273,20 @@ ci-function:
 ci-early: early-lanes $(CHIP)/1_synth.v
 	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/1_synth.v --out build/signoff/ci_chip_early
 
+# The derivative's part runs in its own build folders and sign-off runs, so it can run beside the
+# released part: the bench at both levels, and the partition through placement with its checks, its
+# early sign-off on the placed DEF and the proof of the placed netlist.
+.PHONY: ci-1k
+ci-1k:
+	$(MAKE) DERIVATIVE=1k ci-derivative
+
+ifneq ($(DERIVATIVE),)
+.PHONY: ci-derivative ci-derivative-function
+ci-derivative: ci-derivative-function ci-lanes early-lanes
+
+ci-derivative-function:
+	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(CHIP_LEVEL)_function
+	$(SIGNOFF) run signoff/$(LANES_LEVEL).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(LANES_LEVEL)_function
+endif
+
 FORCE:
