@@ -24,8 +24,12 @@ LANES_LEVEL := lrp_lanes$(LEVEL_SUFFIX)
 CHIP_LEVEL := lrp_chip$(LEVEL_SUFFIX)
 LANES := build/$(LANES_LEVEL)
 CHIP := build/$(CHIP_LEVEL)
-# The chip's layout sessions of a derivative read its settings after the released ones.
+# Every session of a derivative, layout stages and checks alike, reads its settings after the released
+# ones, and the released design's command lines and environment stay as they were.
 DERIVATIVE_SETTINGS := $(if $(DERIVATIVE),flow/lrp_chip/settings_$(DERIVATIVE).tcl)
+ifneq ($(DERIVATIVE),)
+export FLOW_DERIVATIVE_SETTINGS := $(DERIVATIVE_SETTINGS)
+endif
 
 # SPEED GRADE OF THE LAYOUT
 # One layout of each level serves both speed grades, closed at the faster one's CLK period. The
@@ -33,7 +37,7 @@ DERIVATIVE_SETTINGS := $(if $(DERIVATIVE),flow/lrp_chip/settings_$(DERIVATIVE).t
 # sets it for each grade in its configuration. Every stage's hash holds it, so that a new period reruns
 # the flow from synthesis.
 LAYOUT_PERIOD ?= 6.667
-LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)$(if $(DERIVATIVE_SETTINGS), FLOW_DERIVATIVE_SETTINGS=$(DERIVATIVE_SETTINGS))
+LAYOUT_ENV := CLK_PERIOD=$(LAYOUT_PERIOD)
 -include flow/lrp_chip/chip.mk
 -include mk/checks.mk
 -include mk/antenna.mk

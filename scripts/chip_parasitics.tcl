@@ -5,7 +5,8 @@ read_lef $tech_lef
 read_lef $cell_lef
 read_lef $platform_root/lef/sg13g2_io.lef
 read_lef $platform_root/lef/bondpad_70x70.lef
-foreach master {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+source flow/lrp_chip/srams.tcl
+foreach master $sram_masters {
   read_lef $sram_root/lef/$master.lef
 }
 read_lef views/lrp_ptmon.lef

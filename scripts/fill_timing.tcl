@@ -1,6 +1,6 @@
 source flow/common/platform.tcl
 set sram_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set sram_masters {RM_IHPSG13_1P_512x16_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+source flow/lrp_chip/srams.tcl
 array set io_corner {slow slow_1p08V_3p0V_125C fast fast_1p32V_3p6V_m40C}
 array set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
 

@@ -5,7 +5,7 @@ CHIP_SDC := constraints/lrp_chip.sdc
 CHIP_LOGS := $(CHIP)/logs
 CHIP_RTL := $(wildcard rtl/*.v)
 CHIP_SCRIPTS := flow/common/platform.tcl flow/common/setup.tcl flow/common/timing.tcl flow/common/tracks.tcl \
-  flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/area.tcl$(if $(DERIVATIVE_SETTINGS), $(DERIVATIVE_SETTINGS))
+  flow/lrp_chip/settings.tcl flow/lrp_chip/views.tcl flow/lrp_chip/srams.tcl flow/lrp_chip/area.tcl$(if $(DERIVATIVE_SETTINGS), $(DERIVATIVE_SETTINGS))
 CHIP_VIEWS := views/lrp_ptmon.lef views/lrp_ptmon_slow.lib views/lrp_ptmon_typ.lib views/lrp_ptmon_fast.lib
 
 CHIP_LANES_LEF := $(LANES)/lrp_lanes.lef

@@ -5,12 +5,7 @@
 set io_lef $platform_root/lef/sg13g2_io.lef
 set bond_lef $platform_root/lef/bondpad_70x70.lef
 set sram_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# The timestamp banks' master is the derivative's where one is built.
-set timestamp_sram RM_IHPSG13_1P_512x16_c2_bm_bist
-if {[info exists ::env(FLOW_DERIVATIVE_SETTINGS)]} {
-  source $::env(FLOW_DERIVATIVE_SETTINGS)
-}
-set sram_masters [list $timestamp_sram RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist]
+source flow/lrp_chip/srams.tcl
 array set io_corner {slow slow_1p08V_3p0V_125C typical typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C}
 array set sram_corner {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m55C}
 array set view_corner {slow slow typical typ fast fast}
