@@ -14,6 +14,10 @@ process and temperature monitor) and one hardened partition ``lrp_lanes`` (the
 lane array). What is seen at the ports and registers is specified in the
 interface specification.
 
+A derivative, ``lrp_chip_1k``, stores 1,024 timestamp words per pixel instead of
+512. It is built from the same sources with other parameters and memories, and
+its section at the end of this plan gives every difference.
+
 Algorithm
 ---------
 
@@ -1906,6 +1910,9 @@ The SDC clock names are CLK, TS_CLK, SCLK, RES_CLK_DIV and RES_CLK at the chip,
 and CLK on port ``clk`` in the partition. The mode names are func, shift and
 capture at both levels.
 
+The derivative's levels, ``lrp_lanes_1k`` and ``lrp_chip_1k``, are listed with
+the derivative (Levels and builds).
+
 Verification
 ------------
 
@@ -1989,3 +1996,472 @@ the cost of pixels shorter than ``T_min`` (checks-short-pixels), and the
 antenna rules of both levels' GDS under a stricter copy of the kit's antenna
 deck (antenna-strict-1). Each was seen to fail on a bad input, as its record
 or its failure test shows.
+
+Derivative with 1,024 words per pixel
+-------------------------------------
+
+``lrp_chip_1k`` is a second design built from the same RTL, constraints and
+flow scripts as the released chip. It stores up to 1,024 timestamp words per
+pixel in four larger timestamp banks, and it carries the counter clear in its
+RTL. Its levels are ``lrp_lanes_1k`` and ``lrp_chip_1k``. The released design
+keeps its parameters as the defaults and still builds release 1.5 byte for
+byte. Whatever this section does not mention is as in the rest of the plan.
+
+Nothing of the derivative had been built or run when this section was
+written. Its figures are derived from the released runs named with them and
+from the kit's SRAM views, and they stand as estimates until the derivative's
+own runs replace them.
+
+Why 1,024 words
+~~~~~~~~~~~~~~~
+
+In daylight and on pixels with a high background, a pixel brings more than
+512 words. The released chip stores the first 512 and drops every later word,
+signal words among them, so the estimate works from part of the pixel's
+returns, and CNT_CAP counts hundreds of words a pixel until it saturates.
+Storing 1,024 words keeps those words for the passes. The pass count does not
+change, so the cost is time per pixel, which grows with the words stored.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 32 38
+
+   * - item
+     - released design
+     - derivative
+   * - words stored per pixel
+     - 512
+     - 1,024, the excess counted in CNT_CAP as before
+   * - timestamp banks
+     - 4 x RM_IHPSG13_1P_512x16_c2_bm_bist, 236.8 x 191.34 um
+     - 4 x RM_IHPSG13_1P_1024x16_c2_bm_bist, 236.8 x 336.46 um
+   * - timestamp bank clock to output at slow
+     - 6.25 to 6.39 ns
+     - 7.12 to 7.25 ns, 0.87 ns later
+   * - counter clear
+     - metal revision 2 only, through the counters' asynchronous resets
+     - CTRL bit 1 in the RTL, a synchronous clear that scan tests
+   * - REVISION
+     - 0x0400, 0x0401, 0x0402
+     - 0x0500
+   * - sign-off grades
+     - 120 and 150 MHz
+     - 120 MHz only
+   * - layout closed at
+     - 6.667 ns
+     - 8.333 ns
+
+The bank timing is that of the kit's SRAM views (slow Liberty, read data after
+the clock at the smallest clock transition, over the table's loads). The
+record's layout changes with the word count and is given in the interface
+specification (Derivative lrp_chip_1k).
+
+Unchanged are the pads and bond map, the clocks, modes and port budgets, the
+20 lanes and their passes (52 coarse and 4 fine), the 7-cycle path from a bank
+read to the accumulators, the score banks, the weight SRAM, the keep-out, the
+IR drop split and the clock insertion budget.
+
+Widths and ranges
+~~~~~~~~~~~~~~~~~
+
+The top parameter ``WORDS`` sets every width that follows from the word count.
+The derived widths are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - quantity
+     - width
+     - released
+     - derivative
+     - range in the derivative
+   * - timestamp bank address
+     - log2(WORDS)
+     - 9
+     - 10
+     - 0 to 1,023
+   * - word count
+     - log2(WORDS) + 1
+     - 10
+     - 11
+     - 0 to 1,024
+   * - score and accumulator
+     - 16 + log2(WORDS)
+     - 25
+     - 26
+     - 0 to 67,107,840
+   * - weighted count ``sum(n[p]*K[p])``
+     - log2(WORDS) + 8
+     - 17
+     - 18
+     - 0 to 261,120
+   * - background level ``B``
+     - log2(WORDS)
+     - 9
+     - 10
+     - 0 to 1,020
+
+The largest score is 1,024 x 65,535 = 67,107,840, which is below
+2^26 = 67,108,864, so 26 bits hold every score without overflow. With at most
+1,024 stored words and ``K[p]`` at most 255, ``B`` is at most
+1,024 x 255 >> 8 = 1,020. As in the released design, neither needs saturation
+logic. Thresholds from 510 to 1,019 can now be passed, and one of 1,020 or more
+never is.
+
+These stay as they are:
+
+- The candidate index is 10 bits, since the coarse grid keeps its 1,024
+  candidates whatever the word count.
+- A score bank keeps its 9-bit address and 32-bit word, which holds the 26-bit
+  score.
+- The weight SRAM, its 16 tables and their 16-bit entries are unchanged.
+- Of the partition's ports only ``sc_even`` and ``sc_odd`` change, to 26 bits.
+
+Throughput
+~~~~~~~~~~
+
+The pass count stays at 56, so a pixel of ``T`` words still costs at most
+``56 * T + 200`` CLK cycles. The derivative's limits hold two figures of the
+bench to it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 26 36
+
+   * - ``T``
+     - bound (CLK cycles)
+     - goal
+     - measured from
+   * - 256
+     - 56 x 256 + 200 = 14,536
+     - ``bench_pixel_cycles``
+     - ``FIGURE pixel_cycles N`` of the workload run
+   * - 1,024
+     - 56 x 1,024 + 200 = 57,544
+     - ``bench_pixel_cycles_1024``
+     - ``FIGURE pixel_cycles_1024 N`` of a sustained workload of 1,024-word
+       pixels
+
+At 120 MHz a 1,024-word pixel takes about 480 us. The fixed costs of the
+schedule do not depend on the word count, so ``T_min`` and the cost of short
+pixels are those derived above.
+
+A record can wait longer. When the next pixel waits for its coarse passes, the
+fine passes of pixel n, and with them its record, follow the 52 coarse passes
+of n+1. Behind a 1,024-word pixel that is up to 52 x 1,024 = 53,248 CLK cycles
+beyond the pixel's own cost.
+
+Outline
+~~~~~~~
+
+The derivative's outline follows the released chip's rule. The die is the
+larger of the pad-limited die and the die that 52% utilization needs with the
+keep-out, rounded up to 10 um, from the cell and macro area of the chip's
+netlist after the scan swap. We expect it near 2.42 mm, from the released
+derivation with the four taller banks in place of the released ones:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - released (chip-place-4)
+     - derivative, expected
+   * - timestamp banks
+     - 4 x 236.8 x 191.34 = 181,237 um²
+     - 4 x 236.8 x 336.46 = 318,695 um²
+   * - cell and macro area after the scan swap
+     - 1,286,378 um²
+     - 1,286,378 + 137,458 = 1,423,836 um²
+   * - core, ``sqrt(area / 0.52 + 160,000)``
+     - 1,623 um
+     - 1,702 um
+   * - die, core + 2 x 355 um
+     - 2,333 um, rounded up to 2,340 um
+     - 2,412 um, rounded up to 2,420 um
+   * - core in the outline
+     - 1,629.6 um
+     - 1,709.8 um on the site grid
+   * - pad-limited die
+     - 2,250 um
+     - 2,250 um
+
+The expected figure keeps every other cell of the released derivation. The
+26-bit accumulators and score registers of the 20 lanes and the wider counts
+add an estimated few thousand um², which does not move it, since a die of
+2,420 um serves cell and macro areas from 1,419,600 to 1,437,332 um². The logic
+has changed since the netlist of chip-place-4, so the derivative's own
+synthesis can move the figure by a step of 10 um either way, and the
+pad-limited 2,250 um stays the floor. The figure is fixed at the derivative's
+RTL freeze from its first synthesis after the scan swap, and its die-area goal
+then joins the derivative's locked limits.
+
+The pads keep their order and bond map. The pad ring spreads each side's pads
+with equal gaps, so on the larger die the gaps grow and no pad changes side.
+
+Floorplan
+~~~~~~~~~
+
+The macro script (``flow/lrp_chip/macros.tcl``) finds every macro by query and
+derives each place from the macro sizes, the core and the channel widths, so
+the derivative's floorplan is the same script with the 1024x16 banks in place
+of the 512x16 banks. The
+timestamp group becomes 2 x 236.8 + 40 = 514 um wide and
+2 x 336.46 + 97 = 770 um high, with the 97 um pin channel between its rows.
+The upper pair stays R0 and the lower pair MX, so all bank pins face the shared
+channel that holds the S1 registers and the bank select, and the group stays
+centred on the partition's ``bc_*`` pins. The kit's LEF puts the signal pins of
+the 1024x16 bank along its lower edge over the same span as the 512x16's, so
+the channel's layout does not change. The score group, the partition, the
+weight SRAM and the bands keep their relations to the pads and to the data
+flow.
+
+The places below are worked from the script's rules by hand with the kit's LEF
+sizes, on a 2,420 um die (core 1,709.8 um from 355.2 um). The same working
+gives the released places of the routed chip within a micron.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - block
+     - released (6_final of 3f338ba)
+     - derivative, worked
+   * - keep-out
+     - x 1,230 to 1,630, y 1,229 to 1,630
+     - x 1,310 to 1,710, y 1,309 to 1,709
+   * - score banks
+     - x 316 to 1,190, y 1,149 to 1,630
+     - x 396 to 1,270, y 1,229 to 1,709
+   * - ``u_lanes``
+     - x 709 to 1,509, y 310 to 1,110
+     - x 790 to 1,590, y 389 to 1,189
+   * - timestamp banks
+     - x 156 to 669, y 424 to 902
+     - x 236 to 750, y 359 to 1,129
+   * - weight SRAM
+     - x 1,198 to 1,435, y 151 to 270
+     - x 1,278 to 1,515, y 231 to 349
+
+We checked that the taller group fits between the south core edge and the
+score banks as follows. The ``bc_*`` pins lie about 354 um above the
+partition's south edge (the released group's centre, 424 + 240 um, less the
+partition's 310 um). The partition sits one channel under the score banks, at
+y 389, so the group's centre is at y 743 and its 770 um run from y 359 to
+1,129. That leaves 100 um under the score banks, the 40 um channel with 60 um to
+spare, and 359 um above the south core edge for the south band. The group could
+grow to banks of about 397 um before the channel under the score banks closes.
+To the west the group starts 116 um east of the 120 um west strip, and the
+script stops if it ever reaches into that strip. The derivative's floorplan
+has not been run, and its picture will show the result.
+
+The middle band between the timestamp banks, the partition and the score banks
+loses area to the taller group. The channel above the group shrinks from about
+247 um to 100 um, and the group's bottom falls from y 424 to 359, while the
+larger core adds 80 um to every row.
+
+The partition's outline stays at 800 um as long as its cell area after the scan
+swap stays below about 399,600 um², which the 10% growth and 70% utilization of
+its own rule allow. That is about 8,000 um² above the 391,537 um² of
+lanes-floorplan-2, and the lanes' wider accumulators, score registers and drain
+take an estimated few thousand. The partition's floorplan fails if its derived
+side passes the frozen 800 um, so a larger netlist cannot go unseen.
+
+Power grid
+~~~~~~~~~~
+
+The grid script (``flow/lrp_chip/pdn.tcl``) needs no change. It finds the
+SRAMs by their master name, which the 1024x16 bank shares with the others, and
+lays Metal5 strap pairs across each one at the 75.6 um pitch, joined to its
+upright Metal4 supply pins and up to TopMetal1. The kit's LEF runs those pins
+over the bank's whole height, so a taller bank meets more straps: about five
+VDD and four VSS straps across a 1024x16 bank, where a 512x16 bank gets three
+and two. The chip's TopMetal1 straps (vertical) cross each bank over 336 um
+instead of 191 um, and one or two more TopMetal2 straps (horizontal) cross it.
+The bank's supply connections therefore grow with its height, which is where
+its extra current is drawn.
+
+The larger die changes the static drop only a little.
+
+- The drop of an evenly loaded TopMetal mesh fed at its edges depends on the
+  total current and the sheet resistance, not on the mesh's size (Power), so
+  the 80 um larger core adds nothing by itself. The core ring grows by about
+  5% in length with the die.
+- The current grows slightly. A read of a 1024x16 bank takes 26.5 pJ at
+  typical against 19.6 pJ for a 512x16 (the kit's SRAM views), and a timestamp
+  bank reads in about 88% of the workload's cycles, so the derivative draws
+  about 0.7 mW more (an estimate), against the 24.54 mW of release 1.5 at
+  120 MHz (release-8). The lanes' extra bits add a little to the partition.
+- The partition keeps its outline and grid.
+
+The split of the 3% limit stays as it is, 2.0% for the chip grid and 1.0%
+inside the partition, and the derivative's locked limits hold both levels to
+it. The released chip's drop lies far inside its shares, so we expect the
+derivative's to stay there too. Current density is held to the technology
+LEF's limits by the same project script, on the derivative's own workload.
+
+Clock tree
+~~~~~~~~~~
+
+The budget stays at 3.5 ns of insertion from each clock pad at slow, split for
+CLK into 0.4 ns in the pad, 1.6 ns in the chip tree to the partition's ``clk``
+pin and 1.3 ns in the partition tree. The partition keeps its outline, so its
+tree (1.00 to 1.08 ns, release-1) stays within its share.
+
+The chip tree's trunk grows with the die. The CLK pad keeps its place in the
+south side's order, and with the wider gaps its centre moves from about
+x 1,235 to 1,277 um in die coordinates. The partition's ``clk`` pin, in the
+middle of its south edge, moves from about (1,465, 665) to (1,545, 744) um, so
+the path from the pad's inner edge to the pin grows from about 575 to 692 um,
+about 120 um. For the cost of that length we take the SRAM tree, a long trunk
+with few sinks, which reaches the score banks 1.4 to 2.0 mm from the pad
+1.25 ns after it at slow (Speed grades, SRAM clock skew). That is at most about
+0.09 ns per 100 um, so we expect the chip tree to the partition pin to take
+about 0.1 ns more, about 1.46 ns against the 1.36 ns of release-1 and the
+1.6 ns share.
+
+The chip tree balances its registers and SRAMs to the partition's internal
+sinks, so every CLK sink moves later by about the same amount. The branches to
+the score banks and to the result port lengthen by about as much as the trunk,
+since both move with the core's north-east corner. The SRAMs' clock lead over
+their capture registers is a difference between two trees that both lengthen,
+so it should hold.
+
+RES_CLK_DIV is the clock to watch. Its divider hangs from the end of the CLK
+tree, and it had the least margin of all clocks: 3.23 ns in release-1, on a
+layout closed at 8.333 ns, and 3.332 ns on the 6.667 ns layout of release 1.4
+(release-7). Another 0.1 ns leaves it 0.07 to 0.17 ns. The derivative's layout
+is closed at 8.333 ns, and the insertion check measures it on the routed chip.
+
+Timestamp read path
+~~~~~~~~~~~~~~~~~~~
+
+The read from a timestamp bank into S1 is the path that the taller banks slow
+down. At slow the 1024x16 bank gives its read data 7.12 to 7.25 ns after the
+clock, 0.87 ns later than the 512x16 (6.25 to 6.39 ns, the kit's SRAM views),
+which costs about 0.91 ns with the 5% late derate. The input pins' setup and
+hold are the same in both views, so the paths into the banks do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - read into ``ts_held`` at slow
+     - 8.333 ns
+     - 6.667 ns
+   * - release 1.5 (release-8 at 8.333 ns, release-7 at 6.667 ns)
+     - +2.321 ns
+     - +0.655 ns
+   * - derivative with the same clock lead, estimate
+     - about +1.4 ns
+     - about -0.26 ns
+
+The timestamp banks' clock leads their capture registers by 1.40 to 1.46 ns at
+slow on that layout (release-7), and each nanosecond of lead is a nanosecond of
+this slack. The derivative therefore keeps the SRAM tree and the delay cells at
+the capture gates, and the SRAM skew check's target of 0.7 ns for the
+timestamp banks, at which the read would still keep about +0.7 ns. Without a
+lead the read would have about 0 ns. A 150 MHz grade would need a lead of about
+1.7 ns, more than the 1.4 ns that the banks' input paths leave at 6.667 ns
+(SRAM clock skew), so the derivative has no 150 MHz grade. Hold from the read
+data gains the 0.87 ns.
+
+Levels and builds
+~~~~~~~~~~~~~~~~~
+
+Three top parameters set the derivative apart. Their defaults are the released
+design's values unless the Verilog define ``LRP_1K`` is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 18 42
+
+   * - parameter
+     - released
+     - with ``LRP_1K``
+     - tops that take it
+   * - ``WORDS``
+     - 512
+     - 1,024
+     - ``lrp_chip`` and ``lrp_lanes``
+   * - ``COUNTER_CLEAR``
+     - 0
+     - 1
+     - ``lrp_chip``
+   * - ``BASE_REVISION``
+     - 0x04
+     - 0x05
+     - ``lrp_chip``
+
+Sign-off takes a hardened partition's RTL as the chip instantiates it, and a
+parameter on the partition's instance would change the released netlist, so
+the derivative is selected by the define and not by overrides. Each level's
+design file carries it. ``lrp_lanes`` takes ``WORDS`` alone, for the width of
+its accumulators and score ports. The define also makes the timestamp SRAM
+wrapper instantiate RM_IHPSG13_1P_1024x16_c2_bm_bist in place of
+RM_IHPSG13_1P_512x16_c2_bm_bist. The preprocessor picks the macro, rather than
+a generate branch, so that the instance keeps its name in both designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 26 28
+
+   * - level
+     - configuration and limits
+     - design file
+     - build and sign-off folders
+   * - ``lrp_lanes_1k``
+     - ``signoff/lrp_lanes_1k.toml``, including
+       ``signoff/lrp_lanes_1k.limits.toml``
+     - ``designs/lrp_lanes_1k.json``
+     - ``build/lrp_lanes_1k``, ``build/signoff/lrp_lanes_1k``
+   * - ``lrp_chip_1k``
+     - ``signoff/lrp_chip_1k.toml``, including
+       ``signoff/lrp_chip_1k.limits.toml``
+     - ``designs/lrp_chip_1k.json``
+     - ``build/lrp_chip_1k``, ``build/signoff/lrp_chip_1k``
+
+The derivative is signed off at 120 MHz only, with CLK at 8.333 ns, and both of
+its levels are laid out at that period. The released layout is closed at
+6.667 ns because it serves two grades, and the derivative has only the one.
+SDC clock names, mode names and port prefixes are those of the released
+levels. REVISION reads 0x0500, from ``BASE_REVISION`` 5 and metal revision 0 at
+both levels.
+
+Built with the defaults, the released levels must keep their final DEFs and
+both metal revisions' ECO'd DEFs exactly as in release 1.5 (release-8: sha256
+6e2d4f78 for the chip, 510264b9 for the partition, 73980786 and 59c075a4 for
+metal revisions 1 and 2).
+
+Counter clear
+~~~~~~~~~~~~~
+
+With ``COUNTER_CLEAR`` = 1 the register file builds the clear that metal
+revision 2 added to release 1.4 in metal. A CTRL write with data bit 1 set loads
+a one-cycle pulse into a register of the register file, in the cycle in which
+the same write gives its soft reset pulse when bit 0 is set. On the CLK edge that ends that cycle,
+CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD load 0 synchronously. The
+counters are clock-gated banks (Power recovery, M1), so the pulse is part of
+each counter gate's enable, which opens the gate for the load.
+
+The metal revision could only reach the counters through their asynchronous
+reset pins, from spare cells. It had to keep TEST_MODE off that path, so that
+scan data could not reset the counters, and it left the pulse register off the
+scan chains. In the RTL the clear is an ordinary synchronous load. It is timed
+like any register path, it crosses no reset domain, and its pulse register is
+stitched into a chain like every other flop.
+
+- In scan shift, ``scan_en`` opens every gate and the counters and the pulse
+  register shift with their chains. The clear does not act.
+- In capture, the counters load 0 when the pulse register holds a 1 from the
+  scan load, so scan tests the clear and its gate enables.
+- RST_N clears the pulse register and a soft reset does not.
+
+Seen at the pins, the clear has the outcomes of metal revision 2, except that
+scan can now exercise it. The interface specification states them
+(Derivative lrp_chip_1k). With ``COUNTER_CLEAR`` = 0 the clear's logic is not
+built, so the released netlists do not change.
