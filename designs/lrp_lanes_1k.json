@@ -8,9 +8,7 @@
   ],
   "inc": [],
   "defines": {
-    "LRP_WORDS": "1024",
-    "LRP_COUNTER_CLEAR": "1",
-    "LRP_BASE_REVISION": "5"
+    "LRP_1K": "1"
   },
   "clocks": [
     {

@@ -1,4 +1,4 @@
-# The derivative's partition, lrp_lanes_1k: the released partition's RTL with LRP_WORDS=1024, which
+# The derivative's partition, lrp_lanes_1k: the released partition's RTL with the define LRP_1K, which
 # widens the scores to 26 bits, signed off at the specification's CLK period of 8.333 ns alone. Its
 # views keep the master name lrp_lanes.
 include = ["signoff/lrp_lanes_1k.limits.toml", "signoff/lrp_lanes_common.toml"]
