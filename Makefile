@@ -160,7 +160,7 @@ $(LANES)/lrp_lanes.lef: $(LANES)/hash/abstract
 	  mv $(LANES_LOGS)/lrp_lanes.log $(LANES_LOGS)/abstract_$${corner%:*}.log; \
 	done
 
-doc/images/lrp_lanes_placed.png: $(LANES)/3_place.def flow/lrp_lanes/picture.tcl
+doc/images/$(LANES_LEVEL)_placed.png: $(LANES)/3_place.def flow/lrp_lanes/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(LANES)/3_place FLOW_OUT=$@ $(OPENROAD) -no_init -exit flow/lrp_lanes/picture.tcl
 
 # GDS
@@ -197,7 +197,7 @@ $(LANES)/6_final.gds: $(LANES)/6_merged.gds flow/common/fill_feol.py
 
 .PHONY: abstract-lanes image-lanes fill-lanes gds-lanes handoff-lanes signoff-lanes signoff
 abstract-lanes: $(LANES)/lrp_lanes.lef
-image-lanes: doc/images/lrp_lanes_placed.png
+image-lanes: doc/images/$(LANES_LEVEL)_placed.png
 fill-lanes: $(LANES)/6_fill.odb
 gds-lanes: $(LANES)/6_final.gds $(LANES)/6_final.def
 

@@ -53,8 +53,8 @@ spare_map = $(PYTHON_EXE) scripts/spare_map.py --level $(1) --def $(2) --lef $(C
 
 .PHONY: spare-maps
 spare-maps:
-	$(call spare_map,lrp_chip,$(CHIP)/6_final.def,doc/images/lrp_chip_spares.png)
-	$(call spare_map,lrp_lanes,$(LANES)/6_final.def,doc/images/lrp_lanes_spares.png)
+	$(call spare_map,lrp_chip,$(CHIP)/6_final.def,doc/images/$(CHIP_LEVEL)_spares.png)
+	$(call spare_map,lrp_lanes,$(LANES)/6_final.def,doc/images/$(LANES_LEVEL)_spares.png)
 
 # A missing DEF, and the partition with its spares renamed, so that it holds none
 .PHONY: test-spare-maps

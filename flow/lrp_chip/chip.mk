@@ -160,7 +160,7 @@ $(CHIP)/6_final.gds: $(CHIP)/6_sealed.gds flow/common/fill_feol.py
 	  | tee $(CHIP_LOGS)/6_feol.log
 
 # The south-west corner of the filled chip: Activ and GatPoly stripes, pad ring, bond pads and seal ring
-doc/images/lrp_chip_fill_corner.png: $(CHIP)/6_final.gds flow/common/fill_picture.py
+doc/images/$(CHIP_LEVEL)_fill_corner.png: $(CHIP)/6_final.gds flow/common/fill_picture.py
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -r flow/common/fill_picture.py -rd input=$< -rd top=lrp_chip \
 	  -rd box="0 0 440 440" -rd output=$@
 
@@ -173,13 +173,13 @@ $(CHIP)/3_place.checked: $(CHIP)/3_place.odb scripts/check_floorplan.tcl flow/lr
 early-chip: $(CHIP)/3_place.def
 	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --early $(CHIP)/3_place.def
 
-doc/images/lrp_chip_placed.png: $(CHIP)/3_place.odb flow/lrp_chip/picture.tcl
+doc/images/$(CHIP_LEVEL)_placed.png: $(CHIP)/3_place.odb flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/3_place.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  PICTURE_HIDDEN="Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_SCALE=1.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
 
 # The routed chip is drawn before its fill, which would hide the wires, and the fill in a corner of its own.
-doc/images/lrp_chip.png: $(CHIP)/6_eco.odb flow/lrp_chip/picture.tcl
+doc/images/$(CHIP_LEVEL).png: $(CHIP)/6_eco.odb flow/lrp_chip/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_IN=$(CHIP)/6_eco.def PICTURE=$@ LANES_LEF=$(CHIP_LANES_LEF) \
 	  PICTURE_HIDDEN="" PICTURE_SCALE=3.0 \
 	  $(OPENROAD) -no_init -threads $(THREADS) -exit flow/lrp_chip/picture.tcl
@@ -194,7 +194,7 @@ eco-chip: $(CHIP)/6_eco.odb
 fill-chip: $(CHIP)/6_final.odb
 gds-chip: $(CHIP)/6_final.gds
 check-chip: $(CHIP)/3_place.checked
-image-chip: doc/images/lrp_chip_placed.png doc/images/lrp_chip.png
+image-chip: doc/images/$(CHIP_LEVEL)_placed.png doc/images/$(CHIP_LEVEL).png
 
 # HAND-OFF
 # Every view of both levels goes to one folder. Each level's parasitics are those of its sign-off run,
