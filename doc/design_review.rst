@@ -16,7 +16,10 @@ the work on it, and F6 to F8 from a review of two release 1.4 changes, the
 chip's spare islands chosen from its placed logic and the test-mode timing of
 its ports, made apart from the work on them. F9 to F20 come from a review of
 metal revision 2 (release 1.5, the counter clear), made apart from the work on
-it.
+it. D1 to D3 come from a review of the derivative ``lrp_chip_1k`` (plan,
+Derivative with 1,024 words per pixel, and interface specification,
+Derivative lrp_chip_1k), made apart from the work on it before its RTL was
+frozen.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -901,6 +904,74 @@ of its covers fails or has not run.
        metal revision 2's is ``runs/eco-metal-revision-2.rst``
      - closed
 
+   * - D1
+     - high
+     - The plan requires the released levels built with the defaults to
+       keep release 1.5's final DEFs and both metal revisions' ECO'd DEFs
+       byte for byte, but says nothing of the ECO stage's RTL patches, which
+       are applied to a copy of ``rtl/``. On the parameterized RTL of
+       62f2b0a, ``make build/eco/metal_revision_1/rtl.patched`` fails (1 of 1
+       hunk rejected in ``lrp_reg_file.v``) and
+       ``make build/eco/metal_revision_2/rtl.patched`` fails (both hunks of
+       ``lrp_core.v`` and 2 of 4 of ``lrp_reg_file.v`` rejected, the four
+       ``lrp_ingest.v`` hunks placed only with fuzz 1 or 2). The ECO'd DEFs
+       (73980786, 59c075a4) can then not be rebuilt at all, and
+       ``make signoff``, the ECOs' sign-off and ``make test-eco-clear``
+       stop at that step. A plain rebase is not enough, because metal
+       revision 2's patch declares its own ``clear_counters`` wire and
+       register, a name that the RTL now gives to the parameterized clear.
+     - Rebase both ``rtl.patch`` files onto the parameterized RTL, with
+       ``COUNTER_CLEAR`` left at 0 in the patched copy and metal revision
+       2's register keeping the name that its mapping uses. The plan then
+       requires, beside the DEFs, that each patched copy synthesizes to the
+       same netlist as in release 1.5, and names the ECO stages in the byte
+       identity check.
+     - ``make eco-metal_revision_1`` and ``make eco-metal_revision_2`` from
+       a clean build, with the sha256 of both ECO'd DEFs against release-8;
+       ``make test-eco-clear``
+     - open
+   * - D2
+     - medium
+     - The project's own checks are wired to the released levels alone.
+       ``mk/checks.mk`` reads ``build/lrp_chip`` and ``build/lrp_lanes``,
+       its speed grades name only the runs ``lrp_chip`` and
+       ``lrp_lanes`` and their 150 MHz pair, its SRAM LEFs are the 512x16,
+       512x32 and 256x16, and ``check-sram-skew`` defaults to the 150 MHz run
+       at 6.667 ns. The plan gives the derivative its configurations and
+       build folders but no way to run these checks on them, while a level is
+       signed off only when they pass. After a derivative build,
+       ``make checks`` would judge the released layout again and pass, and
+       the 0.7 ns timestamp bank lead on which the plan's read slack rests
+       (Timestamp read path) would be measured on no derivative layout.
+     - The plan lists the checks that the derivative needs (scan shift,
+       four-state, flat timing at 8.333 ns, utilization and floorplan
+       targets at its own outline, SRAM skew with the 1024x16 views, clock
+       insertion, RES skew, power, drop split and current density, pads,
+       short pixels, bank requesters), and the checks take the level as they
+       take the grade, with its build folders, sign-off runs, period and
+       SRAM views.
+     - ``make checks`` on the routed ``lrp_chip_1k``, and a failure test in
+       which the derivative's floorplan check is given the released DEF and
+       fails on its die
+     - open
+   * - D3
+     - low
+     - ``signoff/lrp_chip_common.toml`` and ``signoff/lrp_lanes_common.toml``
+       set ``[files]`` to the released build folders, and the chip's lists
+       RM_IHPSG13_1P_512x16_c2_bm_bist among its macros. Sign-off lets no
+       included file override another, so a derivative configuration that
+       includes them cannot point at its own build. Tried on a scratch copy
+       of the checkout with ``[files]`` set to ``build/lrp_chip_1k``,
+       ``signoff validate`` stops with ``files.synth is already set, to
+       another value, by an included file`` (SIGNOFF ERROR). The plan does
+       not say how the derivative's configurations share the released ones.
+     - Move ``[files]``, the partition macro and the timestamp macro out of
+       the common files into each configuration, and check that every
+       released configuration still reads the same files and macros.
+     - ``signoff validate`` on every configuration; the released 120 MHz
+       sign-off run's item list unchanged
+     - open
+
 The last two covers of the first review are now in place.
 
 - R1: a checker bound into the engine and the weight arbiter
@@ -948,3 +1019,87 @@ This review did not run ``make bench-eco-metal_revision_2``, ``make
 eco-timing-metal_revision_2`` or the fix's sign-off, and timed neither the
 typical corner nor the 120 MHz grade. No run of the clear had cell delays.
 The glitch of F12 was reasoned from the gates and not measured.
+
+The review of the derivative worked from the requirements, the plan's section
+on the derivative with the released plan around it, the interface
+specification's section on ``lrp_chip_1k`` with the released sections it
+changes, the kit's LEF and Liberty of RM_IHPSG13_1P_1024x16_c2_bm_bist and
+RM_IHPSG13_1P_512x16_c2_bm_bist (slow, typical and fast), and the records
+release-7 and release-8. Only after that did it read the RTL change on main
+(62f2b0a against 80a8e1a), the ECO and check make files and the sign-off
+configurations. D1 rests on that RTL, and D2 and D3 on the make files and
+configurations. Its figures come from these runs, none of which is in the run
+table:
+
+- Synthesis of ``lrp_lanes`` and ``lrp_chip`` at 80a8e1a and at 62f2b0a, each
+  with the project's make targets in a copy of the checkout outside the
+  repository. Both levels' netlists are equal byte for byte between the two
+  commits (sha256 26714ebe for the partition, 6290e0d9 for the chip).
+- The patch step of both metal revisions on a copy of each commit (D1), and
+  ``signoff validate`` on a trial configuration in a copy of the checkout
+  (D3).
+- The plan's budgets, recomputed by hand from the figures above.
+
+These cases were worked and held:
+
+- Bank read. The 1024x16 bank gives its read data 7.01 to 7.42 ns after the
+  clock at slow over its whole table, rising and falling, 0.86 to 0.88 ns
+  after the 512x16 at every point, which is about 0.91 ns with the 5% derate. Release-7's +2.321 ns at
+  8.333 ns and +0.655 ns at 6.667 ns are the worst of all SRAM reads, so the
+  timestamp reads had at least that. The derivative keeps about +1.41 ns at
+  8.333 ns with release-7's lead of 1.397 to 1.464 ns, +0.68 ns at the skew
+  target of 0.7 ns and about 0 with no lead, and -0.25 ns at 6.667 ns. The
+  two views' input setup and hold tables agree within 1 ps and neither gives
+  a minimum period. At fast the 1024x16 is 0.33 ns slower, which only adds to
+  hold.
+- Far pins. The kit's LEF places every signal pin of the 1024x16 on its lower
+  edge at the 512x16's x positions (A_CLK at 112.69 um, read data from 10.75
+  to 226.05 um), with the new A_ADDR[9] at 127.48 um. The pins face the same
+  97 um channel, so the run from the farthest bank pin through S1 and S2 to
+  the ``bc_*`` pins stays about 514 + 40 um as in the released layout.
+- Accumulator and compares. With 1,024 words the largest score is
+  67,107,840, below 2^26. The accumulator keeps its carry select, so the
+  ripple stays 16 bits and only the parallel increment grows to 10 bits. The
+  peak finder and refine compare 26 bits. The refine compare was a 3.2 ns
+  ripple on the netlist mapped for 8.333 ns, where the register paths kept
+  +0.800 ns (release-5), and one more bit adds about one carry stage.
+- Drain, banks and record. ``sc_even`` and ``sc_odd`` are 26 bits, each score
+  is written with 6 zero bits into its 32-bit word and read back from bits
+  25:0, and the record stays 18 bytes (132 stored bits and two 6-bit pads).
+- Flags word. 1 + 4 + 11 bits fill it. ``empty`` equals a word count of 0, so
+  no information is lost, and a pixel that drops word 1,025 reads
+  ``cap_overflow`` 1 with a count of 1,024.
+- Background. 1,024 words at ``K`` = 255 give a weighted count of 261,120,
+  below 2^18, and ``B`` = 1,020, while 1,023 words give 1,019. The compare
+  zero-extends ``B`` to 16 bits, so a threshold of 510 is passed at
+  ``B`` = 511, 1,019 at 1,020, and 1,020 never.
+- Clear. Each counter's gate enable is its event, when not saturated, or the
+  pulse, and the pulse loads 0. A counter at 0xFFFF with no event is cleared,
+  shift moves the counters and the pulse register through their chains, a
+  capture with the pulse register at 1 loads 0, RST_N clears the pulse and a
+  soft reset does not, and a CTRL write of 0x0003 gives both pulses in the
+  same cycle.
+- Outline and floorplan. 1,286,378 + 137,458 um² needs a 1,702.4 um core and a
+  2,412.4 um die, so 2,420 um, and a 2,420 um die serves 1,419,600 to
+  1,437,332 um². The worked places fit: 100 um between the timestamp group
+  and the score banks, 40 um to the partition and to the keep-out, 116 um east
+  of the west strip. The partition keeps 800 um up to about 399,571 um² of
+  cells after the scan swap.
+- Pads. The pad-limited die stays 2,250 um. The gaps grow, the order and
+  sides stay, and the CLK pad moves from about x 1,235 to 1,277 um. The bond
+  wires keep their order, so none cross.
+- Clocks and power. The trunk from the CLK pad to the partition pin grows
+  from about 575 to 692 um, and RES_CLK_DIV's 3.332 ns (release-7) then
+  leaves about 0.07 to 0.17 ns. A bank read takes 26.49 pJ against
+  19.57 pJ at typical, about 0.73 mW more at 88% reads.
+- Throughput. 56 x 1,024 + 200 = 57,544 and 56 x 256 + 200 = 14,536 CLK
+  cycles, and a record can wait 52 x 1,024 = 53,248 more.
+
+This review built no derivative level and ran no floorplan, timing, bench or
+sign-off of it, so every derivative figure above is an estimate. The released
+levels were rebuilt to their synthesized netlists only, and not through
+layout to their DEFs. Sign-off's mutant and coverage checks were not run on
+the released levels with the new RTL text, in which the clear's branches of
+the counters are constant and which draws other mutants (G14). Neither the
+bond wires' length against a package drawing nor the placement density of the
+narrower middle band was checked.
