@@ -198,6 +198,9 @@ check-scan-chip: $(SCAN_KIT_CELLS)
 	$(call scan_chip,lrp_chip,RST_N=1 TEST_MODE=1 SCAN_EN=1 SPI_CS_N=1,$(check_chip_netlist) $(SCAN_LANES_NETLIST)) \
 	  2>&1 | tee $(CHECKS)/scan_chip.log
 
+# The simulator reads the RTL with the kit's functional models and a derivative's defines.
+CHECK_SIM_DEFINES := +define+FUNCTIONAL$(if $(RTL_DEFINES), $(addprefix +define+,$(RTL_DEFINES)))
+
 # OUTPUTS KNOWN AFTER RESET
 # A four-state run from power-up, with every register unknown and RST_N low from the start, on the RTL,
 # the synthesized netlists and the chip's netlist at CHECK_CHIP_STAGE. The SRAMs take the kit's models.
@@ -210,7 +213,7 @@ X_LAYOUT = $(check_chip_netlist) $(SCAN_LANES_NETLIST) rtl/lrp_ptmon.v
 
 # level, design files
 x_check = mkdir -p $(CHECKS)/x_check && \
-  printf '%s\n' +define+FUNCTIONAL $(2) $(X_MODELS) scripts/x_check_tb.sv > $(CHECKS)/x_check/$(1).f && \
+  printf '%s\n' $(CHECK_SIM_DEFINES) $(2) $(X_MODELS) scripts/x_check_tb.sv > $(CHECKS)/x_check/$(1).f && \
   $(call SIM_LIST_RUN,$(CHECKS)/x_check/$(1).f,x_check_tb) +level=$(1) > $(CHECKS)/x_check/$(1).log 2>&1; \
   status=$$?; grep -E '^(PASS|FAIL|unknown)' $(CHECKS)/x_check/$(1).log; \
   grep -qE '^(PASS|FAIL)' $(CHECKS)/x_check/$(1).log || echo "FAIL x_check $(1): no verdict (see $(CHECKS)/x_check/$(1).log)"; \
@@ -586,7 +589,7 @@ CHECK_TARGETS += check-bank-requesters
 
 # list file, further bench files
 bank_list = mkdir -p $(dir $(1)) && \
-  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) $(BANK_CHECKER) $(2) tb/lrp_chip_tb.sv > $(1)
+  printf '%s\n' $(CHECK_SIM_DEFINES) $(X_RTL) $(X_MODELS) $(BANK_CHECKER) $(2) tb/lrp_chip_tb.sv > $(1)
 
 # run name, log, exit status
 bank_judge = message=$$(grep -m1 -E '$(BANK_MESSAGES)' $(2)); \
@@ -689,7 +692,7 @@ bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json
 # fault
 bench_fault = folder=$(BENCH_FAULT_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
   patch -s -p1 -d $$folder < $(bench_fault_patch_$(1)) && \
-  printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  printf '%s\n' $(CHECK_SIM_DEFINES) $$folder/rtl/*.v $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
   { $(call SIM_LIST_ZERO_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,$(bench_fault_test_$(1))) \
     $(bench_fault_args_$(1)) > $$folder/run.log 2>&1; \
     code=$$?; }; \
@@ -708,7 +711,7 @@ CAPTURE_RUN_PERIODS := 8.333 6.667
 
 # CLK period
 capture_run_design = folder=$(CAPTURE_RUN_OUT)/design_$(1); rm -rf $$folder && mkdir -p $$folder && \
-  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
+  printf '%s\n' $(CHECK_SIM_DEFINES) $(X_RTL) $(X_MODELS) tb/lrp_chip_tb.sv > $$folder/bench.f && \
   { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_chip_tb) $(call bench_run,capture_reset) +period_ns=$(1) \
     > $$folder/run.log 2>&1; code=$$?; }; \
   if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log && ! grep -q 'BENCH FAIL' $$folder/run.log; then \
@@ -732,7 +735,7 @@ CHECK_TARGETS += $(call all_grades,check-short-pixels)
 
 # bound below T_min, log
 short_pixels = mkdir -p $(SHORT_PIXEL_OUT) $(dir $(2)) && \
-  printf '%s\n' +define+FUNCTIONAL $(X_RTL) $(X_MODELS) tb/lrp_short_pixels_tb.sv > $(SHORT_PIXEL_OUT)/bench.f && \
+  printf '%s\n' $(CHECK_SIM_DEFINES) $(X_RTL) $(X_MODELS) tb/lrp_short_pixels_tb.sv > $(SHORT_PIXEL_OUT)/bench.f && \
   $(call SIM_LIST_RUN,$(SHORT_PIXEL_OUT)/bench.f,lrp_short_pixels_tb) +lengths=$(SHORT_PIXEL_LENGTHS) +bound=$(1) \
     +period_ns=$(GRADE_PERIOD) \
     > $(2) 2>&1; status=$$?; \
@@ -825,7 +828,7 @@ reset_bench_message_24_write_gray_sync := RES_VLD high for
 # run name, CLK period, patch name (none for the design)
 reset_bench_run = folder=$(RESET_BENCH_OUT)/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r rtl $$folder/rtl && \
   $(if $(3),patch -s -p1 -d $$folder < $(MUTANT_CASES)/$(3).patch &&) \
-  printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(X_MODELS) $(RESET_BENCH) > $$folder/bench.f && \
+  printf '%s\n' $(CHECK_SIM_DEFINES) $$folder/rtl/*.v $(X_MODELS) $(RESET_BENCH) > $$folder/bench.f && \
   { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_capture_reset_tb) +period_ns=$(2) > $$folder/run.log 2>&1; code=$$?; }
 
 # CLK period

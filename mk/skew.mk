@@ -3,8 +3,9 @@
 # of the 150 MHz grade's sign-off run, which judged the same DEF. The lead does not depend on the period,
 # and the read and input slacks beside it are those of the faster grade. The targets are the plan's
 # (Speed grades).
-SKEW_SIGNOFF ?= build/signoff/lrp_chip-150mhz
-SKEW_PERIOD ?= 6.667
+# The derivative has only the 120 MHz grade, and its own run.
+SKEW_SIGNOFF ?= build/signoff/$(if $(DERIVATIVE),$(CHIP_LEVEL),lrp_chip-150mhz)
+SKEW_PERIOD ?= $(if $(DERIVATIVE),8.333,6.667)
 SKEW_DATABASE ?= $(CHIP)/6_final
 SKEW_LEADS ?= *score_bank* 1.0 *ts_bank* 0.7 *u_weight* 0.0
 SKEW_OUT := $(CHECKS)/sram_skew
