@@ -108,3 +108,4 @@ fill-extraction-7,5fe2db6,lrp_lanes,parasitics,,,,,,,,sign-off's extraction trie
 eco-metal-revision-2,4185503,lrp_chip,eco,0.196,0.000,0.099,,0,369934,,metal revision 2 (CTRL bit 1 clears the counters) on release 1.4: 17 spares on islands 009 013 004 006 018; 50 nets rerouted; 0 cells added removed or moved; base layers equal; both netlists EQUIVALENT; SIGNOFF PASS (31) at 120 and 150 MHz with --record; changed nets timed in every mode (worst recovery +2.378 removal +0.480 ns)
 eco-clear-bench-1,81dddb4,lrp_chip,bench,,,,,,,,metal revision 2's bench patch: the twelve runs pass on the patched RTL at 120 and 150 MHz and fail on release 1.4's RTL; mutants 26 of 30 and 19 of 20 at both grades by the chip's own bench alone; 44.6 and 48.5 s of simulation from 43.8 and 47.6 s by instruction counts
 release-8,80a8e1a,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.5: SIGNOFF PASS under --release for lrp_lanes and lrp_chip at 120 and 150 MHz and for metal revision 1 and metal revision 2 at both grades (26 of 30 and 19 of 20 mutants by the chip's own bench with and without the patch); every project check with metal revision 2's layout checks and 88 failure tests pass; both hand-off sets; 103 min 22 s at 8 threads
+released-identity-1,260e5c7,lrp_chip,gds,,,,,,,,release 1.5 rebuilt from the parameterized RTL with its defaults: final DEFs of both levels (6e2d4f78 510264b9) and of metal revisions 1 and 2 (73980786 59c075a4) and all four synthesized netlists equal to release-8 byte for byte; 5 min 17 s at 8 threads
