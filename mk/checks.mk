@@ -712,7 +712,9 @@ test-bench-faults: $(SCAN_KIT_CELLS)
 # out of the clear, a saturated CNT_CAP that the clear cannot load, and the clear held off in capture.
 BENCH_1K_OUT := $(CHECKS)/bench_1k_faults
 BENCH_1K_ARGS := +words=1024 +revision=0500
-BENCH_1K_MODELS := $(X_MODELS) $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x16_c2_bm_bist.v
+BENCH_1K_SRAMS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+  RM_IHPSG13_1P_1024x16_c2_bm_bist.v)
+BENCH_1K_MODELS := $(filter-out $(BENCH_1K_SRAMS),$(X_MODELS)) $(BENCH_1K_SRAMS)
 BENCH_1K_RUNS := workload short basic sizes separation tables drops registers resets capture_reset spi_edge counters
 BENCH_1K_FAULTS := clear_gate_closed clear_late clear_record clear_saturated clear_test_mode
 
