@@ -94,11 +94,11 @@ Results
    * - run (``build/signoff/``)
      - verdict
      - figures
-   * - bench_1k, derivative chip, 12 runs
-     - bench 17 of 17 items
+   * - bench_1k_final, ``signoff/lrp_chip_1k.toml``, 12 runs
+     - lock, design, bench 17 of 17
      - pixel_cycles 14,336, pixel_cycles_1024 57,344, short 1,035
-   * - bench_lanes_1k, derivative partition, 6 runs
-     - bench 9 of 9 items
+   * - bench_lanes_1k_final, ``signoff/lrp_lanes_1k.toml``, 6 runs
+     - lock, design, bench 9 of 9
      - as above
    * - bench_released, ``signoff/lrp_chip.toml``
      - lock, design, bench 17 of 17
@@ -113,12 +113,11 @@ Results
      - 26 of 30, control 20 of 20
      - survivors 2, 5, 8, 14
 
-The derivative's design files are not yet on this branch, so bench_1k,
-bench_lanes_1k and mutants_1k ran from copies in the build folder: the chip's
-design file with ``"defines": {"LRP_1K": "1"}``, both timestamp macros and the
-twelve runs at ``+words=1024 +revision=0500``, and the partition's design file
-of the derivative's flow branch. The run lists there are the ones the bench
-expects.
+The mutants of the derivative ran before its design files reached this
+branch, from a copy in the build folder with the same define
+(``LRP_1K``), the same twelve runs at ``+words=1024 +revision=0500`` and both
+timestamp macros in its list. The bench runs above are those of the committed
+configurations, on the same RTL and bench.
 
 The derivative's survivors are the released survivors of mutant-survivors-2
 at their new line numbers: bit 4 of ``job_base + 64 * LANES``, the weight
@@ -135,7 +134,7 @@ Failure tests
 ``make test-bench-1k-faults`` (in ``test-checks``) runs the derivative's twelve
 runs in the project's simulator on the released RTL, where each must fail, and
 five faults in the clear, each patched into a copy of the RTL
-(``tests/cases/checks/bench_1k``). All 17 cases failed as they must, in 72 s:
+(``tests/cases/checks/bench_1k``). All 17 cases failed as they must, in 55 s:
 
 .. code-block:: text
 
