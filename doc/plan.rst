@@ -2200,6 +2200,40 @@ pad-limited 2,250 um stays the floor. The figure is fixed at the derivative's
 RTL freeze from its first synthesis after the scan swap, and its die-area goal
 then joins the derivative's locked limits.
 
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit 62f2b0a, which parameterized the RTL.
+Its first full pass (runs/derivative-pass-1.rst) took both derivative levels to
+the filled GDS and through sign-off in every mode, and nothing in it called for
+another RTL change. The outline is fixed there by the rule above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - step
+     - derivative, at the freeze
+   * - cell and macro area after the scan swap
+     - 1,401,013 um²
+   * - core, ``sqrt(area / 0.52 + 160,000)``
+     - 1,689.5 um
+   * - area-limited die, core + 2 x 355.2 um
+     - 2,399.9 um, rounded up to 2,400 um
+   * - pad-limited die
+     - 2,250 um
+   * - die
+     - 2,400 um square, 5,760,000 um²
+   * - core in the outline
+     - 1,689.6 um from 355.2 um
+
+The area is 23,000 um² below the expected 1,423,836 um², because the released
+netlist after the scan swap is now 1,263,889 um² (released-identity-1) against
+chip-place-4's 1,286,378 um², and the taller banks add their 137,458 um² to
+that. The 2,400 um die serves up to 1,401,269 um², so the outline holds only
+while the logic does not grow by more than about 250 um². The flow takes the
+fixed side from ``flow/lrp_chip/settings_1k.tcl``.
+
 The pads keep their order and bond map. The pad ring spreads each side's pads
 with equal gaps, so on the larger die the gaps grow and no pad changes side.
 
