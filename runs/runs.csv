@@ -110,3 +110,5 @@ eco-clear-bench-1,81dddb4,lrp_chip,bench,,,,,,,,metal revision 2's bench patch: 
 release-8,80a8e1a,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.5: SIGNOFF PASS under --release for lrp_lanes and lrp_chip at 120 and 150 MHz and for metal revision 1 and metal revision 2 at both grades (26 of 30 and 19 of 20 mutants by the chip's own bench with and without the patch); every project check with metal revision 2's layout checks and 88 failure tests pass; both hand-off sets; 103 min 22 s at 8 threads
 released-identity-1,260e5c7,lrp_chip,gds,,,,,,,,release 1.5 rebuilt from the parameterized RTL with its defaults: final DEFs of both levels (6e2d4f78 510264b9) and of metal revisions 1 and 2 (73980786 59c075a4) and all four synthesized netlists equal to release-8 byte for byte; 5 min 17 s at 8 threads
 bench-1k-1,1cc35de,lrp_chip_1k,bench,,,,,,,,bench at +words=1024 for the derivative: 12 runs pass in about 65 s; pixel_cycles 14336 and pixel_cycles_1024 57344; mutants 26/30 and 19/20; released chip bench passes with mutants 26/30 and 20/20; 17 failure tests
+derivative-pass-1,6664313,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16233,first full pass of the derivative's partition at 8.333 ns: SIGNOFF FAIL on bench-driven checks and record only (bench not yet written for the derivative); every layout and timing check passed; 800 um outline kept
+derivative-pass-1,6664313,lrp_chip_1k,signoff,0.189,0.000,0.099,,0,373470,12447,first full pass of the derivative's chip: derived die 2400 um (1401013 um2 of cells and macros after the scan swap); SIGNOFF FAIL on bench-driven checks levels goals and record only; every layout and timing check passed; RTL frozen after it
