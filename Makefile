@@ -278,19 +278,28 @@ ci-early: early-lanes $(CHIP)/1_synth.v
 	$(SIGNOFF) run signoff/lrp_chip.toml --early $(CHIP)/1_synth.v --out build/signoff/ci_chip_early
 
 # The derivative's part runs in its own build folders and sign-off runs, so it can run beside the
-# released part: the bench at both levels, and the partition through placement with its checks, its
-# early sign-off on the placed DEF and the proof of the placed netlist.
+# released part. Its three parts run side by side: the chip's bench with coverage and mutants, the
+# partition's, and the flow part, which takes the partition through placement with its checks, its early
+# sign-off on the placed DEF and the proof of the placed netlist, and the chip's early sign-off on its
+# synthesized netlist.
 .PHONY: ci-1k
 ci-1k:
-	$(MAKE) DERIVATIVE=1k ci-derivative
+	$(MAKE) -j 3 DERIVATIVE=1k ci-derivative-chip ci-derivative-lanes ci-derivative-flow
 
 ifneq ($(DERIVATIVE),)
-.PHONY: ci-derivative ci-derivative-function
-ci-derivative: ci-derivative-function ci-lanes early-lanes
+.PHONY: ci-derivative ci-derivative-chip ci-derivative-lanes ci-derivative-flow
+ci-derivative: ci-derivative-chip ci-derivative-lanes ci-derivative-flow
 
-ci-derivative-function:
-	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(CHIP_LEVEL)_function
-	$(SIGNOFF) run signoff/$(LANES_LEVEL).toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci_$(LANES_LEVEL)_function
+ci-derivative-chip:
+	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_$(CHIP_LEVEL)_function
+
+ci-derivative-lanes:
+	$(SIGNOFF) run signoff/$(LANES_LEVEL).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_$(LANES_LEVEL)_function
+
+ci-derivative-flow: ci-lanes early-lanes $(CHIP)/1_synth.v
+	$(SIGNOFF) run signoff/$(CHIP_LEVEL).toml --early $(CHIP)/1_synth.v --out build/signoff/ci_$(CHIP_LEVEL)_early
 endif
 
 FORCE:
