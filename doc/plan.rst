@@ -2290,8 +2290,34 @@ y 389, so the group's centre is at y 743 and its 770 um run from y 359 to
 spare, and 359 um above the south core edge for the south band. The group could
 grow to banks of about 397 um before the channel under the score banks closes.
 To the west the group starts 116 um east of the 120 um west strip, and the
-script stops if it ever reaches into that strip. The derivative's floorplan
-has not been run, and its picture will show the result.
+script stops if it ever reaches into that strip.
+
+The floorplan of derivative-pass-1, on the fixed 2,400 um die (core 1,689.6 um
+from 355.2 um), placed the blocks as follows, in core coordinates
+(``doc/images/lrp_chip_1k_placed.png``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - block
+     - derivative, placed (derivative-pass-1)
+   * - keep-out
+     - x 1,290 to 1,690, y 1,290 to 1,690
+   * - score banks
+     - x 376 to 1,249, y 1,210 to 1,688
+   * - ``u_lanes``
+     - x 769 to 1,569, y 371 to 1,171
+   * - timestamp banks
+     - x 216 to 729, y 378 to 1,149
+   * - weight SRAM
+     - x 787 to 1,024, y 212 to 331
+
+The timestamp group fits with 61 um under the score banks and 378 um above the
+south core edge. The weight SRAM sits farther west than in the worked table,
+because the pin placer put the partition's ``wt_*`` pins about 136 um from its
+west edge, where the released partition has them about 607 um in. The script
+places the SRAM under those pins, as in the released chip.
 
 The middle band between the timestamp banks, the partition and the score banks
 loses area to the taller group. The channel above the group shrinks from about
