@@ -19,7 +19,7 @@ metal revision 2 (release 1.5, the counter clear), made apart from the work on
 it. D1 to D3 come from a review of the derivative ``lrp_chip_1k`` (plan,
 Derivative with 1,024 words per pixel, and interface specification,
 Derivative lrp_chip_1k), made apart from the work on it before its RTL was
-frozen.
+frozen, and D4 from the derivative's first sign-off runs.
 
 The cover column names the bench run, the model test, the run (by its name in
 the run table) or the project check that shows the fix. Bench runs are those of
@@ -927,9 +927,11 @@ of its covers fails or has not run.
        same netlist as in release 1.5, and names the ECO stages in the byte
        identity check.
      - ``make eco-metal_revision_1`` and ``make eco-metal_revision_2`` from
-       a clean build, with the sha256 of both ECO'd DEFs against release-8;
-       ``make test-eco-clear``
-     - open
+       a clean build, with the sha256 of both ECO'd DEFs and patched netlists
+       against release-8 (released-identity-1, all equal); ``make
+       test-eco-clear`` and ``make bench-eco-metal_revision_1
+       bench-eco-metal_revision_2``, passed at 040985f
+     - closed
    * - D2
      - medium
      - The project's own checks are wired to the released levels alone.
@@ -970,7 +972,25 @@ of its covers fails or has not run.
        released configuration still reads the same files and macros.
      - ``signoff validate`` on every configuration; the released 120 MHz
        sign-off run's item list unchanged
-     - open
+     - open: the configurations set ``[files]`` and the timestamp and
+       partition macros each, and all nine pass ``signoff validate``; the
+       released item list waits for a released sign-off run
+   * - D4
+     - medium
+     - The interface specification says that RST_N follows a test, but not
+       that shift and capture write the SRAMs. The derivative's
+       ``capture_reset`` run shifts 24 cycles, applies RST_N and sends a
+       pixel with the weight table written before the shift. On the routed
+       netlist with its chains (sign-off's gatesim, ``lrp_chip_1k``) the
+       record mismatched from every start, since the shifted registers had
+       enabled weight SRAM writes. The RTL has no chains and passed. The
+       released chip behaves alike.
+     - The Test modes section states that shift and capture write the SRAMs
+       and that the host writes the weight tables again after a test, and the
+       run writes its table after RST_N.
+     - sign-off's gatesim on ``lrp_chip_1k`` (24 of 24 with the fix, 23 of
+       24 before)
+     - closed
 
 The last two covers of the first review are now in place.
 

@@ -787,7 +787,10 @@ window for each data pin, taken from the constraints of the test modes, is
 given in the board timing sheet of each grade (section Test ports). TEST_MODE
 stays at 1 for the whole test, and RST_N is asserted after it, before the part
 is used: every register then holds scan data, and the register that makes the
-counter clear is on no chain and may hold a clear when TEST_MODE falls. SCAN_EN and RST_N are constant within shift
+counter clear is on no chain and may hold a clear when TEST_MODE falls.
+Shift and capture also write the SRAMs wherever the shifted registers enable
+them, so after a test the host writes the weight tables again, as after
+power-up, before it sends timestamps. SCAN_EN and RST_N are constant within shift
 and within capture, so the timing of those modes does not cover their changes.
 They may change only from 2 ns after a CLK rising edge at the pins to 24 ns
 before the next one, whether or not CLK stops between them. On the layout of

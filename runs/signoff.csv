@@ -29,6 +29,22 @@ lrp_chip-150mhz,setup_slack_ns,0.19627
 lrp_chip-150mhz,synth_cells,12535
 lrp_chip-150mhz,timed_endpoints,24585
 lrp_chip-150mhz,wire_length_um,1.33165e+06
+lrp_chip_1k,bench_pixel_cycles,14336
+lrp_chip_1k,bench_pixel_cycles_1024,57344
+lrp_chip_1k,bench_short_pixel_cycles,1035
+lrp_chip_1k,cell_area_um2,373471
+lrp_chip_1k,core_area_um2,2.85485e+06
+lrp_chip_1k,die_area_um2,5.76e+06
+lrp_chip_1k,excepted_endpoints,242
+lrp_chip_1k,exceptions,15
+lrp_chip_1k,hold_slack_ns,0.098976
+lrp_chip_1k,max_delays_ns,44.666
+lrp_chip_1k,period_ns,8.333
+lrp_chip_1k,power_mw,25.5269
+lrp_chip_1k,setup_slack_ns,0.189122
+lrp_chip_1k,synth_cells,12447
+lrp_chip_1k,timed_endpoints,24902
+lrp_chip_1k,wire_length_um,1.43294e+06
 lrp_chip_metal_revision_1,bench_pixel_cycles,14336
 lrp_chip_metal_revision_1,bench_short_pixel_cycles,1035
 lrp_chip_metal_revision_1,cell_area_um2,369934
@@ -102,3 +118,18 @@ lrp_lanes-150mhz,setup_slack_ns,0.627099
 lrp_lanes-150mhz,synth_cells,16129
 lrp_lanes-150mhz,timed_endpoints,38913
 lrp_lanes-150mhz,wire_length_um,1.04316e+06
+lrp_lanes_1k,bench_pixel_cycles,14336
+lrp_lanes_1k,bench_pixel_cycles_1024,57344
+lrp_lanes_1k,bench_short_pixel_cycles,1035
+lrp_lanes_1k,cell_area_um2,438392
+lrp_lanes_1k,core_area_um2,625696
+lrp_lanes_1k,die_area_um2,640000
+lrp_lanes_1k,excepted_endpoints,0
+lrp_lanes_1k,exceptions,2
+lrp_lanes_1k,hold_slack_ns,0.059598
+lrp_lanes_1k,period_ns,8.333
+lrp_lanes_1k,power_mw,7.0058
+lrp_lanes_1k,setup_slack_ns,1.13318
+lrp_lanes_1k,synth_cells,16233
+lrp_lanes_1k,timed_endpoints,39279
+lrp_lanes_1k,wire_length_um,993052

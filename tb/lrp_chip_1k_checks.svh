@@ -702,9 +702,9 @@
       spi_write(ADDR_IRQ_STATUS, 16'h0007);
     endtask
 
-    // A short scan shift with counts in every counter but CNT_CAP, then RST_N as the host applies it
-    // after a test. The RTL has no chains, so only what RST_N leaves is judged: the reset state, and
-    // counters that count from 0 with no clear pending.
+    // A short scan shift with counts in every counter but CNT_CAP, then RST_N and the weight tables as
+    // the host applies them after a test. The RTL has no chains, so only what RST_N leaves is judged:
+    // the reset state, and counters that count from 0 with no clear pending.
     task test_scan_shift();
       real functional_period;
       int  missing;
@@ -751,6 +751,8 @@
       chip_reset();
       expect_reset_state("after a scan shift and RST_N");
 
+      // The shift writes the SRAMs with whatever its enables hold, so the tables are written again.
+      write_tables(0, 1);
       raw_words(OUT_OF_RANGE, 2);
       send_pixel(5);
       finish_pixels("first pixel after a scan shift");
