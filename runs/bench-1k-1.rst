@@ -220,3 +220,15 @@ Not run or not covered
   rules allow, the fetch came after it.
 - The first CLK cycle out of RST_N as a clear cycle, which no frame that the
   SPI port takes can reach.
+
+Gate-level runs
+---------------
+
+Sign-off's gatesim of ``lrp_chip_1k`` later ran the twelve runs on the
+synthesized and the routed netlist. On the routed netlist, whose scan chains
+are stitched, ``capture_reset`` failed from every start at the first pixel
+after its scan shift: the shift had written the weight SRAM, and the pixel
+used the table written before it. The interface specification did not say
+that a test writes the SRAMs (design review D4). It now does, and the run
+writes its table again after RST_N, as a host must. Gatesim then passed 24 of
+24 (a run with ``--only design,bench,gatesim`` at 413aa2c's bench).
