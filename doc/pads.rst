@@ -39,3 +39,16 @@ check-pads`` fails when they differ from it. ``make handoff`` runs that check
 and hands the same list over as ``lrp_chip_pads.csv``.
 
 .. include:: pads_table.rst
+
+Derivative lrp_chip_1k
+----------------------
+
+The derivative keeps every rule above on its 2,400 um die: the same pads on the
+same sides in the same order, bonded to the same leads, with the gaps between
+pads grown to fill the longer sides. Its tables are written from its own final
+DEF by ``make DERIVATIVE=1k pads`` and compared by ``make DERIVATIVE=1k
+check-pads``.
+
+.. include:: pads_table_1k.rst
+
+.. include:: monitor_table_1k.rst

@@ -15,7 +15,7 @@ LEAD_ORDER = (("west", lambda point: -point[1]), ("south", lambda point: point[0
 SUPPLY_KINDS = {"vdd": ("core", "supply"), "vss": ("core", "ground"),
                 "iovdd": ("I/O", "supply"), "iovss": ("I/O", "ground")}
 MONITOR = "u_ptmon"
-GENERATED = "generated from the final DEF of lrp_chip by scripts/die_tables.py (make pads)"
+GENERATED = "generated from the final DEF of {level} by scripts/die_tables.py (make pads)"
 
 
 def fail(text):
@@ -391,6 +391,7 @@ def pads_csv(rows):
 
 
 def main():
+    global GENERATED
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", nargs="+", required=True, help="views of the pads, bond pads and the monitor")
@@ -399,7 +400,9 @@ def main():
     parser.add_argument("--monitor", required=True, help="reStructuredText of the monitor's keep-out")
     parser.add_argument("--csv", help="the pad list as CSV")
     parser.add_argument("--check", action="store_true", help="compare with the files instead of writing them")
+    parser.add_argument("--level", default="lrp_chip", help="the level that the tables name")
     arguments = parser.parse_args()
+    GENERATED = GENERATED.format(level=arguments.level)
 
     sizes, pins = read_macros(arguments.lef)
     limits = read_current_limits(arguments.tech_lef)

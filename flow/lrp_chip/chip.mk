@@ -228,7 +228,8 @@ handoff_lanes = $(call handoff_session,lrp_lanes,$(HANDOFF_LANES)/5_route,$(1),F
 
 HANDOFF_VIEW_LEFS := $(CHIP_PLATFORM)/lef/sg13g2_io.lef $(CHIP_PLATFORM)/lef/bondpad_70x70.lef views/lrp_ptmon.lef
 die_tables = python3 scripts/die_tables.py --def $(1) --lef $(HANDOFF_VIEW_LEFS) \
-  --tech-lef $(CHIP_PLATFORM)/lef/sg13g2_tech.lef --pads doc/pads_table.rst --monitor doc/monitor_table.rst
+  --tech-lef $(CHIP_PLATFORM)/lef/sg13g2_tech.lef --pads doc/pads_table$(LEVEL_SUFFIX).rst \
+  --monitor doc/monitor_table$(LEVEL_SUFFIX).rst --level $(CHIP_LEVEL)
 
 $(HANDOFF)/lrp_chip/lrp_chip.lef: $(CHIP)/6_final.odb $(CHIP)/6_final.gds $(HANDOFF_CHIP_SIGNOFF)/report.json \
     flow/lrp_chip/handoff.tcl scripts/die_tables.py $(CHIP_SDC) $(CHIP_SCRIPTS) $(CHIP_VIEWS) $(CHIP_LANES_VIEWS)
