@@ -24,6 +24,8 @@ LANES_LEVEL := lrp_lanes$(LEVEL_SUFFIX)
 CHIP_LEVEL := lrp_chip$(LEVEL_SUFFIX)
 LANES := build/$(LANES_LEVEL)
 CHIP := build/$(CHIP_LEVEL)
+# the chip's design file, whose bench runs the project's own simulations repeat
+CHIP_DESIGN_FILE := $(if $(DERIVATIVE),designs/$(CHIP_LEVEL).json,design.json)
 # Every session of a derivative, layout stages and checks alike, reads its settings after the released
 # ones, and the released design's command lines and environment stay as they were.
 DERIVATIVE_SETTINGS := $(if $(DERIVATIVE),flow/lrp_chip/settings_$(DERIVATIVE).tcl)

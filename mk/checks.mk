@@ -582,9 +582,9 @@ test-grade:
 BANK_OUT := $(CHECKS)/bank_requesters
 BANK_CHECKER := tb/lrp_bank_requesters.sv
 BANK_MESSAGES := two requesters on|host requester
-# the bench runs of design.json, with a comma for each space inside a run
+# the bench runs of the chip's design file, with a comma for each space inside a run
 BANK_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
-  for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+  for run in json.load(open("$(CHIP_DESIGN_FILE)"))["bench"]["plusargs"]))')
 CHECK_TARGETS += check-bank-requesters
 
 # list file, further bench files
@@ -607,7 +607,7 @@ check-bank-requesters: $(SCAN_KIT_CELLS)
 	  $(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/bench.f,lrp_chip_tb) $${run//,/ } > $$log 2>&1; code=$$?; \
 	  ( $(call bank_judge,$$name,$$log,$$code) ) || { status=1; failed=$$((failed + 1)); }; \
 	done; \
-	if [ $$count -eq 0 ]; then echo "FAIL bank_requesters: no bench run in design.json"; exit 1; fi; \
+	if [ $$count -eq 0 ]; then echo "FAIL bank_requesters: no bench run in $(CHIP_DESIGN_FILE)"; exit 1; fi; \
 	if [ $$status -eq 0 ]; then echo "PASS check-bank-requesters: $$count bench runs, no bank with two requesters"; \
 	else echo "FAIL check-bank-requesters: $$failed of $$count bench runs failed"; fi; \
 	exit $$status
@@ -685,8 +685,8 @@ bench_fault_test_capture_stop_high := capture_reset
 bench_fault_args_capture_stop_high := +clock_stop=high
 bench_fault_message_capture_stop_high := RES_VLD high for [0-9]* cycles after RST_N pulsed in capture mode with CLK stopped high
 
-# the design.json run whose test is $(1)
-bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open("design.json"))["bench"]["plusargs"] \
+# the run of the chip's design file whose test is $(1)
+bench_run = $(shell python3 -c 'import json, sys; print(next(run for run in json.load(open("$(CHIP_DESIGN_FILE)"))["bench"]["plusargs"] \
   if run.split()[0] == "+test=" + sys.argv[1]))' $(1))
 
 # fault

@@ -111,6 +111,88 @@ foreach inst $res_pads {
 }
 puts "cts: $unbuffered buffers taken out of the RES pad paths"
 
+# RES PAD REGISTERS
+# Where the settings ask for it, each RES pad register moves beside its pad, west of the column that the
+# pad multiplexers take below, with every cell between it and the pad, so that every bit runs the same
+# short way to its pad. This comes before
+# the RES_CLK_DIV tree, whose leaves follow the registers.
+
+# registers behind a pad, back through the cells between (not through a multiplexer's select)
+proc pad_registers {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    return {}
+  }
+  if {[$driver findITerm CLK] ne "NULL"} {
+    return [list $driver]
+  }
+  set registers {}
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "S" && [$term getNet] ne "NULL"} {
+      lappend registers {*}[pad_registers [$term getNet]]
+    }
+  }
+  return $registers
+}
+
+# cells between a pad and its registers
+proc pad_stages {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} {
+    return {}
+  }
+  set stages [list $driver]
+  foreach term [$driver getITerms] {
+    if {[$term isInputSignal] && [[$term getMTerm] getName] ne "S" && [$term getNet] ne "NULL"} {
+      lappend stages {*}[pad_stages [$term getNet]]
+    }
+  }
+  return $stages
+}
+
+# A register's other loads, its hold multiplexer among them, stay in the core, so a buffer beside the
+# register drives them and the long wire back is not on the pad's path.
+if {$res_registers_at_pads} {
+  set register_x [expr {[$core xMax] - 30 * [[$db getTech] getDbUnitsPerMicron]}]
+  set moved 0
+  set split 0
+  foreach inst $res_pads {
+    set box [$inst getBBox]
+    set pad_net [[$inst findITerm c2p] getNet]
+    set path [concat [list $inst] [pad_stages $pad_net]]
+    foreach stage [lrange $path 1 end] {
+      $stage setLocation $register_x [expr {([$box yMin] + [$box yMax]) / 2}]
+      $stage setPlacementStatus PLACED
+    }
+    foreach register [pad_registers $pad_net] {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      $register setLocation $register_x $y
+      $register setPlacementStatus PLACED
+      incr moved
+      set output [[$register findITerm Q] getNet]
+      set others {}
+      foreach term [$output getITerms] {
+        if {![$term isInputSignal] || [lsearch -exact $path [$term getInst]] >= 0} continue
+        lappend others $term
+      }
+      if {![llength $others]} continue
+      set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "res_register_split_$split"]
+      set far [odb::dbNet_create $block "res_register_far_$split"]
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm X] connect $far
+      foreach term $others {
+        $term disconnect
+        $term connect $far
+      }
+      $buffer setLocation $register_x $y
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+  }
+  detailed_placement
+  puts "cts: $moved RES pad registers moved beside their pads, $split of them with their other loads behind a buffer"
+}
+
 # RES_CLK_DIV TREE
 # The divided clock has 18 registers and leaves the chip as RES_CLK. The tree builder would delay it to
 # match the CLK tree behind the divider and leave the pad on its root, so the data at the RES pads would

@@ -5,3 +5,9 @@ set die_side 2400
 
 # MACROS
 set timestamp_sram RM_IHPSG13_1P_1024x16_c2_bm_bist
+
+# CLOCK TREE
+# The derivative's placement gathers the RES pad registers at the south end of the east pads, up to
+# 1.1 mm from the northern ones, which put RES_D_5 1.21 ns behind RES_CLK at slow. The clock tree script
+# then moves each beside its pad.
+set res_registers_at_pads 1
