@@ -112,3 +112,4 @@ released-identity-1,260e5c7,lrp_chip,gds,,,,,,,,release 1.5 rebuilt from the par
 bench-1k-1,1cc35de,lrp_chip_1k,bench,,,,,,,,bench at +words=1024 for the derivative: 12 runs pass in about 65 s; pixel_cycles 14336 and pixel_cycles_1024 57344; mutants 26/30 and 19/20; released chip bench passes with mutants 26/30 and 20/20; 17 failure tests
 derivative-pass-1,6664313,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16233,first full pass of the derivative's partition at 8.333 ns: SIGNOFF FAIL on bench-driven checks and record only (bench not yet written for the derivative); every layout and timing check passed; 800 um outline kept
 derivative-pass-1,6664313,lrp_chip_1k,signoff,0.189,0.000,0.099,,0,373470,12447,first full pass of the derivative's chip: derived die 2400 um (1401013 um2 of cells and macros after the scan swap); SIGNOFF FAIL on bench-driven checks levels goals and record only; every layout and timing check passed; RTL frozen after it
+released-identity-2,2c6db9d,lrp_chip,gds,,,,,,,,release 1.5 rebuilt again after the derivative fixes: final DEFs of both levels and both metal revisions and all four netlists equal to release-8; 4 min 58 s at 8 threads
