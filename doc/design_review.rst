@@ -972,9 +972,11 @@ of its covers fails or has not run.
        released configuration still reads the same files and macros.
      - ``signoff validate`` on every configuration; the released 120 MHz
        sign-off run's item list unchanged
-     - open: the configurations set ``[files]`` and the timestamp and
-       partition macros each, and all nine pass ``signoff validate``; the
-       released item list waits for a released sign-off run
+     - closed: the configurations set ``[files]`` and the timestamp and
+       partition macros each, and all nine pass ``signoff validate``; ``make
+       signoff RELEASE=1`` on a clean clone of 413aa2c gave SIGNOFF PASS for
+       all seven released runs, each with its record check
+       (derivative-signoff-1)
    * - D4
      - medium
      - The interface specification says that RST_N follows a test, but not
