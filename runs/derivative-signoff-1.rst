@@ -10,7 +10,7 @@ Derivative
 
 Both levels were first run once with ``--record`` (the partition at 3ef6d6e, the chip at 2c6db9d on
 its final layout), whose figures are in ``runs/signoff.csv``. Then ``make DERIVATIVE=1k signoff
-THREADS=8`` ran in the main checkout at 49f003d: the partition's and the chip's sign-off in every mode
+THREADS=8`` ran in the main checkout at 2c6db9d: the partition's and the chip's sign-off in every mode
 (func, shift, capture) at slow, typical and fast, then ``make checks`` and ``make test-checks`` for
 the derivative. The lock was compared in every run.
 

@@ -114,7 +114,7 @@ derivative-pass-1,6664313,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16233
 derivative-pass-1,6664313,lrp_chip_1k,signoff,0.189,0.000,0.099,,0,373470,12447,first full pass of the derivative's chip: derived die 2400 um (1401013 um2 of cells and macros after the scan swap); SIGNOFF FAIL on bench-driven checks levels goals and record only; every layout and timing check passed; RTL frozen after it
 released-identity-2,2c6db9d,lrp_chip,gds,,,,,,,,release 1.5 rebuilt again after the derivative fixes: final DEFs of both levels and both metal revisions and all four netlists equal to release-8; 4 min 58 s at 8 threads
 derivative-res-skew-1,1247b6a,lrp_chip_1k,cts,,,,,,,,RES pad registers and their pad-path cells moved beside their pads with their other loads behind a buffer: worst RES skew from 1.206 to 0.234 ns at slow on the flow's extraction
-derivative-signoff-1,49f003d,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16233,SIGNOFF PASS (28) with its record at 8.333 ns in every mode; mutants 26 of 30 and 16 of 20
-derivative-signoff-1,49f003d,lrp_chip_1k,signoff,0.189,0.000,0.038,,0,370520,12447,SIGNOFF PASS (31) with its record at 8.333 ns in every mode; 2400 um die; mutants 26 of 30 and 19 of 20; pixel cycles 14336 and 57344; RES skew 0.240 ns; RES_CLK_DIV insertion 3.475 ns
+derivative-signoff-1,2c6db9d,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16233,SIGNOFF PASS (28) with its record at 8.333 ns in every mode; mutants 26 of 30 and 16 of 20
+derivative-signoff-1,2c6db9d,lrp_chip_1k,signoff,0.189,0.000,0.038,,0,370520,12447,SIGNOFF PASS (31) with its record at 8.333 ns in every mode; 2400 um die; mutants 26 of 30 and 19 of 20; pixel cycles 14336 and 57344; RES skew 0.240 ns; RES_CLK_DIV insertion 3.475 ns
 derivative-signoff-1,413aa2c,lrp_chip,release,0.196,,0.099,,0,369934,12535,released design from the parameterized RTL: make signoff RELEASE=1 on a clean clone; all seven runs SIGNOFF PASS under the release bars; 30 project checks and the failure tests pass; DEFs equal release-8; 115 min 45 s beside other runs
 ci-1247b6a,1247b6a,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 16 min 47 s while a sign-off run shared the machine
