@@ -71,6 +71,22 @@ The project's checks on the derivative gave, among others:
    PASS ir_split sum: 0.215% of the supply across 2 levels (limit 3%)
    PASS power_target 120mhz: 25.70 mW at the workload with CLK at 8.333 ns (chip 25.70 mW with the partition's 7.01 mW inside), limit 40.0 mW
 
+Of the derivative's 16 checks, 15 passed (utilization, flat timing, clock insertion, RES skew, scan
+shift, four-state, IR split and current density, power target, pads, grade design files, fill timing,
+bank requesters, short pixels, strict antenna, SRAM clock lead). The spares check failed:
+
+.. code-block:: text
+
+   lrp_chip: 92 islands, 564 spare cells of 10135 um2, 3.20% of 17609 placed cells
+   lrp_chip: worst distance 97.2 um (hold5716), centre of a logic cell to the centre of the nearest spare of each kind
+     the spares are 3.20% of the placed cells, outside 1.5% to 3%
+   FAIL spares lrp_chip: 1 faults in build/lrp_chip_1k/6_final.def
+
+The derivative takes the released chip's spare budget of 510 cells, sized for release-6's logic on
+the smaller die, and the cover of the larger core took 564. A budget of its own, at its next layout
+run with its sign-off repeated, is the fix, and ``signoff/pending`` lists the miss. The partition's
+spares pass (1.82%, worst 99.0 um).
+
 RES_CLK_DIV's insertion is 3.475 ns of the 3.5 ns budget, up from 3.185 ns before the RES pad
 registers moved to their pads, since its leaves now reach the whole east side. This is the thinnest
 margin of the derivative.
