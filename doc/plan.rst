@@ -2397,6 +2397,12 @@ layout closed at 8.333 ns, and 3.332 ns on the 6.667 ns layout of release 1.4
 (release-7). Another 0.1 ns leaves it 0.07 to 0.17 ns. The derivative's layout
 is closed at 8.333 ns, and the insertion check measures it on the routed chip.
 
+On the derivative's routed chip (derivative-signoff-1) RES_CLK_DIV reaches
+3.475 ns at slow, 0.025 ns inside the budget. It was 3.185 ns before the RES
+pad registers were moved beside their pads (derivative-res-skew-1), since the
+clock's leaves now run the whole east side. This is the derivative's thinnest
+margin, and its next layout run should win some of it back.
+
 Timestamp read path
 ~~~~~~~~~~~~~~~~~~~
 
@@ -2429,6 +2435,12 @@ lead the read would have about 0 ns. A 150 MHz grade would need a lead of about
 1.7 ns, more than the 1.4 ns that the banks' input paths leave at 6.667 ns
 (SRAM clock skew), so the derivative has no 150 MHz grade. Hold from the read
 data gains the 0.87 ns.
+
+The derivative's routed chip (derivative-signoff-1) gives the timestamp banks a
+lead of 0.975 to 1.021 ns over their capture registers at slow, less than the
+released layout's, and the reads keep +0.966 to +1.014 ns. Both lie above the
+check's targets (0.7 ns of lead and a positive read), and the chip's worst
+setup path is elsewhere (+0.189 ns).
 
 Levels and builds
 ~~~~~~~~~~~~~~~~~

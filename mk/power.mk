@@ -16,6 +16,9 @@ POWER_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_
 POWER_SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(addsuffix .v,$(CHIP_SRAMS)))
 POWER_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(POWER_SRAM_MODELS) $(SCAN_IO_MODELS)
+# The derivative's run takes its defines and its design file's plusargs; the released one stays as it was.
+POWER_DEFINES := $(addprefix +define+,$(RTL_DEFINES))
+POWER_ARGS = $(if $(DERIVATIVE),$(wordlist 2,9,$(call bench_run,$(POWER_TEST))))
 
 # WORKLOAD ACTIVITY
 # The bench's workload run on the RTL. Arrays go into the VCD too, or the FIFO storage and the register
@@ -25,8 +28,8 @@ power-activity: $(POWER_VCD)
 
 $(POWER_VCD): $(SCAN_KIT_CELLS) $(CHIP_RTL) tb/lrp_chip_tb.sv
 	mkdir -p $(dir $(POWER_VCD)) $(POWER)
-	printf '%s\n' $(POWER_MODELS) $(CHIP_RTL) tb/lrp_chip_tb.sv > $(POWER)/workload.f
-	$(call SIM_LIST_VCD_RUN,$(POWER)/workload.f,lrp_chip_tb,$(POWER_VCD)) +test=$(POWER_TEST) > $(POWER)/workload.log 2>&1 \
+	printf '%s\n' $(POWER_DEFINES) $(POWER_MODELS) $(CHIP_RTL) tb/lrp_chip_tb.sv > $(POWER)/workload.f
+	$(call SIM_LIST_VCD_RUN,$(POWER)/workload.f,lrp_chip_tb,$(POWER_VCD)) +test=$(POWER_TEST) $(POWER_ARGS) > $(POWER)/workload.log 2>&1 \
 	  || { echo "FAIL power_activity: the simulation stopped (see $(POWER)/workload.log)"; exit 1; }
 	grep -E '^(case|FIGURE|BENCH)' $(POWER)/workload.log
 	grep -q '^BENCH PASS' $(POWER)/workload.log || { echo "FAIL power_activity: no BENCH PASS in $(POWER)/workload.log"; exit 1; }
