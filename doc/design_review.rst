@@ -955,7 +955,10 @@ of its covers fails or has not run.
      - ``make checks`` on the routed ``lrp_chip_1k``, and a failure test in
        which the derivative's floorplan check is given the released DEF and
        fails on its die
-     - open
+     - open: ``make DERIVATIVE=1k checks`` now runs its 16 checks on the
+       derivative's own folders, runs and views, and 15 pass, while spares
+       fails (``signoff/pending``, derivative-signoff-1); the failure test
+       with the released DEF is not written
    * - D3
      - low
      - ``signoff/lrp_chip_common.toml`` and ``signoff/lrp_lanes_common.toml``
