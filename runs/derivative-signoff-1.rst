@@ -87,6 +87,10 @@ the smaller die, and the cover of the larger core took 564. A budget of its own,
 run with its sign-off repeated, is the fix, and ``signoff/pending`` lists the miss. The partition's
 spares pass (1.82%, worst 99.0 um).
 
+The failure tests first stopped at the derivative's workload VCD, which ran without its define and
+plusargs. With that fixed (babc42b), ``make DERIVATIVE=1k test-checks`` passed, with 80 results as
+intended, among them the derivative bench's 17 (its runs on the released RTL and five clear faults).
+
 RES_CLK_DIV's insertion is 3.475 ns of the 3.5 ns budget, up from 3.185 ns before the RES pad
 registers moved to their pads, since its leaves now reach the whole east side. This is the thinnest
 margin of the derivative.
