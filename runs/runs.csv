@@ -118,3 +118,4 @@ derivative-signoff-1,2c6db9d,lrp_lanes_1k,signoff,1.133,0.000,0.060,,0,438390,16
 derivative-signoff-1,2c6db9d,lrp_chip_1k,signoff,0.189,0.000,0.038,,0,370520,12447,SIGNOFF PASS (31) with its record at 8.333 ns in every mode; 2400 um die; mutants 26 of 30 and 19 of 20; pixel cycles 14336 and 57344; RES skew 0.240 ns; RES_CLK_DIV insertion 3.475 ns
 derivative-signoff-1,413aa2c,lrp_chip,release,0.196,,0.099,,0,369934,12535,released design from the parameterized RTL: make signoff RELEASE=1 on a clean clone; all seven runs SIGNOFF PASS under the release bars; 30 project checks and the failure tests pass; DEFs equal release-8; 115 min 45 s beside other runs
 ci-1247b6a,1247b6a,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 16 min 47 s while a sign-off run shared the machine
+ci-69329d0,69329d0,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 16 min 14 s
