@@ -58,7 +58,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # UNCERTAINTY AND DERATES
 if {$test} {
-  set_clock_uncertainty -setup 1.2 [all_clocks]
+  set_clock_uncertainty -setup 1.2 [get_clocks CLK]
+  set_clock_uncertainty -setup 2.4 [get_clocks {RES_CLK_DIV RES_CLK}]
 } else {
   set_clock_uncertainty -setup 0.25 [get_clocks CLK]
   set_clock_uncertainty -setup 0.30 [get_clocks TS_CLK]

@@ -297,12 +297,42 @@ check-grade-designs:
 	mkdir -p $(CHECKS)
 	python3 scripts/grade_designs.py check 2>&1 | tee $(CHECKS)/grade_designs.log
 
+# RESET CROSSING INTO THE SRAMS
+# Every register that drives an input of the weight SRAM, whose tables outlive RST_N, must be cleared only
+# by a reset that asserts on a CLK edge. The other eight SRAMs are listed with their counts. The released
+# chip is the metal revision that the hand-off carries, since the frozen base still has the crossing.
+RESET_CROSSING_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+RESET_CROSSING_NETLIST = $(if $(DERIVATIVE),$(CHIP)/6_final.v,$(ECO)/$(HANDOFF_ECO)/6_final.v)
+reset_crossing = python3 scripts/check_reset_crossing.py --netlist $(1) --liberty $(RESET_CROSSING_LIBS) \
+  --macro 'RM_IHPSG13_.*' --retained 'u_core/u_engine/u_weight/u_sram' --case TEST_MODE=0 SCAN_EN=0
+
+.PHONY: check-reset-crossing
+check-reset-crossing:
+	mkdir -p $(CHECKS)
+	$(call reset_crossing,$(RESET_CROSSING_NETLIST)) > $(CHECKS)/reset_crossing.log 2>&1; status=$$?; \
+	  cat $(CHECKS)/reset_crossing.log; exit $$status
+
+# The checked netlist with the clocked reset's second stage cleared by RST_N, and a
+# missing netlist
+test-checks: test-reset-crossing
+.PHONY: test-reset-crossing
+test-reset-crossing:
+	mkdir -p $(CHECKS)/tests
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  clear = re.search(r"u_clk_reset_sync/stage1\S*\s*\((?:[^;]*?)\.RESET_B\(([^)]*)\)", text).group(1); \
+	  found = re.search(r"(u_weight_reset_sync/stage2\S*\s*\((?:[^;]*?)\.RESET_B\()([^)]*)\)", text); \
+	  sys.stdout.write(text[:found.start(2)] + clear + text[found.end(2):])' \
+	  $(RESET_CROSSING_NETLIST) > $(CHECKS)/tests/async_weight_reset.v
+	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/async_weight_reset.v),reset_crossing_async_stage)
+	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/no_such_netlist.v),reset_crossing_missing)
+
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
 CHECK_TARGETS := check-utilization $(call all_grades,check-flat-timing) $(call all_grades,check-clock-insertion) \
   $(call all_grades,check-res-skew) check-scan check-x $(call all_grades,check-power) \
   $(call all_grades,check-power-target) check-pads \
-  check-grade-designs
+  check-grade-designs check-reset-crossing
 
 .PHONY: checks
 checks:

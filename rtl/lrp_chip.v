@@ -3,10 +3,12 @@ module lrp_chip #(
 `ifdef LRP_1K
   parameter WORDS = 1024,
   parameter COUNTER_CLEAR = 1,
+  parameter CLOCKED_WEIGHT_RESET = 1,
   parameter [7:0] BASE_REVISION = 8'h05
 `else
   parameter WORDS = 512,
   parameter COUNTER_CLEAR = 0,
+  parameter CLOCKED_WEIGHT_RESET = 0,
   parameter [7:0] BASE_REVISION = 8'h04
 `endif
 ) (
@@ -307,6 +309,7 @@ module lrp_chip #(
   lrp_core #(
     .WORDS         (WORDS),
     .COUNTER_CLEAR (COUNTER_CLEAR),
+    .CLOCKED_WEIGHT_RESET (CLOCKED_WEIGHT_RESET),
     .BASE_REVISION (BASE_REVISION)
   ) u_core (
     .clk                  (clk),

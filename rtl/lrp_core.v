@@ -3,6 +3,7 @@ module lrp_core #(
   parameter LANES = 20,
   parameter WORDS = 512,
   parameter COUNTER_CLEAR = 0,
+  parameter CLOCKED_WEIGHT_RESET = 0,
   parameter [7:0] BASE_REVISION = 8'h04
 ) (
   // CLOCKS, RESET, TEST
@@ -97,6 +98,27 @@ module lrp_core #(
   );
 
   assign lanes_rst_n = clk_rst_n;
+
+  // The registers that hold the weight SRAM's inputs, and the request registers ahead of them, take a
+  // reset whose assertion also follows CLK. The asynchronous assertion of the CLK domain's reset could
+  // otherwise change the macro's address, data or enable inside its setup and hold window and write a
+  // table entry that the host never addressed. A request that the CLK domain's reset disturbs needs two
+  // more CLK edges to reach the macro, and this reset is asserted by then.
+  wire weight_rst_n;
+
+  generate
+    if (CLOCKED_WEIGHT_RESET != 0) begin : weight_reset
+      lrp_reset_sync_clocked u_weight_reset_sync (
+        .clk        (clk),
+        .rst_n      (rst_n),
+        .test_mode  (test_mode),
+        .test_rst_n (clk_rst_n),
+        .rst_out_n  (weight_rst_n)
+      );
+    end else begin : no_weight_reset
+      assign weight_rst_n = clk_rst_n;
+    end
+  endgenerate
 
   // TIMESTAMP INPUT
 
@@ -275,6 +297,7 @@ module lrp_core #(
   ) u_reg_file (
     .clk                  (clk),
     .rst_n                (clk_rst_n),
+    .weight_rst_n         (weight_rst_n),
     .scan_en              (scan_en),
     .host_valid           (host_valid),
     .host_write           (host_write),
@@ -337,6 +360,7 @@ module lrp_core #(
   ) u_engine (
     .clk                (clk),
     .rst_n              (clk_rst_n),
+    .weight_rst_n       (weight_rst_n),
     .scan_en            (scan_en),
     .soft_reset         (soft_reset),
     .bank_free          (bank_free),

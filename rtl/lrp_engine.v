@@ -5,6 +5,7 @@ module lrp_engine #(
 ) (
   input  wire                       clk,
   input  wire                       rst_n,
+  input  wire                       weight_rst_n,     // for the weight SRAM's inputs
   input  wire                       scan_en,
   input  wire                       soft_reset,
   // INGEST
@@ -372,6 +373,7 @@ module lrp_engine #(
   lrp_table_loader u_table_loader (
     .clk          (clk),
     .rst_n        (rst_n),
+    .weight_rst_n (weight_rst_n),
     .scan_en      (scan_en),
     .clear        (clear),
     .start        (prep_start),
@@ -395,6 +397,7 @@ module lrp_engine #(
   lrp_weight_arbiter u_weight_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
+    .weight_rst_n    (weight_rst_n),
     .scan_en         (scan_en),
     .clear           (clear),
     .host_request    (host_wt_request),

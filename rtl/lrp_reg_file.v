@@ -6,6 +6,7 @@ module lrp_reg_file #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         weight_rst_n,    // for the weight SRAM request
   input  wire         scan_en,
   // HOST ACCESS
   input  wire         host_valid,
@@ -289,8 +290,8 @@ module lrp_reg_file #(
   // WEIGHT SRAM ACCESS
   // WT_DATA reads and writes go to the weight SRAM at WT_ADDR, which then steps by one.
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       wt_pending <= 1'b0;
       host_wt_request <= 1'b0;
     end else begin
@@ -313,8 +314,8 @@ module lrp_reg_file #(
     .gated_clk   (wt_data_clk)
   );
 
-  always @(posedge wt_data_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge wt_data_clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       host_wt_write <= 1'b0;
       host_wt_write_data <= 16'h0000;
     end else begin
@@ -334,8 +335,8 @@ module lrp_reg_file #(
     .gated_clk   (wt_address_clk)
   );
 
-  always @(posedge wt_address_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge wt_address_clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       wt_address <= 8'd0;
     end else if (wt_pending & host_wt_done) begin
       wt_address <= wt_address + 8'd1;

@@ -2,6 +2,7 @@
 module lrp_table_loader (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        weight_rst_n,     // for the registers that make the SRAM request
   input  wire        scan_en,
   input  wire        clear,
   input  wire        start,            // table request below is valid
@@ -43,8 +44,8 @@ module lrp_table_loader (
   assign read_address = {shadow_index, issued[3:0]};
 
   // CONTROL
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       state <= IDLE;
       ready <= 1'b0;
       shadow_valid <= 1'b0;
@@ -126,8 +127,8 @@ module lrp_table_loader (
     .gated_clk   (shadow_clk)
   );
 
-  always @(posedge shadow_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge shadow_clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       shadow_index <= 4'd0;
       shadow_flat <= 1'b0;
     end else begin
@@ -150,8 +151,8 @@ module lrp_table_loader (
     .gated_clk   (issued_clk)
   );
 
-  always @(posedge issued_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge issued_clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       issued <= 5'd0;
     end else if (state == HOLD) begin
       issued <= 5'd0;

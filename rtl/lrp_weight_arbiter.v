@@ -2,6 +2,7 @@
 module lrp_weight_arbiter (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        weight_rst_n,        // for the registers that drive the SRAM
   input  wire        scan_en,
   input  wire        clear,               // drops loader reads in flight, never a host access
   input  wire        host_request,
@@ -41,8 +42,8 @@ module lrp_weight_arbiter (
   assign sram_address = host_grant ? pending_address : loader_address;
   assign sram_write_data = pending_data;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       pending <= 1'b0;
       waited <= 1'b0;
     end else begin
@@ -65,8 +66,8 @@ module lrp_weight_arbiter (
     .gated_clk   (request_clk)
   );
 
-  always @(posedge request_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always @(posedge request_clk or negedge weight_rst_n) begin
+    if (!weight_rst_n) begin
       pending_write <= 1'b0;
       pending_address <= 8'd0;
       pending_data <= 16'd0;

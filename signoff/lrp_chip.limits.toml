@@ -64,7 +64,7 @@ uncertainty_ns = [0.05, 1.2]
 name = ["RES_CLK_DIV", "RES_CLK"]
 modes = ["shift", "capture"]
 period_ns = 80.0
-uncertainty_ns = [0.05, 1.2]
+uncertainty_ns = [0.05, 2.4]
 optional = true
 
 [[timing.port]]

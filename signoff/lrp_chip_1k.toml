@@ -34,3 +34,11 @@ vars = { SIGNOFF_MODE = "shift" }
 name = "capture"
 sdc = ["constraints/lrp_chip.sdc"]
 vars = { SIGNOFF_MODE = "capture" }
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["RST_N"]
+to = ["u_core.weight_reset.u_weight_reset_sync.stage*"]
+modes = ["func"]
+reason = "the board's reset as data into the two-flop synchronizer whose output clears the weight SRAM's input registers, so that their clear both asserts and releases on a CLK edge"
