@@ -270,8 +270,9 @@ All loads are 10 pF. Delays are at the chip pins, against the clock named.
      - none
      - none
      - asynchronous; low for at least 4 CLK and 4 TS_CLK cycles; an SPI frame
-       begun 8 CLK cycles or more after its release is taken, an earlier one
-       is taken or ignored whole
+       begun 8 CLK cycles or more after its release, with SPI_CS_N high for at
+       least 40 ns and three CLK periods before it, is taken, an earlier one is
+       taken or ignored whole
    * - all ports, test modes
      - CLK
      - 40 ns

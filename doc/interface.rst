@@ -195,7 +195,9 @@ Words are framed into pixels as follows:
   flag is set. The range check comes first, so an out-of-range word never
   counts as a cap drop.
 - An open pixel is closed when ``IDLE_CYCLES`` CLK cycles pass with no word.
-  IDLE_CYCLES = 0 disables the time-out. A gap within a few CLK cycles of the
+  IDLE_CYCLES = 0 disables the time-out. A new IDLE_CYCLES value acts at once
+  on the open pixel, which then closes at some cycle from the write to
+  IDLE_CYCLES cycles after it, unless a word comes first (the order is free). A gap within a few CLK cycles of the
   limit may fall on either side of it, because it is measured after the clock
   crossing.
 - Every word dropped by the range check, by the cap or outside a pixel sets
@@ -555,7 +557,8 @@ Interrupt
 ---------
 
 An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
-leaves it unchanged. RECORD is set when the last byte of a record has left,
+leaves it unchanged. RECORD is set at the RES_CLK rising edge at which RES_VLD
+falls after a record,
 PIXEL_DROP when a pixel is dropped whole, and WORD_DROP when a word is dropped.
 The IRQ pin is ``|(IRQ_STATUS & IRQ_MASK)``, registered in CLK, active high.
 CNT_RECORD counts up in the same cycle as RECORD is set. CNT_RANGE, CNT_CAP and
@@ -570,11 +573,12 @@ written by the same frame would change, within 11 CLK cycles of bit 24. The
 counters are forced to 0 just after the edge that begins the clear cycle and
 held there until just after the edge that ends it. A count on either of these
 two edges is lost, and the first count kept is on the edge one cycle after the
-clear cycle. Seen from the pins, a drop caused by a word that arrives at TS_D more than 16
-CLK cycles before bit 24 of the write is cleared, one caused by a word that
-arrives more than 16 CLK cycles after it is counted, and one in between may go
-either way (the order is free). The same holds for a record by the CLK edge on
-which its last byte leaves the RES port. The clear does not touch IRQ_STATUS, so an
+clear cycle. Seen from the pins, a drop caused by a word sampled on TS_D (at the
+TS_CLK rising edge that takes it) more than 16 CLK cycles before bit 24 of the
+write is cleared, one caused by a word sampled more than 16 CLK cycles after it
+is counted, and one in between may go
+either way (the order is free). The same holds for a record by the RES_CLK
+rising edge at which RES_VLD falls after the record. The clear does not touch IRQ_STATUS, so an
 event whose count is lost still sets its bit.
 
 Requests that meet
@@ -608,7 +612,8 @@ resource, with the outcome of each.
    * - timestamp banks
      - Each bank has one role at a time. A pixel start while no bank is free
        drops the pixel whole. CNT_PIXDROP counts it and PIXEL_DROP is set. Its
-       words up to the next pixel start or idle close are discarded, are
+       words, the start word included and also when they fail the range
+       check, up to the next pixel start or idle close are discarded, are
        counted in neither CNT_RANGE nor CNT_CAP and set no WORD_DROP. Its pixel number is used up,
        and no record is sent for it. A bank freed while such a pixel is arriving
        is not given to it.
@@ -640,8 +645,8 @@ resource, with the outcome of each.
        weight SRAM access. A running access completes normally.
    * - soft reset and words arriving
      - Words in ``ts_fifo`` when the soft reset takes effect are discarded
-       uncounted. A word that arrives within 16 CLK cycles of the write's bit
-       24 may be discarded or taken (the order is free). From then on every
+       uncounted. A word sampled on TS_D within 16 CLK cycles of the write's
+       bit 24 may be discarded or taken (the order is free). From then on every
        word is taken.
    * - CLEAR_COUNTERS and counter events
      - A count on the edge that begins or ends the clear cycle is lost
@@ -719,22 +724,26 @@ There are four resets. Each can act alone.
 
 RST_N is asserted asynchronously. It must stay low for at least 4 CLK cycles
 and 4 TS_CLK cycles with both clocks running, 40 ns at the nominal rates. SCLK
-need not run. Every register whose value matters after reset either has an
+need not run. A WT_DATA write whose bit 24 comes less than 35 CLK cycles before
+RST_N falls may or may not be written (the order is free), and no other entry
+changes. Every register whose value matters after reset either has an
 asynchronous reset or is loaded from reset values within those cycles. After
 RST_N rises the domains leave reset as follows.
 
 - The CLK domain and the lanes leave reset after two CLK rising edges.
 - The TS_CLK domain leaves reset after two TS_CLK rising edges. The first word
   may be sent on the fifth TS_CLK rising edge after RST_N rises (at least
-  40 ns), when the CLK side of ``ts_fifo`` (out of reset within three CLK
-  edges, 25 ns) is out of reset too. The host sends no word before that.
+  40 ns). It must also wait until the third TS_CLK rising edge after the third
+  CLK rising edge after RST_N rises, by which the write side of ``ts_fifo`` has
+  seen its CLK side leave reset. At 120 and 150 MHz the fifth edge always comes
+  later. The host sends no word before that.
 - The SPI port ignores frames until ``spi_lock`` clears. The lock clears once
   the CLK domain has seen SPI_CS_N high after RST_N rises, at most 8 CLK
   cycles after RST_N rises. A frame that was in progress when RST_N rose is
   therefore ignored entirely.
 - A frame that begins (SPI_CS_N falling) at least 8 CLK cycles after RST_N
-  rises, with SPI_CS_N high for at least 40 ns before it, is taken. A host
-  that needs its first frame must wait that long.
+  rises, with SPI_CS_N high for at least 40 ns and at least three CLK periods
+  before it, is taken. A host that needs its first frame must wait that long.
 - A frame begun earlier is either taken whole or ignored whole. An ignored write
   changes no register. An ignored read returns 0 on SPI_MISO for all its bits
   and makes no access, so a read of WT_DATA does not step WT_ADDR. The frame

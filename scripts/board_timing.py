@@ -115,15 +115,18 @@ RULES = [
                   r"(\d+) ns at the nominal rates",
      "at least {0} CLK and {1} TS_CLK cycles with both clocks running ({reset_ns:g} ns at this grade's clocks)"),
     ("first word after RST_N", r"The first word may be sent on the (\w+) TS_CLK rising edge after RST_N rises "
-                               r"\(at least (\d+) ns\)",
-     "on the {0} TS_CLK rising edge after RST_N rises or later (at least {1} ns)"),
+                               r"\(at least (\d+) ns\)\. It must also wait until the (\w+) TS_CLK rising edge "
+                               r"after the (\w+) CLK rising edge after RST_N rises",
+     "on the {0} TS_CLK rising edge after RST_N rises or later (at least {1} ns), and not before the {2} TS_CLK "
+     "rising edge after the {3} CLK rising edge after RST_N rises"),
     ("TS_CLK around a burst", r"TS_CLK must run for at least (\d+) cycles after RST_N rises before the first word, "
                               r"and for at least (\d+) cycles after the last word of a burst",
      "runs at least {0} cycles after RST_N rises and {1} cycles after the last word of a burst"),
     ("first SPI frame after RST_N", r"A frame that begins \(SPI_CS_N falling\) at least (\d+) CLK cycles after "
-                                    r"RST_N rises, with SPI_CS_N high for at least (\d+) ns before it, is taken",
-     "a frame begun {0} CLK cycles or more after RST_N rises, after {1} ns of SPI_CS_N high, is taken; an earlier "
-     "one is taken or ignored whole"),
+                                    r"RST_N rises, with SPI_CS_N high for at least (\d+) ns and at least (\w+) CLK "
+                                    r"periods before it, is taken",
+     "a frame begun {0} CLK cycles or more after RST_N rises, after SPI_CS_N high for at least {1} ns and {2} CLK "
+     "periods, is taken; an earlier one is taken or ignored whole"),
     ("SPI_CS_N between frames", r"SPI_CS_N must stay high for at least (\d+) ns between frames",
      "high for at least {0} ns"),
     ("SCLK", r"runs in mode 0 \(SCLK idles low\) at up to (\d+) MHz", "mode 0, at most {0} MHz"),
