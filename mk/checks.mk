@@ -313,18 +313,23 @@ check-reset-crossing:
 	$(call reset_crossing,$(RESET_CROSSING_NETLIST)) > $(CHECKS)/reset_crossing.log 2>&1; status=$$?; \
 	  cat $(CHECKS)/reset_crossing.log; exit $$status
 
-# The checked netlist with the clocked reset's second stage cleared by RST_N, and a
-# missing netlist
+# A bad netlist and a missing one. The released chip's is its frozen base, whose weight SRAM inputs are
+# still cleared from the CLK domain's reset. The derivative's is its own with the clocked reset's second
+# stage cleared by RST_N.
 test-checks: test-reset-crossing
 .PHONY: test-reset-crossing
 test-reset-crossing:
 	mkdir -p $(CHECKS)/tests
+ifneq ($(DERIVATIVE),)
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  clear = re.search(r"u_clk_reset_sync/stage1\S*\s*\((?:[^;]*?)\.RESET_B\(([^)]*)\)", text).group(1); \
 	  found = re.search(r"(u_weight_reset_sync/stage2\S*\s*\((?:[^;]*?)\.RESET_B\()([^)]*)\)", text); \
 	  sys.stdout.write(text[:found.start(2)] + clear + text[found.end(2):])' \
 	  $(RESET_CROSSING_NETLIST) > $(CHECKS)/tests/async_weight_reset.v
 	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/async_weight_reset.v),reset_crossing_async_stage)
+else
+	$(call expect_fail,$(call reset_crossing,$(CHIP)/6_final.v),reset_crossing_frozen_base)
+endif
 	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/no_such_netlist.v),reset_crossing_missing)
 
 # ALL CHECKS
