@@ -118,6 +118,9 @@ if {$test} {
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports RST_N] \
     -to [get_pins {u_core/u_clk_reset_sync/stage*/RESET_B u_core/u_ts_reset_sync/stage*/RESET_B}]
   set_max_delay $clk_period -ignore_clock_latency -from [get_ports RST_N] -to [get_clocks SCLK]
+  # Where the weight SRAM's reset is clocked, RST_N is the data of its synchronizer's first flop, and
+  # takes the same bound into CLK.
+  set_max_delay $clk_period -ignore_clock_latency -from [get_ports RST_N] -to [get_clocks CLK]
 
   # INTERRUPT
   # The host reads IRQ as a level on a clock of its own, so only the flop-to-pad path into 10 pF is bounded.
