@@ -32,19 +32,19 @@ lrp_chip-150mhz,wire_length_um,1.33165e+06
 lrp_chip_1k,bench_pixel_cycles,14336
 lrp_chip_1k,bench_pixel_cycles_1024,57344
 lrp_chip_1k,bench_short_pixel_cycles,1035
-lrp_chip_1k,cell_area_um2,370519
+lrp_chip_1k,cell_area_um2,382561
 lrp_chip_1k,core_area_um2,2.85485e+06
 lrp_chip_1k,die_area_um2,5.76e+06
-lrp_chip_1k,excepted_endpoints,242
-lrp_chip_1k,exceptions,15
-lrp_chip_1k,hold_slack_ns,0.037594
+lrp_chip_1k,excepted_endpoints,245
+lrp_chip_1k,exceptions,16
+lrp_chip_1k,hold_slack_ns,0.109481
 lrp_chip_1k,max_delays_ns,44.666
 lrp_chip_1k,period_ns,8.333
-lrp_chip_1k,power_mw,25.7014
-lrp_chip_1k,setup_slack_ns,0.188962
-lrp_chip_1k,synth_cells,12447
-lrp_chip_1k,timed_endpoints,24902
-lrp_chip_1k,wire_length_um,1.4557e+06
+lrp_chip_1k,power_mw,25.1979
+lrp_chip_1k,setup_slack_ns,0.127155
+lrp_chip_1k,synth_cells,12441
+lrp_chip_1k,timed_endpoints,24822
+lrp_chip_1k,wire_length_um,1.3488e+06
 lrp_chip_metal_revision_1,bench_pixel_cycles,14336
 lrp_chip_metal_revision_1,bench_short_pixel_cycles,1035
 lrp_chip_metal_revision_1,cell_area_um2,369934
