@@ -367,7 +367,7 @@ RST_N.
      - 0x0000
      - [0] SOFT_RESET: writing 1 gives one soft reset; [1] CLEAR_COUNTERS:
        writing 1 clears CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD, in
-       parts that read REVISION 0x0402; both read 0
+       parts that read REVISION 0x0402 or 0x0403; both read 0
    * - 0x02
      - STATUS
      - RO
@@ -457,10 +457,10 @@ RST_N.
      - 0
      - records sent, wrapping; cleared by RST_N and CLEAR_COUNTERS
 
-CLEAR_COUNTERS exists in parts that read REVISION 0x0402 (release 1.5, chip
-metal revision 2). Parts that read 0x0400 or 0x0401, like those of earlier
-releases, ignore CTRL bit 1 as they ignore every unused bit, so a host reads
-REVISION before it relies on the clear. The revision table says which parts
+CLEAR_COUNTERS exists in parts that read REVISION 0x0402 or 0x0403 (releases
+1.5 and 1.6, chip metal revisions 2 and 3). Parts that read 0x0400 or 0x0401,
+like those of earlier releases, ignore CTRL bit 1 as they ignore every unused
+bit, so a host reads REVISION before it relies on the clear. The revision table says which parts
 have it.
 
 WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
@@ -538,6 +538,12 @@ shows.
      - 0x2
      - 0x0402
      - yes
+   * - 1.6, which is 1.4 with metal revision 3 (both speed grades)
+     - 0x04
+     - 0x0
+     - 0x3
+     - 0x0403
+     - yes
    * - derivative ``lrp_chip_1k`` (120 MHz)
      - 0x05
      - 0x0
@@ -545,11 +551,14 @@ shows.
      - 0x0500
      - yes
 
-Metal revisions 1 and 2 are each made from the masks of release 1.4, so
-metal revision 2 does not contain metal revision 1. Metal revision 1 changes
-REVISION alone, and metal revision 2 adds CLEAR_COUNTERS. A metal revision is
-therefore a number and not a set of changes, and a host compares the whole
-REVISION value rather than single bits.
+Metal revisions 1 to 3 are each made from the masks of release 1.4, so none
+contains another. Metal revision 1 changes REVISION alone, metal revision 2
+adds CLEAR_COUNTERS, and metal revision 3 has the same clear and holds the
+weight SRAM's inputs steady while RST_N asserts. A metal revision is therefore
+a number and not a set of changes, and a host compares the whole REVISION value
+rather than single bits. In parts that read 0x0402 or below, a WT_DATA write
+whose bit 24 comes less than 35 CLK cycles before RST_N falls can also change
+another weight entry.
 
 REVISION holds its value through every reset, and writes to it are ignored.
 
@@ -706,7 +715,8 @@ There are four resets. Each can act alone.
        counters to 0, IRQ_STATUS and IRQ_MASK to 0, WT_ADDR to 0, pixel number
        to 0, FIFO pointers, bank roles, passes, result buffer, SPI shift state
        and request; RES_VLD, RES_D, IRQ and SPI_MISO go to 0
-     - contents of the nine SRAMs
+     - contents of the weight SRAM; the timestamp and score SRAMs hold
+       nothing that is read after a reset before it is written
    * - soft reset (CTRL.SOFT_RESET)
      - the CLK-domain datapath: open pixel (no record), bank roles, passes in
        flight and their records, background counts, pixel number to 0,
@@ -944,11 +954,11 @@ CNT_PIXDROP and CNT_RECORD load 0. The clear touches no other register,
 IRQ_STATUS included, and neither WT_ADDR nor the datapath.
 
 Inside the chip the counters keep counting through the clear cycle and load 0
-at its end, where metal revision 2 holds them at 0 through it. Seen at the pins
-the outcome is the same, and the windows of the Interrupt section around bit 24
-of the write hold for ``lrp_chip_1k`` unchanged. In the test modes, however,
-the clear of ``lrp_chip_1k`` acts in capture, where that of metal revision 2 is
-held off.
+at its end, where metal revisions 2 and 3 hold them at 0 through it. Seen at the
+pins the outcome is the same, and the windows of the Interrupt section around
+bit 24 of the write hold for ``lrp_chip_1k`` unchanged. In the test modes,
+however, the clear of ``lrp_chip_1k`` acts in capture, where that of the metal
+revisions is held off.
 
 .. list-table::
    :header-rows: 1

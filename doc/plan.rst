@@ -610,6 +610,40 @@ and for the SPI frame reset, is a kit multiplexer cell. With TEST_MODE held at
 0 it closes RST_N off the domain's clears in the netlist, so sign-off's reset
 crossing check follows RST_N only into the synchronizers.
 
+The weight SRAM is the one memory whose contents outlive RST_N, since the host
+writes the tables once. Its enable, write, address and data are decoded from the
+weight arbiter's request registers and from the table loader's control, table
+index and read counter. These registers, and the register file's WT_DATA request,
+write data and WT_ADDR one edge ahead of them, are cleared by
+``lrp_reset_sync_clocked`` in release 1.6 (metal revision 3) and in
+``lrp_chip_1k``. It takes RST_N through two flops with no asynchronous clear, so
+its clear asserts and releases just after a CLK edge, and both are timed as
+recovery and removal. The macro's inputs therefore change only just after a CLK
+edge.
+
+The CLK domain's own clear, which asserts as soon as RST_N falls, still reaches
+the registers ahead of these, so it can hand the register file a request whose
+address or data is half cleared. Such a request is taken on some edge k at the
+earliest, reaches the arbiter on edge k+1 and the macro on edge k+2. The
+synchronizer's first flop takes RST_N from its pad, ahead of the reset
+synchronizer, the reset tree and the clear of the register that disturbs the
+request, so it has seen RST_N low by edge k, or by edge k+1 if RST_N fell within
+its setup and hold window at k, in which case the disturbance also comes after
+k. The clocked clear comes just after edge k+1 or k+2, before the macro can
+take the request. A WT_DATA write that is in flight when RST_N falls is thus
+written whole or not at all, and no other entry changes. The clocked clear
+releases on the second or third CLK edge after RST_N rises, at most one edge
+apart from the rest of the CLK domain, and nothing asks for the weight SRAM in
+the first 8 CLK cycles after that. In the test modes the bypass gives these
+registers the CLK domain's reset, which RST_N then clears at once.
+
+The eight timestamp and score SRAMs take their inputs from registers under the
+CLK domain's clear, so RST_N falling can change one of their entries. Each is
+written before it is read after a reset, so nothing of them is used.
+``make check-reset-crossing`` traces every SRAM input back to its registers and
+their clears, with TEST_MODE and SCAN_EN held at 0, and fails when a register
+that drives the weight SRAM is cleared by a reset that asserts asynchronously.
+
 A soft reset (CTRL.SOFT_RESET) clears the CLK-domain datapath only. It flushes
 ``ts_fifo`` by moving the read pointer to the synchronized write pointer and
 never resets a crossing's pointers. The reset lengths and what each reset does
