@@ -8,7 +8,9 @@
 # bond pads, I/O fillers, corners, fill cells and antenna diodes, which carry no logic, are taken out of
 # a copy of the netlist. Only exit status 0 is a pass.
 # EQUIV_DEFINES holds NAME=VALUE words that the RTL is read with, as in synthesis, and EQUIV_SRAMS the
-# SRAM masters of the design, the released ones by default.
+# SRAM masters of the design, the released ones by default. EQUIV_GOLDEN names a netlist of the whole
+# chip that takes the RTL's place as the golden design, prepared as the candidate is. The RTL then
+# gives the boxes alone.
 set -e
 netlist=$1
 folder=$2
@@ -73,22 +75,28 @@ gatesyn ref --top lrp_chip $library_flags $defines --three-state --blackbox lrp_
   --blackbox sg13g2_IOPadAnalog --findings "$work/in/findings.txt" -o "$work/in/ref.v" \
   $sources "$work/in/boxes.v" "$work/in/pads.v"
 
-python3 - "$netlist" "$work/in/net.v" <<'PY'
+python3 - "$netlist" "$work/in/net.v" ${EQUIV_GOLDEN:+"$EQUIV_GOLDEN" "$work/in/golden.v"} <<'PY'
 import re, sys
-text = open(sys.argv[1]).read()
 empty = re.compile(r"^\s*(bondpad_70x70|sg13g2_Filler\d+|sg13g2_Corner|sg13g2_fill_\d+|sg13g2_antennanp"
                    r"|sg13g2_IOPad(?:IO)?V(?:dd|ss))\s+\S+\s*\(.*?\);\n", re.S | re.M)
-text, count = empty.subn("", text)
-# Synthesis joins the analog pads' supply pins to nets of their own, which the reference lacks.
-text = re.sub(r"\.(?:io)?v(?:dd|ss)\([^()]*\),?\s*", "", text)
-open(sys.argv[2], "w").write(text)
-print(f"equiv_chip: {count} cells without logic taken out of the netlist")
+for source, target in zip(sys.argv[1::2], sys.argv[2::2]):
+    text = open(source).read()
+    text, count = empty.subn("", text)
+    # Synthesis joins the analog pads' supply pins to nets of their own, which the reference lacks.
+    text = re.sub(r"\.(?:io)?v(?:dd|ss)\([^()]*\),?\s*", "", text)
+    open(target, "w").write(text)
+    print(f"equiv_chip: {count} cells without logic taken out of {source}")
 PY
+
+golden="['in/ref.v', 'in/ref.v.boxes']"
+if [ -n "${EQUIV_GOLDEN:-}" ]; then
+  golden="['in/golden.v', 'in/pads.v', 'in/ref.v.boxes']"
+fi
 
 quoted=$(for library in $libraries; do printf "'%s', " "$library"; done)
 cat > "$work/job.yaml" <<JOB
 input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
+  - $golden
   - ['in/net.v', 'in/pads.v', 'in/ref.v.boxes']
 verilog_design1_top: 'lrp_chip'
 verilog_design2_top: 'lrp_chip'
