@@ -55,9 +55,12 @@ Steps
    unchanged, and every net that the stage did not name keeps its pins and its wiring as written.
 #. The GDS is made with the chip's own merge, seal ring and Activ and GatPoly fill scripts.
 #. ``scripts/check_base_layers.py`` compares the ECO'd GDS with the release's on every base layer.
-#. The netlist of the change and the ECO'd netlist are each proved equal to the patched RTL in
-   functional mode (``$(EQUIV_CHIP_RUN)``, see ``tools/README.rst``). A proof that fails or gives no
-   answer stops the stage.
+#. The netlist of the change is proved equal to the patched RTL, and the ECO'd netlist equal to the
+   netlist of the change, both in functional mode (``$(EQUIV_CHIP_RUN)``, see ``tools/README.rst``), so
+   that the ECO'd netlist follows the RTL. A proof that fails or gives no answer stops the stage. The
+   ECO'd netlist is not proved against the RTL directly, because with metal revision 3's spare
+   synchronizer that proof found no relation between the registers within its budget of 1,200 s,
+   while the chained one takes seconds.
 
 Mapping
 -------
@@ -127,7 +130,8 @@ Checks
    * - ``check_base_layers.py``
      - any difference between two GDS files, flattened and compared by XOR, on a layer below Metal1
    * - equivalence
-     - a netlist that is not proved equal to the patched RTL, or a proof with no answer
+     - a netlist of the change that is not proved equal to the patched RTL, an ECO'd netlist that is
+       not proved equal to it, or a proof with no answer
 
 ``check_base_layers.py`` takes its layers from the kit's layer properties at run time. Every layer
 and datatype is compared but those of Metal1 to Metal5, Via1 to Via4, TopMetal1, TopMetal2, TopVia1

@@ -84,17 +84,20 @@ $(ECO)/%/base_layers.log: $(ECO)/%/6_final.gds scripts/check_base_layers.py $(CH
 	$(call check_base_layers,$(CHIP)/6_final.gds,$<) > $@.new; status=$$?; grep -v 'equal$$' $@.new; mv $@.new $@; exit $$status
 
 # EQUIVALENCE
-# The netlist of the change and the ECO'd netlist are each proved equal to the patched RTL. A proof that
-# fails or gives no answer stops the stage.
+# The netlist of the change is proved equal to the patched RTL, and the ECO'd netlist equal to the netlist
+# of the change, so that both follow the RTL. A proof that fails or gives no answer stops the stage. The
+# ECO'd netlist is not proved against the RTL directly, because with metal revision 3's spare
+# synchronizer that proof found no relation between the registers within its budget.
 $(ECO)/%/equiv_synth.passed: $(ECO)/%/1_synth.v tools/equiv_chip.sh
 	THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $< $(ECO)/$*/equiv_synth $$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v \
 	  > $(ECO)/$*/logs/equiv_synth.log 2>&1 || { tail -3 $(ECO)/$*/logs/equiv_synth.log; exit 1; }
 	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO)/$*/logs/equiv_synth.log
 	touch $@
 
-$(ECO)/%/equiv_final.passed: $(ECO)/%/6_final.def tools/equiv_chip.sh
-	THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$*/6_final.v $(ECO)/$*/equiv_final $$(ls $(ECO)/$*/rtl/*.v) \
-	  $(CHIP)/analog_pad.v > $(ECO)/$*/logs/equiv_final.log 2>&1 || { tail -3 $(ECO)/$*/logs/equiv_final.log; exit 1; }
+$(ECO)/%/equiv_final.passed: $(ECO)/%/6_final.def $(ECO)/%/equiv_synth.passed tools/equiv_chip.sh
+	EQUIV_GOLDEN=$(ECO)/$*/1_synth.v THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$*/6_final.v $(ECO)/$*/equiv_final \
+	  $$(ls $(ECO)/$*/rtl/*.v) $(CHIP)/analog_pad.v > $(ECO)/$*/logs/equiv_final.log 2>&1 || \
+	  { tail -3 $(ECO)/$*/logs/equiv_final.log; exit 1; }
 	grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO)/$*/logs/equiv_final.log
 	touch $@
 
@@ -352,7 +355,7 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	  { grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_TESTS)/equiv_unpatched.log | sed 's/^/FAIL equivalence: /'; false; },eco_equiv_unpatched_rtl)
 
 .PRECIOUS: $(ECO)/%/rtl.patched $(ECO)/%/1_synth.v $(ECO)/%/6_1_edit.def $(ECO)/%/6_2_route.def $(ECO)/%/6_3_spliced.def \
-  $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds
+  $(ECO)/%/6_final.def $(ECO)/%/6_merged.gds $(ECO)/%/6_sealed.gds $(ECO)/%/6_final.gds $(ECO)/%/equiv_synth.passed
 
 # TIMING OF THE CHANGED NETS
 # The worst setup and hold path through each changed net, in every mode at slow and fast, on the ECO'd
