@@ -206,6 +206,10 @@ move u_core/u_engine/u_weight_arbiter/pending_data[4]$_DFF_PN0_/RESET_B new:weig
 move u_core/u_engine/u_weight_arbiter/pending_data[5]$_DFF_PN0_/RESET_B new:weight_rst_n_8
 move u_core/u_engine/u_weight_arbiter/pending_data[7]$_DFF_PN0_/RESET_B new:weight_rst_n_8
 
+# net5557 loses all four of its registers to the new nets. A CLK-domain register beside its buffer moves
+# onto it from net3325, so that no net of the release is left driven with no load.
+move u_core/u_reg_file/background_weight[3][2]$_DFF_PN0_/RESET_B net:net5557
+
 # REVISION
 # Chip metal revision 3
 tie u_core/u_reg_file/u_metal_bit_0 high
