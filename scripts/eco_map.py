@@ -314,6 +314,18 @@ for gate, kind, island, targets in gates:
         fail(f"gate {gate} ({kind}{'@' + island if island else ''}) of {arguments.mapping} is on no taken spare "
              f"of {arguments.design}")
     gate_of[matches[0]] = gate
+# A tie cell whose net the mapping names as a target is taken by the gates that name it.
+users = {}
+for gate, kind, island, targets in gates:
+    for target in targets.values():
+        target_kind, _, target_name = target.partition(":")
+        if target_kind == "net":
+            users.setdefault(target_name, []).append(gate)
+for name, (island, kind, outputs) in taken.items():
+    if name not in gate_of and kind.startswith("tie_"):
+        named = sorted({gate for _, net in outputs for gate in users.get(net, [])})
+        if named:
+            gate_of[name] = ", ".join(named)
 stray = sorted(set(taken) - set(gate_of))
 if stray:
     fail(f"{arguments.mapping} names no gate for {len(stray)} spares taken in {arguments.design} "
