@@ -43,10 +43,10 @@ layout is therefore never handed off with the parasitics or verdict of
 another. In the table, CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C`` and MODE is func, shift or capture.
 
-Metal revision 2 (release 1.5, REVISION 0x0402) gets a second set in
-``build/handoff_0x0402``: the ECO'd chip's GDS, routed netlist and abstract,
+Metal revision 3 (release 1.6, REVISION 0x0403) gets a second set in
+``build/handoff_0x0403``: the ECO'd chip's GDS, routed netlist and abstract,
 the corner parasitics of its own 120 MHz sign-off run
-(``build/signoff/eco_metal_revision_2``) and the chip's Liberty timed on them,
+(``build/signoff/eco_metal_revision_3``) and the chip's Liberty timed on them,
 with a manifest of its own. Pads, constraints, the partition's views and the
 monitor's are those of the base set, which the change does not touch. The base
 set in ``build/handoff`` holds release 1.4's masks, which read 0x0400.
@@ -294,7 +294,7 @@ chains of 937 to 939 flops and lockup latches (checks-scan), a shift of about
 38 us per load at 25 MHz. RES_CLK and RES_VLD keep their function in the test
 modes.
 
-In parts that read REVISION 0x0402, the counter clear is made of spare cells
+In parts that read REVISION 0x0402 or 0x0403, the counter clear is made of spare cells
 that scan neither loads nor observes: its flop is on no chain, and TEST_MODE
 holds its gate and the eight reset gates behind it off. A part whose clear is
 stuck therefore passes the scan test. The test program covers it with a

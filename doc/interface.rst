@@ -365,7 +365,7 @@ RST_N.
      - 0x0000
      - [0] SOFT_RESET: writing 1 gives one soft reset; [1] CLEAR_COUNTERS:
        writing 1 clears CNT_RANGE, CNT_CAP, CNT_PIXDROP and CNT_RECORD, in
-       parts that read REVISION 0x0402; both read 0
+       parts that read REVISION 0x0402 or 0x0403; both read 0
    * - 0x02
      - STATUS
      - RO
@@ -456,7 +456,7 @@ RST_N.
      - records sent, wrapping; cleared by RST_N and CLEAR_COUNTERS
 
 CLEAR_COUNTERS exists in parts that read REVISION 0x0402 (release 1.5, chip
-metal revision 2). Parts that read 0x0400 or 0x0401, like those of earlier
+metal revision 2) or 0x0403 (release 1.6, chip metal revision 3). Parts that read 0x0400 or 0x0401, like those of earlier
 releases, ignore CTRL bit 1 as they ignore every unused bit, so a host reads
 REVISION before it relies on the clear. The revision table says which parts
 have it.
@@ -536,6 +536,12 @@ shows.
      - 0x2
      - 0x0402
      - yes
+   * - 1.6, which is 1.4 with metal revision 3 (both speed grades)
+     - 0x04
+     - 0x0
+     - 0x3
+     - 0x0403
+     - yes
    * - derivative ``lrp_chip_1k`` (120 MHz)
      - 0x05
      - 0x0
@@ -543,9 +549,11 @@ shows.
      - 0x0500
      - yes
 
-Metal revisions 1 and 2 are each made from the masks of release 1.4, so
+Metal revisions 1, 2 and 3 are each made from the masks of release 1.4, so
 metal revision 2 does not contain metal revision 1. Metal revision 1 changes
-REVISION alone, and metal revision 2 adds CLEAR_COUNTERS. A metal revision is
+REVISION alone, metal revision 2 adds CLEAR_COUNTERS, and metal revision 3
+carries metal revision 2's change again with the clocked reset of the weight
+SRAM's input registers, which the host does not see. A metal revision is
 therefore a number and not a set of changes, and a host compares the whole
 REVISION value rather than single bits.
 

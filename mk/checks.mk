@@ -314,16 +314,18 @@ check-reset-crossing:
 	  cat $(CHECKS)/reset_crossing.log; exit $$status
 
 # The checked netlist with the clocked reset's second stage cleared by RST_N, and a
-# missing netlist
+# missing netlist. In the released chip that stage is the spare flop that metal revision 3 takes.
+RESET_CROSSING_STAGE = $(if $(DERIVATIVE),u_weight_reset_sync/stage2,spare_024_flop)
+
 test-checks: test-reset-crossing
 .PHONY: test-reset-crossing
 test-reset-crossing:
 	mkdir -p $(CHECKS)/tests
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  clear = re.search(r"u_clk_reset_sync/stage1\S*\s*\((?:[^;]*?)\.RESET_B\(([^)]*)\)", text).group(1); \
-	  found = re.search(r"(u_weight_reset_sync/stage2\S*\s*\((?:[^;]*?)\.RESET_B\()([^)]*)\)", text); \
+	  found = re.search(r"(" + sys.argv[2] + r"\S*\s*\((?:[^;]*?)\.RESET_B\()([^)]*)\)", text); \
 	  sys.stdout.write(text[:found.start(2)] + clear + text[found.end(2):])' \
-	  $(RESET_CROSSING_NETLIST) > $(CHECKS)/tests/async_weight_reset.v
+	  $(RESET_CROSSING_NETLIST) $(RESET_CROSSING_STAGE) > $(CHECKS)/tests/async_weight_reset.v
 	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/async_weight_reset.v),reset_crossing_async_stage)
 	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/no_such_netlist.v),reset_crossing_missing)
 
@@ -1048,12 +1050,12 @@ $(addprefix check-power-eco-,$(ECO_LAYOUT_NAMES)): check-power-eco-%:
 	( $(call eco_power,$*,$(call eco_layout_run,$*)) ) 2>&1 | tee $(ECO_LAYOUT_OUT)/$*/power$(GRADE_FILE).log
 
 # TESTS OF THE REVISION CHECKS
-# On metal revision 2: its netlist with the clear no longer held off by TEST_MODE, so that the spare
-# flop's unknown state reaches the counters' resets in shift; the release's netlist in its place, which
-# takes no spare flop; the patched RTL without the IRQ register's reset; a database and a GDS that are
-# missing; and for the power grid, the release chip's run, a copy of it under the revision's name, and
-# no run at all.
-ECO_LAYOUT_TEST := metal_revision_2
+# On the released metal revision: its netlist with the clear no longer held off by TEST_MODE, so that
+# the spare flop's unknown state reaches the counters' resets in shift; the release's netlist in its
+# place, which takes no spare flop; the patched RTL without the IRQ register's reset; a database and a
+# GDS that are missing; and for the power grid, the release chip's run, a copy of it under the revision's
+# name, and no run at all.
+ECO_LAYOUT_TEST := metal_revision_3
 ECO_LAYOUT_TESTS := $(CHECKS)/tests/eco_layout
 eco_test_folder := $(ECO_LAYOUTS)/$(ECO_LAYOUT_TEST)
 

@@ -117,6 +117,7 @@ ECO_MODELS = $(SCAN_KIT_CELLS) scripts/cell_models.v $(SCAN_IO_MODELS) $(ECO_SRA
 # that the run fails on the change itself.
 ECO_RELEASE_REVISION := $(firstword $(shell grep -o '+revision=[0-9A-Fa-f]*' design.json))
 eco_release_args_metal_revision_2 := $(ECO_RELEASE_REVISION)
+eco_release_args_metal_revision_3 := $(ECO_RELEASE_REVISION)
 
 # name, run, design files, expected verdict (PASS or FAIL), bench arguments (the folder's bench.args
 # if empty)
@@ -140,11 +141,12 @@ $(addprefix bench-eco-,$(ECO_NAMES)): bench-eco-%: $(ECO)/%/rtl.patched $(ECO)/%
 	$(call eco_bench,$*,release_rtl,$(CHIP_RTL),FAIL,$(eco_release_args_$*))
 
 # FAULTS IN THE COUNTER CLEAR
-# Each fault is a patch on a copy of metal revision 2's patched RTL, and the patched bench's run named
-# beside it must fail with the message of the check that it aims at: the clear not held off in the test
-# modes, the clear one cycle late, which only CNT_RECORD's exact edge shows, and CNT_RECORD left on
-# RST_N alone.
-ECO_CLEAR := $(ECO)/metal_revision_2
+# Each fault is a patch on a copy of the released metal revision's patched RTL, and the patched bench's
+# run named beside it must fail with the message of the check that it aims at: the clear not held off in
+# the test modes, the clear one cycle late, which only CNT_RECORD's exact edge shows, and CNT_RECORD left
+# on RST_N alone.
+ECO_CLEAR_NAME := metal_revision_3
+ECO_CLEAR := $(ECO)/$(ECO_CLEAR_NAME)
 ECO_CLEAR_FAULTS := clear_test_mode clear_late clear_record
 
 eco_clear_test_clear_test_mode := capture_reset
@@ -160,7 +162,7 @@ eco_clear_message_clear_record := after the clear: CNT_RECORD read 4, expected 0
 eco_clear_fault = folder=$(ECO)/tests_clear/$(1); rm -rf $$folder && mkdir -p $$folder && cp -r $(ECO_CLEAR)/rtl $$folder/rtl && \
   patch -s -p1 -d $$folder < tests/cases/checks/eco/$(1).patch && \
   printf '%s\n' +define+FUNCTIONAL $$folder/rtl/*.v $(ECO_MODELS) $(ECO_CLEAR)/tb/lrp_chip_tb.sv > $$folder/bench.f && \
-  { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_chip_tb) +test=$(eco_clear_test_$(1)) $$(cat eco/metal_revision_2/bench.args) \
+  { $(call SIM_LIST_RUN,$$folder/bench.f,lrp_chip_tb) +test=$(eco_clear_test_$(1)) $$(cat eco/$(ECO_CLEAR_NAME)/bench.args) \
     > $$folder/run.log 2>&1; code=$$?; }; \
   if [ $$code -ne 0 ] && grep -q 'BENCH FAIL $(eco_clear_message_$(1))' $$folder/run.log; then \
     echo "test eco_$(1): $$(grep -m1 'BENCH FAIL $(eco_clear_message_$(1))' $$folder/run.log)"; \
@@ -211,10 +213,10 @@ $(addprefix check-eco-,$(ECO_NAMES)): check-eco-%: eco-% $(ECO)/%/design.json $(
 	$(SIGNOFF) run $(ECO)/$*/signoff.toml --only $(ECO_TRIAL_CHECKS) -j $(THREADS) --out build/signoff/eco_$*
 
 # METAL REVISIONS IN THE RELEASE
-# make signoff signs off every metal revision that has a configuration of its own, after the chip, and
-# the project's checks then read their runs too.
-SIGNOFF_ECOS := $(sort $(patsubst signoff/lrp_chip_%.toml,%,$(filter-out %_150mhz.toml %_common.toml,\
-  $(wildcard signoff/lrp_chip_metal_revision_*.toml))))
+# make signoff signs off the metal revision that the release carries, after the chip, and the project's
+# checks then read its runs too. Metal revisions 1 and 2 keep their configurations, and make
+# signoff-eco-NAME still runs them.
+SIGNOFF_ECOS := metal_revision_3
 
 # Their stages are built one after another, and then every configuration runs side by side, each with
 # THREADS cores.
@@ -232,10 +234,8 @@ signoff-ecos: signoff-chip $(foreach name,$(SIGNOFF_ECOS),eco-$(name) $(ECO)/$(n
 	exit $$status
 signoff-checks: signoff-ecos
 
-# The release's checks read the layout of each signed-off metal revision too. Metal revision 1 moves
-# one revision bit between its two tie cells, and its layout checks are left to be run by hand.
-ECO_LAYOUT_UNCHECKED := metal_revision_1
-CHECK_TARGETS += $(addprefix check-eco-layout-,$(filter-out $(ECO_LAYOUT_UNCHECKED),$(SIGNOFF_ECOS)))
+# The release's checks read the layout of the signed-off metal revision too.
+CHECK_TARGETS += $(addprefix check-eco-layout-,$(SIGNOFF_ECOS))
 
 # The configurations name the partition's runs at both grades, which a missing report makes first.
 ECO_LANES_RUNS := build/signoff/lrp_lanes/report.json build/signoff/lrp_lanes-150mhz/report.json
@@ -263,8 +263,8 @@ $(addprefix signoff-eco-,$(ECO_NAMES)): signoff-eco-%: eco-% $(ECO)/%/design.jso
 # A metal revision with its own sign-off gets a second hand-off set, named by the REVISION that its parts
 # read: its GDS, routed netlist and abstract, the corner parasitics of its 120 MHz sign-off run and the
 # Liberty timed on them. Pads, constraints and the partition's views are those of the base set.
-HANDOFF_ECO := metal_revision_2
-HANDOFF_ECO_REVISION := 0x0402
+HANDOFF_ECO := metal_revision_3
+HANDOFF_ECO_REVISION := 0x0403
 HANDOFF_ECO_SET := $(HANDOFF)_$(HANDOFF_ECO_REVISION)
 HANDOFF_ECO_SIGNOFF ?= build/signoff/eco_$(HANDOFF_ECO)
 handoff: $(HANDOFF_ECO_SET)/manifest.tsv
@@ -302,14 +302,13 @@ $(HANDOFF_ECO_SET)/manifest.tsv: $(HANDOFF_ECO_SET)/lrp_chip/lrp_chip.v scripts/
 
 # TESTS OF THE STAGE'S CHECKS
 # The base-layer check on a copy of the base GDS with one standard cell moved by a site and on one with
-# one Activ fill tile removed; the held-net comparison on the ECO'd DEF of metal revision 1 with one
-# held net's first wire moved by a track; the trial's bench check run on the release's RTL as if it held
-# the fix; the trial's mapping with its spare flop's reset on a net that already drives 8 pins; the
-# timing of changed nets given a net that the database lacks and one that is neither timed, constant nor
-# held by the mode; and the proof of that ECO'd netlist
-# against the unpatched RTL.
+# one Activ fill tile removed; the held-net comparison on the ECO'd DEF of the released metal revision
+# with one held net's first wire moved by a track; the trial's bench check run on the release's RTL as
+# if it held the fix; the trial's mapping with its spare flop's reset on a net that already drives 8
+# pins; the timing of changed nets given a net that the database lacks and one that is neither timed,
+# constant nor held by the mode; and the proof of that ECO'd netlist against the unpatched RTL.
 ECO_TESTS := $(CHECKS)/tests/eco
-ECO_TEST_NAME := metal_revision_1
+ECO_TEST_NAME := metal_revision_3
 # the chip's sign-off run, which make signoff gives before the tests
 ECO_TEST_PARASITICS ?= build/signoff/lrp_chip/parasitics
 # the monitor's analog input between its pad and the keep-out: never timed, never constant, and read by
@@ -387,7 +386,7 @@ $(addprefix eco-timing-,$(ECO_NAMES)): eco-timing-%: $(ECO)/%/6_final.def
 # The ECO'd DEF drawn whole and zoomed to the changed nets, with the spares that the change took named
 # by their gates and the changed nets' wires by layer, and a table of the spares taken, their reach to
 # the pins that they drive and the changed nets' wire lengths against the base.
-ECO_MAP_TEST_NAME := metal_revision_2
+ECO_MAP_TEST_NAME := metal_revision_3
 
 # name, DEF, changed nets, chip picture, zoomed picture, table
 eco_map = $(PYTHON_EXE) scripts/eco_map.py --eco $(1) --def $(2) --nets $(3) --mapping eco/$(1)/mapping --prefix eco_$(1) \
