@@ -161,10 +161,10 @@ Two more make targets judge a fix after its stage:
 
 ``make test-eco``, which ``make test-checks`` runs, shows the checks failing on bad inputs: a copy of
 the release's GDS with one standard cell moved by a site and one with one Activ fill tile removed
-(base layers), the ECO'd DEF of metal revision 1 with one held wire moved by a track (held nets), the
-trial's bench check on the release's RTL as if it held the fix (bench), a list of changed nets that
-names a net the database lacks (timing), and metal revision 1's netlist proved against the unpatched
-RTL (equivalence).
+(base layers), the ECO'd DEF of the released metal revision (metal revision 3) with one held wire
+moved by a track (held nets), the trial's bench check on the release's RTL as if it held the fix
+(bench), a list of changed nets that names a net the database lacks (timing), and that revision's
+ECO'd netlist proved against the unpatched RTL (equivalence).
 
 ``make eco-map-NAME`` draws the fix's ECO'd DEF twice, whole (``doc/images/lrp_chip_NAME.png``) and
 zoomed to the changed nets with a 25 um margin (``doc/images/lrp_chip_NAME_zoom.png``), with the
@@ -173,7 +173,8 @@ spares taken named by their gates and the changed nets' wires by layer. It also 
 the Manhattan and straight distance from its output pin to the farthest pin that the output drives,
 then each changed net with its pins and its routed length in the ECO'd DEF and in the release's,
 marking the longest. A spare counts as taken when one of its pins is on a net other than its island's
-tie nets, or when its output drives a net. The script (``scripts/eco_map.py``) fails on a missing or
+tie nets, or when its output drives a net. A spare tie cell counts when its net reaches a cell outside
+its island, and it is listed under the gates that name its net as a target. The script (``scripts/eco_map.py``) fails on a missing or
 unreadable input, a changed net that the DEF lacks, a gate of the mapping that no taken spare
 matches, or no spare taken. ``make test-eco-map``, also run by ``make test-checks``, shows it failing
 on a missing DEF and on a list of changed nets that names a net the DEF lacks.
@@ -568,3 +569,227 @@ RST_N holds it. No clock edge is needed to clear the counters again, and RST_N k
 
 The other 33 changed nets are release nets that gained a pin of the fix or lost counter flops to the
 new reset nets, the two revision tie nets and the five islands' tie-low nets among them.
+
+Metal revision 3
+----------------
+
+Metal revision 3 is made for release 1.6 on release 1.4's routed chip, like metal revisions 1 and 2.
+It carries metal revision 2's counter clear again, with the same gates on the same islands, and adds
+a reset for the weight SRAM's input registers whose assertion, like its release, follows CLK. REVISION
+reads 0x0403. The partition is not changed.
+
+Function
+~~~~~~~~
+
+The RTL patch (``eco/metal_revision_3/rtl.patch``) is metal revision 2's, with
+``CLOCKED_WEIGHT_RESET = 1`` in the released branch of ``lrp_chip``'s parameters and
+``METAL_REVISION = 4'h3``. ``lrp_reset_sync_clocked`` then drives ``weight_rst_n``: two flops with no
+asynchronous clear (``stage1 <= RST_N``, ``stage2 <= stage1``) and the bypass multiplexer, which
+takes the CLK domain's reset while TEST_MODE is 1. The bench patch is metal revision 2's, and
+``bench.args`` gives ``+revision=0403``.
+
+Synthesis of the patched RTL moves 71 registers from the CLK domain's reset to ``weight_rst_n``. No
+other register changes its reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - registers
+   * - ``lrp_table_loader`` (17)
+     - ``state[1:0]``, ``ready``, ``shadow_valid``, ``stale``, ``wt_write``, ``wt_all``,
+       ``shadow_index[3:0]``, ``shadow_flat``, ``issued[4:0]``
+   * - ``lrp_weight_arbiter`` (27)
+     - ``pending``, ``waited``, ``pending_write``, ``pending_address[7:0]``, ``pending_data[15:0]``
+   * - ``lrp_reg_file`` (27)
+     - ``wt_pending``, ``host_wt_request``, ``host_wt_write``, ``host_wt_write_data[15:0]``,
+       ``wt_address[7:0]``
+
+Chip metal revision bits 0 and 1 move to their tie-high cells.
+
+Gates and nets
+~~~~~~~~~~~~~~
+
+The two synchronizer flops are spare flops of islands 021 and 024, beside the table loader and the
+arbiter. The first takes RST_N at its D from the pad's core-side net ``_00599_``, both take CLK from
+the leaf ``clknet_leaf_38__00571_``, which drove one clock gate in the release, and island 009's
+tie-high holds both RESET_B pins. Island 024's mux is the bypass, with TEST_MODE on its select
+(``_00947_``, the pad's net through two inverters) and ``net3259``, a buffered copy of the CLK
+domain's reset, on A1.
+
+The 71 registers lie in two groups in release 1.4's final DEF, 40 at x 1430 to 1625 um and y 490 to
+650 um, and 31 at x 1700 to 1880 um and y 475 to 650 um. Six of them, next to island 024, take
+``weight_rst_n`` straight from the mux. The other 65 take it through an inverter pair: one of two
+inverters on the mux's net (island 027 for the west group, 005 for the east), then an inverter of
+their own, in nine groups of at most 8. The groups and their islands are a least-wire assignment, and
+every gate names its island, so that the stage keeps the plan and leaves metal revision 2's islands
+to its own gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 7 9 23 32 10
+
+   * - gate
+     - island
+     - kind
+     - cell
+     - function
+     - distance
+   * - ``weight_sync_1``
+     - 021
+     - flop
+     - ``spare_021_flop``
+     - first stage, D from ``_00599_``
+     - 217.3 um
+   * - ``weight_sync_2``
+     - 024
+     - flop
+     - ``spare_024_flop``
+     - second stage
+     - 60.6 um
+   * - ``weight_bypass``
+     - 024
+     - mux
+     - ``spare_024_mux``
+     - ``weight_rst_n = TEST_MODE ? net3259 : stage 2``
+     - 45.1 um
+   * - ``weight_reset_west``
+     - 027
+     - inverter
+     - ``spare_027_inverter_a``
+     - inverts ``weight_rst_n`` for groups 0 to 4
+     - 161.9 um
+   * - ``weight_reset_east``
+     - 005
+     - inverter
+     - ``spare_005_inverter_a``
+     - inverts ``weight_rst_n`` for groups 5 to 8
+     - 241.4 um
+   * - ``weight_reset_0`` to ``_8``
+     - 021, 024, 009, 009, 026, 022, 016, 008, 007
+     - inverter
+     - ``inverter_a``, and ``inverter_b`` for group 3
+     - ``weight_rst_n_0`` to ``_8``
+     - 20.5 to 138.7 um
+
+The distance is that of the spare's centre from the centre of the pins that it joins, as the stage
+printed it in ``6_1_edit.log``. The first stage lies far from its pins because one of them is the RST_N
+pad. Each reset net drives these registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - net
+     - registers
+   * - ``weight_rst_n``
+     - loader ``issued[0]``, ``[1]``, ``[2]``; arbiter ``pending_address[2]``, ``[7]``,
+       ``pending_data[0]``; and the two inverters below it
+   * - ``weight_rst_n_0``
+     - loader ``issued[3]``, ``[4]``, ``stale``, ``state[0]``; arbiter ``pending_address[1]``, ``[4]``,
+       ``[5]``, ``[6]``
+   * - ``weight_rst_n_1``
+     - arbiter ``pending_address[0]``, ``[3]``, ``pending_data[1]``, ``[2]``, ``[3]``, ``[6]``;
+       ``host_wt_write_data[0]``, ``[3]``
+   * - ``weight_rst_n_2``
+     - ``wt_address[1]``, ``[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``; ``host_wt_write_data[2]``, ``[6]``
+   * - ``weight_rst_n_3``
+     - ``wt_address[0]``, ``[4]``
+   * - ``weight_rst_n_4``
+     - loader ``ready``, ``shadow_flat``, ``shadow_index[3:0]``, ``shadow_valid``, ``state[1]``
+   * - ``weight_rst_n_5``
+     - loader ``wt_all``, ``wt_write``; arbiter ``pending``, ``waited``, ``pending_write``,
+       ``pending_data[8]``, ``[9]``; ``host_wt_write_data[9]``
+   * - ``weight_rst_n_6``
+     - arbiter ``pending_data[15:10]``; ``host_wt_write_data[10]``, ``[15]``
+   * - ``weight_rst_n_7``
+     - ``host_wt_request``, ``host_wt_write``, ``wt_pending``, ``host_wt_write_data[8]``, ``[14:11]``
+   * - ``weight_rst_n_8``
+     - arbiter ``pending_data[4]``, ``[5]``, ``[7]``; ``host_wt_write_data[1]``, ``[4]``, ``[5]``, ``[7]``
+
+``net5557`` lost all four of its registers to these nets, which left its buffer with no load and no
+timed path. ``background_weight[3][2]``, beside that buffer, moves onto it from ``net3325``. Both nets
+carry the CLK domain's reset.
+
+Hazards
+~~~~~~~
+
+* Assertion. The weight registers are cleared at the second CLK edge after RST_N falls, not at once,
+  so the interface specification's minimum RST_N length with CLK running is what clears them. Their
+  release follows RST_N through the same two edges as the CLK domain's own synchronizer. When RST_N
+  rises close to an edge the two synchronizers can resolve one edge apart.
+* Test modes. TEST_MODE selects ``net3259``, so RST_N clears the weight registers at once in shift
+  and capture, as it clears every other register. The two spare flops are on no chain, and their SCE
+  and SCD stay on their islands' tie-low nets. In shift RST_N is held at 1, so they hold 1 after two
+  edges, and the bypass keeps them off the registers in either case. Scan therefore tests neither
+  flop nor the bypass. A second stage stuck at 0 shows in function, since WT_DATA accesses and table
+  loads then never complete, and one stuck at 1 only as weight registers that RST_N does not clear.
+* RST_N's wire. ``_00599_`` runs from the pad to the first stage, 799 um where it was 43 um. RST_N has
+  no input delay, so the chip's constraints leave that path unbounded. The fix's sign-off reads
+  ``constraints/lrp_chip_metal_revision_3.sdc`` after the chip's own, which bounds RST_N to
+  ``spare_021_flop/D`` by one CLK period in mode func, as the chip's synchronizers are bounded. The
+  hand-off's constraints are the chip's own and lack this bound.
+* Fan-out. Every new net drives 8 pins at most. ``_00947_`` now drives 7, ``net3259`` 6, the CLK leaf
+  3 and ``spare_009_high`` 2.
+
+Stage and sign-off
+~~~~~~~~~~~~~~~~~~
+
+The stage's run of this mapping on the release 1.4 chip (``make eco-metal_revision_3``, recorded in
+``runs/eco-metal-revision-3.rst``) ran clean:
+
+.. code-block:: text
+
+   eco: 31 gates, 136 moved loads, 0 opened outputs, 2 revision bits
+   eco: 110 changed nets, 31 of them new
+   eco_route: no violations after routing
+   eco_refill: 65 windows on 110 nets, 26309 of 655771 fill shapes removed, 24495 added, 2.1 s
+   PASS eco_def: build/eco/metal_revision_3/6_final.def differs from build/lrp_chip/6_final.def only in the 110 named nets
+   PASS base_layers: build/eco/metal_revision_3/6_final.gds equals build/lrp_chip/6_final.gds on 257 base layers, 28953269 shapes (55 s)
+   equiv_synth: Verdict: EQUIVALENT (exit 0)
+   equiv_final: Verdict: EQUIVALENT (exit 0)
+
+The changed nets carry 14,160 um of wire, against 7,833 um on the same nets in release 1.4. The new
+nets carry 5,176 um, the longest ``weight_rst_west`` at 602 um with 6 pins and ``weight_rst_n`` at
+545 um with 9. The change is drawn in ``doc/images/lrp_chip_metal_revision_3.png`` and its zoomed
+copy.
+
+``signoff/lrp_chip_metal_revision_3.toml`` and ``_150mhz.toml`` share
+``signoff/lrp_chip_metal_revision_3_common.toml``. The ``[frozen]`` table lets the CLK tree gain three
+sinks (``spare_009_flop`` with its leaf buffer, ``spare_021_flop`` and ``spare_024_flop``), the goals
+allow 111 rerouted nets, and a ``[[crossing]]`` lists RST_N into ``spare_021_flop`` as a
+synchroniser in mode func. The reset crossing check passes on the ECO'd netlist, where none of the
+38 registers that drive the weight macro's inputs is cleared by a reset that asserts asynchronously.
+
+The timing of the changed nets on the parasitics of the fix's sign-off slack runs, worst over the
+weight registers' reset pins in mode func, in ns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - check
+     - 120 MHz, slow
+     - 120 MHz, fast
+     - 150 MHz, slow
+     - 150 MHz, fast
+   * - recovery from ``spare_024_flop``
+     - +5.189
+     - +7.070
+     - +3.523
+     - +5.404
+   * - removal from ``spare_024_flop`` (``issued[2]``)
+     - +0.818
+     - +0.240
+     - +0.818
+     - +0.240
+   * - hold from the first stage to the second
+     - +0.560
+     - +0.192
+     - +0.560
+     - +0.192
+
+``make eco-timing-metal_revision_3`` fails on one item: ``_00599_`` has no hold path in mode func at
+either corner, since RST_N has no input delay. Every other changed net is timed, constant or held by
+its mode, with no negative slack.
