@@ -119,3 +119,4 @@ derivative-signoff-1,2c6db9d,lrp_chip_1k,signoff,0.189,0.000,0.038,,0,370520,124
 derivative-signoff-1,413aa2c,lrp_chip,release,0.196,,0.099,,0,369934,12535,released design from the parameterized RTL: make signoff RELEASE=1 on a clean clone; all seven runs SIGNOFF PASS under the release bars; 30 project checks and the failure tests pass; DEFs equal release-8; 115 min 45 s beside other runs
 ci-1247b6a,1247b6a,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 16 min 47 s while a sign-off run shared the machine
 ci-69329d0,69329d0,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 16 min 14 s
+eco-metal-revision-3,aa893c0,lrp_chip,eco,0.196,0.000,0.099,,,,,metal revision 3 (weight SRAM clocked reset and the counter clear) on release 1.4: 31 spares and island 009's tie-high; 110 nets rerouted (31 new; +6328 um); 0 cells added removed or moved; base layers equal; synthesized netlist EQUIVALENT to the RTL and routed netlist EQUIVALENT to it (routed against RTL INCONCLUSIVE at 817 s); reset crossing PASS (0 of 38); sign-off --only lock design frozen crossings slack electrical constrained pass at 120 and 150 MHz; eco-timing fails on _00599_ hold only
