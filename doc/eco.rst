@@ -737,7 +737,7 @@ Stage and sign-off
 ~~~~~~~~~~~~~~~~~~
 
 The stage's run of this mapping on the release 1.4 chip (``make eco-metal_revision_3``, recorded in
-``runs/eco-metal-revision-3.rst``) ran clean:
+the run record eco-metal-revision-3) ran clean:
 
 .. code-block:: text
 

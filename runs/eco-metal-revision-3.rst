@@ -64,13 +64,9 @@ Equivalence
 -----------
 
 The netlist of the change was EQUIVALENT to the patched RTL in 2 s. The routed netlist against the
-patched RTL then ended with no answer:
-
-.. code-block:: text
-
-   diagnosis: no trace: runs made paired registers differ, but no port showed it
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 817 s;
-   no-proof no relation between the registers was found
+patched RTL then ended INCONCLUSIVE (exit 2): after 817 s of its 1,200 s budget the search had found
+no relation between the registers, with no difference seen at a port. The tools notes (Tools,
+Equivalence) keep the log's words.
 
 The fault is not in the netlist: the same spares and nets grafted onto the netlist of the change by
 hand proved in 6 s, the routed netlist with the weight registers put back on the CLK domain's reset
