@@ -460,8 +460,8 @@ RST_N.
 CLEAR_COUNTERS exists in parts that read REVISION 0x0402 or 0x0403 (releases
 1.5 and 1.6, chip metal revisions 2 and 3). Parts that read 0x0400 or 0x0401,
 like those of earlier releases, ignore CTRL bit 1 as they ignore every unused
-bit, so a host reads REVISION before it relies on the clear. The revision table says which parts
-have it.
+bit, so a host reads REVISION before it relies on the clear. The revision table
+says which parts have it.
 
 WT_ADDR wraps from 0xFF to 0x00. The weight SRAM is not cleared by any reset
 and its contents after power-up are unknown, so the host writes every table
