@@ -629,8 +629,11 @@ synchronizer's first flop takes RST_N from its pad, ahead of the reset
 synchronizer, the reset tree and the clear of the register that disturbs the
 request, so it has seen RST_N low by edge k, or by edge k+1 if RST_N fell within
 its setup and hold window at k, in which case the disturbance also comes after
-k. The clocked clear comes just after edge k+1 or k+2, before the macro can
-take the request. A WT_DATA write that is in flight when RST_N falls is thus
+k. On ``lrp_chip_1k``'s layout RST_N reaches the first flop's D within 2.01 ns at
+slow (1.24 ns at fast), and the CLK domain's clear changes a request register's
+D 4.40 ns after RST_N falls at the earliest (2.15 ns at fast), measured with the
+reset arcs enabled (weight-reset-1). The clocked clear comes just after edge k+1
+or k+2, before the macro can take the request. A WT_DATA write that is in flight when RST_N falls is thus
 written whole or not at all, and no other entry changes. The clocked clear
 releases on the second or third CLK edge after RST_N rises, at most one edge
 apart from the rest of the CLK domain, and nothing asks for the weight SRAM in
@@ -2431,11 +2434,13 @@ layout closed at 8.333 ns, and 3.332 ns on the 6.667 ns layout of release 1.4
 (release-7). Another 0.1 ns leaves it 0.07 to 0.17 ns. The derivative's layout
 is closed at 8.333 ns, and the insertion check measures it on the routed chip.
 
-On the derivative's routed chip (derivative-signoff-1) RES_CLK_DIV reaches
-3.475 ns at slow, 0.025 ns inside the budget. It was 3.185 ns before the RES
+On the derivative's routed chip (derivative-signoff-2) RES_CLK_DIV reaches
+3.593 ns at slow, 0.093 ns over the budget. It was 3.185 ns before the RES
 pad registers were moved beside their pads (derivative-res-skew-1), since the
-clock's leaves now run the whole east side. This is the derivative's thinnest
-margin, and its next layout run should win some of it back.
+clock's leaves now run the whole east side, and 3.475 ns on the layout before
+the clocked weight reset (derivative-signoff-1). Clocking the divider from the
+CLK tree's first level, as the test clock feed is, would take about a
+nanosecond off, at the cost of the same on the CLK to RES_CLK_DIV paths.
 
 Timestamp read path
 ~~~~~~~~~~~~~~~~~~~
@@ -2470,11 +2475,11 @@ lead the read would have about 0 ns. A 150 MHz grade would need a lead of about
 (SRAM clock skew), so the derivative has no 150 MHz grade. Hold from the read
 data gains the 0.87 ns.
 
-The derivative's routed chip (derivative-signoff-1) gives the timestamp banks a
-lead of 0.975 to 1.021 ns over their capture registers at slow, less than the
-released layout's, and the reads keep +0.966 to +1.014 ns. Both lie above the
-check's targets (0.7 ns of lead and a positive read), and the chip's worst
-setup path is elsewhere (+0.189 ns).
+The derivative's routed chip (derivative-signoff-2) gives the timestamp banks a
+lead of 1.247 to 1.265 ns over their capture registers at slow, and the reads
+keep +1.228 to +1.246 ns. Both lie above the check's targets (0.7 ns of lead and
+a positive read), and the chip's worst setup path is elsewhere (+0.127 ns, from
+SPI_MOSI).
 
 Levels and builds
 ~~~~~~~~~~~~~~~~~
