@@ -615,8 +615,9 @@ writes the tables once. Its enable, write, address and data are decoded from the
 weight arbiter's request registers and from the table loader's control, table
 index and read counter. These registers, and the register file's WT_DATA request,
 write data and WT_ADDR one edge ahead of them, are cleared by
-``lrp_reset_sync_clocked`` in release 1.6 (metal revision 3) and in
-``lrp_chip_1k``. It takes RST_N through two flops with no asynchronous clear, so
+``lrp_reset_sync_clocked`` in ``lrp_chip_1k``, and by two spare flops and a spare
+multiplexer wired the same way in release 1.6 (metal revision 3). It takes RST_N
+through two flops with no asynchronous clear, so
 its clear asserts and releases just after a CLK edge, and both are timed as
 recovery and removal. The macro's inputs therefore change only just after a CLK
 edge.

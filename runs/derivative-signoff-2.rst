@@ -120,7 +120,8 @@ Checks
 ------
 
 ``make DERIVATIVE=1k THREADS=6 checks`` at 74aa8ee, then ``make DERIVATIVE=1k THREADS=6
-test-checks``. 16 of the 18 checks pass, ``check-reset-crossing`` among them (0 of 38 registers at the
+test-checks``. The failure tests gave all 82 results as intended, the two of the reset crossing
+check among them. 16 of the 18 checks pass, ``check-reset-crossing`` among them (0 of 38 registers at the
 weight SRAM cleared asynchronously).
 
 .. code-block:: text

@@ -79,6 +79,9 @@ for byte) and its final DEF stays release-8's (6e2d4f78). ``lrp_chip_1k`` sets i
    * - ``lrp_chip_1k``, final netlist at 74aa8ee
      - 0 of 38
      - PASS (``make DERIVATIVE=1k check-reset-crossing``)
+   * - metal revision 3, ECO'd netlist (eco-metal-revision-3)
+     - 0 of 38
+     - PASS
 
 Test-mode uncertainty
 ---------------------
