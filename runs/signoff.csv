@@ -4,8 +4,8 @@ lrp_chip,bench_short_pixel_cycles,1035
 lrp_chip,cell_area_um2,369934
 lrp_chip,core_area_um2,2.65491e+06
 lrp_chip,die_area_um2,5.4756e+06
-lrp_chip,excepted_endpoints,242
-lrp_chip,exceptions,15
+lrp_chip,excepted_endpoints,244
+lrp_chip,exceptions,16
 lrp_chip,hold_slack_ns,0.099479
 lrp_chip,max_delays_ns,44.666
 lrp_chip,period_ns,8.333
@@ -19,8 +19,8 @@ lrp_chip-150mhz,bench_short_pixel_cycles,1035
 lrp_chip-150mhz,cell_area_um2,369934
 lrp_chip-150mhz,core_area_um2,2.65491e+06
 lrp_chip-150mhz,die_area_um2,5.4756e+06
-lrp_chip-150mhz,excepted_endpoints,242
-lrp_chip-150mhz,exceptions,15
+lrp_chip-150mhz,excepted_endpoints,244
+lrp_chip-150mhz,exceptions,16
 lrp_chip-150mhz,hold_slack_ns,0.099479
 lrp_chip-150mhz,max_delays_ns,41.334
 lrp_chip-150mhz,period_ns,6.667
