@@ -2042,8 +2042,8 @@ Derivative with 1,024 words per pixel
 flow scripts as the released chip. It stores up to 1,024 timestamp words per
 pixel in four larger timestamp banks, and it carries the counter clear in its
 RTL. Its levels are ``lrp_lanes_1k`` and ``lrp_chip_1k``. The released design
-keeps its parameters as the defaults and still builds release 1.5 byte for
-byte. Whatever this section does not mention is as in the rest of the plan.
+keeps its parameters as the defaults and still builds release 1.4's base
+byte for byte, on which metal revision 3 makes release 1.6. Whatever this section does not mention is as in the rest of the plan.
 
 Nothing of the derivative had been built or run when this section was
 written. Its figures are derived from the released runs named with them and
@@ -2080,10 +2080,10 @@ What changes
      - 6.25 to 6.39 ns
      - 7.12 to 7.25 ns, 0.87 ns later
    * - counter clear
-     - metal revision 2 only, through the counters' asynchronous resets
+     - metal revisions 2 and 3 only, through the counters' asynchronous resets
      - CTRL bit 1 in the RTL, a synchronous clear that scan tests
    * - REVISION
-     - 0x0400, 0x0401, 0x0402
+     - 0x0400, 0x0401, 0x0402, 0x0403
      - 0x0500
    * - sign-off grades
      - 120 and 150 MHz

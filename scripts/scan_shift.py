@@ -312,7 +312,8 @@ def trace(graph, start, target, depth_limit=16, step_limit=100000):
 
 # UNKNOWN SOURCES
 # A flop on no chain keeps whatever state it starts with until its own inputs settle, so the pins that
-# its output reaches through logic are watched during the shift and must never be unknown.
+# its output reaches through logic, other than those of such flops, are watched during the shift and must
+# never be unknown.
 
 def fan_out(graph, net):
     """The register pins that a net reaches through logic alone, as (instance, pin)."""
@@ -358,6 +359,10 @@ def unknown_sources(arguments, graph, chained):
               f"{len({instance for instance, _ in reached})} registers "
               f"({', '.join(f'{count} {pin}' for pin, count in sorted(counts.items()))})")
         guards += [item for item in reached if item not in guards]
+
+    # A pin of another source is that source's own input. Its unknown state is watched as a source, and
+    # what it reaches is guarded in turn.
+    guards = [item for item in guards if item[0] not in sources]
     return sources, guards
 
 
