@@ -131,3 +131,10 @@ Not run or still failing
   unknown outputs, fill timing, power, strict antenna), which read the partition's sign-off run,
   and ``make test-eco`` and ``make test-eco-layout`` were not run. Neither was ``make handoff``.
 - The hand-off's constraints are the chip's and lack the bound on RST_N into ``spare_021_flop``.
+
+Afterwards
+----------
+
+On merging, the fix's own SDC was dropped: the chip's constraints bound RST_N into CLK since 9f512c7,
+which covers ``spare_021_flop/D`` and goes into the hand-off. The whole sign-off of the fix at both
+grades followed in release-9.
