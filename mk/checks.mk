@@ -1082,7 +1082,7 @@ test-eco-layout: $(SCAN_KIT_CELLS) $(eco_test_folder)/6_final.def
 	sed -E 's/^( sg13g2_a21o_1 spare_009_and_or \(\.A2\()[^)]*\)/\1spare_009_high)/' $(eco_test_folder)/6_final.v \
 	  > $(ECO_LAYOUT_TESTS)/clear_ungated.v
 	! cmp -s $(eco_test_folder)/6_final.v $(ECO_LAYOUT_TESTS)/clear_ungated.v
-	$(call eco_expect_fail,eco_scan_clear_ungated,$(call scan_eco,test_eco_clear_ungated,$(ECO_LAYOUT_TESTS)/clear_ungated.v,1),\
+	$(call eco_expect_fail,eco_scan_clear_ungated,$(call scan_eco,test_eco_clear_ungated,$(ECO_LAYOUT_TESTS)/clear_ungated.v,$(call eco_spare_flops,$(ECO_LAYOUT_TEST))),\
 	  scan_shift unknown sources: [0-9]* pins of their fan-out unknown)
 	$(call eco_expect_fail,eco_scan_release_netlist,$(call scan_eco,test_eco_release_netlist,$(CHIP)/6_final.v,1),\
 	  0 flops on no chain drive logic)
