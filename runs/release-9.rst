@@ -76,11 +76,16 @@ Checks
 Of the project's checks 29 passed and one failed, ``check-eco-layout-metal_revision_3``, whose scan
 shift check flagged the second spare synchronizer flop's D as unknown in the first cycle. That flop's
 input is the first stage's output, itself a watched flop off the chains, so the check now leaves a
-pin of a watched flop to that flop (21bbec9). At 7a5e4bc in the same checkout the scan shift check on
-metal revision 3 passes: eight chains of 940 to 942 flops, every bit through, and none of the 135
-pins that the three spare flops reach unknown in 1,900 cycles. The failure tests stopped at the ECO
-layout test, which passed metal revision 2's count of spare flops (1) for metal revision 3 (3); it
-takes the revision's own count from 7a5e4bc.
+pin of a watched flop to that flop (21bbec9). The failure tests stopped at the ECO layout test, which
+passed metal revision 2's count of spare flops (1) for metal revision 3 (3); it takes the revision's
+own count from 7a5e4bc.
+
+At 7a5e4bc, in the same checkout and on the same builds and sign-off runs,
+``make check-eco-layout-metal_revision_3`` passed all seven of its checks (scan shift: eight chains of
+940 to 942 flops, every bit through, and none of the 135 pins that the three spare flops reach unknown
+in 1,900 cycles; unknown outputs; strict antenna, 0 markers; fill timing and power at both grades),
+and ``make test-checks`` gave all 113 results as intended (exit 0). All 30 checks have now passed on
+release 1.6's layouts, the last seven at 7a5e4bc.
 
 .. code-block:: text
 

@@ -123,5 +123,5 @@ eco-metal-revision-3,aa893c0,lrp_chip,eco,0.196,0.000,0.099,,,,,metal revision 3
 derivative-signoff-2,9f512c7,lrp_chip_1k,signoff,0.127,0.000,0.109,,0,382561,12441,new layout with the clocked weight reset; first run at d267233 failed port skew (1.391 ns) and an unconstrained first flop; after the fixes SIGNOFF OPEN (29 passed) with mutants open as a sign-off tool fault; checks 16 of 18 (RES_CLK_DIV insertion 3.593 ns and spares 3.10% miss); 82 failure tests as intended
 weight-reset-1,d267233,lrp_chip,check,,,,,,,,reset crossing check: release 1.4 base and metal revision 2 fail (38 of 38 registers at the weight SRAM cleared asynchronously); lrp_chip_1k and metal revision 3 pass (0 of 38); old test-mode constraints fail sign-off's sdc on the corrected limits
 fill-extraction-8,5e9007b,lrp_lanes,signoff,,,,,,,,tool row tried again with signoff 1.6d: the filled partition's SPEFs equal the unfilled ones at every corner
-release-9,5e9007b,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.6 (metal revision 3 on release 1.4) not signed off: lrp_lanes PASS at both grades; lrp_chip 25 of 30 mutants (miss) at both grades; metal revision 3 every check but mutants (sign-off tool fault) at both grades; 29 of 30 checks and the ECO layout check after the scan check's fix; DEFs equal release 1.4
+release-9,5e9007b,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.6 (metal revision 3 on release 1.4) not signed off: lrp_lanes PASS at both grades; lrp_chip 25 of 30 mutants (miss) at both grades; metal revision 3 every check but mutants (sign-off tool fault) at both grades; 29 of 30 checks, the ECO layout check and 113 failure tests passing at 7a5e4bc after two fixes; DEFs equal release 1.4
 ci-21bbec9,21bbec9,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 20 min 37 s while release-9's checks shared the machine
