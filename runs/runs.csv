@@ -125,3 +125,4 @@ weight-reset-1,d267233,lrp_chip,check,,,,,,,,reset crossing check: release 1.4 b
 fill-extraction-8,5e9007b,lrp_lanes,signoff,,,,,,,,tool row tried again with signoff 1.6d: the filled partition's SPEFs equal the unfilled ones at every corner
 release-9,5e9007b,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.6 (metal revision 3 on release 1.4) not signed off: lrp_lanes PASS at both grades; lrp_chip 25 of 30 mutants (miss) at both grades; metal revision 3 every check but mutants (sign-off tool fault) at both grades; 29 of 30 checks, the ECO layout check and 113 failure tests passing at 7a5e4bc after two fixes; DEFs equal release 1.4
 ci-21bbec9,21bbec9,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 20 min 37 s while release-9's checks shared the machine
+chip-mutants-9,8c965e4,lrp_chip,mutants,,,,,,,,"function group as in CI, twice: 25 of 30 beside a layout run (survivor 16 undecided), 26 of 30 alone (16 proved equivalent); rows lrp_chip:mutants and lrp_chip-150mhz:mutants removed; two new cases did not catch survivors 2 and 8 and were not kept"
