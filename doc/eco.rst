@@ -619,9 +619,12 @@ tie-high holds both RESET_B pins. Island 024's mux is the bypass, with TEST_MODE
 domain's reset, on A1.
 
 The 71 registers lie in two groups in release 1.4's final DEF, 40 at x 1430 to 1625 um and y 490 to
-650 um, and 31 at x 1700 to 1880 um and y 475 to 650 um. Six of them, next to island 024, take
-``weight_rst_n`` straight from the mux. The other 65 take it through an inverter pair: one of two
-inverters on the mux's net (island 027 for the west group, 005 for the east), then an inverter of
+650 um, and 31 at x 1700 to 1880 um and y 475 to 650 um. Six of them take ``weight_rst_n``
+straight from the mux: the five whose clear reaches the macro's A_WEN through the loader's request
+and the host's grant (the loader's ``state[1:0]`` and ``issued[4]``, the arbiter's ``pending`` and
+``waited``), since behind an inverter pair their clear missed the next CLK edge at 150 MHz and slow
+by up to 1.054 ns (reset-arcs-1), and ``pending_address[2]`` next to island 024. The other 65 take it through an inverter pair: one of
+two inverters on the mux's net (island 027 for the west group, 005 for the east), then an inverter of
 their own, in nine groups of at most 8. The groups and their islands are a least-wire assignment, and
 every gate names its island, so that the stage keeps the plan and leaves metal revision 2's islands
 to its own gates.
@@ -653,25 +656,25 @@ to its own gates.
      - mux
      - ``spare_024_mux``
      - ``weight_rst_n = TEST_MODE ? net3259 : stage 2``
-     - 45.1 um
+     - 38.3 um
    * - ``weight_reset_west``
      - 027
      - inverter
      - ``spare_027_inverter_a``
      - inverts ``weight_rst_n`` for groups 0 to 4
-     - 161.9 um
+     - 149.0 um
    * - ``weight_reset_east``
      - 005
      - inverter
      - ``spare_005_inverter_a``
      - inverts ``weight_rst_n`` for groups 5 to 8
-     - 241.4 um
+     - 234.7 um
    * - ``weight_reset_0`` to ``_8``
      - 021, 024, 009, 009, 026, 022, 016, 008, 007
      - inverter
      - ``inverter_a``, and ``inverter_b`` for group 3
      - ``weight_rst_n_0`` to ``_8``
-     - 20.5 to 138.7 um
+     - 23.5 to 143.4 um
 
 The distance is that of the spare's centre from the centre of the pins that it joins, as the stage
 printed it in ``6_1_edit.log``. The first stage lies far from its pins because one of them is the RST_N
@@ -684,10 +687,10 @@ pad. Each reset net drives these registers:
    * - net
      - registers
    * - ``weight_rst_n``
-     - loader ``issued[0]``, ``[1]``, ``[2]``; arbiter ``pending_address[2]``, ``[7]``,
-       ``pending_data[0]``; and the two inverters below it
+     - loader ``state[0]``, ``state[1]``, ``issued[4]``; arbiter ``pending``, ``waited``,
+       ``pending_address[2]``; and the two inverters below it
    * - ``weight_rst_n_0``
-     - loader ``issued[3]``, ``[4]``, ``stale``, ``state[0]``; arbiter ``pending_address[1]``, ``[4]``,
+     - loader ``issued[0]``, ``[1]``, ``[3]``, ``stale``; arbiter ``pending_address[1]``, ``[4]``,
        ``[5]``, ``[6]``
    * - ``weight_rst_n_1``
      - arbiter ``pending_address[0]``, ``[3]``, ``pending_data[1]``, ``[2]``, ``[3]``, ``[6]``;
@@ -695,12 +698,13 @@ pad. Each reset net drives these registers:
    * - ``weight_rst_n_2``
      - ``wt_address[1]``, ``[2]``, ``[3]``, ``[5]``, ``[6]``, ``[7]``; ``host_wt_write_data[2]``, ``[6]``
    * - ``weight_rst_n_3``
-     - ``wt_address[0]``, ``[4]``
+     - ``wt_address[0]``, ``[4]``; loader ``issued[2]``
    * - ``weight_rst_n_4``
-     - loader ``ready``, ``shadow_flat``, ``shadow_index[3:0]``, ``shadow_valid``, ``state[1]``
+     - loader ``ready``, ``shadow_flat``, ``shadow_index[3:0]``, ``shadow_valid``; arbiter
+       ``pending_address[7]``
    * - ``weight_rst_n_5``
-     - loader ``wt_all``, ``wt_write``; arbiter ``pending``, ``waited``, ``pending_write``,
-       ``pending_data[8]``, ``[9]``; ``host_wt_write_data[9]``
+     - loader ``wt_all``, ``wt_write``; arbiter ``pending_write``, ``pending_data[0]``, ``[8]``,
+       ``[9]``; ``host_wt_write_data[9]``
    * - ``weight_rst_n_6``
      - arbiter ``pending_data[15:10]``; ``host_wt_write_data[10]``, ``[15]``
    * - ``weight_rst_n_7``
@@ -730,27 +734,38 @@ Hazards
   bound it into the chip's synchronizers, so the path to ``spare_021_flop/D`` is timed.
 * Fan-out. Every new net drives 8 pins at most. ``_00947_`` now drives 7, ``net3259`` 6, the CLK leaf
   3 and ``spare_009_high`` 2.
+* The clear's own timing. The clear leaves ``spare_024_flop`` just after a CLK edge and reaches the
+  weight SRAM's pins through the 71 registers' clear-to-output arcs, which sign-off's timing leaves
+  out. It must settle there before the next edge's setup limit. ``make check-reset-arcs`` and the
+  ``reset_arcs_held`` rows of ``make eco-timing-metal_revision_3`` time it. With every register behind
+  an inverter pair but six, the first mapping missed by 1.054 ns at 150 MHz and slow, from the
+  loader's ``state[0]`` through its request and the host's grant to A_WEN (+0.612 ns at 120 MHz). The
+  five registers on such paths now take ``weight_rst_n`` itself: +0.270 ns at 150 MHz and +1.936 ns
+  at 120 MHz at slow, +0.690 ns of hold at fast (reset-arcs-1). Its paths to other registers and
+  clock gates end while RST_N holds them in reset, and are listed without a verdict; the worst, to
+  the sequencer's clock gate ``gate_copy_49``, comes 1.009 ns after the next edge at 150 MHz and slow.
 
 Stage and sign-off
 ~~~~~~~~~~~~~~~~~~
 
 The stage's run of this mapping on the release 1.4 chip (``make eco-metal_revision_3``, recorded in
-the run record eco-metal-revision-3) ran clean:
+the run records eco-metal-revision-3 and, for the mapping with the five registers on the multiplexer's
+net, reset-arcs-1) ran clean:
 
 .. code-block:: text
 
    eco: 31 gates, 136 moved loads, 0 opened outputs, 2 revision bits
    eco: 110 changed nets, 31 of them new
    eco_route: no violations after routing
-   eco_refill: 65 windows on 110 nets, 26309 of 655771 fill shapes removed, 24495 added, 2.1 s
+   eco_refill: 69 windows on 110 nets, 26390 of 655771 fill shapes removed, 24548 added, 2.0 s
    PASS eco_def: build/eco/metal_revision_3/6_final.def differs from build/lrp_chip/6_final.def only in the 110 named nets
-   PASS base_layers: build/eco/metal_revision_3/6_final.gds equals build/lrp_chip/6_final.gds on 257 base layers, 28953269 shapes (55 s)
+   PASS base_layers: build/eco/metal_revision_3/6_final.gds equals build/lrp_chip/6_final.gds on 257 base layers, 28953269 shapes (54 s)
    equiv_synth: Verdict: EQUIVALENT (exit 0)
    equiv_final: Verdict: EQUIVALENT (exit 0)
 
-The changed nets carry 14,160 um of wire, against 7,833 um on the same nets in release 1.4. The new
-nets carry 5,176 um, the longest ``weight_rst_west`` at 602 um with 6 pins and ``weight_rst_n`` at
-545 um with 9. The change is drawn in ``doc/images/lrp_chip_metal_revision_3.png`` and its zoomed
+The changed nets carry 14,939 um of wire, against 7,833 um on the same nets in release 1.4. The new
+nets carry 5,954 um, the longest ``weight_rst_n`` at 854 um with 9 pins and ``weight_rst_west`` at
+601 um with 6 (``make eco-map-metal_revision_3``). The change is drawn in ``doc/images/lrp_chip_metal_revision_3.png`` and its zoomed
 copy.
 
 ``signoff/lrp_chip_metal_revision_3.toml`` and ``_150mhz.toml`` share
@@ -773,21 +788,22 @@ weight registers' reset pins in mode func, in ns:
      - 150 MHz, slow
      - 150 MHz, fast
    * - recovery from ``spare_024_flop``
-     - +5.189
-     - +7.070
-     - +3.523
-     - +5.404
-   * - removal from ``spare_024_flop`` (``issued[2]``)
-     - +0.818
-     - +0.240
-     - +0.818
-     - +0.240
+     - +4.705
+     - +6.921
+     - +3.039
+     - +5.255
+   * - removal from ``spare_024_flop`` (``issued[4]``)
+     - +1.098
+     - +0.328
+     - +1.098
+     - +0.328
    * - hold from the first stage to the second
      - +0.560
      - +0.192
      - +0.560
      - +0.192
 
-``make eco-timing-metal_revision_3`` fails on one item: ``_00599_`` has no hold path in mode func at
-either corner, since RST_N has no input delay. Every other changed net is timed, constant or held by
-its mode, with no negative slack.
+``make eco-timing-metal_revision_3`` passes at both grades in every mode and corner. ``_00599_``, the
+RST_N net into the first stage, has a setup path but no hold path, since the constraints bound RST_N
+by set_max_delay alone, and is listed as an asynchronous input (``ECO_ASYNC_INPUTS``). Every other
+changed net is timed, constant or held by its mode, with no negative slack.

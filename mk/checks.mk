@@ -25,7 +25,7 @@ else
 SPEED_GRADES := 120mhz:8.333:$(CHIP_LEVEL):$(LANES_LEVEL)
 endif
 GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target check-power \
-  check-short-pixels
+  check-short-pixels check-reset-arcs
 grade_names := $(foreach entry,$(SPEED_GRADES),$(firstword $(subst :, ,$(entry))))
 other_grades := $(wordlist 2,$(words $(grade_names)),$(grade_names))
 GRADE ?= $(firstword $(grade_names))
@@ -333,12 +333,47 @@ ifeq ($(DERIVATIVE),)
 endif
 	$(call expect_fail,$(call reset_crossing,$(CHECKS)/tests/no_such_netlist.v),reset_crossing_missing)
 
+# RESET ASSERTION INTO THE WEIGHT SRAM
+# The clocked weight reset's assertion, through the clear-to-output arcs of the registers that it clears,
+# at each input of the weight SRAM, at slow and fast in the functional mode (scripts/reset_arcs.tcl). The
+# released chip is the metal revision that the hand-off carries, with its sign-off run of the grade; the
+# derivative is its chip with its newest sign-off run. The run must have judged the same DEF.
+RESET_ARCS_DB = $(if $(DERIVATIVE),$(CHIP)/6_final,$(ECO)/$(HANDOFF_ECO)/6_final)
+RESET_ARCS_SIGNOFF = $(if $(DERIVATIVE),$(CHECK_CHIP_SIGNOFF),build/signoff/eco_$(HANDOFF_ECO)$(if $(GRADE_FILE),-$(GRADE)))
+RESET_ARCS_FROM = $(if $(DERIVATIVE),u_core/weight_reset.u_weight_reset_sync/stage2$$_DFF_P_/CLK,spare_024_flop/CLK)
+RESET_ARCS_MACRO := u_core/u_engine/u_weight/u_sram
+
+# database, sign-off run, log folder
+reset_arcs = grep -q "\"$(1).def\": \"$$(sha256sum $(1).def | cut -d ' ' -f 1)\"" $(2)/report.json || \
+    { echo "FAIL reset_arcs $(GRADE): $(2) holds no sign-off run of $(1).def"; exit 1; }; \
+  mkdir -p $(3); status=0; \
+  for corner in slow fast; do \
+    env $(GRADE_ENV) SIGNOFF_MODE=func FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(1) \
+      LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) TIMING_PARASITICS=$(2)/parasitics \
+      RESET_ARCS_FROM='$(RESET_ARCS_FROM)' RESET_ARCS_MACRO=$(RESET_ARCS_MACRO) \
+      $(PNR_RUN) scripts/reset_arcs.tcl > $(3)/reset_arcs_$$corner$(GRADE_FILE).log 2>&1 || status=1; \
+    grep -E '^(PASS|FAIL)' $(3)/reset_arcs_$$corner$(GRADE_FILE).log | sed 's/^\([A-Z]*\) reset_arcs/\1 reset_arcs $(GRADE)/' || \
+      { echo "FAIL reset_arcs $(GRADE) $$corner: no verdict (see $(3)/reset_arcs_$$corner$(GRADE_FILE).log)"; status=1; }; \
+  done; exit $$status
+
+.PHONY: check-reset-arcs
+check-reset-arcs:
+	$(call reset_arcs,$(RESET_ARCS_DB),$(RESET_ARCS_SIGNOFF),$(CHECKS)/reset_arcs)
+
+# The check on a database that its sign-off run did not judge, and with the reset's stage named wrongly
+test-checks: test-reset-arcs
+.PHONY: test-reset-arcs
+test-reset-arcs:
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call reset_arcs,$(CHIP)/4_cts,$(RESET_ARCS_SIGNOFF),$(CHECKS)/tests/reset_arcs_unjudged),reset_arcs_unjudged)
+	$(call expect_fail,$(MAKE) -s check-reset-arcs RESET_ARCS_FROM=no_such_stage/CLK CHECKS=$(CHECKS)/tests/reset_arcs_pin,reset_arcs_no_pin)
+
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
 CHECK_TARGETS := check-utilization $(call all_grades,check-flat-timing) $(call all_grades,check-clock-insertion) \
   $(call all_grades,check-res-skew) check-scan check-x $(call all_grades,check-power) \
   $(call all_grades,check-power-target) check-pads \
-  check-grade-designs check-reset-crossing
+  check-grade-designs check-reset-crossing $(call all_grades,check-reset-arcs)
 
 .PHONY: checks
 checks:

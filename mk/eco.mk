@@ -349,6 +349,10 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 	  ECO_NETS=$(ECO_TESTS)/untimed_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
 	  TIMING_PARASITICS=$(ECO_TEST_PARASITICS) TIMING_OUT=$(ECO_TESTS)/untimed_net.tsv \
 	  $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_untimed_net)
+	$(call expect_fail,env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO_BASE) \
+	  ECO_NETS=$(ECO_TESTS)/untimed_net.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+	  ECO_ASYNC_INPUTS="$(ECO_ASYNC_INPUTS)" TIMING_PARASITICS=$(ECO_TEST_PARASITICS) \
+	  TIMING_OUT=$(ECO_TESTS)/untimed_net_async.tsv $(PNR_RUN) scripts/eco_timing.tcl,eco_timing_untimed_net_async)
 	$(call expect_fail,THREADS=$(THREADS) $(EQUIV_CHIP_RUN) $(ECO)/$(ECO_TEST_NAME)/6_final.v $(ECO_TESTS)/equiv_unpatched \
 	  $(CHIP_RTL) $(CHIP)/analog_pad.v > $(ECO_TESTS)/equiv_unpatched.log 2>&1 || \
 	  { grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(ECO_TESTS)/equiv_unpatched.log | sed 's/^/FAIL equivalence: /'; false; },eco_equiv_unpatched_rtl)
@@ -362,6 +366,12 @@ test-eco: $(CHIP)/6_final.gds $(ECO)/$(ECO_TEST_NAME)/6_final.def $(ECO)/trial_i
 # eco_NAME-150mhz), which must have judged the same DEF. A grade without a run of its own is left out
 # only where the ECO has no configuration for it.
 ECO_TIMING_CORNERS := slow fast
+# RST_N is asynchronous; the constraints bound it into its synchronizers' first flops by set_max_delay alone.
+ECO_ASYNC_INPUTS := RST_N
+# The clocked weight reset's second stage asserts its clear two CLK edges after RST_N falls, while RST_N holds
+# every other register in reset, so its clear matters only where it reaches the weight SRAM.
+ECO_RESET_HELD := spare_024_flop
+ECO_RESET_HELD_TO := u_core/u_engine/u_weight/u_sram
 ECO_TIMING_MODES := func shift capture
 
 # name, run folder, grade, period
@@ -370,7 +380,8 @@ eco_timing_grade = grep -q "\"$(ECO)/$(1)/6_final.def\": \"$$(sha256sum $(ECO)/$
 	for mode in $(ECO_TIMING_MODES); do for corner in $(ECO_TIMING_CORNERS); do \
 	  out=$(ECO)/$(1)/timing_$(3)_$${mode}_$$corner; \
 	  env CLK_PERIOD=$(4) SIGNOFF_MODE=$$mode FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO)/$(1)/6_final \
-	    ECO_NETS=$(ECO)/$(1)/6_1_edit.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+	    ECO_NETS=$(ECO)/$(1)/6_1_edit.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) ECO_ASYNC_INPUTS="$(ECO_ASYNC_INPUTS)" \
+	    ECO_RESET_HELD="$(ECO_RESET_HELD)" ECO_RESET_HELD_TO="$(ECO_RESET_HELD_TO)" \
 	    TIMING_PARASITICS=$(2)/parasitics TIMING_OUT=$$out.tsv $(PNR_RUN) scripts/eco_timing.tcl > $$out.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL)' $$out.log | sed 's/^\([A-Z]*\) eco_timing/\1 eco_timing $(3)/'; \
 	  grep -qE '^PASS' $$out.log || status=1; \
@@ -382,6 +393,23 @@ $(addprefix eco-timing-,$(ECO_NAMES)): eco-timing-%: $(ECO)/%/6_final.def
 	$(call eco_timing_grade,$*,build/signoff/eco_$*,120mhz,8.333); \
 	if [ -f signoff/lrp_chip_$*_150mhz.toml ]; then $(call eco_timing_grade,$*,build/signoff/eco_$*-150mhz,150mhz,6.667); fi; \
 	exit $$status
+# The timing of metal revision 3's changed nets at a CLK period of 5 ns, where the clocked weight reset's
+# clear reaches the weight SRAM after the next edge, and with the SRAM that it must reach misnamed
+ECO_TIMING_TEST_RUN := build/signoff/eco_metal_revision_3
+eco_timing_test = env SIGNOFF_MODE=func FLOW_CORNER=slow FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(ECO)/metal_revision_3/6_final \
+  ECO_NETS=$(ECO)/metal_revision_3/6_1_edit.nets LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) \
+  ECO_ASYNC_INPUTS="$(ECO_ASYNC_INPUTS)" ECO_RESET_HELD="$(ECO_RESET_HELD)" TIMING_PARASITICS=$(ECO_TIMING_TEST_RUN)/parasitics \
+  TIMING_OUT=$(ECO_TESTS)/$(1).tsv $(2) $(PNR_RUN) scripts/eco_timing.tcl
+
+.PHONY: test-eco-timing
+test-checks: test-eco-timing
+test-eco-timing: $(ECO)/metal_revision_3/6_final.def
+	mkdir -p $(ECO_TESTS)
+	$(call expect_fail,$(call eco_timing_test,reset_arcs_late,CLK_PERIOD=5.0 ECO_RESET_HELD_TO="$(ECO_RESET_HELD_TO)"),eco_timing_reset_arcs_late)
+	grep -q 'reset_arcs_held setup -' $(CHECKS)/tests/eco_timing_reset_arcs_late.log || \
+	  { echo "test eco_timing_reset_arcs_late: no negative slack at the weight SRAM"; exit 1; }
+	$(call expect_fail,$(call eco_timing_test,reset_arcs_no_macro,CLK_PERIOD=8.333 ECO_RESET_HELD_TO=no_such_sram),eco_timing_reset_arcs_no_macro)
+
 # MAP OF THE CHANGE
 # The ECO'd DEF drawn whole and zoomed to the changed nets, with the spares that the change took named
 # by their gates and the changed nets' wires by layer, and a table of the spares taken, their reach to

@@ -100,11 +100,11 @@ lrp_chip_metal_revision_3,exceptions,16
 lrp_chip_metal_revision_3,hold_slack_ns,0.098872
 lrp_chip_metal_revision_3,max_delays_ns,44.666
 lrp_chip_metal_revision_3,period_ns,8.333
-lrp_chip_metal_revision_3,power_mw,24.5649
+lrp_chip_metal_revision_3,power_mw,24.5652
 lrp_chip_metal_revision_3,setup_slack_ns,0.196241
 lrp_chip_metal_revision_3,synth_cells,12799
 lrp_chip_metal_revision_3,timed_endpoints,24596
-lrp_chip_metal_revision_3,wire_length_um,1.33797e+06
+lrp_chip_metal_revision_3,wire_length_um,1.33875e+06
 lrp_chip_metal_revision_3-150mhz,bench_pixel_cycles,14336
 lrp_chip_metal_revision_3-150mhz,bench_short_pixel_cycles,1035
 lrp_chip_metal_revision_3-150mhz,cell_area_um2,369934
@@ -115,11 +115,11 @@ lrp_chip_metal_revision_3-150mhz,exceptions,16
 lrp_chip_metal_revision_3-150mhz,hold_slack_ns,0.098872
 lrp_chip_metal_revision_3-150mhz,max_delays_ns,41.334
 lrp_chip_metal_revision_3-150mhz,period_ns,6.667
-lrp_chip_metal_revision_3-150mhz,power_mw,30.3143
+lrp_chip_metal_revision_3-150mhz,power_mw,30.3146
 lrp_chip_metal_revision_3-150mhz,setup_slack_ns,0.196241
 lrp_chip_metal_revision_3-150mhz,synth_cells,12799
 lrp_chip_metal_revision_3-150mhz,timed_endpoints,24596
-lrp_chip_metal_revision_3-150mhz,wire_length_um,1.33797e+06
+lrp_chip_metal_revision_3-150mhz,wire_length_um,1.33875e+06
 lrp_lanes,bench_pixel_cycles,14336
 lrp_lanes,bench_short_pixel_cycles,1035
 lrp_lanes,cell_area_um2,439805

@@ -8,6 +8,9 @@
 # database, without .odb), ECO_NETS (the list of changed nets), TIMING_PARASITICS (the sign-off run's
 # parasitics folder), TIMING_OUT (a table of tab-separated lines). Lines that start with PASS or FAIL
 # give the verdict; a net that is missing, or a changed net that is neither timed nor constant, fails.
+# ECO_ASYNC_INPUTS (optional) names asynchronous input ports that the constraints bound by set_max_delay
+# alone, such as RST_N into its synchronizers' first flops: a net whose setup path starts at one of them
+# and that has no hold path is listed as having no hold relation, and does not fail.
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLOW_CORNER)
 set ::corners [list $corner]
@@ -68,6 +71,17 @@ proc clock_blocked {clock_pins} {
   return 1
 }
 
+set async_inputs {}
+if {[info exists ::env(ECO_ASYNC_INPUTS)]} {
+  set async_inputs $::env(ECO_ASYNC_INPUTS)
+}
+foreach port $async_inputs {
+  if {[get_ports -quiet $port] eq ""} {
+    puts "FAIL eco_timing $mode $corner: no input port $port"
+    exit 1
+  }
+}
+
 set table [open $::env(TIMING_OUT) w]
 set failed 0
 set timed 0
@@ -99,6 +113,7 @@ foreach name $names {
       lappend clock_pins $pin
     }
   }
+  set setup_start ""
   foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
     if {[llength $clock_pins]} {
@@ -115,12 +130,18 @@ foreach name $names {
       puts $table [join [list $mode $corner $name $check [format %.3f $slack] $start $end] \t]
       puts [format "eco_timing %s %s %s %s %+.3f ns %s -> %s" $mode $corner $name $check $slack $start $end]
       incr timed
+      if {$delay eq "max"} {
+        set setup_start $start
+      }
       if {$slack < 0} {
         set failed 1
       }
     } elseif {$constant} {
       puts $table [join [list $mode $corner $name $check constant - -] \t]
       puts "eco_timing $mode $corner $name $check: constant, no path"
+    } elseif {$delay eq "min" && ![llength $clock_pins] && $setup_start in $async_inputs} {
+      puts $table [join [list $mode $corner $name $check async $setup_start -] \t]
+      puts "eco_timing $mode $corner $name $check: from asynchronous input $setup_start, bound by set_max_delay alone, no hold relation"
     } elseif {[llength $clock_pins] ? [clock_blocked $clock_pins] : [blocked $net]} {
       puts $table [join [list $mode $corner $name $check blocked - -] \t]
       puts "eco_timing $mode $corner $name $check: every load held constant in this mode, no path"
@@ -175,37 +196,95 @@ foreach {group group_names} [list new_reset_pins [lsearch -all -inline $names ec
 # out unless asked. With them on, the paths launched by the change's own registers (those that drive a
 # net named eco_*) are timed through them. Paths from the reset synchronizer are left out: its release
 # never drives a reset-to-output arc, which acts only as the reset asserts.
+# ECO_RESET_HELD (optional) names registers of the change whose clear asserts only while RST_N holds
+# every other register in reset, such as the last stage of a clocked reset: their paths count only at
+# the inputs of the cells named in ECO_RESET_HELD_TO, whose contents outlive the reset, and their worst
+# path to any other endpoint is listed without a verdict. A path to those cells must exist in the modes
+# of ECO_RESET_HELD_MODES (func by default); in the others a bypass may hold the clear off.
+set held_names {}
+set held_modes func
+if {[info exists ::env(ECO_RESET_HELD_MODES)]} {
+  set held_modes $::env(ECO_RESET_HELD_MODES)
+}
+if {[info exists ::env(ECO_RESET_HELD)]} {
+  set held_names $::env(ECO_RESET_HELD)
+}
+set held_to {}
+if {[llength $held_names]} {
+  foreach name $::env(ECO_RESET_HELD_TO) {
+    set cell [get_cells -quiet $name]
+    if {$cell eq ""} {
+      puts "FAIL eco_timing $mode $corner: no instance $name"
+      exit 1
+    }
+    lappend held_to {*}[get_pins -of_objects $cell -filter "direction == input"]
+  }
+}
 set launch_pins {}
+set held_pins {}
 foreach name [lsearch -all -inline $names eco_*] {
   foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
     if {[sta::pin_direction $pin] ne "output"} continue
-    foreach clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "is_clock == 1"] {
-      lappend launch_pins $clock_pin
+    set cell [get_cells -of_objects $pin]
+    foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1"] {
+      if {[get_full_name $cell] in $held_names} {
+        lappend held_pins $clock_pin
+      } else {
+        lappend launch_pins $clock_pin
+      }
     }
   }
 }
-if {[llength $launch_pins]} {
-  set ::sta_preset_clear_arcs_enabled 1
+foreach name $held_names {
+  if {[get_cells -quiet $name] eq ""} {
+    puts "FAIL eco_timing $mode $corner: no instance $name"
+    exit 1
+  }
+}
+
+# group, launch pins, endpoints (empty for any), whether a negative slack fails; named endpoints that no
+# path reaches fail too
+proc reset_arc_rows {group from to judged} {
+  global mode corner table failed
   foreach delay {max min} {
     set check [dict get {max setup min hold} $delay]
-    set paths [find_timing_paths -from $launch_pins -path_delay $delay -group_path_count 1 -sort_by_slack]
+    if {[llength $to]} {
+      set paths [find_timing_paths -from $from -to $to -path_delay $delay -group_path_count 1 -sort_by_slack]
+    } else {
+      set paths [find_timing_paths -from $from -path_delay $delay -group_path_count 1 -sort_by_slack]
+    }
     if {[llength $paths]} {
       set path [lindex $paths 0]
       set slack [get_property $path slack]
       set start [get_full_name [get_property $path startpoint]]
       set end [get_full_name [get_property $path endpoint]]
-      puts $table [join [list $mode $corner reset_arcs $check [format %.3f $slack] $start $end] \t]
-      puts [format "eco_timing %s %s reset_arcs %s %+.3f ns %s -> %s" $mode $corner $check $slack $start $end]
-      if {$slack < 0} {
+      puts $table [join [list $mode $corner $group $check [format %.3f $slack] $start $end] \t]
+      puts [format "eco_timing %s %s %s %s %+.3f ns %s -> %s%s" $mode $corner $group $check $slack $start $end \
+        [expr {$judged ? "" : " (the rest of the chip is held in reset then; not judged)"}]]
+      if {$judged && $slack < 0} {
         set failed 1
       }
     } else {
-      puts $table [join [list $mode $corner reset_arcs $check none - -] \t]
-      puts "eco_timing $mode $corner reset_arcs $check: no path from the change's registers"
+      puts $table [join [list $mode $corner $group $check none - -] \t]
+      if {$judged && [llength $to] && $mode in $::held_modes} {
+        puts "FAIL eco_timing $mode $corner $group $check: no path from the change's registers to [llength $to] pins"
+        set failed 1
+      } else {
+        puts "eco_timing $mode $corner $group $check: no path from the change's registers"
+      }
     }
   }
-  set ::sta_preset_clear_arcs_enabled 0
 }
+
+set ::sta_preset_clear_arcs_enabled 1
+if {[llength $launch_pins]} {
+  reset_arc_rows reset_arcs $launch_pins {} 1
+}
+if {[llength $held_pins]} {
+  reset_arc_rows reset_arcs_held $held_pins $held_to 1
+  reset_arc_rows reset_arcs_held_elsewhere $held_pins {} 0
+}
+set ::sta_preset_clear_arcs_enabled 0
 
 close $table
 if {$failed} {

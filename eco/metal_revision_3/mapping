@@ -110,24 +110,31 @@ gate weight_sync_2 flop@024 D=new:weight_stage_1 CLK=net:clknet_leaf_38__00571_ 
 
 # The test modes take the CLK domain's reset instead. _00947_ is TEST_MODE through two inverters, and
 # net3259 is a buffered copy of the CLK domain's reset beside island 024.
+# The clear must settle at the macro's pins before the next CLK edge. Its longest paths run from the
+# loader's state and last read count and the arbiter's pending and waited flags, through the loader's
+# request and the host's grant, to A_WEN, so those five registers take the multiplexer's output itself
+# and skip the inverter pairs below; at 150 MHz and slow they missed the next edge by up to 1.054 ns
+# behind the pairs.
 gate weight_bypass mux@024 S=net:_00947_ A0=new:weight_stage_2 A1=net:net3259 X=new:weight_rst_n
-move u_core/u_engine/u_table_loader/issued[0]$_DFF_PN0_/RESET_B new:weight_rst_n
-move u_core/u_engine/u_table_loader/issued[1]$_DFF_PN0_/RESET_B new:weight_rst_n
-move u_core/u_engine/u_table_loader/issued[2]$_DFF_PN0_/RESET_B new:weight_rst_n
+move u_core/u_engine/u_table_loader/state[0]$_DFFE_PN0P_/RESET_B new:weight_rst_n
+move u_core/u_engine/u_table_loader/state[1]$_DFFE_PN0P_/RESET_B new:weight_rst_n
+move u_core/u_engine/u_table_loader/issued[4]$_DFF_PN0_/RESET_B new:weight_rst_n
+move u_core/u_engine/u_weight_arbiter/waited$_DFF_PN0_/RESET_B new:weight_rst_n
+move u_core/u_engine/u_weight_arbiter/pending$_DFFE_PN0P_/RESET_B new:weight_rst_n
 move u_core/u_engine/u_weight_arbiter/pending_address[2]$_DFF_PN0_/RESET_B new:weight_rst_n
-move u_core/u_engine/u_weight_arbiter/pending_address[7]$_DFF_PN0_/RESET_B new:weight_rst_n
-move u_core/u_engine/u_weight_arbiter/pending_data[0]$_DFF_PN0_/RESET_B new:weight_rst_n
 
 # Every other register takes an inverter pair: the west or east inverter below the multiplexer, then
-# an inverter of its own group. The groups of at most 8 and their islands are a least-wire assignment.
+# an inverter of its own group. The groups of at most 8 and their islands are a least-wire assignment,
+# in which the five registers above give their places to issued[0], issued[1], issued[2],
+# pending_address[7] and pending_data[0], whose paths to the macro are short.
 gate weight_reset_west inverter@027 A=new:weight_rst_n Y=new:weight_rst_west
 gate weight_reset_east inverter@005 A=new:weight_rst_n Y=new:weight_rst_east
 
 gate weight_reset_0 inverter@021 A=new:weight_rst_west Y=new:weight_rst_n_0
 move u_core/u_engine/u_table_loader/issued[3]$_DFF_PN0_/RESET_B new:weight_rst_n_0
-move u_core/u_engine/u_table_loader/issued[4]$_DFF_PN0_/RESET_B new:weight_rst_n_0
+move u_core/u_engine/u_table_loader/issued[0]$_DFF_PN0_/RESET_B new:weight_rst_n_0
 move u_core/u_engine/u_table_loader/stale$_DFFE_PN0P_/RESET_B new:weight_rst_n_0
-move u_core/u_engine/u_table_loader/state[0]$_DFFE_PN0P_/RESET_B new:weight_rst_n_0
+move u_core/u_engine/u_table_loader/issued[1]$_DFF_PN0_/RESET_B new:weight_rst_n_0
 move u_core/u_engine/u_weight_arbiter/pending_address[1]$_DFF_PN0_/RESET_B new:weight_rst_n_0
 move u_core/u_engine/u_weight_arbiter/pending_address[4]$_DFF_PN0_/RESET_B new:weight_rst_n_0
 move u_core/u_engine/u_weight_arbiter/pending_address[5]$_DFF_PN0_/RESET_B new:weight_rst_n_0
@@ -156,6 +163,7 @@ move u_core/u_reg_file/wt_address[7]$_DFF_PN0_/RESET_B new:weight_rst_n_2
 gate weight_reset_3 inverter@009 A=new:weight_rst_west Y=new:weight_rst_n_3
 move u_core/u_reg_file/wt_address[0]$_DFF_PN0_/RESET_B new:weight_rst_n_3
 move u_core/u_reg_file/wt_address[4]$_DFF_PN0_/RESET_B new:weight_rst_n_3
+move u_core/u_engine/u_table_loader/issued[2]$_DFF_PN0_/RESET_B new:weight_rst_n_3
 
 gate weight_reset_4 inverter@026 A=new:weight_rst_west Y=new:weight_rst_n_4
 move u_core/u_engine/u_table_loader/ready$_DFFE_PN0P_/RESET_B new:weight_rst_n_4
@@ -165,17 +173,16 @@ move u_core/u_engine/u_table_loader/shadow_index[1]$_DFF_PN0_/RESET_B new:weight
 move u_core/u_engine/u_table_loader/shadow_index[2]$_DFF_PN0_/RESET_B new:weight_rst_n_4
 move u_core/u_engine/u_table_loader/shadow_index[3]$_DFF_PN0_/RESET_B new:weight_rst_n_4
 move u_core/u_engine/u_table_loader/shadow_valid$_DFFE_PN0P_/RESET_B new:weight_rst_n_4
-move u_core/u_engine/u_table_loader/state[1]$_DFFE_PN0P_/RESET_B new:weight_rst_n_4
+move u_core/u_engine/u_weight_arbiter/pending_address[7]$_DFF_PN0_/RESET_B new:weight_rst_n_4
 
 gate weight_reset_5 inverter@022 A=new:weight_rst_east Y=new:weight_rst_n_5
 move u_core/u_reg_file/host_wt_write_data[9]$_DFF_PN0_/RESET_B new:weight_rst_n_5
 move u_core/u_engine/u_table_loader/wt_all$_DFF_PN0_/RESET_B new:weight_rst_n_5
 move u_core/u_engine/u_table_loader/wt_write$_DFF_PN0_/RESET_B new:weight_rst_n_5
-move u_core/u_engine/u_weight_arbiter/pending$_DFFE_PN0P_/RESET_B new:weight_rst_n_5
 move u_core/u_engine/u_weight_arbiter/pending_data[8]$_DFF_PN0_/RESET_B new:weight_rst_n_5
 move u_core/u_engine/u_weight_arbiter/pending_data[9]$_DFF_PN0_/RESET_B new:weight_rst_n_5
 move u_core/u_engine/u_weight_arbiter/pending_write$_DFF_PN0_/RESET_B new:weight_rst_n_5
-move u_core/u_engine/u_weight_arbiter/waited$_DFF_PN0_/RESET_B new:weight_rst_n_5
+move u_core/u_engine/u_weight_arbiter/pending_data[0]$_DFF_PN0_/RESET_B new:weight_rst_n_5
 
 gate weight_reset_6 inverter@016 A=new:weight_rst_east Y=new:weight_rst_n_6
 move u_core/u_reg_file/host_wt_write_data[10]$_DFF_PN0_/RESET_B new:weight_rst_n_6
