@@ -559,6 +559,22 @@ foreach mux {u_core/u_ts_clock_mux/u_cell u_core/u_spi_clock_mux/u_cell} {
   $term connect $first_level
 }
 
+# Where the RES registers stand beside their pads, the RES_CLK_DIV tree behind the divider runs the whole
+# east side, and hung from a leaf of the CLK tree the divider puts that tree after the CLK tree's: the
+# derivative's RES registers were clocked 3.59 ns after the CLK pad at slow, over the 3.5 ns budget. The
+# divider then takes CLK from the tree's first level too, as the test clock feed does. Its other loads
+# in the CLK domain see it early, which the hold repair pays.
+if {$res_divider_first_level} {
+  set divider [driver_of [[[$block findInst u_core/u_result_port/u_clock_buffer/u_cell] findITerm A] getNet]]
+  if {$divider eq "NULL" || [$divider findITerm CLK] eq "NULL"} {
+    error "cts: the RES_CLK_DIV buffer is not driven by a register"
+  }
+  set term [$divider findITerm CLK]
+  $term disconnect
+  $term connect $first_level
+  puts "cts: [$divider getName] clocked from the CLK tree's first level"
+}
+
 # The SPI registers' own tree is short, so taken from the first level they are clocked up to 1.21 ns
 # ahead of CLK's mean arrival at slow, at sign-off's port skew limit of 1.2 ns in the test modes. A buffer
 # in front of the mux's CLK input moves them about 0.1 ns later there and leaves SCLK alone. Anything

@@ -86,6 +86,8 @@ set spare_later_pads {u_pad_RES_CLK}
 # CLOCK TREE
 # The RES pad registers stay where placement put them, which in the released layout is beside their pads.
 set res_registers_at_pads 0
+# The RES_CLK_DIV divider stays on a leaf of the CLK tree (see the clock tree script).
+set res_divider_first_level 0
 set cts_cluster_size 8
 set cts_cluster_diameter 120
 set cts_buffer_distance 400
