@@ -620,7 +620,14 @@ multiplexer wired the same way in release 1.6 (metal revision 3). It takes RST_N
 through two flops with no asynchronous clear, so
 its clear asserts and releases just after a CLK edge, and both are timed as
 recovery and removal. The macro's inputs therefore change only just after a CLK
-edge.
+edge, provided the clear, through the registers' clear-to-output arcs, settles
+at every input of the macro before the next edge's setup limit. Sign-off's
+timing leaves those arcs out, so ``make check-reset-arcs`` times them at slow
+and fast. On ``lrp_chip_1k``'s layout the clear settles with +1.483 ns to spare
+at slow and holds with +0.517 ns at fast (derivative-signoff-3). In metal
+revision 3 the five registers whose clear reaches A_WEN through the loader's
+request and the host's grant take the multiplexer's output directly, which
+gives +0.270 ns at 150 MHz and +1.936 ns at 120 MHz at slow (reset-arcs-1).
 
 The CLK domain's own clear, which asserts as soon as RST_N falls, still reaches
 the registers ahead of these, so it can hand the register file a request whose
@@ -630,7 +637,7 @@ synchronizer's first flop takes RST_N from its pad, ahead of the reset
 synchronizer, the reset tree and the clear of the register that disturbs the
 request, so it has seen RST_N low by edge k, or by edge k+1 if RST_N fell within
 its setup and hold window at k, in which case the disturbance also comes after
-k. On ``lrp_chip_1k``'s layout RST_N reaches the first flop's D within 2.01 ns at
+k. On ``lrp_chip_1k``'s layout of derivative-signoff-2 RST_N reaches the first flop's D within 2.01 ns at
 slow (1.24 ns at fast), and the CLK domain's clear changes a request register's
 D 4.40 ns after RST_N falls at the earliest (2.15 ns at fast), measured with the
 reset arcs enabled (weight-reset-1). The clocked clear comes just after edge k+1
@@ -2439,9 +2446,16 @@ On the derivative's routed chip (derivative-signoff-2) RES_CLK_DIV reaches
 3.593 ns at slow, 0.093 ns over the budget. It was 3.185 ns before the RES
 pad registers were moved beside their pads (derivative-res-skew-1), since the
 clock's leaves now run the whole east side, and 3.475 ns on the layout before
-the clocked weight reset (derivative-signoff-1). Clocking the divider from the
-CLK tree's first level, as the test clock feed is, would take about a
-nanosecond off, at the cost of the same on the CLK to RES_CLK_DIV paths.
+the clocked weight reset (derivative-signoff-1). The derivative's clock tree
+script therefore clocks the divider from the CLK tree's first level, as it does
+the test clock feed: RES_CLK_DIV then reaches its registers 1.421 ns after the
+pad at slow (derivative-signoff-3), and the CLK to RES_CLK_DIV paths and the
+divider's own loads in the CLK domain, which now see it early, meet setup and
+hold. The released chip keeps its divider on a leaf, and its layout is
+unchanged. The same layout gives the SCLK root's last delay cell the larger
+size, which moves the SPI registers' functional edge 0.3 ns later (SCLK
+insertion 3.194 ns) and leaves SPI_MOSI's functional setup +0.255 ns at slow
+after the test-mode hold cells that the derivative's SPI test delay asks for.
 
 Timestamp read path
 ~~~~~~~~~~~~~~~~~~~

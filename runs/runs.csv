@@ -126,3 +126,6 @@ fill-extraction-8,5e9007b,lrp_lanes,signoff,,,,,,,,tool row tried again with sig
 release-9,5e9007b,lrp_chip,release,0.196,,0.099,,0,369934,12535,release 1.6 (metal revision 3 on release 1.4) not signed off: lrp_lanes PASS at both grades; lrp_chip 25 of 30 mutants (miss) at both grades; metal revision 3 every check but mutants (sign-off tool fault) at both grades; 29 of 30 checks, the ECO layout check and 113 failure tests passing at 7a5e4bc after two fixes; DEFs equal release 1.4
 ci-21bbec9,21bbec9,lrp_chip,ci,,,,,,,,.ci/run with empty HOME on a clean clone: released and derivative parts side by side; exit 0 in 20 min 37 s while release-9's checks shared the machine
 chip-mutants-9,8c965e4,lrp_chip,mutants,,,,,,,,"function group as in CI, twice: 25 of 30 beside a layout run (survivor 16 undecided), 26 of 30 alone (16 proved equivalent); rows lrp_chip:mutants and lrp_chip-150mhz:mutants removed; two new cases did not catch survivors 2 and 8 and were not kept"
+fill-extraction-9,8c965e4,lrp_lanes,signoff,,,,,,,,tool row tried again with signoff 1.6d: the filled partition's SPEFs equal the unfilled ones at every corner
+reset-arcs-1,7736055,lrp_chip,eco,,,,,,,,"metal revision 3's clocked clear through the clear-to-output arcs to the weight SRAM: first mapping -1.054 ns at 150 MHz slow (+0.612 at 120 MHz); five registers moved onto the multiplexer's net: +0.270 ns at 150 MHz, +1.936 at 120 MHz, hold +0.690 at fast; both grades SIGNOFF OPEN (mutants tool row) with 30 passed; eco timing, reset crossing and the ECO layout checks pass"
+derivative-signoff-3,8a8f2e3,lrp_chip_1k,signoff,0.203,,0.120,,0,382170,,"divider clocked from the CLK tree's first level and the SCLK root's last delay cell larger: SIGNOFF OPEN (30 passed, mutants tool row); RES_CLK_DIV insertion 1.421 ns (was 3.593); 17 of 18 checks, spares 3.14% still over; 25.2 mW"
