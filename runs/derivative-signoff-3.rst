@@ -92,7 +92,9 @@ RES_CLK_DIV 1.421 ns at slow), the flat timing (setup +0.255 ns at slow), the fi
 with fill), the RES skew (0.389 ns at slow), the scan shift of every chain at both levels, the
 strict antenna deck (0 markers), the reset crossing, and the new ``check-reset-arcs`` (the clocked
 weight reset's clear at the weight SRAM: +1.483 ns at slow, hold +0.517 ns at fast). The spare
-check fails (below).
+check fails (below). ``make -k DERIVATIVE=1k THREADS=8 test-checks`` on layout B then gave all 84 failure tests
+as intended, the two new ones of ``check-reset-arcs`` among them (a database that the sign-off run
+did not judge, and a stage pin that does not exist).
 
 Spare cells
 -----------

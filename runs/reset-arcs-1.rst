@@ -102,3 +102,12 @@ failed as intended. The first mapping is the bad input on which both checks were
 
 The derivative's clocked reset, laid out by synthesis, meets the same check at 120 MHz:
 derivative-signoff-3.
+
+Hand-off
+--------
+
+``make THREADS=6 handoff`` then ran in the same checkout and wrote ``build/handoff_0x0403`` (GDS,
+LEF, netlist, Liberty and SPEF at slow, typical and fast, and ``manifest.tsv``, which names the
+checkout as 7a5e4bc with local changes and the run as SIGNOFF OPEN). Each corner's Liberty is
+written in a session of its own: RES_D[0]'s clock-to-output table starts at 6.116 ns at slow and
+2.563 ns at fast. It is not a hand-off from a clean checkout of a commit.
