@@ -1984,7 +1984,15 @@ check at 20 lanes.
 - The registers run reads and writes every register over SPI, writes a weight
   table during table loads, races host writes to the table in use against
   its loads, sets and clears every IRQ bit, including a clear that meets a new
-  event, and sends write frames of 32 SCLK edges with CLK at 50 MHz.
+  event, and sends write frames of 32 SCLK edges with CLK at 50 MHz. It also
+  times a WT_DATA write so that the arbiter takes it in the cycle of the
+  table loader's read of the same entry, in the load before fine pass A1, and
+  needs A1 to keep the old entry, since the loader wins that cycle; the same
+  write one cycle earlier must reach A1. The frame is counted in CLK cycles
+  from a fixed phase of CLK to TS_CLK, with counts for 8.333 and 6.667 ns that
+  follow the pipeline, so a change of the pipeline's length fails the case.
+  The pixel's two clusters make peak A's record differ by the entry that A1
+  used.
 - The resets run applies RST_N and the soft reset alone, together and in
   mid-traffic, cuts frames with SPI_CS_N, releases RST_N during a frame, sweeps
   RST_N across a word and a write request that cross into CLK, and stops
@@ -2036,7 +2044,10 @@ insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
 current density of the grids (checks-power), the pad table against the final
 DEF, the exceptions' endpoint counts (chip-exceptions-1), one requester a
-cycle on every SRAM bank in all bench runs (``make check-bank-requesters``),
+cycle on every SRAM bank in all bench runs, with the loader ahead of a host
+request in the request's first cycle and a probe that confirms that the
+registers run's timed weight writes meet the reads they aim at
+(``make check-bank-requesters``),
 the cost of pixels shorter than ``T_min`` (checks-short-pixels), and the
 antenna rules of both levels' GDS under a stricter copy of the kit's antenna
 deck (antenna-strict-1). Each was seen to fail on a bad input, as its record

@@ -646,13 +646,19 @@ test-grade:
 # SRAM REQUESTERS
 # Every run of the chip's bench, in the simulator, with tb/lrp_bank_requesters.sv bound into the engine
 # and the weight arbiter. Sign-off's bench check refuses a bind into the design, so the checker is not
-# among the bench's files in design.json and runs only here. The runs start from zeros, as sign-off's
+# among the bench's files in design.json and runs only here. The bench's weight tie probe is on here as
+# well (LRP_TIE_PROBE): the registers run's weight tie case must log two requests, each meeting the
+# loader's read that it aims at. The runs start from zeros, as sign-off's
 # two-state bench does: the weight SRAM is unknown until the host writes it, and the counters run selects
 # a table that it never wrote, whose unknown weights a four-state run carries through the clock gates to
 # RES_D.
 BANK_OUT := $(CHECKS)/bank_requesters
 BANK_CHECKER := tb/lrp_bank_requesters.sv
-BANK_MESSAGES := two requesters on|host requester
+BANK_MESSAGES := two requesters on|host requester|weight tie probe: the request met
+BANK_TIE_RUN := registers
+BANK_TIE_LINE := weight tie probe: the frame started
+# one CLK cycle ahead of the bench's count at 8.333 ns, for the failure test
+BANK_TIE_EARLY := 4444
 # the bench runs of the chip's design file, with a comma for each space inside a run
 BANK_RUNS = $(shell python3 -c 'import json; print(" ".join(run.replace(" ", ",") \
   for run in json.load(open("$(CHIP_DESIGN_FILE)"))["bench"]["plusargs"]))')
@@ -660,13 +666,15 @@ CHECK_TARGETS += check-bank-requesters
 
 # list file, further bench files
 bank_list = mkdir -p $(dir $(1)) && \
-  printf '%s\n' $(CHECK_SIM_DEFINES) $(X_RTL) $(X_MODELS) $(BANK_CHECKER) $(2) tb/lrp_chip_tb.sv > $(1)
+  printf '%s\n' +define+LRP_TIE_PROBE $(CHECK_SIM_DEFINES) $(X_RTL) $(X_MODELS) $(BANK_CHECKER) $(2) tb/lrp_chip_tb.sv > $(1)
 
 # run name, log, exit status
 bank_judge = message=$$(grep -m1 -E '$(BANK_MESSAGES)' $(2)); \
   if [ -n "$$message" ]; then echo "FAIL bank_requesters $(1): $$message"; false; \
   elif [ $(3) -ne 0 ] || [ "$$(tail -1 $(2))" != "BENCH PASS" ]; then \
     echo "FAIL bank_requesters $(1): the run failed (exit $(3), see $(2))"; false; \
+  elif echo "$(1)" | grep -q '^test=$(BANK_TIE_RUN)\(,\|$$\)' && [ "$$(grep -c '$(BANK_TIE_LINE)' $(2))" -ne 2 ]; then \
+    echo "FAIL bank_requesters $(1): $$(grep -c '$(BANK_TIE_LINE)' $(2)) weight tie requests logged, not 2"; false; \
   else echo "PASS bank_requesters $(1)"; fi
 
 .PHONY: check-bank-requesters
@@ -684,8 +692,10 @@ check-bank-requesters: $(SCAN_KIT_CELLS)
 	exit $$status
 
 # Each fault of tests/cases/checks/bank_requesters puts a second requester on a busy bank or on the
-# weight SRAM in the short run, and the check must fail with the matching message. The same run with
-# the fault module and no fault chosen must pass.
+# weight SRAM in the short run, or lets a host request go ahead of the loader in the weight tie case,
+# and the check must fail with the matching message. The same run with the fault module and no fault
+# chosen must pass, and, judged as the registers run, must fail for want of the weight tie case's two
+# requests. The weight tie case with its frames one CLK cycle early must fail at the probe.
 BANK_FAULT_MODULE := tests/cases/checks/bank_requesters/lrp_bank_fault.sv
 BANK_FAULT_RUN ?= +test=short
 bank_fault_timestamp := two requesters on timestamp bank
@@ -693,11 +703,13 @@ bank_fault_score := two requesters on score bank
 bank_fault_weight_shared := two requesters on the weight SRAM
 bank_fault_weight_unrequested := with no request waiting
 bank_fault_weight_starved := host requester on the weight SRAM passed by the loader twice
-BANK_FAULTS := timestamp score weight_shared weight_unrequested weight_starved
+bank_fault_weight_host_first := host requester on the weight SRAM went ahead of a loader request
+bank_fault_run_weight_host_first := +test=weight_tie
+BANK_FAULTS := timestamp score weight_shared weight_unrequested weight_starved weight_host_first
 
 # fault
 bank_fault_run = log=$(BANK_OUT)/tests/$(1).log; \
-  $(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(BANK_FAULT_RUN) +fault=$(1) > $$log 2>&1; code=$$?; \
+  $(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) $(or $(bank_fault_run_$(1)),$(BANK_FAULT_RUN)) +fault=$(1) > $$log 2>&1; code=$$?; \
   verdict=$$( $(call bank_judge,$(1),$$log,$$code) ); \
   if [ $$code -ne 0 ] && echo "$$verdict" | grep -q '^FAIL.*$(bank_fault_$(1))'; then \
     echo "test bank_requesters_$(1): $$verdict"; \
@@ -713,6 +725,14 @@ test-bank-requesters: $(SCAN_KIT_CELLS)
 	verdict=$$( $(call bank_judge,no_fault,$$log,$$code) ); \
 	echo "test bank_requesters_no_fault: $$verdict"; \
 	case "$$verdict" in PASS*) ;; *) status=1;; esac; \
+	verdict=$$( $(call bank_judge,test=$(BANK_TIE_RUN),$$log,0) ); \
+	case "$$verdict" in FAIL*"weight tie requests logged"*) echo "test bank_requesters_tie_missing: $$verdict";; \
+	  *) echo "test bank_requesters_tie_missing: the short run passed as the registers run ($$verdict)"; status=1;; esac; \
+	log=$(BANK_OUT)/tests/tie_early.log; \
+	$(call SIM_LIST_ZERO_RUN,$(BANK_OUT)/tests/bench.f,lrp_chip_tb) +test=weight_tie +tie_cycles=$(BANK_TIE_EARLY) > $$log 2>&1; code=$$?; \
+	verdict=$$( $(call bank_judge,tie_early,$$log,$$code) ); \
+	case "$$verdict" in FAIL*"weight tie probe: the request met"*) echo "test bank_requesters_tie_early: $$verdict";; \
+	  *) echo "test bank_requesters_tie_early: no probe failure ($$verdict)"; status=1;; esac; \
 	$(foreach fault,$(BANK_FAULTS),( $(call bank_fault_run,$(fault)) ) || status=1;) \
 	exit $$status
 

@@ -55,11 +55,14 @@ endmodule
 
 // A cycle granted to the loader must be the loader's read at its own address, so neither a host
 // write nor a host address can share it. Every other SRAM cycle is the host's: it must answer a
-// waiting host request, and the loader may take at most one cycle ahead of that request.
+// waiting host request, and the loader may take at most one cycle ahead of that request. In the
+// first cycle that a host request waits, a loader request wins (interface specification, Shared
+// resources).
 module lrp_weight_requesters (
   input wire       clk,
   input wire       rst_n,
   input wire       host_request,
+  input wire       loader_request,
   input wire       loader_grant,
   input wire [7:0] loader_address,
   input wire       sram_enable,
@@ -89,6 +92,8 @@ module lrp_weight_requesters (
         $error("weight SRAM cycle at address %0d given to a host requester with no request waiting", sram_address);
       if (active && host_waiting && loader_grant && loader_passed)
         $error("host requester on the weight SRAM passed by the loader twice");
+      if (active && host_waiting && !loader_passed && loader_request && !loader_grant)
+        $error("host requester on the weight SRAM went ahead of a loader request in the same cycle");
 
       if (host_request)
         host_waiting <= 1'b1;
@@ -121,6 +126,7 @@ bind lrp_weight_arbiter lrp_weight_requesters u_weight_requesters (
   .clk            (clk),
   .rst_n          (rst_n),
   .host_request   (host_request),
+  .loader_request (loader_request),
   .loader_grant   (loader_grant),
   .loader_address (loader_address),
   .sram_enable    (sram_enable),

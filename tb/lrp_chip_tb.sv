@@ -622,10 +622,12 @@ module lrp_chip_tb;
   real          spi_cs_high  = 60.0;
   int           spi_edge     = 0;         // rising edges of the frame so far
   realtime      spi_edge_time [0:40];
+  bit           spi_steady   = 1'b0;      // no start jitter, for a frame timed to a CLK edge
 
   initial begin : spi_master
     logic [31:0] out;
     bit          read;
+    int          jitter;
     forever begin
       wait (spi_request);
       read        = spi_command[7];
@@ -633,7 +635,8 @@ module lrp_chip_tb;
       spi_data_in = 16'h0000;
       spi_edge    = 0;
 
-      #(real'(random_below(7)) * 1.37);
+      jitter = random_below(7);
+      #(spi_steady ? 0.0 : real'(jitter) * 1.37);
       SPI_CS_N = 1'b0;
       SPI_MOSI = out[31];
       #(SCLK_HALF);
@@ -1488,6 +1491,172 @@ module lrp_chip_tb;
       spi_write(ADDR_WT_ADDR, 16'h0000);
       for (int j = 0; j < 16; j++)
         expect_read(ADDR_WT_DATA, old_table[j], "table 0 after the race");
+    endtask
+
+    // ------------------------------------------------------------------
+    // A WEIGHT WRITE MEETING THE LOADER'S READ
+    // ------------------------------------------------------------------
+
+    // The loader wins a weight SRAM request in the same cycle, once (interface specification,
+    // Shared resources). A host write of entry E that the arbiter takes in the cycle of the loader's
+    // read of E, in the load before fine pass A1, therefore leaves A1 with the old entry, and the
+    // write discards the copy, so B1, A2 and B2 load the new table. The same write one CLK cycle
+    // earlier reaches the SRAM ahead of that read, so every pass has the new entry.
+    //
+    // The frame is timed in CLK cycles from an anchor: a CLK edge 1.0 to 2.5 ns after a TS_CLK edge,
+    // so that the pixel's words cross to CLK in the same phase in every run. The anchor waits while
+    // the two clocks drift into that phase. The frame starts TIE_LEAD after a CLK edge, with the SPI
+    // master's start jitter held at 0. tie_cycles() gives, for each CLK period, the number of CLK
+    // edges after the anchor at which the frame must start for its request to meet the loader's read
+    // of entry 0; entry E's read comes E cycles later.
+    //
+    // These counts follow the pipeline, so a change of its length fails this case. In the
+    // simulation of make check-bank-requesters a probe inside the arbiter confirms that each request
+    // meets the read it aims at, and logs the edges from which the counts come: in this design the
+    // load before A1 reads entry 0 on edge 4,565 at 8.333 ns and 4,580 at 6.667 ns, and the request
+    // waits in the arbiter 120 and 148 edges after the frame's start, with either word cap. The
+    // pixel's timing keeps these counts for anchors from 0.2 to 6.2 ns after the TS_CLK edge at
+    // 8.333 ns and from 0.2 to 3.2 ns at 6.667 ns, and the request's for a TIE_LEAD of 2.0 to 8.0 ns
+    // and of 0.3 to 6.3 ns.
+    localparam real TIE_PHASE_MIN  = 1.0;
+    localparam real TIE_PHASE_MAX  = 2.5;
+    localparam real TIE_LEAD       = 4.0;     // ns after the CLK edge at which the frame starts
+    localparam int  TIE_CELL       = 469;     // coarse step of both clusters
+    localparam int  TIE_CYCLES_120 = 4565 - 120;
+    localparam int  TIE_CYCLES_150 = 4580 - 148;
+
+    int tie_entry;
+    int tie_start = -1;                  // CLK edges from the anchor to the frame's start, -1 when idle
+    int tie_lead;
+
+    function int tie_cycles();
+      int value;
+      if ($value$plusargs("tie_cycles=%d", value))
+        return value;
+      if (clk_period > 8.3 && clk_period < 8.4)
+        return TIE_CYCLES_120;
+      if (clk_period > 6.6 && clk_period < 6.7)
+        return TIE_CYCLES_150;
+      fail($sformatf("weight tie: no frame timing for CLK %0.3f ns", clk_period));
+      return -1;
+    endfunction
+
+    // Two clusters in one coarse step, 33 bins apart, of 24 and 22 photons. With table 0 as written,
+    // fine pass A1 picks the larger; with one entry cleared that its best lane uses, the smaller
+    // wins A1, and A2 then refines around the other cluster.
+    function void tie_stream();
+      stream_clear();
+      add_cluster(64 * TIE_CELL - 20, 24, 1, 1'b1);
+      add_cluster(64 * TIE_CELL + 13, 22, 0, 1'b0);
+    endfunction
+
+    // lead: 0 for the write whose request meets the loader's read of the entry, -1 for one cycle
+    // earlier.
+    task weight_tie_case(input int lead, input logic [15:0] old_table[16], input logic [15:0] new_table[16]);
+      int          want_a;
+      int          base;
+      realtime     edge_time;
+      int          tries;
+      string       what;
+
+      what = lead == 0 ? "in the cycle of the loader's read" : "one cycle ahead of the loader's read";
+      chip_reset();
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      spi_write(ADDR_WT_ADDR, 16'(tie_entry));
+
+      tie_stream();
+      for (int i = 0; i < stream_count; i++)
+        model.word(stream_word[i][31:16], stream_word[i][15:0]);
+      race_outcomes(model.number - 1, old_table, new_table);
+      model.close();
+      expected = model.records;
+      want_a   = lead == 0 ? 2 : 3;
+
+      base = tie_cycles();
+      if (base < 0)
+        return;
+      tries = 0;
+      do begin
+        @(posedge TS_CLK);
+        edge_time = $realtime;
+        @(posedge CLK);
+        tries++;
+      end while (($realtime - edge_time < TIE_PHASE_MIN || $realtime - edge_time > TIE_PHASE_MAX) && tries < 20000);
+      if (tries == 20000) begin
+        fail("weight tie: CLK never came 1.0 to 2.5 ns after TS_CLK in 20,000 TS_CLK cycles");
+        return;
+      end
+      tie_lead  = lead;
+      tie_start = base + tie_entry + lead;
+      fork
+        send_stream(1'b0);
+        begin
+          repeat (tie_start)
+            @(posedge CLK);
+          #(TIE_LEAD);
+          spi_steady = 1'b1;
+          spi_write(ADDR_WT_DATA, new_table[tie_entry]);
+          spi_steady = 1'b0;
+        end
+      join
+      wait_records(1, 1'b0, record_budget(1, stream_count));
+      tie_start = -1;
+
+      if (received.size() != 1)
+        fail($sformatf("weight tie: %0d records for one pixel with the write %s", received.size(), what));
+      else if (received[0].pixel !== expected[0].pixel || received[0].background !== expected[0].background ||
+               received[0].flags !== expected[0].flags ||
+               received[0].range_a != race_range_a[0][want_a] || received[0].score_a != race_score_a[0][want_a] ||
+               received[0].range_b != race_range_b[0][3] || received[0].score_b != race_score_b[0][3]) begin
+        fail($sformatf("weight tie: write of entry %0d %s gave the wrong record", tie_entry, what));
+        $display("  got      %s", record_text(received[0]));
+        $display("  expected range A %0d score A %0d range B %0d score B %0d (A1 with the %s entry)",
+                 race_range_a[0][want_a], race_score_a[0][want_a], race_range_b[0][3], race_score_b[0][3],
+                 lead == 0 ? "old" : "new");
+      end
+      spi_write(ADDR_WT_ADDR, 16'(tie_entry));
+      spi_write(ADDR_WT_DATA, old_table[tie_entry]);
+    endtask
+
+    // Table 0 as the race above writes it, and the first entry whose clearing moves peak A's
+    // result when only fine pass A1 keeps the old entry.
+    task test_weight_tie();
+      logic [15:0] old_table[16];
+      logic [15:0] new_table[16];
+
+      $display("registers: a weight write meeting the table loader's read");
+      chip_reset();
+      write_tables(0, 1);
+      for (int j = 0; j < 16; j++)
+        old_table[j] = model.weight[j];
+      spi_write(ADDR_PERIOD0 + 7'd1, 16'd7919);
+      spi_write(ADDR_PERIOD0 + 7'd2, 16'd6007);
+      spi_write(ADDR_PERIOD0 + 7'd3, 16'd5003);
+      tie_entry = -1;
+      for (int e = 0; e < 16 && tie_entry < 0; e++) begin
+        new_table    = old_table;
+        new_table[e] = 16'h0000;
+        tie_stream();
+        model.restart();
+        for (int i = 0; i < stream_count; i++)
+          model.word(stream_word[i][31:16], stream_word[i][15:0]);
+        race_outcomes(model.number - 1, old_table, new_table);
+        model.restart();
+        if (race_range_a[0][2] != race_range_a[0][3] || race_score_a[0][2] != race_score_a[0][3])
+          tie_entry = e;
+      end
+      if (tie_entry < 0) begin
+        fail("weight tie: no entry of table 0 whose clearing in fine pass A1 alone changes the record");
+        return;
+      end
+      new_table            = old_table;
+      new_table[tie_entry] = 16'h0000;
+      $display("registers: entry %0d cleared, A1 alone old: range A %0d score A %0d; all new: range A %0d score A %0d",
+               tie_entry, race_range_a[0][2], race_score_a[0][2], race_range_a[0][3], race_score_a[0][3]);
+      weight_tie_case(-1, old_table, new_table);
+      weight_tie_case(0, old_table, new_table);
     endtask
 
     // ------------------------------------------------------------------
@@ -2726,6 +2895,41 @@ module lrp_chip_tb;
 
   lrp_board board;
 
+`ifdef LRP_TIE_PROBE
+  // In the project's own simulation only (make check-bank-requesters): a probe inside the weight
+  // arbiter confirms that the weight tie case's request meets the loader's read that it aims at,
+  // and logs the CLK edges, counted from the case's anchor, of each table load's first read and of
+  // the request. Sign-off's bench runs without it.
+  int tie_probe_cycle = 0;
+  bit tie_probe_done  = 1'b0;
+
+  always @(posedge CLK) begin : tie_probe
+    int meets;
+    if (board == null || board.tie_start < 0) begin
+      tie_probe_cycle = 0;
+      tie_probe_done  = 1'b0;
+    end else begin
+      tie_probe_cycle++;
+      if (dut.u_core.u_engine.u_weight_arbiter.loader_grant &&
+          dut.u_core.u_engine.u_weight_arbiter.loader_address[3:0] == 4'd0)
+        $display("weight tie probe: load of table %0d (flat %b) reads entry 0 at edge %0d",
+                 dut.u_core.u_engine.u_weight_arbiter.loader_address[7:4],
+                 dut.u_core.u_engine.u_table_loader.shadow_flat, tie_probe_cycle);
+      if (!tie_probe_done && dut.u_core.u_engine.u_weight_arbiter.pending) begin
+        tie_probe_done = 1'b1;
+        meets = dut.u_core.u_engine.u_weight_arbiter.loader_request ?
+                int'(dut.u_core.u_engine.u_weight_arbiter.loader_address) : -1;
+        $display("weight tie probe: the frame started at edge %0d, its request waits at edge %0d, loader read %0d",
+                 board.tie_start, tie_probe_cycle, meets);
+        if (meets != (board.tie_lead == 0 ? board.tie_entry : board.tie_entry - 1))
+          fail($sformatf("weight tie probe: the request met loader read %0d, not the read of entry %0d%s",
+                         meets, board.tie_lead == 0 ? board.tie_entry : board.tie_entry - 1,
+                         board.tie_lead == 0 ? "" : " (one cycle ahead of entry's own)"));
+      end
+    end
+  end
+`endif
+
   // ------------------------------------------------------------------
   // MAIN
   // ------------------------------------------------------------------
@@ -2780,8 +2984,10 @@ module lrp_chip_tb;
       "registers": begin
         board.test_registers();
         board.test_weight_race();
+        board.test_weight_tie();
         board.test_slow_clock();
       end
+      "weight_tie": board.test_weight_tie();    // a part of the registers run, alone
       "resets": begin
         board.test_resets();
         board.test_stopped_clocks();

@@ -1,5 +1,5 @@
 diff --git a/tb/lrp_chip_tb.sv b/tb/lrp_chip_tb.sv
-index f9e5b01..f4bf5ba 100644
+index bc69e31..7625096 100644
 --- a/tb/lrp_chip_tb.sv
 +++ b/tb/lrp_chip_tb.sv
 @@ -17,6 +17,7 @@ module lrp_chip_tb;
@@ -20,7 +20,7 @@ index f9e5b01..f4bf5ba 100644
    // ENGINE CONSTANTS
    localparam int LANES     = 20;
    localparam int FINE_STEP = (128 + LANES - 1) / LANES;
-@@ -38,6 +42,7 @@ module lrp_chip_tb;
+@@ -43,6 +47,7 @@ module lrp_chip_tb;
    localparam real SCLK_HALF  = 20.0;
    localparam real MOSI_DELAY = 3.0;    // after SCLK falling
    localparam real CS_HIGH    = 40.0;   // shortest SPI_CS_N high time between frames
@@ -28,7 +28,7 @@ index f9e5b01..f4bf5ba 100644
  
    typedef struct packed {
      logic [15:0] pixel;
-@@ -421,13 +426,18 @@ module lrp_chip_tb;
+@@ -429,13 +434,18 @@ module lrp_chip_tb;
    always @(posedge CLK)
      clk_count <= clk_count + 1;
  
@@ -49,7 +49,7 @@ index f9e5b01..f4bf5ba 100644
        if (ts_run || TS_CLK)
          TS_CLK = ~TS_CLK;
      end
-@@ -584,6 +594,21 @@ module lrp_chip_tb;
+@@ -607,6 +617,21 @@ module lrp_chip_tb;
      irq_last <= RST_N ? IRQ : 1'b0;
    end
  
@@ -71,24 +71,24 @@ index f9e5b01..f4bf5ba 100644
    // ------------------------------------------------------------------
    // SPI MASTER
    // ------------------------------------------------------------------
-@@ -597,6 +622,7 @@ module lrp_chip_tb;
+@@ -620,6 +645,7 @@ module lrp_chip_tb;
    int           spi_bits     = 0;
    real          spi_cs_lag   = SCLK_HALF;
    real          spi_cs_high  = 60.0;
 +  real          spi_jitter   = 1.37;      // step of the random delay before SPI_CS_N falls
    int           spi_edge     = 0;         // rising edges of the frame so far
    realtime      spi_edge_time [0:40];
- 
-@@ -610,7 +636,7 @@ module lrp_chip_tb;
-       spi_data_in = 16'h0000;
+   bit           spi_steady   = 1'b0;      // no start jitter, for a frame timed to a CLK edge
+@@ -636,7 +662,7 @@ module lrp_chip_tb;
        spi_edge    = 0;
  
--      #(real'(random_below(7)) * 1.37);
-+      #(real'(random_below(7)) * spi_jitter);
+       jitter = random_below(7);
+-      #(spi_steady ? 0.0 : real'(jitter) * 1.37);
++      #(spi_steady ? 0.0 : real'(jitter) * spi_jitter);
        SPI_CS_N = 1'b0;
        SPI_MOSI = out[31];
        #(SCLK_HALF);
-@@ -2550,6 +2576,7 @@ module lrp_chip_tb;
+@@ -2748,6 +2774,7 @@ module lrp_chip_tb;
        int          last;
        int          sent;
        int          records;
@@ -96,7 +96,7 @@ index f9e5b01..f4bf5ba 100644
  
        write_tables(0, 1);
        spi_write(ADDR_IRQ_MASK, 16'h0007);
-@@ -2641,6 +2668,11 @@ module lrp_chip_tb;
+@@ -2839,6 +2866,11 @@ module lrp_chip_tb;
        expect_read(ADDR_CNT_RANGE, 16'hFFFF, "CNT_RANGE held saturated");
        spi_write(ADDR_IRQ_STATUS, 16'h0007);
  
@@ -108,7 +108,7 @@ index f9e5b01..f4bf5ba 100644
        // a pixel after the wrap carries the next number
        clear_results();
        model.records.delete();
-@@ -2648,6 +2680,22 @@ module lrp_chip_tb;
+@@ -2846,6 +2878,22 @@ module lrp_chip_tb;
        finish_pixels("pixel after the wrap");
        quiet = 1'b1;
  
@@ -131,7 +131,7 @@ index f9e5b01..f4bf5ba 100644
        // IDLE_CYCLES = 0: the pixel stays open until the next pixel start
        $display("counters: IDLE_CYCLES 0");
        clear_results();
-@@ -2693,6 +2741,438 @@ module lrp_chip_tb;
+@@ -2891,6 +2939,438 @@ module lrp_chip_tb;
                         received.size(), expected.size()));
        expect_idle("after configuration written while busy");
      endtask
@@ -570,7 +570,7 @@ index f9e5b01..f4bf5ba 100644
    endclass
  
    lrp_board board;
-@@ -2743,18 +3223,26 @@ module lrp_chip_tb;
+@@ -2980,20 +3460,28 @@ module lrp_chip_tb;
          board.run_case("separation_one");
        end
        "tables":     board.test_tables();
@@ -582,9 +582,11 @@ index f9e5b01..f4bf5ba 100644
        "registers": begin
          board.test_registers();
          board.test_weight_race();
+         board.test_weight_tie();
          board.test_slow_clock();
 +        board.test_counter_clear();
        end
+       "weight_tie": board.test_weight_tie();    // a part of the registers run, alone
        "resets": begin
          board.test_resets();
          board.test_stopped_clocks();

@@ -1,5 +1,5 @@
 diff --git a/tb/lrp_chip_tb.sv b/tb/lrp_chip_tb.sv
-index 48370ae..525fd4f 100644
+index bc69e31..7625096 100644
 --- a/tb/lrp_chip_tb.sv
 +++ b/tb/lrp_chip_tb.sv
 @@ -17,6 +17,7 @@ module lrp_chip_tb;
@@ -78,17 +78,17 @@ index 48370ae..525fd4f 100644
 +  real          spi_jitter   = 1.37;      // step of the random delay before SPI_CS_N falls
    int           spi_edge     = 0;         // rising edges of the frame so far
    realtime      spi_edge_time [0:40];
- 
-@@ -633,7 +659,7 @@ module lrp_chip_tb;
-       spi_data_in = 16'h0000;
+   bit           spi_steady   = 1'b0;      // no start jitter, for a frame timed to a CLK edge
+@@ -636,7 +662,7 @@ module lrp_chip_tb;
        spi_edge    = 0;
  
--      #(real'(random_below(7)) * 1.37);
-+      #(real'(random_below(7)) * spi_jitter);
+       jitter = random_below(7);
+-      #(spi_steady ? 0.0 : real'(jitter) * 1.37);
++      #(spi_steady ? 0.0 : real'(jitter) * spi_jitter);
        SPI_CS_N = 1'b0;
        SPI_MOSI = out[31];
        #(SCLK_HALF);
-@@ -2579,6 +2605,7 @@ module lrp_chip_tb;
+@@ -2748,6 +2774,7 @@ module lrp_chip_tb;
        int          last;
        int          sent;
        int          records;
@@ -96,7 +96,7 @@ index 48370ae..525fd4f 100644
  
        write_tables(0, 1);
        spi_write(ADDR_IRQ_MASK, 16'h0007);
-@@ -2670,6 +2697,11 @@ module lrp_chip_tb;
+@@ -2839,6 +2866,11 @@ module lrp_chip_tb;
        expect_read(ADDR_CNT_RANGE, 16'hFFFF, "CNT_RANGE held saturated");
        spi_write(ADDR_IRQ_STATUS, 16'h0007);
  
@@ -108,7 +108,7 @@ index 48370ae..525fd4f 100644
        // a pixel after the wrap carries the next number
        clear_results();
        model.records.delete();
-@@ -2677,6 +2709,22 @@ module lrp_chip_tb;
+@@ -2846,6 +2878,22 @@ module lrp_chip_tb;
        finish_pixels("pixel after the wrap");
        quiet = 1'b1;
  
@@ -131,7 +131,7 @@ index 48370ae..525fd4f 100644
        // IDLE_CYCLES = 0: the pixel stays open until the next pixel start
        $display("counters: IDLE_CYCLES 0");
        clear_results();
-@@ -2722,6 +2770,438 @@ module lrp_chip_tb;
+@@ -2891,6 +2939,438 @@ module lrp_chip_tb;
                         received.size(), expected.size()));
        expect_idle("after configuration written while busy");
      endtask
@@ -570,7 +570,7 @@ index 48370ae..525fd4f 100644
    endclass
  
    lrp_board board;
-@@ -2776,18 +3256,26 @@ module lrp_chip_tb;
+@@ -2980,20 +3460,28 @@ module lrp_chip_tb;
          board.run_case("separation_one");
        end
        "tables":     board.test_tables();
@@ -582,9 +582,11 @@ index 48370ae..525fd4f 100644
        "registers": begin
          board.test_registers();
          board.test_weight_race();
+         board.test_weight_tie();
          board.test_slow_clock();
 +        board.test_counter_clear();
        end
+       "weight_tie": board.test_weight_tie();    // a part of the registers run, alone
        "resets": begin
          board.test_resets();
          board.test_stopped_clocks();

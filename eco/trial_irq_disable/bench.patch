@@ -1,6 +1,8 @@
+diff --git a/tb/lrp_chip_tb.sv b/tb/lrp_chip_tb.sv
+index bc69e31..295318e 100644
 --- a/tb/lrp_chip_tb.sv
 +++ b/tb/lrp_chip_tb.sv
-@@ -62,6 +62,7 @@
+@@ -67,6 +67,7 @@ module lrp_chip_tb;
      int          k [4];
      int          thr [15];
      int          mask;
@@ -8,7 +10,7 @@
      int          wt_address;
      logic [15:0] weight [256];
      logic [15:0] revision;
-@@ -94,6 +95,7 @@
+@@ -99,6 +100,7 @@ module lrp_chip_tb;
        idle       = 16'h0400;
        sep        = 16'h0010;
        mask       = 0;
@@ -16,7 +18,7 @@
        wt_address = 0;
        restart();
      endfunction
-@@ -114,7 +116,10 @@
+@@ -119,7 +121,10 @@ module lrp_chip_tb;
      function void write(logic [6:0] address, logic [15:0] data);
        logic [15:0] value;
        case (address) inside
@@ -28,7 +30,7 @@
          [7'h08:7'h0B]: begin
            value = data & 16'h1FFF;
            period[address - 7'h08] = value < 1024 ? 1024 : value;
-@@ -591,9 +596,9 @@
+@@ -695,9 +700,9 @@ module lrp_chip_tb;
      endtask
  
      task irq_check(input logic [15:0] status);
@@ -40,7 +42,7 @@
          fail($sformatf("IRQ high with IRQ_STATUS %h and IRQ_MASK %h", status, model.mask));
      endtask
  
-@@ -1128,6 +1133,19 @@
+@@ -1236,6 +1241,19 @@ module lrp_chip_tb;
          fail("IRQ high with IRQ_MASK 0");
        spi_write(ADDR_IRQ_MASK, 16'(IRQ_RECORD));
        expect_irq_status(IRQ_RECORD, "RECORD unmasked");

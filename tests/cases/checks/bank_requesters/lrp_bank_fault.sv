@@ -98,6 +98,11 @@ module lrp_weight_fault (
       release lrp_weight_arbiter.sram_write;
       release lrp_weight_arbiter.sram_address;
     end
+
+    // HOST AHEAD OF THE LOADER IN THE FIRST CYCLE OF ITS REQUEST
+    if (fault == "weight_host_first") begin
+      force lrp_weight_arbiter.host_grant = lrp_weight_arbiter.pending;
+    end
   end
 
 endmodule
