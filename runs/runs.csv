@@ -130,3 +130,5 @@ fill-extraction-9,8c965e4,lrp_lanes,signoff,,,,,,,,tool row tried again with sig
 reset-arcs-1,7736055,lrp_chip,eco,,,,,,,,"metal revision 3's clocked clear through the clear-to-output arcs to the weight SRAM: first mapping -1.054 ns at 150 MHz slow (+0.612 at 120 MHz); five registers moved onto the multiplexer's net: +0.270 ns at 150 MHz, +1.936 at 120 MHz, hold +0.690 at fast; both grades SIGNOFF OPEN (mutants tool row) with 30 passed; eco timing, reset crossing and the ECO layout checks pass"
 derivative-signoff-3,8a8f2e3,lrp_chip_1k,signoff,0.203,,0.120,,0,382170,,"divider clocked from the CLK tree's first level and the SCLK root's last delay cell larger: SIGNOFF OPEN (30 passed, mutants tool row); RES_CLK_DIV insertion 1.421 ns (was 3.593); 17 of 18 checks, spares 3.14% still over; 25.2 mW"
 ci-373f43d,373f43d,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone, nothing else running: exit 0 in 17 min 53 s; the chip mutants 26 of 30 with no pending row"
+chip-mutants-10,411cfbd,lrp_chip,mutants,,,,,,,,"weight tie case in the registers run catches survivor 5 at both grades: chip 27 of 30 (16 proved equivalent), 20 of 20; lanes 26 of 30 as before; lrp_chip_1k and metal revision 3 mutants tool row tried again, same fault"
+ci-411cfbd,411cfbd,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone, beside layout and sign-off runs: exit 0 in 1,076 s; the chip mutants 26 of 30 (survivor 16 undecided, 5 caught)"
