@@ -25,7 +25,7 @@ else
 SPEED_GRADES := 120mhz:8.333:$(CHIP_LEVEL):$(LANES_LEVEL)
 endif
 GRADED_CHECKS := check-flat-timing check-clock-insertion check-res-skew check-fill-timing check-power-target check-power \
-  check-short-pixels check-reset-arcs
+  check-short-pixels check-reset-arcs check-reset-race
 grade_names := $(foreach entry,$(SPEED_GRADES),$(firstword $(subst :, ,$(entry))))
 other_grades := $(wordlist 2,$(words $(grade_names)),$(grade_names))
 GRADE ?= $(firstword $(grade_names))
@@ -368,12 +368,52 @@ test-reset-arcs:
 	$(call expect_fail,$(call reset_arcs,$(CHIP)/4_cts,$(RESET_ARCS_SIGNOFF),$(CHECKS)/tests/reset_arcs_unjudged),reset_arcs_unjudged)
 	$(call expect_fail,$(MAKE) -s check-reset-arcs RESET_ARCS_FROM=no_such_stage/CLK CHECKS=$(CHECKS)/tests/reset_arcs_pin,reset_arcs_no_pin)
 
+# RESET RACE AT THE CLOCKED WEIGHT RESET
+# When RST_N falls, the CLK domain's clear may change a register that the clocked weight reset clears, or
+# its clock gate's enable, and RST_N must reach the clocked reset's first stage, within its setup limit,
+# before that change does (scripts/reset_race.tcl), at slow and fast in the functional mode. The same
+# databases and sign-off runs as the reset arcs above. In the test modes the bypass gives those registers
+# the CLK domain's clear, and the race does not hold. RESET_RACE_BOUND is the margin in ns to exceed.
+RESET_RACE_FIRST = $(if $(DERIVATIVE),u_core/weight_reset.u_weight_reset_sync/stage1$$_DFF_P_,spare_021_flop)
+RESET_RACE_SECOND = $(if $(DERIVATIVE),u_core/weight_reset.u_weight_reset_sync/stage2$$_DFF_P_,spare_024_flop)
+# ns the margin must exceed
+RESET_RACE_BOUND ?= 0
+
+# database, sign-off run, log folder
+reset_race = grep -q "\"$(1).def\": \"$$(sha256sum $(1).def | cut -d ' ' -f 1)\"" $(2)/report.json || \
+    { echo "FAIL reset_race $(GRADE): $(2) holds no sign-off run of $(1).def"; exit 1; }; \
+  mkdir -p $(3); status=0; \
+  for corner in slow fast; do \
+    env $(GRADE_ENV) SIGNOFF_MODE=func FLOW_CORNER=$$corner FLOW_SDC=$(CHIP_SDC) FLOW_IN=$(1) \
+      LANES_LEF=$(CHIP_LANES_LEF) LANES_LIB=$(CHIP_LANES_LIB) TIMING_PARASITICS=$(2)/parasitics \
+      RESET_RACE_FIRST='$(RESET_RACE_FIRST)' RESET_RACE_SECOND='$(RESET_RACE_SECOND)' RESET_RACE_BOUND=$(RESET_RACE_BOUND) \
+      $(PNR_RUN) scripts/reset_race.tcl > $(3)/reset_race_$$corner$(GRADE_FILE).log 2>&1 || status=1; \
+    grep -E '^(PASS|FAIL)' $(3)/reset_race_$$corner$(GRADE_FILE).log | sed 's/^\([A-Z]*\) reset_race/\1 reset_race $(GRADE)/' || \
+      { echo "FAIL reset_race $(GRADE) $$corner: no verdict (see $(3)/reset_race_$$corner$(GRADE_FILE).log)"; status=1; }; \
+  done; exit $$status
+
+.PHONY: check-reset-race
+check-reset-race:
+	$(call reset_race,$(RESET_ARCS_DB),$(RESET_ARCS_SIGNOFF),$(CHECKS)/reset_race)
+
+# The check on a database that its sign-off run did not judge, with a bound of 5 ns that no margin meets,
+# and with the second stage named as the first, which RST_N does not reach
+test-checks: test-reset-race
+.PHONY: test-reset-race
+test-reset-race:
+	mkdir -p $(CHECKS)/tests
+	$(call expect_fail,$(call reset_race,$(CHIP)/4_cts,$(RESET_ARCS_SIGNOFF),$(CHECKS)/tests/reset_race_unjudged),reset_race_unjudged)
+	$(call expect_fail,$(MAKE) -s check-reset-race RESET_RACE_BOUND=5 CHECKS=$(CHECKS)/tests/reset_race_bound,reset_race_bound)
+	$(call expect_fail,$(MAKE) -s check-reset-race \
+	  RESET_RACE_FIRST='$(if $(DERIVATIVE),u_core/weight_reset.u_weight_reset_sync/stage2$$$$_DFF_P_,spare_024_flop)' \
+	  CHECKS=$(CHECKS)/tests/reset_race_first,reset_race_no_path)
+
 # ALL CHECKS
 # Every check runs, whatever the others gave, and the summary lists each one's verdict.
 CHECK_TARGETS := check-utilization $(call all_grades,check-flat-timing) $(call all_grades,check-clock-insertion) \
   $(call all_grades,check-res-skew) check-scan check-x $(call all_grades,check-power) \
   $(call all_grades,check-power-target) check-pads \
-  check-grade-designs check-reset-crossing $(call all_grades,check-reset-arcs)
+  check-grade-designs check-reset-crossing $(call all_grades,check-reset-arcs) $(call all_grades,check-reset-race)
 
 .PHONY: checks
 checks:
