@@ -132,3 +132,4 @@ derivative-signoff-3,8a8f2e3,lrp_chip_1k,signoff,0.203,,0.120,,0,382170,,"divide
 ci-373f43d,373f43d,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone, nothing else running: exit 0 in 17 min 53 s; the chip mutants 26 of 30 with no pending row"
 chip-mutants-10,411cfbd,lrp_chip,mutants,,,,,,,,"weight tie case in the registers run catches survivor 5 at both grades: chip 27 of 30 (16 proved equivalent), 20 of 20; lanes 26 of 30 as before; lrp_chip_1k and metal revision 3 mutants tool row tried again, same fault"
 ci-411cfbd,411cfbd,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone, beside layout and sign-off runs: exit 0 in 1,076 s; the chip mutants 26 of 30 (survivor 16 undecided, 5 caught)"
+derivative-spares-1,d4e940a,lrp_chip_1k,cts,,,,,,,,"scratch tries against the 3.14% spare share: RES registers moved before planning (94 islands), with planning points at the pads (94), tree-added buffers and delay cells moved into reach (87 to 90); the best routed to 2.99% but failed sign-off clock slew at the RES_CLK_DIV divider by 0.69 ps; none kept, row stays"
