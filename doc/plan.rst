@@ -637,10 +637,14 @@ synchronizer's first flop takes RST_N from its pad, ahead of the reset
 synchronizer, the reset tree and the clear of the register that disturbs the
 request, so it has seen RST_N low by edge k, or by edge k+1 if RST_N fell within
 its setup and hold window at k, in which case the disturbance also comes after
-k. On ``lrp_chip_1k``'s layout of derivative-signoff-2 RST_N reaches the first flop's D within 2.01 ns at
-slow (1.24 ns at fast), and the CLK domain's clear changes a request register's
-D 4.40 ns after RST_N falls at the earliest (2.15 ns at fast), measured with the
-reset arcs enabled (weight-reset-1). The clocked clear comes just after edge k+1
+k. ``make check-reset-race`` times this race on each layout, at slow and fast
+with the clear arcs enabled. It compares the longest path from RST_N to the
+first flop's D, plus that flop's setup time, with the shortest path from RST_N
+through the CLK domain's clear to the D of any register that the clocked clear
+clears, or to the enable of the clock gate that clocks one
+(``scripts/reset_race.tcl``). The margin is +1.372 ns at slow and +0.522 ns at
+fast on ``lrp_chip_1k``'s layout (derivative-signoff-3), and +2.763 ns and
++1.011 ns in metal revision 3 (release-10). The clocked clear comes just after edge k+1
 or k+2, before the macro can take the request. A WT_DATA write that is in flight when RST_N falls is thus
 written whole or not at all, and no other entry changes. The clocked clear
 releases on the second or third CLK edge after RST_N rises, at most one edge
@@ -2043,7 +2047,8 @@ insertion from every pad (checks-clock-insertion), the RES data-to-clock skew
 (checks-res-skew), utilization (checks-utilization), the floorplan and scan
 targets of both levels (chip-check-1, lanes-ci-1), the static drop split and
 current density of the grids (checks-power), the pad table against the final
-DEF, the exceptions' endpoint counts (chip-exceptions-1), one requester a
+DEF, the exceptions' endpoint counts (chip-exceptions-1), the race that the
+clocked weight reset rests on (``make check-reset-race``), one requester a
 cycle on every SRAM bank in all bench runs, with the loader ahead of a host
 request in the request's first cycle and a probe that confirms that the
 registers run's timed weight writes meet the reads they aim at

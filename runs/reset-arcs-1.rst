@@ -60,7 +60,8 @@ stage (``make THREADS=6 eco-metal_revision_3``) ran clean with 110 changed nets,
 and both proofs EQUIVALENT, all on release-9's build in the scratch checkout with this commit's
 mapping, scripts and make files copied in.
 
-Metal revision 3's sign-off at both grades on the new layout (final DEF c0a57c6c), with ``--record``:
+Metal revision 3's sign-off at both grades on the new layout (final DEF ecba2137, as both runs' reports
+name it; this record first gave c0a57c6c, which is not that file's hash), with ``--record``:
 
 .. code-block:: text
 
