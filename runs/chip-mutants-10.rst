@@ -52,7 +52,7 @@ frames of the case pin the count to the read: one cycle later, the earlier frame
 entry, and one cycle earlier, the tied frame would give the new one, so either error fails the case on
 the design as it is.
 
-Runs with the simulator (``poppy``), all on the RTL of 411cfbd:
+Runs with the simulator, all on the RTL of 411cfbd:
 
 - the registers run at 8.333 and 6.667 ns and with ``+words=1024``: BENCH PASS;
 - the same with survivor 5's patch (``tests/cases/mutants/04_host_grant.patch``) at 8.333 ns:
