@@ -93,6 +93,9 @@ results as intended. Excerpts:
    PASS antenna_strict lrp_chip: 0 markers, none over 220
    PASS check-eco-layout-metal_revision_3
 
+``make THREADS=8 eco-timing-metal_revision_3``, run afterwards in the same build, passed in every mode
+and corner at both grades (110 changed nets; 177 paths timed in func, 16 in shift and capture).
+
 ``check-reset-race`` (d4e940a) ran here for the first time on metal revision 3. Its three failure tests
 fail as intended on this build: an unjudged database, a 5 ns bound, and a first stage that RST_N
 does not reach.
