@@ -566,8 +566,8 @@ Interrupt
 ---------
 
 An IRQ_STATUS bit is set by its event and cleared by writing 1 to it. Writing 0
-leaves it unchanged. RECORD is set at the RES_CLK rising edge at which RES_VLD
-falls after a record,
+leaves it unchanged. RECORD is set at the RES_CLK rising edge after the one at
+which RES_VLD falls after a record,
 PIXEL_DROP when a pixel is dropped whole, and WORD_DROP when a word is dropped.
 The IRQ pin is ``|(IRQ_STATUS & IRQ_MASK)``, registered in CLK, active high.
 CNT_RECORD counts up in the same cycle as RECORD is set. CNT_RANGE, CNT_CAP and
@@ -745,8 +745,9 @@ RST_N rises the domains leave reset as follows.
   may be sent on the fifth TS_CLK rising edge after RST_N rises (at least
   40 ns). It must also wait until the third TS_CLK rising edge after the third
   CLK rising edge after RST_N rises, by which the write side of ``ts_fifo`` has
-  seen its CLK side leave reset. At 120 and 150 MHz the fifth edge always comes
-  later. The host sends no word before that.
+  seen its CLK side leave reset. At 150 MHz the fifth edge always comes later,
+  and at 120 MHz the second rule can add one TS_CLK cycle. The host sends no
+  word before that.
 - The SPI port ignores frames until ``spi_lock`` clears. The lock clears once
   the CLK domain has seen SPI_CS_N high after RST_N rises, at most 8 CLK
   cycles after RST_N rises. A frame that was in progress when RST_N rose is

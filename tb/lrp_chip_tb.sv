@@ -788,7 +788,7 @@ module lrp_chip_tb;
       model.reset_registers();
     endtask
 
-    // The first word may go on the fifth TS_CLK edge and the first frame after 8 CLK cycles.
+    // Waits past both of the first word's rules after RST_N and the first frame's 8 CLK cycles.
     task release_reset();
       RST_N = 1'b1;
       clear_results();
@@ -2010,7 +2010,7 @@ module lrp_chip_tb;
             expect_read(ADDR_WT_DATA, model.weight[j], "weight SRAM kept through RST_N");
         end else begin
 
-          // the first word goes on the fifth TS_CLK edge and the first frame after 8 CLK cycles
+          // first word on the fifth TS_CLK edge (taken even where 120 MHz asks for the sixth), first frame after 8 CLK
           fork
             begin
               RST_N = 1'b1;
