@@ -135,3 +135,5 @@ ci-411cfbd,411cfbd,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone,
 derivative-spares-1,d4e940a,lrp_chip_1k,cts,,,,,,,,"scratch tries against the 3.14% spare share: RES registers moved before planning (94 islands), with planning points at the pads (94), tree-added buffers and delay cells moved into reach (87 to 90); the best routed to 2.99% but failed sign-off clock slew at the RES_CLK_DIV divider by 0.69 ps; none kept, row stays"
 release-10,d4e940a,lrp_chip,release,0.196,,0.099,,0,,,"release 1.6 from a clean clone: lrp_lanes and lrp_chip SIGNOFF PASS under the release bars at both grades (chip mutants 27 of 30, 20 of 20); metal revision 3 SIGNOFF FAIL on the mutants tool row alone; 36 checks pass, 123 failure-test results as intended, check-reset-race +2.763/+1.011 ns; hand-off made; final DEFs 6e2d4f78, 510264b9, metal revision 3 ecba2137"
 ci-a53ce01,a53ce01,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone: exit 0 in 997 s; the chip mutants 27 of 30 (90.0%)"
+tool-rows-1,375e6f1,lrp_chip,signoff,,,,,,,,"the three tool rows tried again with signoff 1.6d: filled partition SPEFs equal the unfilled ones at every corner; metal revision 3 and lrp_chip_1k mutants stop on the run with no mutant on, as before; all rows stay"
+ci-375e6f1,375e6f1,lrp_chip,ci,,,,,,,,".ci/run with HOME unset on a clean clone, beside three sign-off runs: exit 0 in 18 min 52 s; the chip mutants 27 of 30 (90.0%), 20 of 20"
